@@ -1,0 +1,64 @@
+// Shared sizes and record types of the Eure-MMT core.
+package eure_pkg;
+
+  // SIZES
+  localparam int PLANES       = 8;
+  localparam int BANKS        = 16;
+  localparam int ROWS         = 64;
+  localparam int CYCLE_W      = 10;    // accept-cycle clock, compared modulo 1024
+  localparam int STRAGGLE     = 4;     // straggler wait in core cycles
+  localparam int CONST_WORDS  = 256;
+
+  typedef logic [CYCLE_W-1:0] cycle_t;
+
+  // entry order inside and across banks
+  typedef struct packed {
+    cycle_t     cycle;
+    logic [2:0] plane;
+  } key_t;
+
+  // hit FIFO word
+  typedef struct packed {
+    logic [12:0] strip;
+    logic [5:0]  stamp;
+  } hit_t;
+
+  // mapper result for one plane
+  typedef struct packed {
+    logic        two;        // strip >= 8, so the lower road exists
+    logic [9:0]  road_hi;    // strip >> 3
+    logic [3:0]  offset_hi;  // strip & 7
+    logic [3:0]  offset_lo;  // (strip & 7) + 8, in road_hi - 1
+    logic [3:0]  sstamp;     // stored stamp, age_ref based
+    logic [5:0]  stamp;      // the hit's own crossing stamp
+  } mapped_t;
+
+  // bank queue entry
+  typedef struct packed {
+    logic [5:0] row;
+    logic [2:0] plane;
+    logic [3:0] offset;
+    logic [3:0] sstamp;
+    logic [5:0] stamp;
+    cycle_t     cycle;
+  } update_t;
+
+  // candidate held in a bank
+  typedef struct packed {
+    logic [9:0]  road;
+    logic [5:0]  stamp;
+    logic [3:0]  sstamp;
+    logic [7:0]  mask;
+    logic [3:0]  strength;
+    logic [31:0] offsets;    // plane p at [4p+3:4p], zero outside the mask
+    key_t        key;
+  } cand_t;
+
+  // modular order of accept cycles
+  function automatic logic cycle_after(cycle_t a, cycle_t b);
+    cycle_t diff;
+    diff = a - b;
+    return (diff != '0) && !diff[CYCLE_W-1];
+  endfunction
+
+endpackage
