@@ -1,0 +1,221 @@
+======================
+Eure-MMT design review
+======================
+
+The plan was reviewed before design work, with only the requirements and the
+plan in hand, by reviewers who had no part in it. They worked concrete cases
+through it by hand. The changes that followed (key order and release, the age
+limits, the ring reset, the memory timing) were reviewed again in the same
+way. Each finding below is fixed in *Eure-MMT specification* and
+*Eure-MMT interface*. Runs named ``+test=NAME`` are runs of the
+testbench ``eure_tb``.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At the end of an orbit a crossing counter cleared by ``tim_bcr``
+       jumps from 3,563 to 0, which moves every stored age by 5. Rows emptied
+       a few crossings earlier then read as live, and one noise hit fires a
+       strength-8 candidate.
+     - serious
+     - Stored stamps, ages and the scrubber use ``age_ref``, which only
+       strobes advance. Only ``ref6`` follows ``tim_bcr``, L strobes later,
+       and the mapper also accepts ``ref6_prev``.
+     - ``+test=wrap_bcr``
+   * - 2
+     - Two planes wait on one full bank, and whenever it has room each blocks
+       the other, so neither enters. Their FIFOs overflow after about 18
+       cycles, and the planes that need the neighbouring banks stall behind
+       them.
+     - serious
+     - One reservation per bank, held by the plane that has waited longest
+       (rotating tie-break) and released when it enters.
+     - ``+test=admission``, ``+test=workload`` (``hits_lost`` = 0)
+   * - 3
+     - With W = 4 a hit of the previous crossing passes the mapper, then a
+       strobe moves the counts on and the scrubber empties its row. The hit
+       issues with the empty bytes inside its window and fires a one-hit
+       candidate of strength 8.
+     - serious
+     - Only bytes below an age limit take part, updates aged 3 or more at
+       issue are dropped and counted, and the scrub period is set against the
+       4-bit wrap.
+     - ``+test=scrub_strobe``
+   * - 4
+     - A track at strips 800 to 807 lies in roads 99 and 100 (banks 3 and 4),
+       and with a backlog in bank 3 road 100's candidate leaves before road
+       99's is formed. Both leave, and noise hits or a late lane fire a
+       counted road again.
+     - serious
+     - A bank fires only when the strength rises. Each bank holds its
+       candidate, the arbiter compares held neighbours in each cycle and
+       releases a candidate only after both neighbour banks have tested
+       all entries up to its key.
+     - ``+test=adjacent``, ``+test=latency``, workload candidates
+       against the model
+   * - 5
+     - The collector holds one candidate while both candidate buses bring an
+       unrelated one in the same cycle, and one is lost. A merge node given
+       both roads of a track keeps one by position, possibly the weaker.
+     - serious
+     - The collector does not drop candidates. It takes released candidates one a cycle,
+       oldest first, and tells the bank. Only the arbiter removes
+       candidates.
+     - ``+test=burst`` (``cand_per_cycle``)
+   * - 6
+     - After an odd number of accesses both handshake toggles are 1, and a
+       core reset clears the acknowledge, so after release the core replays
+       the last write. A request during core reset completes with no error.
+     - serious
+     - On release each side copies the other side's synchronized toggle into
+       its own. The ring answers status 0x01 until the core is ready.
+     - ``+test=resets``, ``+test=ring``
+   * - 7
+     - With both FIFO pointers at 13, a core reset clears the read pointer
+       while the write pointer stays. The Gray pointer jumps three bits, and
+       the core reads 13 entries from an 8-entry FIFO, five of them twice.
+     - serious
+     - FIFO pointers are reset only by their lane reset. During a core reset
+       the read side steps up to the write pointer and discards. After a lane
+       reset the write side waits for the read side's ready flag.
+     - ``+test=resets`` (occupancy asserted on both sides)
+   * - 8
+     - The slope was the mean of planes 0 and 7 minus the mean of planes 1
+       and 6, which is zero for a straight track through two equal
+       quadruplets.
+     - serious
+     - Slope is the mean of planes 6 and 7 minus that of planes 0 and 1,
+       times an inverse lever arm chosen by the precision planes present.
+     - ``+test=ring`` (three- and four-plane tracks of known slope)
+   * - 9
+     - A 12 um channel between road macros was to hold two banks' logic and
+       the hold buffers of 284 macro inputs, 103 to 127% of its area, and
+       the core width leaves no room to widen it.
+     - serious
+     - The 13 um channel holds only the macro input registers, read capture
+       and hold buffers. The rest of each bank sits at the channel mouth, the
+       macro clock pins are tapped early, and the width budget is written
+       down.
+     - channel density check after global placement in CI
+       (``flow/check_floorplan.py``)
+   * - 10
+     - A queue holds A (plane 0, row 3, stamp 5), B (plane 1, row 3, stamp
+       4) and C (plane 1, row 3, stamp 5). A and C issue together, and B then
+       overwrites plane 1 with the older hit.
+     - minor
+     - An entry joins the head's group only if no older queued entry has the
+       same row and plane.
+     - ``+test=coalesce``
+   * - 11
+     - The first constant write after a core reset lands in the middle of the
+       memory clear and is zeroed.
+     - minor
+     - The ring answers status 0x01 until the clear has ended.
+     - ``+test=resets``
+   * - 12
+     - No ASAP7 scan flop has a reset pin, so asynchronously reset flops
+       cannot be scanned, and a synchronous lane reset needs rx_clk running.
+     - minor
+     - Synchronous resets behind ``reset_sync``, the synchronizers left out
+       of the chains, and each reset held four cycles with its clock
+       running.
+     - scan shift simulation through all chains, ``+test=resets``
+   * - 13
+     - About 2,600 macro inputs at two to six hold buffers each, the clock
+       trees and repair add 8,000 to 15,000 instances to the synthesized
+       count.
+     - minor
+     - The size is the synthesized logic count. The layout's instance
+       counts are recorded.
+     - placed and routed cell counts in ``runs/``
+   * - 14
+     - The kit's Liberty charges 1.345 pJ per edge on each macro clock pin
+       and sign-off adds 1.6 mW per road macro on top, about 140 mW for the
+       20 macros instead of 35.
+     - minor
+     - Keep the conservative sum, gate the macro clocks with their port
+       enables, size the grid for it and state what the drop rests on.
+     - sign-off's power and ir checks
+   * - 15
+     - With every word valid the lanes offer exactly 3.2 hits/ns, and the
+       hits still in flight at the end of a fixed run make it read 3.199.
+     - minor
+     - Count the hits offered in a steady-state window of whole lane cycles
+       that are written, per ns of that window.
+     - ``+test=workload`` (``hits_per_ns``)
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Two neighbouring banks each hold a candidate and have a second one
+       waiting in the fire stage, all from hits accepted in one cycle. Each
+       held candidate waits for the other bank to test its waiting entry,
+       which cannot happen before that bank's held candidate leaves, so both
+       banks stall for good.
+     - serious
+     - Entries are ordered by key (accept cycle, plane). The watermark is the
+       key of the oldest untested entry, an entry waiting in a stalled fire
+       stage counts as tested, and the straggler wait is waived towards a
+       stalled bank. Any wait then points to an older key.
+     - ``+test=adjacent``, ``+test=workload``
+   * - 2
+     - With W = 4 an update can issue at age 2 while a plane of the same
+       track three crossings older has reached age 5. With bytes taking part
+       only up to age 4, that plane is lost and the coincidence does not
+       fire.
+     - serious
+     - Bytes take part up to age 5 and are emptied from age 6, with each row
+       scrubbed every 8 crossings. The largest ages reached are 14 for a live
+       byte and 15 for an empty one.
+     - ``+test=windows``, ``+test=wrap_bcr``
+   * - 3
+     - After an odd number of accesses a ring reset alone clears the request
+       toggle while the acknowledge is 1. The core sees the toggles differ
+       and starts a false access with the old held request.
+     - serious
+     - While the synchronized ring reset is active and no access runs, the
+       acknowledge follows the synchronized request and no access starts.
+       On release the ring node copies the acknowledge into its request.
+     - ``+test=resets``
+   * - 4
+     - A row was read and written on one edge, relying on the macro to
+       return the old word. The read and write clocks pass separate clock
+       gates and can arrive in either order, and when the read returns the
+       new word the old and merged words match and the candidate is lost.
+     - serious
+     - The write lands at a later edge than the read, and each pending or
+       same-edge write to the row is forwarded into the read data.
+     - ``+test=coalesce``, ``+test=scrub_strobe``
+   * - 5
+     - A track whose last lane arrives a lane period late first fires a
+       weaker candidate in one road. Its neighbours have tested everything up
+       to its key, so it leaves before the late hits make the adjacent road
+       stronger, and two candidates leave for one track.
+     - serious
+     - Release also waits until the bank and its neighbours have tested
+       all entries accepted up to 4 cycles after the candidate's (the
+       straggler wait). The wait is waived towards a stalled bank, where a
+       second candidate can still leave.
+     - ``+test=late_lane``, ``+test=latency``

@@ -1,0 +1,145 @@
+==============================
+Eure-MMT integration notes
+==============================
+
+``eure_mmt`` is the road-coincidence trigger of one Micromegas sector, and
+the chip carries four copies. Each is one flat hard block in ASAP7, timed at
+1.0625 GHz at SS (0.63 V, 100 C), with 20 SRAM macros inside. Its core is
+188 x 134 um at the planned 56% utilization. The size is fixed by the first
+synthesis, and the frozen figure is the one in the run records. The ports,
+pin order, port budgets, formats and reset behaviour are specified in
+*Eure-MMT interface*.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds these views from the routed database into
+``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - notes
+   * - GDS
+     - merged layout. The kit has no layout for ``fakeregfile_64x64`` and
+       ``fakeram_256x64``, so their cells are empty and the top's merge and
+       DRC must allow the same.
+   * - LEF
+     - abstract with the signal pins on M4 (west and east) and M5 (south),
+       obstructions on M1 to M7, and the VDD and VSS pins on M8 and M9
+   * - Liberty
+     - one file per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and TT
+       (0.7 V, 25 C) for power. Each is written in a session with that corner
+       alone, from an SDC without the port driving cell, so the top's
+       drivers count once.
+   * - netlist
+     - routed Verilog, with the macros as instances
+   * - SPEF
+     - one per corner, for flat timing across the boundary
+   * - SDC
+     - one per mode, ``func`` and ``shift``
+
+Macro views are typical only. Both memories have a typical Liberty and no
+other corner, and sign-off derates them by 10%. Each timing, power and IR
+figure that involves a macro is therefore an estimate, in our views as in the
+top's. For simulation we use the project's models of both memories, since the
+kit's register-file model has the wrong ports.
+
+
+Placement and pins
+==================
+
+The lanes enter on the west edge, north to south in lane order, lane 0
+northmost, and each lane's clock pin sits in the middle of its 21 bits.
+Neither the link block nor this block deskews single bits, so the top must
+route each lane's bits and clock from the link block as one group of
+matched length. The
+candidate pins are on the east edge, in its lower 48 um. Ring, timing block,
+resets, scan and core_clk are on the south edge, with core_clk at its
+middle.
+
+The block routes signals on M1 to M7 and keeps M8 and M9 for its supply
+mesh. Top-level signal wires must not cross it on M8 or M9.
+
+
+Clocks to provide
+=================
+
+=============  ==========  ================================================
+clock          frequency   source and requirement
+=============  ==========  ================================================
+``core_clk``   1.0625 GHz  chip PLL. Our views include our insertion (at
+                           most 350 ps), and the top balances the timing
+                           block and sector logic against it.
+rx_clk0 to 3   400 MHz     forwarded with each lane, centre-aligned, data
+                           stable 300 ps either side of every edge at the
+                           pins. Asynchronous to all other clocks.
+``ring_clk``   100 MHz     register ring, asynchronous
+scan_clk       100 MHz     shift mode only, on all six clock ports
+=============  ==========  ================================================
+
+In shift mode ``scan_in`` and ``scan_out`` have 4.0 ns of the 10 ns period
+on the outside. Our scan_clk insertion is not balanced against the top's, so
+the top must hold ``scan_in`` until our mean clock arrival, with a lockup
+latch or a falling-edge launch on its side. Outside shift mode
+``scan_out`` toggles and carries no meaning.
+
+
+Supply and IR drop
+==================
+
+VDD and VSS are LEF pins on the block's M8 and M9 mesh straps. The chip's
+grid must land on the M9 straps along their length, either by continuing
+them or by placing its bump vias on them.
+
+The 2% static drop per rail (14 mV at the typical 0.7 V) is shared between
+the levels, because their drops add. The block keeps 1.0% (7 mV), fed at its
+M9 pins, and the chip's grid from the bumps down to those pins may use the
+other 1.0%. We also report the block's drop with feeds at a 50 um bump pitch,
+as an estimate for planning.
+
+The macros alone draw about 140 mW at the conservative estimate (the kit's
+per-edge clock energy and the 1.6 and 2.4 mW per macro added together). Over
+0.025 mm2 that is about 5.5 W/mm2, well above a logic region, so the bumps
+and straps over the four copies need to be planned for it. The block's
+total power from the workload run is in the run records, and it is an
+estimate as well.
+
+
+Reset sequencing
+================
+
+The resets are independent, and each can be asserted alone while the other
+domains run. Each must be held low for at least four cycles of its
+clock with that clock running, since the flops behind the synchronizers
+reset synchronously. At power-up, assert all six with the clocks running
+and release them in any order. Then:
+
+#. Poll ``STATUS`` over the ring until the answer has status 0x00. Status
+   0x01 means the core is still clearing its memories, which ends within 300
+   core cycles of ``rst_core_n`` rising.
+#. Write ``CONTROL`` (window and bcr latency) and load the 1,024 road
+   constants.
+#. Let the timing block's strobes run, wait for one ``tim_bcr`` so that
+   ``ref6`` follows its numbering, and raise ``tim_enable``.
+
+Strobes must be at least 26 core cycles apart and are ignored until the core
+is ready. After a core reset alone, repeat all three steps, since
+configuration and constants are cleared. After a lane reset, words of the
+first ten rx_clk cycles can be lost without a count.
+
+
+Ring master
+===========
+
+The ring master keeps at most one transaction on the ring. It sends a
+request only after the response to the previous one has come back, which
+also leaves the idle cycles between packets that the nodes need to frame
+them. A request that meets a pending one, or that starts within three ring
+cycles after a ring reset, can be dropped without a response, and a ring
+reset loses the response of a request already in the core. The master
+therefore needs a time-out. All writes set a register or a constant word to
+a given value, so a write whose response was lost can safely be sent again.

@@ -1,0 +1,844 @@
+=======================
+Eure-MMT specification
+=======================
+
+Eure-MMT finds muon track candidates in one Micromegas sector of eight
+planes. Planes 0, 1, 6 and 7 measure the precision coordinate. Planes 2 to 5
+are stereo planes, U on planes 2 and 3 and V on planes 4 and 5. Hits arrive
+on four forwarded-clock lanes at up to 3.2 G hits/s, about three per core
+cycle. Each hit is written into two overlapping roads of a road memory, and
+each write reads its road back. A road that holds three precision and two
+stereo planes within a programmed window of one to four bunch crossings
+becomes a candidate. Of two candidates in adjacent roads the stronger one
+survives, a fitter adds position, slope and a second coordinate from per-road
+constants, and one 72-bit candidate per core cycle can leave on the east edge.
+
+We harden the block as one flat level, ``eure_mmt``, in ASAP7 at 1.0625 GHz
+(core_clk period 941.176 ps) at the SS corner (0.63 V, 100 C). It holds about
+52,000 cells and 20 SRAM macros. A flat level keeps the lane capture trees,
+which start at the pins, under direct control, and the flat sign-off run fits
+the machine.
+
+The ports, the packet and register formats and the outcome of requests that
+meet on one resource are specified in *Eure-MMT interface*.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Units and data flow
+===================
+
+Hits move from west to east. The module names below are used by the
+constraints, the floorplan scripts and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 7 14 45
+
+   * - unit
+     - module
+     - copies
+     - clock
+     - job
+   * - lane receiver
+     - ``lane_rx``
+     - 4
+     - rx_clkN
+     - capture on both edges, frame check, write side of two hit FIFOs
+   * - hit FIFO
+     - ``hit_fifo``
+     - 8
+     - rx_clkN, core_clk
+     - 8 x 19 bits per plane, Gray pointers
+   * - mapper
+     - ``hit_mapper``
+     - 8
+     - core_clk
+     - stamp check, stored stamp, road pair and strip offsets
+   * - crossbar
+     - ``road_xbar``
+     - 1
+     - core_clk
+     - admits both updates of a hit together, one reservation per bank
+   * - bank queue
+     - ``bank_queue``
+     - 16
+     - core_clk
+     - ``BANK_QUEUE_DEPTH`` entries in key order
+   * - road bank
+     - ``road_bank``
+     - 16
+     - core_clk
+     - issue with coalescing, memory access with forwarding, window test,
+       firing, scrubber, held candidate
+   * - arbiter
+     - ``road_arbiter``
+     - 1
+     - core_clk
+     - compares held candidates of adjacent roads, drops the weaker, releases
+   * - collector
+     - ``cand_collect``
+     - 1
+     - core_clk
+     - released candidates to the fitter, one a cycle, oldest first
+   * - fitter
+     - ``track_fitter``
+     - 1
+     - core_clk
+     - constants read, position, slope and second coordinate, output
+       register, constant memory clear and ring access
+   * - ring node
+     - ``ring_node``
+     - 1
+     - ring_clk
+     - byte-wide register ring, forwards packets of other nodes
+   * - control
+     - ``csr_core``
+     - 1
+     - core_clk
+     - configuration, counters, crossing numbers, ring requests,
+       ``core_ready``
+   * - wrappers
+     - ``sram_road``, ``sram_const``, ``clock_gate``, ``sync_cell``,
+       ``reset_sync``
+     -
+     -
+     - the only modules that instantiate kit cells or macros
+
+Lane n carries plane 2n in its rising-edge word and plane 2n+1 in its
+falling-edge word, so lanes 1 and 2 carry the stereo planes. Each lane
+receiver writes two hit FIFOs, one per plane. On the core side each plane has
+a mapper, which turns a hit into an update for each of its two roads.
+The crossbar places both updates into their bank queues in the same cycle.
+Each of the 16 road banks issues from its queue into its 64x64 register
+file, tests the road it has just written and holds any candidate it fires.
+The arbiter settles adjacent roads, the collector hands released candidates
+to the fitter, and the fitter reads the road's constants from one of four
+256x64 memories and drives the candidate port.
+
+
+Lanes and hit FIFOs
+===================
+
+Each lane has 21 capture flops on the rising edge of rx_clkN and 21 on the
+falling edge. The rising-edge word at edge R and the falling-edge word half a
+period later form a pair, and both are taken into the lane's pair register at
+the next rising edge. The frame check, the hit format and the counters are
+given in *Eure-MMT interface*.
+
+A valid word is written into its plane's FIFO as 19 bits (strip and stamp).
+Each FIFO has 8 entries and 4-bit Gray pointers that cross through
+``sync_cell`` (two flops). The read side uses an entry only once the
+synchronized write pointer shows it written. The lane counters
+(``FRAME_ERRORS``, ``FIFO_OVERFLOWS``) are 8-bit Gray counters in the lane
+domain that cross the same way.
+
+A FIFO fills in 8 lane cycles (20 ns, 21 core cycles) when its plane is
+blocked at full rate. The read side takes one entry per core cycle, so it
+drains 2.7 times faster than the lane fills it.
+
+
+Crossing numbers
+================
+
+``csr_core`` registers ``tim_strobe``, ``tim_bcr`` and ``tim_enable`` once on
+entry and keeps these counts:
+
+``ref6``
+  6 bits, follows the timing block's numbering. It advances by one on each
+  strobe. The L-th strobe after the strobe that carries ``tim_bcr`` loads 0
+  instead of advancing, where L is ``CONTROL[13:8]`` (0 to 63). With L = 0
+  the ``tim_bcr`` strobe itself loads 0. A new ``tim_bcr`` restarts the
+  count.
+``ref6_prev``
+  the value that ``ref6`` held before the last strobe.
+``age_ref``
+  8 bits, of which the low 4 are used for ages. It advances on each strobe
+  and is cleared only by core reset.
+``cycle_now``
+  10-bit free-running core cycle count, the clock of entry keys.
+
+All three crossing counts stay at zero until ``core_ready`` rises, because
+strobes are ignored while the core is in reset or clearing. This keeps the
+empty bytes written by the post-reset clear at age 6 until the scrubber
+starts (see `Scrubber`_). ``ref6`` follows the timing block only after the
+first ``tim_bcr`` in any case.
+
+Each mapper accepts a hit by its 6-bit stamp:
+
+============================  ======================================
+stamp of the hit              result
+============================  ======================================
+equal to ``ref6``             stored stamp ``age_ref[3:0]``
+equal to ``ref6_prev`` only   stored stamp ``age_ref[3:0]`` - 1
+any other                     dropped, ``STAMP_DROPS`` of the plane
+============================  ======================================
+
+Stored stamps and all age arithmetic use ``age_ref``, which steps by one
+per crossing whatever ``tim_bcr`` does. The candidate carries the 6-bit stamp
+of its head hit. Accepting ``ref6_prev`` lets a hit of the previous crossing
+through across the step that ``tim_bcr`` makes.
+
+
+Road memory
+===========
+
+A road is 16 strips wide, and road r covers strips 8r to 8r+15. Strip s
+therefore lies in road s>>3 at offset s&7 and in road (s>>3)-1 at offset
+(s&7)+8. Strips 0 to 7 have one road only. The 1,024 roads are spread over 16
+banks with bank = road[3:0] and row = road[9:4], so the two roads of a hit
+always sit in adjacent banks.
+
+Each bank owns one ``fakeregfile_64x64`` (two ports, rclk and wclk, bit write
+mask) behind ``sram_road``. A memory word holds one road, byte p for plane p,
+with the stored stamp in bits [7:4] and the strip offset in bits [3:0].
+
+
+Queues and issue
+================
+
+A queue entry holds row, plane, offset, stored stamp, the 6-bit stamp and the
+accept cycle. Its key is (accept cycle, plane). Entries are ordered by key
+within a bank and across banks, comparing accept cycles modulo 1024 (a is
+later than b when (a-b) mod 1024 lies in 1 to 511) and then plane numbers.
+The two updates of one hit share a key, and no bank holds two entries with
+the same key.
+
+Each queue has ``BANK_QUEUE_DEPTH`` entries, 8 by default and 4 to 16
+accepted. A plane's hit enters only when both of its queues have room, and
+then both updates enter in the same cycle, the accept cycle. Otherwise the
+hit waits at the head of its FIFO. To prevent starvation, each bank has one
+reservation. The plane that has waited longest for a bank (ties go to a
+rotating plane index) reserves it, no other plane enters a reserved bank, and
+the reservation ends when that plane's hit enters.
+
+Each bank issues one group per cycle. A group is the head entry together with
+the other queued entries of the same row and stored stamp whose planes
+differ, provided no older queued entry has the same row and plane. All the
+group's bytes go out in one masked write. An entry whose stored stamp has age
+3 or more at issue (``age_ref[3:0]`` minus stored stamp, 4-bit) is dropped
+and counted in ``AGED_DROPS``.
+
+Memory timing. A group reads its row at one edge and writes it at a later
+edge, in the pipeline's write stage. A read whose data is older than a
+pending or same-edge write to the same row gets the written bytes forwarded
+in. Updates and scrub visits therefore take effect in issue order, and no
+result depends on the order in which rclk and wclk arrive at the macro. A
+track's eight hits cost one bank cycle when they arrive together.
+
+
+Window test and firing
+======================
+
+The age of a byte is ``age_ref[3:0]`` minus its stored stamp (4-bit). Only
+bytes of age 5 or less take part, so an empty or stale byte does not count.
+
+For the group's stored stamp S, each taking-part plane gives d, the stored
+stamp minus S as a signed 4-bit value. For window W = ``CONTROL[1:0]`` + 1,
+window position k in 0 to W-1 contains the plane when k-W+1 <= d <= k. A
+position qualifies when it contains at least three precision and two stereo
+planes. The road's strength is the largest plane count of a qualifying
+position, or 0 if none qualifies. The candidate's plane mask is the set of planes
+in the lowest position k that reaches that strength.
+
+The merged word (old row, forwarded bytes and the group's bytes) and the old
+word (without the group's bytes) are both tested against S. The bank fires
+only when the merged strength exceeds the old strength. Noise hits in a road
+that has already fired therefore fire nothing, and a late plane that raises
+the strength fires again.
+
+A candidate holds road (row*16 + bank), the head entry's 6-bit stamp, S, the
+mask, the strength, the offsets of the mask planes (zero elsewhere) and the
+head entry's key.
+
+With W = 4, an entry can issue at age 2 while a plane of the same track is
+three crossings older, at age 5. This is why bytes take part up to age 5 and
+not 4.
+
+
+Scrubber
+========
+
+Each bank's scrubber visits its rows in ascending order, wrapping, starting
+at row 0. A visit reads the row and rewrites each byte of age 6 or more as
+the empty byte (stored stamp ``age_ref`` - 6, offset 0). It goes through the
+same read, forward and write pipeline as an update group and costs one issue
+slot. A visit does not fire.
+
+Pacing. Each strobe adds 8 owed visits, so the 64 rows are covered every 8
+crossings. Visits use idle issue slots. When visits are owed and 10 or more
+cycles have passed since the last strobe, or when more than 8 are owed, the
+scrubber takes one issue slot in two from updates. Strobes are at least 26
+core cycles apart (25 ns bunch spacing), and the 8 visits of a strobe are
+issued within 24 cycles of it even when the bank has no idle slot, so a
+visit's read always falls in the crossing of the strobe that owed it.
+
+Wrap margin. Ages are 4-bit, so a byte whose true age reached 16 would read
+as age 0 and take part again. We keep all bytes below that:
+
+* A live byte left alone by a visit has age 5 at most. The next read of its
+  row comes 8 crossings later, at age 13 at most. The write of that visit can
+  land after the following strobe, so the byte reaches age 14 before it is
+  emptied.
+* An empty byte is written at age 6, is read again at age 14 and can reach
+  age 15 before the next write lands.
+
+The largest age ever reached is 14 for a live byte and 15 for an empty one.
+The bound needs each strobe's visits read within that strobe's crossing. A
+bank whose visits fell two strobes behind would let an empty byte reach age
+16 and count as live, which is why a stalled bank keeps scrubbing (see
+`Held candidate`_).
+
+After core reset each bank writes the empty byte (stored stamp 10, since
+``age_ref`` is 0) into all 64 rows, and the fitter writes zero into all 256
+words of each constant memory. ``core_ready`` rises when all of these are
+done. The scrubber's pacing starts with the first strobe after ``core_ready``,
+so the empty bytes of the clear follow the same bound.
+
+
+Bank cycle budget
+=================
+
+At the full lane rate the block accepts about 3 hits per core cycle, which is
+6 updates per cycle over 16 banks, or 0.375 of each bank's issue slots (less
+where a track's planes coalesce). The scrubber needs 8 visits per
+crossing of 26.6 cycles, 0.30 of the slots. Together they take about 0.68,
+and the rest absorbs bursts. In catch-up the scrubber takes at most one slot
+in two, so updates always keep at least half.
+
+
+Candidates, arbitration and release
+===================================
+
+Held candidate
+--------------
+
+Each bank has one held-candidate register with a ``released`` bit. A new
+candidate from the fire stage is held when the register is empty. If the
+register holds an unreleased candidate of the same road, the stronger one is
+kept, and the new one on a tie. In any other case the bank's pipeline stalls
+(``stalled`` = 1) until the register empties. No candidate is lost in a bank.
+
+A stall holds the issue of update groups only. The group whose candidate
+waits has already written its row, and scrub visits keep issuing, because a
+visit never fires and the wrap margin leaves no room for a bank to miss its
+visits for a crossing.
+
+Watermark
+---------
+
+Each bank reports a watermark ``wm``, the key of its oldest entry not yet
+tested, or (``cycle_now``, 0) when no entry is left untested. An entry
+dropped for age counts as tested. An entry whose group waits in a stalled
+fire stage also counts as tested.
+
+Arbiter
+-------
+
+In each cycle, for each bank b holding an unreleased candidate C with key K:
+
+* Neighbours are roads C.road-1 and C.road+1. Bank 15 row r neighbours bank 0
+  row r+1, and bank 0 row r neighbours bank 15 row r-1. Road 0 has no lower
+  neighbour and road 1023 no upper one.
+* If a neighbour bank holds an unreleased candidate D in the adjacent road,
+  and the stored stamps of C and D differ by less than W (4-bit modular
+  difference, in either direction), the weaker of the two is dropped. On
+  equal strength the higher road is dropped. Drops count in
+  ``CANDIDATES_DROPPED``.
+* C is released when both neighbour banks b-1 and b+1 (modulo 16) have
+  ``wm`` > K, and when each of the banks b-1, b and b+1 that is not stalled
+  has a ``wm`` cycle later than K's cycle + 4 (the straggler wait).
+* A candidate that loses a comparison is dropped, not released, even when its
+  release condition holds in the same cycle. A released candidate is not
+  dropped.
+
+All pairs are judged on the registers as they stand at the start of the
+cycle, and drops and releases take effect together at the next edge. The
+decision takes one cycle, so the next candidate of each bank meets its
+result.
+
+The key condition makes sure that the candidate from the other road of the
+same hits, which has the same key, has been tested before C leaves. The
+straggler wait lets a lane that arrives up to one lane period late (2.7 core
+cycles) raise a neighbouring or the same road before the weaker candidate
+leaves.
+
+The waiver towards a stalled bank is needed to avoid a deadlock. A stalled
+bank cannot test any entry behind its waiting candidate until its held
+candidate leaves. Two neighbouring stalled banks whose held candidates each
+waited for the other's watermark would therefore wait for good. With the
+watermark as a key and the straggler wait waived towards stalled banks, a
+held candidate only ever waits on a stalled neighbour whose held candidate
+has an older key, so waits cannot close a loop. The cost is that a late lane
+next to a stalled bank can still produce a second, stronger candidate after
+the first has left.
+
+Collector
+---------
+
+``cand_collect`` takes released candidates oldest first by key, one per
+cycle, and tells the bank with a take pulse, after which the bank empties its
+register at the next edge. Since the arbiter does not drop released candidates
+and the collector takes only released ones, a bank does not see a drop and a
+take for the same candidate. The collector is built as merge stages along
+the macro rows, so only two candidate buses reach the fitter. While
+``tim_enable`` is low, taken candidates are discarded and counted in
+``CANDIDATES_DISCARDED``. Hits are still written, so the road memory stays
+current.
+
+
+Fitter
+======
+
+The fitter reads the road's constant word from macro road[1:0] at address
+road[9:2] (fields in *Eure-MMT interface*). Offsets are in
+strips and results in 1/16 strip. Means use a reciprocal table indexed by the number of planes n in
+the set:
+
+.. code-block:: text
+
+   R[1] = 256   R[2] = 128   R[3] = 85   R[4] = 64
+   mean16(set) = (sum of the set's offsets * R[n]) >> 4     (0 for an empty set)
+
+Only planes in the candidate's mask are present.
+
+.. code-block:: text
+
+   position = base_pos + mean16(precision planes present)                 mod 2^16
+   slope    = ((mean16(planes 6, 7 present) - mean16(planes 0, 1 present))
+               * inv_lever) >>> 4                                         14 bits, signed
+   second   = base_second[12:0] + mean16(planes 2, 3 present)
+              - mean16(planes 4, 5 present)                               mod 2^13
+
+The inverse lever arm is chosen by the precision planes present:
+``inv_lever_all`` with all four, ``inv_lever_inner3`` when plane 0 or 1 is
+missing and ``inv_lever_outer3`` when plane 6 or 7 is missing. A candidate
+has at least three precision planes, so one of these always applies. The
+slope difference lies within +-240 and the lever arm below 256, so the
+shifted product fits 14 signed bits and the truncation loses nothing.
+
+Ring constant accesses take a constant macro's port in a cycle in which the
+fitter does not read that macro.
+
+
+Latency budget
+==============
+
+Core cycles for an isolated track, from its first lane edge to
+``cand_valid``:
+
+=======================================================================  ======
+step                                                                     cycles
+=======================================================================  ======
+capture, FIFO write at the first rising edge after the falling word           3
+Gray pointer synchronizer and FIFO read                                       4
+mapper                                                                        1
+crossbar into queue                                                           1
+issue, macro access, merge                                                    3
+window test and coincidence                                                   1
+arbiter release and collector                                                 3
+constants read                                                                2
+fit and output register                                                       3
+total (limit 24)                                                             21
+=======================================================================  ======
+
+The three spare cycles absorb straggling lanes (up to one lane period, 2.7
+cycles). Any stage added later must come out of this table.
+
+The straggler wait costs nothing for an isolated track whose neighbouring
+banks are idle. The update is accepted in cycle K, and issue, macro access,
+merge and the window test fill the four cycles after it, so the arbiter first
+sees the candidate in cycle K + 5 or later. The idle banks' watermark cycles
+are then at least K + 5, beyond K + 4, and the candidate is released in the
+first cycle the arbiter sees it.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 12 44
+
+   * - clock
+     - period
+     - source
+     - setup uncertainty
+     - sinks
+   * - core_clk
+     - 941.176 ps
+     - chip PLL
+     - 28 ps (3%)
+     - core logic, 16 road macros (rclk, wclk), 4 constant macros
+   * - rx_clk0 to rx_clk3
+     - 2.5 ns
+     - forwarded with lane n
+     - 50 ps
+     - capture flops on both edges, FIFO write side
+   * - ring_clk
+     - 10 ns
+     - register ring
+     - 300 ps
+     - ``ring_node``
+   * - scan_clk
+     - 10 ns
+     - shift mode, created on all six clock ports
+     - 300 ps
+     - every flop
+
+Hold uncertainty is 8 ps on all clocks. The lane clocks are asynchronous to
+core_clk and to each other, and ring_clk is asynchronous to all.
+
+All resets are active low, asserted asynchronously and released through
+``reset_sync`` (two ``DFFASRHQNx1`` stages) in their domains:
+``rst_core_n``, ``rst_ring_n`` and ``rst_rx0_n`` to ``rst_rx3_n``. Behind
+the synchronizers all functional flops use a synchronous reset, because no
+ASAP7 scan flop has a reset pin. A reset must therefore be held for at least
+four cycles of its clock with the clock running. A domain that needs another
+domain's reset level gets a ``reset_sync`` copy: the lane resets and
+the ring reset in core_clk, and ``core_ready`` in ring_clk.
+
+The port-visible effect of each reset is given in
+*Eure-MMT interface*. Inside, the resets work as follows.
+
+* Lane reset. The FIFO write pointers and the lane flops are reset by
+  ``rst_rxN_n``. The read pointers of the lane's FIFOs are held in reset by
+  the copy of the lane reset in core_clk, which asserts together with it. The
+  write side writes nothing until a ready flag from the read side has come
+  back through ``sync_cell``, so no Gray pointer jumps while the other side
+  samples it.
+* Core reset. The FIFO read pointers are not reset. While ``core_ready`` is
+  low, each read side steps one entry a cycle up to the synchronized write
+  pointer and discards what it passes. The lanes keep running and no pointer
+  jumps. Configuration lives in the core domain and is cleared.
+* Ring reset. It aborts the packet being received or sent, and nothing else.
+
+Ring requests cross to ``csr_core`` as a request toggle R (ring side) and an
+acknowledge toggle A (core side), with the request held on both sides. The
+core starts an access when sync(R) differs from A, ``core_ready`` is 1 and
+the synchronized ring reset is inactive, and sets A to the R value it started
+on when the access ends. While the synchronized ring reset is active and no
+access is in progress, A follows sync(R). On release of the core reset,
+``csr_core`` copies sync(R) into A before it looks for requests. On release
+of the ring reset, ``ring_node`` copies sync(A) into R. Neither reset can
+therefore replay an old request or start a false one.
+
+Crossings are the hit FIFOs (Gray pointers, data qualified by the
+synchronized pointer), the lane resets and the ready flags, the Gray lane
+counters, the request and acknowledge toggles with their held data, the
+``core_ready`` and ring reset levels, and the reset synchronizers. Each is
+bounded in the SDC by ``set_max_delay`` at the faster clock's period, with a
+reason.
+
+
+Modes and scan
+==============
+
+There are two modes. In ``func`` (the main mode) ``scan_en`` is held at 0.
+In ``shift`` ``scan_en`` is held at 1, all resets are held inactive and
+scan_clk runs at 100 MHz on all six clock ports. Capture is not a timed mode.
+
+We use 16 chains, stitched by the flow after global placement:
+
+============  ===============  =========================================
+chains        domain           estimated length
+============  ===============  =========================================
+0 to 10       core_clk         about 780 flops each, balanced
+11 to 14      rx_clk0 to 3     about 420 flops each
+15            ring_clk         about 250 flops
+============  ===============  =========================================
+
+The lengths are estimates from the planned 10,500 flops. The stitched counts
+are recorded with the runs. No chain crosses a clock domain, so the separate
+trees need no lockup latches, and no chain ends on the first stage of a
+synchronizer. Scan flops are ``SDFH``, and ``SDFL`` for the falling-edge
+capture flops. The reset synchronizers keep their asynchronous flops
+(``DFFASRHQNx1`` has no scan twin) and stay out of the chains. Clock gates
+are ``ICGx1`` cells with their test enable on ``scan_en``. A full load takes
+the longest chain, about 8 us at 100 MHz.
+
+Shift port budgets. The chip's test controller drives ``scan_in`` and
+samples ``scan_out`` on its copy of scan_clk, whose tree is not balanced
+against ours. Our port paths are short. The first or last chain flop sits
+near its pin, and even a path across the core (under 330 um with repeaters)
+takes well under 1 ns at SS. We therefore give the outside 40% of the period
+on each side:
+
+=============  ===========================  ======================
+port           budget                       measured from
+=============  ===========================  ======================
+``scan_in``    input delay, 0 to 4.0 ns     mean scan_clk arrival
+                                            at the chain registers
+``scan_out``   output delay, 0 to 4.0 ns    mean scan_clk arrival
+                                            at the chain registers
+=============  ===========================  ======================
+
+This leaves 6.0 ns, less 0.3 ns of uncertainty, for each of our port paths,
+more than five times what they need. The remaining fifth of the period
+covers the difference between the top's and our scan_clk insertion (ours is
+up to 350 ps on the core tree), so the top can put its scan sources and sinks
+anywhere on the die. With a minimum delay of 0, the top must not change
+``scan_in`` before our mean clock arrival, which a lockup latch or a
+falling-edge launch on its side provides.
+
+
+Floorplan
+=========
+
+The core is a 1.4:1 rectangle, wider than tall, sized for 56% utilization of
+standard cells and macros after synthesis. From the estimates:
+
+================================  ===============================  =========
+item                              size                             area um2
+================================  ===============================  =========
+standard cells                    estimate                         7,600
+16 x ``fakeregfile_64x64``        8.36 x 28.0 um each              3,745
+4 x ``fakeram_256x64``            16.72 x 42.0 um each             2,809
+total                                                              14,154
+core at 56%                       14,154 / 0.56                    25,275
+================================  ===============================  =========
+
+At 1.4:1 the height is sqrt(25,275 / 1.4) = 134.4 um and the width 188.1 um.
+We take 188 x 134 um, rounded to the row and site grid, which gives 56.2%.
+The macros fill 26% of the core, and the cells start at 41% of the area left
+to them. The first synthesis's cell area replaces the 7,600 um2 estimate,
+and the core it gives is recorded with the runs. The core is then frozen with
+the RTL.
+
+* West band, about 20 um wide. The four lane receivers in lane order, lane 0
+  northmost, each in its quarter of the edge. Capture flops sit within a few
+  microns of their pins, with the FIFO storage behind them.
+* Road macros in two rows of eight, along the north and south edges and
+  flush with them. The macro pins are all on one vertical edge (M4), so
+  macros are placed in facing pairs (MY and R0) around a 13 um channel. The
+  channel holds only each bank's macro input registers, read data capture
+  and hold buffers. The rest of each bank (issue, window test, coincidence,
+  scrubber, held candidate) is placed at the channel's mouth in the middle
+  band.
+* Middle band between the rows, 134 - 2 x 28 = 78 um tall. Mappers at the
+  west end, then the crossbar and the 16 queues packed together, the banks'
+  logic at the channel mouths above and below, and the arbiter and collector
+  towards the east.
+* East end. The four constant macros as a 2 x 2 block (2 x 16.72 + 12.6 =
+  46 um wide, 2 x 42 + 2 = 86 um tall) with their pins facing a central
+  channel that holds the fitter. The block stands against the east edge,
+  flush with the north edge, so the lower 48 um of the east edge carries the
+  candidate pins, with the output flops beside them and the fitter's channel
+  opening towards them.
+* South edge. Ring, timing block, reset, scan and core_clk pins.
+
+Width budget across the core:
+
+.. code-block:: text
+
+   20 (west band) + 8 x 8.36 (road macros) + 4 x 13 (channels) + 46 (constant block)
+   = 185 um of 188
+
+The rows cannot widen further. Each road channel is 13 x 28 = 364 um2. A pair
+of macros needs 284 input registers and 128 read capture flops (about
+150 um2 as ``SDFHx1``), and the hold buffers add 40 to 80 um2 at two to four
+small buffers per input. The channel is then 52 to 63% full, against a limit
+of 65% checked after global placement. More than four hold buffers per input
+would overfill it, which is why the macro clock pins are tapped early (see
+`Clock trees`_).
+
+Signals route on M1 to M7. Pins are on M4 on the west and east edges and on
+M5 on the south edge. The pin order is given in *Eure-MMT interface*.
+
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 rails on the rows, M5 and M6 straps over the core, and
+an M8 (horizontal) and M9 (vertical) mesh whose straps are the block's
+supply pins. M5 straps also cross the macros' horizontal M4 supply pins.
+Over the macro rows the M5 straps are placed so that at least three straps of
+each net cross each road macro. Vias between M6 and M7 and above use a cut
+pitch that keeps the deck's via spacing.
+
+The macro load is an estimate, because both macros have typical views only.
+The kit's Liberty charges 1.345 pJ on each edge of each macro clock pin,
+which is 5.7 mW per road macro (two clock pins) and 2.9 mW per constant
+macro at 1.0625 GHz. Sign-off adds 1.6 mW and 2.4 mW per macro on top. We
+keep this conservative sum, about 140 mW for the 20 macros (10 mA per road
+macro at 0.7 V), rather than 35 mW, and gate each macro clock pin with its
+port's enable through ``clock_gate``. The drop is judged on the sum.
+
+Static IR drop is judged at the typical corner (0.7 V), fed at the block's
+M9 supply pins, where the chip's grid lands on them. The 2% per rail (14 mV)
+is shared between the levels, because their drops add:
+
+==============================================  ==========  =======
+level                                           share       mV
+==============================================  ==========  =======
+block, fed at its M9 pins                       1.0%        7
+chip grid, from the bumps to the block's pins   1.0%        7
+==============================================  ==========  =======
+
+We also report the drop with feeds at a 50 um bump pitch, as an estimate for
+integration. All IR and power figures of this block are estimates, since they
+rest on the macros' typical views and on the macro power estimates.
+
+
+Clock trees
+===========
+
+core_clk has one tree, insertion at most 350 ps and skew at most 80 ps, with
+clock wires estimated on M5. The macro clock pins (through their clock gates)
+are disconnected before the tree is built and hung on the register tree
+afterwards, tapped about 50 ps ahead of the flops that drive the macro
+inputs. Each macro input is driven straight from a register in the channel.
+The macros' inputs need about 50 ps of hold at all corners (an estimate from
+the typical views, derated by 10% at sign-off). The early tap meets most of
+it with few buffers and leaves the full cycle for the logic ahead of those
+registers.
+
+Each rx_clkN gets a separate short tree from its pin. The 42 capture flops sit
+on one balanced level and the FIFO write side on a second branch, so that
+insertion at the capture flops stays under 150 ps and the spread of data
+delay minus clock delay across them stays under 50 ps, at SS and at FF. The
+pins hold data stable 300 ps either side of each edge. Against that the
+capture flop spends its setup or hold time, the 50 ps uncertainty and the
+offset between clock and data delay, which is at most 150 ps, so the tighter
+side keeps about 80 ps at worst. The per-lane report gives the real margin.
+
+ring_clk has a small separate tree. In shift mode scan_clk uses the same
+trees. SLVT cells stay under 32% of instances.
+
+
+Size
+====
+
+====================================  ===================
+unit                                  cells (estimate)
+====================================  ===================
+lane receivers and FIFOs              6,000
+mappers                               1,500
+crossbar and 16 queues at depth 8     18,000
+16 road banks with scrubbers          16,500
+collector and arbiter                 3,500
+fitter                                3,000
+ring node and control                 3,000
+total                                 51,500
+====================================  ===================
+
+About 10,500 of these are flops. The count is the synthesized logic count
+(buffers and ties aside). ``BANK_QUEUE_DEPTH`` is set after the first
+synthesis, within 4 to 16, to bring that count nearest 52,000. Layout then
+adds hold buffers at the macro inputs, the clock trees and repair buffers,
+about 8,000 to 15,000 instances.
+
+
+Verification
+============
+
+The Python reference model in ``model/`` is written from this specification
+and *Eure-MMT interface*, ahead of the RTL. The self-checking
+testbench ``eure_tb`` is written from these documents alone. All candidates
+of all runs are compared with the model. Test cases are written by
+``tests/gen_cases.py`` from the model into ``tests/cases/``:
+
+``NAME.hits.mem``
+  one line per hit, 12 hex digits ``CCCC P L SSSS DD``. CCCC is the crossing
+  index from the start of the run, P the plane, L an extra delay of that
+  hit's lane word in lane half-periods (0 to f, within its crossing), SSSS
+  the strip and DD is 00. In runs without ``tim_bcr`` the 6-bit stamp of a
+  hit of crossing c is c mod 64.
+``NAME.cands.mem``
+  one line per expected candidate, 18 hex digits, ``{1'b1, cand_data}``.
+``NAME.cfg``
+  key=value lines (W, L, strobe cycles), read by the generator and the bench.
+
+The bench selects a run with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - content
+   * - workload
+     - every lane word valid at the full rate, random tracks and noise
+       concentrated on a few banks. Prints ``hits_per_ns``, ``hits_lost`` and
+       ``loaded_latency_cycles``, and gives the activity for power.
+   * - latency
+     - isolated tracks, lane clock phases swept over a lane period. Prints
+       ``latency_cycles``.
+   * - burst
+     - many candidates waiting at once. Prints ``cand_per_cycle``.
+   * - windows
+     - W = 1 to 4, planes spread over W crossings, entries issued at age 2
+       with planes at age 5.
+   * - wrap_bcr
+     - more than 16 crossings of stamp wrap, ``tim_bcr`` under full traffic
+       after 3,564 strobes and at a random count, L swept, tracks on both
+       sides of it.
+   * - admission
+     - two planes, then all eight planes' heads, on one full bank for more
+       than 4 cycles. No plane's head waits more than 32 cycles (no candidate
+       forms in this run).
+   * - scrub_strobe
+     - scrub and update on one row, and a strobe while a hit of ref6 - 1
+       waits behind a scrub of its row.
+   * - adjacent
+     - candidates of adjacent roads released from banks with unequal
+       backlogs, the bank 15 to bank 0 boundary, and neighbouring banks
+       stalled on held candidates of one accept cycle.
+   * - resets
+     - each reset alone in mid-traffic after an odd number of ring accesses,
+       then an access in the first cycle after it ends. FIFO occupancy between
+       0 and 8 asserted on both sides, no entry read twice.
+   * - ring
+     - every register and constant over the ring, forwarding, bad commands,
+       a request while one is pending, then three- and four-plane tracks of
+       known slope against the loaded constants.
+   * - coalesce
+     - same-row updates on consecutive edges, coalescing order within one
+       plane (queue A, B, C of the review case, then a W = 1 track on the
+       row), FIFO overflow counting.
+   * - late_lane
+     - one lane delayed by up to a lane period, so a stronger neighbouring
+       candidate forms after the weaker one.
+
+The bench prints its results as ``FIGURE NAME VALUE`` lines, and sign-off
+reads them as ``bench_NAME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 52 16
+
+   * - figure
+     - run
+     - meaning
+     - bound
+   * - ``hits_per_ns``
+     - workload
+     - hits offered in a steady-state window of whole lane cycles, with every
+       lane word valid, and written to road memory, per ns of that window
+     - at least 3.2
+   * - ``hits_lost``
+     - workload
+     - hits offered at the pins and never written, over the whole run
+     - 0
+   * - ``latency_cycles``
+     - latency
+     - worst first-lane-edge to ``cand_valid`` delay of isolated tracks
+     - at most 24
+   * - ``cand_per_cycle``
+     - burst
+     - candidates leaving per cycle while several are waiting
+     - at least 1.0
+   * - ``loaded_latency_cycles``
+     - workload
+     - worst track latency under full load
+     - recorded
+
+The twelve runs together stay under 40 seconds. Further scripts cover what
+sign-off does not measure: the per-lane capture report (insertion, spread and
+margin against the pin window at SS and FF), core_clk skew and insertion,
+utilization, SLVT share, the scan shift simulation through all chains, a
+four-state simulation in which no control output is unknown after reset, and
+the floorplan and scan check run in CI after global placement
+(``flow/check_floorplan.py``).
