@@ -1,0 +1,245 @@
+// Register ring node: forwards packets, takes requests for this node to the core and answers them.
+module ring_node (
+  input  logic        clk,                   // ring_clk
+  input  logic        rst_n,                 // ring reset in clk
+
+  // ring
+  input  logic [7:0]  ring_in_data,
+  input  logic        ring_in_valid,
+  output logic [7:0]  ring_out_data,
+  output logic        ring_out_valid,
+
+  // request to the core
+  output logic        req_toggle,
+  output logic [7:0]  req_command,
+  output logic [15:0] req_address,
+  output logic [63:0] req_wdata,
+
+  // answer from the core
+  input  logic        ack_toggle,
+  input  logic [7:0]  ack_status,
+  input  logic [63:0] ack_rdata,
+  input  logic        core_ready
+);
+
+  localparam int LAST_BYTE = 11;
+
+  localparam logic [7:0] STATUS_NOT_READY = 8'h01;
+
+  typedef enum logic [1:0] {
+    NODE_IDLE,
+    NODE_WAIT,
+    NODE_RESPOND
+  } node_t;
+
+  // SYNCHRONIZERS
+  logic ack_sync;
+  logic ready_sync;
+
+  sync_cell #(.WIDTH(1)) u_ack_sync (
+    .clk (clk),
+    .d   (ack_toggle),
+    .q   (ack_sync)
+  );
+
+  sync_cell #(.WIDTH(1)) u_ready_sync (
+    .clk (clk),
+    .d   (core_ready),
+    .q   (ready_sync)
+  );
+
+  // INPUT REGISTER
+  logic [7:0] in_data;
+  logic       in_valid;
+  logic [3:0] in_index;                      // byte number of in_data within its packet
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_data <= '0;
+      in_valid <= 1'b0;
+      in_index <= '0;
+    end
+    else begin
+      in_data <= ring_in_data;
+      in_valid <= ring_in_valid;
+      in_index <= (in_valid && in_index != 4'(LAST_BYTE)) ? in_index + 4'd1 : 4'd0;
+    end
+  end
+
+  // PACKET CLASS
+  node_t      state;
+  logic       tx_active;
+  logic       head;
+  logic       head_local;
+  logic       forward;
+  logic       forward_packet;
+  logic       local_packet;
+  logic       request_done;
+  logic [7:0] forward_byte;
+
+  assign head = in_valid && in_index == 4'd0;
+  assign head_local = !in_data[7] && in_data[6:0] == 7'd0;
+  assign forward = in_valid && !tx_active && (head ? !head_local : forward_packet);
+  assign forward_byte = (head && !in_data[7]) ? {1'b0, in_data[6:0] - 7'd1} : in_data;
+
+  // A packet that meets an outgoing response is not forwarded, and a request for
+  // this node is taken only while no other is pending.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_packet <= 1'b0;
+      local_packet <= 1'b0;
+    end
+    else if (!in_valid) begin
+      forward_packet <= 1'b0;
+      local_packet <= 1'b0;
+    end
+    else if (head) begin
+      forward_packet <= !head_local && !tx_active;
+      local_packet <= head_local && state == NODE_IDLE;
+    end
+    else if (tx_active) begin
+      forward_packet <= 1'b0;
+    end
+  end
+
+  // HELD REQUEST
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_command <= '0;
+      req_address <= '0;
+      req_wdata <= '0;
+    end
+    else if (in_valid && local_packet && state == NODE_IDLE) begin
+      case (in_index)
+        4'd1: req_command <= in_data;
+        4'd2: req_address[15:8] <= in_data;
+        4'd3: req_address[7:0] <= in_data;
+        default: req_wdata <= {req_wdata[55:0], in_data};
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_done <= 1'b0;
+    end
+    else begin
+      request_done <= in_valid && local_packet && state == NODE_IDLE && in_index == 4'(LAST_BYTE);
+    end
+  end
+
+  // HANDSHAKE
+  // The toggle is cleared in reset and then copies the synchronized acknowledge, which
+  // follows it while this node is in reset, so that no false request is seen by the core.
+  logic        started;
+  logic [7:0]  resp_status;
+  logic [63:0] resp_data;
+  logic        tx_start;
+  logic [3:0]  tx_index;
+
+  assign tx_start = state == NODE_RESPOND && !tx_active && !in_valid && !ring_in_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      req_toggle <= 1'b0;
+      state <= NODE_IDLE;
+      resp_status <= '0;
+      resp_data <= '0;
+    end
+    else begin
+      started <= 1'b1;
+      if (!started) begin
+        req_toggle <= ack_sync;
+      end
+      case (state)
+        NODE_IDLE: begin
+          if (request_done && started) begin
+            if (ready_sync) begin
+              req_toggle <= !req_toggle;
+              state <= NODE_WAIT;
+            end
+            else begin
+              resp_status <= STATUS_NOT_READY;
+              resp_data <= '0;
+              state <= NODE_RESPOND;
+            end
+          end
+        end
+        NODE_WAIT: begin
+          if (!ready_sync) begin
+            resp_status <= STATUS_NOT_READY;
+            resp_data <= '0;
+            state <= NODE_RESPOND;
+          end
+          else if (ack_sync == req_toggle) begin
+            resp_status <= ack_status;
+            resp_data <= ack_rdata;
+            state <= NODE_RESPOND;
+          end
+        end
+        default: begin
+          if (tx_active && tx_index == 4'(LAST_BYTE)) begin
+            state <= NODE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // RESPONSE
+  logic [7:0] tx_byte;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_active <= 1'b0;
+      tx_index <= '0;
+    end
+    else if (tx_start) begin
+      tx_active <= 1'b1;
+      tx_index <= '0;
+    end
+    else if (tx_active) begin
+      tx_active <= (tx_index != 4'(LAST_BYTE));
+      tx_index <= tx_index + 4'd1;
+    end
+  end
+
+  always_comb begin
+    case (tx_index)
+      4'd0: tx_byte = 8'h80;
+      4'd1: tx_byte = resp_status;
+      4'd2: tx_byte = req_address[15:8];
+      4'd3: tx_byte = req_address[7:0];
+      4'd4: tx_byte = resp_data[63:56];
+      4'd5: tx_byte = resp_data[55:48];
+      4'd6: tx_byte = resp_data[47:40];
+      4'd7: tx_byte = resp_data[39:32];
+      4'd8: tx_byte = resp_data[31:24];
+      4'd9: tx_byte = resp_data[23:16];
+      4'd10: tx_byte = resp_data[15:8];
+      default: tx_byte = resp_data[7:0];
+    endcase
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_out_data <= '0;
+      ring_out_valid <= 1'b0;
+    end
+    else if (tx_active) begin
+      ring_out_data <= tx_byte;
+      ring_out_valid <= 1'b1;
+    end
+    else if (forward) begin
+      ring_out_data <= forward_byte;
+      ring_out_valid <= 1'b1;
+    end
+    else begin
+      ring_out_data <= '0;
+      ring_out_valid <= 1'b0;
+    end
+  end
+
+endmodule

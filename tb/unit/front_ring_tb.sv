@@ -1,0 +1,654 @@
+module front_ring_tb;
+  import eure_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic ring_clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic ring_rst_n;
+  logic ring_core_rst_n;
+  logic core_rst_n;
+
+  always #5 ring_clk = ~ring_clk;
+
+  initial begin
+    #0.2;
+    forever #0.470588 core_clk = ~core_clk;
+  end
+
+  reset_sync u_ring_reset (
+    .clk      (ring_clk),
+    .rst_in_n (rst_ring_n),
+    .rst_n    (ring_rst_n)
+  );
+
+  reset_sync u_ring_core_reset (
+    .clk      (core_clk),
+    .rst_in_n (rst_ring_n),
+    .rst_n    (ring_core_rst_n)
+  );
+
+  reset_sync u_core_reset (
+    .clk      (core_clk),
+    .rst_in_n (rst_core_n),
+    .rst_n    (core_rst_n)
+  );
+
+  // DEVICE
+  logic [7:0]       ring_in_data = '0;
+  logic             ring_in_valid = 1'b0;
+  logic [7:0]       ring_out_data;
+  logic             ring_out_valid;
+  logic             req_toggle;
+  logic [7:0]       req_command;
+  logic [15:0]      req_address;
+  logic [63:0]      req_wdata;
+  logic             ack_toggle;
+  logic [7:0]       ack_status;
+  logic [63:0]      ack_rdata;
+  logic             core_ready;
+
+  logic             tim_strobe = 1'b0;
+  logic             tim_bcr = 1'b0;
+  logic             tim_enable = 1'b0;
+  logic [5:0]       ref6;
+  logic [5:0]       ref6_prev;
+  logic [7:0]       age_ref;
+  cycle_t           cycle_now;
+  logic [1:0]       window_m1;
+  logic             tim_enable_q;
+
+  logic [7:0]       stamp_drop = '0;
+  logic [7:0]       hit_accepted = '0;
+  logic [7:0]       drain_drop = '0;
+  logic [15:0][3:0] updates_written = '0;
+  logic [15:0][3:0] aged_drops = '0;
+  logic             cand_sent = 1'b0;
+  logic             cand_discarded = 1'b0;
+  logic [15:0]      cand_dropped = '0;
+  logic             banks_clear_done;
+  logic             const_clear_done;
+  logic [3:0][7:0]  frame_errors_gray = '0;
+  logic [3:0][7:0]  fifo_overflows_gray = '0;
+
+  logic             const_req;
+  logic             const_we;
+  logic [9:0]       const_road;
+  logic [63:0]      const_wdata;
+  logic             const_ack;
+  logic [63:0]      const_rdata;
+
+  ring_node u_ring (
+    .clk            (ring_clk),
+    .rst_n          (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .req_toggle     (req_toggle),
+    .req_command    (req_command),
+    .req_address    (req_address),
+    .req_wdata      (req_wdata),
+    .ack_toggle     (ack_toggle),
+    .ack_status     (ack_status),
+    .ack_rdata      (ack_rdata),
+    .core_ready     (core_ready)
+  );
+
+  csr_core u_csr (
+    .clk                 (core_clk),
+    .rst_n               (core_rst_n),
+    .ring_rst_n          (ring_core_rst_n),
+    .tim_strobe          (tim_strobe),
+    .tim_bcr             (tim_bcr),
+    .tim_enable          (tim_enable),
+    .core_ready          (core_ready),
+    .ref6                (ref6),
+    .ref6_prev           (ref6_prev),
+    .age_ref             (age_ref),
+    .cycle_now           (cycle_now),
+    .window_m1           (window_m1),
+    .tim_enable_q        (tim_enable_q),
+    .stamp_drop          (stamp_drop),
+    .hit_accepted        (hit_accepted),
+    .drain_drop          (drain_drop),
+    .updates_written     (updates_written),
+    .aged_drops          (aged_drops),
+    .cand_sent           (cand_sent),
+    .cand_discarded      (cand_discarded),
+    .cand_dropped        (cand_dropped),
+    .banks_clear_done    (banks_clear_done),
+    .const_clear_done    (const_clear_done),
+    .frame_errors_gray   (frame_errors_gray),
+    .fifo_overflows_gray (fifo_overflows_gray),
+    .const_req           (const_req),
+    .const_we            (const_we),
+    .const_road          (const_road),
+    .const_wdata         (const_wdata),
+    .const_ack           (const_ack),
+    .const_rdata         (const_rdata),
+    .req_toggle          (req_toggle),
+    .req_command         (req_command),
+    .req_address         (req_address),
+    .req_wdata           (req_wdata),
+    .ack_toggle          (ack_toggle),
+    .ack_status          (ack_status),
+    .ack_rdata           (ack_rdata)
+  );
+
+  int errors = 0;
+
+  task automatic fail(string what);
+    $display("FAIL at %0t: %s", $realtime, what);
+    errors++;
+  endtask
+
+  // CLEAR AND CONSTANT PORT STAND-INS
+  // The memory clear ends 256 cycles after the core reset, and the constant port
+  // answers after a programmable number of cycles.
+  int          clear_count;
+  int          const_delay = 3;
+  int          const_wait;
+  logic [63:0] const_store [1024];
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      clear_count <= 256;
+      banks_clear_done <= 1'b0;
+      const_clear_done <= 1'b0;
+    end
+    else if (clear_count != 0) begin
+      clear_count <= clear_count - 1;
+    end
+    else begin
+      banks_clear_done <= 1'b1;
+      const_clear_done <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    const_ack <= 1'b0;
+    if (!core_rst_n) begin
+      const_wait <= 0;
+      for (int i = 0; i < 1024; i++) begin
+        const_store[i] <= '0;
+      end
+    end
+    else if (const_req && !const_ack) begin
+      if (const_wait < const_delay) begin
+        const_wait <= const_wait + 1;
+      end
+      else begin
+        const_wait <= 0;
+        const_ack <= 1'b1;
+        if (const_we) begin
+          const_store[const_road] <= const_wdata;
+        end
+        else begin
+          const_rdata <= const_store[const_road];
+        end
+      end
+    end
+  end
+
+  // core accesses, counted where the register block leaves its idle state
+  int   accesses = 0;
+  logic was_idle = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (was_idle && 3'(u_csr.access_state) != 3'd0) begin
+      accesses++;
+    end
+    was_idle = (3'(u_csr.access_state) == 3'd0);
+  end
+
+  // RING DRIVER
+  // Bytes are driven on the falling edge, so they are stable at the rising edge.
+  typedef logic [7:0] packet_t [12];
+
+  int input_cycle [12];
+  int ring_cycle = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+  end
+
+  task automatic send(packet_t packet, int cut_after = 12);
+    for (int i = 0; i < 12; i++) begin
+      @(negedge ring_clk);
+      if (i < cut_after) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = packet[i];
+        input_cycle[i] = ring_cycle + 1;
+      end
+      else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  function automatic packet_t request(logic [6:0] hop, logic [7:0] command, logic [15:0] address, logic [63:0] data);
+    packet_t packet;
+    packet[0] = {1'b0, hop};
+    packet[1] = command;
+    packet[2] = address[15:8];
+    packet[3] = address[7:0];
+    for (int i = 0; i < 8; i++) begin
+      packet[4 + i] = data[63 - 8*i -: 8];
+    end
+    return packet;
+  endfunction
+
+  // RING MONITOR
+  packet_t out_packets [$];
+  int      out_first_cycle [$];
+  packet_t collecting;
+  int      collected = 0;
+  int      first_cycle;
+  logic    allow_gaps = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid) begin
+      if (collected == 0) begin
+        first_cycle = ring_cycle;
+      end
+      collecting[collected] = ring_out_data;
+      collected++;
+      if (collected == 12) begin
+        out_packets.push_back(collecting);
+        out_first_cycle.push_back(first_cycle);
+        collected = 0;
+      end
+    end
+    else begin
+      if (collected != 0 && !allow_gaps) begin
+        fail($sformatf("ring output gap after %0d bytes", collected));
+      end
+      collected = 0;
+    end
+  end
+
+  task automatic expect_packet(packet_t expected, string what, int timeout_cycles = 300);
+    int waited;
+    waited = 0;
+    while (out_packets.size() == 0 && waited < timeout_cycles) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (out_packets.size() == 0) begin
+      fail($sformatf("%s: no packet", what));
+      return;
+    end
+    begin
+      packet_t seen;
+      seen = out_packets[0];
+      out_packets.delete(0);
+      out_first_cycle.delete(0);
+      for (int i = 0; i < 12; i++) begin
+        if (seen[i] !== expected[i]) begin
+          fail($sformatf("%s: byte %0d is %h, expected %h", what, i, seen[i], expected[i]));
+        end
+      end
+    end
+  endtask
+
+  task automatic expect_silence(string what, int cycles = 100);
+    repeat (cycles) @(posedge ring_clk);
+    if (out_packets.size() != 0 || collected != 0) begin
+      fail($sformatf("%s: unexpected packet", what));
+      out_packets.delete();
+      out_first_cycle.delete();
+    end
+  endtask
+
+  task automatic check_transit(string what);
+    int waited;
+    waited = 0;
+    while (out_packets.size() == 0 && waited < 20) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (out_packets.size() == 0) begin
+      fail($sformatf("%s: not forwarded", what));
+    end
+    else if (out_first_cycle[0] != input_cycle[0] + 2) begin
+      fail($sformatf("%s: %0d cycles in transit", what, out_first_cycle[0] - input_cycle[0]));
+    end
+  endtask
+
+  function automatic packet_t response(logic [7:0] status, logic [15:0] address, logic [63:0] data);
+    packet_t packet;
+    packet = request(7'd0, status, address, data);
+    packet[0] = 8'h80;
+    return packet;
+  endfunction
+
+  // one register access with its answer
+  task automatic access(logic [7:0] command, logic [15:0] address, logic [63:0] data, logic [7:0] status, logic [63:0] answer, string what);
+    send(request(7'd0, command, address, data));
+    expect_packet(response(status, address, answer), what);
+  endtask
+
+  task automatic read_expect(logic [15:0] address, logic [31:0] value, string what);
+    access(8'h02, address, 64'd0, 8'h00, {32'd0, value}, what);
+  endtask
+
+  function automatic logic [7:0] to_gray(logic [7:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Strobes come every 26 core cycles, the bunch spacing.
+  task automatic strobe(logic bcr);
+    @(negedge core_clk);
+    tim_strobe = 1'b1;
+    tim_bcr = bcr;
+    @(negedge core_clk);
+    tim_strobe = 1'b0;
+    tim_bcr = 1'b0;
+    core_cycles(25);
+  endtask
+
+  // TEST SEQUENCE
+  initial begin
+    int expected_ref6;
+    int count;
+    int hits_total;
+    int updates_total;
+    int aged_total;
+    int dropped_total;
+    int drains_total;
+    int stamp_total [8];
+    int accesses_before;
+
+    repeat (4) @(posedge ring_clk);
+    rst_ring_n = 1'b1;
+    rst_core_n = 1'b1;
+
+    // no control output is unknown once the resets have acted
+    wait (ring_rst_n && core_rst_n);
+    repeat (4) @(posedge ring_clk);
+    if ($isunknown({ring_out_valid, req_toggle, ack_toggle, core_ready, const_req, ack_status, ref6, age_ref, cycle_now, window_m1})) begin
+      fail("control output unknown after reset");
+    end
+
+    // a request while the core clears its memories is answered as not ready
+    @(negedge ring_clk);
+    access(8'h02, 16'h000, 64'd0, 8'h01, 64'd0, "read during clear");
+    wait (core_ready);
+    repeat (4) @(posedge ring_clk);
+
+    // forwarding: requests lose one hop, responses pass unchanged, two cycles in transit
+    begin
+      packet_t packet;
+      packet = request(7'd3, 8'h02, 16'h0123, 64'h1122_3344_5566_7788);
+      send(packet);
+      packet[0] = 8'h02;
+      check_transit("request");
+      expect_packet(packet, "forward request");
+      packet = response(8'h00, 16'h0456, 64'h0102_0304_0506_0708);
+      packet[0] = 8'h85;
+      send(packet);
+      check_transit("response");
+      expect_packet(packet, "forward response");
+      if (accesses != 0) begin
+        fail("a forwarded packet reached the core");
+      end
+    end
+
+    // registers
+    read_expect(16'h000, 32'h4555_4d31, "ID");
+    access(8'h01, 16'h001, 64'hffff_ffff_ffff_2a03, 8'h00, 64'hffff_ffff_ffff_2a03, "CONTROL write");
+    read_expect(16'h001, 32'h0000_2a03, "CONTROL read");
+    if (window_m1 != 2'd3) begin
+      fail("window_m1 does not follow CONTROL");
+    end
+    access(8'h01, 16'h000, 64'd5, 8'h02, 64'd0, "write to ID");
+    access(8'h02, 16'h004, 64'd0, 8'h02, 64'd0, "read of a hole");
+    access(8'h02, 16'h100, 64'd0, 8'h02, 64'd0, "read above the map");
+    access(8'h07, 16'h001, 64'd0, 8'h02, 64'd0, "unknown command");
+    tim_enable = 1'b1;
+    core_cycles(4);
+    read_expect(16'h002, 32'h3, "STATUS");
+
+    // constants, with a slow port
+    const_delay = 40;
+    access(8'h03, 16'd517, 64'hfeed_0123_4567_89ab, 8'h00, 64'hfeed_0123_4567_89ab, "constant write");
+    access(8'h04, 16'd517, 64'd0, 8'h00, 64'hfeed_0123_4567_89ab, "constant read");
+    access(8'h04, 16'd1024, 64'd0, 8'h02, 64'd0, "constant read above the roads");
+    const_delay = 3;
+
+    // a second request while the first is pending gets no answer
+    begin
+      packet_t first;
+      packet_t second;
+      first = request(7'd0, 8'h02, 16'h000, 64'd0);
+      second = request(7'd0, 8'h01, 16'h001, 64'h0000_0000_0000_0101);
+      fork
+        begin
+          send(first);
+          send(second);
+        end
+      join
+      expect_packet(response(8'h00, 16'h000, 64'h4555_4d31), "first of two");
+      expect_silence("second of two");
+      read_expect(16'h001, 32'h0000_2a03, "CONTROL after the dropped request");
+    end
+
+    // counters
+    for (int p = 0; p < 8; p++) begin
+      stamp_total[p] = 0;
+    end
+    hits_total = 0;
+    updates_total = 0;
+    aged_total = 0;
+    dropped_total = 0;
+    drains_total = 0;
+    count = 0;
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(negedge core_clk);
+      stamp_drop = 8'($urandom);
+      hit_accepted = 8'($urandom);
+      drain_drop = 8'($urandom);
+      cand_dropped = 16'($urandom);
+      cand_sent = 1'($urandom);
+      for (int b = 0; b < 16; b++) begin
+        updates_written[b] = 4'($urandom_range(8));
+        aged_drops[b] = 4'($urandom_range(2));
+        updates_total += int'(updates_written[b]);
+        aged_total += int'(aged_drops[b]);
+      end
+      for (int p = 0; p < 8; p++) begin
+        stamp_total[p] += int'(stamp_drop[p]);
+        hits_total += int'(hit_accepted[p]);
+        drains_total += int'(drain_drop[p]);
+      end
+      for (int b = 0; b < 16; b++) begin
+        dropped_total += int'(cand_dropped[b]);
+      end
+      count += int'(cand_sent);
+    end
+    @(negedge core_clk);
+    stamp_drop = '0;
+    hit_accepted = '0;
+    drain_drop = '0;
+    cand_dropped = '0;
+    cand_sent = 1'b0;
+    updates_written = '0;
+    aged_drops = '0;
+    frame_errors_gray[2] = to_gray(8'd37);
+    fifo_overflows_gray[1] = to_gray(8'd200);
+    core_cycles(8);
+    read_expect(16'h020, 32'(hits_total), "HITS_ACCEPTED");
+    read_expect(16'h021, 32'(updates_total), "UPDATES_WRITTEN");
+    read_expect(16'h022, 32'(aged_total), "AGED_DROPS");
+    read_expect(16'h025, 32'(drains_total), "DRAIN_DROPS");
+    read_expect(16'h026, 32'(dropped_total), "CANDIDATES_DROPPED");
+    read_expect(16'h01b, 32'(stamp_total[3]), "STAMP_DROPS plane 3");
+    read_expect(16'h012, 32'd37, "FRAME_ERRORS lane 2");
+    read_expect(16'h015, 32'd200, "FIFO_OVERFLOWS lane 1");
+    read_expect(16'h023, 32'(count), "CANDIDATES_SENT");
+    read_expect(16'h024, 32'd0, "CANDIDATES_DISCARDED");
+
+    // crossing numbers: bcr latency 2 clears ref6 on the second strobe after tim_bcr
+    access(8'h01, 16'h001, 64'h0000_0000_0000_0200, 8'h00, 64'h0000_0000_0000_0200, "bcr latency 2");
+    for (int i = 0; i < 5; i++) begin
+      strobe(1'b0);
+    end
+    expected_ref6 = int'(ref6);
+    if (age_ref != 8'd5) begin
+      fail($sformatf("age_ref %0d after five strobes", age_ref));
+    end
+    strobe(1'b1);
+    if (int'(ref6) != expected_ref6 + 1) begin
+      fail("ref6 did not advance on the tim_bcr strobe");
+    end
+    strobe(1'b0);
+    if (int'(ref6) != expected_ref6 + 2 || int'(ref6_prev) != expected_ref6 + 1) begin
+      fail("ref6 did not advance on the first strobe after tim_bcr");
+    end
+    strobe(1'b0);
+    if (ref6 != 6'd0 || int'(ref6_prev) != expected_ref6 + 2) begin
+      fail($sformatf("ref6 %0d, ref6_prev %0d after the latency", ref6, ref6_prev));
+    end
+    strobe(1'b0);
+    if (ref6 != 6'd1 || age_ref != 8'd9) begin
+      fail("crossing numbers after the clear");
+    end
+    read_expect(16'h003, {16'd0, 8'd9, 8'd1}, "CROSSING");
+    access(8'h01, 16'h001, 64'h0000_0000_0000_0000, 8'h00, 64'h0, "bcr latency 0");
+    strobe(1'b1);
+    if (ref6 != 6'd0 || ref6_prev != 6'd1) begin
+      fail("latency 0 did not clear ref6 on the tim_bcr strobe");
+    end
+
+    // CORE RESET ALONE
+    // After an odd number of accesses both toggles are set. The core reset must
+    // neither replay the last write nor answer from a core that is not ready.
+    access(8'h01, 16'h001, 64'h0000_0000_0000_0003, 8'h00, 64'h3, "CONTROL before the core reset");
+    if (req_toggle != 1'b1 && ack_toggle != req_toggle) begin
+      fail("toggles do not match after the write");
+    end
+    accesses_before = accesses;
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    core_cycles(5);
+    rst_core_n = 1'b1;
+    wait (core_rst_n);
+    @(negedge ring_clk);
+    access(8'h02, 16'h001, 64'd0, 8'h01, 64'd0, "first ring cycle after the core reset");
+    wait (core_ready);
+    if (accesses != accesses_before) begin
+      fail("the core reset started an access");
+    end
+    read_expect(16'h001, 32'd0, "CONTROL after the core reset");
+    for (int a = 32'h020; a <= 32'h026; a++) begin
+      read_expect(16'(a), 32'd0, $sformatf("counter %h after the core reset", a));
+    end
+    read_expect(16'h000, 32'h4555_4d31, "ID after the core reset");
+
+    // CORE RESET DURING AN ACCESS
+    const_delay = 200;
+    fork
+      send(request(7'd0, 8'h03, 16'd9, 64'h99));
+      begin
+        wait (const_req);
+        core_cycles(20);
+        rst_core_n = 1'b0;
+        core_cycles(3);
+        rst_core_n = 1'b1;
+      end
+    join
+    expect_packet(response(8'h01, 16'd9, 64'd0), "access cut by the core reset");
+    const_delay = 3;
+    wait (core_ready);
+    access(8'h04, 16'd9, 64'd0, 8'h00, 64'd0, "constant after the cut access");
+
+    // RING RESET ALONE
+    // An odd number of accesses, then a ring reset in the middle of a request: the
+    // request is lost, nothing is replayed and the first request after it works.
+    access(8'h01, 16'h001, 64'h0000_0000_0000_0001, 8'h00, 64'h1, "CONTROL before the ring reset");
+    accesses_before = accesses;
+    fork
+      send(request(7'd0, 8'h01, 16'h001, 64'h0000_0000_0000_0002), 7);
+      begin
+        repeat (4) @(negedge ring_clk);
+        rst_ring_n = 1'b0;
+        repeat (3) @(negedge ring_clk);
+        rst_ring_n = 1'b1;
+      end
+    join
+    wait (ring_rst_n);
+    @(negedge ring_clk);
+    read_expect(16'h001, 32'd1, "first ring cycle after the ring reset");
+    if (accesses != accesses_before + 1) begin
+      fail($sformatf("%0d core accesses across the ring reset, expected 1", accesses - accesses_before));
+    end
+
+    // ring reset while the core is in a long access
+    access(8'h01, 16'h001, 64'h0000_0000_0000_0002, 8'h00, 64'h2, "CONTROL before the long access");
+    const_delay = 300;
+    accesses_before = accesses;
+    fork
+      send(request(7'd0, 8'h03, 16'd44, 64'h4444));
+      begin
+        wait (const_req);
+        repeat (2) @(negedge ring_clk);
+        rst_ring_n = 1'b0;
+        repeat (3) @(negedge ring_clk);
+        rst_ring_n = 1'b1;
+      end
+    join
+    expect_silence("long access cut by the ring reset", 100);
+    const_delay = 3;
+    read_expect(16'h001, 32'd2, "CONTROL after the ring reset during an access");
+    access(8'h04, 16'd44, 64'd0, 8'h00, 64'h4444, "constant written across the ring reset");
+    if (accesses != accesses_before + 3) begin
+      fail($sformatf("%0d core accesses for 3 requests across the ring reset", accesses - accesses_before));
+    end
+
+    // ring reset while a response is being sent
+    allow_gaps = 1'b1;
+    fork
+      send(request(7'd0, 8'h02, 16'h000, 64'd0));
+      begin
+        wait (ring_out_valid);
+        repeat (3) @(negedge ring_clk);
+        rst_ring_n = 1'b0;
+        @(negedge ring_clk);
+        rst_ring_n = 1'b1;
+      end
+    join
+    repeat (4) @(posedge ring_clk);
+    collected = 0;
+    out_packets.delete();
+    out_first_cycle.delete();
+    allow_gaps = 1'b0;
+    wait (ring_rst_n);
+    @(negedge ring_clk);
+    read_expect(16'h000, 32'h4555_4d31, "read after a cut response");
+
+    if (errors == 0) begin
+      $display("PASS front_ring_tb");
+    end
+    else begin
+      $fatal(1, "FAIL front_ring_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #400000;
+    $fatal(1, "FAIL front_ring_tb: watchdog");
+  end
+
+endmodule
