@@ -1,0 +1,53 @@
+export PROJECT_DIR     := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export DESIGN_NAME      = eure_mmt
+export DESIGN_NICKNAME  = eure_mmt
+export PLATFORM         = asap7
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/eure_mmt.v
+export SDC_FILE           ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# LIBRARIES
+# LVT comes first, so taps, ties, fillers and the flow's own hold buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+MACRO_LEF_DIR = $(PLATFORM_DIR)/lef
+export MACRO_LIBS      = $(MACRO_LIB_DIR)/fakeregfile_64x64.lib $(MACRO_LIB_DIR)/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeregfile_64x64.lef $(MACRO_LEF_DIR)/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# The macros have a typical view only, so both corners read the same one.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# Core of 1.4:1 at 56% of cells and macros after synthesis:
+# (15,522 um2 of cells + 6,554 um2 of macros) / 0.56 = 39,421 um2, so 234.9 x 167.8 um.
+# The height is taken to 624 rows (168.48 um), a whole number of 2.16 um steps, so that
+# the rows and the 0.048 um pin tracks of the macros meet at both edges, which gives
+# 235.872 um of width and 55.6%. The die adds 2.16 um on each side.
+export CORE_AREA = 2.16 2.16 238.032 170.64
+export DIE_AREA  = 0 0 240.192 172.8
+
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+
+# PLACEMENT
+export PLACE_DENSITY                = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl

@@ -1,0 +1,114 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set die_lx [expr {[$die xMin] / double($dbu)}]
+set die_ly [expr {[$die yMin] / double($dbu)}]
+
+# MACRO EXTENTS
+# Pins stay off the stretches of edge that macros cover.
+set road_lx 1e9
+set road_ux -1e9
+set const_ly 1e9
+set const_uy -1e9
+set channel_starts {}
+set channel_ends {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  set lx [expr {[$box xMin] / double($dbu)}]
+  set ly [expr {[$box yMin] / double($dbu)}]
+  set ux [expr {[$box xMax] / double($dbu)}]
+  set uy [expr {[$box yMax] / double($dbu)}]
+  if {$master eq "fakeregfile_64x64"} {
+    set road_lx [expr {min($road_lx, $lx)}]
+    set road_ux [expr {max($road_ux, $ux)}]
+    if {$uy < ($core_ly + $core_uy) / 2} {
+      if {[$inst getOrient] eq "MY"} {
+        lappend channel_starts $ux
+      } else {
+        lappend channel_ends $lx
+      }
+    }
+  } elseif {$master eq "fakeram_256x64"} {
+    set const_ly [expr {min($const_ly, $ly)}]
+    set const_uy [expr {max($const_uy, $uy)}]
+  }
+}
+
+# LANES
+# West edge, lane 0 northmost. Each lane takes a quarter of the edge, with its
+# forwarded clock between data bits 10 and 9 so that the 21 capture pins sit
+# evenly round it.
+set lane_pitch 1.08
+set lane_span [expr {($core_uy - $core_ly) / 4}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set order {}
+  for {set bit 19} {$bit >= 10} {incr bit -1} {
+    lappend order "lane${lane}_data\[$bit\]"
+  }
+  lappend order rx_clk$lane
+  for {set bit 9} {$bit >= 0} {incr bit -1} {
+    lappend order "lane${lane}_data\[$bit\]"
+  }
+  lappend order lane${lane}_frame
+  set middle [expr {$core_uy - ($lane + 0.5) * $lane_span}]
+  set top [expr {$middle + ([llength $order] - 1) / 2.0 * $lane_pitch}]
+  set index 0
+  foreach pin $order {
+    place_pin -pin_name $pin -layer M4 -location [list $die_lx [expr {$top - $index * $lane_pitch}]] \
+      -force_to_die_boundary
+    incr index
+  }
+}
+
+# CORE CLOCK
+# South edge, at the foot of the road channel nearest the middle of the core.
+set middle_x [expr {($core_lx + $core_ux) / 2}]
+set clock_x $core_lx
+foreach start [lsort -real $channel_starts] end [lsort -real $channel_ends] {
+  set channel_x [expr {($start + $end) / 2}]
+  if {abs($channel_x - $middle_x) < abs($clock_x - $middle_x)} {
+    set clock_x $channel_x
+  }
+}
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x $die_ly] -force_to_die_boundary
+
+# CANDIDATES
+# East edge, above and below the constant block, next to the output registers.
+set cand_high [list cand_valid]
+for {set bit 70} {$bit >= 36} {incr bit -1} {
+  lappend cand_high "cand_data\[$bit\]"
+}
+set cand_low {}
+for {set bit 35} {$bit >= 0} {incr bit -1} {
+  lappend cand_low "cand_data\[$bit\]"
+}
+set margin 2.0
+set_io_pin_constraint -pin_names $cand_high -region right:[expr {$const_uy + $margin}]-[expr {$core_uy - $margin}]
+set_io_pin_constraint -pin_names $cand_low -region right:[expr {$core_ly + $margin}]-[expr {$const_ly - $margin}]
+
+# SOUTH EDGE
+# Ring, timing block, resets and scan, clear of the road macro row.
+set south {}
+foreach pattern {ring_* tim_* rst_* scan_*} {
+  foreach port [get_ports $pattern] {
+    lappend south [get_name $port]
+  }
+}
+set_io_pin_constraint -pin_names $south -region bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.432 \
+  -exclude bottom:[expr {$road_lx - $margin}]-[expr {$road_ux + $margin}] \
+  -exclude top:* -exclude left:* \
+  -exclude right:[expr {$const_ly - $margin}]-[expr {$const_uy + $margin}]
+
+# Fix every pin, so that the flow's own pin placement leaves them where they are.
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}
