@@ -121,7 +121,13 @@ module csr_core
     end
     else if (tim_strobe_q) begin
       ref6_prev <= ref6;
-      age_ref <= age_ref + 8'd1;
+
+      // Ages stand still until the post-reset clear has ended. The cleared bytes hold
+      // age 6, and strobes during the clear would otherwise bring them back into reach.
+      if (core_ready) begin
+        age_ref <= age_ref + 8'd1;
+      end
+
       if (tim_bcr_q) begin
         bcr_count <= bcr_latency;
         bcr_armed <= (bcr_latency != 6'd0);

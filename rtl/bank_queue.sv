@@ -1,0 +1,140 @@
+// Update queue of one road bank, kept in key order by an age matrix.
+module bank_queue
+  import eure_pkg::*;
+#(
+  parameter int DEPTH = 8
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  cycle_t                            cycle_now,
+  input  logic [PLANES-1:0]                 write_request,  // plane ranked for this bank
+  input  logic [PLANES-1:0]                 write_enable,   // plane enters this cycle
+  input  logic [PLANES-1:0][2:0]            write_rank,     // requests of lower planes
+  input  logic [PLANES-1:0][5:0]            write_row,
+  input  logic [PLANES-1:0][3:0]            write_offset,
+  input  logic [PLANES-1:0][3:0]            write_sstamp,
+  input  logic [PLANES-1:0][5:0]            write_stamp,
+  input  logic [DEPTH-1:0]                  remove,
+  output update_t [DEPTH-1:0]               entry,
+  output logic [DEPTH-1:0]                  valid,
+  output logic [DEPTH-1:0][DEPTH-1:0]       older,          // [i][j]: entry j is older than entry i
+  output logic [$clog2(DEPTH+1)-1:0]        free_count
+);
+
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
+
+  logic [DEPTH-1:0][COUNT_W-1:0]            free_index;
+  logic [DEPTH-1:0][PLANES-1:0]             select;
+  logic [DEPTH-1:0]                         written;
+
+  // FREE SLOTS
+  // The k-th free slot, counted from slot 0, takes the plane of rank k.
+  always_comb begin
+    logic [COUNT_W-1:0] running;
+    running = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      free_index[i] = running;
+      running = running + COUNT_W'(!valid[i]);
+    end
+    free_count = running;
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int p = 0; p < PLANES; p++) begin
+        select[i][p] = !valid[i] && write_request[p] && (COUNT_W'(write_rank[p]) == free_index[i]);
+      end
+      written[i] = |(select[i] & write_enable);
+    end
+  end
+
+  // ENTRIES
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    update_t incoming;
+
+    always_comb begin
+      incoming = '0;
+      incoming.cycle = cycle_now;
+      for (int p = 0; p < PLANES; p++) begin
+        if (select[i][p]) begin
+          incoming.row = incoming.row | write_row[p];
+          incoming.plane = incoming.plane | 3'(p);
+          incoming.offset = incoming.offset | write_offset[p];
+          incoming.sstamp = incoming.sstamp | write_sstamp[p];
+          incoming.stamp = incoming.stamp | write_stamp[p];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[i] <= 1'b0;
+      end
+      else if (written[i]) begin
+        valid[i] <= 1'b1;
+      end
+      else if (remove[i]) begin
+        valid[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry[i] <= '0;
+      end
+      else if (written[i]) begin
+        entry[i] <= incoming;
+      end
+    end
+  end
+
+  // AGE MATRIX
+  // Entries written together are ordered by plane, which is slot order, since ranks follow
+  // plane order and free slots are taken from slot 0 up. Only the lower triangle is stored,
+  // bit i*(i-1)/2+j telling that entry j is older than entry i (j < i).
+  logic [PAIRS-1:0] pair_older;
+
+  for (genvar i = 1; i < DEPTH; i++) begin : g_row
+    for (genvar j = 0; j < i; j++) begin : g_column
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          pair_older[i*(i-1)/2+j] <= 1'b0;
+        end
+        else begin
+          pair_older[i*(i-1)/2+j] <= written[i] || (!written[j] && pair_older[i*(i-1)/2+j]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j < i) begin
+          older[i][j] = pair_older[i*(i-1)/2+j];
+        end
+        else if (j > i) begin
+          older[i][j] = !pair_older[j*(j-1)/2+i];
+        end
+        else begin
+          older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        assert (((select[i] & write_enable) & ((select[i] & write_enable) - 1'b1)) == '0);
+        assert (!(remove[i] && !valid[i]));
+      end
+      for (int p = 0; p < PLANES; p++) begin
+        assert (!write_enable[p] || (write_request[p] && (COUNT_W'(write_rank[p]) < free_count)));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,75 @@
+// Head entry of a bank queue and the entries that coalesce with it.
+module issue_select
+  import eure_pkg::*;
+#(
+  parameter int DEPTH = 8
+) (
+  input  update_t [DEPTH-1:0]          entry,
+  input  logic [DEPTH-1:0]             valid,
+  input  logic [DEPTH-1:0][DEPTH-1:0]  older,       // [i][j]: entry j is older than entry i
+  output logic                         head_valid,
+  output update_t                      head,
+  output logic [DEPTH-1:0]             member,      // head included
+  output logic [7:0]                   plane_mask,
+  output logic [31:0]                  offsets      // plane p at [4p+3:4p]
+);
+
+  logic [DEPTH-1:0]            is_head;
+  logic [DEPTH-1:0]            row_mate;
+  logic [DEPTH-1:0]            same_stamp;
+  logic [DEPTH-1:0][DEPTH-1:0] same_plane;
+  logic [DEPTH-1:0]            blocked;
+
+  // HEAD
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      is_head[i] = valid[i] && ((valid & older[i]) == '0);
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (is_head[i]) begin
+        head = head | entry[i];
+      end
+    end
+  end
+
+  assign head_valid = |valid;
+
+  // COALESCING
+  // An entry joins when it has the head's row and stored stamp, and no older entry of the
+  // same row has its plane. The head's own plane is covered by that rule.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      row_mate[i] = valid[i] && (entry[i].row == head.row);
+      same_stamp[i] = entry[i].sstamp == head.sstamp;
+      for (int j = 0; j < DEPTH; j++) begin
+        same_plane[i][j] = entry[i].plane == entry[j].plane;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      blocked[i] = |(older[i] & row_mate & same_plane[i]);
+      member[i] = row_mate[i] && same_stamp[i] && !blocked[i];
+    end
+  end
+
+  // GROUP BYTES
+  always_comb begin
+    plane_mask = '0;
+    offsets = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int p = 0; p < 8; p++) begin
+        if (member[i] && (entry[i].plane == 3'(p))) begin
+          plane_mask[p] = 1'b1;
+          offsets[4*p+:4] = offsets[4*p+:4] | entry[i].offset;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,105 @@
+// Neighbour compare, drop and release of the candidates held in the road banks.
+module road_arbiter
+  import eure_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [1:0]             window_m1,
+  input  logic [BANKS-1:0]       held_valid,
+  input  logic [BANKS-1:0]       held_released,
+  // verilator lint_off UNUSEDSIGNAL
+  input  cand_t [BANKS-1:0]      held,           // stamp, mask and offsets are not compared
+  // verilator lint_on UNUSEDSIGNAL
+  input  cycle_t [BANKS-1:0]     wm,
+  input  logic [BANKS-1:0]       stalled,
+  output logic [BANKS-1:0]       arb_drop,
+  output logic [BANKS-1:0]       arb_release,
+  output logic [BANKS-1:0]       cand_dropped
+);
+
+  // Watermark past the key: mark - key in 1..512 modulo the cycle range, read off one borrow.
+  // Only a distance of exactly 512 cycles differs from the package's half-range order.
+  function automatic logic passed(cycle_t mark, cycle_t key);
+    cycle_t gap;
+    gap = mark + ~key;
+    return !gap[CYCLE_W-1];
+  endfunction
+
+  logic [BANKS-1:0] open;          // held and not yet released
+  logic [BANKS-1:0] drop_lower;    // pair p drops bank p
+  logic [BANKS-1:0] drop_upper;    // pair p drops bank p+1
+  cycle_t [BANKS-1:0] settled;     // watermark less the straggler wait, unless stalled
+
+  assign open = held_valid & ~held_released;
+
+  // ADJACENT ROAD PAIRS
+  // Pair p compares bank p with bank p+1. The bank p+1 candidate is the higher road, also
+  // across the wrap, where bank 0 of row r+1 follows bank 15 of row r.
+  for (genvar p = 0; p < BANKS; p++) begin : g_pair
+    localparam int UPPER = (p + 1) % BANKS;
+
+    logic [5:0] lower_row;
+    logic [5:0] upper_row;
+    logic       adjacent;
+    logic [3:0] stamp_gap;
+    logic       near_ahead;
+    logic       near_behind;
+    logic       upper_stronger;
+    logic       conflict;
+
+    assign lower_row = held[p].road[9:4];
+    assign upper_row = held[UPPER].road[9:4];
+
+    if (p == BANKS - 1) begin : g_wrap
+      assign adjacent = ({1'b0, lower_row} + 7'd1) == {1'b0, upper_row};
+    end else begin : g_same_row
+      assign adjacent = lower_row == upper_row;
+    end
+
+    // Stamps closer than the window in either direction, modulo 16
+    assign stamp_gap = held[p].sstamp - held[UPPER].sstamp;
+    assign near_ahead = (stamp_gap[3:2] == 2'b00) && (stamp_gap[1:0] <= window_m1);
+    assign near_behind = (stamp_gap[3:2] == 2'b11) && ({1'b0, stamp_gap[1:0]} + {1'b0, window_m1} >= 3'd4);
+
+    assign upper_stronger = held[UPPER].strength > held[p].strength;
+    assign conflict = open[p] && open[UPPER] && adjacent && (near_ahead || near_behind);
+    assign drop_lower[p] = conflict && upper_stronger;
+    assign drop_upper[p] = conflict && !upper_stronger;
+  end
+
+  // RELEASE
+  // A stalled bank is waived from the straggler wait, so its own watermark is compared as it is.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam int LOWER = (b + BANKS - 1) % BANKS;
+    localparam int UPPER = (b + 1) % BANKS;
+
+    cycle_t key_cycle;
+    logic   lower_done;
+    logic   upper_done;
+    logic   own_done;
+
+    assign settled[b] = stalled[b] ? wm[b] : wm[b] - cycle_t'(STRAGGLE);
+    assign key_cycle = held[b].key.cycle;
+
+    assign lower_done = passed(settled[LOWER], key_cycle);
+    assign upper_done = passed(settled[UPPER], key_cycle);
+    assign own_done = stalled[b] || passed(settled[b], key_cycle);
+
+    assign arb_drop[b] = drop_lower[b] || drop_upper[LOWER];
+    assign arb_release[b] = open[b] && lower_done && upper_done && own_done && !arb_drop[b];
+  end
+
+  // CHECKS
+  drop_open: assert property (@(posedge clk) disable iff (!rst_n) (arb_drop & ~open) == '0);
+  drop_or_release: assert property (@(posedge clk) disable iff (!rst_n) (arb_drop & arb_release) == '0);
+
+  // DROP EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_dropped <= '0;
+    end else begin
+      cand_dropped <= arb_drop;
+    end
+  end
+
+endmodule

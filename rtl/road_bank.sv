@@ -1,0 +1,585 @@
+// Road bank: issue, road memory access, merge, window test and held candidate.
+module road_bank
+  import eure_pkg::*;
+#(
+  parameter int BANK  = 0,
+  parameter int DEPTH = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic [3:0]                   age_ref,        // low bits of the crossing count
+  input  cycle_t                       cycle_now,
+  input  logic [1:0]                   window_m1,
+
+  input  update_t [DEPTH-1:0]          queue_entry,
+  input  logic [DEPTH-1:0]             queue_valid,
+  input  logic [DEPTH-1:0][DEPTH-1:0]  queue_older,
+  output logic [DEPTH-1:0]             queue_remove,
+
+  output logic                         held_valid,
+  output logic                         held_released,
+  output cand_t                        held,
+  output cycle_t                       wm,
+  output logic                         stalled,
+  input  logic                         arb_drop,
+  input  logic                         arb_release,
+  input  logic                         take,
+
+  output logic [3:0]                   updates_written,
+  output logic [3:0]                   aged_drops,
+  output logic                         clear_done
+);
+
+  typedef struct packed {
+    logic        scrub;
+    logic [5:0]  row;
+    logic [7:0]  mask;
+    logic [3:0]  sstamp;
+    logic [31:0] offsets;
+    logic [5:0]  stamp;
+    key_t        key;
+  } group_t;
+
+  function automatic logic [3:0] count8(logic [7:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int i = 0; i < 8; i++) begin
+      total = total + 4'(bits[i]);
+    end
+    return total;
+  endfunction
+
+  localparam logic [3:0] EMPTY_AGE = 4'd6;   // an empty byte is written six crossings old
+
+  // PIPELINE STATE
+  logic        stall;           // a candidate waits for the held register
+  cand_t       waiting;
+
+  logic [1:0]  slot_valid;      // slot 0 older
+  logic        slot_arrived;    // slot 0 was read at the last edge
+  group_t      slot0;
+  group_t      slot1;
+  logic        read_en_q;
+  logic [5:0]  read_row_q;
+  logic        read_second_q;   // the read at the coming edge is slot 1's
+
+  logic        merge_valid;
+  group_t      merge_group;
+  logic [63:0] merge_data;
+
+  logic        test_valid;      // an update group waits for its window test
+  logic        write_held;      // the stage holds write data (update, visit or clear)
+  logic        write_en_q;
+  logic [5:0]  test_row;
+  logic [7:0]  test_mask;
+  logic [3:0]  test_sstamp;
+  logic [31:0] test_offsets;
+  logic [3:0][7:0] test_contain;
+  logic        test_group_ok;
+  logic [5:0]  test_stamp;
+  key_t        test_key;
+
+  // ISSUE
+  logic          head_valid;
+  // verilator lint_off UNUSEDSIGNAL
+  update_t       head;           // the group offsets replace the head's own
+  // verilator lint_on UNUSEDSIGNAL
+  logic [DEPTH-1:0] join_mask;
+  logic [7:0]    group_planes;
+  logic [31:0]   group_offsets;
+  logic [3:0]    head_age;
+  logic          head_aged;
+  logic          update_ready;
+  logic          drop;
+  logic          capture;
+  logic          read_ok;
+  logic          room;
+  logic          offered;
+  logic          scrub_issue;
+  logic          update_issue;
+  logic          clearing;
+  logic [5:0]    scrub_row;
+  logic          scrub_pending;
+  logic          scrub_claim;
+  group_t        new_group;
+
+  issue_select #(
+    .DEPTH (DEPTH)
+  ) u_select (
+    .entry      (queue_entry),
+    .valid      (queue_valid),
+    .older      (queue_older),
+    .head_valid (head_valid),
+    .head       (head),
+    .member     (join_mask),
+    .plane_mask (group_planes),
+    .offsets    (group_offsets)
+  );
+
+  // Entries of stored age 3 or more leave the queue uncounted as tested updates.
+  assign head_age = age_ref - head.sstamp;
+  assign head_aged = head_age >= 4'd3;
+  assign update_ready = head_valid && !head_aged;
+  assign drop = head_valid && head_aged;
+
+  assign capture = slot_valid[0] && slot_arrived && !stall;
+  assign read_ok = read_en_q && !stall;
+  assign room = !slot_valid[1] || capture;
+  assign offered = room && !clearing;
+  assign scrub_issue = offered && scrub_pending && (!update_ready || scrub_claim);
+  assign update_issue = offered && update_ready && !scrub_issue;
+  assign queue_remove = join_mask & {DEPTH{update_issue || drop}};
+
+  always_comb begin
+    new_group = '0;
+    if (scrub_issue) begin
+      new_group.scrub = 1'b1;
+      new_group.row = scrub_row;
+    end
+    else begin
+      new_group.row = head.row;
+      new_group.mask = group_planes;
+      new_group.sstamp = head.sstamp;
+      new_group.offsets = group_offsets;
+      new_group.stamp = head.stamp;
+      new_group.key.cycle = head.cycle;
+      new_group.key.plane = head.plane;
+    end
+  end
+
+  road_scrubber u_scrubber (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .age_bit  (age_ref[0]),
+    .offered  (offered),
+    .visit    (scrub_issue),
+    .clearing (clearing),
+    .row      (scrub_row),
+    .pending  (scrub_pending),
+    .claim    (scrub_claim)
+  );
+
+  // READ SLOTS
+  // A group waits in a slot for its read. While a candidate waits for the held register the
+  // merge stage is frozen, so a read that has just been made is discarded and made again.
+  logic [1:0] slot_valid_next;
+  logic       slot_arrived_next;
+  group_t     slot0_next;
+  group_t     slot1_next;
+  logic       read_en_next;
+  logic [5:0] read_row_next;
+  logic       read_second_next;
+  logic       wait_moves;
+
+  always_comb begin
+    slot_valid_next = slot_valid;
+    slot_arrived_next = slot_arrived;
+    slot0_next = slot0;
+    slot1_next = slot1;
+
+    if (capture) begin
+      slot0_next = slot1;
+      slot_valid_next = {1'b0, slot_valid[1]};
+      slot_arrived_next = read_ok && read_second_q;
+    end
+    else if (slot_arrived) begin
+      slot_arrived_next = 1'b0;
+    end
+    else if (read_ok && !read_second_q) begin
+      slot_arrived_next = 1'b1;
+    end
+
+    if (scrub_issue || update_issue) begin
+      if (!slot_valid_next[0]) begin
+        slot0_next = new_group;
+        slot_valid_next[0] = 1'b1;
+      end
+      else begin
+        slot1_next = new_group;
+        slot_valid_next[1] = 1'b1;
+      end
+    end
+
+    read_en_next = 1'b0;
+    read_row_next = read_row_q;
+    read_second_next = 1'b0;
+    if (slot_valid_next[0] && !slot_arrived_next) begin
+      read_en_next = 1'b1;
+      read_row_next = slot0_next.row;
+    end
+    else if (slot_valid_next[1]) begin
+      read_en_next = 1'b1;
+      read_row_next = slot1_next.row;
+      read_second_next = 1'b1;
+    end
+
+    // no read while the freeze goes on
+    if (stall && !wait_moves) begin
+      read_en_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_arrived <= 1'b0;
+      slot0 <= '0;
+      slot1 <= '0;
+      read_en_q <= 1'b0;
+      read_row_q <= '0;
+      read_second_q <= 1'b0;
+    end
+    else begin
+      slot_valid <= slot_valid_next;
+      slot_arrived <= slot_arrived_next;
+      slot0 <= slot0_next;
+      slot1 <= slot1_next;
+      read_en_q <= read_en_next;
+      read_row_q <= read_row_next;
+      read_second_q <= read_second_next;
+    end
+  end
+
+  // ROAD MEMORY
+  logic [63:0] read_data;
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+
+  for (genvar p = 0; p < 8; p++) begin : g_write_byte
+    assign write_data[8*p+:8] = {test_sstamp, test_offsets[4*p+:4]};
+    assign write_mask[8*p+:8] = {8{test_mask[p]}};
+  end
+
+  sram_road u_memory (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_en_q),
+    .raddr   (read_row_q),
+    .rdata   (read_data),
+    .wen     (write_en_q),
+    .waddr   (test_row),
+    .wdata   (write_data),
+    .wmask   (write_mask)
+  );
+
+  // READ CAPTURE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+      merge_group <= '0;
+      merge_data <= '0;
+    end
+    else if (!stall) begin
+      merge_valid <= capture;
+      if (capture) begin
+        merge_group <= slot0;
+        merge_data <= read_data;
+      end
+    end
+  end
+
+  // MERGE
+  // The write of a group lands three edges after its read, so the three writes before it
+  // (the test stage and two in history) are forwarded into the word read, newest first.
+  logic        history_valid [2];
+  logic [5:0]  history_row [2];
+  logic [7:0]  history_mask [2];
+  logic [3:0]  history_sstamp [2];
+  logic [31:0] history_offsets [2];
+
+  logic [7:0][3:0] old_stamp;
+  logic [7:0][3:0] old_offset;
+  logic [7:0]      aged_planes;
+  logic [3:0][7:0] contain_old;
+  logic [3:0]      group_age;
+  logic            group_ok;
+  logic [31:0]     merged_offsets;
+  logic            forward_test;
+  logic            forward_newer;
+  logic            forward_older;
+
+  // window positions in use
+  logic [3:0] position_open;
+
+  assign position_open = {window_m1 == 2'd3, window_m1 >= 2'd2, window_m1 != 2'd0, 1'b1};
+
+  assign forward_test = write_held && (test_row == merge_group.row);
+  assign forward_newer = history_valid[0] && (history_row[0] == merge_group.row);
+  assign forward_older = history_valid[1] && (history_row[1] == merge_group.row);
+
+  for (genvar p = 0; p < 8; p++) begin : g_merge
+    logic [3:0] age;
+    logic       taking_part;
+    logic [3:0] difference;
+    logic [3:0] biased;
+
+    always_comb begin
+      old_stamp[p] = merge_data[8*p+4+:4];
+      old_offset[p] = merge_data[8*p+:4];
+      if (forward_older && history_mask[1][p]) begin
+        old_stamp[p] = history_sstamp[1];
+        old_offset[p] = history_offsets[1][4*p+:4];
+      end
+      if (forward_newer && history_mask[0][p]) begin
+        old_stamp[p] = history_sstamp[0];
+        old_offset[p] = history_offsets[0][4*p+:4];
+      end
+      if (forward_test && test_mask[p]) begin
+        old_stamp[p] = test_sstamp;
+        old_offset[p] = test_offsets[4*p+:4];
+      end
+    end
+
+    assign age = age_ref - old_stamp[p];
+    assign taking_part = age <= 4'd5;
+    assign aged_planes[p] = !taking_part;
+
+    // The signed 4-bit stamp difference is compared with 8 added, so every bound is unsigned.
+    assign difference = old_stamp[p] - merge_group.sstamp;
+    assign biased = {!difference[3], difference[2:0]};
+
+    // Position k holds differences k-W+1 to k, with W = window_m1 + 1.
+    for (genvar k = 0; k < 4; k++) begin : g_position
+      assign contain_old[k][p] = taking_part
+                              && position_open[k]
+                              && (biased >= 4'(k + 8) - 4'(window_m1))
+                              && (biased <= 4'(k + 8));
+    end
+
+    assign merged_offsets[4*p+:4] = merge_group.mask[p] ? merge_group.offsets[4*p+:4] : old_offset[p];
+  end
+
+  assign group_age = age_ref - merge_group.sstamp;
+  assign group_ok = group_age <= 4'd5;
+
+  // TEST STAGE
+  // This stage also drives the write port, so its registers go straight to the macro.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_valid <= 1'b0;
+      write_held <= 1'b0;
+      write_en_q <= 1'b0;
+      test_row <= '0;
+      test_mask <= '0;
+      test_sstamp <= '0;
+      test_offsets <= '0;
+      test_contain <= '0;
+      test_group_ok <= 1'b0;
+      test_stamp <= '0;
+      test_key <= '0;
+    end
+    else if (clearing) begin
+      test_valid <= 1'b0;
+      write_held <= 1'b1;
+      write_en_q <= 1'b1;
+      test_row <= scrub_row;
+      test_mask <= '1;
+      test_sstamp <= age_ref - EMPTY_AGE;
+      test_offsets <= '0;
+    end
+    else if (!stall) begin
+      test_valid <= merge_valid && !merge_group.scrub;
+      write_held <= merge_valid;
+      write_en_q <= merge_valid && (!merge_group.scrub || (aged_planes != '0));
+      test_row <= merge_group.row;
+      test_mask <= merge_group.scrub ? aged_planes : merge_group.mask;
+      test_sstamp <= merge_group.scrub ? age_ref - EMPTY_AGE : merge_group.sstamp;
+      test_offsets <= merge_group.scrub ? '0 : merged_offsets;
+      test_contain <= contain_old;
+      test_group_ok <= group_ok;
+      test_stamp <= merge_group.stamp;
+      test_key <= merge_group.key;
+    end
+    else begin
+      write_en_q <= 1'b0;
+    end
+  end
+
+  // WRITE HISTORY
+  // History moves only when the test stage moves on, so it holds the two writes before the
+  // test stage's own, also through a freeze.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_valid[0] <= 1'b0;
+      history_valid[1] <= 1'b0;
+      history_row[0] <= '0;
+      history_row[1] <= '0;
+      history_mask[0] <= '0;
+      history_mask[1] <= '0;
+      history_sstamp[0] <= '0;
+      history_sstamp[1] <= '0;
+      history_offsets[0] <= '0;
+      history_offsets[1] <= '0;
+    end
+    else if (write_held && (clearing || !stall)) begin
+      history_valid[0] <= 1'b1;
+      history_valid[1] <= history_valid[0];
+      history_row[0] <= test_row;
+      history_row[1] <= history_row[0];
+      history_mask[0] <= test_mask;
+      history_mask[1] <= history_mask[0];
+      history_sstamp[0] <= test_sstamp;
+      history_sstamp[1] <= history_sstamp[0];
+      history_offsets[0] <= test_offsets;
+      history_offsets[1] <= history_offsets[0];
+    end
+  end
+
+  // WINDOW TEST
+  logic [3:0][7:0] contain_merged;
+  logic [3:0]      old_strength;
+  logic [7:0]      old_mask_unused;
+  logic [3:0]      merged_strength;
+  logic [7:0]      merged_mask;
+  logic            fire;
+  cand_t           fresh;
+  logic [31:0]     mask_nibbles;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < 8; p++) begin
+        if (test_mask[p]) begin
+          contain_merged[k][p] = test_group_ok && position_open[k];
+        end
+        else begin
+          contain_merged[k][p] = test_contain[k][p];
+        end
+      end
+    end
+  end
+
+  window_test u_old_test (
+    .contain  (test_contain),
+    .strength (old_strength),
+    .mask     (old_mask_unused)
+  );
+
+  window_test u_merged_test (
+    .contain  (contain_merged),
+    .strength (merged_strength),
+    .mask     (merged_mask)
+  );
+
+  assign fire = test_valid && (merged_strength > old_strength);
+
+  for (genvar p = 0; p < 8; p++) begin : g_nibble
+    assign mask_nibbles[4*p+:4] = {4{merged_mask[p]}};
+  end
+
+  assign fresh.road = {test_row, 4'(BANK)};
+  assign fresh.stamp = test_stamp;
+  assign fresh.sstamp = test_sstamp;
+  assign fresh.mask = merged_mask;
+  assign fresh.strength = merged_strength;
+  assign fresh.offsets = test_offsets & mask_nibbles;
+  assign fresh.key = test_key;
+
+  // HELD CANDIDATE
+  // A new candidate may replace an unreleased one of its own road. Any other new candidate
+  // waits, with the pipeline frozen behind it, until the held register is empty.
+  logic  room_for_fresh;
+  logic  keep_fresh;
+  logic  to_held;
+  logic  to_wait;
+  cand_t incoming;
+
+  assign room_for_fresh = !held_valid || (!held_released && (held.road[9:4] == test_row));
+  assign wait_moves = stall && (!held_valid || (!held_released && (held.road == waiting.road)));
+  assign keep_fresh = !stall && fire && room_for_fresh;
+  assign to_wait = !stall && fire && !room_for_fresh;
+  assign to_held = keep_fresh || wait_moves;
+  assign incoming = stall ? waiting : fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_released <= 1'b0;
+      held <= '0;
+    end
+    else if (to_held && (!held_valid || arb_drop || (incoming.strength >= held.strength))) begin
+      held_valid <= 1'b1;
+      held_released <= 1'b0;
+      held <= incoming;
+    end
+    else if (to_held) begin
+      held_released <= arb_release;
+    end
+    else if (arb_drop || take) begin
+      held_valid <= 1'b0;
+      held_released <= 1'b0;
+    end
+    else if (arb_release) begin
+      held_released <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall <= 1'b0;
+      waiting <= '0;
+    end
+    else if (to_wait) begin
+      stall <= 1'b1;
+      waiting <= fresh;
+    end
+    else if (wait_moves) begin
+      stall <= 1'b0;
+    end
+  end
+
+  assign stalled = stall;
+
+  // WATERMARK
+  // Oldest accept cycle not yet tested, in pipeline order; a waiting candidate is tested.
+  cycle_t oldest;
+
+  always_comb begin
+    if (test_valid) begin
+      oldest = test_key.cycle;
+    end
+    else if (merge_valid && !merge_group.scrub) begin
+      oldest = merge_group.key.cycle;
+    end
+    else if (slot_valid[0] && !slot0.scrub) begin
+      oldest = slot0.key.cycle;
+    end
+    else if (slot_valid[1] && !slot1.scrub) begin
+      oldest = slot1.key.cycle;
+    end
+    else if (head_valid) begin
+      oldest = head.cycle;
+    end
+    else begin
+      oldest = cycle_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wm <= '0;
+    end
+    else begin
+      wm <= oldest;
+    end
+  end
+
+  // EVENTS
+  assign updates_written = (write_en_q && test_valid) ? count8(test_mask) : 4'd0;
+  assign aged_drops = drop ? count8(group_planes) : 4'd0;
+  assign clear_done = !clearing;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(arb_drop && take));
+      assert (!take || (held_valid && held_released));
+      assert (!arb_drop || (held_valid && !held_released));
+      assert (!arb_release || (held_valid && !held_released));
+      assert (!slot_valid[1] || slot_valid[0]);
+      assert (!slot_arrived || slot_valid[0]);
+      assert (!read_en_q || (read_second_q ? slot_valid[1] : (slot_valid[0] && !slot_arrived)));
+    end
+  end
+
+endmodule
