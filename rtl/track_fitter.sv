@@ -24,6 +24,7 @@ module track_fitter
 );
 
   localparam int MACROS = 4;
+  localparam logic [7:0] LAST_WORD = 8'(CONST_WORDS - 1);
 
   // candidate fields carried along the pipeline
   typedef struct packed {
@@ -68,13 +69,13 @@ module track_fitter
       clear_last <= 1'b0;
       const_clear_done <= 1'b0;
     end else begin
-      if (clear_address == 8'hff) begin
+      if (clear_address == LAST_WORD) begin
         clearing <= 1'b0;
       end
       if (clearing) begin
         clear_address <= clear_address + 8'd1;
       end
-      clear_last <= clearing && (clear_address == 8'hff);
+      clear_last <= clearing && (clear_address == LAST_WORD);
       if (clear_last) begin
         const_clear_done <= 1'b1;
       end

@@ -1,0 +1,232 @@
+// Directed cases of the road arbiter's drop and release decisions.
+`timescale 1ns / 1ps
+
+module back_arbiter_tb;
+  import eure_pkg::*;
+
+  logic                 clk = 1'b0;
+  logic                 rst_n = 1'b0;
+  logic [1:0]           window_m1 = 2'd3;
+  logic [BANKS-1:0]     held_valid = '0;
+  logic [BANKS-1:0]     held_released = '0;
+  cand_t [BANKS-1:0]    held = '0;
+  cycle_t [BANKS-1:0]   wm = '0;
+  logic [BANKS-1:0]     stalled = '0;
+  logic [BANKS-1:0]     arb_drop;
+  logic [BANKS-1:0]     arb_release;
+  logic [BANKS-1:0]     cand_dropped;
+
+  road_arbiter dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .window_m1     (window_m1),
+    .held_valid    (held_valid),
+    .held_released (held_released),
+    .held          (held),
+    .wm            (wm),
+    .stalled       (stalled),
+    .arb_drop      (arb_drop),
+    .arb_release   (arb_release),
+    .cand_dropped  (cand_dropped)
+  );
+
+  always #0.5 clk = ~clk;
+
+  int errors = 0;
+  int cases = 0;
+
+  // Empty every bank; watermarks far ahead so that only the case's own settings hold a release back.
+  task automatic clear_banks(int now);
+    held_valid = '0;
+    held_released = '0;
+    held = '0;
+    stalled = '0;
+    for (int b = 0; b < BANKS; b++) wm[b] = cycle_t'(now);
+  endtask
+
+  task automatic hold(int road, int strength, int sstamp, int key_cycle);
+    int b = road % BANKS;
+    held_valid[b] = 1'b1;
+    held_released[b] = 1'b0;
+    held[b] = '0;
+    held[b].road = 10'(road);
+    held[b].strength = 4'(strength);
+    held[b].sstamp = 4'(sstamp);
+    held[b].key.cycle = cycle_t'(key_cycle);
+    held[b].stamp = 6'(road);
+  endtask
+
+  task automatic expect_banks(string name, logic [BANKS-1:0] drop, logic [BANKS-1:0] freed);
+    #0.1;
+    cases++;
+    if (arb_drop !== drop || arb_release !== freed) begin
+      errors++;
+      $display("FAIL %s: drop %h release %h, expected drop %h release %h", name, arb_drop, arb_release, drop, freed);
+    end
+  endtask
+
+  function automatic logic [BANKS-1:0] bit_of(int b);
+    return BANKS'(1) << b;
+  endfunction
+
+  initial begin
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+
+    // ADJACENT ROAD DROP
+    clear_banks(200);
+    hold(83, 6, 5, 100);
+    hold(84, 7, 5, 100);
+    expect_banks("lower road weaker", bit_of(3), bit_of(4));
+    hold(83, 7, 5, 100);
+    hold(84, 6, 5, 100);
+    expect_banks("higher road weaker", bit_of(4), bit_of(3));
+    hold(83, 6, 5, 100);
+    hold(84, 6, 5, 100);
+    expect_banks("equal strength keeps the lower road", bit_of(4), bit_of(3));
+    clear_banks(200);
+    hold(84, 6, 5, 100);
+    hold(101, 8, 5, 100);
+    expect_banks("different rows", '0, bit_of(4) | bit_of(5));
+    clear_banks(200);
+    hold(83, 5, 5, 100);
+    hold(84, 6, 5, 100);
+    hold(85, 7, 5, 100);
+    expect_banks("chain of three", bit_of(3) | bit_of(4), bit_of(5));
+    hold(83, 7, 5, 100);
+    hold(85, 7, 5, 100);
+    expect_banks("middle road weakest", bit_of(4), bit_of(3) | bit_of(5));
+
+    // bank 15 row 5 is road 95, bank 0 row 6 is road 96
+    clear_banks(200);
+    hold(95, 6, 9, 100);
+    hold(96, 6, 9, 100);
+    expect_banks("wrap, equal strength keeps road 95", bit_of(0), bit_of(15));
+    hold(96, 8, 9, 100);
+    expect_banks("wrap, road 96 stronger", bit_of(15), bit_of(0));
+    clear_banks(200);
+    hold(95, 6, 9, 100);
+    hold(80, 8, 9, 100);
+    expect_banks("wrap, same row is not adjacent", '0, bit_of(0) | bit_of(15));
+    clear_banks(200);
+    hold(1023, 6, 9, 100);
+    hold(0, 8, 9, 100);
+    expect_banks("roads 1023 and 0 are not adjacent", '0, bit_of(0) | bit_of(15));
+    clear_banks(200);
+    hold(15, 6, 9, 100);
+    hold(16, 8, 9, 100);
+    expect_banks("wrap from row 0 to row 1", bit_of(15), bit_of(0));
+
+    // STAMP WINDOW
+    clear_banks(200);
+    window_m1 = 2'd0;
+    hold(83, 6, 5, 100);
+    hold(84, 7, 6, 100);
+    expect_banks("window 1, stamps one apart", '0, bit_of(3) | bit_of(4));
+    hold(84, 7, 5, 100);
+    expect_banks("window 1, equal stamps", bit_of(3), bit_of(4));
+    window_m1 = 2'd1;
+    hold(84, 7, 4, 100);
+    expect_banks("window 2, stamps one apart", bit_of(3), bit_of(4));
+    hold(84, 7, 7, 100);
+    expect_banks("window 2, stamps two apart", '0, bit_of(3) | bit_of(4));
+    window_m1 = 2'd3;
+    hold(84, 7, 8, 100);
+    expect_banks("window 4, stamps three apart", bit_of(3), bit_of(4));
+    hold(84, 7, 9, 100);
+    expect_banks("window 4, stamps four apart", '0, bit_of(3) | bit_of(4));
+    hold(84, 7, 1, 100);
+    expect_banks("window 4, four apart the other way", '0, bit_of(3) | bit_of(4));
+    hold(83, 6, 15, 100);
+    hold(84, 7, 1, 100);
+    expect_banks("window 4, stamps 15 and 1 across the wrap", bit_of(3), bit_of(4));
+
+    // RELEASED CANDIDATES ARE NOT COMPARED
+    clear_banks(200);
+    hold(83, 6, 5, 100);
+    hold(84, 7, 5, 100);
+    held_released[4] = 1'b1;
+    expect_banks("stronger neighbour already released", '0, bit_of(3));
+    held_released[3] = 1'b1;
+    expect_banks("both released", '0, '0);
+
+    // WATERMARK RELEASE
+    clear_banks(110);
+    hold(7, 6, 5, 100);
+    expect_banks("all watermarks past the straggler wait", '0, bit_of(7));
+    wm[6] = 10'd100;
+    expect_banks("lower neighbour has not tested cycle 100", '0, '0);
+    wm[6] = 10'd104;
+    expect_banks("lower neighbour inside the straggler wait", '0, '0);
+    wm[6] = 10'd105;
+    expect_banks("lower neighbour just past the straggler wait", '0, bit_of(7));
+    wm[8] = 10'd103;
+    expect_banks("upper neighbour inside the straggler wait", '0, '0);
+    wm[8] = 10'd110;
+    wm[7] = 10'd104;
+    expect_banks("own bank inside the straggler wait", '0, '0);
+    wm[7] = 10'd105;
+    expect_banks("own bank just past the straggler wait", '0, bit_of(7));
+    wm[9] = 10'd100;
+    wm[5] = 10'd100;
+    expect_banks("banks two away do not hold a release", '0, bit_of(7));
+
+    // WAIVER TOWARDS STALLED BANKS
+    clear_banks(110);
+    hold(7, 6, 5, 100);
+    wm[8] = 10'd101;
+    expect_banks("upper neighbour at 101, not stalled", '0, '0);
+    stalled[8] = 1'b1;
+    expect_banks("upper neighbour at 101, stalled", '0, bit_of(7));
+    wm[8] = 10'd100;
+    expect_banks("stalled upper neighbour still at 100", '0, '0);
+    wm[8] = 10'd110;
+    stalled[8] = 1'b0;
+    wm[7] = 10'd100;
+    expect_banks("own bank at 100", '0, '0);
+    stalled[7] = 1'b1;
+    expect_banks("own bank at 100, stalled", '0, bit_of(7));
+
+    // Two stalled neighbours, each holding a candidate that waits for the other's watermark.
+    // Without the waiver each would wait for the other to pass its key by the straggler wait.
+    clear_banks(130);
+    hold(5, 6, 5, 10 + 100);
+    hold(38, 6, 9, 11 + 100);
+    stalled[5] = 1'b1;
+    stalled[6] = 1'b1;
+    wm[5] = 10'd112;
+    wm[6] = 10'd111;
+    expect_banks("stalled neighbours release each other", '0, bit_of(5) | bit_of(6));
+
+    // MODULAR CYCLES
+    clear_banks(2);
+    hold(7, 6, 5, 1020);
+    expect_banks("key 1020, watermarks at 2 after the wrap", '0, bit_of(7));
+    hold(7, 6, 5, 1022);
+    expect_banks("key 1022, watermarks at 2 inside the straggler wait", '0, '0);
+    clear_banks(3);
+    hold(7, 6, 5, 1022);
+    expect_banks("key 1022, watermarks at 3", '0, bit_of(7));
+
+    // A DROP WINS OVER A RELEASE
+    clear_banks(200);
+    hold(83, 6, 5, 100);
+    hold(84, 7, 5, 100);
+    expect_banks("weaker candidate ready to go is dropped", bit_of(3), bit_of(4));
+
+    // DROP EVENTS ARE REGISTERED
+    @(posedge clk);
+    #0.1;
+    cases++;
+    if (cand_dropped !== bit_of(3)) begin
+      errors++;
+      $display("FAIL drop event: %h", cand_dropped);
+    end
+
+    $display("back_arbiter_tb: %0d cases, %0d errors", cases, errors);
+    if (errors != 0) $fatal(1, "back_arbiter_tb FAILED");
+    $display("back_arbiter_tb PASSED");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,405 @@
+// Arbiter and collector against a cycle model of the banks' held candidates.
+`timescale 1ns / 1ps
+
+module back_flow_tb;
+  import eure_pkg::*;
+
+  logic                 clk = 1'b0;
+  logic                 rst_n = 1'b0;
+  logic [1:0]           window_m1 = 2'd3;
+  logic                 tim_enable_q = 1'b1;
+  logic [BANKS-1:0]     held_valid = '0;
+  logic [BANKS-1:0]     held_released = '0;
+  cand_t [BANKS-1:0]    held = '0;
+  cycle_t [BANKS-1:0]   wm = '0;
+  logic [BANKS-1:0]     stalled = '0;
+  logic [BANKS-1:0]     arb_drop;
+  logic [BANKS-1:0]     arb_release;
+  logic [BANKS-1:0]     cand_dropped;
+  logic [BANKS-1:0]     take;
+  logic                 out_valid;
+  logic [9:0]           out_road;
+  logic [5:0]           out_stamp;
+  logic [7:0]           out_mask;
+  logic [3:0]           out_strength;
+  logic [31:0]          out_offsets;
+  logic                 cand_discarded;
+
+  road_arbiter u_arbiter (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .window_m1     (window_m1),
+    .held_valid    (held_valid),
+    .held_released (held_released),
+    .held          (held),
+    .wm            (wm),
+    .stalled       (stalled),
+    .arb_drop      (arb_drop),
+    .arb_release   (arb_release),
+    .cand_dropped  (cand_dropped)
+  );
+
+  cand_collect u_collect (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .tim_enable_q   (tim_enable_q),
+    .held_valid     (held_valid),
+    .held_released  (held_released),
+    .held           (held),
+    .take           (take),
+    .out_valid      (out_valid),
+    .out_road       (out_road),
+    .out_stamp      (out_stamp),
+    .out_mask       (out_mask),
+    .out_strength   (out_strength),
+    .out_offsets    (out_offsets),
+    .cand_discarded (cand_discarded)
+  );
+
+  always #0.5 clk = ~clk;
+
+  int errors = 0;
+
+  task automatic fail(string what);
+    errors++;
+    if (errors < 30) $display("FAIL cycle %0d: %s", now, what);
+  endtask
+
+  // BANK MODEL
+  // One tested entry per bank and cycle. A firing entry fills the held register, replaces a
+  // held unreleased candidate of its own road, or waits there with the bank stalled.
+  typedef struct {
+    int accept;
+    int plane;
+    int test;
+    bit fires;
+    int row;
+    int strength;
+    int sstamp;
+    int id;
+  } entry_t;
+
+  typedef enum {HELD, TAKEN, SENT, DISCARDED, DROPPED, REPLACED} fate_t;
+
+  entry_t script [BANKS][$];
+  fate_t  fate [int];
+  int     held_cycle [int];
+  int     out_cycle [int];
+  int     key_order [int];       // accept cycle * 128 + plane * 16 + bank
+  int     sent [$];
+  int     now = 0;
+  int     next_id = 1;
+  int     discards = 0;
+  int     drops = 0;
+  int     drop_events = 0;
+  int     last_offsets = 0;
+  int     stall_cycles = 0;
+
+  function automatic cand_t make_cand(int bank, entry_t e);
+    cand_t c;
+    c = '0;
+    c.road = 10'(e.row * 16 + bank);
+    c.stamp = 6'(e.id);
+    c.sstamp = 4'(e.sstamp);
+    c.mask = 8'hff;
+    c.strength = 4'(e.strength);
+    c.offsets = 32'(e.id);
+    c.key.cycle = cycle_t'(e.accept);
+    c.key.plane = 3'(e.plane);
+    return c;
+  endfunction
+
+  task automatic add(int bank, int accept, int plane, int test, bit fires, int row, int strength, int sstamp);
+    entry_t e;
+    e.accept = accept;
+    e.plane = plane;
+    e.test = test;
+    e.fires = fires;
+    e.row = row;
+    e.strength = strength;
+    e.sstamp = sstamp;
+    e.id = fires ? next_id : 0;
+    if (fires) begin
+      key_order[next_id] = accept * 128 + plane * 16 + bank;
+      next_id++;
+    end
+    script[bank].push_back(e);
+  endtask
+
+  // REFERENCE DECISIONS
+  function automatic bit after(int a, int b);
+    int d = (a - b) & 1023;
+    return d >= 1 && d <= 511;
+  endfunction
+
+  task automatic reference(output logic [BANKS-1:0] drop, output logic [BANKS-1:0] free);
+    bit open [BANKS];
+    for (int b = 0; b < BANKS; b++) open[b] = held_valid[b] && !held_released[b];
+    for (int b = 0; b < BANKS; b++) begin
+      drop[b] = 1'b0;
+      for (int side = -1; side <= 1; side += 2) begin
+        int n = (b + side + BANKS) % BANKS;
+        int road = int'(held[b].road);
+        int other = int'(held[n].road);
+        int gap = (int'(held[b].sstamp) - int'(held[n].sstamp)) & 15;
+        bit near = gap <= int'(window_m1) || (16 - gap) <= int'(window_m1);
+        if (open[b] && open[n] && (other - road == 1 || road - other == 1) && near) begin
+          if (held[n].strength > held[b].strength || (held[n].strength == held[b].strength && road > other)) begin
+            drop[b] = 1'b1;
+          end
+        end
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      int key = int'(held[b].key.cycle);
+      free[b] = open[b] && !drop[b];
+      for (int side = -1; side <= 1; side++) begin
+        int n = (b + side + BANKS) % BANKS;
+        if (side != 0 && !after(int'(wm[n]), key)) free[b] = 1'b0;
+        if (!stalled[n] && !after(int'(wm[n]), key + STRAGGLE)) free[b] = 1'b0;
+      end
+    end
+  endtask
+
+  logic [BANKS-1:0] expect_drop;
+  logic [BANKS-1:0] expect_free;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reference(expect_drop, expect_free);
+      if (arb_drop !== expect_drop) fail($sformatf("arb_drop %h, expected %h", arb_drop, expect_drop));
+      if (arb_release !== expect_free) fail($sformatf("arb_release %h, expected %h", arb_release, expect_free));
+      if ((take & ~(held_valid & held_released)) != '0) fail($sformatf("take %h of a candidate not released", take));
+      if (cand_dropped != '0) drop_events += $countones(cand_dropped);
+
+      // collector output
+      if (out_valid) begin
+        automatic int id = int'(out_offsets);
+        if (!fate.exists(id) || fate[id] != TAKEN) fail($sformatf("candidate %0d sent but not taken", id));
+        fate[id] = SENT;
+        out_cycle[id] = now;
+        sent.push_back(id);
+      end
+      if (cand_discarded) begin
+        if (!fate.exists(last_offsets) || fate[last_offsets] != TAKEN) begin
+          fail($sformatf("candidate %0d discarded but not taken", last_offsets));
+        end
+        fate[last_offsets] = DISCARDED;
+        discards++;
+      end
+      if (out_valid && !tim_enable_q) fail("candidate sent while disabled");
+      last_offsets = int'(out_offsets);
+
+      for (int b = 0; b < BANKS; b++) begin
+        automatic logic  valid = held_valid[b];
+        automatic logic  released = held_released[b];
+        automatic cand_t cand = held[b];
+        automatic logic  stall = 1'b0;
+        automatic int    next = 0;
+        automatic int    mark = 0;
+
+        if (valid && arb_drop[b]) begin
+          fate[int'(cand.offsets)] = DROPPED;
+          drops++;
+          valid = 1'b0;
+        end else if (valid && take[b]) begin
+          fate[int'(cand.offsets)] = TAKEN;
+          valid = 1'b0;
+        end else if (valid && arb_release[b]) begin
+          released = 1'b1;
+        end
+
+        if (script[b].size() > 0 && script[b][0].test <= now) begin
+          automatic entry_t e = script[b][0];
+          automatic cand_t  fresh = make_cand(b, e);
+          if (!e.fires) begin
+            void'(script[b].pop_front());
+          end else if (!valid) begin
+            cand = fresh;
+            valid = 1'b1;
+            released = 1'b0;
+            fate[e.id] = HELD;
+            held_cycle[e.id] = now + 1;
+            void'(script[b].pop_front());
+          end else if (!released && cand.road == fresh.road) begin
+            if (fresh.strength >= cand.strength) begin
+              fate[int'(cand.offsets)] = REPLACED;
+              cand = fresh;
+              fate[e.id] = HELD;
+              held_cycle[e.id] = now + 1;
+            end else begin
+              fate[e.id] = REPLACED;
+            end
+            void'(script[b].pop_front());
+          end else begin
+            stall = 1'b1;
+            stall_cycles++;
+          end
+        end
+
+        next = stall ? 1 : 0;
+        mark = now + 1;
+        if (script[b].size() > next && script[b][next].accept <= now + 1) mark = script[b][next].accept;
+
+        held_valid[b] <= valid;
+        held_released[b] <= released;
+        held[b] <= cand;
+        stalled[b] <= stall;
+        wm[b] <= cycle_t'(mark);
+      end
+    end
+    now <= now + 1;
+  end
+
+  // SCENARIO HELPERS
+  function automatic bit settled();
+    for (int b = 0; b < BANKS; b++) if (script[b].size() != 0 || held_valid[b]) return 1'b0;
+    foreach (fate[id]) if (fate[id] == HELD || fate[id] == TAKEN) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic run_until_settled(string name, int limit);
+    int start = now;
+    repeat (3) @(negedge clk);
+    while (!settled() && now - start < limit) @(negedge clk);
+    if (!settled()) fail($sformatf("%s: not settled after %0d cycles", name, limit));
+    repeat (3) @(negedge clk);
+  endtask
+
+  task automatic expect_fate(string name, int id, fate_t want);
+    if (!fate.exists(id) || fate[id] != want) begin
+      fail($sformatf("%s: candidate %0d ends as %s, expected %s", name, id,
+                     fate.exists(id) ? fate[id].name() : "nothing", want.name()));
+    end
+  endtask
+
+  int base;
+  int first_id;
+  int ids [$];
+  int previous;
+  int span;
+  int sent_before;
+
+  initial begin
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    // ISOLATED CANDIDATE
+    // Held in one cycle, released at the next edge, taken and on the output two cycles after held.
+    base = now + 5;
+    first_id = next_id;
+    add(3, base, 1, base + 5, 1'b1, 6, 6, 2);
+    run_until_settled("isolated", 40);
+    expect_fate("isolated", first_id, SENT);
+    if (out_cycle[first_id] - held_cycle[first_id] != 2) begin
+      fail($sformatf("isolated candidate sent %0d cycles after it was held", out_cycle[first_id] - held_cycle[first_id]));
+    end
+
+    // ADJACENT PAIR WITH A BACKLOGGED NEIGHBOUR
+    // Road 100 (bank 4) fires first, road 99 (bank 3) four entries later and stronger: road 100
+    // must wait for bank 3 and be dropped.
+    base = now + 5;
+    first_id = next_id;
+    add(4, base + 1, 0, base + 6, 1'b1, 6, 6, 3);
+    for (int i = 0; i < 4; i++) add(3, base, 2 + i, base + 5 + i, 1'b0, 0, 0, 0);
+    add(3, base + 1, 0, base + 9, 1'b1, 6, 7, 3);
+    run_until_settled("backlogged neighbour", 60);
+    expect_fate("backlogged neighbour", first_id, DROPPED);
+    expect_fate("backlogged neighbour", first_id + 1, SENT);
+
+    // Equal strength across the bank 15 to bank 0 wrap: road 111 kept, road 112 dropped.
+    base = now + 5;
+    first_id = next_id;
+    add(15, base, 4, base + 5, 1'b1, 6, 6, 3);
+    add(0, base, 4, base + 7, 1'b1, 7, 6, 3);
+    run_until_settled("wrap pair", 60);
+    expect_fate("wrap pair", first_id, SENT);
+    expect_fate("wrap pair", first_id + 1, DROPPED);
+
+    // STALLED NEIGHBOURS
+    // Banks 5 and 6 each hold a candidate and stall on a second one of another road. Each
+    // candidate's release waits on the other bank's frozen watermark, which only the waiver
+    // towards a stalled bank lets through.
+    base = now + 5;
+    first_id = next_id;
+    add(5, base, 0, base + 5, 1'b1, 0, 6, 4);
+    add(5, base + 1, 0, base + 6, 1'b1, 2, 6, 4);
+    add(5, base + 2, 0, base + 7, 1'b0, 0, 0, 0);
+    add(6, base + 1, 1, base + 5, 1'b1, 1, 6, 4);
+    add(6, base + 2, 1, base + 6, 1'b1, 3, 6, 4);
+    add(6, base + 3, 1, base + 7, 1'b0, 0, 0, 0);
+    run_until_settled("stalled neighbours", 40);
+    for (int i = 0; i < 4; i++) expect_fate("stalled neighbours", first_id + i, SENT);
+
+    // BURST
+    // Four candidates in each bank, rows chosen so that no two are adjacent. The first round
+    // is released in one cycle and must leave in key order, then all leave at one per cycle.
+    base = now + 5;
+    first_id = next_id;
+    sent_before = sent.size();
+    for (int round = 0; round < 4; round++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        add(b, base + 10 * round + $urandom_range(0, 3), $urandom_range(0, 7), base + 40 + round,
+            1'b1, 8 * round + 2 * (b % 2), 5 + $urandom_range(0, 3), 1);
+      end
+    end
+    run_until_settled("burst", 200);
+    for (int i = sent_before; i < sent_before + 16; i++) begin
+      if (i > sent_before && key_order[sent[i]] < key_order[sent[i-1]]) begin
+        fail($sformatf("burst order: candidate %0d (key %0d) after %0d (key %0d)", sent[i], key_order[sent[i]],
+                       sent[i-1], key_order[sent[i-1]]));
+      end
+    end
+    span = out_cycle[sent[sent.size()-1]] - out_cycle[sent[sent_before]] + 1;
+    $display("burst: %0d candidates left in %0d cycles, %0.3f per cycle", sent.size() - sent_before, span,
+             real'(sent.size() - sent_before) / real'(span));
+    if (sent.size() - sent_before != 64) fail($sformatf("burst sent %0d of 64", sent.size() - sent_before));
+    if (span != 64) fail($sformatf("burst took %0d cycles for 64 candidates", span));
+
+    // DISABLED TRIGGER
+    base = now + 5;
+    first_id = next_id;
+    tim_enable_q = 1'b0;
+    for (int b = 0; b < 8; b++) add(2 * b, base, 0, base + 5, 1'b1, 1, 6, 0);
+    run_until_settled("disabled", 40);
+    tim_enable_q = 1'b1;
+    for (int i = 0; i < 8; i++) expect_fate("disabled", first_id + i, DISCARDED);
+    if (discards != 8) fail($sformatf("%0d discards counted, expected 8", discards));
+
+    // RANDOM TRAFFIC
+    // Few rows, so that adjacent roads meet often; decisions are checked every cycle above.
+    base = now + 5;
+    for (int b = 0; b < BANKS; b++) begin
+      automatic int accept = base;
+      automatic int test = base + 5;
+      automatic int plane = 0;
+      for (int i = 0; i < 150; i++) begin
+        if ($urandom_range(0, 2) != 0) begin
+          accept += $urandom_range(1, 4);
+          plane = $urandom_range(0, 7);
+        end else if (plane < 7) begin
+          plane++;
+        end else begin
+          accept++;
+          plane = 0;
+        end
+        test = (test + 1 > accept + 5 ? test + 1 : accept + 5) + ($urandom_range(0, 5) == 0 ? 2 : 0);
+        add(b, accept, plane, test, $urandom_range(0, 3) == 0, $urandom_range(0, 2), $urandom_range(5, 8),
+            (accept / 26) % 16);
+      end
+    end
+    run_until_settled("random traffic", 3000);
+
+    foreach (fate[id]) begin
+      if (fate[id] == HELD || fate[id] == TAKEN) fail($sformatf("candidate %0d never left", id));
+    end
+    if (drop_events != drops) fail($sformatf("%0d drop events for %0d drops", drop_events, drops));
+    $display("back_flow_tb: %0d candidates, %0d sent, %0d dropped, %0d discarded, %0d stall cycles, %0d errors",
+             next_id - 1, sent.size(), drops, discards, stall_cycles, errors);
+    if (errors != 0) $fatal(1, "back_flow_tb FAILED");
+    $display("back_flow_tb PASSED");
+    $finish;
+  end
+
+endmodule
