@@ -326,10 +326,17 @@ B4 to B11  data, high byte first      read data, the request's data for a
 =========  =========================  =========================================
 
 A request with a hop count other than 0 is forwarded with the count less
-one. A response is forwarded unchanged. Forwarded bytes leave ``ring_out``
-two ring cycles after they enter. A request with hop count 0 is for this
-node. It is consumed, executed in the core, and answered by one response
-packet, which is sent only between forwarded packets.
+one. A response is forwarded unchanged. A request with hop count 0 is for
+this node. It is consumed, executed in the core, and answered by one
+response packet.
+
+The response is sent only between forwarded packets. It starts at the first
+packet boundary on ``ring_out`` after the core has answered, once no
+forwarded bytes are waiting. Passing packets that arrive while it is sent
+are queued and follow it whole and in order. Forwarded bytes leave
+``ring_out`` two ring cycles after they enter when nothing is queued, and at
+most 14 ring cycles after they enter otherwise. A partial packet still has
+an idle cycle after its last byte when it leaves from the queue.
 
 =======  =================  ===============================================
 command  name               address and data
@@ -527,9 +534,8 @@ A request arriving while one is pending
   one-transaction rule keeps this from happening in normal use.
 
 A packet arriving during a response
-  Under the one-transaction rule no packet can arrive while this node sends
-  a response. If one does, its bytes may be lost, and the outcome is not
-  specified.
+  Passing packets that arrive while this node sends its response are queued
+  and follow the response whole and in order. None is lost.
 
 
 Resets
@@ -571,8 +577,9 @@ Core reset alone
 Ring reset alone
   The packet being received or sent is cut off, and the next node drops the
   partial packet. A request that the core had already started is completed
-  there and its response is lost. Nothing else changes, and no request is
-  started or repeated by the ring reset.
+  there and its response is lost. Passing bytes queued behind a response
+  (at most one packet) are dropped too. Nothing else changes, and no request
+  is started or repeated by the ring reset.
 
 First access after a reset ends (the reset pin rising):
 

@@ -69,21 +69,26 @@ module ring_node (
   // PACKET CLASS
   node_t      state;
   logic       tx_active;
+  logic       tx_send;
   logic       head;
   logic       head_local;
   logic       forward;
   logic       forward_packet;
+  logic       forward_cut;
   logic       local_packet;
   logic       request_done;
   logic [7:0] forward_byte;
 
   assign head = in_valid && in_index == 4'd0;
   assign head_local = !in_data[7] && in_data[6:0] == 7'd0;
-  assign forward = in_valid && !tx_active && (head ? !head_local : forward_packet);
+  assign forward = in_valid && (head ? !head_local : forward_packet);
   assign forward_byte = (head && !in_data[7]) ? {1'b0, in_data[6:0] - 7'd1} : in_data;
 
-  // A packet that meets an outgoing response is not forwarded, and a request for
-  // this node is taken only while no other is pending.
+  // The last byte of a partial packet is marked, so that the output can leave the
+  // gap after it even when it comes out of the buffer.
+  assign forward_cut = in_index != 4'(LAST_BYTE) && !ring_in_valid;
+
+  // A request for this node is taken only while no other is pending.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forward_packet <= 1'b0;
@@ -94,11 +99,8 @@ module ring_node (
       local_packet <= 1'b0;
     end
     else if (head) begin
-      forward_packet <= !head_local && !tx_active;
+      forward_packet <= !head_local;
       local_packet <= head_local && state == NODE_IDLE;
-    end
-    else if (tx_active) begin
-      forward_packet <= 1'b0;
     end
   end
 
@@ -136,8 +138,13 @@ module ring_node (
   logic [63:0] resp_data;
   logic        tx_start;
   logic [3:0]  tx_index;
+  logic        buffer_empty;
+  logic        out_open;
 
-  assign tx_start = state == NODE_RESPOND && !tx_active && !in_valid && !ring_in_valid;
+  // The response starts only with the buffer empty and between packets on the output,
+  // so that no passing packet is cut. Bytes arriving while it is sent are queued.
+  assign tx_start = state == NODE_RESPOND && !tx_active && buffer_empty && !out_open;
+  assign tx_send = tx_start || tx_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,7 +186,7 @@ module ring_node (
           end
         end
         default: begin
-          if (tx_active && tx_index == 4'(LAST_BYTE)) begin
+          if (tx_send && tx_index == 4'(LAST_BYTE)) begin
             state <= NODE_IDLE;
           end
         end
@@ -195,13 +202,9 @@ module ring_node (
       tx_active <= 1'b0;
       tx_index <= '0;
     end
-    else if (tx_start) begin
-      tx_active <= 1'b1;
-      tx_index <= '0;
-    end
-    else if (tx_active) begin
-      tx_active <= (tx_index != 4'(LAST_BYTE));
-      tx_index <= tx_index + 4'd1;
+    else if (tx_send) begin
+      tx_active <= tx_index != 4'(LAST_BYTE);
+      tx_index <= (tx_index == 4'(LAST_BYTE)) ? 4'd0 : tx_index + 4'd1;
     end
   end
 
@@ -222,23 +225,98 @@ module ring_node (
     endcase
   end
 
+  // FORWARD BUFFER
+  // A response starts with the buffer empty, and at most 12 bytes arrive while it is
+  // sent. Afterwards the buffer loses a byte every cycle except the one after a partial
+  // packet, which the input also left idle, so it never holds more than 12 bytes.
+  localparam int BUFFER_DEPTH = 16;
+
+  logic [8:0] buffer [BUFFER_DEPTH];       // {cut, byte}
+  logic [4:0] write_pointer;
+  logic [4:0] read_pointer;
+  logic [8:0] buffer_head;
+  logic       buffer_full;
+  logic       out_cut;                     // ring_out holds the last byte of a partial packet
+  logic       bypass;
+  logic       push;
+  logic       pop;
+
+  assign buffer_empty = write_pointer == read_pointer;
+  assign buffer_full = write_pointer == {!read_pointer[4], read_pointer[3:0]};
+  assign buffer_head = buffer[read_pointer[3:0]];
+
+  assign bypass = forward && buffer_empty && !tx_send && !out_cut;
+  assign push = forward && !bypass;
+  assign pop = !buffer_empty && !tx_send && !out_cut;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < BUFFER_DEPTH; i++) begin
+        buffer[i] <= '0;
+      end
+    end
+    else if (push) begin
+      buffer[write_pointer[3:0]] <= {forward_cut, forward_byte};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end
+    else begin
+      if (push) begin
+        write_pointer <= write_pointer + 5'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 5'd1;
+      end
+    end
+  end
+
   // OUTPUT REGISTER
+  logic       out_forward;
+  logic       out_forward_cut;
+  logic [7:0] out_forward_byte;
+  logic [3:0] out_index;                   // next forwarded byte within its packet
+
+  assign out_forward = pop || bypass;
+  assign out_forward_cut = pop ? buffer_head[8] : forward_cut;
+  assign out_forward_byte = pop ? buffer_head[7:0] : forward_byte;
+  assign out_open = out_cut || out_index != 4'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_out_data <= '0;
       ring_out_valid <= 1'b0;
+      out_cut <= 1'b0;
+      out_index <= '0;
     end
-    else if (tx_active) begin
+    else if (tx_send) begin
       ring_out_data <= tx_byte;
       ring_out_valid <= 1'b1;
+      out_cut <= 1'b0;
+      out_index <= '0;
     end
-    else if (forward) begin
-      ring_out_data <= forward_byte;
+    else if (out_forward) begin
+      ring_out_data <= out_forward_byte;
       ring_out_valid <= 1'b1;
+      out_cut <= out_forward_cut;
+      out_index <= (out_forward_cut || out_index == 4'(LAST_BYTE)) ? 4'd0 : out_index + 4'd1;
     end
     else begin
       ring_out_data <= '0;
       ring_out_valid <= 1'b0;
+      out_cut <= 1'b0;
+      out_index <= '0;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && buffer_full));
     end
   end
 

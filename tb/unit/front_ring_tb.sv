@@ -232,6 +232,38 @@ module front_ring_tb;
     ring_in_data = '0;
   endtask
 
+  // packet train with a fixed gap, one packet optionally cut short
+  int train_cycle [$];
+
+  task automatic send_train(packet_t packets [$], int gap, int cut_packet = -1, int cut_after = 12);
+    train_cycle.delete();
+    foreach (packets[p]) begin
+      if (p != 0) begin
+        repeat (gap) begin
+          @(negedge ring_clk);
+          ring_in_valid = 1'b0;
+          ring_in_data = '0;
+        end
+      end
+      for (int i = 0; i < ((p == cut_packet) ? cut_after : 12); i++) begin
+        @(negedge ring_clk);
+        if (i == 0) begin
+          train_cycle.push_back(ring_cycle + 1);
+        end
+        ring_in_valid = 1'b1;
+        ring_in_data = packets[p][i];
+      end
+      if (p == cut_packet) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
   function automatic packet_t request(logic [6:0] hop, logic [7:0] command, logic [15:0] address, logic [63:0] data);
     packet_t packet;
     packet[0] = {1'b0, hop};
@@ -333,6 +365,118 @@ module front_ring_tb;
     send(request(7'd0, command, address, data));
     expect_packet(response(status, address, answer), what);
   endtask
+
+  // PASSING TRAFFIC AROUND THE RESPONSE
+  // An own request, then three requests for a node further on. The response goes out
+  // at the first packet boundary, and the passing packets that meet it queue behind it.
+  task automatic check_passing(int gap);
+    packet_t train [$];
+    packet_t passing [$];
+    int      found;
+    int      response_at;
+    int      behind;
+    int      accesses_before;
+    accesses_before = accesses;
+    train.push_back(request(7'd0, 8'h02, 16'h000, 64'd0));
+    for (int k = 0; k < 3; k++) begin
+      packet_t packet;
+      packet = request(7'd9, 8'h02, 16'h010, 64'(k + 16 * gap));
+      train.push_back(packet);
+      packet[0] = 8'h08;
+      passing.push_back(packet);
+    end
+    send_train(train, gap);
+    repeat (60) @(posedge ring_clk);
+
+    found = 0;
+    response_at = -1;
+    behind = 0;
+    foreach (out_packets[i]) begin
+      if (out_packets[i][0] == 8'h80) begin
+        if (response_at >= 0) begin
+          fail($sformatf("gap %0d: second response", gap));
+        end
+        response_at = i;
+        if (out_packets[i] != response(8'h00, 16'h000, 64'h4555_4d31)) begin
+          fail($sformatf("gap %0d: response among passing packets is wrong", gap));
+        end
+      end
+      else if (found < 3 && out_packets[i] == passing[found]) begin
+        if (response_at < 0 && out_first_cycle[i] != train_cycle[found + 1] + 2) begin
+          fail($sformatf("gap %0d: passing packet %0d took %0d cycles", gap, found,
+                         out_first_cycle[i] - train_cycle[found + 1]));
+        end
+        if (response_at >= 0) begin
+          behind++;
+          if (out_first_cycle[i] - train_cycle[found + 1] > 14) begin
+            fail($sformatf("gap %0d: queued packet %0d took %0d cycles", gap, found,
+                           out_first_cycle[i] - train_cycle[found + 1]));
+          end
+        end
+        found++;
+      end
+      else begin
+        fail($sformatf("gap %0d: packet %0d at ring cycle %0d is out of order or corrupt", gap, i,
+                       out_first_cycle[i]));
+      end
+    end
+
+    if (found != 3 || response_at < 0 || out_packets.size() != 4) begin
+      fail($sformatf("gap %0d: %0d of 3 passing packets and %0d packets in all", gap, found,
+                     out_packets.size()));
+    end
+    else if (behind == 0) begin
+      fail($sformatf("gap %0d: no passing packet met the response", gap));
+    end
+    if (accesses != accesses_before + 1) begin
+      fail($sformatf("gap %0d: %0d core accesses", gap, accesses - accesses_before));
+    end
+    out_packets.delete();
+    out_first_cycle.delete();
+  endtask
+
+  // A partial passing packet that is queued behind the response still leaves a gap after
+  // its last byte, so the next node drops it and the packet after it stays whole.
+  task automatic check_partial_passing();
+    packet_t train [$];
+    packet_t expected [$];
+    allow_gaps = 1'b1;
+    train.push_back(request(7'd0, 8'h02, 16'h000, 64'd0));
+    train.push_back(request(7'd2, 8'h02, 16'h011, 64'h11));
+    train.push_back(request(7'd2, 8'h02, 16'h012, 64'h12));
+    train.push_back(request(7'd2, 8'h02, 16'h013, 64'h13));
+    expected.push_back(request(7'd1, 8'h02, 16'h011, 64'h11));
+    expected.push_back(response(8'h00, 16'h000, 64'h4555_4d31));
+    expected.push_back(request(7'd1, 8'h02, 16'h013, 64'h13));
+    send_train(train, 1, 2, 5);
+    repeat (60) @(posedge ring_clk);
+    allow_gaps = 1'b0;
+
+    if (out_packets.size() != expected.size()) begin
+      fail($sformatf("partial passing packet: %0d whole packets out, expected 3", out_packets.size()));
+    end
+    foreach (expected[i]) begin
+      if (i < out_packets.size() && out_packets[i] != expected[i]) begin
+        fail($sformatf("partial passing packet: packet %0d is wrong", i));
+      end
+    end
+    out_packets.delete();
+    out_first_cycle.delete();
+  endtask
+
+  // These checks run as a process of their own, because Verilator splits the long test
+  // sequence below into C++ functions that lose the state of its forks.
+  logic passing_start = 1'b0;
+  logic passing_done = 1'b0;
+
+  initial begin
+    wait (passing_start);
+    check_passing(1);
+    check_passing(0);
+    check_passing(2);
+    check_partial_passing();
+    passing_done = 1'b1;
+  end
 
   task automatic read_expect(logic [15:0] address, logic [31:0] value, string what);
     access(8'h02, address, 64'd0, 8'h00, {32'd0, value}, what);
@@ -442,6 +586,10 @@ module front_ring_tb;
       expect_silence("second of two");
       read_expect(16'h001, 32'h0000_2a03, "CONTROL after the dropped request");
     end
+
+    // passing traffic around the response
+    passing_start = 1'b1;
+    wait (passing_done);
 
     // counters
     for (int p = 0; p < 8; p++) begin
