@@ -36,7 +36,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize
+# STAGES
+# The inner stages guide the equivalence check and leave the netlist as it is.
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  synthesize -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize
+}
 report_results > $out_dir/results.rpt
 report_estimate > $out_dir/estimate.rpt
 report_cell_usage -flat > $out_dir/cell_usage.rpt

@@ -8,3 +8,5 @@ EQUIV_EXE    ?= eqcheck
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_THREADS ?= 8
 SYNTH_CMD      = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+include tools/eqcheck.mk
