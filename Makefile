@@ -8,7 +8,7 @@ NUM_CORES ?= 8
 PYTHON    ?= python3
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan place check-floorplan ci-place eqcheck FORCE
 
 # SOURCES
 # design.json lists the RTL, package first; macro models are simulation views only.
@@ -49,12 +49,16 @@ synth: $(NETLIST)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE))
 
-$(NETLIST): $(SYNTH_DIR)/inputs.sha256
-	SYNTH_TOP=$(DESIGN) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC) \
+define synthesize
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT_DIR=$(1) SYNTH_RTL="$(if $(3),$(3),$(RTL_FILES))" SYNTH_SDC=$(SDC) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
-	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@cat $(SYNTH_DIR)/cell_counts.rpt
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_STAGES=$(2) $(SYNTH_CMD) > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	@cat $(1)/cell_counts.rpt
+endef
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR))
 
 # LAYOUT
 # The stock flow runs each stage from the database of the one before. Its own
@@ -105,3 +109,57 @@ LEF_FILES = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(LEF_DI
 check-floorplan: $(PLACE_DIR)/$(DESIGN).def
 	$(PYTHON) flow/check_floorplan.py --def $(PLACE_DIR)/$(DESIGN).def --config flow/config.mk \
 	  --lef $(LEF_FILES) --counts $(SYNTH_DIR)/cell_counts.rpt
+
+# CI PLACEMENT
+# Synthesis, floorplan and global placement in a folder of their own, then the
+# checks on the placed design. CI_LAYOUT and CI_SDC take another layout (.odb or
+# .def) or constraint file for the checks alone.
+CI_DIR         := $(BUILD)/ci_place
+CI_SYNTH_DIR   := $(CI_DIR)/synth
+CI_NETLIST     := $(CI_SYNTH_DIR)/$(DESIGN).v
+CI_FLOW_DIR    := $(CI_DIR)/flow
+CI_RESULTS_DIR := $(CURDIR)/$(CI_FLOW_DIR)/results/$(PLATFORM)/$(DESIGN)/base
+CI_PLACED      := $(CI_RESULTS_DIR)/3_3_place_gp.odb
+CI_LAYOUT      ?= $(CI_PLACED)
+CI_SDC         ?= $(SDC)
+CI_OUT         ?= $(CI_DIR)
+CI_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(CI_FLOW_DIR) \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+	SDC_FILE=$(CURDIR)/$(SDC) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(CI_NETLIST) \
+	-o $(CI_RESULTS_DIR)/1_2_yosys.v -o $(CI_RESULTS_DIR)/1_2_yosys.sdc
+
+ci-place: $(CI_PLACED)
+	mkdir -p $(CI_OUT)
+	$(CI_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place \
+	  CHECK_LAYOUT=$(abspath $(CI_LAYOUT)) CHECK_SDC=$(abspath $(CI_SDC)) CHECK_OUT=$(abspath $(CI_OUT)) \
+	  > $(CI_OUT)/check.log 2>&1 \
+	  || { grep -h 'FLW-0940\|^Error' $(CI_OUT)/check.log | head -1; exit 1; }
+	@grep -h 'FLW-0941' $(CI_OUT)/check.log
+
+$(CI_SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE))
+
+# The RTL is synthesized from a copy, because it can change while CI runs, and
+# the equivalence check reads the same copy. The inner stages of this run guide
+# that check.
+CI_RTL_DIR := $(CI_SYNTH_DIR)/rtl
+CI_RTL      = $(addprefix $(CI_RTL_DIR)/,$(RTL_FILES))
+
+$(CI_NETLIST): $(CI_SYNTH_DIR)/inputs.sha256
+	rm -rf $(CI_SYNTH_DIR)/stages $(CI_RTL_DIR)
+	mkdir -p $(CI_RTL_DIR)
+	cp --parents $(RTL_FILES) $(CI_RTL_DIR)
+	echo $(CI_RTL) > $(CI_SYNTH_DIR)/rtl_files.txt
+	$(call synthesize,$(CI_SYNTH_DIR),$(CI_SYNTH_DIR)/stages,$(CI_RTL))
+
+$(CI_FLOW_DIR)/place.sha256: $(CI_NETLIST) FORCE
+	$(call stamp,$(CI_NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS),$(DONT_USE) $(NUM_CORES))
+
+$(CI_PLACED): $(CI_FLOW_DIR)/place.sha256
+	mkdir -p $(CI_RESULTS_DIR)
+	rm -f $(CI_RESULTS_DIR)/1_* $(CI_RESULTS_DIR)/2_* $(CI_RESULTS_DIR)/3_*
+	cp $(CI_NETLIST) $(CI_RESULTS_DIR)/1_2_yosys.v
+	cp $(SDC) $(CI_RESULTS_DIR)/1_2_yosys.sdc
+	$(CI_FLOW) 3_3_place_gp > $(CI_DIR)/flow.log 2>&1 || { tail -20 $(CI_DIR)/flow.log; exit 1; }
