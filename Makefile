@@ -111,7 +111,7 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN).def
 	  --lef $(LEF_FILES) --counts $(SYNTH_DIR)/cell_counts.rpt
 
 # CI PLACEMENT
-# Synthesis, floorplan and global placement in a folder of their own, then the
+# Synthesis, floorplan, global and detailed placement in a folder of their own, then the
 # checks on the placed design. CI_LAYOUT and CI_SDC take another layout (.odb or
 # .def) or constraint file for the checks alone.
 CI_DIR         := $(BUILD)/ci_place
@@ -119,7 +119,7 @@ CI_SYNTH_DIR   := $(CI_DIR)/synth
 CI_NETLIST     := $(CI_SYNTH_DIR)/$(DESIGN).v
 CI_FLOW_DIR    := $(CI_DIR)/flow
 CI_RESULTS_DIR := $(CURDIR)/$(CI_FLOW_DIR)/results/$(PLATFORM)/$(DESIGN)/base
-CI_PLACED      := $(CI_RESULTS_DIR)/3_3_place_gp.odb
+CI_PLACED      := $(CI_RESULTS_DIR)/3_5_place_dp.odb
 CI_LAYOUT      ?= $(CI_PLACED)
 CI_SDC         ?= $(SDC)
 CI_OUT         ?= $(CI_DIR)
@@ -162,4 +162,18 @@ $(CI_PLACED): $(CI_FLOW_DIR)/place.sha256
 	rm -f $(CI_RESULTS_DIR)/1_* $(CI_RESULTS_DIR)/2_* $(CI_RESULTS_DIR)/3_*
 	cp $(CI_NETLIST) $(CI_RESULTS_DIR)/1_2_yosys.v
 	cp $(SDC) $(CI_RESULTS_DIR)/1_2_yosys.sdc
-	$(CI_FLOW) 3_3_place_gp > $(CI_DIR)/flow.log 2>&1 || { tail -20 $(CI_DIR)/flow.log; exit 1; }
+	$(CI_FLOW) 3_5_place_dp > $(CI_DIR)/flow.log 2>&1 || { tail -20 $(CI_DIR)/flow.log; exit 1; }
+
+# CI: EARLY SIGN-OFF AND FLOORPLAN TARGETS ON THE GLOBAL PLACEMENT
+ci-early: ci-place
+	signoff run signoff/eure_mmt.toml --early $(CI_OUT)/$(DESIGN).def --out $(BUILD)/signoff_ci_early
+
+ci-check-floorplan: ci-place
+	$(PYTHON) flow/check_floorplan.py --def $(CI_OUT)/$(DESIGN).def --config flow/config.mk \
+	  --lef $(LEF_FILES) --counts $(CI_SYNTH_DIR)/cell_counts.rpt
+
+# TEST
+# The landing checks, as CI runs them.
+.PHONY: test ci-early ci-check-floorplan
+test:
+	bash tests/ci.sh

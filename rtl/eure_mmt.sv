@@ -2,7 +2,7 @@
 module eure_mmt
   import eure_pkg::*;
 #(
-  parameter int BANK_QUEUE_DEPTH = 8
+  parameter int BANK_QUEUE_DEPTH = 4
 ) (
   input  logic        core_clk,
   input  logic        rst_core_n,
@@ -282,7 +282,7 @@ module eure_mmt
   logic [BANKS-1:0]  held_valid;
   logic [BANKS-1:0]  held_released;
   cand_t [BANKS-1:0] held;
-  cycle_t [BANKS-1:0] watermark;
+  key_t [BANKS-1:0]  watermark;
   logic [BANKS-1:0]  stalled;
   logic [BANKS-1:0]  arb_drop;
   logic [BANKS-1:0]  arb_release;

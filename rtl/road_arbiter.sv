@@ -10,7 +10,7 @@ module road_arbiter
   // verilator lint_off UNUSEDSIGNAL
   input  cand_t [BANKS-1:0]      held,           // stamp, mask and offsets are not compared
   // verilator lint_on UNUSEDSIGNAL
-  input  cycle_t [BANKS-1:0]     wm,
+  input  key_t [BANKS-1:0]       wm,
   input  logic [BANKS-1:0]       stalled,
   output logic [BANKS-1:0]       arb_drop,
   output logic [BANKS-1:0]       arb_release,
@@ -25,10 +25,14 @@ module road_arbiter
     return !gap[CYCLE_W-1];
   endfunction
 
+  // Watermark key past the candidate's key: accept cycle first, then plane.
+  function automatic logic key_passed(key_t mark, key_t key);
+    return (mark.cycle == key.cycle) ? (mark.plane > key.plane) : passed(mark.cycle, key.cycle);
+  endfunction
+
   logic [BANKS-1:0] open;          // held and not yet released
   logic [BANKS-1:0] drop_lower;    // pair p drops bank p
   logic [BANKS-1:0] drop_upper;    // pair p drops bank p+1
-  cycle_t [BANKS-1:0] settled;     // watermark less the straggler wait, unless stalled
 
   assign open = held_valid & ~held_released;
 
@@ -73,17 +77,22 @@ module road_arbiter
     localparam int LOWER = (b + BANKS - 1) % BANKS;
     localparam int UPPER = (b + 1) % BANKS;
 
-    cycle_t key_cycle;
     logic   lower_done;
     logic   upper_done;
     logic   own_done;
 
-    assign settled[b] = stalled[b] ? wm[b] : wm[b] - cycle_t'(STRAGGLE);
-    assign key_cycle = held[b].key.cycle;
+    cycle_t key_cycle;
+    logic   lower_settled;
+    logic   upper_settled;
 
-    assign lower_done = passed(settled[LOWER], key_cycle);
-    assign upper_done = passed(settled[UPPER], key_cycle);
-    assign own_done = stalled[b] || passed(settled[b], key_cycle);
+    // The straggler wait is waived towards a stalled bank, whose watermark stands still.
+    assign key_cycle = held[b].key.cycle;
+    assign lower_settled = stalled[LOWER] || passed(wm[LOWER].cycle - cycle_t'(STRAGGLE), key_cycle);
+    assign upper_settled = stalled[UPPER] || passed(wm[UPPER].cycle - cycle_t'(STRAGGLE), key_cycle);
+
+    assign lower_done = key_passed(wm[LOWER], held[b].key) && lower_settled;
+    assign upper_done = key_passed(wm[UPPER], held[b].key) && upper_settled;
+    assign own_done = stalled[b] || passed(wm[b].cycle - cycle_t'(STRAGGLE), key_cycle);
 
     assign arb_drop[b] = drop_lower[b] || drop_upper[LOWER];
     assign arb_release[b] = open[b] && lower_done && upper_done && own_done && !arb_drop[b];

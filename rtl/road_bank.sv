@@ -20,7 +20,7 @@ module road_bank
   output logic                         held_valid,
   output logic                         held_released,
   output cand_t                        held,
-  output cycle_t                       wm,
+  output key_t                         wm,
   output logic                         stalled,
   input  logic                         arb_drop,
   input  logic                         arb_release,
@@ -117,7 +117,7 @@ module road_bank
     .offsets    (group_offsets)
   );
 
-  // Entries of stored age 3 or more leave the queue uncounted as tested updates.
+  // A head of stored age 3 or more is dropped with its group and counted, not issued.
   assign head_age = age_ref - head.sstamp;
   assign head_aged = head_age >= 4'd3;
   assign update_ready = head_valid && !head_aged;
@@ -531,27 +531,32 @@ module road_bank
   assign stalled = stall;
 
   // WATERMARK
-  // Oldest accept cycle not yet tested, in pipeline order; a waiting candidate is tested.
-  cycle_t oldest;
+  // Key of the oldest entry not yet tested, in pipeline order. A candidate that waits for
+  // the held register still counts as untested, so that a neighbour never releases past a
+  // stronger candidate it cannot see; keys are unique, so the waits cannot form a loop.
+  key_t oldest;
 
   always_comb begin
-    if (test_valid) begin
-      oldest = test_key.cycle;
+    if (stall) begin
+      oldest = waiting.key;
+    end
+    else if (test_valid) begin
+      oldest = test_key;
     end
     else if (merge_valid && !merge_group.scrub) begin
-      oldest = merge_group.key.cycle;
+      oldest = merge_group.key;
     end
     else if (slot_valid[0] && !slot0.scrub) begin
-      oldest = slot0.key.cycle;
+      oldest = slot0.key;
     end
     else if (slot_valid[1] && !slot1.scrub) begin
-      oldest = slot1.key.cycle;
+      oldest = slot1.key;
     end
     else if (head_valid) begin
-      oldest = head.cycle;
+      oldest = '{cycle: head.cycle, plane: head.plane};
     end
     else begin
-      oldest = cycle_now;
+      oldest = '{cycle: cycle_now, plane: 3'd0};
     end
   end
 

@@ -1,0 +1,1115 @@
+// Unit testbench of the hit mappers, crossbar, bank queues and road banks.
+`timescale 1ns / 1ps
+
+module core_tb;
+  import eure_pkg::*;
+
+  parameter int DEPTH = 8;
+
+  localparam int WAIT_LIMIT = 200;       // cycles a plane's hit may wait at the crossbar
+  localparam int STROBE_PERIOD = 26;     // core cycles per bunch crossing
+  // FIFO pop to held register: mapper, queue and four bank stages. A queue of fewer than
+  // eight entries takes a track's eight updates in two parts, the second once the first issues.
+  localparam int LATENCY = DEPTH >= 8 ? 6 : 8;
+
+  // CLOCK, RESET AND CROSSING NUMBERS
+  logic   clk = 1'b0;
+  logic   rst_n = 1'b0;
+  logic   core_ready = 1'b0;
+  logic [7:0] age_ref = '0;
+  logic [5:0] ref6 = '0;
+  logic [5:0] ref6_prev = '0;
+  cycle_t cycle_now = '0;
+  logic [1:0] window_m1 = '0;
+  bit     auto_strobe = 1'b0;
+  int     since_strobe = 0;
+  int     strobes = 0;
+
+  always #0.5 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle_now <= cycle_now + 1'b1;
+  end
+
+  task automatic strobe();
+    ref6_prev = ref6;
+    ref6 = ref6 + 6'd1;
+    age_ref = age_ref + 8'd1;
+    strobes++;
+    since_strobe = 0;
+  endtask
+
+  always @(negedge clk) begin
+    since_strobe++;
+    if (auto_strobe && since_strobe >= STROBE_PERIOD) begin
+      strobe();
+    end
+  end
+
+  // HIT FIFO MODELS
+  hit_t              fifo_q [PLANES][$];
+  logic [PLANES-1:0] fifo_valid = '0;
+  hit_t [PLANES-1:0] fifo_hit = '0;
+  logic [PLANES-1:0] fifo_pop;
+  int                fifo_peak [PLANES];
+  int                hits_sent = 0;
+  int                updates_expected = 0;
+
+  always @(negedge clk) begin
+    for (int p = 0; p < PLANES; p++) begin
+      fifo_valid[p] = fifo_q[p].size() > 0;
+      fifo_hit[p] = fifo_valid[p] ? fifo_q[p][0] : '0;
+      if (fifo_q[p].size() > fifo_peak[p]) begin
+        fifo_peak[p] = fifo_q[p].size();
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PLANES; p++) begin
+      if (fifo_pop[p]) begin
+        void'(fifo_q[p].pop_front());
+      end
+    end
+  end
+
+  task automatic send(int plane, int strip, logic [5:0] stamp);
+    hit_t hit;
+    hit.strip = 13'(strip);
+    hit.stamp = stamp;
+    fifo_q[plane].push_back(hit);
+    hits_sent++;
+  endtask
+
+  // strip of a road at an offset 0..7, seen at offset+8 in the road below
+  function automatic int strip_of(int road, int offset);
+    return 8 * road + offset;
+  endfunction
+
+  // DEVICE UNDER TEST
+  logic [PLANES-1:0]                     map_valid;
+  mapped_t [PLANES-1:0]                  map_out;
+  logic [PLANES-1:0]                     map_accept;
+  logic [PLANES-1:0]                     stamp_drop;
+  logic [PLANES-1:0]                     hit_accepted;
+  update_t [BANKS-1:0][DEPTH-1:0]        queue_entry;
+  logic [BANKS-1:0][DEPTH-1:0]           queue_valid;
+  logic [BANKS-1:0][DEPTH-1:0][DEPTH-1:0] queue_older;
+  logic [BANKS-1:0][DEPTH-1:0]           queue_remove;
+  logic [BANKS-1:0]                      held_valid;
+  logic [BANKS-1:0]                      held_released;
+  cand_t [BANKS-1:0]                     held;
+  key_t [BANKS-1:0]                      wm;
+  logic [BANKS-1:0]                      stalled;
+  logic [BANKS-1:0]                      arb_drop = '0;
+  logic [BANKS-1:0]                      arb_release = '0;
+  logic [BANKS-1:0]                      take = '0;
+  logic [BANKS-1:0][3:0]                 updates_written;
+  logic [BANKS-1:0][3:0]                 aged_drops;
+  logic [BANKS-1:0]                      clear_done;
+
+  for (genvar p = 0; p < PLANES; p++) begin : g_plane
+    hit_mapper #(
+      .PLANE (p)
+    ) u_mapper (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .core_ready (core_ready),
+      .ref6       (ref6),
+      .ref6_prev  (ref6_prev),
+      .age_ref    (age_ref[3:0]),
+      .fifo_valid (fifo_valid[p]),
+      .fifo_hit   (fifo_hit[p]),
+      .fifo_pop   (fifo_pop[p]),
+      .map_valid  (map_valid[p]),
+      .map_out    (map_out[p]),
+      .map_accept (map_accept[p]),
+      .stamp_drop (stamp_drop[p])
+    );
+  end
+
+  road_xbar #(
+    .DEPTH (DEPTH)
+  ) u_xbar (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cycle_now    (cycle_now),
+    .map_valid    (map_valid),
+    .map_out      (map_out),
+    .map_accept   (map_accept),
+    .hit_accepted (hit_accepted),
+    .queue_entry  (queue_entry),
+    .queue_valid  (queue_valid),
+    .queue_older  (queue_older),
+    .queue_remove (queue_remove)
+  );
+
+  // COLLECTOR MODEL
+  // Release the cycle after a candidate is held, take the cycle after release, unless
+  // the case holds a bank's candidates back.
+  bit [BANKS-1:0] take_enable = '1;
+  int             take_percent = 100;    // chance of a take in a cycle, to back the banks up
+  cand_t          taken [BANKS][$];
+
+  always @(negedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      arb_release[b] = held_valid[b] && !held_released[b];
+      take[b] = held_valid[b] && held_released[b] && take_enable[b] && ($urandom_range(0, 99) < take_percent);
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (take[b]) begin
+        taken[b].push_back(held[b]);
+      end
+    end
+  end
+
+  // SCOREBOARD STATE
+  typedef struct {
+    bit         scrub;
+    int         row;
+    logic [7:0] mask;
+    logic [3:0] sstamp;
+    logic [31:0] offsets;
+    key_t       key;
+    int         cycles [$];
+  } group_record_t;
+
+  typedef struct {
+    bit         fire;
+    logic [3:0] strength;
+    logic [7:0] mask;
+    logic [31:0] offsets;
+    int         cycles [$];
+  } result_t;
+
+  typedef struct {
+    int         row;
+    logic [7:0] mask;
+    logic [3:0] sstamp;
+  } write_record_t;
+
+  logic [7:0]    model_mem [BANKS][64][8];
+  group_record_t issued [BANKS][$];
+  result_t       expected [BANKS][$];
+  int            untested [BANKS][int];
+  write_record_t writes [BANKS][$];
+  int            fires [BANKS][$];
+  logic [7:0]    fire_masks [BANKS][$];
+  int            issue_cycles [BANKS][$];
+  int            scrub_cycles [BANKS][64][$];
+  int            update_cycles [BANKS][64][$];
+  int            last_visit_strobe [BANKS][64];
+  int            replays [BANKS];
+  int            stall_cycles [BANKS];
+  int            errors = 0;
+  int            tick = 0;
+  int            updates_total = 0;
+  int            aged_total = 0;
+  int            accepted_total = 0;
+  int            stamp_drop_total = 0;
+  int            empty_run [BANKS];
+  int            trace_bank = -1;
+
+  always @(posedge clk) begin
+    tick++;
+  end
+
+  // reference window test, written from the coincidence rule
+  function automatic void reference_window(input logic [7:0] bytes [8], input logic [3:0] now,
+                                           input logic [3:0] issued_stamp, input int width,
+                                           output int strength, output logic [7:0] mask);
+    strength = 0;
+    mask = '0;
+    for (int k = 0; k < width; k++) begin
+      int precision = 0;
+      int stereo = 0;
+      logic [7:0] contained = '0;
+      for (int p = 0; p < 8; p++) begin
+        logic [3:0] age;
+        logic [3:0] difference;
+        int distance;
+        age = now - bytes[p][7:4];
+        difference = bytes[p][7:4] - issued_stamp;
+        distance = difference[3] ? int'(difference) - 16 : int'(difference);
+        if (age <= 4'd5 && distance >= k - width + 1 && distance <= k) begin
+          contained[p] = 1'b1;
+          if (p == 0 || p == 1 || p == 6 || p == 7) precision++;
+          else stereo++;
+        end
+      end
+      if (precision >= 3 && stereo >= 2 && precision + stereo > strength) begin
+        strength = precision + stereo;
+        mask = contained;
+      end
+    end
+  endfunction
+
+  function automatic bit key_before(key_t a, key_t b);
+    cycle_t gap;
+    gap = b.cycle - a.cycle;
+    if (a.cycle == b.cycle) return a.plane < b.plane;
+    return !gap[CYCLE_W-1];
+  endfunction
+
+  task automatic fail(string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("FAIL t=%0d %s", tick, text);
+    end
+  endtask
+
+  // EVENT COUNTS AND WAIT BOUND
+  int wait_count [PLANES];
+  int wait_peak [PLANES];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PLANES; p++) begin
+      if (hit_accepted[p]) begin
+        accepted_total++;
+        updates_expected += (map_out[p].two ? 2 : 1);
+      end
+      if (stamp_drop[p]) begin
+        stamp_drop_total++;
+      end
+      if (map_valid[p] && !map_accept[p]) begin
+        wait_count[p]++;
+        if (wait_count[p] > wait_peak[p]) wait_peak[p] = wait_count[p];
+        if (wait_count[p] == WAIT_LIMIT) fail($sformatf("plane %0d waited %0d cycles", p, WAIT_LIMIT));
+      end
+      else begin
+        wait_count[p] = 0;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      updates_total += int'(updates_written[b]);
+      aged_total += int'(aged_drops[b]);
+    end
+  end
+
+  // BANKS AND THEIR MONITORS
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    road_bank #(
+      .BANK  (b),
+      .DEPTH (DEPTH)
+    ) u_bank (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (1'b0),
+      .age_ref         (age_ref[3:0]),
+      .cycle_now       (cycle_now),
+      .window_m1       (window_m1),
+      .queue_entry     (queue_entry[b]),
+      .queue_valid     (queue_valid[b]),
+      .queue_older     (queue_older[b]),
+      .queue_remove    (queue_remove[b]),
+      .held_valid      (held_valid[b]),
+      .held_released   (held_released[b]),
+      .held            (held[b]),
+      .wm              (wm[b]),
+      .stalled         (stalled[b]),
+      .arb_drop        (arb_drop[b]),
+      .arb_release     (arb_release[b]),
+      .take            (take[b]),
+      .updates_written (updates_written[b]),
+      .aged_drops      (aged_drops[b]),
+      .clear_done      (clear_done[b])
+    );
+
+    always @(posedge clk) begin
+      if (rst_n) begin
+        monitor_bank(b);
+      end
+    end
+  end
+
+  // One bank's checks at a clock edge, on the values of the cycle that ends there.
+  task automatic monitor_bank(int b);
+    logic [DEPTH-1:0] removed;
+    logic [DEPTH-1:0] written;
+    bit   any_untested;
+
+    // watermark: no untested key below it, and cycle_now less one when idle
+    any_untested = 1'b0;
+    foreach (untested[b][k]) begin
+      if (untested[b][k] > 0) begin
+        key_t key;
+        key.cycle = cycle_t'(k / 8);
+        key.plane = 3'(k % 8);
+        any_untested = 1'b1;
+        if (key_before(key, wm[b])) begin
+          fail($sformatf("bank %0d watermark %0d.%0d passes untested entry %0d.%0d", b, wm[b].cycle, wm[b].plane, key.cycle, key.plane));
+        end
+      end
+    end
+    // a candidate waiting for the held register holds the watermark back
+    if (any_untested || bank_stall(b)) begin
+      empty_run[b] = 0;
+    end
+    else begin
+      empty_run[b]++;
+      if (empty_run[b] >= 3 && (wm[b].cycle != cycle_now - 1'b1 || wm[b].plane != 3'd0)) begin
+        fail($sformatf("bank %0d idle watermark %0d.%0d at cycle %0d", b, wm[b].cycle, wm[b].plane, cycle_now));
+      end
+    end
+
+    // post-reset clear
+    if (bank_clearing(b)) begin
+      for (int p = 0; p < 8; p++) begin
+        model_mem[b][bank_scrub_row(b)][p] = {age_ref[3:0] - 4'd6, 4'd0};
+      end
+      for (int r = 0; r < 64; r++) last_visit_strobe[b][r] = strobes;
+    end
+
+    // queue writes, keyed by accept cycle and plane
+    written = bank_written(b);
+    for (int i = 0; i < DEPTH; i++) begin
+      if (written[i]) begin
+        int k = 8 * int'(cycle_now) + bank_written_plane(b, i);
+        if (untested[b].exists(k)) untested[b][k]++;
+        else untested[b][k] = 1;
+      end
+    end
+
+    // issue: the head is the oldest key, the group follows the coalescing rule
+    removed = queue_remove[b];
+    if (removed != '0) begin
+      int head = -1;
+      logic [DEPTH-1:0] members = '0;
+      group_record_t group;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (queue_valid[b][i]) begin
+          key_t key_i;
+          key_i.cycle = queue_entry[b][i].cycle;
+          key_i.plane = queue_entry[b][i].plane;
+          if (head < 0) begin
+            head = i;
+          end
+          else begin
+            key_t key_head;
+            key_head.cycle = queue_entry[b][head].cycle;
+            key_head.plane = queue_entry[b][head].plane;
+            if (key_before(key_i, key_head)) head = i;
+          end
+        end
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        bit blocked = 1'b0;
+        if (!queue_valid[b][i]) continue;
+        if (queue_entry[b][i].row != queue_entry[b][head].row) continue;
+        if (queue_entry[b][i].sstamp != queue_entry[b][head].sstamp) continue;
+        for (int j = 0; j < DEPTH; j++) begin
+          key_t key_i;
+          key_t key_j;
+          if (j == i || !queue_valid[b][j]) continue;
+          key_i.cycle = queue_entry[b][i].cycle;
+          key_i.plane = queue_entry[b][i].plane;
+          key_j.cycle = queue_entry[b][j].cycle;
+          key_j.plane = queue_entry[b][j].plane;
+          if (key_before(key_j, key_i) && queue_entry[b][j].row == queue_entry[b][i].row
+              && queue_entry[b][j].plane == queue_entry[b][i].plane) blocked = 1'b1;
+        end
+        if (!blocked) members[i] = 1'b1;
+      end
+      if (removed != members) begin
+        fail($sformatf("bank %0d removed %b, rule gives %b", b, removed, members));
+      end
+      group.scrub = 1'b0;
+      group.row = int'(queue_entry[b][head].row);
+      group.mask = '0;
+      group.offsets = '0;
+      group.sstamp = queue_entry[b][head].sstamp;
+      group.key.cycle = queue_entry[b][head].cycle;
+      group.key.plane = queue_entry[b][head].plane;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (removed[i]) begin
+          group.mask[queue_entry[b][i].plane] = 1'b1;
+          group.offsets[4*queue_entry[b][i].plane+:4] = queue_entry[b][i].offset;
+          group.cycles.push_back(8 * int'(queue_entry[b][i].cycle) + int'(queue_entry[b][i].plane));
+        end
+      end
+      if (bank_dropping(b)) begin
+        logic [3:0] age = age_ref[3:0] - group.sstamp;
+        if (age < 4'd3) fail($sformatf("bank %0d dropped a group of age %0d", b, age));
+        foreach (group.cycles[n]) untested[b][group.cycles[n]]--;
+      end
+      else begin
+        logic [3:0] age = age_ref[3:0] - group.sstamp;
+        if (age >= 4'd3) fail($sformatf("bank %0d issued a group of age %0d", b, age));
+        issued[b].push_back(group);
+        issue_cycles[b].push_back(tick);
+        update_cycles[b][group.row].push_back(tick);
+      end
+    end
+    if (bank_scrub_issue(b)) begin
+      group_record_t group;
+      group.scrub = 1'b1;
+      group.row = int'(bank_scrub_row(b));
+      group.mask = '0;
+      group.offsets = '0;
+      group.sstamp = '0;
+      group.key = '0;
+      issued[b].push_back(group);
+      scrub_cycles[b][group.row].push_back(tick);
+      if (strobes - last_visit_strobe[b][group.row] > 9) begin
+        fail($sformatf("bank %0d row %0d visited %0d strobes after the last", b, group.row, strobes - last_visit_strobe[b][group.row]));
+      end
+      last_visit_strobe[b][group.row] = strobes;
+    end
+
+    // merge: apply the group to the model word and predict the window test
+    if (bank_merge_valid(b) && !bank_stall(b)) begin
+      group_record_t group;
+      logic [7:0] old_word [8];
+      logic [7:0] new_word [8];
+      int old_strength;
+      int new_strength;
+      logic [7:0] old_mask;
+      logic [7:0] new_mask;
+      result_t result;
+      if (issued[b].size() == 0) begin
+        fail($sformatf("bank %0d merged a group never issued", b));
+      end
+      else begin
+        group = issued[b].pop_front();
+        if (int'(bank_merge_row(b)) != group.row || bank_merge_scrub(b) != group.scrub
+            || (!group.scrub && (bank_merge_mask(b) != group.mask || bank_merge_offsets(b) != group.offsets
+                                 || bank_merge_sstamp(b) != group.sstamp))) begin
+          fail($sformatf("bank %0d merged row %0d mask %h, issued row %0d mask %h", b, bank_merge_row(b), bank_merge_mask(b), group.row, group.mask));
+        end
+        for (int p = 0; p < 8; p++) old_word[p] = model_mem[b][group.row][p];
+        if (group.scrub) begin
+          for (int p = 0; p < 8; p++) begin
+            logic [3:0] age = age_ref[3:0] - old_word[p][7:4];
+            if (age >= 4'd6) model_mem[b][group.row][p] = {age_ref[3:0] - 4'd6, 4'd0};
+          end
+        end
+        else begin
+          for (int p = 0; p < 8; p++) begin
+            new_word[p] = group.mask[p] ? {group.sstamp, group.offsets[4*p+:4]} : old_word[p];
+            model_mem[b][group.row][p] = new_word[p];
+          end
+          reference_window(old_word, age_ref[3:0], group.sstamp, int'(window_m1) + 1, old_strength, old_mask);
+          reference_window(new_word, age_ref[3:0], group.sstamp, int'(window_m1) + 1, new_strength, new_mask);
+          result.fire = new_strength > old_strength;
+          result.strength = 4'(new_strength);
+          result.mask = new_mask;
+          result.offsets = '0;
+          for (int p = 0; p < 8; p++) begin
+            if (new_mask[p]) result.offsets[4*p+:4] = new_word[p][3:0];
+          end
+          result.cycles = group.cycles;
+          expected[b].push_back(result);
+        end
+      end
+    end
+
+    // window test result
+    if (bank_test_valid(b) && !bank_stall(b)) begin
+      result_t result;
+      if (expected[b].size() == 0) begin
+        fail($sformatf("bank %0d tested a group never merged", b));
+      end
+      else begin
+        result = expected[b].pop_front();
+        if (bank_fire(b) != result.fire) begin
+          fail($sformatf("bank %0d fire %0d, expected %0d (strength %0d mask %h)", b, bank_fire(b), result.fire, result.strength, result.mask));
+        end
+        else if (result.fire) begin
+          cand_t fresh = bank_fresh(b);
+          if (fresh.strength != result.strength || fresh.mask != result.mask || fresh.offsets != result.offsets
+              || fresh.road[3:0] != 4'(b)) begin
+            fail($sformatf("bank %0d candidate strength %0d mask %h offsets %h, expected %0d %h %h",
+                           b, fresh.strength, fresh.mask, fresh.offsets, result.strength, result.mask, result.offsets));
+          end
+          fires[b].push_back(int'(fresh.strength));
+          fire_masks[b].push_back(fresh.mask);
+        end
+        foreach (result.cycles[n]) untested[b][result.cycles[n]]--;
+      end
+    end
+
+    // write port log of update groups
+    if (bank_write_en(b) && bank_test_valid(b)) begin
+      write_record_t record;
+      record.row = int'(bank_write_row(b));
+      record.mask = bank_write_mask(b);
+      record.sstamp = bank_write_sstamp(b);
+      writes[b].push_back(record);
+    end
+
+    if (bank_slot_arrived(b) && bank_stall(b)) replays[b]++;
+    if (trace_bank == b) begin
+      $display("t=%0d map_valid %b accept %b queue %b remove %b stall %0d merge %0d test %0d", tick, map_valid, map_accept,
+               queue_valid[b], queue_remove[b], bank_stall(b), bank_merge_valid(b), bank_test_valid(b));
+    end
+    if (stalled[b]) stall_cycles[b]++;
+  endtask
+
+  // INTERNAL PROBES
+  // One function per probe, so that the monitor reads every bank through one switch.
+  `define CORE_PROBE(name, type_, expression) \
+    function automatic type_ name(int b); \
+      case (b) \
+        0: return g_bank[0].u_bank.expression; \
+        1: return g_bank[1].u_bank.expression; \
+        2: return g_bank[2].u_bank.expression; \
+        3: return g_bank[3].u_bank.expression; \
+        4: return g_bank[4].u_bank.expression; \
+        5: return g_bank[5].u_bank.expression; \
+        6: return g_bank[6].u_bank.expression; \
+        7: return g_bank[7].u_bank.expression; \
+        8: return g_bank[8].u_bank.expression; \
+        9: return g_bank[9].u_bank.expression; \
+        10: return g_bank[10].u_bank.expression; \
+        11: return g_bank[11].u_bank.expression; \
+        12: return g_bank[12].u_bank.expression; \
+        13: return g_bank[13].u_bank.expression; \
+        14: return g_bank[14].u_bank.expression; \
+        default: return g_bank[15].u_bank.expression; \
+      endcase \
+    endfunction
+
+  `CORE_PROBE(bank_clearing, logic, clearing)
+  `CORE_PROBE(bank_scrub_row, logic [5:0], scrub_row)
+  `CORE_PROBE(bank_scrub_issue, logic, scrub_issue)
+  `CORE_PROBE(bank_dropping, logic, drop)
+  `CORE_PROBE(bank_stall, logic, stall)
+  `CORE_PROBE(bank_merge_valid, logic, merge_valid)
+  `CORE_PROBE(bank_merge_row, logic [5:0], merge_group.row)
+  `CORE_PROBE(bank_merge_scrub, logic, merge_group.scrub)
+  `CORE_PROBE(bank_merge_mask, logic [7:0], merge_group.mask)
+  `CORE_PROBE(bank_merge_sstamp, logic [3:0], merge_group.sstamp)
+  `CORE_PROBE(bank_merge_offsets, logic [31:0], merge_group.offsets)
+  `CORE_PROBE(bank_test_valid, logic, test_valid)
+  `CORE_PROBE(bank_fire, logic, fire)
+  `CORE_PROBE(bank_fresh, cand_t, fresh)
+  `CORE_PROBE(bank_write_en, logic, write_en_q)
+  `CORE_PROBE(bank_write_row, logic [5:0], test_row)
+  `CORE_PROBE(bank_write_mask, logic [7:0], test_mask)
+  `CORE_PROBE(bank_write_sstamp, logic [3:0], test_sstamp)
+  `CORE_PROBE(bank_slot_arrived, logic, slot_arrived)
+
+  `undef CORE_PROBE
+
+  function automatic logic [DEPTH-1:0] bank_written(int b);
+    case (b)
+      0: return u_xbar.g_bank[0].u_queue.written;
+      1: return u_xbar.g_bank[1].u_queue.written;
+      2: return u_xbar.g_bank[2].u_queue.written;
+      3: return u_xbar.g_bank[3].u_queue.written;
+      4: return u_xbar.g_bank[4].u_queue.written;
+      5: return u_xbar.g_bank[5].u_queue.written;
+      6: return u_xbar.g_bank[6].u_queue.written;
+      7: return u_xbar.g_bank[7].u_queue.written;
+      8: return u_xbar.g_bank[8].u_queue.written;
+      9: return u_xbar.g_bank[9].u_queue.written;
+      10: return u_xbar.g_bank[10].u_queue.written;
+      11: return u_xbar.g_bank[11].u_queue.written;
+      12: return u_xbar.g_bank[12].u_queue.written;
+      13: return u_xbar.g_bank[13].u_queue.written;
+      14: return u_xbar.g_bank[14].u_queue.written;
+      default: return u_xbar.g_bank[15].u_queue.written;
+    endcase
+  endfunction
+
+  // plane written into a queue slot this cycle
+  function automatic int bank_written_plane(int b, int slot);
+    logic [PLANES-1:0] chosen;
+    case (b)
+      0: chosen = u_xbar.g_bank[0].u_queue.select[slot] & u_xbar.g_bank[0].u_queue.write_enable;
+      1: chosen = u_xbar.g_bank[1].u_queue.select[slot] & u_xbar.g_bank[1].u_queue.write_enable;
+      2: chosen = u_xbar.g_bank[2].u_queue.select[slot] & u_xbar.g_bank[2].u_queue.write_enable;
+      3: chosen = u_xbar.g_bank[3].u_queue.select[slot] & u_xbar.g_bank[3].u_queue.write_enable;
+      4: chosen = u_xbar.g_bank[4].u_queue.select[slot] & u_xbar.g_bank[4].u_queue.write_enable;
+      5: chosen = u_xbar.g_bank[5].u_queue.select[slot] & u_xbar.g_bank[5].u_queue.write_enable;
+      6: chosen = u_xbar.g_bank[6].u_queue.select[slot] & u_xbar.g_bank[6].u_queue.write_enable;
+      7: chosen = u_xbar.g_bank[7].u_queue.select[slot] & u_xbar.g_bank[7].u_queue.write_enable;
+      8: chosen = u_xbar.g_bank[8].u_queue.select[slot] & u_xbar.g_bank[8].u_queue.write_enable;
+      9: chosen = u_xbar.g_bank[9].u_queue.select[slot] & u_xbar.g_bank[9].u_queue.write_enable;
+      10: chosen = u_xbar.g_bank[10].u_queue.select[slot] & u_xbar.g_bank[10].u_queue.write_enable;
+      11: chosen = u_xbar.g_bank[11].u_queue.select[slot] & u_xbar.g_bank[11].u_queue.write_enable;
+      12: chosen = u_xbar.g_bank[12].u_queue.select[slot] & u_xbar.g_bank[12].u_queue.write_enable;
+      13: chosen = u_xbar.g_bank[13].u_queue.select[slot] & u_xbar.g_bank[13].u_queue.write_enable;
+      14: chosen = u_xbar.g_bank[14].u_queue.select[slot] & u_xbar.g_bank[14].u_queue.write_enable;
+      default: chosen = u_xbar.g_bank[15].u_queue.select[slot] & u_xbar.g_bank[15].u_queue.write_enable;
+    endcase
+    for (int p = 0; p < PLANES; p++) begin
+      if (chosen[p]) return p;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [7:0] memory_byte(int b, int row, int plane);
+    logic [63:0] word;
+    case (b)
+      0: word = g_bank[0].u_bank.u_memory.u_macro.mem[row];
+      1: word = g_bank[1].u_bank.u_memory.u_macro.mem[row];
+      2: word = g_bank[2].u_bank.u_memory.u_macro.mem[row];
+      3: word = g_bank[3].u_bank.u_memory.u_macro.mem[row];
+      4: word = g_bank[4].u_bank.u_memory.u_macro.mem[row];
+      5: word = g_bank[5].u_bank.u_memory.u_macro.mem[row];
+      6: word = g_bank[6].u_bank.u_memory.u_macro.mem[row];
+      7: word = g_bank[7].u_bank.u_memory.u_macro.mem[row];
+      8: word = g_bank[8].u_bank.u_memory.u_macro.mem[row];
+      9: word = g_bank[9].u_bank.u_memory.u_macro.mem[row];
+      10: word = g_bank[10].u_bank.u_memory.u_macro.mem[row];
+      11: word = g_bank[11].u_bank.u_memory.u_macro.mem[row];
+      12: word = g_bank[12].u_bank.u_memory.u_macro.mem[row];
+      13: word = g_bank[13].u_bank.u_memory.u_macro.mem[row];
+      14: word = g_bank[14].u_bank.u_memory.u_macro.mem[row];
+      default: word = g_bank[15].u_bank.u_memory.u_macro.mem[row];
+    endcase
+    return word[8*plane+:8];
+  endfunction
+
+  // COMMON STEPS
+  task automatic start(int stamp);
+    rst_n = 1'b0;
+    core_ready = 1'b0;
+    age_ref = 8'(stamp);
+    ref6 = 6'(stamp);
+    ref6_prev = 6'(stamp - 1);
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_clear();
+    while (clear_done != '1) @(negedge clk);
+    repeat (2) @(negedge clk);
+    core_ready = 1'b1;
+  endtask
+
+  // Every FIFO, queue and pipeline empty, every candidate taken.
+  task automatic drain(int limit);
+    int quiet = 0;
+    for (int n = 0; n < limit && quiet < 12; n++) begin
+      bit busy = 1'b0;
+      @(negedge clk);
+      for (int p = 0; p < PLANES; p++) if (fifo_q[p].size() > 0 || map_valid[p]) busy = 1'b1;
+      if (queue_valid != '0) busy = 1'b1;
+      for (int b = 0; b < BANKS; b++) if (issued[b].size() > 0 || expected[b].size() > 0) busy = 1'b1;
+      if ((held_valid & take_enable) != '0) busy = 1'b1;
+      quiet = busy ? 0 : quiet + 1;
+    end
+    if (quiet < 12) fail("traffic did not drain");
+  endtask
+
+  task automatic check_totals();
+    if (updates_total + aged_total != updates_expected) begin
+      fail($sformatf("updates written %0d and aged %0d, accepted hits need %0d", updates_total, aged_total, updates_expected));
+    end
+  endtask
+
+  task automatic check_memory();
+    int mismatches = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int r = 0; r < 64; r++) begin
+        for (int p = 0; p < 8; p++) begin
+          if (memory_byte(b, r, p) != model_mem[b][r][p]) begin
+            mismatches++;
+            if (mismatches <= 4) fail($sformatf("bank %0d row %0d plane %0d holds %h, model %h", b, r, p, memory_byte(b, r, p), model_mem[b][r][p]));
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic string list_text(int values [$]);
+    string text = "";
+    foreach (values[n]) text = {text, $sformatf(" %0d", values[n])};
+    return text;
+  endfunction
+
+  task automatic expect_fires(int b, int strengths [$], string name);
+    if (fires[b] != strengths) begin
+      fail($sformatf("%s: bank %0d fired%s, expected%s", name, b, list_text(fires[b]), list_text(strengths)));
+    end
+  endtask
+
+  task automatic clear_logs();
+    for (int b = 0; b < BANKS; b++) begin
+      fires[b].delete();
+      fire_masks[b].delete();
+      writes[b].delete();
+      taken[b].delete();
+      issue_cycles[b].delete();
+    end
+  endtask
+
+  // CASES
+  // Queue A (plane 0, stamp 5), B (plane 1, stamp 4), C (plane 1, stamp 5) on row 3 of bank 3.
+  // C must not join A, or B would later overwrite plane 1 with the older hit.
+  task automatic case_coalesce();
+    int road = 3 * 16 + 3;
+    start(5);
+    window_m1 = 2'd0;
+    core_ready = 1'b1;
+    send(0, strip_of(road, 0), 6'd5);
+    send(1, strip_of(road, 1), 6'd4);
+    send(1, strip_of(road, 2), 6'd5);
+    wait_clear();
+    drain(200);
+    if (writes[3].size() != 3 || writes[3][0].mask != 8'h01 || writes[3][1].mask != 8'h02 || writes[3][2].mask != 8'h02
+        || writes[3][1].sstamp != 4'd4 || writes[3][2].sstamp != 4'd5) begin
+      fail($sformatf("coalesce: bank 3 wrote %0d groups", writes[3].size()));
+      foreach (writes[3][n]) $display("  write row %0d mask %h stamp %0d", writes[3][n].row, writes[3][n].mask, writes[3][n].sstamp);
+    end
+    if (memory_byte(3, 3, 1) != 8'h52) fail($sformatf("coalesce: plane 1 byte %h", memory_byte(3, 3, 1)));
+    send(2, strip_of(road, 3), 6'd5);
+    send(3, strip_of(road, 4), 6'd5);
+    send(6, strip_of(road, 5), 6'd5);
+    drain(200);
+    expect_fires(3, '{5}, "coalesce");
+    expect_fires(2, '{5}, "coalesce");
+    if (taken[3].size() != 1 || taken[3][0].mask != 8'h4f || taken[3][0].road != 10'(road)) fail("coalesce: candidate of road 51");
+  endtask
+
+  // One plane a cycle into one row, so that every read misses the three writes before it.
+  task automatic case_forward();
+    int road = 3 * 16 + 3;
+    int order [8] = '{0, 1, 2, 3, 6, 7, 4, 5};
+    int consecutive = 0;
+    start(5);
+    window_m1 = 2'd0;
+    wait_clear();
+    foreach (order[n]) begin
+      send(order[n], strip_of(road, n), 6'd5);
+      @(negedge clk);
+    end
+    drain(200);
+    expect_fires(3, '{5, 6, 7, 8}, "forward");
+    expect_fires(2, '{5, 6, 7, 8}, "forward");
+    for (int n = 1; n < issue_cycles[3].size(); n++) begin
+      if (issue_cycles[3][n] == issue_cycles[3][n-1] + 1) consecutive++;
+    end
+    if (consecutive < 4) fail($sformatf("forward: only %0d back-to-back issues:%s", consecutive, list_text(issue_cycles[3])));
+    if (taken[3].size() == 0 || taken[3][$].strength != 4'd8 || taken[3][$].mask != 8'hff) fail("forward: last candidate not the full track");
+  endtask
+
+  // An update of row 3 sent at several offsets from the scrubber's visit of that row.
+  task automatic case_scrub_update();
+    int road = 3 * 16 + 3;
+    int ahead = 0;
+    int after = 0;
+    start(20);
+    window_m1 = 2'd3;
+    wait_clear();
+    auto_strobe = 1'b1;
+    for (int p = 0; p < 8; p++) send(p, strip_of(road, p), ref6);
+    drain(200);
+    for (int round = 0; round < 10; round++) begin
+      int plane = round % 8;
+      int lead = round % 5;
+      int offset = (round * 3) % 8;
+      logic [3:0] sstamp;
+      // wait for the visit of the row that comes `lead` visits before row 3
+      while (!(bank_scrub_issue(3) && bank_scrub_row(3) == 6'(3 - lead))) @(posedge clk);
+      @(negedge clk);
+      sstamp = age_ref[3:0];
+      send(plane, strip_of(road, offset), ref6);
+      drain(400);
+      if (memory_byte(3, 3, plane) != {sstamp, 4'(offset)}) begin
+        fail($sformatf("scrub: round %0d plane %0d byte %h, expected %h", round, plane, memory_byte(3, 3, plane), {sstamp, 4'(offset)}));
+      end
+      if (scrub_cycles[3][3].size() > 0 && update_cycles[3][3].size() > 0) begin
+        int gap = update_cycles[3][3][$] - scrub_cycles[3][3][$];
+        if (gap >= -3 && gap < 0) ahead++;
+        if (gap > 0 && gap <= 3) after++;
+      end
+    end
+    auto_strobe = 1'b0;
+    if (ahead == 0 || after == 0) fail($sformatf("scrub: update close before the visit %0d times, after %0d times", ahead, after));
+    $display("scrub: update within three cycles before the visit %0d times, after %0d times", ahead, after);
+  endtask
+
+  // Entries that reach stored age 3 in the queue are dropped and counted.
+  task automatic case_aged();
+    int road = 3 * 16 + 3;
+    start(2);
+    window_m1 = 2'd0;
+    core_ready = 1'b1;
+    send(0, strip_of(road, 0), 6'd2);
+    send(1, strip_of(road, 1), 6'd1);
+    send(2, strip_of(road, 2), 6'd2);
+    repeat (10) @(negedge clk);
+    strobe();
+    repeat (10) @(negedge clk);
+    strobe();
+    wait_clear();
+    drain(200);
+    if (aged_total != 2) fail($sformatf("aged: %0d entries dropped, expected 2", aged_total));
+    if (updates_total != 4) fail($sformatf("aged: %0d bytes written, expected 4", updates_total));
+    if (memory_byte(3, 3, 0) != 8'h20 || memory_byte(3, 3, 2) != 8'h22) fail("aged: kept planes not written");
+    if (memory_byte(3, 3, 1)[3:0] != 4'd0) fail("aged: dropped plane written");
+  endtask
+
+  // Several planes wait on one full queue, then a plane among two heavy ones.
+  task automatic case_admission();
+    start(9);
+    window_m1 = 2'd1;
+    core_ready = 1'b1;
+    // all planes into bank 5, while the banks still clear
+    for (int n = 0; n < 6; n++) begin
+      for (int p = 0; p < PLANES; p++) begin
+        int row = (p * 6 + n) % 64;
+        int road = row * 16 + ((n % 2 == 1) ? 6 : 5);
+        send(p, strip_of(road, n), 6'd9);
+      end
+    end
+    wait_clear();
+    drain(400);
+    // planes 0 and 2 keep bank 5 full; plane 1 has one hit for it
+    for (int n = 0; n < 60; n++) begin
+      send(0, strip_of(((n + 1) % 64) * 16 + 5, 1), ref6);
+      send(2, strip_of(((n + 33) % 64) * 16 + 6, 2), ref6);
+    end
+    repeat (12) @(negedge clk);
+    send(1, strip_of(7 * 16 + 6, 3), ref6);
+    drain(800);
+    $display("admission: wait peaks %0d %0d %0d %0d %0d %0d %0d %0d", wait_peak[0], wait_peak[1], wait_peak[2], wait_peak[3], wait_peak[4], wait_peak[5], wait_peak[6], wait_peak[7]);
+    if (wait_peak[1] == 0) fail("admission: plane 1 never waited");
+    if (accepted_total != hits_sent) fail($sformatf("admission: %0d of %0d hits accepted", accepted_total, hits_sent));
+  endtask
+
+  // The same spread track under every window setting, one road each.
+  task automatic case_window();
+    int expect_list [4][$];
+    expect_list[0] = '{};
+    expect_list[1] = '{};
+    expect_list[2] = '{5};
+    expect_list[3] = '{5, 8};
+    start(30);
+    wait_clear();
+    for (int width = 1; width <= 4; width++) begin
+      int road = (10 + width) * 16 + 3;
+      window_m1 = 2'(width - 1);
+      clear_logs();
+      send(0, strip_of(road, 0), ref6);
+      send(1, strip_of(road, 1), ref6);
+      send(6, strip_of(road, 2), ref6);
+      repeat (12) @(negedge clk);
+      strobe();
+      send(2, strip_of(road, 3), ref6);
+      repeat (12) @(negedge clk);
+      strobe();
+      send(3, strip_of(road, 4), ref6);
+      repeat (12) @(negedge clk);
+      strobe();
+      send(7, strip_of(road, 5), ref6);
+      send(4, strip_of(road, 6), ref6);
+      send(5, strip_of(road, 7), ref6);
+      drain(200);
+      expect_fires(3, expect_list[width-1], $sformatf("window %0d", width));
+      expect_fires(2, expect_list[width-1], $sformatf("window %0d", width));
+    end
+  endtask
+
+  // Bytes of age 5 still count: the last plane's group reaches its test one strobe later.
+  task automatic case_age5();
+    int road = 20 * 16 + 3;
+    start(40);
+    window_m1 = 2'd3;
+    wait_clear();
+    send(0, strip_of(road, 0), ref6);
+    send(1, strip_of(road, 1), ref6);
+    send(6, strip_of(road, 2), ref6);
+    repeat (12) @(negedge clk);
+    strobe();
+    send(2, strip_of(road, 3), ref6);
+    repeat (12) @(negedge clk);
+    strobe();
+    repeat (12) @(negedge clk);
+    strobe();
+    repeat (12) @(negedge clk);
+    strobe();
+    // stamp of three crossings after the first, one strobe behind
+    send(3, strip_of(road, 4), ref6_prev);
+    @(negedge clk);
+    @(negedge clk);
+    strobe();
+    drain(200);
+    expect_fires(3, '{5}, "age 5");
+    if (fire_masks[3].size() != 1 || fire_masks[3][0] != 8'h4f) fail("age 5: mask");
+  endtask
+
+  // A second road's candidate while bank 3 holds a released one: the bank stalls, loses nothing.
+  task automatic case_stall();
+    int noise = 0;
+    start(12);
+    window_m1 = 2'd0;
+    wait_clear();
+    take_enable[3] = 1'b0;
+    for (int p = 0; p < 8; p++) send(p, strip_of(3 * 16 + 3, p), ref6);
+    repeat (20) @(negedge clk);
+    for (int p = 0; p < 8; p++) send(p, strip_of(4 * 16 + 3, p), ref6);
+    for (int n = 0; n < 24; n++) begin
+      send(n % 8, strip_of((8 + n % 6) * 16 + 3, n % 8), ref6);
+      noise++;
+    end
+    for (int p = 0; p < 5; p++) send(p == 4 ? 6 : p, strip_of(5 * 16 + 3, p), ref6);
+    for (int p = 2; p < 4; p++) send(p, strip_of(5 * 16 + 3, p), ref6);
+    repeat (60) @(negedge clk);
+    if (!stalled[3]) fail("stall: bank 3 not stalled");
+    if (taken[3].size() != 0) fail("stall: candidate taken while held back");
+    take_enable[3] = 1'b1;
+    drain(400);
+    $display("stall: %0d stalled cycles, %0d discarded reads, %0d candidates", stall_cycles[3], replays[3], taken[3].size());
+    if (taken[3].size() < 3) fail($sformatf("stall: %0d candidates taken from bank 3", taken[3].size()));
+    else if (taken[3][0].road != 10'd51 || taken[3][1].road != 10'd67 || taken[3][$].road != 10'd83) fail("stall: candidate order");
+    if (replays[3] == 0) fail("stall: no read was discarded and made again");
+  endtask
+
+  // Stamp check and stored stamps.
+  task automatic case_mapper();
+    int road = 30 * 16 + 7;
+    start(10);
+    window_m1 = 2'd0;
+    wait_clear();
+    send(0, strip_of(road, 0), 6'd10);
+    send(1, strip_of(road, 1), 6'd9);
+    send(2, strip_of(road, 2), 6'd11);
+    send(3, strip_of(road, 3), 6'd8);
+    send(4, 3, 6'd10);
+    drain(200);
+    if (stamp_drop_total != 2) fail($sformatf("mapper: %0d stamp drops", stamp_drop_total));
+    if (accepted_total != 3) fail($sformatf("mapper: %0d hits accepted", accepted_total));
+    if (memory_byte(7, 30, 0) != 8'ha0 || memory_byte(7, 30, 1) != 8'h91) fail("mapper: stored stamps of road 487");
+    if (memory_byte(6, 30, 0) != 8'ha8) fail("mapper: lower road offset");
+    if (memory_byte(0, 0, 4) != 8'ha3) fail("mapper: single-road strip");
+  endtask
+
+  // Cycles from the FIFO pop of a track's hits to its candidates in the held registers.
+  task automatic case_latency();
+    int road = 40 * 16 + 9;
+    int arrive [2] = '{-1, -1};
+    start(3);
+    window_m1 = 2'd1;
+    wait_clear();
+    take_enable = '0;
+    for (int p = 0; p < 8; p++) send(p, strip_of(road, p), ref6);
+    @(posedge clk);
+    while (fifo_pop == '0) @(posedge clk);
+    // edges counted from the pop edge
+    for (int n = 1; n <= 20 && (arrive[0] < 0 || arrive[1] < 0); n++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (held_valid[9] && arrive[0] < 0) arrive[0] = n;
+      if (held_valid[8] && arrive[1] < 0) arrive[1] = n;
+    end
+    take_enable = '1;
+    $display("latency: candidates held %0d and %0d cycles after the FIFO pop", arrive[0], arrive[1]);
+    if (arrive[0] != LATENCY || arrive[1] != LATENCY) fail($sformatf("latency: expected %0d cycles", LATENCY));
+  endtask
+
+  // Tracks and noise at the full lane rate with strobes, checked by the scoreboard.
+  task automatic case_random(int seed, int cycles);
+    int track_road = 100;
+    int offered = 0;
+    int accepted_start;
+    int window_start;
+    void'($urandom(seed));
+    start(50);
+    window_m1 = 2'd3;
+    wait_clear();
+    auto_strobe = 1'b1;
+    // first half with a slow collector, so that banks stall and reads are made again;
+    // second half at full speed, where FIFO peaks and the accepted rate are measured
+    take_percent = 30;
+    for (int n = 0; n < cycles; n++) begin
+      if (n == cycles / 2) begin
+        take_percent = 100;
+      end
+      // the measurement starts once the slow half's backlog is gone
+      if (n == cycles / 2 + 300) begin
+        for (int p = 0; p < PLANES; p++) fifo_peak[p] = 0;
+        accepted_start = accepted_total;
+        window_start = tick;
+        offered = 0;
+      end
+      // every window setting in turn, widest first
+      window_m1 = 2'(3 - (4 * n) / cycles);
+      // a small pool of roads, so that rows are met again across crossings
+      if (n % 4 == 0) track_road = 16 * $urandom_range(2, 9) + $urandom_range(0, 15);
+      for (int p = 0; p < PLANES; p++) begin
+        // one word per lane edge: 0.376 hits per plane per core cycle
+        if ($urandom_range(0, 999) < 376) begin
+          int strip;
+          logic [5:0] stamp;
+          if ($urandom_range(0, 1) == 0) strip = strip_of(track_road, $urandom_range(0, 7));
+          else if ($urandom_range(0, 1) == 0) strip = strip_of(16 * $urandom_range(2, 9) + $urandom_range(0, 15), $urandom_range(0, 7));
+          else strip = $urandom_range(0, 8191);
+          stamp = ($urandom_range(0, 9) == 0) ? ref6_prev : ref6;
+          send(p, strip, stamp);
+          offered++;
+        end
+      end
+      @(negedge clk);
+    end
+    $display("random: last %0d hits offered, %0d accepted in %0d cycles (%0.3f per cycle)",
+             offered, accepted_total - accepted_start, tick - window_start,
+             real'(accepted_total - accepted_start) / real'(tick - window_start));
+    take_percent = 100;
+    drain(2000);
+    auto_strobe = 1'b0;
+    begin
+      int stalled_total = 0;
+      int replay_total = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        stalled_total += stall_cycles[b];
+        replay_total += replays[b];
+      end
+      $display("random: %0d stalled bank cycles, %0d discarded reads", stalled_total, replay_total);
+      if (replay_total == 0) fail("random: no read discarded under a slow collector");
+    end
+    $display("random: FIFO peaks %0d %0d %0d %0d %0d %0d %0d %0d, wait peaks %0d %0d %0d %0d %0d %0d %0d %0d",
+             fifo_peak[0], fifo_peak[1], fifo_peak[2], fifo_peak[3], fifo_peak[4], fifo_peak[5], fifo_peak[6], fifo_peak[7],
+             wait_peak[0], wait_peak[1], wait_peak[2], wait_peak[3], wait_peak[4], wait_peak[5], wait_peak[6], wait_peak[7]);
+    for (int p = 0; p < PLANES; p++) begin
+      if (fifo_peak[p] > 8) fail($sformatf("random: plane %0d FIFO reached %0d entries", p, fifo_peak[p]));
+    end
+    if (accepted_total != hits_sent - stamp_drop_total) fail("random: hits lost");
+  endtask
+
+  initial begin
+    string name;
+    int seed;
+    if (!$value$plusargs("test=%s", name)) name = "coalesce";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trace=%d", trace_bank)) trace_bank = -1;
+    case (name)
+      "coalesce": case_coalesce();
+      "forward": case_forward();
+      "scrub": case_scrub_update();
+      "aged": case_aged();
+      "admission": case_admission();
+      "window": case_window();
+      "age5": case_age5();
+      "stall": case_stall();
+      "mapper": case_mapper();
+      "latency": case_latency();
+      "random": case_random(seed, 6000);
+      default: fail({"unknown case ", name});
+    endcase
+    drain(400);
+    check_totals();
+    check_memory();
+    if (errors == 0) begin
+      $display("PASS core_tb %s", name);
+      $finish;
+    end
+    else begin
+      $display("FAIL core_tb %s: %0d errors", name, errors);
+      $fatal(1);
+    end
+  end
+
+  initial begin
+    #2000000;
+    $display("FAIL core_tb: time limit");
+    $fatal(1);
+  end
+
+endmodule

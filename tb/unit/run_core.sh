@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Unit testbench of the mappers, crossbar, bank queues and road banks.
+# Usage: run_core.sh [CASE ...]; DEPTH=n sets the queue depth (default 8).
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/unit_core
+depth=${DEPTH:-8}
+cells="${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+obj=$build/depth$depth
+mkdir -p "$obj"
+
+cd "$root"
+rtl=(
+  rtl/eure_pkg.sv
+  rtl/clock_gate.sv
+  rtl/sram_road.sv
+  rtl/macro_models/fakeregfile_64x64.sv
+  rtl/hit_mapper.sv
+  rtl/bank_queue.sv
+  rtl/road_xbar.sv
+  rtl/issue_select.sv
+  rtl/window_test.sv
+  rtl/road_scrubber.sv
+  rtl/road_bank.sv
+)
+
+# The kit's cell models carry timing checks and specify blocks that Verilator skips.
+cat > "$build/cells.vlt" <<'VLT'
+`verilator_config
+lint_off -file "*/asap7sc7p5t_*"
+VLT
+
+cases=("$@")
+if [ ${#cases[@]} -eq 0 ]; then
+  cases=(coalesce forward scrub aged admission window age5 stall mapper latency random)
+fi
+
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+  -GDEPTH="$depth" --top-module core_tb --Mdir "$obj" -o core_tb \
+  "$build/cells.vlt" "${rtl[@]}" "$cells" tb/unit/core_tb.sv > "$obj/build.log" 2>&1 \
+  || { echo "core_tb: build failed, see $obj/build.log"; tail -n 20 "$obj/build.log"; exit 1; }
+
+status=0
+for name in "${cases[@]}"; do
+  log=$obj/$name.log
+  if "$obj/core_tb" +test="$name" +seed="${SEED:-1}" > "$log" 2>&1 && grep -q "^PASS core_tb $name" "$log"; then
+    grep -v "^- " "$log" | grep -v "^PASS" | sed "s/^/  /" || true
+    echo "core_tb $name (depth $depth): PASS"
+  else
+    grep -m 12 "FAIL\|Assertion\|Error" "$log" || tail -n 5 "$log"
+    echo "core_tb $name (depth $depth): FAIL ($log)"
+    status=1
+  fi
+done
+exit $status
