@@ -177,3 +177,9 @@ ci-check-floorplan: ci-place
 .PHONY: test ci-early ci-check-floorplan
 test:
 	bash tests/ci.sh
+
+# PICTURE
+# The committed placement picture, reduced from the one that the place stage draws.
+.PHONY: picture
+picture: $(PLACE_DIR)/$(DESIGN).def
+	convert $(PLACE_DIR)/$(DESIGN).png -resize 800x -colors 64 doc/placement.png

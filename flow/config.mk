@@ -26,13 +26,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Core of 1.4:1 at 56% of cells and macros after synthesis:
-# (15,522 um2 of cells + 6,554 um2 of macros) / 0.56 = 39,421 um2, so 234.9 x 167.8 um.
-# The height is taken to 624 rows (168.48 um), a whole number of 2.16 um steps, so that
-# the rows and the 0.048 um pin tracks of the macros meet at both edges, which gives
-# 235.872 um of width and 55.6%. The die adds 2.16 um on each side.
-export CORE_AREA = 2.16 2.16 238.032 170.64
-export DIE_AREA  = 0 0 240.192 172.8
+# Core of 1.4:1 at 56% of cells and macros after synthesis (queue depth 4):
+# (12,648 um2 of cells + 6,421 um2 of macros) / 0.56 = 34,052 um2, so 218.3 x 156.0 um.
+# The height is taken to 576 rows (155.52 um), a whole number of 2.16 um steps, so that
+# the rows and the 0.048 um pin tracks of the macros meet at both edges, and the width to
+# 4,032 sites (217.728 um), which gives 56.3%. The die adds 2.16 um on each side.
+export CORE_AREA = 2.16 2.16 219.888 157.68
+export DIE_AREA  = 0 0 222.048 159.84
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl

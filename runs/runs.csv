@@ -6,3 +6,4 @@ equiv-01,2026-12-20,4bc5cb0+working,equivalence,,,,,,130908,,,netlist of ci-plac
 equiv-02,2026-12-20,4bc5cb0+working,equivalence,,,,,,,,,not equivalent (exit 1) after 814 s at ring_out_data[7]: the RTL was edited between synthesis and the reference; both now read one copy of the RTL
 ci-place-02,2026-12-20,4bc5cb0+working,global placement,-151.7,-13944.0,-6.1,0.0997,,132341,24862,63,CI flow on newer RTL (113226 logic cells); placement checks pass
 equiv-03,2026-12-20,4bc5cb0+working,equivalence,,,,,,132341,,,netlist of ci-place-02 against the RTL copy of its synthesis: equivalent (exit 0) in 46 s; make eqcheck 3 min 1 s from synthesis
+place-03,2026-12-20,bf4b1e7,detailed placement,-80.2,-21346.0,-4.3,,,109233,21732,64,queue depth 4 (90170 logic cells); core re-derived at 217.7 x 155.5 um; worst paths bank to arbiter to watermark and collector to fitter address

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order and prints one closing count.
+set -u
+cd "$(dirname "$0")/.."
+
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$LOG_DIR/$name.log"
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# MODEL AND UNIT BENCHES
+step model python3 -m pytest -q model
+step unit_front bash tb/unit/run_front.sh
+step unit_core bash tb/unit/run_core.sh
+step unit_back bash tb/unit/run_back.sh
+
+# SIGN-OFF: LOCK, DESIGN, BENCH, MUTANTS
+step signoff_lock signoff lock
+step signoff_function signoff run signoff/eure_mmt.toml --only lock,design,bench,mutants --out build/signoff_ci
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow_place make ci-place
+step equivalence make eqcheck
+step signoff_early make ci-early
+step floorplan_check make ci-check-floorplan
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
