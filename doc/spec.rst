@@ -743,9 +743,11 @@ of all runs are compared with the model. Test cases are written by
 ``NAME.hits.mem``
   one line per hit, 12 hex digits ``CCCC P L SSSS DD``. CCCC is the crossing
   index from the start of the run, P the plane, L an extra delay of that
-  hit's lane word in lane half-periods (0 to f, within its crossing), SSSS
-  the strip and DD is 00. In runs without ``tim_bcr`` the 6-bit stamp of a
-  hit of crossing c is c mod 64.
+  hit's lane word (the bench holds the word back by ceil(L/2) lane words of
+  its plane, within its crossing), SSSS the strip and DD two flags: bit 0
+  sends the hit one crossing late with its own stamp, and bit 1 gives it a
+  stale stamp that the mapper must drop. In runs without ``tim_bcr`` the
+  6-bit stamp of a hit of crossing c is c mod 64.
 ``NAME.cands.mem``
   one line per expected candidate, 18 hex digits, ``{1'b1, cand_data}``.
 ``NAME.cfg``
