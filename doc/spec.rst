@@ -288,7 +288,7 @@ as age 0 and take part again. We keep all bytes below that:
 The largest age ever reached is 14 for a live byte and 15 for an empty one.
 The bound needs each strobe's visits read within that strobe's crossing. A
 bank whose visits fell two strobes behind would let an empty byte reach age
-16 and count as live, which is why a stalled bank keeps scrubbing (see
+16 and count as live, which is why a candidate stall must stay short (see
 `Held candidate`_).
 
 After core reset each bank writes the empty byte (stored stamp 10, since
@@ -321,18 +321,26 @@ register holds an unreleased candidate of the same road, the stronger one is
 kept, and the new one on a tie. In any other case the bank's pipeline stalls
 (``stalled`` = 1) until the register empties. No candidate is lost in a bank.
 
-A stall holds the issue of update groups only. The group whose candidate
-waits has already written its row, and scrub visits keep issuing, because a
-visit never fires and the wrap margin leaves no room for a bank to miss its
-visits for a crossing.
+A stall freezes the capture, merge and test stages behind the waiting
+candidate, and scrub visits wait with them. The wrap margin then holds while
+every visit owed at a strobe reaches the merge stage before the strobe after
+next. With strobes 26 cycles apart and the scrubber taking one slot in two,
+that is so for any stall shorter than 22 cycles (worst case: a stall that
+starts 10 cycles after a strobe with all 8 visits still owed, 10 + 22 + 16 + 3
+< 52). Nothing in the design bounds the length of a stall. The longest stall
+seen in the testbench runs was 13 cycles, and an assertion in the scrubber
+flags a strobe that finds more than 8 visits owed. This is a known weakness.
 
 Watermark
 ---------
 
 Each bank reports a watermark ``wm``, the key of its oldest entry not yet
 tested, or (``cycle_now``, 0) when no entry is left untested. An entry
-dropped for age counts as tested. An entry whose group waits in a stalled
-fire stage also counts as tested.
+dropped for age counts as tested. A candidate that waits in a stalled fire
+stage still counts as untested, with its own key, until the edge at which it
+moves into the held register, so that a neighbour never releases past a
+stronger candidate that the arbiter cannot see yet. Keys are unique, so these
+waits still cannot close a loop.
 
 Arbiter
 -------
@@ -374,6 +382,12 @@ held candidate only ever waits on a stalled neighbour whose held candidate
 has an older key, so waits cannot close a loop. The cost is that a late lane
 next to a stalled bank can still produce a second, stronger candidate after
 the first has left.
+
+The straggler wait counts from acceptance into the queues. A plane that waits
+at admission behind a full queue for more than 4 cycles is not covered, and a
+weaker candidate of the same road can then leave before the stronger one
+(seen in the admission run under a deliberate backlog). This is a known
+weakness.
 
 Collector
 ---------

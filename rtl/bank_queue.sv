@@ -9,7 +9,7 @@ module bank_queue
   input  cycle_t                            cycle_now,
   input  logic [PLANES-1:0]                 write_request,  // plane ranked for this bank
   input  logic [PLANES-1:0]                 write_enable,   // plane enters this cycle
-  input  logic [PLANES-1:0][2:0]            write_rank,     // requests of lower planes
+  input  logic [PLANES-1:0][2:0]            write_rank,     // requests ahead in waiting order
   input  logic [PLANES-1:0][5:0]            write_row,
   input  logic [PLANES-1:0][3:0]            write_offset,
   input  logic [PLANES-1:0][3:0]            write_sstamp,
@@ -27,6 +27,7 @@ module bank_queue
   logic [DEPTH-1:0][COUNT_W-1:0]            free_index;
   logic [DEPTH-1:0][PLANES-1:0]             select;
   logic [DEPTH-1:0]                         written;
+  logic [DEPTH-1:0][2:0]                    written_plane;
 
   // FREE SLOTS
   // The k-th free slot, counted from slot 0, takes the plane of rank k.
@@ -67,6 +68,8 @@ module bank_queue
       end
     end
 
+    assign written_plane[i] = incoming.plane;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid[i] <= 1'b0;
@@ -90,19 +93,33 @@ module bank_queue
   end
 
   // AGE MATRIX
-  // Entries written together are ordered by plane, which is slot order, since ranks follow
-  // plane order and free slots are taken from slot 0 up. Only the lower triangle is stored,
-  // bit i*(i-1)/2+j telling that entry j is older than entry i (j < i).
+  // Entries written together share the accept cycle and are ordered by plane, whatever
+  // slots their ranks gave them. Only the lower triangle is stored, bit i*(i-1)/2+j telling
+  // that entry j is older than entry i (j < i).
   logic [PAIRS-1:0] pair_older;
 
   for (genvar i = 1; i < DEPTH; i++) begin : g_row
     for (genvar j = 0; j < i; j++) begin : g_column
+      logic next_older;
+
+      always_comb begin
+        if (written[i] && written[j]) begin
+          next_older = written_plane[j] < written_plane[i];
+        end
+        else if (written[i] || written[j]) begin
+          next_older = written[i];
+        end
+        else begin
+          next_older = pair_older[i*(i-1)/2+j];
+        end
+      end
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           pair_older[i*(i-1)/2+j] <= 1'b0;
         end
         else begin
-          pair_older[i*(i-1)/2+j] <= written[i] || (!written[j] && pair_older[i*(i-1)/2+j]);
+          pair_older[i*(i-1)/2+j] <= next_older;
         end
       end
     end

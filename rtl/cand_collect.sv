@@ -78,16 +78,18 @@ module cand_collect
     return (win != '0) ? win : lowest;
   endfunction
 
-  slot_t [BANKS-1:0]  bank_slot;
-  logic [BANKS-1:0]   ready;
-  slot_t [GROUPS-1:0] group_q;
-  logic [GROUPS-1:0]  group_valid;
-  logic [GROUPS-1:0]  group_free;
-  logic [GROUPS-1:0]  root_win;
-  logic [GROUPS-1:0]  root_pick;
-  payload_t           north_bus;
-  payload_t           south_bus;
-  payload_t           root_payload;
+  slot_t [BANKS-1:0]       bank_slot;
+  logic [BANKS-1:0]        ready;
+  slot_t [GROUPS-1:0]      group_q;        // oldest taken candidate of the group
+  slot_t [GROUPS-1:0]      group_next;
+  logic [GROUPS-1:0][1:0]  group_count;
+  slot_t [GROUPS-1:0]      offer;          // group head, or the bank picked past an empty group
+  logic [GROUPS-1:0]       offer_valid;
+  logic [GROUPS-1:0]       root_win;
+  logic [GROUPS-1:0]       root_pick;
+  payload_t                north_bus;
+  payload_t                south_bus;
+  payload_t                root_payload;
 
   assign ready = held_valid & held_released;
 
@@ -101,20 +103,23 @@ module cand_collect
   end
 
   // GROUP STAGE
-  // Four groups of four banks, two along each macro row. A group register refills in the
-  // cycle it is emptied, so a steady stream leaves at one per cycle.
+  // Four groups of four banks, two along each macro row. Each group keeps up to two taken
+  // candidates, so a take depends on the group's own count and not on the root's choice,
+  // and a steady stream leaves at one per cycle. An empty group offers its picked bank to
+  // the root directly, so a candidate released into idle groups leaves in that cycle.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     key_t [3:0] bank_keys;
     logic [3:0] pick;
     slot_t      picked;
+    logic       push;
 
     for (genvar i = 0; i < 4; i++) begin : g_key
       assign bank_keys[i] = held[4*g+i].key;
     end
 
     assign pick = with_fallback(oldest(ready[4*g +: 4], bank_keys), ready[4*g +: 4]);
-    assign group_free[g] = !group_valid[g] || root_win[g];
-    assign take[4*g +: 4] = group_free[g] ? pick : 4'b0000;
+    assign take[4*g +: 4] = (group_count[g] != 2'd2) ? pick : 4'b0000;
+    assign push = (pick != 4'b0000) && (group_count[g] != 2'd2);
 
     one_take: assert property (@(posedge clk) disable iff (!rst_n) (pick & (pick - 4'd1)) == 4'b0000);
 
@@ -127,15 +132,43 @@ module cand_collect
       end
     end
 
+    assign offer[g] = (group_count[g] != 2'd0) ? group_q[g] : picked;
+    assign offer_valid[g] = (group_count[g] != 2'd0) || (pick != 4'b0000);
+
+    // A picked candidate that the root sends at once is not kept.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        group_valid[g] <= 1'b0;
+        group_count[g] <= 2'd0;
         group_q[g] <= '0;
-      end else if (group_free[g]) begin
-        group_valid[g] <= pick != 4'b0000;
-        group_q[g] <= picked;
-      end else if (root_pick[g]) begin
-        group_valid[g] <= 1'b0;
+        group_next[g] <= '0;
+      end
+      else begin
+        case (group_count[g])
+          2'd0: begin
+            if (push && !root_pick[g]) begin
+              group_q[g] <= picked;
+              group_count[g] <= 2'd1;
+            end
+          end
+          2'd1: begin
+            if (push && root_pick[g]) begin
+              group_q[g] <= picked;
+            end
+            else if (push) begin
+              group_next[g] <= picked;
+              group_count[g] <= 2'd2;
+            end
+            else if (root_pick[g]) begin
+              group_count[g] <= 2'd0;
+            end
+          end
+          default: begin
+            if (root_pick[g]) begin
+              group_q[g] <= group_next[g];
+              group_count[g] <= 2'd1;
+            end
+          end
+        endcase
       end
     end
   end
@@ -145,19 +178,17 @@ module cand_collect
   key_t [3:0] group_keys;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_key
-    assign group_keys[g] = group_q[g].key;
+    assign group_keys[g] = offer[g].key;
   end
 
-  // A group taken by the fallback is emptied but not refilled in that cycle, which keeps the
-  // fallback off the take path.
-  assign root_win = oldest(group_valid, group_keys);
-  assign root_pick = with_fallback(root_win, group_valid);
-  assign north_bus = root_pick[0] ? group_q[0].payload : group_q[1].payload;
-  assign south_bus = root_pick[2] ? group_q[2].payload : group_q[3].payload;
+  assign root_win = oldest(offer_valid, group_keys);
+  assign root_pick = with_fallback(root_win, offer_valid);
+  assign north_bus = root_pick[0] ? offer[0].payload : offer[1].payload;
+  assign south_bus = root_pick[2] ? offer[2].payload : offer[3].payload;
   assign root_payload = (root_pick[0] || root_pick[1]) ? north_bus : south_bus;
 
   // Taken candidates are still drained while the trigger is disabled, but not sent.
-  assign out_valid = (group_valid != '0) && tim_enable_q;
+  assign out_valid = (offer_valid != '0) && tim_enable_q;
   assign out_road = root_payload.road;
   assign out_stamp = root_payload.stamp;
   assign out_mask = root_payload.mask;
@@ -172,7 +203,7 @@ module cand_collect
     if (!rst_n) begin
       cand_discarded <= 1'b0;
     end else begin
-      cand_discarded <= (group_valid != '0) && !tim_enable_q;
+      cand_discarded <= (offer_valid != '0) && !tim_enable_q;
     end
   end
 

@@ -477,15 +477,18 @@ module road_bank
 
   // HELD CANDIDATE
   // A new candidate may replace an unreleased one of its own road. Any other new candidate
-  // waits, with the pipeline frozen behind it, until the held register is empty.
+  // waits, with the pipeline frozen behind it, until the held register is empty. A register
+  // taken or dropped in this cycle counts as empty, so the next candidate follows at once.
+  logic  leaving;
   logic  room_for_fresh;
   logic  keep_fresh;
   logic  to_held;
   logic  to_wait;
   cand_t incoming;
 
-  assign room_for_fresh = !held_valid || (!held_released && (held.road[9:4] == test_row));
-  assign wait_moves = stall && (!held_valid || (!held_released && (held.road == waiting.road)));
+  assign leaving = !held_valid || take || arb_drop;
+  assign room_for_fresh = leaving || (!held_released && (held.road[9:4] == test_row));
+  assign wait_moves = stall && (leaving || (!held_released && (held.road == waiting.road)));
   assign keep_fresh = !stall && fire && room_for_fresh;
   assign to_wait = !stall && fire && !room_for_fresh;
   assign to_held = keep_fresh || wait_moves;
@@ -497,7 +500,7 @@ module road_bank
       held_released <= 1'b0;
       held <= '0;
     end
-    else if (to_held && (!held_valid || arb_drop || (incoming.strength >= held.strength))) begin
+    else if (to_held && (leaving || (incoming.strength >= held.strength))) begin
       held_valid <= 1'b1;
       held_released <= 1'b0;
       held <= incoming;
@@ -531,16 +534,18 @@ module road_bank
   assign stalled = stall;
 
   // WATERMARK
-  // Key of the oldest entry not yet tested, in pipeline order. A candidate that waits for
+  // Key of the oldest entry still untested after the coming edge, in pipeline order, so the
+  // registered watermark is current when the arbiter reads it. A candidate that waits for
   // the held register still counts as untested, so that a neighbour never releases past a
   // stronger candidate it cannot see; keys are unique, so the waits cannot form a loop.
+  // It stops counting at the edge that moves it into the held register.
   key_t oldest;
 
   always_comb begin
-    if (stall) begin
+    if (stall && !wait_moves) begin
       oldest = waiting.key;
     end
-    else if (test_valid) begin
+    else if ((stall && test_valid) || to_wait) begin
       oldest = test_key;
     end
     else if (merge_valid && !merge_group.scrub) begin
@@ -571,8 +576,17 @@ module road_bank
 
   // EVENTS
   assign updates_written = (write_en_q && test_valid) ? count8(test_mask) : 4'd0;
-  assign aged_drops = drop ? count8(group_planes) : 4'd0;
   assign clear_done = !clearing;
+
+  // Aged drops leave through a register, which keeps the issue logic off the counter path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aged_drops <= '0;
+    end
+    else begin
+      aged_drops <= drop ? count8(group_planes) : 4'd0;
+    end
+  end
 
   // CHECKS
   always_ff @(posedge clk) begin

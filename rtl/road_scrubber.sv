@@ -82,6 +82,8 @@ module road_scrubber (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!visit || (pending && offered && !clearing));
+      // Visits left over from the strobe before last would let an empty byte wrap.
+      assert (!strobe || clearing || (owed <= 5'(VISITS_PER_STROBE)));
     end
   end
 

@@ -68,20 +68,21 @@ module road_xbar
   end
 
   // ROOM
-  // Ranks count the ranked planes below, in plane order. A plane that then fails in its
+  // Ranks count the ranked planes ahead in waiting order. A plane that then fails in its
   // other bank leaves its slot unused for this cycle.
   logic [BANKS-1:0][PLANES-1:0][2:0] rank;
   logic [BANKS-1:0][COUNT_W-1:0]     free_count;
   logic [BANKS-1:0][PLANES-1:0]      fits;
   logic [PLANES-1:0]                 admit;
+  logic [PLANES-1:0][PLANES-1:0]     ahead;       // [p][q]: plane q takes a free entry before plane p
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      rank[b][0] = '0;
-      for (int p = 1; p < PLANES; p++) begin
-        rank[b][p] = rank[b][p-1] + 3'(ranked[b][p-1]);
-      end
       for (int p = 0; p < PLANES; p++) begin
+        rank[b][p] = '0;
+        for (int q = 0; q < PLANES; q++) begin
+          rank[b][p] = rank[b][p] + 3'(ranked[b][q] && ahead[p][q]);
+        end
         fits[b][p] = COUNT_W'(rank[b][p]) < free_count[b];
       end
     end
@@ -97,7 +98,16 @@ module road_xbar
   end
 
   assign map_accept = admit;
-  assign hit_accepted = admit;
+
+  // ACCEPT EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_accepted <= '0;
+    end
+    else begin
+      hit_accepted <= admit;
+    end
+  end
 
   // WAITING ORDER
   // wait_state: 0 not waiting, 1 first cycle refused, 2 refused for longer.
@@ -157,6 +167,44 @@ module road_xbar
         end
         else if (newcomer[q]) begin
           pair_first[p*(p-1)/2+q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Planes refused for longer go first in the order they started waiting, then the planes
+  // refused once from the rotating index up, then the rest by plane. Without this the high
+  // planes of a track enter many cycles after its low planes under a backlog, and a weaker
+  // candidate of the track can be released before they are tested.
+  logic [PLANES-1:0] waiting_long;
+
+  for (genvar p = 0; p < PLANES; p++) begin : g_waiting
+    assign waiting_long[p] = wait_state[p] == 2'd2;
+  end
+
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      for (int q = 0; q < PLANES; q++) begin
+        if (q == p) begin
+          ahead[p][q] = 1'b0;
+        end
+        else if (waiting_long[q] != waiting_long[p]) begin
+          ahead[p][q] = waiting_long[q];
+        end
+        else if (newcomer[q] != newcomer[p]) begin
+          ahead[p][q] = newcomer[q];
+        end
+        else if (waiting_long[q] && (q < p)) begin
+          ahead[p][q] = pair_first[p*(p-1)/2+q];
+        end
+        else if (waiting_long[q]) begin
+          ahead[p][q] = !pair_first[q*(q-1)/2+p];
+        end
+        else if (newcomer[q]) begin
+          ahead[p][q] = (3'(q) - rotation) < (3'(p) - rotation);
+        end
+        else begin
+          ahead[p][q] = q < p;
         end
       end
     end

@@ -10,7 +10,7 @@ module back_arbiter_tb;
   logic [BANKS-1:0]     held_valid = '0;
   logic [BANKS-1:0]     held_released = '0;
   cand_t [BANKS-1:0]    held = '0;
-  cycle_t [BANKS-1:0]   wm = '0;
+  key_t [BANKS-1:0]     wm = '0;
   logic [BANKS-1:0]     stalled = '0;
   logic [BANKS-1:0]     arb_drop;
   logic [BANKS-1:0]     arb_release;
@@ -41,10 +41,14 @@ module back_arbiter_tb;
     held_released = '0;
     held = '0;
     stalled = '0;
-    for (int b = 0; b < BANKS; b++) wm[b] = cycle_t'(now);
+    for (int b = 0; b < BANKS; b++) wm[b] = mark(now);
   endtask
 
-  task automatic hold(int road, int strength, int sstamp, int key_cycle);
+  function automatic key_t mark(int cycle, int plane = 0);
+    return '{cycle: cycle_t'(cycle), plane: 3'(plane)};
+  endfunction
+
+  task automatic hold(int road, int strength, int sstamp, int key_cycle, int key_plane = 0);
     int b = road % BANKS;
     held_valid[b] = 1'b1;
     held_released[b] = 1'b0;
@@ -53,6 +57,7 @@ module back_arbiter_tb;
     held[b].strength = 4'(strength);
     held[b].sstamp = 4'(sstamp);
     held[b].key.cycle = cycle_t'(key_cycle);
+    held[b].key.plane = 3'(key_plane);
     held[b].stamp = 6'(road);
   endtask
 
@@ -154,35 +159,35 @@ module back_arbiter_tb;
     clear_banks(110);
     hold(7, 6, 5, 100);
     expect_banks("all watermarks past the straggler wait", '0, bit_of(7));
-    wm[6] = 10'd100;
+    wm[6] = mark(100);
     expect_banks("lower neighbour has not tested cycle 100", '0, '0);
-    wm[6] = 10'd104;
+    wm[6] = mark(104);
     expect_banks("lower neighbour inside the straggler wait", '0, '0);
-    wm[6] = 10'd105;
+    wm[6] = mark(105);
     expect_banks("lower neighbour just past the straggler wait", '0, bit_of(7));
-    wm[8] = 10'd103;
+    wm[8] = mark(103);
     expect_banks("upper neighbour inside the straggler wait", '0, '0);
-    wm[8] = 10'd110;
-    wm[7] = 10'd104;
+    wm[8] = mark(110);
+    wm[7] = mark(104);
     expect_banks("own bank inside the straggler wait", '0, '0);
-    wm[7] = 10'd105;
+    wm[7] = mark(105);
     expect_banks("own bank just past the straggler wait", '0, bit_of(7));
-    wm[9] = 10'd100;
-    wm[5] = 10'd100;
+    wm[9] = mark(100);
+    wm[5] = mark(100);
     expect_banks("banks two away do not hold a release", '0, bit_of(7));
 
     // WAIVER TOWARDS STALLED BANKS
     clear_banks(110);
     hold(7, 6, 5, 100);
-    wm[8] = 10'd101;
+    wm[8] = mark(101);
     expect_banks("upper neighbour at 101, not stalled", '0, '0);
     stalled[8] = 1'b1;
     expect_banks("upper neighbour at 101, stalled", '0, bit_of(7));
-    wm[8] = 10'd100;
+    wm[8] = mark(100);
     expect_banks("stalled upper neighbour still at 100", '0, '0);
-    wm[8] = 10'd110;
+    wm[8] = mark(110);
     stalled[8] = 1'b0;
-    wm[7] = 10'd100;
+    wm[7] = mark(100);
     expect_banks("own bank at 100", '0, '0);
     stalled[7] = 1'b1;
     expect_banks("own bank at 100, stalled", '0, bit_of(7));
@@ -194,9 +199,41 @@ module back_arbiter_tb;
     hold(38, 6, 9, 11 + 100);
     stalled[5] = 1'b1;
     stalled[6] = 1'b1;
-    wm[5] = 10'd112;
-    wm[6] = 10'd111;
+    wm[5] = mark(112);
+    wm[6] = mark(111);
     expect_banks("stalled neighbours release each other", '0, bit_of(5) | bit_of(6));
+
+    // KEY ORDER
+    // A stalled neighbour is waived from the straggler wait, so only the key compare holds.
+    clear_banks(130);
+    hold(7, 6, 5, 100, 3);
+    stalled[6] = 1'b1;
+    wm[6] = mark(100, 3);
+    expect_banks("neighbour at the candidate's own key", '0, '0);
+    wm[6] = mark(100, 4);
+    expect_banks("neighbour at the same cycle, later plane", '0, bit_of(7));
+    wm[6] = mark(99, 7);
+    expect_banks("neighbour at the cycle before, last plane", '0, '0);
+    wm[6] = mark(101, 0);
+    expect_banks("neighbour at the next cycle, plane 0", '0, bit_of(7));
+    stalled[6] = 1'b0;
+    wm[6] = mark(104, 7);
+    expect_banks("key passed but straggler wait counts cycles only", '0, '0);
+    wm[6] = mark(105, 0);
+    expect_banks("neighbour cycle just past the straggler wait", '0, bit_of(7));
+
+    // Two stalled neighbours with candidates of one accept cycle, each with a second one
+    // waiting. A cycle-only watermark would hold both for good.
+    clear_banks(130);
+    hold(5, 6, 5, 110, 2);
+    hold(38, 6, 9, 110, 5);
+    stalled[5] = 1'b1;
+    stalled[6] = 1'b1;
+    wm[5] = mark(110, 6);
+    wm[6] = mark(110, 7);
+    expect_banks("shared accept cycle, stalled neighbours", '0, bit_of(5) | bit_of(6));
+    wm[6] = mark(110, 2);
+    expect_banks("shared accept cycle, upper bank behind the lower key", '0, bit_of(6));
 
     // MODULAR CYCLES
     clear_banks(2);

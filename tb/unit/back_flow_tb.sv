@@ -11,7 +11,7 @@ module back_flow_tb;
   logic [BANKS-1:0]     held_valid = '0;
   logic [BANKS-1:0]     held_released = '0;
   cand_t [BANKS-1:0]    held = '0;
-  cycle_t [BANKS-1:0]   wm = '0;
+  key_t [BANKS-1:0]     wm = '0;
   logic [BANKS-1:0]     stalled = '0;
   logic [BANKS-1:0]     arb_drop;
   logic [BANKS-1:0]     arb_release;
@@ -132,6 +132,12 @@ module back_flow_tb;
     return d >= 1 && d <= 511;
   endfunction
 
+  // Key order: accept cycle modulo 1024 first, then plane.
+  function automatic bit key_after(key_t a, key_t b);
+    if (a.cycle == b.cycle) return a.plane > b.plane;
+    return after(int'(a.cycle), int'(b.cycle));
+  endfunction
+
   task automatic reference(output logic [BANKS-1:0] drop, output logic [BANKS-1:0] free);
     bit open [BANKS];
     for (int b = 0; b < BANKS; b++) open[b] = held_valid[b] && !held_released[b];
@@ -155,8 +161,8 @@ module back_flow_tb;
       free[b] = open[b] && !drop[b];
       for (int side = -1; side <= 1; side++) begin
         int n = (b + side + BANKS) % BANKS;
-        if (side != 0 && !after(int'(wm[n]), key)) free[b] = 1'b0;
-        if (!stalled[n] && !after(int'(wm[n]), key + STRAGGLE)) free[b] = 1'b0;
+        if (side != 0 && !key_after(wm[n], held[b].key)) free[b] = 1'b0;
+        if (!stalled[n] && !after(int'(wm[n].cycle), key + STRAGGLE)) free[b] = 1'b0;
       end
     end
   endtask
@@ -172,31 +178,12 @@ module back_flow_tb;
       if ((take & ~(held_valid & held_released)) != '0) fail($sformatf("take %h of a candidate not released", take));
       if (cand_dropped != '0) drop_events += $countones(cand_dropped);
 
-      // collector output
-      if (out_valid) begin
-        automatic int id = int'(out_offsets);
-        if (!fate.exists(id) || fate[id] != TAKEN) fail($sformatf("candidate %0d sent but not taken", id));
-        fate[id] = SENT;
-        out_cycle[id] = now;
-        sent.push_back(id);
-      end
-      if (cand_discarded) begin
-        if (!fate.exists(last_offsets) || fate[last_offsets] != TAKEN) begin
-          fail($sformatf("candidate %0d discarded but not taken", last_offsets));
-        end
-        fate[last_offsets] = DISCARDED;
-        discards++;
-      end
-      if (out_valid && !tim_enable_q) fail("candidate sent while disabled");
-      last_offsets = int'(out_offsets);
-
       for (int b = 0; b < BANKS; b++) begin
         automatic logic  valid = held_valid[b];
         automatic logic  released = held_released[b];
         automatic cand_t cand = held[b];
         automatic logic  stall = 1'b0;
-        automatic int    next = 0;
-        automatic int    mark = 0;
+        automatic key_t  mark;
 
         if (valid && arb_drop[b]) begin
           fate[int'(cand.offsets)] = DROPPED;
@@ -237,16 +224,38 @@ module back_flow_tb;
           end
         end
 
-        next = stall ? 1 : 0;
-        mark = now + 1;
-        if (script[b].size() > next && script[b][next].accept <= now + 1) mark = script[b][next].accept;
+        // Watermark: key of the oldest entry not yet tested. A candidate that waits for the
+        // held register still counts as untested.
+        mark = '{cycle: cycle_t'(now + 1), plane: 3'd0};
+        if (script[b].size() > 0 && script[b][0].accept <= now + 1) begin
+          mark = '{cycle: cycle_t'(script[b][0].accept), plane: 3'(script[b][0].plane)};
+        end
 
         held_valid[b] <= valid;
         held_released[b] <= released;
         held[b] <= cand;
         stalled[b] <= stall;
-        wm[b] <= cycle_t'(mark);
+        wm[b] <= mark;
       end
+
+      // collector output
+      // Checked after the banks, since a candidate can be taken and sent in one cycle.
+      if (out_valid) begin
+        automatic int id = int'(out_offsets);
+        if (!fate.exists(id) || fate[id] != TAKEN) fail($sformatf("candidate %0d sent but not taken", id));
+        fate[id] = SENT;
+        out_cycle[id] = now;
+        sent.push_back(id);
+      end
+      if (cand_discarded) begin
+        if (!fate.exists(last_offsets) || fate[last_offsets] != TAKEN) begin
+          fail($sformatf("candidate %0d discarded but not taken", last_offsets));
+        end
+        fate[last_offsets] = DISCARDED;
+        discards++;
+      end
+      if (out_valid && !tim_enable_q) fail("candidate sent while disabled");
+      last_offsets = int'(out_offsets);
     end
     now <= now + 1;
   end
@@ -286,13 +295,13 @@ module back_flow_tb;
     repeat (4) @(negedge clk);
 
     // ISOLATED CANDIDATE
-    // Held in one cycle, released at the next edge, taken and on the output two cycles after held.
+    // Held in one cycle, released at the next edge, and taken and on the output in that cycle.
     base = now + 5;
     first_id = next_id;
     add(3, base, 1, base + 5, 1'b1, 6, 6, 2);
     run_until_settled("isolated", 40);
     expect_fate("isolated", first_id, SENT);
-    if (out_cycle[first_id] - held_cycle[first_id] != 2) begin
+    if (out_cycle[first_id] - held_cycle[first_id] != 1) begin
       fail($sformatf("isolated candidate sent %0d cycles after it was held", out_cycle[first_id] - held_cycle[first_id]));
     end
 

@@ -267,8 +267,11 @@ module core_tb;
 
   always @(posedge clk) begin
     for (int p = 0; p < PLANES; p++) begin
+      // The accept event is registered, so the updates are counted from the handshake.
       if (hit_accepted[p]) begin
         accepted_total++;
+      end
+      if (map_valid[p] && map_accept[p]) begin
         updates_expected += (map_out[p].two ? 2 : 1);
       end
       if (stamp_drop[p]) begin
