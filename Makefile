@@ -183,3 +183,51 @@ test:
 .PHONY: picture
 picture: $(PLACE_DIR)/$(DESIGN).def
 	convert $(PLACE_DIR)/$(DESIGN).png -resize 800x -colors 64 doc/placement.png
+
+include tools/sim.mk
+.PHONY: scan-sim reset-x reset-x-netlist
+
+# SCAN SHIFT SIMULATION
+# The placed layout is taken as it stands, so the layout is not rebuilt from here.
+# SCAN_NETLIST can name another netlist, which is then simulated in place of the
+# one written from SCAN_LAYOUT.
+SCAN_SIM_DIR   := $(BUILD)/scan_sim
+SCAN_LAYOUT    ?= $(PLACE_DIR)/$(DESIGN).def
+SCAN_CHAINS    ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_NETLIST   ?= $(SCAN_SIM_DIR)/$(DESIGN).v
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)/verilog/stdcell
+CELL_MODELS    := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+                  OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+MACRO_MODELS   := rtl/macro_models/fakeregfile_64x64.sv rtl/macro_models/fakeram_256x64.sv
+
+scan-sim:
+	@mkdir -p $(SCAN_SIM_DIR)
+	$(if $(filter $(SCAN_SIM_DIR)/$(DESIGN).v,$(SCAN_NETLIST)),$(call write_netlist,$(SCAN_LAYOUT),$(SCAN_NETLIST)))
+	@$(PYTHON) tests/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(SCAN_SIM_DIR)/run --models $(CELL_MODELS) $(MACRO_MODELS)
+	$(call simulate,$(SCAN_SIM_DIR)/run/files.f,scan_tb,$(SCAN_SIM_DIR)/run/sim.log)
+	@$(PYTHON) tests/scan_shift.py check --log $(SCAN_SIM_DIR)/run/sim.log \
+	  --findings $(SCAN_SIM_DIR)/run/findings.txt
+
+# FOUR-STATE RESET CHECK
+# The RTL comes from RESET_X_COMMIT, so that edits in the working tree stay out.
+# RESET_X_REPLACE can name files that take the place of RTL files of the same name.
+RESET_X_DIR     := $(BUILD)/reset_x
+RESET_X_COMMIT  ?= HEAD
+RESET_X_REPLACE ?=
+
+reset-x:
+	@mkdir -p $(RESET_X_DIR)/rtl
+	@$(PYTHON) tests/reset_x.py prepare --out $(RESET_X_DIR)/rtl --bench tb/reset_x_tb.sv \
+	  --commit $(RESET_X_COMMIT) --models $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(if $(RESET_X_REPLACE),--replace $(RESET_X_REPLACE))
+	$(call simulate,$(RESET_X_DIR)/rtl/files.f,reset_x_tb,$(RESET_X_DIR)/rtl/sim.log)
+	@$(PYTHON) tests/reset_x.py check --log $(RESET_X_DIR)/rtl/sim.log
+
+# The same check on the placed netlist that scan-sim writes, with scan_en low.
+reset-x-netlist:
+	@mkdir -p $(RESET_X_DIR)/netlist
+	@$(PYTHON) tests/reset_x.py prepare --out $(RESET_X_DIR)/netlist --bench tb/reset_x_tb.sv \
+	  --netlist $(SCAN_NETLIST) --models $(CELL_MODELS) --macro-models $(MACRO_MODELS)
+	$(call simulate,$(RESET_X_DIR)/netlist/files.f,reset_x_tb,$(RESET_X_DIR)/netlist/sim.log)
+	@$(PYTHON) tests/reset_x.py check --log $(RESET_X_DIR)/netlist/sim.log

@@ -858,3 +858,13 @@ utilization, SLVT share, the scan shift simulation through all chains, a
 four-state simulation in which no control output is unknown after reset, and
 the floorplan and scan check run in CI after global placement
 (``flow/check_floorplan.py``).
+
+The scan shift simulation (``make scan-sim``) runs the placed netlist in shift
+mode with one 100 MHz clock on all six clock ports. It shifts a walking one, a
+walking zero and random bits through all 16 chains at once and compares every
+``scan_out`` with the chain order of the layout and the inversions traced in
+the netlist. The four-state reset check (``make reset-x``) starts the RTL of
+the last commit with every reset asserted, releases the resets and then
+asserts each alone, with idle lanes and crossing strobes. It fails when
+``cand_valid`` or ``ring_out_valid`` is unknown, or ``cand_data`` is not 0
+while ``cand_valid`` is 0, from eight cycles into the first reset on.
