@@ -557,21 +557,22 @@ scan_clk runs at 100 MHz on all six clock ports. Capture is not a timed mode.
 We use 16 chains, stitched by the flow after global placement:
 
 ============  ===============  =========================================
-chains        domain           estimated length
+chains        domain           length in run scan-01
 ============  ===============  =========================================
-0 to 10       core_clk         about 780 flops each, balanced
-11 to 14      rx_clk0 to 3     about 420 flops each
-15            ring_clk         about 250 flops
+0 to 10       core_clk         1,456 flops each, balanced
+11 to 14      rx_clk0 to 3     425 flops each
+15            ring_clk         357 flops
 ============  ===============  =========================================
 
-The lengths are estimates from the planned 10,500 flops. The stitched counts
-are recorded with the runs. No chain crosses a clock domain, so the separate
+The plan's 10,500 flops gave about 780 flops a core chain. The synthesized
+design has 18,073 scan flops, so the core chains are almost twice as long.
+No chain crosses a clock domain, so the separate
 trees need no lockup latches, and no chain ends on the first stage of a
 synchronizer. Scan flops are ``SDFH``, and ``SDFL`` for the falling-edge
 capture flops. The reset synchronizers keep their asynchronous flops
 (``DFFASRHQNx1`` has no scan twin) and stay out of the chains. Clock gates
 are ``ICGx1`` cells with their test enable on ``scan_en``. A full load takes
-the longest chain, about 8 us at 100 MHz.
+the longest chain, 14.6 us at 100 MHz.
 
 Shift port budgets. The chip's test controller drives ``scan_in`` and
 samples ``scan_out`` on its copy of scan_clk, whose tree is not balanced
