@@ -32,16 +32,19 @@ step model python3 -m pytest -q model
 step unit_front bash tb/unit/run_front.sh
 step unit_core bash tb/unit/run_core.sh
 step unit_back bash tb/unit/run_back.sh
+step reset_x make reset-x
 
 # SIGN-OFF: LOCK, DESIGN, BENCH, MUTANTS
 step signoff_lock signoff lock
 step signoff_function signoff run signoff/eure_mmt.toml --only lock,design,bench,mutants --out build/signoff_ci
 
-# FLOW THROUGH GLOBAL PLACEMENT
+# FLOW THROUGH PLACEMENT
 step flow_place make ci-place
 step equivalence make eqcheck
 step signoff_early make ci-early
 step floorplan_check make ci-check-floorplan
+step scan_shift make scan-sim SCAN_LAYOUT=build/ci_place/eure_mmt.def \
+  SCAN_CHAINS=build/ci_place/flow/reports/asap7/eure_mmt/base/scan_chains.txt
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
