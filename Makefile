@@ -231,3 +231,29 @@ reset-x-netlist:
 	  --netlist $(SCAN_NETLIST) --models $(CELL_MODELS) --macro-models $(MACRO_MODELS)
 	$(call simulate,$(RESET_X_DIR)/netlist/files.f,reset_x_tb,$(RESET_X_DIR)/netlist/sim.log)
 	@$(PYTHON) tests/reset_x.py check --log $(RESET_X_DIR)/netlist/sim.log
+
+# CLOCK TREE
+# The tree starts from the placed database as it stands; make place rebuilds that.
+# CTS_DIR takes the reports of the tree, the lanes and core_clk.
+CTS_DIR     ?= $(BUILD)/cts
+CTS_SCRIPTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_report.tcl \
+               flow/lane_capture.py flow/core_clock.py tools/tools.mk
+
+.PHONY: cts
+cts: $(CTS_DIR)/clocks.done
+
+$(FLOW_DIR)/cts.sha256: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/3_place.odb $(SDC) $(CTS_SCRIPTS),$(NUM_CORES) $(CTS_ARGS) $(MACRO_CTS_ARGS))
+
+$(RESULTS_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256
+	mkdir -p $(CTS_DIR)
+	rm -f $(RESULTS_DIR)/4_*
+	$(FLOW) do-cts CTS_ARGS="$(CTS_ARGS)" MACRO_CTS_ARGS="$(MACRO_CTS_ARGS)" FUNCTIONAL_SDC=$(CURDIR)/$(SDC)
+
+$(CTS_DIR)/clocks.done: $(RESULTS_DIR)/4_cts.odb
+	rm -f $@
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	  CLOCK_REPORT_DIR=$(abspath $(CTS_DIR))
+	$(PYTHON) flow/lane_capture.py $(CTS_DIR)/lanes_slow.rpt $(CTS_DIR)/lanes_fast.rpt
+	$(PYTHON) flow/core_clock.py $(CTS_DIR)/core_clk_slow.rpt $(CTS_DIR)/core_clk_fast.rpt
+	touch $@

@@ -45,6 +45,23 @@ export MACRO_ROWS_HALO_Y   = 1.0
 export PLACE_DENSITY                = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
+# CLOCK TREE
+# The hooks build the lane capture levels by hand, take the macro clock gates off
+# core_clk for the tree and hang them on it afterwards, then repair timing once the
+# constraints have been read against the built tree.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L  # cells that the hooks place by hand
+export FUNCTIONAL_SDC         = $(PROJECT_DIR)/constraints/func.sdc
+export HOLD_SLACK_MARGIN      = 5
+
+# Macro inputs need about 50 ps of hold, so each macro clock pin is clocked that much
+# ahead of the registers that drive its inputs (ps).
+export MACRO_CLOCK_LEAD = 50
+export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,199 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# Mean of the early and late arrival of the rising edge of core_clk at a pin, at SS,
+# or nothing where that edge does not arrive upright.
+proc core_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc is_repeater {master} { regexp {^(BUF|INV|HB|CKINV)} $master }
+
+proc location_of {inst} {
+  set box [$inst getBBox]
+  set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+}
+
+# Every net below root that carries core_clk upright, with the arrival at its driver
+# and the places of its pins. The branch behind the buffer named by skip is left out.
+proc upright_nets {root skip} {
+  set found {}
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![is_repeater $master] || [$inst getName] eq $skip} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      set flipped [expr {$inverted ^ [regexp {INV} $master]}]
+      lappend pending [list [$output getNet] $flipped]
+      if {!$flipped} {
+        set points [lmap sink [[$output getNet] getITerms] { location_of [$sink getInst] }]
+        set driver [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
+        lappend found [list [$output getNet] [core_arrival $driver] $points]
+      }
+    }
+  }
+  return $found
+}
+
+set core_net [$block findNet [get_full_name [get_nets -of_objects [get_ports core_clk]]]]
+
+# MACRO CLOCK TREE
+# The 36 gates get a small tree of their own under one root buffer, so that the
+# macro clock pins are balanced among themselves, and the root is hung on core_clk
+# so that the macro clock pins come MACRO_CLOCK_LEAD ahead of the mean of the
+# registers that drive the macro inputs.
+set lead $::env(MACRO_CLOCK_LEAD)
+set gate_pins {}
+set macro_pins {}
+set register_pins {}
+foreach gate $::macro_clock_gates {
+  set inst [$block findInst $gate]
+  lappend gate_pins [get_pins "$gate/CLK"]
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set macro_pin $load
+    }
+  }
+  set macro [[$macro_pin getInst] getName]
+  set clock_name [[$macro_pin getMTerm] getName]
+  lappend macro_pins [get_pins "$macro/$clock_name"]
+
+  # Inputs of the port that the pin clocks: rclk takes r*, wclk w*, clk all.
+  regexp {^(.*)clk$} $clock_name -> prefix
+  set inputs {}
+  foreach iterm [[$macro_pin getInst] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $name ne $clock_name && [string match "${prefix}*" $name] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [get_pins "$macro/$name"]
+    }
+  }
+  set found 0
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[core_arrival $pin] ne ""} {
+      lappend register_pins $pin
+      incr found
+    }
+  }
+  if {!$found} {
+    utl::error FLW 965 "No register drives the inputs of $macro/$clock_name."
+  }
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [core_arrival $pin]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# The gates join the core_clk root net only until the new root buffer takes them.
+foreach gate $::macro_clock_gates {
+  [[$block findInst $gate] findITerm CLK] connect $core_net
+}
+set root [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -load_pins $gate_pins \
+  -buffer_name macro_clock_root -net_name core_clk_macros]
+set root_name [get_full_name $root]
+set macro_net [get_full_name [get_nets -of_objects [get_pins $root_name/Y]]]
+set macro_args $::cts_base_args
+if {[info exists ::env(MACRO_CTS_ARGS)]} {
+  set macro_args [concat $macro_args $::env(MACRO_CTS_ARGS)]
+}
+clock_tree_synthesis {*}$macro_args -clk_nets [list $macro_net]
+estimate_parasitics -placement
+
+# The macro tree spans the die from its root and is about as slow as the register
+# tree. Where the pins come later than the lead allows even from the core_clk root,
+# buffers are put in front of the register tree's root, one at a time, until they
+# come close to it.
+set register_root {}
+foreach iterm [$core_net getITerms] {
+  if {[[$iterm getInst] getName] ne $root_name} {
+    lappend register_root [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+set late [expr {[mean_arrival $macro_pins] - [mean_arrival $register_pins] + $lead}]
+set delays 0
+while {$late > 8.0 && $delays < 6} {
+  lassign [location_of [[lindex $register_root 0] getInst]] x y
+  set delay [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -load_pins $register_root \
+    -location [list $x $y] -buffer_name core_clk_delay -net_name core_clk_delayed]
+  set register_root [get_pins [get_full_name $delay]/A]
+  lappend ::hand_clock_cells [get_full_name $delay]
+  incr delays
+  estimate_parasitics -placement
+  set late [expr {[mean_arrival $macro_pins] - [mean_arrival $register_pins] + $lead}]
+}
+if {$late > 8.0} {
+  utl::warn FLW 964 [format "Macro clock pins are still %.1f ps later than the lead asks." $late]
+}
+
+# Where they come earlier, the root moves onto the register tree net whose arrival
+# closes the gap best. A net's cost is its miss, with about 0.06 ps/um for the wire
+# to the root, plus 0.1 ps/um against long clock wires.
+if {$late < -8.0} {
+  set target [expr {[core_arrival [get_pins $root_name/A]] - $late}]
+  lassign [location_of [$block findInst $root_name]] x y
+  set best {}
+  set best_cost 1e9
+  foreach tap [upright_nets $core_net $root_name] {
+    lassign $tap net arrival points
+    set distance 1e9
+    foreach point $points {
+      set distance [expr {min($distance, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+    }
+    set cost [expr {abs($arrival + 0.06 * $distance - $target) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  set root_input [[$block findInst $root_name] findITerm A]
+  $root_input disconnect
+  $root_input connect $best
+  estimate_parasitics -placement
+}
+
+set register_mean [mean_arrival $register_pins]
+utl::info FLW 962 [format "Macro clock root on %s after %d delay buffers; registers at %.1f ps." \
+  [[[[$block findInst $root_name] findITerm A] getNet] getName] $delays $register_mean]
+foreach pin $macro_pins {
+  utl::info FLW 963 [format "%-48s %6.1f ps, %5.1f ps ahead" [get_full_name $pin] [core_arrival $pin] \
+    [expr {$register_mean - [core_arrival $pin]}]]
+}
+lappend ::hand_clock_cells $root_name
+
+# HAND-BUILT CLOCK CELLS
+# Repair may size or rebuffer clock cells. The lane capture buffers, the macro clock
+# root and the delay buffers stay as placed, so that the capture level and the
+# macro lead keep their delay.
+foreach buffer $::hand_clock_cells {
+  set_dont_touch [get_cells $buffer]
+  set_dont_touch [get_nets -of_objects [get_pins $buffer/Y]]
+}
+
+# TIMING AFTER THE TREE
+# Port budgets count from the mean arrival of the built tree, so the constraints are
+# read again now that it stands.
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
