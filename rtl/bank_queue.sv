@@ -82,11 +82,13 @@ module bank_queue
       end
     end
 
+    // A free slot is loaded whether or not its plane enters, so admission stays off the
+    // data path. Nothing reads a free slot.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry[i] <= '0;
       end
-      else if (written[i]) begin
+      else if (!valid[i]) begin
         entry[i] <= incoming;
       end
     end
@@ -95,7 +97,9 @@ module bank_queue
   // AGE MATRIX
   // Entries written together share the accept cycle and are ordered by plane, whatever
   // slots their ranks gave them. Only the lower triangle is stored, bit i*(i-1)/2+j telling
-  // that entry j is older than entry i (j < i).
+  // that entry j is older than entry i (j < i). A bit is set as if every free slot were
+  // written, since a bit of a free slot is never read and is set again when the slot is
+  // written. Admission is then off this path.
   logic [PAIRS-1:0] pair_older;
 
   for (genvar i = 1; i < DEPTH; i++) begin : g_row
@@ -103,11 +107,11 @@ module bank_queue
       logic next_older;
 
       always_comb begin
-        if (written[i] && written[j]) begin
+        if (!valid[i] && !valid[j]) begin
           next_older = written_plane[j] < written_plane[i];
         end
-        else if (written[i] || written[j]) begin
-          next_older = written[i];
+        else if (!valid[i] || !valid[j]) begin
+          next_older = !valid[i];
         end
         else begin
           next_older = pair_older[i*(i-1)/2+j];

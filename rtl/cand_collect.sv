@@ -44,20 +44,10 @@ module cand_collect
     return gap[CYCLE_W+2];
   endfunction
 
-  // One-hot oldest ready entry of four, equal keys to the lower index. Keys that span more
-  // than half the cycle range can form a loop in which no entry wins.
-  function automatic logic [3:0] oldest(logic [3:0] ready, key_t [3:0] keys);
-    logic [3:0] first [4];
+  // One-hot oldest ready entry of four from an order matrix, equal keys to the lower index.
+  // Keys that span more than half the cycle range can form a loop in which no entry wins.
+  function automatic logic [3:0] oldest_of(logic [3:0] ready, logic [3:0] first [4]);
     logic [3:0] win;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (i < j) begin
-          first[i][j] = goes_first(keys[i], keys[j]);
-        end else begin
-          first[i][j] = 1'b1;
-        end
-      end
-    end
     for (int i = 0; i < 4; i++) begin
       win[i] = ready[i];
       for (int j = 0; j < 4; j++) begin
@@ -69,6 +59,16 @@ module cand_collect
       end
     end
     return win;
+  endfunction
+
+  function automatic logic [3:0] oldest(logic [3:0] ready, key_t [3:0] keys);
+    logic [3:0] first [4];
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        first[i][j] = goes_first(keys[i], keys[j]);
+      end
+    end
+    return oldest_of(ready, first);
   endfunction
 
   // Without a winner the lowest ready index is taken, so that nothing waits for ever.
@@ -83,7 +83,6 @@ module cand_collect
   slot_t [GROUPS-1:0]      group_q;        // oldest taken candidate of the group
   slot_t [GROUPS-1:0]      group_next;
   logic [GROUPS-1:0][1:0]  group_count;
-  slot_t [GROUPS-1:0]      offer;          // group head, or the bank picked past an empty group
   logic [GROUPS-1:0]       offer_valid;
   logic [GROUPS-1:0]       root_win;
   logic [GROUPS-1:0]       root_pick;
@@ -105,19 +104,41 @@ module cand_collect
   // GROUP STAGE
   // Four groups of four banks, two along each macro row. Each group keeps up to two taken
   // candidates, so a take depends on the group's own count and not on the root's choice,
-  // and a steady stream leaves at one per cycle. An empty group offers its picked bank to
-  // the root directly, so a candidate released into idle groups leaves in that cycle.
+  // and a steady stream leaves at one per cycle. The root reads only the group registers.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    key_t [3:0] bank_keys;
     logic [3:0] pick;
+    logic [3:0] group_ready;
     slot_t      picked;
     logic       push;
+    logic [5:0] order;               // bit j*(j-1)/2+i: bank i goes before bank j (i < j)
+    logic [3:0] first [4];
 
-    for (genvar i = 0; i < 4; i++) begin : g_key
-      assign bank_keys[i] = held[4*g+i].key;
+    // A bank's key stands still from the edge that loads it until its candidate leaves,
+    // and it is released no earlier than one edge after the load. The order of two
+    // released candidates is therefore compared a cycle ahead, off the take path.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        order <= '0;
+      end
+      else begin
+        for (int j = 1; j < 4; j++) begin
+          for (int i = 0; i < j; i++) begin
+            order[j*(j-1)/2+i] <= goes_first(held[4*g+i].key, held[4*g+j].key);
+          end
+        end
+      end
     end
 
-    assign pick = with_fallback(oldest(ready[4*g +: 4], bank_keys), ready[4*g +: 4]);
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          first[i][j] = (i < j) ? order[j*(j-1)/2+i] : 1'b0;
+        end
+      end
+    end
+
+    assign group_ready = ready[4*g +: 4];
+    assign pick = with_fallback(oldest_of(group_ready, first), group_ready);
     assign take[4*g +: 4] = (group_count[g] != 2'd2) ? pick : 4'b0000;
     assign push = (pick != 4'b0000) && (group_count[g] != 2'd2);
 
@@ -132,10 +153,8 @@ module cand_collect
       end
     end
 
-    assign offer[g] = (group_count[g] != 2'd0) ? group_q[g] : picked;
-    assign offer_valid[g] = (group_count[g] != 2'd0) || (pick != 4'b0000);
+    assign offer_valid[g] = group_count[g] != 2'd0;
 
-    // A picked candidate that the root sends at once is not kept.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         group_count[g] <= 2'd0;
@@ -145,7 +164,7 @@ module cand_collect
       else begin
         case (group_count[g])
           2'd0: begin
-            if (push && !root_pick[g]) begin
+            if (push) begin
               group_q[g] <= picked;
               group_count[g] <= 2'd1;
             end
@@ -178,13 +197,13 @@ module cand_collect
   key_t [3:0] group_keys;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_key
-    assign group_keys[g] = offer[g].key;
+    assign group_keys[g] = group_q[g].key;
   end
 
   assign root_win = oldest(offer_valid, group_keys);
   assign root_pick = with_fallback(root_win, offer_valid);
-  assign north_bus = root_pick[0] ? offer[0].payload : offer[1].payload;
-  assign south_bus = root_pick[2] ? offer[2].payload : offer[3].payload;
+  assign north_bus = root_pick[0] ? group_q[0].payload : group_q[1].payload;
+  assign south_bus = root_pick[2] ? group_q[2].payload : group_q[3].payload;
   assign root_payload = (root_pick[0] || root_pick[1]) ? north_bus : south_bus;
 
   // Taken candidates are still drained while the trigger is disabled, but not sent.

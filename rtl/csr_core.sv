@@ -327,25 +327,56 @@ module csr_core
   assign is_mapped = (address[15:6] == 10'd0) && ((address[5:0] <= 6'h03) || (address[5:0] >= 6'h10 && address[5:0] <= 6'h26));
   assign is_const = (command == CMD_CONST_WRITE || command == CMD_CONST_READ) && (address[15:10] == 6'd0);
 
+  // REGISTER READ
+  // The register is chosen by a one-hot select decoded from the request address as it is
+  // captured, so the read is a flat AND-OR of the sources and not an address decoder.
+  localparam int SOURCES = 27;
+
+  logic [SOURCES-1:0] read_select;
+  logic [SOURCES-1:0] read_select_next;
+  logic [31:0]        read_source [SOURCES];
+
+  always_comb begin
+    read_select_next = '0;
+    case (req_address[5:0])
+      6'h00: read_select_next[0] = 1'b1;
+      6'h01: read_select_next[1] = 1'b1;
+      6'h02: read_select_next[2] = 1'b1;
+      6'h03: read_select_next[3] = 1'b1;
+      6'h10, 6'h11, 6'h12, 6'h13: read_select_next[4 + 32'(req_address[1:0])] = 1'b1;
+      6'h14, 6'h15, 6'h16, 6'h17: read_select_next[8 + 32'(req_address[1:0])] = 1'b1;
+      6'h18, 6'h19, 6'h1a, 6'h1b, 6'h1c, 6'h1d, 6'h1e, 6'h1f: read_select_next[12 + 32'(req_address[2:0])] = 1'b1;
+      6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26: read_select_next[20 + 32'(req_address[2:0])] = 1'b1;
+      default: read_select_next = '0;
+    endcase
+  end
+
+  always_comb begin
+    read_source[0] = ID_VALUE;
+    read_source[1] = {18'd0, bcr_latency, 6'd0, window_m1};
+    read_source[2] = {30'd0, tim_enable_q, core_ready};
+    read_source[3] = {16'd0, age_ref, 2'd0, ref6};
+    for (int n = 0; n < 4; n++) begin
+      read_source[4+n] = {24'd0, gray_to_binary(frame_errors_sync[n])};
+      read_source[8+n] = {24'd0, gray_to_binary(fifo_overflows_sync[n])};
+    end
+    for (int n = 0; n < 8; n++) begin
+      read_source[12+n] = {16'd0, stamp_drops[n]};
+    end
+    read_source[20] = hits_accepted;
+    read_source[21] = updates_count;
+    read_source[22] = {16'd0, aged_count};
+    read_source[23] = cands_sent;
+    read_source[24] = {16'd0, cands_discarded};
+    read_source[25] = {16'd0, drain_count};
+    read_source[26] = {16'd0, cands_dropped};
+  end
+
   always_comb begin
     reg_value = '0;
-    case (address[5:0])
-      6'h00: reg_value = ID_VALUE;
-      6'h01: reg_value = {18'd0, bcr_latency, 6'd0, window_m1};
-      6'h02: reg_value = {30'd0, tim_enable_q, core_ready};
-      6'h03: reg_value = {16'd0, age_ref, 2'd0, ref6};
-      6'h10, 6'h11, 6'h12, 6'h13: reg_value = {24'd0, gray_to_binary(frame_errors_sync[address[1:0]])};
-      6'h14, 6'h15, 6'h16, 6'h17: reg_value = {24'd0, gray_to_binary(fifo_overflows_sync[address[1:0]])};
-      6'h18, 6'h19, 6'h1a, 6'h1b, 6'h1c, 6'h1d, 6'h1e, 6'h1f: reg_value = {16'd0, stamp_drops[address[2:0]]};
-      6'h20: reg_value = hits_accepted;
-      6'h21: reg_value = updates_count;
-      6'h22: reg_value = {16'd0, aged_count};
-      6'h23: reg_value = cands_sent;
-      6'h24: reg_value = {16'd0, cands_discarded};
-      6'h25: reg_value = {16'd0, drain_count};
-      6'h26: reg_value = {16'd0, cands_dropped};
-      default: reg_value = '0;
-    endcase
+    for (int k = 0; k < SOURCES; k++) begin
+      reg_value = reg_value | (read_source[k] & {32{read_select[k]}});
+    end
   end
 
   // The acknowledge toggle is loaded from the synchronized request toggle while the
@@ -403,11 +434,13 @@ module csr_core
       command <= '0;
       address <= '0;
       wdata <= '0;
+      read_select <= '0;
     end
     else if (access_state == ACCESS_IDLE && may_start && req_sync != ack_toggle) begin
       command <= req_command;
       address <= req_address;
       wdata <= req_wdata;
+      read_select <= read_select_next;
     end
   end
 

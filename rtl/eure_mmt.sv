@@ -282,6 +282,7 @@ module eure_mmt
   logic [BANKS-1:0]  held_valid;
   logic [BANKS-1:0]  held_released;
   cand_t [BANKS-1:0] held;
+  cycle_t [BANKS-1:0] held_settle;
   key_t [BANKS-1:0]  watermark;
   logic [BANKS-1:0]  stalled;
   logic [BANKS-1:0]  arb_drop;
@@ -307,6 +308,7 @@ module eure_mmt
       .held_valid      (held_valid[bank]),
       .held_released   (held_released[bank]),
       .held            (held[bank]),
+      .held_settle     (held_settle[bank]),
       .wm              (watermark[bank]),
       .stalled         (stalled[bank]),
       .arb_drop        (arb_drop[bank]),
@@ -328,6 +330,7 @@ module eure_mmt
     .held_valid    (held_valid),
     .held_released (held_released),
     .held          (held),
+    .settle        (held_settle),
     .wm            (watermark),
     .stalled       (stalled),
     .arb_drop      (arb_drop),

@@ -15,9 +15,8 @@ module issue_select
 );
 
   logic [DEPTH-1:0]            is_head;
-  logic [DEPTH-1:0]            row_mate;
-  logic [DEPTH-1:0]            same_stamp;
-  logic [DEPTH-1:0][DEPTH-1:0] same_plane;
+  logic [DEPTH-1:0][DEPTH-1:0] same_group;   // [i][j]: same row and stored stamp
+  logic [DEPTH-1:0][DEPTH-1:0] same_slot;    // [i][j]: same row and plane
   logic [DEPTH-1:0]            blocked;
 
   // HEAD
@@ -40,21 +39,22 @@ module issue_select
 
   // COALESCING
   // An entry joins when it has the head's row and stored stamp, and no older entry of the
-  // same row has its plane. The head's own plane is covered by that rule.
+  // same row has its plane. The head's own plane is covered by that rule. Entries are
+  // compared with each other rather than with the selected head, so the compares run
+  // beside the head choice and not after it.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      row_mate[i] = valid[i] && (entry[i].row == head.row);
-      same_stamp[i] = entry[i].sstamp == head.sstamp;
       for (int j = 0; j < DEPTH; j++) begin
-        same_plane[i][j] = entry[i].plane == entry[j].plane;
+        same_group[i][j] = (entry[i].row == entry[j].row) && (entry[i].sstamp == entry[j].sstamp);
+        same_slot[i][j] = (entry[i].row == entry[j].row) && (entry[i].plane == entry[j].plane);
       end
     end
   end
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      blocked[i] = |(older[i] & row_mate & same_plane[i]);
-      member[i] = row_mate[i] && same_stamp[i] && !blocked[i];
+      blocked[i] = |(older[i] & valid & same_slot[i]);
+      member[i] = valid[i] && ((is_head & same_group[i]) != '0) && !blocked[i];
     end
   end
 

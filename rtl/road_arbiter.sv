@@ -10,6 +10,7 @@ module road_arbiter
   // verilator lint_off UNUSEDSIGNAL
   input  cand_t [BANKS-1:0]      held,           // stamp, mask and offsets are not compared
   // verilator lint_on UNUSEDSIGNAL
+  input  cycle_t [BANKS-1:0]     settle,         // accept cycle plus the straggler wait
   input  key_t [BANKS-1:0]       wm,
   input  logic [BANKS-1:0]       stalled,
   output logic [BANKS-1:0]       arb_drop,
@@ -81,18 +82,18 @@ module road_arbiter
     logic   upper_done;
     logic   own_done;
 
-    cycle_t key_cycle;
     logic   lower_settled;
     logic   upper_settled;
 
     // The straggler wait is waived towards a stalled bank, whose watermark stands still.
-    assign key_cycle = held[b].key.cycle;
-    assign lower_settled = stalled[LOWER] || passed(wm[LOWER].cycle - cycle_t'(STRAGGLE), key_cycle);
-    assign upper_settled = stalled[UPPER] || passed(wm[UPPER].cycle - cycle_t'(STRAGGLE), key_cycle);
+    // The bank adds the wait to the key when it holds the candidate, so a watermark past
+    // the sum has passed the key by more than the wait, with no subtraction here.
+    assign lower_settled = stalled[LOWER] || passed(wm[LOWER].cycle, settle[b]);
+    assign upper_settled = stalled[UPPER] || passed(wm[UPPER].cycle, settle[b]);
 
     assign lower_done = key_passed(wm[LOWER], held[b].key) && lower_settled;
     assign upper_done = key_passed(wm[UPPER], held[b].key) && upper_settled;
-    assign own_done = stalled[b] || passed(wm[b].cycle - cycle_t'(STRAGGLE), key_cycle);
+    assign own_done = stalled[b] || passed(wm[b].cycle, settle[b]);
 
     assign arb_drop[b] = drop_lower[b] || drop_upper[LOWER];
     assign arb_release[b] = open[b] && lower_done && upper_done && own_done && !arb_drop[b];

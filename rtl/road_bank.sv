@@ -20,6 +20,7 @@ module road_bank
   output logic                         held_valid,
   output logic                         held_released,
   output cand_t                        held,
+  output cycle_t                       held_settle,    // accept cycle plus the straggler wait
   output key_t                         wm,
   output logic                         stalled,
   input  logic                         arb_drop,
@@ -55,6 +56,7 @@ module road_bank
   // PIPELINE STATE
   logic        stall;           // a candidate waits for the held register
   cand_t       waiting;
+  cycle_t      waiting_settle;
 
   logic [1:0]  slot_valid;      // slot 0 older
   logic        slot_arrived;    // slot 0 was read at the last edge
@@ -76,9 +78,11 @@ module road_bank
   logic [3:0]  test_sstamp;
   logic [31:0] test_offsets;
   logic [3:0][7:0] test_contain;
+  logic [3:0]  test_open;       // window positions in use when the group was merged
   logic        test_group_ok;
   logic [5:0]  test_stamp;
   key_t        test_key;
+  cycle_t      test_settle;
 
   // ISSUE
   logic          head_valid;
@@ -365,9 +369,11 @@ module road_bank
       test_sstamp <= '0;
       test_offsets <= '0;
       test_contain <= '0;
+      test_open <= '0;
       test_group_ok <= 1'b0;
       test_stamp <= '0;
       test_key <= '0;
+      test_settle <= '0;
     end
     else if (clearing) begin
       test_valid <= 1'b0;
@@ -387,9 +393,11 @@ module road_bank
       test_sstamp <= merge_group.scrub ? age_ref - EMPTY_AGE : merge_group.sstamp;
       test_offsets <= merge_group.scrub ? '0 : merged_offsets;
       test_contain <= contain_old;
+      test_open <= position_open;
       test_group_ok <= group_ok;
       test_stamp <= merge_group.stamp;
       test_key <= merge_group.key;
+      test_settle <= merge_group.key.cycle + cycle_t'(STRAGGLE);
     end
     else begin
       write_en_q <= 1'b0;
@@ -440,7 +448,7 @@ module road_bank
     for (int k = 0; k < 4; k++) begin
       for (int p = 0; p < 8; p++) begin
         if (test_mask[p]) begin
-          contain_merged[k][p] = test_group_ok && position_open[k];
+          contain_merged[k][p] = test_group_ok && test_open[k];
         end
         else begin
           contain_merged[k][p] = test_contain[k][p];
@@ -479,6 +487,9 @@ module road_bank
   // A new candidate may replace an unreleased one of its own road. Any other new candidate
   // waits, with the pipeline frozen behind it, until the held register is empty. A register
   // taken or dropped in this cycle counts as empty, so the next candidate follows at once.
+  // A waiting candidate never has the road of an unreleased held one, since it would have
+  // replaced it, and the held register does not change while it waits, so only an empty
+  // register lets it move.
   logic  leaving;
   logic  room_for_fresh;
   logic  keep_fresh;
@@ -488,7 +499,7 @@ module road_bank
 
   assign leaving = !held_valid || take || arb_drop;
   assign room_for_fresh = leaving || (!held_released && (held.road[9:4] == test_row));
-  assign wait_moves = stall && (leaving || (!held_released && (held.road == waiting.road)));
+  assign wait_moves = stall && leaving;
   assign keep_fresh = !stall && fire && room_for_fresh;
   assign to_wait = !stall && fire && !room_for_fresh;
   assign to_held = keep_fresh || wait_moves;
@@ -499,11 +510,13 @@ module road_bank
       held_valid <= 1'b0;
       held_released <= 1'b0;
       held <= '0;
+      held_settle <= '0;
     end
     else if (to_held && (leaving || (incoming.strength >= held.strength))) begin
       held_valid <= 1'b1;
       held_released <= 1'b0;
       held <= incoming;
+      held_settle <= stall ? waiting_settle : test_settle;
     end
     else if (to_held) begin
       held_released <= arb_release;
@@ -521,10 +534,12 @@ module road_bank
     if (!rst_n) begin
       stall <= 1'b0;
       waiting <= '0;
+      waiting_settle <= '0;
     end
     else if (to_wait) begin
       stall <= 1'b1;
       waiting <= fresh;
+      waiting_settle <= test_settle;
     end
     else if (wait_moves) begin
       stall <= 1'b0;
@@ -540,28 +555,51 @@ module road_bank
   // stronger candidate it cannot see; keys are unique, so the waits cannot form a loop.
   // It stops counting at the edge that moves it into the held register.
   key_t oldest;
+  key_t oldest_behind;             // oldest entry behind the test stage
 
   always_comb begin
-    if (stall && !wait_moves) begin
-      oldest = waiting.key;
-    end
-    else if ((stall && test_valid) || to_wait) begin
-      oldest = test_key;
-    end
-    else if (merge_valid && !merge_group.scrub) begin
-      oldest = merge_group.key;
+    if (merge_valid && !merge_group.scrub) begin
+      oldest_behind = merge_group.key;
     end
     else if (slot_valid[0] && !slot0.scrub) begin
-      oldest = slot0.key;
+      oldest_behind = slot0.key;
     end
     else if (slot_valid[1] && !slot1.scrub) begin
-      oldest = slot1.key;
+      oldest_behind = slot1.key;
     end
     else if (head_valid) begin
-      oldest = '{cycle: head.cycle, plane: head.plane};
+      oldest_behind = '{cycle: head.cycle, plane: head.plane};
     end
     else begin
-      oldest = '{cycle: cycle_now, plane: 3'd0};
+      oldest_behind = '{cycle: cycle_now, plane: 3'd0};
+    end
+  end
+
+  // The late decisions of the held register select last, so they meet only this mux. An
+  // arbiter drop is left out of them: a candidate that moves into the register only because
+  // of a drop is still counted as untested for one cycle. The mark then trails by a cycle,
+  // which delays a release and never allows an early one, and the drop stays off this path.
+  logic held_frees;                // the held register empties without a drop
+
+  assign held_frees = !held_valid || take;
+
+  always_comb begin
+    if (stall) begin
+      if (!held_frees) begin
+        oldest = waiting.key;
+      end
+      else if (test_valid) begin
+        oldest = test_key;
+      end
+      else begin
+        oldest = oldest_behind;
+      end
+    end
+    else if (fire && !held_frees && !(!held_released && (held.road[9:4] == test_row))) begin
+      oldest = test_key;
+    end
+    else begin
+      oldest = oldest_behind;
     end
   end
 
@@ -578,13 +616,18 @@ module road_bank
   assign updates_written = (write_en_q && test_valid) ? count8(test_mask) : 4'd0;
   assign clear_done = !clearing;
 
-  // Aged drops leave through a register, which keeps the issue logic off the counter path.
+  // Aged drops are counted from a registered plane mask, which keeps the issue logic and
+  // the adder apart. The counter therefore sees a drop two edges after it.
+  logic [7:0] dropped_planes;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      dropped_planes <= '0;
       aged_drops <= '0;
     end
     else begin
-      aged_drops <= drop ? count8(group_planes) : 4'd0;
+      dropped_planes <= drop ? group_planes : 8'd0;
+      aged_drops <= count8(dropped_planes);
     end
   end
 
@@ -597,6 +640,7 @@ module road_bank
       assert (!arb_release || (held_valid && !held_released));
       assert (!slot_valid[1] || slot_valid[0]);
       assert (!slot_arrived || slot_valid[0]);
+      assert (!(stall && !held_released && (held.road == waiting.road)));
       assert (!read_en_q || (read_second_q ? slot_valid[1] : (slot_valid[0] && !slot_arrived)));
     end
   end

@@ -10,3 +10,9 @@ place-03,2026-12-20,bf4b1e7,detailed placement,-80.2,-21346.0,-4.3,,,109233,2173
 scan-01,2026-12-20,a60f066,scan shift simulation,,,,,,,,,placed netlist of make place; 16 chains (11 x 1456 core_clk; 4 x 425; 357) shifted 7314 cycles at 100 MHz and all 93696 bits matched; a copy with chain 7 cut failed on every chain 7 bit
 reset-x-01,2026-12-20,a60f066,four-state reset check,,,,,,,,,RTL of the commit from X; all resets then each alone; cand_valid and ring_out_valid known and cand_data 0 at 2589 core and 237 ring samples; copies without the cand_valid or ring_out_valid reset failed
 reset-x-02,2026-12-20,a60f066,four-state reset check,,,,,,,,,same bench on the placed netlist of scan-01 with scan_en 0: pass at 2589 core and 237 ring samples
+place-04,2026-12-20,3f4219d+working,detailed placement,-109.1,-264.7,-7.3,,,,21822,64,92263 logic cells; collector output from its group registers (one cycle more); queue slots and age matrix set without admission; register read by a one-hot select; worst path watermark through the arbiter release
+place-05,2026-12-20,3f4219d+working,detailed placement,-55.3,-414.6,-3.8,,,,22143,65,94212 logic cells; coalescing compares entries pairwise; banks hold the key cycle plus the straggler wait; worst path held road through the stall decision to the watermark
+place-06,2026-12-20,3f4219d+working,detailed placement,-19.8,-54.5,-4.7,,,108828,22039,65,93881 logic cells; watermark chooses among the held-register decisions last; worst path arbiter drop to the watermark
+place-07,2026-12-20,3f4219d+working,detailed placement,3.5,0.0,-10.9,,,108542,22000,65,93974 logic cells; arbiter drop left out of the watermark; worst setup scan_out[10] and +18.4 inside the core; hold -10.9 at a road macro input (fast corner with ideal clocks)
+place-08,2026-12-20,3f4219d+working,detailed placement,1.8,0.0,-10.9,,,109758,22102,65,94451 logic cells; collector order bits held as a six-bit pair vector (same function as place-07); worst setup collector group register through the root pick; hold -10.9 at a road macro input (fast corner with ideal clocks)
+cts-01,2026-12-20,4ad341f+working,clock tree,22.3,0.0,6.4,,,108441,22017,65,trial copy of the placement; core_clk at SS skew 53.8 and insertion 295.5 over all sinks with the macro clock pins 42 to 50 ahead; lanes 47 to 48 insertion and 13 to 16 spread at SS; 990 hold buffers; no failing endpoint at SS or FF; both clock reports pass

@@ -11,6 +11,7 @@ module back_arbiter_tb;
   logic [BANKS-1:0]     held_released = '0;
   cand_t [BANKS-1:0]    held = '0;
   key_t [BANKS-1:0]     wm = '0;
+  cycle_t [BANKS-1:0]   settle;
   logic [BANKS-1:0]     stalled = '0;
   logic [BANKS-1:0]     arb_drop;
   logic [BANKS-1:0]     arb_release;
@@ -23,12 +24,20 @@ module back_arbiter_tb;
     .held_valid    (held_valid),
     .held_released (held_released),
     .held          (held),
+    .settle        (settle),
     .wm            (wm),
     .stalled       (stalled),
     .arb_drop      (arb_drop),
     .arb_release   (arb_release),
     .cand_dropped  (cand_dropped)
   );
+
+  // The banks hold the key's accept cycle plus the straggler wait beside each candidate.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      settle[b] = held[b].key.cycle + cycle_t'(STRAGGLE);
+    end
+  end
 
   always #0.5 clk = ~clk;
 

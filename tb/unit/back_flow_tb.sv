@@ -12,6 +12,7 @@ module back_flow_tb;
   logic [BANKS-1:0]     held_released = '0;
   cand_t [BANKS-1:0]    held = '0;
   key_t [BANKS-1:0]     wm = '0;
+  cycle_t [BANKS-1:0]   settle;
   logic [BANKS-1:0]     stalled = '0;
   logic [BANKS-1:0]     arb_drop;
   logic [BANKS-1:0]     arb_release;
@@ -32,6 +33,7 @@ module back_flow_tb;
     .held_valid    (held_valid),
     .held_released (held_released),
     .held          (held),
+    .settle        (settle),
     .wm            (wm),
     .stalled       (stalled),
     .arb_drop      (arb_drop),
@@ -55,6 +57,13 @@ module back_flow_tb;
     .out_offsets    (out_offsets),
     .cand_discarded (cand_discarded)
   );
+
+  // The banks hold the key's accept cycle plus the straggler wait beside each candidate.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      settle[b] = held[b].key.cycle + cycle_t'(STRAGGLE);
+    end
+  end
 
   always #0.5 clk = ~clk;
 
@@ -295,13 +304,14 @@ module back_flow_tb;
     repeat (4) @(negedge clk);
 
     // ISOLATED CANDIDATE
-    // Held in one cycle, released at the next edge, and taken and on the output in that cycle.
+    // Held in one cycle, released at the next edge and taken in that cycle, then on the
+    // output from the collector's group register one cycle later.
     base = now + 5;
     first_id = next_id;
     add(3, base, 1, base + 5, 1'b1, 6, 6, 2);
     run_until_settled("isolated", 40);
     expect_fate("isolated", first_id, SENT);
-    if (out_cycle[first_id] - held_cycle[first_id] != 1) begin
+    if (out_cycle[first_id] - held_cycle[first_id] != 2) begin
       fail($sformatf("isolated candidate sent %0d cycles after it was held", out_cycle[first_id] - held_cycle[first_id]));
     end
 

@@ -311,6 +311,7 @@ module core_tb;
       .held_valid      (held_valid[b]),
       .held_released   (held_released[b]),
       .held            (held[b]),
+      .held_settle     (),
       .wm              (wm[b]),
       .stalled         (stalled[b]),
       .arb_drop        (arb_drop[b]),
