@@ -27,12 +27,12 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
 # Core of 1.4:1 at 56% of cells and macros after synthesis (queue depth 4):
-# (12,648 um2 of cells + 6,421 um2 of macros) / 0.56 = 34,052 um2, so 218.3 x 156.0 um.
-# The height is taken to 576 rows (155.52 um), a whole number of 2.16 um steps, so that
+# (13,314 um2 of cells + 6,421 um2 of macros) / 0.56 = 35,240 um2, so 222.1 x 158.7 um.
+# The height is taken to 584 rows (157.68 um), a whole number of 2.16 um steps, so that
 # the rows and the 0.048 um pin tracks of the macros meet at both edges, and the width to
-# 4,032 sites (217.728 um), which gives 56.3%. The die adds 2.16 um on each side.
-export CORE_AREA = 2.16 2.16 219.888 157.68
-export DIE_AREA  = 0 0 222.048 159.84
+# 4,088 sites (220.752 um), which gives 56.7%. The die adds 2.16 um on each side.
+export CORE_AREA = 2.16 2.16 222.912 159.84
+export DIE_AREA  = 0 0 225.072 162.0
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
