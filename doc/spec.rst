@@ -340,7 +340,10 @@ dropped for age counts as tested. A candidate that waits in a stalled fire
 stage still counts as untested, with its own key, until the edge at which it
 moves into the held register, so that a neighbour never releases past a
 stronger candidate that the arbiter cannot see yet. Keys are unique, so these
-waits still cannot close a loop.
+waits still cannot close a loop. When the candidate moves into the held
+register only because its neighbour was dropped in that cycle, the watermark
+counts it as untested for one cycle more. That can delay a release by a cycle
+and never allows an early one.
 
 Arbiter
 -------
@@ -394,7 +397,11 @@ Collector
 
 ``cand_collect`` takes released candidates oldest first by key, one per
 cycle, and tells the bank with a take pulse, after which the bank empties its
-register at the next edge. Since the arbiter does not drop released candidates
+register at the next edge. The order is oldest first within each group of
+four banks and among the group registers. A candidate released into an empty
+group reaches the last pick one cycle later, so a younger candidate already
+waiting in another group register can leave before it. Nothing depends on
+the order across groups. Since the arbiter does not drop released candidates
 and the collector takes only released ones, a bank does not see a drop and a
 take for the same candidate. The collector is built as merge stages along
 the macro rows, so only two candidate buses reach the fitter. While
@@ -452,14 +459,18 @@ mapper                                                                        1
 crossbar into queue                                                           1
 issue, macro access, merge                                                    3
 window test and coincidence                                                   1
-arbiter release and collector                                                 3
+arbiter release and collector                                                 4
 constants read                                                                2
 fit and output register                                                       3
-total (limit 24)                                                             21
+total (limit 24)                                                             22
 =======================================================================  ======
 
-The three spare cycles absorb straggling lanes (up to one lane period, 2.7
-cycles). Any stage added later must come out of this table.
+The collector's output register, added to close timing at placement, takes
+one of the plan's three spare cycles. The two left absorb straggling lanes
+(up to one lane period, 2.7 cycles, of which the phase sweep of the latency
+run covers the part that reaches the first lane edge). The latency run
+measures 21 cycles at worst. Any stage added later must come out of this
+table.
 
 The straggler wait costs nothing for an isolated track whose neighbouring
 banks are idle. The update is accepted in cycle K, and issue, macro access,
