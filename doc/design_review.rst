@@ -32,7 +32,7 @@ First review
      - Stored stamps, ages and the scrubber use ``age_ref``, which only
        strobes advance. Only ``ref6`` follows ``tim_bcr``, L strobes later,
        and the mapper also accepts ``ref6_prev``.
-     - ``+test=wrap_bcr``
+     - ``+test=wrap``
    * - 2
      - Two planes wait on one full bank, and whenever it has room each blocks
        the other, so neither enters. Their FIFOs overflow after about 18
@@ -51,7 +51,7 @@ First review
      - Only bytes below an age limit take part, updates aged 3 or more at
        issue are dropped and counted, and the scrub period is set against the
        4-bit wrap.
-     - ``+test=scrub_strobe``
+     - ``+test=scrub``
    * - 4
      - A track at strips 800 to 807 lies in roads 99 and 100 (banks 3 and 4),
        and with a backlog in bank 3 road 100's candidate leaves before road
@@ -62,7 +62,7 @@ First review
        candidate, the arbiter compares held neighbours in each cycle and
        releases a candidate only after both neighbour banks have tested
        all entries up to its key.
-     - ``+test=adjacent``, ``+test=latency``, workload candidates
+     - ``+test=admission`` (``admit_backlog``, ``admit_neighbours``), ``+test=latency``, workload candidates
        against the model
    * - 5
      - The collector holds one candidate while both candidate buses bring an
@@ -89,7 +89,7 @@ First review
      - FIFO pointers are reset only by their lane reset. During a core reset
        the read side steps up to the write pointer and discards. After a lane
        reset the write side waits for the read side's ready flag.
-     - ``+test=resets`` (occupancy asserted on both sides)
+     - ``+test=resets``; unit bench ``front_lane_tb`` (occupancy 0 to 8 on both sides, no entry read twice)
    * - 8
      - The slope was the mean of planes 0 and 7 minus the mean of planes 1
        and 6, which is zero for a straight track through two equal
@@ -97,7 +97,7 @@ First review
      - serious
      - Slope is the mean of planes 6 and 7 minus that of planes 0 and 1,
        times an inverse lever arm chosen by the precision planes present.
-     - ``+test=ring`` (three- and four-plane tracks of known slope)
+     - ``+test=window`` (fits of known slope); unit bench ``back_fitter_tb``
    * - 9
      - A 12 um channel between road macros was to hold two banks' logic and
        the hold buffers of 284 macro inputs, 103 to 127% of its area, and
@@ -116,7 +116,7 @@ First review
      - minor
      - An entry joins the head's group only if no older queued entry has the
        same row and plane.
-     - ``+test=coalesce``
+     - ``+test=admission`` (``admit_coalesce``)
    * - 11
      - The first constant write after a core reset lands in the middle of the
        memory clear and is zeroed.
@@ -176,10 +176,10 @@ Second review
        banks stall for good.
      - serious
      - Entries are ordered by key (accept cycle, plane). The watermark is the
-       key of the oldest untested entry, an entry waiting in a stalled fire
-       stage counts as tested, and the straggler wait is waived towards a
-       stalled bank. Any wait then points to an older key.
-     - ``+test=adjacent``, ``+test=workload``
+       key of the oldest untested entry, a candidate waiting in a stalled
+       fire stage counts as untested, and the straggler wait is waived
+       towards a stalled bank. Any wait then points to an older key.
+     - ``+test=admission`` (``admit_backlog``, ``admit_neighbours``), ``+test=workload``
    * - 2
      - With W = 4 an update can issue at age 2 while a plane of the same
        track three crossings older has reached age 5. With bytes taking part
@@ -189,7 +189,7 @@ Second review
      - Bytes take part up to age 5 and are emptied from age 6, with each row
        scrubbed every 8 crossings. The largest ages reached are 14 for a live
        byte and 15 for an empty one.
-     - ``+test=windows``, ``+test=wrap_bcr``
+     - ``+test=window``, ``+test=wrap``
    * - 3
      - After an odd number of accesses a ring reset alone clears the request
        toggle while the acknowledge is 1. The core sees the toggles differ
@@ -207,7 +207,7 @@ Second review
      - serious
      - The write lands at a later edge than the read, and each pending or
        same-edge write to the row is forwarded into the read data.
-     - ``+test=coalesce``, ``+test=scrub_strobe``
+     - ``+test=admission`` (``admit_coalesce``), ``+test=scrub``
    * - 5
      - A track whose last lane arrives a lane period late first fires a
        weaker candidate in one road. Its neighbours have tested everything up
@@ -217,5 +217,7 @@ Second review
      - Release also waits until the bank and its neighbours have tested
        all entries accepted up to 4 cycles after the candidate's (the
        straggler wait). The wait is waived towards a stalled bank, where a
-       second candidate can still leave.
-     - ``+test=late_lane``, ``+test=latency``
+       second candidate can still leave. Still open: a plane held at
+       admission behind a full queue for more than 4 cycles is not covered,
+       and ``admit_neighbours`` fails on two such candidates (listed miss).
+     - ``+test=admission`` (``admit_late_lane``), ``+test=latency``

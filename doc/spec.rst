@@ -786,49 +786,50 @@ The bench selects a run with ``+test=NAME``:
    :widths: 16 84
 
    * - run
-     - content
+     - cases and content
    * - workload
-     - every lane word valid at the full rate, random tracks and noise
-       concentrated on a few banks. Prints ``hits_per_ns``, ``hits_lost`` and
-       ``loaded_latency_cycles``, and gives the activity for power.
+     - every lane word valid at the full rate for 128 crossings, W = 3,
+       tracks in roads that no noise hit reaches within the window. Prints
+       ``hits_per_ns``, ``hits_lost`` and ``loaded_latency_cycles``, and
+       gives the activity for power.
    * - latency
-     - isolated tracks, lane clock phases swept over a lane period. Prints
-       ``latency_cycles``.
+     - 40 isolated tracks, lane clock phases swept over a lane period.
+       Prints ``latency_cycles``.
    * - burst
-     - many candidates waiting at once. Prints ``cand_per_cycle``.
-   * - windows
-     - W = 1 to 4, planes spread over W crossings, entries issued at age 2
-       with planes at age 5.
-   * - wrap_bcr
-     - more than 16 crossings of stamp wrap, ``tim_bcr`` under full traffic
-       after 3,564 strobes and at a random count, L swept, tracks on both
-       sides of it.
+     - 24 and then 16 candidates waiting at once, W = 4. Prints
+       ``cand_per_cycle``.
+   * - window
+     - ``window1`` to ``window4``: W = 1 to 4, planes spread over up to W
+       crossings, fits of known slope with three and four precision planes.
+   * - wrap
+     - 104 crossings, more than 16 of stamp wrap, bcr latency L = 5 and
+       ``tim_bcr`` under full traffic at crossings 40 and 45 (where the stamp
+       returns to 0), tracks on both sides. A full orbit of 3,564 strobes is
+       not run, because it would take about 9 s of simulation.
    * - admission
-     - two planes, then all eight planes' heads, on one full bank for more
-       than 4 cycles. No plane's head waits more than 32 cycles (no candidate
-       forms in this run).
-   * - scrub_strobe
-     - scrub and update on one row, and a strobe while a hit of ref6 - 1
-       waits behind a scrub of its row.
-   * - adjacent
-     - candidates of adjacent roads released from banks with unequal
-       backlogs, the bank 15 to bank 0 boundary, and neighbouring banks
-       stalled on held candidates of one accept cycle.
+     - ``admit_full_bank`` (eight planes, then two, waiting on one full bank),
+       ``admit_few_banks`` (traffic concentrated on three banks),
+       ``admit_neighbours`` (banks 5 and 6 with shared accept cycles and
+       stalled registers), ``admit_backlog`` (adjacent roads of unequal
+       strength with either bank backed up), ``admit_late_lane`` (a lane
+       late by up to a lane period raises the upper road after both roads
+       have fired), ``admit_coalesce`` (coalescing order within one plane,
+       then a W = 1 track on that row).
+   * - scrub
+     - ``scrub_lone`` (lone hits one crossing late, at every point of the
+       crossing, and a strobe while a hit of ref6 - 1 waits behind a scrub)
+       and ``scrub_age5`` (tracks over four crossings whose last hit is
+       tested five crossings after the first).
    * - resets
-     - each reset alone in mid-traffic after an odd number of ring accesses,
-       then an access in the first cycle after it ends. FIFO occupancy between
-       0 and 8 asserted on both sides, no entry read twice.
+     - ``reset_traffic`` and ``reset_after``: each reset alone in
+       mid-traffic after an odd number of ring accesses, then an access in
+       the first cycle after it ends, and a constant write right after a
+       core reset (status 0x01 until the clear ends).
    * - ring
-     - every register and constant over the ring, forwarding, bad commands,
-       a request while one is pending, then three- and four-plane tracks of
-       known slope against the loaded constants.
-   * - coalesce
-     - same-row updates on consecutive edges, coalescing order within one
-       plane (queue A, B, C of the review case, then a W = 1 track on the
-       row), FIFO overflow counting.
-   * - late_lane
-     - one lane delayed by up to a lane period, so a stronger neighbouring
-       candidate forms after the weaker one.
+     - ``ring_counts``, ``ring_disabled`` and ``ring_overflow``: every
+       register and constant over the ring, forwarding past the node's own
+       response, bad commands, a request while one is pending, candidates
+       discarded while ``tim_enable`` is low, FIFO overflow counting.
 
 The bench prints its results as ``FIGURE NAME VALUE`` lines, and sign-off
 reads them as ``bench_NAME``:
