@@ -14,42 +14,53 @@ specification is [doc/spec.rst](doc/spec.rst), the ports, registers and formats 
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed block, run place-03](doc/placement.png)
+![Placed block, run place-09](doc/placement.png)
 
-*Detailed placement of run place-03 (commit bf4b1e7): road memories in facing pairs
+*Detailed placement of run place-09 (commit 51e4a3b): road memories in facing pairs
 along the north and south edges, constant memories at the east end, lanes on the west
 edge in lane order, candidates east, ring, timing, resets and scan south.*
 
 ## Status
 
 The design is **not signed off**. The RTL, testbench, constraints and flow reach
-detailed placement; clock trees, routing, GDS and the full sign-off run have not been
-done yet. Every open item stands in [signoff/pending](signoff/pending).
+detailed placement with setup met at the slow corner; a first clock tree was built on a
+trial copy of a placement. Routing, GDS and the full sign-off run have not been done
+yet. Every open item stands in [signoff/pending](signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | bench workload, commit bf4b1e7 |
-| hits lost (`bench_hits_lost`) | 0 | 0 | bench workload, commit bf4b1e7 |
-| isolated-track latency (`bench_latency_cycles`) | at most 24 | 22 | bench latency, commit bf4b1e7 |
-| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 0.828 (open) | bench burst, commit bf4b1e7 |
-| loaded latency (`bench_loaded_latency_cycles`) | recorded | 33 | bench workload, commit bf4b1e7 |
-| synthesized logic cells | about 52,000 (ceiling 104,000) | 90,170 (open) | place-03 |
+| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | bench workload, commit 51e4a3b |
+| hits lost (`bench_hits_lost`) | 0 | 0 | bench workload, commit 51e4a3b |
+| isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | bench latency, commit 51e4a3b |
+| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 0.923 (open) | bench burst, commit 51e4a3b |
+| loaded latency (`bench_loaded_latency_cycles`) | recorded | 32 | bench workload, commit 51e4a3b |
+| testbench runs | all pass | 7 of 9 (burst and admission open) | bench, commit 51e4a3b |
+| synthesized logic cells | about 52,000 (ceiling 104,000) | 94,451 (open) | place-09 |
 | queue depth | 4 to 16 | 4 | place-03 |
-| placed WNS at SS, func | about -47 ps at this stage | -80.2 ps (open) | place-03 |
-| placed TNS at SS, func | | -21,346 ps | place-03 |
-| core | 1.4:1 at 56% | 217.7 x 155.5 um, 56.3% | place-03 |
-| placed utilization | | 64% | place-03 |
-| SLVT share of instances | at most 32% | 11.95% (synthesis) | place-03 |
-| scan chains | 16, none across a domain | 16 (11 core_clk, 4 lane, 1 ring) | place-03 |
-| equivalence, placed netlist against RTL | proved | proved (46 s) | equiv-03 |
+| placed WNS at SS, func, ideal clocks | about -47 ps at this stage | +32.0 ps | place-09 |
+| placed TNS at SS, func | | 0 | place-09 |
+| core | 1.4:1 at 56% | 220.8 x 157.7 um, 56.7% | place-09 |
+| placed utilization | | 63% | place-09 |
+| SLVT share of instances | at most 32% | 9.4% (synthesis), 9.2% (cts-01) | place-09, cts-01 |
+| scan chains | 16, none across a domain | 16 (11 of 1,456 flops in core_clk, 4 of 425, 1 of 357) | place-09, scan-01 |
+| scan shift through every chain | passes | passes (93,696 bits) | scan-01 |
+| no unknown control output after reset | passes | passes, RTL and placed netlist | reset-x-01, reset-x-02 |
+| equivalence, placed netlist against RTL | proved | proved | equiv-03, and every CI run |
+| core_clk skew over all sinks | at most 80 ps | 53.8 ps at SS (estimate, before routing) | cts-01 |
+| core_clk insertion | at most 350 ps | 295.5 ps at SS (estimate) | cts-01 |
+| lane insertion at the capture flops | at most 150 ps | 47.0 to 48.4 ps at SS, 26.9 to 27.8 ps at FF (estimate) | cts-01 |
+| lane data-minus-clock spread | at most 50 ps | 16.2 ps at SS, 8.8 ps at FF (estimate) | cts-01 |
 
 Closed so far: the specification and review table, the reference model and the
-testbench, the full RTL, constraints for both modes, the floorplan, grid, scan and
-placement scripts, and the CI checks. Open: the burst rate and one adjacent-road case of
-the admission run, the cell count (1.7 times the plan's estimate, mainly the queues'
-8-way write multiplexers and the banks' pipeline registers), placed timing, and every
-step from the clock tree on. The run records in [runs/](runs/) give the paths and
-causes.
+testbench, the full RTL, constraints for both modes, the floorplan, grid, scan, placement
+and clock tree scripts, the scan shift and reset checks, and the CI checks. Open: the
+burst rate and two weaker same-road candidates in the admission run (both listed in the
+specification's known weaknesses), the cell count (1.8 times the plan's estimate, mainly
+the queues' 8-way write multiplexers and the banks' pipeline registers), the scrubber's
+reliance on short candidate stalls, and every step after the clock tree. The cts-01
+figures come from a trial copy of an intermediate placement, with placement estimates of
+the wires; the macros have typical views only, so every figure that rests on them is an
+estimate. The run records in [runs/](runs/) give the paths and causes.
 
 ## Tools
 
@@ -67,13 +78,15 @@ The test command, which CI runs:
     make test
 
 It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,mutants`,
-the flow through detailed placement with its checks (a constraint that matches nothing,
-an unconstrained endpoint, an illegal macro, an unconnected supply), the equivalence of
-the placed netlist with the RTL, `signoff run --early` on the placed layout and the
-floorplan and scan check, and closes with a count of passed and failed steps.
+the four-state reset check, the flow through detailed placement with its checks (a
+constraint that matches nothing, an unconstrained endpoint, an illegal macro, an
+unconnected supply), the equivalence of the placed netlist with the RTL, `signoff run
+--early` on the placed layout, the floorplan and scan check and the scan shift
+simulation, and closes with a count of passed and failed steps.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with its reports and
-picture in `build/place/`), `make check-floorplan`, `make picture`. `build/` may be a
+picture in `build/place/`), `make cts`, `make check-floorplan`, `make scan-sim`,
+`make reset-x`, `make picture`. `build/` may be a
 link to a folder outside the checkout. Each stage reruns only when the content of its
 inputs changes.
 
