@@ -232,8 +232,10 @@ track's eight hits cost one bank cycle when they arrive together.
 Window test and firing
 ======================
 
-The age of a byte is ``age_ref[3:0]`` minus its stored stamp (4-bit). Only
-bytes of age 5 or less take part, so an empty or stale byte does not count.
+The age of a byte is ``age_ref[3:0]`` minus its stored stamp (4-bit), taken
+in the merge cycle, one cycle before the strength compare. Only bytes of age
+5 or less take part, so an empty or stale byte does not count. A model that
+takes ages a cycle later can differ when a strobe falls in that cycle.
 
 For the group's stored stamp S, each taking-part plane gives d, the stored
 stamp minus S as a signed 4-bit value. For window W = ``CONTROL[1:0]`` + 1,
