@@ -17,3 +17,4 @@ place-07,2026-12-20,3f4219d+working,detailed placement,3.5,0.0,-10.9,,,108542,22
 place-08,2026-12-20,3f4219d+working,detailed placement,1.8,0.0,-10.9,,,109758,22102,65,94451 logic cells; collector order bits held as a six-bit pair vector (same function as place-07); worst setup collector group register through the root pick; hold -10.9 at a road macro input (fast corner with ideal clocks)
 cts-01,2026-12-20,4ad341f+working,clock tree,22.3,0.0,6.4,,,108441,22017,65,trial copy of the placement; core_clk at SS skew 53.8 and insertion 295.5 over all sinks with the macro clock pins 42 to 50 ahead; lanes 47 to 48 insertion and 13 to 16 spread at SS; 990 hold buffers; no failing endpoint at SS or FF; both clock reports pass
 place-09,2026-12-20,51e4a3b,detailed placement,32.0,0.0,-11.2,,,109831,22080,63,core sized again from the 94451-cell synthesis (220.8 x 157.7 um at 56.7%); setup met at SS and FF with ideal clocks; hold before the tree -11.2 at FF on road-memory inputs
+cts-02,2026-12-20,b7a806e,clock tree,18.8,0.0,5.2,,,,,,make cts on place-09; core_clk at SS skew 53.7 and insertion 303.2 over all sinks (macro clock pins 43 to 50 ahead); lanes 1 to 3 insertion 46.6 to 48.0 and spread 4 to 8 at SS; lane 0 insertion 64.7 and clock pin slew 67.0 at SS (limit 60) because its capture flops spread to x = 55.5 um; 900 hold buffers
