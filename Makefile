@@ -81,7 +81,8 @@ $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
 
 $(RESULTS_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	mkdir -p $(RESULTS_DIR)
-	rm -f $(RESULTS_DIR)/1_synth.* $(RESULTS_DIR)/2_* $(RESULTS_DIR)/3_*
+	rm -f $(RESULTS_DIR)/1_synth.* $(RESULTS_DIR)/2_* $(RESULTS_DIR)/3_* $(RESULTS_DIR)/4_*
+	rm -f $(FLOW_DIR)/place.sha256 $(FLOW_DIR)/cts.sha256
 	cp $(NETLIST) $(RESULTS_DIR)/1_2_yosys.v
 	cp $(SDC) $(RESULTS_DIR)/1_2_yosys.sdc
 	$(FLOW) floorplan
@@ -95,7 +96,8 @@ $(FLOW_DIR)/place.sha256: $(RESULTS_DIR)/2_floorplan.odb FORCE
 
 $(PLACE_DIR)/$(DESIGN).def: $(FLOW_DIR)/place.sha256
 	mkdir -p $(PLACE_DIR)
-	rm -f $(RESULTS_DIR)/3_*
+	rm -f $(RESULTS_DIR)/3_* $(RESULTS_DIR)/4_*
+	rm -f $(FLOW_DIR)/cts.sha256
 	$(FLOW) place
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl PLACE_DIR=$(CURDIR)/$(PLACE_DIR)
 	QT_QPA_PLATFORM=offscreen PLACE_DIR=$(CURDIR)/$(PLACE_DIR) FLOW_HOME=$(FLOW_HOME) \

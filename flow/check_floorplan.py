@@ -25,6 +25,9 @@ REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 FLOP = re.compile(r"^(SDF|DFF)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 SCAN_ENABLE_FANOUT_MAX = 64
+CAPTURE_FLOP = re.compile(r"^g_lane\[(\d+)\]\.u_rx\.(rise|fall)_(data|frame)")
+CAPTURE_FLOPS_PER_LANE = 42
+CAPTURE_REACH_UM = 5.0
 DEF_ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MYR90", "FW": "MXR90"}
 
 
@@ -339,6 +342,38 @@ def check_pins(layout, failures):
             failures.append(f"pins: lane {lane} is not wholly south of lane {lane - 1}")
 
 
+def check_capture(layout, failures):
+    """The centre of every capture flop lies within reach of its lane's pin column on the west edge."""
+    flops = defaultdict(list)
+    for name, component in layout.raw["components"].items():
+        found = CAPTURE_FLOP.match(name.replace("\\", ""))
+        if found and FLOP.match(component["master"]):
+            flops[int(found.group(1))].append(name)
+    extents = []
+    for lane in range(4):
+        if len(flops[lane]) != CAPTURE_FLOPS_PER_LANE:
+            failures.append(f"capture: lane {lane} has {len(flops[lane])} capture flops, "
+                            f"must have {CAPTURE_FLOPS_PER_LANE}")
+            continue
+        pins = [pin["y"] / layout.scale for name, pin in layout.raw["pins"].items()
+                if (name.startswith(f"lane{lane}_") or name == f"rx_clk{lane}") and pin["y"] is not None]
+        if not pins:
+            continue
+        boxes = [layout.box(name) for name in flops[lane]]
+        worst = 0.0
+        for box in boxes:
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            across = x - layout.die[0]
+            along = max(0.0, min(pins) - y, y - max(pins))
+            worst = max(worst, across, along)
+        if worst > CAPTURE_REACH_UM:
+            failures.append(f"capture: a lane {lane} capture flop lies {worst:.1f} um from the lane's pins, "
+                            f"at most {CAPTURE_REACH_UM}")
+        extents.append((lane, min(box[0] for box in boxes), max(box[2] for box in boxes),
+                        min(box[1] for box in boxes), max(box[3] for box in boxes), worst))
+    return extents
+
+
 def check_macros(layout, failures):
     core_lx, core_ly, core_ux, core_uy = layout.core
     road, const = [], []
@@ -534,6 +569,7 @@ def main():
     check_settings(settings, failures)
     placed, slvt = check_core(layout, settings, counts, failures) or (None, None)
     check_pins(layout, failures)
+    extents = check_capture(layout, failures)
     channels = check_macros(layout, failures)
     densities = check_keepouts(layout, channels, failures)
     summary = check_chains(layout, failures)
@@ -543,6 +579,8 @@ def main():
         print(f"placed utilization {100 * placed:.1f}%, SLVT {100 * slvt:.1f}% of instances")
     for (row, pair), density in sorted(densities.items()):
         print(f"channel {row} {pair}: {100 * density:.1f}%")
+    for lane, lx, ux, ly, uy, worst in extents:
+        print(f"lane {lane} capture: x {lx:.2f} to {ux:.2f}, y {ly:.2f} to {uy:.2f} um, farthest {worst:.1f} um from its pins")
     print(f"scan_en tree: largest fanout {enable_fanout}")
     for index, clock, length in summary:
         print(f"chain {index:2d} {clock:9s} {length:5d} flops")

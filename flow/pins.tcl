@@ -112,3 +112,54 @@ foreach bterm [$block getBTerms] {
     $bpin setPlacementStatus FIRM
   }
 }
+
+# CAPTURE FENCES
+# Each lane's 42 capture flops are held in an exclusive region against the west
+# edge, level with the lane's pins. Left free, the placer spread them along the
+# north macro row. Repair and hold buffers join no group, so the region is kept
+# to 60 sites and they find room just east of it.
+set row [lindex [$block getRows] 0]
+set site_w [[$row getSite] getWidth]
+set row_h [[$row getSite] getHeight]
+set row_y [lindex [$row getOrigin] 1]
+set fence_sites 60
+set capture {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^g_lane\[(\d+)\]\.u_rx\.(rise|fall)_(data|frame)} $name -> lane]
+      && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    dict lappend capture $lane $inst
+  }
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set flops [expr {[dict exists $capture $lane] ? [dict get $capture $lane] : {}}]
+  if {[llength $flops] != 42} {
+    utl::error FLW 906 "Lane $lane has [llength $flops] capture flops, expected 42."
+  }
+
+  set pin_ly 1e12
+  set pin_uy -1e12
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^(lane${lane}_(data\\\[\\d+\\\]|frame)|rx_clk$lane)\$" [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set pin_ly [expr {min($pin_ly, [$box yMin])}]
+      set pin_uy [expr {max($pin_uy, [$box yMax])}]
+    }
+  }
+  set half_pitch [expr {round($lane_pitch / 2 * $dbu)}]
+  set fence_lx [$core xMin]
+  set fence_ux [expr {$fence_lx + $fence_sites * $site_w}]
+  set fence_ly [expr {$row_y + int(floor(($pin_ly - $half_pitch - $row_y) / double($row_h))) * $row_h}]
+  set fence_uy [expr {$row_y + int(ceil(($pin_uy + $half_pitch - $row_y) / double($row_h))) * $row_h}]
+
+  set region [odb::dbRegion_create $block lane${lane}_capture]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $fence_lx $fence_ly $fence_ux $fence_uy
+  set group [odb::dbGroup_create $region lane${lane}_capture]
+  foreach inst $flops {
+    $group addInst $inst
+  }
+  utl::info FLW 907 [format "Lane %d: 42 capture flops fenced in x %.2f to %.2f, y %.2f to %.2f um." $lane \
+    [expr {$fence_lx / double($dbu)}] [expr {$fence_ux / double($dbu)}] \
+    [expr {$fence_ly / double($dbu)}] [expr {$fence_uy / double($dbu)}]]
+}

@@ -18,3 +18,5 @@ place-08,2026-12-20,3f4219d+working,detailed placement,1.8,0.0,-10.9,,,109758,22
 cts-01,2026-12-20,4ad341f+working,clock tree,22.3,0.0,6.4,,,108441,22017,65,trial copy of the placement; core_clk at SS skew 53.8 and insertion 295.5 over all sinks with the macro clock pins 42 to 50 ahead; lanes 47 to 48 insertion and 13 to 16 spread at SS; 990 hold buffers; no failing endpoint at SS or FF; both clock reports pass
 place-09,2026-12-20,51e4a3b,detailed placement,32.0,0.0,-11.2,,,109831,22080,63,core sized again from the 94451-cell synthesis (220.8 x 157.7 um at 56.7%); setup met at SS and FF with ideal clocks; hold before the tree -11.2 at FF on road-memory inputs
 cts-02,2026-12-20,b7a806e,clock tree,18.8,0.0,5.2,,,,,,make cts on place-09; core_clk at SS skew 53.7 and insertion 303.2 over all sinks (macro clock pins 43 to 50 ahead); lanes 1 to 3 insertion 46.6 to 48.0 and spread 4 to 8 at SS; lane 0 insertion 64.7 and clock pin slew 67.0 at SS (limit 60) because its capture flops spread to x = 55.5 um; 900 hold buffers
+place-10,2026-12-20,3e5bb1e+working,detailed placement,-4.2,-4.2,-5.1,,,109527,22068,63,each lane's 42 capture flops held in an exclusive region at the west edge beside its pins (60 sites wide); capture flops 2.3 to 5.4 um from the west die edge; one setup miss at SS with ideal clocks (g_mapper[5] to u_xbar.owner[38]); hold before the tree -5.1 at FF
+cts-03,2026-12-20,3e5bb1e+working,clock tree,10.5,0.0,5.4,,,,,,make cts on place-10; lanes 0 to 3 insertion 48.5 to 49.4 and clock pin slew 33.7 to 35.0 at SS so the lane capture report passes; core_clk at SS skew 30.0 and insertion 282.1 with the macro clock pins only 17.8 to 24.8 ahead (lead of 50 asked); 1216 hold buffers
