@@ -14,17 +14,17 @@ specification is [doc/spec.rst](doc/spec.rst), the ports, registers and formats 
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed block, run place-09](doc/placement.png)
+![Placed block, run place-10](doc/placement.png)
 
-*Detailed placement of run place-09 (commit 51e4a3b): road memories in facing pairs
+*Detailed placement of run place-10 (commit eec9f73): road memories in facing pairs
 along the north and south edges, constant memories at the east end, lanes on the west
 edge in lane order, candidates east, ring, timing, resets and scan south.*
 
 ## Status
 
 The design is **not signed off**. The RTL, testbench, constraints and flow reach
-detailed placement with setup met at the slow corner; a first clock tree was built on a
-trial copy of a placement. Routing, GDS and the full sign-off run have not been done
+detailed placement and clock trees, with setup and hold met at both corners on placement
+estimates after the tree's repair. Routing, GDS and the full sign-off run have not been done
 yet. Every open item stands in [signoff/pending](signoff/pending).
 
 | target | limit | measured | run |
@@ -37,19 +37,22 @@ yet. Every open item stands in [signoff/pending](signoff/pending).
 | testbench runs | all pass | 7 of 9 (burst and admission open) | bench, commit 51e4a3b |
 | synthesized logic cells | about 52,000 (ceiling 104,000) | 94,451 (open) | place-09 |
 | queue depth | 4 to 16 | 4 | place-03 |
-| placed WNS at SS, func, ideal clocks | about -47 ps at this stage | +32.0 ps | place-09 |
-| placed TNS at SS, func | | 0 | place-09 |
+| placed WNS at SS, func, ideal clocks | about -47 ps at this stage | -4.2 ps | place-10 |
+| WNS after the clock tree, setup and hold | | +10.5 ps and +5.4 ps | cts-03 |
+| placed TNS at SS, func | | -4.2 ps | place-10 |
 | core | 1.4:1 at 56% | 220.8 x 157.7 um, 56.7% | place-09 |
-| placed utilization | | 63% | place-09 |
-| SLVT share of instances | at most 32% | 9.4% (synthesis), 9.2% (cts-01) | place-09, cts-01 |
-| scan chains | 16, none across a domain | 16 (11 of 1,456 flops in core_clk, 4 of 425, 1 of 357) | place-09, scan-01 |
+| placed utilization | | 63% | place-10 |
+| SLVT share of instances | at most 32% | 9.4% (synthesis) | place-09 |
+| scan chains | 16, none across a domain | 16 (11 of 1,456 flops in core_clk, 4 of 425, 1 of 357) | place-10, scan-01 |
 | scan shift through every chain | passes | passes (93,696 bits) | scan-01 |
 | no unknown control output after reset | passes | passes, RTL and placed netlist | reset-x-01, reset-x-02 |
 | equivalence, placed netlist against RTL | proved | proved | equiv-03, and every CI run |
-| core_clk skew over all sinks | at most 80 ps | 53.8 ps at SS (estimate, before routing) | cts-01 |
-| core_clk insertion | at most 350 ps | 295.5 ps at SS (estimate) | cts-01 |
-| lane insertion at the capture flops | at most 150 ps | 47.0 to 48.4 ps at SS, 26.9 to 27.8 ps at FF (estimate) | cts-01 |
-| lane data-minus-clock spread | at most 50 ps | 16.2 ps at SS, 8.8 ps at FF (estimate) | cts-01 |
+| core_clk skew over all sinks | at most 80 ps | 30.0 ps at SS, 26.7 ps at FF (estimate, before routing) | cts-03 |
+| core_clk insertion | at most 350 ps | 282.1 ps at SS (estimate) | cts-03 |
+| lane insertion at the capture flops | at most 150 ps | 48.5 to 49.4 ps at SS, 27.5 to 28.2 ps at FF (estimate) | cts-03 |
+| lane data-minus-clock spread | at most 50 ps | 8.1 to 9.4 ps at SS, 3.7 to 4.5 ps at FF (estimate) | cts-03 |
+| lane clock pin slew | at most 60 ps | 33.7 to 35.0 ps at SS (estimate) | cts-03 |
+| memory clock lead on the registers | about 50 ps | 17.8 to 24.8 ps at SS (open) | cts-03 |
 
 Closed so far: the specification and review table, the reference model and the
 testbench, the full RTL, constraints for both modes, the floorplan, grid, scan, placement
@@ -57,9 +60,8 @@ and clock tree scripts, the scan shift and reset checks, and the CI checks. Open
 burst rate and two weaker same-road candidates in the admission run (both listed in the
 specification's known weaknesses), the cell count (1.8 times the plan's estimate, mainly
 the queues' 8-way write multiplexers and the banks' pipeline registers), the scrubber's
-reliance on short candidate stalls, and every step after the clock tree. The cts-01
-figures come from a trial copy of an intermediate placement, with placement estimates of
-the wires; the macros have typical views only, so every figure that rests on them is an
+reliance on short candidate stalls, the memory clock lead, and every step after the clock
+tree. The clock figures rest on placement estimates of the wires; the macros have typical views only, so every figure that rests on them is an
 estimate. The run records in [runs/](runs/) give the paths and causes.
 
 ## Tools
