@@ -5,8 +5,10 @@ Eure-MMT integration notes
 ``eure_mmt`` is the road-coincidence trigger of one Micromegas sector, and
 the chip carries four copies. Each is one flat hard block in ASAP7, timed at
 1.0625 GHz at SS (0.63 V, 100 C), with 20 SRAM macros inside. Its core is
-188 x 134 um at the planned 56% utilization. The size is fixed by the first
-synthesis, and the frozen figure is the one in the run records. The ports,
+220.8 x 157.7 um, 56.7% of the synthesized cells and macros (run place-09),
+against the plan's 188 x 134 um, because the design synthesizes to 1.8 times
+the planned cell count. The outline is frozen with the RTL, and the frozen
+figure will be the one in the run records. The ports,
 pin order, port budgets, formats and reset behaviour are specified in
 *Eure-MMT interface*.
 
@@ -14,8 +16,9 @@ pin order, port budgets, formats and reset behaviour are specified in
 Hand-off views
 ==============
 
-``make handoff`` builds these views from the routed database into
-``build/handoff/``:
+The views below are to be built from the routed database into
+``build/handoff/``. The block is not routed yet, so none of them exists, and
+the ``make handoff`` target that will write them is still to come:
 
 .. list-table::
    :header-rows: 1
