@@ -635,6 +635,14 @@ to them. The first synthesis's cell area replaces the 7,600 um2 estimate,
 and the core it gives is recorded with the runs. The core is then frozen with
 the RTL.
 
+The synthesized design is larger than the estimate. With 13,314 um2 of cells
+(run place-09) the core is (13,314 + 6,421) / 0.56 = 35,240 um2, taken as
+220.752 x 157.68 um (584 rows, 4,088 sites), which is 56.7%. The bands below
+keep their widths, so the road rows end about 35 um further west of the
+constant block than the width budget shows, and the middle band is 101 um
+tall. The constant block stands in the middle of the east edge, with the
+candidate pins above and below it.
+
 * West band, about 20 um wide. The four lane receivers in lane order, lane 0
   northmost, each in its quarter of the edge. Capture flops sit within a few
   microns of their pins, with the FIFO storage behind them.
