@@ -57,12 +57,12 @@ yet. Every open item stands in [signoff/pending](signoff/pending).
 Closed so far: the specification and review table, the reference model and the
 testbench, the full RTL, constraints for both modes, the floorplan, grid, scan, placement
 and clock tree scripts, the scan shift and reset checks, and the CI checks. Open: the
-burst rate and two weaker same-road candidates in the admission run (both listed in the
-specification's known weaknesses), the cell count (1.8 times the plan's estimate, mainly
+burst rate and two weaker same-road candidates in the admission run (the second is a known
+weakness in the specification), the cell count (1.8 times the plan's estimate, mainly
 the queues' 8-way write multiplexers and the banks' pipeline registers), the scrubber's
 reliance on short candidate stalls, the memory clock lead, and every step after the clock
-tree. The clock figures rest on placement estimates of the wires; the macros have typical views only, so every figure that rests on them is an
-estimate. The run records in [runs/](runs/) give the paths and causes.
+tree. The clock figures rest on placement estimates of the wires. The macros have typical
+views only, so every figure that rests on them is an estimate. The run records in [runs/](runs/) give the paths and causes.
 
 ## Tools
 
