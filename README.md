@@ -43,7 +43,7 @@ yet. Every open item stands in [signoff/pending](signoff/pending).
 | core | 1.4:1 at 56% | 220.8 x 157.7 um, 56.7% | place-09 |
 | placed utilization | | 63% | place-10 |
 | SLVT share of instances | at most 32% | 9.4% (synthesis) | place-09 |
-| scan chains | 16, none across a domain | 16 (11 of 1,456 flops in core_clk, 4 of 425, 1 of 357) | place-10, scan-01 |
+| scan chains | 16, none across a domain | 16 (11 of 1,521 or 1,522 flops in core_clk, 4 of 425, 1 of 357) | place-10 |
 | scan shift through every chain | passes | passes (93,696 bits) | scan-01 |
 | no unknown control output after reset | passes | passes, RTL and placed netlist | reset-x-01, reset-x-02 |
 | equivalence, placed netlist against RTL | proved | proved | equiv-03, and every CI run |
