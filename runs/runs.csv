@@ -20,3 +20,4 @@ place-09,2026-12-20,51e4a3b,detailed placement,32.0,0.0,-11.2,,,109831,22080,63,
 cts-02,2026-12-20,b7a806e,clock tree,18.8,0.0,5.2,,,,,,make cts on place-09; core_clk at SS skew 53.7 and insertion 303.2 over all sinks (macro clock pins 43 to 50 ahead); lanes 1 to 3 insertion 46.6 to 48.0 and spread 4 to 8 at SS; lane 0 insertion 64.7 and clock pin slew 67.0 at SS (limit 60) because its capture flops spread to x = 55.5 um; 900 hold buffers
 place-10,2026-12-20,3e5bb1e+working,detailed placement,-4.2,-4.2,-5.1,,,109527,22068,63,each lane's 42 capture flops held in an exclusive region at the west edge beside its pins (60 sites wide); capture flops 2.3 to 5.4 um from the west die edge; one setup miss at SS with ideal clocks (g_mapper[5] to u_xbar.owner[38]); hold before the tree -5.1 at FF
 cts-03,2026-12-20,3e5bb1e+working,clock tree,10.5,0.0,5.4,,,,,,make cts on place-10; lanes 0 to 3 insertion 48.5 to 49.4 and clock pin slew 33.7 to 35.0 at SS so the lane capture report passes; core_clk at SS skew 30.0 and insertion 282.1 with the macro clock pins only 17.8 to 24.8 ahead (lead of 50 asked); 1216 hold buffers
+grt-01,2026-12-20,9527e7a,global route,7.5,0.0,,35,,,,64.5,stock global route step on cts-03's database (46 s with 8 threads); first routes overflowed 17202 tracks and the router's passes brought it to 48; after setup and hold repair (972 hold buffers) 35 gcell edges exceed the adjusted capacity by 35 tracks and all have free tracks; tightest area 103% at (43.3 83.2) um; setup WNS +7.5 ps at global-route estimates
