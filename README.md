@@ -53,6 +53,7 @@ yet. Every open item stands in [signoff/pending](signoff/pending).
 | lane data-minus-clock spread | at most 50 ps | 8.1 to 9.4 ps at SS, 3.7 to 4.5 ps at FF (estimate) | cts-03 |
 | lane clock pin slew | at most 60 ps | 33.7 to 35.0 ps at SS (estimate) | cts-03 |
 | memory clock lead on the registers | about 50 ps | 17.8 to 24.8 ps at SS (open) | cts-03 |
+| global route overflow | none before detailed routing | 35 gcell edges over the adjusted capacity, all with free tracks; setup +7.5 ps | grt-01 |
 
 Closed so far: the specification and review table, the reference model and the
 testbench, the full RTL, constraints for both modes, the floorplan, grid, scan, placement
