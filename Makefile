@@ -259,3 +259,60 @@ $(CTS_DIR)/clocks.done: $(RESULTS_DIR)/4_cts.odb
 	$(PYTHON) flow/lane_capture.py $(CTS_DIR)/lanes_slow.rpt $(CTS_DIR)/lanes_fast.rpt
 	$(PYTHON) flow/core_clock.py $(CTS_DIR)/core_clk_slow.rpt $(CTS_DIR)/core_clk_fast.rpt
 	touch $@
+
+# ROUTING
+# Global route with repair, detailed route with antenna repair, filler cells, then
+# metal fill, the final report and the merged GDS. Each database is kept, and a stage
+# reruns only when the database before it or its settings change.
+ROUTE_DIR     := $(BUILD)/route
+ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl tools/tools.mk
+
+.PHONY: grt route finish
+grt: $(RESULTS_DIR)/5_1_grt.odb
+route: $(RESULTS_DIR)/5_route.odb
+finish: $(ROUTE_DIR)/$(DESIGN).gds
+
+$(FLOW_DIR)/grt.sha256: $(RESULTS_DIR)/4_cts.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/4_cts.odb $(SDC) $(ROUTE_SCRIPTS),$(NUM_CORES))
+
+$(RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.sha256
+	rm -f $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_*
+	$(FLOW) do-5_1_grt
+
+$(FLOW_DIR)/drt.sha256: $(RESULTS_DIR)/5_1_grt.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/5_1_grt.odb $(ROUTE_SCRIPTS),$(NUM_CORES))
+
+$(RESULTS_DIR)/5_2_route.odb: $(FLOW_DIR)/drt.sha256
+	rm -f $(RESULTS_DIR)/5_2_* $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.* $(RESULTS_DIR)/6_*
+	$(FLOW) do-5_2_route
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_2_route.odb
+	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ROUTE_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/5_route.odb
+	mkdir -p $(ROUTE_DIR)
+	rm -f $(RESULTS_DIR)/6_*
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	cp $(RESULTS_DIR)/6_final.def $(ROUTE_DIR)/$(DESIGN).def
+	cp $(RESULTS_DIR)/6_final.v $(ROUTE_DIR)/$(DESIGN).v
+	cp $(RESULTS_DIR)/6_final.gds $@
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(ROUTE_DIR)/$(DESIGN).def \
+	  IMAGE_OUT=$(ROUTE_DIR)/$(DESIGN).png openroad -exit -no_init -no_splash flow/route_image.tcl \
+	  > $(ROUTE_DIR)/image.log 2>&1
+
+# SIGN-OFF
+# The routed block through the project's own checks and then the sign-off command.
+# Every step runs even when one before it fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
+ROUTED_CHAINS = $(CURDIR)/$(FLOW_DIR)/reports/$(PLATFORM)/$(DESIGN)/base/scan_chains.txt
+
+.PHONY: signoff
+signoff: finish
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(ROUTE_DIR)/$(DESIGN).def SCAN_CHAINS=$(ROUTED_CHAINS) \
+	  || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory reset-x-netlist || failed="$$failed reset-x-netlist"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

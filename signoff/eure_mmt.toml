@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/eure_mmt.v"
-def = "build/place/eure_mmt.def"
-gds = "build/route/6_final.gds"
+def = "build/route/eure_mmt.def"
+gds = "build/route/eure_mmt.gds"
 
 # MODES
 [[mode]]
