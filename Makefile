@@ -236,10 +236,11 @@ reset-x-netlist:
 
 # CLOCK TREE
 # The tree starts from the placed database as it stands; make place rebuilds that.
-# CTS_DIR takes the reports of the tree, the lanes and core_clk.
-CTS_DIR     ?= $(BUILD)/cts
-CTS_SCRIPTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_report.tcl \
-               flow/lane_capture.py flow/core_clock.py tools/tools.mk
+# CTS_DIR takes the reports of the tree, the lanes and core_clk. The report scripts
+# stay out of the stage's stamp, so that a change to them does not rebuild the tree.
+CTS_DIR       ?= $(BUILD)/cts
+CTS_SCRIPTS   := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk
+CLOCK_REPORTS := flow/clock_report.tcl flow/lane_capture.py flow/core_clock.py
 
 .PHONY: cts
 cts: $(CTS_DIR)/clocks.done
@@ -252,10 +253,11 @@ $(RESULTS_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256
 	rm -f $(RESULTS_DIR)/4_*
 	$(FLOW) do-cts CTS_ARGS="$(CTS_ARGS)" MACRO_CTS_ARGS="$(MACRO_CTS_ARGS)" FUNCTIONAL_SDC=$(CURDIR)/$(SDC)
 
-$(CTS_DIR)/clocks.done: $(RESULTS_DIR)/4_cts.odb
+$(CTS_DIR)/clocks.done: $(RESULTS_DIR)/4_cts.odb $(CLOCK_REPORTS)
 	rm -f $@
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
-	  CLOCK_REPORT_DIR=$(abspath $(CTS_DIR))
+	  REPORT_ODB=$(RESULTS_DIR)/4_cts.odb REPORT_SDC=$(RESULTS_DIR)/4_cts.sdc REPORT_SPEF= \
+	  REPORT_DIR=$(abspath $(CTS_DIR))
 	$(PYTHON) flow/lane_capture.py $(CTS_DIR)/lanes_slow.rpt $(CTS_DIR)/lanes_fast.rpt
 	$(PYTHON) flow/core_clock.py $(CTS_DIR)/core_clk_slow.rpt $(CTS_DIR)/core_clk_fast.rpt
 	touch $@

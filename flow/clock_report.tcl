@@ -1,10 +1,22 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
-set out $::env(CLOCK_REPORT_DIR)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(REPORT_ODB)
+read_sdc $::env(REPORT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set out $::env(REPORT_DIR)
 
-set_wire_rc -clock -layer M5
+# PARASITICS
+# Without a SPEF the wires are estimated from placement, clock wires on M5. One set of
+# extraction rules serves the kit, so the same SPEF is read for every corner.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {![env_var_exists_and_non_empty REPORT_SPEF]} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(REPORT_SPEF)
+  }
+}
 
 proc write_report {name text} {
   set file [open $name w]
@@ -61,18 +73,23 @@ foreach macro $macros {
 }
 foreach corner {slow fast} {
   set text ""
+  set counts {register 0 macro 0}
   foreach {kind pin} $sinks {
     append text "sink $kind [get_full_name $pin]\n"
     with_output_to_variable arrival { report_arrival -scene $corner -digits 2 $pin }
     append text $arrival
     with_output_to_variable slew { report_slews -scene $corner -digits 2 $pin }
     append text $slew
+    dict incr counts $kind
   }
+  append text "end [dict get $counts register] registers [dict get $counts macro] macro pins\n"
   write_report $out/core_clk_$corner.rpt $text
 }
 
 # SUMMARY
 with_output_to_variable text {
+  puts "database $::env(REPORT_ODB)"
+  puts "parasitics [expr {[env_var_exists_and_non_empty REPORT_SPEF] ? $::env(REPORT_SPEF) : "placement estimates"}]"
   foreach corner {slow fast} {
     puts "corner $corner"
     report_clock_skew -clocks core_clk -scenes $corner -digits 1

@@ -16,6 +16,7 @@ SINK = re.compile(r"^sink (macro|register) (\S+)$")
 RISE = re.compile(r"^\(core_clk \^\) r (\S+):(\S+) f (\S+):(\S+)$")
 FALL = re.compile(r"^\(core_clk v\) r (\S+):(\S+) f (\S+):(\S+)$")
 SLEWS = re.compile(r"^(\S+) \^ (\d+\.\d+):(\d+\.\d+) v (\d+\.\d+):(\d+\.\d+)$")
+END = re.compile(r"^end (\d+) registers (\d+) macro pins$")
 
 
 class ReportError(Exception):
@@ -51,9 +52,17 @@ def parse(name):
             raise ReportError(f"{name}: no slew at {sink[1]}")
         sinks[sink[1]] = (sink[0], early, late, arrivals["slew"])
 
+    end = None
     with open(name) as report:
         for number, line in enumerate(report, 1):
             line = line.rstrip("\n")
+            if end is not None:
+                raise ReportError(f"{name}:{number}: text after the closing line: {line!r}")
+            match = END.match(line)
+            if match:
+                close()
+                end = {"register": int(match.group(1)), "macro": int(match.group(2))}
+                continue
             match = SINK.match(line)
             if match:
                 close()
@@ -78,7 +87,13 @@ def parse(name):
                 continue
             if line:
                 raise ReportError(f"{name}:{number}: unparsed line: {line!r}")
-    close()
+    # A report cut short loses its closing line, which also holds the sink counts.
+    if end is None:
+        raise ReportError(f"{name}: no closing line, so the report is incomplete")
+    for kind, count in end.items():
+        found = sum(1 for sink in sinks.values() if sink[0] == kind)
+        if found != count:
+            raise ReportError(f"{name}: {found} {kind} sinks read, the closing line gives {count}")
     return sinks
 
 
