@@ -234,6 +234,8 @@ reset-x-netlist:
 	$(call simulate,$(RESET_X_DIR)/netlist/files.f,reset_x_tb,$(RESET_X_DIR)/netlist/sim.log)
 	@$(PYTHON) tests/reset_x.py check --log $(RESET_X_DIR)/netlist/sim.log
 
+include flow/reports.mk
+
 # CLOCK TREE
 # The tree starts from the placed database as it stands; make place rebuilds that.
 # CTS_DIR takes the reports of the tree, the lanes and core_clk. The report scripts

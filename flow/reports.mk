@@ -1,0 +1,58 @@
+# ROUTED REPORTS
+# The figures that sign-off does not measure, taken on the routed database: lane
+# capture and core_clk at SS and FF. REPORT_PARASITICS is extract (the
+# database's own wires by the kit's extraction rules), placement (estimates, for a
+# database without wires) or the path of a SPEF file, which is read for every corner.
+REPORT_ODB        ?= $(RESULTS_DIR)/6_final.odb
+REPORT_SDC        ?= $(basename $(REPORT_ODB)).sdc
+REPORT_PARASITICS ?= extract
+REPORT_THREADS    ?= 4
+ROUTED_DIR        ?= $(BUILD)/routed
+
+ifeq ($(REPORT_PARASITICS),extract)
+REPORT_SPEF = $(abspath $(ROUTED_DIR))/$(DESIGN).spef
+else ifeq ($(REPORT_PARASITICS),placement)
+REPORT_SPEF =
+else
+REPORT_SPEF = $(abspath $(REPORT_PARASITICS))
+endif
+
+.PHONY: routed-reports
+routed-reports: $(ROUTED_DIR)/clocks.done
+	@status=0; \
+	$(PYTHON) flow/lane_capture.py $(ROUTED_DIR)/lanes_slow.rpt $(ROUTED_DIR)/lanes_fast.rpt \
+	  > $(ROUTED_DIR)/lanes.txt || status=1; \
+	$(PYTHON) flow/core_clock.py $(ROUTED_DIR)/core_clk_slow.rpt $(ROUTED_DIR)/core_clk_fast.rpt \
+	  > $(ROUTED_DIR)/core_clk.txt || status=1; \
+	cat $(ROUTED_DIR)/lanes.txt $(ROUTED_DIR)/core_clk.txt; \
+	exit $$status
+
+# INPUTS
+# The reports are made again when the database, its constraints or the parasitics change.
+$(ROUTED_DIR)/inputs.sha256: FORCE
+	@test -f $(REPORT_ODB) || { echo "routed reports: no database $(REPORT_ODB)"; exit 1; }
+	@test -f $(REPORT_SDC) || { echo "routed reports: no constraints $(REPORT_SDC)"; exit 1; }
+	$(call stamp,$(REPORT_ODB) $(REPORT_SDC) $(filter-out $(abspath $(ROUTED_DIR))/%,$(REPORT_SPEF)),$(REPORT_PARASITICS))
+
+# $(call report_session,SCRIPT,NAME): one session of the layout tool on the database,
+# with its log in ROUTED_DIR.
+REPORT_FLOW = $(FLOW) NUM_CORES=$(REPORT_THREADS) run \
+	REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_SDC=$(abspath $(REPORT_SDC)) \
+	REPORT_SPEF=$(REPORT_SPEF) REPORT_DIR=$(abspath $(ROUTED_DIR))
+
+define report_session
+	$(REPORT_FLOW) RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=report_$(2) $(3) \
+	  > $(ROUTED_DIR)/$(2).log 2>&1 || { tail -20 $(ROUTED_DIR)/$(2).log; echo "routed reports: $(1) failed"; exit 1; }
+endef
+
+# EXTRACTION
+$(abspath $(ROUTED_DIR))/$(DESIGN).spef: $(ROUTED_DIR)/inputs.sha256 flow/extract.tcl
+	$(call report_session,extract.tcl,extract)
+
+ROUTED_SPEF = $(filter $(abspath $(ROUTED_DIR))/%,$(REPORT_SPEF))
+
+# CLOCKS AT SS AND FF
+$(ROUTED_DIR)/clocks.done: $(ROUTED_DIR)/inputs.sha256 $(ROUTED_SPEF) flow/clock_report.tcl
+	rm -f $@
+	$(call report_session,clock_report.tcl,clocks)
+	touch $@
