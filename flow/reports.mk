@@ -1,8 +1,9 @@
 # ROUTED REPORTS
 # The figures that sign-off does not measure, taken on the routed database: lane
-# capture and core_clk at SS and FF. REPORT_PARASITICS is extract (the
-# database's own wires by the kit's extraction rules), placement (estimates, for a
-# database without wires) or the path of a SPEF file, which is read for every corner.
+# capture and core_clk at SS and FF, and utilization, SLVT share and wire length by
+# layer. REPORT_PARASITICS is extract (the database's own wires by the kit's
+# extraction rules), placement (estimates, for a database without wires) or the path
+# of a SPEF file, which is read for every corner.
 REPORT_ODB        ?= $(RESULTS_DIR)/6_final.odb
 REPORT_SDC        ?= $(basename $(REPORT_ODB)).sdc
 REPORT_PARASITICS ?= extract
@@ -18,13 +19,14 @@ REPORT_SPEF = $(abspath $(REPORT_PARASITICS))
 endif
 
 .PHONY: routed-reports
-routed-reports: $(ROUTED_DIR)/clocks.done
+routed-reports: $(ROUTED_DIR)/clocks.done $(ROUTED_DIR)/layout.rpt
 	@status=0; \
 	$(PYTHON) flow/lane_capture.py $(ROUTED_DIR)/lanes_slow.rpt $(ROUTED_DIR)/lanes_fast.rpt \
 	  > $(ROUTED_DIR)/lanes.txt || status=1; \
 	$(PYTHON) flow/core_clock.py $(ROUTED_DIR)/core_clk_slow.rpt $(ROUTED_DIR)/core_clk_fast.rpt \
 	  > $(ROUTED_DIR)/core_clk.txt || status=1; \
-	cat $(ROUTED_DIR)/lanes.txt $(ROUTED_DIR)/core_clk.txt; \
+	$(PYTHON) flow/layout_check.py $(ROUTED_DIR)/layout.rpt > $(ROUTED_DIR)/layout.txt || status=1; \
+	cat $(ROUTED_DIR)/lanes.txt $(ROUTED_DIR)/core_clk.txt $(ROUTED_DIR)/layout.txt; \
 	exit $$status
 
 # INPUTS
@@ -56,3 +58,8 @@ $(ROUTED_DIR)/clocks.done: $(ROUTED_DIR)/inputs.sha256 $(ROUTED_SPEF) flow/clock
 	rm -f $@
 	$(call report_session,clock_report.tcl,clocks)
 	touch $@
+
+# UTILIZATION, THRESHOLDS AND LAYERS
+$(ROUTED_DIR)/layout.rpt: $(ROUTED_DIR)/inputs.sha256 flow/layout_report.tcl
+	rm -f $@
+	$(call report_session,layout_report.tcl,layout)
