@@ -1,9 +1,9 @@
 # ROUTED REPORTS
 # The figures that sign-off does not measure, taken on the routed database: lane
-# capture and core_clk at SS and FF, and utilization, SLVT share and wire length by
-# layer. REPORT_PARASITICS is extract (the database's own wires by the kit's
-# extraction rules), placement (estimates, for a database without wires) or the path
-# of a SPEF file, which is read for every corner.
+# capture and core_clk at SS and FF, utilization, SLVT share and wire length by layer,
+# and the IR drop with feeds at a 50 um bump pitch. REPORT_PARASITICS is extract (the
+# database's own wires by the kit's extraction rules), placement (estimates, for a
+# database without wires) or the path of a SPEF file, which is read for every corner.
 REPORT_ODB        ?= $(RESULTS_DIR)/6_final.odb
 REPORT_SDC        ?= $(basename $(REPORT_ODB)).sdc
 REPORT_PARASITICS ?= extract
@@ -19,14 +19,15 @@ REPORT_SPEF = $(abspath $(REPORT_PARASITICS))
 endif
 
 .PHONY: routed-reports
-routed-reports: $(ROUTED_DIR)/clocks.done $(ROUTED_DIR)/layout.rpt
+routed-reports: $(ROUTED_DIR)/clocks.done $(ROUTED_DIR)/layout.rpt $(ROUTED_DIR)/ir.rpt
 	@status=0; \
 	$(PYTHON) flow/lane_capture.py $(ROUTED_DIR)/lanes_slow.rpt $(ROUTED_DIR)/lanes_fast.rpt \
 	  > $(ROUTED_DIR)/lanes.txt || status=1; \
 	$(PYTHON) flow/core_clock.py $(ROUTED_DIR)/core_clk_slow.rpt $(ROUTED_DIR)/core_clk_fast.rpt \
 	  > $(ROUTED_DIR)/core_clk.txt || status=1; \
 	$(PYTHON) flow/layout_check.py $(ROUTED_DIR)/layout.rpt > $(ROUTED_DIR)/layout.txt || status=1; \
-	cat $(ROUTED_DIR)/lanes.txt $(ROUTED_DIR)/core_clk.txt $(ROUTED_DIR)/layout.txt; \
+	$(PYTHON) flow/ir_check.py $(ROUTED_DIR)/ir.rpt > $(ROUTED_DIR)/ir.txt || status=1; \
+	cat $(ROUTED_DIR)/lanes.txt $(ROUTED_DIR)/core_clk.txt $(ROUTED_DIR)/layout.txt $(ROUTED_DIR)/ir.txt; \
 	exit $$status
 
 # INPUTS
@@ -63,3 +64,11 @@ $(ROUTED_DIR)/clocks.done: $(ROUTED_DIR)/inputs.sha256 $(ROUTED_SPEF) flow/clock
 $(ROUTED_DIR)/layout.rpt: $(ROUTED_DIR)/inputs.sha256 flow/layout_report.tcl
 	rm -f $@
 	$(call report_session,layout_report.tcl,layout)
+
+# IR DROP
+# The drop is judged at the typical corner, whose session reads the committed
+# constraints, since the flow's own name the slow libraries.
+$(ROUTED_DIR)/ir.rpt: $(ROUTED_DIR)/inputs.sha256 $(ROUTED_SPEF) flow/ir_report.tcl
+	rm -f $@
+	$(call report_session,ir_report.tcl,ir,CORNERS=typical REPORT_SDC=$(CURDIR)/$(SDC) \
+	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)')
