@@ -90,6 +90,7 @@ foreach corner {slow fast} {
 with_output_to_variable text {
   puts "database $::env(REPORT_ODB)"
   puts "parasitics [expr {[env_var_exists_and_non_empty REPORT_SPEF] ? $::env(REPORT_SPEF) : "placement estimates"}]"
+  report_parasitic_annotation
   foreach corner {slow fast} {
     puts "corner $corner"
     report_clock_skew -clocks core_clk -scenes $corner -digits 1
