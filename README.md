@@ -42,18 +42,21 @@ yet. Every open item stands in [signoff/pending](signoff/pending).
 | placed TNS at SS, func | | -4.2 ps | place-10 |
 | core | 1.4:1 at 56% | 220.8 x 157.7 um, 56.7% | place-09 |
 | placed utilization | | 63% | place-10 |
-| SLVT share of instances | at most 32% | 9.4% (synthesis) | place-09 |
+| routed utilization | | 64.4% | reports-01 |
+| SLVT share of instances | at most 32% | 5.8% of the logic cells | reports-01 |
 | scan chains | 16, none across a domain | 16 (11 of 1,521 or 1,522 flops in core_clk, 4 of 425, 1 of 357) | place-10 |
 | scan shift through every chain | passes | passes (93,696 bits) | scan-01 |
 | no unknown control output after reset | passes | passes, RTL and placed netlist | reset-x-01, reset-x-02 |
 | equivalence, placed netlist against RTL | proved | proved | equiv-03, and every CI run |
-| core_clk skew over all sinks | at most 80 ps | 30.0 ps at SS, 26.7 ps at FF (estimate, before routing) | cts-03 |
-| core_clk insertion | at most 350 ps | 282.1 ps at SS (estimate) | cts-03 |
-| lane insertion at the capture flops | at most 150 ps | 48.5 to 49.4 ps at SS, 27.5 to 28.2 ps at FF (estimate) | cts-03 |
-| lane data-minus-clock spread | at most 50 ps | 8.1 to 9.4 ps at SS, 3.7 to 4.5 ps at FF (estimate) | cts-03 |
-| lane clock pin slew | at most 60 ps | 33.7 to 35.0 ps at SS (estimate) | cts-03 |
-| memory clock lead on the registers | about 50 ps | 17.8 to 24.8 ps at SS (open) | cts-03 |
+| core_clk skew over all sinks | at most 80 ps | 36.7 ps at SS, 31.7 ps at FF | reports-01 |
+| core_clk insertion | at most 350 ps | 278.9 ps at SS, 178.5 ps at FF | reports-01 |
+| lane insertion at the capture flops | at most 150 ps | 46.3 to 46.8 ps at SS, 26.4 to 26.7 ps at FF | reports-01 |
+| lane data-minus-clock spread | at most 50 ps | 8.4 to 11.4 ps at SS, 3.7 to 4.3 ps at FF | reports-01 |
+| lane margin against the pin window | at least 0 | setup 216.8 ps, hold 245.0 ps (SS, worst lane) | reports-01 |
+| lane clock pin slew | at most 60 ps | 32.5 to 33.0 ps at SS | reports-01 |
+| memory clock lead on the registers | about 50 ps | 18.2 to 26.6 ps at SS (open) | reports-01 |
 | global route overflow | none before detailed routing | 35 gcell edges over the adjusted capacity, all with free tracks; setup +7.5 ps | grt-01 |
+| IR drop with feeds at a 50 um bump pitch (estimate) | under 2% per rail | 7.80% on VDD, 6.37% on VSS (open) | reports-01 |
 
 Closed so far: the specification and review table, the reference model and the
 testbench, the full RTL, constraints for both modes, the floorplan, grid, scan, placement
@@ -62,7 +65,8 @@ burst rate and two weaker same-road candidates in the admission run (the second 
 weakness in the specification), the cell count (1.8 times the plan's estimate, mainly
 the queues' 8-way write multiplexers and the banks' pipeline registers), the scrubber's
 reliance on short candidate stalls, the memory clock lead, and every step after the clock
-tree. The clock figures rest on placement estimates of the wires. The macros have typical
+tree. The clock figures come from the first routed database with extracted
+parasitics. The macros have typical
 views only, so every figure that rests on them is an estimate. The run records in [runs/](runs/) give the paths and causes.
 
 ## Tools
@@ -89,7 +93,9 @@ simulation, and closes with a count of passed and failed steps.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with its reports and
 picture in `build/place/`), `make cts`, `make check-floorplan`, `make scan-sim`,
-`make reset-x`, `make picture`. `build/` may be a
+`make reset-x`, `make picture`, and `make routed-reports`, which times the lanes and
+core_clk on the routed database (`REPORT_ODB`) and reports utilization, SLVT share,
+wire length by layer and the IR drop with feeds at a 50 um bump pitch. `build/` may be a
 link to a folder outside the checkout. Each stage reruns only when the content of its
 inputs changes.
 
