@@ -27,7 +27,7 @@ report_power -corner $corner > $out/ir_power.rpt
 # Sign-off adds the macros' estimated power to what their Liberty charges, so the
 # drop here rests on the same sum.
 set block [ord::get_db_block]
-set added {fakeregfile_64x64 0.0016 fakeram_256x64 0.0024}
+set added {fakeregfile_64x64 0.0016 fakeram_256x64 0.0024}    ;# W per macro
 set macro_power 0.0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -32,13 +32,14 @@ routed-reports: $(ROUTED_DIR)/clocks.done $(ROUTED_DIR)/layout.rpt $(ROUTED_DIR)
 
 # INPUTS
 # The reports are made again when the database, its constraints or the parasitics change.
+# A SPEF that extraction writes here is an output, so only an outside one is hashed.
 $(ROUTED_DIR)/inputs.sha256: FORCE
 	@test -f $(REPORT_ODB) || { echo "routed reports: no database $(REPORT_ODB)"; exit 1; }
 	@test -f $(REPORT_SDC) || { echo "routed reports: no constraints $(REPORT_SDC)"; exit 1; }
 	$(call stamp,$(REPORT_ODB) $(REPORT_SDC) $(filter-out $(abspath $(ROUTED_DIR))/%,$(REPORT_SPEF)),$(REPORT_PARASITICS))
 
-# $(call report_session,SCRIPT,NAME): one session of the layout tool on the database,
-# with its log in ROUTED_DIR.
+# $(call report_session,SCRIPT,NAME,VARIABLES): one session of the layout tool on the
+# database, with its log in ROUTED_DIR and any further flow variables.
 REPORT_FLOW = $(FLOW) NUM_CORES=$(REPORT_THREADS) run \
 	REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_SDC=$(abspath $(REPORT_SDC)) \
 	REPORT_SPEF=$(REPORT_SPEF) REPORT_DIR=$(abspath $(ROUTED_DIR))
