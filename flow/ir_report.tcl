@@ -4,8 +4,8 @@ read_db $::env(REPORT_ODB)
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The grid analysis takes no resistance that is marked as fitted to estimates, so M8
-# and M9 get the values of layer_rc.tcl again as plain layer values.
+# The grid analysis stopped on zero resistance for M8 and M9 after layer_rc.tcl, so
+# the same values are set again here.
 set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.4e-01
 set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.4e-01
 

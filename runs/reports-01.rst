@@ -67,13 +67,15 @@ Liberty power plus the 1.6 mW and 2.4 mW that sign-off adds)::
     VSS: 15 feed points, 227641 pins, worst drop 44.62 mV (6.37% of the supply)
 
 The worst pins are the supply pins of the road memories in the south row
-(``g_bank[9]`` at 115.5, 16.1 um, then ``g_bank[6]`` in the north row). Fed at
-every top strap instead of the bumps, the same analysis still drops 43.5 mV
-(6.22%) on VDD, worst at the same macros, and 32.4 mV (4.63%) on VSS. So most of the drop
-lies in the block's own grid between M9 and the macros' M4 pins, not in the
-spacing of the bumps, and sign-off's own IR check at the block pins, with
-its limit of 2%, is likely to fail as well. The estimate stands in
-signoff/pending. No fix was tried here.
+(``g_bank[9]`` at 115.5, 16.1 um, then ``g_bank[6]`` in the north row). With
+the analysis's own sources in place of the bumps (``-source_type FULL``, every
+node of the top layer), it still drops 43.5 mV (6.22%) on VDD, worst at the
+same macros, and 32.4 mV (4.63%) on VSS. ``BUMPS`` and ``STRAPS`` gave the same
+figure on the clock tree database, so the setting may have made no difference.
+Most of the drop then seems to lie in the block's own grid between M9 and the
+macros' M4 pins rather than in the spacing of the bumps, and sign-off's own IR
+check at the block pins, with its limit of 2%, is likely to fail as well. The
+estimate stands in signoff/pending. No fix was tried here.
 
 Failing inputs
 --------------
@@ -93,7 +95,7 @@ script                      input                              message
 ``layout_check.py``         a mangled master line              unparsed line
 ``ir_check.py``             VSS line removed                   no section for VSS
 ``ir_check.py``             one voltage mangled in the table   unparsed line
-``extract.tcl``             clock tree database (no wires)     RCX-0577, 107,809 faults, and make stops
+``extract.tcl``             clock tree database (no wires)     107,809 open nets, and make stops
 ``make routed-reports``     no routed database                 routed reports: no database .../6_final.odb
 ==========================  =================================  =================================================
 
