@@ -316,3 +316,5 @@ signoff: finish
 	$(MAKE) --no-print-directory reset-x-netlist || failed="$$failed reset-x-netlist"; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+include flow/handoff.mk
