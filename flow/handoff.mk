@@ -28,7 +28,9 @@ HANDOFF_SESSION = DESIGN_NAME=$(DESIGN) HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HA
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
-	@ls -l $(HANDOFF_VIEWS)
+	$(PYTHON) flow/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN) \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --constraints constraints \
+	  --config flow/config.mk --logs $(HANDOFF_LOG_DIR)
 
 $(HANDOFF_DIR)/inputs.sha256: $(HANDOFF_ODB) FORCE
 	$(call stamp,$(HANDOFF_ODB) $(HANDOFF_SCRIPTS) constraints/func.sdc,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner))))
