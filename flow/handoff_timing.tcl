@@ -4,7 +4,7 @@ set design $::env(DESIGN_NAME)
 
 # LIBRARIES AND LAYOUT
 # Only this corner's libraries are read. With both corners loaded, a model can take
-# the slow corner's times, and the fast RVT XOR and XNOR cells lose an arc (STA-1122).
+# the slow corner's times, and the fast RVT XOR and XNOR cells lose an arc.
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
