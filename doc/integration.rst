@@ -16,34 +16,68 @@ pin order, port budgets, formats and reset behaviour are specified in
 Hand-off views
 ==============
 
-The views below are to be built from the routed database into
-``build/handoff/``. The block is not routed yet, so none of them exists, and
-the ``make handoff`` target that will write them is still to come:
+``make handoff`` writes the views from the final routed database into
+``build/handoff/`` and then checks them. The database is ``HANDOFF_ODB``, by
+default the ``6_final.odb`` of ``make finish``, and the GDS is taken from the
+same folder:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
-   * - view
-     - notes
-   * - GDS
-     - merged layout. The kit has no layout for ``fakeregfile_64x64`` and
-       ``fakeram_256x64``, so their cells are empty and the top's merge and
-       DRC must allow the same.
-   * - LEF
+   * - file
+     - view
+   * - ``eure_mmt.gds``
+     - merged layout, copied. The kit has no layout for
+       ``fakeregfile_64x64`` and ``fakeram_256x64``, so their cells are
+       empty and the top's merge and DRC must allow the same.
+   * - ``eure_mmt.lef``
      - abstract with the signal pins on M4 (west and east) and M5 (south),
-       obstructions on M1 to M7, and the VDD and VSS pins on M8 and M9
-   * - Liberty
-     - one file per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and TT
-       (0.7 V, 25 C) for power. Each is written in a session with that corner
-       alone, from an SDC without the port driving cell, so the top's
-       drivers count once.
-   * - netlist
-     - routed Verilog, with the macros as instances
-   * - SPEF
-     - one per corner, for flat timing across the boundary
-   * - SDC
-     - one per mode, ``func`` and ``shift``
+       VDD and VSS on the M9 straps, and M1 to M9 blocked over the whole
+       block
+   * - ``eure_mmt.v``
+     - routed netlist with the macros as instances, without tap, filler and
+       decap cells
+   * - ``eure_mmt_ss.lib``, ``_ff.lib``, ``_tt.lib``
+     - timing model at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.7 V,
+       25 C)
+   * - ``eure_mmt_ss.spef``, ``_ff.spef``, ``_tt.spef``
+     - parasitics extracted with the kit's rules, for flat timing across the
+       boundary
+   * - ``eure_mmt_func.sdc``, ``eure_mmt_shift.sdc``
+     - constraints of each mode, as in ``constraints/``
+
+Each corner's model and SPEF are written in a layout session of its own,
+with that corner's libraries alone, so that no view can take another
+corner's times. The sessions read a copy of the functional constraints
+without ``set_driving_cell``, because the model would count our port driver
+into every arc and the top adds its own. The models are written without our
+OCV derates, since the top derates the block's arcs as it does its own cells.
+Inside the model the macros therefore get the top's 5% and not their own 10%.
+
+The models hold the functional mode. There ``scan_en`` and ``scan_in`` are
+held low, so they have no arcs, and shift timing at the top needs the netlist
+and SPEF. The models carry no power data either, so the block's power at TT
+comes from the netlist and SPEF with the kit's TT libraries. The kit's
+extraction rules have one process corner, so the three SPEF files hold the
+same wiring and differ only in the extractor's rounding from run to run.
+
+The target fails when a view is missing, empty or malformed. The check reads
+every view: the netlist's ports and 20 macros, the abstract's size against
+the die and each pin's edge, layer and lane order, the GDS top cell, each
+SPEF's ports and nets, and each model's nominal conditions, ports and arcs.
+Each model's clock-to-output must match the arrivals that its own session
+reports, and FF must be well below SS with TT between. Run handoff-01 gives
+the figures of the first routed database:
+
+==========  =========================  ==========================  ================
+corner      cand_* clock-to-output     ring_out_* clock-to-output  core_clk
+            at 4 fF, early to late     at 4 fF, late               insertion
+==========  =========================  ==========================  ================
+SS          368.4 to 430.0 ps          259.9 ps                    269.7 ps
+FF          213.2 to 240.3 ps          131.2 ps                    176.2 ps
+TT          269.3 to 308.1 ps          176.9 ps                    209.8 ps
+==========  =========================  ==========================  ================
 
 Macro views are typical only. Both memories have a typical Liberty and no
 other corner, and sign-off derates them by 10%. Each timing, power and IR

@@ -21,3 +21,4 @@ cts-02,2026-12-20,b7a806e,clock tree,18.8,0.0,5.2,,,,,,make cts on place-09; cor
 place-10,2026-12-20,3e5bb1e+working,detailed placement,-4.2,-4.2,-5.1,,,109527,22068,63,each lane's 42 capture flops held in an exclusive region at the west edge beside its pins (60 sites wide); capture flops 2.3 to 5.4 um from the west die edge; one setup miss at SS with ideal clocks (g_mapper[5] to u_xbar.owner[38]); hold before the tree -5.1 at FF
 cts-03,2026-12-20,3e5bb1e+working,clock tree,10.5,0.0,5.4,,,,,,make cts on place-10; lanes 0 to 3 insertion 48.5 to 49.4 and clock pin slew 33.7 to 35.0 at SS so the lane capture report passes; core_clk at SS skew 30.0 and insertion 282.1 with the macro clock pins only 17.8 to 24.8 ahead (lead of 50 asked); 1216 hold buffers
 grt-01,2026-12-20,9527e7a,global route,7.5,0.0,,35,,,,64.5,stock global route step on cts-03's database (46 s with 8 threads); first routes overflowed 17202 tracks and the router's passes brought it to 48; after setup and hold repair (972 hold buffers) 35 gcell edges exceed the adjusted capacity by 35 tracks and all have free tracks; tightest area 103% at (43.3 83.2) um; setup WNS +7.5 ps at global-route estimates
+handoff-01,2026-12-20,5e06ad7,hand-off views,,,,,,,,,make handoff on the final database of 74702f5 (4 threads 1 min 24 s); 11 views pass the check; cand_* clock-to-output late 430.0 ps at SS 240.3 at FF 308.1 at TT; core_clk insertion 269.7 ps at SS; a truncated Liberty and SPEF and an SS model in place of the FF one fail it

@@ -54,6 +54,7 @@ yet. Every open item stands in [signoff/pending](signoff/pending).
 | lane clock pin slew | at most 60 ps | 33.7 to 35.0 ps at SS (estimate) | cts-03 |
 | memory clock lead on the registers | about 50 ps | 17.8 to 24.8 ps at SS (open) | cts-03 |
 | global route overflow | none before detailed routing | 35 gcell edges over the adjusted capacity, all with free tracks; setup +7.5 ps | grt-01 |
+| hand-off views | every view written and checked | 11 views pass; `cand_*` clock-to-output 430.0 ps at SS, 240.3 ps at FF | handoff-01 |
 
 Closed so far: the specification and review table, the reference model and the
 testbench, the full RTL, constraints for both modes, the floorplan, grid, scan, placement
@@ -89,7 +90,8 @@ simulation, and closes with a count of passed and failed steps.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with its reports and
 picture in `build/place/`), `make cts`, `make check-floorplan`, `make scan-sim`,
-`make reset-x`, `make picture`. `build/` may be a
+`make reset-x`, `make picture`, and `make handoff`, which writes and checks the views
+for the top in `build/handoff/` (see *Eure-MMT integration notes*). `build/` may be a
 link to a folder outside the checkout. Each stage reruns only when the content of its
 inputs changes.
 
