@@ -9,7 +9,7 @@ HANDOFF_THREADS  ?= 4
 HANDOFF_CORNERS  := ss ff tt
 HANDOFF_MODES    := func shift
 HANDOFF_SCRIPTS  := flow/handoff_timing.tcl flow/handoff_abstract.tcl
-RCX_RULES        := $(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules
+HANDOFF_RCX      := $(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules
 
 # The macros have a typical view only, so every corner reads the same one.
 HANDOFF_LIBS_ss := $(SLOW_LIBS) $(MACRO_LIBS)
@@ -62,7 +62,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/i
 	rm -f $(HANDOFF_DIR)/$(DESIGN)_$*.lib $(HANDOFF_DIR)/$(DESIGN)_$*.spef
 	@echo "timing views at $*: $(words $(HANDOFF_LIBS_$*)) libraries, log in $(HANDOFF_LOG_DIR)/timing_$*.log"
 	@HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$(HANDOFF_SDC) \
-	  HANDOFF_RCX_RULES=$(RCX_RULES) $(HANDOFF_SESSION) flow/handoff_timing.tcl \
+	  HANDOFF_RCX_RULES=$(HANDOFF_RCX) $(HANDOFF_SESSION) flow/handoff_timing.tcl \
 	  > $(HANDOFF_LOG_DIR)/timing_$*.log 2>&1 || { tail -5 $(HANDOFF_LOG_DIR)/timing_$*.log; exit 1; }
 
 # CONSTRAINTS
