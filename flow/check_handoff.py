@@ -300,9 +300,9 @@ def check_liberty(path, design, corner, ports, load):
     templates = {}
     for group in library["groups"]:
         if group["type"] == "lu_table_template":
-            attributes = group["attributes"]
-            variables = [attributes[f"variable_{axis}"] for axis in (1, 2, 3) if f"variable_{axis}" in attributes]
-            indices = [numbers(attributes[f"index_{axis}"][0]) for axis in range(1, len(variables) + 1)]
+            fields = group["attributes"]
+            variables = [fields[f"variable_{axis}"] for axis in (1, 2, 3) if f"variable_{axis}" in fields]
+            indices = [numbers(fields[f"index_{axis}"][0]) for axis in range(1, len(variables) + 1)]
             templates[group["name"]] = {"variables": variables, "indices": indices}
     # Ideal clock and input edges, and the constraints' own output load.
     at = {"total_output_net_capacitance": load, "input_net_transition": 0.0, "related_pin_transition": 0.0,
@@ -329,8 +329,8 @@ def check_liberty(path, design, corner, ports, load):
             trees = [timing for timing in timings if timing["attributes"].get("timing_type") == "max_clock_tree_path"]
             if not trees:
                 untimed.append(name)
-            for timing in trees:
-                tables = [group for group in timing["groups"] if group["type"] in ("cell_rise", "cell_fall")]
+            tables = [group for timing in trees for group in timing["groups"] if group["type"] in ("cell_rise", "cell_fall")]
+            if tables:
                 insertion[name] = max(table_at(table, templates, at) for table in tables)
         elif direction == "output":
             edges = [timing for timing in timings if timing["attributes"].get("timing_type") == "rising_edge"
