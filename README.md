@@ -57,6 +57,7 @@ yet. Every open item stands in [signoff/pending](signoff/pending).
 | memory clock lead on the registers | about 50 ps | 18.2 to 26.6 ps at SS (open) | reports-01 |
 | global route overflow | none before detailed routing | 35 gcell edges over the adjusted capacity, all with free tracks; setup +7.5 ps | grt-01 |
 | IR drop with feeds at a 50 um bump pitch (estimate) | under 2% per rail | 7.80% on VDD, 6.37% on VSS (open) | reports-01 |
+| hand-off views | every view written and checked | 11 views pass; `cand_*` clock-to-output 430.0 ps at SS, 240.3 ps at FF | handoff-01 |
 
 Closed so far: the specification and review table, the reference model and the
 testbench, the full RTL, constraints for both modes, the floorplan, grid, scan, placement
@@ -92,10 +93,14 @@ unconnected supply), the equivalence of the placed netlist with the RTL, `signof
 simulation, and closes with a count of passed and failed steps.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with its reports and
-picture in `build/place/`), `make cts`, `make check-floorplan`, `make scan-sim`,
-`make reset-x`, `make picture`, and `make routed-reports`, which times the lanes and
+picture in `build/place/`), `make cts`, `make route`, `make finish` (routed DEF, netlist,
+GDS and picture in `build/route/`), `make check-floorplan`, `make scan-sim`,
+`make reset-x`, `make picture`, `make routed-reports`, which times the lanes and
 core_clk on the routed database (`REPORT_ODB`) and reports utilization, SLVT share,
-wire length by layer and the IR drop with feeds at a 50 um bump pitch. `build/` may be a
+wire length by layer and the IR drop with feeds at a 50 um bump pitch, `make handoff`,
+which writes and checks the views for the top in `build/handoff/` (see *Eure-MMT
+integration notes*), and `make signoff`, which rebuilds the block to GDS and runs the
+project's own checks and the sign-off command on it. `build/` may be a
 link to a folder outside the checkout. Each stage reruns only when the content of its
 inputs changes.
 
