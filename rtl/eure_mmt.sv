@@ -283,6 +283,10 @@ module eure_mmt
   logic [BANKS-1:0]  held_released;
   cand_t [BANKS-1:0] held;
   cycle_t [BANKS-1:0] held_settle;
+  logic [BANKS-1:0]  held_settled;
+  logic [BANKS-1:0]  clear_own;
+  logic [BANKS-1:0]  clear_lower;
+  logic [BANKS-1:0]  clear_upper;
   key_t [BANKS-1:0]  watermark;
   logic [BANKS-1:0]  stalled;
   logic [BANKS-1:0]  arb_drop;
@@ -309,6 +313,12 @@ module eure_mmt
       .held_released   (held_released[bank]),
       .held            (held[bank]),
       .held_settle     (held_settle[bank]),
+      .held_settled    (held_settled[bank]),
+      .lower_row       (held[(bank + BANKS - 1) % BANKS].road[9:4]),
+      .upper_row       (held[(bank + 1) % BANKS].road[9:4]),
+      .clear_own       (clear_own[bank]),
+      .clear_lower     (clear_lower[bank]),
+      .clear_upper     (clear_upper[bank]),
       .wm              (watermark[bank]),
       .stalled         (stalled[bank]),
       .arb_drop        (arb_drop[bank]),
@@ -333,6 +343,10 @@ module eure_mmt
     .settle        (held_settle),
     .wm            (watermark),
     .stalled       (stalled),
+    .settled       (held_settled),
+    .clear_own     (clear_own),
+    .clear_lower   (clear_lower),
+    .clear_upper   (clear_upper),
     .arb_drop      (arb_drop),
     .arb_release   (arb_release),
     .cand_dropped  (cand_dropped)

@@ -13,6 +13,10 @@ module road_arbiter
   input  cycle_t [BANKS-1:0]     settle,         // accept cycle plus the straggler wait
   input  key_t [BANKS-1:0]       wm,
   input  logic [BANKS-1:0]       stalled,
+  input  logic [BANKS-1:0]       settled,        // straggler wait over, one cycle old
+  input  logic [BANKS-1:0]       clear_own,      // no untested entry in the bank's held road
+  input  logic [BANKS-1:0]       clear_lower,    // none in the road above bank b-1's candidate
+  input  logic [BANKS-1:0]       clear_upper,    // none in the road below bank b+1's candidate
   output logic [BANKS-1:0]       arb_drop,
   output logic [BANKS-1:0]       arb_release,
   output logic [BANKS-1:0]       cand_dropped
@@ -85,15 +89,26 @@ module road_arbiter
     logic   lower_settled;
     logic   upper_settled;
 
+    logic   lower_clear;
+    logic   upper_clear;
+    logic   own_clear;
+
     // The straggler wait is waived towards a stalled bank, whose watermark stands still.
     // The bank adds the wait to the key when it holds the candidate, so a watermark past
     // the sum has passed the key by more than the wait, with no subtraction here.
     assign lower_settled = stalled[LOWER] || passed(wm[LOWER].cycle, settle[b]);
     assign upper_settled = stalled[UPPER] || passed(wm[UPPER].cycle, settle[b]);
 
-    assign lower_done = key_passed(wm[LOWER], held[b].key) && lower_settled;
-    assign upper_done = key_passed(wm[UPPER], held[b].key) && upper_settled;
-    assign own_done = stalled[b] || passed(wm[b].cycle, settle[b]);
+    // A bank whose untested entries all lie in other roads is done with the candidate once
+    // the straggler wait has passed, however far its watermark trails. The flags are
+    // registered, so this adds one gate to the release and nothing to the compares.
+    assign lower_clear = settled[b] && clear_upper[LOWER];
+    assign upper_clear = settled[b] && clear_lower[UPPER];
+    assign own_clear = settled[b] && clear_own[b];
+
+    assign lower_done = (key_passed(wm[LOWER], held[b].key) && lower_settled) || lower_clear;
+    assign upper_done = (key_passed(wm[UPPER], held[b].key) && upper_settled) || upper_clear;
+    assign own_done = stalled[b] || passed(wm[b].cycle, settle[b]) || own_clear;
 
     assign arb_drop[b] = drop_lower[b] || drop_upper[LOWER];
     assign arb_release[b] = open[b] && lower_done && upper_done && own_done && !arb_drop[b];

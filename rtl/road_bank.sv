@@ -21,6 +21,12 @@ module road_bank
   output logic                         held_released,
   output cand_t                        held,
   output cycle_t                       held_settle,    // accept cycle plus the straggler wait
+  output logic                         held_settled,   // straggler wait over, one cycle old
+  input  logic [5:0]                   lower_row,      // row of the candidate held in bank b-1
+  input  logic [5:0]                   upper_row,      // row of the candidate held in bank b+1
+  output logic                         clear_own,      // no untested entry in the held road
+  output logic                         clear_lower,    // none in the road above bank b-1's
+  output logic                         clear_upper,    // none in the road below bank b+1's
   output key_t                         wm,
   output logic                         stalled,
   input  logic                         arb_drop,
@@ -505,6 +511,10 @@ module road_bank
   assign to_held = keep_fresh || wait_moves;
   assign incoming = stall ? waiting : fresh;
 
+  logic held_load;
+
+  assign held_load = to_held && (leaving || (incoming.strength >= held.strength));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
@@ -512,7 +522,7 @@ module road_bank
       held <= '0;
       held_settle <= '0;
     end
-    else if (to_held && (leaving || (incoming.strength >= held.strength))) begin
+    else if (held_load) begin
       held_valid <= 1'b1;
       held_released <= 1'b0;
       held <= incoming;
@@ -547,6 +557,69 @@ module road_bank
   end
 
   assign stalled = stall;
+
+  // ROW CLEAR
+  // A held candidate can only be changed by entries in its own road and the two roads
+  // beside it, so each bank flags, for its own candidate and its neighbours', that it
+  // holds no untested entry in the road concerned. The flags are registered and the
+  // arbiter reads them a cycle late, so they count only together with a straggler wait
+  // that had passed in the cycle they were taken, which covers entries accepted then.
+  logic [5:0] own_row;
+  logic [5:0] row_above_lower;     // road after bank b-1's candidate
+  logic [5:0] row_below_upper;     // road before bank b+1's candidate
+  logic [2:0] row_busy;
+  cycle_t     settle_gap;          // top bit clear once cycle_now is past the settle cycle
+
+  assign own_row = held.road[9:4];
+
+  // Only bank 0 and bank 15 neighbour a road on another row.
+  if (BANK == 0) begin : g_first_bank
+    assign row_above_lower = lower_row + 6'd1;
+  end else begin : g_lower_same_row
+    assign row_above_lower = lower_row;
+  end
+
+  if (BANK == BANKS - 1) begin : g_last_bank
+    assign row_below_upper = upper_row - 6'd1;
+  end else begin : g_upper_same_row
+    assign row_below_upper = upper_row;
+  end
+
+  always_comb begin
+    logic [5:0] rows [3];
+    rows[0] = own_row;
+    rows[1] = row_above_lower;
+    rows[2] = row_below_upper;
+    for (int n = 0; n < 3; n++) begin
+      row_busy[n] = (stall && (waiting.road[9:4] == rows[n]))
+                 || (test_valid && (test_row == rows[n]))
+                 || (merge_valid && !merge_group.scrub && (merge_group.row == rows[n]))
+                 || (slot_valid[0] && !slot0.scrub && (slot0.row == rows[n]))
+                 || (slot_valid[1] && !slot1.scrub && (slot1.row == rows[n]));
+      for (int i = 0; i < DEPTH; i++) begin
+        row_busy[n] = row_busy[n] || (queue_valid[i] && (queue_entry[i].row == rows[n]));
+      end
+    end
+  end
+
+  assign settle_gap = cycle_now + ~held_settle;
+
+  // A candidate loaded at this edge starts unsettled, since the flags were taken for the
+  // one before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_own <= 1'b0;
+      clear_lower <= 1'b0;
+      clear_upper <= 1'b0;
+      held_settled <= 1'b0;
+    end
+    else begin
+      clear_own <= !row_busy[0];
+      clear_lower <= !row_busy[1];
+      clear_upper <= !row_busy[2];
+      held_settled <= !held_load && !settle_gap[CYCLE_W-1];
+    end
+  end
 
   // WATERMARK
   // Key of the oldest entry still untested after the coming edge, in pipeline order, so the

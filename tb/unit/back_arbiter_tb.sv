@@ -13,6 +13,10 @@ module back_arbiter_tb;
   key_t [BANKS-1:0]     wm = '0;
   cycle_t [BANKS-1:0]   settle;
   logic [BANKS-1:0]     stalled = '0;
+  logic [BANKS-1:0]     settled = '0;
+  logic [BANKS-1:0]     clear_own = '0;
+  logic [BANKS-1:0]     clear_lower = '0;
+  logic [BANKS-1:0]     clear_upper = '0;
   logic [BANKS-1:0]     arb_drop;
   logic [BANKS-1:0]     arb_release;
   logic [BANKS-1:0]     cand_dropped;
@@ -27,6 +31,10 @@ module back_arbiter_tb;
     .settle        (settle),
     .wm            (wm),
     .stalled       (stalled),
+    .settled       (settled),
+    .clear_own     (clear_own),
+    .clear_lower   (clear_lower),
+    .clear_upper   (clear_upper),
     .arb_drop      (arb_drop),
     .arb_release   (arb_release),
     .cand_dropped  (cand_dropped)
@@ -50,6 +58,10 @@ module back_arbiter_tb;
     held_released = '0;
     held = '0;
     stalled = '0;
+    settled = '0;
+    clear_own = '0;
+    clear_lower = '0;
+    clear_upper = '0;
     for (int b = 0; b < BANKS; b++) wm[b] = mark(now);
   endtask
 
@@ -243,6 +255,45 @@ module back_arbiter_tb;
     expect_banks("shared accept cycle, stalled neighbours", '0, bit_of(5) | bit_of(6));
     wm[6] = mark(110, 2);
     expect_banks("shared accept cycle, upper bank behind the lower key", '0, bit_of(6));
+
+    // ROW CLEAR
+    // Every watermark behind the key, so only the banks' flags can release road 7.
+    clear_banks(100);
+    hold(7, 6, 5, 100);
+    expect_banks("watermarks behind the key, no flags", '0, '0);
+    settled[7] = 1'b1;
+    clear_upper[6] = 1'b1;
+    clear_own[7] = 1'b1;
+    clear_lower[8] = 1'b1;
+    expect_banks("all three roads clear after the straggler wait", '0, bit_of(7));
+    settled[7] = 1'b0;
+    expect_banks("roads clear, straggler wait not yet passed", '0, '0);
+    settled[7] = 1'b1;
+    clear_upper[6] = 1'b0;
+    expect_banks("lower bank busy in road 6", '0, '0);
+    clear_upper[6] = 1'b1;
+    clear_lower[8] = 1'b0;
+    expect_banks("upper bank busy in road 8", '0, '0);
+    clear_lower[8] = 1'b1;
+    clear_own[7] = 1'b0;
+    expect_banks("own bank busy in road 7", '0, '0);
+    wm[7] = mark(105);
+    expect_banks("own bank past the straggler wait, neighbours clear", '0, bit_of(7));
+    clear_upper[6] = 1'b0;
+    clear_lower[8] = 1'b0;
+    clear_lower[6] = 1'b1;
+    clear_upper[8] = 1'b1;
+    expect_banks("flags about other candidates", '0, '0);
+
+    // bank 15 row 5 (road 95) beside bank 0 row 6 (road 96)
+    clear_banks(100);
+    hold(96, 6, 5, 100);
+    settled[0] = 1'b1;
+    clear_own[0] = 1'b1;
+    clear_lower[1] = 1'b1;
+    expect_banks("wrap, bank 15 not yet clear", '0, '0);
+    clear_upper[15] = 1'b1;
+    expect_banks("wrap, bank 15 clear", '0, bit_of(0));
 
     // MODULAR CYCLES
     clear_banks(2);

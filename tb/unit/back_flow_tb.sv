@@ -36,6 +36,10 @@ module back_flow_tb;
     .settle        (settle),
     .wm            (wm),
     .stalled       (stalled),
+    .settled       ('0),
+    .clear_own     ('0),
+    .clear_lower   ('0),
+    .clear_upper   ('0),
     .arb_drop      (arb_drop),
     .arb_release   (arb_release),
     .cand_dropped  (cand_dropped)
