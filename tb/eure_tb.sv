@@ -1235,11 +1235,11 @@ module eure_tb;
   end
 
   initial begin
-    string names [6];
+    string names [7];
     wait (test_ready);
     if (test_name == "admission") begin
-      names = '{"admit_full_bank", "admit_few_banks", "admit_neighbours", "admit_backlog",
-                "admit_late_lane", "admit_coalesce"};
+      names = '{"admit_full_bank", "admit_few_banks", "admit_neighbours", "admit_neighbours_redraw",
+                "admit_backlog", "admit_late_lane", "admit_coalesce"};
       start_run();
       foreach (names[i]) play(names[i]);
       finish_run();

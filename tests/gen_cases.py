@@ -380,17 +380,18 @@ def admission(seed):
     case.robust = True
     cases.append(case)
 
-    # neighbour banks 5 and 6 with shared accept cycles and stalled registers
-    case = Case("admit_neighbours", window=1, crossings=30, seed=seed + 2)
-    for crossing in (6, 14):
-        rows = case.rng.sample(range(2, 62), 8)
-        for n, row in enumerate(rows):
-            road = row * 16 + (5 if n % 2 == 0 else 6)
-            offsets = split_offsets(case.rng, range(8), spread=1)
-            case.track(crossing, road, offsets, delays={p: 2 * (n // 4) for p in offsets},
-                       margin=3)
-    case.extra["wait_bound"] = 120
-    cases.append(case)
+    # neighbour banks 5 and 6 with shared accept cycles and stalled registers, in two draws
+    for name, draw in (("admit_neighbours", 2), ("admit_neighbours_redraw", 6002)):
+        case = Case(name, window=1, crossings=30, seed=seed + draw)
+        for crossing in (6, 14):
+            rows = case.rng.sample(range(2, 62), 8)
+            for n, row in enumerate(rows):
+                road = row * 16 + (5 if n % 2 == 0 else 6)
+                offsets = split_offsets(case.rng, range(8), spread=1)
+                case.track(crossing, road, offsets, delays={p: 2 * (n // 4) for p in offsets},
+                           margin=3)
+        case.extra["wait_bound"] = 120
+        cases.append(case)
 
     # adjacent roads of unequal strength, the stronger or the weaker bank backed up
     case = Case("admit_backlog", window=1, crossings=40, seed=seed + 3)
