@@ -219,5 +219,6 @@ Second review
        straggler wait). The wait is waived towards a stalled bank, where a
        second candidate can still leave. Still open: a plane held at
        admission behind a full queue for more than 4 cycles is not covered,
-       and ``admit_neighbours`` fails on two such candidates (listed miss).
+       and ``admit_neighbours_redraw`` fails on one such candidate (listed
+       miss).
      - ``+test=admission`` (``admit_late_lane``), ``+test=latency``

@@ -330,8 +330,9 @@ next. With strobes 26 cycles apart and the scrubber taking one slot in two,
 that is so for any stall shorter than 22 cycles (worst case: a stall that
 starts 10 cycles after a strobe with all 8 visits still owed, 10 + 22 + 16 + 3
 < 52). Nothing in the design bounds the length of a stall. The longest stall
-seen in the testbench runs was 13 cycles, and an assertion in the scrubber
-flags a strobe that finds more than 8 visits owed. This is a known weakness.
+seen in the testbench runs was 11 cycles (burst run, commit e973da4), and an
+assertion in the scrubber flags a strobe that finds more than 8 visits owed.
+This is a known weakness.
 
 Watermark
 ---------
@@ -360,9 +361,16 @@ In each cycle, for each bank b holding an unreleased candidate C with key K:
   difference, in either direction), the weaker of the two is dropped. On
   equal strength the higher road is dropped. Drops count in
   ``CANDIDATES_DROPPED``.
-* C is released when both neighbour banks b-1 and b+1 (modulo 16) have
-  ``wm`` > K, and when each of the banks b-1, b and b+1 that is not stalled
-  has a ``wm`` cycle later than K's cycle + 4 (the straggler wait).
+* C is released when each of the banks b-1, b and b+1 is done with it. A
+  neighbour bank is done when its ``wm`` > K and, unless it is stalled, its
+  ``wm`` cycle is later than K's cycle + 4 (the straggler wait). Bank b
+  itself is done when it is stalled or its ``wm`` cycle is later than K's
+  cycle + 4.
+* A bank is also done with C, whatever its ``wm``, when it held no untested
+  entry and no waiting candidate in the road concerned at the end of a
+  cycle in which ``cycle_now`` was already later than K's cycle + 4, and C
+  was held in that cycle. The road concerned is C.road for bank b, C.road-1
+  for bank b-1 and C.road+1 for bank b+1.
 * A candidate that loses a comparison is dropped, not released, even when its
   release condition holds in the same cycle. A released candidate is not
   dropped.
@@ -378,21 +386,37 @@ straggler wait lets a lane that arrives up to one lane period late (2.7 core
 cycles) raise a neighbouring or the same road before the weaker candidate
 leaves.
 
+Only entries of the three roads concerned can change C or make a rival for
+it, so with the road condition C still meets every rival and replacement
+that the watermarks would let it meet, while a busy bank's entries of other
+roads no longer hold it. Each bank registers one flag for its own held
+road and one for each neighbour's, so the arbiter reads them a cycle late,
+and the straggler wait must have passed in the cycle the flags were taken,
+which covers the entries accepted in that cycle. Without this condition the
+candidates of a burst waited on unrelated entries of busy and stalled
+neighbours, and after the first few had left, the output stood idle for two
+cycles with ten candidates held.
+
 The waiver towards a stalled bank is needed to avoid a deadlock. A stalled
 bank cannot test any entry behind its waiting candidate until its held
 candidate leaves. Two neighbouring stalled banks whose held candidates each
 waited for the other's watermark would therefore wait for good. With the
 watermark as a key and the straggler wait waived towards stalled banks, a
 held candidate only ever waits on a stalled neighbour whose held candidate
-has an older key, so waits cannot close a loop. The cost is that a late lane
+has an older key, so waits cannot close a loop. The road condition only
+ever releases earlier, so it adds no wait. The cost is that a late lane
 next to a stalled bank can still produce a second, stronger candidate after
 the first has left.
 
 The straggler wait counts from acceptance into the queues. A plane that waits
 at admission behind a full queue for more than 4 cycles is not covered, and a
-weaker candidate of the same road can then leave before the stronger one
-(seen in the admission run under a deliberate backlog). This is a known
-weakness.
+weaker candidate of the same road can then leave before the stronger one.
+The admission run shows this in ``admit_neighbours_redraw``, where a
+track's last planes are accepted 6 cycles after its first while six planes
+of its crossing wait at admission. This is a known weakness. Closing it
+would need a hold on the release while a plane of the same crossing waits
+at admission or is still untested in the roads concerned, waived towards
+stalled banks to stay free of loops.
 
 Collector
 ---------
@@ -819,12 +843,13 @@ The bench selects a run with ``+test=NAME``:
    * - admission
      - ``admit_full_bank`` (eight planes, then two, waiting on one full bank),
        ``admit_few_banks`` (traffic concentrated on three banks),
-       ``admit_neighbours`` (banks 5 and 6 with shared accept cycles and
-       stalled registers), ``admit_backlog`` (adjacent roads of unequal
-       strength with either bank backed up), ``admit_late_lane`` (a lane
-       late by up to a lane period raises the upper road after both roads
-       have fired), ``admit_coalesce`` (coalescing order within one plane,
-       then a W = 1 track on that row).
+       ``admit_neighbours`` and ``admit_neighbours_redraw`` (banks 5 and 6
+       with shared accept cycles and stalled registers, two draws of rows),
+       ``admit_backlog`` (adjacent roads of unequal strength with either
+       bank backed up), ``admit_late_lane`` (a lane late by up to a lane
+       period raises the upper road after both roads have fired),
+       ``admit_coalesce`` (coalescing order within one plane, then a W = 1
+       track on that row).
    * - scrub
      - ``scrub_lone`` (lone hits one crossing late, at every point of the
        crossing, and a strobe while a hit of ref6 - 1 waits behind a scrub)
