@@ -27,9 +27,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # MODE
-# The chains do not shift in this mode, so scan_en and scan_in are held low.
+# The chains do not shift in this mode, so scan_en is held low.
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_in*]
 
 source /opt/signoff/sdc.tcl
 
@@ -60,8 +59,9 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # SCAN PORTS
 # Chains 0 to 10 shift in core_clk, 11 to 14 in rx_clk0 to rx_clk3 and 15 in ring_clk.
-# Each scan output is timed against its own chain's clock with 40% of that period outside,
-# as in shift mode, although it carries no data while scan_en is low.
+# Each scan port is timed against its own chain's clock with 40% of that period outside,
+# as in shift mode, although it carries no data while scan_en is low. The scan inputs
+# are timed here rather than held, so that layout buffers them and repairs their hold.
 foreach {clock chains budget} {
   core_clk {0 1 2 3 4 5 6 7 8 9 10} 376
   rx_clk0  {11}                     1000
@@ -70,8 +70,11 @@ foreach {clock chains budget} {
   rx_clk3  {14}                     1000
   ring_clk {15}                     4000
 } {
+  set chain_in [get_ports [lmap chain $chains { format {scan_in[%d]} $chain }]]
   set chain_out [get_ports [lmap chain $chains { format {scan_out[%d]} $chain }]]
   set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max $budget $chain_in
+  set_input_delay {*}$outside -min 0 $chain_in
   set_output_delay {*}$outside -max $budget $chain_out
   set_output_delay {*}$outside -min 0 $chain_out
 }

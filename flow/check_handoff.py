@@ -12,7 +12,7 @@ SUPPLY_LAYERS = {"M9"}
 ROUTING_LAYERS = {f"M{index}" for index in range(1, 10)}
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CLOCKS = ["core_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "ring_clk"]
-UNTIMED_INPUTS = ("scan_en", "scan_in")  # held by case analysis in the functional mode
+UNTIMED_INPUTS = ("scan_en",)  # held by case analysis in the functional mode
 EDGE_TOLERANCE_UM = 0.01
 ARRIVAL_TOLERANCE = (5.0, 0.02)  # ps or share of the arrival, whichever is larger
 
