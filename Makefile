@@ -290,7 +290,12 @@ $(RESULTS_DIR)/5_2_route.odb: $(FLOW_DIR)/drt.sha256
 	rm -f $(RESULTS_DIR)/5_2_* $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.* $(RESULTS_DIR)/6_*
 	$(FLOW) do-5_2_route
 
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_2_route.odb
+# The filler step first runs the ECO on the routed database (flow/eco.tcl).
+$(FLOW_DIR)/eco.sha256: $(RESULTS_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/5_2_route.odb flow/eco.tcl constraints/shift.sdc $(ROUTE_SCRIPTS),$(NUM_CORES))
+
+$(RESULTS_DIR)/5_route.odb: $(FLOW_DIR)/eco.sha256
+	rm -f $(RESULTS_DIR)/5_2_eco.* $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.* $(RESULTS_DIR)/6_*
 	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(ROUTE_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/5_route.odb

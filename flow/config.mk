@@ -66,5 +66,11 @@ export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# ECO
+# Shift-mode hold is repaired on the routed database before the filler cells go in.
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/eco.tcl
+export SHIFT_SDC        = $(PROJECT_DIR)/constraints/shift.sdc
+export ECO_HOLD_MARGIN  = 5
+
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl

@@ -1,0 +1,37 @@
+# SHIFT MODE HOLD
+# The flow repairs the functional mode alone. In shift mode every port is timed against
+# the mean arrival of scan_clk, which the deep core_clk tree sets, so outputs launched
+# from the short ring_clk tree can miss hold there. Those ends are repaired here on the
+# routed database with its extracted wiring, and only the changed nets are routed again.
+set ::clock_tree_built 1
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+}
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 20 -format end
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+global_connect
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+}
+report_worst_slack -min -digits 1
+write_db $::env(RESULTS_DIR)/5_2_eco.odb
+
+# The filler step goes on in the functional mode, with the constraints that it read.
+read_sdc -mode func $::env(RESULTS_DIR)/5_1_grt.sdc
+set_propagated_clock [all_clocks]
