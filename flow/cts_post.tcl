@@ -12,39 +12,10 @@ proc core_arrival {pin} {
   expr {($early + $late) / 2.0}
 }
 
-proc is_repeater {master} { regexp {^(BUF|INV|HB|CKINV)} $master }
-
 proc location_of {inst} {
   set box [$inst getBBox]
   set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
-}
-
-# Every net below root that carries core_clk upright, with the arrival at its driver
-# and the places of its pins. The branch behind the buffer named by skip is left out.
-proc upright_nets {root skip} {
-  set found {}
-  set pending [list [list $root 0]]
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net inverted
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || ![is_repeater $master] || [$inst getName] eq $skip} {
-        continue
-      }
-      set output [$inst getFirstOutput]
-      set flipped [expr {$inverted ^ [regexp {INV} $master]}]
-      lappend pending [list [$output getNet] $flipped]
-      if {!$flipped} {
-        set points [lmap sink [[$output getNet] getITerms] { location_of [$sink getInst] }]
-        set driver [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
-        lappend found [list [$output getNet] [core_arrival $driver] $points]
-      }
-    }
-  }
-  return $found
 }
 
 set core_net [$block findNet [get_full_name [get_nets -of_objects [get_ports core_clk]]]]
@@ -140,35 +111,27 @@ if {$late > 8.0} {
   utl::warn FLW 964 [format "Macro clock pins are still %.1f ps later than the lead asks." $late]
 }
 
-# Where they come earlier, the root moves onto the register tree net whose arrival
-# closes the gap best. A net's cost is its miss, with about 0.06 ps/um for the wire
-# to the root, plus 0.1 ps/um against long clock wires.
-if {$late < -8.0} {
-  set target [expr {[core_arrival [get_pins $root_name/A]] - $late}]
+# Where they come earlier, buffers go in front of the macro root, one at a time, until
+# the pins come within reach of the lead. Hanging the root deeper in the register tree
+# instead had left the pins only 18 to 25 ps ahead (cts-03), because the long wire to the
+# root cost more than its estimate.
+set early_delays 0
+while {$late < -8.0 && $early_delays < 8} {
   lassign [location_of [$block findInst $root_name]] x y
-  set best {}
-  set best_cost 1e9
-  foreach tap [upright_nets $core_net $root_name] {
-    lassign $tap net arrival points
-    set distance 1e9
-    foreach point $points {
-      set distance [expr {min($distance, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
-    }
-    set cost [expr {abs($arrival + 0.06 * $distance - $target) + 0.1 * $distance}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  set root_input [[$block findInst $root_name] findITerm A]
-  $root_input disconnect
-  $root_input connect $best
+  set delay [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -load_pins [get_pins $root_name/A] \
+    -location [list $x $y] -buffer_name macro_clock_delay -net_name core_clk_macro_delayed]
+  lappend ::hand_clock_cells [get_full_name $delay]
+  incr early_delays
   estimate_parasitics -placement
+  set late [expr {[mean_arrival $macro_pins] - [mean_arrival $register_pins] + $lead}]
+}
+if {$late < -8.0} {
+  utl::warn FLW 966 [format "Macro clock pins are still %.1f ps earlier than the lead asks." [expr {-$late}]]
 }
 
 set register_mean [mean_arrival $register_pins]
-utl::info FLW 962 [format "Macro clock root on %s after %d delay buffers; registers at %.1f ps." \
-  [[[[$block findInst $root_name] findITerm A] getNet] getName] $delays $register_mean]
+utl::info FLW 962 [format "Macro clock root after %d register and %d macro delay buffers; registers at %.1f ps." \
+  $delays $early_delays $register_mean]
 foreach pin $macro_pins {
   utl::info FLW 963 [format "%-48s %6.1f ps, %5.1f ps ahead" [get_full_name $pin] [core_arrival $pin] \
     [expr {$register_mean - [core_arrival $pin]}]]
