@@ -83,8 +83,8 @@ foreach {clock chains budget} {
 # Every reset is asserted asynchronously and released through a reset synchronizer in each
 # domain that uses it, so the pin is bounded at the core period and has no hold check.
 set reset_pins [get_ports {rst_core_n rst_ring_n rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n}]
-set_max_delay 941.176 -ignore_clock_latency -from $reset_pins
-set_false_path -hold -from $reset_pins
+set_max_delay 941.176 -ignore_clock_latency -from $reset_pins ;# release bounded at the core period
+set_false_path -hold -from $reset_pins ;# asynchronous assertion, no hold
 
 # HIT FIFOS
 # Write pointers cross to core_clk and read pointers to the lane clocks, Gray coded into
@@ -92,46 +92,46 @@ set_false_path -hold -from $reset_pins
 # each pair, with no hold check between unrelated clocks. A synchronizer is named by the
 # D pin of its first stage, so that its scan input stays timed.
 set pointer_sync [get_pins {*u_wr_gray_sync.meta*/D *u_rd_gray_sync.meta*/D}]
-set_max_delay 941.176 -ignore_clock_latency -to $pointer_sync
-set_false_path -hold -to $pointer_sync
+set_max_delay 941.176 -ignore_clock_latency -to $pointer_sync ;# Gray pointers, one core period
+set_false_path -hold -to $pointer_sync ;# unrelated clocks, no hold
 
 # A FIFO word is read only once its write pointer has passed the synchronizer, two core
 # cycles after it was written, so one core period bounds the word as well.
 set lane_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 set fifo_words [get_cells *.fifo_hit*]
-set_max_delay 941.176 -ignore_clock_latency -from $lane_clocks -to $fifo_words
-set_false_path -hold -from $lane_clocks -to $fifo_words
+set_max_delay 941.176 -ignore_clock_latency -from $lane_clocks -to $fifo_words ;# word read two cycles later
+set_false_path -hold -from $lane_clocks -to $fifo_words ;# unrelated clocks, no hold
 
 # The ready flag of each read side is a level that rises once it has left the lane reset.
 set ready_flags [get_cells *.rd_ready*]
 set ready_sync [get_pins *u_ready_sync.meta*/D]
-set_max_delay 941.176 -ignore_clock_latency -from $ready_flags -to $ready_sync
-set_false_path -hold -from $ready_flags -to $ready_sync
+set_max_delay 941.176 -ignore_clock_latency -from $ready_flags -to $ready_sync ;# level into a synchronizer
+set_false_path -hold -from $ready_flags -to $ready_sync ;# unrelated clocks, no hold
 
 # LANE COUNTERS
 # Frame error and overflow counts cross to core_clk Gray coded, one count at a time.
 set counter_sync [get_pins {*u_frame_sync.meta*/D *u_overflow_sync.meta*/D}]
-set_max_delay 941.176 -ignore_clock_latency -to $counter_sync
-set_false_path -hold -to $counter_sync
+set_max_delay 941.176 -ignore_clock_latency -to $counter_sync ;# Gray counts, one core period
+set_false_path -hold -to $counter_sync ;# unrelated clocks, no hold
 
 # RING ACCESS
 # Request and acknowledge toggles cross between ring_clk and core_clk through two-flop synchronizers.
 set toggle_sync [get_pins {*u_req_sync.meta*/D *u_ack_sync.meta*/D}]
-set_max_delay 941.176 -ignore_clock_latency -to $toggle_sync
-set_false_path -hold -to $toggle_sync
+set_max_delay 941.176 -ignore_clock_latency -to $toggle_sync ;# toggles into two-flop synchronizers
+set_false_path -hold -to $toggle_sync ;# unrelated clocks, no hold
 
 # The core ready level tells the ring node to answer at once while the core is in reset or clearing.
 set core_ready [get_cells *.core_ready*]
-set_max_delay 941.176 -ignore_clock_latency -from $core_ready -to $ready_sync
-set_false_path -hold -from $core_ready -to $ready_sync
+set_max_delay 941.176 -ignore_clock_latency -from $core_ready -to $ready_sync ;# level into a synchronizer
+set_false_path -hold -from $core_ready -to $ready_sync ;# unrelated clocks, no hold
 
 # Each side holds its request or response until the other has seen the toggle, two
 # cycles of the receiving clock later, so one core period bounds the held data.
 set request_data [get_cells {*.req_command* *.req_address* *.req_wdata*}]
-set_max_delay 941.176 -ignore_clock_latency -from $request_data -to [get_clocks core_clk]
-set_false_path -hold -from $request_data -to [get_clocks core_clk]
+set_max_delay 941.176 -ignore_clock_latency -from $request_data -to [get_clocks core_clk] ;# request held past the toggle
+set_false_path -hold -from $request_data -to [get_clocks core_clk] ;# unrelated clocks, no hold
 
 # The response held in the core is read by the ring node in the same way.
 set response_data [get_cells {*.ack_status* *.ack_rdata*}]
-set_max_delay 941.176 -ignore_clock_latency -from $response_data -to [get_clocks ring_clk]
-set_false_path -hold -from $response_data -to [get_clocks ring_clk]
+set_max_delay 941.176 -ignore_clock_latency -from $response_data -to [get_clocks ring_clk] ;# response held past the toggle
+set_false_path -hold -from $response_data -to [get_clocks ring_clk] ;# unrelated clocks, no hold

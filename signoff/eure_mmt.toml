@@ -1,10 +1,14 @@
 include = "signoff/eure_mmt.limits.toml"
 design = "design.json"
 
+# A trial layout in another build folder is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/eure_mmt.v"
-def = "build/route/eure_mmt.def"
-gds = "build/route/eure_mmt.gds"
+synth = "$build/synth/eure_mmt.v"
+def = "$build/route/eure_mmt.def"
+gds = "$build/route/eure_mmt.gds"
 
 # MODES
 [[mode]]
