@@ -23,3 +23,5 @@ cts-03,2026-12-20,3e5bb1e+working,clock tree,10.5,0.0,5.4,,,,,,make cts on place
 grt-01,2026-12-20,9527e7a,global route,7.5,0.0,,35,,,,64.5,stock global route step on cts-03's database (46 s with 8 threads); first routes overflowed 17202 tracks and the router's passes brought it to 48; after setup and hold repair (972 hold buffers) 35 gcell edges exceed the adjusted capacity by 35 tracks and all have free tracks; tightest area 103% at (43.3 83.2) um; setup WNS +7.5 ps at global-route estimates
 reports-01,2026-12-20,6c8650f,routed reports,24.2,0.0,7.7,,,111379,22399,64.4,make routed-reports on the first final routed database with extraction by the kit's rules; lanes 46.3 to 46.8 insertion and 8.4 to 11.4 spread at SS and core_clk skew 36.7 and insertion 278.9 at SS pass; SLVT 5.8%; IR drop with 50 um bumps 7.80% on VDD and 6.37% on VSS against 2% (6.22% on VDD fed at every top strap)
 handoff-01,2026-12-20,5e06ad7,hand-off views,,,,,,,,,make handoff on the final database of 74702f5 (4 threads 1 min 24 s); 11 views pass the check; cand_* clock-to-output late 430.0 ps at SS 240.3 at FF 308.1 at TT; core_clk insertion 269.7 ps at SS; a truncated Liberty and SPEF and an SS model in place of the FF one fail it
+route-01,2026-12-20,74702f5,GDS,,,,35,0,,22399,64,make route and make finish on the clock tree database of 74702f5 (2 min 19 s on 8 threads); 35 gcell edges over the adjusted capacity after global route and all with free tracks; detailed route clean after 10 passes; 773263 um of wire on M2 to M7; no antenna violation
+signoff-01,2026-12-20,74702f5,full sign-off,33.1,0.0,-61.8,,0,105889,22240,64.4,signoff run -j 4 in 43 min 36 s; FAIL: shift-mode hold (scan inputs -61.8 ps at SS and ring outputs -33.9 ps at FF); unbuffered scan inputs; 9 exceptions without a reason; IR drop 3.13% VDD and 2.55% VSS at the south memories; rx_clk1 port skew 144 ps (limit 125); functional setup +33.1 at SS and hold +7.0 at FF
