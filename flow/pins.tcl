@@ -123,6 +123,7 @@ set site_w [[$row getSite] getWidth]
 set row_h [[$row getSite] getHeight]
 set row_y [lindex [$row getOrigin] 1]
 set fence_sites 60
+set counter_width 20.0
 set capture {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -162,4 +163,31 @@ for {set lane 0} {$lane < 4} {incr lane} {
   utl::info FLW 907 [format "Lane %d: 42 capture flops fenced in x %.2f to %.2f, y %.2f to %.2f um." $lane \
     [expr {$fence_lx / double($dbu)}] [expr {$fence_ux / double($dbu)}] \
     [expr {$fence_ly / double($dbu)}] [expr {$fence_uy / double($dbu)}]]
+
+  # The lane's error and overflow counters share its clock. Left free, they went
+  # beside the status synchronizers at the east edge, where the lane tree reached
+  # them 140 ps after the capture flops and the port skew of rx_clk1 missed its
+  # 125 ps limit in the first routed sign-off run. They are kept just east of the
+  # capture fence, level with the lane.
+  set counters {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "g_lane\\\[$lane\\\].u_rx.*" $name] && $inst ni $flops
+        && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend counters $inst
+    }
+  }
+  if {![llength $counters]} {
+    utl::error FLW 908 "Lane $lane has no counter flops."
+  }
+  set counter_ux [expr {$fence_ux + round($counter_width * $dbu)}]
+  set region [odb::dbRegion_create $block lane${lane}_counters]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $fence_ux $fence_ly $counter_ux $fence_uy
+  set group [odb::dbGroup_create $region lane${lane}_counters]
+  foreach inst $counters {
+    $group addInst $inst
+  }
+  utl::info FLW 909 [format "Lane %d: %d counter flops kept in x %.2f to %.2f um." $lane [llength $counters] \
+    [expr {$fence_ux / double($dbu)}] [expr {$counter_ux / double($dbu)}]]
 }
