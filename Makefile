@@ -235,6 +235,7 @@ reset-x-netlist:
 	@$(PYTHON) tests/reset_x.py check --log $(RESET_X_DIR)/netlist/sim.log
 
 include flow/reports.mk
+include flow/proof.mk
 
 # CLOCK TREE
 # The tree starts from the placed database as it stands; make place rebuilds that.
