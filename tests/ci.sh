@@ -40,6 +40,7 @@ step signoff_function signoff run signoff/eure_mmt.toml --only lock,design,bench
 
 # FLOW THROUGH PLACEMENT
 step flow_place make ci-place
+step shift_proof make shift-proof
 step equivalence make eqcheck
 step signoff_early make ci-early
 step floorplan_check make ci-check-floorplan

@@ -88,14 +88,17 @@ The test command, which CI runs:
 It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,mutants`,
 the four-state reset check, the flow through detailed placement with its checks (a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro, an
-unconnected supply), the equivalence of the placed netlist with the RTL, `signoff run
+unconnected supply), the proof of the shift-mode hold exceptions on the placed layout,
+the equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed layout, the floorplan and scan check and the scan shift
 simulation, and closes with a count of passed and failed steps.
 
 Other targets: `make synth`, `make floorplan`, `make place` (with its reports and
 picture in `build/place/`), `make cts`, `make route`, `make finish` (routed DEF, netlist,
 GDS and picture in `build/route/`), `make check-floorplan`, `make scan-sim`,
-`make reset-x`, `make picture`, `make routed-reports`, which times the lanes and
+`make reset-x`, `make shift-proof`, which holds every pin under a shift-mode false or
+multicycle path to the D pin of a scan flop with SE at 1 (`PROOF_LAYOUT`),
+`make picture`, `make routed-reports`, which times the lanes and
 core_clk on the routed database (`REPORT_ODB`) and reports utilization, SLVT share,
 wire length by layer and the IR drop with feeds at a 50 um bump pitch, `make handoff`,
 which writes and checks the views for the top in `build/handoff/` (see *Eure-MMT
