@@ -53,3 +53,5 @@ set_false_path -hold -to $sync_inputs
 set_false_path -hold -from [get_cells *u_fifo.slot*] -to [get_pins *.fifo_hit*/D]
 set_false_path -hold -from [get_cells {*.req_command* *.req_address* *.req_wdata*}] -to [get_pins *u_csr.*/D]
 set_false_path -hold -from [get_cells {*.ack_status* *.ack_rdata*}] -to [get_pins *u_ring.*/D]
+# make shift-proof checks on the layout that every pin these four exceptions cover is the
+# D pin of a scan flop whose SE the case analysis holds at 1.

@@ -635,6 +635,25 @@ anywhere on the die. With a minimum delay of 0, the top must not change
 ``scan_in`` before our mean clock arrival, which a lockup latch or a
 falling-edge launch on its side provides.
 
+Shift hold exceptions. The trees of the six clock ports are not balanced
+against each other, so the shift constraints take the hold check off four
+groups of data pins behind the crossings:
+
+* the first stages of every synchronizer (``*_sync.meta*``),
+* the FIFO output words (``fifo_hit``), from the FIFO slots,
+* every flop of ``csr_core``, from the held ring request,
+* every flop of ``ring_node``, from the held response.
+
+This holds only because ``scan_en`` is 1 in shift, so each of these flops
+loads its scan input and its D pin captures nothing. Their scan inputs stay
+timed. ``make shift-proof`` checks it on a layout. It reads the layout and
+the shift constraints in the layout tool, resolves every false and multicycle
+path as the timer does, and fails unless each pin that one covers is the D
+pin of a scan flop whose SE the timer holds at 1 under the mode's case
+analysis. A pattern that matches nothing also fails it. CI runs it on the
+placed layout and ``make signoff`` on the routed one. Capture is not timed,
+so these hold paths are not checked with ``scan_en`` at 0 in any mode.
+
 
 Floorplan
 =========
@@ -903,7 +922,8 @@ The twelve runs together stay under 40 seconds. Further scripts cover what
 sign-off does not measure: the per-lane capture report (insertion, spread and
 margin against the pin window at SS and FF), core_clk skew and insertion,
 utilization, SLVT share, the scan shift simulation through all chains, a
-four-state simulation in which no control output is unknown after reset, and
+four-state simulation in which no control output is unknown after reset, the
+proof of the shift hold exceptions (``make shift-proof``), and
 the floorplan and scan check run in CI after global placement
 (``flow/check_floorplan.py``).
 
