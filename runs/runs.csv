@@ -23,3 +23,4 @@ cts-03,2026-12-20,3e5bb1e+working,clock tree,10.5,0.0,5.4,,,,,,make cts on place
 grt-01,2026-12-20,9527e7a,global route,7.5,0.0,,35,,,,64.5,stock global route step on cts-03's database (46 s with 8 threads); first routes overflowed 17202 tracks and the router's passes brought it to 48; after setup and hold repair (972 hold buffers) 35 gcell edges exceed the adjusted capacity by 35 tracks and all have free tracks; tightest area 103% at (43.3 83.2) um; setup WNS +7.5 ps at global-route estimates
 reports-01,2026-12-20,6c8650f,routed reports,24.2,0.0,7.7,,,111379,22399,64.4,make routed-reports on the first final routed database with extraction by the kit's rules; lanes 46.3 to 46.8 insertion and 8.4 to 11.4 spread at SS and core_clk skew 36.7 and insertion 278.9 at SS pass; SLVT 5.8%; IR drop with 50 um bumps 7.80% on VDD and 6.37% on VSS against 2% (6.22% on VDD fed at every top strap)
 handoff-01,2026-12-20,5e06ad7,hand-off views,,,,,,,,,make handoff on the final database of 74702f5 (4 threads 1 min 24 s); 11 views pass the check; cand_* clock-to-output late 430.0 ps at SS 240.3 at FF 308.1 at TT; core_clk insertion 269.7 ps at SS; a truncated Liberty and SPEF and an SS model in place of the FF one fail it
+shift-proof-01,2026-12-20,5b5f707,shift exception proof,,,,,,,,,make shift-proof on the CI placement and on the routed layout of the cf2469b sources: shift.sdc lines 50 53 54 and 55 proved with 139 152 911 and 357 D pins of SDFH cells with SE at 1 (2 s placed and 5 s routed); a copy widened to the reset synchronizers failed with 11 faults and a netlist with one SE tied low with 2
