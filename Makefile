@@ -235,6 +235,7 @@ reset-x-netlist:
 	@$(PYTHON) tests/reset_x.py check --log $(RESET_X_DIR)/netlist/sim.log
 
 include flow/reports.mk
+include flow/proof.mk
 
 # CLOCK TREE
 # The tree starts from the placed database as it stands; make place rebuilds that.
@@ -323,6 +324,8 @@ signoff: finish
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(ROUTE_DIR)/$(DESIGN).def SCAN_CHAINS=$(ROUTED_CHAINS) \
 	  || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-x-netlist || failed="$$failed reset-x-netlist"; \
+	$(MAKE) --no-print-directory shift-proof PROOF_LAYOUT=$(ROUTE_DIR)/$(DESIGN).def PROOF_DIR=$(BUILD)/shift_proof_routed \
+	  || failed="$$failed shift-proof"; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

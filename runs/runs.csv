@@ -25,3 +25,4 @@ reports-01,2026-12-20,6c8650f,routed reports,24.2,0.0,7.7,,,111379,22399,64.4,ma
 handoff-01,2026-12-20,5e06ad7,hand-off views,,,,,,,,,make handoff on the final database of 74702f5 (4 threads 1 min 24 s); 11 views pass the check; cand_* clock-to-output late 430.0 ps at SS 240.3 at FF 308.1 at TT; core_clk insertion 269.7 ps at SS; a truncated Liberty and SPEF and an SS model in place of the FF one fail it
 route-01,2026-12-20,74702f5,GDS,,,,35,0,,22399,64,make route and make finish on the clock tree database of 74702f5 (2 min 19 s on 8 threads); 35 gcell edges over the adjusted capacity after global route and all with free tracks; detailed route clean after 10 passes; 773263 um of wire on M2 to M7; no antenna violation
 signoff-01,2026-12-20,74702f5,full sign-off,33.1,0.0,-61.8,,0,105889,22240,64.4,signoff run -j 4 in 43 min 36 s; FAIL: shift-mode hold (scan inputs -61.8 ps at SS and ring outputs -33.9 ps at FF); unbuffered scan inputs; 9 exceptions without a reason; IR drop 3.13% VDD and 2.55% VSS at the south memories; rx_clk1 port skew 144 ps (limit 125); functional setup +33.1 at SS and hold +7.0 at FF
+shift-proof-01,2026-12-20,5b5f707,shift exception proof,,,,,,,,,make shift-proof on the CI placement and on the routed layout of the cf2469b sources: shift.sdc lines 50 53 54 and 55 proved with 139 152 911 and 357 D pins of SDFH cells with SE at 1 (2 s placed and 5 s routed); a copy widened to the reset synchronizers failed with 11 faults and a netlist with one SE tied low with 2
