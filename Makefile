@@ -326,6 +326,7 @@ signoff: finish
 	$(MAKE) --no-print-directory reset-x-netlist || failed="$$failed reset-x-netlist"; \
 	$(MAKE) --no-print-directory shift-proof PROOF_LAYOUT=$(ROUTE_DIR)/$(DESIGN).def PROOF_DIR=$(BUILD)/shift_proof_routed \
 	  || failed="$$failed shift-proof"; \
+	$(MAKE) --no-print-directory routed-reports || failed="$$failed routed-reports"; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
