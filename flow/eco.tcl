@@ -1,23 +1,36 @@
-# SHIFT MODE HOLD
-# The flow repairs the functional mode alone. In shift mode every port is timed against
-# the mean arrival of scan_clk, which the deep core_clk tree sets, so outputs launched
-# from the short ring_clk tree can miss hold there. Those ends are repaired here on the
-# routed database with its extracted wiring, and only the changed nets are routed again.
-set ::clock_tree_built 1
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-
+# ROUTED PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
 }
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+
+# SLEW AND CAPACITANCE
+# Both modes hold scan_en by case analysis, so layout leaves its buffer tree out of
+# slew repair while sign-off still judges it: in signoff-02 an INVx1 of that tree
+# drove eight INVx4 with a 364 ps transition at SS. The case analysis is lifted for
+# this repair alone.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# SHIFT MODE HOLD
+# The flow repairs the functional mode alone. In shift mode every port is timed against
+# the mean arrival of scan_clk, which the deep core_clk tree sets, so outputs launched
+# from the short ring_clk tree can miss hold there. Those ends are repaired here on the
+# routed database, and only the changed nets are routed again.
+set ::clock_tree_built 1
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 20 -format end
-
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
+
+# ROUTING
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -32,6 +45,3 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -min -digits 1
 write_db $::env(RESULTS_DIR)/5_2_eco.odb
 
-# The filler step goes on in the functional mode, with the constraints that it read.
-read_sdc -mode func $::env(RESULTS_DIR)/5_1_grt.sdc
-set_propagated_clock [all_clocks]

@@ -29,7 +29,12 @@ name = "fakeram_256x64"
 model = ["rtl/macro_models/fakeram_256x64.sv"]
 
 # SCAN PORT BUDGETS
-# The scan outputs carry no data in the functional mode, and take 40% of their chain's clock.
+# The scan ports carry no data in the functional mode, and take 40% of their chain's clock.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0, 40]
+
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
