@@ -180,12 +180,6 @@ ci-check-floorplan: ci-place
 test:
 	bash tests/ci.sh
 
-# PICTURE
-# The committed placement picture, reduced from the one that the place stage draws.
-.PHONY: picture
-picture: $(PLACE_DIR)/$(DESIGN).def
-	convert $(PLACE_DIR)/$(DESIGN).png -resize 800x -colors 64 doc/placement.png
-
 include tools/sim.mk
 .PHONY: scan-sim reset-x reset-x-netlist
 
@@ -329,5 +323,13 @@ signoff: finish
 	$(MAKE) --no-print-directory routed-reports || failed="$$failed routed-reports"; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# PICTURE
+# The committed placement and layout pictures, reduced from the ones that the place
+# and finish stages draw.
+.PHONY: picture
+picture: $(PLACE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).gds
+	convert $(PLACE_DIR)/$(DESIGN).png -resize 800x -colors 64 doc/placement.png
+	convert $(ROUTE_DIR)/$(DESIGN).png -resize 800x -colors 64 doc/layout.png
 
 include flow/handoff.mk
