@@ -232,27 +232,33 @@ module eure_mmt
   end
 
   // MAPPERS
-  logic [PLANES-1:0]   map_valid;
-  mapped_t [PLANES-1:0] map_out;
-  logic [PLANES-1:0]   map_accept;
+  logic [PLANES-1:0]      map_valid;
+  mapped_t [PLANES-1:0]   map_out;
+  logic [PLANES-1:0]      map_accept;
+  logic [PLANES-1:0]      front_waiting;
+  logic [PLANES-1:0][3:0] front_sstamp;
+  logic [15:0]            admit_waits;
+  logic [BANKS-1:0]       stalled;
 
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_mapper
     hit_mapper #(
       .PLANE (plane)
     ) u_mapper (
-      .clk        (core_clk),
-      .rst_n      (core_rst_n),
-      .core_ready (core_ready),
-      .ref6       (ref6),
-      .ref6_prev  (ref6_prev),
-      .age_ref    (age_ref[3:0]),
-      .fifo_valid (fifo_valid[plane]),
-      .fifo_hit   (fifo_hit[plane]),
-      .fifo_pop   (fifo_pop[plane]),
-      .map_valid  (map_valid[plane]),
-      .map_out    (map_out[plane]),
-      .map_accept (map_accept[plane]),
-      .stamp_drop (stamp_drop[plane])
+      .clk           (core_clk),
+      .rst_n         (core_rst_n),
+      .core_ready    (core_ready),
+      .ref6          (ref6),
+      .ref6_prev     (ref6_prev),
+      .age_ref       (age_ref[3:0]),
+      .fifo_valid    (fifo_valid[plane]),
+      .fifo_hit      (fifo_hit[plane]),
+      .fifo_pop      (fifo_pop[plane]),
+      .map_valid     (map_valid[plane]),
+      .map_out       (map_out[plane]),
+      .map_accept    (map_accept[plane]),
+      .front_waiting (front_waiting[plane]),
+      .front_sstamp  (front_sstamp[plane]),
+      .stamp_drop    (stamp_drop[plane])
     );
   end
 
@@ -265,17 +271,21 @@ module eure_mmt
   road_xbar #(
     .DEPTH (BANK_QUEUE_DEPTH)
   ) u_xbar (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .cycle_now    (cycle_now),
-    .map_valid    (map_valid),
-    .map_out      (map_out),
-    .map_accept   (map_accept),
-    .hit_accepted (hit_accepted),
-    .queue_entry  (queue_entry),
-    .queue_valid  (queue_valid),
-    .queue_older  (queue_older),
-    .queue_remove (queue_remove)
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .cycle_now     (cycle_now),
+    .map_valid     (map_valid),
+    .map_out       (map_out),
+    .map_accept    (map_accept),
+    .hit_accepted  (hit_accepted),
+    .front_waiting (front_waiting),
+    .front_sstamp  (front_sstamp),
+    .stalled       (stalled),
+    .admit_waits   (admit_waits),
+    .queue_entry   (queue_entry),
+    .queue_valid   (queue_valid),
+    .queue_older   (queue_older),
+    .queue_remove  (queue_remove)
   );
 
   // ROAD BANKS
@@ -284,11 +294,11 @@ module eure_mmt
   cand_t [BANKS-1:0] held;
   cycle_t [BANKS-1:0] held_settle;
   logic [BANKS-1:0]  held_settled;
+  logic [BANKS-1:0]  held_waits;
   logic [BANKS-1:0]  clear_own;
   logic [BANKS-1:0]  clear_lower;
   logic [BANKS-1:0]  clear_upper;
   key_t [BANKS-1:0]  watermark;
-  logic [BANKS-1:0]  stalled;
   logic [BANKS-1:0]  arb_drop;
   logic [BANKS-1:0]  arb_release;
   logic [BANKS-1:0]  take;
@@ -314,6 +324,8 @@ module eure_mmt
       .held            (held[bank]),
       .held_settle     (held_settle[bank]),
       .held_settled    (held_settled[bank]),
+      .admit_waits     (admit_waits),
+      .held_waits      (held_waits[bank]),
       .lower_row       (held[(bank + BANKS - 1) % BANKS].road[9:4]),
       .upper_row       (held[(bank + 1) % BANKS].road[9:4]),
       .clear_own       (clear_own[bank]),
@@ -344,6 +356,7 @@ module eure_mmt
     .wm            (watermark),
     .stalled       (stalled),
     .settled       (held_settled),
+    .waits         (held_waits),
     .clear_own     (clear_own),
     .clear_lower   (clear_lower),
     .clear_upper   (clear_upper),

@@ -16,6 +16,8 @@ module hit_mapper
   output logic       map_valid,
   output mapped_t    map_out,
   input  logic       map_accept,
+  output logic       front_waiting,  // the plane's oldest hit has been held up at admission
+  output logic [3:0] front_sstamp,   // its stored stamp, a bound for every hit behind it
   output logic       stamp_drop
 );
 
@@ -89,6 +91,26 @@ module hit_mapper
       stamp_drop <= fifo_pop && !stamp_now && !stamp_prev;
     end
   end
+
+  // ADMISSION BACKLOG
+  // A refused hit and every hit behind it lose their place against the lanes' timing. The
+  // plane therefore reports its oldest hit from the first refusal until nothing is left
+  // behind the head. Hits leave the lanes in crossing order, so the oldest hit's stored
+  // stamp bounds all the others. A hit still in the FIFO output register is taken at its
+  // own stamp, or one crossing back when the stamp is stale, which bounds what follows it.
+  logic backlog;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlog <= 1'b0;
+    end
+    else begin
+      backlog <= (map_valid && !map_accept) || (backlog && (spare_valid || fifo_valid));
+    end
+  end
+
+  assign front_waiting = backlog && (map_valid || fifo_valid);
+  assign front_sstamp = map_valid ? out.sstamp : fresh.sstamp;
 
   // ROAD PAIR
   assign map_out.two = out.strip[12:3] != '0;

@@ -10,10 +10,11 @@ module road_arbiter
   // verilator lint_off UNUSEDSIGNAL
   input  cand_t [BANKS-1:0]      held,           // stamp, mask and offsets are not compared
   // verilator lint_on UNUSEDSIGNAL
-  input  cycle_t [BANKS-1:0]     settle,         // accept cycle plus the straggler wait
+  input  cycle_t [BANKS-1:0]     settle,         // last accept cycle the candidate must meet
   input  key_t [BANKS-1:0]       wm,
   input  logic [BANKS-1:0]       stalled,
   input  logic [BANKS-1:0]       settled,        // straggler wait over, one cycle old
+  input  logic [BANKS-1:0]       waits,          // its crossing was held up at admission last cycle
   input  logic [BANKS-1:0]       clear_own,      // no untested entry in the bank's held road
   input  logic [BANKS-1:0]       clear_lower,    // none in the road above bank b-1's candidate
   input  logic [BANKS-1:0]       clear_upper,    // none in the road below bank b+1's candidate
@@ -111,7 +112,7 @@ module road_arbiter
     assign own_done = stalled[b] || passed(wm[b].cycle, settle[b]) || own_clear;
 
     assign arb_drop[b] = drop_lower[b] || drop_upper[LOWER];
-    assign arb_release[b] = open[b] && lower_done && upper_done && own_done && !arb_drop[b];
+    assign arb_release[b] = open[b] && lower_done && upper_done && own_done && !waits[b] && !arb_drop[b];
   end
 
   // CHECKS

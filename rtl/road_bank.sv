@@ -20,8 +20,10 @@ module road_bank
   output logic                         held_valid,
   output logic                         held_released,
   output cand_t                        held,
-  output cycle_t                       held_settle,    // accept cycle plus the straggler wait
+  output cycle_t                       held_settle,    // last cycle whose entries it must meet
   output logic                         held_settled,   // straggler wait over, one cycle old
+  input  logic [15:0]                  admit_waits,    // stored stamps held up, one cycle old
+  output logic                         held_waits,     // its crossing is among them
   input  logic [5:0]                   lower_row,      // row of the candidate held in bank b-1
   input  logic [5:0]                   upper_row,      // row of the candidate held in bank b+1
   output logic                         clear_own,      // no untested entry in the held road
@@ -520,13 +522,11 @@ module road_bank
       held_valid <= 1'b0;
       held_released <= 1'b0;
       held <= '0;
-      held_settle <= '0;
     end
     else if (held_load) begin
       held_valid <= 1'b1;
       held_released <= 1'b0;
       held <= incoming;
-      held_settle <= stall ? waiting_settle : test_settle;
     end
     else if (to_held) begin
       held_released <= arb_release;
@@ -557,6 +557,41 @@ module road_bank
   end
 
   assign stalled = stall;
+
+  // ADMISSION HOLD
+  // A plane held up at admission can still bring a straggler of the candidate's crossing, or
+  // of the three before it, long after the straggler wait. The crossbar reports such planes a
+  // cycle late, and the candidate is not released while one was reported. Its settle cycle
+  // then moves up to the reported cycle, so the watermarks and row flags must cover every
+  // entry accepted until then. A candidate starts one cycle before it is held, since a
+  // straggler may have been accepted while it was still in the pipeline.
+  function automatic logic crossing_waits(logic [15:0] stamps, logic [3:0] sstamp);
+    logic found;
+    found = 1'b0;
+    for (int back = 0; back < 4; back++) begin
+      found = found || stamps[sstamp - 4'(back)];
+    end
+    return found;
+  endfunction
+
+  cycle_t incoming_settle;
+  cycle_t load_gap;                // top bit clear once cycle_now is past the straggler wait
+
+  assign held_waits = held_valid && !held_released && crossing_waits(admit_waits, held.sstamp);
+  assign incoming_settle = stall ? waiting_settle : test_settle;
+  assign load_gap = cycle_now + ~incoming_settle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_settle <= '0;
+    end
+    else if (held_load) begin
+      held_settle <= load_gap[CYCLE_W-1] ? incoming_settle : cycle_now - 1'b1;
+    end
+    else if (held_waits) begin
+      held_settle <= cycle_now - 1'b1;
+    end
+  end
 
   // ROW CLEAR
   // A held candidate can only be changed by entries in its own road and the two roads

@@ -11,6 +11,10 @@ module road_xbar
   input  mapped_t [PLANES-1:0]                     map_out,
   output logic [PLANES-1:0]                        map_accept,
   output logic [PLANES-1:0]                        hit_accepted,
+  input  logic [PLANES-1:0]                        front_waiting,
+  input  logic [PLANES-1:0][3:0]                   front_sstamp,
+  input  logic [BANKS-1:0]                         stalled,
+  output logic [15:0]                              admit_waits,   // stored stamps held up, one cycle old
   output update_t [BANKS-1:0][DEPTH-1:0]           queue_entry,
   output logic [BANKS-1:0][DEPTH-1:0]              queue_valid,
   output logic [BANKS-1:0][DEPTH-1:0][DEPTH-1:0]   queue_older,
@@ -285,6 +289,58 @@ module road_xbar
           owner[b] <= grant_plane;
         end
       end
+    end
+  end
+
+  // ADMISSION WAITS
+  // Stored stamps of the planes' held-up hits, for the banks' release hold, one cycle old. A
+  // plane whose head needs a stalled bank, or a bank reserved for a plane that needs one, is
+  // left out, because it cannot enter until that bank's held candidate has left.
+  logic [PLANES-1:0] needs_stalled;
+  logic [BANKS-1:0]  bank_stuck;
+  logic [PLANES-1:0] waived;
+
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      needs_stalled[p] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        needs_stalled[p] = needs_stalled[p] || (request[b][p] && stalled[b]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_stuck[b] = stalled[b] || (reserved[b] && needs_stalled[owner[b]]);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      waived[p] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        waived[p] = waived[p] || (request[b][p] && bank_stuck[b]);
+      end
+    end
+  end
+
+  logic [15:0] waits_now;
+
+  always_comb begin
+    waits_now = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      if (front_waiting[p] && !waived[p]) begin
+        waits_now[front_sstamp[p]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit_waits <= '0;
+    end
+    else begin
+      admit_waits <= waits_now;
     end
   end
 

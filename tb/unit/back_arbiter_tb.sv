@@ -14,6 +14,7 @@ module back_arbiter_tb;
   cycle_t [BANKS-1:0]   settle;
   logic [BANKS-1:0]     stalled = '0;
   logic [BANKS-1:0]     settled = '0;
+  logic [BANKS-1:0]     waits = '0;
   logic [BANKS-1:0]     clear_own = '0;
   logic [BANKS-1:0]     clear_lower = '0;
   logic [BANKS-1:0]     clear_upper = '0;
@@ -32,6 +33,7 @@ module back_arbiter_tb;
     .wm            (wm),
     .stalled       (stalled),
     .settled       (settled),
+    .waits         (waits),
     .clear_own     (clear_own),
     .clear_lower   (clear_lower),
     .clear_upper   (clear_upper),
@@ -59,6 +61,7 @@ module back_arbiter_tb;
     held = '0;
     stalled = '0;
     settled = '0;
+    waits = '0;
     clear_own = '0;
     clear_lower = '0;
     clear_upper = '0;
@@ -294,6 +297,31 @@ module back_arbiter_tb;
     expect_banks("wrap, bank 15 not yet clear", '0, '0);
     clear_upper[15] = 1'b1;
     expect_banks("wrap, bank 15 clear", '0, bit_of(0));
+
+    // ADMISSION HOLD
+    // A plane of the candidate's crossing waits at admission. Neither the watermarks nor the
+    // row flags may release it then, and a stalled own bank waives nothing of the hold.
+    clear_banks(200);
+    hold(7, 6, 5, 100);
+    waits[7] = 1'b1;
+    expect_banks("crossing held up at admission, watermarks far ahead", '0, '0);
+    wm = '{default: mark(100)};
+    settled[7] = 1'b1;
+    clear_upper[6] = 1'b1;
+    clear_own[7] = 1'b1;
+    clear_lower[8] = 1'b1;
+    expect_banks("crossing held up at admission, roads clear", '0, '0);
+    stalled[7] = 1'b1;
+    expect_banks("crossing held up at admission, own bank stalled", '0, '0);
+    waits[7] = 1'b0;
+    expect_banks("hold over, roads clear", '0, bit_of(7));
+    clear_banks(200);
+    hold(7, 6, 5, 100);
+    hold(8, 7, 5, 100);
+    waits[7] = 1'b1;
+    expect_banks("held-up candidate still loses its compare", bit_of(7), bit_of(8));
+    waits[8] = 1'b1;
+    expect_banks("hold on the neighbour alone", bit_of(7), '0);
 
     // MODULAR CYCLES
     clear_banks(2);

@@ -37,6 +37,7 @@ module back_flow_tb;
     .wm            (wm),
     .stalled       (stalled),
     .settled       ('0),
+    .waits         ('0),
     .clear_own     ('0),
     .clear_lower   ('0),
     .clear_upper   ('0),

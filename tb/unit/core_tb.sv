@@ -107,6 +107,13 @@ module core_tb;
   logic [BANKS-1:0][3:0]                 updates_written;
   logic [BANKS-1:0][3:0]                 aged_drops;
   logic [BANKS-1:0]                      clear_done;
+  logic [PLANES-1:0]                     front_waiting;
+  logic [PLANES-1:0][3:0]                front_sstamp;
+  logic [15:0]                           admit_waits;
+  logic [15:0]                           forced_waits = '0;   // added to what the banks see
+  logic [BANKS-1:0]                      forced_stall = '0;   // added to what the crossbar sees
+  logic [BANKS-1:0]                      held_waits;
+  cycle_t [BANKS-1:0]                    held_settle;
 
   for (genvar p = 0; p < PLANES; p++) begin : g_plane
     hit_mapper #(
@@ -123,8 +130,10 @@ module core_tb;
       .fifo_pop   (fifo_pop[p]),
       .map_valid  (map_valid[p]),
       .map_out    (map_out[p]),
-      .map_accept (map_accept[p]),
-      .stamp_drop (stamp_drop[p])
+      .map_accept    (map_accept[p]),
+      .front_waiting (front_waiting[p]),
+      .front_sstamp  (front_sstamp[p]),
+      .stamp_drop    (stamp_drop[p])
     );
   end
 
@@ -138,6 +147,10 @@ module core_tb;
     .map_out      (map_out),
     .map_accept   (map_accept),
     .hit_accepted (hit_accepted),
+    .front_waiting (front_waiting),
+    .front_sstamp (front_sstamp),
+    .stalled      (stalled | forced_stall),
+    .admit_waits  (admit_waits),
     .queue_entry  (queue_entry),
     .queue_valid  (queue_valid),
     .queue_older  (queue_older),
@@ -146,14 +159,15 @@ module core_tb;
 
   // COLLECTOR MODEL
   // Release the cycle after a candidate is held, take the cycle after release, unless
-  // the case holds a bank's candidates back.
+  // the case holds a bank's candidates back or asks to respect the admission hold.
   bit [BANKS-1:0] take_enable = '1;
+  bit             hold_gate = 1'b0;
   int             take_percent = 100;    // chance of a take in a cycle, to back the banks up
   cand_t          taken [BANKS][$];
 
   always @(negedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      arb_release[b] = held_valid[b] && !held_released[b];
+      arb_release[b] = held_valid[b] && !held_released[b] && !(hold_gate && held_waits[b]);
       take[b] = held_valid[b] && held_released[b] && take_enable[b] && ($urandom_range(0, 99) < take_percent);
     end
   end
@@ -311,8 +325,10 @@ module core_tb;
       .held_valid      (held_valid[b]),
       .held_released   (held_released[b]),
       .held            (held[b]),
-      .held_settle     (),
+      .held_settle     (held_settle[b]),
       .held_settled    (),
+      .admit_waits     (admit_waits | forced_waits),
+      .held_waits      (held_waits[b]),
       .lower_row       (held[(b + BANKS - 1) % BANKS].road[9:4]),
       .upper_row       (held[(b + 1) % BANKS].road[9:4]),
       .clear_own       (),
@@ -1083,6 +1099,113 @@ module core_tb;
     if (accepted_total != hits_sent - stamp_drop_total) fail("random: hits lost");
   endtask
 
+  task automatic flood_banks_4_5();
+    int planes [5] = '{0, 2, 3, 4, 5};
+    for (int n = 0; n < 12; n++) begin
+      foreach (planes[k]) send(planes[k], strip_of(((5 * n + k + 1) % 64) * 16 + 5, 1), ref6);
+    end
+  endtask
+
+  // A plane held up at admission reports the stored stamp of its oldest hit a cycle later,
+  // which stands for the hits behind it too, unless its head needs a stalled bank. A held
+  // candidate of that crossing, or of the three before it, then waits, and its settle cycle
+  // follows the reports.
+  task automatic case_hold();
+    int road = 12 * 16 + 3;
+    int behind = 9 * 16 + 9;
+    int reported = 0;
+    int behind_reported = 0;
+    int waived_reported = 0;
+    int held_cycles = 0;
+    bit refused;
+    bit behind_head;
+    logic [3:0] now;
+    cycle_t last_held;
+    start(9);
+    window_m1 = 2'd0;
+    wait_clear();
+    now = age_ref[3:0];
+
+    // planes 0 and 2 to 5 fill banks 4 and 5, plane 1 waits there with a hit for banks 8 and 9
+    // behind
+    flood_banks_4_5();
+    repeat (6) @(negedge clk);
+    send(1, strip_of(7 * 16 + 5, 2), ref6);
+    send(1, strip_of(behind, 2), ref6);
+    refused = 1'b0;
+    behind_head = 1'b0;
+    for (int n = 0; n < 200 && (fifo_q[1].size() > 0 || map_valid[1] || refused || behind_head); n++) begin
+      @(negedge clk);
+      if (refused) begin
+        reported++;
+        if (!admit_waits[now]) fail("hold: plane 1 refused, its crossing not reported");
+      end
+      if (behind_head) begin
+        behind_reported++;
+        if (!admit_waits[now]) fail("hold: hit behind the refused head not reported");
+      end
+      if ((admit_waits & ~(16'(1) << now)) != '0) fail($sformatf("hold: stamps %h reported", admit_waits));
+      refused = map_valid[1] && wait_count[1] > 0;
+      behind_head = map_valid[1] && map_out[1].road_hi == 10'(behind);
+    end
+    if (reported < 2 || behind_reported == 0) fail("hold: plane 1 never waited behind the others");
+    drain(400);
+    if (admit_waits != '0) fail("hold: stamps reported after the drain");
+
+    // the same with banks 4 and 5 seen as stalled: only the hit for banks 8 and 9 counts
+    forced_stall = BANKS'(16'h0030);
+    flood_banks_4_5();
+    repeat (6) @(negedge clk);
+    send(1, strip_of(7 * 16 + 5, 2), ref6);
+    send(1, strip_of(behind, 2), ref6);
+    behind_head = 1'b0;
+    for (int n = 0; n < 200 && (fifo_q[1].size() > 0 || map_valid[1] || behind_head); n++) begin
+      @(negedge clk);
+      if (admit_waits != '0) begin
+        if (behind_head) waived_reported++;
+        else fail("hold: head for a stalled bank reported");
+      end
+      behind_head = map_valid[1] && map_out[1].road_hi == 10'(behind);
+    end
+    if (waived_reported == 0) fail("hold: hit for banks 8 and 9 not reported beside stalled banks");
+    forced_stall = '0;
+    drain(400);
+
+    // a full track in road 195 (banks 3 and 2) while its crossing, three back, is held up
+    hold_gate = 1'b1;
+    clear_logs();
+    forced_waits = 16'(1) << 4'(now - 4'd3);
+    for (int p = 0; p < PLANES; p++) send(p, strip_of(road, p), ref6);
+    while (!held_valid[3]) @(negedge clk);
+    if (!held_waits[3] || held_settle[3] != cycle_now - 2'd2) fail($sformatf("hold: first held cycle, waits %b settle %0d at %0d", held_waits[3], held_settle[3], cycle_now));
+    repeat (6) begin
+      @(negedge clk);
+      held_cycles++;
+      if (!held_waits[3] || held_released[3] || taken[3].size() != 0) fail("hold: candidate left while its crossing was held up");
+      if (held_settle[3] != cycle_now - 2'd2) fail($sformatf("hold: settle %0d at cycle %0d", held_settle[3], cycle_now));
+    end
+    last_held = cycle_now - 2'd2;
+    // a newer crossing held up does not hold the candidate
+    forced_waits = 16'(1) << 4'(now + 4'd1);
+    @(negedge clk);
+    if (held_waits[3]) fail("hold: a newer crossing holds the candidate");
+    drain(200);
+    if (taken[3].size() != 1 || taken[3][0].strength != 4'd8) fail("hold: candidate of road 195 not taken once");
+    if (held_settle[3] != last_held) fail($sformatf("hold: settle %0d after the hold, last held cycle %0d", held_settle[3], last_held));
+
+    // four crossings back is outside the hold; the candidate starts a cycle before its load
+    clear_logs();
+    forced_waits = 16'(1) << 4'(now - 4'd4);
+    for (int p = 0; p < PLANES; p++) send(p, strip_of(road + 16, p), ref6);
+    while (!held_valid[3]) @(negedge clk);
+    if (held_waits[3] || held_settle[3] != cycle_now - 2'd2) fail($sformatf("hold: free candidate waits %b settle %0d at %0d", held_waits[3], held_settle[3], cycle_now));
+    drain(200);
+    if (taken[3].size() != 1) fail("hold: candidate of road 211 not taken");
+    forced_waits = '0;
+    hold_gate = 1'b0;
+    $display("hold: plane 1 reported %0d cycles, %0d with the hit behind, %0d beside stalled banks, candidate held %0d cycles", reported, behind_reported, waived_reported, held_cycles);
+  endtask
+
   initial begin
     string name;
     int seed;
@@ -1098,6 +1221,7 @@ module core_tb;
       "window": case_window();
       "age5": case_age5();
       "stall": case_stall();
+      "hold": case_hold();
       "mapper": case_mapper();
       "latency": case_latency();
       "random": case_random(seed, 6000);

@@ -33,7 +33,7 @@ VLT
 
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(coalesce forward scrub aged admission window age5 stall mapper latency random)
+  cases=(coalesce forward scrub aged admission window age5 stall hold mapper latency random)
 fi
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
