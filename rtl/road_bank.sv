@@ -64,7 +64,6 @@ module road_bank
   // PIPELINE STATE
   logic        stall;           // a candidate waits for the held register
   cand_t       waiting;
-  cycle_t      waiting_settle;
 
   logic [1:0]  slot_valid;      // slot 0 older
   logic        slot_arrived;    // slot 0 was read at the last edge
@@ -90,7 +89,6 @@ module road_bank
   logic        test_group_ok;
   logic [5:0]  test_stamp;
   key_t        test_key;
-  cycle_t      test_settle;
 
   // ISSUE
   logic          head_valid;
@@ -381,7 +379,6 @@ module road_bank
       test_group_ok <= 1'b0;
       test_stamp <= '0;
       test_key <= '0;
-      test_settle <= '0;
     end
     else if (clearing) begin
       test_valid <= 1'b0;
@@ -405,7 +402,6 @@ module road_bank
       test_group_ok <= group_ok;
       test_stamp <= merge_group.stamp;
       test_key <= merge_group.key;
-      test_settle <= merge_group.key.cycle + cycle_t'(STRAGGLE);
     end
     else begin
       write_en_q <= 1'b0;
@@ -544,12 +540,10 @@ module road_bank
     if (!rst_n) begin
       stall <= 1'b0;
       waiting <= '0;
-      waiting_settle <= '0;
     end
     else if (to_wait) begin
       stall <= 1'b1;
       waiting <= fresh;
-      waiting_settle <= test_settle;
     end
     else if (wait_moves) begin
       stall <= 1'b0;
@@ -563,8 +557,9 @@ module road_bank
   // of the three before it, long after the straggler wait. The crossbar reports such planes a
   // cycle late, and the candidate is not released while one was reported. Its settle cycle
   // then moves up to the reported cycle, so the watermarks and row flags must cover every
-  // entry accepted until then. A candidate starts one cycle before it is held, since a
-  // straggler may have been accepted while it was still in the pipeline.
+  // entry accepted until then. A candidate starts at the cycle before it is held, which the
+  // pipeline puts at least the straggler wait after its key, and which also covers a
+  // straggler accepted while the candidate was still in the pipeline.
   function automatic logic crossing_waits(logic [15:0] stamps, logic [3:0] sstamp);
     logic found;
     found = 1'b0;
@@ -574,21 +569,13 @@ module road_bank
     return found;
   endfunction
 
-  cycle_t incoming_settle;
-  cycle_t load_gap;                // top bit clear once cycle_now is past the straggler wait
-
   assign held_waits = held_valid && !held_released && crossing_waits(admit_waits, held.sstamp);
-  assign incoming_settle = stall ? waiting_settle : test_settle;
-  assign load_gap = cycle_now + ~incoming_settle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_settle <= '0;
     end
-    else if (held_load) begin
-      held_settle <= load_gap[CYCLE_W-1] ? incoming_settle : cycle_now - 1'b1;
-    end
-    else if (held_waits) begin
+    else if (held_load || held_waits) begin
       held_settle <= cycle_now - 1'b1;
     end
   end
@@ -750,6 +737,7 @@ module road_bank
       assert (!slot_arrived || slot_valid[0]);
       assert (!(stall && !held_released && (held.road == waiting.road)));
       assert (!read_en_q || (read_second_q ? slot_valid[1] : (slot_valid[0] && !slot_arrived)));
+      assert (!held_load || (cycle_t'(cycle_now - incoming.key.cycle) > cycle_t'(STRAGGLE)));
     end
   end
 
