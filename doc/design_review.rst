@@ -216,9 +216,11 @@ Second review
      - serious
      - Release also waits until the bank and its neighbours have tested
        all entries accepted up to 4 cycles after the candidate's (the
-       straggler wait). The wait is waived towards a stalled bank, where a
-       second candidate can still leave. Still open: a plane held at
-       admission behind a full queue for more than 4 cycles is not covered,
-       and ``admit_neighbours_redraw`` fails on one such candidate (listed
-       miss).
-     - ``+test=admission`` (``admit_late_lane``), ``+test=latency``
+       straggler wait). A plane held up at admission is covered by a hold:
+       while a plane in a backlog reports the candidate's crossing or one of
+       the three before it, the candidate stays and its settle cycle moves
+       up. Both waits are waived towards a stalled bank, where a second
+       candidate can still leave (wrap run drawn with generator seed 8).
+     - ``+test=admission`` (``admit_late_lane``, ``admit_neighbours_redraw``,
+       ``admit_backlog``), ``+test=latency``; unit benches ``core_tb``
+       (``hold``) and ``back_arbiter_tb``

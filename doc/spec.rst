@@ -330,9 +330,9 @@ next. With strobes 26 cycles apart and the scrubber taking one slot in two,
 that is so for any stall shorter than 22 cycles (worst case: a stall that
 starts 10 cycles after a strobe with all 8 visits still owed, 10 + 22 + 16 + 3
 < 52). Nothing in the design bounds the length of a stall. The longest stall
-seen in the testbench runs was 11 cycles (burst run, commit e973da4), and an
-assertion in the scrubber flags a strobe that finds more than 8 visits owed.
-This is a known weakness.
+seen in the testbench runs was 11 cycles (burst run, commits e973da4 and
+d64fb1d), and an assertion in the scrubber flags a strobe that finds more
+than 8 visits owed. This is a known weakness.
 
 Watermark
 ---------
@@ -361,19 +361,26 @@ In each cycle, for each bank b holding an unreleased candidate C with key K:
   difference, in either direction), the weaker of the two is dropped. On
   equal strength the higher road is dropped. Drops count in
   ``CANDIDATES_DROPPED``.
-* C is released when each of the banks b-1, b and b+1 is done with it. A
-  neighbour bank is done when its ``wm`` > K and, unless it is stalled, its
-  ``wm`` cycle is later than K's cycle + 4 (the straggler wait). Bank b
-  itself is done when it is stalled or its ``wm`` cycle is later than K's
-  cycle + 4.
+* C is released when each of the banks b-1, b and b+1 is done with it and
+  the admission hold (see `Admission hold`_) did not apply to C in the
+  cycle before. A neighbour bank is done when its ``wm`` > K and, unless it
+  is stalled, its ``wm`` cycle is later than C's settle cycle. Bank b itself
+  is done when it is stalled or its ``wm`` cycle is later than C's settle
+  cycle.
 * A bank is also done with C, whatever its ``wm``, when it held no untested
   entry and no waiting candidate in the road concerned at the end of a
-  cycle in which ``cycle_now`` was already later than K's cycle + 4, and C
+  cycle in which ``cycle_now`` was already later than C's settle cycle, and C
   was held in that cycle. The road concerned is C.road for bank b, C.road-1
   for bank b-1 and C.road+1 for bank b+1.
 * A candidate that loses a comparison is dropped, not released, even when its
   release condition holds in the same cycle. A released candidate is not
   dropped.
+
+The settle cycle of C is the cycle before C enters the held register. The
+pipeline from acceptance to the held register puts it at K's cycle + 4 (the
+straggler wait) or later, and an assertion in the bank checks this. The
+settle cycle moves up to the cycle before each cycle in which the admission
+hold applies to C.
 
 All pairs are judged on the registers as they stand at the start of the
 cycle, and drops and releases take effect together at the next edge. The
@@ -384,14 +391,16 @@ The key condition makes sure that the candidate from the other road of the
 same hits, which has the same key, has been tested before C leaves. The
 straggler wait lets a lane that arrives up to one lane period late (2.7 core
 cycles) raise a neighbouring or the same road before the weaker candidate
-leaves.
+leaves. Starting the settle cycle at the cycle before C is held also covers
+a late plane accepted while C was still in the pipeline, and the hold below
+covers the planes that are accepted later still.
 
 Only entries of the three roads concerned can change C or make a rival for
 it, so with the road condition C still meets every rival and replacement
 that the watermarks would let it meet, while a busy bank's entries of other
 roads no longer hold it. Each bank registers one flag for its own held
 road and one for each neighbour's, so the arbiter reads them a cycle late,
-and the straggler wait must have passed in the cycle the flags were taken,
+and the settle cycle must have passed in the cycle the flags were taken,
 which covers the entries accepted in that cycle. Without this condition the
 candidates of a burst waited on unrelated entries of busy and stalled
 neighbours, and after the first few had left, the output stood idle for two
@@ -404,19 +413,72 @@ waited for the other's watermark would therefore wait for good. With the
 watermark as a key and the straggler wait waived towards stalled banks, a
 held candidate only ever waits on a stalled neighbour whose held candidate
 has an older key, so waits cannot close a loop. The road condition only
-ever releases earlier, so it adds no wait. The cost is that a late lane
-next to a stalled bank can still produce a second, stronger candidate after
-the first has left.
+ever releases earlier, so it adds no wait.
 
-The straggler wait counts from acceptance into the queues. A plane that waits
-at admission behind a full queue for more than 4 cycles is not covered, and a
-weaker candidate of the same road can then leave before the stronger one.
-The admission run shows this in ``admit_neighbours_redraw``, where a
-track's last planes are accepted 6 cycles after its first while six planes
-of its crossing wait at admission. This is a known weakness. Closing it
-would need a hold on the release while a plane of the same crossing waits
-at admission or is still untested in the roads concerned, waived towards
-stalled banks to stay free of loops.
+The cost is that a late lane next to a stalled bank, or in the candidate's
+own bank while it is stalled, can still produce a second, stronger candidate
+after the first has left. The wrap run drawn with generator seed 8
+(``tests/gen_cases.py --seed 8``) shows the second case in road 576 at
+commits b56304e and d64fb1d. The tracks of roads 544 and 576 lie in bank 0
+in one crossing. Planes 4 and 6 of road 576 are accepted two cycles after
+plane 0, within the straggler wait, but their entry waits behind the
+candidate of road 544, which stalls bank 0. The stalled bank waives its own
+wait, so the strength-6 candidate of road 576 leaves before the planes that
+raise it to 8 are tested. Closing this would need a second held register
+per bank. This is a known weakness.
+
+Admission hold
+--------------
+
+The straggler wait counts from acceptance into the queues, so it does not
+cover a plane that waits at admission behind full queues. Such a plane can
+bring the last planes of a track many cycles after the first, and a weaker
+candidate of the road would leave before them. A hold covers these planes.
+
+* A plane is in a backlog from the cycle after its head is first refused
+  until its head is accepted with nothing left behind it in the mapper or
+  the FIFO output register.
+* While it is in a backlog, the plane reports the stored stamp of its oldest
+  hit, that is its head, or the hit in the FIFO output register when no head
+  is valid. That hit is taken at ``age_ref[3:0]`` - 1 if its stamp is stale.
+  The lanes send each plane's hits in crossing order, so this stamp bounds
+  the stamps of all the hits behind it. Hits sent a crossing late belong to
+  the next batch in the model and are not covered.
+* A plane whose head needs a stalled bank, or a bank reserved for a plane
+  whose head needs a stalled bank, reports nothing.
+* The crossbar registers the reported stamps as a 16-bit set, so the banks
+  see them one cycle late. The hold applies to a held, unreleased candidate
+  C in a cycle in which the set holds C's stored stamp or one of the three
+  stamps before it.
+
+A straggler that was held up at admission is reported in the cycle in which
+it is accepted, and in the cycle before unless its head was refused for the
+first time only then. The hold therefore blocks the release in the cycle of
+its acceptance and in the cycle after, and moves the settle cycle to the
+cycle of its acceptance, so the watermarks or row flags must show the
+straggler tested before C leaves. In the exception the head reached
+admission within the straggler wait, so the straggler is accepted by K's
+cycle + 5, and C cannot be released before cycle K + 6 in any case.
+
+Under admission backlogs the hold keeps a crossing's candidates until its
+planes have entered. The worst latency of ``admit_neighbours`` in the
+admission run rose from 37 cycles (commit b56304e) to 57 cycles (commit
+d64fb1d), against the case's bound of 120.
+
+No wait can close a loop:
+
+* A candidate waits on a neighbour bank's watermark only for an older key,
+  and never on the straggler wait of a stalled bank.
+* It waits on the hold only for planes whose heads need banks that are not
+  stalled and not reserved by a plane that needs a stalled bank. Such a
+  plane enters once those banks have room, and a bank that is not stalled
+  issues from its queue without waiting for any candidate. A reservation
+  owner is never blocked by another reservation, since it owns both of its
+  banks. The mapper takes stamps of the current and the previous crossing
+  only, so a bounded number of hits of C's crossing and the three before it
+  can still come, and the hold ends once they have entered.
+* A bank that becomes stalled is left out of the reports one cycle later,
+  which delays a release by at most that cycle.
 
 Collector
 ---------
@@ -500,10 +562,10 @@ table.
 
 The straggler wait costs nothing for an isolated track whose neighbouring
 banks are idle. The update is accepted in cycle K, and issue, macro access,
-merge and the window test fill the four cycles after it, so the arbiter first
-sees the candidate in cycle K + 5 or later. The idle banks' watermark cycles
-are then at least K + 5, beyond K + 4, and the candidate is released in the
-first cycle the arbiter sees it.
+merge and the window test fill the five cycles after it, so the candidate is
+held from cycle K + 6 on with settle cycle K + 4. The idle banks' watermark
+cycles are then at least K + 5, and no plane waits at admission, so the
+candidate is released in the first cycle it is held.
 
 
 Clocks and resets

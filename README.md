@@ -29,12 +29,12 @@ yet. Every open item stands in [signoff/pending](signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | bench workload, commit e973da4 |
-| hits lost (`bench_hits_lost`) | 0 | 0 | bench workload, commit e973da4 |
-| isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | bench latency, commit e973da4 |
-| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | bench burst, commit e973da4 |
-| loaded latency (`bench_loaded_latency_cycles`) | recorded | 27 | bench workload, commit e973da4 |
-| testbench runs | all pass | 8 of 9 (admission open) | bench, commit 688531e |
+| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | bench workload, commit d64fb1d |
+| hits lost (`bench_hits_lost`) | 0 | 0 | bench workload, commit d64fb1d |
+| isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | bench latency, commit d64fb1d |
+| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | bench burst, commit d64fb1d |
+| loaded latency (`bench_loaded_latency_cycles`) | recorded | 29 | bench workload, commit d64fb1d |
+| testbench runs | all pass | 9 of 9 | bench, commit d64fb1d |
 | synthesized logic cells | about 52,000 (ceiling 104,000) | 94,451 (open) | place-09 |
 | queue depth | 4 to 16 | 4 | place-03 |
 | placed WNS at SS, func, ideal clocks | about -47 ps at this stage | -4.2 ps | place-10 |
@@ -61,9 +61,8 @@ yet. Every open item stands in [signoff/pending](signoff/pending).
 
 Closed so far: the specification and review table, the reference model and the
 testbench, the full RTL, constraints for both modes, the floorplan, grid, scan, placement
-and clock tree scripts, the scan shift and reset checks, and the CI checks. Open: a
-weaker same-road candidate in the admission run (a known weakness in the specification),
-the cell count (1.8 times the plan's estimate, mainly the queues' 8-way write
+and clock tree scripts, the scan shift and reset checks, and the CI checks. Open: the
+cell count (1.8 times the plan's estimate, mainly the queues' 8-way write
 multiplexers and the banks' pipeline registers), the scrubber's
 reliance on short candidate stalls, the memory clock lead, and every step after the clock
 tree. The clock figures come from the first routed database with extracted
