@@ -20,8 +20,10 @@ module road_bank
   output logic                         held_valid,
   output logic                         held_released,
   output cand_t                        held,
-  output cycle_t                       held_settle,    // accept cycle plus the straggler wait
+  output cycle_t                       held_settle,    // last cycle whose entries it must meet
   output logic                         held_settled,   // straggler wait over, one cycle old
+  input  logic [15:0]                  admit_waits,    // stored stamps held up, one cycle old
+  output logic                         held_waits,     // its crossing is among them
   input  logic [5:0]                   lower_row,      // row of the candidate held in bank b-1
   input  logic [5:0]                   upper_row,      // row of the candidate held in bank b+1
   output logic                         clear_own,      // no untested entry in the held road
@@ -62,7 +64,6 @@ module road_bank
   // PIPELINE STATE
   logic        stall;           // a candidate waits for the held register
   cand_t       waiting;
-  cycle_t      waiting_settle;
 
   logic [1:0]  slot_valid;      // slot 0 older
   logic        slot_arrived;    // slot 0 was read at the last edge
@@ -88,7 +89,6 @@ module road_bank
   logic        test_group_ok;
   logic [5:0]  test_stamp;
   key_t        test_key;
-  cycle_t      test_settle;
 
   // ISSUE
   logic          head_valid;
@@ -379,7 +379,6 @@ module road_bank
       test_group_ok <= 1'b0;
       test_stamp <= '0;
       test_key <= '0;
-      test_settle <= '0;
     end
     else if (clearing) begin
       test_valid <= 1'b0;
@@ -403,7 +402,6 @@ module road_bank
       test_group_ok <= group_ok;
       test_stamp <= merge_group.stamp;
       test_key <= merge_group.key;
-      test_settle <= merge_group.key.cycle + cycle_t'(STRAGGLE);
     end
     else begin
       write_en_q <= 1'b0;
@@ -520,13 +518,11 @@ module road_bank
       held_valid <= 1'b0;
       held_released <= 1'b0;
       held <= '0;
-      held_settle <= '0;
     end
     else if (held_load) begin
       held_valid <= 1'b1;
       held_released <= 1'b0;
       held <= incoming;
-      held_settle <= stall ? waiting_settle : test_settle;
     end
     else if (to_held) begin
       held_released <= arb_release;
@@ -544,12 +540,10 @@ module road_bank
     if (!rst_n) begin
       stall <= 1'b0;
       waiting <= '0;
-      waiting_settle <= '0;
     end
     else if (to_wait) begin
       stall <= 1'b1;
       waiting <= fresh;
-      waiting_settle <= test_settle;
     end
     else if (wait_moves) begin
       stall <= 1'b0;
@@ -557,6 +551,34 @@ module road_bank
   end
 
   assign stalled = stall;
+
+  // ADMISSION HOLD
+  // A plane held up at admission can still bring a straggler of the candidate's crossing, or
+  // of the three before it, long after the straggler wait. The crossbar reports such planes a
+  // cycle late, and the candidate is not released while one was reported. Its settle cycle
+  // then moves up to the reported cycle, so the watermarks and row flags must cover every
+  // entry accepted until then. A candidate starts at the cycle before it is held, which the
+  // pipeline puts at least the straggler wait after its key, and which also covers a
+  // straggler accepted while the candidate was still in the pipeline.
+  function automatic logic crossing_waits(logic [15:0] stamps, logic [3:0] sstamp);
+    logic found;
+    found = 1'b0;
+    for (int back = 0; back < 4; back++) begin
+      found = found || stamps[sstamp - 4'(back)];
+    end
+    return found;
+  endfunction
+
+  assign held_waits = held_valid && !held_released && crossing_waits(admit_waits, held.sstamp);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_settle <= '0;
+    end
+    else if (held_load || held_waits) begin
+      held_settle <= cycle_now - 1'b1;
+    end
+  end
 
   // ROW CLEAR
   // A held candidate can only be changed by entries in its own road and the two roads
@@ -715,6 +737,7 @@ module road_bank
       assert (!slot_arrived || slot_valid[0]);
       assert (!(stall && !held_released && (held.road == waiting.road)));
       assert (!read_en_q || (read_second_q ? slot_valid[1] : (slot_valid[0] && !slot_arrived)));
+      assert (!held_load || (cycle_t'(cycle_now - incoming.key.cycle) > cycle_t'(STRAGGLE)));
     end
   end
 
