@@ -26,13 +26,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Core of 1.4:1 at 56% of cells and macros after synthesis (queue depth 4):
-# (13,314 um2 of cells + 6,421 um2 of macros) / 0.56 = 35,240 um2, so 222.1 x 158.7 um.
-# The height is taken to 584 rows (157.68 um), a whole number of 2.16 um steps, so that
+# Core of 1.4:1 at 56% of cells and macros after synthesis of the frozen RTL:
+# (13,714.5 um2 of cells + 6,421.1 um2 of macros) / 0.56 = 35,956 um2, so 224.4 x 160.3 um.
+# The height is taken to 592 rows (159.84 um), a whole number of 2.16 um steps, so that
 # the rows and the 0.048 um pin tracks of the macros meet at both edges, and the width to
-# 4,088 sites (220.752 um), which gives 56.7%. The die adds 2.16 um on each side.
-export CORE_AREA = 2.16 2.16 222.912 159.84
-export DIE_AREA  = 0 0 225.072 162.0
+# 4,166 sites (224.964 um), which gives 56.0% at 1.41:1. The die adds 2.16 um on each side.
+export CORE_AREA = 2.16 2.16 227.124 162.0
+export DIE_AREA  = 0 0 229.284 164.16
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl

@@ -12,10 +12,11 @@ global_route -start_incremental
 # Both modes hold scan_en by case analysis, so layout leaves its buffer tree out of
 # slew repair while sign-off still judges it: in signoff-02 an INVx1 of that tree
 # drove eight INVx4 with a 364 ps transition at SS. The case analysis is lifted for
-# this repair alone.
+# this repair alone. 10% of each limit is kept in hand, so that the small differences
+# between this tool's extraction and sign-off's leave no net just over a limit.
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
-repair_design -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # SHIFT MODE HOLD
