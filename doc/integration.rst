@@ -4,11 +4,12 @@ Eure-MMT integration notes
 
 ``eure_mmt`` is the road-coincidence trigger of one Micromegas sector, and
 the chip carries four copies. Each is one flat hard block in ASAP7, timed at
-1.0625 GHz at SS (0.63 V, 100 C), with 20 SRAM macros inside. Its core is
-220.8 x 157.7 um, 56.7% of the synthesized cells and macros (run place-09),
-against the plan's 188 x 134 um, because the design synthesizes to 1.8 times
-the planned cell count. The outline is frozen with the RTL, and the frozen
-figure will be the one in the run records. The ports,
+1.0625 GHz at SS (0.63 V, 100 C), with 20 SRAM macros inside. The outline is
+frozen with the RTL (commit bffd49c): the die is 229.284 x 164.16 um and the
+core 224.964 x 159.84 um, 2.16 um inside each die edge, which is 56.0% of the
+synthesized cells and macros at 1.41:1. That is larger than the plan's
+188 x 134 um core, because the design synthesizes to 1.9 times the planned
+cell count. The ports,
 pin order, port budgets, formats and reset behaviour are specified in
 *Eure-MMT interface*.
 
@@ -55,9 +56,10 @@ into every arc and the top adds its own. The models are written without our
 OCV derates, since the top derates the block's arcs as it does its own cells.
 Inside the model the macros therefore get the top's 5% and not their own 10%.
 
-The models hold the functional mode. There ``scan_en`` and ``scan_in`` are
-held low, so they have no arcs, and shift timing at the top needs the netlist
-and SPEF. The models carry no power data either, so the block's power at TT
+The models hold the functional mode. There ``scan_en`` is held low, so it has
+no arc, while the scan inputs and outputs are timed against their chain's
+clock with 40% of its period outside. Shift timing at the top needs the
+netlist and SPEF. The models carry no power data either, so the block's power at TT
 comes from the netlist and SPEF with the kit's TT libraries. The kit's
 extraction rules have one process corner, so the three SPEF files hold the
 same wiring and differ only in the extractor's rounding from run to run.
@@ -67,17 +69,21 @@ every view: the netlist's ports and 20 macros, the abstract's size against
 the die and each pin's edge, layer and lane order, the GDS top cell, each
 SPEF's ports and nets, and each model's nominal conditions, ports and arcs.
 Each model's clock-to-output must match the arrivals that its own session
-reports, and FF must be well below SS with TT between. Run handoff-01 gives
-the figures of the first routed database:
+reports, and FF must be well below SS with TT between. Run handoff-02 gives
+the figures of the layout of the frozen RTL:
 
 ==========  =========================  ==========================  ================
 corner      cand_* clock-to-output     ring_out_* clock-to-output  core_clk
             at 4 fF, early to late     at 4 fF, late               insertion
 ==========  =========================  ==========================  ================
-SS          368.4 to 430.0 ps          259.9 ps                    269.7 ps
-FF          213.2 to 240.3 ps          131.2 ps                    176.2 ps
-TT          269.3 to 308.1 ps          176.9 ps                    209.8 ps
+SS          351.9 to 454.7 ps          411.4 ps                    250.9 ps
+FF          201.5 to 245.8 ps          204.1 ps                    165.6 ps
+TT          256.1 to 320.8 ps          278.2 ps                    196.1 ps
 ==========  =========================  ==========================  ================
+
+The ring outputs carry the hold buffers that shift mode needs (see *Eure-MMT
+specification*), which is why their clock-to-output is longer than in the
+first routed database (259.9 ps at SS in run handoff-01).
 
 Macro views are typical only. Both memories have a typical Liberty and no
 other corner, and sign-off derates them by 10%. Each timing, power and IR

@@ -740,13 +740,26 @@ to them. The first synthesis's cell area replaces the 7,600 um2 estimate,
 and the core it gives is recorded with the runs. The core is then frozen with
 the RTL.
 
-The synthesized design is larger than the estimate. With 13,314 um2 of cells
-(run place-09) the core is (13,314 + 6,421) / 0.56 = 35,240 um2, taken as
-220.752 x 157.68 um (584 rows, 4,088 sites), which is 56.7%. The bands below
-keep their widths, so the road rows end about 35 um further west of the
-constant block than the width budget shows, and the middle band is 101 um
-tall. The constant block stands in the middle of the east edge, with the
-candidate pins above and below it.
+The synthesized design is larger than the estimate. The outline below is
+frozen with the RTL (commit bffd49c), whose synthesis gives 97,056 logic
+cells in 13,714.5 um2:
+
+=====================================  ==========================================
+item                                   value
+=====================================  ==========================================
+cells and macros                       13,714.5 + 6,421.1 = 20,135.6 um2
+core at 56%                            20,135.6 / 0.56 = 35,956 um2
+core at 1.4:1                          224.4 x 160.3 um
+core as laid (592 rows, 4,166 sites)   224.964 x 159.84 um, 56.0%, 1.41:1
+die (2.16 um to each core edge)        229.284 x 164.16 um, 37,639 um2
+=====================================  ==========================================
+
+The height is rounded to a whole number of 2.16 um steps, so that the rows and
+the 0.048 um pin tracks of the macros meet at both edges. The bands below keep
+their widths, so the road rows end about 37 um further west of the constant
+block than the width budget shows, and the middle band is 104 um tall. The
+constant block stands in the middle of the east edge, with the candidate pins
+above and below it.
 
 * West band, about 20 um wide. The four lane receivers in lane order, lane 0
   northmost, each in its quarter of the edge. Capture flops sit within a few
@@ -792,12 +805,19 @@ M5 on the south edge. The pin order is given in *Eure-MMT interface*.
 Power grid and IR drop
 ======================
 
-The grid has M1 and M2 rails on the rows, M5 and M6 straps over the core, and
-an M8 (horizontal) and M9 (vertical) mesh whose straps are the block's
-supply pins. M5 straps also cross the macros' horizontal M4 supply pins.
-Over the macro rows the M5 straps are placed so that at least three straps of
-each net cross each road macro. Vias between M6 and M7 and above use a cut
-pitch that keeps the deck's via spacing.
+The grid has M1 and M2 rails on the rows, M5 and M6 straps every 5.4 um over
+the core, M7 straps every 10.8 um, and an M8 (horizontal) and M9 (vertical)
+mesh, also every 10.8 um, whose M9 straps are the block's supply pins. The M5
+straps cross the macros' horizontal M4 supply pins, which is how the macros
+are fed. Vias between M6 and M7 and above use a cut pitch that keeps the
+deck's via spacing.
+
+With M7 to M9 every 21.6 um, an 8.4 um road macro met one M7 strap of each
+net, its current ran along M6 to that strap, and the south macro row dropped
+3.13% on VDD (run signoff-01), against the 2% limit. Halving that pitch brought
+the drop at the block pins to 1.59% (run signoff-02). With feeds at a 50 um
+bump pitch instead of the block pins, the estimate is 3.8% (run reports-03),
+which the chip grid must allow for.
 
 The macro load is an estimate, because both macros have typical views only.
 The kit's Liberty charges 1.345 pJ on each edge of each macro clock pin,
@@ -871,6 +891,20 @@ synthesis, within 4 to 16, to bring that count nearest 52,000. Layout then
 adds hold buffers at the macro inputs, the clock trees and repair buffers,
 about 8,000 to 15,000 instances.
 
+The frozen RTL synthesizes to 97,056 logic cells with 18,586 flops at queue
+depth 4, 1.9 times the estimate, and 108,078 logic cells stand in the routed
+layout (run reports-03). The queues' 8-way write multiplexers and the banks'
+pipeline registers take most of the difference. The count is within the
+ceiling of 104,000 but stays an open item against the estimate.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit bffd49c, after the release and admission changes
+that the burst and admission runs called for. The outline above is frozen with
+it. A later RTL change needs a reason from a report, a review or a failing
+test, and its commit names that reason.
 
 Verification
 ============
