@@ -28,6 +28,21 @@ model = ["rtl/macro_models/fakeregfile_64x64.sv"]
 name = "fakeram_256x64"
 model = ["rtl/macro_models/fakeram_256x64.sv"]
 
+# OUTLINE
+# Frozen with the RTL at bffd49c: 56% of the synthesized cells and macros at 1.41:1,
+# with 2.16 um from each core edge to the die edge.
+[[goal]]
+figure = "die_width_um"
+max = 229.284
+
+[[goal]]
+figure = "die_height_um"
+max = 164.16
+
+[[goal]]
+figure = "core_area_um2"
+max = 35959
+
 # SCAN PORT BUDGETS
 # The scan ports carry no data in the functional mode, and take 40% of their chain's clock.
 [[timing.port]]
