@@ -111,8 +111,12 @@ module road_arbiter
     assign upper_done = (key_passed(wm[UPPER], held[b].key) && upper_settled) || upper_clear;
     assign own_done = stalled[b] || passed(wm[b].cycle, settle[b]) || own_clear;
 
+    // The admission hold is waived while the bank itself is stalled, as the straggler
+    // wait is. Held through a stall, it kept a backed-up plane waiting until its stamp
+    // was dropped and stretched stalls past the scrubber's margin.
     assign arb_drop[b] = drop_lower[b] || drop_upper[LOWER];
-    assign arb_release[b] = open[b] && lower_done && upper_done && own_done && !waits[b] && !arb_drop[b];
+    assign arb_release[b] = open[b] && lower_done && upper_done && own_done && (!waits[b] || stalled[b])
+                            && !arb_drop[b];
   end
 
   // CHECKS

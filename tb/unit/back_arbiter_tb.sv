@@ -300,7 +300,7 @@ module back_arbiter_tb;
 
     // ADMISSION HOLD
     // A plane of the candidate's crossing waits at admission. Neither the watermarks nor the
-    // row flags may release it then, and a stalled own bank waives nothing of the hold.
+    // row flags may release it then, and a stalled own bank waives the hold.
     clear_banks(200);
     hold(7, 6, 5, 100);
     waits[7] = 1'b1;
@@ -312,7 +312,9 @@ module back_arbiter_tb;
     clear_lower[8] = 1'b1;
     expect_banks("crossing held up at admission, roads clear", '0, '0);
     stalled[7] = 1'b1;
-    expect_banks("crossing held up at admission, own bank stalled", '0, '0);
+    expect_banks("crossing held up at admission, own bank stalled", '0, bit_of(7));
+    stalled[7] = 1'b0;
+    expect_banks("crossing held up at admission, own bank running again", '0, '0);
     waits[7] = 1'b0;
     expect_banks("hold over, roads clear", '0, bit_of(7));
     clear_banks(200);
