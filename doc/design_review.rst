@@ -224,3 +224,67 @@ Second review
      - ``+test=admission`` (``admit_late_lane``, ``admit_neighbours_redraw``,
        ``admit_backlog``), ``+test=latency``; unit benches ``core_tb``
        (``hold``) and ``back_arbiter_tb``
+
+
+Reviews of the release changes
+==============================
+
+The release rule that closed the burst rate (``settled`` flags, commit e973da4)
+and the admission hold that closed the admission run (commits 71076ea and
+d64fb1d) each went to a review of their own, by reviewers who had no part in
+them, with the requirements, the plan, the specification and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Release rule. A track of road 135 has six planes accepted in cycles
+       167 to 171. Plane 3 waits at admission from cycle 175 to 179 because
+       bank 6 is full, and the strength-6 candidate leaves in cycle 179
+       through the new lower flag while bank 6's watermark still trails. The
+       old rule held it, and two candidates leave for one track.
+     - medium
+     - The admission hold: a held candidate is not released while a plane
+       of its crossing waits at admission.
+     - case ``min15``, which fails on e973da4 and passes from 71076ea on
+   * - 2
+     - Release rule. The change adds 3,254 logic cells, which puts the
+       synthesized cells and macros at 57.9% of the core of that time,
+       0.06 points inside the floorplan check's window.
+     - low
+     - The core was sized again at the RTL freeze (56.0%).
+     - ``make ci-check-floorplan``
+   * - 3
+     - Admission hold. With generator seed 22 the seven admission cases
+       played in order lose a hit. Bank 6 keeps its candidate under the hold
+       for 39 of 70 cycles while a plane backed up behind banks 5 and 6 waits
+       about 50 cycles, and that plane's crossing-14 hit is dropped for its
+       stamp. Road 790 then leaves at strength 7 and the strength-8 candidate
+       is missing.
+     - serious
+     - The hold is waived while the candidate's own bank is stalled, as the
+       straggler wait is (commit b717516). It only releases earlier.
+     - the seed-22 admission cases, which pass from b717516 on
+   * - 4
+     - Admission hold. Two full tracks go to two rows of one bank and all
+       eight planes then send five noise hits each into the bank seven
+       places on. The planes back up on that bank, a strength-8 candidate
+       whose release conditions are all met is held, the bank stalls 37 to
+       40 cycles, and the scrubber's visit assertion fires.
+     - serious
+     - Same fix as no. 3. Stalls in these cases are now at most 2 cycles.
+     - the four stall cases, which pass with assertions from b717516 on
+   * - 5
+     - Admission hold. With a longer hold the own-bank stall waiver fires
+       more often: with seed 70 (roads 694 and 230) and seed 15 (roads 502
+       and 486) a weaker candidate leaves while its own bank is stalled.
+     - minor
+     - None. This is the known weakness of a single held register per bank,
+       listed as open.
+     - listed in the pending list

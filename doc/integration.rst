@@ -5,7 +5,7 @@ Eure-MMT integration notes
 ``eure_mmt`` is the road-coincidence trigger of one Micromegas sector, and
 the chip carries four copies. Each is one flat hard block in ASAP7, timed at
 1.0625 GHz at SS (0.63 V, 100 C), with 20 SRAM macros inside. The outline is
-frozen with the RTL (commit bffd49c): the die is 229.284 x 164.16 um and the
+frozen with the RTL (commit b717516): the die is 229.284 x 164.16 um and the
 core 224.964 x 159.84 um, 2.16 um inside each die edge, which is 56.0% of the
 synthesized cells and macros at 1.41:1. That is larger than the plan's
 188 x 134 um core, because the design synthesizes to 1.9 times the planned

@@ -741,7 +741,7 @@ and the core it gives is recorded with the runs. The core is then frozen with
 the RTL.
 
 The synthesized design is larger than the estimate. The outline below is
-frozen with the RTL (commit bffd49c), whose synthesis gives 97,056 logic
+frozen with the RTL. The synthesis of commit bffd49c gives 97,056 logic
 cells in 13,714.5 um2:
 
 =====================================  ==========================================
@@ -901,10 +901,12 @@ ceiling of 104,000 but stays an open item against the estimate.
 RTL freeze
 ==========
 
-The RTL is frozen at commit bffd49c, after the release and admission changes
-that the burst and admission runs called for. The outline above is frozen with
-it. A later RTL change needs a reason from a report, a review or a failing
-test, and its commit names that reason.
+The RTL is frozen at commit b717516, after the release and admission changes
+that the burst and admission runs called for and the one change that the
+review of the admission hold called for (see *Eure-MMT design review*). The
+outline above comes from the synthesis of bffd49c, and that last change adds a
+handful of gates to it. A later RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason.
 
 Verification
 ============

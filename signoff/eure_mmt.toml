@@ -29,7 +29,7 @@ name = "fakeram_256x64"
 model = ["rtl/macro_models/fakeram_256x64.sv"]
 
 # OUTLINE
-# Frozen with the RTL at bffd49c: 56% of the synthesized cells and macros at 1.41:1,
+# Frozen with the RTL: 56% of the cells and macros synthesized at bffd49c at 1.41:1,
 # with 2.16 um from each core edge to the die edge.
 [[goal]]
 figure = "die_width_um"
