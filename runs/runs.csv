@@ -30,3 +30,4 @@ signoff-02,2026-12-20,ff1bc36,full sign-off,35.5,0.0,7.0,,0,109972,22685,65.6,si
 reports-02,2026-12-20,ff1bc36,routed reports,,,,,,109972,,65.6,make routed-reports on the layout of signoff-02; lanes 49.5 to 50.3 insertion and 13.7 to 18.3 spread at SS; core_clk skew 63.7 and insertion 298.0 at SS with the memory clock pins 45.9 to 54.3 ahead; SLVT 8.1%; IR with 50 um bumps 4.02% VDD and 3.16% VSS against 2%; scan shift (98304 bits) and reset check pass on the routed netlist
 reports-03,2026-12-20,0f1376a,routed reports,,,,,,108078,22668,63.0,make routed-reports on the layout of the frozen RTL and outline; lanes 50.2 to 51.0 insertion and 10.2 to 13.8 spread at SS; core_clk skew 76.9 and insertion 303.8 at SS with the memory clock pins 54.2 to 65.8 ahead; SLVT 10.8%; IR with 50 um bumps 3.83% VDD and 3.55% VSS against 2%; scan shift (96576 bits), reset check and shift proof (1559 pins) pass on the routed netlist
 handoff-02,2026-12-20,0f1376a,hand-off views,,,,,,,,,make handoff on the layout of the frozen RTL (1 min 31 s); 11 views pass the check with 621 arcs; cand_* clock-to-output late 454.7 ps at SS 245.8 at FF 320.8 at TT; ring_out_* 411.4 at SS with the shift-mode hold buffers
+signoff-03,2026-12-20,0f1376a,full sign-off,41.2,0.0,5.9,,0,108078,22501,63.0,signoff run -j 4 --record in 63 min 7 s on the frozen outline; 26 checks pass; gatesim and record fail only on stale pending rows; mutants open at 17 of 30 (control 17 of 20); every bench run passes; coverage 99.5% lines and 98.3% branches; IR 1.59%

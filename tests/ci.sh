@@ -34,9 +34,9 @@ step unit_core bash tb/unit/run_core.sh
 step unit_back bash tb/unit/run_back.sh
 step reset_x make reset-x
 
-# SIGN-OFF: LOCK, DESIGN, BENCH, MUTANTS
+# SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
 step signoff_lock signoff lock
-step signoff_function signoff run signoff/eure_mmt.toml --only lock,design,bench,mutants --out build/signoff_ci
+step signoff_function signoff run signoff/eure_mmt.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
 
 # FLOW THROUGH PLACEMENT
 step flow_place make ci-place
