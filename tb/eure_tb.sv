@@ -441,6 +441,9 @@ module eure_tb;
   logic [95:0] ring_partial = '0;
   int          ring_bytes = 0;
   longint      ring_first_cycle = 0;
+  int          ring_cuts_allowed = 0;     // partial packets a test sends on purpose
+  logic [95:0] ring_cuts [$];
+  int          ring_cut_bytes [$];
 
   always @(negedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
@@ -457,7 +460,13 @@ module eure_tb;
         ring_bytes <= ring_bytes + 1;
       end
     end else begin
-      if (ring_bytes != 0) fail($sformatf("ring_out packet cut after %0d bytes", ring_bytes));
+      if (ring_bytes != 0 && ring_cuts_allowed > 0) begin
+        ring_cuts.push_back(ring_partial);
+        ring_cut_bytes.push_back(ring_bytes);
+        ring_cuts_allowed--;
+      end else if (ring_bytes != 0) begin
+        fail($sformatf("ring_out packet cut after %0d bytes", ring_bytes));
+      end
       if (ring_out_valid !== 1'b0 && monitor_on) fail("ring_out_valid unknown");
       ring_bytes <= 0;
     end
@@ -576,6 +585,19 @@ module eure_tb;
     while (jobs_done < id) @(negedge ring_clk);
     status = job_status[id];
     data = job_data[id];
+  endtask
+
+  // Drives the first bytes of a packet onto ring_in from the next falling edge on, while the
+  // ring engine is idle.
+  task automatic ring_drive(input logic [95:0] packet, input int count);
+    for (int b = 0; b < count; b++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = packet[95 - 8 * b -: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
   endtask
 
   task automatic ring_ok(input logic [7:0] command, input logic [15:0] address,
@@ -1326,6 +1348,28 @@ module eure_tb;
       end
       reg_expect(A_CONTROL, 32'h0301, "after ring resets behind constant writes");
 
+      // requests that start at the second and at the fourth ring_clk edge after a ring reset
+      for (int edge_number = 2; edge_number <= 4; edge_number += 2) begin
+        ring_packets.delete();
+        ring_packet_start.delete();
+        ring_cuts_allowed = 1;
+        @(negedge ring_clk);
+        rst_ring_n = 1'b0;
+        repeat (4) @(negedge ring_clk);
+        rst_ring_n = 1'b1;
+        repeat (edge_number - 2) @(negedge ring_clk);
+        ring_drive(request(CMD_REG_WRITE, A_CONTROL, 64'(32'h0304 - edge_number)), 12);
+        repeat (60) @(negedge ring_clk);
+        ring_cuts_allowed = 0;
+        if (edge_number == 2 && ring_packets.size() != 0)
+          fail("a request at the second edge after a ring reset was answered");
+        if (edge_number == 4 && (ring_packets.size() != 1 || ring_packets[0][95:80] != 16'h8000))
+          fail("a request at the fourth edge after a ring reset was not answered");
+        reg_expect(A_CONTROL, edge_number == 2 ? 32'h0301 : 32'h0300,
+                   $sformatf("after a request at edge %0d after a ring reset", edge_number));
+      end
+      ring_ok(CMD_REG_WRITE, A_CONTROL, 64'h0301, data);
+
       // traffic with each lane reset, a ring reset and a core reset in it
       play("reset_traffic");
       repeat (20) @(negedge core_clk);
@@ -1440,6 +1484,14 @@ module eure_tb;
         ring_ok(CMD_CONST_WRITE, 16'(road), word, data);
         written_constant[road] = word;
       end
+
+      // one address bit set, after address 0, so that a stuck or shorted bit aliases
+      for (int k = 0; k < 32; k++) begin
+        road = (k % 4) + (4 << (k / 4));
+        word = {$urandom, $urandom};
+        ring_ok(CMD_CONST_WRITE, 16'(road), word, data);
+        written_constant[road] = word;
+      end
       foreach (written_constant[r]) begin
         ring_ok(CMD_CONST_READ, 16'(r), '0, data);
         if (data !== written_constant[r])
@@ -1499,6 +1551,31 @@ module eure_tb;
         foreach (ring_packets[i])
           $display("  packet %h at ring cycle %0d", ring_packets[i], ring_packet_start[i]);
       end
+
+      // a partial packet that arrives during the response keeps its idle cycle
+      ring_packets.delete();
+      ring_packet_start.delete();
+      ring_cuts.delete();
+      ring_cut_bytes.delete();
+      ring_cuts_allowed = 1;
+      ring_job(request(CMD_REG_READ, A_ID, '0), JOB_SEND, -2, status, data);
+      while (!(ring_out_valid === 1'b1 && ring_out_data === 8'h80)) @(negedge ring_clk);
+      packet = request(CMD_REG_READ, 16'h0155, 64'h0123_4567_89AB_CDEF, 5);
+      ring_drive(packet, 5);
+      seen = request(CMD_REG_WRITE, 16'h0042, 64'hFEDC_BA98_7654_3210, 6);
+      ring_drive(seen, 12);
+      repeat (40) @(negedge ring_clk);
+      if (ring_packets.size() != 2 || ring_packets[0][95:80] != 16'h8000 ||
+          ring_packets[0][31:0] != ID_VALUE)
+        fail($sformatf("%0d packets around a queued partial packet", ring_packets.size()));
+      else if (ring_packets[1] !== {1'b0, 7'd5, seen[87:0]})
+        fail($sformatf("packet %h after a queued partial packet, sent %h", ring_packets[1], seen));
+      if (ring_cut_bytes.size() != 1 || ring_cut_bytes[0] != 5 ||
+          ring_cuts[0][39:0] !== {8'h04, packet[87:56]})
+        fail("queued partial packet not sent alone");
+      ring_cuts_allowed = 0;
+      ring_packets.delete();
+      ring_packet_start.delete();
 
       // stale stamps, tim_enable low, FIFO overflow and frame errors
       play("ring_counts");

@@ -5,14 +5,13 @@ cd "$(dirname "$0")/.."
 build=build/verif
 tests="workload latency burst window wrap admission scrub resets ring"
 period=0.941176
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 mkdir -p $build
 {
   echo rtl/eure_pkg.sv
   ls rtl/*.sv | grep -v eure_pkg.sv
   ls rtl/macro_models/*.sv
-  echo "$cells"
+  echo tb/cell_models.sv
   echo tb/eure_tb.sv
 } > $build/files.f
 
