@@ -915,7 +915,11 @@ The bench selects a run with ``+test=NAME``:
        ``cand_per_cycle``.
    * - window
      - ``window1`` to ``window4``: W = 1 to 4, planes spread over up to W
-       crossings, fits of known slope with three and four precision planes.
+       crossings, fits of known slope with three and four precision planes,
+       then a track in every bank with its planes spread over the window, in
+       a second pass with the earliest planes sent a crossing late, so that
+       bytes older and newer than the tested group meet every window
+       position.
    * - wrap
      - 104 crossings, more than 16 of stamp wrap, bcr latency L = 5 and
        ``tim_bcr`` under full traffic at crossings 40 and 45 (where the stamp
@@ -926,11 +930,17 @@ The bench selects a run with ``+test=NAME``:
        ``admit_few_banks`` (traffic concentrated on three banks),
        ``admit_neighbours`` and ``admit_neighbours_redraw`` (banks 5 and 6
        with shared accept cycles and stalled registers, two draws of rows),
-       ``admit_backlog`` (adjacent roads of unequal strength with either
-       bank backed up), ``admit_late_lane`` (a lane late by up to a lane
-       period raises the upper road after both roads have fired),
-       ``admit_coalesce`` (coalescing order within one plane, then a W = 1
-       track on that row).
+       ``admit_neighbours_all`` (the same in every pair of adjacent banks,
+       bank 15 and bank 0 of the next row included), ``admit_backlog``
+       (adjacent roads of unequal strength with either bank backed up),
+       ``admit_every_bank`` (each bank kept full by six planes while the other
+       two stream into far banks, which must lose nothing),
+       ``admit_late_lane`` (a lane late by up to a lane period raises the
+       upper road after both roads have fired), ``admit_coalesce``
+       (coalescing order within one plane, then a W = 1 track on that row),
+       ``admit_min15`` (fixed hits in which an earlier release rule let a
+       weaker candidate of road 135 leave while plane 3 of its track waited
+       at admission behind the full bank 6).
    * - scrub
      - ``scrub_lone`` (lone hits one crossing late, at every point of the
        crossing, and a strobe while a hit of ref6 - 1 waits behind a scrub)
@@ -940,12 +950,17 @@ The bench selects a run with ``+test=NAME``:
      - ``reset_traffic`` and ``reset_after``: each reset alone in
        mid-traffic after an odd number of ring accesses, then an access in
        the first cycle after it ends, and a constant write right after a
-       core reset (status 0x01 until the clear ends).
+       core reset (status 0x01 until the clear ends). A register write that
+       starts at the second ring_clk edge after a ring reset must be dropped
+       without a response, and one that starts at the fourth edge answered.
    * - ring
      - ``ring_counts``, ``ring_disabled`` and ``ring_overflow``: every
-       register and constant over the ring, forwarding past the node's own
-       response, bad commands, a request while one is pending, candidates
-       discarded while ``tim_enable`` is low, FIFO overflow counting.
+       register and constant over the ring, constants at address 0 and at
+       each single address bit of every constant memory, forwarding past the
+       node's own response, a partial packet queued behind the response
+       (it must leave with its idle cycle), bad commands, a request while one
+       is pending, candidates discarded while ``tim_enable`` is low, FIFO
+       overflow counting.
 
 The bench prints its results as ``FIGURE NAME VALUE`` lines, and sign-off
 reads them as ``bench_NAME``:
