@@ -1257,12 +1257,12 @@ module eure_tb;
   end
 
   initial begin
-    string names [10];
+    string names [11];
     wait (test_ready);
     if (test_name == "admission") begin
       names = '{"admit_full_bank", "admit_few_banks", "admit_neighbours", "admit_neighbours_redraw",
-                "admit_neighbours_all", "admit_backlog", "admit_every_bank", "admit_late_lane",
-                "admit_coalesce", "admit_min15"};
+                "admit_neighbours_all", "admit_backlog", "admit_every_bank", "admit_row_bits",
+                "admit_late_lane", "admit_coalesce", "admit_min15"};
       start_run();
       foreach (names[i]) play(names[i]);
       finish_run();

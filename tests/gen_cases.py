@@ -477,6 +477,21 @@ def admission(seed):
                         flood(case, crossing + offset, (plane,), far, SLOTS_PER_CROSSING)
     cases.append(case)
 
+    # Rows one bit apart in every bank, each written by four planes that do not coincide,
+    # all with one stamp and a backlog in the queue. A byte of the upper row that joins a
+    # group of the lower row makes the lower row coincide.
+    case = Case("admit_row_bits", window=1, crossings=3 * 18 * BANKS + 6, seed=seed + 8)
+    for bank in range(BANKS):
+        for index, bit in enumerate(list(range(6)) * 3):
+            crossing = 4 + 3 * (18 * bank + index)
+            low = case.rng.randrange(0, 64) & ~(1 << bit)
+            for plane in range(PLANES):
+                row = low if plane in (0, 1, 3, 7) else low | (1 << bit)
+                for n in range(4):
+                    strip = 8 * (row * 16 + bank) + case.rng.randrange(0, 8)
+                    case.add(Hit(crossing, plane, strip, n))
+    cases.append(case)
+
     cases.append(admit_min15())
     return cases
 
