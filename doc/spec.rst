@@ -935,9 +935,12 @@ The bench selects a run with ``+test=NAME``:
        (adjacent roads of unequal strength with either bank backed up),
        ``admit_every_bank`` (each bank kept full by six planes while the other
        two stream into far banks, which must lose nothing),
-       ``admit_late_lane`` (a lane late by up to a lane period raises the
-       upper road after both roads have fired), ``admit_coalesce``
-       (coalescing order within one plane, then a W = 1 track on that row),
+       ``admit_row_bits`` (in every bank, a row and the row with one more bit
+       set, queued together with one stamp, each written by four planes that
+       do not coincide), ``admit_late_lane`` (a lane late by up to a lane
+       period raises the upper road after both roads have fired),
+       ``admit_coalesce`` (coalescing order within one plane, then a W = 1
+       track on that row),
        ``admit_min15`` (fixed hits in which an earlier release rule let a
        weaker candidate of road 135 leave while plane 3 of its track waited
        at admission behind the full bank 6).

@@ -28,4 +28,4 @@ signoff-01,2026-12-20,74702f5,full sign-off,33.1,0.0,-61.8,,0,105889,22240,64.4,
 shift-proof-01,2026-12-20,5b5f707,shift exception proof,,,,,,,,,make shift-proof on the CI placement and on the routed layout of the cf2469b sources: shift.sdc lines 50 53 54 and 55 proved with 139 152 911 and 357 D pins of SDFH cells with SE at 1 (2 s placed and 5 s routed); a copy widened to the reset synchronizers failed with 11 faults and a netlist with one SE tied low with 2
 signoff-02,2026-12-20,ff1bc36,full sign-off,35.5,0.0,7.0,,0,109972,22685,65.6,signoff run -j 4 in 56 min 31 s; FAIL: 9 slew pins on the scan enable tree (364 ps against 320 at SS) and no sign-off port budget for the scan inputs; slack met in both modes at SS TT FF (shift hold +7.0 at FF); IR 1.59%; rx_clk1 port skew met; burst 1.000; admission run still the listed miss
 reports-02,2026-12-20,ff1bc36,routed reports,,,,,,109972,,65.6,make routed-reports on the layout of signoff-02; lanes 49.5 to 50.3 insertion and 13.7 to 18.3 spread at SS; core_clk skew 63.7 and insertion 298.0 at SS with the memory clock pins 45.9 to 54.3 ahead; SLVT 8.1%; IR with 50 um bumps 4.02% VDD and 3.16% VSS against 2%; scan shift (98304 bits) and reset check pass on the routed netlist
-mutants-01,2026-12-20,251ebb2,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 8; 22 of 30 mutants caught over all modules (17 at d64fb1d) and 17 of 20 in control logic; new checks of every bank in the window and admission runs and of the ring reset edges queued partial packets and constant address bits; bench 16.7 s of CPU over nine runs; mutants check 510 s
+mutants-01,2026-12-20,cfec3c2,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 8; 23 of 30 mutants caught over all modules (17 at d64fb1d; 22 at 251ebb2) and 17 of 20 in control logic; new checks of every bank in the window and admission runs and of the ring reset edges queued partial packets and constant address bits; bench 16.4 s of CPU over nine runs; mutants check 502 s
