@@ -34,7 +34,7 @@ yet. Every open item stands in [signoff/pending](signoff/pending).
 | isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | bench latency, commit d64fb1d |
 | candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | bench burst, commit d64fb1d |
 | loaded latency (`bench_loaded_latency_cycles`) | recorded | 29 | bench workload, commit d64fb1d |
-| testbench runs | all pass | 9 of 9 | bench, commit 251ebb2 |
+| testbench runs | all pass | 9 of 9 | bench, commit cfec3c2 |
 | synthesized logic cells | about 52,000 (ceiling 104,000) | 94,451 (open) | place-09 |
 | queue depth | 4 to 16 | 4 | place-03 |
 | placed WNS at SS, func, ideal clocks | about -47 ps at this stage | -4.2 ps | place-10 |
