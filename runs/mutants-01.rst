@@ -28,8 +28,8 @@ New checks
   every bank and for each row bit, a row and the row with that bit set, with
   one stamp. Each row is written by four planes that do not coincide, but the
   lower row does with any stereo plane of the upper one, so a byte that joins
-  the group of the wrong row gives a candidate. ``admit_min15`` is the review
-  case of the release rule, now written by the generator.
+  the group of the wrong row gives a candidate. ``admit_min15`` is the fixed
+  case that failed on an earlier release rule, now written by the generator.
 * Ring run: constants at address 0 and then at each single address bit of all
   four constant memories are read back, so a stuck or shorted address bit
   aliases two words. A partial packet that arrives while the node sends its
