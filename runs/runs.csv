@@ -31,3 +31,4 @@ reports-02,2026-12-20,ff1bc36,routed reports,,,,,,109972,,65.6,make routed-repor
 reports-03,2026-12-20,0f1376a,routed reports,,,,,,108078,22668,63.0,make routed-reports on the layout of the frozen RTL and outline; lanes 50.2 to 51.0 insertion and 10.2 to 13.8 spread at SS; core_clk skew 76.9 and insertion 303.8 at SS with the memory clock pins 54.2 to 65.8 ahead; SLVT 10.8%; IR with 50 um bumps 3.83% VDD and 3.55% VSS against 2%; scan shift (96576 bits), reset check and shift proof (1559 pins) pass on the routed netlist
 handoff-02,2026-12-20,0f1376a,hand-off views,,,,,,,,,make handoff on the layout of the frozen RTL (1 min 31 s); 11 views pass the check with 621 arcs; cand_* clock-to-output late 454.7 ps at SS 245.8 at FF 320.8 at TT; ring_out_* 411.4 at SS with the shift-mode hold buffers
 signoff-03,2026-12-20,0f1376a,full sign-off,41.2,0.0,5.9,,0,108078,22501,63.0,signoff run -j 4 --record in 63 min 7 s on the frozen outline; 26 checks pass; gatesim and record fail only on stale pending rows; mutants open at 17 of 30 (control 17 of 20); every bench run passes; coverage 99.5% lines and 98.3% branches; IR 1.59%
+mutants-01,2026-12-20,cfec3c2,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 8; 23 of 30 mutants caught over all modules (17 at d64fb1d; 22 at 251ebb2) and 17 of 20 in control logic; new checks of every bank in the window and admission runs and of the ring reset edges queued partial packets and constant address bits; bench 16.4 s of CPU over nine runs; mutants check 502 s
