@@ -69,16 +69,16 @@ every view: the netlist's ports and 20 macros, the abstract's size against
 the die and each pin's edge, layer and lane order, the GDS top cell, each
 SPEF's ports and nets, and each model's nominal conditions, ports and arcs.
 Each model's clock-to-output must match the arrivals that its own session
-reports, and FF must be well below SS with TT between. Run handoff-02 gives
+reports, and FF must be well below SS with TT between. Run handoff-04 gives
 the figures of the layout of the frozen RTL:
 
 ==========  =========================  ==========================  ================
 corner      cand_* clock-to-output     ring_out_* clock-to-output  core_clk
             at 4 fF, early to late     at 4 fF, late               insertion
 ==========  =========================  ==========================  ================
-SS          351.9 to 454.7 ps          411.4 ps                    250.9 ps
-FF          201.5 to 245.8 ps          204.1 ps                    165.6 ps
-TT          256.1 to 320.8 ps          278.2 ps                    196.1 ps
+SS          360.2 to 439.1 ps          462.6 ps                    258.7 ps
+FF          209.3 to 245.6 ps          225.7 ps                    171.8 ps
+TT          264.0 to 314.7 ps          310.2 ps                    203.1 ps
 ==========  =========================  ==========================  ================
 
 The ring outputs carry the hold buffers that shift mode needs (see *Eure-MMT
