@@ -232,7 +232,6 @@ include flow/reports.mk
 include flow/proof.mk
 
 # CLOCK TREE
-# The tree starts from the placed database as it stands; make place rebuilds that.
 # CTS_DIR takes the reports of the tree, the lanes and core_clk. The report scripts
 # stay out of the stage's stamp, so that a change to them does not rebuild the tree.
 CTS_DIR       ?= $(BUILD)/cts
@@ -241,6 +240,10 @@ CLOCK_REPORTS := flow/clock_report.tcl flow/lane_capture.py flow/core_clock.py
 
 .PHONY: cts
 cts: $(CTS_DIR)/clocks.done
+
+# The placed database comes out of the place stage, so a clean build reaches it from here.
+$(RESULTS_DIR)/3_place.odb: $(PLACE_DIR)/$(DESIGN).def
+	@test -f $@
 
 $(FLOW_DIR)/cts.sha256: $(RESULTS_DIR)/3_place.odb FORCE
 	$(call stamp,$(RESULTS_DIR)/3_place.odb $(SDC) $(CTS_SCRIPTS),$(NUM_CORES) $(CTS_ARGS) $(MACRO_CTS_ARGS))
