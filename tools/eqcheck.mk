@@ -16,7 +16,7 @@ comma := ,
 space := $(eval) $(eval)
 EQUIV_LIBS = $(realpath $(SLOW_LIBS) $(MACRO_LIBS))
 
-eqcheck: ci-place
+equivalence: ci-place
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 

@@ -1,6 +1,7 @@
 # TOOL COMMANDS
 SYNTH_EXE    ?= gatesyn
-OPENROAD_EXE ?= $(shell command -v laypnr)
+LAYOUT_TOOL  ?= laypnr
+OPENROAD_EXE ?= $(shell command -v $(LAYOUT_TOOL))
 SIM_EXE      ?= poppy
 EQUIV_EXE    ?= eqcheck
 
@@ -19,3 +20,11 @@ CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -apply_ndr none -max_skew
 MACRO_CTS_ARGS ?= -no_tree_balance
 
 include tools/eqcheck.mk
+
+# TOOLS PRESENT
+# CI stops at once when one of the installed tools is missing from the machine.
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_EXE) $(LAYOUT_TOOL) $(SIM_EXE) $(EQUIV_EXE); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
