@@ -8,7 +8,7 @@ NUM_CORES ?= 8
 PYTHON    ?= python3
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place check-floorplan ci-place eqcheck FORCE
+.PHONY: synth floorplan place check-floorplan ci-place equivalence FORCE
 
 # SOURCES
 # design.json lists the RTL, package first; macro models are simulation views only.

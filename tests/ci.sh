@@ -41,7 +41,7 @@ step signoff_function signoff run signoff/eure_mmt.toml --only lock,design,bench
 # FLOW THROUGH PLACEMENT
 step flow_place make ci-place
 step shift_proof make shift-proof
-step equivalence make eqcheck
+step equivalence make equivalence
 step signoff_early make ci-early
 step floorplan_check make ci-check-floorplan
 step scan_shift make scan-sim SCAN_LAYOUT=build/ci_place/eure_mmt.def \
