@@ -34,3 +34,5 @@ signoff-03,2026-12-20,0f1376a,full sign-off,41.2,0.0,5.9,,0,108078,22501,63.0,si
 mutants-01,2026-12-20,cfec3c2,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 8; 23 of 30 mutants caught over all modules (17 at d64fb1d; 22 at 251ebb2) and 17 of 20 in control logic; new checks of every bank in the window and admission runs and of the ring reset edges queued partial packets and constant address bits; bench 16.4 s of CPU over nine runs; mutants check 502 s
 reports-04,2026-12-20,b717516,routed reports,,,,,,109408,22772,63.3,make routed-reports on the layout of the frozen RTL b717516; lanes 50.1 to 50.9 insertion and 8.6 to 12.5 spread at SS; core_clk skew 68.2 and insertion 309.3 at SS with the memory clock pins 54.5 to 61.3 ahead; SLVT 10.4%; IR with 50 um bumps 3.90% VDD and 3.49% VSS against 2%; scan shift (96576 bits), reset check and shift proof (1559 pins) pass on the routed netlist
 handoff-04,2026-12-20,b717516,hand-off views,,,,,,,,,make handoff on the layout of the frozen RTL b717516; 11 views pass the check with 621 arcs; cand_* clock-to-output late 439.1 ps at SS 245.6 at FF 314.7 at TT; ring_out_* 462.6 at SS
+signoff-04,2026-12-20,b717516,full sign-off,37.5,0.0,6.1,,0,109408,22606,63.3,signoff run -j 4 --record in 66 min 37 s on the layout of the frozen RTL; 26 checks pass; gatesim and record fail only on pending rows removed during the run; mutants open; the testbench changed during the run so its function results are taken from signoff-05f; IR 1.59%
+signoff-05f,2026-12-20,34b99a5,function checks,,,,,,,,,signoff run --only design bench coverage mutants gatesim goals -j 8 on the layout of signoff-04 and the final testbench; bench 17 of 17; coverage 99.5% lines and 98.3% branches; gatesim 18 of 18; mutants 23 of 30 (control 17 of 20); goals not measured without placement

@@ -14,60 +14,81 @@ specification is [doc/spec.rst](doc/spec.rst), the ports, registers and formats 
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed block, run place-10](doc/placement.png)
+![Routed block, run signoff-04](doc/layout.png)
 
-*Detailed placement of run place-10 (commit eec9f73): road memories in facing pairs
-along the north and south edges, constant memories at the east end, lanes on the west
-edge in lane order, candidates east, ring, timing, resets and scan south.*
+*Routed layout of the frozen RTL (commit b717516, run signoff-04), signal wires on
+M2 to M7 with the supply mesh hidden: road memories in facing pairs along the north and
+south edges, constant memories at the east end, lanes on the west edge in lane order,
+candidates east, ring, timing, resets and scan south. The detailed placement of the
+same build is in [doc/placement.png](doc/placement.png).*
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and flow reach
-detailed placement and clock trees, with setup and hold met at both corners on placement
-estimates after the tree's repair. Routing, GDS and the full sign-off run have not been done
-yet. Every open item stands in [signoff/pending](signoff/pending).
+The design is **not signed off**. The RTL is frozen at commit b717516 (see
+*Eure-MMT specification*, section RTL freeze), and the block is routed, filled and
+streamed to GDS with an ECO for the last violations. The full sign-off run on that
+layout, signoff-04, passed 26 checks and ended SIGNOFF FAIL only on two pending rows
+under which nothing failed any more (`gatesim` and `record`, removed since). The one
+check that stays open is `mutants`: the benches catch 23 of 30 mutants over all
+modules, against 26 needed (signoff-05f, which repeated the function checks on the
+final testbench, since the testbench changed while signoff-04 ran).
+Every open item stands in [signoff/pending](signoff/pending), with its figure and run.
+
+The design is one flat level, so there is no hierarchy to time flat: sign-off's
+timing of the level is the whole timing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | bench workload, commit d64fb1d |
-| hits lost (`bench_hits_lost`) | 0 | 0 | bench workload, commit d64fb1d |
-| isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | bench latency, commit d64fb1d |
-| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | bench burst, commit d64fb1d |
-| loaded latency (`bench_loaded_latency_cycles`) | recorded | 29 | bench workload, commit d64fb1d |
-| testbench runs | all pass | 9 of 9 | bench, commit cfec3c2 |
-| synthesized logic cells | about 52,000 (ceiling 104,000) | 94,451 (open) | place-09 |
-| queue depth | 4 to 16 | 4 | place-03 |
-| placed WNS at SS, func, ideal clocks | about -47 ps at this stage | -4.2 ps | place-10 |
-| WNS after the clock tree, setup and hold | | +10.5 ps and +5.4 ps | cts-03 |
-| placed TNS at SS, func | | -4.2 ps | place-10 |
-| core | 1.4:1 at 56% | 220.8 x 157.7 um, 56.7% | place-09 |
-| placed utilization | | 63% | place-10 |
-| routed utilization | | 64.4% | reports-01 |
-| SLVT share of instances | at most 32% | 5.8% of the logic cells | reports-01 |
-| scan chains | 16, none across a domain | 16 (11 of 1,521 or 1,522 flops in core_clk, 4 of 425, 1 of 357) | place-10 |
-| scan shift through every chain | passes | passes (93,696 bits) | scan-01 |
-| no unknown control output after reset | passes | passes, RTL and placed netlist | reset-x-01, reset-x-02 |
-| equivalence, placed netlist against RTL | proved | proved | equiv-03, and every CI run |
-| core_clk skew over all sinks | at most 80 ps | 36.7 ps at SS, 31.7 ps at FF | reports-01 |
-| core_clk insertion | at most 350 ps | 278.9 ps at SS, 178.5 ps at FF | reports-01 |
-| lane insertion at the capture flops | at most 150 ps | 46.3 to 46.8 ps at SS, 26.4 to 26.7 ps at FF | reports-01 |
-| lane data-minus-clock spread | at most 50 ps | 8.4 to 11.4 ps at SS, 3.7 to 4.3 ps at FF | reports-01 |
-| lane margin against the pin window | at least 0 | setup 216.8 ps, hold 245.0 ps (SS, worst lane) | reports-01 |
-| lane clock pin slew | at most 60 ps | 32.5 to 33.0 ps at SS | reports-01 |
-| memory clock lead on the registers | about 50 ps | 18.2 to 26.6 ps at SS (open) | reports-01 |
-| global route overflow | none before detailed routing | 35 gcell edges over the adjusted capacity, all with free tracks; setup +7.5 ps | grt-01 |
-| IR drop with feeds at a 50 um bump pitch (estimate) | under 2% per rail | 7.80% on VDD, 6.37% on VSS (open) | reports-01 |
-| hand-off views | every view written and checked | 11 views pass; `cand_*` clock-to-output 430.0 ps at SS, 240.3 ps at FF | handoff-01 |
+| sign-off verdict | SIGNOFF PASS | FAIL on two stale pending rows (removed since), mutants open, 26 checks pass | signoff-04 |
+| setup slack, func, SS / TT / FF | at least 0 | +37.5 / +91.7 / +115.4 ps | signoff-04 |
+| hold slack, func, SS / TT / FF | at least 0 | +20.7 / +11.4 / +6.1 ps | signoff-04 |
+| setup and hold slack, shift, worst corner | at least 0 | +369.9 ps (SS), +4.5 ps (FF) | signoff-04 |
+| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | signoff-04 |
+| hits lost (`bench_hits_lost`) | 0 | 0 | signoff-04 |
+| isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | signoff-04 |
+| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | signoff-04 |
+| loaded latency (`bench_loaded_latency_cycles`) | recorded | 29 | signoff-04 |
+| testbench runs | all pass | 9 of 9 | signoff-05f |
+| coverage, lines and branches | at least 90% | 99.5% and 98.3% | signoff-05f |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 23 of 30 (open), 17 of 20 | signoff-05f |
+| gate-level runs, synthesized and routed netlists | all pass | all pass | signoff-05f |
+| equivalence, routed netlist against RTL | proved | proved | signoff-04 |
+| synthesized logic cells | about 52,000 (ceiling 104,000) | 96,681 (open against the estimate) | signoff-04 |
+| core and die | 1.4:1 at 56% | core 224.964 x 159.84 um (56.0%), die 229.284 x 164.16 um | synthesis of bffd49c |
+| routed utilization | | 63.3%, 109,408 placed cells | signoff-04 |
+| SLVT share of logic cells | at most 32% | 10.4% | reports-04 |
+| signal layers | M1 to M7 | M2 to M7, nothing above | signoff-04, reports-04 |
+| router violations, DRC, LVS, antennas | none | 0 router violations; no judged DRC marker in 79 of 391 windows (61,120 markers in 13 rules that stock blocks break too); LVS clean; antennas not applicable (the kit has no rules) | signoff-04 |
+| IR drop at the block pins | at most 2% | 1.59% (11.1 mV) | signoff-04 |
+| IR drop with feeds at a 50 um bump pitch (estimate) | at most 2% | 3.90% on VDD, 3.49% on VSS (open) | reports-04 |
+| core_clk skew over all sinks | at most 80 ps | 68.2 ps at SS, 47.3 ps at FF | reports-04 |
+| core_clk insertion | at most 350 ps | 309.3 ps at SS, 187.3 ps at FF | reports-04 |
+| memory clock lead on the registers | about 50 ps | 54.5 to 61.3 ps at SS | reports-04 |
+| lane insertion at the capture flops | at most 150 ps | 50.1 to 50.9 ps at SS, 27.9 to 28.4 ps at FF | reports-04 |
+| lane data-minus-clock spread | at most 50 ps | 8.6 to 12.5 ps at SS, 4.2 to 6.5 ps at FF | reports-04 |
+| lane margin against the pin window | at least 0 | setup 222.4 ps, hold 236.8 ps (SS, worst lane) | reports-04 |
+| lane clock pin slew | at most 60 ps | 33.1 to 36.0 ps at SS | reports-04 |
+| scan chains | 16, none across a domain | 16 (11 of 1,500 or 1,501 flops in core_clk, 4 of 425, 1 of 357) | reports-04 |
+| scan shift through every chain, routed netlist | passes | passes (96,576 bits) | reports-04 |
+| no unknown control output after reset | passes | passes, RTL and routed netlist | reports-04 |
+| shift-mode hold exceptions proved | every pin | 1,559 D pins with SE at 1 | reports-04 |
+| hand-off views | every view written and checked | 11 views pass; `cand_*` clock-to-output 439.1 ps at SS, 245.6 ps at FF | handoff-04 |
+| power on the workload (estimate) | recorded | 106.0 mW, of which the memories 69.5 mW | signoff-04 |
 
-Closed so far: the specification and review table, the reference model and the
-testbench, the full RTL, constraints for both modes, the floorplan, grid, scan, placement
-and clock tree scripts, the scan shift and reset checks, and the CI checks. Open: the
-cell count (1.8 times the plan's estimate, mainly the queues' 8-way write
-multiplexers and the banks' pipeline registers), the scrubber's
-reliance on short candidate stalls, the memory clock lead, and every step after the clock
-tree. The clock figures come from the first routed database with extracted
-parasitics. The macros have typical
-views only, so every figure that rests on them is an estimate. The run records in [runs/](runs/) give the paths and causes.
+Closed: the specification and review tables, the reference model and testbench
+with every run passing, the frozen RTL, constraints for both modes with every
+exception reasoned and the shift-mode ones proved, the floorplan, grid, scan, clock
+trees, routing, ECO, fill and GDS, the project's own checks on the routed layout,
+and the hand-off views. Open: the mutants check (survivors in the window test,
+watermark, settle flag, scrubber timer, collector order, a memory clock gate's test
+pin and the bank-clear reduction), the cell
+count against the plan's estimate, the IR drop that a 50 um bump pitch would give,
+the scrubber's reliance on candidate stalls under 22 cycles, and the known weakness
+of a single held register per bank (a candidate of a stalled bank can leave before a
+stronger one of its road). The memories have typical views only, so every timing,
+power and IR figure that rests on them is an estimate. The run records in
+[runs/](runs/) give the failing paths, causes and fixes; the figures above come from
+the runs named, on commit b717516 unless the run record says otherwise.
 
 ## Tools
 
@@ -84,7 +105,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,mutants`,
+It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`,
 the four-state reset check, the flow through detailed placement with its checks (a
 constraint that matches nothing, an unconstrained endpoint, an illegal macro, an
 unconnected supply), the proof of the shift-mode hold exceptions on the placed layout,
