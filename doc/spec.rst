@@ -449,7 +449,8 @@ candidate of the road would leave before them. A hold covers these planes.
 * The crossbar registers the reported stamps as a 16-bit set, so the banks
   see them one cycle late. The hold applies to a held, unreleased candidate
   C in a cycle in which the set holds C's stored stamp or one of the three
-  stamps before it.
+  stamps before it, unless C's own bank is stalled. The straggler wait is
+  waived in the same way.
 
 A straggler that was held up at admission is reported in the cycle in which
 it is accepted, and in the cycle before unless its head was refused for the
@@ -465,6 +466,16 @@ planes have entered. The worst latency of ``admit_neighbours`` in the
 admission run rose from 37 cycles (commit b56304e) to 57 cycles (commit
 d64fb1d), against the case's bound of 120.
 
+Held through a stall of its own bank, the hold stretched that stall. A
+review found a bank that kept a strength-8 candidate with every other release
+condition met for 37 to 40 cycles while eight planes were backed up on
+another bank, so the scrubber's visit assertion fired, and a plane backed up
+for about 50 cycles whose hit was then dropped for its stamp (see
+*Eure-MMT design review*). Since commit b717516 the hold is waived while C's
+own bank is stalled, which releases C at once and ends the stall. A candidate
+released so can still leave before a stronger one of its road, the known
+weakness of a single held register per bank.
+
 No wait can close a loop:
 
 * A candidate waits on a neighbour bank's watermark only for an older key,
@@ -476,7 +487,9 @@ No wait can close a loop:
   owner is never blocked by another reservation, since it owns both of its
   banks. The mapper takes stamps of the current and the previous crossing
   only, so a bounded number of hits of C's crossing and the three before it
-  can still come, and the hold ends once they have entered.
+  can still come, and the hold ends once they have entered or been dropped
+  for their stamp. While C's own bank is stalled the hold does not apply, so
+  it never lengthens a stall.
 * A bank that becomes stalled is left out of the reports one cycle later,
   which delays a release by at most that cycle.
 
