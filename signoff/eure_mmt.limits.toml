@@ -87,3 +87,10 @@ max = 24
 [[goal]]
 figure = "bench_cand_per_cycle"
 min = 1.0
+
+# OUTLINE
+# Frozen with the RTL: 56% of the synthesized cells and macros at 1.4:1 gives a core of
+# 224.964 x 159.84 um and a die of 229.284 x 164.16 um.
+[[goal]]
+figure = "die_area_um2"
+max = 37640
