@@ -317,11 +317,29 @@ Candidates, arbitration and release
 Held candidate
 --------------
 
-Each bank has one held-candidate register with a ``released`` bit. A new
-candidate from the fire stage is held when the register is empty. If the
-register holds an unreleased candidate of the same road, the stronger one is
-kept, and the new one on a tie. In any other case the bank's pipeline stalls
-(``stalled`` = 1) until the register empties. No candidate is lost in a bank.
+Each bank has two candidate registers, the held register with a ``released``
+bit and the next register behind it. Only the held candidate is released and
+taken by the collector. The arbiter judges both.
+
+At each edge the bank first applies the arbiter's drops, the collector's take
+and the move of the next candidate into an emptied held register. A dropped
+next candidate never moves. The new candidate from the fire stage is then
+placed against the registers as they will stand after that edge:
+
+1. If the held register holds an unreleased candidate of the same road whose
+   stored stamp differs from the new one's by less than W, the stronger one is
+   kept there, and the new one on a tie.
+2. Otherwise, if the next register holds a candidate of the same road on the
+   same terms, the stronger one is kept there, and the new one on a tie.
+3. Otherwise it goes into the held register if that is empty, and else into
+   the next register if that is empty.
+4. Otherwise it waits in the fire stage, and the bank's pipeline stalls
+   (``stalled`` = 1) until the next register empties.
+
+No candidate is lost in a bank. A bank stalls when both registers are occupied
+and the new candidate can replace neither, that is with candidates of two
+other roads, or with a released candidate of its own road still waiting for
+the collector. An isolated track never uses the next register.
 
 A stall freezes the capture, merge and test stages behind the waiting
 candidate, and scrub visits wait with them. The wrap margin then holds while
@@ -329,24 +347,27 @@ every visit owed at a strobe reaches the merge stage before the strobe after
 next. With strobes 26 cycles apart and the scrubber taking one slot in two,
 that is so for any stall shorter than 22 cycles (worst case: a stall that
 starts 10 cycles after a strobe with all 8 visits still owed, 10 + 22 + 16 + 3
-< 52). Nothing in the design bounds the length of a stall. The longest stall
-seen in the testbench runs was 11 cycles (burst run, commits e973da4 and
-d64fb1d), and an assertion in the scrubber flags a strobe that finds more
-than 8 visits owed. This is a known weakness.
+< 52). Nothing in the design bounds the length of a stall. Every wait of a
+stalled bank ends, since it points to older entries, but a chain of banks that
+each fire three roads within a few cycles can stall the seventh bank of the
+chain for about 24 cycles, and a chain through 15 banks for about 45 (see
+*Eure-MMT design review*, Reviews of the release changes). This is a known
+weakness.
 
 Watermark
 ---------
 
 Each bank reports a watermark ``wm``, the key of its oldest entry not yet
 tested, or (``cycle_now``, 0) when no entry is left untested. An entry
-dropped for age counts as tested. A candidate that waits in a stalled fire
+dropped for age counts as tested, and so does a candidate in the next
+register, which the arbiter sees. A candidate that waits in a stalled fire
 stage still counts as untested, with its own key, until the edge at which it
-moves into the held register, so that a neighbour never releases past a
+moves into a candidate register, so that a neighbour never releases past a
 stronger candidate that the arbiter cannot see yet. Keys are unique, so these
-waits still cannot close a loop. When the candidate moves into the held
-register only because its neighbour was dropped in that cycle, the watermark
-counts it as untested for one cycle more. That can delay a release by a cycle
-and never allows an early one.
+waits still cannot close a loop. When the candidate moves only because a
+candidate of its bank was dropped in that cycle, the watermark counts it as
+untested for one cycle more. That can delay a release by a cycle and never
+allows an early one.
 
 Arbiter
 -------
@@ -356,10 +377,12 @@ In each cycle, for each bank b holding an unreleased candidate C with key K:
 * Neighbours are roads C.road-1 and C.road+1. Bank 15 row r neighbours bank 0
   row r+1, and bank 0 row r neighbours bank 15 row r-1. Road 0 has no lower
   neighbour and road 1023 no upper one.
-* If a neighbour bank holds an unreleased candidate D in the adjacent road,
-  and the stored stamps of C and D differ by less than W (4-bit modular
-  difference, in either direction), the weaker of the two is dropped. On
-  equal strength the higher road is dropped. Drops count in
+* If a neighbour bank holds an unreleased held candidate or a next candidate
+  D in the adjacent road, and the stored stamps of C and D differ by less
+  than W (4-bit modular difference, in either direction), the weaker of the
+  two is dropped. On equal strength the higher road is dropped. Next
+  candidates are compared in the same way with the unreleased held and the
+  next candidates of the neighbouring banks. Drops count in
   ``CANDIDATES_DROPPED``.
 * C is released when each of the banks b-1, b and b+1 is done with it and
   the admission hold (see `Admission hold`_) did not apply to C in the
@@ -374,7 +397,7 @@ In each cycle, for each bank b holding an unreleased candidate C with key K:
   for bank b-1 and C.road+1 for bank b+1.
 * A candidate that loses a comparison is dropped, not released, even when its
   release condition holds in the same cycle. A released candidate is not
-  dropped.
+  dropped. A next candidate is never released.
 
 The settle cycle of C is the cycle before C enters the held register. The
 pipeline from acceptance to the held register puts it at K's cycle + 4 (the
@@ -417,15 +440,19 @@ ever releases earlier, so it adds no wait.
 
 The cost is that a late lane next to a stalled bank, or in the candidate's
 own bank while it is stalled, can still produce a second, stronger candidate
-after the first has left. The wrap run drawn with generator seed 8
-(``tests/gen_cases.py --seed 8``) shows the second case in road 576 at
-commits b56304e and d64fb1d. The tracks of roads 544 and 576 lie in bank 0
-in one crossing. Planes 4 and 6 of road 576 are accepted two cycles after
-plane 0, within the straggler wait, but their entry waits behind the
-candidate of road 544, which stalls bank 0. The stalled bank waives its own
-wait, so the strength-6 candidate of road 576 leaves before the planes that
-raise it to 8 are tested. Closing this would need a second held register
-per bank. This is a known weakness.
+after the first has left. With one held register per bank, a second road
+firing in a bank was enough to stall it. The wrap run drawn with generator
+seed 8 showed this in road 576 at commits b56304e and d64fb1d: the tracks of
+roads 544 and 576 lie in bank 0 in one crossing, planes 4 and 6 of road 576
+waited behind the candidate of road 544, and the strength-6 candidate of road
+576 left before the planes that raise it to 8 were tested. The next register
+takes the second road's candidate, so the pipeline flows on and the bank's own
+straggler wait holds. Keeping that wait while the bank is stalled would close
+a loop (the held candidate waits for its own entry behind the waiting one,
+which waits for the next register, which waits for the held candidate), so
+the waiver stays for a stalled bank. A bank that fires three roads within the
+straggler wait, or a late lane beside such a bank, can therefore still give a
+weaker candidate that leaves first. This is a known weakness.
 
 Admission hold
 --------------
