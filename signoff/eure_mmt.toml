@@ -117,3 +117,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location during layout"
+
+# HAND-OFF VIEWS
+# The top takes the abstract, the timing views, the constraints and the lane pins from
+# handoff/, which make handoff refreshes from the views it writes into the build.
+[[rebuilt]]
+committed = "handoff/eure_mmt.lef"
+built = "$build/handoff/eure_mmt.lef"
+
+[[rebuilt]]
+committed = "handoff/eure_mmt_*.lib"
+built = "$build/handoff/eure_mmt_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eure_mmt_*.sdc"
+built = "$build/handoff/eure_mmt_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/eure_mmt_lane_pins.csv"
+built = "$build/handoff/eure_mmt_lane_pins.csv"
