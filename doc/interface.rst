@@ -156,10 +156,10 @@ Pin order
 Pins are on M4 on the west and east edges and on M5 on the south edge.
 
 * West edge, north to south: lane 0, lane 1, lane 2, lane 3, each in its
-  quarter of the edge. Within lane n the order is ``laneN_frame``,
-  ``laneN_data[19]`` down to ``laneN_data[10]``, ``rx_clkN``, then
-  ``laneN_data[9]`` down to ``laneN_data[0]``, so each clock pin sits in the
-  middle of its 21 bits.
+  quarter of the edge. Within lane n the order is ``laneN_data[19]`` down to
+  ``laneN_data[10]``, ``rx_clkN``, ``laneN_data[9]`` down to
+  ``laneN_data[0]``, then ``laneN_frame``, so each clock pin has ten bits
+  north of it and eleven south. The table below gives every lane pin.
 * East edge, north to south, in the lower part beside the constant memories:
   ``cand_valid``, then ``cand_data[70]`` down to ``cand_data[0]``.
 * South edge, west to east: ``rst_rx0_n`` to ``rst_rx3_n``, ``scan_en``,
@@ -168,6 +168,40 @@ Pins are on M4 on the west and east edges and on M5 on the south edge.
   ``tim_strobe``, ``tim_bcr``, ``tim_enable``, ``ring_clk``, ``rst_ring_n``,
   ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``,
   ``ring_out_data[7:0]``.
+
+Lane pins are 0.084 by 0.024 um rectangles on M4, centred at x = 0.042 um,, on a 1.08 um pitch
+(1.056 or 1.104 um after snapping to the track grid). The table gives the
+centre of each pin in um from the south die edge, as placed in the routed
+layout of run handoff-05. ``handoff/eure_mmt_lane_pins.csv`` holds the same
+pins for the top's pin script and is written by ``make handoff`` from the
+routed DEF.
+
+=====  ====================  ==========  ==========  ==========  ==========
+place  port                  lane 0 y    lane 1 y    lane 2 y    lane 3 y
+=====  ====================  ==========  ==========  ==========  ==========
+1      ``laneN_data[19]``    153.372     113.388     73.452      33.468
+2      ``laneN_data[18]``    152.268     112.332     72.348      32.412
+3      ``laneN_data[17]``    151.212     111.228     71.292      31.308
+4      ``laneN_data[16]``    150.108     110.172     70.188      30.252
+5      ``laneN_data[15]``    149.052     109.068     69.132      29.148
+6      ``laneN_data[14]``    147.948     108.012     68.028      28.092
+7      ``laneN_data[13]``    146.892     106.908     66.972      26.988
+8      ``laneN_data[12]``    145.788     105.852     65.868      25.932
+9      ``laneN_data[11]``    144.732     104.748     64.812      24.828
+10     ``laneN_data[10]``    143.628     103.692     63.708      23.772
+11     ``rx_clkN``           142.572     102.588     62.652      22.668
+12     ``laneN_data[9]``     141.468     101.532     61.548      21.612
+13     ``laneN_data[8]``     140.412     100.428     60.492      20.508
+14     ``laneN_data[7]``     139.308     99.372      59.388      19.452
+15     ``laneN_data[6]``     138.252     98.268      58.332      18.348
+16     ``laneN_data[5]``     137.148     97.212      57.228      17.292
+17     ``laneN_data[4]``     136.092     96.108      56.172      16.188
+18     ``laneN_data[3]``     134.988     95.052      55.068      15.132
+19     ``laneN_data[2]``     133.932     93.948      54.012      14.028
+20     ``laneN_data[1]``     132.828     92.892      52.908      12.972
+21     ``laneN_data[0]``     131.772     91.788      51.852      11.868
+22     ``laneN_frame``       130.668     90.732      50.748      10.812
+=====  ====================  ==========  ==========  ==========  ==========
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 10 are in
 core_clk, 11 to 14 in rx_clk0 to rx_clk3, and 15 in ring_clk.

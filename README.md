@@ -121,8 +121,8 @@ multicycle path to the D pin of a scan flop with SE at 1 (`PROOF_LAYOUT`),
 `make picture`, `make routed-reports`, which times the lanes and
 core_clk on the routed database (`REPORT_ODB`) and reports utilization, SLVT share,
 wire length by layer and the IR drop with feeds at a 50 um bump pitch, `make handoff`,
-which writes and checks the views for the top in `build/handoff/` (see *Eure-MMT
-integration notes*), and `make signoff`, which rebuilds the block to GDS and runs the
+which writes and checks the views for the top in `build/handoff/` and refreshes the
+committed ones in `handoff/` (see *Eure-MMT integration notes*), and `make signoff`, which rebuilds the block to GDS and runs the
 project's own checks and the sign-off command on it. `build/` may be a
 link to a folder outside the checkout. Each stage reruns only when the content of its
 inputs changes.
@@ -138,6 +138,7 @@ inputs changes.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings, floorplan, pins, grid, scan and check scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `handoff/` | abstract, timing views, constraints and lane pins for the top, written by `make handoff` |
 | `runs/` | the run table and the records of runs that decided something |
 | `doc/` | specification, interface, design review, integration notes |
 | `tools/` | tool commands, the synthesis script, the equivalence job and tool notes |
