@@ -52,13 +52,41 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 define synthesize
 	SYNTH_TOP=$(DESIGN) SYNTH_OUT_DIR=$(1) SYNTH_RTL="$(if $(3),$(3),$(RTL_FILES))" SYNTH_SDC=$(SDC) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_STAGES=$(2) $(SYNTH_CMD) > $(1)/synth.log 2>&1 \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_STAGES=$(2) $(if $(4),$(4),$(SYNTH_CMD)) > $(1)/synth.log 2>&1 \
 	  || { tail -20 $(1)/synth.log; exit 1; }
 	@cat $(1)/cell_counts.rpt
 endef
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR))
+
+# SIZE REPORT
+# Logic cells and flops by unit, from a second synthesis that keeps the borders of the
+# modules below. The flow's netlist is not touched. The crossing constraints name
+# registers inside the hit FIFOs, the ring node and the control unit, and would match
+# nothing behind a kept border, so these stay flat in the top level.
+include tools/size.mk
+
+SIZE_DIR     := $(BUILD)/size
+SIZE_NETLIST := $(SIZE_DIR)/$(DESIGN).v
+SIZE_MODULES := lane_rx hit_mapper road_xbar bank_queue road_bank issue_select window_test \
+                road_scrubber road_arbiter cand_collect track_fitter
+
+.PHONY: size-report
+size-report: $(SIZE_DIR)/units.rpt
+
+$(SIZE_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(SIZE_SCRIPT) tools/size.mk,\
+	  $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SIZE_MODULES))
+
+$(SIZE_NETLIST): export SYNTH_KEEP_MODULES = $(SIZE_MODULES)
+$(SIZE_NETLIST): $(SIZE_DIR)/inputs.sha256
+	$(call synthesize,$(SIZE_DIR),,,$(SIZE_CMD))
+
+$(SIZE_DIR)/units.rpt: $(SIZE_NETLIST) $(NETLIST) flow/size_report.py
+	$(PYTHON) flow/size_report.py --netlist $(SIZE_NETLIST) --flat $(NETLIST) \
+	  --units $@ --modules $(SIZE_DIR)/modules.rpt
+	@cat $@ $(SIZE_DIR)/modules.rpt
 
 # LAYOUT
 # The stock flow runs each stage from the database of the one before. Its own
