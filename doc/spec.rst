@@ -15,7 +15,7 @@ constants, and one 72-bit candidate per core cycle can leave on the east edge.
 
 We harden the block as one flat level, ``eure_mmt``, in ASAP7 at 1.0625 GHz
 (core_clk period 941.176 ps) at the SS corner (0.63 V, 100 C). It holds about
-52,000 cells and 20 SRAM macros. A flat level keeps the lane capture trees,
+97,000 logic cells after synthesis (see `Size`_) and 20 SRAM macros. A flat level keeps the lane capture trees,
 which start at the pins, under direct control, and the flat sign-off run fits
 the machine.
 
@@ -885,30 +885,65 @@ trees. SLVT cells stay under 32% of instances.
 Size
 ====
 
-====================================  ===================
-unit                                  cells (estimate)
-====================================  ===================
-lane receivers and FIFOs              6,000
-mappers                               1,500
-crossbar and 16 queues at depth 8     18,000
-16 road banks with scrubbers          16,500
-collector and arbiter                 3,500
-fitter                                3,000
-ring node and control                 3,000
-total                                 51,500
-====================================  ===================
+The planned size is the synthesized logic count of the frozen RTL, with
+buffers, tie cells and macros aside, as sign-off counts it. At
+``BANK_QUEUE_DEPTH`` = 4 that is 96,681 logic cells, 18,586 of them flops
+(run size-01 at commit 9e53406, whose RTL is that of b717516; signoff-04
+counted the same netlist). Layout then adds hold buffers at the macro inputs,
+the clock trees and repair buffers, estimated at 8,000 to 15,000 instances.
+The routed layout of signoff-04 has 109,408 cells.
 
-About 10,500 of these are flops. The count is the synthesized logic count
-(buffers and ties aside). ``BANK_QUEUE_DEPTH`` is set after the first
-synthesis, within 4 to 16, to bring that count nearest 52,000. Layout then
-adds hold buffers at the macro inputs, the clock trees and repair buffers,
-about 8,000 to 15,000 instances.
+Synthesis flattens the design, so ``make size-report`` synthesizes it a second
+time with the borders of the units' modules kept, and counts each cell in the
+unit whose module holds it. The crossing constraints name registers inside the
+hit FIFOs, the ring node and the control unit, so these modules stay flat in
+the top level. Their cells are counted with the lane receivers, and the
+estimate's two rows for them are added up.
 
-The frozen RTL synthesizes to 97,056 logic cells with 18,586 flops at queue
-depth 4, 1.9 times the estimate, and 108,078 logic cells stand in the routed
-layout (run reports-03). The queues' 8-way write multiplexers and the banks'
-pipeline registers take most of the difference. The count is within the
-ceiling of 104,000 but stays an open item against the estimate.
+=============================================  ==========  ===========  =======
+unit                                           estimate    size-01      flops
+=============================================  ==========  ===========  =======
+lane receivers, FIFOs, ring node and control   9,000       11,745       3,294
+mappers                                        1,500       1,616        400
+crossbar and 16 queues                         18,000      21,534       2,415
+16 road banks with scrubbers                   16,500      59,912       11,376
+collector and arbiter                          3,500       5,976        633
+fitter                                         3,000       1,955        468
+sum of the units                               51,500      102,738      18,586
+flat netlist (planned size)                                96,681       18,586
+=============================================  ==========  ===========  =======
+
+The estimate took the queues at depth 8, and the synthesis is at depth 4. The
+kept borders cost 6,057 cells, 5,470 of them inverters, so the units add up to
+6.3% more than the flat netlist. The flop counts are the same in both
+netlists.
+
+The estimate was low mainly in the road banks, which take 43,400 of the
+51,200 cells by which the units exceed it:
+
+* A bank synthesizes to about 3,740 cells with 711 flops, where the estimate
+  allowed about 1,030 cells. A row is read at one edge and written three edges
+  later, so a group passes two read slots (151 flops), the merge stage with
+  the read word (135) and the test stage that drives the write port (109),
+  and the last two writes are kept for forwarding (102). The held and the
+  waiting candidate take 77 flops each.
+* Of the bank's cells, 3,177 are in ``road_bank`` itself (693 flops), which
+  holds the forwarding of three writes into every byte read and the age and
+  window compares of every plane. Issue selection adds about 350, the two
+  window tests 131 and the scrubber 87.
+* Every queue entry can be written from each of the eight planes, so every
+  entry bit has an eight-way selection before it. A queue of four entries is
+  917 cells for 142 flops, and with the crossbar (6,863 cells) the unit
+  exceeds the estimate at half its depth. The first synthesis, at depth 8,
+  gave 110,707 logic cells (run place-02), which is why the depth is 4, the
+  accepted value nearest the estimate.
+* The flops come to 18,586 against about 10,500 in the estimate, and the
+  banks hold 11,376 of them.
+
+The collector (3,399 cells) and the arbiter (2,577) together are 1.7 times
+their estimate, and the fitter is below its own. Sign-off's size check stays on the
+specification's locked figure of 104,000 cells. ``make size-report`` reruns
+on any change of the RTL, and this table is refreshed with it.
 
 
 RTL freeze

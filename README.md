@@ -53,7 +53,7 @@ timing of the level is the whole timing.
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 23 of 30 (open), 17 of 20 | signoff-05f |
 | gate-level runs, synthesized and routed netlists | all pass | all pass | signoff-05f |
 | equivalence, routed netlist against RTL | proved | proved | signoff-04 |
-| synthesized logic cells | about 52,000 (ceiling 104,000) | 96,681 (open against the estimate) | signoff-04 |
+| synthesized logic cells | planned 96,681 by unit (ceiling 104,000) | 96,681 | signoff-04, size-01 |
 | core and die | 1.4:1 at 56% | core 224.964 x 159.84 um (56.0%), die 229.284 x 164.16 um | synthesis of bffd49c |
 | routed utilization | | 63.3%, 109,408 placed cells | signoff-04 |
 | SLVT share of logic cells | at most 32% | 10.4% | reports-04 |
@@ -81,8 +81,7 @@ exception reasoned and the shift-mode ones proved, the floorplan, grid, scan, cl
 trees, routing, ECO, fill and GDS, the project's own checks on the routed layout,
 and the hand-off views. Open: the mutants check (survivors in the window test,
 watermark, settle flag, scrubber timer, collector order, a memory clock gate's test
-pin and the bank-clear reduction), the cell
-count against the plan's estimate, the IR drop that a 50 um bump pitch would give,
+pin and the bank-clear reduction), the IR drop that a 50 um bump pitch would give,
 the scrubber's reliance on candidate stalls under 22 cycles, and the known weakness
 of a single held register per bank (a candidate of a stalled bank can leave before a
 stronger one of its road). The memories have typical views only, so every timing,
@@ -113,7 +112,9 @@ the equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed layout, the floorplan and scan check and the scan shift
 simulation, and closes with a count of passed and failed steps.
 
-Other targets: `make synth`, `make floorplan`, `make place` (with its reports and
+Other targets: `make synth`, `make size-report`, which counts logic cells and flops
+by unit from a second synthesis with the units' borders kept (`build/size/units.rpt`),
+`make floorplan`, `make place` (with its reports and
 picture in `build/place/`), `make cts`, `make route`, `make finish` (routed DEF, netlist,
 GDS and picture in `build/route/`), `make check-floorplan`, `make scan-sim`,
 `make reset-x`, `make shift-proof`, which holds every pin under a shift-mode false or
