@@ -888,10 +888,10 @@ Size
 The planned size is the synthesized logic count of the frozen RTL, with
 buffers, tie cells and macros aside, as sign-off counts it. At
 ``BANK_QUEUE_DEPTH`` = 4 that is 96,681 logic cells, 18,586 of them flops
-(run size-01 at commit 9e53406, whose RTL is that of b717516; signoff-04
-counted the same netlist). Layout then adds hold buffers at the macro inputs,
-the clock trees and repair buffers, estimated at 8,000 to 15,000 instances.
-The routed layout of signoff-04 has 109,408 cells.
+(run size-01 at commit 9e53406, whose RTL is that of b717516, on the same
+netlist that signoff-04 counted). Layout then adds hold buffers at the macro
+inputs, the clock trees and repair buffers, estimated at 8,000 to 15,000
+instances. The routed layout of signoff-04 has 109,408 placed cells.
 
 Synthesis flattens the design, so ``make size-report`` synthesizes it a second
 time with the borders of the units' modules kept, and counts each cell in the
@@ -941,9 +941,9 @@ The estimate was low mainly in the road banks, which take 43,400 of the
   banks hold 11,376 of them.
 
 The collector (3,399 cells) and the arbiter (2,577) together are 1.7 times
-their estimate, and the fitter is below its own. Sign-off's size check stays on the
-specification's locked figure of 104,000 cells. ``make size-report`` reruns
-on any change of the RTL, and this table is refreshed with it.
+their estimate, and the fitter is below its own. Sign-off's size check stays
+on the specification's locked figure of 104,000 cells. ``make size-report``
+reruns on any change of the RTL, and this table is refreshed with it.
 
 
 RTL freeze
