@@ -623,6 +623,39 @@ GROUPS = {
 }
 
 
+# STALLED BANK RELEASE
+def drawn(group, seed):
+    """The cases that `--seed seed group` writes."""
+    return GROUPS[group](seed * 1000 + 100 * list(GROUPS).index(group))
+
+
+def renamed(case, name):
+    case.name = name
+    return case
+
+
+# four tracks of one crossing in each bank, in rows one bit apart
+def admit_row_square(seed):
+    case = Case("admit_row_square", window=1, crossings=4 * BANKS + 10, seed=seed)
+    for bank in range(BANKS):
+        crossing = 4 + 4 * bank
+        first, second = case.rng.sample(range(6), 2)
+        low = case.rng.randrange(0, 64) & ~(1 << first) & ~(1 << second)
+        rows = (low, low | 1 << first, low | 1 << first | 1 << second, low | 1 << second)
+        for row in rows:
+            offsets = split_offsets(case.rng, range(8), spread=1)
+            case.track(crossing, row * 16 + bank, offsets, margin=3)
+    case.extra["wait_bound"] = 120
+    return case
+
+
+def stalled_bank(seed):
+    return [renamed(drawn("wrap", 8)[0], "wrap_seed8"), admit_row_square(seed)]
+
+
+GROUPS["stalled_bank"] = stalled_bank
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
