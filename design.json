@@ -108,7 +108,9 @@
       "+test=admission",
       "+test=scrub",
       "+test=resets",
-      "+test=ring"
+      "+test=ring",
+      "+test=wrap_stalled_bank",
+      "+test=admit_stalled_bank"
     ]
   },
   "spec": "doc/spec.rst",

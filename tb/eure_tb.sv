@@ -1587,6 +1587,27 @@ module eure_tb;
     end
   end
 
+  // STALLED BANK RELEASE
+  initial begin
+    wait (test_ready);
+    if (test_name == "wrap_stalled_bank") begin
+      start_run();
+      check_crossing_register("before wrap");
+      play("wrap_seed8");
+      check_crossing_register("after wrap");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "admit_stalled_bank") begin
+      start_run();
+      play("admit_row_square");
+      finish_run();
+    end
+  end
+
   // WATCHDOG
   initial begin
     real limit;
@@ -1605,6 +1626,7 @@ module eure_tb;
     $display("test %s, core period %.6f ns", test_name, core_period);
     case (test_name)
       "workload", "latency", "burst", "window", "wrap", "admission", "scrub", "resets", "ring": ;
+      "wrap_stalled_bank", "admit_stalled_bank": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

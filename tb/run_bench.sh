@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/verif
-tests="workload latency burst window wrap admission scrub resets ring"
+tests="workload latency burst window wrap admission scrub resets ring wrap_stalled_bank admit_stalled_bank"
 period=0.941176
 
 mkdir -p $build
