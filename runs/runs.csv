@@ -36,3 +36,4 @@ reports-04,2026-12-20,b717516,routed reports,,,,,,109408,22772,63.3,make routed-
 handoff-04,2026-12-20,b717516,hand-off views,,,,,,,,,make handoff on the layout of the frozen RTL b717516; 11 views pass the check with 621 arcs; cand_* clock-to-output late 439.1 ps at SS 245.6 at FF 314.7 at TT; ring_out_* 462.6 at SS
 signoff-04,2026-12-20,b717516,full sign-off,37.5,0.0,6.1,,0,109408,22606,63.3,signoff run -j 4 --record in 66 min 37 s on the layout of the frozen RTL; 26 checks pass; gatesim and record fail only on pending rows removed during the run; mutants open; the testbench changed during the run so its function results are taken from signoff-05f; IR 1.59%
 signoff-05f,2026-12-20,34b99a5,function checks,,,,,,,,,signoff run --only design bench coverage mutants gatesim goals -j 8 on the layout of signoff-04 and the final testbench; bench 17 of 17; coverage 99.5% lines and 98.3% branches; gatesim 18 of 18; mutants 23 of 30 (control 17 of 20); goals not measured without placement
+draws-01,2026-12-20,8149fc1,testbench draws,,,,,,,,,signoff run --only design bench -j 4; 9 of 11 bench runs pass; wrap_stalled_bank (road 576) and admit_stalled_bank (roads 58 and 314 in bank 10) give 3 weaker candidates released from stalled banks and are listed; seeds 2 to 13 of wrap and admission: 1 of 24 draws fails (wrap seed 8 road 576); 11 runs 15.4 s; coverage and mutants not measured while the two runs fail

@@ -48,9 +48,9 @@ timing of the level is the whole timing.
 | isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | signoff-04 |
 | candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | signoff-04 |
 | loaded latency (`bench_loaded_latency_cycles`) | recorded | 29 | signoff-04 |
-| testbench runs | all pass | 9 of 9 | signoff-05f |
-| coverage, lines and branches | at least 90% | 99.5% and 98.3% | signoff-05f |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 23 of 30 (open), 17 of 20 | signoff-05f |
+| testbench runs | all pass | 9 of 11; the two stalled-bank draws fail (open) | draws-01 |
+| coverage, lines and branches | at least 90% | 99.5% and 98.3%; not measured while the stalled-bank runs fail (draws-01) | signoff-05f |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 23 of 30 (open), 17 of 20; not measured while the stalled-bank runs fail (draws-01) | signoff-05f |
 | gate-level runs, synthesized and routed netlists | all pass | all pass | signoff-05f |
 | equivalence, routed netlist against RTL | proved | proved | signoff-04 |
 | synthesized logic cells | about 52,000 (ceiling 104,000) | 96,681 (open against the estimate) | signoff-04 |
@@ -75,8 +75,8 @@ timing of the level is the whole timing.
 | hand-off views | every view written and checked | 11 views pass; `cand_*` clock-to-output 439.1 ps at SS, 245.6 ps at FF | handoff-04 |
 | power on the workload (estimate) | recorded | 106.0 mW, of which the memories 69.5 mW | signoff-04 |
 
-Closed: the specification and review tables, the reference model and testbench
-with every run passing, the frozen RTL, constraints for both modes with every
+Closed: the specification and review tables, the reference model and testbench,
+the frozen RTL, constraints for both modes with every
 exception reasoned and the shift-mode ones proved, the floorplan, grid, scan, clock
 trees, routing, ECO, fill and GDS, the project's own checks on the routed layout,
 and the hand-off views. Open: the mutants check (survivors in the window test,
@@ -85,7 +85,8 @@ pin and the bank-clear reduction), the cell
 count against the plan's estimate, the IR drop that a 50 um bump pitch would give,
 the scrubber's reliance on candidate stalls under 22 cycles, and the known weakness
 of a single held register per bank (a candidate of a stalled bank can leave before a
-stronger one of its road). The memories have typical views only, so every timing,
+stronger one of its road), which the runs `wrap_stalled_bank` and `admit_stalled_bank`
+show. The memories have typical views only, so every timing,
 power and IR figure that rests on them is an estimate. The run records in
 [runs/](runs/) give the failing paths, causes and fixes; the figures above come from
 the runs named, on commit b717516 unless the run record says otherwise.
