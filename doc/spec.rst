@@ -419,13 +419,15 @@ The cost is that a late lane next to a stalled bank, or in the candidate's
 own bank while it is stalled, can still produce a second, stronger candidate
 after the first has left. The wrap run drawn with generator seed 8
 (``tests/gen_cases.py --seed 8``) shows the second case in road 576 at
-commits b56304e and d64fb1d. The tracks of roads 544 and 576 lie in bank 0
+commits b56304e and d64fb1d and at b717516 (run draws-01), and the testbench
+keeps it as the run ``wrap_stalled_bank``. The tracks of roads 544 and 576 lie in bank 0
 in one crossing. Planes 4 and 6 of road 576 are accepted two cycles after
 plane 0, within the straggler wait, but their entry waits behind the
 candidate of road 544, which stalls bank 0. The stalled bank waives its own
 wait, so the strength-6 candidate of road 576 leaves before the planes that
-raise it to 8 are tested. Closing this would need a second held register
-per bank. This is a known weakness.
+raise it to 8 are tested. The run ``admit_stalled_bank`` shows the same in
+roads 58 and 314 of bank 10 at b717516 (run draws-01). Closing this would need
+a second held register per bank. This is a known weakness.
 
 Admission hold
 --------------
@@ -1013,6 +1015,16 @@ The bench selects a run with ``+test=NAME``:
        (it must leave with its idle cycle), bad commands, a request while one
        is pending, candidates discarded while ``tim_enable`` is low, FIFO
        overflow counting.
+   * - wrap_stalled_bank
+     - ``wrap_seed8``, the wrap case drawn with generator seed 8, in which
+       bank 0 stalls on the candidate of road 544 while the planes that
+       raise road 576 wait behind it. It fails on the frozen RTL, a listed
+       miss.
+   * - admit_stalled_bank
+     - ``admit_row_square``: in every bank, four tracks of one crossing in
+       rows one bit apart (a row r, and r with bit a, bits a and b, or bit b
+       set), so the bank stalls on one track's candidate while the others
+       are queued. It fails on the frozen RTL, a listed miss.
 
 The bench prints its results as ``FIGURE NAME VALUE`` lines, and sign-off
 reads them as ``bench_NAME``:
