@@ -442,7 +442,8 @@ The cost is that a late lane next to a stalled bank, or in the candidate's
 own bank while it is stalled, can still produce a second, stronger candidate
 after the first has left. With one held register per bank, a second road
 firing in a bank was enough to stall it. The wrap run drawn with generator
-seed 8 showed this in road 576 at commits b56304e and d64fb1d: the tracks of
+seed 8 showed this in road 576 at commits b56304e, d64fb1d and b717516 (run
+draws-01, kept as the testbench run ``wrap_stalled_bank``): the tracks of
 roads 544 and 576 lie in bank 0 in one crossing, planes 4 and 6 of road 576
 waited behind the candidate of road 544, and the strength-6 candidate of road
 576 left before the planes that raise it to 8 were tested. The next register
@@ -452,7 +453,10 @@ a loop (the held candidate waits for its own entry behind the waiting one,
 which waits for the next register, which waits for the held candidate), so
 the waiver stays for a stalled bank. A bank that fires three roads within the
 straggler wait, or a late lane beside such a bank, can therefore still give a
-weaker candidate that leaves first. This is a known weakness.
+weaker candidate that leaves first. This is a known weakness. The run
+``admit_stalled_bank`` puts four tracks of one crossing into every bank, in
+rows one bit apart, and at b717516 gave weaker candidates in roads 58 and 314
+of bank 10 (run draws-01).
 
 Admission hold
 --------------
@@ -1075,6 +1079,16 @@ The bench selects a run with ``+test=NAME``:
        (it must leave with its idle cycle), bad commands, a request while one
        is pending, candidates discarded while ``tim_enable`` is low, FIFO
        overflow counting.
+   * - wrap_stalled_bank
+     - ``wrap_seed8``, the wrap case drawn with generator seed 8, in which
+       bank 0 stalls on the candidate of road 544 while the planes that
+       raise road 576 wait behind it. It fails on the frozen RTL, a listed
+       miss.
+   * - admit_stalled_bank
+     - ``admit_row_square``: in every bank, four tracks of one crossing in
+       rows one bit apart (a row r, and r with bit a, bits a and b, or bit b
+       set), so the bank stalls on one track's candidate while the others
+       are queued. It fails on the frozen RTL, a listed miss.
 
 The bench prints its results as ``FIGURE NAME VALUE`` lines, and sign-off
 reads them as ``bench_NAME``:
