@@ -337,10 +337,13 @@ $(ROUTE_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/5_route.odb
 	  > $(ROUTE_DIR)/image.log 2>&1
 
 # SIGN-OFF
-# The routed block through the project's own checks and then the sign-off command.
+# The routed block through the project's own checks, the hand-off views that sign-off
+# holds the committed ones to, and then the sign-off command (SIGNOFF_ARGS=--record to
+# renew runs/signoff.csv).
 # Every step runs even when one before it fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
 ROUTED_CHAINS = $(CURDIR)/$(FLOW_DIR)/reports/$(PLATFORM)/$(DESIGN)/base/scan_chains.txt
 
 .PHONY: signoff
@@ -352,7 +355,8 @@ signoff: finish
 	$(MAKE) --no-print-directory shift-proof PROOF_LAYOUT=$(ROUTE_DIR)/$(DESIGN).def PROOF_DIR=$(BUILD)/shift_proof_routed \
 	  || failed="$$failed shift-proof"; \
 	$(MAKE) --no-print-directory routed-reports || failed="$$failed routed-reports"; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # PICTURE
