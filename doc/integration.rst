@@ -22,10 +22,10 @@ Hand-off set
 
 The abstract, the timing views, the constraints and the lane pins are
 committed in ``handoff/``. ``make handoff`` writes every view into
-``build/handoff/`` from the final routed database, checks them, and copies
-the committed ones into ``handoff/``. Sign-off compares each committed copy
-with the one just built (check ``rebuilt``), so a committed view cannot fall
-behind the layout unnoticed. The layout, netlist and parasitics stay build
+``build/handoff/`` from the final routed database and checks them, and
+``make handoff-update`` copies the committed ones into ``handoff/``. Sign-off
+compares each committed copy with the one just built (check ``rebuilt``), so a
+committed view cannot fall behind the layout unnoticed. The layout, netlist and parasitics stay build
 products and are never committed.
 
 ==============================  =========  ================================================

@@ -12,8 +12,8 @@ HANDOFF_SCRIPTS  := flow/handoff_timing.tcl flow/handoff_abstract.tcl
 HANDOFF_RCX      := $(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules
 HANDOFF_DEF      ?= $(dir $(HANDOFF_ODB))6_final.def
 
-# The committed copies that the top takes from the repository. Sign-off holds each to
-# the one in HANDOFF_DIR ([[rebuilt]] in the sign-off configuration).
+# The committed copies that the top takes from the repository (make handoff-update).
+# Sign-off holds each to the one in HANDOFF_DIR ([[rebuilt]] in the sign-off configuration).
 HANDOFF_COMMITTED := handoff
 HANDOFF_KEPT      := $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) \
                      $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_lane_pins.csv
@@ -47,6 +47,11 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_PORTS)
 	$(PYTHON) flow/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN) \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --constraints constraints \
 	  --config flow/config.mk --logs $(HANDOFF_LOG_DIR)
+
+# The committed copies are renewed only on request, so that a sign-off run after make
+# handoff still compares them with the views just built.
+.PHONY: handoff-update
+handoff-update: handoff
 	@mkdir -p $(HANDOFF_COMMITTED)
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_KEPT)) $(HANDOFF_COMMITTED)/
 	@git status --short -- $(HANDOFF_COMMITTED) 2>/dev/null | sed 's/^/changed: /'

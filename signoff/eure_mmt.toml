@@ -120,7 +120,7 @@ reason = "scan flops are swapped in and the chains stitched by location during l
 
 # HAND-OFF VIEWS
 # The top takes the abstract, the timing views, the constraints and the lane pins from
-# handoff/, which make handoff refreshes from the views it writes into the build.
+# handoff/, which make handoff-update renews from the views that make handoff builds.
 [[rebuilt]]
 committed = "handoff/eure_mmt.lef"
 built = "$build/handoff/eure_mmt.lef"

@@ -140,7 +140,7 @@ inputs changes.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings, floorplan, pins, grid, scan and check scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `handoff/` | abstract, timing views, constraints and lane pins for the top, written by `make handoff` |
+| `handoff/` | abstract, timing views, constraints and lane pins for the top, built by `make handoff` and copied by `make handoff-update` |
 | `runs/` | the run table and the records of runs that decided something |
 | `doc/` | specification, interface, design review, integration notes |
 | `tools/` | tool commands, the synthesis script, the equivalence job and tool notes |
