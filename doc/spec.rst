@@ -293,6 +293,14 @@ bank whose visits fell two strobes behind would let an empty byte reach age
 16 and count as live, which is why a candidate stall must stay short (see
 `Held candidate`_).
 
+Deadline check. An assertion in the scrubber checks the rule that the margin
+rests on: every visit owed at a strobe must be read before the strobe after
+next. A visit counts as read in the cycle in which the merge stage takes its
+ages, and a visit read in the strobe's own cycle is late. The bank flags that
+cycle to the scrubber (``visit_read``), and the scrubber counts the visits
+still unread at each strobe. The check implies the earlier one, that no more
+than 8 visits are owed at a strobe, and replaces it.
+
 After core reset each bank writes the empty byte (stored stamp 10, since
 ``age_ref`` is 0) into all 64 rows, and the fitter writes zero into all 256
 words of each constant memory. ``core_ready`` rises when all of these are

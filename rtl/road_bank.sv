@@ -112,6 +112,7 @@ module road_bank
   logic [5:0]    scrub_row;
   logic          scrub_pending;
   logic          scrub_claim;
+  logic          visit_read;     // a visit takes its ages in the merge stage
   group_t        new_group;
 
   issue_select #(
@@ -164,6 +165,7 @@ module road_bank
     .age_bit  (age_ref[0]),
     .offered  (offered),
     .visit    (scrub_issue),
+    .visit_read (visit_read),
     .clearing (clearing),
     .row      (scrub_row),
     .pending  (scrub_pending),
@@ -359,6 +361,8 @@ module road_bank
 
     assign merged_offsets[4*p+:4] = merge_group.mask[p] ? merge_group.offsets[4*p+:4] : old_offset[p];
   end
+
+  assign visit_read = merge_valid && merge_group.scrub && !stall;
 
   assign group_age = age_ref - merge_group.sstamp;
   assign group_ok = group_age <= 4'd5;

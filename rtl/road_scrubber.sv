@@ -5,6 +5,7 @@ module road_scrubber (
   input  logic       age_bit,     // low bit of the crossing count, toggles on every strobe
   input  logic       offered,     // the bank's pipeline takes a group this cycle
   input  logic       visit,       // that slot went to a scrub visit
+  input  logic       visit_read,  // a visit takes its ages in the merge stage
   output logic       clearing,
   output logic [5:0] row,         // row being cleared, or next row to visit
   output logic       pending,     // visits owed
@@ -78,12 +79,38 @@ module road_scrubber (
     end
   end
 
+  // DEADLINE
+  // Visits are read in the order they are owed, so the visits still unread at a strobe are
+  // the ones whose deadline is the next strobe. A visit read in the strobe's own cycle takes
+  // its ages after the strobe and counts as late. Only the check below reads these counters.
+  logic [5:0] unread;              // owed or in the pipeline, not yet read
+  logic [5:0] due;                 // unread visits owed before the last strobe
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unread <= '0;
+      due <= '0;
+    end
+    else begin
+      if (strobe) begin
+        unread <= unread + 6'(VISITS_PER_STROBE) - 6'(visit_read);
+        due <= unread - 6'(visit_read && (unread != '0));
+      end
+      else begin
+        unread <= unread - 6'(visit_read && (unread != '0));
+        due <= due - 6'(visit_read && (due != '0));
+      end
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!visit || (pending && offered && !clearing));
-      // Visits left over from the strobe before last would let an empty byte wrap.
-      assert (!strobe || clearing || (owed <= 5'(VISITS_PER_STROBE)));
+      assert (!visit_read || (unread != '0));
+      // A visit read after the strobe after next would let an empty byte wrap.
+      assert (!strobe || clearing || (due == '0))
+        else $error("scrub deadline missed: %0d visits owed two strobes ago are unread", due);
     end
   end
 
