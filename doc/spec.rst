@@ -1069,9 +1069,13 @@ The bench selects a run with ``+test=NAME``:
        at admission behind the full bank 6).
    * - scrub
      - ``scrub_lone`` (lone hits one crossing late, at every point of the
-       crossing, and a strobe while a hit of ref6 - 1 waits behind a scrub)
-       and ``scrub_age5`` (tracks over four crossings whose last hit is
-       tested five crossings after the first).
+       crossing, and a strobe while a hit of ref6 - 1 waits behind a scrub),
+       ``scrub_age5`` (tracks over four crossings whose last hit is
+       tested five crossings after the first) and ``scrub_chain`` (strobes
+       exactly 26 cycles apart, and 15 banks from bank 6 down to bank 8, each
+       given three one-road tracks about two cycles apart, the first of them
+       also coinciding in the road above, so that the stalls chain). The
+       scrubber's deadline assertion is the check on the stalls.
    * - resets
      - ``reset_traffic`` and ``reset_after``: each reset alone in
        mid-traffic after an odd number of ring accesses, then an access in

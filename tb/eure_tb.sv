@@ -166,6 +166,7 @@ module eure_tb;
   int  age_ref = 0;
   int  bcr_count = -1;
   real strobe_time [int];
+  int  strobe_gap = 0;               // a case's fixed gap in core cycles, 0 for the mixed pattern
 
   localparam int STROBE_GAP [16] = '{27, 26, 27, 26, 27, 26, 27, 26, 27, 27, 26, 27, 26, 27, 26, 27};
 
@@ -187,12 +188,14 @@ module eure_tb;
     end
   endfunction
 
-  // A strobe every 26 or 27 core cycles, 25 ns on average.
+  // A strobe every 26 or 27 core cycles, 25 ns on average, unless the case fixes the gap.
+  // A fixed gap is counted from strobe to strobe, which takes the strobe's own cycle and the
+  // one after it off the wait.
   initial begin
     int index;
     index = 0;
     forever begin
-      repeat (STROBE_GAP[index % 16] - 1) @(negedge core_clk);
+      repeat (strobe_gap > 0 ? strobe_gap - 2 : STROBE_GAP[index % 16] - 1) @(negedge core_clk);
       index++;
       while (strobes_hold || !strobes_on || !rst_core_n || core_cycle < core_release_cycle + 12)
         @(negedge core_clk);
@@ -802,6 +805,7 @@ module eure_tb;
     case_bcr = cfg_int("bcr", -1);
     case_crossings = cfg_int("crossings", 0);
     case_fill = cfg_int("fill", 0) != 0;
+    strobe_gap = (cfg.exists("strobe") && cfg["strobe"] != "mixed") ? cfg_int("strobe", 0) : 0;
     offered_bytes = 0;
     skipped = 0;
     if (hit_count == 0 || case_crossings == 0) fail($sformatf("case %s did not load", name));
@@ -1275,6 +1279,7 @@ module eure_tb;
       start_run();
       play("scrub_lone");
       play("scrub_age5");
+      play("scrub_chain");
       finish_run();
     end
   end

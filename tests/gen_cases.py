@@ -35,6 +35,7 @@ class Case:
         self.reserved = []
         self.occupancy = {}
         self.robust = True
+        self.strobe = "mixed"
 
     # RESERVATIONS
     def reserve(self, first_road, last_road, first_crossing, last_crossing):
@@ -147,7 +148,7 @@ class Case:
             out.write(f"window={self.window}\n")
             out.write(f"latency={self.latency}\n")
             out.write(f"crossings={self.crossings}\n")
-            out.write("strobe=mixed\n")
+            out.write(f"strobe={self.strobe}\n")
             if self.bcr is not None:
                 out.write(f"bcr={self.bcr}\n")
             out.write(f"dropped_min={dropped}\n")
@@ -553,7 +554,63 @@ def scrub(seed):
                                delay=2 * k + 2 * (n % 3))
     case.robust = False
     cases.append(case)
+
+    cases.append(scrub_chain(CHAIN_DRAW))
     return cases
+
+
+# Banks in descending order, each given three one-road tracks a few cycles apart. The
+# first track of each bank also coincides in the road above, which lies in the bank before
+# it in the chain, so every bank waits for the one before it to test that road.
+CHAIN_BANKS = (6, 5, 4, 3, 2, 1, 0, 15, 14, 13, 12, 11, 10, 9, 8)
+CHAIN_LAST_SLOT = 8            # delay 15 sends in lane slot 8
+CHAIN_DRAW = 33                # of draws 1 to 40, the longest stall without a FIFO overflow
+
+
+def chain_tracks(case, first_crossing):
+    rows = case.rng.sample(range(2, 62), 3 * len(CHAIN_BANKS))
+    crossing = first_crossing
+    free = dict.fromkeys(range(PLANES), 0)
+    used = dict.fromkeys(range(PLANES), 0)
+    roads = []
+    for n, bank in enumerate(CHAIN_BANKS):
+        for k in range(3):
+            precision = sorted(PRECISION, key=lambda p: (free[p], used[p], p))[:3]
+            stereo = sorted(STEREO, key=lambda p: (free[p], used[p], p))[:2]
+            planes = precision + stereo
+            if max(free[p] for p in planes) > CHAIN_LAST_SLOT:
+                crossing += 1
+                free = dict.fromkeys(range(PLANES), 0)
+            road = rows[3 * n + k] * 16 + bank
+            if k == 0:
+                base = 8 * (road + 1) + case.rng.randrange(0, 5)
+                strips = {p: base + case.rng.randrange(0, 4) for p in planes}
+            else:
+                offsets = split_offsets(case.rng, planes, spread=1)
+                strips = {p: 8 * road + offsets[p] for p in planes}
+            for p in planes:
+                case.add(Hit(crossing, p, strips[p], min(15, 2 * free[p])))
+                free[p] += 1
+                used[p] += 1
+            roads.append(road)
+    return roads, crossing
+
+
+def scrub_chain(seed):
+    rng = random.Random(seed)
+    for _ in range(100):
+        case = Case("scrub_chain", window=4, crossings=0, seed=rng.randrange(1 << 30))
+        roads, last = chain_tracks(case, 4)
+        case.crossings = last + 8
+        case.strobe = 26
+        model = RoadModel(case.window, case.stamps())
+        try:
+            fired = sorted(c.road for c in model.apply(case.ordered_hits()).candidates)
+        except ModelAmbiguity:
+            continue
+        if fired == sorted(roads):
+            return case
+    raise RuntimeError("scrub_chain: no draw without stray coincidences")
 
 
 def resets(seed):
