@@ -28,7 +28,7 @@ module csr_core
   input  logic [15:0][3:0] aged_drops,
   input  logic             cand_sent,
   input  logic             cand_discarded,
-  input  logic [15:0]      cand_dropped,
+  input  logic [31:0]      cand_dropped,       // held drops, then next drops
   input  logic             banks_clear_done,
   input  logic             const_clear_done,
 
@@ -171,7 +171,7 @@ module csr_core
   logic [15:0][3:0] aged_drops_q;
   logic             cand_sent_q;
   logic             cand_discarded_q;
-  logic [15:0]      cand_dropped_q;
+  logic [31:0]      cand_dropped_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,7 +204,7 @@ module csr_core
   logic [7:0]      aged_total;
   logic [3:0]      hits_count;
   logic [3:0]      drains_count;
-  logic [4:0]      dropped_count;
+  logic [5:0]      dropped_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,7 +221,7 @@ module csr_core
       end
       hits_count <= 4'(count_ones16({8'd0, hit_accepted_q}));
       drains_count <= 4'(count_ones16({8'd0, drain_drop_q}));
-      dropped_count <= count_ones16(cand_dropped_q);
+      dropped_count <= 6'(count_ones16(cand_dropped_q[15:0])) + 6'(count_ones16(cand_dropped_q[31:16]));
     end
   end
 
@@ -267,7 +267,7 @@ module csr_core
       cands_sent <= cands_sent + {31'd0, cand_sent_q};
       cands_discarded <= add_saturate16(cands_discarded, {7'd0, cand_discarded_q});
       drain_count <= add_saturate16(drain_count, {4'd0, drains_count});
-      cands_dropped <= add_saturate16(cands_dropped, {3'd0, dropped_count});
+      cands_dropped <= add_saturate16(cands_dropped, {2'd0, dropped_count});
     end
   end
 

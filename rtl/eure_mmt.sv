@@ -95,7 +95,7 @@ module eure_mmt
   logic [15:0][3:0]       aged_drops;
   logic                   cand_sent;
   logic                   cand_discarded;
-  logic [15:0]            cand_dropped;
+  logic [31:0]            cand_dropped;
   logic                   banks_clear_done;
   logic                   const_clear_done;
   logic [3:0][7:0]        frame_errors_gray;
@@ -295,11 +295,14 @@ module eure_mmt
   cycle_t [BANKS-1:0] held_settle;
   logic [BANKS-1:0]  held_settled;
   logic [BANKS-1:0]  held_waits;
+  logic [BANKS-1:0]  next_valid;
+  cand_t [BANKS-1:0] next;
   logic [BANKS-1:0]  clear_own;
   logic [BANKS-1:0]  clear_lower;
   logic [BANKS-1:0]  clear_upper;
   key_t [BANKS-1:0]  watermark;
   logic [BANKS-1:0]  arb_drop;
+  logic [BANKS-1:0]  arb_drop_next;
   logic [BANKS-1:0]  arb_release;
   logic [BANKS-1:0]  take;
   logic [BANKS-1:0]  bank_clear_done;
@@ -324,6 +327,8 @@ module eure_mmt
       .held            (held[bank]),
       .held_settle     (held_settle[bank]),
       .held_settled    (held_settled[bank]),
+      .next_valid      (next_valid[bank]),
+      .next            (next[bank]),
       .admit_waits     (admit_waits),
       .held_waits      (held_waits[bank]),
       .lower_row       (held[(bank + BANKS - 1) % BANKS].road[9:4]),
@@ -334,6 +339,7 @@ module eure_mmt
       .wm              (watermark[bank]),
       .stalled         (stalled[bank]),
       .arb_drop        (arb_drop[bank]),
+      .arb_drop_next   (arb_drop_next[bank]),
       .arb_release     (arb_release[bank]),
       .take            (take[bank]),
       .updates_written (updates_written[bank]),
@@ -352,6 +358,8 @@ module eure_mmt
     .held_valid    (held_valid),
     .held_released (held_released),
     .held          (held),
+    .next          (next),
+    .next_valid    (next_valid),
     .settle        (held_settle),
     .wm            (watermark),
     .stalled       (stalled),
@@ -361,6 +369,7 @@ module eure_mmt
     .clear_lower   (clear_lower),
     .clear_upper   (clear_upper),
     .arb_drop      (arb_drop),
+    .arb_drop_next (arb_drop_next),
     .arb_release   (arb_release),
     .cand_dropped  (cand_dropped)
   );

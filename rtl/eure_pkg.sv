@@ -54,6 +54,14 @@ package eure_pkg;
     key_t        key;
   } cand_t;
 
+  // Stored stamps less than W = window_m1 + 1 apart, modulo 16, in either direction
+  function automatic logic stamps_near(logic [3:0] a, logic [3:0] b, logic [1:0] window_m1);
+    logic [3:0] gap;
+    gap = a - b;
+    return ((gap[3:2] == 2'b00) && (gap[1:0] <= window_m1))
+        || ((gap[3:2] == 2'b11) && ({1'b0, gap[1:0]} + {1'b0, window_m1} >= 3'd4));
+  endfunction
+
   // modular order of accept cycles
   function automatic logic cycle_after(cycle_t a, cycle_t b);
     cycle_t diff;

@@ -9,7 +9,9 @@ module road_arbiter
   input  logic [BANKS-1:0]       held_released,
   // verilator lint_off UNUSEDSIGNAL
   input  cand_t [BANKS-1:0]      held,           // stamp, mask and offsets are not compared
+  input  cand_t [BANKS-1:0]      next,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [BANKS-1:0]       next_valid,
   input  cycle_t [BANKS-1:0]     settle,         // last accept cycle the candidate must meet
   input  key_t [BANKS-1:0]       wm,
   input  logic [BANKS-1:0]       stalled,
@@ -18,9 +20,10 @@ module road_arbiter
   input  logic [BANKS-1:0]       clear_own,      // no untested entry in the bank's held road
   input  logic [BANKS-1:0]       clear_lower,    // none in the road above bank b-1's candidate
   input  logic [BANKS-1:0]       clear_upper,    // none in the road below bank b+1's candidate
-  output logic [BANKS-1:0]       arb_drop,
+  output logic [BANKS-1:0]       arb_drop,       // held candidate
+  output logic [BANKS-1:0]       arb_drop_next,
   output logic [BANKS-1:0]       arb_release,
-  output logic [BANKS-1:0]       cand_dropped
+  output logic [2*BANKS-1:0]     cand_dropped    // next candidates in the upper half
 );
 
   // Watermark past the key: mark - key in 1..512 modulo the cycle range, read off one borrow.
@@ -36,45 +39,51 @@ module road_arbiter
     return (mark.cycle == key.cycle) ? (mark.plane > key.plane) : passed(mark.cycle, key.cycle);
   endfunction
 
+  // Bank 0 of row r+1 follows bank 15 of row r
+  function automatic logic adjacent_rows(logic [5:0] lower_row, logic [5:0] upper_row, logic wrap);
+    return wrap ? (({1'b0, lower_row} + 7'd1) == {1'b0, upper_row}) : (lower_row == upper_row);
+  endfunction
+
   logic [BANKS-1:0] open;          // held and not yet released
-  logic [BANKS-1:0] drop_lower;    // pair p drops bank p
-  logic [BANKS-1:0] drop_upper;    // pair p drops bank p+1
+  logic [BANKS-1:0] drop_lower;    // pair p drops bank p's held candidate
+  logic [BANKS-1:0] drop_upper;    // pair p drops bank p+1's held candidate
+  logic [BANKS-1:0] drop_lower_next;
+  logic [BANKS-1:0] drop_upper_next;
 
   assign open = held_valid & ~held_released;
 
   // ADJACENT ROAD PAIRS
-  // Pair p compares bank p with bank p+1. The bank p+1 candidate is the higher road, also
-  // across the wrap, where bank 0 of row r+1 follows bank 15 of row r.
+  // Pair p compares bank p with bank p+1, whose candidates are the higher road. Each bank
+  // offers its unreleased held candidate and its next candidate, so a pair makes four compares.
   for (genvar p = 0; p < BANKS; p++) begin : g_pair
     localparam int UPPER = (p + 1) % BANKS;
+    localparam logic WRAP = (p == BANKS - 1);
 
-    logic [5:0] lower_row;
-    logic [5:0] upper_row;
-    logic       adjacent;
-    logic [3:0] stamp_gap;
-    logic       near_ahead;
-    logic       near_behind;
-    logic       upper_stronger;
-    logic       conflict;
+    cand_t [1:0]     lower;              // 0 held, 1 next
+    cand_t [1:0]     upper;
+    logic [1:0]      lower_in;
+    logic [1:0]      upper_in;
+    logic [1:0][1:0] conflict;           // [lower][upper]
+    logic [1:0][1:0] upper_stronger;
 
-    assign lower_row = held[p].road[9:4];
-    assign upper_row = held[UPPER].road[9:4];
+    assign lower = {next[p], held[p]};
+    assign upper = {next[UPPER], held[UPPER]};
+    assign lower_in = {next_valid[p], open[p]};
+    assign upper_in = {next_valid[UPPER], open[UPPER]};
 
-    if (p == BANKS - 1) begin : g_wrap
-      assign adjacent = ({1'b0, lower_row} + 7'd1) == {1'b0, upper_row};
-    end else begin : g_same_row
-      assign adjacent = lower_row == upper_row;
+    for (genvar i = 0; i < 2; i++) begin : g_lower
+      for (genvar j = 0; j < 2; j++) begin : g_upper
+        assign conflict[i][j] = lower_in[i] && upper_in[j]
+                             && adjacent_rows(lower[i].road[9:4], upper[j].road[9:4], WRAP)
+                             && stamps_near(lower[i].sstamp, upper[j].sstamp, window_m1);
+        assign upper_stronger[i][j] = upper[j].strength > lower[i].strength;
+      end
     end
 
-    // Stamps closer than the window in either direction, modulo 16
-    assign stamp_gap = held[p].sstamp - held[UPPER].sstamp;
-    assign near_ahead = (stamp_gap[3:2] == 2'b00) && (stamp_gap[1:0] <= window_m1);
-    assign near_behind = (stamp_gap[3:2] == 2'b11) && ({1'b0, stamp_gap[1:0]} + {1'b0, window_m1} >= 3'd4);
-
-    assign upper_stronger = held[UPPER].strength > held[p].strength;
-    assign conflict = open[p] && open[UPPER] && adjacent && (near_ahead || near_behind);
-    assign drop_lower[p] = conflict && upper_stronger;
-    assign drop_upper[p] = conflict && !upper_stronger;
+    assign drop_lower[p] = |(conflict[0] & upper_stronger[0]);
+    assign drop_lower_next[p] = |(conflict[1] & upper_stronger[1]);
+    assign drop_upper[p] = (conflict[0][0] && !upper_stronger[0][0]) || (conflict[1][0] && !upper_stronger[1][0]);
+    assign drop_upper_next[p] = (conflict[0][1] && !upper_stronger[0][1]) || (conflict[1][1] && !upper_stronger[1][1]);
   end
 
   // RELEASE
@@ -115,12 +124,14 @@ module road_arbiter
     // wait is. Held through a stall, it kept a backed-up plane waiting until its stamp
     // was dropped and stretched stalls past the scrubber's margin.
     assign arb_drop[b] = drop_lower[b] || drop_upper[LOWER];
+    assign arb_drop_next[b] = drop_lower_next[b] || drop_upper_next[LOWER];
     assign arb_release[b] = open[b] && lower_done && upper_done && own_done && (!waits[b] || stalled[b])
                             && !arb_drop[b];
   end
 
   // CHECKS
   drop_open: assert property (@(posedge clk) disable iff (!rst_n) (arb_drop & ~open) == '0);
+  drop_next_valid: assert property (@(posedge clk) disable iff (!rst_n) (arb_drop_next & ~next_valid) == '0);
   drop_or_release: assert property (@(posedge clk) disable iff (!rst_n) (arb_drop & arb_release) == '0);
 
   // DROP EVENTS
@@ -128,7 +139,7 @@ module road_arbiter
     if (!rst_n) begin
       cand_dropped <= '0;
     end else begin
-      cand_dropped <= arb_drop;
+      cand_dropped <= {arb_drop_next, arb_drop};
     end
   end
 

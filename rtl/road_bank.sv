@@ -1,4 +1,4 @@
-// Road bank: issue, road memory access, merge, window test and held candidate.
+// Road bank: issue, road memory access, merge, window test and candidate registers.
 module road_bank
   import eure_pkg::*;
 #(
@@ -22,6 +22,8 @@ module road_bank
   output cand_t                        held,
   output cycle_t                       held_settle,    // last cycle whose entries it must meet
   output logic                         held_settled,   // straggler wait over, one cycle old
+  output logic                         next_valid,
+  output cand_t                        next,
   input  logic [15:0]                  admit_waits,    // stored stamps held up, one cycle old
   output logic                         held_waits,     // its crossing is among them
   input  logic [5:0]                   lower_row,      // row of the candidate held in bank b-1
@@ -31,7 +33,8 @@ module road_bank
   output logic                         clear_upper,    // none in the road below bank b+1's
   output key_t                         wm,
   output logic                         stalled,
-  input  logic                         arb_drop,
+  input  logic                         arb_drop,       // held candidate
+  input  logic                         arb_drop_next,
   input  logic                         arb_release,
   input  logic                         take,
 
@@ -62,7 +65,7 @@ module road_bank
   localparam logic [3:0] EMPTY_AGE = 4'd6;   // an empty byte is written six crossings old
 
   // PIPELINE STATE
-  logic        stall;           // a candidate waits for the held register
+  logic        stall;           // a candidate waits for the next register
   cand_t       waiting;
 
   logic [1:0]  slot_valid;      // slot 0 older
@@ -171,7 +174,7 @@ module road_bank
   );
 
   // READ SLOTS
-  // A group waits in a slot for its read. While a candidate waits for the held register the
+  // A group waits in a slot for its read. While a candidate waits for the next register the
   // merge stage is frozen, so a read that has just been made is discarded and made again.
   logic [1:0] slot_valid_next;
   logic       slot_arrived_next;
@@ -487,52 +490,99 @@ module road_bank
   assign fresh.offsets = test_offsets & mask_nibbles;
   assign fresh.key = test_key;
 
-  // HELD CANDIDATE
-  // A new candidate may replace an unreleased one of its own road. Any other new candidate
-  // waits, with the pipeline frozen behind it, until the held register is empty. A register
-  // taken or dropped in this cycle counts as empty, so the next candidate follows at once.
-  // A waiting candidate never has the road of an unreleased held one, since it would have
-  // replaced it, and the held register does not change while it waits, so only an empty
-  // register lets it move.
-  logic  leaving;
-  logic  room_for_fresh;
-  logic  keep_fresh;
-  logic  to_held;
+  // HELD AND NEXT CANDIDATES
+  // The drops, the take and the move of the next candidate into an emptied held register
+  // come first. A new candidate is then placed against the registers as they will stand:
+  // it replaces or yields to a candidate of its own road within the window, unreleased in
+  // the held register or in the next register, else fills the first empty register, else
+  // waits in the fire stage with the pipeline frozen. A waiting candidate has no such match,
+  // since it would have replaced it, so it only moves when the next register empties.
+  logic  held_leaves;              // taken or dropped at this edge
+  logic  move_up;                  // the next candidate moves into the held register
+  logic  held_stays;
+  logic  held_after;               // held register occupied after the first step
+  logic  next_after;
+  logic  fresh_in;
+  logic  held_match;               // the unreleased held candidate is of the same road
+  logic  next_match;
+  logic  own_match;                // rule 1, against the held register as it will stand
+  logic  next_rule;                // rule 2
+  logic  beats_held;
+  logic  beats_next;
+  logic  replace_held;
+  logic  replace_next;
+  logic  fresh_free;               // no candidate of its own road to meet
   logic  to_wait;
+  logic  held_from_new;            // held register loads the fresh or the waiting candidate
+  logic  held_from_next;
+  logic  next_from_new;
+  logic  held_load;
   cand_t incoming;
 
-  assign leaving = !held_valid || take || arb_drop;
-  assign room_for_fresh = leaving || (!held_released && (held.road[9:4] == test_row));
-  assign wait_moves = stall && leaving;
-  assign keep_fresh = !stall && fire && room_for_fresh;
-  assign to_wait = !stall && fire && !room_for_fresh;
-  assign to_held = keep_fresh || wait_moves;
+  assign held_leaves = held_valid && (take || arb_drop);
+  assign move_up = next_valid && !arb_drop_next && (!held_valid || take || arb_drop);
+  assign held_stays = held_valid && !held_leaves;
+  assign held_after = held_stays || move_up;
+  assign next_after = next_valid && !arb_drop_next && !move_up;
+
+  assign held_match = !held_released && (held.road[9:4] == test_row) && stamps_near(held.sstamp, test_sstamp, window_m1);
+  assign next_match = (next.road[9:4] == test_row) && stamps_near(next.sstamp, test_sstamp, window_m1);
+  assign beats_held = merged_strength >= held.strength;
+  assign beats_next = merged_strength >= next.strength;
+
+  assign fresh_in = !stall && fire;
+  assign own_match = move_up ? next_match : (held_stays && held_match);
+  assign next_rule = !own_match && next_after && next_match;
+  assign replace_held = fresh_in && own_match && (move_up ? beats_next : beats_held);
+  assign replace_next = fresh_in && next_rule && beats_next;
+  assign fresh_free = fresh_in && !own_match && !next_rule;
+
+  assign wait_moves = stall && !next_after;
+  assign to_wait = fresh_free && held_after && next_after;
   assign incoming = stall ? waiting : fresh;
 
-  logic held_load;
+  assign held_from_new = replace_held || ((fresh_free || wait_moves) && !held_after);
+  assign held_from_next = move_up && !replace_held;
+  assign next_from_new = replace_next || ((fresh_free || wait_moves) && held_after && !next_after);
+  assign held_load = held_from_new || held_from_next;
 
-  assign held_load = to_held && (leaving || (incoming.strength >= held.strength));
-
+  // A release in the cycle of a replacement is lost with the candidate it was for.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
       held_released <= 1'b0;
       held <= '0;
     end
-    else if (held_load) begin
+    else if (held_from_new) begin
       held_valid <= 1'b1;
       held_released <= 1'b0;
       held <= incoming;
     end
-    else if (to_held) begin
-      held_released <= arb_release;
+    else if (held_from_next) begin
+      held_valid <= 1'b1;
+      held_released <= 1'b0;
+      held <= next;
     end
-    else if (arb_drop || take) begin
+    else if (held_leaves) begin
       held_valid <= 1'b0;
       held_released <= 1'b0;
     end
     else if (arb_release) begin
       held_released <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next <= '0;
+    end
+    else if (next_from_new) begin
+      next_valid <= 1'b1;
+      next <= incoming;
+    end
+    else if (arb_drop_next || move_up) begin
+      next_valid <= 1'b0;
     end
   end
 
@@ -646,9 +696,10 @@ module road_bank
   // WATERMARK
   // Key of the oldest entry still untested after the coming edge, in pipeline order, so the
   // registered watermark is current when the arbiter reads it. A candidate that waits for
-  // the held register still counts as untested, so that a neighbour never releases past a
+  // the next register still counts as untested, so that a neighbour never releases past a
   // stronger candidate it cannot see; keys are unique, so the waits cannot form a loop.
-  // It stops counting at the edge that moves it into the held register.
+  // It stops counting at the edge that moves it into a candidate register. The next
+  // candidate counts as tested, since the arbiter sees it.
   key_t oldest;
   key_t oldest_behind;             // oldest entry behind the test stage
 
@@ -670,17 +721,18 @@ module road_bank
     end
   end
 
-  // The late decisions of the held register select last, so they meet only this mux. An
-  // arbiter drop is left out of them: a candidate that moves into the register only because
-  // of a drop is still counted as untested for one cycle. The mark then trails by a cycle,
-  // which delays a release and never allows an early one, and the drop stays off this path.
-  logic held_frees;                // the held register empties without a drop
+  // The late decisions of the candidate registers select last, so they meet only this mux.
+  // The arbiter's drops are left out of them: a candidate that moves only because of a drop
+  // is still counted as untested for one cycle. The mark then trails by a cycle, which
+  // delays a release and never allows an early one, and the drops stay off this path. A
+  // fresh candidate can only wait when no drop came, so that part is exact.
+  logic registers_stay;            // held and next registers both stay full without a drop
 
-  assign held_frees = !held_valid || take;
+  assign registers_stay = held_valid && next_valid && !take;
 
   always_comb begin
     if (stall) begin
-      if (!held_frees) begin
+      if (registers_stay) begin
         oldest = waiting.key;
       end
       else if (test_valid) begin
@@ -690,7 +742,7 @@ module road_bank
         oldest = oldest_behind;
       end
     end
-    else if (fire && !held_frees && !(!held_released && (held.road[9:4] == test_row))) begin
+    else if (fire && registers_stay && !held_match && !next_match) begin
       oldest = test_key;
     end
     else begin
@@ -727,17 +779,39 @@ module road_bank
   end
 
   // CHECKS
+  logic   moved_q;                 // the held candidate came from the next register
+  cycle_t loaded_cycle;
+
+  assign loaded_cycle = held_from_next ? next.key.cycle : incoming.key.cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moved_q <= 1'b0;
+    end
+    else begin
+      moved_q <= held_from_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(arb_drop && take));
       assert (!take || (held_valid && held_released));
       assert (!arb_drop || (held_valid && !held_released));
       assert (!arb_release || (held_valid && !held_released));
+      assert (!arb_drop_next || next_valid);
+      assert (!next_valid || held_valid);
+      assert (!moved_q || !held_released);
+      assert (!(held_from_new && held_from_next));
+      assert (!(next_from_new && next_after && !replace_next));
+      assert (!stall || (held_valid && next_valid));
+      assert (!(stall && !held_released && (held.road == waiting.road) && stamps_near(held.sstamp, waiting.sstamp, window_m1)));
+      assert (!(stall && (next.road == waiting.road) && stamps_near(next.sstamp, waiting.sstamp, window_m1)));
+      assert (!fresh_in || held_from_new || next_from_new || to_wait || own_match || next_rule);
       assert (!slot_valid[1] || slot_valid[0]);
       assert (!slot_arrived || slot_valid[0]);
-      assert (!(stall && !held_released && (held.road == waiting.road)));
       assert (!read_en_q || (read_second_q ? slot_valid[1] : (slot_valid[0] && !slot_arrived)));
-      assert (!held_load || (cycle_t'(cycle_now - incoming.key.cycle) > cycle_t'(STRAGGLE)));
+      assert (!held_load || (cycle_t'(cycle_now - loaded_cycle) > cycle_t'(STRAGGLE)));
     end
   end
 
