@@ -10,6 +10,8 @@ module back_arbiter_tb;
   logic [BANKS-1:0]     held_valid = '0;
   logic [BANKS-1:0]     held_released = '0;
   cand_t [BANKS-1:0]    held = '0;
+  logic [BANKS-1:0]     next_valid = '0;
+  cand_t [BANKS-1:0]    next = '0;
   key_t [BANKS-1:0]     wm = '0;
   cycle_t [BANKS-1:0]   settle;
   logic [BANKS-1:0]     stalled = '0;
@@ -19,8 +21,9 @@ module back_arbiter_tb;
   logic [BANKS-1:0]     clear_lower = '0;
   logic [BANKS-1:0]     clear_upper = '0;
   logic [BANKS-1:0]     arb_drop;
+  logic [BANKS-1:0]     arb_drop_next;
   logic [BANKS-1:0]     arb_release;
-  logic [BANKS-1:0]     cand_dropped;
+  logic [2*BANKS-1:0]   cand_dropped;
 
   road_arbiter dut (
     .clk           (clk),
@@ -29,6 +32,8 @@ module back_arbiter_tb;
     .held_valid    (held_valid),
     .held_released (held_released),
     .held          (held),
+    .next          (next),
+    .next_valid    (next_valid),
     .settle        (settle),
     .wm            (wm),
     .stalled       (stalled),
@@ -38,6 +43,7 @@ module back_arbiter_tb;
     .clear_lower   (clear_lower),
     .clear_upper   (clear_upper),
     .arb_drop      (arb_drop),
+    .arb_drop_next (arb_drop_next),
     .arb_release   (arb_release),
     .cand_dropped  (cand_dropped)
   );
@@ -59,6 +65,8 @@ module back_arbiter_tb;
     held_valid = '0;
     held_released = '0;
     held = '0;
+    next_valid = '0;
+    next = '0;
     stalled = '0;
     settled = '0;
     waits = '0;
@@ -85,12 +93,27 @@ module back_arbiter_tb;
     held[b].stamp = 6'(road);
   endtask
 
-  task automatic expect_banks(string name, logic [BANKS-1:0] drop, logic [BANKS-1:0] freed);
+  // A next candidate behind the held one of its bank
+  task automatic queue_next(int road, int strength, int sstamp, int key_cycle, int key_plane = 0);
+    int b = road % BANKS;
+    next_valid[b] = 1'b1;
+    next[b] = '0;
+    next[b].road = 10'(road);
+    next[b].strength = 4'(strength);
+    next[b].sstamp = 4'(sstamp);
+    next[b].key.cycle = cycle_t'(key_cycle);
+    next[b].key.plane = 3'(key_plane);
+    next[b].stamp = 6'(road);
+  endtask
+
+  task automatic expect_banks(string name, logic [BANKS-1:0] drop, logic [BANKS-1:0] freed,
+                              logic [BANKS-1:0] drop_next = '0);
     #0.1;
     cases++;
-    if (arb_drop !== drop || arb_release !== freed) begin
+    if (arb_drop !== drop || arb_release !== freed || arb_drop_next !== drop_next) begin
       errors++;
-      $display("FAIL %s: drop %h release %h, expected drop %h release %h", name, arb_drop, arb_release, drop, freed);
+      $display("FAIL %s: drop %h next %h release %h, expected drop %h next %h release %h", name, arb_drop,
+               arb_drop_next, arb_release, drop, drop_next, freed);
     end
   endtask
 
@@ -335,6 +358,57 @@ module back_arbiter_tb;
     hold(7, 6, 5, 1022);
     expect_banks("key 1022, watermarks at 3", '0, bit_of(7));
 
+    // NEXT CANDIDATES
+    // Compared with the unreleased held and the next candidates beside them, never released.
+    clear_banks(200);
+    hold(83, 6, 5, 100);
+    hold(100, 6, 5, 100);
+    queue_next(84, 7, 5, 101);
+    expect_banks("next candidate drops the weaker held neighbour", bit_of(3), bit_of(4));
+    clear_banks(200);
+    hold(83, 8, 5, 100);
+    hold(100, 6, 5, 100);
+    queue_next(84, 7, 5, 101);
+    expect_banks("held candidate drops the weaker next neighbour", '0, bit_of(3) | bit_of(4), bit_of(4));
+    clear_banks(200);
+    hold(3, 6, 5, 100);
+    hold(36, 6, 5, 100);
+    queue_next(83, 6, 5, 101);
+    queue_next(84, 6, 5, 101);
+    expect_banks("next pair, equal strength keeps the lower road", '0, bit_of(3) | bit_of(4), bit_of(4));
+    clear_banks(200);
+    hold(47, 6, 5, 100);
+    hold(0, 6, 5, 100);
+    queue_next(95, 7, 9, 101);
+    queue_next(96, 6, 9, 101);
+    expect_banks("next pair across the wrap", '0, bit_of(0) | bit_of(15), bit_of(0));
+    clear_banks(200);
+    window_m1 = 2'd0;
+    hold(83, 6, 5, 100);
+    hold(100, 6, 5, 100);
+    queue_next(84, 7, 6, 101);
+    expect_banks("window 1, next candidate one crossing later", '0, bit_of(3) | bit_of(4));
+    window_m1 = 2'd3;
+    clear_banks(200);
+    hold(83, 6, 5, 100);
+    held_released[3] = 1'b1;
+    hold(100, 6, 5, 100);
+    queue_next(84, 8, 5, 101);
+    expect_banks("released held candidate is not compared with a next one", '0, bit_of(4));
+    clear_banks(200);
+    hold(83, 8, 5, 100);
+    hold(84, 6, 5, 100);
+    queue_next(100, 5, 5, 101);
+    hold(101, 8, 5, 100);
+    expect_banks("held and next candidates of one bank both dropped", bit_of(4), bit_of(3) | bit_of(5), bit_of(4));
+    @(posedge clk);
+    #0.1;
+    cases++;
+    if (cand_dropped !== {bit_of(4), bit_of(4)}) begin
+      errors++;
+      $display("FAIL two drop events in one bank: %h", cand_dropped);
+    end
+
     // A DROP WINS OVER A RELEASE
     clear_banks(200);
     hold(83, 6, 5, 100);
@@ -345,7 +419,7 @@ module back_arbiter_tb;
     @(posedge clk);
     #0.1;
     cases++;
-    if (cand_dropped !== bit_of(3)) begin
+    if (cand_dropped !== {BANKS'(0), bit_of(3)}) begin
       errors++;
       $display("FAIL drop event: %h", cand_dropped);
     end

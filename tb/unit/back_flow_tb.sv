@@ -11,12 +11,15 @@ module back_flow_tb;
   logic [BANKS-1:0]     held_valid = '0;
   logic [BANKS-1:0]     held_released = '0;
   cand_t [BANKS-1:0]    held = '0;
+  logic [BANKS-1:0]     next_valid = '0;
+  cand_t [BANKS-1:0]    next = '0;
   key_t [BANKS-1:0]     wm = '0;
   cycle_t [BANKS-1:0]   settle;
   logic [BANKS-1:0]     stalled = '0;
   logic [BANKS-1:0]     arb_drop;
+  logic [BANKS-1:0]     arb_drop_next;
   logic [BANKS-1:0]     arb_release;
-  logic [BANKS-1:0]     cand_dropped;
+  logic [2*BANKS-1:0]   cand_dropped;
   logic [BANKS-1:0]     take;
   logic                 out_valid;
   logic [9:0]           out_road;
@@ -33,6 +36,8 @@ module back_flow_tb;
     .held_valid    (held_valid),
     .held_released (held_released),
     .held          (held),
+    .next          (next),
+    .next_valid    (next_valid),
     .settle        (settle),
     .wm            (wm),
     .stalled       (stalled),
@@ -42,6 +47,7 @@ module back_flow_tb;
     .clear_lower   ('0),
     .clear_upper   ('0),
     .arb_drop      (arb_drop),
+    .arb_drop_next (arb_drop_next),
     .arb_release   (arb_release),
     .cand_dropped  (cand_dropped)
   );
@@ -80,8 +86,10 @@ module back_flow_tb;
   endtask
 
   // BANK MODEL
-  // One tested entry per bank and cycle. A firing entry fills the held register, replaces a
-  // held unreleased candidate of its own road, or waits there with the bank stalled.
+  // One tested entry per bank and cycle. Drops, take and the move of the next candidate come
+  // first. A firing entry then replaces or yields to a candidate of its own road within the
+  // window (the unreleased held one, else the next one), fills the first empty register, or
+  // waits with the bank stalled.
   typedef struct {
     int accept;
     int plane;
@@ -152,27 +160,46 @@ module back_flow_tb;
     return after(int'(a.cycle), int'(b.cycle));
   endfunction
 
-  task automatic reference(output logic [BANKS-1:0] drop, output logic [BANKS-1:0] free);
-    bit open [BANKS];
-    for (int b = 0; b < BANKS; b++) open[b] = held_valid[b] && !held_released[b];
+  function automatic bit near(cand_t a, cand_t b);
+    int gap = (int'(a.sstamp) - int'(b.sstamp)) & 15;
+    return gap <= int'(window_m1) || (16 - gap) <= int'(window_m1);
+  endfunction
+
+  // Slot 0 is the held candidate, slot 1 the next one.
+  task automatic reference(output logic [BANKS-1:0] drop, output logic [BANKS-1:0] drop_next,
+                           output logic [BANKS-1:0] free);
+    bit    open [BANKS][2];
+    cand_t slot [BANKS][2];
+    bit    lost [BANKS][2];
     for (int b = 0; b < BANKS; b++) begin
-      drop[b] = 1'b0;
-      for (int side = -1; side <= 1; side += 2) begin
-        int n = (b + side + BANKS) % BANKS;
-        int road = int'(held[b].road);
-        int other = int'(held[n].road);
-        int gap = (int'(held[b].sstamp) - int'(held[n].sstamp)) & 15;
-        bit near = gap <= int'(window_m1) || (16 - gap) <= int'(window_m1);
-        if (open[b] && open[n] && (other - road == 1 || road - other == 1) && near) begin
-          if (held[n].strength > held[b].strength || (held[n].strength == held[b].strength && road > other)) begin
-            drop[b] = 1'b1;
+      open[b][0] = held_valid[b] && !held_released[b];
+      open[b][1] = next_valid[b];
+      slot[b][0] = held[b];
+      slot[b][1] = next[b];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 2; i++) begin
+        lost[b][i] = 1'b0;
+        for (int side = -1; side <= 1; side += 2) begin
+          int n = (b + side + BANKS) % BANKS;
+          for (int j = 0; j < 2; j++) begin
+            int road = int'(slot[b][i].road);
+            int other = int'(slot[n][j].road);
+            if (open[b][i] && open[n][j] && (other - road == 1 || road - other == 1) && near(slot[b][i], slot[n][j])) begin
+              if (slot[n][j].strength > slot[b][i].strength
+                  || (slot[n][j].strength == slot[b][i].strength && road > other)) begin
+                lost[b][i] = 1'b1;
+              end
+            end
           end
         end
       end
+      drop[b] = lost[b][0];
+      drop_next[b] = lost[b][1];
     end
     for (int b = 0; b < BANKS; b++) begin
       int key = int'(held[b].key.cycle);
-      free[b] = open[b] && !drop[b];
+      free[b] = open[b][0] && !drop[b];
       for (int side = -1; side <= 1; side++) begin
         int n = (b + side + BANKS) % BANKS;
         if (side != 0 && !key_after(wm[n], held[b].key)) free[b] = 1'b0;
@@ -182,12 +209,14 @@ module back_flow_tb;
   endtask
 
   logic [BANKS-1:0] expect_drop;
+  logic [BANKS-1:0] expect_drop_next;
   logic [BANKS-1:0] expect_free;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      reference(expect_drop, expect_free);
+      reference(expect_drop, expect_drop_next, expect_free);
       if (arb_drop !== expect_drop) fail($sformatf("arb_drop %h, expected %h", arb_drop, expect_drop));
+      if (arb_drop_next !== expect_drop_next) fail($sformatf("arb_drop_next %h, expected %h", arb_drop_next, expect_drop_next));
       if (arb_release !== expect_free) fail($sformatf("arb_release %h, expected %h", arb_release, expect_free));
       if ((take & ~(held_valid & held_released)) != '0) fail($sformatf("take %h of a candidate not released", take));
       if (cand_dropped != '0) drop_events += $countones(cand_dropped);
@@ -195,7 +224,10 @@ module back_flow_tb;
       for (int b = 0; b < BANKS; b++) begin
         automatic logic  valid = held_valid[b];
         automatic logic  released = held_released[b];
+        automatic logic  open = held_valid[b] && !held_released[b];
         automatic cand_t cand = held[b];
+        automatic logic  queued = next_valid[b];
+        automatic cand_t behind = next[b];
         automatic logic  stall = 1'b0;
         automatic key_t  mark;
 
@@ -209,11 +241,44 @@ module back_flow_tb;
         end else if (valid && arb_release[b]) begin
           released = 1'b1;
         end
+        if (queued && arb_drop_next[b]) begin
+          fate[int'(behind.offsets)] = DROPPED;
+          drops++;
+          queued = 1'b0;
+        end
+        if (!valid && queued) begin
+          cand = behind;
+          valid = 1'b1;
+          released = 1'b0;
+          open = 1'b1;
+          queued = 1'b0;
+          held_cycle[int'(cand.offsets)] = now + 1;
+        end
 
         if (script[b].size() > 0 && script[b][0].test <= now) begin
           automatic entry_t e = script[b][0];
           automatic cand_t  fresh = make_cand(b, e);
           if (!e.fires) begin
+            void'(script[b].pop_front());
+          end else if (valid && open && cand.road == fresh.road && near(cand, fresh)) begin
+            if (fresh.strength >= cand.strength) begin
+              fate[int'(cand.offsets)] = REPLACED;
+              cand = fresh;
+              released = 1'b0;
+              fate[e.id] = HELD;
+              held_cycle[e.id] = now + 1;
+            end else begin
+              fate[e.id] = REPLACED;
+            end
+            void'(script[b].pop_front());
+          end else if (queued && behind.road == fresh.road && near(behind, fresh)) begin
+            if (fresh.strength >= behind.strength) begin
+              fate[int'(behind.offsets)] = REPLACED;
+              behind = fresh;
+              fate[e.id] = HELD;
+            end else begin
+              fate[e.id] = REPLACED;
+            end
             void'(script[b].pop_front());
           end else if (!valid) begin
             cand = fresh;
@@ -222,15 +287,10 @@ module back_flow_tb;
             fate[e.id] = HELD;
             held_cycle[e.id] = now + 1;
             void'(script[b].pop_front());
-          end else if (!released && cand.road == fresh.road) begin
-            if (fresh.strength >= cand.strength) begin
-              fate[int'(cand.offsets)] = REPLACED;
-              cand = fresh;
-              fate[e.id] = HELD;
-              held_cycle[e.id] = now + 1;
-            end else begin
-              fate[e.id] = REPLACED;
-            end
+          end else if (!queued) begin
+            behind = fresh;
+            queued = 1'b1;
+            fate[e.id] = HELD;
             void'(script[b].pop_front());
           end else begin
             stall = 1'b1;
@@ -248,6 +308,8 @@ module back_flow_tb;
         held_valid[b] <= valid;
         held_released[b] <= released;
         held[b] <= cand;
+        next_valid[b] <= queued;
+        next[b] <= behind;
         stalled[b] <= stall;
         wm[b] <= mark;
       end
@@ -276,7 +338,7 @@ module back_flow_tb;
 
   // SCENARIO HELPERS
   function automatic bit settled();
-    for (int b = 0; b < BANKS; b++) if (script[b].size() != 0 || held_valid[b]) return 1'b0;
+    for (int b = 0; b < BANKS; b++) if (script[b].size() != 0 || held_valid[b] || next_valid[b]) return 1'b0;
     foreach (fate[id]) if (fate[id] == HELD || fate[id] == TAKEN) return 1'b0;
     return 1'b1;
   endfunction
@@ -302,6 +364,7 @@ module back_flow_tb;
   int previous;
   int span;
   int sent_before;
+  int stall_before;
 
   initial begin
     repeat (4) @(negedge clk);
@@ -342,19 +405,23 @@ module back_flow_tb;
     expect_fate("wrap pair", first_id + 1, DROPPED);
 
     // STALLED NEIGHBOURS
-    // Banks 5 and 6 each hold a candidate and stall on a second one of another road. Each
-    // candidate's release waits on the other bank's frozen watermark, which only the waiver
-    // towards a stalled bank lets through.
+    // Banks 5 and 6 each hold two candidates and stall on a third one of another road. Each
+    // held candidate's release waits on the other bank's frozen watermark, which only the
+    // waiver towards a stalled bank lets through.
     base = now + 5;
     first_id = next_id;
     add(5, base, 0, base + 5, 1'b1, 0, 6, 4);
     add(5, base + 1, 0, base + 6, 1'b1, 2, 6, 4);
-    add(5, base + 2, 0, base + 7, 1'b0, 0, 0, 0);
+    add(5, base + 2, 0, base + 7, 1'b1, 4, 6, 4);
+    add(5, base + 3, 0, base + 8, 1'b0, 0, 0, 0);
     add(6, base + 1, 1, base + 5, 1'b1, 1, 6, 4);
     add(6, base + 2, 1, base + 6, 1'b1, 3, 6, 4);
-    add(6, base + 3, 1, base + 7, 1'b0, 0, 0, 0);
+    add(6, base + 3, 1, base + 7, 1'b1, 5, 6, 4);
+    add(6, base + 4, 1, base + 8, 1'b0, 0, 0, 0);
+    stall_before = stall_cycles;
     run_until_settled("stalled neighbours", 40);
-    for (int i = 0; i < 4; i++) expect_fate("stalled neighbours", first_id + i, SENT);
+    for (int i = 0; i < 6; i++) expect_fate("stalled neighbours", first_id + i, SENT);
+    if (stall_cycles == stall_before) fail("stalled neighbours: no bank stalled");
 
     // BURST
     // Four candidates in each bank, rows chosen so that no two are adjacent. The first round

@@ -102,6 +102,9 @@ module core_tb;
   key_t [BANKS-1:0]                      wm;
   logic [BANKS-1:0]                      stalled;
   logic [BANKS-1:0]                      arb_drop = '0;
+  logic [BANKS-1:0]                      arb_drop_next = '0;
+  logic [BANKS-1:0]                      next_valid;
+  cand_t [BANKS-1:0]                     next;
   logic [BANKS-1:0]                      arb_release = '0;
   logic [BANKS-1:0]                      take = '0;
   logic [BANKS-1:0][3:0]                 updates_written;
@@ -161,13 +164,14 @@ module core_tb;
   // Release the cycle after a candidate is held, take the cycle after release, unless
   // the case holds a bank's candidates back or asks to respect the admission hold.
   bit [BANKS-1:0] take_enable = '1;
+  bit [BANKS-1:0] release_enable = '1;
   bit             hold_gate = 1'b0;
   int             take_percent = 100;    // chance of a take in a cycle, to back the banks up
   cand_t          taken [BANKS][$];
 
   always @(negedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      arb_release[b] = held_valid[b] && !held_released[b] && !(hold_gate && held_waits[b]);
+      arb_release[b] = held_valid[b] && !held_released[b] && release_enable[b] && !(hold_gate && held_waits[b]);
       take[b] = held_valid[b] && held_released[b] && take_enable[b] && ($urandom_range(0, 99) < take_percent);
     end
   end
@@ -327,6 +331,8 @@ module core_tb;
       .held            (held[b]),
       .held_settle     (held_settle[b]),
       .held_settled    (),
+      .next_valid      (next_valid[b]),
+      .next            (next[b]),
       .admit_waits     (admit_waits | forced_waits),
       .held_waits      (held_waits[b]),
       .lower_row       (held[(b + BANKS - 1) % BANKS].road[9:4]),
@@ -337,6 +343,7 @@ module core_tb;
       .wm              (wm[b]),
       .stalled         (stalled[b]),
       .arb_drop        (arb_drop[b]),
+      .arb_drop_next   (arb_drop_next[b]),
       .arb_release     (arb_release[b]),
       .take            (take[b]),
       .updates_written (updates_written[b]),
@@ -717,7 +724,7 @@ module core_tb;
       for (int p = 0; p < PLANES; p++) if (fifo_q[p].size() > 0 || map_valid[p]) busy = 1'b1;
       if (queue_valid != '0) busy = 1'b1;
       for (int b = 0; b < BANKS; b++) if (issued[b].size() > 0 || expected[b].size() > 0) busy = 1'b1;
-      if ((held_valid & take_enable) != '0) busy = 1'b1;
+      if ((held_valid & take_enable & release_enable) != '0) busy = 1'b1;
       quiet = busy ? 0 : quiet + 1;
     end
     if (quiet < 12) fail("traffic did not drain");
@@ -961,7 +968,8 @@ module core_tb;
     if (fire_masks[3].size() != 1 || fire_masks[3][0] != 8'h4f) fail("age 5: mask");
   endtask
 
-  // A second road's candidate while bank 3 holds a released one: the bank stalls, loses nothing.
+  // A third road's candidate while bank 3 holds a released one and a next one: the bank
+  // stalls with reads behind it, and loses nothing.
   task automatic case_stall();
     int noise = 0;
     start(12);
@@ -971,11 +979,11 @@ module core_tb;
     for (int p = 0; p < 8; p++) send(p, strip_of(3 * 16 + 3, p), ref6);
     repeat (20) @(negedge clk);
     for (int p = 0; p < 8; p++) send(p, strip_of(4 * 16 + 3, p), ref6);
+    for (int p = 0; p < 5; p++) send(p == 4 ? 6 : p, strip_of(5 * 16 + 3, p), ref6);
     for (int n = 0; n < 24; n++) begin
       send(n % 8, strip_of((8 + n % 6) * 16 + 3, n % 8), ref6);
       noise++;
     end
-    for (int p = 0; p < 5; p++) send(p == 4 ? 6 : p, strip_of(5 * 16 + 3, p), ref6);
     for (int p = 2; p < 4; p++) send(p, strip_of(5 * 16 + 3, p), ref6);
     repeat (60) @(negedge clk);
     if (!stalled[3]) fail("stall: bank 3 not stalled");
@@ -986,6 +994,244 @@ module core_tb;
     if (taken[3].size() < 3) fail($sformatf("stall: %0d candidates taken from bank 3", taken[3].size()));
     else if (taken[3][0].road != 10'd51 || taken[3][1].road != 10'd67 || taken[3][$].road != 10'd83) fail("stall: candidate order");
     if (replays[3] == 0) fail("stall: no read was discarded and made again");
+  endtask
+
+  // CANDIDATE REGISTER CASES
+  // Bank 3 holds candidates of roads 51, 83 and 99 (rows 3, 5 and 6). Each track also writes
+  // the road below it in bank 2, which is left alone here.
+  int road_a = 3 * 16 + 3;
+  int road_b = 5 * 16 + 3;
+  int road_c = 6 * 16 + 3;
+
+  task automatic send_planes(int road, int planes [$]);
+    foreach (planes[n]) send(planes[n], strip_of(road, planes[n]), ref6);
+  endtask
+
+  task automatic wait_until_held(int b, int road, bit released, string name);
+    int n;
+    for (n = 0; n < 100; n++) begin
+      @(negedge clk);
+      if (held_valid[b] && held[b].road == 10'(road) && held_released[b] == released) break;
+    end
+    if (n == 100) fail($sformatf("%s: road %0d never held in bank %0d", name, road, b));
+  endtask
+
+  task automatic wait_until_next(int b, int road, int strength, string name);
+    int n;
+    for (n = 0; n < 100; n++) begin
+      @(negedge clk);
+      if (next_valid[b] && next[b].road == 10'(road) && next[b].strength == 4'(strength)) break;
+    end
+    if (n == 100) fail($sformatf("%s: road %0d strength %0d never in the next register", name, road, strength));
+  endtask
+
+  // Returns in the middle of the cycle in which bank b's fire stage offers the candidate, so
+  // that the case can drive a take or a drop for the same edge.
+  task automatic wait_fire(int b, int road, int strength, string name);
+    int n;
+    for (n = 0; n < 100; n++) begin
+      @(negedge clk);
+      #0.2;
+      if (bank_fire(b) && !bank_stall(b) && bank_fresh(b).road == 10'(road) && bank_fresh(b).strength == 4'(strength)) break;
+    end
+    if (n == 100) fail($sformatf("%s: road %0d strength %0d never fired", name, road, strength));
+  endtask
+
+  task automatic end_of_cycle();
+    @(posedge clk);
+    #0.1;
+    arb_drop = '0;
+    arb_drop_next = '0;
+  endtask
+
+  task automatic expect_taken(int b, int roads [$], int strengths [$], string name);
+    int got_roads [$];
+    int got_strengths [$];
+    foreach (taken[b][n]) begin
+      got_roads.push_back(int'(taken[b][n].road));
+      got_strengths.push_back(int'(taken[b][n].strength));
+    end
+    if (got_roads != roads || got_strengths != strengths) begin
+      fail($sformatf("%s: bank %0d gave roads%s strengths%s, expected%s and%s", name, b, list_text(got_roads),
+                     list_text(got_strengths), list_text(roads), list_text(strengths)));
+    end
+  endtask
+
+  // Held road 51 unreleased and road 83 next: a stronger candidate of each road replaces
+  // its own register without a stall, and a drop of the held one alone moves the next up.
+  task automatic case_replace_and_move_up();
+    start(12);
+    window_m1 = 2'd3;
+    wait_clear();
+    release_enable[3] = 1'b0;
+    send_planes(road_a, '{0, 1, 2, 3, 6});
+    wait_until_held(3, road_a, 1'b0, "replace and move up");
+    send_planes(road_b, '{0, 1, 2, 3, 6});
+    wait_until_next(3, road_b, 5, "replace and move up");
+    send_planes(road_a, '{7});
+    repeat (20) @(negedge clk);
+    if (held[3].road != 10'(road_a) || held[3].strength != 4'd6) fail("replace and move up: road 51 not replaced in the held register");
+    send_planes(road_b, '{7});
+    wait_until_next(3, road_b, 6, "replace and move up");
+    if (held[3].road != 10'(road_a) || held[3].strength != 4'd6) fail("replace and move up: held register changed");
+    arb_drop[3] = 1'b1;
+    end_of_cycle();
+    if (!held_valid[3] || held[3].road != 10'(road_b) || held[3].strength != 4'd6 || next_valid[3]) begin
+      fail("replace and move up: road 83 did not move up alone");
+    end
+    release_enable[3] = 1'b1;
+    drain(200);
+    expect_taken(3, '{road_b}, '{6}, "replace and move up");
+    if (stall_cycles[3] != 0) fail("replace and move up: bank 3 stalled");
+  endtask
+
+  // A stronger candidate of the next candidate's road fires at the edge at which the held
+  // candidate is taken. It meets the next candidate in the held register and replaces it.
+  task automatic case_stronger_at_take();
+    start(12);
+    window_m1 = 2'd3;
+    wait_clear();
+    take_enable[3] = 1'b0;
+    send_planes(road_a, '{0, 1, 2, 3, 6});
+    wait_until_held(3, road_a, 1'b1, "stronger at take");
+    send_planes(road_b, '{0, 1, 2, 3, 5, 7});
+    wait_until_next(3, road_b, 6, "stronger at take");
+    send_planes(road_b, '{4, 6});
+    wait_fire(3, road_b, 8, "stronger at take");
+    take[3] = 1'b1;
+    end_of_cycle();
+    if (!held_valid[3] || held[3].road != 10'(road_b) || held[3].strength != 4'd8 || next_valid[3]) begin
+      fail("stronger at take: road 83 at strength 8 not alone in the held register");
+    end
+    take_enable[3] = 1'b1;
+    drain(200);
+    expect_taken(3, '{road_a, road_b}, '{5, 8}, "stronger at take");
+    if (stall_cycles[3] != 0) fail("stronger at take: bank 3 stalled");
+  endtask
+
+  // The held candidate is dropped while a stronger one of its own road fires. The next
+  // candidate moves up and the new one goes behind it.
+  task automatic case_drop_with_own_road();
+    start(12);
+    window_m1 = 2'd3;
+    wait_clear();
+    release_enable[3] = 1'b0;
+    send_planes(road_a, '{0, 1, 2, 3, 6});
+    wait_until_held(3, road_a, 1'b0, "drop with own road");
+    send_planes(road_b, '{0, 1, 2, 3, 6});
+    wait_until_next(3, road_b, 5, "drop with own road");
+    send_planes(road_a, '{7});
+    wait_fire(3, road_a, 6, "drop with own road");
+    arb_drop[3] = 1'b1;
+    end_of_cycle();
+    if (!held_valid[3] || held[3].road != 10'(road_b) || !next_valid[3] || next[3].road != 10'(road_a)
+        || next[3].strength != 4'd6) begin
+      fail("drop with own road: expected road 83 held and road 51 at strength 6 next");
+    end
+    release_enable[3] = 1'b1;
+    drain(200);
+    expect_taken(3, '{road_b, road_a}, '{5, 6}, "drop with own road");
+    if (stall_cycles[3] != 0) fail("drop with own road: bank 3 stalled");
+  endtask
+
+  // The next candidate is dropped at the edge at which the held one is taken. It must not
+  // move up, and the candidate of a third road then fires into an empty bank.
+  task automatic case_next_drop_at_take();
+    start(12);
+    window_m1 = 2'd3;
+    wait_clear();
+    take_enable[3] = 1'b0;
+    send_planes(road_a, '{0, 1, 2, 3, 6});
+    wait_until_held(3, road_a, 1'b1, "next drop at take");
+    send_planes(road_b, '{0, 1, 2, 3, 6});
+    wait_until_next(3, road_b, 5, "next drop at take");
+    send_planes(road_c, '{0, 1, 2, 3, 6});
+    wait_fire(3, road_c, 5, "next drop at take");
+    take[3] = 1'b1;
+    arb_drop_next[3] = 1'b1;
+    end_of_cycle();
+    if (!held_valid[3] || held[3].road != 10'(road_c) || next_valid[3] || stalled[3]) begin
+      fail("next drop at take: expected road 99 alone in the held register");
+    end
+    take_enable[3] = 1'b1;
+    drain(200);
+    expect_taken(3, '{road_a, road_c}, '{5, 5}, "next drop at take");
+    if (stall_cycles[3] != 0) fail("next drop at take: bank 3 stalled");
+  endtask
+
+  // A released candidate waits for the collector, another road is next, and the released
+  // road fires again. The bank stalls until the collector takes, and loses nothing.
+  task automatic case_released_fires_again();
+    start(12);
+    window_m1 = 2'd3;
+    wait_clear();
+    take_enable[3] = 1'b0;
+    send_planes(road_a, '{0, 1, 2, 3, 6});
+    wait_until_held(3, road_a, 1'b1, "released fires again");
+    send_planes(road_b, '{0, 1, 2, 3, 6});
+    wait_until_next(3, road_b, 5, "released fires again");
+    send_planes(road_a, '{7});
+    repeat (20) @(negedge clk);
+    if (!stalled[3]) fail("released fires again: bank 3 not stalled");
+    take_enable[3] = 1'b1;
+    drain(200);
+    expect_taken(3, '{road_a, road_b, road_a}, '{5, 5, 6}, "released fires again");
+  endtask
+
+  // W = 1 and a weaker candidate of the next candidate's road two crossings later. The
+  // two never meet in the arbiter, so the new one must be kept and wait.
+  task automatic case_window_one_next();
+    start(12);
+    window_m1 = 2'd0;
+    wait_clear();
+    take_enable[3] = 1'b0;
+    send_planes(road_a, '{0, 1, 2, 3, 6});
+    wait_until_held(3, road_a, 1'b1, "window one next");
+    send_planes(road_b, '{0, 1, 2, 3, 5, 7});
+    wait_until_next(3, road_b, 6, "window one next");
+    strobe();
+    repeat (12) @(negedge clk);
+    strobe();
+    send_planes(road_b, '{0, 1, 2, 3, 6});
+    repeat (20) @(negedge clk);
+    if (!stalled[3]) fail("window one next: bank 3 not stalled with the later crossing");
+    take_enable[3] = 1'b1;
+    drain(200);
+    expect_taken(3, '{road_a, road_b, road_b}, '{5, 6, 5}, "window one next");
+  endtask
+
+  // Core reset while bank 3 is stalled with both registers full. Nothing held survives, and
+  // a track sent while the banks clear is the only candidate after the reset.
+  task automatic case_reset_stalled();
+    start(12);
+    window_m1 = 2'd3;
+    wait_clear();
+    take_enable[3] = 1'b0;
+    send_planes(road_a, '{0, 1, 2, 3, 6});
+    wait_until_held(3, road_a, 1'b1, "reset stalled");
+    send_planes(road_b, '{0, 1, 2, 3, 6});
+    send_planes(road_c, '{0, 1, 2, 3, 6});
+    repeat (20) @(negedge clk);
+    if (!stalled[3] || !held_valid[3] || !next_valid[3]) fail("reset stalled: bank 3 not stalled with both registers full");
+    drain(200);
+    rst_n = 1'b0;
+    core_ready = 1'b0;
+    take_enable[3] = 1'b1;
+    repeat (4) @(negedge clk);
+    for (int b = 0; b < BANKS; b++) begin
+      issued[b].delete();
+      expected[b].delete();
+      untested[b].delete();
+      empty_run[b] = 0;
+    end
+    clear_logs();
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (held_valid[3] || next_valid[3] || stalled[3]) fail("reset stalled: bank 3 state survived the reset");
+    send_planes(road_b, '{0, 1, 2, 3, 6, 7});
+    wait_clear();
+    drain(300);
+    expect_taken(3, '{road_b}, '{6}, "reset stalled");
   endtask
 
   // Stamp check and stored stamps.
@@ -1221,6 +1467,13 @@ module core_tb;
       "window": case_window();
       "age5": case_age5();
       "stall": case_stall();
+      "replace_and_move_up": case_replace_and_move_up();
+      "stronger_at_take": case_stronger_at_take();
+      "drop_with_own_road": case_drop_with_own_road();
+      "next_drop_at_take": case_next_drop_at_take();
+      "released_fires_again": case_released_fires_again();
+      "window_one_next": case_window_one_next();
+      "reset_stalled": case_reset_stalled();
       "hold": case_hold();
       "mapper": case_mapper();
       "latency": case_latency();
