@@ -360,7 +360,10 @@ stalled bank ends, since it points to older entries, but a chain of banks that
 each fire three roads within a few cycles can stall the seventh bank of the
 chain for about 24 cycles, and a chain through 15 banks for about 45 (see
 *Eure-MMT design review*, Reviews of the release changes). This is a known
-weakness.
+weakness. The ``scrub_chain`` case builds such a chain through 15 banks with
+strobes 26 cycles apart. It stalls bank 8 for 11 cycles, and the last visits
+of a strobe are read 35 cycles after it. With one candidate register the same
+case stalled bank 8 for 41 cycles and missed the deadline (run scrub-01).
 
 Watermark
 ---------

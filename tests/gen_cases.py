@@ -564,7 +564,7 @@ def scrub(seed):
 # it in the chain, so every bank waits for the one before it to test that road.
 CHAIN_BANKS = (6, 5, 4, 3, 2, 1, 0, 15, 14, 13, 12, 11, 10, 9, 8)
 CHAIN_LAST_SLOT = 8            # delay 15 sends in lane slot 8
-CHAIN_DRAW = 33                # of draws 1 to 40, the longest stall without a FIFO overflow
+CHAIN_DRAW = 33                # chosen from draws 1 to 40 for a long stall that loses no hit
 
 
 def chain_tracks(case, first_crossing):
