@@ -39,3 +39,4 @@ signoff-05f,2026-12-20,34b99a5,function checks,,,,,,,,,signoff run --only design
 handoff-05,2026-12-20,ec1d505,hand-off views,,,,,,108078,,63.0,make handoff and make routed-reports on the layout of signoff-03 (2 min 9 s and 1 min 9 s on 4 threads); 12 views pass the check; LEF three models two constraint files and lane pins committed in handoff/ and held by [[rebuilt]] (7 of 7; a changed FF model and LEF fail it); constraints for the top without the sign-off helper; cand_* setup +225.1 and hold +86.9 ps at SS and +369.2 and +30.1 at FF; lanes 50.2 to 51.0 insertion and 10.2 to 13.8 spread at SS
 size-01,2026-12-20,9e53406,size report,,,,,,96681,13678,,make size-report on 2 threads in 32 s: flat netlist 96681 logic cells and 18586 flops as signoff-04; second synthesis with the units kept 102738 (lanes FIFOs ring and control 11745; mappers 1616; crossbar and queues 21534; banks 59912 with 11376 flops; collector and arbiter 5976; fitter 1955); the borders add 6057 cells of which 5470 inverters
 draws-01,2026-12-20,8149fc1,testbench draws,,,,,,,,,signoff run --only design bench -j 4; 9 of 11 bench runs pass; wrap_stalled_bank (road 576) and admit_stalled_bank (roads 58 and 314 in bank 10) give 3 weaker candidates released from stalled banks and are listed; seeds 2 to 13 of wrap and admission: 1 of 24 draws fails (wrap seed 8 road 576); 11 runs 15.4 s; coverage and mutants not measured while the two runs fail
+scrub-01,2026-12-20,d0562aa,testbench scrub deadline,,,,,,,,,deadline assertion in the scrubber (every visit owed at a strobe read before the strobe after next); fires on a copy whose collector pauses 40 of 64 cycles; scrub_chain (15-bank chain of stalls with strobes 26 cycles apart) stalls bank 8 for 41 cycles and fails the assertion with one candidate register (de72212) and 11 cycles with the next register (d0562aa); 40 draws: longest 44 and 16; signoff run --only design bench 11 of 11 runs pass after the merge
