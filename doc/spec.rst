@@ -293,6 +293,14 @@ bank whose visits fell two strobes behind would let an empty byte reach age
 16 and count as live, which is why a candidate stall must stay short (see
 `Held candidate`_).
 
+Deadline check. An assertion in the scrubber checks the rule that the margin
+rests on: every visit owed at a strobe must be read before the strobe after
+next. A visit counts as read in the cycle in which the merge stage takes its
+ages, and a visit read in the strobe's own cycle is late. The bank flags that
+cycle to the scrubber (``visit_read``), and the scrubber counts the visits
+still unread at each strobe. The check implies the earlier one, that no more
+than 8 visits are owed at a strobe, and replaces it.
+
 After core reset each bank writes the empty byte (stored stamp 10, since
 ``age_ref`` is 0) into all 64 rows, and the fitter writes zero into all 256
 words of each constant memory. ``core_ready`` rises when all of these are
@@ -352,7 +360,10 @@ stalled bank ends, since it points to older entries, but a chain of banks that
 each fire three roads within a few cycles can stall the seventh bank of the
 chain for about 24 cycles, and a chain through 15 banks for about 45 (see
 *Eure-MMT design review*, Reviews of the release changes). This is a known
-weakness.
+weakness. The ``scrub_chain`` case builds such a chain through 15 banks with
+strobes 26 cycles apart. It stalls bank 8 for 11 cycles, and the last visits
+of a strobe are read 35 cycles after it. With one candidate register the same
+case stalled bank 8 for 41 cycles and missed the deadline (run scrub-01).
 
 Watermark
 ---------
@@ -1061,9 +1072,13 @@ The bench selects a run with ``+test=NAME``:
        at admission behind the full bank 6).
    * - scrub
      - ``scrub_lone`` (lone hits one crossing late, at every point of the
-       crossing, and a strobe while a hit of ref6 - 1 waits behind a scrub)
-       and ``scrub_age5`` (tracks over four crossings whose last hit is
-       tested five crossings after the first).
+       crossing, and a strobe while a hit of ref6 - 1 waits behind a scrub),
+       ``scrub_age5`` (tracks over four crossings whose last hit is
+       tested five crossings after the first) and ``scrub_chain`` (strobes
+       exactly 26 cycles apart, and 15 banks from bank 6 down to bank 8, each
+       given three one-road tracks about two cycles apart, the first of them
+       also coinciding in the road above, so that the stalls chain). The
+       scrubber's deadline assertion is the check on the stalls.
    * - resets
      - ``reset_traffic`` and ``reset_after``: each reset alone in
        mid-traffic after an odd number of ring accesses, then an access in
