@@ -881,6 +881,29 @@ side keeps about 80 ps at worst. The per-lane report gives the real margin.
 ring_clk has a small separate tree. In shift mode scan_clk uses the same
 trees. SLVT cells stay under 32% of instances.
 
+Hold margin
+-----------
+
+The chip times this block flat inside the top, and flat timing of blocks
+inside a top has read hold 4 to 6 ps worse than the same blocks alone. A block
+that just meets hold on its own can therefore miss it at the top. We leave at
+least 10 ps of hold slack at FF in both modes at sign-off:
+
+* 6 ps for the largest gap seen,
+* 4 ps more, because that gap was measured on other blocks and not on this one.
+
+The 5% OCV derates and the 8 ps hold uncertainty are already in the
+constraints, and the top applies the same, so they are not counted again.
+
+The flow's hold figures differ from sign-off's by a few picoseconds, because
+sign-off extracts afresh and times one corner at a time, each with its own
+parasitics. Sign-off read hold 0.7 to 2.1 ps below the flow's last figure in
+signoff-04 and 0.9 ps below it in hold-01. The hold repairs after the tree and
+after global route (``HOLD_SLACK_MARGIN``) and the ECO on the routed database
+(``ECO_HOLD_MARGIN``), which repairs both modes on extracted wires, therefore
+aim at 13 ps. In hold-01 this gave 12.2 ps at FF in both modes for 200 more
+hold buffers.
+
 
 Size
 ====

@@ -55,7 +55,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L  # cells that the hooks place by hand
 export FUNCTIONAL_SDC         = $(PROJECT_DIR)/constraints/func.sdc
-export HOLD_SLACK_MARGIN      = 5
+
+# Hold repair aims above the 10 ps that the block keeps at FF for integration,
+# because sign-off's slack has come out up to 2.1 ps below the flow's (ps).
+export HOLD_SLACK_MARGIN      = 13
 
 # Macro inputs need about 50 ps of hold, so each macro clock pin is clocked that much
 # ahead of the registers that drive its inputs (ps).
@@ -67,10 +70,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # ECO
-# Shift-mode hold is repaired on the routed database before the filler cells go in.
+# Hold in both modes is repaired on the routed database before the filler cells go in.
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/eco.tcl
 export SHIFT_SDC        = $(PROJECT_DIR)/constraints/shift.sdc
-export ECO_HOLD_MARGIN  = 5
+export ECO_HOLD_MARGIN  = 13
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl

@@ -19,8 +19,15 @@ report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
+# FUNCTIONAL HOLD
+# The repair after global route timed hold on estimated wires. Ends that the
+# extracted wires put under the margin are repaired here, before the shift
+# constraints replace the functional ones.
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
+
 # SHIFT MODE HOLD
-# The flow repairs the functional mode alone. In shift mode every port is timed against
+# The earlier repairs time the functional mode alone. In shift mode every port is timed against
 # the mean arrival of scan_clk, which the deep core_clk tree sets, so outputs launched
 # from the short ring_clk tree can miss hold there. Those ends are repaired here on the
 # routed database, and only the changed nets are routed again.
