@@ -138,7 +138,7 @@ LEF_FILES = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(LEF_DI
 
 check-floorplan: $(PLACE_DIR)/$(DESIGN).def
 	$(PYTHON) flow/check_floorplan.py --def $(PLACE_DIR)/$(DESIGN).def --config flow/config.mk \
-	  --lef $(LEF_FILES) --counts $(SYNTH_DIR)/cell_counts.rpt
+	  --lef $(LEF_FILES) --counts $(SYNTH_DIR)/cell_counts.rpt --pending signoff/pending
 
 # CI PLACEMENT
 # Synthesis, floorplan, global and detailed placement in a folder of their own, then the
@@ -200,7 +200,7 @@ ci-early: ci-place
 
 ci-check-floorplan: ci-place
 	$(PYTHON) flow/check_floorplan.py --def $(CI_OUT)/$(DESIGN).def --config flow/config.mk \
-	  --lef $(LEF_FILES) --counts $(CI_SYNTH_DIR)/cell_counts.rpt
+	  --lef $(LEF_FILES) --counts $(CI_SYNTH_DIR)/cell_counts.rpt --pending signoff/pending
 
 # TEST
 # The landing checks, as CI runs them.

@@ -288,3 +288,103 @@ them, with the requirements, the plan, the specification and the change.
      - None. This is the known weakness of a single held register per bank,
        listed as open.
      - listed in the pending list
+
+Review of the second candidate register
+=======================================
+
+The runs ``wrap_stalled_bank`` and ``admit_stalled_bank`` failed on the frozen
+RTL, because a stalled bank waived its own straggler wait. The proposed fix, a
+next register behind the held register of each bank, went to a reviewer who
+had no part in it, with the requirements, the specification and the change.
+The reviewer worked cases by hand and ran nothing. Findings 1 to 3, 5 and 8
+changed the rules before the RTL was written (commit 176b6ed). The unit cases
+named below are in the core and back-end unit benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Road 576 at strength 6 waits in the next register. The held candidate
+       of road 544 is taken at the edge at which road 576 fires at strength
+       8. Placing the new candidate against the registers as they stood put
+       the strength-8 one into the next register while the strength-6 one
+       moved up, and both left, with no stall at all.
+     - serious
+     - Drops, the take and the move are applied first, and the new
+       candidate is placed against the registers as they will stand.
+     - unit case ``stronger_at_take``; ``wrap_stalled_bank`` passes
+   * - 2
+     - The held candidate is dropped while a stronger one of its own road
+       fires and the next candidate moves up. Both write the held register,
+       and one of them is lost.
+     - serious
+     - Same order of work. The next candidate moves up and the new one goes
+       into the next register.
+     - unit cases ``drop_with_own_road`` and ``replace_and_move_up``
+   * - 3
+     - The next candidate is dropped at the edge at which the held register
+       empties. If it moved up it would leave beside the neighbour that
+       dropped it, and a candidate firing in that cycle would stall the bank
+       with only two roads.
+     - serious
+     - A dropped next candidate never moves, and a next register that is
+       dropped or moves counts as empty.
+     - unit case ``next_drop_at_take``
+   * - 4
+     - Three roads of one crossing fire in one bank within the straggler
+       wait. The third stalls the bank, and the first leaves at strength 5
+       before its late planes raise it to 7.
+     - serious
+     - None with two registers. Keeping the own wait in a stall closes a
+       loop. Listed as a known weakness in the specification.
+     - ``admit_stalled_bank`` (four tracks in every bank) passes from
+       b771d5e on; whether a bank stalled with three roads in it was not
+       traced
+   * - 5
+     - A released held candidate of road A waits for the collector, road B
+       is next, and road A fires again. The bank stalls with two roads,
+       against the change's claim that a stall needs three.
+     - minor
+     - The specification states both ways to stall.
+     - unit case ``released_fires_again``
+   * - 6
+     - A late lane beside a bank that holds two other roads and fires a
+       third. The neighbour is stalled, its straggler wait is waived, and a
+       weaker candidate leaves first.
+     - minor
+     - None. Listed with finding 4 as a known weakness.
+     - listed in the specification
+   * - 7
+     - No rule bounds a stall. A chain of banks that each fire three roads
+       a few cycles apart stalls the seventh bank of the chain for about 24
+       cycles, past the scrubber's 22-cycle margin, and a 15-bank chain for
+       about 45.
+     - serious
+     - None in the design. A deadline assertion checks every visit, and the
+       case ``scrub_chain`` builds the chain through 15 banks.
+     - ``scrub_chain`` (longest stall 11 cycles, deadline met, run scrub-01);
+       listed as ``scrub_stall_bound``
+   * - 8
+     - With W = 1, a weaker candidate of the next candidate's road from a
+       later crossing was discarded, so that crossing's track gave no
+       candidate.
+     - minor
+     - A candidate replaces or is discarded against one of its own road
+       only when their stored stamps are less than W apart.
+     - unit case ``window_one_next``
+
+The reviewer also worked the deadlock cases through the new rules (a held
+candidate replaced by its own road while a next candidate waits, interleaved
+keys in neighbouring banks, two stalled neighbours with a shared accept cycle)
+and found every chain of waits falling strictly in key or ending at a bank
+that is not stalled. The shared-accept-cycle case of the second review still
+passes in ``back_arbiter_tb``, and the stalled-neighbours case of
+``back_flow_tb`` passes with three roads per bank and fails with the stalled
+bank's waiver removed. The reviewer did not check timing, area or the traces
+of the two draws.

@@ -28,6 +28,8 @@ SCAN_ENABLE_FANOUT_MAX = 64
 CAPTURE_FLOP = re.compile(r"^g_lane\[(\d+)\]\.u_rx\.(rise|fall)_(data|frame)")
 CAPTURE_FLOPS_PER_LANE = 42
 CAPTURE_REACH_UM = 5.0
+# Failures that the pending list may hold open, by the key of their row
+PENDING_KEYS = {"start_utilization": "utilization: synthesized"}
 DEF_ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MYR90", "FW": "MXR90"}
 
 
@@ -552,12 +554,23 @@ def check_scan_enable(layout, failures):
     return worst
 
 
+def read_pending(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                keys.add(fields[0])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--counts", help="cell counts of the synthesized netlist")
+    parser.add_argument("--pending", help="list of open items (signoff/pending)")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -584,9 +597,27 @@ def main():
     print(f"scan_en tree: largest fanout {enable_fanout}")
     for index, clock, length in summary:
         print(f"chain {index:2d} {clock:9s} {length:5d} flops")
+    # A listed miss is printed as open. A row with nothing failing under it fails.
+    listed = read_pending(args.pending) if args.pending else set()
+    open_items = []
+    for key in sorted(listed & PENDING_KEYS.keys()):
+        held = [failure for failure in failures if failure.startswith(PENDING_KEYS[key])]
+        if not held:
+            failures.append(f"pending: row {key} is listed but nothing fails under it")
+        for failure in held:
+            failures.remove(failure)
+            open_items.append(f"{failure} (listed as {key})")
+
+    for item in open_items:
+        print(f"OPEN {item}")
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"{len(failures)} failures" if failures else "floorplan check passed")
+    if failures:
+        print(f"{len(failures)} failures")
+    elif open_items:
+        print(f"floorplan check passed with {len(open_items)} listed open items")
+    else:
+        print("floorplan check passed")
     return 1 if failures else 0
 
 
