@@ -8,11 +8,15 @@ import sys
 # grid above the block as well as the block's own.
 DROP_LIMIT_PCT = 2.0
 NETS = {"VDD": "power", "VSS": "ground"}
+LOADS = {
+    "specification": "macros at the specification's estimate",
+    "sum": "macros at their Liberty energy plus the estimate",
+}
 
 DATABASE = re.compile(r"^database (\S+)$")
 CORNER = re.compile(r"^corner (\S+)$")
 BUMPS = re.compile(r"^bumps_um (\d+\.\d+) (\d+\.\d+)$")
-MACRO_POWER = re.compile(r"^macro_power_w (\d+\.\d+)$")
+LOAD = re.compile(r"^load (\S+) macro_power_w (\d+\.\d+)$")
 NET = re.compile(r"^net (\S+) supply_v (\d+\.\d+) sources (\d+) voltages (\S+)$")
 END = re.compile(r"^end$")
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
@@ -23,7 +27,8 @@ class ReportError(Exception):
 
 
 def parse(name):
-    found = {"nets": {}}
+    found = {"loads": {}}
+    load = None
     ended = False
     with open(name) as report:
         for number, line in enumerate(report, 1):
@@ -37,25 +42,33 @@ def parse(name):
                 found["corner"] = match.group(1)
             elif match := BUMPS.match(line):
                 found["pitch"], found["bump"] = (float(value) for value in match.groups())
-            elif match := MACRO_POWER.match(line):
-                found["macro_power"] = float(match.group(1))
+            elif match := LOAD.match(line):
+                load = match.group(1)
+                if load not in LOADS:
+                    raise ReportError(f"{where}: unknown macro load {load!r}")
+                found["loads"][load] = {"macro_power": float(match.group(2)), "nets": {}}
             elif match := NET.match(line):
+                if load is None:
+                    raise ReportError(f"{where}: net section before any load line")
                 net, supply, sources, voltages = match.groups()
-                found["nets"][net] = {"supply": float(supply), "sources": int(sources), "voltages": voltages}
+                found["loads"][load]["nets"][net] = {"supply": float(supply), "sources": int(sources), "voltages": voltages}
             elif END.match(line):
                 ended = True
             else:
                 raise ReportError(f"{where}: unparsed line: {line!r}")
     if not ended:
         raise ReportError(f"{name}: no closing line, so the report is incomplete")
-    for key in ("database", "corner", "pitch", "macro_power"):
+    for key in ("database", "corner", "pitch"):
         if key not in found:
             raise ReportError(f"{name}: no {key} line")
-    for net in NETS:
-        if net not in found["nets"]:
-            raise ReportError(f"{name}: no section for {net}")
-        if found["nets"][net]["sources"] == 0:
-            raise ReportError(f"{name}: {net} has no feed point")
+    for load in LOADS:
+        if load not in found["loads"]:
+            raise ReportError(f"{name}: no section for the {load} load")
+        for net in NETS:
+            if net not in found["loads"][load]["nets"]:
+                raise ReportError(f"{name}: no section for {net} under the {load} load")
+            if found["loads"][load]["nets"][net]["sources"] == 0:
+                raise ReportError(f"{name}: {net} has no feed point")
     return found
 
 
@@ -88,18 +101,21 @@ def main():
     failures = []
     try:
         found = parse(args.report)
-        supply = found["nets"]["VDD"]["supply"]
-        print(f"corner {found['corner']}, supply {supply:.3f} V, feeds at a {found['pitch']:.0f} um pitch ({found['bump']:.0f} um bumps), "
-              f"macros {1000 * found['macro_power']:.1f} mW")
-        for net, kind in NETS.items():
-            entry = found["nets"][net]
-            voltages = pin_voltages(entry["voltages"])
-            drop = entry["supply"] - min(voltages) if kind == "power" else max(voltages) - entry["supply"]
-            share = 100.0 * drop / supply
-            print(f"{net}: {entry['sources']} feed points, {len(voltages)} pins, worst drop "
-                  f"{1000 * drop:.2f} mV ({share:.2f}% of the supply)")
-            if share > DROP_LIMIT_PCT:
-                failures.append(f"{net} drop {share:.2f}% over {DROP_LIMIT_PCT:.0f}%")
+        supply = found["loads"]["sum"]["nets"]["VDD"]["supply"]
+        print(f"corner {found['corner']}, supply {supply:.3f} V, feeds at a {found['pitch']:.0f} um pitch "
+              f"({found['bump']:.0f} um bumps), estimates on typical-only macro views")
+        for load, title in LOADS.items():
+            entry = found["loads"][load]
+            print(f"{title}, {1000 * entry['macro_power']:.1f} mW:")
+            for net, kind in NETS.items():
+                section = entry["nets"][net]
+                voltages = pin_voltages(section["voltages"])
+                drop = section["supply"] - min(voltages) if kind == "power" else max(voltages) - section["supply"]
+                share = 100.0 * drop / supply
+                print(f"  {net}: {section['sources']} feed points, {len(voltages)} pins, worst drop "
+                      f"{1000 * drop:.2f} mV ({share:.2f}% of the supply)")
+                if share > DROP_LIMIT_PCT:
+                    failures.append(f"{net} drop {share:.2f}% over {DROP_LIMIT_PCT:.0f}% with the {load} load")
     except (OSError, ReportError) as error:
         failures.append(str(error))
     for failure in failures:

@@ -24,21 +24,21 @@ if {[env_var_exists_and_non_empty REPORT_SPEF]} {
 report_power -corner $corner > $out/ir_power.rpt
 
 # MACRO POWER
-# Sign-off adds the macros' estimated power to what their Liberty charges, so the
-# drop here rests on the same sum.
+# The drop is estimated under two macro loads: the specification's estimate per
+# macro alone, and the sum with the energy that the macros' Liberty charges on each
+# clock edge, which is the load that sign-off judges.
 set block [ord::get_db_block]
-set added {fakeregfile_64x64 0.0016 fakeram_256x64 0.0024}    ;# W per macro
-set macro_power 0.0
+set estimate {fakeregfile_64x64 0.0016 fakeram_256x64 0.0024}    ;# W per macro
+set macros {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![dict exists $added $master]} {
+  if {![dict exists $estimate $master]} {
     continue
   }
-  set power [expr {[lindex [sta::instance_power [lindex [get_cells [$inst getName]] 0] [sta::cmd_scene]] 3] \
-    + [dict get $added $master]}]
-  set_pdnsim_inst_power -inst [$inst getName] -power $power -corner $corner
-  set macro_power [expr {$macro_power + $power}]
+  set liberty [lindex [sta::instance_power [lindex [get_cells [$inst getName]] 0] [sta::cmd_scene]] 3]
+  lappend macros [list [$inst getName] $liberty [dict get $estimate $master]]
 }
+set loads {specification 0 sum 1}
 
 # BUMPS
 # Bumps of half the pitch across lie on a square grid centred on the die, as many as
@@ -65,7 +65,6 @@ set report [open $out/ir.rpt.new w]
 puts $report "database $::env(REPORT_ODB)"
 puts $report "corner $corner"
 puts $report [format "bumps_um %.1f %.1f" $pitch $bump_size]
-puts $report [format "macro_power_w %.6f" $macro_power]
 foreach {name voltage} [list VDD $supply VSS 0.0] {
   set sources [open $out/sources_$name.csv w]
   foreach x $site_x {
@@ -74,12 +73,25 @@ foreach {name voltage} [list VDD $supply VSS 0.0] {
     }
   }
   close $sources
-
   set_pdnsim_net_voltage -net $name -voltage $voltage -corner $corner
-  analyze_power_grid -net $name -corner $corner -vsrc $out/sources_$name.csv \
-    -voltage_file $out/voltages_$name.csv -error_file $out/grid_$name.rpt
-  puts $report [format "net %s supply_v %.3f sources %d voltages %s" $name $voltage \
-    [expr {[llength $site_x] * [llength $site_y]}] $out/voltages_$name.csv]
+}
+
+foreach {load with_liberty} $loads {
+  set macro_power 0.0
+  foreach macro $macros {
+    lassign $macro inst liberty estimated
+    set power [expr {$estimated + $with_liberty * $liberty}]
+    set_pdnsim_inst_power -inst $inst -power $power -corner $corner
+    set macro_power [expr {$macro_power + $power}]
+  }
+  puts $report [format "load %s macro_power_w %.6f" $load $macro_power]
+  foreach {name voltage} [list VDD $supply VSS 0.0] {
+    set voltages $out/voltages_${load}_$name.csv
+    analyze_power_grid -net $name -corner $corner -vsrc $out/sources_$name.csv \
+      -voltage_file $voltages -error_file $out/grid_$name.rpt
+    puts $report [format "net %s supply_v %.3f sources %d voltages %s" $name $voltage \
+      [expr {[llength $site_x] * [llength $site_y]}] $voltages]
+  }
 }
 
 puts $report "end"

@@ -1,9 +1,10 @@
 # ROUTED REPORTS
 # The figures that sign-off does not measure, taken on the routed database: lane
 # capture and core_clk at SS and FF, utilization, SLVT share and wire length by layer,
-# and the IR drop with feeds at a 50 um bump pitch. REPORT_PARASITICS is extract (the
-# database's own wires by the kit's extraction rules), placement (estimates, for a
-# database without wires) or the path of a SPEF file, which is read for every corner.
+# and the IR drop with feeds at a 50 um bump pitch under two macro loads.
+# REPORT_PARASITICS is extract (the database's own wires by the kit's extraction
+# rules), placement (estimates, for a database without wires) or the path of a SPEF
+# file, which is read for every corner.
 REPORT_ODB        ?= $(RESULTS_DIR)/6_final.odb
 REPORT_SDC        ?= $(basename $(REPORT_ODB)).sdc
 REPORT_PARASITICS ?= extract
@@ -68,7 +69,9 @@ $(ROUTED_DIR)/layout.rpt: $(ROUTED_DIR)/inputs.sha256 flow/layout_report.tcl
 
 # IR DROP
 # The drop is judged at the typical corner, whose session reads the committed
-# constraints, since the flow's own name the slow libraries.
+# constraints, since the flow's own name the slow libraries. The macros are taken
+# once at the specification's estimate alone and once with their Liberty's clock
+# energy added, as sign-off takes them.
 $(ROUTED_DIR)/ir.rpt: $(ROUTED_DIR)/inputs.sha256 $(ROUTED_SPEF) flow/ir_report.tcl
 	rm -f $@
 	$(call report_session,ir_report.tcl,ir,CORNERS=typical REPORT_SDC=$(CURDIR)/$(SDC) \
