@@ -139,10 +139,12 @@ grid must land on the M9 straps along their length, either by continuing
 them or by placing its bump vias on them.
 
 The 2% static drop per rail (14 mV at the typical 0.7 V) is shared between
-the levels, because their drops add. The block keeps 1.0% (7 mV), fed at its
-M9 pins, and the chip's grid from the bumps down to those pins may use the
-other 1.0%. We also report the block's drop with feeds at a 50 um bump pitch,
-as an estimate for planning.
+the levels, because their drops add. Fed at its M9 pins, the block drops
+1.32% (9.3 mV) on VDD and 1.17% (8.2 mV) on VSS at sign-off (run ir-01), so
+the chip's grid from the bumps down to those pins may use 0.68% (4.7 mV) on
+VDD and 0.83% (5.8 mV) on VSS. Each net's M9 straps are 5.4 um apart. We also
+report the block's drop with feeds at a 50 um bump pitch, as an estimate for
+planning, in *Eure-MMT specification*.
 
 The macros alone draw about 140 mW at the conservative estimate (the kit's
 per-edge clock energy and the 1.6 and 2.4 mW per macro added together). Over

@@ -13,8 +13,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 5.4
+
+# The M8 and M9 straps of each net are 5.4 um apart, half the M7 pitch, so that
+# the current of a road macro meets an M8 strap after half as much M7. The nets'
+# straps then stand 1.1 um apart, above the 1.0 um that wide metal needs.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -40,9 +40,9 @@ timing of the level is the whole timing.
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | FAIL on two stale pending rows (removed since), mutants open, 26 checks pass | signoff-04 |
-| setup slack, func, SS / TT / FF | at least 0 | +37.5 / +91.7 / +115.4 ps | signoff-04 |
-| hold slack, func, SS / TT / FF | at least 0 | +20.7 / +11.4 / +6.1 ps | signoff-04 |
-| setup and hold slack, shift, worst corner | at least 0 | +369.9 ps (SS), +4.5 ps (FF) | signoff-04 |
+| setup slack, func, SS / TT / FF | at least 0 | +40.1 / +83.4 / +107.2 ps | ir-01 |
+| hold slack, func, SS / TT / FF | at least 0, and 10 ps at FF for integration | +30.3 / +20.3 / +11.8 ps | ir-01 |
+| setup and hold slack, shift, worst corner | at least 0, and 10 ps of hold at FF | +373.8 ps (SS), +11.8 ps (FF) | ir-01 |
 | sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | signoff-04 |
 | hits lost (`bench_hits_lost`) | 0 | 0 | signoff-04 |
 | isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | signoff-04 |
@@ -59,8 +59,8 @@ timing of the level is the whole timing.
 | SLVT share of logic cells | at most 32% | 10.4% | reports-04 |
 | signal layers | M1 to M7 | M2 to M7, nothing above | signoff-04, reports-04 |
 | router violations, DRC, LVS, antennas | none | 0 router violations; no judged DRC marker in 79 of 391 windows (61,120 markers in 13 rules that stock blocks break too); LVS clean; antennas not applicable (the kit has no rules) | signoff-04 |
-| IR drop at the block pins | at most 2% | 1.59% (11.1 mV) | signoff-04 |
-| IR drop with feeds at a 50 um bump pitch (estimate) | at most 2% | 3.90% on VDD, 3.49% on VSS (open) | reports-04 |
+| IR drop at the block pins | at most 2% | 1.32% (9.3 mV) on VDD, 1.17% on VSS | ir-01 |
+| IR drop with feeds at a 50 um bump pitch (estimate) | at most 2% | 2.80% on VDD, 2.94% on VSS (open); 0.97% and 1.03% with the memories at the specification's estimate alone | ir-01 |
 | core_clk skew over all sinks | at most 80 ps | 68.2 ps at SS, 47.3 ps at FF | reports-04 |
 | core_clk insertion | at most 350 ps | 309.3 ps at SS, 187.3 ps at FF | reports-04 |
 | memory clock lead on the registers | about 50 ps | 54.5 to 61.3 ps at SS | reports-04 |
@@ -88,7 +88,10 @@ of a single held register per bank (a candidate of a stalled bank can leave befo
 stronger one of its road). The memories have typical views only, so every timing,
 power and IR figure that rests on them is an estimate. The run records in
 [runs/](runs/) give the failing paths, causes and fixes; the figures above come from
-the runs named, on commit b717516 unless the run record says otherwise.
+the runs named, on commit b717516 unless the run record says otherwise. Runs hold-01
+and ir-01 judged the layouts of the new hold margins and supply grid with part of
+sign-off only (timing, and for ir-01 also grid, routing, power, IR and DRC), so the
+verdict row still stands for signoff-04.
 
 ## Tools
 
