@@ -37,3 +37,4 @@ handoff-04,2026-12-20,b717516,hand-off views,,,,,,,,,make handoff on the layout 
 signoff-04,2026-12-20,b717516,full sign-off,37.5,0.0,6.1,,0,109408,22606,63.3,signoff run -j 4 --record in 66 min 37 s on the layout of the frozen RTL; 26 checks pass; gatesim and record fail only on pending rows removed during the run; mutants open; the testbench changed during the run so its function results are taken from signoff-05f; IR 1.59%
 signoff-05f,2026-12-20,34b99a5,function checks,,,,,,,,,signoff run --only design bench coverage mutants gatesim goals -j 8 on the layout of signoff-04 and the final testbench; bench 17 of 17; coverage 99.5% lines and 98.3% branches; gatesim 18 of 18; mutants 23 of 30 (control 17 of 20); goals not measured without placement
 hold-01,2026-12-20,3b5baf2,timing sign-off,41.0,0.0,12.2,51,,109609,22788,63.4,make finish from synthesis with HOLD_SLACK_MARGIN and ECO_HOLD_MARGIN at 13 ps and functional hold repaired in the ECO; signoff --only slack corners parasitics electrical pass in 14 min; hold +12.2 at FF in func and shift against +6.1 and +4.5 in signoff-04; 1159 hold buffers against 959; utilization 63.4%
+ir-01,2026-12-20,5718371,partial sign-off,40.1,0.0,11.8,57,0,109398,22748,63.3,each net's M8 and M9 straps every 5.4 um instead of 10.8; make finish from the floorplan; signoff --only slack corners parasitics electrical grid routing power ir drc pass in 35 min 50 s; IR at the block pins 1.32% VDD and 1.17% VSS against 1.59% and 1.27% on the hold-01 layout; 50 um bump estimate 2.80% and 2.94% with the macro sum and 0.97% and 1.03% at the specification's macro estimate; no judged DRC marker in 79 windows (79057 stock markers; V7.M8.AUX.2 doubled)
