@@ -36,12 +36,12 @@ against the present 1.6 um.
 Change
 ------
 
-In commit 5718371 ``flow/pdn.tcl`` places each net's M8 and M9 straps every 5.4 um instead
-of every 10.8 um, still 1.6 um wide. Each M8 strap then carries about half
-the current, M7 reaches an M8 strap of its net after half the distance, and
-M9 has twice the pin shapes (41 on VDD, 42 on VSS). The two nets' straps
-stand 1.1 um apart, above the 1.0 um spacing of wide M8 and M9. The via
-settings are unchanged.
+In commit 5718371 ``flow/pdn.tcl`` places each net's M8 and M9 straps every
+5.4 um instead of every 10.8 um, still 1.6 um wide. Each M8 strap then
+carries about half the current, M7 reaches an M8 strap of its net after half
+the distance, and M9 has twice the pin shapes (41 on VDD, 42 on VSS). The two
+nets' straps stand 1.1 um apart, above the 1.0 um spacing of wide M8 and M9.
+The via settings are unchanged.
 
 The layout was built again from the floorplan by ``make finish`` on 8 threads
 (the synthesized netlist is that of hold-01) and judged with ``signoff run
