@@ -195,18 +195,14 @@ Hold margin in the block
 Flat timing of a block inside a top has read hold 4 to 6 ps worse than the
 block alone, so the top relies on the hold margin left in the block.
 
-.. note::
-
-   **Figure to be filled in.** The hold repair margin is being changed, and
-   the run that does so gives the worst hold slack in each mode at SS, TT
-   and FF for this table. Signoff-03 on the present layout read +5.9 ps
-   (func, FF) and +6.8 ps (shift, FF), before that change.
+The block is repaired to 13 ps at FF in both modes and keeps at least 10 ps
+at sign-off (see *Eure-MMT specification*, Hold margin).
 
 ======  =========================  =========================
 mode    worst hold slack, FF       run
 ======  =========================  =========================
-func    *pending*                  *pending*
-shift   *pending*                  *pending*
+func    +11.8 ps                   ir-01
+shift   +11.8 ps                   ir-01
 ======  =========================  =========================
 
 
@@ -219,24 +215,19 @@ by continuing them or by placing its bump vias on them. The block routes
 signals on M1 to M7, and top-level signal wires must not cross it on M8 or
 M9.
 
-The specification's 2% static drop per rail (14 mV at the typical 0.7 V)
-is shared between the levels, because their drops add. The block's share is
-measured with feeds at its own M9 pins, and the top's share runs from the
-bumps to those pins.
-
-.. note::
-
-   **Figures to be filled in.** The M8 and M9 grid is being changed, and the
-   run that does so gives the block's drop per rail and the split below.
-   Signoff-03 on the present grid read 1.59% on VDD and 1.27% on VSS at the
-   block pins, and ``make routed-reports`` read 3.83% and 3.55% with feeds
-   at a 50 um bump pitch (run handoff-05), which is over the 2% limit.
+The 2% static drop per rail (14 mV at the typical 0.7 V) is shared between
+the levels, because their drops add. Fed at its M9 pins, the block drops
+1.32% (9.3 mV) on VDD and 1.17% (8.2 mV) on VSS at sign-off (run ir-01), so
+the chip's grid from the bumps down to those pins may use 0.68% (4.7 mV) on
+VDD and 0.83% (5.8 mV) on VSS. Each net's M9 straps are 5.4 um apart. We also
+report the block's drop with feeds at a 50 um bump pitch, as an estimate for
+planning, in *Eure-MMT specification*.
 
 ======  ===================  ===================  =========
 rail    block (at M9 pins)   top (bumps to pins)  run
 ======  ===================  ===================  =========
-VDD     *pending*            *pending*            *pending*
-VSS     *pending*            *pending*            *pending*
+VDD     1.32% (9.3 mV)       0.68% (4.7 mV)       ir-01
+VSS     1.17% (8.2 mV)       0.83% (5.8 mV)       ir-01
 ======  ===================  ===================  =========
 
 
