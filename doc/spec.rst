@@ -972,13 +972,18 @@ hold buffers, and 11.8 ps on the layout of run ir-01.
 Size
 ====
 
-The planned size is the synthesized logic count of the frozen RTL, with
-buffers, tie cells and macros aside, as sign-off counts it. At
-``BANK_QUEUE_DEPTH`` = 4 that is 96,681 logic cells, 18,586 of them flops
-(run size-01 at commit 9e53406, whose RTL is that of b717516, on the same
-netlist that signoff-04 counted). Layout then adds hold buffers at the macro
-inputs, the clock trees and repair buffers, estimated at 8,000 to 15,000
-instances. The routed layout of signoff-04 has 109,408 placed cells.
+The planned size is the synthesized logic count of the RTL, with buffers,
+tie cells and macros aside, as sign-off counts it. At ``BANK_QUEUE_DEPTH`` = 4
+the frozen RTL gave 96,681 logic cells, 18,586 of them flops (run size-01 at
+commit 9e53406, whose RTL is that of b717516, on the same netlist that
+signoff-04 counted). The next candidate register that followed the freeze
+(see `RTL freeze`_) brings it to 105,961 logic cells with 19,867 flops in the
+flow's synthesis on 8 threads (commit 81a48e6), and to 105,941 on the 2 threads
+of ``make size-report`` (run size-02). That is above the ceiling of 104,000
+cells, twice the first estimate, that the locked limits give, and the miss
+stands in the pending list. Sign-off's own size check allows 1.5 times the
+locked figure. Layout then adds hold buffers at the macro inputs, the clock
+trees and repair buffers, estimated at 8,000 to 15,000 instances.
 
 Synthesis flattens the design, so ``make size-report`` synthesizes it a second
 time with the borders of the units' modules kept, and counts each cell in the
@@ -987,18 +992,22 @@ hit FIFOs, the ring node and the control unit, so these modules stay flat in
 the top level. Their cells are counted with the lane receivers, and the
 estimate's two rows for them are added up.
 
-=============================================  ==========  ===========  =======
-unit                                           estimate    size-01      flops
-=============================================  ==========  ===========  =======
-lane receivers, FIFOs, ring node and control   9,000       11,745       3,294
-mappers                                        1,500       1,616        400
-crossbar and 16 queues                         18,000      21,534       2,415
-16 road banks with scrubbers                   16,500      59,912       11,376
-collector and arbiter                          3,500       5,976        633
-fitter                                         3,000       1,955        468
-sum of the units                               51,500      102,738      18,586
-flat netlist (planned size)                                96,681       18,586
-=============================================  ==========  ===========  =======
+=============================================  ==========  ===========  =======  ===========  =======
+unit                                           estimate    size-01      flops    size-02      flops
+=============================================  ==========  ===========  =======  ===========  =======
+lane receivers, FIFOs, ring node and control   9,000       11,745       3,294    11,938       3,311
+mappers                                        1,500       1,616        400      1,585        400
+crossbar and 16 queues                         18,000      21,534       2,415    21,449       2,415
+16 road banks with scrubbers                   16,500      59,912       11,376   65,721       12,624
+collector and arbiter                          3,500       5,976        633      7,679        649
+fitter                                         3,000       1,955        468      1,942        468
+sum of the units                               51,500      102,738      18,586   110,314      19,867
+flat netlist (planned size)                                96,681       18,586   105,941      19,867
+=============================================  ==========  ===========  =======  ===========  =======
+
+Size-01 is the frozen RTL (b717516) and size-02 the RTL with the next
+candidate register (81a48e6). The next register adds 78 flops and about 360
+cells to each bank, and its compares add about 1,700 cells to the arbiter.
 
 The estimate took the queues at depth 8, and the synthesis is at depth 4. The
 kept borders cost 6,057 cells, 5,470 of them inverters, so the units add up to
@@ -1027,9 +1036,8 @@ The estimate was low mainly in the road banks, which take 43,400 of the
 * The flops come to 18,586 against about 10,500 in the estimate, and the
   banks hold 11,376 of them.
 
-The collector (3,399 cells) and the arbiter (2,577) together are 1.7 times
-their estimate, and the fitter is below its own. Sign-off's size check stays
-on the specification's locked figure of 104,000 cells. ``make size-report``
+In size-01 the collector (3,399 cells) and the arbiter (2,577) together are 1.7 times
+their estimate, and the fitter is below its own. ``make size-report``
 reruns on any change of the RTL, and this table is refreshed with it.
 
 

@@ -43,3 +43,4 @@ mutants-02,2026-12-20,6c4368d,mutants,,,,,,,,,signoff run --only design bench mu
 scrub-01,2026-12-20,d0562aa,testbench scrub deadline,,,,,,,,,deadline assertion in the scrubber (every visit owed at a strobe read before the strobe after next); fires on a copy whose collector pauses 40 of 64 cycles; scrub_chain (15-bank chain of stalls with strobes 26 cycles apart) stalls bank 8 for 41 cycles and fails the assertion with one candidate register (de72212) and 11 cycles with the next register (d0562aa); 40 draws: longest 44 and 16; signoff run --only design bench 11 of 11 runs pass after the merge
 hold-01,2026-12-20,3b5baf2,timing sign-off,41.0,0.0,12.2,51,,109609,22788,63.4,make finish from synthesis with HOLD_SLACK_MARGIN and ECO_HOLD_MARGIN at 13 ps and functional hold repaired in the ECO; signoff --only slack corners parasitics electrical pass in 14 min; hold +12.2 at FF in func and shift against +6.1 and +4.5 in signoff-04; 1159 hold buffers against 959; utilization 63.4%
 ir-01,2026-12-20,5718371,partial sign-off,40.1,0.0,11.8,57,0,109398,22748,63.3,each net's M8 and M9 straps every 5.4 um instead of 10.8; make finish from the floorplan; signoff --only slack corners parasitics electrical grid routing power ir drc pass in 35 min 50 s; IR at the block pins 1.32% VDD and 1.17% VSS against 1.59% and 1.27% on the hold-01 layout; 50 um bump estimate 2.80% and 2.94% with the macro sum and 0.97% and 1.03% at the specification's macro estimate; no judged DRC marker in 79 windows (79057 stock markers; V7.M8.AUX.2 doubled)
+size-02,2026-12-20,81a48e6,size report,,,,,,105941,14749,,make size-report on 2 threads in 31 s with the next candidate register: flat netlist 105941 logic cells and 19867 flops (105961 in the flow's synthesis on 8 threads); banks 65721 with 12624 flops; collector and arbiter 7679; above the locked ceiling of 104000
