@@ -110,7 +110,8 @@
       "+test=resets",
       "+test=ring",
       "+test=wrap_stalled_bank",
-      "+test=admit_stalled_bank"
+      "+test=admit_stalled_bank",
+      "+test=stall_neighbours"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1226,6 +1226,7 @@ module eure_tb;
       figure("cand_per_cycle", $sformatf("%.3f", result_burst_rate));
       if (result_burst_rate < 1.0)
         fail($sformatf("candidates leave at %.3f a cycle", result_burst_rate));
+      play("burst_full_register");
       finish_run();
     end
   end
@@ -1235,8 +1236,8 @@ module eure_tb;
     wait (test_ready);
     if (test_name == "window") begin
       start_run();
-      for (int w = 1; w <= 4; w++) begin
-        play($sformatf("window%0d", w));
+      for (int w = 1; w <= 5; w++) begin
+        play(w <= 4 ? $sformatf("window%0d", w) : "window_pairs");
         foreach (written_constant[road]) begin
           if (w != 1) break;
           ring_ok(CMD_CONST_READ, 16'(road), '0, data);
@@ -1280,6 +1281,7 @@ module eure_tb;
       play("scrub_lone");
       play("scrub_age5");
       play("scrub_chain");
+      play("scrub_busy_bank");
       finish_run();
     end
   end
@@ -1613,6 +1615,15 @@ module eure_tb;
     end
   end
 
+  initial begin
+    wait (test_ready);
+    if (test_name == "stall_neighbours") begin
+      start_run();
+      play("stall_neighbours");
+      finish_run();
+    end
+  end
+
   // WATCHDOG
   initial begin
     real limit;
@@ -1631,7 +1642,7 @@ module eure_tb;
     $display("test %s, core period %.6f ns", test_name, core_period);
     case (test_name)
       "workload", "latency", "burst", "window", "wrap", "admission", "scrub", "resets", "ring": ;
-      "wrap_stalled_bank", "admit_stalled_bank": ;
+      "wrap_stalled_bank", "admit_stalled_bank", "stall_neighbours": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/verif
-tests="workload latency burst window wrap admission scrub resets ring wrap_stalled_bank admit_stalled_bank"
+tests="workload latency burst window wrap admission scrub resets ring wrap_stalled_bank admit_stalled_bank stall_neighbours"
 period=0.941176
 
 mkdir -p $build

@@ -291,7 +291,26 @@ def burst(seed):
         case.track(15, road, offsets, crossings=crossings,
                    delays={last: 2 * (kind // len(BURST_TYPES))})
     case.extra["burst2"] = "15:17"
-    return [case]
+    return [case, burst_full_register(seed + 1)]
+
+
+# Two tracks in one bank in each crossing, the second one lane word after the first, so its
+# candidate comes while the first is held. Five of the second track's six planes lie in the
+# strips it shares with the road above, which gives a weaker candidate in the next bank.
+def burst_full_register(seed):
+    case = Case("burst_full_register", window=4, crossings=64, seed=seed)
+    case.extra["same_phase"] = 1
+    for n in range(56):
+        crossing = 4 + n
+        for bank in (2 * n % BANKS, (2 * n + 1) % BANKS):
+            first = case.free_road(crossing, crossing, banks={bank})
+            case.track(crossing, first, split_offsets(case.rng, range(PLANES), spread=1),
+                       margin=3)
+            second = case.free_road(crossing, crossing, banks={bank})
+            offsets = {p: 8 + case.rng.randrange(0, 8) for p in (0, 1, 7, 2, 3)}
+            offsets[6] = case.rng.randrange(0, 8)
+            case.track(crossing, second, offsets, delays={p: 2 for p in offsets}, margin=3)
+    return case
 
 
 def window_cases(seed):
@@ -334,7 +353,70 @@ def window_cases(seed):
         case.constants = dict(constants)
         case.crossings = crossing + 8
         cases.append(case)
+    cases.append(window_pairs(seed + 5))
     return cases
+
+
+# Adjacent roads whose candidates differ by one stored stamp. The older road has its near
+# planes a crossing earlier and its far planes sent a crossing late, the newer road all its
+# planes on time in that same crossing. Near planes share strips with the other road and far
+# planes with the road beyond, and the sets are chosen so that no road takes a plane of the
+# other track into its window and no byte is overwritten in an order the lanes decide.
+PAIR_SETS = [  # older far, older near, newer near, newer far
+    ((7, 4, 5), (0, 1, 6), (2, 3), (0, 1, 6)),        # older 6, newer 5
+    ((7, 4, 5), (0, 1), (2, 3), (0, 1, 6)),           # 5 and 5
+    ((7, 4), (0, 1, 5), (2, 3), (0, 1, 6, 5)),        # 5 and 6
+]
+
+
+def pair_offsets(rng, planes, high):
+    base = 8 if high else 0
+    return {p: base + rng.randrange(0, 8) for p in planes}
+
+
+def window_pairs(seed):
+    case = Case("window_pairs", window=2, crossings=0, seed=seed)
+    crossing = 4
+    trial = 0
+    for lower_bank in range(BANKS):
+        for lower_older in (True, False):
+            # A track of another row that fires first puts the pair's candidate in the next
+            # register of the lower or the upper bank. A flood of a far bank then holds the
+            # first track and the other bank's candidate at admission, so both are released
+            # together and the pair must be judged before the next register moves up.
+            for blocked in ((), (0,), (1,)):
+                older_far, older_near, newer_near, newer_far = PAIR_SETS[trial % len(PAIR_SETS)]
+                trial += 1
+                rows = case.rng.sample(range(2, 61), 3)
+                while abs(rows[1] - rows[0]) < 3 or abs(rows[2] - rows[0]) < 3:
+                    rows = case.rng.sample(range(2, 61), 3)
+                lower = rows[0] * 16 + lower_bank
+                older, newer = (lower, lower + 1) if lower_older else (lower + 1, lower)
+                case.reserve(lower - 2, lower + 3, crossing - 8, crossing + 10)
+                delay = 2 if blocked else 0
+                for side in blocked:
+                    road = rows[1 + side] * 16 + (lower + side) % BANKS
+                    case.reserve(road - 2, road + 2, crossing - 8, crossing + 10)
+                    for plane, offset in split_offsets(case.rng, range(PLANES), spread=1).items():
+                        case.add(Hit(crossing + 2, plane, 8 * road + offset))
+                    flood(case, crossing + 2, range(PLANES), {(lower_bank + 8) % BANKS}, 3,
+                          first_slot=2)
+                # near offsets of the lower road are its high ones, of the upper road its low ones
+                older_high = older == lower
+                planes = [
+                    (crossing, older, pair_offsets(case.rng, older_near, older_high), 0, 0),
+                    (crossing + 1, older, pair_offsets(case.rng, older_far, not older_high),
+                     delay, FLAG_LATE),
+                    (crossing + 2, newer, pair_offsets(case.rng, newer_near, not older_high),
+                     delay, 0),
+                    (crossing + 2, newer, pair_offsets(case.rng, newer_far, older_high), delay, 0),
+                ]
+                for hit_crossing, road, offsets, hit_delay, flags in planes:
+                    for plane, offset in offsets.items():
+                        case.add(Hit(hit_crossing, plane, 8 * road + offset, hit_delay, flags))
+                crossing += 4
+    case.crossings = crossing + 8
+    return case
 
 
 def wrap(seed):
@@ -556,7 +638,66 @@ def scrub(seed):
     cases.append(case)
 
     cases.append(scrub_chain(CHAIN_DRAW))
+    cases.append(scrub_busy_bank(seed + 3))
     return cases
+
+
+BUSY_BANK = 8
+BUSY_CROSSING = 12
+
+
+def busy_noise(case, crossing, planes, first_slot, words):
+    """Lone hits that keep the busy bank's queue full, in its upper and lower roads alike."""
+    for plane in planes:
+        for n in range(words):
+            banks = {BUSY_BANK} if (plane + n) % 2 else {BUSY_BANK + 1}
+            case.noise_hit(crossing, plane, banks=banks, delay=min(15, 2 * (first_slot + n)))
+
+
+def scrub_busy_bank(seed):
+    case = Case("scrub_busy_bank", window=4, crossings=0, seed=seed)
+    case.strobe = 26
+    fill = BUSY_CROSSING
+
+    # tracks that complete late in the busy crossing, their first four planes two and three
+    # crossings earlier, those of the busy bank last
+    far = [b for b in range(BANKS) if abs(b - BUSY_BANK) > 1]
+    for n in range(18):
+        bank = BUSY_BANK if n >= 12 else far[n % len(far)]
+        prepared, last = BURST_TYPES[n % len(BURST_TYPES)]
+        road = case.free_road(fill - 3, fill, banks={bank})
+        offsets = split_offsets(case.rng, prepared + (last,), spread=2)
+        slot = 6 if n < 8 else 7 if n < 12 else 8
+        crossings = {p: fill - 3 + n % 2 for p in prepared}
+        crossings[last] = fill
+        case.track(fill, road, offsets, crossings=crossings, delays={last: min(15, 2 * slot)},
+                   margin=3)
+
+    # the busy bank without an idle slot from the end of one crossing through the next
+    busy_noise(case, fill - 1, (1, 3, 5), 6, 3)
+    busy_noise(case, fill, (1, 3, 5, 7), 0, 6)
+    busy_noise(case, fill + 1, (1, 5), 0, 6)
+
+    # In each row of the busy bank, a hit and four to nine crossings later a second hit of the
+    # same plane. An emptied row whose stamps had wrapped would then count its seven other
+    # planes with the second hit.
+    rows = list(range(64))
+    case.rng.shuffle(rows)
+    for n, row in enumerate(rows):
+        road = row * 16 + BUSY_BANK
+        plane = n % PLANES
+        first = fill - 7 + n % 6
+        second = fill + 2 + n // 16
+        if case.is_reserved(road, first) or case.is_reserved(road, second):
+            continue
+        for crossing in (first, second):
+            for _ in range(20):
+                strip = 8 * road + case.rng.randrange(0, 8)
+                if case.noise_fits(crossing, plane, strip):
+                    case.add(Hit(crossing, plane, strip, 2 * ((n % 16) // 8)))
+                    break
+    case.crossings = fill + 10
+    return case
 
 
 # Banks in descending order, each given three one-road tracks a few cycles apart. The
@@ -567,13 +708,13 @@ CHAIN_LAST_SLOT = 8            # delay 15 sends in lane slot 8
 CHAIN_DRAW = 33                # chosen from draws 1 to 40 for a long stall that loses no hit
 
 
-def chain_tracks(case, first_crossing):
-    rows = case.rng.sample(range(2, 62), 3 * len(CHAIN_BANKS))
+def chain_tracks(case, first_crossing, banks=CHAIN_BANKS):
+    rows = case.rng.sample(range(2, 62), 3 * len(banks))
     crossing = first_crossing
     free = dict.fromkeys(range(PLANES), 0)
     used = dict.fromkeys(range(PLANES), 0)
     roads = []
-    for n, bank in enumerate(CHAIN_BANKS):
+    for n, bank in enumerate(banks):
         for k in range(3):
             precision = sorted(PRECISION, key=lambda p: (free[p], used[p], p))[:3]
             stereo = sorted(STEREO, key=lambda p: (free[p], used[p], p))[:2]
@@ -706,8 +847,39 @@ def admit_row_square(seed):
     return case
 
 
+# Short chains of stalls through bank 0. The first track of bank 15 also coincides in the
+# road above it, in bank 0, behind bank 0's stall, so it must wait for bank 0's watermark and
+# drop its twin there. Chains start seven crossings apart, which moves the accept cycles
+# through every value of their low six bits over the case.
+STALL_BANKS = (2, 1, 0, 15)
+
+
+def stall_neighbours(seed):
+    rng = random.Random(seed)
+    case = Case("stall_neighbours", window=4, crossings=0, seed=rng.randrange(1 << 30))
+    for trial in range(12):
+        first = 4 + 7 * trial
+        for _ in range(100):
+            before = len(case.hits)
+            roads, last = chain_tracks(case, first, STALL_BANKS)
+            model = RoadModel(case.window, case.stamps())
+            try:
+                fired = sorted(c.road for c in model.apply(case.hits[before:]).candidates)
+            except ModelAmbiguity:
+                fired = None
+            if fired == sorted(roads) and last == first:
+                break
+            del case.hits[before:]
+        else:
+            raise RuntimeError("stall_neighbours: no draw without stray coincidences")
+    case.crossings = 4 + 7 * 12 + 8
+    case.extra["wait_bound"] = 120
+    return case
+
+
 def stalled_bank(seed):
-    return [renamed(drawn("wrap", 8)[0], "wrap_seed8"), admit_row_square(seed)]
+    return [renamed(drawn("wrap", 8)[0], "wrap_seed8"), admit_row_square(seed),
+            stall_neighbours(seed + 1)]
 
 
 GROUPS["stalled_bank"] = stalled_bank
