@@ -1073,14 +1073,24 @@ The bench selects a run with ``+test=NAME``:
        Prints ``latency_cycles``.
    * - burst
      - 24 and then 16 candidates waiting at once, W = 4. Prints
-       ``cand_per_cycle``.
+       ``cand_per_cycle``. Then ``burst_full_register``: in each of 56
+       crossings two banks each get two tracks, the second one lane word
+       after the first, so its candidate comes while the first is held. Five
+       of its six planes lie in the strips shared with the road above, which
+       gives a weaker candidate in the next bank that must be dropped.
    * - window
      - ``window1`` to ``window4``: W = 1 to 4, planes spread over up to W
        crossings, fits of known slope with three and four precision planes,
        then a track in every bank with its planes spread over the window, in
        a second pass with the earliest planes sent a crossing late, so that
        bytes older and newer than the tested group meet every window
-       position.
+       position. ``window_pairs`` (W = 2) then puts candidates one stored
+       stamp apart in adjacent roads of every pair of banks, the lower one
+       older or newer, once with both in held registers and once with the
+       lower or the upper one in a next register behind a track of another
+       row. A flood of a far bank holds that track and the other bank's
+       candidate at admission, so both are released together and the pair
+       must be judged before the next register moves up.
    * - wrap
      - 104 crossings, more than 16 of stamp wrap, bcr latency L = 5 and
        ``tim_bcr`` under full traffic at crossings 40 and 45 (where the stamp
@@ -1114,6 +1124,13 @@ The bench selects a run with ``+test=NAME``:
        given three one-road tracks about two cycles apart, the first of them
        also coinciding in the road above, so that the stalls chain). The
        scrubber's deadline assertion is the check on the stalls.
+       ``scrub_busy_bank`` (strobes 26 cycles apart) keeps bank 8 without an
+       idle slot from the end of
+       one crossing through the next, then stalls it on six candidates that
+       wait behind twelve older ones at the collector. Each row of bank 8
+       gets a hit a few crossings before and a hit of the same plane two to
+       five crossings after. A row whose visit came two crossings late would
+       count its seven emptied planes with the second hit.
    * - resets
      - ``reset_traffic`` and ``reset_after``: each reset alone in
        mid-traffic after an odd number of ring accesses, then an access in
@@ -1132,13 +1149,20 @@ The bench selects a run with ``+test=NAME``:
    * - wrap_stalled_bank
      - ``wrap_seed8``, the wrap case drawn with generator seed 8, in which
        bank 0 stalls on the candidate of road 544 while the planes that
-       raise road 576 wait behind it. It fails on the frozen RTL, a listed
-       miss.
+       raise road 576 wait behind it. It failed on the frozen RTL (run
+       draws-01) and passes with the next candidate register.
    * - admit_stalled_bank
      - ``admit_row_square``: in every bank, four tracks of one crossing in
        rows one bit apart (a row r, and r with bit a, bits a and b, or bit b
        set), so the bank stalls on one track's candidate while the others
-       are queued. It fails on the frozen RTL, a listed miss.
+       are queued. It failed on the frozen RTL (run draws-01) and passes
+       with the next candidate register.
+   * - stall_neighbours
+     - twelve short chains of stalls through banks 2, 1, 0 and 15, seven
+       crossings apart, so that the accept cycles take every value of their
+       low six bits. The first track of bank 15 also coincides in the road
+       above it, in bank 0, behind bank 0's stall, so it waits for bank 0's
+       watermark and must drop its twin there.
 
 The bench prints its results as ``FIGURE NAME VALUE`` lines, and sign-off
 reads them as ``bench_NAME``:
