@@ -1125,9 +1125,9 @@ The bench selects a run with ``+test=NAME``:
        also coinciding in the road above, so that the stalls chain). The
        scrubber's deadline assertion is the check on the stalls.
        ``scrub_busy_bank`` (strobes 26 cycles apart) keeps bank 8 without an
-       idle slot from the end of
-       one crossing through the next, then stalls it on six candidates that
-       wait behind twelve older ones at the collector. Each row of bank 8
+       idle slot from the end of one crossing through the next, then stalls
+       it on six candidates that wait behind twelve older ones at the
+       collector. Each row of bank 8
        gets a hit a few crossings before and a hit of the same plane two to
        five crossings after. A row whose visit came two crossings late would
        count its seven emptied planes with the second hit.
