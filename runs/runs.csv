@@ -42,3 +42,4 @@ draws-01,2026-12-20,8149fc1,testbench draws,,,,,,,,,signoff run --only design be
 mutants-02,2026-12-20,6c4368d,mutants,,,,,,,,,signoff run --only design bench mutants -j 4 in 768 s; same draw; 23 of 30 caught over all modules and 18 of 20 in control logic; survivors 8 13 14 19 21 28 30 unchanged; 14 and 19 pass all nine runs when selected; draft cases for 28 and 30 not kept (one failed on the clean RTL with the stalled-bank release weakness)
 scrub-01,2026-12-20,d0562aa,testbench scrub deadline,,,,,,,,,deadline assertion in the scrubber (every visit owed at a strobe read before the strobe after next); fires on a copy whose collector pauses 40 of 64 cycles; scrub_chain (15-bank chain of stalls with strobes 26 cycles apart) stalls bank 8 for 41 cycles and fails the assertion with one candidate register (de72212) and 11 cycles with the next register (d0562aa); 40 draws: longest 44 and 16; signoff run --only design bench 11 of 11 runs pass after the merge
 hold-01,2026-12-20,3b5baf2,timing sign-off,41.0,0.0,12.2,51,,109609,22788,63.4,make finish from synthesis with HOLD_SLACK_MARGIN and ECO_HOLD_MARGIN at 13 ps and functional hold repaired in the ECO; signoff --only slack corners parasitics electrical pass in 14 min; hold +12.2 at FF in func and shift against +6.1 and +4.5 in signoff-04; 1159 hold buffers against 959; utilization 63.4%
+mutants-03,2026-12-20,0446606,mutants,,,,,,,,,signoff run --only design bench mutants -j 5 in 581 s; draw of the RTL with the next candidate register; 26 of 30 caught over all modules (23 at 81a48e6) and 19 of 20 in control logic (16); new cases window_pairs (catches 11 and 104) stall_neighbours in a new run (30) scrub_busy_bank (8) and burst_full_register (106) which passes with the next register; survivors 14 15 20 23 and 107; 12 runs 21.8 s; stall_neighbours after admit_row_square gave an unexpected twin in road 657 and is listed
