@@ -359,7 +359,8 @@ named below are in the core and back-end unit benches.
        weaker candidate leaves first.
      - minor
      - None. Listed with finding 4 as a known weakness.
-     - listed in the specification
+     - ``stall_neighbours`` played after ``admit_row_square`` fails on it
+       (road 657 beside road 656), a listed miss
    * - 7
      - No rule bounds a stall. A chain of banks that each fire three roads
        a few cycles apart stalls the seventh bank of the chain for about 24

@@ -469,6 +469,17 @@ weaker candidate that leaves first. This is a known weakness. The run
 rows one bit apart, and at b717516 gave weaker candidates in roads 58 and 314
 of bank 10 (run draws-01).
 
+The same run then plays ``stall_neighbours``, and there the second case still
+shows with the next register. Road 656 (bank 0, key 729.6) is held while bank
+1 holds a released candidate that the collector has not yet taken, has road 561
+in its next register and fires road 657 from a group with key 730.0, so bank 1
+stalls. Bank 1's watermark (730.0) is past road 656's key and its straggler
+wait is waived because it is stalled, so road 656 leaves. The waiting candidate
+of road 657, of equal strength and the higher road, is never compared with it
+and leaves after it. The arbiter does not see a waiting candidate. Letting it
+compare and drop the waiting candidate as it does the next one would close
+this case, and was not done.
+
 Admission hold
 --------------
 
@@ -1186,7 +1197,9 @@ The bench selects a run with ``+test=NAME``:
        rows one bit apart (a row r, and r with bit a, bits a and b, or bit b
        set), so the bank stalls on one track's candidate while the others
        are queued. It failed on the frozen RTL (run draws-01) and passes
-       with the next candidate register.
+       with the next candidate register. The run then plays
+       ``stall_neighbours``, which fails there with one weaker candidate
+       (road 657), a listed miss (see `Arbiter`_).
    * - stall_neighbours
      - twelve short chains of stalls through banks 2, 1, 0 and 15, seven
        crossings apart, so that the accept cycles take every value of their

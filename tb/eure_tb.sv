@@ -1611,6 +1611,7 @@ module eure_tb;
     if (test_name == "admit_stalled_bank") begin
       start_run();
       play("admit_row_square");
+      play("stall_neighbours");
       finish_run();
     end
   end
