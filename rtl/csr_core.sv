@@ -28,7 +28,7 @@ module csr_core
   input  logic [15:0][3:0] aged_drops,
   input  logic             cand_sent,
   input  logic             cand_discarded,
-  input  logic [31:0]      cand_dropped,       // held drops, then next drops
+  input  logic [47:0]      cand_dropped,       // held, next and waiting drops
   input  logic             banks_clear_done,
   input  logic             const_clear_done,
 
@@ -171,7 +171,7 @@ module csr_core
   logic [15:0][3:0] aged_drops_q;
   logic             cand_sent_q;
   logic             cand_discarded_q;
-  logic [31:0]      cand_dropped_q;
+  logic [47:0]      cand_dropped_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,7 +221,8 @@ module csr_core
       end
       hits_count <= 4'(count_ones16({8'd0, hit_accepted_q}));
       drains_count <= 4'(count_ones16({8'd0, drain_drop_q}));
-      dropped_count <= 6'(count_ones16(cand_dropped_q[15:0])) + 6'(count_ones16(cand_dropped_q[31:16]));
+      dropped_count <= 6'(count_ones16(cand_dropped_q[15:0])) + 6'(count_ones16(cand_dropped_q[31:16]))
+                       + 6'(count_ones16(cand_dropped_q[47:32]));
     end
   end
 

@@ -95,7 +95,7 @@ module eure_mmt
   logic [15:0][3:0]       aged_drops;
   logic                   cand_sent;
   logic                   cand_discarded;
-  logic [31:0]            cand_dropped;
+  logic [47:0]            cand_dropped;
   logic                   banks_clear_done;
   logic                   const_clear_done;
   logic [3:0][7:0]        frame_errors_gray;
@@ -303,6 +303,8 @@ module eure_mmt
   key_t [BANKS-1:0]  watermark;
   logic [BANKS-1:0]  arb_drop;
   logic [BANKS-1:0]  arb_drop_next;
+  logic [BANKS-1:0]  arb_drop_wait;
+  cand_t [BANKS-1:0] waiting;
   logic [BANKS-1:0]  arb_release;
   logic [BANKS-1:0]  take;
   logic [BANKS-1:0]  bank_clear_done;
@@ -338,8 +340,10 @@ module eure_mmt
       .clear_upper     (clear_upper[bank]),
       .wm              (watermark[bank]),
       .stalled         (stalled[bank]),
+      .waiting         (waiting[bank]),
       .arb_drop        (arb_drop[bank]),
       .arb_drop_next   (arb_drop_next[bank]),
+      .arb_drop_wait   (arb_drop_wait[bank]),
       .arb_release     (arb_release[bank]),
       .take            (take[bank]),
       .updates_written (updates_written[bank]),
@@ -359,6 +363,7 @@ module eure_mmt
     .held_released (held_released),
     .held          (held),
     .next          (next),
+    .waiting       (waiting),
     .next_valid    (next_valid),
     .settle        (held_settle),
     .wm            (watermark),
@@ -370,6 +375,7 @@ module eure_mmt
     .clear_upper   (clear_upper),
     .arb_drop      (arb_drop),
     .arb_drop_next (arb_drop_next),
+    .arb_drop_wait (arb_drop_wait),
     .arb_release   (arb_release),
     .cand_dropped  (cand_dropped)
   );

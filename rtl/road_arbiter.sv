@@ -10,6 +10,7 @@ module road_arbiter
   // verilator lint_off UNUSEDSIGNAL
   input  cand_t [BANKS-1:0]      held,           // stamp, mask and offsets are not compared
   input  cand_t [BANKS-1:0]      next,
+  input  cand_t [BANKS-1:0]      waiting,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [BANKS-1:0]       next_valid,
   input  cycle_t [BANKS-1:0]     settle,         // last accept cycle the candidate must meet
@@ -22,8 +23,9 @@ module road_arbiter
   input  logic [BANKS-1:0]       clear_upper,    // none in the road below bank b+1's candidate
   output logic [BANKS-1:0]       arb_drop,       // held candidate
   output logic [BANKS-1:0]       arb_drop_next,
+  output logic [BANKS-1:0]       arb_drop_wait,
   output logic [BANKS-1:0]       arb_release,
-  output logic [2*BANKS-1:0]     cand_dropped    // next candidates in the upper half
+  output logic [3*BANKS-1:0]     cand_dropped    // held, next and waiting candidates in thirds
 );
 
   // Watermark past the key: mark - key in 1..512 modulo the cycle range, read off one borrow.
@@ -49,41 +51,50 @@ module road_arbiter
   logic [BANKS-1:0] drop_upper;    // pair p drops bank p+1's held candidate
   logic [BANKS-1:0] drop_lower_next;
   logic [BANKS-1:0] drop_upper_next;
+  logic [BANKS-1:0] drop_lower_wait;
+  logic [BANKS-1:0] drop_upper_wait;
 
   assign open = held_valid & ~held_released;
 
   // ADJACENT ROAD PAIRS
   // Pair p compares bank p with bank p+1, whose candidates are the higher road. Each bank
-  // offers its unreleased held candidate and its next candidate, so a pair makes four compares.
+  // offers its unreleased held candidate, its next candidate and the candidate that waits
+  // in its stalled fire stage, so a pair makes nine compares.
   for (genvar p = 0; p < BANKS; p++) begin : g_pair
     localparam int UPPER = (p + 1) % BANKS;
     localparam logic WRAP = (p == BANKS - 1);
 
-    cand_t [1:0]     lower;              // 0 held, 1 next
-    cand_t [1:0]     upper;
-    logic [1:0]      lower_in;
-    logic [1:0]      upper_in;
-    logic [1:0][1:0] conflict;           // [lower][upper]
-    logic [1:0][1:0] upper_stronger;
+    cand_t [2:0]     lower;              // 0 held, 1 next, 2 waiting
+    cand_t [2:0]     upper;
+    logic [2:0]      lower_in;
+    logic [2:0]      upper_in;
+    logic [2:0][2:0] conflict;           // [lower][upper]
+    logic [2:0][2:0] upper_stronger;
+    logic [2:0][2:0] lower_loses;
+    logic [2:0][2:0] upper_loses;
 
-    assign lower = {next[p], held[p]};
-    assign upper = {next[UPPER], held[UPPER]};
-    assign lower_in = {next_valid[p], open[p]};
-    assign upper_in = {next_valid[UPPER], open[UPPER]};
+    assign lower = {waiting[p], next[p], held[p]};
+    assign upper = {waiting[UPPER], next[UPPER], held[UPPER]};
+    assign lower_in = {stalled[p], next_valid[p], open[p]};
+    assign upper_in = {stalled[UPPER], next_valid[UPPER], open[UPPER]};
 
-    for (genvar i = 0; i < 2; i++) begin : g_lower
-      for (genvar j = 0; j < 2; j++) begin : g_upper
+    for (genvar i = 0; i < 3; i++) begin : g_lower
+      for (genvar j = 0; j < 3; j++) begin : g_upper
         assign conflict[i][j] = lower_in[i] && upper_in[j]
                              && adjacent_rows(lower[i].road[9:4], upper[j].road[9:4], WRAP)
                              && stamps_near(lower[i].sstamp, upper[j].sstamp, window_m1);
         assign upper_stronger[i][j] = upper[j].strength > lower[i].strength;
+        assign lower_loses[i][j] = conflict[i][j] && upper_stronger[i][j];
+        assign upper_loses[j][i] = conflict[i][j] && !upper_stronger[i][j];
       end
     end
 
-    assign drop_lower[p] = |(conflict[0] & upper_stronger[0]);
-    assign drop_lower_next[p] = |(conflict[1] & upper_stronger[1]);
-    assign drop_upper[p] = (conflict[0][0] && !upper_stronger[0][0]) || (conflict[1][0] && !upper_stronger[1][0]);
-    assign drop_upper_next[p] = (conflict[0][1] && !upper_stronger[0][1]) || (conflict[1][1] && !upper_stronger[1][1]);
+    assign drop_lower[p] = |lower_loses[0];
+    assign drop_lower_next[p] = |lower_loses[1];
+    assign drop_lower_wait[p] = |lower_loses[2];
+    assign drop_upper[p] = |upper_loses[0];
+    assign drop_upper_next[p] = |upper_loses[1];
+    assign drop_upper_wait[p] = |upper_loses[2];
   end
 
   // RELEASE
@@ -125,6 +136,7 @@ module road_arbiter
     // was dropped and stretched stalls past the scrubber's margin.
     assign arb_drop[b] = drop_lower[b] || drop_upper[LOWER];
     assign arb_drop_next[b] = drop_lower_next[b] || drop_upper_next[LOWER];
+    assign arb_drop_wait[b] = drop_lower_wait[b] || drop_upper_wait[LOWER];
     assign arb_release[b] = open[b] && lower_done && upper_done && own_done && (!waits[b] || stalled[b])
                             && !arb_drop[b];
   end
@@ -132,6 +144,7 @@ module road_arbiter
   // CHECKS
   drop_open: assert property (@(posedge clk) disable iff (!rst_n) (arb_drop & ~open) == '0);
   drop_next_valid: assert property (@(posedge clk) disable iff (!rst_n) (arb_drop_next & ~next_valid) == '0);
+  drop_wait_stalled: assert property (@(posedge clk) disable iff (!rst_n) (arb_drop_wait & ~stalled) == '0);
   drop_or_release: assert property (@(posedge clk) disable iff (!rst_n) (arb_drop & arb_release) == '0);
 
   // DROP EVENTS
@@ -139,7 +152,7 @@ module road_arbiter
     if (!rst_n) begin
       cand_dropped <= '0;
     end else begin
-      cand_dropped <= {arb_drop_next, arb_drop};
+      cand_dropped <= {arb_drop_wait, arb_drop_next, arb_drop};
     end
   end
 

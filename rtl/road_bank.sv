@@ -33,8 +33,10 @@ module road_bank
   output logic                         clear_upper,    // none in the road below bank b+1's
   output key_t                         wm,
   output logic                         stalled,
+  output cand_t                        waiting,        // valid while stalled
   input  logic                         arb_drop,       // held candidate
   input  logic                         arb_drop_next,
+  input  logic                         arb_drop_wait,
   input  logic                         arb_release,
   input  logic                         take,
 
@@ -66,7 +68,6 @@ module road_bank
 
   // PIPELINE STATE
   logic        stall;           // a candidate waits for the next register
-  cand_t       waiting;
 
   logic [1:0]  slot_valid;      // slot 0 older
   logic        slot_arrived;    // slot 0 was read at the last edge
@@ -541,7 +542,7 @@ module road_bank
   assign replace_next = fresh_in && next_rule && beats_next;
   assign fresh_free = fresh_in && !own_match && !next_rule;
 
-  assign wait_moves = stall && !next_after;
+  assign wait_moves = stall && !arb_drop_wait && !next_after;
   assign to_wait = fresh_free && held_after && next_after;
   assign incoming = stall ? waiting : fresh;
 
@@ -599,7 +600,7 @@ module road_bank
       stall <= 1'b1;
       waiting <= fresh;
     end
-    else if (wait_moves) begin
+    else if (wait_moves || arb_drop_wait) begin
       stall <= 1'b0;
     end
   end
@@ -804,6 +805,7 @@ module road_bank
       assert (!arb_drop || (held_valid && !held_released));
       assert (!arb_release || (held_valid && !held_released));
       assert (!arb_drop_next || next_valid);
+      assert (!arb_drop_wait || stall);
       assert (!next_valid || held_valid);
       assert (!moved_q || !held_released);
       assert (!(held_from_new && held_from_next));

@@ -12,6 +12,7 @@ module back_arbiter_tb;
   cand_t [BANKS-1:0]    held = '0;
   logic [BANKS-1:0]     next_valid = '0;
   cand_t [BANKS-1:0]    next = '0;
+  cand_t [BANKS-1:0]    waiting = '0;
   key_t [BANKS-1:0]     wm = '0;
   cycle_t [BANKS-1:0]   settle;
   logic [BANKS-1:0]     stalled = '0;
@@ -22,8 +23,9 @@ module back_arbiter_tb;
   logic [BANKS-1:0]     clear_upper = '0;
   logic [BANKS-1:0]     arb_drop;
   logic [BANKS-1:0]     arb_drop_next;
+  logic [BANKS-1:0]     arb_drop_wait;
   logic [BANKS-1:0]     arb_release;
-  logic [2*BANKS-1:0]   cand_dropped;
+  logic [3*BANKS-1:0]   cand_dropped;
 
   road_arbiter dut (
     .clk           (clk),
@@ -33,6 +35,7 @@ module back_arbiter_tb;
     .held_released (held_released),
     .held          (held),
     .next          (next),
+    .waiting       (waiting),
     .next_valid    (next_valid),
     .settle        (settle),
     .wm            (wm),
@@ -44,6 +47,7 @@ module back_arbiter_tb;
     .clear_upper   (clear_upper),
     .arb_drop      (arb_drop),
     .arb_drop_next (arb_drop_next),
+    .arb_drop_wait (arb_drop_wait),
     .arb_release   (arb_release),
     .cand_dropped  (cand_dropped)
   );
@@ -68,6 +72,12 @@ module back_arbiter_tb;
     next_valid = '0;
     next = '0;
     stalled = '0;
+    // a stalled bank always waits with some candidate: far rows that no case uses and that
+    // are never adjacent across a pair
+    for (int b = 0; b < BANKS; b++) begin
+      waiting[b] = '0;
+      waiting[b].road = 10'((b % 2 == 0 ? 60 : 62) * BANKS + b);
+    end
     settled = '0;
     waits = '0;
     clear_own = '0;
@@ -106,14 +116,27 @@ module back_arbiter_tb;
     next[b].stamp = 6'(road);
   endtask
 
+  // A candidate waiting in the stalled fire stage of its bank
+  task automatic queue_wait(int road, int strength, int sstamp, int key_cycle, int key_plane = 0);
+    int b = road % BANKS;
+    stalled[b] = 1'b1;
+    waiting[b] = '0;
+    waiting[b].road = 10'(road);
+    waiting[b].strength = 4'(strength);
+    waiting[b].sstamp = 4'(sstamp);
+    waiting[b].key.cycle = cycle_t'(key_cycle);
+    waiting[b].key.plane = 3'(key_plane);
+    waiting[b].stamp = 6'(road);
+  endtask
+
   task automatic expect_banks(string name, logic [BANKS-1:0] drop, logic [BANKS-1:0] freed,
-                              logic [BANKS-1:0] drop_next = '0);
+                              logic [BANKS-1:0] drop_next = '0, logic [BANKS-1:0] drop_wait = '0);
     #0.1;
     cases++;
-    if (arb_drop !== drop || arb_release !== freed || arb_drop_next !== drop_next) begin
+    if (arb_drop !== drop || arb_release !== freed || arb_drop_next !== drop_next || arb_drop_wait !== drop_wait) begin
       errors++;
-      $display("FAIL %s: drop %h next %h release %h, expected drop %h next %h release %h", name, arb_drop,
-               arb_drop_next, arb_release, drop, drop_next, freed);
+      $display("FAIL %s: drop %h next %h wait %h release %h, expected drop %h next %h wait %h release %h", name,
+               arb_drop, arb_drop_next, arb_drop_wait, arb_release, drop, drop_next, drop_wait, freed);
     end
   endtask
 
@@ -404,7 +427,7 @@ module back_arbiter_tb;
     @(posedge clk);
     #0.1;
     cases++;
-    if (cand_dropped !== {bit_of(4), bit_of(4)}) begin
+    if (cand_dropped !== {BANKS'(0), bit_of(4), bit_of(4)}) begin
       errors++;
       $display("FAIL two drop events in one bank: %h", cand_dropped);
     end
@@ -419,10 +442,44 @@ module back_arbiter_tb;
     @(posedge clk);
     #0.1;
     cases++;
-    if (cand_dropped !== {BANKS'(0), bit_of(3)}) begin
+    if (cand_dropped !== {BANKS'(0), BANKS'(0), bit_of(3)}) begin
       errors++;
       $display("FAIL drop event: %h", cand_dropped);
     end
+
+    // WAITING CANDIDATES
+    // Bank 1 is stalled with road 657 waiting behind a released candidate and a next one.
+    // Road 656 of bank 0 is released under the waiver towards the stalled bank, and the
+    // waiting road 657, of equal strength and the higher road, is dropped in that cycle.
+    clear_banks(800);
+    hold(656, 5, 13, 729, 6);
+    hold(561, 5, 13, 724);
+    held_released[1] = 1'b1;
+    queue_next(577, 5, 13, 726);
+    queue_wait(657, 5, 13, 730);
+    wm[1] = mark(730);
+    expect_banks("waiting road beside an equal held one is dropped", '0, bit_of(0), '0, bit_of(1));
+    @(posedge clk);
+    #0.1;
+    cases++;
+    if (cand_dropped !== {bit_of(1), BANKS'(0), BANKS'(0)}) begin
+      errors++;
+      $display("FAIL waiting drop event: %h", cand_dropped);
+    end
+    clear_banks(800);
+    hold(656, 5, 13, 729, 6);
+    queue_wait(657, 7, 13, 730);
+    wm[1] = mark(730);
+    expect_banks("stronger waiting road drops the held one", bit_of(0), '0);
+    clear_banks(800);
+    queue_wait(655, 6, 13, 728);
+    queue_wait(656, 5, 12, 729);
+    expect_banks("two waiting neighbours, weaker dropped", '0, '0, '0, bit_of(0));
+    clear_banks(800);
+    hold(656, 5, 13, 729, 6);
+    queue_wait(657, 5, 9, 730);
+    wm[1] = mark(730);
+    expect_banks("waiting road outside the window is kept", '0, bit_of(0));
 
     $display("back_arbiter_tb: %0d cases, %0d errors", cases, errors);
     if (errors != 0) $fatal(1, "back_arbiter_tb FAILED");

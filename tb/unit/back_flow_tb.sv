@@ -18,8 +18,10 @@ module back_flow_tb;
   logic [BANKS-1:0]     stalled = '0;
   logic [BANKS-1:0]     arb_drop;
   logic [BANKS-1:0]     arb_drop_next;
+  logic [BANKS-1:0]     arb_drop_wait;
   logic [BANKS-1:0]     arb_release;
-  logic [2*BANKS-1:0]   cand_dropped;
+  logic [3*BANKS-1:0]   cand_dropped;
+  cand_t [BANKS-1:0]    waiting = '0;
   logic [BANKS-1:0]     take;
   logic                 out_valid;
   logic [9:0]           out_road;
@@ -37,6 +39,7 @@ module back_flow_tb;
     .held_released (held_released),
     .held          (held),
     .next          (next),
+    .waiting       (waiting),
     .next_valid    (next_valid),
     .settle        (settle),
     .wm            (wm),
@@ -48,6 +51,7 @@ module back_flow_tb;
     .clear_upper   ('0),
     .arb_drop      (arb_drop),
     .arb_drop_next (arb_drop_next),
+    .arb_drop_wait (arb_drop_wait),
     .arb_release   (arb_release),
     .cand_dropped  (cand_dropped)
   );
@@ -89,7 +93,7 @@ module back_flow_tb;
   // One tested entry per bank and cycle. Drops, take and the move of the next candidate come
   // first. A firing entry then replaces or yields to a candidate of its own road within the
   // window (the unreleased held one, else the next one), fills the first empty register, or
-  // waits with the bank stalled.
+  // waits with the bank stalled. The arbiter can drop a waiting candidate, which ends the stall.
   typedef struct {
     int accept;
     int plane;
@@ -165,24 +169,26 @@ module back_flow_tb;
     return gap <= int'(window_m1) || (16 - gap) <= int'(window_m1);
   endfunction
 
-  // Slot 0 is the held candidate, slot 1 the next one.
+  // Slot 0 is the held candidate, slot 1 the next one, slot 2 the waiting one.
   task automatic reference(output logic [BANKS-1:0] drop, output logic [BANKS-1:0] drop_next,
-                           output logic [BANKS-1:0] free);
-    bit    open [BANKS][2];
-    cand_t slot [BANKS][2];
-    bit    lost [BANKS][2];
+                           output logic [BANKS-1:0] drop_wait, output logic [BANKS-1:0] free);
+    bit    open [BANKS][3];
+    cand_t slot [BANKS][3];
+    bit    lost [BANKS][3];
     for (int b = 0; b < BANKS; b++) begin
       open[b][0] = held_valid[b] && !held_released[b];
       open[b][1] = next_valid[b];
+      open[b][2] = stalled[b];
       slot[b][0] = held[b];
       slot[b][1] = next[b];
+      slot[b][2] = waiting[b];
     end
     for (int b = 0; b < BANKS; b++) begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 3; i++) begin
         lost[b][i] = 1'b0;
         for (int side = -1; side <= 1; side += 2) begin
           int n = (b + side + BANKS) % BANKS;
-          for (int j = 0; j < 2; j++) begin
+          for (int j = 0; j < 3; j++) begin
             int road = int'(slot[b][i].road);
             int other = int'(slot[n][j].road);
             if (open[b][i] && open[n][j] && (other - road == 1 || road - other == 1) && near(slot[b][i], slot[n][j])) begin
@@ -196,6 +202,7 @@ module back_flow_tb;
       end
       drop[b] = lost[b][0];
       drop_next[b] = lost[b][1];
+      drop_wait[b] = lost[b][2];
     end
     for (int b = 0; b < BANKS; b++) begin
       int key = int'(held[b].key.cycle);
@@ -210,13 +217,15 @@ module back_flow_tb;
 
   logic [BANKS-1:0] expect_drop;
   logic [BANKS-1:0] expect_drop_next;
+  logic [BANKS-1:0] expect_drop_wait;
   logic [BANKS-1:0] expect_free;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      reference(expect_drop, expect_drop_next, expect_free);
+      reference(expect_drop, expect_drop_next, expect_drop_wait, expect_free);
       if (arb_drop !== expect_drop) fail($sformatf("arb_drop %h, expected %h", arb_drop, expect_drop));
       if (arb_drop_next !== expect_drop_next) fail($sformatf("arb_drop_next %h, expected %h", arb_drop_next, expect_drop_next));
+      if (arb_drop_wait !== expect_drop_wait) fail($sformatf("arb_drop_wait %h, expected %h", arb_drop_wait, expect_drop_wait));
       if (arb_release !== expect_free) fail($sformatf("arb_release %h, expected %h", arb_release, expect_free));
       if ((take & ~(held_valid & held_released)) != '0) fail($sformatf("take %h of a candidate not released", take));
       if (cand_dropped != '0) drop_events += $countones(cand_dropped);
@@ -229,6 +238,7 @@ module back_flow_tb;
         automatic logic  queued = next_valid[b];
         automatic cand_t behind = next[b];
         automatic logic  stall = 1'b0;
+        automatic cand_t wait_cand = '0;
         automatic key_t  mark;
 
         if (valid && arb_drop[b]) begin
@@ -245,6 +255,11 @@ module back_flow_tb;
           fate[int'(behind.offsets)] = DROPPED;
           drops++;
           queued = 1'b0;
+        end
+        if (stalled[b] && arb_drop_wait[b]) begin
+          fate[script[b][0].id] = DROPPED;
+          drops++;
+          void'(script[b].pop_front());
         end
         if (!valid && queued) begin
           cand = behind;
@@ -294,6 +309,7 @@ module back_flow_tb;
             void'(script[b].pop_front());
           end else begin
             stall = 1'b1;
+            wait_cand = fresh;
             stall_cycles++;
           end
         end
@@ -311,6 +327,7 @@ module back_flow_tb;
         next_valid[b] <= queued;
         next[b] <= behind;
         stalled[b] <= stall;
+        waiting[b] <= wait_cand;
         wm[b] <= mark;
       end
 

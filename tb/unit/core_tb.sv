@@ -103,6 +103,7 @@ module core_tb;
   logic [BANKS-1:0]                      stalled;
   logic [BANKS-1:0]                      arb_drop = '0;
   logic [BANKS-1:0]                      arb_drop_next = '0;
+  logic [BANKS-1:0]                      arb_drop_wait = '0;
   logic [BANKS-1:0]                      next_valid;
   cand_t [BANKS-1:0]                     next;
   logic [BANKS-1:0]                      arb_release = '0;
@@ -343,7 +344,9 @@ module core_tb;
       .wm              (wm[b]),
       .stalled         (stalled[b]),
       .arb_drop        (arb_drop[b]),
+      .waiting         (),
       .arb_drop_next   (arb_drop_next[b]),
+      .arb_drop_wait   (arb_drop_wait[b]),
       .arb_release     (arb_release[b]),
       .take            (take[b]),
       .updates_written (updates_written[b]),
@@ -1042,6 +1045,7 @@ module core_tb;
     #0.1;
     arb_drop = '0;
     arb_drop_next = '0;
+    arb_drop_wait = '0;
   endtask
 
   task automatic expect_taken(int b, int roads [$], int strengths [$], string name);
@@ -1176,6 +1180,32 @@ module core_tb;
     take_enable[3] = 1'b1;
     drain(200);
     expect_taken(3, '{road_a, road_b, road_a}, '{5, 5, 6}, "released fires again");
+  endtask
+
+  // Roads 51 and 83 fill both registers and road 99 waits. The arbiter drops the waiting
+  // candidate, which ends the stall at that edge, and road 99 never leaves.
+  task automatic case_waiting_dropped();
+    start(12);
+    window_m1 = 2'd3;
+    wait_clear();
+    take_enable[3] = 1'b0;
+    send_planes(road_a, '{0, 1, 2, 3, 6});
+    wait_until_held(3, road_a, 1'b1, "waiting dropped");
+    send_planes(road_b, '{0, 1, 2, 3, 6});
+    wait_until_next(3, road_b, 5, "waiting dropped");
+    send_planes(road_c, '{0, 1, 2, 3, 6});
+    repeat (20) @(negedge clk);
+    if (!stalled[3]) fail("waiting dropped: bank 3 not stalled");
+    #0.2;
+    arb_drop_wait[3] = 1'b1;
+    end_of_cycle();
+    if (stalled[3]) fail("waiting dropped: bank 3 still stalled after the drop");
+    if (!held_valid[3] || held[3].road != 10'(road_a) || !next_valid[3] || next[3].road != 10'(road_b)) begin
+      fail("waiting dropped: held and next registers changed");
+    end
+    take_enable[3] = 1'b1;
+    drain(200);
+    expect_taken(3, '{road_a, road_b}, '{5, 5}, "waiting dropped");
   endtask
 
   // W = 1 and a weaker candidate of the next candidate's road two crossings later. The
@@ -1472,6 +1502,7 @@ module core_tb;
       "drop_with_own_road": case_drop_with_own_road();
       "next_drop_at_take": case_next_drop_at_take();
       "released_fires_again": case_released_fires_again();
+      "waiting_dropped": case_waiting_dropped();
       "window_one_next": case_window_one_next();
       "reset_stalled": case_reset_stalled();
       "hold": case_hold();

@@ -66,7 +66,7 @@ module front_ring_tb;
   logic [15:0][3:0] aged_drops = '0;
   logic             cand_sent = 1'b0;
   logic             cand_discarded = 1'b0;
-  logic [31:0]      cand_dropped = '0;
+  logic [47:0]      cand_dropped = '0;
   logic             banks_clear_done;
   logic             const_clear_done;
   logic [3:0][7:0]  frame_errors_gray = '0;
@@ -606,7 +606,7 @@ module front_ring_tb;
       stamp_drop = 8'($urandom);
       hit_accepted = 8'($urandom);
       drain_drop = 8'($urandom);
-      cand_dropped = 32'($urandom);
+      cand_dropped = {16'($urandom), 32'($urandom)};
       cand_sent = 1'($urandom);
       for (int b = 0; b < 16; b++) begin
         updates_written[b] = 4'($urandom_range(8));
@@ -619,7 +619,7 @@ module front_ring_tb;
         hits_total += int'(hit_accepted[p]);
         drains_total += int'(drain_drop[p]);
       end
-      for (int b = 0; b < 32; b++) begin
+      for (int b = 0; b < 48; b++) begin
         dropped_total += int'(cand_dropped[b]);
       end
       count += int'(cand_sent);
