@@ -389,3 +389,60 @@ passes in ``back_arbiter_tb``, and the stalled-neighbours case of
 ``back_flow_tb`` passes with three roads per bank and fails with the stalled
 bank's waiver removed. The reviewer did not check timing, area or the traces
 of the two draws.
+
+Review of the waiting candidate compare
+=======================================
+
+``stall_neighbours`` played after ``admit_row_square`` failed at commit 2716372:
+road 657 waited in stalled bank 1 while road 656, of equal strength, was
+released under the waiver towards a stalled bank, and road 657 left after it.
+The change that lets the arbiter judge a waiting candidate went to a reviewer
+with the requirements, the specification and the change, before the RTL was
+committed (commit 49776e8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The change did not say from which cycle a waiting candidate is shown.
+       Shown a cycle after the waivers see the stall, road 656 is released
+       first and road 657 still leaves. Shown from a stall decided in the
+       same cycle, the stalls and drops of two neighbouring banks form a loop
+       with two solutions.
+     - serious
+     - The waiting candidate is shown exactly while the bank's registered
+       stall flag is set, the same flag that the waivers read.
+     - ``admit_stalled_bank`` passes from 49776e8 on; arbiter bench case
+       ``waiting road beside an equal held one is dropped``
+   * - 2
+     - Road 655 drops road 656 in the cycle in which road 656 drops the
+       waiting road 657, so road 657 is lost although no rival remains.
+     - minor
+     - None. Pairs are judged on their own, as before. The specification
+       says so.
+     - flow model of ``back_flow_tb``, which judges pairs the same way
+   * - 3
+     - The change stopped counting a dropped waiting candidate in the
+       watermark at the edge of its drop, against the rule that a drop
+       reaches the watermark a cycle late.
+     - minor
+     - The watermark counts it for one cycle more, as for the other drops.
+     - bank assertions and the release cases of ``back_arbiter_tb``
+   * - 4
+     - The text still said that no candidate is lost in a bank, and did not
+       say whether these drops count in ``CANDIDATES_DROPPED``.
+     - minor
+     - Reworded, and every drop counts.
+     - ``front_ring_tb`` counter case with three drop events a bank
+
+Still uncovered, as the reviewer showed: entries frozen behind a waiting
+candidate (a bank first stalled on another road) and a straggler behind a
+dropped waiting candidate can still make a candidate that leaves after a
+neighbour released under the waiver. The reviewer did not check timing, area,
+latency or throughput.

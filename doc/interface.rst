@@ -481,7 +481,7 @@ largest value.
      - ``CANDIDATES_DROPPED``
      - RO
      - 0
-     - 16 bits, stops, held and next candidates dropped by the arbiter
+     - 16 bits, stops, held, next and waiting candidates dropped by the arbiter
 
 Any other address returns status 0x02. ``STATUS[0]`` always reads 1, because
 the ring answers status 0x01 while the core is not ready. The lane counters

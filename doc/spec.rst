@@ -344,7 +344,8 @@ placed against the registers as they will stand after that edge:
 4. Otherwise it waits in the fire stage, and the bank's pipeline stalls
    (``stalled`` = 1) until the next register empties.
 
-No candidate is lost in a bank. A bank stalls when both registers are occupied
+A candidate leaves a bank only when it is taken or the arbiter drops it. A bank
+stalls when both registers are occupied
 and the new candidate can replace neither, that is with candidates of two
 other roads, or with a released candidate of its own road still waiting for
 the collector. An isolated track never uses the next register.
@@ -376,8 +377,8 @@ stage still counts as untested, with its own key, until the edge at which it
 moves into a candidate register, so that a neighbour never releases past a
 stronger candidate that the arbiter cannot see yet. Keys are unique, so these
 waits still cannot close a loop. When the candidate moves only because a
-candidate of its bank was dropped in that cycle, the watermark counts it as
-untested for one cycle more. That can delay a release by a cycle and never
+candidate of its bank was dropped in that cycle, or is itself dropped, the
+watermark counts it as untested for one cycle more. That can delay a release by a cycle and never
 allows an early one.
 
 Arbiter
@@ -388,13 +389,16 @@ In each cycle, for each bank b holding an unreleased candidate C with key K:
 * Neighbours are roads C.road-1 and C.road+1. Bank 15 row r neighbours bank 0
   row r+1, and bank 0 row r neighbours bank 15 row r-1. Road 0 has no lower
   neighbour and road 1023 no upper one.
-* If a neighbour bank holds an unreleased held candidate or a next candidate
-  D in the adjacent road, and the stored stamps of C and D differ by less
-  than W (4-bit modular difference, in either direction), the weaker of the
-  two is dropped. On equal strength the higher road is dropped. Next
-  candidates are compared in the same way with the unreleased held and the
-  next candidates of the neighbouring banks. Drops count in
-  ``CANDIDATES_DROPPED``.
+* If a neighbour bank holds an unreleased held candidate, a next candidate or
+  a waiting candidate D in the adjacent road, and the stored stamps of C and D
+  differ by less than W (4-bit modular difference, in either direction), the
+  weaker of the two is dropped. On equal strength the higher road is dropped.
+  Next and waiting candidates are compared in the same way with the unreleased
+  held, the next and the waiting candidates of the neighbouring banks. A
+  waiting candidate is one that waits in a stalled fire stage, and it is
+  presented exactly while the bank's registered ``stalled`` flag is set, the
+  same flag that the waivers read. Every drop counts in
+  ``CANDIDATES_DROPPED``, so a bank can count up to three in one cycle.
 * C is released when each of the banks b-1, b and b+1 is done with it and
   the admission hold (see `Admission hold`_) did not apply to C in the
   cycle before. A neighbour bank is done when its ``wm`` > K and, unless it
@@ -408,7 +412,11 @@ In each cycle, for each bank b holding an unreleased candidate C with key K:
   for bank b-1 and C.road+1 for bank b+1.
 * A candidate that loses a comparison is dropped, not released, even when its
   release condition holds in the same cycle. A released candidate is not
-  dropped. A next candidate is never released.
+  dropped. A next or waiting candidate is never released. A dropped waiting
+  candidate is discarded at the next edge, which ends the stall, and it
+  never moves into a register. Each pair is judged on its own, so a
+  candidate that is dropped in a cycle can still drop its other neighbour's
+  candidate in that cycle.
 
 The settle cycle of C is the cycle before C enters the held register. The
 pipeline from acceptance to the held register puts it at K's cycle + 4 (the
@@ -469,16 +477,18 @@ weaker candidate that leaves first. This is a known weakness. The run
 rows one bit apart, and at b717516 gave weaker candidates in roads 58 and 314
 of bank 10 (run draws-01).
 
-The same run then plays ``stall_neighbours``, and there the second case still
-shows with the next register. Road 656 (bank 0, key 729.6) is held while bank
+The same run then plays ``stall_neighbours``, and there the second case showed
+with the next register alone (commit 25d8b37). Road 656 (bank 0, key 729.6) is held while bank
 1 holds a released candidate that the collector has not yet taken, has road 561
 in its next register and fires road 657 from a group with key 730.0, so bank 1
 stalls. Bank 1's watermark (730.0) is past road 656's key and its straggler
 wait is waived because it is stalled, so road 656 leaves. The waiting candidate
-of road 657, of equal strength and the higher road, is never compared with it
-and leaves after it. The arbiter does not see a waiting candidate. Letting it
-compare and drop the waiting candidate as it does the next one would close
-this case, and was not done.
+of road 657, of equal strength and the higher road, was never compared with it
+and left after it. Since commit 49776e8 the arbiter also judges a waiting
+candidate (see `Arbiter`_), which drops road 657 in the cycle in which road 656
+is released. Entries frozen behind a waiting candidate are still not seen, so
+a rival that they would make, or a straggler of a dropped waiting candidate's
+road, can still leave after a neighbour released under the waiver.
 
 Admission hold
 --------------
@@ -1067,7 +1077,10 @@ One change followed the freeze. The runs ``wrap_stalled_bank`` and
 stalled bank first (run draws-01), so commit 2a7f3ff added the next candidate
 register to each bank, after the review of the change (see *Eure-MMT design
 review*, Review of the second candidate register). Both runs pass from
-b771d5e on. The change adds 9,260 logic cells and 1,281 flops (105,961 and
+b771d5e on. A third case of the same run then failed at 2716372 on a waiting
+candidate that the arbiter did not see, so commit 49776e8 lets the arbiter
+judge waiting candidates too, after a review of its own (see *Eure-MMT design
+review*, Review of the waiting candidate compare). The change adds 9,260 logic cells and 1,281 flops (105,961 and
 19,867 in all) and 1,071 um2 of cells (14,748.9 um2). The outline stays as it
 was frozen, so the cells and macros now take 59.2% of the core in the
 floorplan check (58.9% with synthesis' own macro area), 3.2 points above the
