@@ -433,13 +433,14 @@ committed (commit 49776e8).
        reaches the watermark a cycle late.
      - minor
      - The watermark counts it for one cycle more, as for the other drops.
-     - bank assertions and the release cases of ``back_arbiter_tb``
+     - no case of its own; the top-level runs pass with it
    * - 4
      - The text still said that no candidate is lost in a bank, and did not
        say whether these drops count in ``CANDIDATES_DROPPED``.
      - minor
      - Reworded, and every drop counts.
-     - ``front_ring_tb`` counter case with three drop events a bank
+     - ``front_ring_tb`` counter case, with random drop events on all 48
+       inputs
 
 Still uncovered, as the reviewer showed: entries frozen behind a waiting
 candidate (a bank first stalled on another road) and a straggler behind a
