@@ -998,9 +998,11 @@ tie cells and macros aside, as sign-off counts it. At ``BANK_QUEUE_DEPTH`` = 4
 the frozen RTL gave 96,681 logic cells, 18,586 of them flops (run size-01 at
 commit 9e53406, whose RTL is that of b717516, on the same netlist that
 signoff-04 counted). The next candidate register that followed the freeze
-(see `RTL freeze`_) brings it to 105,961 logic cells with 19,867 flops in the
-flow's synthesis on 8 threads (commit 81a48e6), and to 105,941 on the 2 threads
-of ``make size-report`` (run size-02). That is above the ceiling of 104,000
+and the arbiter's compare of waiting candidates (see `RTL freeze`_) bring it to
+106,980 logic cells with 19,899 flops in the flow's synthesis on 8 threads
+(commit ebf90eb), and to 106,960 on the 2 threads of ``make size-report`` (run
+size-03). The next register alone gave 105,941 (run size-02, commit 81a48e6).
+That is above the ceiling of 104,000
 cells, twice the first estimate, that the locked limits give, and the miss
 stands in the pending list. Sign-off's own size check allows 1.5 times the
 locked figure. Layout then adds hold buffers at the macro inputs, the clock
@@ -1014,21 +1016,22 @@ the top level. Their cells are counted with the lane receivers, and the
 estimate's two rows for them are added up.
 
 =============================================  ==========  ===========  =======  ===========  =======
-unit                                           estimate    size-01      flops    size-02      flops
+unit                                           estimate    size-01      flops    size-03      flops
 =============================================  ==========  ===========  =======  ===========  =======
-lane receivers, FIFOs, ring node and control   9,000       11,745       3,294    11,938       3,311
-mappers                                        1,500       1,616        400      1,585        400
-crossbar and 16 queues                         18,000      21,534       2,415    21,449       2,415
-16 road banks with scrubbers                   16,500      59,912       11,376   65,721       12,624
-collector and arbiter                          3,500       5,976        633      7,679        649
-fitter                                         3,000       1,955        468      1,942        468
-sum of the units                               51,500      102,738      18,586   110,314      19,867
-flat netlist (planned size)                                96,681       18,586   105,941      19,867
+lane receivers, FIFOs, ring node and control   9,000       11,745       3,294    11,863       3,327
+mappers                                        1,500       1,616        400      1,603        400
+crossbar and 16 queues                         18,000      21,534       2,415    21,368       2,415
+16 road banks with scrubbers                   16,500      59,912       11,376   65,828       12,624
+collector and arbiter                          3,500       5,976        633      10,304       665
+fitter                                         3,000       1,955        468      1,947        468
+sum of the units                               51,500      102,738      18,586   112,913      19,899
+flat netlist (planned size)                                96,681       18,586   106,960      19,899
 =============================================  ==========  ===========  =======  ===========  =======
 
-Size-01 is the frozen RTL (b717516) and size-02 the RTL with the next
-candidate register (81a48e6). The next register adds 78 flops and about 360
-cells to each bank, and its compares add about 1,700 cells to the arbiter.
+Size-01 is the frozen RTL (b717516) and size-03 the RTL with the next
+candidate register and the compare of waiting candidates (ebf90eb). The next
+register adds 78 flops and about 370 cells to each bank, and the nine compares
+per pair of banks add about 4,300 cells to the arbiter.
 
 The estimate took the queues at depth 8, and the synthesis is at depth 4. The
 kept borders cost 6,057 cells, 5,470 of them inverters, so the units add up to
