@@ -1075,7 +1075,7 @@ outline above comes from the synthesis of bffd49c, and that last change adds a
 handful of gates to it. A later RTL change needs a reason from a report, a
 review or a failing test, and its commit names that reason.
 
-One change followed the freeze. The runs ``wrap_stalled_bank`` and
+Two changes followed the freeze. The runs ``wrap_stalled_bank`` and
 ``admit_stalled_bank`` failed on b717516 with weaker candidates that left a
 stalled bank first (run draws-01), so commit 2a7f3ff added the next candidate
 register to each bank, after the review of the change (see *Eure-MMT design
@@ -1083,12 +1083,13 @@ review*, Review of the second candidate register). Both runs pass from
 b771d5e on. A third case of the same run then failed at 2716372 on a waiting
 candidate that the arbiter did not see, so commit 49776e8 lets the arbiter
 judge waiting candidates too, after a review of its own (see *Eure-MMT design
-review*, Review of the waiting candidate compare). The change adds 9,260 logic cells and 1,281 flops (105,961 and
-19,867 in all) and 1,071 um2 of cells (14,748.9 um2). The outline stays as it
-was frozen, so the cells and macros now take 59.2% of the core in the
-floorplan check (58.9% with synthesis' own macro area), 3.2 points above the
-specification's 56% and outside the check's window of 54 to 58%. The miss
-stands in the pending list, and the check prints it as open.
+review*, Review of the waiting candidate compare). The two changes add 10,300
+logic cells and 1,313 flops (106,980 and 19,899 in all in the flow's synthesis)
+and 1,290 um2 of cells (14,968.3 um2). The outline stays as it was frozen, so
+the cells and macros now take 59.9% of the core in the floorplan check (59.5%
+with synthesis' own macro area), 3.9 points above the specification's 56% and
+outside the check's window of 54 to 58%. The miss stands in the pending list,
+and the check prints it as open.
 
 Verification
 ============
