@@ -44,3 +44,10 @@ compares per bank pair   4                       9
 The trace was taken in a scratch copy that is not kept. Entries frozen behind a
 waiting candidate are still not seen by the arbiter, as the review of the
 change showed, and no run shows that case yet.
+
+The new unit cases were seen to fail on broken copies in a scratch folder: the
+core case ``waiting_dropped`` with the bank ignoring the waiting drop (its
+assertion on the stall fired), and the four waiting cases of ``back_arbiter_tb``
+with the waiting candidates left out of the arbiter's compares. Both pass on the
+RTL of 49776e8, as do all other unit cases (``tb/unit/run_back.sh``,
+``run_core.sh`` and ``run_front.sh`` at ebf90eb).
