@@ -100,7 +100,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/place_report.tcl flow/save_image.tcl
+PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_report.tcl flow/save_image.tcl
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 

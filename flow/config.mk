@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_Y   = 1.0
 # PLACEMENT
 export PLACE_DENSITY                = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL          = $(PROJECT_DIR)/flow/port_buffers.tcl
 
 # CLOCK TREE
 # The hooks build the lane capture levels by hand, take the macro clock gates off
