@@ -47,3 +47,4 @@ size-02,2026-12-20,81a48e6,size report,,,,,,105941,14749,,make size-report on 2 
 mutants-03,2026-12-20,0446606,mutants,,,,,,,,,signoff run --only design bench mutants -j 5 in 581 s; draw of the RTL with the next candidate register; 26 of 30 caught over all modules (23 at 81a48e6) and 19 of 20 in control logic (16); new cases window_pairs (catches 11 and 104) stall_neighbours in a new run (30) scrub_busy_bank (8) and burst_full_register (106) which passes with the next register; survivors 14 15 20 23 and 107; 12 runs 21.8 s; stall_neighbours after admit_row_square gave an unexpected twin in road 657 and is listed
 arbiter-01,2026-12-20,49776e8,bench,,,,,,,,,admit_stalled_bank (stall_neighbours after admit_row_square) failed at 2716372 with road 657 leaving beside its equal road 656 (released under the stalled-bank waiver while road 657 waited unseen); passes once the arbiter judges waiting candidates; 12 of 12 runs pass with tb/run_bench.sh
 size-03,2026-12-20,ebf90eb,size report,,,,,,106960,14968,,make size-report on 2 threads: flat netlist 106960 logic cells and 19899 flops (106980 in the flow's synthesis on 8 threads); collector and arbiter 10304 with the waiting candidate compare; above the locked ceiling of 104000
+mutants-04,2026-12-20,ebf90eb,mutants,,,,,,,,,signoff --only design bench coverage mutants -j 4 on the draw of the waiting candidate compare: bench 20 of 20; coverage 3 of 3; mutants 24 of 30 (need 26) and 18 of 20 in control logic; survivors 1 11 14 15 20 23
