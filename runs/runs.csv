@@ -48,3 +48,4 @@ mutants-03,2026-12-20,0446606,mutants,,,,,,,,,signoff run --only design bench mu
 arbiter-01,2026-12-20,49776e8,bench,,,,,,,,,admit_stalled_bank (stall_neighbours after admit_row_square) failed at 2716372 with road 657 leaving beside its equal road 656 (released under the stalled-bank waiver while road 657 waited unseen); passes once the arbiter judges waiting candidates; 12 of 12 runs pass with tb/run_bench.sh
 size-03,2026-12-20,ebf90eb,size report,,,,,,106960,14968,,make size-report on 2 threads: flat netlist 106960 logic cells and 19899 flops (106980 in the flow's synthesis on 8 threads); collector and arbiter 10304 with the waiting candidate compare; above the locked ceiling of 104000
 mutants-04,2026-12-20,ebf90eb,mutants,,,,,,,,,signoff --only design bench coverage mutants -j 4 on the draw of the waiting candidate compare: bench 20 of 20; coverage 3 of 3; mutants 24 of 30 (need 26) and 18 of 20 in control logic; survivors 1 11 14 15 20 23
+signoff-06,2026-12-20,a794491,full sign-off (trial),32.3,0.0,12.8,,0,118649,17236,66.6,make signoff on the next-register layout with signoff run -j 4 -D build=build4; 27 checks pass; gatesim fails on admit_stalled_bank (arbiter-01; the testbench changed during the run); record fails on figures moved since signoff-04; mutants open; IR 1.33% at the pins; 108.3 mW
