@@ -9,12 +9,13 @@ the chip carries four copies. Each is one flat hard block in ASAP7, timed at
 edge. The ports, pin order, port budgets, formats and reset behaviour are
 specified in *Eure-MMT interface*.
 
-The figures below come from the routed layout of commit 0f1376a's RTL, the
-layout of run signoff-03. Its road arbiter is the one before commit b717516,
-which waives the admission hold while a bank is stalled. The layout will be
-rebuilt from later RTL, and every table here is then refreshed from
-``make handoff`` and ``make routed-reports`` (run handoff-05 lists the steps).
-Each table names the run that gave its figures.
+The figures below come from run signoff-07, the release build of commit
+9aa0497. ``make signoff`` rebuilt the block from a clean checkout, from
+synthesis to GDS, wrote the hand-off views and the routed reports, and ran
+sign-off on that layout. The RTL holds the two changes that followed the
+freeze, the next candidate register in each bank and the arbiter's compare
+of waiting candidates (see *Eure-MMT specification*, RTL freeze). Each table
+names the run that gave its figures.
 
 
 Hand-off set
@@ -24,9 +25,9 @@ The abstract, the timing views, the constraints and the lane pins are
 committed in ``handoff/``. ``make handoff`` writes every view into
 ``build/handoff/`` from the final routed database and checks them, and
 ``make handoff-update`` copies the committed ones into ``handoff/``. Sign-off
-compares each committed copy with the one just built (check ``rebuilt``), so a
-committed view cannot fall behind the layout unnoticed. The layout, netlist and parasitics stay build
-products and are never committed.
+compares each committed copy with the one just built (check ``rebuilt``), so
+a committed view cannot fall behind the layout unnoticed. The layout, netlist
+and parasitics stay build products and are never committed.
 
 ==============================  =========  ================================================
 file                            where      contents
@@ -44,6 +45,13 @@ file                            where      contents
 ``eure_mmt_ss.spef``, ``_tt``,  build      parasitics by the kit's extraction rules
 ``_ff``
 ==============================  =========  ================================================
+
+In signoff-07 the netlist has 222 ports and 120,628 instances, the SPEF
+123,642 nets and the GDS 304 cells. The committed views are those of this
+layout, and sign-off's ``rebuilt`` check passed with 7 of 7 files. The lane
+pins in the routed layout are placed exactly as the table in *Eure-MMT
+interface*, Pin order, gives them. The hand-off check failed on two arcs of
+one candidate output in the SS and TT models (see `Open items`_).
 
 Each corner's model and SPEF are written in a layout session of its own, with
 that corner's libraries alone. The sessions read the functional constraints
@@ -69,49 +77,92 @@ committed copies replace that procedure by a table of the register that it
 picks on this layout at SS, so they read in OpenSTA or OpenROAD with nothing
 else, and every exception keeps its reason on the line above or beside it.
 ``make handoff`` times the port slack below with the committed functional
-copy. At FF the register picked at SS moves a port slack by at most 2.7 ps
-against sign-off's own choice at FF.
+copy.
 
-============  =============================================
-clock         reference register (clock pin), handoff-05
-============  =============================================
-core_clk      ``g_bank[2].u_bank.held[52]$_SDFFE_PP0P_``
-rx_clk0       ``g_lane[0].g_plane[0].u_fifo.wr_gray[2]$_DFFE_PP_``
-rx_clk1       ``g_lane[1].g_plane[1].u_fifo.wr_gray[0]$_DFFE_PP_``
-rx_clk2       ``g_lane[2].g_plane[0].u_fifo.slot[3][7]$_DFFE_PP_``
-rx_clk3       ``g_lane[3].u_rx.overflow_q[0]$_DFF_P_``
-ring_clk      ``u_ring.state[0]$_SDFFE_PP0P_``
-scan_clk      ``u_csr.g_lane[3].u_overflow_sync.q[3]$_DFF_P_``
-============  =============================================
+============  ======================================================
+clock         reference register (clock pin), signoff-07
+============  ======================================================
+core_clk      ``g_bank[11].u_bank.history_offsets[0][31]$_SDFFE_PP0P_``
+rx_clk0       ``g_lane[0].g_plane[1].u_fifo.u_ready_sync.meta$_DFF_P_``
+rx_clk1       ``g_lane[1].g_plane[1].u_fifo.u_rd_gray_sync.meta[0]$_DFF_P_``
+rx_clk2       ``g_lane[2].g_plane[1].u_fifo.slot[4][12]$_DFFE_PP_``
+rx_clk3       ``g_lane[3].u_rx.frame_errors[0]$_DFFE_PP_``
+ring_clk      ``u_ring.tx_index[1]$_SDFFE_PP0P_``
+scan_clk      ``g_bank[14].u_bank.merge_data[48]$_SDFFE_PP0P_``
+============  ======================================================
+
+The register picked at SS is used at every corner (see `Open items`_).
+Sign-off's own output hold check in signoff-07 reads the candidates at
++116.5 ps at SS (``cand_data[20]``) and +50.6 ps at FF (``cand_data[4]``),
+above the copy's figures in `Port timing`_ for the same ports. The copies
+are the more cautious figures, and the cause of the gap was not looked into.
+
+
+Sign-off
+========
+
+Run signoff-07 ended ``SIGNOFF OPEN``, so the block is not signed off. 27
+checks passed, the mutants check is open (see `Open items`_), and the
+checks lock, frozen, antenna, levels, faults and record did not apply.
+The lock check found no locked limits beside the checkout, so this run did
+not compare them. ``make signoff`` also failed two of its own steps, the
+routed reports on the IR estimate with feeds at bumps and the hand-off check
+on one candidate output (see `Open items`_).
+
+Worst slack over the whole block, with extracted parasitics and 5% OCV (10%
+on the macros, whose figures are estimates):
+
+======  =====  ===========  ===========  ===========
+mode    check  SS           TT           FF
+======  =====  ===========  ===========  ===========
+func    setup  +50.4 ps     +94.7 ps     +115.8 ps
+func    hold   +31.8 ps     +19.6 ps     +12.3 ps
+shift   setup  +353.9 ps    +454.2 ps    +506.8 ps
+shift   hold   +31.8 ps     +19.6 ps     +12.3 ps
+======  =====  ===========  ===========  ===========
+
+The worst functional setup path at SS is a scan input,
+``scan_in[11]`` to the SI pin of ``g_lane[0].u_rx.fall_data[2]``. The bench
+passed all 12 runs on the RTL, and the gate-level runs passed on the
+synthesized and the final netlist (24 of 24). The workload run offered and
+wrote 3.2 hits/ns without loss, and the latency run gave 21 cycles against
+24. Equivalence of the routed netlist with the synthesized one and with the
+RTL passed with ``scan_en`` at 0. Against the RTL, 15 of the 62,418 compare
+points rest on 20,000 random cycles rather than a proof. Coverage is 99.7%
+of lines and 98.5% of branches.
 
 
 Port timing
 ===========
 
 Slack against the budgets in *Eure-MMT interface*, section Port timing, on
-the extracted layout with our 5% derates (10% on the macros), run
-handoff-05. The lanes are timed against their clock pin, the other ports
-against the mean clock arrival. The clock-to-output times are the models'
-at the constraints' 4 fF load.
+the extracted layout with our 5% derates (10% on the macros), from ``make
+handoff`` in run signoff-07. The lanes are timed against their clock pin, the
+other ports against the mean clock arrival.
 
 ========================  =============  ===========  ===========  ===========  ===========
 ports                     budget         setup SS     hold SS      setup FF     hold FF
 ========================  =============  ===========  ===========  ===========  ===========
-``tim_*``                 input 400 ps   +304.6 ps    +58.5 ps     +403.3 ps    +22.0 ps
-``cand_*``                output 425 ps  +225.1 ps    +86.9 ps     +369.2 ps    +30.1 ps
-lane 0 to lane 3 (worst)  pin window     +218.9 ps    +236.8 ps    +237.2 ps    +261.0 ps
-``ring_in_*``             input 5.0 ns   +4358.4 ps   +28.0 ps     +4534.3 ps   +5.8 ps
-``ring_out_*``            output 5.0 ns  +4358.6 ps   +236.6 ps    +4541.1 ps   +104.8 ps
+``tim_*``                 input 400 ps   +291.4 ps    +69.5 ps     +401.6 ps    +22.6 ps
+``cand_*``                output 425 ps  +199.1 ps    +94.6 ps     +350.0 ps    +36.7 ps
+lane 0 to lane 3 (worst)  pin window     +205.8 ps    +243.0 ps    +232.3 ps    +263.1 ps
+``ring_in_*``             input 5.0 ns   +4387.8 ps   +46.9 ps     +4550.0 ps   +13.8 ps
+``ring_out_*``            output 5.0 ns  +4295.0 ps   +272.3 ps    +4511.7 ps   +122.1 ps
 ========================  =============  ===========  ===========  ===========  ===========
+
+The worst ``cand_*`` setup is on ``cand_data[48]`` at SS and
+``cand_data[54]`` at FF. The clock-to-output times below are the models' at
+the constraints' 4 fF load, as the hand-off check of signoff-07 reads them.
 
 ===============================  ===========  ===========  ===========
 clock-to-output in the models    SS           TT           FF
 ===============================  ===========  ===========  ===========
-``cand_*``, early to late        351.9 to     256.1 to     201.5 to
-                                 454.7 ps     320.8 ps     245.8 ps
-``ring_out_*``, late             411.4 ps     278.2 ps     204.1 ps
+``cand_*``, early to late        375.0 to     274.1 to     216.1 to
+                                 499.9 ps     354.9 ps     276.2 ps
+``ring_out_*``, late             468.8 ps     318.1 ps     234.6 ps
 ===============================  ===========  ===========  ===========
 
+These times run from the clock pin and so hold the block's clock insertion.
 The ring outputs carry the hold buffers that shift mode needs, so their
 clock-to-output is longer than the candidates'.
 
@@ -125,22 +176,27 @@ length. Inside the block, each lane's clock has its own short tree to its 42
 capture flops. The table gives, for each lane, the insertion delay to the
 capture flops, the spread of data delay minus clock delay across them, and
 the margin against the 300 ps pin window on either side of each edge
-(``make routed-reports``, run handoff-05). The specification's limits are
+(``make routed-reports``, run signoff-07). The specification's limits are
 150 ps of insertion and 50 ps of spread.
 
 ======  ====  =========  ======  ===========  ===========  =============
 corner  lane  insertion  spread  setup        hold         clock pin
                            (ps)  margin       margin       slew
 ======  ====  =========  ======  ===========  ===========  =============
-SS      0     50.2 ps    10.2    221.6 ps     238.5 ps     34.9 ps
-SS      1     50.8 ps    11.4    221.7 ps     236.8 ps     33.8 ps
-SS      2     50.9 ps    11.2    221.2 ps     236.8 ps     34.7 ps
-SS      3     51.0 ps    13.8    218.9 ps     237.3 ps     35.4 ps
-FF      0     27.9 ps    5.0     238.6 ps     262.0 ps     22.8 ps
-FF      1     28.3 ps    5.7     238.8 ps     261.0 ps     22.3 ps
-FF      2     28.4 ps    5.7     238.6 ps     261.1 ps     22.8 ps
-FF      3     28.5 ps    6.7     237.2 ps     261.5 ps     22.9 ps
+SS      0     50.5 ps    17.2    205.9 ps     244.8 ps     34.5 ps
+SS      1     50.9 ps    12.6    211.6 ps     244.6 ps     32.2 ps
+SS      2     49.7 ps    16.0    205.8 ps     244.8 ps     33.1 ps
+SS      3     50.9 ps    17.3    206.8 ps     243.0 ps     35.3 ps
+FF      0     28.2 ps    8.4     232.3 ps     264.1 ps     22.2 ps
+FF      1     28.2 ps    5.6     235.3 ps     264.2 ps     20.4 ps
+FF      2     27.9 ps    7.4     232.8 ps     264.1 ps     21.1 ps
+FF      3     28.4 ps    8.1     233.2 ps     263.1 ps     22.9 ps
 ======  ====  =========  ======  ===========  ===========  =============
+
+Every lane passes at both corners. The margins equal the lane slacks that
+``make handoff`` reads with the committed constraints. The tightest setup
+margins are on falling-edge flops (``fall_data[11]`` of lanes 0 and 1,
+``fall_frame`` of lane 2, ``fall_data[9]`` of lane 3).
 
 
 Clocks
@@ -159,34 +215,39 @@ scan_clk       100 MHz     shift mode only, on all six clock ports
 
 The top balances its timing block and sector logic against our core_clk
 insertion, and its link block against the lane insertion. Insertion is
-measured from the clock pin on the extracted layout (``make
-routed-reports`` for the registers, the models' clock tree arcs for the
-latest sink, run handoff-05):
+measured from the clock pin on the extracted layout of run signoff-07
+(``make routed-reports`` for the registers, the models' clock tree arcs for
+the latest sink). Register and memory pin figures are the mean of early and
+late arrival at each pin.
 
 =============================================  ===========  ===========
 figure                                         SS           FF
 =============================================  ===========  ===========
-core_clk at the registers, earliest to latest  262.4 to     152.1 to
-                                               282.9 ps     168.0 ps
-core_clk at the registers, mean                271.8 ps     159.8 ps
-core_clk at the memory clock pins              206.0 to     118.0 to
-                                               217.6 ps     127.0 ps
-core_clk skew over all sinks                   76.9 ps      50.0 ps
-core_clk latest sink in the model              250.9 ps     165.6 ps
-lane clocks at the capture flops               50.2 to      27.9 to
-                                               51.0 ps      28.5 ps
-lane clocks, latest sink in the model          80.4 to      48.6 to
-                                               115.3 ps     68.5 ps
+core_clk at the registers, earliest to latest  283.2 to     164.0 to
+                                               302.8 ps     181.0 ps
+core_clk at the registers, mean                294.5 ps     173.1 ps
+core_clk at the memory clock pins              231.4 to     133.5 to
+                                               240.6 ps     143.3 ps
+core_clk skew over all sinks                   71.5 ps      47.6 ps
+core_clk insertion, latest late arrival        324.4 ps     193.7 ps
+core_clk latest sink in the model              274.0 ps     177.9 ps
+lane clocks at the capture flops               49.7 to      27.9 to
+                                               50.9 ps      28.4 ps
+lane clocks, latest sink in the model          98.1 to      59.1 to
+                                               110.8 ps     67.0 ps
 =============================================  ===========  ===========
 
-The memory clock pins are tapped ahead of the registers on purpose (54.2 to
-65.8 ps at SS), so that the memories' 50 ps input hold is met with few
-buffers.
+The specification's limits for core_clk are 350 ps of insertion and 80 ps of
+skew. At TT the models give 211.6 ps for core_clk and 72.8 to 82.0 ps for the
+lane clocks. The memory clock pins are tapped ahead of the registers on
+purpose (53.8 to 63.1 ps at SS, 29.8 to 39.7 ps at FF), so that the
+memories' 50 ps input hold is met with few buffers.
 
 In shift mode ``scan_in`` and ``scan_out`` have 4.0 ns of the 10 ns period
 outside. Our scan_clk insertion is not balanced against the top's, so the
-top must hold ``scan_in`` until our mean clock arrival (254 ps at SS in
-signoff-03), with a lockup latch or a falling-edge launch on its side.
+top must hold ``scan_in`` until our mean clock arrival at the chain port
+registers (274.0 ps at SS, 162.3 ps at FF in signoff-07), with a lockup latch
+or a falling-edge launch on its side.
 
 
 Hold margin in the block
@@ -201,9 +262,15 @@ at sign-off (see *Eure-MMT specification*, Hold margin).
 ======  =========================  =========================
 mode    worst hold slack, FF       run
 ======  =========================  =========================
-func    +11.8 ps                   ir-01
-shift   +11.8 ps                   ir-01
+func    +12.3 ps                   signoff-07
+shift   +12.3 ps                   signoff-07
 ======  =========================  =========================
+
+Both modes have the same worst path at FF, the scan input of
+``g_bank[7].u_bank.slot0[57]`` from ``g_bank[7].u_bank.slot1[57]``. The
+layout's last hold repair ended at +13.2 ps on extracted wires, and sign-off
+read 0.9 ps less. Flat timing inside a top was not run, so the 4 to 6 ps
+gap comes from other blocks and is not measured on this one.
 
 
 Supply and IR drop
@@ -216,19 +283,31 @@ signals on M1 to M7, and top-level signal wires must not cross it on M8 or
 M9.
 
 The 2% static drop per rail (14 mV at the typical 0.7 V) is shared between
-the levels, because their drops add. Fed at its M9 pins, the block drops
-1.32% (9.3 mV) on VDD and 1.17% (8.2 mV) on VSS at sign-off (run ir-01), so
-the chip's grid from the bumps down to those pins may use 0.68% (4.7 mV) on
-VDD and 0.83% (5.8 mV) on VSS. Each net's M9 straps are 5.4 um apart. We also
-report the block's drop with feeds at a 50 um bump pitch, as an estimate for
-planning, in *Eure-MMT specification*.
+the levels, because their drops add. Sign-off measures the block's share fed
+at its M9 pins, on the workload's power, and the chip's grid from the bumps
+down to those pins may use the rest. Each net's M9 straps are 5.4 um apart.
 
-======  ===================  ===================  =========
+======  ===================  ===================  ==========
 rail    block (at M9 pins)   top (bumps to pins)  run
-======  ===================  ===================  =========
-VDD     1.32% (9.3 mV)       0.68% (4.7 mV)       ir-01
-VSS     1.17% (8.2 mV)       0.83% (5.8 mV)       ir-01
-======  ===================  ===================  =========
+======  ===================  ===================  ==========
+VDD     1.33% (9.3 mV)       0.67% (4.7 mV)       signoff-07
+VSS     1.17% (8.2 mV)       0.83% (5.8 mV)       signoff-07
+======  ===================  ===================  ==========
+
+Sign-off fed the grid over the 41 VDD and 42 VSS pin shapes on M9, on the
+workload's 108.7 mW. The worst pins are the supply pins of road macros,
+``g_bank[12]`` at (77.42, 16.08) um for VDD and ``g_bank[3]`` at
+(77.42, 147.888) um for VSS. These figures are estimates, since they rest
+on the macros' typical-only views and on the macro power estimates.
+
+The chip's grid must meet its share at the block's workload power, and for
+each of the four copies. We also report the block's drop with feeds at a
+50 um bump pitch, as an estimate for planning (``make routed-reports``, run
+signoff-07). With the macros at the specification's 1.6 mW and 2.4 mW
+(35.2 mW) it is 1.12% on VDD and 1.19% on VSS. With their Liberty's per-edge
+clock energy added (100.4 mW) it is 2.77% on VDD and 2.88% on VSS, over 2%,
+which is why the chip's grid must land on the straps along their length
+rather than only at bumps.
 
 
 Scan
@@ -243,15 +322,17 @@ domain's own tree shifts. Each chain runs from ``scan_in[k]`` to
 =========  ===========  ==================  ===========================
 chains     clock port   flops per chain     run
 =========  ===========  ==================  ===========================
-0 to 10    core_clk     1,500 or 1,501      reports-03
-11 to 14   rx_clk0..3   425                 reports-03
-15         ring_clk     357                 reports-03
+0 to 10    core_clk     1,620               signoff-07
+11 to 14   rx_clk0..3   425                 signoff-07
+15         ring_clk     357                 signoff-07
 =========  ===========  ==================  ===========================
 
+A full load takes the longest chain, 1,620 cycles or 16.2 us at 100 MHz.
 The scan shift simulation of the routed netlist passed through all 16 chains
-(96,576 bits, run reports-03, on this layout). Outside shift mode
-``scan_out`` toggles and carries no meaning, and ``scan_en`` must be held
-low.
+(8,134 cycles, 104,192 bits compared, run signoff-07). The proof of the
+shift hold exceptions passed on the routed layout with 4 exceptions over
+1,592 D pins, each held at SE = 1. Outside shift mode ``scan_out`` toggles
+and carries no meaning, and ``scan_en`` must be held low.
 
 
 Resets
@@ -275,26 +356,52 @@ reset            domain       what a reset of this domain alone does
 ===============  ===========  =====================================================
 
 *Eure-MMT interface*, section Resets, gives the first access after each
-reset ends.
+reset ends. In signoff-07 the testbench's ``resets`` run, which resets each
+domain alone in mid-traffic and accesses its ports in the first cycle after,
+passed on the RTL and on both netlists. The four-state reset check of the
+routed netlist passed too, with 2,589 core and 237 ring samples known after
+reset.
 
 
 Power
 =====
 
-The workload run draws 105.9 mW at TT, of which the memories take 69.5 mW
-(signoff-03, this layout). The figure is an estimate, since the memories
-have a typical view only and their power counts both the kit's per-edge
-clock energy and the specification's 1.6 mW and 2.4 mW per macro. Over the
-0.0376 mm2 of the die that is 2.8 W/mm2, most of it in the macro rows, so
-the bumps and straps over the four copies need to be planned for it.
+The workload run draws 108.7 mW at TT (run signoff-07, 2,035 nJ over
+18.71 us). The figure is an estimate, since the memories have a typical view
+only and their power counts both the kit's per-edge clock energy and the
+specification's 1.6 mW and 2.4 mW per macro. The activity comes from a run
+without cell delays, so glitch power is left out.
+
+===================  ==========
+group                power, TT
+===================  ==========
+memories             69.5 mW
+sequential cells     24.6 mW
+clock tree           11.0 mW
+combinational cells  3.6 mW
+total                108.7 mW
+===================  ==========
+
+Over the 0.0376 mm2 of the die that is 2.9 W/mm2, most of it in the macro
+rows, so the bumps and straps over the four copies need to be planned for
+it.
 
 
 DRC and LVS
 ===========
 
-Signoff-03 on this layout: the router left no violation, the DRC deck ran
-258 rules and judged no marker (60,424 markers lie in rules that stock
-blocks break too), and LVS was clean (no short, no open among 110,846 nets).
+Run signoff-07 on this layout:
+
+* The router left no violation and no short, and no signal net is open
+  (123,804 nets). No net is routed above M7.
+* The DRC deck ran 258 rules on 79 of the die's 391 windows and judged no
+  marker. 81,519 markers lie in 16 rules that stock blocks break too (36,548
+  of them in V7.M8.AUX.2), and are not judged.
+* LVS was clean, with no short, no open among 123,806 nets and every one of
+  the 224 port labels on its pin. The kit has no LVS deck, so the GDS's
+  metal and vias were traced to the cells' pins and no device was extracted.
+  The memories are black boxes, taken as their LEF pins.
+
 The kit has no antenna rules. The top's DRC must allow the memories' empty
 cells.
 
@@ -338,16 +445,40 @@ a given value, so a write whose response was lost can safely be sent again.
 Open items
 ==========
 
-* The layout is of the RTL before commit b717516. It is to be rebuilt from
-  the changed RTL, and every table above refreshed then.
-* The hold margin and IR tables above wait for the runs that change the hold
-  repair margin and the M8 and M9 grid.
-* The drop with feeds at a 50 um bump pitch (3.83% on VDD) is over 2%.
-* Sign-off is not passed. The mutants check is open (see the README's
-  status), and the block is not signed off.
+Sign-off is not passed. Each item below stands in the pending list with its
+figure.
+
+* Mutants. Signoff-07 caught 24 of 30 mutants over all modules against 85%,
+  and 18 of 20 in control logic. The survivors are mutants 1, 11, 14, 15,
+  20 and 23. Mutants 15 and 20 change no output, and 14 only moves the free
+  order across collector groups (run mutants-02).
+* Timing model of ``cand_data[53]``. In signoff-07 the SS model gives its
+  clock-to-output as 469.0 and 489.8 ps against 478.9 and 501.7 ps in the
+  block's own session, and the TT model 334.0 and 348.3 ps against 340.9 and
+  355.9 ps. The check allows 5 ps or 2%, so ``make handoff`` fails on it.
+  The model is up to 11.9 ps faster than the block on this one bit, which
+  the +199.1 ps of output setup slack at SS covers.
+* IR drop with feeds at a 50 um bump pitch. It is 2.77% on VDD and 2.88% on
+  VSS with the macro sum (signoff-07), over 2%. The drop at the block pins
+  meets its share (see `Supply and IR drop`_).
+* Start utilization. Cells and macros take 59.9% of the frozen core in the
+  floorplan check at commit ebf90eb, against 56% and its window of 54 to
+  58%. The two RTL changes after the freeze added the cells, and the outline
+  stays as frozen. The routed layout of signoff-07 is at 67.4%.
+* Cell count. Sign-off counted 106,960 logic cells in signoff-07, against
+  the ceiling of 104,000 that the locked limits give. Sign-off's own size
+  check, which allows 1.5 times the planned count, passed.
+* Scrubber stall bound. The scrubber keeps its wrap margin only while a
+  candidate stall lasts under 22 cycles, which nothing in the design bounds.
+  The longest stall over 40 draws of ``scrub_chain`` was 16 cycles (run
+  scrub-01).
+
+These were not checked for the top:
+
 * No top-level tool has read the views yet, and flat timing has not been
   compared with timing through the models. The models leave out exceptions
   with ``-through`` or ``-to``, which end inside the block.
-* The GDS pins have not been compared with the LEF pins.
-* The constraints' reference registers are picked at SS. A top that times
-  the block flat at FF gets port slacks up to 2.7 ps away from sign-off's.
+* The GDS pins have not been compared with the LEF pins. LVS found every
+  port label on its pin in the GDS.
+* The constraints' reference registers are picked at SS. The gap this makes
+  at FF was measured only on the layout of run handoff-05 (up to 2.7 ps).
