@@ -50,3 +50,4 @@ size-03,2026-12-20,ebf90eb,size report,,,,,,106960,14968,,make size-report on 2 
 mutants-04,2026-12-20,ebf90eb,mutants,,,,,,,,,signoff --only design bench coverage mutants -j 4 on the draw of the waiting candidate compare: bench 20 of 20; coverage 3 of 3; mutants 24 of 30 (need 26) and 18 of 20 in control logic; survivors 1 11 14 15 20 23
 signoff-06,2026-12-20,a794491,full sign-off (trial),32.3,0.0,12.8,,0,118649,17236,66.6,make signoff on the next-register layout with signoff run -j 4 -D build=build4; 27 checks pass; gatesim fails on admit_stalled_bank (arbiter-01; the testbench changed during the run); record fails on figures moved since signoff-04; mutants open; IR 1.33% at the pins; 108.3 mW
 signoff-07,2026-12-20,9aa0497,closure sign-off,50.4,0.0,12.3,,0,120608,17529,67.4,make signoff from a clean clone with an empty build folder and --record in 72 min 30 s; SIGNOFF OPEN with 27 checks passed and mutants open (24 of 30; 18 of 20); bench 12 runs 20 items; gatesim 24 of 24; rebuilt 7 of 7; IR 1.33% at the pins; 108.7 mW; own scripts pass but the listed bump estimate and one hand-off model arc
+release-01,2026-12-20,9aa0497,release check,50.4,0.0,12.3,,0,120608,17529,67.4,signoff run --release -j 4 on the closure build of signoff-07 in 62 min 14 s; SIGNOFF FAIL with 28 checks passed and mutants failed (24 of 30; nothing may be open at a release); record 20 of 20

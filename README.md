@@ -31,7 +31,8 @@ at least 10 ps of hold at FF, and every layout, timing, logic and function check
 but `mutants`, which stays open at 24 of 30 against 26. The project's own scripts pass
 on that database (scan shift, reset check, shift proof, lanes, core_clk, layers and
 SLVT share) except the two listed below. The release check (`signoff run --release`,
-run release-01) @RELEASE@.
+run release-01) ended SIGNOFF FAIL on the same check, since nothing may be open at
+a release: 28 checks passed and `mutants` failed.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
 
