@@ -318,6 +318,12 @@ crossing of 26.6 cycles, 0.30 of the slots. Together they take about 0.68,
 and the rest absorbs bursts. In catch-up the scrubber takes at most one slot
 in two, so updates always keep at least half.
 
+The budget assumes hits spread over the banks. Traffic that sends most hits of
+several crossings to a few banks overflows the hit FIFOs, and those hits are
+lost and counted. Draws of the chain case of run scrub-01, at about 2.3 hits a
+cycle on a few banks at a time, lost hits in 32 of 40 draws. No requirement
+bounds such concentration, and it is not handled further.
+
 
 Candidates, arbitration and release
 ===================================

@@ -26,8 +26,12 @@ in [doc/placement.png](doc/placement.png).*
 
 The design is **not signed off**. The closure run signoff-07 rebuilt commit 9aa0497
 from a clean checkout with an empty build folder (`make signoff`, RTL, testbench and
-layout of one commit) and ended SIGNOFF OPEN: 27 checks passed, `mutants` is open, and `lock`, `frozen`, `antenna`, `levels`, `faults` and `record` had nothing to judge there (no locked copy beside the clean checkout, nothing frozen, no antenna rules in the kit, no hardened block, no planted fault, and `--record` renewed the figures). Both modes time clean at SS, TT and FF with
-at least 10 ps of hold at FF, and every layout, timing, logic and function check passes
+layout of one commit) and ended SIGNOFF OPEN: 27 checks passed, `mutants` is open,
+and `lock`, `frozen`, `antenna`, `levels`, `faults` and `record` had nothing to judge
+there (no locked copy beside the clean checkout, nothing frozen, no antenna rules in
+the kit, no hardened block, no planted fault, and `--record` renewed the figures). The
+same configuration passes `--only lock` in a checkout beside the locked limits. Both
+modes time clean at SS, TT and FF with at least 10 ps of hold at FF, and every layout, timing, logic and function check passes
 but `mutants`, which stays open at 24 of 30 against 26. The project's own scripts pass
 on that database (scan shift, reset check, shift proof, lanes, core_clk, layers and
 SLVT share) except the two listed below. The release check (`signoff run --release`,
@@ -41,20 +45,31 @@ Open, each with its figure and cause in [signoff/pending](signoff/pending):
   in a window bound that no input reaches; see runs mutants-02 and mutants-04.
 * `scrub_stall_bound`: nothing in the design bounds a bank's stall, on which the
   scrubber's wrap margin rests. The longest stall measured is 16 cycles against a
-  margin of 22 (run scrub-01), and a deadline assertion checks every visit.
+  margin of 22 (run scrub-01, with the next candidate register), and a deadline
+  assertion checks every visit in every run.
 * `start_utilization` and `cells_ceiling`: the two arbitration changes after the RTL
   freeze (a second candidate register per bank and the compare of waiting
   candidates, both after failing testbench runs and independent reviews) bring the
-  synthesized size to 106,980 logic cells, above the locked ceiling of 104,000, and the
-  cells and macros to 59.9% of the frozen core, against 56%.
+  synthesized size to 106,960 logic cells (sign-off's count), above the locked ceiling
+  of 104,000, and the cells and macros to 59.9% of the frozen core, against 56%.
 * `ir_bump_estimate`: with feeds at a 50 um bump pitch the drop estimate is 2.77% on
   VDD and 2.88% on VSS when the memories' Liberty energy is counted as well (1.12% and
   1.19% at the specification's memory power alone).
 * `handoff_model`: one arc of the timing views (`cand_data[53]` at SS and TT) differs
   from the block's own timing by 2.1%, against the hand-off check's 2%.
-* Known weaknesses of the arbitration, written in the specification: a bank that fires
-  three roads within the straggler wait, or entries frozen behind a stalled bank's
-  waiting candidate, can still let a weaker candidate leave first.
+* Known weaknesses, written in the specification: a bank that fires three roads
+  within the straggler wait, or entries frozen behind a stalled bank's waiting
+  candidate, can still let a weaker candidate leave first; and traffic concentrated
+  on a few banks for several crossings overflows the hit FIFOs (hits lost in 32 of
+  40 draws of a chain case at about 2.3 hits a cycle, run scrub-01).
+
+Closed: the specification, the reviews of the plan and of every change after the RTL
+freeze with their tests, the reference model and the testbench with all 12 runs
+passing (the stalled-bank draws included), coverage, gate-level runs, equivalence,
+crossings, constraints for both modes with every exception reasoned and the shift-mode
+ones proved, the floorplan, grid, scan, clock trees, routing, ECO, fill and GDS, timing
+in both modes with the hold margin for integration, DRC and LVS as sign-off judges
+them, the IR drop at the block pins, and the hand-off set.
 
 The memories have typical views only, so every timing, power and IR figure that rests
 on them is an estimate. The design is one flat level, so sign-off's timing of the level
