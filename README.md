@@ -153,7 +153,9 @@ constraint that matches nothing, an unconstrained endpoint, an illegal macro, an
 unconnected supply), the proof of the shift-mode hold exceptions on the placed layout,
 the equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed layout, the floorplan and scan check and the scan shift
-simulation, and closes with a count of passed and failed steps.
+simulation, and closes with a count of passed and failed steps. `bash .ci/run` in a
+fresh clone of commit a8ffcd7 with an empty `HOME` passed 14 of 14 steps in 18 min 39 s;
+the commits after it change only this file and the specification's text.
 
 Other targets: `make synth`, `make size-report`, which counts logic cells and flops
 by unit from a second synthesis with the units' borders kept (`build/size/units.rpt`),
