@@ -116,7 +116,8 @@ is the whole timing.
 
 Release 1.0 is commit 9aa0497: its RTL, testbench, constraints, flow and committed
 hand-off views are the ones that signoff-07 rebuilt and judged. Later commits change
-only documents and run records. The hand-off set for the top is:
+only documents and run records, and the tag `v1.0` marks the one that carries these
+release notes. The hand-off set for the top is:
 
 * committed in [handoff/](handoff/): the abstract (`eure_mmt.lef`), the timing views at
   SS, TT and FF (`eure_mmt_ss.lib`, `eure_mmt_tt.lib`, `eure_mmt_ff.lib`, each written
