@@ -1228,7 +1228,15 @@ The bench selects a run with ``+test=NAME``:
        crossings apart, so that the accept cycles take every value of their
        low six bits. The first track of bank 15 also coincides in the road
        above it, in bank 0, behind bank 0's stall, so it waits for bank 0's
-       watermark and must drop its twin there.
+       watermark and must drop its twin there. Then ``stall_late_plane``:
+       sixteen chains through banks 12 and 11 fill bank 11's candidate
+       registers, and a track of bank 10 in the strips shared with the road
+       above fires a twin that waits in bank 11. A plane that the track lacks
+       follows one lane word after its last plane, in the strips of the road
+       two above, so the road above becomes the stronger and bank 10's
+       candidate must be dropped. Bank 10's candidate is otherwise ready in
+       the first cycle of the wait, so it stays only because the waiting
+       twin's key holds bank 11's watermark (see `Watermark`_).
 
 The bench prints its results as ``FIGURE NAME VALUE`` lines, and sign-off
 reads them as ``bench_NAME``:

@@ -1621,6 +1621,7 @@ module eure_tb;
     if (test_name == "stall_neighbours") begin
       start_run();
       play("stall_neighbours");
+      play("stall_late_plane");
       finish_run();
     end
   end

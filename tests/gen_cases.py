@@ -877,9 +877,77 @@ def stall_neighbours(seed):
     return case
 
 
+# LATE PLANE BESIDE A WAITING TWIN
+# A chain through banks 12 and 11 fills bank 11's two candidate registers. A track of bank 10
+# then lies in the strips that its road shares with the road above, so its twin fires into the
+# full bank 11 and waits there. A plane that the track lacks follows one lane word after the
+# track's last plane, in the strips of the road two above, which raises the road above alone.
+# Bank 10's candidate is then the weaker one and must be dropped. It is ready to leave in the
+# first cycle of the twin's wait, and the late plane is accepted before its settle cycle.
+LATE_PLANE_CHAIN = (12, 11)
+LATE_PLANE_BANK = 10
+LATE_PLANE_TRIALS = 16
+LATE_PLANE_DRAW = 1            # of draws 1 to 10, the one with most trials that rely on the twin's key
+
+
+def late_plane_trial(case, crossing):
+    before = len(case.hits)
+    roads, last = chain_tracks(case, crossing, LATE_PLANE_CHAIN)
+    if last != crossing:
+        return False
+
+    # planes and lane words picked as chain_tracks picks them
+    free = {p: sum(1 for h in case.hits[before:] if h.plane == p) for p in range(PLANES)}
+    planes = (sorted(PRECISION, key=lambda p: (free[p], p))[:3]
+              + sorted(STEREO, key=lambda p: (free[p], p))[:2])
+    if max(free[p] for p in planes) > CHAIN_LAST_SLOT:
+        return False
+    rows = {road >> 4 for road in roads}
+    row = case.rng.choice([r for r in range(2, 62) if r not in rows])
+    road = row * 16 + LATE_PLANE_BANK
+    base = 8 * (road + 1) + case.rng.randrange(0, 5)
+    for p in planes:
+        case.add(Hit(crossing, p, base + case.rng.randrange(0, 4), min(15, 2 * free[p])))
+    track_delay = max(min(15, 2 * free[p]) for p in planes)
+
+    # the late plane, on the lane word after the track's last one
+    delay = track_delay + 1
+    if delay > 15 or (track_delay >= NEXT_BATCH_DELAY) != (delay >= NEXT_BATCH_DELAY):
+        return False
+    for late in (p for p in range(PLANES) if p not in planes):
+        if free[late] > (delay + 1) // 2:
+            continue
+        case.add(Hit(crossing, late, 8 * (road + 2) + case.rng.randrange(0, 8), delay))
+        try:
+            fired = sorted(c.road for c in RoadModel(case.window, case.stamps())
+                           .apply(case.hits[before:]).candidates)
+        except ModelAmbiguity:
+            fired = None
+        if fired == sorted(roads + [road + 1]):
+            return True
+        case.hits.pop()
+    return False
+
+
+def stall_late_plane(seed):
+    case = Case("stall_late_plane", window=4, crossings=0, seed=seed)
+    for trial in range(LATE_PLANE_TRIALS):
+        crossing = 4 + 7 * trial
+        for _ in range(300):
+            before = len(case.hits)
+            if late_plane_trial(case, crossing):
+                break
+            del case.hits[before:]
+        else:
+            raise RuntimeError("stall_late_plane: no draw without stray coincidences")
+    case.crossings = 4 + 7 * LATE_PLANE_TRIALS + 8
+    case.extra["wait_bound"] = 120
+    return case
+
+
 def stalled_bank(seed):
     return [renamed(drawn("wrap", 8)[0], "wrap_seed8"), admit_row_square(seed),
-            stall_neighbours(seed + 1)]
+            stall_neighbours(seed + 1), stall_late_plane(LATE_PLANE_DRAW)]
 
 
 GROUPS["stalled_bank"] = stalled_bank
