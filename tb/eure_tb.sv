@@ -4,7 +4,7 @@ module eure_tb;
 
   // SIZES
   localparam int HITS_MAX     = 16384;
-  localparam int CANDS_MAX    = 256;
+  localparam int CANDS_MAX    = 512;
   localparam int SLOTS_SURE   = 9;         // lane words of a plane that every crossing has
   localparam real LANE_PERIOD = 2.5;
   localparam real RING_PERIOD = 10.0;
@@ -1245,6 +1245,7 @@ module eure_tb;
             fail($sformatf("constant %0d reads %h, written %h", road, data, written_constant[road]));
         end
       end
+      play("window_bound");
       finish_run();
     end
   end

@@ -354,6 +354,7 @@ def window_cases(seed):
         case.crossings = crossing + 8
         cases.append(case)
     cases.append(window_pairs(seed + 5))
+    cases.append(window_bound(seed + 6))
     return cases
 
 
@@ -410,6 +411,56 @@ def window_pairs(seed):
                     (crossing + 2, newer, pair_offsets(case.rng, newer_near, not older_high),
                      delay, 0),
                     (crossing + 2, newer, pair_offsets(case.rng, newer_far, older_high), delay, 0),
+                ]
+                for hit_crossing, road, offsets, hit_delay, flags in planes:
+                    for plane, offset in offsets.items():
+                        case.add(Hit(hit_crossing, plane, 8 * road + offset, hit_delay, flags))
+                crossing += 4
+    case.crossings = crossing + 8
+    return case
+
+
+# OUTER WINDOW BOUND
+# Adjacent roads whose stored stamps differ by W - 1, the lower road the newer one, in every
+# pair of banks. The pair is played as in window_pairs, one lane slot after none, one or two
+# front tracks of other rows in each of its banks, so the pair candidates meet as held or
+# next candidates. A front's first four planes come a crossing early and one plane in the
+# pair's crossing completes it, so the fronts of both banks fire within a few cycles.
+BOUND_FRONTS = (0, 2, 4, 6)            # BURST_TYPES with the completing planes 6, 0, 2, 4
+
+
+def window_bound(seed):
+    case = Case("window_bound", window=2, crossings=0, seed=seed)
+    crossing = 4
+    older_far, older_near, newer_near, newer_far = PAIR_SETS[0]
+    for lower_bank in range(BANKS):
+        for lower_fronts in range(3):
+            for upper_fronts in range(3):
+                rows = case.rng.sample(range(2, 61), 1 + lower_fronts + upper_fronts)
+                while any(abs(a - b) < 3 for a in rows for b in rows if a is not b):
+                    rows = case.rng.sample(range(2, 61), len(rows))
+                lower = rows[0] * 16 + lower_bank
+                upper = lower + 1
+                case.reserve(lower - 2, lower + 3, crossing - 8, crossing + 10)
+
+                banks = [lower_bank] * lower_fronts + [(lower_bank + 1) % BANKS] * upper_fronts
+                for front, (row, bank) in enumerate(zip(rows[1:], banks)):
+                    road = row * 16 + bank
+                    case.reserve(road - 2, road + 2, crossing - 8, crossing + 10)
+                    prepared, last = BURST_TYPES[BOUND_FRONTS[front]]
+                    offsets = split_offsets(case.rng, prepared + (last,), spread=1)
+                    for plane, offset in offsets.items():
+                        if plane == last:
+                            case.add(Hit(crossing + 2, plane, 8 * road + offset, 0))
+                        else:
+                            case.add(Hit(crossing + 1, plane, 8 * road + offset, 2 * front))
+
+                # the lower road is the newer one, its near offsets are the high ones
+                planes = [
+                    (crossing, upper, pair_offsets(case.rng, older_near, False), 0, 0),
+                    (crossing + 1, upper, pair_offsets(case.rng, older_far, True), 2, FLAG_LATE),
+                    (crossing + 2, lower, pair_offsets(case.rng, newer_near, True), 2, 0),
+                    (crossing + 2, lower, pair_offsets(case.rng, newer_far, False), 2, 0),
                 ]
                 for hit_crossing, road, offsets, hit_delay, flags in planes:
                     for plane, offset in offsets.items():
