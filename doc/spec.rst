@@ -1154,7 +1154,14 @@ The bench selects a run with ``+test=NAME``:
        lower or the upper one in a next register behind a track of another
        row. A flood of a far bank holds that track and the other bank's
        candidate at admission, so both are released together and the pair
-       must be judged before the next register moves up.
+       must be judged before the next register moves up. ``window_bound``
+       puts the lower road one stored stamp after the upper one behind zero
+       to two tracks of other rows in each bank of the pair.
+       ``window_bound_backlog`` draws the same pairs from all three plane
+       sets and floods a far bank in the crossing before the pair's, so a
+       plane of the newer road can wait at admission one stored stamp after
+       the older road's candidate. It fails on the current RTL with one
+       weaker candidate (road 356), a listed miss (see `Admission hold`_).
    * - wrap
      - 104 crossings, more than 16 of stamp wrap, bcr latency L = 5 and
        ``tim_bcr`` under full traffic at crossings 40 and 45 (where the stamp

@@ -1246,6 +1246,7 @@ module eure_tb;
         end
       end
       play("window_bound");
+      play("window_bound_backlog");
       finish_run();
     end
   end

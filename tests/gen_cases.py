@@ -355,6 +355,7 @@ def window_cases(seed):
         cases.append(case)
     cases.append(window_pairs(seed + 5))
     cases.append(window_bound(seed + 6))
+    cases.append(window_bound_backlog(seed + 7))
     return cases
 
 
@@ -430,12 +431,26 @@ BOUND_FRONTS = (0, 2, 4, 6)            # BURST_TYPES with the completing planes 
 
 
 def window_bound(seed):
-    case = Case("window_bound", window=2, crossings=0, seed=seed)
+    return bound_pairs(Case("window_bound", window=2, crossings=0, seed=seed), PAIR_SETS[:1])
+
+
+# The pairs of window_bound drawn from every plane set, so that some are of equal strength,
+# with a flood of a far bank in the crossing before the pair's wherever the pair has fronts.
+# The flood backs the fronts and the pair's planes up at admission, and a plane of the newer
+# road can still wait there, one stored stamp after the older road's candidate.
+def window_bound_backlog(seed):
+    case = Case("window_bound_backlog", window=2, crossings=0, seed=seed)
+    return bound_pairs(case, PAIR_SETS, flood_words=4)
+
+
+def bound_pairs(case, plane_sets, flood_words=0):
     crossing = 4
-    older_far, older_near, newer_near, newer_far = PAIR_SETS[0]
+    trial = 0
     for lower_bank in range(BANKS):
         for lower_fronts in range(3):
             for upper_fronts in range(3):
+                older_far, older_near, newer_near, newer_far = plane_sets[trial % len(plane_sets)]
+                trial += 1
                 rows = case.rng.sample(range(2, 61), 1 + lower_fronts + upper_fronts)
                 while any(abs(a - b) < 3 for a in rows for b in rows if a is not b):
                     rows = case.rng.sample(range(2, 61), len(rows))
@@ -454,6 +469,9 @@ def window_bound(seed):
                             case.add(Hit(crossing + 2, plane, 8 * road + offset, 0))
                         else:
                             case.add(Hit(crossing + 1, plane, 8 * road + offset, 2 * front))
+                if banks and flood_words:
+                    flood(case, crossing + 1, range(PLANES), {(lower_bank + 8) % BANKS}, flood_words,
+                          first_slot=2)
 
                 # the lower road is the newer one, its near offsets are the high ones
                 planes = [
