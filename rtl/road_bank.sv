@@ -609,12 +609,13 @@ module road_bank
 
   // ADMISSION HOLD
   // A plane held up at admission can still bring a straggler of the candidate's crossing, or
-  // of the three before it, long after the straggler wait. The crossbar reports such planes a
-  // cycle late, and the candidate is not released while one was reported. Its settle cycle
-  // then moves up to the reported cycle, so the watermarks and row flags must cover every
-  // entry accepted until then. A candidate starts at the cycle before it is held, which the
-  // pipeline puts at least the straggler wait after its key, and which also covers a
-  // straggler accepted while the candidate was still in the pipeline.
+  // of the three before it, long after the straggler wait. At W of 2 or more it can also bring
+  // the last plane of a rival one stamp newer, sent in the same crossing. The crossbar reports
+  // such planes a cycle late, and the candidate is not released while one was reported. Its
+  // settle cycle then moves up to the reported cycle, so the watermarks and row flags must
+  // cover every entry accepted until then. A candidate starts at the cycle before it is
+  // held, which the pipeline puts at least the straggler wait after its key, and which also
+  // covers a straggler accepted while the candidate was still in the pipeline.
   function automatic logic crossing_waits(logic [15:0] stamps, logic [3:0] sstamp);
     logic found;
     found = 1'b0;
@@ -624,7 +625,14 @@ module road_bank
     return found;
   endfunction
 
-  assign held_waits = held_valid && !held_released && crossing_waits(admit_waits, held.sstamp);
+  // The stamp after the candidate's holds it only while the next register is empty. Under
+  // steady load that stamp is reported nearly every cycle, and holding a busy bank's candidate
+  // with both registers full stalled it long enough to lose hits for their stamp.
+  logic newer_waits;                // a plane waits with the stamp after the candidate's
+
+  assign newer_waits = (window_m1 != 2'd0) && !next_valid && admit_waits[held.sstamp + 4'd1];
+  assign held_waits  = held_valid && !held_released
+                       && (crossing_waits(admit_waits, held.sstamp) || newer_waits);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
