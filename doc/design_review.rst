@@ -447,3 +447,102 @@ candidate (a bank first stalled on another road) and a straggler behind a
 dropped waiting candidate can still make a candidate that leaves after a
 neighbour released under the waiver. The reviewer did not check timing, area,
 latency or throughput.
+
+Review of the admission hold's newer stamp
+==========================================
+
+``window_bound_backlog`` in the window run failed at commit 979dbb2 (RTL of
+49776e8): with W = 2 and a far bank flooded in the crossing before, bank 4
+held road 356 (stored stamp 14) while plane 0 of its equal-strength neighbour,
+road 355, waited at admission with stored stamp 15. The hold looked only at
+road 356's stamp and the three before it, so road 356 was released before road
+355 fired, and both left. Hits sent in one crossing carry the current or the
+previous stamp, so a rival of the same send crossing can be one stamp newer.
+
+The change, that the hold also applies while the reported set holds the
+stamp after C's, went to a reviewer with the requirements, the specification
+and the change before the RTL was committed. That form made the failing case
+pass but lost a hit in ``scrub_busy_bank``, so a second form, which counts the
+newer stamp only while the bank's next register is empty, went to a second
+reviewer. The second form is the one committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Unconditional form: planes backed up on a busy bank nearly always
+       carry the current crossing's stamp, so a candidate one crossing older
+       saw its stamp + 1 reported almost every cycle. In ``scrub_busy_bank``
+       (W = 4) bank 8 held its candidate for 44 cycles instead of 3, filled
+       both registers, stalled, and a hit of plane 5 was dropped for its
+       stamp (``HITS_ACCEPTED`` 246 of 247).
+     - serious
+     - The newer stamp holds C only while the bank's next register is empty.
+     - ``scrub_busy_bank`` in the scrub run
+   * - 2
+     - Loops: the new wait is on planes whose heads need banks that are
+       neither stalled nor reserved for a plane that needs a stalled bank,
+       as before, and on C's own next register, which waits on nothing.
+     - none
+     - None.
+     - reasoning only
+   * - 3
+     - The stamp index must wrap at 16 (stamp 15 holds for stamp 0).
+     - minor
+     - The index is a 4-bit sum.
+     - no case of its own
+   * - 4
+     - Each cycle of hold moves C's settle cycle, so after the new term ends
+       C still needs the watermarks or row flags to pass the later settle
+       cycle. A second candidate of another road in that time stalls the
+       bank where C would already have left. Measured in ``scrub_chain``:
+       longest stall of bank 8 7 cycles before the change and 9 after, with
+       the last visits of a strobe read 32 cycles after it in both. The
+       settle cycle also moves while C's own bank is stalled, which the
+       specification did not say.
+     - medium
+     - None in the RTL. The specification now says that the hold can delay a
+       candidate into a stall and that the settle cycle moves during a stall.
+     - ``scrub_chain`` with the scrubber's deadline assertion
+   * - 5
+     - A candidate sent on time in crossing S is also held by the next
+       crossing's planes with stamp S + 1. While held, it can meet a candidate
+       of the next crossing in an adjacent road and drop it, or be replaced by
+       it in its own road (W of 2 or more). The reference model never
+       compares candidates of different send crossings, so it expects both.
+       The unconditional form did this almost every cycle, the committed form
+       only while the next register is empty, and the old hold in a smaller
+       form through late hits of stamp S. Derived, not run.
+     - medium
+     - None in this change. A hit taken at the previous crossing's stamp
+       could mark its entry and candidate, so that only such a candidate is
+       held for the stamp after its own. Listed as a known weakness.
+     - no case written
+   * - 6
+     - With the next register occupied, a rival one stamp newer behind a
+       backlog is not covered, and both candidates can leave. It needs the
+       candidate's hits sent a crossing late, a candidate of another road in
+       its bank and an admission backlog at the same time.
+     - medium
+     - None. Listed as a known weakness.
+     - no case written
+   * - 7
+     - The new term adds a 4-bit increment, a 16-to-1 select and a gate into
+       the release decision, which must settle in one cycle.
+     - minor
+     - None.
+     - sign-off timing of the layout
+
+The reviewers ran the bench at the RTL and at each form (all runs pass with
+the committed form, ``hits_per_ns`` 3.2, none lost, isolated latency 21,
+loaded latency 29) and a probe that counted stalls and hold cycles in a copy
+of the bench. The worst latency of ``scrub_chain`` rose from 57 to 80 cycles
+and of ``scrub_busy_bank`` from 46 to 51. They did not run the unit benches,
+sign-off, mutants, synthesis or timing, nor the cases they proposed for
+findings 5 and 6, and did not check two ``tim_bcr`` on consecutive strobes.

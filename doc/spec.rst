@@ -520,6 +520,8 @@ candidate of the road would leave before them. A hold covers these planes.
   C in a cycle in which the set holds C's stored stamp or one of the three
   stamps before it, unless C's own bank is stalled. The straggler wait is
   waived in the same way.
+* When W is 2 or more, the hold also applies while the set holds the stamp
+  after C's (modulo 16) and C's bank has no candidate in its next register.
 
 A straggler that was held up at admission is reported in the cycle in which
 it is accepted, and in the cycle before unless its head was refused for the
@@ -529,6 +531,37 @@ cycle of its acceptance, so the watermarks or row flags must show the
 straggler tested before C leaves. In the exception the head reached
 admission within the straggler wait, so the straggler is accepted by K's
 cycle + 5, and C cannot be released before cycle K + 6 in any case.
+
+Hits sent in one crossing carry that crossing's stamp or the one before, so
+a rival of C from the same send crossing can be one stamp newer than C and
+still meet it in the arbiter. The ``window_bound_backlog`` case showed it at
+W = 2: road 356 (stored stamp 14) was released while the last plane of its
+equal-strength neighbour, road 355, waited at admission with stored stamp 15,
+and both left. Under steady load, planes backed up on a busy bank nearly
+always report the current crossing's stamp, so a candidate one crossing older
+sees the stamp after its own almost every cycle. Held for it with both
+registers full, a busy bank stalled and lost a hit of ``scrub_busy_bank`` for
+its stamp, which is why the newer stamp counts only while the next register
+is empty. Each cycle of hold also moves the settle cycle, during a stall of
+C's own bank too, so a held candidate can be kept into a stall of its bank
+that it would otherwise have left before (the longest stall of
+``scrub_chain`` rose from 7 to 9 cycles, see *Eure-MMT design review*, Review
+of the admission hold's newer stamp).
+
+Two cases stay open, and both are known weaknesses. With a candidate in the
+next register, a rival one stamp newer behind a backlog is not waited for,
+and both can leave. A candidate sent on time is also held by the next
+crossing's backed-up planes, and while held it can drop a weaker candidate of
+the next crossing in an adjacent road, or be replaced by a stronger one of
+its own road, where the reference model compares candidates of one send
+crossing only and keeps both. Both were derived by review and no case
+shows them yet. A hit taken at the previous crossing's stamp could mark its
+entry and candidate, so that only such a candidate waits for the stamp after
+its own. Separately, a plane that arrives more than one lane period late is
+outside the straggler wait, and its road's weaker candidate can leave before
+it (three lane words late, run mutants-05). The testbench's generator keeps
+a track's lane delays within one lane period, or long enough for the hits to
+form the next batch.
 
 Under admission backlogs the hold keeps a crossing's candidates until its
 planes have entered. The worst latency of ``admit_neighbours`` in the
@@ -1097,6 +1130,13 @@ with synthesis' own macro area), 3.9 points above the specification's 56% and
 outside the check's window of 54 to 58%. The miss stands in the pending list,
 and the check prints it as open.
 
+A third change followed the window run's ``window_bound_backlog`` case, which
+failed at 979dbb2 with a weaker candidate released while its rival's last
+plane, one stamp newer, waited at admission. Commit 00a6cd6 lets that
+stamp hold the candidate while its bank's next register is empty (see
+`Admission hold`_), after two reviews (see *Eure-MMT design review*, Review of
+the admission hold's newer stamp).
+
 Verification
 ============
 
@@ -1160,8 +1200,9 @@ The bench selects a run with ``+test=NAME``:
        ``window_bound_backlog`` draws the same pairs from all three plane
        sets and floods a far bank in the crossing before the pair's, so a
        plane of the newer road can wait at admission one stored stamp after
-       the older road's candidate. It fails on the current RTL with one
-       weaker candidate (road 356), a listed miss (see `Admission hold`_).
+       the older road's candidate. It failed at 979dbb2 with one weaker
+       candidate (road 356) and passes since the hold waits for that stamp
+       too (see `Admission hold`_).
    * - wrap
      - 104 crossings, more than 16 of stamp wrap, bcr latency L = 5 and
        ``tim_bcr`` under full traffic at crossings 40 and 45 (where the stamp
