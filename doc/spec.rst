@@ -1203,6 +1203,13 @@ The bench selects a run with ``+test=NAME``:
        the older road's candidate. It failed at 979dbb2 with one weaker
        candidate (road 356) and passes since the hold waits for that stamp
        too (see `Admission hold`_).
+       ``window_bound_wait`` (strobes 26 cycles apart, lanes in phase) puts
+       the same pair into banks 8 and 9 behind two fronts of bank 8 and one
+       of bank 9, so the lower road's candidate waits in bank 8 while the
+       upper road's stronger one is in bank 9's next register. A plane that
+       raises bank 8's held front comes in the pair's lane slot and is frozen
+       behind the waiting candidate, so the held front must stay until the
+       waiting candidate is dropped and that plane is tested.
    * - wrap
      - 104 crossings, more than 16 of stamp wrap, bcr latency L = 5 and
        ``tim_bcr`` under full traffic at crossings 40 and 45 (where the stamp

@@ -1247,6 +1247,7 @@ module eure_tb;
       end
       play("window_bound");
       play("window_bound_backlog");
+      play("window_bound_wait");
       finish_run();
     end
   end

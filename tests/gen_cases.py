@@ -356,6 +356,7 @@ def window_cases(seed):
     cases.append(window_pairs(seed + 5))
     cases.append(window_bound(seed + 6))
     cases.append(window_bound_backlog(seed + 7))
+    cases.append(window_bound_wait(seed + 8))
     return cases
 
 
@@ -484,6 +485,101 @@ def bound_pairs(case, plane_sets, flood_words=0):
                     for plane, offset in offsets.items():
                         case.add(Hit(hit_crossing, plane, 8 * road + offset, hit_delay, flags))
                 crossing += 4
+    case.crossings = crossing + 8
+    return case
+
+
+# WAITING CANDIDATE AT THE OUTER WINDOW BOUND
+# The window_bound pair with its newer, weaker lower road in bank 8, where two fronts fill the
+# candidate registers so that its candidate waits, and its older, stronger upper road in the
+# next register of bank 9 behind one front. Planes by lane slot of the pair's crossing:
+#   slot 0  fronts completed (held 3, next 6, bank 9 2), lower road 0 and 1, upper road 4, 5
+#           and 7 (stamped a crossing earlier)
+#   slot 1  lower road 2, 3 and 6, plane 7 that raises the held front, plane 1 of bank 9's
+#           front, noise of bank 7 on planes 0 and 4
+#   slot 2  plane 5 of bank 9's front
+# The raising plane lies in the strips shared with bank 7 and waits there behind the noise, so
+# the held front cannot leave in the first cycle of the wait. Plane 5 of bank 9's front also
+# updates bank 8 behind the waiting candidate and has the newer key, so bank 9's front, and the
+# next register behind it, stay for as long as the wait lasts.
+# The lanes run in phase and strobes come 26 cycles apart. With the mixed strobe pattern the
+# even planes of a slot reached the banks a lane word after the odd ones in most trials, and
+# the raising plane was then tested before the lower road fired.
+WAIT_BANK = 8
+WAIT_HELD_FRONT = ((0, 1, 6, 2), 3)
+WAIT_NEXT_FRONT = ((0, 1, 2, 3), 6)
+WAIT_UPPER_FRONT = ((0, 6, 7, 3), 2)
+WAIT_RAISING_PLANE = 7
+WAIT_UPPER_LATE = {1: 1, 5: 2}         # plane: lane slot
+WAIT_NOISE_PLANES = (0, 4)
+
+
+def sided_offsets(rng, planes, high=(), low=(), extra_low=()):
+    """split_offsets with some planes on a given side, and a low half that stays short with extra_low."""
+    for _ in range(500):
+        offsets = split_offsets(rng, planes, spread=1)
+        if any(offsets[p] < 8 for p in high) or any(offsets[p] >= 8 for p in low):
+            continue
+        if extra_low and qualifies([p for p in offsets if offsets[p] < 8] + list(extra_low)):
+            continue
+        return offsets
+    raise RuntimeError("no split for planes")
+
+
+def window_bound_wait(seed, trials=12):
+    case = Case("window_bound_wait", window=2, crossings=0, seed=seed)
+    case.extra["same_phase"] = 1
+    case.strobe = 26
+    crossing = 4
+    for _ in range(trials):
+        rows = case.rng.sample(range(2, 61), 4)
+        while any(abs(a - b) < 3 for a in rows for b in rows if a is not b):
+            rows = case.rng.sample(range(2, 61), 4)
+        lower = rows[0] * 16 + WAIT_BANK
+        upper = lower + 1
+        held = rows[1] * 16 + WAIT_BANK
+        following = rows[2] * 16 + WAIT_BANK
+        upper_front = rows[3] * 16 + WAIT_BANK + 1
+        for road in (lower, held, following, upper_front):
+            case.reserve(road - 2, road + 3, crossing - 8, crossing + 10)
+
+        # fronts, four planes a crossing early
+        prepared, last = WAIT_HELD_FRONT
+        held_offsets = sided_offsets(case.rng, prepared + (last,), low=(last,),
+                                     extra_low=(WAIT_RAISING_PLANE,))
+        prepared, last = WAIT_NEXT_FRONT
+        following_offsets = sided_offsets(case.rng, prepared + (last,), low=(last,))
+        prepared, last = WAIT_UPPER_FRONT
+        upper_offsets = sided_offsets(case.rng, prepared + (last,) + tuple(WAIT_UPPER_LATE),
+                                      high=(last, 1), low=(5,))
+        fronts = [(held, WAIT_HELD_FRONT, held_offsets),
+                  (following, WAIT_NEXT_FRONT, following_offsets),
+                  (upper_front, WAIT_UPPER_FRONT, upper_offsets)]
+        for front, (road, (prepared, last), offsets) in enumerate(fronts):
+            for plane in prepared:
+                case.add(Hit(crossing + 1, plane, 8 * road + offsets[plane], 2 * front))
+            case.add(Hit(crossing + 2, last, 8 * road + offsets[last], 0))
+        for plane, slot in WAIT_UPPER_LATE.items():
+            case.add(Hit(crossing + 2, plane, 8 * upper_front + upper_offsets[plane], 2 * slot))
+        case.add(Hit(crossing + 2, WAIT_RAISING_PLANE, 8 * held + case.rng.randrange(0, 8), 2))
+
+        # the pair
+        older_far, older_near, newer_near, newer_far = PAIR_SETS[0]
+        lower_far = pair_offsets(case.rng, newer_far, False)
+        planes = [
+            (crossing, upper, pair_offsets(case.rng, older_near, False), 0, 0),
+            (crossing + 1, upper, pair_offsets(case.rng, older_far, True), 0, FLAG_LATE),
+            (crossing + 2, lower, pair_offsets(case.rng, newer_near, True), 2, 0),
+            (crossing + 2, lower, {p: lower_far[p] for p in (0, 1)}, 0, 0),
+            (crossing + 2, lower, {6: lower_far[6]}, 2, 0),
+        ]
+        for hit_crossing, road, offsets, hit_delay, flags in planes:
+            for plane, offset in offsets.items():
+                case.add(Hit(hit_crossing, plane, 8 * road + offset, hit_delay, flags))
+
+        for plane in WAIT_NOISE_PLANES:
+            case.noise_hit(crossing + 2, plane, banks={WAIT_BANK - 1}, delay=2)
+        crossing += 6
     case.crossings = crossing + 8
     return case
 
