@@ -21,10 +21,9 @@ set_dont_use [env_list SYNTH_DONT_USE]
 read_rtl -top $top -ignore_assertions {*}[env_list SYNTH_RTL]
 
 # REGISTERS
-# Registers keep their names, polarity and count, so that the rtl check and the
-# equivalence check pair them with the source.
-set_register_policy keep
-set_keep_registers
+# Registers keep their names and polarity, so that the rtl check and the equivalence
+# check pair them with the source. Constant registers go and equal ones are joined,
+# which both checks follow.
 set_design_rules -same_polarity
 set_thread_count [env_list SYNTH_THREADS]
 
@@ -37,11 +36,12 @@ if {[llength $gates]} {
 }
 
 # STAGES
-# The inner stages guide the equivalence check and leave the netlist as it is.
+# High effort also builds at medium effort and keeps the better netlist. The inner
+# stages guide the equivalence check and leave the netlist as it is.
 if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
-  synthesize -stages $::env(SYNTH_STAGES)
+  synthesize -effort high -stages $::env(SYNTH_STAGES)
 } else {
-  synthesize
+  synthesize -effort high
 }
 report_results > $out_dir/results.rpt
 report_estimate > $out_dir/estimate.rpt
