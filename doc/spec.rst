@@ -1004,15 +1004,22 @@ tie cells and macros aside, as sign-off counts it. At ``BANK_QUEUE_DEPTH`` = 4
 the frozen RTL gave 96,681 logic cells, 18,586 of them flops (run size-01 at
 commit 9e53406, whose RTL is that of b717516, on the same netlist that
 signoff-04 counted). The next candidate register that followed the freeze
-and the arbiter's compare of waiting candidates (see `RTL freeze`_) bring it to
-106,980 logic cells with 19,899 flops in the flow's synthesis on 8 threads
-(commit ebf90eb), and to 106,960 on the 2 threads of ``make size-report`` (run
-size-03). The next register alone gave 105,941 (run size-02, commit 81a48e6).
-That is above the ceiling of 104,000
-cells, twice the first estimate, that the locked limits give, and the miss
-stands in the pending list. Sign-off's own size check allows 1.5 times the
-locked figure. Layout then adds hold buffers at the macro inputs, the clock
-trees and repair buffers, estimated at 8,000 to 15,000 instances.
+and the arbiter's compare of waiting candidates (see `RTL freeze`_) brought it
+to 106,960 logic cells with 19,899 flops (run size-03, commit ebf90eb). The
+next register alone gave 105,941 (run size-02, commit 81a48e6).
+
+Up to size-03, synthesis kept every register of the source, constant and
+equal ones included, and built at the tool's default effort. Since run size-04
+it drops constant registers, joins equal ones and builds at high effort. On
+the same RTL that gives 103,879 logic cells with 19,760 flops, and 14,684.4 um2
+of cells against 14,968.3. The 139 flops that go are mostly bank-number bits of
+the candidate registers, which are constant in each bank. The count lies 121
+cells under the ceiling of 104,000, twice the first estimate, that the locked
+limits give. It rests on one build, and a small change of the RTL or the
+synthesis script moves it by several hundred cells (see size-04). Sign-off's
+own size check allows 1.5 times the locked figure. Layout then adds hold
+buffers at the macro inputs, the clock trees and repair buffers, estimated at
+8,000 to 15,000 instances.
 
 Synthesis flattens the design, so ``make size-report`` synthesizes it a second
 time with the borders of the units' modules kept, and counts each cell in the
@@ -1021,28 +1028,30 @@ hit FIFOs, the ring node and the control unit, so these modules stay flat in
 the top level. Their cells are counted with the lane receivers, and the
 estimate's two rows for them are added up.
 
-=============================================  ==========  ===========  =======  ===========  =======
-unit                                           estimate    size-01      flops    size-03      flops
-=============================================  ==========  ===========  =======  ===========  =======
-lane receivers, FIFOs, ring node and control   9,000       11,745       3,294    11,863       3,327
-mappers                                        1,500       1,616        400      1,603        400
-crossbar and 16 queues                         18,000      21,534       2,415    21,368       2,415
-16 road banks with scrubbers                   16,500      59,912       11,376   65,828       12,624
-collector and arbiter                          3,500       5,976        633      10,304       665
-fitter                                         3,000       1,955        468      1,947        468
-sum of the units                               51,500      102,738      18,586   112,913      19,899
-flat netlist (planned size)                                96,681       18,586   106,960      19,899
-=============================================  ==========  ===========  =======  ===========  =======
+=============================================  ========  =========  ======  =========  ======  =========  ======
+unit                                           estimate  size-01    flops   size-03    flops   size-04    flops
+=============================================  ========  =========  ======  =========  ======  =========  ======
+lane receivers, FIFOs, ring node and control   9,000     11,745     3,294   11,863     3,327   11,729     3,315
+mappers                                        1,500     1,616      400     1,603      400     1,591      400
+crossbar and 16 queues                         18,000    21,534     2,415   21,368     2,415   21,392     2,415
+16 road banks with scrubbers                   16,500    59,912     11,376  65,828     12,624  64,533     12,521
+collector and arbiter                          3,500     5,976      633     10,304     665     10,043     663
+fitter                                         3,000     1,955      468     1,947      468     1,846      461
+sum of the units                               51,500    102,738    18,586  112,913    19,899  111,134    19,775
+flat netlist (planned size)                              96,681     18,586  106,960    19,899  103,879    19,760
+=============================================  ========  =========  ======  =========  ======  =========  ======
 
-Size-01 is the frozen RTL (b717516) and size-03 the RTL with the next
-candidate register and the compare of waiting candidates (ebf90eb). The next
-register adds 78 flops and about 370 cells to each bank, and the nine compares
-per pair of banks add about 4,300 cells to the arbiter.
+Size-01 is the frozen RTL (b717516), and size-03 and size-04 the RTL with the
+next candidate register and the compare of waiting candidates (ebf90eb),
+size-04 with the present synthesis settings. The next register adds 78 flops
+and about 370 cells to each bank, and the nine compares per pair of banks add
+about 4,300 cells to the arbiter.
 
 The estimate took the queues at depth 8, and the synthesis is at depth 4. The
-kept borders cost 6,057 cells, 5,470 of them inverters, so the units add up to
-6.3% more than the flat netlist. The flop counts are the same in both
-netlists.
+kept borders cost 6,057 cells in size-01, 5,470 of them inverters, so the units
+added up to 6.3% more than the flat netlist, and 7.0% more in size-04. Up to
+size-03 the flop counts were the same in both netlists. In size-04 the kept
+borders hold 15 flops apart that the flat netlist joins.
 
 The estimate was low mainly in the road banks, which take 43,400 of the
 51,200 cells by which the units exceed it:
@@ -1092,9 +1101,11 @@ judge waiting candidates too, after a review of its own (see *Eure-MMT design
 review*, Review of the waiting candidate compare). The two changes add 10,300
 logic cells and 1,313 flops (106,980 and 19,899 in all in the flow's synthesis)
 and 1,290 um2 of cells (14,968.3 um2). The outline stays as it was frozen, so
-the cells and macros now take 59.9% of the core in the floorplan check (59.5%
+the cells and macros took 59.9% of the core in the floorplan check (59.5%
 with synthesis' own macro area), 3.9 points above the specification's 56% and
-outside the check's window of 54 to 58%. The miss stands in the pending list,
+outside the check's window of 54 to 58%. The synthesis settings of size-04
+bring the cells to 14,684.4 um2 and the start utilization to 59.1% (run
+place-11), still outside the window. The miss stands in the pending list,
 and the check prints it as open.
 
 Verification
