@@ -51,3 +51,5 @@ mutants-04,2026-12-20,ebf90eb,mutants,,,,,,,,,signoff --only design bench covera
 signoff-06,2026-12-20,a794491,full sign-off (trial),32.3,0.0,12.8,,0,118649,17236,66.6,make signoff on the next-register layout with signoff run -j 4 -D build=build4; 27 checks pass; gatesim fails on admit_stalled_bank (arbiter-01; the testbench changed during the run); record fails on figures moved since signoff-04; mutants open; IR 1.33% at the pins; 108.3 mW
 signoff-07,2026-12-20,9aa0497,closure sign-off,50.4,0.0,12.3,,0,120608,17529,67.4,make signoff from a clean clone with an empty build folder and --record in 72 min 30 s; SIGNOFF OPEN with 27 checks passed and mutants open (24 of 30; 18 of 20); bench 12 runs 20 items; gatesim 24 of 24; rebuilt 7 of 7; IR 1.33% at the pins; 108.7 mW; own scripts pass but the listed bump estimate and one hand-off model arc
 release-01,2026-12-20,9aa0497,release check,50.4,0.0,12.3,,0,120608,17529,67.4,signoff run --release -j 4 on the closure build of signoff-07 in 62 min 14 s; SIGNOFF FAIL with 28 checks passed and mutants failed (24 of 30; nothing may be open at a release); record 20 of 20
+size-04,2026-12-20,397f5b8,size report,,,,,,103879,14684,59.1,synthesis settings on the RTL of ebf90eb on 4 threads: constant registers dropped and equal ones joined (139 flops) and high effort give 103879 logic cells and 19760 flops in 14684.4 um2 against 106960 and 14968.3; each setting alone 106821 and 104532; unit report banks 64533 and collector and arbiter 10043; the count moves by several hundred cells with small script changes; start utilization 59.1% stays outside 54 to 58%
+place-11,2026-12-20,397f5b8,routed layout and partial sign-off,43.4,0.0,11.9,57,0,118182,17246,66.2,make finish on 4 threads with the size-04 netlist; against the present settings on 4 threads placement WNS +1.6 against -54.1 and global route +25.1 against +26.1; signoff --only design size rtl equiv structure crossings gatesim and the timing checks -j 2: SIGNOFF PARTIAL with 15 of 15 passed; scan shift 103424 bits reset checks and shift proof pass; CI equivalence EQUIVALENT in 93 s; core_clk insertion 349.97 ps at SS against 350 (signoff-07 324.4) and 339.6 against 319.2 after the tree
