@@ -54,3 +54,5 @@ release-01,2026-12-20,9aa0497,release check,50.4,0.0,12.3,,0,120608,17529,67.4,s
 mutants-05,2026-12-20,55b80b4,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 3 in about 21 min on the draw of 9aa0497: bench 20 of 20; coverage 99.688% lines and 98.542% branches; mutants 25 of 30 (need 26) and 18 of 20 in control logic; new case stall_late_plane in the stall_neighbours run catches 1 (four weaker candidates of bank 10); survivors 11 14 15 20 23
 mutants-06,2026-12-20,ded640a,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 4 on the admission hold change: bench 20 of 20 with window_bound_backlog passing; coverage 3 of 3; mutants 25 of 30 (need 26) and 18 of 20 in control logic; the draw is that of 9aa0497; survivors 11 14 15 20 23
 mutants-07,2026-12-20,7dae9fa,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 3 in about 18 min on the draw of 9aa0497: bench 20 of 20; coverage 99.688% lines and 98.542% branches; mutants 26 of 30 and 18 of 20 in control logic; new case window_bound_wait in the window run catches 11 (five weaker held fronts of bank 8); the check failed only on its pending row (removed); survivors 14 15 20 23
+size-04,2026-12-20,397f5b8,size report,,,,,,103879,14684,59.1,synthesis settings on the RTL of ebf90eb on 4 threads: constant registers dropped and equal ones joined (139 flops) and high effort give 103879 logic cells and 19760 flops in 14684.4 um2 against 106960 and 14968.3; each setting alone 106821 and 104532; unit report banks 64533 and collector and arbiter 10043; the count moves by several hundred cells with small script changes; start utilization 59.1% stays outside 54 to 58%
+place-11,2026-12-20,397f5b8,routed layout and partial sign-off,43.4,0.0,11.9,57,0,118182,17246,66.2,make finish on 4 threads with the size-04 netlist; against the present settings on 4 threads placement WNS +1.6 against -54.1 and global route +25.1 against +26.1; signoff --only design size rtl equiv structure crossings gatesim and the timing checks -j 2: SIGNOFF PARTIAL with 15 of 15 passed; scan shift 103424 bits reset checks and shift proof pass; CI equivalence EQUIVALENT in 93 s; core_clk insertion 349.97 ps at SS against 350 (signoff-07 324.4) and 339.6 against 319.2 after the tree
