@@ -152,5 +152,8 @@ coverage, branches          98.542%          98.542%
 ==========================  ===============  ===============
 
 Survivors 14, 15, 20 and 23 (all modules) and 104 and 108 (control logic)
-are unchanged. The run did not repeat the check with the row removed, and
-the README and the integration notes still give the 24 of 30 of signoff-07.
+are unchanged. The same command at 99dff2d, with the row removed, passed::
+
+    PASS  mutants      2 of 2 items passed, 892 s
+
+The README and the integration notes still give the 24 of 30 of signoff-07.

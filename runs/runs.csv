@@ -53,4 +53,4 @@ signoff-07,2026-12-20,9aa0497,closure sign-off,50.4,0.0,12.3,,0,120608,17529,67.
 release-01,2026-12-20,9aa0497,release check,50.4,0.0,12.3,,0,120608,17529,67.4,signoff run --release -j 4 on the closure build of signoff-07 in 62 min 14 s; SIGNOFF FAIL with 28 checks passed and mutants failed (24 of 30; nothing may be open at a release); record 20 of 20
 mutants-05,2026-12-20,55b80b4,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 3 in about 21 min on the draw of 9aa0497: bench 20 of 20; coverage 99.688% lines and 98.542% branches; mutants 25 of 30 (need 26) and 18 of 20 in control logic; new case stall_late_plane in the stall_neighbours run catches 1 (four weaker candidates of bank 10); survivors 11 14 15 20 23
 mutants-06,2026-12-20,ded640a,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 4 on the admission hold change: bench 20 of 20 with window_bound_backlog passing; coverage 3 of 3; mutants 25 of 30 (need 26) and 18 of 20 in control logic; the draw is that of 9aa0497; survivors 11 14 15 20 23
-mutants-07,2026-12-20,7dae9fa,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 3 in about 18 min on the draw of 9aa0497: bench 20 of 20; coverage 99.688% lines and 98.542% branches; mutants 26 of 30 and 18 of 20 in control logic; new case window_bound_wait in the window run catches 11 (five weaker held fronts of bank 8); the check failed only on its pending row (removed); survivors 14 15 20 23
+mutants-07,2026-12-20,7dae9fa,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 3 in about 18 min on the draw of 9aa0497: bench 20 of 20; coverage 99.688% lines and 98.542% branches; mutants 26 of 30 and 18 of 20 in control logic; new case window_bound_wait in the window run catches 11 (five weaker held fronts of bank 8); the check failed only on its pending row (removed); survivors 14 15 20 23; the same command with the row removed: mutants PASS 2 of 2
