@@ -45,7 +45,7 @@ additions:
 
 A scratch probe (not kept) printed the candidate registers, watermarks, row
 flags and arbiter outputs of banks 7 to 10 each cycle. This is one trial on
-the RTL, with cycles on the accept-cycle clock:
+the RTL, with the case played alone and cycles on the accept-cycle clock:
 
 =====  ==================================================================
 cycle  event
@@ -56,8 +56,8 @@ cycle  event
 637    road 200 enters bank 8's next register
 638    road 696 (strength 5, stored stamp 8) waits in bank 8, and the
        arbiter drops it against road 697. Road 520 stays, because bank 7
-       still has the raising plane (accepted in cycle 632) untested in road
-       519
+       still has the raising plane (accepted in cycle 633, behind a noise
+       entry and plane 6 of road 696) untested in road 519
 641    the raising plane is tested in bank 8, and road 520 at strength 6
        replaces the held one; bank 9's front is road 793 at strength 7
        (key 634.5)
