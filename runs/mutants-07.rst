@@ -45,7 +45,7 @@ additions:
 
 A scratch probe (not kept) printed the candidate registers, watermarks, row
 flags and arbiter outputs of banks 7 to 10 each cycle. This is one trial on
-the RTL, with cycles on the accept-cycle clock:
+the RTL, with the case played alone and cycles on the accept-cycle clock:
 
 =====  ==================================================================
 cycle  event
@@ -56,8 +56,8 @@ cycle  event
 637    road 200 enters bank 8's next register
 638    road 696 (strength 5, stored stamp 8) waits in bank 8, and the
        arbiter drops it against road 697. Road 520 stays, because bank 7
-       still has the raising plane (accepted in cycle 632) untested in road
-       519
+       still has the raising plane (accepted in cycle 633, behind a noise
+       entry and plane 6 of road 696) untested in road 519
 641    the raising plane is tested in bank 8, and road 520 at strength 6
        replaces the held one; bank 9's front is road 793 at strength 7
        (key 634.5)
@@ -152,5 +152,8 @@ coverage, branches          98.542%          98.542%
 ==========================  ===============  ===============
 
 Survivors 14, 15, 20 and 23 (all modules) and 104 and 108 (control logic)
-are unchanged. The run did not repeat the check with the row removed, and
-the README and the integration notes still give the 24 of 30 of signoff-07.
+are unchanged. The same command at 99dff2d, with the row removed, passed::
+
+    PASS  mutants      2 of 2 items passed, 892 s
+
+The README and the integration notes still give the 24 of 30 of signoff-07.
