@@ -616,23 +616,26 @@ module road_bank
   // cover every entry accepted until then. A candidate starts at the cycle before it is
   // held, which the pipeline puts at least the straggler wait after its key, and which also
   // covers a straggler accepted while the candidate was still in the pipeline.
-  function automatic logic crossing_waits(logic [15:0] stamps, logic [3:0] sstamp);
-    logic found;
-    found = 1'b0;
-    for (int back = 0; back < 4; back++) begin
-      found = found || stamps[sstamp - 4'(back)];
-    end
-    return found;
-  endfunction
 
   // The stamp after the candidate's holds it only while the next register is empty. Under
   // steady load that stamp is reported nearly every cycle, and holding a busy bank's candidate
-  // with both registers full stalled it long enough to lose hits for their stamp.
-  logic newer_waits;                // a plane waits with the stamp after the candidate's
+  // with both registers full stalled it long enough to lose hits for their stamp. The set is
+  // widened per stamp from registers first, so the release path sees one select.
+  logic        newer_counts;        // the stamp after the candidate's holds it
+  logic [15:0] near_waits;          // per stored stamp: a plane waits that holds it
 
-  assign newer_waits = (window_m1 != 2'd0) && !next_valid && admit_waits[held.sstamp + 4'd1];
-  assign held_waits  = held_valid && !held_released
-                       && (crossing_waits(admit_waits, held.sstamp) || newer_waits);
+  assign newer_counts = (window_m1 != 2'd0) && !next_valid;
+
+  always_comb begin
+    for (int stamp = 0; stamp < 16; stamp++) begin
+      near_waits[stamp] = (newer_counts && admit_waits[4'(stamp + 1)]);
+      for (int back = 0; back < 4; back++) begin
+        near_waits[stamp] = near_waits[stamp] || admit_waits[4'(stamp - back)];
+      end
+    end
+  end
+
+  assign held_waits = held_valid && !held_released && near_waits[held.sstamp];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
