@@ -626,14 +626,11 @@ module road_bank
 
   assign newer_counts = (window_m1 != 2'd0) && !next_valid;
 
-  always_comb begin
-    for (int stamp = 0; stamp < 16; stamp++) begin
-      near_waits[stamp] = (newer_counts && admit_waits[4'(stamp + 1)]);
-      for (int back = 0; back < 4; back++) begin
-        near_waits[stamp] = near_waits[stamp] || admit_waits[4'(stamp - back)];
-      end
-    end
-  end
+  assign near_waits = admit_waits
+                    | {admit_waits[14:0], admit_waits[15]}                  // stamp - 1
+                    | {admit_waits[13:0], admit_waits[15:14]}               // stamp - 2
+                    | {admit_waits[12:0], admit_waits[15:13]}               // stamp - 3
+                    | ({16{newer_counts}} & {admit_waits[0], admit_waits[15:1]});  // stamp + 1
 
   assign held_waits = held_valid && !held_released && near_waits[held.sstamp];
 
