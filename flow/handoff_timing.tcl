@@ -31,8 +31,8 @@ report_clock_latency -digits 1
 unset_timing_derate
 
 # CLOCK TO OUTPUT
-# Arrivals at the candidate and ring outputs, for the check of the written model.
-foreach port [get_ports {cand_* ring_out_*}] {
+# Arrivals at every output, for the check of the written model.
+foreach port [all_outputs] {
   puts "arrival [get_full_name $port]"
   report_arrival -digits 2 $port
 }
