@@ -263,7 +263,7 @@ include flow/proof.mk
 # CTS_DIR takes the reports of the tree, the lanes and core_clk. The report scripts
 # stay out of the stage's stamp, so that a change to them does not rebuild the tree.
 CTS_DIR       ?= $(BUILD)/cts
-CTS_SCRIPTS   := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk
+CTS_SCRIPTS   := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/port_buffers.tcl tools/tools.mk
 CLOCK_REPORTS := flow/clock_report.tcl flow/lane_capture.py flow/core_clock.py
 
 .PHONY: cts

@@ -1,8 +1,18 @@
-# OUTPUT PORT BUFFERS
-# Global placement can leave an output port's buffer far inside the core, and the long
-# wire after it makes the abstract's clock-to-output differ from the block's own timing.
-# Each buffer that drives an output port alone is moved next to its pin before the
-# detailed placement legalizes it, so the wire is left on the buffer's input side.
+# OUTPUT PORT DRIVERS
+# The timing model times a port's last cell against the top's load alone, without the
+# wire between that cell and the pin, so a long wire there makes the abstract's
+# clock-to-output differ from the block's own timing. Each buffer that drives an output
+# port alone is moved next to its pin before the detailed placement legalizes it, so the
+# wire is left on its input side.
+#
+# Timing repair after the clock tree moves some of them back towards their registers, so
+# the clock tree step runs this again after its repair, with inverters as well. Inverters
+# wait for that second move, because moving the one of scan_out[1] at placement changed
+# the tree's repair throughout the block (run handoff-06).
+if {![info exists ::port_drivers]} {
+  set ::port_drivers {^BUF}
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
@@ -17,7 +27,8 @@ foreach bterm [$block getBTerms] {
   }
   set driver [[lindex [$net getITerms] 0] getInst]
   set master [$driver getMaster]
-  if {![string match BUF* [$master getName]]} {
+  if {![regexp $::port_drivers [$master getName]]} {
+    utl::warn FLW 968 "[$bterm getName] is driven by [$master getName], which is not moved here."
     continue
   }
 
@@ -30,4 +41,4 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 
-utl::info FLW 967 "Moved $moved output port buffers next to their pins."
+utl::info FLW 967 "Moved $moved output port drivers next to their pins."
