@@ -263,7 +263,7 @@ include flow/proof.mk
 # CTS_DIR takes the reports of the tree, the lanes and core_clk. The report scripts
 # stay out of the stage's stamp, so that a change to them does not rebuild the tree.
 CTS_DIR       ?= $(BUILD)/cts
-CTS_SCRIPTS   := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/port_buffers.tcl tools/tools.mk
+CTS_SCRIPTS   := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk
 CLOCK_REPORTS := flow/clock_report.tcl flow/lane_capture.py flow/core_clock.py
 
 .PHONY: cts
@@ -318,7 +318,7 @@ $(RESULTS_DIR)/5_2_route.odb: $(FLOW_DIR)/drt.sha256
 
 # The filler step first runs the ECO on the routed database (flow/eco.tcl).
 $(FLOW_DIR)/eco.sha256: $(RESULTS_DIR)/5_2_route.odb FORCE
-	$(call stamp,$(RESULTS_DIR)/5_2_route.odb flow/eco.tcl constraints/shift.sdc $(ROUTE_SCRIPTS),$(NUM_CORES))
+	$(call stamp,$(RESULTS_DIR)/5_2_route.odb flow/eco.tcl flow/port_buffers.tcl constraints/shift.sdc $(ROUTE_SCRIPTS),$(NUM_CORES))
 
 $(RESULTS_DIR)/5_route.odb: $(FLOW_DIR)/eco.sha256
 	rm -f $(RESULTS_DIR)/5_2_eco.* $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.* $(RESULTS_DIR)/6_*

@@ -155,8 +155,6 @@ read_sdc $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
-set ::port_drivers {^(BUF|INV)}
-source $::env(PROJECT_DIR)/flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

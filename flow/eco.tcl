@@ -8,6 +8,20 @@ foreach corner $::env(CORNERS) {
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 
+# OUTPUT PORT DRIVERS
+# The wires of a moved driver's nets are removed, so that the router draws them anew.
+set ::port_drivers {^(BUF|INV)}
+set ::port_driver_reach 5.0
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+foreach driver $::port_drivers_moved {
+  foreach iterm [$driver getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # SLEW AND CAPACITANCE
 # Both modes hold scan_en by case analysis, so layout leaves its buffer tree out of
 # slew repair while sign-off still judges it: in signoff-02 an INVx1 of that tree

@@ -6,16 +6,20 @@
 # wire is left on its input side.
 #
 # Timing repair after the clock tree moves some of them back towards their registers, so
-# the clock tree step runs this again after its repair, with inverters as well. Inverters
-# wait for that second move, because moving the one of scan_out[1] at placement changed
-# the tree's repair throughout the block (run handoff-06).
+# the routed ECO runs this again, inverters included, for the drivers that stand further
+# than ::port_driver_reach (um) from their pins, and lists them in ::port_drivers_moved.
+# Doing it there leaves placement, clock tree and routing as they were (run handoff-06).
 if {![info exists ::port_drivers]} {
   set ::port_drivers {^BUF}
+}
+if {![info exists ::port_driver_reach]} {
+  set ::port_driver_reach 0.0
 }
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set moved 0
+set reach [expr {$::port_driver_reach * [$block getDbUnitsPerMicron]}]
+set ::port_drivers_moved {}
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] != "OUTPUT"} {
@@ -33,12 +37,16 @@ foreach bterm [$block getBTerms] {
   }
 
   set box [$bterm getBBox]
+  set cell [$driver getBBox]
+  if {abs([$box xCenter] - [$cell xCenter]) + abs([$box yCenter] - [$cell yCenter]) <= $reach} {
+    continue
+  }
   set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
   set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
   set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
   $driver setLocation $x $y
-  incr moved
+  lappend ::port_drivers_moved $driver
 }
 
-utl::info FLW 967 "Moved $moved output port drivers next to their pins."
+utl::info FLW 967 "Moved [llength $::port_drivers_moved] output port drivers next to their pins."
