@@ -51,3 +51,4 @@ mutants-04,2026-12-20,ebf90eb,mutants,,,,,,,,,signoff --only design bench covera
 signoff-06,2026-12-20,a794491,full sign-off (trial),32.3,0.0,12.8,,0,118649,17236,66.6,make signoff on the next-register layout with signoff run -j 4 -D build=build4; 27 checks pass; gatesim fails on admit_stalled_bank (arbiter-01; the testbench changed during the run); record fails on figures moved since signoff-04; mutants open; IR 1.33% at the pins; 108.3 mW
 signoff-07,2026-12-20,9aa0497,closure sign-off,50.4,0.0,12.3,,0,120608,17529,67.4,make signoff from a clean clone with an empty build folder and --record in 72 min 30 s; SIGNOFF OPEN with 27 checks passed and mutants open (24 of 30; 18 of 20); bench 12 runs 20 items; gatesim 24 of 24; rebuilt 7 of 7; IR 1.33% at the pins; 108.7 mW; own scripts pass but the listed bump estimate and one hand-off model arc
 release-01,2026-12-20,9aa0497,release check,50.4,0.0,12.3,,0,120608,17529,67.4,signoff run --release -j 4 on the closure build of signoff-07 in 62 min 14 s; SIGNOFF FAIL with 28 checks passed and mutants failed (24 of 30; nothing may be open at a release); record 20 of 20
+handoff-06,2026-12-20,e97a0f2,hand-off views,50.4,0.0,12.3,,,,,,make finish from an empty build folder (4 threads 5 min 35 s) and make handoff (1 min 40 s); the routed ECO moves the 9 output port drivers that stood 7 to 87 um from their pins back to them; the check compares all 97 outputs and every arc agrees within 3.9 ps (ring_out_valid at SS); cand_data[53] from 11.9 ps and scan_out[1] from 33.1 ps under to 0.3 and 0.9; cand_* clock-to-output late 531.0 ps at SS; signoff --only timing equal to signoff-07 in both modes; scan shift passes
