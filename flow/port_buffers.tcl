@@ -1,11 +1,25 @@
-# OUTPUT PORT BUFFERS
-# Global placement can leave an output port's buffer far inside the core, and the long
-# wire after it makes the abstract's clock-to-output differ from the block's own timing.
-# Each buffer that drives an output port alone is moved next to its pin before the
-# detailed placement legalizes it, so the wire is left on the buffer's input side.
+# OUTPUT PORT DRIVERS
+# The timing model times a port's last cell against the top's load alone, without the
+# wire between that cell and the pin, so a long wire there makes the abstract's
+# clock-to-output differ from the block's own timing. Each buffer that drives an output
+# port alone is moved next to its pin before the detailed placement legalizes it, so the
+# wire is left on its input side.
+#
+# Timing repair after the clock tree moves some of them back towards their registers, so
+# the routed ECO runs this again, inverters included, for the drivers that stand further
+# than ::port_driver_reach (um) from their pins, and lists them in ::port_drivers_moved.
+# Doing it there leaves placement, clock tree and routing as they were (run handoff-06).
+if {![info exists ::port_drivers]} {
+  set ::port_drivers {^BUF}
+}
+if {![info exists ::port_driver_reach]} {
+  set ::port_driver_reach 0.0
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set moved 0
+set reach [expr {$::port_driver_reach * [$block getDbUnitsPerMicron]}]
+set ::port_drivers_moved {}
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] != "OUTPUT"} {
@@ -17,17 +31,22 @@ foreach bterm [$block getBTerms] {
   }
   set driver [[lindex [$net getITerms] 0] getInst]
   set master [$driver getMaster]
-  if {![string match BUF* [$master getName]]} {
+  if {![regexp $::port_drivers [$master getName]]} {
+    utl::warn FLW 968 "[$bterm getName] is driven by [$master getName], which is not moved here."
     continue
   }
 
   set box [$bterm getBBox]
+  set cell [$driver getBBox]
+  if {abs([$box xCenter] - [$cell xCenter]) + abs([$box yCenter] - [$cell yCenter]) <= $reach} {
+    continue
+  }
   set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
   set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
   set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
   $driver setLocation $x $y
-  incr moved
+  lappend ::port_drivers_moved $driver
 }
 
-utl::info FLW 967 "Moved $moved output port buffers next to their pins."
+utl::info FLW 967 "Moved [llength $::port_drivers_moved] output port drivers next to their pins."
