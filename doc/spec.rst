@@ -984,7 +984,10 @@ Clock trees
 ===========
 
 core_clk has one tree, insertion at most 350 ps and skew at most 80 ps, with
-clock wires estimated on M5. The macro clock pins (through their clock gates)
+clock wires estimated on M5. The tree's buffers are SLVT. With LVT buffers the
+latest sink of the size-04 netlist arrived 349.97 ps after the clock pin at SS
+(run place-11), and with SLVT buffers the present RTL's tree has 286.8 ps of
+insertion and 67.4 ps of skew at SS (run cts-04). The macro clock pins (through their clock gates)
 are disconnected before the tree is built and hung on the register tree
 afterwards, tapped about 50 ps ahead of the flops that drive the macro
 inputs. Each macro input is driven straight from a register in the channel.
@@ -1053,6 +1056,17 @@ synthesis script moves it by several hundred cells (see size-04). Sign-off's
 own size check allows 1.5 times the locked figure. Layout then adds hold
 buffers at the macro inputs, the clock trees and repair buffers, estimated at
 8,000 to 15,000 instances.
+
+The admission hold's stamp after the candidate's (see `RTL freeze`_) adds a
+16-bit OR and a gate to each bank. Yet synthesis of commit aeebd5e gives
+106,376 logic cells in the flow's count, which also counts the 20 macros,
+and 14,894.8 um2 of cells, 2,477 cells more than size-04, with 12,204 SLVT
+cells against 7,153. We have not traced where synthesis spends them. The
+first form of the change, with a summed index, gave 106,971, and a per-stamp
+loop gave 103,852, but the mutants check's reader took that loop differently
+from the testbench's build, so it was replaced before its netlist was
+checked. The count stands above the locked ceiling again, and the miss stays
+in the pending list.
 
 Synthesis flattens the design, so ``make size-report`` synthesizes it a second
 time with the borders of the units' modules kept, and counts each cell in the
@@ -1146,7 +1160,8 @@ failed at 979dbb2 with a weaker candidate released while its rival's last
 plane, one stamp newer, waited at admission. Commit 00a6cd6 lets that
 stamp hold the candidate while its bank's next register is empty (see
 `Admission hold`_), after two reviews (see *Eure-MMT design review*, Review of
-the admission hold's newer stamp).
+the admission hold's newer stamp). Commit aeebd5e writes the widened set of
+reported stamps as rotations, so that every reader takes it the same way.
 
 Verification
 ============

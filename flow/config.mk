@@ -53,7 +53,9 @@ export PRE_DETAIL_PLACE_TCL          = $(PROJECT_DIR)/flow/port_buffers.tcl
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The tree's own buffers are SLVT. With LVT buffers the latest core_clk sink came
+# within 0.03 ps of the 350 ps insertion limit at SS.
+export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L  # cells that the hooks place by hand
 export FUNCTIONAL_SDC         = $(PROJECT_DIR)/constraints/func.sdc
 
