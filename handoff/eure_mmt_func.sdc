@@ -35,12 +35,12 @@ set_case_analysis 0 [get_ports scan_en]
 # nearest its clock's mean arrival on the routed block at SS.
 proc at_mean_arrival {clock} {
   set reference {
-    core_clk {g_bank[11].u_bank.history_offsets[0][31]$_SDFFE_PP0P_/CLK}
-    rx_clk0 {g_lane[0].g_plane[1].u_fifo.u_ready_sync.meta$_DFF_P_/CLK}
-    rx_clk1 {g_lane[1].g_plane[1].u_fifo.u_rd_gray_sync.meta[0]$_DFF_P_/CLK}
-    rx_clk2 {g_lane[2].g_plane[1].u_fifo.slot[4][12]$_DFFE_PP_/CLK}
-    rx_clk3 {g_lane[3].u_rx.frame_errors[0]$_DFFE_PP_/CLK}
-    ring_clk {u_ring.tx_index[1]$_SDFFE_PP0P_/CLK}
+    core_clk {g_bank[7].u_bank.merge_group[60]$_SDFFE_PP0P_/CLK}
+    rx_clk0 {g_lane[0].g_plane[0].u_fifo.slot[6][11]$_DFFE_PP_/CLK}
+    rx_clk1 {g_lane[1].u_lane_reset.u_stage1/CLK}
+    rx_clk2 {g_lane[2].g_plane[1].u_fifo.slot[3][8]$_DFFE_PP_/CLK}
+    rx_clk3 {g_lane[3].g_plane[1].u_fifo.u_ready_sync.meta$_DFF_P_/CLK}
+    ring_clk {u_ring.in_data[7]$_DFF_P_/CLK}
   }
   return [list -clock $clock -reference_pin [get_pins [dict get $reference $clock]]]
 }
