@@ -1221,6 +1221,11 @@ The bench selects a run with ``+test=NAME``:
        raises bank 8's held front comes in the pair's lane slot and is frozen
        behind the waiting candidate, so the held front must stay until the
        waiting candidate is dropped and that plane is tested.
+       ``window_bound_newer`` holds the older road's candidate in every bank
+       at every stored stamp (16 trials a bank, 5 crossings apart). The
+       newer road's last plane follows four words of a far bank that every
+       plane floods in the pair's lane slot, so it waits at admission with
+       the stamp after the candidate's, and the candidate must stay for it.
    * - wrap
      - 104 crossings, more than 16 of stamp wrap, bcr latency L = 5 and
        ``tim_bcr`` under full traffic at crossings 40 and 45 (where the stamp

@@ -1248,6 +1248,7 @@ module eure_tb;
       play("window_bound");
       play("window_bound_backlog");
       play("window_bound_wait");
+      play("window_bound_newer");
       finish_run();
     end
   end

@@ -357,6 +357,7 @@ def window_cases(seed):
     cases.append(window_bound(seed + 6))
     cases.append(window_bound_backlog(seed + 7))
     cases.append(window_bound_wait(seed + 8))
+    cases.append(window_bound_newer(seed + 9))
     return cases
 
 
@@ -485,6 +486,59 @@ def bound_pairs(case, plane_sets, flood_words=0):
                     for plane, offset in offsets.items():
                         case.add(Hit(hit_crossing, plane, 8 * road + offset, hit_delay, flags))
                 crossing += 4
+    case.crossings = crossing + 8
+    return case
+
+
+# NEWER RIVAL AT ADMISSION
+# The window_bound pair with its older upper road held in every bank, and the newer lower road
+# completed by a plane that waits at admission. In the pair's lane slot every plane but that
+# last one brings its hit of the pair, and then every plane sends four words of a far bank, the
+# last plane after its own four. The plane reports the newer road's stored stamp while the
+# older candidate has every other release condition met. A bank's trials start 5 crossings
+# apart, prime to 16, so they meet every stored stamp wherever the case starts in the run.
+NEWER_TRIALS = 16              # per bank
+NEWER_STEP = 5                 # crossings between trials
+NEWER_LAST_PLANE = 6
+NEWER_FLOOD_WORDS = 4
+
+
+def window_bound_newer(seed):
+    case = Case("window_bound_newer", window=2, crossings=0, seed=seed)
+    crossing = 4
+    for upper_bank in range(BANKS):
+        for trial in range(NEWER_TRIALS):
+            older_far, older_near, newer_near, newer_far = PAIR_SETS[trial % len(PAIR_SETS)]
+            upper = case.rng.randrange(2, 61) * 16 + upper_bank
+            lower = upper - 1
+            case.reserve(lower - 2, upper + 2, crossing - 8, crossing + 10)
+            before = len(case.hits)
+
+            lower_far = pair_offsets(case.rng, newer_far, False)
+            last_offset = lower_far.pop(NEWER_LAST_PLANE)
+            planes = [
+                (crossing, upper, pair_offsets(case.rng, older_near, False), 0, 0),
+                (crossing + 1, upper, pair_offsets(case.rng, older_far, True), 0, FLAG_LATE),
+                (crossing + 2, lower, pair_offsets(case.rng, newer_near, True), 0, 0),
+                (crossing + 2, lower, lower_far, 0, 0),
+            ]
+            for hit_crossing, road, offsets, hit_delay, flags in planes:
+                for plane, offset in offsets.items():
+                    case.add(Hit(hit_crossing, plane, 8 * road + offset, hit_delay, flags))
+
+            # A plane's words of one crossing go out in order of delay. The flood keeps delay 0
+            # to stay ahead of the last plane, which the model still takes in the pair's batch.
+            far_bank = (upper_bank + 8) % BANKS
+            for plane in range(PLANES):
+                for _ in range(NEWER_FLOOD_WORDS):
+                    case.noise_hit(crossing + 2, plane, banks={far_bank}, tries=2000)
+            case.add(Hit(crossing + 2, NEWER_LAST_PLANE, 8 * lower + last_offset, 2))
+
+            model = RoadModel(case.window, case.stamps())
+            fired = {c.road for c in model.apply(case.hits[before:]).candidates}
+            if len(fired & {lower, upper}) != 1:
+                raise ModelAmbiguity(f"window_bound_newer: roads {lower} and {upper} give {fired}")
+            crossing += NEWER_STEP
     case.crossings = crossing + 8
     return case
 
