@@ -58,3 +58,4 @@ size-04,2026-12-20,397f5b8,size report,,,,,,103879,14684,59.1,synthesis settings
 place-11,2026-12-20,397f5b8,routed layout and partial sign-off,43.4,0.0,11.9,57,0,118182,17246,66.2,make finish on 4 threads with the size-04 netlist; against the present settings on 4 threads placement WNS +1.6 against -54.1 and global route +25.1 against +26.1; signoff --only design size rtl equiv structure crossings gatesim and the timing checks -j 2: SIGNOFF PARTIAL with 15 of 15 passed; scan shift 103424 bits reset checks and shift proof pass; CI equivalence EQUIVALENT in 93 s; core_clk insertion 349.97 ps at SS against 350 (signoff-07 324.4) and 339.6 against 319.2 after the tree
 handoff-06,2026-12-20,e97a0f2,hand-off views,50.4,0.0,12.3,,,,,,make finish from an empty build folder (4 threads 5 min 35 s) and make handoff (1 min 40 s); the routed ECO moves the 9 output port drivers that stood 7 to 87 um from their pins back to them; the check compares all 97 outputs and every arc agrees within 3.9 ps (ring_out_valid at SS); cand_data[53] from 11.9 ps and scan_out[1] from 33.1 ps under to 0.3 and 0.9; cand_* clock-to-output late 531.0 ps at SS; signoff --only timing equal to signoff-07 in both modes; scan shift passes
 mutants-08,2026-12-20,3f6de36,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 3 in about 21 min on the draw of aeebd5e: bench 20 of 20; coverage 99.686% lines and 98.542% branches; mutants 26 of 30 (25 before) and 18 of 20 in control logic; new case window_bound_newer in the window run holds the older candidate in every bank at every stored stamp and catches 24 (road 427 of bank 11 at stored stamp 13); survivors 14 15 20 23; window run 8.2 s and 12 runs 27.3 s
+size-05,2026-12-20,aeebd5e,synthesis,,,,,,106376,14895,59.6,make synth on 8 threads for each form of the admission hold's stamp-after term: 103899 without it (ebf90eb) 106971 with a summed index (00a6cd6) 103852 with a per-stamp loop that the mutants check's reader took differently (204914c; not taken) and 106376 with rotations (aeebd5e); SLVT cells 7153 12065 7613 12204; the cause of the growth not traced
