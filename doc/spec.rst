@@ -1162,6 +1162,8 @@ stamp hold the candidate while its bank's next register is empty (see
 `Admission hold`_), after two reviews (see *Eure-MMT design review*, Review of
 the admission hold's newer stamp). Commit aeebd5e writes the widened set of
 reported stamps as rotations, so that every reader takes it the same way.
+With it synthesis gives 14,894.8 um2 of cells, and the start utilization is
+59.6% (run size-05, make check-floorplan on the layout of cts-04).
 
 Verification
 ============
