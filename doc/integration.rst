@@ -9,13 +9,14 @@ the chip carries four copies. Each is one flat hard block in ASAP7, timed at
 edge. The ports, pin order, port budgets, formats and reset behaviour are
 specified in *Eure-MMT interface*.
 
-The figures below come from run signoff-07, the release build of commit
-9aa0497. ``make signoff`` rebuilt the block from a clean checkout, from
+The figures below come from run signoff-08, the closure build of commit
+38a2a22. ``make signoff`` rebuilt the block from a clean checkout, from
 synthesis to GDS, wrote the hand-off views and the routed reports, and ran
-sign-off on that layout. The RTL holds the two changes that followed the
-freeze, the next candidate register in each bank and the arbiter's compare
-of waiting candidates (see *Eure-MMT specification*, RTL freeze). Each table
-names the run that gave its figures.
+sign-off on that layout. The RTL holds the three changes that followed the
+freeze, the next candidate register in each bank, the arbiter's compare of
+waiting candidates and the admission hold's stamp after the candidate's (see
+*Eure-MMT specification*, RTL freeze). Each table names the run that gave its
+figures.
 
 
 Hand-off set
@@ -46,12 +47,16 @@ file                            where      contents
 ``_ff``
 ==============================  =========  ================================================
 
-In signoff-07 the netlist has 222 ports and 120,628 instances, the SPEF
-123,642 nets and the GDS 304 cells. The committed views are those of this
+In signoff-08 the netlist has 222 ports and 121,181 instances, the SPEF
+124,211 nets and the GDS 304 cells. The committed views are those of this
 layout, and sign-off's ``rebuilt`` check passed with 7 of 7 files. The lane
 pins in the routed layout are placed exactly as the table in *Eure-MMT
-interface*, Pin order, gives them. The hand-off check failed on two arcs of
-one candidate output in the SS and TT models (see `Open items`_).
+interface*, Pin order, gives them. The hand-off check compares the
+clock-to-output of every output in each model with the block's own timing
+and passed with no fault. Since run handoff-06 the routed ECO moves every
+output port driver that repair had pulled from its pin back beside it, so
+that no wire of ours lies after the port's last cell, which the models
+cannot show.
 
 Each corner's model and SPEF are written in a layout session of its own, with
 that corner's libraries alone. The sessions read the functional constraints
@@ -80,15 +85,15 @@ else, and every exception keeps its reason on the line above or beside it.
 copy.
 
 ============  ======================================================
-clock         reference register (clock pin), signoff-07
+clock         reference register (clock pin), signoff-08
 ============  ======================================================
-core_clk      ``g_bank[11].u_bank.history_offsets[0][31]$_SDFFE_PP0P_``
-rx_clk0       ``g_lane[0].g_plane[1].u_fifo.u_ready_sync.meta$_DFF_P_``
-rx_clk1       ``g_lane[1].g_plane[1].u_fifo.u_rd_gray_sync.meta[0]$_DFF_P_``
-rx_clk2       ``g_lane[2].g_plane[1].u_fifo.slot[4][12]$_DFFE_PP_``
-rx_clk3       ``g_lane[3].u_rx.frame_errors[0]$_DFFE_PP_``
-ring_clk      ``u_ring.tx_index[1]$_SDFFE_PP0P_``
-scan_clk      ``g_bank[14].u_bank.merge_data[48]$_SDFFE_PP0P_``
+core_clk      ``g_bank[7].u_bank.merge_group[60]$_SDFFE_PP0P_``
+rx_clk0       ``g_lane[0].g_plane[0].u_fifo.slot[6][11]$_DFFE_PP_``
+rx_clk1       ``g_lane[1].u_lane_reset.u_stage1``
+rx_clk2       ``g_lane[2].g_plane[1].u_fifo.slot[3][8]$_DFFE_PP_``
+rx_clk3       ``g_lane[3].g_plane[1].u_fifo.u_ready_sync.meta$_DFF_P_``
+ring_clk      ``u_ring.in_data[7]$_DFF_P_``
+scan_clk      ``g_bank[13].u_bank.history_mask[0][2]$_SDFFE_PP0P_``
 ============  ======================================================
 
 The register picked at SS is used at every corner (see `Open items`_).
@@ -137,29 +142,29 @@ Port timing
 
 Slack against the budgets in *Eure-MMT interface*, section Port timing, on
 the extracted layout with our 5% derates (10% on the macros), from ``make
-handoff`` in run signoff-07. The lanes are timed against their clock pin, the
+handoff`` in run signoff-08. The lanes are timed against their clock pin, the
 other ports against the mean clock arrival.
 
 ========================  =============  ===========  ===========  ===========  ===========
 ports                     budget         setup SS     hold SS      setup FF     hold FF
 ========================  =============  ===========  ===========  ===========  ===========
-``tim_*``                 input 400 ps   +291.4 ps    +69.5 ps     +401.6 ps    +22.6 ps
-``cand_*``                output 425 ps  +199.1 ps    +94.6 ps     +350.0 ps    +36.7 ps
-lane 0 to lane 3 (worst)  pin window     +205.8 ps    +243.0 ps    +232.3 ps    +263.1 ps
-``ring_in_*``             input 5.0 ns   +4387.8 ps   +46.9 ps     +4550.0 ps   +13.8 ps
-``ring_out_*``            output 5.0 ns  +4295.0 ps   +272.3 ps    +4511.7 ps   +122.1 ps
+``tim_*``                 input 400 ps   +316.9 ps    +63.4 ps     +411.2 ps    +18.4 ps
+``cand_*``                output 425 ps  +263.5 ps    +99.9 ps     +379.8 ps    +41.6 ps
+lane 0 to lane 3 (worst)  pin window     +223.4 ps    +234.6 ps    +238.4 ps    +260.6 ps
+``ring_in_*``             input 5.0 ns   +4411.8 ps   +40.9 ps     +4563.0 ps   +13.4 ps
+``ring_out_*``            output 5.0 ns  +4284.1 ps   +293.4 ps    +4508.5 ps   +134.1 ps
 ========================  =============  ===========  ===========  ===========  ===========
 
-The worst ``cand_*`` setup is on ``cand_data[48]`` at SS and
-``cand_data[54]`` at FF. The clock-to-output times below are the models' at
-the constraints' 4 fF load, as the hand-off check of signoff-07 reads them.
+The worst ``cand_*`` setup is on ``cand_valid`` at SS and FF, and the worst
+hold on ``cand_data[21]``. The clock-to-output times below are the models' at
+the constraints' 4 fF load, as the hand-off check of signoff-08 reads them.
 
 ===============================  ===========  ===========  ===========
 clock-to-output in the models    SS           TT           FF
 ===============================  ===========  ===========  ===========
-``cand_*``, early to late        375.0 to     274.1 to     216.1 to
-                                 499.9 ps     354.9 ps     276.2 ps
-``ring_out_*``, late             468.8 ps     318.1 ps     234.6 ps
+``cand_*``, early to late        337.8 to     248.5 to     199.4 to
+                                 415.8 ps     299.6 ps     236.2 ps
+``ring_out_*``, late             456.5 ps     305.9 ps     223.4 ps
 ===============================  ===========  ===========  ===========
 
 These times run from the clock pin and so hold the block's clock insertion.
@@ -176,27 +181,27 @@ length. Inside the block, each lane's clock has its own short tree to its 42
 capture flops. The table gives, for each lane, the insertion delay to the
 capture flops, the spread of data delay minus clock delay across them, and
 the margin against the 300 ps pin window on either side of each edge
-(``make routed-reports``, run signoff-07). The specification's limits are
+(``make routed-reports``, run signoff-08). The specification's limits are
 150 ps of insertion and 50 ps of spread.
 
 ======  ====  =========  ======  ===========  ===========  =============
 corner  lane  insertion  spread  setup        hold         clock pin
                            (ps)  margin       margin       slew
 ======  ====  =========  ======  ===========  ===========  =============
-SS      0     50.5 ps    17.2    205.9 ps     244.8 ps     34.5 ps
-SS      1     50.9 ps    12.6    211.6 ps     244.6 ps     32.2 ps
-SS      2     49.7 ps    16.0    205.8 ps     244.8 ps     33.1 ps
-SS      3     50.9 ps    17.3    206.8 ps     243.0 ps     35.3 ps
-FF      0     28.2 ps    8.4     232.3 ps     264.1 ps     22.2 ps
-FF      1     28.2 ps    5.6     235.3 ps     264.2 ps     20.4 ps
-FF      2     27.9 ps    7.4     232.8 ps     264.1 ps     21.1 ps
-FF      3     28.4 ps    8.1     233.2 ps     263.1 ps     22.9 ps
+SS      0     50.0 ps    12.0    223.4 ps     234.9 ps     35.1 ps
+SS      1     50.0 ps    9.4     226.8 ps     234.7 ps     34.8 ps
+SS      2     50.4 ps    10.2    225.3 ps     234.9 ps     34.9 ps
+SS      3     50.1 ps    11.3    224.2 ps     234.7 ps     34.2 ps
+FF      0     27.9 ps    7.1     238.4 ps     260.8 ps     22.5 ps
+FF      1     28.0 ps    6.1     240.2 ps     260.6 ps     22.5 ps
+FF      2     28.2 ps    5.6     239.5 ps     260.7 ps     22.5 ps
+FF      3     28.0 ps    6.5     238.5 ps     260.6 ps     22.4 ps
 ======  ====  =========  ======  ===========  ===========  =============
 
 Every lane passes at both corners. The margins equal the lane slacks that
 ``make handoff`` reads with the committed constraints. The tightest setup
-margins are on falling-edge flops (``fall_data[11]`` of lanes 0 and 1,
-``fall_frame`` of lane 2, ``fall_data[9]`` of lane 3).
+margins are on falling-edge flops (``fall_data[8]`` of lanes 0 to 2,
+``fall_data[9]`` of lane 3).
 
 
 Clocks
@@ -215,7 +220,7 @@ scan_clk       100 MHz     shift mode only, on all six clock ports
 
 The top balances its timing block and sector logic against our core_clk
 insertion, and its link block against the lane insertion. Insertion is
-measured from the clock pin on the extracted layout of run signoff-07
+measured from the clock pin on the extracted layout of run signoff-08
 (``make routed-reports`` for the registers, the models' clock tree arcs for
 the latest sink). Register and memory pin figures are the mean of early and
 late arrival at each pin.
@@ -223,25 +228,27 @@ late arrival at each pin.
 =============================================  ===========  ===========
 figure                                         SS           FF
 =============================================  ===========  ===========
-core_clk at the registers, earliest to latest  283.2 to     164.0 to
-                                               302.8 ps     181.0 ps
-core_clk at the registers, mean                294.5 ps     173.1 ps
-core_clk at the memory clock pins              231.4 to     133.5 to
-                                               240.6 ps     143.3 ps
-core_clk skew over all sinks                   71.5 ps      47.6 ps
-core_clk insertion, latest late arrival        324.4 ps     193.7 ps
-core_clk latest sink in the model              274.0 ps     177.9 ps
-lane clocks at the capture flops               49.7 to      27.9 to
-                                               50.9 ps      28.4 ps
-lane clocks, latest sink in the model          98.1 to      59.1 to
-                                               110.8 ps     67.0 ps
+core_clk at the registers, earliest to latest  254.7 to     151.5 to
+                                               266.9 ps     160.7 ps
+core_clk at the registers, mean                260.7 ps     156.9 ps
+core_clk at the memory clock pins              199.6 to     114.7 to
+                                               209.0 ps     123.9 ps
+core_clk skew over all sinks                   67.4 ps      46.0 ps
+core_clk insertion, latest late arrival        286.8 ps     172.3 ps
+core_clk latest sink in the model              230.2 ps     154.1 ps
+lane clocks at the capture flops               50.0 to      27.9 to
+                                               50.4 ps      28.2 ps
+lane clocks, latest sink in the model          91.3 to      59.0 to
+                                               143.6 ps     95.8 ps
 =============================================  ===========  ===========
 
 The specification's limits for core_clk are 350 ps of insertion and 80 ps of
-skew. At TT the models give 211.6 ps for core_clk and 72.8 to 82.0 ps for the
-lane clocks. The memory clock pins are tapped ahead of the registers on
-purpose (53.8 to 63.1 ps at SS, 29.8 to 39.7 ps at FF), so that the
-memories' 50 ps input hold is met with few buffers.
+skew. The tree's own buffers are SLVT, since with LVT buffers the latest
+sink of an earlier netlist came within 0.03 ps of the limit (run cts-04). At
+TT the models give 179.6 ps for core_clk and 69.9 to 111.9 ps for the lane
+clocks. The memory clock pins are tapped ahead of the registers on purpose
+(51.7 to 61.2 ps at SS, 32.9 to 42.2 ps at FF), so that the memories' 50 ps
+input hold is met with few buffers.
 
 In shift mode ``scan_in`` and ``scan_out`` have 4.0 ns of the 10 ns period
 outside. Our scan_clk insertion is not balanced against the top's, so the
@@ -262,15 +269,15 @@ at sign-off (see *Eure-MMT specification*, Hold margin).
 ======  =========================  =========================
 mode    worst hold slack, FF       run
 ======  =========================  =========================
-func    +12.3 ps                   signoff-07
-shift   +12.3 ps                   signoff-07
+func    +12.6 ps                   signoff-08
+shift   +11.9 ps                   signoff-08
 ======  =========================  =========================
 
-Both modes have the same worst path at FF, the scan input of
-``g_bank[7].u_bank.slot0[57]`` from ``g_bank[7].u_bank.slot1[57]``. The
-layout's last hold repair ended at +13.2 ps on extracted wires, and sign-off
-read 0.9 ps less. Flat timing inside a top was not run, so the 4 to 6 ps
-gap comes from other blocks and is not measured on this one.
+The worst functional path at FF runs from ``g_bank[3].u_bank.waiting[53]``
+to the scan input of ``g_bank[3].u_bank.waiting[55]``, and the worst shift
+path from ``scan_in[1]`` to ``g_bank[14].u_bank.merge_data[28]``. Flat timing
+inside a top was not run, so the 4 to 6 ps gap comes from other blocks and is
+not measured on this one.
 
 
 Supply and IR drop
@@ -290,8 +297,8 @@ down to those pins may use the rest. Each net's M9 straps are 5.4 um apart.
 ======  ===================  ===================  ==========
 rail    block (at M9 pins)   top (bumps to pins)  run
 ======  ===================  ===================  ==========
-VDD     1.33% (9.3 mV)       0.67% (4.7 mV)       signoff-07
-VSS     1.17% (8.2 mV)       0.83% (5.8 mV)       signoff-07
+VDD     1.33% (9.3 mV)       0.67% (4.7 mV)       signoff-08
+VSS     1.17% (8.2 mV)       0.83% (5.8 mV)       signoff-08
 ======  ===================  ===================  ==========
 
 Sign-off fed the grid over the 41 VDD and 42 VSS pin shapes on M9, on the
@@ -303,9 +310,9 @@ on the macros' typical-only views and on the macro power estimates.
 The chip's grid must meet its share at the block's workload power, and for
 each of the four copies. We also report the block's drop with feeds at a
 50 um bump pitch, as an estimate for planning (``make routed-reports``, run
-signoff-07). With the macros at the specification's 1.6 mW and 2.4 mW
-(35.2 mW) it is 1.12% on VDD and 1.19% on VSS. With their Liberty's per-edge
-clock energy added (100.4 mW) it is 2.77% on VDD and 2.88% on VSS, over 2%,
+signoff-08). With the macros at the specification's 1.6 mW and 2.4 mW
+(35.2 mW) it is 1.35% on VDD and 1.36% on VSS. With their Liberty's per-edge
+clock energy added (102.6 mW) it is 2.84% on VDD and 3.05% on VSS, over 2%,
 which is why the chip's grid must land on the straps along their length
 rather than only at bumps.
 
@@ -322,16 +329,17 @@ domain's own tree shifts. Each chain runs from ``scan_in[k]`` to
 =========  ===========  ==================  ===========================
 chains     clock port   flops per chain     run
 =========  ===========  ==================  ===========================
-0 to 10    core_clk     1,620               signoff-07
-11 to 14   rx_clk0..3   425                 signoff-07
-15         ring_clk     357                 signoff-07
+0 to 9     core_clk     1,608               signoff-08
+10         core_clk     1,607               signoff-08
+11 to 14   rx_clk0..3   425                 signoff-08
+15         ring_clk     351                 signoff-08
 =========  ===========  ==================  ===========================
 
-A full load takes the longest chain, 1,620 cycles or 16.2 us at 100 MHz.
+A full load takes the longest chain, 1,608 cycles or 16.1 us at 100 MHz.
 The scan shift simulation of the routed netlist passed through all 16 chains
-(8,134 cycles, 104,192 bits compared, run signoff-07). The proof of the
+(8,074 cycles, 103,424 bits compared, run signoff-08). The proof of the
 shift hold exceptions passed on the routed layout with 4 exceptions over
-1,592 D pins, each held at SE = 1. Outside shift mode ``scan_out`` toggles
+1,580 D pins, each held at SE = 1. Outside shift mode ``scan_out`` toggles
 and carries no meaning, and ``scan_en`` must be held low.
 
 
