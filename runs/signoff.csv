@@ -4,16 +4,16 @@ eure_mmt,bench_hits_lost,0
 eure_mmt,bench_hits_per_ns,3.2
 eure_mmt,bench_latency_cycles,21
 eure_mmt,bench_loaded_latency_cycles,29
-eure_mmt,cell_area_um2,17528.6
+eure_mmt,cell_area_um2,17546.8
 eure_mmt,core_area_um2,35958.2
 eure_mmt,die_area_um2,37639.3
-eure_mmt,excepted_endpoints,1478
+eure_mmt,excepted_endpoints,1460
 eure_mmt,exceptions,25
-eure_mmt,hold_slack_ns,0.012337
+eure_mmt,hold_slack_ns,0.01193
 eure_mmt,max_delays_ns,0.941176
 eure_mmt,period_ns,0.941176
-eure_mmt,power_mw,108.748
-eure_mmt,setup_slack_ns,0.050395
-eure_mmt,synth_cells,107131
-eure_mmt,timed_endpoints,84954
-eure_mmt,wire_length_um,911335
+eure_mmt,power_mw,108.839
+eure_mmt,setup_slack_ns,0.01502
+eure_mmt,synth_cells,106549
+eure_mmt,timed_endpoints,84398
+eure_mmt,wire_length_um,917148
