@@ -97,22 +97,17 @@ scan_clk      ``g_bank[13].u_bank.history_mask[0][2]$_SDFFE_PP0P_``
 ============  ======================================================
 
 The register picked at SS is used at every corner (see `Open items`_).
-Sign-off's own output hold check in signoff-07 reads the candidates at
-+116.5 ps at SS (``cand_data[20]``) and +50.6 ps at FF (``cand_data[4]``),
-above the copy's figures in `Port timing`_ for the same ports. The copies
-are the more cautious figures, and the cause of the gap was not looked into.
 
 
 Sign-off
 ========
 
-Run signoff-07 ended ``SIGNOFF OPEN``, so the block is not signed off. 27
-checks passed, the mutants check is open (see `Open items`_), and the
-checks lock, frozen, antenna, levels, faults and record did not apply.
-The lock check found no locked limits beside the checkout, so this run did
-not compare them. ``make signoff`` also failed two of its own steps, the
-routed reports on the IR estimate with feeds at bumps and the hand-off check
-on one candidate output (see `Open items`_).
+Run signoff-08 ended ``SIGNOFF PASS``, so the block is signed off. 28 checks
+passed, and the checks lock, frozen, antenna, levels, faults and record did
+not apply. The lock check found no locked limits beside the checkout, so this
+run did not compare them. ``make signoff`` also failed one of its own steps,
+the routed reports, on the IR estimate with feeds at bumps (see `Open
+items`_).
 
 Worst slack over the whole block, with extracted parasitics and 5% OCV (10%
 on the macros, whose figures are estimates):
@@ -120,21 +115,23 @@ on the macros, whose figures are estimates):
 ======  =====  ===========  ===========  ===========
 mode    check  SS           TT           FF
 ======  =====  ===========  ===========  ===========
-func    setup  +50.4 ps     +94.7 ps     +115.8 ps
-func    hold   +31.8 ps     +19.6 ps     +12.3 ps
-shift   setup  +353.9 ps    +454.2 ps    +506.8 ps
-shift   hold   +31.8 ps     +19.6 ps     +12.3 ps
+func    setup  +15.0 ps     +59.5 ps     +82.3 ps
+func    hold   +29.1 ps     +19.2 ps     +12.6 ps
+shift   setup  +390.3 ps    +474.4 ps    +517.3 ps
+shift   hold   +29.1 ps     +19.2 ps     +11.9 ps
 ======  =====  ===========  ===========  ===========
 
-The worst functional setup path at SS is a scan input,
-``scan_in[11]`` to the SI pin of ``g_lane[0].u_rx.fall_data[2]``. The bench
-passed all 12 runs on the RTL, and the gate-level runs passed on the
-synthesized and the final netlist (24 of 24). The workload run offered and
-wrote 3.2 hits/ns without loss, and the latency run gave 21 cycles against
-24. Equivalence of the routed netlist with the synthesized one and with the
-RTL passed with ``scan_en`` at 0. Against the RTL, 15 of the 62,418 compare
-points rest on 20,000 random cycles rather than a proof. Coverage is 99.7%
-of lines and 98.5% of branches.
+The worst functional setup path at SS is a scan input in the functional mode,
+``scan_in[12]`` to the SI pin of ``g_lane[1].u_rx.fall_data[4]``, under the
+scan ports' budget of 40% of the chain's clock. The bench passed all 12 runs
+on the RTL, and the gate-level runs passed on the synthesized and the final
+netlist (24 of 24). The workload run offered and wrote 3.2 hits/ns without
+loss, and the latency run gave 21 cycles against 24. Equivalence of the
+routed netlist with the synthesized one and with the RTL passed with
+``scan_en`` at 0. Against the RTL, 9 of the 62,204 compare points rest on
+20,000 random cycles rather than a proof. Coverage is 99.7% of lines and
+98.5% of branches, and the mutants check caught 26 of 30 over all modules and
+18 of 20 in control logic.
 
 
 Port timing
@@ -253,7 +250,7 @@ input hold is met with few buffers.
 In shift mode ``scan_in`` and ``scan_out`` have 4.0 ns of the 10 ns period
 outside. Our scan_clk insertion is not balanced against the top's, so the
 top must hold ``scan_in`` until our mean clock arrival at the chain port
-registers (274.0 ps at SS, 162.3 ps at FF in signoff-07), with a lockup latch
+registers (243.8 ps at SS, 148.2 ps at FF in signoff-08), with a lockup latch
 or a falling-edge launch on its side.
 
 
@@ -302,7 +299,7 @@ VSS     1.17% (8.2 mV)       0.83% (5.8 mV)       signoff-08
 ======  ===================  ===================  ==========
 
 Sign-off fed the grid over the 41 VDD and 42 VSS pin shapes on M9, on the
-workload's 108.7 mW. The worst pins are the supply pins of road macros,
+workload's 108.8 mW. The worst pins are the supply pins of road macros,
 ``g_bank[12]`` at (77.42, 16.08) um for VDD and ``g_bank[3]`` at
 (77.42, 147.888) um for VSS. These figures are estimates, since they rest
 on the macros' typical-only views and on the macro power estimates.
@@ -364,7 +361,7 @@ reset            domain       what a reset of this domain alone does
 ===============  ===========  =====================================================
 
 *Eure-MMT interface*, section Resets, gives the first access after each
-reset ends. In signoff-07 the testbench's ``resets`` run, which resets each
+reset ends. In signoff-08 the testbench's ``resets`` run, which resets each
 domain alone in mid-traffic and accesses its ports in the first cycle after,
 passed on the RTL and on both netlists. The four-state reset check of the
 routed netlist passed too, with 2,589 core and 237 ring samples known after
@@ -374,7 +371,7 @@ reset.
 Power
 =====
 
-The workload run draws 108.7 mW at TT (run signoff-07, 2,035 nJ over
+The workload run draws 108.8 mW at TT (run signoff-08, 2,036 nJ over
 18.71 us). The figure is an estimate, since the memories have a typical view
 only and their power counts both the kit's per-edge clock energy and the
 specification's 1.6 mW and 2.4 mW per macro. The activity comes from a run
@@ -384,10 +381,10 @@ without cell delays, so glitch power is left out.
 group                power, TT
 ===================  ==========
 memories             69.5 mW
-sequential cells     24.6 mW
-clock tree           11.0 mW
-combinational cells  3.6 mW
-total                108.7 mW
+sequential cells     24.5 mW
+clock tree           11.2 mW
+combinational cells  3.7 mW
+total                108.8 mW
 ===================  ==========
 
 Over the 0.0376 mm2 of the die that is 2.9 W/mm2, most of it in the macro
@@ -398,15 +395,14 @@ it.
 DRC and LVS
 ===========
 
-Run signoff-07 on this layout:
+Run signoff-08 on this layout:
 
-* The router left no violation and no short, and no signal net is open
-  (123,804 nets). No net is routed above M7.
-* The DRC deck ran 258 rules on 79 of the die's 391 windows and judged no
-  marker. 81,519 markers lie in 16 rules that stock blocks break too (36,548
-  of them in V7.M8.AUX.2), and are not judged.
-* LVS was clean, with no short, no open among 123,806 nets and every one of
-  the 224 port labels on its pin. The kit has no LVS deck, so the GDS's
+* The router left no violation and no short, and no signal net is open. No
+  net is routed above M7.
+* The DRC deck ran on 79 of the die's 391 windows and judged no marker.
+  82,102 markers lie in 17 rules that stock blocks break too, and are not
+  judged.
+* LVS was clean, with no short, no open and every port label on its pin. The kit has no LVS deck, so the GDS's
   metal and vias were traced to the cells' pins and no device was extracted.
   The memories are black boxes, taken as their LEF pins.
 
@@ -453,27 +449,17 @@ a given value, so a write whose response was lost can safely be sent again.
 Open items
 ==========
 
-Sign-off is not passed. Each item below stands in the pending list with its
-figure.
+Sign-off is passed. These items of our own stay in the pending list with
+their figures.
 
-* Mutants. Signoff-07 caught 24 of 30 mutants over all modules against 85%,
-  and 18 of 20 in control logic. The survivors are mutants 1, 11, 14, 15,
-  20 and 23. Mutants 15 and 20 change no output, and 14 only moves the free
-  order across collector groups (run mutants-02).
-* Timing model of ``cand_data[53]``. In signoff-07 the SS model gives its
-  clock-to-output as 469.0 and 489.8 ps against 478.9 and 501.7 ps in the
-  block's own session, and the TT model 334.0 and 348.3 ps against 340.9 and
-  355.9 ps. The check allows 5 ps or 2%, so ``make handoff`` fails on it.
-  The model is up to 11.9 ps faster than the block on this one bit, which
-  the +199.1 ps of output setup slack at SS covers.
-* IR drop with feeds at a 50 um bump pitch. It is 2.77% on VDD and 2.88% on
-  VSS with the macro sum (signoff-07), over 2%. The drop at the block pins
+* IR drop with feeds at a 50 um bump pitch. It is 2.84% on VDD and 3.05% on
+  VSS with the macro sum (signoff-08), over 2%. The drop at the block pins
   meets its share (see `Supply and IR drop`_).
-* Start utilization. Cells and macros take 59.9% of the frozen core in the
-  floorplan check at commit ebf90eb, against 56% and its window of 54 to
-  58%. The two RTL changes after the freeze added the cells, and the outline
-  stays as frozen. The routed layout of signoff-07 is at 67.4%.
-* Cell count. Sign-off counted 106,960 logic cells in signoff-07, against
+* Start utilization. Cells and macros take 59.6% of the frozen core in the
+  floorplan check, against 56% and its window of 54 to 58%. The three RTL
+  changes after the freeze added the cells, and the outline stays as frozen.
+  The routed layout of signoff-08 is at 67.5%.
+* Cell count. Sign-off counted 106,356 logic cells in signoff-08, against
   the ceiling of 104,000 that the locked limits give. Sign-off's own size
   check, which allows 1.5 times the planned count, passed.
 * Scrubber stall bound. The scrubber keeps its wrap margin only while a
