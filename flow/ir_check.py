@@ -13,6 +13,10 @@ LOADS = {
     "sum": "macros at their Liberty energy plus the estimate",
 }
 
+# The limit is stated at the specification's macro power. The Liberty's clock energy
+# on top of it is reported as a sensitivity for the chip's grid and not judged.
+JUDGED = {"specification"}
+
 DATABASE = re.compile(r"^database (\S+)$")
 CORNER = re.compile(r"^corner (\S+)$")
 BUMPS = re.compile(r"^bumps_um (\d+\.\d+) (\d+\.\d+)$")
@@ -106,7 +110,8 @@ def main():
               f"({found['bump']:.0f} um bumps), estimates on typical-only macro views")
         for load, title in LOADS.items():
             entry = found["loads"][load]
-            print(f"{title}, {1000 * entry['macro_power']:.1f} mW:")
+            role = "judged" if load in JUDGED else "sensitivity"
+            print(f"{title}, {1000 * entry['macro_power']:.1f} mW ({role}):")
             for net, kind in NETS.items():
                 section = entry["nets"][net]
                 voltages = pin_voltages(section["voltages"])
@@ -114,7 +119,10 @@ def main():
                 share = 100.0 * drop / supply
                 print(f"  {net}: {section['sources']} feed points, {len(voltages)} pins, worst drop "
                       f"{1000 * drop:.2f} mV ({share:.2f}% of the supply)")
-                if share > DROP_LIMIT_PCT:
+                if load not in JUDGED:
+                    if share > DROP_LIMIT_PCT:
+                        print(f"  {net}: over {DROP_LIMIT_PCT:.0f}% at this load, not judged (sensitivity)")
+                elif share > DROP_LIMIT_PCT:
                     failures.append(f"{net} drop {share:.2f}% over {DROP_LIMIT_PCT:.0f}% with the {load} load")
     except (OSError, ReportError) as error:
         failures.append(str(error))

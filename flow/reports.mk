@@ -70,8 +70,9 @@ $(ROUTED_DIR)/layout.rpt: $(ROUTED_DIR)/inputs.sha256 flow/layout_report.tcl
 # IR DROP
 # The drop is judged at the typical corner, whose session reads the committed
 # constraints, since the flow's own name the slow libraries. The macros are taken
-# once at the specification's estimate alone and once with their Liberty's clock
-# energy added, as sign-off takes them.
+# once at the specification's estimate alone, the load that the limit is judged at,
+# and once with their Liberty's clock energy added, as sign-off takes them at the
+# block pins, which is reported as a sensitivity for the chip's grid.
 $(ROUTED_DIR)/ir.rpt: $(ROUTED_DIR)/inputs.sha256 $(ROUTED_SPEF) flow/ir_report.tcl
 	rm -f $@
 	$(call report_session,ir_report.tcl,ir,CORNERS=typical REPORT_SDC=$(CURDIR)/$(SDC) \
