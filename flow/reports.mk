@@ -1,7 +1,8 @@
 # ROUTED REPORTS
 # The figures that sign-off does not measure, taken on the routed database: lane
-# capture and core_clk at SS and FF, utilization, SLVT share and wire length by layer,
-# and the IR drop with feeds at a 50 um bump pitch under two macro loads.
+# capture and core_clk at SS and FF, the worst functional path of each path group at
+# SS and FF, utilization, SLVT share and wire length by layer, and the IR drop with
+# feeds at a 50 um bump pitch under two macro loads.
 # REPORT_PARASITICS is extract (the database's own wires by the kit's extraction
 # rules), placement (estimates, for a database without wires) or the path of a SPEF
 # file, which is read for every corner.
@@ -20,15 +21,19 @@ REPORT_SPEF = $(abspath $(REPORT_PARASITICS))
 endif
 
 .PHONY: routed-reports
-routed-reports: $(ROUTED_DIR)/clocks.done $(ROUTED_DIR)/layout.rpt $(ROUTED_DIR)/ir.rpt
+routed-reports: $(ROUTED_DIR)/clocks.done $(ROUTED_DIR)/groups_slow.rpt $(ROUTED_DIR)/groups_fast.rpt \
+  $(ROUTED_DIR)/layout.rpt $(ROUTED_DIR)/ir.rpt
 	@status=0; \
 	$(PYTHON) flow/lane_capture.py $(ROUTED_DIR)/lanes_slow.rpt $(ROUTED_DIR)/lanes_fast.rpt \
 	  > $(ROUTED_DIR)/lanes.txt || status=1; \
 	$(PYTHON) flow/core_clock.py $(ROUTED_DIR)/core_clk_slow.rpt $(ROUTED_DIR)/core_clk_fast.rpt \
 	  > $(ROUTED_DIR)/core_clk.txt || status=1; \
+	$(PYTHON) flow/path_groups.py $(ROUTED_DIR)/groups_slow.rpt $(ROUTED_DIR)/groups_fast.rpt \
+	  > $(ROUTED_DIR)/groups.txt || status=1; \
 	$(PYTHON) flow/layout_check.py $(ROUTED_DIR)/layout.rpt > $(ROUTED_DIR)/layout.txt || status=1; \
 	$(PYTHON) flow/ir_check.py $(ROUTED_DIR)/ir.rpt > $(ROUTED_DIR)/ir.txt || status=1; \
-	cat $(ROUTED_DIR)/lanes.txt $(ROUTED_DIR)/core_clk.txt $(ROUTED_DIR)/layout.txt $(ROUTED_DIR)/ir.txt; \
+	cat $(ROUTED_DIR)/lanes.txt $(ROUTED_DIR)/core_clk.txt $(ROUTED_DIR)/groups.txt \
+	  $(ROUTED_DIR)/layout.txt $(ROUTED_DIR)/ir.txt; \
 	exit $$status
 
 # INPUTS
@@ -61,6 +66,14 @@ $(ROUTED_DIR)/clocks.done: $(ROUTED_DIR)/inputs.sha256 $(ROUTED_SPEF) flow/clock
 	rm -f $@
 	$(call report_session,clock_report.tcl,clocks)
 	touch $@
+
+# PATH GROUPS AT SS AND FF
+# CORNERS names one corner, so that its session loads that corner's libraries alone.
+# It reads the committed constraints, as sign-off does, because the flow's copy names
+# the slow libraries and holds port reference pins chosen with both corners loaded.
+$(ROUTED_DIR)/groups_%.rpt: $(ROUTED_DIR)/inputs.sha256 $(ROUTED_SPEF) flow/path_groups.tcl $(SDC)
+	rm -f $@
+	$(call report_session,path_groups.tcl,groups_$*,CORNERS=$* REPORT_SDC=$(CURDIR)/$(SDC))
 
 # UTILIZATION, THRESHOLDS AND LAYERS
 $(ROUTED_DIR)/layout.rpt: $(ROUTED_DIR)/inputs.sha256 flow/layout_report.tcl
