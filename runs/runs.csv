@@ -60,3 +60,4 @@ handoff-06,2026-12-20,e97a0f2,hand-off views,50.4,0.0,12.3,,,,,,make finish from
 mutants-08,2026-12-20,3f6de36,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 3 in about 21 min on the draw of aeebd5e: bench 20 of 20; coverage 99.686% lines and 98.542% branches; mutants 26 of 30 (25 before) and 18 of 20 in control logic; new case window_bound_newer in the window run holds the older candidate in every bank at every stored stamp and catches 24 (road 427 of bank 11 at stored stamp 13); survivors 14 15 20 23; window run 8.2 s and 12 runs 27.3 s
 size-05,2026-12-20,aeebd5e,synthesis,,,,,,106376,14895,59.6,make synth on 8 threads for each form of the admission hold's stamp-after term: 103899 without it (ebf90eb) 106971 with a summed index (00a6cd6) 103852 with a per-stamp loop that the mutants check's reader took differently (204914c; not taken) and 106376 with rotations (aeebd5e); SLVT cells 7153 12065 7613 12204; the cause of the growth not traced
 signoff-08,2026-12-20,38a2a22,closure sign-off,15.0,0.0,11.9,,0,121161,17547,67.5,make signoff from a clean clone with an empty build folder and --record in 71 min 14 s; SIGNOFF PASS with 28 checks passed; mutants 26 of 30 and 18 of 20; bench 12 runs 20 items; gatesim 24 of 24; rebuilt 7 of 7; IR 1.33% at the pins; 108.8 mW; make signoff failed only its routed reports on the listed bump estimate
+release-02,2026-12-21,1b76711,release check,15.0,0.0,11.9,,0,121161,17547,67.5,make signoff with --release from a clean clone beside the locked limits and an empty build folder in 75 min 18 s; SIGNOFF PASS with 30 checks passed (lock and record included; record against signoff-08); every make step passed; bump-fed IR judged at the specification's memory power 1.35% VDD 1.36% VSS (2.84% and 3.05% with the Liberty energy as a sensitivity); path groups: data paths setup 71.7 ps at SS (core_reg) and hold 13.25 ps at FF (ring_in); scan_in setup 20.2 ps at SS in the project's extraction
