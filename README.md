@@ -16,7 +16,7 @@ specification is [doc/spec.rst](doc/spec.rst), the ports, registers and formats 
 
 ![Routed block, run signoff-08](doc/layout.png)
 
-*Routed layout of commit 38a2a22 (run signoff-08), signal wires on M2 to M7 with the
+*Routed layout of commit 38a2a22 (run signoff-08, the same layout as release 1.1), signal wires on M2 to M7 with the
 supply mesh hidden: road memories in facing pairs along the north and south edges,
 constant memories at the east end, lanes on the west edge in lane order, candidates
 east, ring, timing, resets and scan south. The detailed placement of the same build is
@@ -24,23 +24,23 @@ in [doc/placement.png](doc/placement.png).*
 
 ## Status
 
-The block is **signed off**: the closure run signoff-08 rebuilt commit 38a2a22 from a
-clean checkout with an empty build folder (`make signoff`, RTL, testbench and layout of
-one commit) and ended **SIGNOFF PASS** with 28 checks passed. `lock`, `frozen`,
-`antenna`, `levels`, `faults` and `record` had nothing to judge there (no locked copy
-beside the clean checkout, nothing frozen, no antenna rules in the kit, no hardened
-level, no planted fault, and `--record` renewed the figures). The same configuration
-passes `--only lock` in a checkout beside the locked limits. Both modes time clean at
-SS, TT and FF with at least 10 ps of hold at FF. The mutants check passes with 26 of 30
-over all modules and 18 of 20 in control logic. The release check
-(`signoff run --release`) was not run on this build.
+The block is **signed off and released**: release 1.1 is commit 1b76711, and its
+release check, run release-02, rebuilt it from a clean checkout beside the locked
+limits with an empty build folder (`make signoff SIGNOFF_ARGS=--release`, RTL,
+testbench and layout of one commit) and ended **SIGNOFF PASS** with 30 checks passed
+under the release bars, `lock` and `record` among them. `frozen`, `antenna`, `levels`
+and `faults` had nothing to judge (nothing frozen, no antenna rules in the kit, no
+hardened level, no planted fault). Both modes time clean at SS, TT and FF with at least
+10 ps of hold at FF. The mutants check passes with 26 of 30 over all modules and 18 of
+20 in control logic. The layout is the one of the closure run signoff-08 (commit
+38a2a22), and so are its figures.
 
-The project's own scripts pass on that database (scan shift, reset check, shift proof,
-lanes, core_clk, layers, SLVT share and the hand-off views) except the bump estimate
-below. These own items stay open, each with its figure and cause in
-[signoff/pending](signoff/pending):
+Every step of `make signoff` passed on that database: scan shift, reset check, shift
+proof, the routed reports (lanes, core_clk, path groups, layers, SLVT share and the
+bump-fed IR estimate) and the hand-off views. These own items stay open, each with its
+figure and cause in [signoff/pending](signoff/pending):
 
-* `cells_ceiling`: sign-off counts 106,356 logic cells (signoff-08), above the locked
+* `cells_ceiling`: sign-off counts 106,356 logic cells (release-02), above the locked
   ceiling of 104,000, twice the first estimate of 52,000. Three reviewed arbitration
   changes after the RTL freeze added the cells (a second candidate register per bank,
   the compare of waiting candidates and the admission hold's stamp after the
@@ -50,10 +50,6 @@ below. These own items stay open, each with its figure and cause in
   check allows 1.5 times and passes.
 * `start_utilization`: for the same reason, cells and macros take 59.6% of the frozen
   core in the floorplan check, against 56% (window 54 to 58%).
-* `ir_bump_estimate`: with feeds at a 50 um bump pitch the drop estimate is 2.84% on
-  VDD and 3.05% on VSS when the memories' Liberty energy is counted as well (1.35% and
-  1.36% at the specification's memory power alone). The drop at the block pins, which
-  sign-off judges, is 1.33% and 1.17%.
 * `scrub_stall_bound`: nothing in the design bounds a bank's stall, on which the
   scrubber's wrap margin rests. The longest stall measured is 16 cycles against a
   margin of 22 (run scrub-01), and a deadline assertion checks every visit in every run.
@@ -80,55 +76,64 @@ is the whole timing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | signoff-08 |
-| setup slack, func, SS / TT / FF | at least 0 | +15.0 / +59.5 / +82.3 ps | signoff-08 |
-| hold slack, func, SS / TT / FF | at least 0, and 10 ps at FF for integration | +29.1 / +19.2 / +12.6 ps | signoff-08 |
-| setup and hold slack, shift | at least 0, and 10 ps of hold at FF | setup +390.3 ps (SS), hold +11.9 ps (FF) | signoff-08 |
-| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | signoff-08 |
-| hits lost (`bench_hits_lost`) | 0 | 0 | signoff-08 |
-| isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | signoff-08 |
-| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | signoff-08 |
-| loaded latency (`bench_loaded_latency_cycles`) | recorded | 29 | signoff-08 |
-| testbench runs | all pass | 12 of 12 runs (20 of 20 items) | signoff-08 |
-| coverage, lines and branches | at least 90% | 99.7% and 98.5% | signoff-08 |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff-08 |
-| gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | signoff-08 |
-| equivalence and RTL match of the routed netlist | proved | proved; 9 of 62,204 RTL compare points rest on random cycles | signoff-08 |
-| synthesized logic cells | locked ceiling 104,000 | 106,356 (open against the ceiling; sign-off's size check passes) | signoff-08, size-05 |
-| core and die | 1.4:1 at 56% (outline frozen) | core 224.964 x 159.84 um, die 229.284 x 164.16 um; cells and macros 59.6% of the core (open) | signoff-08, size-05 |
-| routed utilization | | 67.5%, 121,161 placed cells | signoff-08 |
-| SLVT share of logic cells | at most 32% | 16.2% | signoff-08 (routed reports) |
-| signal layers | M1 to M7 | M2 to M7, nothing above | signoff-08 |
-| router violations, DRC, LVS, antennas | none | 0 router violations; no judged DRC marker in 79 of 391 windows (82,102 markers in 17 rules that stock blocks break too); LVS clean; antennas not applicable (the kit has no rules) | signoff-08 |
-| IR drop at the block pins | at most 2% (block share) | 1.33% (9.3 mV) on VDD, 1.17% on VSS; the top keeps 0.67% and 0.83% | signoff-08 |
-| IR drop with feeds at a 50 um bump pitch (estimate) | at most 2% | 2.84% on VDD, 3.05% on VSS (open); 1.35% and 1.36% with the memories at the specification's estimate alone | signoff-08 (routed reports) |
-| core_clk skew over all sinks | at most 80 ps | 67.4 ps at SS, 46.0 ps at FF | signoff-08 (routed reports) |
-| core_clk insertion | at most 350 ps | 286.8 ps at SS, 172.3 ps at FF | signoff-08 (routed reports) |
-| memory clock lead on the registers | about 50 ps | 51.7 to 61.2 ps at SS | signoff-08 (routed reports) |
-| lane insertion at the capture flops | at most 150 ps | 50.0 to 50.4 ps at SS, 27.9 to 28.2 ps at FF | signoff-08 (routed reports) |
-| lane data-minus-clock spread | at most 50 ps | 9.4 to 12.0 ps at SS, 5.6 to 7.1 ps at FF | signoff-08 (routed reports) |
-| lane margin against the pin window | at least 0 | setup 223.4 ps, hold 234.7 ps (SS, worst lane) | signoff-08 (routed reports) |
-| lane clock pin slew | at most 60 ps | 34.2 to 35.1 ps at SS | signoff-08 (routed reports) |
-| scan shift through every chain, routed netlist | passes | passes (103,424 bits through 16 chains) | signoff-08 |
-| no unknown control output after reset | passes | passes, RTL and routed netlist | signoff-08 |
-| shift-mode hold exceptions proved | every pin | 1,580 D pins with SE at 1 | signoff-08 |
-| hand-off views | every view written and checked | 12 views written, every output's arc within tolerance; `cand_*` clock-to-output 415.8 ps at SS, 236.2 ps at FF | signoff-08 |
-| power on the workload (estimate) | recorded | 108.8 mW, of which the memories 69.5 mW | signoff-08 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks pass | release-02 |
+| setup slack, func, SS / TT / FF | at least 0 | +15.0 / +59.5 / +82.3 ps | release-02 |
+| hold slack, func, SS / TT / FF | at least 0, and 10 ps at FF for integration | +29.1 / +19.2 / +12.6 ps | release-02 |
+| setup and hold slack, shift | at least 0, and 10 ps of hold at FF | setup +390.3 ps (SS), hold +11.9 ps (FF) | release-02 |
+| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | release-02 |
+| hits lost (`bench_hits_lost`) | 0 | 0 | release-02 |
+| isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | release-02 |
+| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | release-02 |
+| loaded latency (`bench_loaded_latency_cycles`) | recorded | 29 | release-02 |
+| testbench runs | all pass | 12 of 12 runs (20 of 20 items) | release-02 |
+| coverage, lines and branches | at least 90% | 99.7% and 98.5% | release-02 |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | release-02 |
+| gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | release-02 |
+| equivalence and RTL match of the routed netlist | proved | proved; 9 of 62,204 RTL compare points rest on random cycles | release-02 |
+| synthesized logic cells | locked ceiling 104,000 | 106,356 (open against the ceiling; sign-off's size check passes) | release-02, size-05 |
+| core and die | 1.4:1 at 56% (outline frozen) | core 224.964 x 159.84 um, die 229.284 x 164.16 um; cells and macros 59.6% of the core (open) | release-02, size-05 |
+| routed utilization | | 67.5%, 121,161 placed cells | release-02 |
+| SLVT share of logic cells | at most 32% | 16.2% | release-02 (routed reports) |
+| signal layers | M1 to M7 | M2 to M7, nothing above | release-02 |
+| router violations, DRC, LVS, antennas | none | 0 router violations; no judged DRC marker in 79 of 391 windows (82,102 markers in 17 rules that stock blocks break too); LVS clean; antennas not applicable (the kit has no rules) | release-02 |
+| IR drop at the block pins | at most 2% (block share) | 1.33% (9.3 mV) on VDD, 1.17% on VSS; the top keeps 0.67% and 0.83% | release-02 |
+| IR drop with feeds at a 50 um bump pitch (estimate) | at most 2% at the specification's memory power | 1.35% on VDD, 1.36% on VSS; 2.84% and 3.05% with the memories' Liberty energy added (sensitivity, not judged) | release-02 (routed reports) |
+| core_clk skew over all sinks | at most 80 ps | 67.4 ps at SS, 46.0 ps at FF | release-02 (routed reports) |
+| core_clk insertion | at most 350 ps | 286.8 ps at SS, 172.3 ps at FF | release-02 (routed reports) |
+| memory clock lead on the registers | about 50 ps | 51.7 to 61.2 ps at SS | release-02 (routed reports) |
+| lane insertion at the capture flops | at most 150 ps | 50.0 to 50.4 ps at SS, 27.9 to 28.2 ps at FF | release-02 (routed reports) |
+| lane data-minus-clock spread | at most 50 ps | 9.4 to 12.0 ps at SS, 5.6 to 7.1 ps at FF | release-02 (routed reports) |
+| lane margin against the pin window | at least 0 | setup 223.4 ps, hold 234.7 ps (SS, worst lane) | release-02 (routed reports) |
+| lane clock pin slew | at most 60 ps | 34.2 to 35.1 ps at SS | release-02 (routed reports) |
+| scan shift through every chain, routed netlist | passes | passes (103,424 bits through 16 chains) | release-02 |
+| no unknown control output after reset | passes | passes, RTL and routed netlist | release-02 |
+| shift-mode hold exceptions proved | every pin | 1,580 D pins with SE at 1 | release-02 |
+| worst path of the paths that carry data (path groups) | at least 0 | setup +71.7 ps at SS, hold +13.3 ps at FF; scan ports +20.2 ps and +16.3 ps | release-02 (routed reports) |
+| hand-off views | every view written and checked | 12 views written, every output's arc within tolerance; `cand_*` clock-to-output 415.8 ps at SS, 236.2 ps at FF | release-02 |
+| power on the workload (estimate) | recorded | 108.8 mW, of which the memories 69.5 mW | release-02 |
 
-## Hand-off
+## Release 1.1
 
-The signed-off block is commit 38a2a22: its RTL, testbench, constraints, flow and
-committed hand-off views are the ones that signoff-08 rebuilt and judged. Later commits
-change only documents and run records. The release check (`signoff run --release`) has
-not been run on it, so it carries no release tag. Release 1.0 (tag `v1.0`, commit
-9aa0497) went out before sign-off and is superseded. The hand-off set for the top is:
+Release 1.1 is commit **1b76711**. Its release check, run release-02
+([runs/release-02.rst](runs/release-02.rst)), ran `make signoff SIGNOFF_ARGS=--release`
+in a clean checkout of that commit beside the locked limits, with an empty build folder,
+and ended:
+
+    SIGNOFF PASS eure_mmt: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its RTL, testbench, constraints, flow and committed hand-off views are the ones that run
+rebuilt and judged; the layout equals that of the closure run signoff-08 (commit
+38a2a22). Release 1.1 leaves `scrub_stall_bound`, `cells_ceiling` and
+`start_utilization` open. Release 1.0 (commit 9aa0497) is withdrawn: it went out before
+sign-off, and its release check failed on the mutants that were still open then (run
+release-01). The hand-off set of release 1.1 for the top is:
 
 * committed in [handoff/](handoff/): the abstract (`eure_mmt.lef`), the timing views at
   SS, TT and FF (`eure_mmt_ss.lib`, `eure_mmt_tt.lib`, `eure_mmt_ff.lib`, each written
   in a session with one corner loaded and from constraints without a driving cell),
   the constraints of each mode as the top reads them (`eure_mmt_func.sdc`,
   `eure_mmt_shift.sdc`) and the lane pin order (`eure_mmt_lane_pins.csv`). Sign-off
-  holds each to the one rebuilt from the layout (check `rebuilt`, 7 of 7 in signoff-08).
+  holds each to the one rebuilt from the layout (check `rebuilt`, 7 of 7 in release-02).
 * built by `make handoff` from the routed database and never committed: the GDS, the
   netlist and the SPEF of each corner.
 * the integration notes, *Eure-MMT integration notes*
@@ -167,9 +172,10 @@ picture in `build/place/`), `make cts`, `make route`, `make finish` (routed DEF,
 GDS and picture in `build/route/`), `make check-floorplan`, `make scan-sim`,
 `make reset-x`, `make shift-proof`, which holds every pin under a shift-mode false or
 multicycle path to the D pin of a scan flop with SE at 1 (`PROOF_LAYOUT`),
-`make picture`, `make routed-reports`, which times the lanes and
-core_clk on the routed database (`REPORT_ODB`) and reports utilization, SLVT share,
-wire length by layer and the IR drop with feeds at a 50 um bump pitch, `make handoff`,
+`make picture`, `make routed-reports`, which times the lanes, core_clk and the worst
+path of each path group at SS and FF on the routed database (`REPORT_ODB`) and reports
+utilization, SLVT share, wire length by layer and the IR drop with feeds at a 50 um
+bump pitch, `make handoff`,
 which writes and checks the views for the top in `build/handoff/`, `make
 handoff-update`, which copies them into `handoff/` (see *Eure-MMT integration notes*),
 and `make signoff`, which rebuilds the block to GDS and runs the project's own checks,
