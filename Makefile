@@ -344,6 +344,7 @@ $(ROUTE_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/5_route.odb
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 ROUTED_CHAINS = $(CURDIR)/$(FLOW_DIR)/reports/$(PLATFORM)/$(DESIGN)/base/scan_chains.txt
 
 .PHONY: signoff
@@ -356,7 +357,7 @@ signoff: finish
 	  || failed="$$failed shift-proof"; \
 	$(MAKE) --no-print-directory routed-reports || failed="$$failed routed-reports"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # PICTURE
@@ -368,3 +369,4 @@ picture: $(PLACE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).gds
 	convert $(ROUTE_DIR)/$(DESIGN).png -resize 800x -colors 64 doc/layout.png
 
 include flow/handoff.mk
+include eco/eco.mk
