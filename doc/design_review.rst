@@ -546,3 +546,138 @@ of the bench. The worst latency of ``scrub_chain`` rose from 57 to 80 cycles
 and of ``scrub_busy_bank`` from 46 to 51. They did not run the unit benches,
 sign-off, mutants, synthesis or timing, nor the cases they proposed for
 findings 5 and 6, and did not check two ``tim_bcr`` on consecutive strobes.
+
+Review of the visits of a frozen bank
+=====================================
+
+Nothing in the design bounded a candidate stall, and a stall froze the scrub
+visits with everything else, so the wrap margin rested on stalls staying
+short (``scrub_stall_bound``). A stall limit was considered first: after a
+number of stall cycles the held candidate would be released with its waits
+waived and taken first by the collector. It was set aside because the
+visits make no progress during any stall, and stalls repeat: every update
+group that fires into full registers starts one, and up to four groups sit
+in the frozen stages. One-cycle stalls at every update group already bring
+the pipeline below the 8 visits per crossing that the scrubber needs (6.3
+visits in 26 cycles when the stall ends by a take, 5.0 by a drop, on the
+reviewer's model of the bank). The change instead lets a frozen bank's
+visits go on on its idle memory ports (see *Eure-MMT specification*,
+Scrubber). It went to a reviewer with the requirements, the specification
+and the change, before the RTL was written. The reviewer worked the cases by
+hand and on a cycle model of one bank, which matched the RTL's visit reads
+in 10 runs on the unchanged bank, and searched it for the latest visit read
+with stalls chosen by an adversary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A visit in the merge stage writes row 12 at the edge at which the
+       slots' first read after a one-cycle stall reads row 12. The read gets
+       the old word, and nothing forwards the visit's write, against the
+       memory timing rule. No result changed in the cases worked.
+     - medium
+     - The slots read again only after the visit path's last write has
+       landed. A bank assertion holds that no slot read falls on the edge of
+       a visit path write.
+     - the bank assertion in every run; unit case ``visit_same_row``
+   * - 2
+     - A flag that keeps an aged byte out of a frozen word breaks forwarding
+       if it is taken on the word as read, and it is needed across a single
+       strobe: an empty byte read at age 15 in a frozen update's word
+       reaches 16 (read as 0) at the next strobe.
+     - medium
+     - The flag is taken per plane on the byte after forwarding, set in any
+       frozen cycle in which it is aged, and cleared when a new word is
+       captured.
+     - unit cases ``visit_forwarded`` and ``visit_sticky``
+   * - 3
+     - The change's text let a tail start visits whenever one was in flight,
+       so a tail drained every owed visit even when the scrubber was not
+       urgent (7 cycles against 1 in the chain on the model).
+     - medium
+     - After the stall, a visit starts only while the scrubber is urgent.
+     - unit case ``visit_tail``
+   * - 4
+     - During a tail the bank's watermark stays at its frozen test stage's
+       key, its own straggler wait is no longer waived, and planes waiting
+       for it are reported to the admission hold again, so neighbours wait
+       for the tail too and stalls along a chain grow. Worst latencies and
+       queue ages grow with them.
+     - medium
+     - None in the design, since no wait loops through a tail. The effects
+       are measured and stated in the specification.
+     - run scrub-02: bench runs and the 40 draws of the chain before and
+       after
+   * - 5
+     - The write port was driven by the test stage's registers, which hold
+       the frozen group, so a visit path write could reach the macro only
+       through a select after them, against the rule that each macro input
+       comes straight from a register in the channel.
+     - medium
+     - The write port has registers of its own, loaded from the merge stage
+       as a group enters the test stage, or from the visit path. The stored
+       stamps of a visit path read are captured in flops before their ages
+       are taken. Counted in the size.
+     - ``make size-report`` in the changed copy (run size-06)
+   * - 6
+     - The first sketch of the bound had a false step: after the next
+       strobe the scrubber is not urgent while the last visit of the
+       strobe before can still sit in a read slot, and two one-cycle stalls
+       ended by drops delay it from cycle 34 to 40.
+     - medium
+     - The bound is derived as in the specification: 40 cycles after the
+       strobe. An assertion in the scrubber checks it.
+     - the read bound assertion in every run; unit case ``visit_bound``; adversarial search on the RTL (run scrub-02)
+   * - 7
+     - The numbers of the rejected stall limit were off (restart about 1.1
+       cycles after a take and 2.2 after a drop, not about 4).
+     - minor
+     - Corrected above.
+     - the reviewer's model
+   * - 8
+     - Other 4-bit stamps wrap after about 14 crossings of freeze.
+     - minor
+     - The specification states that the design assumes freezes well under
+       13 crossings (the chain's estimate is about 45 cycles).
+     - none practical
+   * - 9
+     - Reset values of the new flags were not given.
+     - minor
+     - Every new register resets, and a visit path write registered before
+       a core reset lands at the first reset edge, which the clear then
+       rewrites.
+     - the four-state reset check; unit case ``reset_stalled``
+   * - 10
+     - Text: only a merge-stage visit takes its ages in the first stall
+       cycle; the urgent condition needs visits owed; cycle 11, not 10; the
+       scrubber's assertion must allow visit path starts; a frozen visit
+       passes the updates frozen ahead of it, with the outcome of issue
+       order; updates keep half the slots except in tails.
+     - minor
+     - The specification and the interface say so.
+     - none
+   * - 11
+     - Worked with no fault: two stalled neighbours with a shared accept
+       cycle, the own bank's stall beside an admission backlog, ``tim_enable``
+       low during a stall, a strobe in the cycle a visit starts, takes its
+       ages or writes, and in the first and last cycle of a tail, write order
+       between visits, done visits, read order, the collector, loops through
+       the tail.
+     - none
+     - None.
+     - reasoning and the reviewer's model
+
+The reviewer found the bound at 40 cycles after the strobe, against the
+strobe after next at 52 or later, reached on the model with 16 visits unread
+at the strobe, the next strobe 27 to 31 cycles later and one-cycle stalls
+ended by drops in cycles 32 and 35. The reviewer did not run the testbench,
+synthesis or timing, did not review the arbiter's or collector's RTL, and did
+not check two ``tim_bcr`` on consecutive strobes or a window change during a
+freeze.

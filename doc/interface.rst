@@ -509,7 +509,9 @@ Scrub against update on one row
   order. A visit issued after an update sees that update's bytes, and an
   update issued after a visit sees the bytes the visit emptied. A byte is
   emptied only once it has reached age 6, so a visit cannot remove a byte
-  that still takes part.
+  that still takes part. A visit made while the bank is frozen passes the updates
+  frozen in its pipeline. Since it empties only aged bytes and updates write
+  only their own planes, rows and candidates come out as if in issue order.
 
 Strobe against hits in flight
   All units use one value of the crossing counts within a cycle. An

@@ -222,11 +222,16 @@ group's bytes go out in one masked write. An entry whose stored stamp has age
 and counted in ``AGED_DROPS``.
 
 Memory timing. A group reads its row at one edge and writes it at a later
-edge, in the pipeline's write stage. A read whose data is older than a
-pending or same-edge write to the same row gets the written bytes forwarded
-in. Updates and scrub visits therefore take effect in issue order, and no
-result depends on the order in which rclk and wclk arrive at the macro. A
-track's eight hits cost one bank cycle when they arrive together.
+edge, from the write port's registers, which take the group's write as it
+enters the test stage. A read whose data is older than a pending or
+same-edge write to the same row gets the written bytes forwarded in. Updates
+and scrub visits therefore take effect in issue order, and no result depends
+on the order in which rclk and wclk arrive at the macro. The one exception
+is a visit made while the bank is frozen (see `Scrubber`_), which passes the
+updates frozen in the pipeline. It empties only bytes of age 6 or more, and
+updates write only their own planes, so rows and candidates come out as if
+in issue order. A track's eight hits cost one bank cycle when they arrive
+together.
 
 
 Window test and firing
@@ -277,6 +282,34 @@ core cycles apart (25 ns bunch spacing), and the 8 visits of a strobe are
 issued within 24 cycles of it even when the bank has no idle slot, so a
 visit's read always falls in the crossing of the strobe that owed it.
 
+Visits of a frozen bank. While a bank is stalled (see `Held candidate`_),
+its capture, merge and test stages are frozen and its memory ports are idle,
+so the scrubber's visits go on there, one started a cycle, in the order they
+are owed: a visit frozen in the merge stage first, then those in the read
+slots, then those the scrubber owes. A visit in the merge stage has its word
+and takes its ages in the cycle it starts. Any other registers its read at
+the end of its start cycle, the memory reads at the next edge, the stored
+stamps are captured at the edge after, the ages are taken in the following
+cycle and the write lands one edge later. Visits in flight are on
+consecutive rows and read after every write from before the freeze has
+landed, so they need no forwarding. A visit made this way passes the stages
+later as an empty slot, so each visit is read once.
+
+After the stall ends, the freeze goes on while the scrubber is urgent and a
+visit is still to start, one started a cycle, and then until the last
+captured word has taken its ages. This tail lasts at most 19 cycles, 16
+visits and the three steps of the last. The read slots read
+again only after the last of these writes has landed, since nothing forwards
+it. While the pipeline is frozen the scrubber issues no visit into the read
+slots.
+
+A word frozen in the merge stage is held through any strobe that falls in
+the freeze. A byte of that word that was of age 6 or more, after forwarding,
+in any cycle of the freeze stays out of the window test, so a byte emptied
+meanwhile in the memory cannot wrap back in through the frozen copy. Other
+4-bit stamps (of queue entries, read slots and write history) would only wrap
+after about 13 crossings of freeze, far beyond any stall that traffic gives.
+
 Wrap margin. Ages are 4-bit, so a byte whose true age reached 16 would read
 as age 0 and take part again. We keep all bytes below that:
 
@@ -290,16 +323,40 @@ as age 0 and take part again. We keep all bytes below that:
 The largest age ever reached is 14 for a live byte and 15 for an empty one.
 The bound needs each strobe's visits read within that strobe's crossing. A
 bank whose visits fell two strobes behind would let an empty byte reach age
-16 and count as live, which is why a candidate stall must stay short (see
-`Held candidate`_).
+16 and count as live.
+
+Read bound. With the strobe in cycle 0, the last visit owed at it takes its
+ages by cycle 40, for any traffic and any stall, against the strobe after
+next in cycle 52 or later:
+
+* At a strobe at most 16 visits are unread, the 8 just owed and at most the
+  8 of the strobe before, since the deadline check has found every older one
+  read (by induction over the strobes).
+* The scrubber is urgent from cycle 1 with more than 8 owed, else from cycle
+  11. Unfrozen, the pipeline offers a slot every cycle but the two after a
+  freeze, and the scrubber takes every second one. A freeze in an urgent
+  cycle starts every owed and frozen visit before it ends. So the last visit
+  of the strobe is issued by cycle 1 + 2 x 15 = 31.
+* An issued visit takes its ages three cycles after issue. At most two update
+  groups are ahead of it, and each can hold it by one stall of one cycle,
+  which costs it at most three cycles while the scrubber is not urgent (after
+  the next strobe, until its cycle 11). So it is read by 31 + 3 + 2 x 3 = 40.
+
+The stall itself stays unbounded by construction (about 45 cycles through a
+chain of 15 banks, see `Held candidate`_), and the margin no longer rests on
+it.
 
 Deadline check. An assertion in the scrubber checks the rule that the margin
 rests on: every visit owed at a strobe must be read before the strobe after
-next. A visit counts as read in the cycle in which the merge stage takes its
-ages, and a visit read in the strobe's own cycle is late. The bank flags that
-cycle to the scrubber (``visit_read``), and the scrubber counts the visits
-still unread at each strobe. The check implies the earlier one, that no more
-than 8 visits are owed at a strobe, and replaces it.
+next. A visit counts as read in the cycle in which it takes its ages, in the
+merge stage or on a frozen bank's visit path, and a visit read in the
+strobe's own cycle is late. The bank flags that cycle to the scrubber
+(``visit_read``), and the scrubber counts the visits still unread at each
+strobe. The check implies the earlier one, that no more than 8 visits are
+owed at a strobe, and replaces it. A second assertion checks the read bound:
+no visit owed at a strobe after the clear is still unread 40 cycles after
+that strobe. Visits owed at strobes during the clear are for rows that the
+clear rewrites, and are left out of it.
 
 After core reset each bank writes the empty byte (stored stamp 10, since
 ``age_ref`` is 0) into all 64 rows, and the fitter writes zero into all 256
@@ -316,7 +373,8 @@ At the full lane rate the block accepts about 3 hits per core cycle, which is
 where a track's planes coalesce). The scrubber needs 8 visits per
 crossing of 26.6 cycles, 0.30 of the slots. Together they take about 0.68,
 and the rest absorbs bursts. In catch-up the scrubber takes at most one slot
-in two, so updates always keep at least half.
+in two, so updates keep at least half, except in a freeze's tail, which holds
+them for up to 19 cycles while the urgent visits are made.
 
 The budget assumes hits spread over the banks. Traffic that sends most hits of
 several crossings to a few banks overflows the hit FIFOs, and those hits are
@@ -357,20 +415,29 @@ other roads, or with a released candidate of its own road still waiting for
 the collector. An isolated track never uses the next register.
 
 A stall freezes the capture, merge and test stages behind the waiting
-candidate, and scrub visits wait with them. The wrap margin then holds while
-every visit owed at a strobe reaches the merge stage before the strobe after
-next. With strobes 26 cycles apart and the scrubber taking one slot in two,
-that is so for any stall shorter than 22 cycles (worst case: a stall that
-starts 10 cycles after a strobe with all 8 visits still owed, 10 + 22 + 16 + 3
-< 52). Nothing in the design bounds the length of a stall. Every wait of a
-stalled bank ends, since it points to older entries, but a chain of banks that
-each fire three roads within a few cycles can stall the seventh bank of the
-chain for about 24 cycles, and a chain through 15 banks for about 45 (see
-*Eure-MMT design review*, Reviews of the release changes). This is a known
-weakness. The ``scrub_chain`` case builds such a chain through 15 banks with
-strobes 26 cycles apart. It stalls bank 8 for 11 cycles, and the last visits
-of a strobe are read 35 cycles after it. With one candidate register the same
-case stalled bank 8 for 41 cycles and missed the deadline (run scrub-01).
+candidate. Scrub visits go on during it on the bank's idle memory ports (see
+`Scrubber`_), so the wrap margin does not rest on the length of a stall, and
+the last visit owed at a strobe is read within 40 cycles of it. Nothing in
+the design bounds the length of a stall. Every wait of a stalled bank ends,
+since it points to older entries, but a chain of banks that each fire three
+roads within a few cycles can stall the seventh bank of the chain for about
+24 cycles, and a chain through 15 banks for about 45 (see *Eure-MMT design
+review*, Reviews of the release changes). The ``scrub_chain`` case builds such
+a chain through 15 banks with strobes 26 cycles apart.
+
+The freeze's tail lengthens stalls along such a chain. During a tail the
+bank is not stalled, so its watermark stays at the frozen test stage's key,
+its own straggler wait holds again, and planes waiting for it are reported
+to the admission hold again, and a neighbour waiting on it waits for the
+tail too (see *Eure-MMT design review*, Review of the visits of a frozen
+bank). In ``scrub_chain`` the longest stall of bank 8 rose from 9 to 15
+cycles, and over the 40 draws of the chain from 13 to 20 cycles, while the
+latest visit read fell from 37 to 30 cycles after its strobe (run scrub-02).
+In one of those draws (draw 38, which loses no hit) a longer stall of bank 14
+kept the twin of a candidate frozen behind its waiting candidate until the
+other twin had left, so both left, an instance of the known weakness of
+entries frozen behind a waiting candidate (see `Arbiter`_). No bench run
+shows it.
 
 Watermark
 ---------
@@ -381,7 +448,9 @@ dropped for age counts as tested, and so does a candidate in the next
 register, which the arbiter sees. A candidate that waits in a stalled fire
 stage still counts as untested, with its own key, until the edge at which it
 moves into a candidate register, so that a neighbour never releases past a
-stronger candidate that the arbiter cannot see yet. Keys are unique, so these
+stronger candidate that the arbiter cannot see yet. In a freeze's tail (see
+`Scrubber`_) the group in the frozen test stage is not tested until the
+freeze ends, so it counts as untested with its own key. Keys are unique, so these
 waits still cannot close a loop. When the candidate moves only because a
 candidate of its bank was dropped in that cycle, or is itself dropped, the
 watermark counts it as untested for one cycle more. That can delay a release by a cycle and never
@@ -1165,6 +1234,29 @@ reported stamps as rotations, so that every reader takes it the same way.
 With it synthesis gives 14,894.8 um2 of cells, and the start utilization is
 59.6% (run size-05, make check-floorplan on the layout of cts-04).
 
+Release 1.1 (commit 1b76711) is the frozen design. The fourth change is a
+functional ECO on it: nothing in the frozen design bounded a candidate stall,
+on which the scrubber's wrap margin rested (about 45 cycles derived for a
+chain of 15 banks against 22, listed as ``scrub_stall_bound``), so a frozen
+bank's scrub visits now go on on its idle memory ports (see `Scrubber`_),
+after a review of its own (see *Eure-MMT design review*, Review of the visits
+of a frozen bank). As an ECO it leaves the frozen RTL, testbench and scripts
+in the tree as they are. The RTL and unit bench change is the patch
+``eco/stalled_visits.patch``, which ``make eco-src`` applies to a copy of the
+tree. The copy's own make builds the changed block on the same floorplan
+scripts, and sign-off judges it under its own configuration
+(``signoff/eure_mmt_eco.toml``), with the same limits and a frozen table
+that holds ports, pin shapes, pin order and outline to the frozen block's
+routed database. The cells and wires are built again rather than patched in
+place. Three layout changes in the patch followed from the ECO's first
+layouts: every signal pin is put back where the frozen block's routed
+layout has it, since the pin placer follows the netlist and moved 51
+candidate pins (``make eco-layout`` writes them from that layout); the
+input port buffers are kept from setup repair, which had removed the one of
+``scan_in[12]``; and output port drivers are moved next to their pins again
+after the routed hold repair, which had left 8.4 ps between the model and
+the block's timing on ``ring_out_data[2]``.
+
 Verification
 ============
 
@@ -1243,6 +1335,12 @@ The bench selects a run with ``+test=NAME``:
        newer road's last plane follows four words of a far bank that every
        plane floods in the pair's lane slot, so it waits at admission with
        the stamp after the candidate's, and the candidate must stay for it.
+       ``window_old_plane`` (W = 4) gives each plane of every bank, in turn,
+       a byte stored one, two or three crossings before the group that
+       completes a five-plane track, so that the track fires only with that
+       older byte counted in the right window positions. The last two kinds
+       also carry a plane one crossing newer, which must count in position 1
+       only, or stay out of position 0.
    * - wrap
      - 104 crossings, more than 16 of stamp wrap, bcr latency L = 5 and
        ``tim_bcr`` under full traffic at crossings 40 and 45 (where the stamp
@@ -1275,7 +1373,8 @@ The bench selects a run with ``+test=NAME``:
        exactly 26 cycles apart, and 15 banks from bank 6 down to bank 8, each
        given three one-road tracks about two cycles apart, the first of them
        also coinciding in the road above, so that the stalls chain). The
-       scrubber's deadline assertion is the check on the stalls.
+       scrubber's deadline and read bound assertions are the checks on the
+       stalls, and on the visits that a frozen bank makes meanwhile.
        ``scrub_busy_bank`` (strobes 26 cycles apart) keeps bank 8 without an
        idle slot from the end of one crossing through the next, then stalls
        it on six candidates that wait behind twelve older ones at the
