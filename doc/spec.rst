@@ -1137,6 +1137,12 @@ from the testbench's build, so it was replaced before its netlist was
 checked. The count stands above the locked ceiling again, and the miss stays
 in the pending list.
 
+The functional ECO (see `RTL freeze`_) adds 7,829 logic cells and 1,760
+flops, 114,185 and 21,520 in all, nearly all in the road banks: the visit
+path's read, capture and age stages, the write port registers, the done
+flags and the held aged flags (run size-06). Its cells take 15,985.9 um2, and
+cells and macros 62.7% of the frozen core.
+
 Synthesis flattens the design, so ``make size-report`` synthesizes it a second
 time with the borders of the units' modules kept, and counts each cell in the
 unit whose module holds it. The crossing constraints name registers inside the
