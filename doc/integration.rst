@@ -496,6 +496,35 @@ therefore needs a time-out. All writes set a register or a constant word to
 a given value, so a write whose response was lost can safely be sent again.
 
 
+Functional ECO
+==============
+
+A functional ECO in ``eco/`` lets a stalled bank's scrub visits go on on its
+idle memory ports (see *Eure-MMT specification*, Scrubber). It is not
+released: its sign-off run eco-01 (commit c450926) ended ``SIGNOFF OPEN``
+with 28 checks passed and its mutants open, so the block for the top is
+release 1.1 and its views in ``handoff/``. For planning, the ECO changes
+nothing that the top connects to: sign-off's frozen check held its ports, pin
+shapes, pin order and outline to release 1.1's layout. Its views are kept in
+``eco/handoff/``. Figures of eco-01 that differ from release 1.1:
+
+=========================================  ==============  ==============
+figure                                     release-02      eco-01
+=========================================  ==============  ==============
+func setup SS, hold FF                     +15.0, +12.6    +42.5, +12.5
+shift hold FF                              +11.9 ps        +9.1 ps
+``cand_*`` clock-to-output late, SS / FF   415.8 / 236.2   426.9 / 237.0
+``ring_out_*`` clock-to-output late, SS    456.5 ps        449.0 ps
+core_clk insertion SS, skew SS             286.8, 67.4     279.1, 58.8
+power on the workload (estimate)           108.8 mW        111.6 mW
+IR drop at the block pins, VDD             1.33%           1.33%
+=========================================  ==============  ==============
+
+Shift-mode hold at FF is 0.9 ps under the 10 ps that the block keeps for
+integration (``scan_in[5]`` into bank 11), which the ECO's layout would have
+to mend before a release.
+
+
 Open items
 ==========
 

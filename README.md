@@ -50,9 +50,11 @@ figure and cause in [signoff/pending](signoff/pending):
   check allows 1.5 times and passes.
 * `start_utilization`: for the same reason, cells and macros take 59.6% of the frozen
   core in the floorplan check, against 56% (window 54 to 58%).
-* `scrub_stall_bound`: nothing in the design bounds a bank's stall, on which the
-  scrubber's wrap margin rests. The longest stall measured is 16 cycles against a
-  margin of 22 (run scrub-01), and a deadline assertion checks every visit in every run.
+* `scrub_stall_bound`: in release 1.1 nothing bounds a bank's stall, on which the
+  scrubber's wrap margin rests. The longest stall measured is 13 cycles over the 40
+  draws of the chain against a margin of 22 (run scrub-02), and a deadline assertion
+  checks every visit in every run. The functional ECO below bounds it but is not
+  released.
 * Known weaknesses, written in the specification: a bank that fires three roads within
   the straggler wait, or entries frozen behind a stalled bank's waiting candidate, can
   still let a weaker candidate leave first; with a candidate in the next register, a
@@ -61,6 +63,29 @@ figure and cause in [signoff/pending](signoff/pending):
   the reference model keeps apart (derived by review, no case written); a plane more
   than one lane period late is outside the straggler wait; and traffic concentrated on
   a few banks for several crossings overflows the hit FIFOs (run scrub-01).
+
+**Functional ECO (not released).** The ECO in [eco/](eco/) lets a stalled bank's scrub
+visits go on on its idle memory ports, so the last visit owed at a strobe is read
+within 40 cycles of it, against the deadline of the strobe after next at 52 or later,
+for any stall (specification, Scrubber: derived, asserted in the scrubber, and searched
+on the RTL by an adversary up to 39, run scrub-02). As an ECO it leaves the frozen RTL,
+testbench and scripts in the tree: `make eco-src` applies `eco/stalled_visits.patch` to
+a copy, `make eco-layout` builds it on the frozen floorplan with the frozen block's
+pins, and `make eco-signoff` judges it under `signoff/eure_mmt_eco.toml`, whose frozen
+table holds ports, pins, pin order and outline. Its sign-off run eco-01 (commit
+c450926) ended **SIGNOFF OPEN** with 28 checks passed: setup +42.5 ps at SS, hold
++12.5 ps at FF, the workload figures unchanged. Open, each in the pending list:
+
+* `eure_mmt_eco:mutants:all`: the ECO's new draw leaves 25 of 30 caught against 26;
+  none of the five survivors changes an output of the block (run mutants-09), so no
+  bench case can reach them, and the ECO cannot pass the release bars.
+* `eco_shift_hold_margin`: shift-mode hold at FF is +9.1 ps, under the 10 ps kept for
+  integration.
+* the ECO adds 7,829 logic cells (114,185) and takes the start utilization to 62.7%
+  (run size-06), and in the chain draws it lengthens stalls (longest 13 to 20 cycles)
+  and, in one draw, lets both twins of a pair leave (run scrub-02).
+
+Release 1.2 was therefore not made.
 
 Closed: the specification, the reviews of the plan and of every change after the RTL
 freeze with their tests, the reference model and the testbench with all 12 runs
@@ -161,9 +186,11 @@ constraint that matches nothing, an unconstrained endpoint, an illegal macro, an
 unconnected supply), the proof of the shift-mode hold exceptions on the placed layout,
 the equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed layout, the floorplan and scan check and the scan shift
-simulation, and closes with a count of passed and failed steps. `bash .ci/run` in a
-fresh clone of commit 467f936 with an empty `HOME` passed 14 of 14 steps in 20 min
-6 s; the commits after it change only documents and run records.
+simulation, then the ECO's unit benches and `--only design,bench,coverage,mutants` in
+its patched copy (`make eco-test`, which ends open on the ECO's listed mutants), and
+closes with a count of passed and failed steps. `bash .ci/run` in a fresh clone of
+commit c450926 with an empty `HOME` passed 15 of 15 steps in 31 min 21 s; the commits
+after it change only documents, run records and the pending list's ECO hold row.
 
 Other targets: `make synth`, `make size-report`, which counts logic cells and flops
 by unit from a second synthesis with the units' borders kept (`build/size/units.rpt`),
@@ -178,6 +205,8 @@ utilization, SLVT share, wire length by layer and the IR drop with feeds at a 50
 bump pitch, `make handoff`,
 which writes and checks the views for the top in `build/handoff/`, `make
 handoff-update`, which copies them into `handoff/` (see *Eure-MMT integration notes*),
+`make eco-src`, `make eco-test`, `make eco-layout`, `make eco-signoff` and `make
+eco-handoff-update` for the functional ECO (its copy and build in `build/eco/`),
 and `make signoff`, which rebuilds the block to GDS and runs the project's own checks,
 the hand-off views and the sign-off command on it (`SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`). `build/` may be a
@@ -194,6 +223,7 @@ inputs changes.
 | `tests/` | case generator and the generated cases (`tests/cases/`) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings, floorplan, pins, grid, scan and check scripts |
+| `eco/` | the functional ECO: its patch, make rules, the frozen pins' generator and its hand-off views |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `handoff/` | abstract, timing views, constraints and lane pins for the top, built by `make handoff` and copied by `make handoff-update` |
 | `runs/` | the run table and the records of runs that decided something |
