@@ -538,10 +538,11 @@ the pending list with their figures.
 * Cell count. Sign-off counted 106,356 logic cells in release-02, against
   the ceiling of 104,000 that the locked limits give. Sign-off's own size
   check, which allows 1.5 times the planned count, passed.
-* Scrubber stall bound. The scrubber keeps its wrap margin only while a
-  candidate stall lasts under 22 cycles, which nothing in the design bounds.
-  The longest stall over 40 draws of ``scrub_chain`` was 16 cycles (run
-  scrub-01).
+* Scrubber stall bound. In release 1.1 the scrubber keeps its wrap margin
+  only while a candidate stall lasts under 22 cycles, which nothing in the
+  design bounds. The longest stall over 40 draws of ``scrub_chain`` was 13
+  cycles (run scrub-02). The functional ECO bounds the visits instead (see
+  `Functional ECO`_) and is not released.
 
 These were not checked for the top:
 
