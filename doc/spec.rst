@@ -282,7 +282,9 @@ core cycles apart (25 ns bunch spacing), and the 8 visits of a strobe are
 issued within 24 cycles of it even when the bank has no idle slot, so a
 visit's read always falls in the crossing of the strobe that owed it.
 
-Visits of a frozen bank. While a bank is stalled (see `Held candidate`_),
+Visits of a frozen bank. This part is the functional ECO of ``eco/`` (see
+`RTL freeze`_), which the frozen RTL of release 1.1 does not have. While a
+bank is stalled (see `Held candidate`_),
 its capture, merge and test stages are frozen and its memory ports are idle,
 so the scrubber's visits go on there, one started a cycle, in the order they
 are owed: a visit frozen in the merge stage first, then those in the read
@@ -415,7 +417,9 @@ other roads, or with a released candidate of its own road still waiting for
 the collector. An isolated track never uses the next register.
 
 A stall freezes the capture, merge and test stages behind the waiting
-candidate. Scrub visits go on during it on the bank's idle memory ports (see
+candidate. In release 1.1 the scrub visits wait with them, and the margin
+rests on stalls shorter than 22 cycles, which nothing bounds. With the
+functional ECO they go on during it on the bank's idle memory ports (see
 `Scrubber`_), so the wrap margin does not rest on the length of a stall, and
 the last visit owed at a strobe is read within 40 cycles of it. Nothing in
 the design bounds the length of a stall. Every wait of a stalled bank ends,
