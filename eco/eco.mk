@@ -5,15 +5,20 @@
 # the changed block under signoff/eure_mmt_eco.toml. The ECO's hand-off views are kept
 # in eco/handoff/, apart from the frozen block's.
 ECO_DIR     := $(BUILD)/eco
-ECO_SRC     := $(ECO_DIR)/src
+ECO_SRC     ?= $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CONFIG  := signoff/eure_mmt_eco.toml
 ECO_JOBS    ?= $(SIGNOFF_JOBS)
 ECO_ARGS    ?=
 
-# The copy's build folder lies beside it, named by a relative link, so that sign-off
-# copies and reads it as part of the copy.
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC)
+# The copy's build folder and the frozen block's results are named in it by relative
+# links, build and frozen, so that sign-off copies and reads them as part of the copy.
+# The copy may stand elsewhere (ECO_SRC): a release run puts it beside the clean clone,
+# where sign-off compares it with the locked limits as it does the clone. Its make is
+# always given the frozen block's pins, by the physical path that the copy's own default
+# gives in build/eco/src, since the path is part of the floorplan stage's inputs.
+ECO_PINS_FILE := $(ECO_DIR)/frozen_pins.tcl
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) ECO_PINS=$(shell realpath -m $(ECO_PINS_FILE))
 
 .PHONY: eco-src eco-test eco-signoff eco-handoff-update
 
@@ -27,7 +32,8 @@ $(ECO_SRC)/.patched: $(ECO_DIR)/inputs.sha256
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC) $(ECO_DIR)/build
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_SRC)
-	ln -s ../build $(ECO_SRC)/build
+	ln -s $$(realpath -m --relative-to=$(ECO_SRC) $(ECO_DIR)/build) $(ECO_SRC)/build
+	ln -s $$(realpath -m --relative-to=$(ECO_SRC) $(RESULTS_DIR)) $(ECO_SRC)/frozen
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
@@ -47,8 +53,6 @@ eco-test: eco-src
 # is built here first, and its pins are taken from it. The copy's make then builds the
 # changed block on the same floorplan scripts with those pins, and runs its own checks
 # and sign-off.
-ECO_PINS_FILE := $(ECO_DIR)/frozen_pins.tcl
-
 $(ECO_PINS_FILE): $(RESULTS_DIR)/6_final.def eco/frozen_pins.py
 	$(PYTHON) eco/frozen_pins.py $< $@
 

@@ -22,7 +22,8 @@ max = 29
 # A trial layout in another build folder is judged with -D build=FOLDER.
 [vars]
 build = "build"
-frozen = "../../flow/results/asap7/eure_mmt/base"
+# the frozen block's results, linked into the copy by make eco-src
+frozen = "frozen"
 
 [files]
 synth = "$build/synth/eure_mmt.v"
