@@ -679,7 +679,9 @@ group reaches the last pick one cycle later, so a younger candidate already
 waiting in another group register can leave before it. Nothing depends on
 the order across groups. Since the arbiter does not drop released candidates
 and the collector takes only released ones, a bank does not see a drop and a
-take for the same candidate. The collector is built as merge stages along
+take for the same candidate. The burst run's ``collect_order`` checks that
+candidates released in one cycle leave in key order, through each group's
+second register. The collector is built as merge stages along
 the macro rows, so only two candidate buses reach the fitter. While
 ``tim_enable`` is low, taken candidates are discarded and counted in
 ``CANDIDATES_DISCARDED``. Hits are still written, so the road memory stays
@@ -1311,7 +1313,13 @@ The bench selects a run with ``+test=NAME``:
        crossings two banks each get two tracks, the second one lane word
        after the first, so its candidate comes while the first is held. Five
        of its six planes lie in the strips shared with the road above, which
-       gives a weaker candidate in the next bank that must be dropped.
+       gives a weaker candidate in the next bank that must be dropped. Then
+       ``collect_order`` (W = 1, lanes in phase): in four trials, four tracks
+       whose last planes, 1, 3, 5 and 7, come in one lane slot, so that their
+       candidates have keys of one accept cycle and are released in one
+       cycle. They must leave oldest key first. Two of them share a collector
+       group, so the youngest waits in that group's second register; each
+       trial uses another group.
    * - window
      - ``window1`` to ``window4``: W = 1 to 4, planes spread over up to W
        crossings, fits of known slope with three and four precision planes,

@@ -62,3 +62,4 @@ size-05,2026-12-20,aeebd5e,synthesis,,,,,,106376,14895,59.6,make synth on 8 thre
 signoff-08,2026-12-20,38a2a22,closure sign-off,15.0,0.0,11.9,,0,121161,17547,67.5,make signoff from a clean clone with an empty build folder and --record in 71 min 14 s; SIGNOFF PASS with 28 checks passed; mutants 26 of 30 and 18 of 20; bench 12 runs 20 items; gatesim 24 of 24; rebuilt 7 of 7; IR 1.33% at the pins; 108.8 mW; make signoff failed only its routed reports on the listed bump estimate
 release-02,2026-12-21,1b76711,release check,15.0,0.0,11.9,,0,121161,17547,67.5,make signoff with --release from a clean clone beside the locked limits and an empty build folder in 75 min 18 s; SIGNOFF PASS with 30 checks passed (lock and record included; record against signoff-08); every make step passed; bump-fed IR judged at the specification's memory power 1.35% VDD 1.36% VSS (2.84% and 3.05% with the Liberty energy as a sensitivity); path groups: data paths setup 71.7 ps at SS (core_reg) and hold 13.25 ps at FF (ring_in); scan_in setup 20.2 ps at SS in the project's extraction
 eco-01,2026-12-21,c450926,ECO sign-off,42.5,0.0,9.1,,0,127142,18584,70.4,make eco-signoff ECO_ARGS=--record in the working tree in 70 min 46 s: SIGNOFF OPEN eure_mmt_eco with 28 checks passed and mutants open (25 of 30 on the ECO's draw); frozen 4 of 4 (ports pins pin order outline); every make step passed; shift hold at FF +9.1 ps under the 10 ps integration margin; 114185 logic cells; 111.6 mW
+mutants-10,2026-12-21,37aeaea,mutants,,,,,,,,,signoff run signoff/eure_mmt_eco.toml --only mutants -j 7 in the ECO copy in 10 min 5 s: 26 of 30 caught over all modules (survivor 14 now caught by the burst run case collect_order) and 18 of 20 in control logic; survivors 8 15 20 22 and 105 111; only the pending row failed and was removed
