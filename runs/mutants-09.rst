@@ -40,6 +40,11 @@ no.    change                                              why no output differs
                                                            holds all that position 2 holds
 =====  ==================================================  ==================================================
 
+Correction, in mutants-10: the reason given for survivor 14 is wrong. The
+interface and the specification do give the order of released candidates,
+oldest key first, and the burst run's case ``collect_order``, added later,
+catches survivor 14.
+
 Two cases were written against survivors 22 and 8 and stay in the bench:
 
 - ``window_old_plane`` (window run) gives each plane of every bank, in turn,
