@@ -1267,7 +1267,12 @@ candidate pins (``make eco-layout`` writes them from that layout); the
 input port buffers are kept from setup repair, which had removed the one of
 ``scan_in[12]``; and output port drivers are moved next to their pins again
 after the routed hold repair, which had left 8.4 ps between the model and
-the block's timing on ``ring_out_data[2]``.
+the block's timing on ``ring_out_data[2]``. A fourth followed from the ECO's
+first sign-off (run eco-01), which read shift-mode hold at FF of +9.1 ps from
+``scan_in[5]``: the routed hold repair of shift mode keeps 5 ps more on the
+inputs than on the other ends. The patch also adds the burst run's
+``collect_order`` (see `Verification`_), which catches a mutant of the ECO's
+draw that the earlier cases missed (run mutants-10).
 
 Verification
 ============
