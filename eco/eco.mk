@@ -20,7 +20,7 @@ ECO_ARGS    ?=
 ECO_PINS_FILE := $(ECO_DIR)/frozen_pins.tcl
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) ECO_PINS=$(shell realpath -m $(ECO_PINS_FILE))
 
-.PHONY: eco-src eco-test eco-signoff eco-handoff-update
+.PHONY: eco-src eco-test eco-signoff eco-handoff-update eco-picture
 
 $(ECO_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(ECO_DIR)
@@ -69,3 +69,9 @@ eco-handoff-update:
 	mkdir -p eco/handoff
 	cp $(addprefix $(ECO_DIR)/build/handoff/,$(HANDOFF_KEPT)) eco/handoff/
 	@git status --short -- eco/handoff 2>/dev/null | sed 's/^/changed: /'
+
+# The committed pictures of the ECO's layout, reduced from the ones that its place and
+# finish stages draw, as `picture` does for the frozen block.
+eco-picture:
+	convert $(ECO_DIR)/build/place/$(DESIGN).png -resize 800x -colors 64 eco/placement.png
+	convert $(ECO_DIR)/build/route/$(DESIGN).png -resize 800x -colors 64 eco/layout.png
