@@ -63,3 +63,4 @@ signoff-08,2026-12-20,38a2a22,closure sign-off,15.0,0.0,11.9,,0,121161,17547,67.
 release-02,2026-12-21,1b76711,release check,15.0,0.0,11.9,,0,121161,17547,67.5,make signoff with --release from a clean clone beside the locked limits and an empty build folder in 75 min 18 s; SIGNOFF PASS with 30 checks passed (lock and record included; record against signoff-08); every make step passed; bump-fed IR judged at the specification's memory power 1.35% VDD 1.36% VSS (2.84% and 3.05% with the Liberty energy as a sensitivity); path groups: data paths setup 71.7 ps at SS (core_reg) and hold 13.25 ps at FF (ring_in); scan_in setup 20.2 ps at SS in the project's extraction
 eco-01,2026-12-21,c450926,ECO sign-off,42.5,0.0,9.1,,0,127142,18584,70.4,make eco-signoff ECO_ARGS=--record in the working tree in 70 min 46 s: SIGNOFF OPEN eure_mmt_eco with 28 checks passed and mutants open (25 of 30 on the ECO's draw); frozen 4 of 4 (ports pins pin order outline); every make step passed; shift hold at FF +9.1 ps under the 10 ps integration margin; 114185 logic cells; 111.6 mW
 mutants-10,2026-12-21,37aeaea,mutants,,,,,,,,,signoff run signoff/eure_mmt_eco.toml --only mutants -j 7 in the ECO copy in 10 min 5 s: 26 of 30 caught over all modules (survivor 14 now caught by the burst run case collect_order) and 18 of 20 in control logic; survivors 8 15 20 22 and 105 111; only the pending row failed and was removed
+release-03,2026-12-21,bb0a53b,release check of the ECO,42.5,0.0,12.5,,0,127143,18584,70.4,make eco-signoff ECO_ARGS=--release from a clean clone beside the locked limits with the ECO copy beside it and an empty build folder in 102 min 36 s; SIGNOFF PASS eure_mmt_eco with 31 checks passed (lock rebuilt frozen record included; record against eco-01); every make step passed; shift hold at FF +12.5 ps; mutants 26 of 30 and 18 of 20; 114185 logic cells; 111.6 mW; path groups: data paths setup 23.74 ps at SS (core_reg) and hold 15.28 ps at FF (ring_in)
