@@ -20,7 +20,7 @@ ECO_ARGS    ?=
 ECO_PINS_FILE := $(ECO_DIR)/frozen_pins.tcl
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) ECO_PINS=$(shell realpath -m $(ECO_PINS_FILE))
 
-.PHONY: eco-src eco-test eco-signoff eco-handoff-update eco-picture
+.PHONY: eco-src eco-test eco-reset-x eco-signoff eco-handoff-update eco-picture
 
 $(ECO_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(ECO_DIR)
@@ -42,8 +42,15 @@ $(ECO_SRC)/.patched: $(ECO_DIR)/inputs.sha256
 
 eco-src: $(ECO_SRC)/.patched
 
+# The four-state reset check of the changed RTL: the RTL files that the patches change
+# take the place of the committed ones (the reset bench is not patched).
+ECO_RTL_FILES = $(sort $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_PATCHES)))
+eco-reset-x: eco-src
+	@test -n "$(ECO_RTL_FILES)" || { echo "eco: the patches change no RTL file"; exit 1; }
+	$(MAKE) --no-print-directory reset-x RESET_X_REPLACE="$(addprefix $(ECO_SRC)/,$(ECO_RTL_FILES))"
+
 # The function checks of the changed block, as CI runs them for the frozen one.
-eco-test: eco-src
+eco-test: eco-src eco-reset-x
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	cd $(ECO_SRC) && bash tb/unit/run_core.sh
 	cd $(ECO_SRC) && bash tb/unit/run_back.sh
