@@ -14,47 +14,59 @@ specification is [doc/spec.rst](doc/spec.rst), the ports, registers and formats 
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed block, run signoff-08](doc/layout.png)
+![Routed block of release 1.2, run release-03](eco/layout.png)
 
-*Routed layout of commit 38a2a22 (run signoff-08, the same layout as release 1.1), signal wires on M2 to M7 with the
-supply mesh hidden: road memories in facing pairs along the north and south edges,
-constant memories at the east end, lanes on the west edge in lane order, candidates
-east, ring, timing, resets and scan south. The detailed placement of the same build is
-in [doc/placement.png](doc/placement.png).*
+*Routed layout of release 1.2 (the functional ECO of commit bb0a53b, run release-03),
+signal wires on M2 to M7 with the supply mesh hidden: road memories in facing pairs
+along the north and south edges, constant memories at the east end, lanes on the west
+edge in lane order, candidates east, ring, timing, resets and scan south. The detailed
+placement of the same build is in [eco/placement.png](eco/placement.png); the pictures
+of release 1.1's layout (run signoff-08) are [doc/layout.png](doc/layout.png) and
+[doc/placement.png](doc/placement.png).*
 
 ## Status
 
-The block is **signed off and released**: release 1.1 is commit 1b76711, and its
-release check, run release-02, rebuilt it from a clean checkout beside the locked
-limits with an empty build folder (`make signoff SIGNOFF_ARGS=--release`, RTL,
-testbench and layout of one commit) and ended **SIGNOFF PASS** with 30 checks passed
-under the release bars, `lock` and `record` among them. `frozen`, `antenna`, `levels`
-and `faults` had nothing to judge (nothing frozen, no antenna rules in the kit, no
-hardened level, no planted fault). Both modes time clean at SS, TT and FF with at least
-10 ps of hold at FF. The mutants check passes with 26 of 30 over all modules and 18 of
-20 in control logic. The layout is the one of the closure run signoff-08 (commit
-38a2a22), and so are its figures.
+The block is **signed off and released as release 1.2**, the functional ECO in
+[eco/](eco/) on the frozen floorplan and pins. Its release check, run release-03, rebuilt
+it from a clean checkout of commit **bb0a53b** beside the locked limits with an empty
+build folder (`make eco-signoff ECO_ARGS=--release`: the frozen block's layout, the ECO's
+patched copy, its layout, its own checks and the hand-off views, RTL, testbench and
+layout of one commit) and ended **SIGNOFF PASS** under `signoff/eure_mmt_eco.toml` with
+31 checks passed under the release bars, `lock`, `rebuilt`, `frozen` and `record` among
+them. `antenna`, `levels` and `faults` had nothing to judge (no antenna rules in the kit,
+no hardened level, no planted fault). Both modes time clean at SS, TT and FF with at
+least 10 ps of hold at FF (+12.5 ps). The mutants check passes with 26 of 30 over all
+modules and 18 of 20 in control logic on the ECO's draw.
 
-Every step of `make signoff` passed on that database: scan shift, reset check, shift
-proof, the routed reports (lanes, core_clk, path groups, layers, SLVT share and the
-bump-fed IR estimate) and the hand-off views. These own items stay open, each with its
-figure and cause in [signoff/pending](signoff/pending):
+What release 1.2 changes: in release 1.1 the scrubber's wrap margin rested on every
+candidate stall staying under 22 cycles, which nothing in the design bounded. Release
+1.2 lets a stalled bank's scrub visits go on on its idle memory ports, so the last visit
+owed at a strobe is read within 40 cycles of it, for any traffic and any stall, against
+the deadline of the strobe after next at 52 or later (*Eure-MMT specification*,
+Scrubber, "Read bound"; an assertion in the scrubber checks it in every run, and an
+adversarial search on the RTL reached 39, run scrub-02). The change went through an
+independent review before its RTL, with 11 findings, 6 of them medium and none serious,
+each with its fix and test (*Eure-MMT design review*, "Review of the visits of a frozen
+bank"). Ports, pin shapes, pin order and outline equal release 1.1's (sign-off's frozen
+check), so the top connects it as it did release 1.1.
 
-* `cells_ceiling`: sign-off counts 106,356 logic cells (release-02), above the locked
-  ceiling of 104,000, twice the first estimate of 52,000. Three reviewed arbitration
-  changes after the RTL freeze added the cells (a second candidate register per bank,
-  the compare of waiting candidates and the admission hold's stamp after the
-  candidate's). New synthesis settings brought the count to 103,879 before the last of
-  them (run size-04); that change adds a 16-bit OR and a gate per bank, yet about 2,500
-  cells in synthesis, and the cause is not traced (run size-05). Sign-off's own size
-  check allows 1.5 times and passes.
-* `start_utilization`: for the same reason, cells and macros take 59.6% of the frozen
-  core in the floorplan check, against 56% (window 54 to 58%).
-* `scrub_stall_bound`: in release 1.1 nothing bounds a bank's stall, on which the
-  scrubber's wrap margin rests. The longest stall measured is 13 cycles over the 40
-  draws of the chain against a margin of 22 (run scrub-02), and a deadline assertion
-  checks every visit in every run. The functional ECO below bounds it but is not
-  released.
+Every step of `make signoff` in the ECO's copy passed on that database: scan shift,
+reset check of the routed netlist, shift proof, the routed reports (lanes, core_clk,
+path groups, layers, SLVT share and the bump-fed IR estimate) and the hand-off views.
+These own items stay open, each with its figure and cause in
+[signoff/pending](signoff/pending):
+
+* `cells_ceiling`: sign-off counts 114,185 logic cells in release 1.2 (release-03), above
+  the locked ceiling of 104,000, twice the first estimate of 52,000. Release 1.1 had
+  106,356: three reviewed arbitration changes after the RTL freeze added the cells (a
+  second candidate register per bank, the compare of waiting candidates and the
+  admission hold's stamp after the candidate's), and of the last of them about 2,500
+  cells in synthesis are not traced (run size-05). The ECO adds 7,829 cells and 1,760
+  flops: the visit path, its write port registers and the held aged flags (run size-06).
+  Sign-off's own size check allows 1.5 times and passes.
+* `start_utilization`: for the same reason, cells and macros take 62.7% of the frozen
+  core in the floorplan check (run size-06; 59.6% in release 1.1), against 56% (window
+  54 to 58%). The routed layout is at 70.4%.
 * Known weaknesses, written in the specification: a bank that fires three roads within
   the straggler wait, or entries frozen behind a stalled bank's waiting candidate, can
   still let a weaker candidate leave first; with a candidate in the next register, a
@@ -62,30 +74,12 @@ figure and cause in [signoff/pending](signoff/pending):
   by the next crossing's backed-up planes can meet a candidate of that crossing, which
   the reference model keeps apart (derived by review, no case written); a plane more
   than one lane period late is outside the straggler wait; and traffic concentrated on
-  a few banks for several crossings overflows the hit FIFOs (run scrub-01).
-
-**Functional ECO (not released).** The ECO in [eco/](eco/) lets a stalled bank's scrub
-visits go on on its idle memory ports, so the last visit owed at a strobe is read
-within 40 cycles of it, against the deadline of the strobe after next at 52 or later,
-for any stall (specification, Scrubber: derived, asserted in the scrubber, and searched
-on the RTL by an adversary up to 39, run scrub-02). As an ECO it leaves the frozen RTL,
-testbench and scripts in the tree: `make eco-src` applies `eco/stalled_visits.patch` to
-a copy, `make eco-layout` builds it on the frozen floorplan with the frozen block's
-pins, and `make eco-signoff` judges it under `signoff/eure_mmt_eco.toml`, whose frozen
-table holds ports, pins, pin order and outline. Its sign-off run eco-01 (commit
-c450926) ended **SIGNOFF OPEN** with 28 checks passed: setup +42.5 ps at SS, hold
-+12.5 ps at FF, the workload figures unchanged. Open, each in the pending list:
-
-* `eure_mmt_eco:mutants:all`: the ECO's new draw leaves 25 of 30 caught against 26;
-  none of the five survivors changes an output of the block (run mutants-09), so no
-  bench case can reach them, and the ECO cannot pass the release bars.
-* `eco_shift_hold_margin`: shift-mode hold at FF is +9.1 ps, under the 10 ps kept for
-  integration.
-* the ECO adds 7,829 logic cells (114,185) and takes the start utilization to 62.7%
-  (run size-06), and in the chain draws it lengthens stalls (longest 13 to 20 cycles)
-  and, in one draw, lets both twins of a pair leave (run scrub-02).
-
-Release 1.2 was therefore not made.
+  a few banks for several crossings overflows the hit FIFOs (run scrub-01). During the
+  ECO's visit tail a bank's own straggler wait is no longer waived, so its neighbours
+  wait for the tail too and stalls along a chain grow: in the
+  40 draws of the chain the longest stall went from 13 to 20 cycles, and in one draw
+  both twins of a pair left (run scrub-02). The stall itself stays unbounded (about 45
+  cycles through a chain of 15 banks, derived); the wrap margin no longer rests on it.
 
 Closed: the specification, the reviews of the plan and of every change after the RTL
 freeze with their tests, the reference model and the testbench with all 12 runs
@@ -93,77 +87,103 @@ passing, coverage, mutants, gate-level runs, equivalence, crossings, constraints
 both modes with every exception reasoned and the shift-mode ones proved, the floorplan,
 grid, scan, clock trees, routing, ECO, fill and GDS, timing in both modes with the hold
 margin for integration, DRC and LVS as sign-off judges them, the IR drop at the block
-pins, and the hand-off set with every output's model arc within tolerance.
+pins, the hand-off set with every output's model arc within tolerance, and the
+scrubber's read bound.
 
 The memories have typical views only, so every timing, power and IR figure that rests
 on them is an estimate. The design is one flat level, so sign-off's timing of the level
-is the whole timing.
+is the whole timing. The figures below are release 1.2's, from run release-03 (commit
+bb0a53b) unless named; release 1.1's are in [runs/release-02.rst](runs/release-02.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks pass | release-02 |
-| setup slack, func, SS / TT / FF | at least 0 | +15.0 / +59.5 / +82.3 ps | release-02 |
-| hold slack, func, SS / TT / FF | at least 0, and 10 ps at FF for integration | +29.1 / +19.2 / +12.6 ps | release-02 |
-| setup and hold slack, shift | at least 0, and 10 ps of hold at FF | setup +390.3 ps (SS), hold +11.9 ps (FF) | release-02 |
-| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | release-02 |
-| hits lost (`bench_hits_lost`) | 0 | 0 | release-02 |
-| isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | release-02 |
-| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | release-02 |
-| loaded latency (`bench_loaded_latency_cycles`) | recorded | 29 | release-02 |
-| testbench runs | all pass | 12 of 12 runs (20 of 20 items) | release-02 |
-| coverage, lines and branches | at least 90% | 99.7% and 98.5% | release-02 |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | release-02 |
-| gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | release-02 |
-| equivalence and RTL match of the routed netlist | proved | proved; 9 of 62,204 RTL compare points rest on random cycles | release-02 |
-| synthesized logic cells | locked ceiling 104,000 | 106,356 (open against the ceiling; sign-off's size check passes) | release-02, size-05 |
-| core and die | 1.4:1 at 56% (outline frozen) | core 224.964 x 159.84 um, die 229.284 x 164.16 um; cells and macros 59.6% of the core (open) | release-02, size-05 |
-| routed utilization | | 67.5%, 121,161 placed cells | release-02 |
-| SLVT share of logic cells | at most 32% | 16.2% | release-02 (routed reports) |
-| signal layers | M1 to M7 | M2 to M7, nothing above | release-02 |
-| router violations, DRC, LVS, antennas | none | 0 router violations; no judged DRC marker in 79 of 391 windows (82,102 markers in 17 rules that stock blocks break too); LVS clean; antennas not applicable (the kit has no rules) | release-02 |
-| IR drop at the block pins | at most 2% (block share) | 1.33% (9.3 mV) on VDD, 1.17% on VSS; the top keeps 0.67% and 0.83% | release-02 |
-| IR drop with feeds at a 50 um bump pitch (estimate) | at most 2% at the specification's memory power | 1.35% on VDD, 1.36% on VSS; 2.84% and 3.05% with the memories' Liberty energy added (sensitivity, not judged) | release-02 (routed reports) |
-| core_clk skew over all sinks | at most 80 ps | 67.4 ps at SS, 46.0 ps at FF | release-02 (routed reports) |
-| core_clk insertion | at most 350 ps | 286.8 ps at SS, 172.3 ps at FF | release-02 (routed reports) |
-| memory clock lead on the registers | about 50 ps | 51.7 to 61.2 ps at SS | release-02 (routed reports) |
-| lane insertion at the capture flops | at most 150 ps | 50.0 to 50.4 ps at SS, 27.9 to 28.2 ps at FF | release-02 (routed reports) |
-| lane data-minus-clock spread | at most 50 ps | 9.4 to 12.0 ps at SS, 5.6 to 7.1 ps at FF | release-02 (routed reports) |
-| lane margin against the pin window | at least 0 | setup 223.4 ps, hold 234.7 ps (SS, worst lane) | release-02 (routed reports) |
-| lane clock pin slew | at most 60 ps | 34.2 to 35.1 ps at SS | release-02 (routed reports) |
-| scan shift through every chain, routed netlist | passes | passes (103,424 bits through 16 chains) | release-02 |
-| no unknown control output after reset | passes | passes, RTL and routed netlist | release-02 |
-| shift-mode hold exceptions proved | every pin | 1,580 D pins with SE at 1 | release-02 |
-| worst path of the paths that carry data (path groups) | at least 0 | setup +71.7 ps at SS, hold +13.3 ps at FF; scan ports +20.2 ps and +16.3 ps | release-02 (routed reports) |
-| hand-off views | every view written and checked | 12 views written, every output's arc within tolerance; `cand_*` clock-to-output 415.8 ps at SS, 236.2 ps at FF | release-02 |
-| power on the workload (estimate) | recorded | 108.8 mW, of which the memories 69.5 mW | release-02 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks pass | release-03 |
+| setup slack, func, SS / TT / FF | at least 0 | +42.5 / +93.3 / +113.3 ps | release-03 |
+| hold slack, func, SS / TT / FF | at least 0, and 10 ps at FF for integration | +33.5 / +22.3 / +12.5 ps | release-03 |
+| setup and hold slack, shift | at least 0, and 10 ps of hold at FF | setup +397.1 ps (SS), hold +12.5 ps (FF) | release-03 |
+| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | release-03 |
+| hits lost (`bench_hits_lost`) | 0 | 0 | release-03 |
+| isolated-track latency (`bench_latency_cycles`) | at most 24 | 21 | release-03 |
+| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | release-03 |
+| loaded latency (`bench_loaded_latency_cycles`) | recorded | 29 | release-03 |
+| scrub visit read after its strobe | before the strobe after next (52 cycles or later) | at most 40 by derivation, asserted in every run; 39 found by search | release-03 (assertion), scrub-02 (search) |
+| testbench runs | all pass | 12 of 12 runs (20 of 20 items) | release-03 |
+| coverage, lines and branches | at least 90% | 99.7% and 98.7% | release-03 |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | release-03 |
+| gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | release-03 |
+| equivalence and RTL match of the routed netlist | proved | proved; 10 of 67,484 RTL compare points rest on random cycles | release-03 |
+| synthesized logic cells | locked ceiling 104,000 | 114,185 (open against the ceiling; sign-off's size check passes) | release-03, size-06 |
+| core and die | 1.4:1 at 56% (outline frozen) | core 224.964 x 159.84 um, die 229.284 x 164.16 um; cells and macros 62.7% of the core (open) | release-03, size-06 |
+| routed utilization | | 70.4%, 127,143 placed cells | release-03 |
+| SLVT share of logic cells | at most 32% | 9.6% | release-03 (routed reports) |
+| signal layers | M1 to M7 | M2 to M7, nothing above | release-03 |
+| router violations, DRC, LVS, antennas | none | 0 router violations; no judged DRC marker in 79 of 391 windows (84,301 markers in 14 rules that stock blocks break too); LVS clean; antennas not applicable (the kit has no rules) | release-03 |
+| IR drop at the block pins | at most 2% (block share) | 1.33% (9.3 mV) on VDD, 1.17% on VSS; the top keeps 0.67% and 0.83% | release-03 |
+| IR drop with feeds at a 50 um bump pitch (estimate) | at most 2% at the specification's memory power | 1.36% on VDD, 1.32% on VSS; 2.73% and 2.88% with the memories' Liberty energy added (sensitivity, not judged) | release-03 (routed reports) |
+| core_clk skew over all sinks | at most 80 ps | 58.8 ps at SS, 45.4 ps at FF | release-03 (routed reports) |
+| core_clk insertion | at most 350 ps | 279.1 ps at SS, 174.4 ps at FF | release-03 (routed reports) |
+| memory clock lead on the registers | about 50 ps | 45.5 to 53.3 ps at SS | release-03 (routed reports) |
+| lane insertion at the capture flops | at most 150 ps | 49.9 to 50.3 ps at SS, 27.7 to 28.2 ps at FF | release-03 (routed reports) |
+| lane data-minus-clock spread | at most 50 ps | 12.1 to 14.8 ps at SS, 5.6 to 6.9 ps at FF | release-03 (routed reports) |
+| lane margin against the pin window | at least 0 | setup 223.7 ps, hold 233.3 ps (SS, worst lane) | release-03 (routed reports) |
+| lane clock pin slew | at most 60 ps | 32.4 to 34.7 ps at SS | release-03 (routed reports) |
+| scan shift through every chain, routed netlist | passes | passes (113,664 bits through 16 chains) | release-03 |
+| no unknown control output after reset | passes | passes on the ECO's routed netlist and on its RTL (2,589 core and 237 ring samples known after reset) | release-03 (netlist), `make eco-reset-x` in CI (RTL) |
+| shift-mode hold exceptions proved | every pin | 1,580 D pins with SE at 1 | release-03 |
+| worst path of the paths that carry data (path groups) | at least 0 | setup +23.7 ps at SS, hold +15.3 ps at FF; scan paths +56.4 ps and +13.0 ps | release-03 (routed reports) |
+| hand-off views | every view written and checked | 12 views written, every output's arc within tolerance; `cand_*` clock-to-output 426.9 ps at SS, 237.0 ps at FF | release-03 |
+| power on the workload (estimate) | recorded | 111.6 mW, of which the memories 69.5 mW | release-03 |
+
+## Release 1.2
+
+Release 1.2 is commit **bb0a53b**, built as the functional ECO: the frozen RTL with
+`eco/stalled_visits.patch` applied in a copy, laid out on the frozen floorplan with the
+frozen block's pins. Its release check, run release-03
+([runs/release-03.rst](runs/release-03.rst)), ran in a clean checkout of that commit
+beside the locked limits, with an empty build folder and the ECO's copy beside the
+checkout so that sign-off compares it with the locked limits:
+
+    make eco-signoff NUM_CORES=8 SIGNOFF_JOBS=4 ECO_SRC=../rel12-eco ECO_ARGS=--release
+
+and ended:
+
+    SIGNOFF PASS eure_mmt_eco: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.2 supersedes release 1.1 (commit 1b76711, run release-02), which leaves the
+stall unbounded and with it the scrubber's wrap margin. The two connect the same way:
+ports, pin shapes, pin order and outline are equal (check `frozen`, 4 of 4), and the
+port budgets and constraints are unchanged. The hand-off set of release 1.2 for the top:
+
+* committed in [eco/handoff/](eco/handoff/): the abstract (`eure_mmt.lef`), the timing
+  views at SS, TT and FF (`eure_mmt_ss.lib`, `eure_mmt_tt.lib`, `eure_mmt_ff.lib`, each
+  written in a session with one corner loaded and from constraints without a driving
+  cell), the constraints of each mode as the top reads them (`eure_mmt_func.sdc`,
+  `eure_mmt_shift.sdc`) and the lane pin order (`eure_mmt_lane_pins.csv`). Sign-off holds
+  each to the one rebuilt from the ECO's layout (check `rebuilt`, 7 of 7 in release-03).
+* built by `make eco-signoff` (or `make eco-layout` and then `make -C build/eco/src
+  handoff`) in `build/eco/build/handoff/` and never committed: the GDS, the netlist and
+  the SPEF of each corner.
+* the integration notes, *Eure-MMT integration notes*
+  ([doc/integration.rst](doc/integration.rst)), with port timing, clock insertion, hold
+  margin, supply and IR split, scan, resets, power and every open item, from release-03.
 
 ## Release 1.1
 
-Release 1.1 is commit **1b76711**. Its release check, run release-02
-([runs/release-02.rst](runs/release-02.rst)), ran `make signoff SIGNOFF_ARGS=--release`
-in a clean checkout of that commit beside the locked limits, with an empty build folder,
-and ended:
+Release 1.1 is commit **1b76711**, superseded by release 1.2. Its release check, run
+release-02 ([runs/release-02.rst](runs/release-02.rst)), ran `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of that commit beside the locked limits,
+with an empty build folder, and ended:
 
     SIGNOFF PASS eure_mmt: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Its RTL, testbench, constraints, flow and committed hand-off views are the ones that run
-rebuilt and judged; the layout equals that of the closure run signoff-08 (commit
-38a2a22). Release 1.1 leaves `scrub_stall_bound`, `cells_ceiling` and
-`start_utilization` open. Release 1.0 (commit 9aa0497) is withdrawn: it went out before
-sign-off, and its release check failed on the mutants that were still open then (run
-release-01). The hand-off set of release 1.1 for the top is:
-
-* committed in [handoff/](handoff/): the abstract (`eure_mmt.lef`), the timing views at
-  SS, TT and FF (`eure_mmt_ss.lib`, `eure_mmt_tt.lib`, `eure_mmt_ff.lib`, each written
-  in a session with one corner loaded and from constraints without a driving cell),
-  the constraints of each mode as the top reads them (`eure_mmt_func.sdc`,
-  `eure_mmt_shift.sdc`) and the lane pin order (`eure_mmt_lane_pins.csv`). Sign-off
-  holds each to the one rebuilt from the layout (check `rebuilt`, 7 of 7 in release-02).
-* built by `make handoff` from the routed database and never committed: the GDS, the
-  netlist and the SPEF of each corner.
-* the integration notes, *Eure-MMT integration notes*
-  ([doc/integration.rst](doc/integration.rst)), with port timing, clock insertion,
-  hold margin, supply and IR split, scan, resets, power and every open item.
+Its layout equals that of the closure run signoff-08 (commit 38a2a22). Release 1.1
+leaves `scrub_stall_bound`, `cells_ceiling` and `start_utilization` open: the longest
+stall measured was 13 cycles over the 40 draws of the chain against a margin of 22
+(run scrub-02), with a deadline assertion on every visit in every run. Release 1.0
+(commit 9aa0497) is withdrawn: it went out before sign-off, and its release check failed
+on the mutants that were still open then (run release-01). The frozen tree still builds
+release 1.1 (`make signoff`), and its views stay in [handoff/](handoff/), where sign-off's
+`rebuilt` check of the frozen block holds them.
 
 ## Tools
 
@@ -186,9 +206,9 @@ constraint that matches nothing, an unconstrained endpoint, an illegal macro, an
 unconnected supply), the proof of the shift-mode hold exceptions on the placed layout,
 the equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed layout, the floorplan and scan check and the scan shift
-simulation, then the ECO's unit benches and `--only design,bench,coverage,mutants` in
-its patched copy (`make eco-test`, which ends open on the ECO's listed mutants), and
-closes with a count of passed and failed steps. `bash .ci/run` in a fresh clone of
+simulation, then, for release 1.2, the four-state reset check of the ECO's RTL, the
+ECO's unit benches and `--only design,bench,coverage,mutants` in its patched copy
+(`make eco-test`), and closes with a count of passed and failed steps. `bash .ci/run` in a fresh clone of
 commit c450926 with an empty `HOME` passed 15 of 15 steps in 31 min 21 s; the commits
 after it change only documents, run records and the pending list's ECO hold row.
 
@@ -205,11 +225,13 @@ utilization, SLVT share, wire length by layer and the IR drop with feeds at a 50
 bump pitch, `make handoff`,
 which writes and checks the views for the top in `build/handoff/`, `make
 handoff-update`, which copies them into `handoff/` (see *Eure-MMT integration notes*),
-`make eco-src`, `make eco-test`, `make eco-layout`, `make eco-signoff` and `make
-eco-handoff-update` for the functional ECO (its copy and build in `build/eco/`),
-and `make signoff`, which rebuilds the block to GDS and runs the project's own checks,
-the hand-off views and the sign-off command on it (`SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`). `build/` may be a
+`make eco-src`, `make eco-test`, `make eco-reset-x`, `make eco-layout`, `make eco-signoff`,
+`make eco-handoff-update` and `make eco-picture` for the functional ECO, release 1.2
+(its copy and build in `build/eco/`; `ECO_SRC` puts the copy elsewhere),
+and `make signoff`, which rebuilds the frozen block (release 1.1) to GDS and runs the
+project's own checks, the hand-off views and the sign-off command on it
+(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); `make eco-signoff` does the same for
+release 1.2 in the ECO's copy (`ECO_ARGS` passes the sign-off options). `build/` may be a
 link to a folder outside the checkout. Each stage reruns only when the content of its
 inputs changes.
 
@@ -223,9 +245,9 @@ inputs changes.
 | `tests/` | case generator and the generated cases (`tests/cases/`) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings, floorplan, pins, grid, scan and check scripts |
-| `eco/` | the functional ECO: its patch, make rules, the frozen pins' generator and its hand-off views |
+| `eco/` | the functional ECO, release 1.2: its patch, make rules, the frozen pins' generator, its hand-off views and layout pictures |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `handoff/` | abstract, timing views, constraints and lane pins for the top, built by `make handoff` and copied by `make handoff-update` |
+| `handoff/` | release 1.1's abstract, timing views, constraints and lane pins for the top, built by `make handoff` and copied by `make handoff-update` (release 1.2's are in `eco/handoff/`) |
 | `runs/` | the run table and the records of runs that decided something |
 | `doc/` | specification, interface, design review, integration notes |
 | `tools/` | tool commands, the synthesis script, the equivalence job and tool notes |
