@@ -9,27 +9,32 @@ the chip carries four copies. Each is one flat hard block in ASAP7, timed at
 edge. The ports, pin order, port budgets, formats and reset behaviour are
 specified in *Eure-MMT interface*.
 
-The figures below come from run release-02, the release check of release
-1.1 (commit 1b76711). ``make signoff`` rebuilt the block from a clean
+These notes are for release 1.2, the functional ECO in ``eco/``, and its
+figures come from run release-03, the release check of commit bb0a53b.
+``make eco-signoff`` rebuilt the frozen block and then the ECO from a clean
 checkout, from synthesis to GDS, wrote the hand-off views and the routed
-reports, and ran sign-off with the release bars on that layout. The RTL holds
-the three changes that followed the freeze, the next candidate register in
-each bank, the arbiter's compare of waiting candidates and the admission
-hold's stamp after the candidate's (see *Eure-MMT specification*, RTL
-freeze). The layout equals that of the closure run release-02, and so do its
-figures. Each table names the run that gave its figures.
+reports, and ran sign-off with the release bars on the ECO's layout. The RTL
+holds the three changes that followed the freeze (the next candidate
+register in each bank, the arbiter's compare of waiting candidates and the
+admission hold's stamp after the candidate's) and the ECO's visits of a
+frozen bank (see *Eure-MMT specification*, RTL freeze). Release 1.2 has the
+ports, pin shapes, pin order, outline, port budgets and constraints of
+release 1.1 (run release-02), which it supersedes; `Release 1.2`_ lists the
+figures that changed. Each table names the run that gave its figures.
 
 
 Hand-off set
 ============
 
-The abstract, the timing views, the constraints and the lane pins are
-committed in ``handoff/``. ``make handoff`` writes every view into
-``build/handoff/`` from the final routed database and checks them, and
-``make handoff-update`` copies the committed ones into ``handoff/``. Sign-off
-compares each committed copy with the one just built (check ``rebuilt``), so
-a committed view cannot fall behind the layout unnoticed. The layout, netlist
-and parasitics stay build products and are never committed.
+The abstract, the timing views, the constraints and the lane pins of
+release 1.2 are committed in ``eco/handoff/``. ``make eco-signoff`` (or
+``make eco-layout`` and then ``make -C build/eco/src handoff``) writes every
+view into ``build/eco/build/handoff/`` from the ECO's final routed database
+and checks them, and ``make eco-handoff-update`` copies the committed ones
+into ``eco/handoff/``. Sign-off compares each committed copy with the one
+just built (check ``rebuilt``), so a committed view cannot fall behind the
+layout unnoticed. The layout, netlist and parasitics stay build products and
+are never committed. Release 1.1's views stay in ``handoff/``.
 
 ==============================  =========  ================================================
 file                            where      contents
@@ -48,8 +53,8 @@ file                            where      contents
 ``_ff``
 ==============================  =========  ================================================
 
-In release-02 the netlist has 222 ports and 121,181 instances, the SPEF
-124,211 nets and the GDS 304 cells. The committed views are those of this
+In release-03 the netlist has 222 ports and 127,163 instances, the SPEF
+130,319 nets and the GDS 308 cells. The committed views are those of this
 layout, and sign-off's ``rebuilt`` check passed with 7 of 7 files. The lane
 pins in the routed layout are placed exactly as the table in *Eure-MMT
 interface*, Pin order, gives them. The hand-off check compares the
@@ -86,15 +91,15 @@ else, and every exception keeps its reason on the line above or beside it.
 copy.
 
 ============  ======================================================
-clock         reference register (clock pin), release-02
+clock         reference register (clock pin), release-03
 ============  ======================================================
-core_clk      ``g_bank[7].u_bank.merge_group[60]$_SDFFE_PP0P_``
-rx_clk0       ``g_lane[0].g_plane[0].u_fifo.slot[6][11]$_DFFE_PP_``
+core_clk      ``g_bank[5].u_bank.waiting[36]$_SDFFE_PP0P_``
+rx_clk0       ``g_lane[0].g_plane[0].u_fifo.slot[7][18]$_DFFE_PP_``
 rx_clk1       ``g_lane[1].u_lane_reset.u_stage1``
-rx_clk2       ``g_lane[2].g_plane[1].u_fifo.slot[3][8]$_DFFE_PP_``
-rx_clk3       ``g_lane[3].g_plane[1].u_fifo.u_ready_sync.meta$_DFF_P_``
-ring_clk      ``u_ring.in_data[7]$_DFF_P_``
-scan_clk      ``g_bank[13].u_bank.history_mask[0][2]$_SDFFE_PP0P_``
+rx_clk2       ``g_lane[2].g_plane[0].u_fifo.slot[3][9]$_DFFE_PP_``
+rx_clk3       ``g_lane[3].u_rx.overflow_q[0]$_DFF_P_``
+ring_clk      ``u_ring.req_wdata[1]$_DFFE_PP_``
+scan_clk      ``g_bank[13].u_bank.merge_data[51]$_SDFFE_PP0P_``
 ============  ======================================================
 
 The register picked at SS is used at every corner (see `Open items`_).
@@ -103,11 +108,13 @@ The register picked at SS is used at every corner (see `Open items`_).
 Sign-off
 ========
 
-Run release-02 ran sign-off with the release bars, under which nothing may
-be open, and ended ``SIGNOFF PASS`` with 30 checks passed, the locked limits
-and the record of signoff-08 among them. Frozen, antenna, levels and faults
-did not apply (nothing frozen, no antenna rules in the kit, no hardened
-level, no planted fault). Every step of ``make signoff`` passed as well.
+Run release-03 ran sign-off with the release bars, under which nothing may
+be open, and ended ``SIGNOFF PASS`` with 31 checks passed, the locked
+limits, the record of eco-01 and the frozen check among them. The frozen
+check held the ports, pin shapes, pin order and outline to the frozen
+block's routed database (0 changes each). Antenna, levels and faults did not
+apply (no antenna rules in the kit, no hardened level, no planted fault).
+Every step of ``make signoff`` in the ECO's copy passed as well.
 
 Worst slack over the whole block, with extracted parasitics and 5% OCV (10%
 on the macros, whose figures are estimates):
@@ -115,69 +122,75 @@ on the macros, whose figures are estimates):
 ======  =====  ===========  ===========  ===========
 mode    check  SS           TT           FF
 ======  =====  ===========  ===========  ===========
-func    setup  +15.0 ps     +59.5 ps     +82.3 ps
-func    hold   +29.1 ps     +19.2 ps     +12.6 ps
-shift   setup  +390.3 ps    +474.4 ps    +517.3 ps
-shift   hold   +29.1 ps     +19.2 ps     +11.9 ps
+func    setup  +42.5 ps     +93.3 ps     +113.3 ps
+func    hold   +33.5 ps     +22.3 ps     +12.5 ps
+shift   setup  +397.1 ps    +477.7 ps    +521.1 ps
+shift   hold   +33.5 ps     +22.3 ps     +12.5 ps
 ======  =====  ===========  ===========  ===========
 
-The worst functional setup path at SS is a scan input in the functional mode,
-``scan_in[12]`` to the SI pin of ``g_lane[1].u_rx.fall_data[4]``, under the
-scan ports' budget of 40% of the chain's clock. The bench passed all 12 runs
-on the RTL, and the gate-level runs passed on the synthesized and the final
-netlist (24 of 24). The workload run offered and wrote 3.2 hits/ns without
-loss, and the latency run gave 21 cycles against 24. Equivalence of the
-routed netlist with the synthesized one and with the RTL passed with
-``scan_en`` at 0. Against the RTL, 9 of the 62,204 compare points rest on
+The worst functional setup path at SS runs from bank 0's watermark
+``g_bank[0].u_bank.wm[5]`` to ``g_bank[15].u_bank.held_released``. The worst
+hold at FF, in both modes, is a scan chain link in the crossbar's queue of
+bank 12 (``entry[100]`` to the scan input of ``entry[12]``). The bench passed
+all 12 runs on the RTL, and the gate-level runs passed on the synthesized and
+the final netlist (24 of 24). The workload run offered and wrote 3.2 hits/ns
+without loss, and the latency run gave 21 cycles against 24. Equivalence of
+the routed netlist with the synthesized one and with the RTL passed with
+``scan_en`` at 0. Against the RTL, 10 of the 67,484 compare points rest on
 20,000 random cycles rather than a proof. Coverage is 99.7% of lines and
-98.5% of branches, and the mutants check caught 26 of 30 over all modules and
+98.7% of branches, and the mutants check caught 26 of 30 over all modules and
 18 of 20 in control logic.
 
 Path groups
 -----------
 
-The worst path of the whole block is a scan input, which carries no data in
-the functional mode, so it hides the margin of the paths that do. ``make
-routed-reports`` times each group of paths on its own, at SS and at FF, each
-corner in a session with its libraries alone, on the routed layout with the
-project's extraction (run release-02). Scan inputs (SI pins) form their own
-group, and the other groups end at D and reset pins only.
+Scan paths carry no data in the functional mode, and a scan path can hide
+the margin of the paths that do, so ``make routed-reports`` times each group
+of paths on its own, at SS and at FF, each corner in a session with its
+libraries alone, on the routed layout with the project's extraction (run
+release-03). Scan inputs (SI pins) form their own group, and the other
+groups end at D and reset pins only. The lane rows give the worst of the
+four lanes.
 
 ================  ========  ========  ========  ========  ====================================================
 group             setup SS  setup FF  hold SS   hold FF   worst path
 ================  ========  ========  ========  ========  ====================================================
-core_reg          +71.7     +433.3    +49.6     +15.8     setup: ``g_mapper[5].u_mapper.out[14]`` to
-                                                          ``u_xbar.admit_waits[12]``; hold: a lane reset
-                                                          synchronizer
-core_gate         +403.5    +659.6    +200.9    +100.6    ``read_en_q`` to its memory's read clock gate
-road_to_reg       +578.0    +604.1    +100.3    +128.2    road memory read data to ``merge_data``
-reg_to_road       +306.4    +585.2    +77.8     +26.5     setup: ``test_sstamp`` to write data; hold:
-                                                          ``read_row_q`` to the read address
-constant_to_reg   +503.8    +590.3    +126.5    +144.7    constant memory read data to the fitter
-reg_to_constant   +446.0    +654.3    +101.3    +25.4     ``u_fitter.macro_wdata`` to a constant memory
-lane pins         +223.4    +238.4    +234.7    +260.6    lane data pins to the falling-edge capture flops
-lane registers    +504.2    +882.1    +50.1     +16.1     setup: ``fall_frame`` to a FIFO slot; hold: a
+core_reg          +23.7     +407.1    +50.0     +15.6     setup: ``g_bank[0].u_bank.wm[5]`` to
+                                                          ``g_bank[15].u_bank.held_released``; hold: a
                                                           lane reset synchronizer
-lane to core      +625.3    +788.7                        FIFO slot to ``fifo_hit`` (max delay, no hold)
-ring_reg          +8752.0   +9249.2   +50.6     +16.2     inside the ring node
-ring_to_core      +220.8    +588.0                        ``u_ring.req_address`` to ``u_csr.read_select``
-timing_in         +316.9    +410.6    +63.4     +19.1     ``tim_enable`` and ``tim_strobe`` to their flops
-ring_in           +4411.8   +4563.5   +40.9     +13.3     ``ring_in_valid`` to ``u_ring.in_valid``
-reset_in          +279.1    +606.6                        ``rst_rx1_n`` to a reset synchronizer
-cand_out          +263.5    +374.7    +99.9     +38.4     ``cand_valid``, ``cand_data[21]``
-ring_out          +4284.1   +4505.5   +293.4    +131.4    ``ring_out_valid``, ``ring_out_data[7]``
-scan_in           +20.2     +85.1     +46.5     +16.3     ``scan_in[12]`` to a lane flop's SI
-scan_chain        +462.2    +689.4    +29.1     +13.0     chain links
-scan_out          +159.3    +331.7    +170.6    +82.1     last chain flops to ``scan_out``
+core_gate         +413.8    +669.3    +193.7    +103.6    a bank's write or read enable to its memory's
+                                                          clock gate
+road_to_reg       +531.9    +594.9    +109.7    +127.9    road memory read data to ``merge_data``
+reg_to_road       +409.9    +638.3    +80.1     +21.0     setup: ``mem_offsets_q`` to write data; hold:
+                                                          ``mem_row_q`` to the write address
+constant_to_reg   +500.6    +589.2    +124.6    +146.1    constant memory read data to the fitter
+reg_to_constant   +483.6    +679.8    +97.7     +23.3     ``u_fitter.macro_wdata`` to a constant memory
+lane pins         +223.7    +237.7    +233.4    +260.8    lane data pins to the capture flops
+lane registers    +553.9    +886.7    +50.3     +15.9     setup: ``fall_frame`` to a FIFO slot; hold: a
+                                                          lane reset synchronizer
+lane to core      +610.6    +783.2                        FIFO slot to ``fifo_hit`` (max delay, no hold)
+core to lane      +710.5    +834.1                        read pointer to its synchronizer (max delay)
+ring_reg          +8742.3   +9240.5   +49.3     +15.7     inside the ring node
+ring_to_core      +270.2    +633.9                        ``u_ring.req_address`` to ``u_csr.read_select``
+core_to_ring      +737.7    +846.0                        ``u_csr.core_ready`` to its synchronizer
+timing_in         +305.4    +405.2    +67.5     +22.5     ``tim_strobe`` and ``tim_enable`` to their flops
+ring_in           +4353.2   +4538.7   +52.0     +15.3     setup: ``ring_in_valid`` to the ring buffer;
+                                                          hold: ``ring_in_data[3]`` to ``u_ring.in_data[3]``
+reset_in          +474.2    +709.3                        ``rst_rx0_n`` to a reset synchronizer
+cand_out          +250.1    +377.9    +103.8    +39.1     ``cand_valid``, ``cand_data[27]``
+ring_out          +4301.1   +4516.3   +282.8    +128.2    ``ring_out_data[5]``, ``ring_out_data[2]``
+scan_in           +56.4     +114.0    +62.4     +20.6     setup: ``scan_in[12]`` to a lane flop's SI; hold:
+                                                          ``scan_in[9]`` into bank 9
+scan_chain        +382.7    +659.1    +34.0     +13.0     chain links
+scan_out          +145.6    +321.5    +182.5    +91.8     last chain flops to ``scan_out``
 ================  ========  ========  ========  ========  ====================================================
 
-Slacks are in ps. The paths that carry data keep +71.7 ps of setup at SS and
-+13.25 ps of hold at FF. The project's extraction reads about 5 ps more setup
-than sign-off's on the ``scan_in[12]`` path (+20.2 against +15.0 ps), most of
-it from the port budget's reference register, which the mean arrival puts
-on another flop with these parasitics. The lane pins are timed against their
-clock pin, and the crossings and reset inputs by their maximum delays, with
-no hold check.
+Slacks are in ps. The paths that carry data keep +23.7 ps of setup at SS and
++15.3 ps of hold at FF. The project's extraction reads 18.7 ps less setup
+than sign-off's on the ``wm[5]`` to ``held_released`` path (+23.7 against
++42.5 ps); both are positive, and sign-off's is the judged figure. The lane
+pins are timed against their clock pin, and the crossings and reset inputs
+by their maximum delays, with no hold check.
 
 
 Port timing
@@ -185,29 +198,30 @@ Port timing
 
 Slack against the budgets in *Eure-MMT interface*, section Port timing, on
 the extracted layout with our 5% derates (10% on the macros), from ``make
-handoff`` in run release-02. The lanes are timed against their clock pin, the
+handoff`` in run release-03. The lanes are timed against their clock pin, the
 other ports against the mean clock arrival.
 
 ========================  =============  ===========  ===========  ===========  ===========
 ports                     budget         setup SS     hold SS      setup FF     hold FF
 ========================  =============  ===========  ===========  ===========  ===========
-``tim_*``                 input 400 ps   +316.9 ps    +63.4 ps     +411.2 ps    +18.4 ps
-``cand_*``                output 425 ps  +263.5 ps    +99.9 ps     +379.8 ps    +41.6 ps
-lane 0 to lane 3 (worst)  pin window     +223.4 ps    +234.6 ps    +238.4 ps    +260.6 ps
-``ring_in_*``             input 5.0 ns   +4411.8 ps   +40.9 ps     +4563.0 ps   +13.4 ps
-``ring_out_*``            output 5.0 ns  +4284.1 ps   +293.4 ps    +4508.5 ps   +134.1 ps
+``tim_*``                 input 400 ps   +305.4 ps    +67.5 ps     +409.1 ps    +19.2 ps
+``cand_*``                output 425 ps  +250.1 ps    +103.8 ps    +378.2 ps    +42.9 ps
+lane 0 to lane 3 (worst)  pin window     +223.7 ps    +233.4 ps    +237.7 ps    +260.8 ps
+``ring_in_*``             input 5.0 ns   +4353.2 ps   +52.0 ps     +4538.5 ps   +15.4 ps
+``ring_out_*``            output 5.0 ns  +4301.1 ps   +282.8 ps    +4516.4 ps   +128.0 ps
 ========================  =============  ===========  ===========  ===========  ===========
 
 The worst ``cand_*`` setup is on ``cand_valid`` at SS and FF, and the worst
-hold on ``cand_data[21]``. The clock-to-output times below are the models' at
-the constraints' 4 fF load, as the hand-off check of release-02 reads them.
+hold on ``cand_data[16]`` at SS and ``cand_data[27]`` at FF. The
+clock-to-output times below are the models' at the constraints' 4 fF load, as
+the hand-off check of release-03 reads them.
 
 ===============================  ===========  ===========  ===========
 clock-to-output in the models    SS           TT           FF
 ===============================  ===========  ===========  ===========
-``cand_*``, early to late        337.8 to     248.5 to     199.4 to
-                                 415.8 ps     299.6 ps     236.2 ps
-``ring_out_*``, late             456.5 ps     305.9 ps     223.4 ps
+``cand_*``, early to late        338.5 to     249.6 to     199.5 to
+                                 426.9 ps     304.6 ps     237.0 ps
+``ring_out_*``, late             449.0 ps     302.3 ps     221.7 ps
 ===============================  ===========  ===========  ===========
 
 These times run from the clock pin and so hold the block's clock insertion.
@@ -224,27 +238,27 @@ length. Inside the block, each lane's clock has its own short tree to its 42
 capture flops. The table gives, for each lane, the insertion delay to the
 capture flops, the spread of data delay minus clock delay across them, and
 the margin against the 300 ps pin window on either side of each edge
-(``make routed-reports``, run release-02). The specification's limits are
+(``make routed-reports``, run release-03). The specification's limits are
 150 ps of insertion and 50 ps of spread.
 
 ======  ====  =========  ======  ===========  ===========  =============
 corner  lane  insertion  spread  setup        hold         clock pin
                            (ps)  margin       margin       slew
 ======  ====  =========  ======  ===========  ===========  =============
-SS      0     50.0 ps    12.0    223.4 ps     234.9 ps     35.1 ps
-SS      1     50.0 ps    9.4     226.8 ps     234.7 ps     34.8 ps
-SS      2     50.4 ps    10.2    225.3 ps     234.9 ps     34.9 ps
-SS      3     50.1 ps    11.3    224.2 ps     234.7 ps     34.2 ps
-FF      0     27.9 ps    7.1     238.4 ps     260.8 ps     22.5 ps
-FF      1     28.0 ps    6.1     240.2 ps     260.6 ps     22.5 ps
-FF      2     28.2 ps    5.6     239.5 ps     260.7 ps     22.5 ps
-FF      3     28.0 ps    6.5     238.5 ps     260.6 ps     22.4 ps
+SS      0     50.1 ps    13.3    223.7 ps     234.8 ps     34.7 ps
+SS      1     49.9 ps    12.7    224.1 ps     235.6 ps     32.4 ps
+SS      2     50.2 ps    12.1    225.0 ps     235.1 ps     34.0 ps
+SS      3     50.3 ps    14.8    224.0 ps     233.3 ps     33.1 ps
+FF      0     27.9 ps    6.2     238.4 ps     261.4 ps     22.7 ps
+FF      1     27.7 ps    6.7     237.7 ps     261.8 ps     20.7 ps
+FF      2     28.2 ps    5.6     239.5 ps     261.4 ps     22.1 ps
+FF      3     28.0 ps    6.9     238.7 ps     260.8 ps     21.0 ps
 ======  ====  =========  ======  ===========  ===========  =============
 
 Every lane passes at both corners. The margins equal the lane slacks that
 ``make handoff`` reads with the committed constraints. The tightest setup
-margins are on falling-edge flops (``fall_data[8]`` of lanes 0 to 2,
-``fall_data[9]`` of lane 3).
+margins at SS are on falling-edge flops (``fall_data[6]``, ``[13]``,
+``[11]`` and ``[12]`` of lanes 0 to 3).
 
 
 Clocks
@@ -263,7 +277,7 @@ scan_clk       100 MHz     shift mode only, on all six clock ports
 
 The top balances its timing block and sector logic against our core_clk
 insertion, and its link block against the lane insertion. Insertion is
-measured from the clock pin on the extracted layout of run release-02
+measured from the clock pin on the extracted layout of run release-03
 (``make routed-reports`` for the registers, the models' clock tree arcs for
 the latest sink). Register and memory pin figures are the mean of early and
 late arrival at each pin.
@@ -271,32 +285,33 @@ late arrival at each pin.
 =============================================  ===========  ===========
 figure                                         SS           FF
 =============================================  ===========  ===========
-core_clk at the registers, earliest to latest  254.7 to     151.5 to
-                                               266.9 ps     160.7 ps
-core_clk at the registers, mean                260.7 ps     156.9 ps
-core_clk at the memory clock pins              199.6 to     114.7 to
-                                               209.0 ps     123.9 ps
-core_clk skew over all sinks                   67.4 ps      46.0 ps
-core_clk insertion, latest late arrival        286.8 ps     172.3 ps
-core_clk latest sink in the model              230.2 ps     154.1 ps
-lane clocks at the capture flops               50.0 to      27.9 to
-                                               50.4 ps      28.2 ps
-lane clocks, latest sink in the model          91.3 to      59.0 to
-                                               143.6 ps     95.8 ps
+core_clk at the registers, earliest to latest  247.5 to     150.5 to
+                                               260.3 ps     163.1 ps
+core_clk at the registers, mean                254.8 ps     156.6 ps
+core_clk at the memory clock pins              201.6 to     117.7 to
+                                               209.3 ps     125.2 ps
+core_clk skew over all sinks                   58.8 ps      45.4 ps
+core_clk insertion, latest late arrival        279.1 ps     174.4 ps
+core_clk latest sink in the model              227.4 ps     159.6 ps
+lane clocks at the capture flops               49.9 to      27.7 to
+                                               50.3 ps      28.2 ps
+lane clocks, latest sink in the model          90.7 to      58.4 to
+                                               101.5 ps     64.9 ps
 =============================================  ===========  ===========
 
 The specification's limits for core_clk are 350 ps of insertion and 80 ps of
 skew. The tree's own buffers are SLVT, since with LVT buffers the latest
 sink of an earlier netlist came within 0.03 ps of the limit (run cts-04). At
-TT the models give 179.6 ps for core_clk and 69.9 to 111.9 ps for the lane
+TT the models give 183.1 ps for core_clk and 69.2 to 77.2 ps for the lane
 clocks. The memory clock pins are tapped ahead of the registers on purpose
-(51.7 to 61.2 ps at SS, 32.9 to 42.2 ps at FF), so that the memories' 50 ps
+(45.5 to 53.3 ps at SS, 31.4 to 38.9 ps at FF), so that the memories' 50 ps
 input hold is met with few buffers.
 
 In shift mode ``scan_in`` and ``scan_out`` have 4.0 ns of the 10 ns period
 outside. Our scan_clk insertion is not balanced against the top's, so the
 top must hold ``scan_in`` until our mean clock arrival at the chain port
-registers (243.8 ps at SS, 148.2 ps at FF in release-02), with a lockup latch
+registers (sign-off's mean scan_clk arrival, 240.2 ps at SS and 148.7 ps at
+FF in release-03), with a lockup latch
 or a falling-edge launch on its side.
 
 
@@ -312,14 +327,17 @@ at sign-off (see *Eure-MMT specification*, Hold margin).
 ======  =========================  =========================
 mode    worst hold slack, FF       run
 ======  =========================  =========================
-func    +12.6 ps                   release-02
-shift   +11.9 ps                   release-02
+func    +12.5 ps                   release-03
+shift   +12.5 ps                   release-03
 ======  =========================  =========================
 
-The worst functional path at FF is the ring input ``ring_in_valid`` into
-``u_ring.in_valid`` (+12.64 ps), with a chain link of bank 3's waiting
-candidate 0.01 ps behind, and the worst shift path runs from ``scan_in[1]``
-to ``g_bank[14].u_bank.merge_data[28]``. Flat timing
+The worst path at FF in both modes is a scan chain link in the crossbar's
+queue of bank 12, ``entry[100]`` to the scan input of ``entry[12]``
+(+12.5 ps). Of the paths that carry data, the worst at FF is the ring input
+``ring_in_data[3]`` into ``u_ring.in_data[3]`` (+15.3 ps in the project's
+extraction, see `Path groups`_). The ECO's layout keeps 5 ps more hold on the
+inputs than elsewhere in shift mode, since run eco-01 read +9.1 ps from
+``scan_in[5]`` (see *Eure-MMT specification*, RTL freeze). Flat timing
 inside a top was not run, so the 4 to 6 ps gap comes from other blocks and is
 not measured on this one.
 
@@ -341,12 +359,12 @@ down to those pins may use the rest. Each net's M9 straps are 5.4 um apart.
 ======  ===================  ===================  ==========
 rail    block (at M9 pins)   top (bumps to pins)  run
 ======  ===================  ===================  ==========
-VDD     1.33% (9.3 mV)       0.67% (4.7 mV)       release-02
-VSS     1.17% (8.2 mV)       0.83% (5.8 mV)       release-02
+VDD     1.33% (9.3 mV)       0.67% (4.7 mV)       release-03
+VSS     1.17% (8.2 mV)       0.83% (5.8 mV)       release-03
 ======  ===================  ===================  ==========
 
 Sign-off fed the grid over the 41 VDD and 42 VSS pin shapes on M9, on the
-workload's 108.8 mW. The worst pins are the supply pins of road macros,
+workload's 111.6 mW. The worst pins are the supply pins of road macros,
 ``g_bank[12]`` at (77.42, 16.08) um for VDD and ``g_bank[3]`` at
 (77.42, 147.888) um for VSS. These figures are estimates, since they rest
 on the macros' typical-only views and on the macro power estimates.
@@ -354,10 +372,10 @@ on the macros' typical-only views and on the macro power estimates.
 The chip's grid must meet its share at the block's workload power, and for
 each of the four copies. We also report the block's drop with feeds at a
 50 um bump pitch, as an estimate for planning (``make routed-reports``, run
-release-02). The limit is judged at the memory power that the specification
-states, 1.6 mW and 2.4 mW per macro (35.2 mW), where it is 1.35% on VDD and
-1.36% on VSS. As a sensitivity, with the Liberty's per-edge clock energy
-added to the memories (102.6 mW), it is 2.84% on VDD and 3.05% on VSS. If
+release-03). The limit is judged at the memory power that the specification
+states, 1.6 mW and 2.4 mW per macro (35.2 mW), where it is 1.36% on VDD and
+1.32% on VSS. As a sensitivity, with the Liberty's per-edge clock energy
+added to the memories (98.4 mW), it is 2.73% on VDD and 2.88% on VSS. If
 the memories draw that much, bumps at a 50 um pitch alone are not enough,
 and the chip's grid must land on the M9 straps along their length, where
 sign-off measures 1.33% and 1.17% on the workload's power (memories 69.5 mW),
@@ -376,15 +394,15 @@ domain's own tree shifts. Each chain runs from ``scan_in[k]`` to
 =========  ===========  ==================  ===========================
 chains     clock port   flops per chain     run
 =========  ===========  ==================  ===========================
-0 to 9     core_clk     1,608               release-02
-10         core_clk     1,607               release-02
-11 to 14   rx_clk0..3   425                 release-02
-15         ring_clk     351                 release-02
+0 to 9     core_clk     1,768               release-03
+10         core_clk     1,767               release-03
+11 to 14   rx_clk0..3   425                 release-03
+15         ring_clk     351                 release-03
 =========  ===========  ==================  ===========================
 
-A full load takes the longest chain, 1,608 cycles or 16.1 us at 100 MHz.
+A full load takes the longest chain, 1,768 cycles or 17.7 us at 100 MHz.
 The scan shift simulation of the routed netlist passed through all 16 chains
-(8,074 cycles, 103,424 bits compared, run release-02). The proof of the
+(8,874 cycles, 113,664 bits compared, run release-03). The proof of the
 shift hold exceptions passed on the routed layout with 4 exceptions over
 1,580 D pins, each held at SE = 1. Outside shift mode ``scan_out`` toggles
 and carries no meaning, and ``scan_en`` must be held low.
@@ -411,17 +429,18 @@ reset            domain       what a reset of this domain alone does
 ===============  ===========  =====================================================
 
 *Eure-MMT interface*, section Resets, gives the first access after each
-reset ends. In release-02 the testbench's ``resets`` run, which resets each
+reset ends. In release-03 the testbench's ``resets`` run, which resets each
 domain alone in mid-traffic and accesses its ports in the first cycle after,
 passed on the RTL and on both netlists. The four-state reset check of the
 routed netlist passed too, with 2,589 core and 237 ring samples known after
-reset.
+reset, and so did the same check of the ECO's RTL (``make eco-reset-x``,
+which CI runs).
 
 
 Power
 =====
 
-The workload run draws 108.8 mW at TT (run release-02, 2,036 nJ over
+The workload run draws 111.6 mW at TT (run release-03, 2,087 nJ over
 18.71 us). The figure is an estimate, since the memories have a typical view
 only and their power counts both the kit's per-edge clock energy and the
 specification's 1.6 mW and 2.4 mW per macro. The activity comes from a run
@@ -431,13 +450,13 @@ without cell delays, so glitch power is left out.
 group                power, TT
 ===================  ==========
 memories             69.5 mW
-sequential cells     24.5 mW
-clock tree           11.2 mW
+sequential cells     26.5 mW
+clock tree           11.8 mW
 combinational cells  3.7 mW
-total                108.8 mW
+total                111.6 mW
 ===================  ==========
 
-Over the 0.0376 mm2 of the die that is 2.9 W/mm2, most of it in the macro
+Over the 0.0376 mm2 of the die that is 3.0 W/mm2, most of it in the macro
 rows, so the bumps and straps over the four copies need to be planned for
 it.
 
@@ -445,12 +464,12 @@ it.
 DRC and LVS
 ===========
 
-Run release-02 on this layout:
+Run release-03 on this layout:
 
 * The router left no violation and no short, and no signal net is open. No
   net is routed above M7.
 * The DRC deck ran on 79 of the die's 391 windows and judged no marker.
-  82,102 markers lie in 17 rules that stock blocks break too, and are not
+  84,301 markers lie in 14 rules that stock blocks break too, and are not
   judged.
 * LVS was clean, with no short, no open and every port label on its pin. The kit has no LVS deck, so the GDS's
   metal and vias were traced to the cells' pins and no device was extracted.
@@ -496,33 +515,40 @@ therefore needs a time-out. All writes set a register or a constant word to
 a given value, so a write whose response was lost can safely be sent again.
 
 
-Functional ECO
-==============
+Release 1.2
+===========
 
-A functional ECO in ``eco/`` lets a stalled bank's scrub visits go on on its
-idle memory ports (see *Eure-MMT specification*, Scrubber). It is not
-released: its sign-off run eco-01 (commit c450926) ended ``SIGNOFF OPEN``
-with 28 checks passed and its mutants open, so the block for the top is
-release 1.1 and its views in ``handoff/``. For planning, the ECO changes
-nothing that the top connects to: sign-off's frozen check held its ports, pin
-shapes, pin order and outline to release 1.1's layout. Its views are kept in
-``eco/handoff/``. Figures of eco-01 that differ from release 1.1:
+Release 1.2 lets a stalled bank's scrub visits go on on its idle memory
+ports, so the last visit owed at a strobe is read within 40 cycles of it,
+for any traffic and any stall, against the strobe after next at 52 cycles or
+later (see *Eure-MMT specification*, Scrubber). In release 1.1 the
+scrubber's wrap margin rested on every candidate stall staying under 22
+cycles, which nothing in the design bounded; a stale road byte that survived
+a stamp wrap would read as age 0 and could make a false coincidence.
+Release 1.2 supersedes release 1.1 (commit 1b76711), and the top connects it
+the same way: sign-off's frozen check held its ports, pin shapes, pin order
+and outline to release 1.1's layout, and the port budgets and constraints
+are unchanged. Its stalls are longer under concentrated traffic, since
+during a bank's visit tail its neighbours wait for it too (40 draws of the
+chain: longest stall 13 cycles in release 1.1, 20 in release 1.2, run
+scrub-02).
+Figures that changed:
 
 =========================================  ==============  ==============
-figure                                     release-02      eco-01
+figure                                     release-02      release-03
 =========================================  ==============  ==============
 func setup SS, hold FF                     +15.0, +12.6    +42.5, +12.5
-shift hold FF                              +11.9 ps        +9.1 ps
+shift hold FF                              +11.9 ps        +12.5 ps
 ``cand_*`` clock-to-output late, SS / FF   415.8 / 236.2   426.9 / 237.0
 ``ring_out_*`` clock-to-output late, SS    456.5 ps        449.0 ps
 core_clk insertion SS, skew SS             286.8, 67.4     279.1, 58.8
+memory clock lead at SS                    51.7 to 61.2    45.5 to 53.3
 power on the workload (estimate)           108.8 mW        111.6 mW
 IR drop at the block pins, VDD             1.33%           1.33%
+logic cells, placed cells                  106,356,        114,185,
+                                           121,161         127,143
+longest scan chain                         1,608           1,768
 =========================================  ==============  ==============
-
-Shift-mode hold at FF is 0.9 ps under the 10 ps that the block keeps for
-integration (``scan_in[5]`` into bank 11), which the ECO's layout would have
-to mend before a release.
 
 
 Open items
@@ -531,18 +557,17 @@ Open items
 Sign-off is passed, with the release bars. These items of our own stay in
 the pending list with their figures.
 
-* Start utilization. Cells and macros take 59.6% of the frozen core in the
-  floorplan check, against 56% and its window of 54 to 58%. The three RTL
-  changes after the freeze added the cells, and the outline stays as frozen.
-  The routed layout of release-02 is at 67.5%.
-* Cell count. Sign-off counted 106,356 logic cells in release-02, against
-  the ceiling of 104,000 that the locked limits give. Sign-off's own size
-  check, which allows 1.5 times the planned count, passed.
-* Scrubber stall bound. In release 1.1 the scrubber keeps its wrap margin
-  only while a candidate stall lasts under 22 cycles, which nothing in the
-  design bounds. The longest stall over 40 draws of ``scrub_chain`` was 13
-  cycles (run scrub-02). The functional ECO bounds the visits instead (see
-  `Functional ECO`_) and is not released.
+* Start utilization. Cells and macros take 62.7% of the frozen core in the
+  floorplan check (run size-06), against 56% and its window of 54 to 58%.
+  The three RTL changes after the freeze and the ECO added the cells, and
+  the outline stays as frozen. The routed layout of release-03 is at 70.4%.
+* Cell count. Sign-off counted 114,185 logic cells in release-03, against
+  the ceiling of 104,000 that the locked limits give; the ECO added 7,829 of
+  them (run size-06). Sign-off's own size check, which allows 1.5 times the
+  planned count, passed.
+
+The scrubber's stall bound, open in release 1.1, is closed in release 1.2
+by the read bound above, which an assertion checks in every bench run.
 
 These were not checked for the top:
 
