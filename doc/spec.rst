@@ -1272,7 +1272,9 @@ first sign-off (run eco-01), which read shift-mode hold at FF of +9.1 ps from
 ``scan_in[5]``: the routed hold repair of shift mode keeps 5 ps more on the
 inputs than on the other ends. The patch also adds the burst run's
 ``collect_order`` (see `Verification`_), which catches a mutant of the ECO's
-draw that the earlier cases missed (run mutants-10).
+draw that the earlier cases missed (run mutants-10). The ECO is release 1.2
+(commit bb0a53b), whose release check, run release-03, passed sign-off under
+the release bars.
 
 Verification
 ============
