@@ -208,9 +208,9 @@ the equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed layout, the floorplan and scan check and the scan shift
 simulation, then, for release 1.2, the four-state reset check of the ECO's RTL, the
 ECO's unit benches and `--only design,bench,coverage,mutants` in its patched copy
-(`make eco-test`), and closes with a count of passed and failed steps. `bash .ci/run` in a fresh clone of
-commit c450926 with an empty `HOME` passed 15 of 15 steps in 31 min 21 s; the commits
-after it change only documents, run records and the pending list's ECO hold row.
+(`make eco-test`), and closes with a count of passed and failed steps. `bash .ci/run` in a
+fresh clone of commit 13e31ce with an empty `HOME` passed 15 of 15 steps in 38 min 8 s,
+the ECO's reset check among them; the commits after it change only the README.
 
 Other targets: `make synth`, `make size-report`, which counts logic cells and flops
 by unit from a second synthesis with the units' borders kept (`build/size/units.rpt`),
