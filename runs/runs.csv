@@ -64,3 +64,4 @@ release-02,2026-12-21,1b76711,release check,15.0,0.0,11.9,,0,121161,17547,67.5,m
 eco-01,2026-12-21,c450926,ECO sign-off,42.5,0.0,9.1,,0,127142,18584,70.4,make eco-signoff ECO_ARGS=--record in the working tree in 70 min 46 s: SIGNOFF OPEN eure_mmt_eco with 28 checks passed and mutants open (25 of 30 on the ECO's draw); frozen 4 of 4 (ports pins pin order outline); every make step passed; shift hold at FF +9.1 ps under the 10 ps integration margin; 114185 logic cells; 111.6 mW
 mutants-10,2026-12-21,37aeaea,mutants,,,,,,,,,signoff run signoff/eure_mmt_eco.toml --only mutants -j 7 in the ECO copy in 10 min 5 s: 26 of 30 caught over all modules (survivor 14 now caught by the burst run case collect_order) and 18 of 20 in control logic; survivors 8 15 20 22 and 105 111; only the pending row failed and was removed
 release-03,2026-12-21,bb0a53b,release check of the ECO,42.5,0.0,12.5,,0,127143,18584,70.4,make eco-signoff ECO_ARGS=--release from a clean clone beside the locked limits with the ECO copy beside it and an empty build folder in 102 min 36 s; SIGNOFF PASS eure_mmt_eco with 31 checks passed (lock rebuilt frozen record included; record against eco-01); every make step passed; shift hold at FF +12.5 ps; mutants 26 of 30 and 18 of 20; 114185 logic cells; 111.6 mW; path groups: data paths setup 23.74 ps at SS (core_reg) and hold 15.28 ps at FF (ring_in)
+eco-02,2026-12-21,5cf7de4,ECO record,42.5,0.0,12.5,,0,127143,18584,70.4,make eco-signoff ECO_ARGS=--record with an empty build folder in 106 min 44 s; SIGNOFF PASS eure_mmt_eco with 29 checks passed (lock and record not applicable); figures equal release-03; ECO record rows renewed: hold 0.009059 to 0.012532 ns and wire length 928847 to 928850 um

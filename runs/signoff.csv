@@ -27,11 +27,11 @@ eure_mmt_eco,core_area_um2,35958.2
 eure_mmt_eco,die_area_um2,37639.3
 eure_mmt_eco,excepted_endpoints,1460
 eure_mmt_eco,exceptions,25
-eure_mmt_eco,hold_slack_ns,0.009059
+eure_mmt_eco,hold_slack_ns,0.012532
 eure_mmt_eco,max_delays_ns,0.941176
 eure_mmt_eco,period_ns,0.941176
 eure_mmt_eco,power_mw,111.563
 eure_mmt_eco,setup_slack_ns,0.042451
 eure_mmt_eco,synth_cells,114598
 eure_mmt_eco,timed_endpoints,91438
-eure_mmt_eco,wire_length_um,928847
+eure_mmt_eco,wire_length_um,928850
