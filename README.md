@@ -149,6 +149,11 @@ and ended:
 
     SIGNOFF PASS eure_mmt_eco: 31 passed; not applicable: antenna, levels, faults
 
+Sign-off refuses `--release` together with `--record`, so release-03 compared its figures
+with the ECO's record of run eco-01, and the record was then renewed from release 1.2's
+layout in a run of its own, eco-02 ([runs/eco-02.rst](runs/eco-02.rst), SIGNOFF PASS with
+the same figures).
+
 Release 1.2 supersedes release 1.1 (commit 1b76711, run release-02), which leaves the
 stall unbounded and with it the scrubber's wrap margin. The two connect the same way:
 ports, pin shapes, pin order and outline are equal (check `frozen`, 4 of 4), and the
@@ -210,7 +215,8 @@ simulation, then, for release 1.2, the four-state reset check of the ECO's RTL, 
 ECO's unit benches and `--only design,bench,coverage,mutants` in its patched copy
 (`make eco-test`), and closes with a count of passed and failed steps. `bash .ci/run` in a
 fresh clone of commit 13e31ce with an empty `HOME` passed 15 of 15 steps in 38 min 8 s,
-the ECO's reset check among them; the commits after it change only the README.
+the ECO's reset check among them; the commits after it change only the README and the
+run records (`runs/`, with the ECO's record rows renewed by run eco-02).
 
 Other targets: `make synth`, `make size-report`, which counts logic cells and flops
 by unit from a second synthesis with the units' borders kept (`build/size/units.rpt`),
