@@ -99,12 +99,32 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(CURDIR)/$(SDC) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+# FROZEN START
+# Release 1.2 froze the ports, pin shapes, pin order, die and core. Its routed layout's
+# die, rows, macros and pins are committed as the start that sign-off's frozen check
+# compares with (make start-def writes it), and the floorplan puts every signal pin back
+# where the start has it.
+START_DEF  := flow/start_release12.def
+START_FROM ?= $(BUILD)/route/$(DESIGN).def
+FROZEN_PINS = $(abspath $(FLOW_DIR)/frozen_pins.tcl)
+export FROZEN_PINS
+
+.PHONY: start-def
+start-def:
+	@test -f $(START_FROM) || { echo "start-def: no routed DEF $(START_FROM)"; exit 1; }
+	$(PYTHON) flow/start_def.py $(START_FROM) $(START_DEF) \
+	  --source "$(or $(START_SOURCE),the routed layout $(START_FROM))"
+
+$(FROZEN_PINS): $(START_DEF) flow/frozen_pins.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/frozen_pins.py $< $@
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(FROZEN_PINS)
 PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_report.tcl flow/save_image.tcl
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
-$(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
+$(FLOW_DIR)/floorplan.sha256: $(NETLIST) $(FROZEN_PINS) FORCE
 	$(call stamp,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS),$(DONT_USE) $(NUM_CORES))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
@@ -184,7 +204,7 @@ $(CI_NETLIST): $(CI_SYNTH_DIR)/inputs.sha256
 	echo $(CI_RTL) > $(CI_SYNTH_DIR)/rtl_files.txt
 	$(call synthesize,$(CI_SYNTH_DIR),$(CI_SYNTH_DIR)/stages,$(CI_RTL))
 
-$(CI_FLOW_DIR)/place.sha256: $(CI_NETLIST) FORCE
+$(CI_FLOW_DIR)/place.sha256: $(CI_NETLIST) $(FROZEN_PINS) FORCE
 	$(call stamp,$(CI_NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS),$(DONT_USE) $(NUM_CORES))
 
 $(CI_PLACED): $(CI_FLOW_DIR)/place.sha256
@@ -369,4 +389,3 @@ picture: $(PLACE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).gds
 	convert $(ROUTE_DIR)/$(DESIGN).png -resize 800x -colors 64 doc/layout.png
 
 include flow/handoff.mk
-include eco/eco.mk

@@ -106,6 +106,36 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.432 \
   -exclude top:* -exclude left:* \
   -exclude right:[expr {$const_ly - $margin}]-[expr {$const_uy + $margin}]
 
+# FROZEN PINS
+# Release 1.2 froze the block's pins. The placer above follows the netlist, so every
+# signal pin is put back where the committed start has it (make start-def).
+if {![info exists ::env(FROZEN_PINS)] || ![file readable $::env(FROZEN_PINS)]} {
+  utl::error FLW 913 "No frozen pins: FROZEN_PINS names no readable file."
+}
+source $::env(FROZEN_PINS)
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    incr signal_pins
+  }
+}
+if {$signal_pins != $frozen_count} {
+  utl::error FLW 910 "The block has $signal_pins signal pins and the frozen start $frozen_count."
+}
+foreach {name layer x1 y1 x2 y2} $frozen_pins {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 911 "The frozen start's pin $name is not a port here."
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$frozen_tech findLayer $layer] [expr {round($x1 * $dbu)}] \
+    [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+utl::info FLW 912 "$frozen_count pins placed as in the frozen start."
+
 # Fix every pin, so that the flow's own pin placement leaves them where they are.
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {

@@ -50,3 +50,25 @@ foreach bterm [$block getBTerms] {
 }
 
 utl::info FLW 967 "Moved [llength $::port_drivers_moved] output port drivers next to their pins."
+
+# INPUT PORT BUFFERS
+# Setup repair may remove the buffer between an input port and its loads, which the
+# electrical sign-off rejects; it did so on scan_in[12] in the ECO's first layout, where
+# the repair after the clock tree removed 2,419 buffers. The input buffers are kept.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND}
+      || [regexp {^(core_clk|ring_clk|rx_clk[0-3])$} [$bterm getName]]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+utl::info FLW 969 "Kept $kept input port buffers from repair."

@@ -47,6 +47,7 @@ module road_bank
 
   typedef struct packed {
     logic        scrub;
+    logic        done;             // a scrub visit already made on the visit path
     logic [5:0]  row;
     logic [7:0]  mask;
     logic [3:0]  sstamp;
@@ -68,6 +69,7 @@ module road_bank
 
   // PIPELINE STATE
   logic        stall;           // a candidate waits for the next register
+  logic        freeze;          // capture, merge and test stages hold
 
   logic [1:0]  slot_valid;      // slot 0 older
   logic        slot_arrived;    // slot 0 was read at the last edge
@@ -116,8 +118,27 @@ module road_bank
   logic [5:0]    scrub_row;
   logic          scrub_pending;
   logic          scrub_claim;
-  logic          visit_read;     // a visit takes its ages in the merge stage
+  logic          scrub_urgent;
+  logic          visit_read;     // a visit takes its ages, in the merge stage or on the visit path
   group_t        new_group;
+
+  // VISIT PATH STATE
+  logic          side_go;        // the frozen bank starts a visit on its visit path
+  logic          side_merge;     // the visit frozen in the merge stage, whose word is read
+  logic          side_slot0;     // the visit frozen in a read slot
+  logic          side_slot1;
+  logic          side_owed;      // a visit that the scrubber owes
+  logic          side_read;      // a started visit that reads its row
+  logic [5:0]    side_row;
+  logic          side_read_q;    // the memory reads that row at the coming edge
+  logic          side_data_q;    // its word is on the read data
+  logic          side_age_q;     // the captured word takes its ages
+  logic [5:0]    side_data_row;
+  logic [5:0]    side_age_row;
+  logic [31:0]   side_stamps;    // stored stamps of the captured word
+  logic          side_write;     // the visit path loads the write port
+  logic          side_tail;      // after the stall, the freeze goes on for urgent visits
+  logic          freeze_q;
 
   issue_select #(
     .DEPTH (DEPTH)
@@ -138,11 +159,11 @@ module road_bank
   assign update_ready = head_valid && !head_aged;
   assign drop = head_valid && head_aged;
 
-  assign capture = slot_valid[0] && slot_arrived && !stall;
-  assign read_ok = read_en_q && !stall;
+  assign capture = slot_valid[0] && slot_arrived && !freeze;
+  assign read_ok = read_en_q && !freeze;
   assign room = !slot_valid[1] || capture;
   assign offered = room && !clearing;
-  assign scrub_issue = offered && scrub_pending && (!update_ready || scrub_claim);
+  assign scrub_issue = offered && scrub_pending && (!update_ready || scrub_claim) && !freeze;
   assign update_issue = offered && update_ready && !scrub_issue;
   assign queue_remove = join_mask & {DEPTH{update_issue || drop}};
 
@@ -169,10 +190,12 @@ module road_bank
     .age_bit  (age_ref[0]),
     .offered  (offered),
     .visit    (scrub_issue),
+    .side_visit (side_owed),
     .visit_read (visit_read),
     .clearing (clearing),
     .row      (scrub_row),
     .pending  (scrub_pending),
+    .urgent   (scrub_urgent),
     .claim    (scrub_claim)
   );
 
@@ -217,6 +240,14 @@ module road_bank
       end
     end
 
+    // a visit made on the visit path passes later as an empty slot
+    if (side_slot0) begin
+      slot0_next.done = 1'b1;
+    end
+    if (side_slot1) begin
+      slot1_next.done = 1'b1;
+    end
+
     read_en_next = 1'b0;
     read_row_next = read_row_q;
     read_second_next = 1'b0;
@@ -230,9 +261,15 @@ module road_bank
       read_second_next = 1'b1;
     end
 
-    // no read while the freeze goes on
-    if (stall && !wait_moves) begin
+    // No read while the freeze goes on, but the visit path's. The slots read again only
+    // after the visit path's last write has landed, since nothing forwards it.
+    if ((stall && !wait_moves) || side_read_q || side_data_q || side_write || side_read) begin
       read_en_next = 1'b0;
+    end
+    if (side_read) begin
+      read_en_next = 1'b1;
+      read_row_next = side_row;
+      read_second_next = 1'b0;
     end
   end
 
@@ -258,13 +295,21 @@ module road_bank
   end
 
   // ROAD MEMORY
+  // The write port has registers of its own, loaded with the test stage's write or, while
+  // the pipeline is frozen and the test stage holds its group, with a visit path write.
   logic [63:0] read_data;
+  logic        mem_write_q;
+  logic        mem_side_q;      // the write at the coming edge is the visit path's
+  logic [5:0]  mem_row_q;
+  logic [7:0]  mem_mask_q;
+  logic [3:0]  mem_sstamp_q;
+  logic [31:0] mem_offsets_q;
   logic [63:0] write_data;
   logic [63:0] write_mask;
 
   for (genvar p = 0; p < 8; p++) begin : g_write_byte
-    assign write_data[8*p+:8] = {test_sstamp, test_offsets[4*p+:4]};
-    assign write_mask[8*p+:8] = {8{test_mask[p]}};
+    assign write_data[8*p+:8] = {mem_sstamp_q, mem_offsets_q[4*p+:4]};
+    assign write_mask[8*p+:8] = {8{mem_mask_q[p]}};
   end
 
   sram_road u_memory (
@@ -273,8 +318,8 @@ module road_bank
     .ren     (read_en_q),
     .raddr   (read_row_q),
     .rdata   (read_data),
-    .wen     (write_en_q),
-    .waddr   (test_row),
+    .wen     (mem_write_q),
+    .waddr   (mem_row_q),
     .wdata   (write_data),
     .wmask   (write_mask)
   );
@@ -286,12 +331,15 @@ module road_bank
       merge_group <= '0;
       merge_data <= '0;
     end
-    else if (!stall) begin
+    else if (!freeze) begin
       merge_valid <= capture;
       if (capture) begin
         merge_group <= slot0;
         merge_data <= read_data;
       end
+    end
+    else if (side_merge) begin
+      merge_group.done <= 1'b1;
     end
   end
 
@@ -314,6 +362,7 @@ module road_bank
   logic            forward_test;
   logic            forward_newer;
   logic            forward_older;
+  logic [7:0]      merge_aged_hold;  // aged in some cycle of a freeze, so never taking part
 
   // window positions in use
   logic [3:0] position_open;
@@ -348,7 +397,7 @@ module road_bank
     end
 
     assign age = age_ref - old_stamp[p];
-    assign taking_part = age <= 4'd5;
+    assign taking_part = (age <= 4'd5) && !merge_aged_hold[p];
     assign aged_planes[p] = !taking_part;
 
     // The signed 4-bit stamp difference is compared with 8 added, so every bound is unsigned.
@@ -366,13 +415,24 @@ module road_bank
     assign merged_offsets[4*p+:4] = merge_group.mask[p] ? merge_group.offsets[4*p+:4] : old_offset[p];
   end
 
-  assign visit_read = merge_valid && merge_group.scrub && !stall;
+  // A word frozen in the merge stage can be held through strobes, so a byte that was aged,
+  // after forwarding, in any cycle of the freeze stays aged and cannot wrap back in.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !freeze) begin
+      merge_aged_hold <= '0;
+    end
+    else begin
+      merge_aged_hold <= aged_planes;
+    end
+  end
+
+  assign visit_read = (merge_valid && merge_group.scrub && !merge_group.done && !freeze)
+                   || side_merge || side_age_q;
 
   assign group_age = age_ref - merge_group.sstamp;
   assign group_ok = group_age <= 4'd5;
 
   // TEST STAGE
-  // This stage also drives the write port, so its registers go straight to the macro.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       test_valid <= 1'b0;
@@ -397,12 +457,12 @@ module road_bank
       test_sstamp <= age_ref - EMPTY_AGE;
       test_offsets <= '0;
     end
-    else if (!stall) begin
+    else if (!freeze) begin
       test_valid <= merge_valid && !merge_group.scrub;
       write_held <= merge_valid;
-      write_en_q <= merge_valid && (!merge_group.scrub || (aged_planes != '0));
+      write_en_q <= merge_valid && (!merge_group.scrub || ((aged_planes != '0) && !merge_group.done));
       test_row <= merge_group.row;
-      test_mask <= merge_group.scrub ? aged_planes : merge_group.mask;
+      test_mask <= merge_group.scrub ? (merge_group.done ? 8'd0 : aged_planes) : merge_group.mask;
       test_sstamp <= merge_group.scrub ? age_ref - EMPTY_AGE : merge_group.sstamp;
       test_offsets <= merge_group.scrub ? '0 : merged_offsets;
       test_contain <= contain_old;
@@ -413,6 +473,46 @@ module road_bank
     end
     else begin
       write_en_q <= 1'b0;
+    end
+  end
+
+  // WRITE PORT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_write_q <= 1'b0;
+      mem_side_q <= 1'b0;
+      mem_row_q <= '0;
+      mem_mask_q <= '0;
+      mem_sstamp_q <= '0;
+      mem_offsets_q <= '0;
+    end
+    else if (clearing) begin
+      mem_write_q <= 1'b1;
+      mem_side_q <= 1'b0;
+      mem_row_q <= scrub_row;
+      mem_mask_q <= '1;
+      mem_sstamp_q <= age_ref - EMPTY_AGE;
+      mem_offsets_q <= '0;
+    end
+    else if (!freeze) begin
+      mem_write_q <= merge_valid && (!merge_group.scrub || ((aged_planes != '0) && !merge_group.done));
+      mem_side_q <= 1'b0;
+      mem_row_q <= merge_group.row;
+      mem_mask_q <= merge_group.scrub ? aged_planes : merge_group.mask;
+      mem_sstamp_q <= merge_group.scrub ? age_ref - EMPTY_AGE : merge_group.sstamp;
+      mem_offsets_q <= merge_group.scrub ? '0 : merged_offsets;
+    end
+    else if (side_write) begin
+      mem_write_q <= 1'b1;
+      mem_side_q <= 1'b1;
+      mem_row_q <= side_merge ? merge_group.row : side_age_row;
+      mem_mask_q <= side_merge ? aged_planes : side_aged;
+      mem_sstamp_q <= age_ref - EMPTY_AGE;
+      mem_offsets_q <= '0;
+    end
+    else begin
+      mem_write_q <= 1'b0;
+      mem_side_q <= 1'b0;
     end
   end
 
@@ -432,7 +532,7 @@ module road_bank
       history_offsets[0] <= '0;
       history_offsets[1] <= '0;
     end
-    else if (write_held && (clearing || !stall)) begin
+    else if (write_held && (clearing || !freeze)) begin
       history_valid[0] <= 1'b1;
       history_valid[1] <= history_valid[0];
       history_row[0] <= test_row;
@@ -443,6 +543,66 @@ module road_bank
       history_sstamp[1] <= history_sstamp[0];
       history_offsets[0] <= test_offsets;
       history_offsets[1] <= history_offsets[0];
+    end
+  end
+
+  // VISIT PATH
+  // While the pipeline is frozen the memory ports are idle, so the scrubber's visits go on
+  // there, one started a cycle, in the order they are owed: a visit frozen in the merge
+  // stage, whose word is read, then those in the read slots, then those the scrubber owes.
+  // Any but the first reads its row, captures the stored stamps, takes its ages and writes
+  // through the write port, one edge per step. Visits in flight are on consecutive rows and
+  // read after every write from before the freeze has landed, so they need no forwarding.
+  // After the stall the freeze goes on while the scrubber is urgent and a visit is still to
+  // start, and then until the last captured word has taken its ages.
+  logic       merge_open;           // an unmade visit in the merge stage
+  logic       slot0_open;
+  logic       slot1_open;
+  logic [7:0] side_aged;
+
+  assign side_tail = freeze_q && !clearing && scrub_urgent && (merge_open || slot0_open || slot1_open || scrub_pending);
+  assign freeze = stall || side_tail || side_read_q || side_data_q || side_age_q;
+
+  assign merge_open = merge_valid && merge_group.scrub && !merge_group.done;
+  assign slot0_open = slot_valid[0] && slot0.scrub && !slot0.done;
+  assign slot1_open = slot_valid[1] && slot1.scrub && !slot1.done;
+
+  assign side_go = freeze && !clearing && (stall || scrub_urgent);
+  assign side_merge = side_go && merge_open;
+  assign side_slot0 = side_go && !merge_open && slot0_open;
+  assign side_slot1 = side_go && !merge_open && !slot0_open && slot1_open;
+  assign side_owed = side_go && !merge_open && !slot0_open && !slot1_open && scrub_pending;
+  assign side_read = side_slot0 || side_slot1 || side_owed;
+  assign side_row = side_slot0 ? slot0.row : (side_slot1 ? slot1.row : scrub_row);
+
+  for (genvar p = 0; p < 8; p++) begin : g_side_age
+    logic [3:0] age;
+    assign age = age_ref - side_stamps[4*p+:4];
+    assign side_aged[p] = age > 4'd5;
+  end
+
+  assign side_write = (side_age_q && (side_aged != '0)) || (side_merge && (aged_planes != '0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freeze_q <= 1'b0;
+      side_read_q <= 1'b0;
+      side_data_q <= 1'b0;
+      side_age_q <= 1'b0;
+      side_data_row <= '0;
+      side_age_row <= '0;
+      side_stamps <= '0;
+    end
+    else begin
+      freeze_q <= freeze;
+      side_read_q <= side_read;
+      side_data_q <= side_read_q;
+      side_age_q <= side_data_q;
+      side_data_row <= read_row_q;
+      side_age_row <= side_data_row;
+      for (int p = 0; p < 8; p++) begin
+        side_stamps[4*p+:4] <= read_data[8*p+4+:4];
+      end
     end
   end
 
@@ -535,7 +695,7 @@ module road_bank
   assign beats_held = merged_strength >= held.strength;
   assign beats_next = merged_strength >= next.strength;
 
-  assign fresh_in = !stall && fire;
+  assign fresh_in = !freeze && fire;
   assign own_match = move_up ? next_match : (held_stays && held_match);
   assign next_rule = !own_match && next_after && next_match;
   assign replace_held = fresh_in && own_match && (move_up ? beats_next : beats_held);
@@ -755,6 +915,9 @@ module road_bank
         oldest = oldest_behind;
       end
     end
+    else if (freeze) begin
+      oldest = test_valid ? test_key : oldest_behind;
+    end
     else if (fire && registers_stay && !held_match && !next_match) begin
       oldest = test_key;
     end
@@ -824,7 +987,9 @@ module road_bank
       assert (!fresh_in || held_from_new || next_from_new || to_wait || own_match || next_rule);
       assert (!slot_valid[1] || slot_valid[0]);
       assert (!slot_arrived || slot_valid[0]);
-      assert (!read_en_q || (read_second_q ? slot_valid[1] : (slot_valid[0] && !slot_arrived)));
+      assert (!read_en_q || side_read_q || (read_second_q ? slot_valid[1] : (slot_valid[0] && !slot_arrived)));
+      assert (!(mem_side_q && read_en_q && !side_read_q));
+      assert (!side_merge || (!side_read_q && !side_data_q && !side_age_q));
       assert (!held_load || (cycle_t'(cycle_now - loaded_cycle) > cycle_t'(STRAGGLE)));
     end
   end

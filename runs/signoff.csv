@@ -4,34 +4,16 @@ eure_mmt,bench_hits_lost,0
 eure_mmt,bench_hits_per_ns,3.2
 eure_mmt,bench_latency_cycles,21
 eure_mmt,bench_loaded_latency_cycles,29
-eure_mmt,cell_area_um2,17546.8
+eure_mmt,cell_area_um2,18584
 eure_mmt,core_area_um2,35958.2
 eure_mmt,die_area_um2,37639.3
 eure_mmt,excepted_endpoints,1460
 eure_mmt,exceptions,25
-eure_mmt,hold_slack_ns,0.01193
+eure_mmt,hold_slack_ns,0.012532
 eure_mmt,max_delays_ns,0.941176
 eure_mmt,period_ns,0.941176
-eure_mmt,power_mw,108.839
-eure_mmt,setup_slack_ns,0.01502
-eure_mmt,synth_cells,106549
-eure_mmt,timed_endpoints,84398
-eure_mmt,wire_length_um,917148
-eure_mmt_eco,bench_cand_per_cycle,1
-eure_mmt_eco,bench_hits_lost,0
-eure_mmt_eco,bench_hits_per_ns,3.2
-eure_mmt_eco,bench_latency_cycles,21
-eure_mmt_eco,bench_loaded_latency_cycles,29
-eure_mmt_eco,cell_area_um2,18584
-eure_mmt_eco,core_area_um2,35958.2
-eure_mmt_eco,die_area_um2,37639.3
-eure_mmt_eco,excepted_endpoints,1460
-eure_mmt_eco,exceptions,25
-eure_mmt_eco,hold_slack_ns,0.012532
-eure_mmt_eco,max_delays_ns,0.941176
-eure_mmt_eco,period_ns,0.941176
-eure_mmt_eco,power_mw,111.563
-eure_mmt_eco,setup_slack_ns,0.042451
-eure_mmt_eco,synth_cells,114598
-eure_mmt_eco,timed_endpoints,91438
-eure_mmt_eco,wire_length_um,928850
+eure_mmt,power_mw,111.563
+eure_mmt,setup_slack_ns,0.042451
+eure_mmt,synth_cells,114598
+eure_mmt,timed_endpoints,91438
+eure_mmt,wire_length_um,928850

@@ -1,6 +1,24 @@
 include = "signoff/eure_mmt.limits.toml"
 design = "design.json"
 
+# FROZEN START
+# Release 1.2 froze the ports, pin shapes, pin order, die and core. The start holds the
+# die, core rows, macros and pins of release 1.2's routed layout (make start-def).
+[frozen]
+start = "flow/start_release12.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "each release is built again from its RTL on the same floorplan scripts, so cells and wires are new, while ports, pin shapes, pin order, die and core stay as released in release 1.2"
+
+# WORKLOAD TARGETS
+# Isolated and loaded latency on the workload stay as in release 1.2.
+[[goal]]
+figure = "bench_latency_cycles"
+max = 21
+
+[[goal]]
+figure = "bench_loaded_latency_cycles"
+max = 29
+
 # A trial layout in another build folder is judged with -D build=FOLDER.
 [vars]
 build = "build"

@@ -844,6 +844,48 @@ module eure_tb;
              case_name, received.size(), wanted.size(), remaining.size(), unexpected);
   endfunction
 
+  // Candidates released together leave oldest key first. A case names, in an orderN line,
+  // roads whose candidates must leave in the order given, each road exactly once.
+  function automatic void check_order(input string key, input string list);
+    int roads [$];
+    int start;
+    int at;
+    int previous;
+    string seen;
+    start = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ":") begin
+        if (k > start) roads.push_back(list.substr(start, k - 1).atoi());
+        start = k + 1;
+      end
+    end
+    if (roads.size() < 2) begin
+      fail($sformatf("%s: %s names %0d roads", case_name, key, roads.size()));
+      return;
+    end
+    previous = -1;
+    seen = "";
+    foreach (roads[r]) begin
+      at = -1;
+      foreach (received[i]) begin
+        if (int'(received[i][70:61]) == roads[r]) begin
+          if (at >= 0) fail($sformatf("%s: %s: road %0d left twice", case_name, key, roads[r]));
+          at = i;
+        end
+      end
+      if (at < 0) begin
+        fail($sformatf("%s: %s: no candidate of road %0d", case_name, key, roads[r]));
+        continue;
+      end
+      seen = {seen, $sformatf(" %0d@%0d", roads[r], received_cycle[at])};
+      if (at < previous)
+        fail($sformatf("%s: %s: road %0d left before road %0d, against key order", case_name,
+                       key, roads[r], roads[r - 1]));
+      previous = at;
+    end
+    $display("case %s: %s roads at cycles%s", case_name, key, seen);
+  endfunction
+
   // CASE ENGINE
   // Plays one case file: configuration, traffic, the actions its cfg names, candidate
   // compare and counter checks. Tests queue case names and wait.
@@ -1025,6 +1067,10 @@ module eure_tb;
           wanted.push_back(expected[i]);
       end
       compare_candidates(wanted);
+      for (int n = 0; n < 8; n++) begin
+        if (cfg.exists($sformatf("order%0d", n)))
+          check_order($sformatf("order%0d", n), cfg[$sformatf("order%0d", n)]);
+      end
       if (cfg.exists("wait_bound") && latency_max > cfg_int("wait_bound", 0))
         fail($sformatf("%s: a candidate left %0d cycles after its first lane edge, bound %0d",
                        case_name, latency_max, cfg_int("wait_bound", 0)));
@@ -1227,6 +1273,7 @@ module eure_tb;
       if (result_burst_rate < 1.0)
         fail($sformatf("candidates leave at %.3f a cycle", result_burst_rate));
       play("burst_full_register");
+      play("collect_order");
       finish_run();
     end
   end
@@ -1249,6 +1296,7 @@ module eure_tb;
       play("window_bound_backlog");
       play("window_bound_wait");
       play("window_bound_newer");
+      play("window_old_plane");
       finish_run();
     end
   end
@@ -1286,6 +1334,7 @@ module eure_tb;
       play("scrub_age5");
       play("scrub_chain");
       play("scrub_busy_bank");
+      play("scrub_busy_long");
       finish_run();
     end
   end

@@ -47,9 +47,6 @@ step floorplan_check make ci-check-floorplan
 step scan_shift make scan-sim SCAN_LAYOUT=build/ci_place/eure_mmt.def \
   SCAN_CHAINS=build/ci_place/flow/reports/asap7/eure_mmt/base/scan_chains.txt
 
-# FUNCTIONAL ECO: THE PATCHED COPY'S UNIT BENCHES, DESIGN, BENCH, COVERAGE, MUTANTS
-step eco_function make eco-test
-
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

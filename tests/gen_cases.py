@@ -291,7 +291,7 @@ def burst(seed):
         case.track(15, road, offsets, crossings=crossings,
                    delays={last: 2 * (kind // len(BURST_TYPES))})
     case.extra["burst2"] = "15:17"
-    return [case, burst_full_register(seed + 1)]
+    return [case, burst_full_register(seed + 1), collect_order(seed + 2)]
 
 
 # Two tracks in one bank in each crossing, the second one lane word after the first, so its
@@ -310,6 +310,61 @@ def burst_full_register(seed):
             offsets = {p: 8 + case.rng.randrange(0, 8) for p in (0, 1, 7, 2, 3)}
             offsets[6] = case.rng.randrange(0, 8)
             case.track(crossing, second, offsets, delays={p: 2 for p in offsets}, margin=3)
+    return case
+
+
+# ORDER OF RELEASED CANDIDATES
+# Four tracks whose last planes, 1, 3, 5 and 7, come in the same lane slot on the four lanes,
+# which run in phase, so that their hits are accepted in one cycle and the four candidates have
+# keys of one accept cycle in plane order. Each track's other planes come four lane slots
+# earlier and fire nothing alone, its neighbour roads never coincide, no bank takes two of the
+# last hits, and no other hit is near, so the four are settled and released in the same cycle. The collector must then send them
+# oldest key first: planes 1, 3, 5, 7. The tracks of planes 3 and 7 share a collector group,
+# so the plane 7 candidate waits in that group's second register while plane 1's leaves, and
+# is compared with plane 5's after it. Each trial puts that pair in another group, and every
+# road is used once in the case.
+ORDER_TRACKS = (                 # (planes sent early, last plane), in key order
+    ((0, 6, 2, 3), 1),
+    ((0, 1, 6, 2), 3),
+    ((0, 1, 6, 4), 5),
+    ((0, 1, 2, 3), 7),
+)
+ORDER_LAST_SLOT = 6
+# The side of each last plane's strip, so that its second road lies in a bank that no other
+# last plane writes. With b the pair's first bank, the tracks lie in banks b+5, b, b+9 and
+# b+2, and their last planes' second roads in banks b+4, b-1, b+8 and b+3. In a draw where two
+# last planes wrote one bank, the pair's release waited a cycle for that bank's second group.
+ORDER_LAST_SIDE = ("low", "low", "low", "high")
+
+
+def collect_order(seed):
+    case = Case("collect_order", window=1, crossings=0, seed=seed)
+    case.extra["same_phase"] = 1
+    case.strobe = 26
+    crossing = 4
+    used = set()
+    for group in range(4):
+        # banks of the tracks in key order: planes 3 and 7 in this group, 1 and 5 in others
+        banks = (4 * ((group + 1) % 4) + 1, 4 * group, 4 * ((group + 2) % 4) + 1, 4 * group + 2)
+        free = [row for row in range(2, 62) if row not in used]
+        rows = case.rng.sample(free, 4)
+        while any(abs(a - b) < 3 for a in rows for b in rows if a is not b):
+            rows = case.rng.sample(free, 4)
+        used.update(rows)
+        roads = [row * 16 + bank for row, bank in zip(rows, banks)]
+        for road in roads:
+            case.reserve(road - 2, road + 2, crossing - 4, crossing + 4)
+        for road, (early, last), side in zip(roads, ORDER_TRACKS, ORDER_LAST_SIDE):
+            if side == "high":
+                offsets = sided_offsets(case.rng, early + (last,), high=(last,))
+            else:
+                offsets = sided_offsets(case.rng, early + (last,), low=(last,))
+            for plane in early:
+                case.add(Hit(crossing, plane, 8 * road + offsets[plane], 0))
+            case.add(Hit(crossing, last, 8 * road + offsets[last], 2 * ORDER_LAST_SLOT))
+        case.extra[f"order{group}"] = ":".join(str(road) for road in roads)
+        crossing += 5
+    case.crossings = crossing + 4
     return case
 
 
@@ -358,6 +413,7 @@ def window_cases(seed):
     cases.append(window_bound_backlog(seed + 7))
     cases.append(window_bound_wait(seed + 8))
     cases.append(window_bound_newer(seed + 9))
+    cases.append(window_old_plane(seed + 10))
     return cases
 
 
@@ -638,6 +694,92 @@ def window_bound_wait(seed, trials=12):
     return case
 
 
+# OLDER PLANE OF A TRACK
+# W = 4 tracks of exactly three precision and two stereo planes, so that each fires only if
+# every plane counts. In every bank each plane is in turn the byte that the completing group
+# meets from an earlier crossing:
+#   one crossing older, in positions 0 to 2 with the group
+#   two crossings older, with another plane one crossing newer, so that position 1 alone
+#   holds all five
+#   three crossings older, in position 0 alone, with a sixth plane of the other kind one
+#   crossing newer that position 0 must leave out, or the track fires with six
+# Where a plane is newer, the group is sent a crossing late from lane slot 3 on, behind it.
+OLD_PLANE_ROUNDS = ((1, 8), (2, 4), (3, 4))     # crossings older, tracks per crossing
+
+
+def complete_planes(fixed, excluded, counts, crossing):
+    """`fixed` and the least loaded other planes, three precision and two stereo in all."""
+    planes = list(fixed)
+    for kind, wanted in ((PRECISION, 3), (STEREO, 2)):
+        free = sorted((p for p in kind if p not in fixed and p not in excluded),
+                      key=lambda p: (counts.get((crossing, p), 0), p))
+        planes += free[:wanted - sum(1 for p in fixed if p in kind)]
+    return planes
+
+
+def other_kind(plane, bank):
+    """A plane of the other kind, a different one for each plane of one bank."""
+    own, other = (PRECISION, STEREO) if plane in PRECISION else (STEREO, PRECISION)
+    return other[(own.index(plane) + bank) % len(other)]
+
+
+def window_old_plane(seed):
+    case = Case("window_old_plane", window=4, crossings=0, seed=seed)
+    on_time = {}
+    late = {}
+    roads = []
+    first = 4
+    for older, per_crossing in OLD_PLANE_ROUNDS:
+        stride = BANKS // per_crossing
+        rounds = BANKS * PLANES // per_crossing
+        for n in range(rounds):
+            crossing = first + older + n
+            for bank in range(n % stride, BANKS, stride):
+                old = (bank // stride + n // stride) % PLANES
+                if older == 1:
+                    newer = None
+                    planes = complete_planes({old}, (), on_time, crossing)
+                elif older == 2:
+                    newer = min((p for p in range(PLANES) if p != old),
+                                key=lambda p: (on_time.get((crossing + 1, p), 0), p))
+                    planes = complete_planes({old, newer}, (), late, crossing + 1)
+                else:
+                    newer = other_kind(old, bank)
+                    planes = complete_planes({old}, {newer}, late, crossing + 1) + [newer]
+
+                crossings = {old: crossing - older}
+                if newer is not None:
+                    crossings[newer] = crossing + 1
+                group = [p for p in planes if p not in crossings]
+                flags = {p: FLAG_LATE for p in group if newer is not None}
+                delays = {p: NEXT_BATCH_DELAY for p in flags}
+                # Tracks within six crossings of each other keep their roads three apart, so no
+                # road holds planes of two tracks and no two tracks meet in the arbiter.
+                last = crossing if newer is None else crossing + 1
+                for _ in range(1000):
+                    road = case.rng.randrange(1, ROADS // BANKS - 1) * BANKS + bank
+                    if case.road_is_free(road, crossing - older - 3, last + 3, margin=0):
+                        break
+                else:
+                    raise RuntimeError("window_old_plane: no free road")
+                before = len(case.hits)
+                case.track(crossing, road, split_offsets(case.rng, planes, spread=2),
+                           crossings=crossings, flags=flags, delays=delays, margin=3)
+                for hit in case.hits[before:]:
+                    counts = late if hit.delay else on_time
+                    key = (hit.send_crossing, hit.plane)
+                    counts[key] = counts.get(key, 0) + 1
+                roads.append(road)
+        first = crossing + 3
+
+    model = RoadModel(case.window, case.stamps())
+    fired = sorted((c.road, c.strength) for c in model.apply(case.ordered_hits()).candidates)
+    if fired != sorted((road, 5) for road in roads):
+        raise ModelAmbiguity("window_old_plane: a track fires other than once with five planes")
+    case.crossings = first + 6
+    return case
+
+
 def wrap(seed):
     case = Case("wrap", window=2, crossings=104, seed=seed, latency=5, bcr=40)
     case.extra["fill"] = 1
@@ -858,6 +1000,7 @@ def scrub(seed):
 
     cases.append(scrub_chain(CHAIN_DRAW))
     cases.append(scrub_busy_bank(seed + 3))
+    cases.append(scrub_busy_long(seed + 4))
     return cases
 
 
@@ -916,6 +1059,46 @@ def scrub_busy_bank(seed):
                     case.add(Hit(crossing, plane, strip, 2 * ((n % 16) // 8)))
                     break
     case.crossings = fill + 10
+    return case
+
+
+BUSY_FAR_BANK = 0
+BUSY_LONG_FIRST = 4
+BUSY_LONG_LOAD = {             # planes and lane slots by crossing, from the one before the first
+    -1: (4, range(5, 9)), 0: (3, range(8)), 1: (3, range(7)), 2: (3, range(4)),
+}
+
+
+def busy_rows(case, bank, hits):
+    """Lone hits of one bank in arrival order, each on the next row of a shuffled cycle so
+    that queued entries never share a row, alternately in the bank's own roads and in the
+    roads above."""
+    rows = list(range(64))
+    case.rng.shuffle(rows)
+    for n, (crossing, slot, plane) in enumerate(sorted(hits)):
+        road = rows[n % 64] * 16 + bank + n % 2
+        strip = 8 * road + case.rng.randrange(0, 8)
+        if not case.noise_fits(crossing, plane, strip):
+            raise RuntimeError(f"{case.name}: noise in road {road} coincides")
+        case.add(Hit(crossing, plane, strip, min(15, 2 * slot)))
+
+
+def scrub_busy_long(seed):
+    case = Case("scrub_busy_long", window=4, crossings=0, seed=seed)
+    case.strobe = 26
+    first = BUSY_LONG_FIRST
+
+    # Two far banks get no idle slot from just before the strobe of the first busy crossing
+    # until well past the strobe after it, so only the time urgency brings their visits in.
+    # About 24 updates a crossing against the 18 slots that a busy bank leaves to updates
+    # keep the queue full while the backlog stays a few entries deep in each FIFO.
+    for bank, planes in ((BUSY_BANK, (1, 3, 5, 7)), (BUSY_FAR_BANK, (0, 2, 4, 6))):
+        hits = []
+        for offset, (count, slots) in BUSY_LONG_LOAD.items():
+            hits += [(first + offset, slot, plane) for plane in planes[:count] for slot in slots]
+        busy_rows(case, bank, hits)
+    case.check_noise()
+    case.crossings = first + 8
     return case
 
 

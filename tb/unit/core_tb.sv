@@ -223,6 +223,7 @@ module core_tb;
   int            last_visit_strobe [BANKS][64];
   int            replays [BANKS];
   int            stall_cycles [BANKS];
+  int            side_visits [BANKS];
   int            errors = 0;
   int            tick = 0;
   int            updates_total = 0;
@@ -479,6 +480,26 @@ module core_tb;
         update_cycles[b][group.row].push_back(tick);
       end
     end
+    // a visit that the frozen bank's visit path takes from the scrubber
+    if (bank_side_owed(b)) begin
+      int row = int'(bank_scrub_row(b));
+      scrub_cycles[b][row].push_back(tick);
+      if (strobes - last_visit_strobe[b][row] > 9) begin
+        fail($sformatf("bank %0d row %0d visited %0d strobes after the last", b, row, strobes - last_visit_strobe[b][row]));
+      end
+      last_visit_strobe[b][row] = strobes;
+      side_visits[b]++;
+    end
+
+    // a visit on the visit path empties the aged bytes when it takes its ages
+    if (bank_side_merge(b) || bank_side_age(b)) begin
+      int row = bank_side_merge(b) ? int'(bank_merge_row(b)) : int'(bank_side_age_row(b));
+      for (int p = 0; p < 8; p++) begin
+        logic [3:0] age = age_ref[3:0] - model_mem[b][row][p][7:4];
+        if (age >= 4'd6) model_mem[b][row][p] = {age_ref[3:0] - 4'd6, 4'd0};
+      end
+    end
+
     if (bank_scrub_issue(b)) begin
       group_record_t group;
       group.scrub = 1'b1;
@@ -496,7 +517,7 @@ module core_tb;
     end
 
     // merge: apply the group to the model word and predict the window test
-    if (bank_merge_valid(b) && !bank_stall(b)) begin
+    if (bank_merge_valid(b) && !bank_freeze(b)) begin
       group_record_t group;
       logic [7:0] old_word [8];
       logic [7:0] new_word [8];
@@ -516,7 +537,10 @@ module core_tb;
           fail($sformatf("bank %0d merged row %0d mask %h, issued row %0d mask %h", b, bank_merge_row(b), bank_merge_mask(b), group.row, group.mask));
         end
         for (int p = 0; p < 8; p++) old_word[p] = model_mem[b][group.row][p];
-        if (group.scrub) begin
+        if (group.scrub && bank_merge_done(b)) begin
+          // made on the visit path already
+        end
+        else if (group.scrub) begin
           for (int p = 0; p < 8; p++) begin
             logic [3:0] age = age_ref[3:0] - old_word[p][7:4];
             if (age >= 4'd6) model_mem[b][group.row][p] = {age_ref[3:0] - 4'd6, 4'd0};
@@ -543,7 +567,7 @@ module core_tb;
     end
 
     // window test result
-    if (bank_test_valid(b) && !bank_stall(b)) begin
+    if (bank_test_valid(b) && !bank_freeze(b)) begin
       result_t result;
       if (expected[b].size() == 0) begin
         fail($sformatf("bank %0d tested a group never merged", b));
@@ -576,7 +600,7 @@ module core_tb;
       writes[b].push_back(record);
     end
 
-    if (bank_slot_arrived(b) && bank_stall(b)) replays[b]++;
+    if (bank_slot_arrived(b) && bank_freeze(b)) replays[b]++;
     if (trace_bank == b) begin
       $display("t=%0d map_valid %b accept %b queue %b remove %b stall %0d merge %0d test %0d", tick, map_valid, map_accept,
                queue_valid[b], queue_remove[b], bank_stall(b), bank_merge_valid(b), bank_test_valid(b));
@@ -613,6 +637,12 @@ module core_tb;
   `CORE_PROBE(bank_scrub_issue, logic, scrub_issue)
   `CORE_PROBE(bank_dropping, logic, drop)
   `CORE_PROBE(bank_stall, logic, stall)
+  `CORE_PROBE(bank_freeze, logic, freeze)
+  `CORE_PROBE(bank_side_owed, logic, side_owed)
+  `CORE_PROBE(bank_side_merge, logic, side_merge)
+  `CORE_PROBE(bank_side_age, logic, side_age_q)
+  `CORE_PROBE(bank_side_age_row, logic [5:0], side_age_row)
+  `CORE_PROBE(bank_merge_done, logic, merge_group.done)
   `CORE_PROBE(bank_merge_valid, logic, merge_valid)
   `CORE_PROBE(bank_merge_row, logic [5:0], merge_group.row)
   `CORE_PROBE(bank_merge_scrub, logic, merge_group.scrub)
@@ -774,6 +804,214 @@ module core_tb;
       issue_cycles[b].delete();
     end
   endtask
+
+  // SOLO BANK
+  // A bank of its own beside the sixteen, fed straight from a queue that the case fills, with
+  // a collector of its own. A case can then choose the cycle of every fire into full
+  // registers, the end of every stall and every strobe, which traffic through the crossbar
+  // cannot do.
+  update_t [7:0]   solo_entry;
+  logic [7:0]      solo_valid;
+  logic [7:0][7:0] solo_older;
+  logic [7:0]      solo_remove;
+  logic            solo_held_valid;
+  logic            solo_held_released;
+  logic            solo_next_valid;
+  logic            solo_stalled;
+  cand_t           solo_held;
+  cand_t           solo_next;
+  logic            solo_release = 1'b0;
+  logic            solo_take = 1'b0;
+  logic            solo_drop_next = 1'b0;
+  logic            solo_drop_wait = 1'b0;
+  update_t         solo_queue [$];
+
+  road_bank #(
+    .BANK  (3),
+    .DEPTH (8)
+  ) u_solo (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .age_ref         (age_ref[3:0]),
+    .cycle_now       (cycle_now),
+    .window_m1       (window_m1),
+    .queue_entry     (solo_entry),
+    .queue_valid     (solo_valid),
+    .queue_older     (solo_older),
+    .queue_remove    (solo_remove),
+    .held_valid      (solo_held_valid),
+    .held_released   (solo_held_released),
+    .held            (solo_held),
+    .held_settle     (),
+    .held_settled    (),
+    .next_valid      (solo_next_valid),
+    .next            (solo_next),
+    .admit_waits     (16'd0),
+    .held_waits      (),
+    .lower_row       (6'd0),
+    .upper_row       (6'd0),
+    .clear_own       (),
+    .clear_lower     (),
+    .clear_upper     (),
+    .wm              (),
+    .stalled         (solo_stalled),
+    .waiting         (),
+    .arb_drop        (1'b0),
+    .arb_drop_next   (solo_drop_next),
+    .arb_drop_wait   (solo_drop_wait),
+    .arb_release     (solo_release),
+    .take            (solo_take),
+    .updates_written (),
+    .aged_drops      (),
+    .clear_done      ()
+  );
+
+  // Entries older first, so the queue's first entry is the head.
+  function automatic void solo_present();
+    solo_entry = '0;
+    solo_valid = '0;
+    solo_older = '0;
+    for (int i = 0; i < 8 && i < solo_queue.size(); i++) begin
+      solo_entry[i] = solo_queue[i];
+      solo_valid[i] = 1'b1;
+      for (int j = 0; j < i; j++) solo_older[i][j] = 1'b1;
+    end
+  endfunction
+
+  task automatic solo_push(int row, int planes [$], logic [3:0] sstamp);
+    foreach (planes[n]) begin
+      update_t entry;
+      entry = '0;
+      entry.row = 6'(row);
+      entry.plane = 3'(planes[n]);
+      entry.offset = 4'(planes[n] + 1);
+      entry.sstamp = sstamp;
+      entry.stamp = 6'(sstamp);
+      entry.cycle = cycle_now - 10'd8;
+      solo_queue.push_back(entry);
+    end
+    solo_present();
+  endtask
+
+  // With solo_feed set, a five-plane group of a fresh row waits whenever the queue is empty,
+  // so an update is offered every cycle and every update group fires.
+  bit         solo_feed = 1'b0;
+  int         solo_feed_row = 16;
+  logic [7:0] solo_removed = '0;
+
+  always @(posedge clk) begin
+    solo_removed <= solo_remove;
+  end
+
+  // The queue changes after the case's own steps at the falling edge, and well before the
+  // next rising edge. Cases only add entries, so the mask of the last edge still fits.
+  always @(negedge clk) begin
+    #0.1;
+    if (solo_removed != '0) begin
+      automatic update_t kept [$];
+      foreach (solo_queue[i]) begin
+        if (i >= 8 || !solo_removed[i]) kept.push_back(solo_queue[i]);
+      end
+      solo_queue = kept;
+    end
+    if (solo_feed && solo_queue.size() == 0) begin
+      solo_push(solo_feed_row, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+      solo_feed_row = (solo_feed_row + 1) % 64;
+    end
+    solo_present();
+  end
+
+  // COLLECTOR OF THE SOLO BANK
+  // Every held candidate is released at once. A fire into full registers waits only where the
+  // case asks for a stall, by fire cycle or by road, for the given number of cycles (negative
+  // when the arbiter drops the waiting candidate at the end, else the held one is taken).
+  // Any other fire finds room, because the next candidate is dropped.
+  int solo_cycle = 0;              // cycles since the case's reference strobe
+  int solo_stall_at [int];
+  int solo_stall_road [int];
+  int solo_stall_left = 0;
+  bit solo_stall_drop = 1'b0;
+  int solo_stall_starts [$];       // fire cycles of the stalls made
+
+  always @(negedge clk) begin
+    #0.2;
+    solo_release = solo_held_valid && !solo_held_released;
+    solo_take = 1'b0;
+    solo_drop_wait = 1'b0;
+    solo_drop_next = 1'b0;
+    if (solo_stalled && solo_stall_left > 0) begin
+      solo_stall_left--;
+      if (solo_stall_left == 0) begin
+        if (solo_stall_drop) begin
+          solo_drop_wait = 1'b1;
+        end
+        else begin
+          if (!solo_held_released) fail("solo bank: the stall should end by a take, held candidate not released");
+          solo_take = 1'b1;
+        end
+      end
+    end
+    if (u_solo.fire && !u_solo.freeze) begin
+      automatic int length = 0;
+      automatic int road = int'(u_solo.fresh.road);
+      if (solo_stall_at.exists(solo_cycle)) length = solo_stall_at[solo_cycle];
+      if (solo_stall_road.exists(road)) begin
+        length = solo_stall_road[road];
+        solo_stall_road.delete(road);
+      end
+      if (length != 0 && solo_held_valid && solo_next_valid) begin
+        solo_stall_left = length > 0 ? length : -length;
+        solo_stall_drop = length < 0;
+        solo_stall_starts.push_back(solo_cycle);
+      end
+      else if (solo_next_valid) begin
+        solo_drop_next = 1'b1;
+      end
+    end
+  end
+
+  // MONITOR OF THE SOLO BANK
+  int    solo_read_rows [$];       // visits in the order they take their ages
+  int    solo_read_cycles [$];
+  int    solo_start_cycles [$];    // visits started on the visit path
+  cand_t solo_fires [$];
+  int    solo_tail = 0;            // frozen cycles since the stall ended
+  int    solo_tail_peak = 0;
+  int    solo_tail_starts = 0;     // visits started in a tail
+  int    solo_freeze_run = 0;
+  int    solo_freeze_peak = 0;
+
+  task automatic solo_clear_logs();
+    solo_read_rows.delete();
+    solo_read_cycles.delete();
+    solo_start_cycles.delete();
+    solo_fires.delete();
+    solo_stall_starts.delete();
+    solo_tail_peak = 0;
+    solo_tail_starts = 0;
+    solo_freeze_peak = 0;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n && !u_solo.clearing) begin
+      if (u_solo.visit_read) begin
+        solo_read_rows.push_back(u_solo.side_age_q ? int'(u_solo.side_age_row) : int'(u_solo.merge_group.row));
+        solo_read_cycles.push_back(solo_cycle);
+      end
+      if (u_solo.side_merge || u_solo.side_read) begin
+        solo_start_cycles.push_back(solo_cycle);
+        if (!u_solo.stall) solo_tail_starts++;
+      end
+      if (u_solo.fire && !u_solo.freeze) solo_fires.push_back(u_solo.fresh);
+      if (solo_feed && u_solo.test_valid && !u_solo.freeze && !u_solo.fire) fail("solo bank: a fed update group did not fire");
+      solo_tail = (u_solo.freeze && !u_solo.stall) ? solo_tail + 1 : 0;
+      solo_freeze_run = u_solo.freeze ? solo_freeze_run + 1 : 0;
+      if (solo_tail > solo_tail_peak) solo_tail_peak = solo_tail;
+      if (solo_freeze_run > solo_freeze_peak) solo_freeze_peak = solo_freeze_run;
+    end
+    solo_cycle++;
+  end
 
   // CASES
   // Queue A (plane 0, stamp 5), B (plane 1, stamp 4), C (plane 1, stamp 5) on row 3 of bank 3.
@@ -1035,7 +1273,7 @@ module core_tb;
     for (n = 0; n < 100; n++) begin
       @(negedge clk);
       #0.2;
-      if (bank_fire(b) && !bank_stall(b) && bank_fresh(b).road == 10'(road) && bank_fresh(b).strength == 4'(strength)) break;
+      if (bank_fire(b) && !bank_freeze(b) && bank_fresh(b).road == 10'(road) && bank_fresh(b).strength == 4'(strength)) break;
     end
     if (n == 100) fail($sformatf("%s: road %0d strength %0d never fired", name, road, strength));
   endtask
@@ -1262,6 +1500,215 @@ module core_tb;
     wait_clear();
     drain(300);
     expect_taken(3, '{road_b}, '{6}, "reset stalled");
+  endtask
+
+  // VISIT PATH CASES
+  // These run on the solo bank. Road 675 (row 42) is the candidate that fires into full
+  // registers, after roads 643 and 659 have filled them.
+  int road_wait = 42 * 16 + 3;
+
+  task automatic solo_fill_registers(string name);
+    solo_push(40, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+    for (int n = 0; n < 20 && !solo_held_valid; n++) @(negedge clk);
+    solo_push(41, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+    for (int n = 0; n < 20 && !solo_next_valid; n++) @(negedge clk);
+    if (!solo_held_valid || !solo_next_valid) fail($sformatf("%s: solo bank registers not filled", name));
+    solo_clear_logs();
+  endtask
+
+  function automatic logic [7:0] solo_byte(int row, int plane);
+    return u_solo.u_memory.u_macro.mem[row][8*plane+:8];
+  endfunction
+
+  // Sixteen visits are unread at S_0: eight owed at a strobe in the last cycle of the clear,
+  // which the bank counts though the core would not send it, and eight owed at S_0, five
+  // cycles after the clear. An update group is offered every cycle, so the scrubber takes one
+  // slot in two and the last visit issues at cycle 31. The update ahead of it fires into full
+  // registers at cycle 32, and the one-cycle stall starts that visit from its read slot on the
+  // visit path, so it takes its ages at cycle 36 instead of 34. No schedule with an update
+  // offered every cycle and up to three stalls fired in cycles 24 to 45 reads it later.
+  task automatic case_visit_bound();
+    start(5);
+    window_m1 = 2'd0;
+    solo_feed = 1'b1;
+    while (!(u_solo.clearing && u_solo.scrub_row == 6'd63)) @(negedge clk);
+    strobe();
+    repeat (6) @(negedge clk);
+    strobe();
+    solo_cycle = 0;
+    solo_clear_logs();
+    solo_stall_at[32] = 1;
+    for (int t = 1; t < 64; t++) begin
+      @(negedge clk);
+      if (t == 34 || t == 60) strobe();
+    end
+    solo_feed = 1'b0;
+    solo_stall_at.delete();
+    if (solo_stall_starts.size() != 1 || solo_stall_starts[0] != 32) fail($sformatf("visit bound: stalls made at%s", list_text(solo_stall_starts)));
+    for (int n = 0; n < 16; n++) begin
+      if (n >= solo_read_rows.size() || solo_read_rows[n] != n) begin
+        fail($sformatf("visit bound: visits read in row order%s", list_text(solo_read_rows)));
+        break;
+      end
+    end
+    if (solo_read_cycles.size() < 16 || solo_read_cycles[15] != 36) begin
+      fail($sformatf("visit bound: visits read at%s, the last owed at S_0 must be read at cycle 36", list_text(solo_read_cycles)));
+    end
+    $display("visit bound: visits read at%s, longest tail %0d, longest freeze %0d", list_text(solo_read_cycles),
+             solo_tail_peak, solo_freeze_peak);
+  endtask
+
+  // A one-cycle stall with a visit in the merge stage and an update of the same row in read
+  // slot 0. The visit is made on the visit path in the stall cycle and its write lands at the
+  // next edge. Nothing forwards that write, so the update's read must come at a later edge
+  // and find the emptied bytes.
+  task automatic case_visit_same_row();
+    int row = -1;
+    int write_tick = -1;
+    int merge_tick = -1;
+    int read_ticks [$];
+    logic [7:0] empty_byte = '0;
+    start(5);
+    window_m1 = 2'd0;
+    wait_clear();
+    solo_fill_registers("visit same row");
+    solo_stall_road[road_wait] = 1;
+    strobe();
+    solo_push(42, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+    solo_push(43, '{0}, age_ref[3:0]);
+    // the queue runs dry after the two, so the scrubber's first visit takes the next slot
+    for (int n = 0; n < 10 && row < 0; n++) begin
+      @(negedge clk);
+      #0.3;
+      if (u_solo.scrub_issue) row = int'(u_solo.scrub_row);
+    end
+    @(negedge clk);
+    solo_push(row, '{3}, age_ref[3:0]);
+    for (int n = 0; n < 30; n++) begin
+      @(negedge clk);
+      #0.3;
+      if (u_solo.side_merge) begin
+        if (int'(u_solo.merge_group.row) != row || !u_solo.stall || !u_solo.slot_valid[0] || int'(u_solo.slot0.row) != row) begin
+          fail("visit same row: visit path started a visit other than the merge stage's, or slot 0 holds another row");
+        end
+        empty_byte = {age_ref[3:0] - 4'd6, 4'd0};
+      end
+      if (u_solo.mem_write_q && u_solo.mem_side_q && int'(u_solo.mem_row_q) == row) write_tick = tick;
+      if (u_solo.read_en_q && !u_solo.side_read_q && int'(u_solo.read_row_q) == row) read_ticks.push_back(tick);
+      if (u_solo.merge_valid && !u_solo.freeze && !u_solo.merge_group.scrub && int'(u_solo.merge_group.row) == row) begin
+        merge_tick = tick;
+        for (int p = 0; p < 8; p++) begin
+          if (u_solo.merge_data[8*p+:8] != empty_byte) begin
+            fail($sformatf("visit same row: update read plane %0d as %h, the visit wrote %h", p, u_solo.merge_data[8*p+:8], empty_byte));
+          end
+        end
+      end
+    end
+    if (row < 0 || write_tick < 0 || merge_tick < 0) fail("visit same row: visit path write or the update's merge not seen");
+    foreach (read_ticks[n]) begin
+      if (read_ticks[n] == write_tick) fail("visit same row: slot read on the edge of the visit path write");
+    end
+    $display("visit same row: row %0d, visit path write at tick %0d, slot reads at%s", row, write_tick, list_text(read_ticks));
+  endtask
+
+  // A group frozen in the merge stage, with plane 2 forwarded from the test stage over the
+  // aged byte of the word it read. The forwarded byte is fresh, so the flag that keeps aged
+  // bytes out of a frozen word must not take it out, and the group fires with it.
+  task automatic case_visit_forwarded();
+    bit seen = 1'b0;
+    start(5);
+    window_m1 = 2'd0;
+    wait_clear();
+    solo_fill_registers("visit forwarded");
+    solo_stall_road[road_wait] = 1;
+    solo_push(42, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+    solo_push(12, '{2}, age_ref[3:0]);
+    // the rest of the road after plane 2 has issued, so that the two stay apart
+    repeat (2) @(negedge clk);
+    solo_push(12, '{0, 1, 6, 4}, age_ref[3:0]);
+    for (int n = 0; n < 30; n++) begin
+      @(negedge clk);
+      #0.3;
+      if (u_solo.freeze && u_solo.merge_valid && u_solo.merge_group.row == 6'd12 && u_solo.forward_test && u_solo.test_mask[2]
+          && (age_ref[3:0] - u_solo.merge_data[8*2+4+:4]) >= 4'd6) seen = 1'b1;
+    end
+    if (!seen) fail("visit forwarded: no frozen merge of row 12 with plane 2 forwarded over an aged byte");
+    if (solo_fires.size() != 2 || solo_fires[1].road != 10'(12 * 16 + 3) || solo_fires[1].strength != 4'd5
+        || solo_fires[1].mask != 8'h57) begin
+      fail($sformatf("visit forwarded: %0d fires, road 195 must fire at strength 5 with planes 0, 1, 2, 4 and 6", solo_fires.size()));
+    end
+  endtask
+
+  // A byte fifteen crossings old in a word frozen in the merge stage across a strobe. Row 0
+  // holds planes 0 and 1 of this crossing and a plane 6 byte whose stamp reads age 15, placed
+  // in the macro directly, since the scrubber never lets a byte get that old within a case.
+  // The update of planes 2 and 4 is frozen in the merge stage by a stall, the stall's first
+  // visit empties plane 6 in the memory, and a strobe follows. Plane 6 of the frozen word
+  // then reads age 0 and would make a candidate at W = 4 unless it stays out.
+  task automatic case_visit_sticky();
+    logic [3:0] now;
+    bit wrapped = 1'b0;
+    int read_at = -1;
+    start(5);
+    window_m1 = 2'd3;
+    wait_clear();
+    solo_fill_registers("visit sticky");
+    solo_stall_road[road_wait] = 8;
+    strobe();
+    now = age_ref[3:0];
+    u_solo.u_memory.u_macro.mem[0][8*0+:8] = {now, 4'd1};
+    u_solo.u_memory.u_macro.mem[0][8*1+:8] = {now, 4'd2};
+    u_solo.u_memory.u_macro.mem[0][8*6+:8] = {now + 4'd1, 4'd7};
+    solo_push(42, '{0, 1, 6, 2, 4}, now);
+    solo_push(43, '{0}, now);
+    solo_push(0, '{2, 4}, now);
+    // strobe once the visit of row 0 has taken its ages
+    for (int n = 0; n < 30 && read_at < 0; n++) begin
+      @(negedge clk);
+      foreach (solo_read_rows[k]) if (solo_read_rows[k] == 0) read_at = n;
+    end
+    if (!solo_stalled || read_at < 0) fail("visit sticky: row 0 not visited within the stall");
+    strobe();
+    for (int n = 0; n < 40; n++) begin
+      @(negedge clk);
+      #0.3;
+      if (u_solo.freeze && u_solo.merge_valid && u_solo.merge_group.row == 6'd0 && !u_solo.merge_group.scrub
+          && age_ref[3:0] - u_solo.merge_data[8*6+4+:4] == 4'd0) wrapped = 1'b1;
+    end
+    if (!wrapped) fail("visit sticky: frozen word of row 0 never held plane 6 at age 0");
+    foreach (solo_fires[k]) begin
+      if (solo_fires[k].road == 10'(3)) fail($sformatf("visit sticky: road 3 fired at strength %0d mask %h", solo_fires[k].strength, solo_fires[k].mask));
+    end
+    if (solo_byte(0, 6) != {now - 4'd6, 4'd0} || solo_byte(0, 2) != {now, 4'd3} || solo_byte(0, 4) != {now, 4'd5}) begin
+      fail($sformatf("visit sticky: row 0 planes 2, 4 and 6 hold %h %h %h", solo_byte(0, 2), solo_byte(0, 4), solo_byte(0, 6)));
+    end
+  endtask
+
+  // A stall that ends two cycles after a strobe, with no visit owed before it. The stall
+  // starts the strobe's first two visits on the visit path. The scrubber is then not urgent,
+  // so the freeze lasts only until the visit started in the last stall cycle has taken its
+  // ages, three cycles, and no visit starts in them.
+  task automatic case_visit_tail();
+    int strobe_at;
+    start(5);
+    window_m1 = 2'd0;
+    wait_clear();
+    solo_fill_registers("visit tail");
+    solo_stall_road[road_wait] = 5;
+    solo_push(42, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+    for (int n = 0; n < 20 && !solo_stalled; n++) @(negedge clk);
+    solo_cycle = 0;
+    repeat (2) @(negedge clk);
+    strobe();
+    strobe_at = solo_cycle;
+    repeat (20) @(negedge clk);
+    $display("visit tail: strobe at %0d, visits started at%s, read at%s, tail %0d cycles", strobe_at,
+             list_text(solo_start_cycles), list_text(solo_read_cycles), solo_tail_peak);
+    if (solo_start_cycles.size() != 2 || solo_start_cycles[0] != strobe_at + 1 || solo_start_cycles[1] != strobe_at + 2) begin
+      fail("visit tail: visits not started in the two stall cycles after the strobe");
+    end
+    if (solo_tail_starts != 0) fail($sformatf("visit tail: %0d visits started after the stall", solo_tail_starts));
+    if (solo_tail_peak != 3) fail($sformatf("visit tail: tail of %0d cycles, expected 3", solo_tail_peak));
   endtask
 
   // Stamp check and stored stamps.
@@ -1505,6 +1952,11 @@ module core_tb;
       "waiting_dropped": case_waiting_dropped();
       "window_one_next": case_window_one_next();
       "reset_stalled": case_reset_stalled();
+      "visit_bound": case_visit_bound();
+      "visit_same_row": case_visit_same_row();
+      "visit_forwarded": case_visit_forwarded();
+      "visit_sticky": case_visit_sticky();
+      "visit_tail": case_visit_tail();
       "hold": case_hold();
       "mapper": case_mapper();
       "latency": case_latency();
