@@ -9,32 +9,42 @@ the chip carries four copies. Each is one flat hard block in ASAP7, timed at
 edge. The ports, pin order, port budgets, formats and reset behaviour are
 specified in *Eure-MMT interface*.
 
-These notes are for release 1.2, the functional ECO in ``eco/``, and its
-figures come from run release-03, the release check of commit bb0a53b.
+These notes are for release 1.2, commit bb0a53b, and its figures come from
+run release-03, its release check. Release 1.2 was built as a functional ECO,
+a patch applied to a copy of the frozen tree. In release-03
 ``make eco-signoff`` rebuilt the frozen block and then the ECO from a clean
 checkout, from synthesis to GDS, wrote the hand-off views and the routed
 reports, and ran sign-off with the release bars on the ECO's layout. The RTL
 holds the three changes that followed the freeze (the next candidate
 register in each bank, the arbiter's compare of waiting candidates and the
-admission hold's stamp after the candidate's) and the ECO's visits of a
-frozen bank (see *Eure-MMT specification*, RTL freeze). Release 1.2 has the
-ports, pin shapes, pin order, outline, port budgets and constraints of
-release 1.1 (run release-02), which it supersedes; `Release 1.2`_ lists the
-figures that changed. Each table names the run that gave its figures.
+admission hold's stamp after the candidate's) and the visits of a frozen
+bank (see *Eure-MMT specification*, RTL freeze). Release 1.2 has the ports,
+pin shapes, pin order, outline, port budgets and constraints of release 1.1
+(run release-02), which it supersedes; `Release 1.2`_ lists the figures that
+changed. Each table names the run that gave its figures.
+
+Since then the ECO has been folded into the mainline. The tree holds release
+1.2's RTL, and ``make signoff`` builds and judges it. The ``eco-*`` targets
+are gone from the mainline, and commit bb0a53b still builds release 1.2 with
+them. The folded mainline has not been signed off on its own yet (its
+confirmation run, fold-01, has given no figures so far), so no figure in
+these notes comes from it.
 
 
 Hand-off set
 ============
 
 The abstract, the timing views, the constraints and the lane pins of
-release 1.2 are committed in ``eco/handoff/``. ``make eco-signoff`` (or
-``make eco-layout`` and then ``make -C build/eco/src handoff``) writes every
-view into ``build/eco/build/handoff/`` from the ECO's final routed database
-and checks them, and ``make eco-handoff-update`` copies the committed ones
-into ``eco/handoff/``. Sign-off compares each committed copy with the one
-just built (check ``rebuilt``), so a committed view cannot fall behind the
-layout unnoticed. The layout, netlist and parasitics stay build products and
-are never committed. Release 1.1's views stay in ``handoff/``.
+release 1.2 are committed in ``handoff/``. ``make handoff``, which
+``make signoff`` runs, writes every view into ``build/handoff/`` from the
+final routed database and checks them, and ``make handoff-update`` copies
+the committed ones into ``handoff/``. Sign-off compares each committed copy
+with the one just built (check ``rebuilt``), so a committed view cannot fall
+behind the layout unnoticed. The layout, netlist and parasitics stay build
+products and are never committed. In release-03 the views were written in
+the ECO's copy and committed in ``eco/handoff/``. The fold moved them into
+``handoff/`` unchanged, in place of release 1.1's, which stay in commit
+1b76711.
 
 ==============================  =========  ================================================
 file                            where      contents
@@ -111,10 +121,14 @@ Sign-off
 Run release-03 ran sign-off with the release bars, under which nothing may
 be open, and ended ``SIGNOFF PASS`` with 31 checks passed, the locked
 limits, the record of eco-01 and the frozen check among them. The frozen
-check held the ports, pin shapes, pin order and outline to the frozen
-block's routed database (0 changes each). Antenna, levels and faults did not
+check held the ports, pin shapes, pin order and outline to the routed
+database of release 1.1 (0 changes each). Antenna, levels and faults did not
 apply (no antenna rules in the kit, no hardened level, no planted fault).
-Every step of ``make signoff`` in the ECO's copy passed as well.
+Every step of ``make signoff``, then run in the ECO's copy, passed as well.
+Since the fold the frozen check compares with ``flow/start_release12.def``,
+which holds the die, core rows, the 20 fixed macros and the pins of release
+1.2's routed layout (``make start-def`` writes it), and the floorplan puts
+every signal pin back where that file has it.
 
 Worst slack over the whole block, with extracted parasitics and 5% OCV (10%
 on the macros, whose figures are estimates):
@@ -335,11 +349,11 @@ The worst path at FF in both modes is a scan chain link in the crossbar's
 queue of bank 12, ``entry[100]`` to the scan input of ``entry[12]``
 (+12.5 ps). Of the paths that carry data, the worst at FF is the ring input
 ``ring_in_data[3]`` into ``u_ring.in_data[3]`` (+15.3 ps in the project's
-extraction, see `Path groups`_). The ECO's layout keeps 5 ps more hold on the
-inputs than elsewhere in shift mode, since run eco-01 read +9.1 ps from
-``scan_in[5]`` (see *Eure-MMT specification*, RTL freeze). Flat timing
-inside a top was not run, so the 4 to 6 ps gap comes from other blocks and is
-not measured on this one.
+extraction, see `Path groups`_). The routed hold repair keeps 5 ps more hold
+on the inputs than elsewhere in shift mode, since run eco-01 read +9.1 ps
+from ``scan_in[5]`` on an early layout of release 1.2 (see *Eure-MMT
+specification*, RTL freeze). Flat timing inside a top was not run, so the 4
+to 6 ps gap comes from other blocks and is not measured on this one.
 
 
 Supply and IR drop
@@ -433,8 +447,9 @@ reset ends. In release-03 the testbench's ``resets`` run, which resets each
 domain alone in mid-traffic and accesses its ports in the first cycle after,
 passed on the RTL and on both netlists. The four-state reset check of the
 routed netlist passed too, with 2,589 core and 237 ring samples known after
-reset, and so did the same check of the ECO's RTL (``make eco-reset-x``,
-which CI runs).
+reset, and so did the same check of release 1.2's RTL, made before the fold
+with ``make eco-reset-x`` on the patched files. Since the fold CI runs it as
+``make reset-x``.
 
 
 Power
@@ -559,12 +574,13 @@ the pending list with their figures.
 
 * Start utilization. Cells and macros take 62.7% of the frozen core in the
   floorplan check (run size-06), against 56% and its window of 54 to 58%.
-  The three RTL changes after the freeze and the ECO added the cells, and
-  the outline stays as frozen. The routed layout of release-03 is at 70.4%.
+  The three RTL changes after the freeze and the visits of a frozen bank
+  added the cells, and the outline stays as frozen. The routed layout of
+  release-03 is at 70.4%.
 * Cell count. Sign-off counted 114,185 logic cells in release-03, against
-  the ceiling of 104,000 that the locked limits give; the ECO added 7,829 of
-  them (run size-06). Sign-off's own size check, which allows 1.5 times the
-  planned count, passed.
+  the ceiling of 104,000 that the locked limits give; the visits of a frozen
+  bank added 7,829 of them (run size-06). Sign-off's own size check, which
+  allows 1.5 times the planned count, passed.
 
 The scrubber's stall bound, open in release 1.1, is closed in release 1.2
 by the read bound above, which an assertion checks in every bench run.

@@ -282,8 +282,8 @@ core cycles apart (25 ns bunch spacing), and the 8 visits of a strobe are
 issued within 24 cycles of it even when the bank has no idle slot, so a
 visit's read always falls in the crossing of the strobe that owed it.
 
-Visits of a frozen bank. This part is the functional ECO of ``eco/`` (see
-`RTL freeze`_), which the frozen RTL of release 1.1 does not have. While a
+Visits of a frozen bank. This part came with release 1.2 (see
+`RTL freeze`_), and the frozen RTL of release 1.1 does not have it. While a
 bank is stalled (see `Held candidate`_),
 its capture, merge and test stages are frozen and its memory ports are idle,
 so the scrubber's visits go on there, one started a cycle, in the order they
@@ -418,8 +418,8 @@ the collector. An isolated track never uses the next register.
 
 A stall freezes the capture, merge and test stages behind the waiting
 candidate. In release 1.1 the scrub visits wait with them, and the margin
-rests on stalls shorter than 22 cycles, which nothing bounds. With the
-functional ECO they go on during it on the bank's idle memory ports (see
+rests on stalls shorter than 22 cycles, which nothing bounds. Since release
+1.2 they go on during it on the bank's idle memory ports (see
 `Scrubber`_), so the wrap margin does not rest on the length of a stall, and
 the last visit owed at a strobe is read within 40 cycles of it. Nothing in
 the design bounds the length of a stall. Every wait of a stalled bank ends,
@@ -1143,11 +1143,11 @@ from the testbench's build, so it was replaced before its netlist was
 checked. The count stands above the locked ceiling again, and the miss stays
 in the pending list.
 
-The functional ECO (see `RTL freeze`_) adds 7,829 logic cells and 1,760
-flops, 114,185 and 21,520 in all, nearly all in the road banks: the visit
-path's read, capture and age stages, the write port registers, the done
-flags and the held aged flags (run size-06). Its cells take 15,985.9 um2, and
-cells and macros 62.7% of the frozen core.
+The visits of a frozen bank, release 1.2's change (see `RTL freeze`_), add
+7,829 logic cells and 1,760 flops, 114,185 and 21,520 in all, nearly all in
+the road banks: the visit path's read, capture and age stages, the write port
+registers, the done flags and the held aged flags (run size-06). Release
+1.2's cells take 15,985.9 um2, and cells and macros 62.7% of the frozen core.
 
 Synthesis flattens the design, so ``make size-report`` synthesizes it a second
 time with the borders of the units' modules kept, and counts each cell in the
@@ -1252,29 +1252,40 @@ on which the scrubber's wrap margin rested (about 45 cycles derived for a
 chain of 15 banks against 22, listed as ``scrub_stall_bound``), so a frozen
 bank's scrub visits now go on on its idle memory ports (see `Scrubber`_),
 after a review of its own (see *Eure-MMT design review*, Review of the visits
-of a frozen bank). As an ECO it leaves the frozen RTL, testbench and scripts
-in the tree as they are. The RTL and unit bench change is the patch
-``eco/stalled_visits.patch``, which ``make eco-src`` applies to a copy of the
-tree. The copy's own make builds the changed block on the same floorplan
-scripts, and sign-off judges it under its own configuration
+of a frozen bank). As an ECO it left the frozen RTL, testbench and scripts
+in the tree as they were. The RTL and unit bench change was the patch
+``eco/stalled_visits.patch``, which ``make eco-src`` applied to a copy of the
+tree. The copy's own make built the changed block on the same floorplan
+scripts, and sign-off judged it under its own configuration
 (``signoff/eure_mmt_eco.toml``), with the same limits and a frozen table
-that holds ports, pin shapes, pin order and outline to the frozen block's
-routed database. The cells and wires are built again rather than patched in
+that held ports, pin shapes, pin order and outline to the frozen block's
+routed database. The cells and wires were built again rather than patched in
 place. Three layout changes in the patch followed from the ECO's first
 layouts: every signal pin is put back where the frozen block's routed
 layout has it, since the pin placer follows the netlist and moved 51
-candidate pins (``make eco-layout`` writes them from that layout); the
+candidate pins (``make eco-layout`` wrote them from that layout); the
 input port buffers are kept from setup repair, which had removed the one of
 ``scan_in[12]``; and output port drivers are moved next to their pins again
 after the routed hold repair, which had left 8.4 ps between the model and
 the block's timing on ``ring_out_data[2]``. A fourth followed from the ECO's
 first sign-off (run eco-01), which read shift-mode hold at FF of +9.1 ps from
 ``scan_in[5]``: the routed hold repair of shift mode keeps 5 ps more on the
-inputs than on the other ends. The patch also adds the burst run's
+inputs than on the other ends. The patch also added the burst run's
 ``collect_order`` (see `Verification`_), which catches a mutant of the ECO's
 draw that the earlier cases missed (run mutants-10). The ECO is release 1.2
 (commit bb0a53b), whose release check, run release-03, passed sign-off under
 the release bars.
+
+After release 1.2 the ECO was folded into the mainline (commit 9e5184c). The
+tree now holds release 1.2's RTL, testbench, cases and layout changes, and
+``make signoff`` builds and judges it under the block's own sign-off
+configuration. The patch, the ``eco-*`` targets and the ECO's configuration
+are gone from the mainline, and commit bb0a53b still builds release 1.2 with
+them. The frozen start ``flow/start_release12.def`` holds the die, core rows,
+the 20 fixed macros and the pins of release 1.2's routed layout
+(``make start-def`` writes it). Sign-off's frozen check compares ports, pin
+shapes, pin order and outline with it, and the floorplan puts every signal
+pin back where it has them.
 
 Verification
 ============

@@ -50,7 +50,7 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 
 # Sign-off times the inputs against the register clock pin nearest the mean arrival of the
-# final layout, with its own extraction. On the ECO's first signed-off layout (eco-01) it read
+# final layout, with its own extraction. On an early layout of release 1.2 (eco-01) it read
 # shift-mode hold at FF of +9.1 ps from scan_in[5], where this stage had left every end at
 # +13.0 ps or more. The inputs' hold is therefore repaired here with 5 ps more in hand.
 set_input_delay {*}[at_mean_arrival scan_clk] -min -5 [get_ports {scan_in* lane* tim_* ring_in_*}]
@@ -60,7 +60,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verb
 
 # OUTPUT PORT DRIVERS AFTER HOLD REPAIR
 # Hold repair can put a buffer between an output's driver and its pin, away from the
-# pin, which the hand-off check of the ECO's first layout found on ring_out_data[2]
+# pin, which the hand-off check of an early layout of release 1.2 found on ring_out_data[2]
 # (8.4 ps between the model and the block's own timing). Such drivers are moved again.
 source $::env(PROJECT_DIR)/flow/port_buffers.tcl
 foreach driver $::port_drivers_moved {

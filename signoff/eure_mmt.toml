@@ -2,7 +2,7 @@ include = "signoff/eure_mmt.limits.toml"
 design = "design.json"
 
 # FROZEN START
-# Release 1.2 froze the ports, pin shapes, pin order, die and core. The start holds the
+# Ports, pin shapes, pin order, die and core stay as release 1.2 has them. The start holds the
 # die, core rows, macros and pins of release 1.2's routed layout (make start-def).
 [frozen]
 start = "flow/start_release12.def"

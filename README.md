@@ -14,29 +14,30 @@ specification is [doc/spec.rst](doc/spec.rst), the ports, registers and formats 
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed block of release 1.2, run release-03](eco/layout.png)
+![Routed block of release 1.2, run release-03](doc/layout.png)
 
-*Routed layout of release 1.2 (the functional ECO of commit bb0a53b, run release-03),
-signal wires on M2 to M7 with the supply mesh hidden: road memories in facing pairs
-along the north and south edges, constant memories at the east end, lanes on the west
-edge in lane order, candidates east, ring, timing, resets and scan south. The detailed
-placement of the same build is in [eco/placement.png](eco/placement.png); the pictures
-of release 1.1's layout (run signoff-08) are [doc/layout.png](doc/layout.png) and
-[doc/placement.png](doc/placement.png).*
+*Routed layout of release 1.2 (commit bb0a53b, run release-03), signal wires on M2 to
+M7 with the supply mesh hidden: road memories in facing pairs along the north and south
+edges, constant memories at the east end, lanes on the west edge in lane order,
+candidates east, ring, timing, resets and scan south. The detailed placement of the same
+build is in [doc/placement.png](doc/placement.png).*
 
 ## Status
 
-The block is **signed off and released as release 1.2**, the functional ECO in
-[eco/](eco/) on the frozen floorplan and pins. Its release check, run release-03, rebuilt
-it from a clean checkout of commit **bb0a53b** beside the locked limits with an empty
-build folder (`make eco-signoff ECO_ARGS=--release`: the frozen block's layout, the ECO's
-patched copy, its layout, its own checks and the hand-off views, RTL, testbench and
-layout of one commit) and ended **SIGNOFF PASS** under `signoff/eure_mmt_eco.toml` with
-31 checks passed under the release bars, `lock`, `rebuilt`, `frozen` and `record` among
-them. `antenna`, `levels` and `faults` had nothing to judge (no antenna rules in the kit,
-no hardened level, no planted fault). Both modes time clean at SS, TT and FF with at
-least 10 ps of hold at FF (+12.5 ps). The mutants check passes with 26 of 30 over all
-modules and 18 of 20 in control logic on the ECO's draw.
+The block is **signed off and released as release 1.2**, commit **bb0a53b**, which was
+built as a functional ECO on release 1.1's frozen floorplan and pins and has since been
+folded into the mainline (see Release 1.2 below). Its release check, run release-03,
+rebuilt it from a clean checkout of bb0a53b beside the locked limits with an empty
+build folder (`make eco-signoff ECO_ARGS=--release`: the frozen block's layout, the
+ECO's patched copy, its layout, its own checks and the hand-off views, RTL, testbench
+and layout of one commit) and ended **SIGNOFF PASS** under `signoff/eure_mmt_eco.toml`
+with 31 checks passed under the release bars, `lock`, `rebuilt`, `frozen` and `record`
+among them. `antenna`, `levels` and `faults` had nothing to judge (no antenna rules in
+the kit, no hardened level, no planted fault). Both modes time clean at SS, TT and FF
+with at least 10 ps of hold at FF (+12.5 ps). The mutants check passes with 26 of 30
+over all modules and 18 of 20 in control logic on release 1.2's draw. The folded
+mainline has not been signed off on its own yet: its confirmation run, fold-01, has
+given no figures so far, so no figure here comes from the folded tree.
 
 What release 1.2 changes: in release 1.1 the scrubber's wrap margin rested on every
 candidate stall staying under 22 cycles, which nothing in the design bounded. Release
@@ -50,9 +51,10 @@ each with its fix and test (*Eure-MMT design review*, "Review of the visits of a
 bank"). Ports, pin shapes, pin order and outline equal release 1.1's (sign-off's frozen
 check), so the top connects it as it did release 1.1.
 
-Every step of `make signoff` in the ECO's copy passed on that database: scan shift,
-reset check of the routed netlist, shift proof, the routed reports (lanes, core_clk,
-path groups, layers, SLVT share and the bump-fed IR estimate) and the hand-off views.
+In release-03 every step of `make signoff`, then run in the ECO's copy, passed on that
+database: scan shift, reset check of the routed netlist, shift proof, the routed
+reports (lanes, core_clk, path groups, layers, SLVT share and the bump-fed IR estimate)
+and the hand-off views.
 These own items stay open, each with its figure and cause in
 [signoff/pending](signoff/pending):
 
@@ -61,8 +63,9 @@ These own items stay open, each with its figure and cause in
   106,356: three reviewed arbitration changes after the RTL freeze added the cells (a
   second candidate register per bank, the compare of waiting candidates and the
   admission hold's stamp after the candidate's), and of the last of them about 2,500
-  cells in synthesis are not traced (run size-05). The ECO adds 7,829 cells and 1,760
-  flops: the visit path, its write port registers and the held aged flags (run size-06).
+  cells in synthesis are not traced (run size-05). Release 1.2 adds 7,829 cells and
+  1,760 flops: the visit path, its write port registers and the held aged flags (run
+  size-06).
   Sign-off's own size check allows 1.5 times and passes.
 * `start_utilization`: for the same reason, cells and macros take 62.7% of the frozen
   core in the floorplan check (run size-06; 59.6% in release 1.1), against 56% (window
@@ -74,8 +77,8 @@ These own items stay open, each with its figure and cause in
   by the next crossing's backed-up planes can meet a candidate of that crossing, which
   the reference model keeps apart (derived by review, no case written); a plane more
   than one lane period late is outside the straggler wait; and traffic concentrated on
-  a few banks for several crossings overflows the hit FIFOs (run scrub-01). During the
-  ECO's visit tail a bank's own straggler wait is no longer waived, so its neighbours
+  a few banks for several crossings overflows the hit FIFOs (run scrub-01). During a
+  bank's visit tail its own straggler wait is no longer waived, so its neighbours
   wait for the tail too and stalls along a chain grow: in the
   40 draws of the chain the longest stall went from 13 to 20 cycles, and in one draw
   both twins of a pair left (run scrub-02). The stall itself stays unbounded (about 45
@@ -128,7 +131,7 @@ bb0a53b) unless named; release 1.1's are in [runs/release-02.rst](runs/release-0
 | lane margin against the pin window | at least 0 | setup 223.7 ps, hold 233.3 ps (SS, worst lane) | release-03 (routed reports) |
 | lane clock pin slew | at most 60 ps | 32.4 to 34.7 ps at SS | release-03 (routed reports) |
 | scan shift through every chain, routed netlist | passes | passes (113,664 bits through 16 chains) | release-03 |
-| no unknown control output after reset | passes | passes on the ECO's routed netlist and on its RTL (2,589 core and 237 ring samples known after reset) | release-03 (netlist), `make eco-reset-x` in CI (RTL) |
+| no unknown control output after reset | passes | passes on release 1.2's routed netlist and on its RTL (2,589 core and 237 ring samples known after reset) | release-03 (netlist), CI (RTL, `make eco-reset-x` before the fold) |
 | shift-mode hold exceptions proved | every pin | 1,580 D pins with SE at 1 | release-03 |
 | worst path of the paths that carry data (path groups) | at least 0 | setup +23.7 ps at SS, hold +15.3 ps at FF; scan paths +56.4 ps and +13.0 ps | release-03 (routed reports) |
 | hand-off views | every view written and checked | 12 views written, every output's arc within tolerance; `cand_*` clock-to-output 426.9 ps at SS, 237.0 ps at FF | release-03 |
@@ -136,9 +139,9 @@ bb0a53b) unless named; release 1.1's are in [runs/release-02.rst](runs/release-0
 
 ## Release 1.2
 
-Release 1.2 is commit **bb0a53b**, built as the functional ECO: the frozen RTL with
-`eco/stalled_visits.patch` applied in a copy, laid out on the frozen floorplan with the
-frozen block's pins. Its release check, run release-03
+Release 1.2 is commit **bb0a53b**, built as a functional ECO: the frozen RTL of release
+1.1 with `eco/stalled_visits.patch` applied in a copy, laid out on the frozen floorplan
+with the frozen block's pins. Its release check, run release-03
 ([runs/release-03.rst](runs/release-03.rst)), ran in a clean checkout of that commit
 beside the locked limits, with an empty build folder and the ECO's copy beside the
 checkout so that sign-off compares it with the locked limits:
@@ -154,20 +157,31 @@ with the ECO's record of run eco-01, and the record was then renewed from releas
 layout in a run of its own, eco-02 ([runs/eco-02.rst](runs/eco-02.rst), SIGNOFF PASS with
 the same figures).
 
+Since commit 9e5184c the ECO is folded into the mainline. The tree holds release 1.2's
+RTL, testbench, cases and layout changes, and `make signoff` builds and judges release
+1.2 under `signoff/eure_mmt.toml`. The patch, `eco/eco.mk` with its `eco-*` targets and
+`signoff/eure_mmt_eco.toml` are gone from the mainline, and commit bb0a53b still has
+them and builds release 1.2 with `make eco-signoff` as above. Sign-off's frozen check
+now compares ports, pin shapes, pin order and outline with `flow/start_release12.def`,
+which holds the die, core rows, the 20 fixed macros and the pins of release 1.2's routed
+layout (`make start-def`), and the floorplan puts every signal pin back where that start
+has it. The ECO's record rows in `runs/signoff.csv` are now the `eure_mmt` rows.
+
 Release 1.2 supersedes release 1.1 (commit 1b76711, run release-02), which leaves the
 stall unbounded and with it the scrubber's wrap margin. The two connect the same way:
 ports, pin shapes, pin order and outline are equal (check `frozen`, 4 of 4), and the
 port budgets and constraints are unchanged. The hand-off set of release 1.2 for the top:
 
-* committed in [eco/handoff/](eco/handoff/): the abstract (`eure_mmt.lef`), the timing
+* committed in [handoff/](handoff/): the abstract (`eure_mmt.lef`), the timing
   views at SS, TT and FF (`eure_mmt_ss.lib`, `eure_mmt_tt.lib`, `eure_mmt_ff.lib`, each
   written in a session with one corner loaded and from constraints without a driving
   cell), the constraints of each mode as the top reads them (`eure_mmt_func.sdc`,
   `eure_mmt_shift.sdc`) and the lane pin order (`eure_mmt_lane_pins.csv`). Sign-off holds
-  each to the one rebuilt from the ECO's layout (check `rebuilt`, 7 of 7 in release-03).
-* built by `make eco-signoff` (or `make eco-layout` and then `make -C build/eco/src
-  handoff`) in `build/eco/build/handoff/` and never committed: the GDS, the netlist and
-  the SPEF of each corner.
+  each to the one rebuilt from the layout (check `rebuilt`, 7 of 7 in release-03, when
+  they stood in `eco/handoff/`; the fold moved them into `handoff/` unchanged, in place
+  of release 1.1's).
+* built by `make handoff`, which `make signoff` runs, in `build/handoff/` and never
+  committed: the GDS, the netlist and the SPEF of each corner.
 * the integration notes, *Eure-MMT integration notes*
   ([doc/integration.rst](doc/integration.rst)), with port timing, clock insertion, hold
   margin, supply and IR split, scan, resets, power and every open item, from release-03.
@@ -186,9 +200,10 @@ leaves `scrub_stall_bound`, `cells_ceiling` and `start_utilization` open: the lo
 stall measured was 13 cycles over the 40 draws of the chain against a margin of 22
 (run scrub-02), with a deadline assertion on every visit in every run. Release 1.0
 (commit 9aa0497) is withdrawn: it went out before sign-off, and its release check failed
-on the mutants that were still open then (run release-01). The frozen tree still builds
-release 1.1 (`make signoff`), and its views stay in [handoff/](handoff/), where sign-off's
-`rebuilt` check of the frozen block holds them.
+on the mutants that were still open then (run release-01). Since the fold the mainline
+builds release 1.2. Release 1.1 is built by `make signoff` in a checkout of its own
+commit, whose `handoff/` holds its views and whose `doc/layout.png` and
+`doc/placement.png` show its layout (run signoff-08).
 
 ## Tools
 
@@ -205,41 +220,45 @@ The test command, which CI runs:
 
     make test
 
-It runs the model's tests, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`,
-the four-state reset check, the flow through detailed placement with its checks (a
-constraint that matches nothing, an unconstrained endpoint, an illegal macro, an
-unconnected supply), the proof of the shift-mode hold exceptions on the placed layout,
-the equivalence of the placed netlist with the RTL, `signoff run
---early` on the placed layout, the floorplan and scan check and the scan shift
-simulation, then, for release 1.2, the four-state reset check of the ECO's RTL, the
-ECO's unit benches and `--only design,bench,coverage,mutants` in its patched copy
-(`make eco-test`), and closes with a count of passed and failed steps. `bash .ci/run` in a
-fresh clone of commit 13e31ce with an empty `HOME` passed 15 of 15 steps in 38 min 8 s,
-the ECO's reset check among them; the commits after it change only the README and the
-run records (`runs/`, with the ECO's record rows renewed by run eco-02).
+It checks the documents and runs the model's tests, the unit benches, the four-state
+reset check, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants`,
+the flow through detailed placement with its checks (a constraint that matches nothing,
+an unconstrained endpoint, an illegal macro, an unconnected supply), the proof of the
+shift-mode hold exceptions on the placed layout, the equivalence of the placed netlist
+with the RTL, `signoff run --early` on the placed layout, the floorplan and scan check
+and the scan shift simulation, and closes with a count of passed and failed steps. The
+testbench `tb/eure_tb.sv` and the cases in `tests/cases/` are locked files, which
+`signoff lock` holds.
 
-Other targets: `make synth`, `make size-report`, which counts logic cells and flops
-by unit from a second synthesis with the units' borders kept (`build/size/units.rpt`),
-`make floorplan`, `make place` (with its reports and
-picture in `build/place/`), `make cts`, `make route`, `make finish` (routed DEF, netlist,
-GDS and picture in `build/route/`), `make check-floorplan`, `make scan-sim`,
-`make reset-x`, `make shift-proof`, which holds every pin under a shift-mode false or
-multicycle path to the D pin of a scan flop with SE at 1 (`PROOF_LAYOUT`),
-`make picture`, `make routed-reports`, which times the lanes, core_clk and the worst
-path of each path group at SS and FF on the routed database (`REPORT_ODB`) and reports
-utilization, SLVT share, wire length by layer and the IR drop with feeds at a 50 um
-bump pitch, `make handoff`,
-which writes and checks the views for the top in `build/handoff/`, `make
-handoff-update`, which copies them into `handoff/` (see *Eure-MMT integration notes*),
-`make eco-src`, `make eco-test`, `make eco-reset-x`, `make eco-layout`, `make eco-signoff`,
-`make eco-handoff-update` and `make eco-picture` for the functional ECO, release 1.2
-(its copy and build in `build/eco/`; `ECO_SRC` puts the copy elsewhere),
-and `make signoff`, which rebuilds the frozen block (release 1.1) to GDS and runs the
-project's own checks, the hand-off views and the sign-off command on it
-(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); `make eco-signoff` does the same for
-release 1.2 in the ECO's copy (`ECO_ARGS` passes the sign-off options). `build/` may be a
-link to a folder outside the checkout. Each stage reruns only when the content of its
-inputs changes.
+The last CI figure is of commit 13e31ce, before the fold: `bash .ci/run` in a fresh
+clone with an empty `HOME` passed 15 of 15 steps in 38 min 8 s, among them the ECO's
+step (`make eco-test`: the ECO's reset check, unit benches and
+`--only design,bench,coverage,mutants` in its patched copy). The fold removed that step,
+since the mainline's own steps now test release 1.2's RTL, and no CI figure of the
+folded mainline is recorded yet.
+
+Other targets: `make synth`, `make size-report`, which counts logic cells and flops by
+unit from a second synthesis with the units' borders kept (`build/size/units.rpt`),
+`make floorplan`, `make place` (with its reports and picture in `build/place/`),
+`make cts`, `make route`, `make finish` (routed DEF, netlist, GDS and picture in
+`build/route/`), `make check-floorplan`, `make scan-sim`, `make reset-x`,
+`make shift-proof`, which holds every pin under a shift-mode false or multicycle path to
+the D pin of a scan flop with SE at 1 (`PROOF_LAYOUT`), `make picture`, which reduces
+the place and finish stages' pictures into `doc/placement.png` and `doc/layout.png`,
+`make routed-reports`, which times the lanes, core_clk and the worst path of each path
+group at SS and FF on the routed database (`REPORT_ODB`) and reports utilization, SLVT
+share, wire length by layer and the IR drop with feeds at a 50 um bump pitch,
+`make handoff`, which writes and checks the views for the top in `build/handoff/`,
+`make handoff-update`, which copies them into `handoff/` (see *Eure-MMT integration
+notes*), `make start-def`, which writes the frozen start `flow/start_release12.def` from
+a routed DEF (`START_FROM`, by default `build/route/eure_mmt.def`; `START_SOURCE` names
+the layout in the file's header), and `make signoff`, which rebuilds the block (release
+1.2) to GDS on the frozen start and runs the project's own checks, the hand-off views
+and the sign-off command on it (`SIGNOFF_ARGS` passes the sign-off options, and
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). The `eco-*` targets of the
+functional ECO are gone since the fold, and commit bb0a53b still builds release 1.2 with
+them. `build/` may be a link to a folder outside the checkout. Each stage reruns only
+when the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -250,10 +269,9 @@ inputs changes.
 | `model/` | Python reference model and its tests |
 | `tests/` | case generator and the generated cases (`tests/cases/`) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | flow settings, floorplan, pins, grid, scan and check scripts |
-| `eco/` | the functional ECO, release 1.2: its patch, make rules, the frozen pins' generator, its hand-off views and layout pictures |
+| `flow/` | flow settings, floorplan, pins, grid, scan and check scripts, and the frozen start `flow/start_release12.def` (die, core rows, macros and pins of release 1.2's routed layout) with its generator and the frozen pins' generator |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `handoff/` | release 1.1's abstract, timing views, constraints and lane pins for the top, built by `make handoff` and copied by `make handoff-update` (release 1.2's are in `eco/handoff/`) |
+| `handoff/` | release 1.2's abstract, timing views, constraints and lane pins for the top, built by `make handoff` and copied by `make handoff-update` |
 | `runs/` | the run table and the records of runs that decided something |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, and the layout and placement pictures of release 1.2 |
 | `tools/` | tool commands, the synthesis script, the equivalence job and tool notes |
