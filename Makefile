@@ -88,6 +88,17 @@ $(SIZE_DIR)/units.rpt: $(SIZE_NETLIST) $(NETLIST) flow/size_report.py
 	  --units $@ --modules $(SIZE_DIR)/modules.rpt
 	@cat $@ $(SIZE_DIR)/modules.rpt
 
+SIZE_AREA_DIR := $(BUILD)/size_area
+
+.PHONY: size-area
+size-area: $(SIZE_AREA_DIR)/$(DESIGN).v
+
+$(SIZE_AREA_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SIZE_AREA_SCRIPT) tools/size.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE))
+
+$(SIZE_AREA_DIR)/$(DESIGN).v: $(SIZE_AREA_DIR)/inputs.sha256
+	$(call synthesize,$(SIZE_AREA_DIR),,,$(SIZE_AREA_CMD))
+
 # LAYOUT
 # The stock flow runs each stage from the database of the one before. Its own
 # synthesis is held back with -o, and the netlist is copied in its place.
@@ -100,7 +111,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
 # FROZEN START
-# Release 1.2 froze the ports, pin shapes, pin order, die and core. Its routed layout's
+# Ports, pin shapes, pin order, die and core stay as release 1.2 has them. Its routed layout's
 # die, rows, macros and pins are committed as the start that sign-off's frozen check
 # compares with (make start-def writes it), and the floorplan puts every signal pin back
 # where the start has it.
