@@ -61,7 +61,8 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR))
 
 # SIZE REPORT
-# Logic cells and flops by unit, from a second synthesis that keeps the borders of the
+# Logic cells and flops by unit, by module and, inside the road banks, by pipeline
+# structure, from a second synthesis that keeps the borders of the
 # modules below. The flow's netlist is not touched. The crossing constraints name
 # registers inside the hit FIFOs, the ring node and the control unit, and would match
 # nothing behind a kept border, so these stay flat in the top level.
@@ -85,8 +86,8 @@ $(SIZE_NETLIST): $(SIZE_DIR)/inputs.sha256
 
 $(SIZE_DIR)/units.rpt: $(SIZE_NETLIST) $(NETLIST) flow/size_report.py
 	$(PYTHON) flow/size_report.py --netlist $(SIZE_NETLIST) --flat $(NETLIST) \
-	  --units $@ --modules $(SIZE_DIR)/modules.rpt
-	@cat $@ $(SIZE_DIR)/modules.rpt
+	  --units $@ --modules $(SIZE_DIR)/modules.rpt --bank $(SIZE_DIR)/bank.rpt
+	@cat $@ $(SIZE_DIR)/modules.rpt $(SIZE_DIR)/bank.rpt
 
 SIZE_AREA_DIR := $(BUILD)/size_area
 
