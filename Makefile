@@ -28,8 +28,17 @@ LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_
 SLOW_LIBS  := $(foreach vt,$(VT_TAGS),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)VT,$(group))))
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram_256x64.lib
 
-# DFFHQx4 has no scan twin, and the platform bars the rest.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin, and scan flops and clock gates come only from the scan swap
+# and the wrappers. The platform also bars the small xp and x1p sizes to ease routing.
+# They are used here: with them the flop input selects take the inverted output directly,
+# which drops most of the inverters and brings the start utilization into its window
+# (run size-07).
+DONT_USE := SDF* ICG* DFFHQx4*
+
+# The layout also bars the HB delay cells, which the small-size pattern used to bar.
+# Sizing takes them for equal buffers and put HB1xp67 on 82 output ports in place of the
+# port buffers, which then stayed far from their pins.
+LAYOUT_DONT_USE := $(DONT_USE) HB*
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -108,7 +117,7 @@ RESULTS_DIR := $(CURDIR)/$(FLOW_DIR)/results/$(PLATFORM)/$(DESIGN)/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
-	SDC_FILE=$(CURDIR)/$(SDC) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
+	SDC_FILE=$(CURDIR)/$(SDC) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SKIP_REPORT_METRICS=1 \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
 # FROZEN START
@@ -137,7 +146,7 @@ PLACE_SCRIPTS     := flow/config.mk flow/scan_stitch.tcl flow/port_buffers.tcl f
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) $(FROZEN_PINS) FORCE
-	$(call stamp,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS),$(DONT_USE) $(NUM_CORES))
+	$(call stamp,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS),$(LAYOUT_DONT_USE) $(NUM_CORES))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	mkdir -p $(RESULTS_DIR)
@@ -188,7 +197,7 @@ CI_OUT         ?= $(CI_DIR)
 CI_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(CI_FLOW_DIR) \
 	FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
-	SDC_FILE=$(CURDIR)/$(SDC) DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1 \
+	SDC_FILE=$(CURDIR)/$(SDC) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SKIP_REPORT_METRICS=1 \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(CI_NETLIST) \
 	-o $(CI_RESULTS_DIR)/1_2_yosys.v -o $(CI_RESULTS_DIR)/1_2_yosys.sdc
 
@@ -217,7 +226,7 @@ $(CI_NETLIST): $(CI_SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(CI_SYNTH_DIR),$(CI_SYNTH_DIR)/stages,$(CI_RTL))
 
 $(CI_FLOW_DIR)/place.sha256: $(CI_NETLIST) $(FROZEN_PINS) FORCE
-	$(call stamp,$(CI_NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS),$(DONT_USE) $(NUM_CORES))
+	$(call stamp,$(CI_NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS),$(LAYOUT_DONT_USE) $(NUM_CORES))
 
 $(CI_PLACED): $(CI_FLOW_DIR)/place.sha256
 	mkdir -p $(CI_RESULTS_DIR)

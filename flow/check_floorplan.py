@@ -285,6 +285,8 @@ def check_core(layout, settings, counts, failures):
                      if layout.masters[layout.master(name)]["class"].startswith("BLOCK"))
     if counts is not None:
         start = (counts["cell_area"] + macro_area) / core_area
+        print(f"start utilization {100 * start:.1f}% (cells {counts['cell_area']:.1f} um2, "
+              f"macros {macro_area:.1f} um2, core {core_area:.1f} um2)")
         low, high = SYNTH_UTILIZATION
         if not low <= start <= high:
             failures.append(f"utilization: synthesized {100 * start:.1f}%, must lie in {100 * low:.0f}..{100 * high:.0f}%")

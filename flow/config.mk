@@ -45,6 +45,9 @@ export MACRO_ROWS_HALO_Y   = 1.0
 export PLACE_DENSITY                = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL          = $(PROJECT_DIR)/flow/port_buffers.tcl
+# Port buffering takes the smallest usable buffer by default, which changes with the
+# barred cells. Ports keep the BUFx3 of release 1.2.
+export BUFFER_PORTS_ARGS             = -buffer_cell BUFx3_ASAP7_75t_SL
 
 # CLOCK TREE
 # The hooks build the lane capture levels by hand, take the macro clock gates off
