@@ -297,19 +297,22 @@ module road_bank
   // ROAD MEMORY
   // The write port has registers of its own, loaded with the test stage's write or, while
   // the pipeline is frozen and the test stage holds its group, with a visit path write.
+  // The offsets come straight from the test stage, which holds them for every write but a
+  // visit path write, and that one masks the offset nibbles off: an emptied byte keeps its
+  // offset, which never takes part.
   logic [63:0] read_data;
   logic        mem_write_q;
   logic        mem_side_q;      // the write at the coming edge is the visit path's
   logic [5:0]  mem_row_q;
-  logic [7:0]  mem_mask_q;
+  logic [7:0]  mem_mask_q;      // stamp nibbles
+  logic [7:0]  mem_offset_mask_q;
   logic [3:0]  mem_sstamp_q;
-  logic [31:0] mem_offsets_q;
   logic [63:0] write_data;
   logic [63:0] write_mask;
 
   for (genvar p = 0; p < 8; p++) begin : g_write_byte
-    assign write_data[8*p+:8] = {mem_sstamp_q, mem_offsets_q[4*p+:4]};
-    assign write_mask[8*p+:8] = {8{mem_mask_q[p]}};
+    assign write_data[8*p+:8] = {mem_sstamp_q, test_offsets[4*p+:4]};
+    assign write_mask[8*p+:8] = {{4{mem_mask_q[p]}}, {4{mem_offset_mask_q[p]}}};
   end
 
   sram_road u_memory (
@@ -483,32 +486,32 @@ module road_bank
       mem_side_q <= 1'b0;
       mem_row_q <= '0;
       mem_mask_q <= '0;
+      mem_offset_mask_q <= '0;
       mem_sstamp_q <= '0;
-      mem_offsets_q <= '0;
     end
     else if (clearing) begin
       mem_write_q <= 1'b1;
       mem_side_q <= 1'b0;
       mem_row_q <= scrub_row;
       mem_mask_q <= '1;
+      mem_offset_mask_q <= '1;
       mem_sstamp_q <= age_ref - EMPTY_AGE;
-      mem_offsets_q <= '0;
     end
     else if (!freeze) begin
       mem_write_q <= merge_valid && (!merge_group.scrub || ((aged_planes != '0) && !merge_group.done));
       mem_side_q <= 1'b0;
       mem_row_q <= merge_group.row;
       mem_mask_q <= merge_group.scrub ? aged_planes : merge_group.mask;
+      mem_offset_mask_q <= merge_group.scrub ? aged_planes : merge_group.mask;
       mem_sstamp_q <= merge_group.scrub ? age_ref - EMPTY_AGE : merge_group.sstamp;
-      mem_offsets_q <= merge_group.scrub ? '0 : merged_offsets;
     end
     else if (side_write) begin
       mem_write_q <= 1'b1;
       mem_side_q <= 1'b1;
       mem_row_q <= side_merge ? merge_group.row : side_age_row;
       mem_mask_q <= side_merge ? aged_planes : side_aged;
+      mem_offset_mask_q <= '0;
       mem_sstamp_q <= age_ref - EMPTY_AGE;
-      mem_offsets_q <= '0;
     end
     else begin
       mem_write_q <= 1'b0;
@@ -989,6 +992,8 @@ module road_bank
       assert (!slot_arrived || slot_valid[0]);
       assert (!read_en_q || side_read_q || (read_second_q ? slot_valid[1] : (slot_valid[0] && !slot_arrived)));
       assert (!(mem_side_q && read_en_q && !side_read_q));
+      assert (!mem_write_q || (mem_side_q ? (mem_offset_mask_q == '0) : (mem_offset_mask_q == mem_mask_q)));
+      assert (!(clearing && write_held && (test_offsets != '0)));
       assert (!side_merge || (!side_read_q && !side_data_q && !side_age_q));
       assert (!held_load || (cycle_t'(cycle_now - loaded_cycle) > cycle_t'(STRAGGLE)));
     end

@@ -491,12 +491,13 @@ module core_tb;
       side_visits[b]++;
     end
 
-    // a visit on the visit path empties the aged bytes when it takes its ages
+    // a visit on the visit path empties the aged bytes when it takes its ages, and leaves
+    // their offset nibbles as they are
     if (bank_side_merge(b) || bank_side_age(b)) begin
       int row = bank_side_merge(b) ? int'(bank_merge_row(b)) : int'(bank_side_age_row(b));
       for (int p = 0; p < 8; p++) begin
         logic [3:0] age = age_ref[3:0] - model_mem[b][row][p][7:4];
-        if (age >= 4'd6) model_mem[b][row][p] = {age_ref[3:0] - 4'd6, 4'd0};
+        if (age >= 4'd6) model_mem[b][row][p] = {age_ref[3:0] - 4'd6, model_mem[b][row][p][3:0]};
       end
     end
 
@@ -738,6 +739,9 @@ module core_tb;
     age_ref = 8'(stamp);
     ref6 = 6'(stamp);
     ref6_prev = 6'(stamp - 1);
+    // The watermarks read zero until the first edge out of reset, so a case that resets again
+    // starts the idle count again.
+    foreach (empty_run[b]) empty_run[b] = 0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
   endtask
@@ -891,6 +895,13 @@ module core_tb;
       entry.cycle = cycle_now - 10'd8;
       solo_queue.push_back(entry);
     end
+    solo_present();
+  endtask
+
+  task automatic solo_push_offsets(int row, int planes [$], logic [3:0] offsets [8], logic [3:0] sstamp);
+    int first = solo_queue.size();
+    solo_push(row, planes, sstamp);
+    foreach (planes[n]) solo_queue[first + n].offset = offsets[planes[n]];
     solo_present();
   endtask
 
@@ -1679,7 +1690,7 @@ module core_tb;
     foreach (solo_fires[k]) begin
       if (solo_fires[k].road == 10'(3)) fail($sformatf("visit sticky: road 3 fired at strength %0d mask %h", solo_fires[k].strength, solo_fires[k].mask));
     end
-    if (solo_byte(0, 6) != {now - 4'd6, 4'd0} || solo_byte(0, 2) != {now, 4'd3} || solo_byte(0, 4) != {now, 4'd5}) begin
+    if (solo_byte(0, 6) != {now - 4'd6, 4'd7} || solo_byte(0, 2) != {now, 4'd3} || solo_byte(0, 4) != {now, 4'd5}) begin
       fail($sformatf("visit sticky: row 0 planes 2, 4 and 6 hold %h %h %h", solo_byte(0, 2), solo_byte(0, 4), solo_byte(0, 6)));
     end
   endtask
@@ -1709,6 +1720,140 @@ module core_tb;
     end
     if (solo_tail_starts != 0) fail($sformatf("visit tail: %0d visits started after the stall", solo_tail_starts));
     if (solo_tail_peak != 3) fail($sformatf("visit tail: tail of %0d cycles, expected 3", solo_tail_peak));
+  endtask
+
+  // Rows 50 and 51 hold planes with offsets of their own, six crossings old when a stall
+  // starts, and row 50 four more planes written just before it. The strobe in the stall owes
+  // rows 48 to 55, so the visit path empties the old planes of both rows, leaves the young
+  // ones alone and must keep every offset nibble. Seven crossings later, before the scrubber
+  // comes back, a five-plane track fires in row 50 over the young planes and one emptied
+  // plane. The other emptied planes are then three stamps ahead of it in 4-bit arithmetic,
+  // inside the last window position at W = 4, so if they took part the candidate would have
+  // all eight planes and their stale offsets. The young planes, eight stamps behind, stay
+  // outside every window.
+  task automatic case_visit_offsets();
+    int rows [2] = '{50, 51};
+    int old_planes [2][$];
+    int young_planes [$] = '{1, 2, 4, 6};
+    int track_planes [$] = '{0, 1, 6, 2, 4};
+    logic [3:0] kept [2][8];
+    logic [3:0] young [8] = '{4'd0, 4'd1, 4'd4, 4'd0, 4'd9, 4'd0, 4'd10, 4'd0};
+    logic [3:0] track [8] = '{4'd3, 4'd6, 4'd7, 4'd0, 4'd5, 4'd0, 4'd8, 4'd0};
+    int road = rows[0] * 16 + 3;
+    int widths [2] = '{1, 4};
+    kept[0] = '{4'd12, 4'd0, 4'd0, 4'd11, 4'd0, 4'd13, 4'd0, 4'd14};
+    kept[1] = '{4'd0, 4'd9, 4'd10, 4'd0, 4'd15, 4'd0, 4'd4, 4'd0};
+    old_planes[0] = '{0, 3, 5, 7};
+    old_planes[1] = '{1, 2, 4, 6};
+
+    foreach (widths[w]) begin
+      logic [3:0]  old_stamp;
+      logic [3:0]  young_stamp;
+      logic [3:0]  emptied [2];
+      logic [7:0]  after [2][8];
+      logic [63:0] words [2];
+      bit          visited [2];
+      bit          side_written [2];
+      int          crossings = 0;
+      logic [7:0]  mask = '0;
+      logic [31:0] offsets = '0;
+      int          found = 0;
+      cand_t       candidate;
+      string       name = $sformatf("visit offsets W = %0d", widths[w]);
+
+      start(5);
+      window_m1 = 2'(widths[w] - 1);
+      wait_clear();
+
+      // old planes, which fire nothing on their own
+      old_stamp = age_ref[3:0];
+      foreach (rows[i]) solo_push_offsets(rows[i], old_planes[i], kept[i], old_stamp);
+      for (int s = 0; s < 6; s++) begin
+        repeat (STROBE_PERIOD) @(negedge clk);
+        strobe();
+      end
+      repeat (STROBE_PERIOD) @(negedge clk);
+      if (u_solo.scrub_row != 6'd48 || u_solo.scrub_pending) fail($sformatf("%s: scrubber at row %0d before the stall", name, u_solo.scrub_row));
+
+      // young planes, then the stall, with rows 48 to 55 owed while it lasts
+      young_stamp = age_ref[3:0];
+      solo_push_offsets(rows[0], young_planes, young, young_stamp);
+      solo_fill_registers(name);
+      solo_stall_road[road_wait] = 16;
+      solo_push(42, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+      for (int n = 0; n < 20 && !solo_stalled; n++) @(negedge clk);
+      if (!solo_stalled) fail($sformatf("%s: solo bank not stalled", name));
+      foreach (rows[i]) begin
+        foreach (old_planes[i][n]) begin
+          int p = old_planes[i][n];
+          if (solo_byte(rows[i], p) != {old_stamp, kept[i][p]} || 4'(age_ref[3:0] - old_stamp) < 4'd6) begin
+            fail($sformatf("%s: row %0d plane %0d holds %h at stamp %0d before the visits", name, rows[i], p, solo_byte(rows[i], p), age_ref[3:0]));
+          end
+        end
+      end
+      strobe();
+      for (int n = 0; n < 40; n++) begin
+        @(negedge clk);
+        #0.3;
+        foreach (rows[i]) begin
+          if (u_solo.side_age_q && int'(u_solo.side_age_row) == rows[i]) begin
+            visited[i] = 1'b1;
+            emptied[i] = age_ref[3:0] - 4'd6;
+          end
+          if (u_solo.mem_write_q && u_solo.mem_side_q && int'(u_solo.mem_row_q) == rows[i]) side_written[i] = 1'b1;
+        end
+      end
+
+      // emptied old planes with their offsets, young planes untouched
+      foreach (rows[i]) begin
+        for (int p = 0; p < 8; p++) after[i][p] = {emptied[i], kept[i][p]};
+      end
+      foreach (young_planes[n]) after[0][young_planes[n]] = {young_stamp, young[young_planes[n]]};
+      foreach (rows[i]) begin
+        if (!visited[i] || !side_written[i]) begin
+          fail($sformatf("%s: row %0d not emptied on the visit path (ages %0d, write %0d)", name, rows[i], visited[i], side_written[i]));
+        end
+        for (int p = 0; p < 8; p++) begin
+          if (solo_byte(rows[i], p) != after[i][p]) begin
+            fail($sformatf("%s: row %0d plane %0d holds %h after the visit, expected %h", name, rows[i], p, solo_byte(rows[i], p), after[i][p]));
+          end
+        end
+        words[i] = u_solo.u_memory.u_macro.mem[rows[i]];
+      end
+
+      // the track
+      while (crossings < 7) begin
+        repeat (STROBE_PERIOD) @(negedge clk);
+        strobe();
+        crossings++;
+      end
+      for (int p = 0; p < 8; p++) begin
+        if (solo_byte(rows[0], p) != after[0][p]) fail($sformatf("%s: row %0d plane %0d rewritten before the track", name, rows[0], p));
+      end
+      solo_push_offsets(rows[0], track_planes, track, age_ref[3:0]);
+      repeat (30) @(negedge clk);
+
+      foreach (track_planes[n]) begin
+        mask[track_planes[n]] = 1'b1;
+        offsets[4*track_planes[n]+:4] = track[track_planes[n]];
+      end
+      foreach (solo_fires[k]) begin
+        if (solo_fires[k].road == 10'(road)) begin
+          found++;
+          candidate = solo_fires[k];
+        end
+      end
+      if (found != 1) begin
+        fail($sformatf("%s: road %0d fired %0d times", name, road, found));
+      end
+      else if (candidate.strength != 4'd5 || candidate.mask != mask || candidate.offsets != offsets) begin
+        fail($sformatf("%s: road %0d fired at strength %0d mask %h offsets %h, expected 5 %h %h", name, road,
+                       candidate.strength, candidate.mask, candidate.offsets, mask, offsets));
+      end
+      $display("visit offsets: W = %0d, rows 50 and 51 emptied on the visit path at stamp %0d as %h and %h, road %0d fired %0d crossings later at strength %0d mask %h offsets %h",
+               widths[w], emptied[0], words[0], words[1], road, crossings, candidate.strength, candidate.mask, candidate.offsets);
+      solo_stall_road.delete();
+    end
   endtask
 
   // Stamp check and stored stamps.
@@ -1957,6 +2102,7 @@ module core_tb;
       "visit_forwarded": case_visit_forwarded();
       "visit_sticky": case_visit_sticky();
       "visit_tail": case_visit_tail();
+      "visit_offsets": case_visit_offsets();
       "hold": case_hold();
       "mapper": case_mapper();
       "latency": case_latency();
