@@ -327,7 +327,36 @@ module road_bank
     .wmask   (write_mask)
   );
 
+  // WRITE HISTORY STATE
+  logic        history_valid;
+  logic [5:0]  history_row;
+  logic [7:0]  history_mask;
+  logic [3:0]  history_sstamp;
+  logic [31:0] history_offsets;
+
   // READ CAPTURE
+  // A word is captured only after two cycles without a freeze, so the writes that it missed
+  // are the one that landed at its read edge, now in history, and the test stage's, which
+  // lands at the capture edge. Both are forwarded into the captured word, newest last.
+  logic [63:0] captured_data;
+  logic        capture_history;
+  logic        capture_test;
+
+  assign capture_history = history_valid && (history_row == slot0.row);
+  assign capture_test = write_held && (test_row == slot0.row);
+
+  for (genvar p = 0; p < 8; p++) begin : g_capture
+    always_comb begin
+      captured_data[8*p+:8] = read_data[8*p+:8];
+      if (capture_history && history_mask[p]) begin
+        captured_data[8*p+:8] = {history_sstamp, history_offsets[4*p+:4]};
+      end
+      if (capture_test && test_mask[p]) begin
+        captured_data[8*p+:8] = {test_sstamp, test_offsets[4*p+:4]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
@@ -338,7 +367,7 @@ module road_bank
       merge_valid <= capture;
       if (capture) begin
         merge_group <= slot0;
-        merge_data <= read_data;
+        merge_data <= captured_data;
       end
     end
     else if (side_merge) begin
@@ -347,13 +376,8 @@ module road_bank
   end
 
   // MERGE
-  // The write of a group lands three edges after its read, so the three writes before it
-  // (the test stage and two in history) are forwarded into the word read, newest first.
-  logic        history_valid [2];
-  logic [5:0]  history_row [2];
-  logic [7:0]  history_mask [2];
-  logic [3:0]  history_sstamp [2];
-  logic [31:0] history_offsets [2];
+  // The write of a group lands three edges after its read. The two writes before it were
+  // forwarded at the capture, and the test stage's is forwarded here.
 
   logic [7:0][3:0] old_stamp;
   logic [7:0][3:0] old_offset;
@@ -363,8 +387,6 @@ module road_bank
   logic            group_ok;
   logic [31:0]     merged_offsets;
   logic            forward_test;
-  logic            forward_newer;
-  logic            forward_older;
   logic [7:0]      merge_aged_hold;  // aged in some cycle of a freeze, so never taking part
 
   // window positions in use
@@ -373,8 +395,6 @@ module road_bank
   assign position_open = {window_m1 == 2'd3, window_m1 >= 2'd2, window_m1 != 2'd0, 1'b1};
 
   assign forward_test = write_held && (test_row == merge_group.row);
-  assign forward_newer = history_valid[0] && (history_row[0] == merge_group.row);
-  assign forward_older = history_valid[1] && (history_row[1] == merge_group.row);
 
   for (genvar p = 0; p < 8; p++) begin : g_merge
     logic [3:0] age;
@@ -385,14 +405,6 @@ module road_bank
     always_comb begin
       old_stamp[p] = merge_data[8*p+4+:4];
       old_offset[p] = merge_data[8*p+:4];
-      if (forward_older && history_mask[1][p]) begin
-        old_stamp[p] = history_sstamp[1];
-        old_offset[p] = history_offsets[1][4*p+:4];
-      end
-      if (forward_newer && history_mask[0][p]) begin
-        old_stamp[p] = history_sstamp[0];
-        old_offset[p] = history_offsets[0][4*p+:4];
-      end
       if (forward_test && test_mask[p]) begin
         old_stamp[p] = test_sstamp;
         old_offset[p] = test_offsets[4*p+:4];
@@ -520,32 +532,22 @@ module road_bank
   end
 
   // WRITE HISTORY
-  // History moves only when the test stage moves on, so it holds the two writes before the
-  // test stage's own, also through a freeze.
+  // History moves only when the test stage moves on, so it holds the write before the test
+  // stage's own, also through a freeze.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      history_valid[0] <= 1'b0;
-      history_valid[1] <= 1'b0;
-      history_row[0] <= '0;
-      history_row[1] <= '0;
-      history_mask[0] <= '0;
-      history_mask[1] <= '0;
-      history_sstamp[0] <= '0;
-      history_sstamp[1] <= '0;
-      history_offsets[0] <= '0;
-      history_offsets[1] <= '0;
+      history_valid <= 1'b0;
+      history_row <= '0;
+      history_mask <= '0;
+      history_sstamp <= '0;
+      history_offsets <= '0;
     end
     else if (write_held && (clearing || !freeze)) begin
-      history_valid[0] <= 1'b1;
-      history_valid[1] <= history_valid[0];
-      history_row[0] <= test_row;
-      history_row[1] <= history_row[0];
-      history_mask[0] <= test_mask;
-      history_mask[1] <= history_mask[0];
-      history_sstamp[0] <= test_sstamp;
-      history_sstamp[1] <= history_sstamp[0];
-      history_offsets[0] <= test_offsets;
-      history_offsets[1] <= history_offsets[0];
+      history_valid <= 1'b1;
+      history_row <= test_row;
+      history_mask <= test_mask;
+      history_sstamp <= test_sstamp;
+      history_offsets <= test_offsets;
     end
   end
 

@@ -1024,6 +1024,122 @@ module core_tb;
     solo_cycle++;
   end
 
+  // SCOREBOARD OF THE SOLO BANK
+  // With solo_scored set, the groups that the solo bank issues are applied to a model of its
+  // memory in issue order. The word that the merge stage tests, forwarded bytes included, must
+  // equal the model's row, and the window test follows from the model as for the sixteen banks.
+  // Visits are left out of the model, so a scored case sends no strobe.
+  bit            solo_scored = 1'b0;
+  string         solo_context = "";
+  logic [7:0]    solo_model [64][8];
+  group_record_t solo_issued [$];
+  result_t       solo_expected [$];
+  int            solo_word_misses = 0;
+  int            solo_test_misses = 0;
+
+  function automatic logic [63:0] word_of(logic [7:0] bytes [8]);
+    logic [63:0] word;
+    for (int p = 0; p < 8; p++) word[8*p+:8] = bytes[p];
+    return word;
+  endfunction
+
+  task automatic solo_score();
+    if (u_solo.scrub_issue || u_solo.side_merge || u_solo.side_read || u_solo.drop) fail($sformatf("solo scoreboard, %s: visit or aged drop", solo_context));
+
+    if (u_solo.update_issue) begin
+      group_record_t group;
+      group.scrub = 1'b0;
+      group.mask = '0;
+      group.offsets = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (solo_remove[i]) begin
+          group.row = int'(solo_entry[i].row);
+          group.sstamp = solo_entry[i].sstamp;
+          group.mask[solo_entry[i].plane] = 1'b1;
+          group.offsets[4*solo_entry[i].plane+:4] = solo_entry[i].offset;
+        end
+      end
+      solo_issued.push_back(group);
+    end
+
+    if (u_solo.test_valid && !u_solo.freeze) begin
+      if (solo_expected.size() == 0) begin
+        fail($sformatf("solo scoreboard, %s: tested a group never merged", solo_context));
+      end
+      else begin
+        result_t result = solo_expected.pop_front();
+        cand_t   fresh = u_solo.fresh;
+        if (u_solo.fire != result.fire || (result.fire && (fresh.strength != result.strength || fresh.mask != result.mask
+                                                           || fresh.offsets != result.offsets))) begin
+          solo_test_misses++;
+          fail($sformatf("solo scoreboard, %s: row %0d fire %0d strength %0d mask %h offsets %h, expected %0d %0d %h %h",
+                         solo_context, u_solo.test_row, u_solo.fire, fresh.strength, fresh.mask, fresh.offsets,
+                         result.fire, result.strength, result.mask, result.offsets));
+        end
+      end
+    end
+
+    if (u_solo.merge_valid && !u_solo.freeze) begin
+      if (solo_issued.size() == 0) begin
+        fail($sformatf("solo scoreboard, %s: merged a group never issued", solo_context));
+      end
+      else begin
+        group_record_t group = solo_issued.pop_front();
+        logic [7:0] old_word [8];
+        logic [7:0] merged [8];
+        logic [7:0] new_word [8];
+        int         old_strength;
+        int         new_strength;
+        logic [7:0] old_mask;
+        logic [7:0] new_mask;
+        result_t    result;
+        if (int'(u_solo.merge_group.row) != group.row || u_solo.merge_group.mask != group.mask
+            || u_solo.merge_group.sstamp != group.sstamp || u_solo.merge_group.offsets != group.offsets) begin
+          fail($sformatf("solo scoreboard, %s: merged row %0d mask %h, issued row %0d mask %h", solo_context,
+                         u_solo.merge_group.row, u_solo.merge_group.mask, group.row, group.mask));
+        end
+        for (int p = 0; p < 8; p++) begin
+          old_word[p] = solo_model[group.row][p];
+          merged[p] = {u_solo.old_stamp[p], u_solo.old_offset[p]};
+          new_word[p] = group.mask[p] ? {group.sstamp, group.offsets[4*p+:4]} : old_word[p];
+          solo_model[group.row][p] = new_word[p];
+        end
+        if (word_of(merged) != word_of(old_word)) begin
+          solo_word_misses++;
+          fail($sformatf("solo scoreboard, %s: row %0d merged word %h, model %h", solo_context, group.row,
+                         word_of(merged), word_of(old_word)));
+        end
+        reference_window(old_word, age_ref[3:0], group.sstamp, int'(window_m1) + 1, old_strength, old_mask);
+        reference_window(new_word, age_ref[3:0], group.sstamp, int'(window_m1) + 1, new_strength, new_mask);
+        result.fire = new_strength > old_strength;
+        result.strength = 4'(new_strength);
+        result.mask = new_mask;
+        result.offsets = '0;
+        for (int p = 0; p < 8; p++) begin
+          if (new_mask[p]) result.offsets[4*p+:4] = new_word[p][3:0];
+        end
+        solo_expected.push_back(result);
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n && solo_scored) solo_score();
+  end
+
+  task automatic solo_check_memory();
+    int mismatches = 0;
+    for (int r = 0; r < 64; r++) begin
+      logic [63:0] word = u_solo.u_memory.u_macro.mem[r];
+      for (int p = 0; p < 8; p++) begin
+        if (word[8*p+:8] != solo_model[r][p]) begin
+          mismatches++;
+          if (mismatches <= 4) fail($sformatf("solo bank, %s: row %0d plane %0d holds %h, model %h", solo_context, r, p, word[8*p+:8], solo_model[r][p]));
+        end
+      end
+    end
+  endtask
+
   // CASES
   // Queue A (plane 0, stamp 5), B (plane 1, stamp 4), C (plane 1, stamp 5) on row 3 of bank 3.
   // C must not join A, or B would later overwrite plane 1 with the older hit.
@@ -1856,6 +1972,132 @@ module core_tb;
     end
   endtask
 
+  // Stage of the solo bank's group whose head entry has the given accept cycle.
+  function automatic string solo_stage(cycle_t cycle);
+    if (u_solo.test_valid && u_solo.test_key.cycle == cycle) return "test";
+    if (u_solo.merge_valid && u_solo.merge_group.key.cycle == cycle) return "merge";
+    if (u_solo.slot_valid[0] && u_solo.slot0.key.cycle == cycle) return u_solo.slot_arrived ? "capture" : "read";
+    if (u_solo.slot_valid[1] && u_solo.slot1.key.cycle == cycle) return "read";
+    foreach (solo_queue[i]) begin
+      if (solo_queue[i].cycle == cycle) return "issue";
+    end
+    return "none";
+  endfunction
+
+  // One group a cycle on rows that repeat every one to four groups. A read then misses the
+  // writes of the same row that are one to three groups ahead of it, which the capture and
+  // the merge forward, and at period 4 it misses none. Groups of one row take five planes,
+  // four of them the last group's, with stored stamps that alternate and offsets that change
+  // every group, so a byte forwarded from the wrong write, in the wrong order or not at all
+  // changes the merged word, and at W = 1 also the window test. Each period runs once
+  // without a freeze and then fifteen times with one: an eight-plane group two stamps back
+  // fires into full registers and stalls the bank for one to three cycles while group 8 is
+  // in its test, merge, capture, read or issue cycle.
+  task automatic case_forward_periods();
+    string      stages [5] = '{"test", "merge", "capture", "read", "issue"};
+    logic [3:0] now;
+    start(5);
+    window_m1 = 2'd0;
+    wait_clear();
+    now = age_ref[3:0];
+    for (int r = 0; r < 64; r++) begin
+      for (int p = 0; p < 8; p++) solo_model[r][p] = {now - 4'd6, 4'd0};
+    end
+    solo_context = "register fill";
+    solo_scored = 1'b1;
+    solo_fill_registers("forward periods");
+
+    for (int period = 1; period <= 4; period++) begin
+      int    groups = 0;
+      int    fired = 0;
+      int    from_history = 0;
+      int    from_test = 0;
+      int    at_merge = 0;
+      int    word_misses = solo_word_misses;
+      int    test_misses = solo_test_misses;
+      string seen = "";
+
+      for (int run = 0; run < 16; run++) begin
+        int     length = run == 0 ? 0 : (run - 1) / 5 + 1;
+        int     stage = run == 0 ? -1 : (run - 1) % 5;
+        int     total = run == 0 ? 24 : 16;
+        int     stall_group = run == 0 ? -1 : 7 - stage;
+        int     next_group = 0;
+        int     quiet = 0;
+        int     frozen = 0;
+        int     stalls = solo_stall_starts.size();
+        cycle_t watched = '0;
+        cycle_t stalling = '0;
+        string  frozen_stage = "";
+
+        solo_context = run == 0 ? $sformatf("period %0d", period)
+                                : $sformatf("period %0d, freeze of %0d with group 8 in %s", period, length, stages[stage]);
+        while (next_group < total || quiet < 8) begin
+          @(negedge clk);
+          #0.15;
+
+          // the next group once the last has issued
+          if (next_group < total && solo_queue.size() == 0) begin
+            int         row = 8 + next_group % period;
+            int         turn = next_group / period;
+            logic [3:0] offsets [8];
+            int         planes [$];
+            for (int p = 0; p < 8; p++) offsets[p] = 4'(5 * next_group + 3 * p + run + 1);
+            if (next_group == stall_group) begin
+              planes = '{0, 1, 2, 3, 4, 5, 6, 7};
+              stalling = cycle_now - 10'd8;
+              solo_push_offsets(row, planes, offsets, now - 4'd2);
+            end
+            else begin
+              for (int n = 0; n < 5; n++) planes.push_back((turn + n) % 8);
+              solo_push_offsets(row, planes, offsets, now - 4'(turn % 2));
+            end
+            if (next_group == 8) watched = cycle_now - 10'd8;
+            next_group++;
+            groups++;
+            quiet = 0;
+          end
+          else if (solo_queue.size() == 0 && !u_solo.freeze && u_solo.slot_valid == '0 && !u_solo.merge_valid && !u_solo.test_valid) begin
+            quiet++;
+          end
+
+          // forwards seen in this cycle
+          if (u_solo.capture && u_solo.capture_history && u_solo.history_mask != '0) from_history++;
+          if (u_solo.capture && u_solo.capture_test && u_solo.test_mask != '0) from_test++;
+          if (u_solo.merge_valid && !u_solo.freeze && u_solo.forward_test && u_solo.test_mask != '0) at_merge++;
+          if (u_solo.fire && !u_solo.freeze) fired++;
+
+          // the freeze, and where group 8 stands in its first cycle
+          if (u_solo.freeze) begin
+            if (frozen == 0) frozen_stage = solo_stage(watched);
+            frozen++;
+          end
+          if (stall_group >= 0 && next_group > stall_group && u_solo.test_valid && !u_solo.freeze && u_solo.test_key.cycle == stalling) begin
+            solo_stall_at[solo_cycle] = length;
+          end
+        end
+
+        solo_stall_at.delete();
+        if (solo_issued.size() != 0 || solo_expected.size() != 0) fail($sformatf("forward periods, %s: groups left in the scoreboard", solo_context));
+        if (run == 0 && frozen != 0) fail($sformatf("forward periods, %s: %0d frozen cycles", solo_context, frozen));
+        if (run > 0) begin
+          if (solo_stall_starts.size() != stalls + 1 || frozen != length || frozen_stage != stages[stage]) begin
+            fail($sformatf("forward periods, %s: %0d stalls made, %0d frozen cycles, group 8 in %s", solo_context,
+                           solo_stall_starts.size() - stalls, frozen, frozen_stage));
+          end
+          if (run <= 5) seen = {seen, " ", frozen_stage};
+        end
+      end
+
+      solo_context = $sformatf("period %0d", period);
+      solo_check_memory();
+      $display("forward periods: period %0d, %0d groups, %0d fired, forwarded at capture from history %0d and test stage %0d, at merge %0d, freezes of 1 to 3 cycles with group 8 in%s, %0d merged words and %0d window tests off the model",
+               period, groups, fired, from_history, from_test, at_merge, seen,
+               solo_word_misses - word_misses, solo_test_misses - test_misses);
+    end
+    solo_scored = 1'b0;
+  endtask
+
   // Stamp check and stored stamps.
   task automatic case_mapper();
     int road = 30 * 16 + 7;
@@ -2103,6 +2345,7 @@ module core_tb;
       "visit_sticky": case_visit_sticky();
       "visit_tail": case_visit_tail();
       "visit_offsets": case_visit_offsets();
+      "forward_periods": case_forward_periods();
       "hold": case_hold();
       "mapper": case_mapper();
       "latency": case_latency();
