@@ -681,3 +681,190 @@ ended by drops in cycles 32 and 35. The reviewer did not run the testbench,
 synthesis or timing, did not review the arbiter's or collector's RTL, and did
 not check two ``tim_bcr`` on consecutive strobes or a window change during a
 freeze.
+
+Review of the write port's offsets
+==================================
+
+Release 1.2 gave each bank's write port registers of its own, so that a visit
+path write reaches the macro straight from a register. Its 32 offset registers
+hold the same value as the test stage's offsets in every write but a visit path
+write, whose offsets are zero. The change drives the macro's offset data
+straight from the test stage's offsets and splits each byte's write mask into
+the stamp nibble and the offset nibble, with an 8-bit register for the offset
+nibbles. A visit path write clears that mask, so it writes the empty stamp and
+leaves the emptied byte's offset as it was. An empty byte never takes part,
+so its offset is never read into a candidate. The reason is the size miss
+(run size-07, write port registers: 816 flops and 6,108 cells in the banks),
+and the estimate was 24 flops fewer a bank, about 1,100 cells and 170 um2.
+The change went to a reviewer with the specification and the change only,
+before the RTL was written. The reviewer worked the cases by hand and on a
+cycle model of one bank with four forms of the change, over 120 random runs of
+3,000 cycles (window sizes 1 to 4, stalls of 1 to 60 cycles, a core reset in
+half of them) and 200 directed runs with a core reset inside a stall. Only the
+offset nibbles of bytes of age 6 or more differed from the present design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The specification's empty byte (offset 0), its memory timing (writes
+       from the write port's registers) and its size text no longer hold as
+       written.
+     - minor
+     - The specification defines the empty byte by its stamp, says where
+       the write data comes from and gives the new size.
+     - none
+   * - 2
+     - If the post-reset clear did not load zero offsets into the test
+       stage, the clear would write stale offsets (151 to 1,110 empty
+       nibbles on the model after a reset), and the four-state check would
+       see unknown offsets.
+     - medium
+     - The clear loads zero into the test stage's offsets, as it did. A bank
+       assertion holds that the test stage's offsets are zero during the
+       clear.
+     - the bank assertion in every run; the four-state reset check
+   * - 3
+     - Every reader of the removed registers must move to the test stage's
+       offsets, and a visit path write must stay out of the history.
+     - minor
+     - No other reader existed, and the history takes the test stage's
+       write only. A bank assertion holds that the offset mask equals the
+       stamp mask in every write but a visit path write, and is zero in that
+       one.
+     - the bank assertion in every run
+   * - 4
+     - No case completed a firing track in a row whose other planes were
+       emptied on the visit path with offsets that are not zero, and an
+       equivalence check cannot prove the change, since memory contents
+       differ.
+     - medium
+     - The unit bench's memory model keeps the offset nibble of a byte
+       emptied on the visit path, and a directed case fires a five-plane
+       track over such a row.
+     - unit case ``visit_offsets`` (window sizes 1 and 4); the unit bench's
+       memory comparison at the end of every case
+   * - 5
+     - The macro's offset pins are driven by the test stage again, which
+       moves the worst setup path of the register-to-road timing group.
+     - minor
+     - The routed path groups are reported again.
+     - ``make routed-reports`` in the sign-off run
+   * - 6
+     - The gain lies within the spread of synthesis from one draw to the
+       next.
+     - minor
+     - The gain is measured with the size report before the commit.
+     - run size-07
+   * - 7
+     - Worked with no fault: bank conflicts at full rate with forwarding
+       from the test stage and both history writes, with and without a
+       freeze; consecutive groups on one row over emptied bytes at window
+       sizes 1 to 4; strobes in a freeze; visit path writes on rows that the
+       merge stage, the read slots or the test stage hold; the tail after a
+       stall; a core reset in a freeze with a visit path write registered;
+       ring and lane resets.
+     - none
+     - None.
+     - reasoning and the reviewer's model
+
+The reviewer did not read the RTL or the testbench and did not run
+synthesis, timing, scan or the bench. The model leaves out the candidate
+registers and the arbiter, whose stalls it draws from outside.
+
+Review of the forwarding at capture
+===================================
+
+A row is read at one edge and written three edges later, so three writes were
+forwarded into every word in the merge cycle: the test stage's and the last
+two writes kept in history. The change forwards two of them at the capture
+of the word, the history's last write and the test stage's, newest last, and
+only the test stage's in the merge cycle, so the history keeps one write.
+The reason is the size miss (run size-07, write history: 1,632 flops and
+4,807 cells in the banks), and the estimate was 51 flops fewer a bank, about
+2,000 cells and 340 um2, with the same number of byte selects moved from the
+merge cycle to the capture path, which starts at the macro's output. The
+change went to a reviewer with the specification and the change only, before
+the RTL was written. The reviewer ran the present and the changed forwarding
+side by side on a cycle model of one bank over 8,000 event streams twice
+(full-rate issue on rows of period 1 to 5 and random rows, overlapping masks,
+visits, freezes of 1 to 19 cycles, discarded reads, visit path writes, a core
+reset and the clear), with 450,000 discarded reads, 54,000 captures right
+after a freeze and 43,000 captures where the history and the test stage met
+on one row. The merged words were equal in every merge cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The capture selects sit in front of the read capture flops, which
+       the floorplan puts in the road channel, 52 to 63% full against a
+       limit of 65% (an estimate of 6 points more).
+     - medium
+     - None in the design. The placement decides where the selects go, and
+       the floorplan check measures the channels after placement.
+     - ``make check-floorplan`` (channels 51.1 to 52.2% full on the layout of run signoff-09)
+   * - 2
+     - The change's text said that the history holds the write that landed
+       at the read's edge. After a freeze that ends as the read is
+       registered, it holds an older one and nothing lands at that edge.
+       The result is the same, because the history shifts exactly at the
+       capture edge and never while the word waits in the merge stage.
+     - minor
+     - The specification states that rule.
+     - the reviewer's model
+   * - 3
+     - Three likely errors are caught on full-rate traffic only at some
+       row periods: the capture's overlay order swapped (period 1 with
+       overlapping masks), the history left out (periods 1 and 3), and the
+       row taken from the read address register instead of the captured
+       slot (periods 2 to 4).
+     - minor
+     - A directed case at row periods 1 to 4 with overlapping masks, with
+       freezes in each pipeline cycle.
+     - unit case ``forward_periods``
+   * - 4
+     - The specification's size text names the two history writes and the
+       three forwarded writes, and the change needs its reason in the RTL
+       freeze section.
+     - minor
+     - Both are rewritten.
+     - none
+   * - 5
+     - A stale history write can be forwarded over a byte that a visit path
+       write emptied. It differs from issue order alike in both forms, and
+       only when a visit path write could change a byte that takes part,
+       which it never does.
+     - none
+     - None.
+     - the reviewer's model, with visit path writes drawn freely
+   * - 6
+     - Worked with no fault: full-rate conflicts at periods 1 to 4 and on
+       random rows with visits in the pipeline; one row in consecutive
+       groups and three and four groups apart; freezes before the read
+       edge, between read and capture and in the merge cycle, with
+       discarded reads and tails of up to 19 cycles; the frozen merge
+       stage's visit; reads that wait for the visit path's last write; a
+       core reset and the clear; ring and lane resets; groups in both read
+       slots during visits; the held aged flags and a strobe in the capture
+       cycle.
+     - none
+     - None.
+     - reasoning and the reviewer's model
+
+The reviewer did not read the RTL or the testbench and did not run
+synthesis, timing, scan or the bench. The model leaves out strobes and age
+arithmetic (aged bytes are drawn), the window test, the candidate registers,
+the arbiter and other banks.

@@ -221,10 +221,15 @@ group's bytes go out in one masked write. An entry whose stored stamp has age
 3 or more at issue (``age_ref[3:0]`` minus stored stamp, 4-bit) is dropped
 and counted in ``AGED_DROPS``.
 
-Memory timing. A group reads its row at one edge and writes it at a later
-edge, from the write port's registers, which take the group's write as it
-enters the test stage. A read whose data is older than a pending or
-same-edge write to the same row gets the written bytes forwarded in. Updates
+Memory timing. A group reads its row at one edge and writes it three edges
+later. The write port's row, mask and stamp registers take the group's write
+as it enters the test stage, and the offsets come from the test stage
+itself. A read whose data is older than a pending or same-edge write to the
+same row gets the written bytes forwarded in: the last write kept in history
+and the test stage's write as the word is captured, newest last, and the
+test stage's write again in the merge cycle. The history takes the test
+stage's write only when the test stage moves on, so it never changes while
+a word waits in the merge stage. Updates
 and scrub visits therefore take effect in issue order, and no result depends
 on the order in which rclk and wclk arrive at the macro. The one exception
 is a visit made while the bank is frozen (see `Scrubber`_), which passes the
@@ -270,7 +275,10 @@ Scrubber
 
 Each bank's scrubber visits its rows in ascending order, wrapping, starting
 at row 0. A visit reads the row and rewrites each byte of age 6 or more as
-the empty byte (stored stamp ``age_ref`` - 6, offset 0). It goes through the
+the empty byte, whose stored stamp is ``age_ref`` - 6. A visit in the
+pipeline writes offset 0 with it, and a visit of a frozen bank (below)
+leaves the byte's offset as it was. An empty byte never takes part, so its
+offset is never read into a candidate. A visit goes through the
 same read, forward and write pipeline as an update group and costs one issue
 slot. A visit does not fire.
 
@@ -1149,6 +1157,35 @@ the road banks: the visit path's read, capture and age stages, the write port
 registers, the done flags and the held aged flags (run size-06). Release
 1.2's cells take 15,985.9 um2, and cells and macros 62.7% of the frozen core.
 
+Release 1.3 recovers the area (run size-07). Inside the road banks, which
+hold 73,996 of release 1.2's cells and 14,281 of its flops, most cells belong
+to registers: a flop, the inverter on its inverted output (every ASAP7 flop
+with a scan twin has only QN) and a select for its enable and synchronous
+reset. The same RTL built for area alone, without the constraints, gives
+109,890 logic cells and 15,569.6 um2, so synthesis spends about 4,300 cells
+and 416 um2 on timing, and no RTL timing fix can win back more. Three steps
+followed, each measured on the flat netlist:
+
+* The small ``xp`` and ``x1p`` sizes, which the platform bars to ease routing,
+  are used. Their inverting selects take a flop's inverted output directly,
+  so most inverters go (24,567 to 14,372), and the cells take 13,844.2 um2
+  for 110,999 logic cells.
+* The write port takes its offsets from the test stage (see `Memory timing
+  <Queues and issue_>`_ and *Eure-MMT design review*, Review of the write
+  port's offsets), 24 flops fewer a bank: 107,326 logic cells, 13,500.4 um2.
+* Two of the three forwarded writes are forwarded at the read capture, and
+  the history keeps one write (*Eure-MMT design review*, Review of the
+  forwarding at capture), 51 flops fewer a bank: 103,773 logic cells with
+  20,320 flops, 13,087.0 um2.
+
+Cells and macros then take 54.6% of the core in the floorplan check, inside
+the window of 54 to 58% and under the planned 56%. The count lies 227 cells
+under the ceiling and, as size-04 showed, a small change of the RTL or the
+script moves it by a few hundred cells either way. Both RTL steps gave more
+than their estimates (about 1,100 and 2,000 cells): the synthesis estimate
+of core_clk fell short by 34 and 51 ps on the mapper-to-queue paths, and a
+build that misses its clock spends less on the rest.
+
 Synthesis flattens the design, so ``make size-report`` synthesizes it a second
 time with the borders of the units' modules kept, and counts each cell in the
 unit whose module holds it. The crossing constraints name registers inside the
@@ -1286,6 +1323,18 @@ the 20 fixed macros and the pins of release 1.2's routed layout
 (``make start-def`` writes it). Sign-off's frozen check compares ports, pin
 shapes, pin order and outline with it, and the floorplan puts every signal
 pin back where it has them.
+
+Two more RTL changes make release 1.3, both for the size miss: release 1.2
+had 114,185 logic cells against the ceiling of 104,000 and took 62.7% of the
+core against 56% (run size-07, table by structure inside the road banks).
+The write port takes its offsets from the test stage, and the read capture
+forwards two of the three writes that the merge stage forwarded, so the
+history keeps one. Each went to a reviewer of its own before the RTL (see
+*Eure-MMT design review*, Review of the write port's offsets and Review of
+the forwarding at capture), and neither changes a candidate, a counter or the
+scrubber's bound. Only the offsets of bytes emptied on the visit path differ
+in the memory. Synthesis also uses the small cell sizes that the platform
+bars (see `Size`_). Ports, pins and outline stay as release 1.2 has them.
 
 Verification
 ============
