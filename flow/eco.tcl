@@ -52,8 +52,11 @@ set_propagated_clock [all_clocks]
 # Sign-off times the inputs against the register clock pin nearest the mean arrival of the
 # final layout, with its own extraction. On an early layout of release 1.2 (eco-01) it read
 # shift-mode hold at FF of +9.1 ps from scan_in[5], where this stage had left every end at
-# +13.0 ps or more. The inputs' hold is therefore repaired here with 5 ps more in hand.
-set_input_delay {*}[at_mean_arrival scan_clk] -min -5 [get_ports {scan_in* lane* tim_* ring_in_*}]
+# +13.0 ps or more. The inputs' hold is therefore repaired here with 5 ps more in hand, and
+# the scan inputs with 12 ps, since on release 1.3's first layout (signoff-09) sign-off
+# read +7.7 ps from scan_in[5] into a late leaf of bank 11 with the 5 ps.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -5 [get_ports {lane* tim_* ring_in_*}]
+set_input_delay {*}[at_mean_arrival scan_clk] -min -12 [get_ports {scan_in*}]
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 20 -format end
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
