@@ -1169,17 +1169,17 @@ followed, each measured on the flat netlist:
 * The small ``xp`` and ``x1p`` sizes, which the platform bars to ease routing,
   are used. Their inverting selects take a flop's inverted output directly,
   so most inverters go (24,567 to 14,372), and the cells take 13,844.2 um2
-  for 110,999 logic cells.
+  for 110,929 logic cells.
 * The write port takes its offsets from the test stage (see `Memory timing
   <Queues and issue_>`_ and *Eure-MMT design review*, Review of the write
-  port's offsets), 24 flops fewer a bank: 107,326 logic cells, 13,500.4 um2.
+  port's offsets), 24 flops fewer a bank: 107,283 logic cells, 13,500.4 um2.
 * Two of the three forwarded writes are forwarded at the read capture, and
   the history keeps one write (*Eure-MMT design review*, Review of the
-  forwarding at capture), 51 flops fewer a bank: 103,773 logic cells with
-  20,320 flops, 13,087.0 um2.
+  forwarding at capture), 51 flops fewer a bank: 103,726 logic cells with
+  20,320 flops, 13,087.0 um2 (run signoff-09 counts the same).
 
 Cells and macros then take 54.6% of the core in the floorplan check, inside
-the window of 54 to 58% and under the planned 56%. The count lies 227 cells
+the window of 54 to 58% and under the planned 56%. The count lies 274 cells
 under the ceiling and, as size-04 showed, a small change of the RTL or the
 script moves it by a few hundred cells either way. Both RTL steps gave more
 than their estimates (about 1,100 and 2,000 cells): the synthesis estimate

@@ -61,7 +61,7 @@ cells in 15,569.6 um2 with 361 SLVT cells, against 114,185, 15,985.9 um2 and
 416 um2 (1.2 points of utilization), which bounds what RTL timing fixes could
 win. The admission hold's stamp after the candidate's, whose 2,477 cells
 size-05 left untraced, was built once without that term on the same
-settings as step 1 below: 108,914 logic cells, but with the estimate 69.7 ps
+settings as step 1 below: 108,869 logic cells, but with the estimate 69.7 ps
 short of core_clk on a queue-to-read-address path, where the build with the
 term missed it by 2.6 ps. A build that misses its clock spends less
 everywhere, so the two counts do not compare, and the term's own cost is not
@@ -76,27 +76,27 @@ build                                                   logic     flops   cell a
 ======================================================  ========  ======  ===========  ======  =============
 release 1.2                                             114,185   21,520  15,985.9     62.7%   met
 release 1.2, area alone (diagnostic)                    109,890   21,508  15,569.6     61.5%   not timed
-1. small cell sizes freed                               110,999   21,520  13,844.2     56.7%   -2.6 ps
-2. and the write port's offsets from the test stage     107,326   21,136  13,500.4     55.8%   -34.3 ps
-3. and two writes forwarded at capture (release 1.3)    103,773   20,320  13,087.0     54.6%   -50.8 ps
+1. small cell sizes freed                               110,929   21,520  13,844.2     56.7%   -2.6 ps
+2. and the write port's offsets from the test stage     107,283   21,136  13,500.4     55.8%   -34.3 ps
+3. and two writes forwarded at capture (release 1.3)    103,726   20,320  13,087.0     54.6%   -50.8 ps
 ======================================================  ========  ======  ===========  ======  =============
 
 1. The platform bars the ``xp`` and ``x1p`` sizes to ease routing. With
    them, the select in front of a flop becomes an ``OAI22xp33`` on the
    flop's QN (23,169 of them, against 644 ``AO32x1`` left), and the
    inverters fall from 24,567 to 14,372. The step gives 2,141.7 um2 (6.0
-   points) and 3,186 cells.
+   points) and 3,256 cells.
    Its layout on release 1.2's RTL routed with no router violation and timed
    at +55.2 ps setup at SS and +12.1 ps hold at FF in sign-off's slack check.
 2. The write port's 32 offset registers held the test stage's offsets in
    every write but a visit path write. The macro now takes the offsets from
    the test stage, and the visit path write masks the offset nibbles off.
    Estimate 24 flops a bank, about 1,100 cells and 170 um2; measured 384
-   flops, 3,673 cells and 343.8 um2.
+   flops, 3,646 cells and 343.8 um2.
 3. The read capture forwards the history's write and the test stage's, and
    the merge cycle the test stage's only, so the history keeps one write.
    Estimate 51 flops a bank, about 2,000 cells and 340 um2; measured 816
-   flops, 3,553 cells and 413.5 um2.
+   flops, 3,557 cells and 413.5 um2.
 
 Each RTL step went to a reviewer of its own before its RTL (*Eure-MMT design
 review*, Review of the write port's offsets and Review of the forwarding at
@@ -125,9 +125,11 @@ flat netlist                                      114,185   21,520  103,726   20
 ================================================  ========  ======  ========  ======
 
 The unit counts come from the second synthesis with the units' borders kept,
-which costs 7,305 cells in release 1.2 and 11,376 in release 1.3. The flat
-row of this table leaves the 47 ``HB1xp67`` delay cells of release 1.3's
-netlist out as buffers, where the flow's count keeps them (103,773). The
+which costs 7,305 cells in release 1.2 and 11,376 in release 1.3. Sign-off
+counts the ``HB1xp67`` delay cells that synthesis now uses (47 in release
+1.3's netlist) with the buffers, as this table does. The flow's own count,
+``cell_counts.rpt``, keeps them with the logic (103,773 without the macros),
+and so do the commit messages of the three steps. The
 crossbar and queues grow by 1,993 cells with no change of their RTL, which
 is the spread of the tool from one draw to the next.
 
