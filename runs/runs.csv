@@ -28,11 +28,11 @@ signoff-01,2026-12-20,74702f5,full sign-off,33.1,0.0,-61.8,,0,105889,22240,64.4,
 shift-proof-01,2026-12-20,5b5f707,shift exception proof,,,,,,,,,make shift-proof on the CI placement and on the routed layout of the cf2469b sources: shift.sdc lines 50 53 54 and 55 proved with 139 152 911 and 357 D pins of SDFH cells with SE at 1 (2 s placed and 5 s routed); a copy widened to the reset synchronizers failed with 11 faults and a netlist with one SE tied low with 2
 signoff-02,2026-12-20,ff1bc36,full sign-off,35.5,0.0,7.0,,0,109972,22685,65.6,signoff run -j 4 in 56 min 31 s; FAIL: 9 slew pins on the scan enable tree (364 ps against 320 at SS) and no sign-off port budget for the scan inputs; slack met in both modes at SS TT FF (shift hold +7.0 at FF); IR 1.59%; rx_clk1 port skew met; burst 1.000; admission run still the listed miss
 reports-02,2026-12-20,ff1bc36,routed reports,,,,,,109972,,65.6,make routed-reports on the layout of signoff-02; lanes 49.5 to 50.3 insertion and 13.7 to 18.3 spread at SS; core_clk skew 63.7 and insertion 298.0 at SS with the memory clock pins 45.9 to 54.3 ahead; SLVT 8.1%; IR with 50 um bumps 4.02% VDD and 3.16% VSS against 2%; scan shift (98304 bits) and reset check pass on the routed netlist
-reports-03,2026-12-20,0f1376a,routed reports,,,,,,108078,22668,63.0,make routed-reports on the layout of the frozen RTL and outline; lanes 50.2 to 51.0 insertion and 10.2 to 13.8 spread at SS; core_clk skew 76.9 and insertion 303.8 at SS with the memory clock pins 54.2 to 65.8 ahead; SLVT 10.8%; IR with 50 um bumps 3.83% VDD and 3.55% VSS against 2%; scan shift (96576 bits), reset check and shift proof (1559 pins) pass on the routed netlist
+reports-03,2026-12-20,0f1376a,routed reports,,,,,,108078,22668,63.0,make routed-reports on the layout of the frozen RTL and outline; lanes 50.2 to 51.0 insertion and 10.2 to 13.8 spread at SS; core_clk skew 76.9 and insertion 303.8 at SS with the memory clock pins 54.2 to 65.8 ahead; SLVT 10.8%; IR with 50 um bumps 3.83% VDD and 3.55% VSS against 2%; scan shift (96576 bits); reset check and shift proof (1559 pins) pass on the routed netlist
 handoff-02,2026-12-20,0f1376a,hand-off views,,,,,,,,,make handoff on the layout of the frozen RTL (1 min 31 s); 11 views pass the check with 621 arcs; cand_* clock-to-output late 454.7 ps at SS 245.8 at FF 320.8 at TT; ring_out_* 411.4 at SS with the shift-mode hold buffers
 signoff-03,2026-12-20,0f1376a,full sign-off,41.2,0.0,5.9,,0,108078,22501,63.0,signoff run -j 4 --record in 63 min 7 s on the frozen outline; 26 checks pass; gatesim and record fail only on stale pending rows; mutants open at 17 of 30 (control 17 of 20); every bench run passes; coverage 99.5% lines and 98.3% branches; IR 1.59%
 mutants-01,2026-12-20,cfec3c2,mutants,,,,,,,,,signoff run --only design bench coverage mutants -j 8; 23 of 30 mutants caught over all modules (17 at d64fb1d; 22 at 251ebb2) and 17 of 20 in control logic; new checks of every bank in the window and admission runs and of the ring reset edges queued partial packets and constant address bits; bench 16.4 s of CPU over nine runs; mutants check 502 s
-reports-04,2026-12-20,b717516,routed reports,,,,,,109408,22772,63.3,make routed-reports on the layout of the frozen RTL b717516; lanes 50.1 to 50.9 insertion and 8.6 to 12.5 spread at SS; core_clk skew 68.2 and insertion 309.3 at SS with the memory clock pins 54.5 to 61.3 ahead; SLVT 10.4%; IR with 50 um bumps 3.90% VDD and 3.49% VSS against 2%; scan shift (96576 bits), reset check and shift proof (1559 pins) pass on the routed netlist
+reports-04,2026-12-20,b717516,routed reports,,,,,,109408,22772,63.3,make routed-reports on the layout of the frozen RTL b717516; lanes 50.1 to 50.9 insertion and 8.6 to 12.5 spread at SS; core_clk skew 68.2 and insertion 309.3 at SS with the memory clock pins 54.5 to 61.3 ahead; SLVT 10.4%; IR with 50 um bumps 3.90% VDD and 3.49% VSS against 2%; scan shift (96576 bits); reset check and shift proof (1559 pins) pass on the routed netlist
 handoff-04,2026-12-20,b717516,hand-off views,,,,,,,,,make handoff on the layout of the frozen RTL b717516; 11 views pass the check with 621 arcs; cand_* clock-to-output late 439.1 ps at SS 245.6 at FF 314.7 at TT; ring_out_* 462.6 at SS
 signoff-04,2026-12-20,b717516,full sign-off,37.5,0.0,6.1,,0,109408,22606,63.3,signoff run -j 4 --record in 66 min 37 s on the layout of the frozen RTL; 26 checks pass; gatesim and record fail only on pending rows removed during the run; mutants open; the testbench changed during the run so its function results are taken from signoff-05f; IR 1.59%
 signoff-05f,2026-12-20,34b99a5,function checks,,,,,,,,,signoff run --only design bench coverage mutants gatesim goals -j 8 on the layout of signoff-04 and the final testbench; bench 17 of 17; coverage 99.5% lines and 98.3% branches; gatesim 18 of 18; mutants 23 of 30 (control 17 of 20); goals not measured without placement
@@ -65,3 +65,6 @@ eco-01,2026-12-21,c450926,ECO sign-off,42.5,0.0,9.1,,0,127142,18584,70.4,make ec
 mutants-10,2026-12-21,37aeaea,mutants,,,,,,,,,signoff run signoff/eure_mmt_eco.toml --only mutants -j 7 in the ECO copy in 10 min 5 s: 26 of 30 caught over all modules (survivor 14 now caught by the burst run case collect_order) and 18 of 20 in control logic; survivors 8 15 20 22 and 105 111; only the pending row failed and was removed
 release-03,2026-12-21,bb0a53b,release check of the ECO,42.5,0.0,12.5,,0,127143,18584,70.4,make eco-signoff ECO_ARGS=--release from a clean clone beside the locked limits with the ECO copy beside it and an empty build folder in 102 min 36 s; SIGNOFF PASS eure_mmt_eco with 31 checks passed (lock rebuilt frozen record included; record against eco-01); every make step passed; shift hold at FF +12.5 ps; mutants 26 of 30 and 18 of 20; 114185 logic cells; 111.6 mW; path groups: data paths setup 23.74 ps at SS (core_reg) and hold 15.28 ps at FF (ring_in)
 eco-02,2026-12-21,5cf7de4,ECO record,42.5,0.0,12.5,,0,127143,18584,70.4,make eco-signoff ECO_ARGS=--record with an empty build folder in 106 min 44 s; SIGNOFF PASS eure_mmt_eco with 29 checks passed (lock and record not applicable); figures equal release-03; ECO record rows renewed: hold 0.009059 to 0.012532 ns and wire length 928847 to 928850 um
+fold-01,2026-12-21,9e5184c,fold check,,,,,,,,,make signoff NUM_CORES=8 SIGNOFF_JOBS=4 in a clean clone with an empty build folder: synthesized netlist byte for byte and routed DEF line for line equal to release 1.2's (eco-02); every make step passed; sign-off passed 12 checks (rebuilt 7 of 7; lock; placement; design; size; structure; grid; crossings; frozen 4 of 4; lvs; equiv; bench 20 of 20) and was then stopped by the machine's memory with three sign-off runs at once; the other checks were not run
+size-07,2026-12-21,d451444..58ee88c,size report,,,,,,103726,13087.0,54.6,make size-report and make size-area on four threads: release 1.2 114185 logic cells 15985.9 um2 62.7%; area alone 109890 15569.6 um2; small sizes freed 110929 13844.2 um2 56.7%; write port offsets 107283 13500.4 um2 55.8%; capture forwarding 103726 13087.0 um2 54.6% (release 1.3); table inside the road banks by structure
+signoff-09,2026-12-21,58ee88c+records,record of release 1.3's first layout,30.9,0.0,7.7,,0,119067,15756.5,62.5,make signoff SIGNOFF_ARGS=--record in the working tree in 79 min 40 s: SIGNOFF PASS with 30 checks passed; every make step passed; record renewed; shift hold at FF +7.7 ps from scan_in[5] under the 10 ps integration margin (scan input repair then added in d2ecde9); mutants 26 of 30 and 18 of 20; 103726 logic cells; 108.5 mW
