@@ -134,4 +134,7 @@ crossbar and queues grow by 1,993 cells with no change of their RTL, which
 is the spread of the tool from one draw to the next.
 
 Not done here: the queues' eight-way selection before every entry bit, the
-crossbar and the arbiter's nine compares were measured but not changed.
+crossbar, the arbiter's nine compares and the held aged flags of the merge
+stage (128 flops) were counted but not changed. The bank table's report was
+seen failing on a netlist with one register renamed out of every structure
+(``register ... is in no structure of the road bank``).
