@@ -267,6 +267,24 @@ module core_tb;
     end
   endfunction
 
+  // expected window test of a group, from the old row and the row with the group written
+  function automatic void expected_result(input logic [7:0] old_word [8], input logic [7:0] new_word [8],
+                                          input logic [3:0] issued_stamp, inout result_t result);
+    int         old_strength;
+    int         new_strength;
+    logic [7:0] old_mask;
+    logic [7:0] new_mask;
+    reference_window(old_word, age_ref[3:0], issued_stamp, int'(window_m1) + 1, old_strength, old_mask);
+    reference_window(new_word, age_ref[3:0], issued_stamp, int'(window_m1) + 1, new_strength, new_mask);
+    result.fire = new_strength > old_strength;
+    result.strength = 4'(new_strength);
+    result.mask = new_mask;
+    result.offsets = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (new_mask[p]) result.offsets[4*p+:4] = new_word[p][3:0];
+    end
+  endfunction
+
   function automatic bit key_before(key_t a, key_t b);
     cycle_t gap;
     gap = b.cycle - a.cycle;
@@ -522,10 +540,6 @@ module core_tb;
       group_record_t group;
       logic [7:0] old_word [8];
       logic [7:0] new_word [8];
-      int old_strength;
-      int new_strength;
-      logic [7:0] old_mask;
-      logic [7:0] new_mask;
       result_t result;
       if (issued[b].size() == 0) begin
         fail($sformatf("bank %0d merged a group never issued", b));
@@ -552,15 +566,7 @@ module core_tb;
             new_word[p] = group.mask[p] ? {group.sstamp, group.offsets[4*p+:4]} : old_word[p];
             model_mem[b][group.row][p] = new_word[p];
           end
-          reference_window(old_word, age_ref[3:0], group.sstamp, int'(window_m1) + 1, old_strength, old_mask);
-          reference_window(new_word, age_ref[3:0], group.sstamp, int'(window_m1) + 1, new_strength, new_mask);
-          result.fire = new_strength > old_strength;
-          result.strength = 4'(new_strength);
-          result.mask = new_mask;
-          result.offsets = '0;
-          for (int p = 0; p < 8; p++) begin
-            if (new_mask[p]) result.offsets[4*p+:4] = new_word[p][3:0];
-          end
+          expected_result(old_word, new_word, group.sstamp, result);
           result.cycles = group.cycles;
           expected[b].push_back(result);
         end
@@ -1088,10 +1094,6 @@ module core_tb;
         logic [7:0] old_word [8];
         logic [7:0] merged [8];
         logic [7:0] new_word [8];
-        int         old_strength;
-        int         new_strength;
-        logic [7:0] old_mask;
-        logic [7:0] new_mask;
         result_t    result;
         if (int'(u_solo.merge_group.row) != group.row || u_solo.merge_group.mask != group.mask
             || u_solo.merge_group.sstamp != group.sstamp || u_solo.merge_group.offsets != group.offsets) begin
@@ -1109,15 +1111,7 @@ module core_tb;
           fail($sformatf("solo scoreboard, %s: row %0d merged word %h, model %h", solo_context, group.row,
                          word_of(merged), word_of(old_word)));
         end
-        reference_window(old_word, age_ref[3:0], group.sstamp, int'(window_m1) + 1, old_strength, old_mask);
-        reference_window(new_word, age_ref[3:0], group.sstamp, int'(window_m1) + 1, new_strength, new_mask);
-        result.fire = new_strength > old_strength;
-        result.strength = 4'(new_strength);
-        result.mask = new_mask;
-        result.offsets = '0;
-        for (int p = 0; p < 8; p++) begin
-          if (new_mask[p]) result.offsets[4*p+:4] = new_word[p][3:0];
-        end
+        expected_result(old_word, new_word, group.sstamp, result);
         solo_expected.push_back(result);
       end
     end
