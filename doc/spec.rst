@@ -1114,6 +1114,14 @@ after global route (``HOLD_SLACK_MARGIN``) and the ECO on the routed database
 aim at 13 ps. In hold-01 this gave 12.2 ps at FF in both modes for 200 more
 hold buffers, and 11.8 ps on the layout of run ir-01.
 
+The inputs are the exception. Sign-off times them against the register clock
+pin nearest the mean arrival, and an input into a late leaf reads less there
+than in the flow: 9.1 ps from ``scan_in[5]`` in run eco-01, and 7.7 ps in run
+signoff-09, 10 ps below the flow's figure for that end. The routed ECO
+therefore repairs the inputs' shift-mode hold with 5 ps more in hand, and the
+scan inputs with 12 ps, which gave 12.2 ps at FF in both modes in run
+release-04.
+
 
 Size
 ====

@@ -214,7 +214,9 @@ testbench `tb/eure_tb.sv` and the cases in `tests/cases/` are locked files, whic
 The last CI figure is of commit bc3f472, release 1.3's RTL, flow and hand-off views:
 `bash .ci/run` in a fresh clone with an empty `HOME` passed 14 of 14 steps in 22 min
 39 s. The commits after it up to the release commit change only documents and run
-records, and the document step's check passes on them.
+records, and the document step's check passes on them. After the release, commit
+82fbcaf merges two copies of the unit bench's expected-result code, and its core unit
+bench passes 27 of 27 cases when run alone; CI has not run on it.
 
 Other targets: `make synth`, `make size-report`, which counts logic cells and flops by
 unit and by module from a second synthesis with the units' borders kept, and inside the
