@@ -32,8 +32,15 @@ only layout change since signoff-09 is the routed ECO's repair of the scan
 inputs' shift-mode hold (commit d2ecde9), and the recorded figures that moved
 stay within the record's tolerances: hold 7.651 to 12.192 ps (2% of the
 period is 18.8 ps), wire length 931,424 to 931,422 um and cell area
-15,756.46 to 15,756.49 um2. No record run followed this one, so the rows in
-``runs/signoff.csv`` remain signoff-09's.
+15,756.46 to 15,756.49 um2. A record run of its own then followed on this
+run's layout, signoff-10, with the checks whose recorded figures moved::
+
+    signoff run signoff/eure_mmt.toml --only placement,routing,slack --record -j 4
+
+It passed all three in 20 min (``SIGNOFF PARTIAL``, as a run of some checks
+ends) and renewed the rows of ``runs/signoff.csv`` that they give: hold
+0.007651 to 0.012192 ns and wire length 931,424 to 931,422 um. The other
+rows are signoff-09's, whose figures release-04 matched.
 
 Before and after
 ----------------
@@ -79,5 +86,5 @@ not traced), and the candidate outputs leave 52 ps later at SS, within their
 budgets (*Eure-MMT integration notes*). The size table
 before and after, by unit and inside the road banks, is in run size-07.
 
-Not run here: a record run on this layout, the kit's DRC deck beyond what
-sign-off runs, and flat timing at a top.
+Not run here: a full record run on this layout, the kit's DRC deck beyond
+what sign-off runs, and flat timing at a top.

@@ -69,3 +69,4 @@ fold-01,2026-12-21,9e5184c,fold check,,,,,,,,,make signoff NUM_CORES=8 SIGNOFF_J
 size-07,2026-12-21,d451444..58ee88c,size report,,,,,,103726,13087.0,54.6,make size-report and make size-area on four threads: release 1.2 114185 logic cells 15985.9 um2 62.7%; area alone 109890 15569.6 um2; small sizes freed 110929 13844.2 um2 56.7%; write port offsets 107283 13500.4 um2 55.8%; capture forwarding 103726 13087.0 um2 54.6% (release 1.3); table inside the road banks by structure
 signoff-09,2026-12-21,58ee88c+records,record of release 1.3's first layout,30.9,0.0,7.7,,0,119067,15756.5,62.5,make signoff SIGNOFF_ARGS=--record in the working tree in 79 min 40 s: SIGNOFF PASS with 30 checks passed; every make step passed; record renewed; shift hold at FF +7.7 ps from scan_in[5] under the 10 ps integration margin (scan input repair then added in d2ecde9); mutants 26 of 30 and 18 of 20; 103726 logic cells; 108.5 mW
 release-04,2026-12-21,5241555,release check,30.9,0.0,12.2,,0,119067,15756.5,62.5,make signoff SIGNOFF_ARGS=--release from a clean clone beside the locked limits with an empty build folder in 85 min 30 s; SIGNOFF PASS with 31 checks passed (lock rebuilt frozen record included; record against signoff-09); every make step passed; shift hold at FF +12.2 ps; mutants 26 of 30 and 18 of 20; 103726 logic cells; start utilization 54.6%; 108.5 mW
+signoff-10,2026-12-21,5241555,record of the release layout,30.9,0.0,12.2,,0,119067,15756.5,62.5,signoff run --only placement routing slack --record -j 4 on release-04's build in 20 min: 3 passed (SIGNOFF PARTIAL as a run of some checks); record rows renewed for hold 0.007651 to 0.012192 ns and wire length 931424 to 931422 um

@@ -133,9 +133,10 @@ the release, on release 1.3's first layout, in a run of its own, signoff-09
 SIGNOFF PASS with 30 checks), and release-04 compared its figures with that record.
 Signoff-09 read +7.7 ps of shift-mode hold at FF from `scan_in[5]`, under the 10 ps kept
 for integration, so the routed ECO repairs the scan inputs with more in hand since
-commit d2ecde9, and release-04's layout includes that repair. No record run followed
-release-04, so the record rows are signoff-09's (see the run record for the
-differences, all within the record's tolerances).
+commit d2ecde9, and release-04's layout includes that repair. After release-04 a run of
+its own, signoff-10 (`--only placement,routing,slack --record` on release-04's layout),
+renewed the rows that moved (hold and wire length); the other rows are signoff-09's,
+which release-04 matched (see [runs/release-04.rst](runs/release-04.rst)).
 
 Release 1.3 supersedes release 1.2 (commit bb0a53b). The two connect the same way:
 ports, pin shapes, pin order and outline are equal (check `frozen`, 4 of 4, against the
