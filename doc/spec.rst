@@ -14,8 +14,9 @@ survives, a fitter adds position, slope and a second coordinate from per-road
 constants, and one 72-bit candidate per core cycle can leave on the east edge.
 
 We harden the block as one flat level, ``eure_mmt``, in ASAP7 at 1.0625 GHz
-(core_clk period 941.176 ps) at the SS corner (0.63 V, 100 C). It holds about
-97,000 logic cells after synthesis (see `Size`_) and 20 SRAM macros. A flat level keeps the lane capture trees,
+(core_clk period 941.176 ps) at the SS corner (0.63 V, 100 C). It holds
+101,497 logic cells after synthesis and 20 SRAM macros, about twice the
+required size (see `Size`_). A flat level keeps the lane capture trees,
 which start at the pins, under direct control, and the flat sign-off run fits
 the machine.
 
@@ -1260,131 +1261,38 @@ bank is requested.
 Size
 ====
 
-The planned size is the synthesized logic count of the RTL, with buffers,
-tie cells and macros aside, as sign-off counts it. At ``BANK_QUEUE_DEPTH`` = 4
-the frozen RTL gave 96,681 logic cells, 18,586 of them flops (run size-01 at
-commit 9e53406, whose RTL is that of b717516, on the same netlist that
-signoff-04 counted). The next candidate register that followed the freeze
-and the arbiter's compare of waiting candidates (see `RTL freeze`_) brought it
-to 106,960 logic cells with 19,899 flops (run size-03, commit ebf90eb). The
-next register alone gave 105,941 (run size-02, commit 81a48e6).
+The requirements ask for about 52,000 instances and 20 SRAM macros. The
+block misses that size: sign-off counts 101,497 logic cells in release 1.4
+(run signoff-11), and its routed layout places 117,507 cells, about twice
+the required figure. The locked limits hold a ceiling of 104,000 logic
+cells, twice the required figure, as a guard against growth, and sign-off's
+own size check allows 1.5 times that ceiling. Sign-off counts logic cells
+with buffers, tie cells and macros aside. Layout adds the hold buffers at
+the macro inputs, the clock trees and the repair buffers.
 
-Up to size-03, synthesis kept every register of the source, constant and
-equal ones included, and built at the tool's default effort. Since run size-04
-it drops constant registers, joins equal ones and builds at high effort. On
-the same RTL that gives 103,879 logic cells with 19,760 flops, and 14,684.4 um2
-of cells against 14,968.3. The 139 flops that go are mostly bank-number bits of
-the candidate registers, which are constant in each bank. The count lies 121
-cells under the ceiling of 104,000, twice the first estimate, that the locked
-limits give. It rests on one build, and a small change of the RTL or the
-synthesis script moves it by several hundred cells (see size-04). Sign-off's
-own size check allows 1.5 times the locked figure. Layout then adds hold
-buffers at the macro inputs, the clock trees and repair buffers, estimated at
-8,000 to 15,000 instances.
+Most cells belong to registers. A flop comes with a select for its enable
+and, where it has one, its synchronous reset, and the small ``xp`` and
+``x1p`` sizes let most of these selects take the flop's inverted output
+directly. The road banks hold about three quarters of the cells:
 
-The admission hold's stamp after the candidate's (see `RTL freeze`_) adds a
-16-bit OR and a gate to each bank. Yet synthesis of commit aeebd5e gives
-106,376 logic cells in the flow's count, which also counts the 20 macros,
-and 14,894.8 um2 of cells, 2,477 cells more than size-04, with 12,204 SLVT
-cells against 7,153. We have not traced where synthesis spends them. The
-first form of the change, with a summed index, gave 106,971, and a per-stamp
-loop gave 103,852, but the mutants check's reader took that loop differently
-from the testbench's build, so it was replaced before its netlist was
-checked. The count stands above the locked ceiling again, and the miss stays
-in the pending list.
-
-The visits of a frozen bank, release 1.2's change (see `RTL freeze`_), add
-7,829 logic cells and 1,760 flops, 114,185 and 21,520 in all, nearly all in
-the road banks: the visit path's read, capture and age stages, the write port
-registers, the done flags and the held aged flags (run size-06). Release
-1.2's cells take 15,985.9 um2, and cells and macros 62.7% of the frozen core.
-
-Release 1.3 recovers the area (run size-07). Inside the road banks, which
-hold 73,996 of release 1.2's cells and 14,281 of its flops, most cells belong
-to registers: a flop, the inverter on its inverted output (every ASAP7 flop
-with a scan twin has only QN) and a select for its enable and synchronous
-reset. The same RTL built for area alone, without the constraints, gives
-109,890 logic cells and 15,569.6 um2, so synthesis spends about 4,300 cells
-and 416 um2 on timing, and no RTL timing fix can win back more. Three steps
-followed, each measured on the flat netlist:
-
-* The small ``xp`` and ``x1p`` sizes, which the platform bars to ease routing,
-  are used. Their inverting selects take a flop's inverted output directly,
-  so most inverters go (24,567 to 14,372), and the cells take 13,844.2 um2
-  for 110,929 logic cells.
-* The write port takes its offsets from the test stage (see `Memory timing
-  <Queues and issue_>`_ and *Eure-MMT design review*, Review of the write
-  port's offsets), 24 flops fewer a bank: 107,283 logic cells, 13,500.4 um2.
-* Two of the three forwarded writes are forwarded at the read capture, and
-  the history keeps one write (*Eure-MMT design review*, Review of the
-  forwarding at capture), 51 flops fewer a bank: 103,726 logic cells with
-  20,320 flops, 13,087.0 um2 (run signoff-09 counts the same).
-
-Cells and macros then take 54.6% of the core in the floorplan check, inside
-the window of 54 to 58% and under the planned 56%. The count lies 274 cells
-under the ceiling and, as size-04 showed, a small change of the RTL or the
-script moves it by a few hundred cells either way. Both RTL steps gave more
-than their estimates (about 1,100 and 2,000 cells): the synthesis estimate
-of core_clk fell short by 34 and 51 ps on the mapper-to-queue paths, and a
-build that misses its clock spends less on the rest.
-
-Synthesis flattens the design, so ``make size-report`` synthesizes it a second
-time with the borders of the units' modules kept, and counts each cell in the
-unit whose module holds it. The crossing constraints name registers inside the
-hit FIFOs, the ring node and the control unit, so these modules stay flat in
-the top level. Their cells are counted with the lane receivers, and the
-estimate's two rows for them are added up.
-
-=============================================  ========  =========  ======  =========  ======  =========  ======
-unit                                           estimate  size-01    flops   size-03    flops   size-04    flops
-=============================================  ========  =========  ======  =========  ======  =========  ======
-lane receivers, FIFOs, ring node and control   9,000     11,745     3,294   11,863     3,327   11,729     3,315
-mappers                                        1,500     1,616      400     1,603      400     1,591      400
-crossbar and 16 queues                         18,000    21,534     2,415   21,368     2,415   21,392     2,415
-16 road banks with scrubbers                   16,500    59,912     11,376  65,828     12,624  64,533     12,521
-collector and arbiter                          3,500     5,976      633     10,304     665     10,043     663
-fitter                                         3,000     1,955      468     1,947      468     1,846      461
-sum of the units                               51,500    102,738    18,586  112,913    19,899  111,134    19,775
-flat netlist (planned size)                              96,681     18,586  106,960    19,899  103,879    19,760
-=============================================  ========  =========  ======  =========  ======  =========  ======
-
-Size-01 is the frozen RTL (b717516), and size-03 and size-04 the RTL with the
-next candidate register and the compare of waiting candidates (ebf90eb),
-size-04 with the present synthesis settings. The next register adds 78 flops
-and about 370 cells to each bank, and the nine compares per pair of banks add
-about 4,300 cells to the arbiter.
-
-The estimate took the queues at depth 8, and the synthesis is at depth 4. The
-kept borders cost 6,057 cells in size-01, 5,470 of them inverters, so the units
-added up to 6.3% more than the flat netlist, and 7.0% more in size-04. Up to
-size-03 the flop counts were the same in both netlists. In size-04 the kept
-borders hold 15 flops apart that the flat netlist joins.
-
-The estimate was low mainly in the road banks, which take 43,400 of the
-51,200 cells by which the units exceed it:
-
-* A bank synthesizes to about 3,740 cells with 711 flops, where the estimate
-  allowed about 1,030 cells. A row is read at one edge and written three edges
-  later, so a group passes two read slots (151 flops), the merge stage with
-  the read word (135) and the test stage that drives the write port (109),
-  and the last two writes are kept for forwarding (102). The held and the
-  waiting candidate take 77 flops each.
-* Of the bank's cells, 3,177 are in ``road_bank`` itself (693 flops), which
-  holds the forwarding of three writes into every byte read and the age and
-  window compares of every plane. Issue selection adds about 350, the two
-  window tests 131 and the scrubber 87.
+* A row is read at one edge and written three edges later, so a group
+  passes two read slots, the merge stage with the read word and the test
+  stage that drives the write port, and the last write is kept in history
+  for forwarding. The held, next and waiting candidates take about 77 flops
+  each.
 * Every queue entry can be written from each of the eight planes, so every
-  entry bit has an eight-way selection before it. A queue of four entries is
-  917 cells for 142 flops, and with the crossbar (6,863 cells) the unit
-  exceeds the estimate at half its depth. The first synthesis, at depth 8,
-  gave 110,707 logic cells (run place-02), which is why the depth is 4, the
-  accepted value nearest the estimate.
-* The flops come to 18,586 against about 10,500 in the estimate, and the
-  banks hold 11,376 of them.
+  entry bit has an eight-way selection before it. At depth 8 the queues and
+  the crossbar alone would add about 30,000 logic cells, which is why the
+  depth is 4.
+* Every plane's byte read from the memory gets the forwarded writes and its
+  own age and window compares.
 
-In size-01 the collector (3,399 cells) and the arbiter (2,577) together are 1.7 times
-their estimate, and the fitter is below its own. ``make size-report``
-reruns on any change of the RTL, and this table is refreshed with it.
+Synthesis flattens the design, so ``make size-report`` synthesizes it a
+second time with the borders of the units' modules kept, and counts each
+cell in the unit whose module holds it (``build/size/units.rpt``,
+``modules.rpt`` and ``bank.rpt``). The crossing constraints name registers
+inside the hit FIFOs, the ring node and the control unit, so these modules
+stay flat in the top level and their cells count with the lane receivers.
 
 
 RTL freeze

@@ -75,6 +75,10 @@ one (16) that holds a memory gate's test enable at 1, which changes power alone 
 [signoff-11](runs/signoff-11.rst)). The start utilization is 54.2%, inside the window
 of 54 to 58% and under the planned 56%.
 
+The block misses the required size of about 52,000 instances: sign-off counts
+101,497 logic cells and the routed layout places 117,507 cells, about twice that
+figure (*Eure-MMT specification*, Size). The locked ceiling of 104,000 logic cells is met.
+
 The memories have typical views only, so every timing, power and IR figure that rests
 on them is an estimate. The design is one flat level, so sign-off's timing of the level
 is the whole timing. The figures below are release 1.4's, from run signoff-11 (commit
@@ -86,7 +90,8 @@ release 1.3's from run release-04.
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS under the release bars, 31 checks pass | release-05 |
 | workload power (estimate) | at most 100 mW | 108.5 mW | 93.1 mW | signoff-11, power-02 |
 | sequential cells and clock tree | at most 27.2 mW (a quarter below 36.3) | 25.1 + 11.2 = 36.3 mW | 11.5 + 9.5 = 21.0 mW | signoff-11, power-02 |
-| synthesized logic cells, sign-off's count | at most 104,000 (locked ceiling) | 103,726 | 101,497 | signoff-11 |
+| instance count | about 52,000 (requirements) | 103,726 logic cells, 119,067 placed cells: missed | 101,497 logic cells, 117,507 placed cells: missed | signoff-11 |
+| synthesized logic cells, sign-off's count | at most 104,000 (locked ceiling against growth) | 103,726 | 101,497 | signoff-11 |
 | start utilization, cells and macros over the core | 56%, window 54 to 58% | 54.6% | 54.2% | gating-02 (floorplan check) |
 | setup slack, func, SS / TT / FF | at least 0 | +30.9 / +108.9 / +126.5 ps | +56.0 / +93.1 / +111.8 ps | signoff-11 |
 | hold slack, func, SS / TT / FF | at least 0, and 10 ps at FF for integration | +32.0 / +20.3 / +12.2 ps | +32.0 / +21.1 / +12.4 ps | signoff-11 |
