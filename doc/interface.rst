@@ -160,16 +160,34 @@ Pins are on M4 on the west and east edges and on M5 on the south edge.
   ``laneN_data[10]``, ``rx_clkN``, ``laneN_data[9]`` down to
   ``laneN_data[0]``, then ``laneN_frame``, so each clock pin has ten bits
   north of it and eleven south. The table below gives every lane pin.
-* East edge, north to south, in the lower part beside the constant memories:
-  ``cand_valid``, then ``cand_data[70]`` down to ``cand_data[0]``.
-* South edge, west to east: ``rst_rx0_n`` to ``rst_rx3_n``, ``scan_en``,
-  ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``,
-  then ``core_clk`` at the middle of the edge, ``rst_core_n``,
-  ``tim_strobe``, ``tim_bcr``, ``tim_enable``, ``ring_clk``, ``rst_ring_n``,
-  ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``,
-  ``ring_out_data[7:0]``.
+* East edge, north to south: ``cand_valid`` and ``cand_data[70]`` down to
+  ``cand_data[36]`` above the constant memories, then ``cand_data[35:0]``
+  below them. The table below gives the order.
+* South edge, west to east, as the table below gives it. ``core_clk`` stands
+  at 126.2 um, near the middle of the edge.
 
-Lane pins are 0.084 by 0.024 um rectangles on M4, centred at x = 0.042 um,, on a 1.08 um pitch
+The east and south orders are those of the delivered abstract, with
+positions in um along the edge, east pins from the south die edge and south
+pins from the west die edge. ``A[n..m]`` lists bits n to m in that order.
+
+=====  ===============  ==========================================================
+edge   span (um)        pins in order
+=====  ===============  ==========================================================
+east   142.4 to 127.3   ``cand_valid``, ``cand_data[70..36]``
+east   37.0 to 21.9     ``cand_data`` bits 13 15 11 14 0 10 12 16 17 18 19 1 20 21
+                        22 23 24 25 26 27 28 29 2 30 31 32 33 34 35 3 4 5 6 7 8 9
+south  0.7 to 10.7      ``scan_in[0]``, ``scan_in[10..15]``, ``scan_in[1..3]``,
+                        ``rst_rx3_n``, ``scan_out[0]``, ``scan_out[10..12]``
+south  126.2 to 143.7   ``core_clk``, ``rst_core_n``, ``scan_en``
+south  176.1 to 203.8   ``rst_rx2_n``, ``tim_bcr``, ``tim_strobe``, ``rst_rx1_n``,
+                        ``tim_enable``, ``scan_out`` bits 13 14 15 1 2 5 3 4 6 8 9 7
+south  205.9 to 215.0   ``rst_rx0_n``, ``ring_clk``, ``ring_in_data`` bits 2 0 5 4 3 6
+                        1, ``rst_ring_n``, ``ring_in_data[7]``, ``ring_in_valid``,
+                        ``ring_out_data`` bits 0 7 1 3 4 6 2 5, ``ring_out_valid``
+south  226.2 to 228.4   ``scan_in[4..9]``, at the south-east corner
+=====  ===============  ==========================================================
+
+Lane pins are 0.084 by 0.024 um rectangles on M4, centred at x = 0.042 um, on a 1.08 um pitch
 (1.056 or 1.104 um after snapping to the track grid). The table gives the
 centre of each pin in um from the south die edge, as placed in the routed
 layout of run handoff-05. ``handoff/eure_mmt_lane_pins.csv`` holds the same
@@ -356,20 +374,22 @@ B0         [7] = 0, [6:0] hop count   0x80
 B1         command                    status
 B2, B3     address, high byte first   address of the request
 B4 to B11  data, high byte first      read data, the request's data for a
-                                      write, or zero on an error
+                                      write, or zero with any status other
+                                      than 0x00
 =========  =========================  =========================================
 
 A request with a hop count other than 0 is forwarded with the count less
-one. A response is forwarded unchanged. A request with hop count 0 is for
+one. A response is forwarded unchanged. A packet whose B0[7] is 1 is
+forwarded unchanged. A request with hop count 0 is for
 this node. It is consumed, executed in the core, and answered by one
 response packet.
 
 The response is sent only between forwarded packets. It starts at the first
 packet boundary on ``ring_out`` after the core has answered, once no
 forwarded bytes are waiting. Passing packets that arrive while it is sent
-are queued and follow it whole and in order. Forwarded bytes leave
-``ring_out`` two ring cycles after they enter when nothing is queued, and at
-most 14 ring cycles after they enter otherwise. A partial packet still has
+are queued and follow it whole and in order. A byte on ``ring_in`` in ring
+cycle n is on ``ring_out`` in cycle n+2 when nothing is queued, and by cycle
+n+14 otherwise. A partial packet still has
 an idle cycle after its last byte when it leaves from the queue.
 
 =======  =================  ===============================================
@@ -545,8 +565,9 @@ Adjacent candidates
   more than 4 cycles later, or when the neighbouring bank was stalled.
 
 Candidates waiting to leave
-  The collector sends one candidate per cycle, oldest key first among those
-  released. A candidate is not dropped after its release.
+  The collector sends one candidate per cycle, oldest key first within a
+  collector group of four banks. The order across groups is free. A
+  candidate is not dropped after its release.
 
 Ring constant access against a fitter read
   The fitter's reads have priority on a constant memory, and a ring access
@@ -557,8 +578,10 @@ Ring constant access against a fitter read
 
 Register write against traffic
   A ``CONTROL`` write takes effect in the core cycle after the access.
-  Window tests in flight at that time may use either setting, so the
-  testbench changes ``CONTROL`` only while no hit is in flight.
+  Every window test, candidate placement and arbiter compare uses the
+  setting of its own cycle, so a track whose hits are in the block at the
+  write may be judged under either. The testbench changes ``CONTROL`` only
+  while no hit is in flight.
 
 Counter read against events
   A read returns the counter's value at one cycle of the access. Whether an
@@ -587,9 +610,9 @@ ports                                 refused while           behaviour
 ====================================  ======================  ===================================
 ``laneN_data``, ``laneN_frame``       ``rst_rxN_n`` is low    ignored, nothing written or counted
 ``tim_*``                             the core is not ready   ignored
-``cand_*``                            ``rst_core_n`` is low   ``cand_valid`` and ``cand_data`` 0
+``cand_*``                            ``rst_core_n`` is low   0 from the first rising edge of core_clk after the reset falls
 ``ring_in_*``                         ``rst_ring_n`` is low   ignored, nothing forwarded
-``ring_out_*``                        ``rst_ring_n`` is low   ``ring_out_valid`` 0
+``ring_out_*``                        ``rst_ring_n`` is low   0 from the first rising edge of ring_clk after the reset falls
 ====================================  ======================  ===================================
 
 Lane reset alone

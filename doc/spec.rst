@@ -152,7 +152,7 @@ entry and keeps these counts:
   strobe. The L-th strobe after the strobe that carries ``tim_bcr`` loads 0
   instead of advancing, where L is ``CONTROL[13:8]`` (0 to 63). With L = 0
   the ``tim_bcr`` strobe itself loads 0. A new ``tim_bcr`` restarts the
-  count.
+  count. The count takes L at the ``tim_bcr`` strobe.
 ``ref6_prev``
   the value that ``ref6`` held before the last strobe.
 ``age_ref``
@@ -207,8 +207,8 @@ later than b when (a-b) mod 1024 lies in 1 to 511) and then plane numbers.
 The two updates of one hit share a key, and no bank holds two entries with
 the same key.
 
-Each queue has ``BANK_QUEUE_DEPTH`` entries, 8 by default and 4 to 16
-accepted. A plane's hit enters only when both of its queues have room, and
+Each queue has ``BANK_QUEUE_DEPTH`` entries, 4 in the delivered block (the
+RTL accepts 4 to 16). A plane's hit enters only when both of its queues have room, and
 then both updates enter in the same cycle, the accept cycle. Otherwise the
 hit waits at the head of its FIFO. To prevent starvation, each bank has one
 reservation. The plane that has waited longest for a bank (ties go to a
@@ -976,10 +976,9 @@ above and below it.
   towards the east.
 * East end. The four constant macros as a 2 x 2 block (2 x 16.72 + 12.6 =
   46 um wide, 2 x 42 + 2 = 86 um tall) with their pins facing a central
-  channel that holds the fitter. The block stands against the east edge,
-  flush with the north edge, so the lower 48 um of the east edge carries the
-  candidate pins, with the output flops beside them and the fitter's channel
-  opening towards them.
+  channel that holds the fitter. The block stands against the east edge in
+  its middle, with the candidate pins above and below it and the output flops
+  beside them.
 * South edge. Ring, timing block, reset, scan and core_clk pins.
 
 Width budget across the core:
