@@ -660,9 +660,7 @@ Ring master
 ===========
 
 The ring master keeps at most one transaction on the ring. It sends a
-request only after the response to the previous one has come back, which
-also leaves the idle cycles between packets that the nodes need to frame
-them. A request that meets a pending one, or that starts within three ring
+request only after the response to the previous one has come back. A request that meets a pending one, or that starts within three ring
 cycles after a ring reset, can be dropped without a response, and a ring
 reset loses the response of a request already in the core. The master
 therefore needs a time-out. All writes set a register or a constant word to

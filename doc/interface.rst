@@ -630,7 +630,8 @@ Core reset alone
   release count in ``DRAIN_DROPS`` (those discarded during the reset do
   not). Ring requests are answered with status 0x01 until the core is
   ready, and a request already waiting when the core resets is answered the
-  same way. Whatever such a request had done in the core is cleared by the
+  same way. A request whose access had ended in the core is answered either
+  0x00 with its result or 0x01 with zero data. Whatever such a request had done in the core is cleared by the
   reset. A ring request is not repeated by a core reset.
 
 Ring reset alone
@@ -638,7 +639,9 @@ Ring reset alone
   partial packet. A request that the core had already started is completed
   there and its response is lost. Passing bytes queued behind a response
   (at most one packet) are dropped too. Nothing else changes, and no request
-  is started or repeated by the ring reset.
+  is started or repeated by the ring reset. A request sent after the ring
+  reset while the core still runs an access started before it can be
+  answered with that access's status and data. This is a known defect.
 
 First access after a reset ends (the reset pin rising):
 

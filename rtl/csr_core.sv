@@ -111,6 +111,8 @@ module csr_core
   logic       bcr_armed;
   logic [5:0] bcr_count;
 
+  // Strobes are ignored until the post-reset clear has ended. The cleared bytes hold
+  // age 6, and strobes during the clear would bring them back into reach.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref6 <= '0;
@@ -119,14 +121,9 @@ module csr_core
       bcr_armed <= 1'b0;
       bcr_count <= '0;
     end
-    else if (tim_strobe_q) begin
+    else if (tim_strobe_q && core_ready) begin
       ref6_prev <= ref6;
-
-      // Ages stand still until the post-reset clear has ended. The cleared bytes hold
-      // age 6, and strobes during the clear would otherwise bring them back into reach.
-      if (core_ready) begin
-        age_ref <= age_ref + 8'd1;
-      end
+      age_ref <= age_ref + 8'd1;
 
       if (tim_bcr_q) begin
         bcr_count <= bcr_latency;
@@ -466,12 +463,20 @@ module csr_core
   assign decode_ok = (reg_read || reg_write) && reg_mapped;
   assign write_ok = reg_write && address[5:0] == 6'h01;
 
+  // The response must stay still from the acknowledge toggle until the ring node has
+  // taken it, and a core reset can fall in between. It is therefore changed only with a
+  // toggle that answers a request, or while the ring is in reset and takes nothing.
+  logic refuse;
+
+  assign refuse = (!rst_n || (access_state == ACCESS_IDLE && !may_start))
+                  && (!ring_rst_n || req_sync != ack_toggle);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (refuse) begin
       ack_status <= STATUS_NOT_READY;
       ack_rdata <= '0;
     end
-    else if (access_state == ACCESS_REGISTER) begin
+    else if (rst_n && access_state == ACCESS_REGISTER) begin
       if (decode_ok && reg_read) begin
         ack_status <= STATUS_OK;
         ack_rdata <= {32'd0, reg_value};
@@ -485,7 +490,7 @@ module csr_core
         ack_rdata <= '0;
       end
     end
-    else if (access_state == ACCESS_CONST && const_ack) begin
+    else if (rst_n && access_state == ACCESS_CONST && const_ack) begin
       ack_status <= STATUS_OK;
       ack_rdata <= const_we ? wdata : const_rdata;
     end

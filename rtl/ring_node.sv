@@ -49,25 +49,21 @@ module ring_node (
   );
 
   // INPUT REGISTER
+  // Framing runs through reset, so that the rest of a packet under way at the last reset
+  // edge is dropped and a packet right behind it still starts at byte 0.
   logic [7:0] in_data;
   logic       in_valid;
   logic [3:0] in_index;                      // byte number of in_data within its packet
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_data <= '0;
-      in_valid <= 1'b0;
-      in_index <= '0;
-    end
-    else begin
-      in_data <= ring_in_data;
-      in_valid <= ring_in_valid;
-      in_index <= (in_valid && in_index != 4'(LAST_BYTE)) ? in_index + 4'd1 : 4'd0;
-    end
+    in_data <= ring_in_data;
+    in_valid <= ring_in_valid;
+    in_index <= (in_valid && in_index != 4'(LAST_BYTE)) ? in_index + 4'd1 : 4'd0;
   end
 
   // PACKET CLASS
   node_t      state;
+  logic       started;                     // first edge out of reset has passed
   logic       tx_active;
   logic       tx_send;
   logic       head;
@@ -76,10 +72,12 @@ module ring_node (
   logic       forward_packet;
   logic       forward_cut;
   logic       local_packet;
+  logic       request_byte;
   logic       request_done;
   logic [7:0] forward_byte;
 
-  assign head = in_valid && in_index == 4'd0;
+  // A byte taken at a reset edge starts no packet.
+  assign head = started && in_valid && in_index == 4'd0;
   assign head_local = !in_data[7] && in_data[6:0] == 7'd0;
   assign forward = in_valid && (head ? !head_local : forward_packet);
   assign forward_byte = (head && !in_data[7]) ? {1'b0, in_data[6:0] - 7'd1} : in_data;
@@ -105,13 +103,17 @@ module ring_node (
   end
 
   // HELD REQUEST
+  // At the head of a packet that follows a request at once, local_packet and state still
+  // belong to that request, so byte 0 is left out.
+  assign request_byte = in_valid && local_packet && state == NODE_IDLE && in_index != 4'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_command <= '0;
       req_address <= '0;
       req_wdata <= '0;
     end
-    else if (in_valid && local_packet && state == NODE_IDLE) begin
+    else if (request_byte) begin
       case (in_index)
         4'd1: req_command <= in_data;
         4'd2: req_address[15:8] <= in_data;
@@ -126,14 +128,13 @@ module ring_node (
       request_done <= 1'b0;
     end
     else begin
-      request_done <= in_valid && local_packet && state == NODE_IDLE && in_index == 4'(LAST_BYTE);
+      request_done <= request_byte && in_index == 4'(LAST_BYTE);
     end
   end
 
   // HANDSHAKE
   // The toggle is cleared in reset and then copies the synchronized acknowledge, which
   // follows it while this node is in reset, so that no false request is seen by the core.
-  logic        started;
   logic [7:0]  resp_status;
   logic [63:0] resp_data;
   logic        tx_start;

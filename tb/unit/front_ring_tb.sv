@@ -79,6 +79,26 @@ module front_ring_tb;
   logic             const_ack;
   logic [63:0]      const_rdata;
 
+  // RESPONSE PATHS
+  // The ring node sees the held response and the ready level late by delays inside the
+  // 941 ps crossing bound, and the two halves of the data unequally.
+  logic [7:0]  ack_status_late;
+  logic [63:0] ack_rdata_late;
+  logic        core_ready_late;
+
+  always @(ack_rdata[31:0]) begin
+    ack_rdata_late[31:0] <= #0.1 ack_rdata[31:0];
+  end
+
+  always @(ack_status or ack_rdata[63:32]) begin
+    ack_status_late <= #0.7 ack_status;
+    ack_rdata_late[63:32] <= #0.7 ack_rdata[63:32];
+  end
+
+  always @(core_ready) begin
+    core_ready_late <= #0.9 core_ready;
+  end
+
   ring_node u_ring (
     .clk            (ring_clk),
     .rst_n          (ring_rst_n),
@@ -91,9 +111,9 @@ module front_ring_tb;
     .req_address    (req_address),
     .req_wdata      (req_wdata),
     .ack_toggle     (ack_toggle),
-    .ack_status     (ack_status),
-    .ack_rdata      (ack_rdata),
-    .core_ready     (core_ready)
+    .ack_status     (ack_status_late),
+    .ack_rdata      (ack_rdata_late),
+    .core_ready     (core_ready_late)
   );
 
   csr_core u_csr (
@@ -284,8 +304,11 @@ module front_ring_tb;
   int      first_cycle;
   logic    allow_gaps = 1'b0;
 
+  int      out_bytes = 0;
+
   always @(posedge ring_clk) begin
     if (ring_out_valid) begin
+      out_bytes++;
       if (collected == 0) begin
         first_cycle = ring_cycle;
       end
@@ -499,6 +522,297 @@ module front_ring_tb;
     tim_strobe = 1'b0;
     tim_bcr = 1'b0;
     core_cycles(25);
+  endtask
+
+  // PACKETS IN ANY ORDER
+  // Waits for the output to settle, then looks for each expected packet once.
+  task automatic expect_packets(packet_t expected [$], string what, int cycles = 80);
+    repeat (cycles) @(posedge ring_clk);
+    foreach (expected[e]) begin
+      int found;
+      found = -1;
+      foreach (out_packets[i]) begin
+        if (found < 0 && out_packets[i] == expected[e]) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("%s: packet %0d missing", what, e));
+        foreach (out_packets[i]) begin
+          $display("  seen %p", out_packets[i]);
+        end
+      end
+      else begin
+        out_packets.delete(found);
+        out_first_cycle.delete(found);
+      end
+    end
+    if (out_packets.size() != 0) begin
+      fail($sformatf("%s: %0d packets more than expected", what, out_packets.size()));
+    end
+    out_packets.delete();
+    out_first_cycle.delete();
+  endtask
+
+  // BACK-TO-BACK PACKETS
+  // A write for this node followed at once by a request for a node further on.
+  task automatic check_back_to_back(logic [7:0] command, logic [15:0] address, logic [63:0] data,
+                                    logic [6:0] next_hop, string what);
+    packet_t train [$];
+    packet_t expected [$];
+    packet_t passing;
+    passing = request(next_hop, 8'h02, 16'h010, 64'h0102_0304_0506_0708);
+    train.push_back(request(7'd0, command, address, data));
+    train.push_back(passing);
+    send_train(train, 0);
+    passing[0] = {1'b0, next_hop - 7'd1};
+    expected.push_back(passing);
+    expected.push_back(response(8'h00, address, data));
+    expect_packets(expected, what);
+  endtask
+
+  // RING RESET RELEASE
+  // The ring reset is held for five cycles and released between two edges. The first
+  // byte of the train is sampled at edge start_edge after the release, where edge 1 is
+  // the first and 0 or less lies in the reset.
+  //
+  // Under Verilator the kit's flop model releases the synchronizer one edge early, so the
+  // cases are placed against the node's last reset edge as measured (the second edge in
+  // silicon).
+  task automatic measure_ring_release(output int last_reset_edge);
+    @(negedge ring_clk);
+    rst_ring_n = 1'b0;
+    repeat (5) @(negedge ring_clk);
+    rst_ring_n = 1'b1;
+    last_reset_edge = 0;
+    while (!ring_rst_n) begin
+      last_reset_edge++;
+      @(negedge ring_clk);
+    end
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_reset_train(int start_edge, packet_t packets [$]);
+    int low_cycles;
+    int first;
+    int last;
+    low_cycles = 5;
+    first = low_cycles + start_edge - 1;
+    last = first + 12 * packets.size();
+    for (int c = 0; c <= ((last > low_cycles) ? last : low_cycles); c++) begin
+      @(negedge ring_clk);
+      rst_ring_n = (c >= low_cycles);
+      if (c >= first && c < last) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = packets[(c - first) / 12][(c - first) % 12];
+      end
+      else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+      end
+    end
+  endtask
+
+  task automatic check_ring_release(int start_edge, packet_t packets [$], packet_t expected [$],
+                                    int expected_accesses, string what);
+    int bytes_before;
+    int accesses_before;
+    @(negedge ring_clk);
+    allow_gaps = 1'b1;
+    out_packets.delete();
+    out_first_cycle.delete();
+    bytes_before = out_bytes;
+    accesses_before = accesses;
+    ring_reset_train(start_edge, packets);
+    expect_packets(expected, what);
+    if (out_bytes - bytes_before != 12 * expected.size()) begin
+      fail($sformatf("%s: %0d bytes on ring_out, expected %0d", what, out_bytes - bytes_before,
+                     12 * expected.size()));
+    end
+    if (accesses - accesses_before != expected_accesses) begin
+      fail($sformatf("%s: %0d core accesses, expected %0d", what, accesses - accesses_before,
+                     expected_accesses));
+    end
+    collected = 0;
+    allow_gaps = 1'b0;
+  endtask
+
+  // STROBES ACROSS A CORE RESET
+  // Strobes 26 to 36 core cycles apart run through a core reset held 10 cycles and through
+  // the clear after it. The model counts the strobes that the core registers while ready.
+  logic strobe_seen = 1'b0;
+  int   strobes_ready = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      strobe_seen <= 1'b0;
+      strobes_ready <= 0;
+    end
+    else begin
+      strobe_seen <= tim_strobe;
+      if (strobe_seen && core_ready) begin
+        strobes_ready <= strobes_ready + 1;
+      end
+    end
+  end
+
+  task automatic check_strobes_in_clear(logic bcr_in_clear, string what);
+    int gap;
+    int strobes_after;
+    int count;
+    gap = 5;
+    strobes_after = 0;
+    for (int cycle = 0; cycle < 700; cycle++) begin
+      @(negedge core_clk);
+      rst_core_n = !(cycle >= 40 && cycle < 50);
+      tim_strobe = 1'b0;
+      tim_bcr = 1'b0;
+      if (gap == 0) begin
+        tim_strobe = 1'b1;
+        if (cycle >= 50) begin
+          strobes_after++;
+        end
+        tim_bcr = bcr_in_clear && (strobes_after == 1 || strobes_after == 3);
+        gap = $urandom_range(36, 26) - 1;
+      end
+      else begin
+        gap--;
+      end
+    end
+    @(negedge core_clk);
+    tim_strobe = 1'b0;
+    tim_bcr = 1'b0;
+    core_cycles(4);
+    count = strobes_ready;
+    if (count < 8) begin
+      fail($sformatf("%s: only %0d strobes after ready", what, count));
+    end
+    if (int'(ref6_prev) != (count - 1) % 64) begin
+      fail($sformatf("%s: ref6_prev %0d after %0d strobes while ready", what, ref6_prev, count));
+    end
+    read_expect(16'h003, {16'd0, 8'(count), 2'd0, 6'(count)}, $sformatf("%s: CROSSING", what));
+  endtask
+
+  // RESPONSE AGAINST A CORE RESET
+  // The core ends a read of ID, and the ring node takes the response at the third ring edge
+  // after the acknowledge toggle has moved. The core reset is set so that the next core edge
+  // comes 400 to 1,200 ps before that ring edge, with the ring edges walked through every
+  // phase of core_clk. The response must be whole in every case.
+  localparam realtime CORE_PERIOD = 0.941176;
+
+  task automatic check_reset_at_take(string what);
+    int torn;
+    int refused;
+    torn = 0;
+    refused = 0;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      realtime take;
+      realtime offset;
+      logic    reset_set;
+      packet_t seen;
+      wait (core_ready_late);
+      repeat (attempt + 2) @(negedge ring_clk);
+      send(request(7'd0, 8'h02, 16'h000, 64'd0));
+      @(ack_toggle);
+      @(posedge ring_clk);
+      take = $realtime + 20.0;
+      reset_set = 1'b0;
+      offset = 0.0;
+      while (!reset_set && $realtime + CORE_PERIOD < take - 0.4) begin
+        @(posedge core_clk);
+        offset = take - ($realtime + CORE_PERIOD);
+        if (offset >= 0.4 && offset <= 1.2) begin
+          #0.05;
+          rst_core_n = 1'b0;
+          reset_set = 1'b1;
+        end
+      end
+      @(posedge ring_clk);
+      if ($realtime < take - 0.01 || $realtime > take + 0.01 || 2'(u_ring.state) != 2'd1) begin
+        fail($sformatf("%s: the ring node waits at %0.3f ns in state %0d, not at %0.3f ns", what,
+                       $realtime, u_ring.state, take));
+      end
+      @(posedge ring_clk);
+      if (2'(u_ring.state) != 2'd2) begin
+        fail($sformatf("%s: the ring node did not take the response at %0.3f ns", what, take));
+      end
+      if (reset_set) begin
+        core_cycles(10);
+        rst_core_n = 1'b1;
+        if (offset < 0.7) begin
+          torn++;
+        end
+        else begin
+          refused++;
+        end
+      end
+      while (out_packets.size() == 0) begin
+        @(posedge ring_clk);
+      end
+      seen = out_packets[0];
+      out_packets.delete(0);
+      out_first_cycle.delete(0);
+      if (seen != response(8'h00, 16'h000, 64'h4555_4d31) && seen != response(8'h01, 16'h000, 64'd0)) begin
+        fail($sformatf("%s: reset %0.3f ns before the take gives status %h data %h", what,
+                       reset_set ? offset : 0.0, seen[1],
+                       {seen[4], seen[5], seen[6], seen[7], seen[8], seen[9], seen[10], seen[11]}));
+      end
+      wait (core_rst_n);
+      core_cycles(4);
+      if ($isunknown({ack_toggle, ack_status, ack_rdata, ack_status_late, ack_rdata_late})) begin
+        fail($sformatf("%s: response unknown after the core reset", what));
+      end
+    end
+    $display("%s: %0d resets 400 to 700 ps and %0d resets 700 to 1,200 ps before the take", what,
+             torn, refused);
+    if (torn == 0 || refused == 0) begin
+      fail($sformatf("%s: %0d resets 400 to 700 ps and %0d resets 700 to 1,200 ps before the take",
+                     what, torn, refused));
+    end
+    wait (core_ready_late);
+    read_expect(16'h000, 32'h4555_4d31, {what, ": ID afterwards"});
+  endtask
+
+  // A request still pending in the core when the core resets. The reset is set so that the
+  // acknowledge reaches the ring node one edge ahead of the ready level, so the node takes
+  // the response that the core loaded in reset.
+  task automatic check_reset_pending(string what);
+    realtime next_ring;
+    logic    reset_set;
+    logic    ready_before;
+    const_delay = 200;
+    reset_set = 1'b0;
+    send(request(7'd0, 8'h04, 16'd9, 64'd0));
+    wait (const_req);
+    core_cycles(4);
+    while (!reset_set) begin
+      @(posedge core_clk);
+      next_ring = 5.0 + 10.0 * $ceil(($realtime + CORE_PERIOD - 5.0) / 10.0);
+      if (next_ring - ($realtime + CORE_PERIOD) > 0.1 && next_ring - ($realtime + CORE_PERIOD) < 0.8) begin
+        #0.05;
+        rst_core_n = 1'b0;
+        reset_set = 1'b1;
+      end
+    end
+    ready_before = u_ring.ready_sync;
+    while (2'(u_ring.state) == 2'd1) begin
+      @(negedge ring_clk);
+      if (2'(u_ring.state) == 2'd1) begin
+        ready_before = u_ring.ready_sync;
+      end
+    end
+    if (!ready_before) begin
+      fail($sformatf("%s: the ring node answered on the ready level", what));
+    end
+    core_cycles(10);
+    rst_core_n = 1'b1;
+    expect_packet(response(8'h01, 16'd9, 64'd0), what);
+    const_delay = 3;
+    wait (core_ready_late);
+    core_cycles(4);
+    if ($isunknown({ack_toggle, ack_status, ack_rdata})) begin
+      fail($sformatf("%s: response unknown after the core reset", what));
+    end
   endtask
 
   // TEST SEQUENCE
@@ -783,6 +1097,45 @@ module front_ring_tb;
     wait (ring_rst_n);
     @(negedge ring_clk);
     read_expect(16'h000, 32'h4555_4d31, "read after a cut response");
+
+    // BACK-TO-BACK PACKETS
+    wait (core_ready);
+    check_back_to_back(8'h01, 16'h001, 64'h0000_0000_0000_2002, 7'd3, "CONTROL write back to back");
+    read_expect(16'h001, 32'h0000_2002, "CONTROL after the back-to-back write");
+    check_back_to_back(8'h03, 16'd300, 64'h176a_e9fc_52d5_05aa, 7'd127, "constant write back to back");
+    access(8'h04, 16'd300, 64'd0, 8'h00, 64'h176a_e9fc_52d5_05aa, "constant after the back-to-back write");
+
+    // PACKETS AROUND THE RING RESET RELEASE
+    begin
+      packet_t packets [$];
+      packet_t expected [$];
+      int      last;
+      measure_ring_release(last);
+      $display("ring node leaves reset after edge %0d", last);
+      packets = '{request(7'd0, 8'h02, 16'h000, 64'd0)};
+      check_ring_release(last - 1, packets, expected, 0, "read one edge before the last reset edge");
+      check_ring_release(last, packets, expected, 0, "read at the last reset edge");
+      packets = '{request(7'd3, 8'h02, 16'h010, 64'h0102_0304_0506_0708)};
+      check_ring_release(last, packets, expected, 0, "passing request at the last reset edge");
+      packets = '{request(7'd0, 8'h02, 16'h000, 64'd0)};
+      expected = '{response(8'h00, 16'h000, 64'h4555_4d31)};
+      check_ring_release(last + 2, packets, expected, 1, "read two edges after the last reset edge");
+      packets = '{request(7'd0, 8'h01, 16'h001, 64'h0101), request(7'd0, 8'h01, 16'h001, 64'h0202)};
+      expected = '{response(8'h00, 16'h001, 64'h0202)};
+      check_ring_release(last, packets, expected, 1, "write behind a write dropped at the ring reset release");
+      packets = '{request(7'd3, 8'h02, 16'h010, 64'h0102_0304_0506_0708), request(7'd0, 8'h02, 16'h001, 64'd0),
+                  request(7'd3, 8'h02, 16'h011, 64'h1112_1314_1516_1718)};
+      expected = '{response(8'h00, 16'h001, 64'h0202), request(7'd2, 8'h02, 16'h011, 64'h1112_1314_1516_1718)};
+      check_ring_release(last - 4, packets, expected, 1, "read behind a packet under way at the ring reset release");
+    end
+
+    // STROBES ACROSS A CORE RESET
+    check_strobes_in_clear(1'b0, "strobes through a core reset");
+    check_strobes_in_clear(1'b1, "strobes and tim_bcr through a core reset");
+
+    // RESPONSE AGAINST A CORE RESET
+    check_reset_at_take("core reset at the response hand-over");
+    check_reset_pending("request pending at the core reset");
 
     if (errors == 0) begin
       $display("PASS front_ring_tb");

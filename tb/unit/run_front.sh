@@ -3,7 +3,7 @@ set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 build="${root}/build/unit_front"
-cells="${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+cells="${root}/tb/cell_models.sv"
 mkdir -p "${build}"
 
 rtl=(
@@ -21,12 +21,6 @@ rtl=(
   rtl/macro_models/fakeram_256x64.sv
 )
 
-# The kit's cell models carry timing checks and specify blocks that Verilator skips.
-cat > "${build}/cells.vlt" <<'VLT'
-`verilator_config
-lint_off -file "*/asap7sc7p5t_*"
-VLT
-
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
   benches=(front_sram_tb front_lane_tb front_ring_tb)
@@ -40,7 +34,7 @@ for bench in "${benches[@]}"; do
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps \
       -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
       --top-module "${bench}" -Mdir "${obj}" \
-      "${build}/cells.vlt" "${rtl[@]}" "${cells}" "tb/unit/${bench}.sv" > "${obj}.build.log" 2>&1; then
+      "${rtl[@]}" "${cells}" "tb/unit/${bench}.sv" > "${obj}.build.log" 2>&1; then
     echo "${bench}: BUILD FAILED (${obj}.build.log)"
     failed=1
     continue
