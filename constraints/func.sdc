@@ -102,6 +102,13 @@ set fifo_words [get_cells *.fifo_hit*]
 set_max_delay 941.176 -ignore_clock_latency -from $lane_clocks -to $fifo_words ;# word read two cycles later
 set_false_path -hold -from $lane_clocks -to $fifo_words ;# unrelated clocks, no hold
 
+# The banks of the written entries take only the slots that the synchronized write pointer
+# shows written, and mask the others, so each slot they read was also written two core cycles
+# before, and one core period bounds the slots' path into the bank register as well.
+set fifo_banks [get_cells *u_fifo.pending_banks*]
+set_max_delay 941.176 -ignore_clock_latency -from $lane_clocks -to $fifo_banks ;# written slots only
+set_false_path -hold -from $lane_clocks -to $fifo_banks ;# unrelated clocks, no hold
+
 # The ready flag of each read side is a level that rises once it has left the lane reset.
 set ready_flags [get_cells *.rd_ready*]
 set ready_sync [get_pins *u_ready_sync.meta*/D]

@@ -136,6 +136,14 @@ synchronized write pointer shows it written. The lane counters
 (``FRAME_ERRORS``, ``FIFO_OVERFLOWS``) are 8-bit Gray counters in the lane
 domain that cross the same way.
 
+For the admission hold (see `Admission hold`_) each FIFO also registers in
+core_clk the set of banks that its written entries update
+(``pending_banks``). Only the entries between the read pointer and the
+synchronized write pointer take part, and the other slots are masked before
+the OR, so a slot that is being written never reaches the register. The
+register loads at the same edge as the output register would load the
+entry, so an entry counts from the cycle in which it could first be read.
+
 A FIFO fills in 8 lane cycles (20 ns, 21 core cycles) when its plane is
 blocked at full rate. The read side takes one entry per core cycle, so it
 drains 2.7 times faster than the lane fills it.
@@ -595,15 +603,81 @@ candidate of the road would leave before them. A hold covers these planes.
   The lanes send each plane's hits in crossing order, so this stamp bounds
   the stamps of all the hits behind it. Hits sent a crossing late belong to
   the next batch in the model and are not covered.
+* With the stamp, the plane reports the banks that its pending hits update.
+  Its pending hits are those in the mapper's output and spare registers, in
+  the FIFO output register and in the FIFO entries that the synchronized
+  write pointer shows written (see `Lanes and hit FIFOs`_).
 * A plane whose head needs a stalled bank, or a bank reserved for a plane
   whose head needs a stalled bank, reports nothing.
-* The crossbar registers the reported stamps as a 16-bit set, so the banks
-  see them one cycle late. The hold applies to a held, unreleased candidate
-  C in a cycle in which the set holds C's stored stamp or one of the three
-  stamps before it, unless C's own bank is stalled. The straggler wait is
-  waived in the same way.
-* When W is 2 or more, the hold also applies while the set holds the stamp
-  after C's (modulo 16) and C's bank has no candidate in its next register.
+* The crossbar registers, for each bank b, which reporting planes have a
+  pending hit for bank b-1, b or b+1, counted modulo 16 because road 0 of a
+  row in bank 0 neighbours the last road of the row below in bank 15. It
+  also registers the set of all reported stamps. The banks see both one
+  cycle late. The hold applies to a held, unreleased candidate C in bank b
+  in a cycle in which a plane registered for bank b reported C's stored stamp
+  or one of the three stamps before it, unless C's own bank is stalled. The
+  straggler wait is waived in the same way.
+* When W is 2 or more, the hold also applies while the set of all reported
+  stamps holds the stamp after C's (modulo 16) and C's bank has no candidate
+  in its next register.
+
+Only hits in C's road and the two roads beside it can raise C or make a
+rival for it, and each such hit updates bank b-1, b or b+1. A backed-up plane
+whose pending hits update none of these banks can therefore change C only
+through a hit that has not reached its FIFO yet. The pending hits cover the
+stragglers that the hold is for, which are sent within one lane period of
+C's track:
+
+* On a free plane a straggler is in the FIFO output register in some cycle
+  V and is accepted in cycle V + 1. The straggler wait covers it only when
+  V + 1 is at most C's settle cycle K + 4, that is V <= K + 3.
+* On a backed-up plane the same hit counts in the FIFO's bank register from
+  the same cycle V, and it stays counted in the FIFO, the FIFO output
+  register, the spare or the output register until it is accepted. From its
+  accept cycle on, the settle cycle and the watermarks cover it as before.
+* C is held from cycle K + 6 at the earliest, and the hold in that cycle
+  reads the reports of cycle K + 5. A straggler that the straggler wait
+  would cover on a free plane is therefore counted two cycles before the
+  first report that can hold C.
+
+In lane time the margin is smaller. A word at lane edge E is written at
+E + 1.25 ns (falling word) or E + 2.5 ns (rising word). The synchronizer
+shows the new write pointer two or three core edges later, and the bank
+register loads at the next edge, 2 to 4 core cycles after the write (the
+4 cycles of `Latency budget`_). C's first entry is written at least
+1.25 ns after the track's first lane edge, reaches the FIFO output register
+at least 2 cycles later and the mapper a cycle after that, where it is
+accepted in cycle K at the earliest, so cycle K + 5 starts at least 8
+cycles after that write. A straggler whose first lane edge lies at most one
+lane period (2.5 ns) after the track's first lane edge is written at most
+3.75 ns (3.98 cycles) after C's first entry and counted at most 4 cycles
+later, which is 7.98 cycles. The worst phase thus leaves 15 ps, and the
+path from the write pointer through the synchronizer's first stage leaves
+more in practice.
+
+What this gives up is a straggler of C's stamp, or of the three before it,
+that reaches its FIFO later than that, because it was sent more than one lane
+period after C's track, for example behind other words of its plane on the
+lane. Such a straggler holds C only once it is counted, as on a free plane,
+where the straggler wait does not cover it either (see `Held candidate`_, a
+plane more than one lane period late).
+
+The stamp after C's is not limited in this way. The rival that it is for is
+sent in the crossing after C's near planes, and its last plane can trail the
+other words of its plane on the lane. In ``window_bound_newer`` that plane
+goes out behind four flood words, so it reaches the FIFO only after C is
+held, and limiting the newer stamp to the pending hits' banks as well lets
+both candidates of every one of the case's 256 pairs leave. A candidate with an
+empty next register can therefore still be held by a backlog on any bank
+while a backed-up plane reports the stamp after its own. A plane backed up
+on a busy bank reports its oldest hit, which is several lane words old, so
+this happens to a candidate of the current crossing only once the backlog
+has moved on to the next crossing.
+
+With planes 4 and 5 carrying a hit for banks 8 and 7 in every lane cycle,
+and six-plane tracks of the other planes in other banks, the tracks leave
+within 22 cycles of their first lane edge at W = 1 to 4, as alone (extra run
+``unrelated_latency``, run fixes-01).
 
 A straggler that was held up at admission is reported in the cycle in which
 it is accepted, and in the cycle before unless its head was refused for the
@@ -645,8 +719,8 @@ it (three lane words late, run mutants-05). The testbench's generator keeps
 a track's lane delays within one lane period, or long enough for the hits to
 form the next batch.
 
-Under admission backlogs the hold keeps a crossing's candidates until its
-planes have entered. The worst latency of ``admit_neighbours`` in the
+Under admission backlogs the hold keeps a crossing's candidates near the
+backed-up planes' pending hits until those hits have entered. The worst latency of ``admit_neighbours`` in the
 admission run rose from 37 cycles (commit b56304e) to 57 cycles (commit
 d64fb1d), against the case's bound of 120.
 
@@ -734,8 +808,10 @@ fitter does not read that macro.
 Latency budget
 ==============
 
-Core cycles for an isolated track, from its first lane edge to
-``cand_valid``:
+Core cycles for an isolated track, counted from the lane clock edge at the
+pins that carries the track's first word to the core_clk edge at which
+``cand_valid`` rises. The bound of 24 cycles holds for every candidate whose
+hits' banks and plane FIFOs carry no other entries.
 
 =======================================================================  ======
 step                                                                     cycles
@@ -765,6 +841,14 @@ merge and the window test fill the five cycles after it, so the candidate is
 held from cycle K + 6 on with settle cycle K + 4. The idle banks' watermark
 cycles are then at least K + 5, and no plane waits at admission, so the
 candidate is released in the first cycle it is held.
+
+A backlog elsewhere does not change this. The bound holds for a candidate
+in bank b that meets no contention in its own bank and planes, as long as
+no backed-up plane reporting the candidate's stored stamp or one of the
+three before it has a pending hit for bank b-1, b or b+1, and, at W of 2 or
+more with its next register empty, no backed-up plane reports the stamp
+after its own (see `Admission hold`_). A candidate that a backed-up plane can still change
+waits for that plane's hits, and its latency is not bounded by this table.
 
 
 Clocks and resets
@@ -837,8 +921,9 @@ access is in progress, A follows sync(R). On release of the core reset,
 of the ring reset, ``ring_node`` copies sync(A) into R. Neither reset can
 therefore replay an old request or start a false one.
 
-Crossings are the hit FIFOs (Gray pointers, data qualified by the
-synchronized pointer), the lane resets and the ready flags, the Gray lane
+Crossings are the hit FIFOs (Gray pointers, and the output word and the
+bank set of the written entries, both qualified by the synchronized
+pointer), the lane resets and the ready flags, the Gray lane
 counters, the request and acknowledge toggles with their held data, the
 ``core_ready`` and ring reset levels, and the reset synchronizers. Each is
 bounded in the SDC by ``set_max_delay`` at the faster clock's period, with a

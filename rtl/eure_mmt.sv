@@ -179,6 +179,7 @@ module eure_mmt
   logic [7:0] fifo_valid;
   hit_t [7:0] fifo_hit;
   logic [7:0] fifo_pop;
+  logic [7:0][BANKS-1:0] fifo_banks;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [1:0] fifo_write;
@@ -226,7 +227,8 @@ module eure_mmt
         .fifo_valid (fifo_valid[2*lane+half]),
         .fifo_hit   (fifo_hit[2*lane+half]),
         .fifo_pop   (fifo_pop[2*lane+half]),
-        .drain_drop (drain_drop[2*lane+half])
+        .drain_drop (drain_drop[2*lane+half]),
+        .pending_banks (fifo_banks[2*lane+half])
       );
     end
   end
@@ -237,6 +239,9 @@ module eure_mmt
   logic [PLANES-1:0]      map_accept;
   logic [PLANES-1:0]      front_waiting;
   logic [PLANES-1:0][3:0] front_sstamp;
+  logic [PLANES-1:0][BANKS-1:0] front_banks;
+  logic [BANKS-1:0][PLANES-1:0] admit_near;
+  logic [PLANES-1:0][15:0] admit_holds;
   logic [15:0]            admit_waits;
   logic [BANKS-1:0]       stalled;
 
@@ -252,12 +257,14 @@ module eure_mmt
       .age_ref       (age_ref[3:0]),
       .fifo_valid    (fifo_valid[plane]),
       .fifo_hit      (fifo_hit[plane]),
+      .fifo_banks    (fifo_banks[plane]),
       .fifo_pop      (fifo_pop[plane]),
       .map_valid     (map_valid[plane]),
       .map_out       (map_out[plane]),
       .map_accept    (map_accept[plane]),
       .front_waiting (front_waiting[plane]),
       .front_sstamp  (front_sstamp[plane]),
+      .front_banks   (front_banks[plane]),
       .stamp_drop    (stamp_drop[plane])
     );
   end
@@ -281,7 +288,10 @@ module eure_mmt
     .hit_accepted  (hit_accepted),
     .front_waiting (front_waiting),
     .front_sstamp  (front_sstamp),
+    .front_banks   (front_banks),
     .stalled       (stalled),
+    .admit_near    (admit_near),
+    .admit_holds   (admit_holds),
     .admit_waits   (admit_waits),
     .queue_entry   (queue_entry),
     .queue_valid   (queue_valid),
@@ -332,6 +342,8 @@ module eure_mmt
       .held_settled    (held_settled[bank]),
       .next_valid      (next_valid[bank]),
       .next            (next[bank]),
+      .admit_near      (admit_near[bank]),
+      .admit_holds     (admit_holds),
       .admit_waits     (admit_waits),
       .held_waits      (held_waits[bank]),
       .lower_row       (held[(bank + BANKS - 1) % BANKS].road[9:4]),

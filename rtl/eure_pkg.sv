@@ -62,6 +62,17 @@ package eure_pkg;
         || ((gap[3:2] == 2'b11) && ({1'b0, gap[1:0]} + {1'b0, window_m1} >= 3'd4));
   endfunction
 
+  // Banks written by a hit's road updates. Strips 0 to 7 have no lower road.
+  function automatic logic [BANKS-1:0] hit_banks(logic [12:0] strip);
+    logic [BANKS-1:0] banks;
+    banks = '0;
+    banks[strip[6:3]] = 1'b1;
+    if (strip[12:3] != '0) begin
+      banks[strip[6:3] - 4'd1] = 1'b1;
+    end
+    return banks;
+  endfunction
+
   // modular order of accept cycles
   function automatic logic cycle_after(cycle_t a, cycle_t b);
     cycle_t diff;

@@ -18,7 +18,8 @@ module hit_fifo
   output logic fifo_valid,
   output hit_t fifo_hit,
   input  logic fifo_pop,
-  output logic drain_drop
+  output logic drain_drop,
+  output logic [BANKS-1:0] pending_banks  // banks of the written entries not yet read, a cycle old
 );
 
   localparam int DEPTH = 8;
@@ -123,6 +124,40 @@ module hit_fifo
     end
     else if (load && !empty) begin
       fifo_hit <= slot[rd_bin[2:0]];
+    end
+  end
+
+  // PENDING BANKS
+  // Only entries that the synchronized write pointer shows written take part, and the
+  // others are masked before the OR, so a slot being written never reaches the register.
+  // The slot to register path is bounded in the constraints like the output word.
+  logic [3:0]       wr_bin_rd;
+  logic [3:0]       written_count;
+  logic [DEPTH-1:0] written;
+  logic [BANKS-1:0] banks_now;
+
+  assign wr_bin_rd = {wr_gray_rd[3],
+                      ^wr_gray_rd[3:2],
+                      ^wr_gray_rd[3:1],
+                      ^wr_gray_rd[3:0]};
+  assign written_count = wr_bin_rd - rd_bin;
+
+  always_comb begin
+    banks_now = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      written[i] = {1'b0, 3'(i) - rd_bin[2:0]} < written_count;
+      if (written[i]) begin
+        banks_now = banks_now | hit_banks(slot[i].strip);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n || draining) begin
+      pending_banks <= '0;
+    end
+    else begin
+      pending_banks <= banks_now;
     end
   end
 

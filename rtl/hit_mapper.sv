@@ -12,12 +12,14 @@ module hit_mapper
   input  logic [3:0] age_ref,       // low bits of the free-running crossing count
   input  logic       fifo_valid,
   input  hit_t       fifo_hit,
+  input  logic [BANKS-1:0] fifo_banks,  // banks of the hits behind the FIFO output register
   output logic       fifo_pop,
   output logic       map_valid,
   output mapped_t    map_out,
   input  logic       map_accept,
   output logic       front_waiting,  // the plane's oldest hit has been held up at admission
   output logic [3:0] front_sstamp,   // its stored stamp, a bound for every hit behind it
+  output logic [BANKS-1:0] front_banks,  // banks that the plane's pending hits update
   output logic       stamp_drop
 );
 
@@ -111,6 +113,18 @@ module hit_mapper
 
   assign front_waiting = backlog && (map_valid || fifo_valid);
   assign front_sstamp = map_valid ? out.sstamp : fresh.sstamp;
+
+  // The banks cover the output and spare registers, the FIFO output register and the
+  // written FIFO entries. A hit still on its way through the lane and the pointer
+  // synchronizer is not yet counted.
+  logic [BANKS-1:0] out_banks;
+  logic [BANKS-1:0] spare_banks;
+  logic [BANKS-1:0] head_banks;
+
+  assign out_banks = map_valid ? hit_banks(out.strip) : '0;
+  assign spare_banks = spare_valid ? hit_banks(spare.strip) : '0;
+  assign head_banks = fifo_valid ? hit_banks(fifo_hit.strip) : '0;
+  assign front_banks = out_banks | spare_banks | head_banks | fifo_banks;
 
   // ROAD PAIR
   assign map_out.two = out.strip[12:3] != '0;

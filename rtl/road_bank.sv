@@ -24,7 +24,9 @@ module road_bank
   output logic                         held_settled,   // straggler wait over, one cycle old
   output logic                         next_valid,
   output cand_t                        next,
-  input  logic [15:0]                  admit_waits,    // stored stamps held up, one cycle old
+  input  logic [PLANES-1:0]            admit_near,     // planes held up with a pending hit near this bank, one cycle old
+  input  logic [PLANES-1:0][15:0]      admit_holds,    // per plane, the stored stamps that its report holds
+  input  logic [15:0]                  admit_waits,    // stored stamps held up anywhere, one cycle old
   output logic                         held_waits,     // its crossing is among them
   input  logic [5:0]                   lower_row,      // row of the candidate held in bank b-1
   input  logic [5:0]                   upper_row,      // row of the candidate held in bank b+1
@@ -914,7 +916,10 @@ module road_bank
   // A plane held up at admission can still bring a straggler of the candidate's crossing, or
   // of the three before it, long after the straggler wait. At W of 2 or more it can also bring
   // the last plane of a rival one stamp newer, sent in the same crossing. The crossbar reports
-  // such planes a cycle late, and the candidate is not released while one was reported. Its
+  // such planes a cycle late, and the candidate is not released while one was reported. For
+  // the candidate's stamp and the three before it, only planes with a pending hit for this
+  // bank or a bank beside it count. The stamp after it counts from every plane, because a
+  // rival's last plane can still be on its lane behind that plane's other words. Its
   // settle cycle then moves up to the reported cycle, so the watermarks and row flags must
   // cover every entry accepted until then. A candidate starts at the cycle before it is
   // held, which the pipeline puts at least the straggler wait after its key, and which also
@@ -929,11 +934,14 @@ module road_bank
 
   assign newer_counts = (window_m1 != 2'd0) && !next_valid;
 
-  assign near_waits = admit_waits
-                    | {admit_waits[14:0], admit_waits[15]}                  // stamp - 1
-                    | {admit_waits[13:0], admit_waits[15:14]}               // stamp - 2
-                    | {admit_waits[12:0], admit_waits[15:13]}               // stamp - 3
-                    | ({16{newer_counts}} & {admit_waits[0], admit_waits[15:1]});  // stamp + 1
+  always_comb begin
+    near_waits = {16{newer_counts}} & {admit_waits[0], admit_waits[15:1]};   // stamp + 1
+    for (int p = 0; p < PLANES; p++) begin
+      if (admit_near[p]) begin
+        near_waits = near_waits | admit_holds[p];
+      end
+    end
+  end
 
   assign held_waits = held_valid && !held_released && near_waits[held.sstamp];
 

@@ -14,8 +14,11 @@ module road_xbar
   output logic [PLANES-1:0]                        hit_accepted,
   input  logic [PLANES-1:0]                        front_waiting,
   input  logic [PLANES-1:0][3:0]                   front_sstamp,
+  input  logic [PLANES-1:0][BANKS-1:0]             front_banks,
   input  logic [BANKS-1:0]                         stalled,
-  output logic [15:0]                              admit_waits,   // stored stamps held up, one cycle old
+  output logic [BANKS-1:0][PLANES-1:0]             admit_near,    // planes held up with a pending hit near the bank, one cycle old
+  output logic [PLANES-1:0][15:0]                  admit_holds,   // per plane, the stored stamps that its report holds
+  output logic [15:0]                              admit_waits,   // stored stamps held up anywhere, one cycle old
   output update_t [BANKS-1:0][DEPTH-1:0]           queue_entry,
   output logic [BANKS-1:0][DEPTH-1:0]              queue_valid,
   output logic [BANKS-1:0][DEPTH-1:0][DEPTH-1:0]   queue_older,
@@ -296,7 +299,11 @@ module road_xbar
   // ADMISSION WAITS
   // Stored stamps of the planes' held-up hits, for the banks' release hold, one cycle old. A
   // plane whose head needs a stalled bank, or a bank reserved for a plane that needs one, is
-  // left out, because it cannot enter until that bank's held candidate has left.
+  // left out, because it cannot enter until that bank's held candidate has left. Each bank
+  // sees only the planes with a pending hit for it or a bank beside it, since no other hit
+  // can change its candidate or make a rival for it. The set of all planes is kept as well,
+  // for the stamp after the candidate's, whose planes can still be on the lanes. The waiver
+  // meets one register per plane and bank, so it reaches few loads late in the cycle.
   logic [PLANES-1:0] needs_stalled;
   logic [BANKS-1:0]  bank_stuck;
   logic [PLANES-1:0] waived;
@@ -325,22 +332,43 @@ module road_xbar
     end
   end
 
-  logic [15:0] waits_now;
+  logic [PLANES-1:0]            reports;
+  logic [PLANES-1:0][BANKS-1:0] reach;      // [p][b]: a pending hit of plane p updates bank b-1, b or b+1
+  logic [BANKS-1:0][PLANES-1:0] near_now;
+  logic [PLANES-1:0][15:0]      holds_now;
+  logic [15:0]                  waits_now;
 
+  assign reports = front_waiting & ~waived;
+
+  // A reported stamp holds candidates of that stamp and of the three after it.
   always_comb begin
     waits_now = '0;
     for (int p = 0; p < PLANES; p++) begin
-      if (front_waiting[p] && !waived[p]) begin
+      reach[p] = front_banks[p]
+               | {front_banks[p][BANKS-2:0], front_banks[p][BANKS-1]}
+               | {front_banks[p][0], front_banks[p][BANKS-1:1]};
+      holds_now[p] = '0;
+      for (int k = 0; k < 4; k++) begin
+        holds_now[p][front_sstamp[p] + 4'(k)] = 1'b1;
+      end
+      if (reports[p]) begin
         waits_now[front_sstamp[p]] = 1'b1;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        near_now[b][p] = reports[p] && reach[p][b];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      admit_near <= '0;
+      admit_holds <= '0;
       admit_waits <= '0;
     end
     else begin
+      admit_near <= near_now;
+      admit_holds <= holds_now;
       admit_waits <= waits_now;
     end
   end

@@ -51,6 +51,7 @@ module core_tb;
   logic [PLANES-1:0] fifo_valid = '0;
   hit_t [PLANES-1:0] fifo_hit = '0;
   logic [PLANES-1:0] fifo_pop;
+  logic [PLANES-1:0][BANKS-1:0] fifo_banks = '0;   // entries behind the output register
   int                fifo_peak [PLANES];
   int                hits_sent = 0;
   int                updates_expected = 0;
@@ -59,6 +60,8 @@ module core_tb;
     for (int p = 0; p < PLANES; p++) begin
       fifo_valid[p] = fifo_q[p].size() > 0;
       fifo_hit[p] = fifo_valid[p] ? fifo_q[p][0] : '0;
+      fifo_banks[p] = '0;
+      for (int i = 1; i < fifo_q[p].size(); i++) fifo_banks[p] |= hit_banks(fifo_q[p][i].strip);
       if (fifo_q[p].size() > fifo_peak[p]) begin
         fifo_peak[p] = fifo_q[p].size();
       end
@@ -113,9 +116,35 @@ module core_tb;
   logic [BANKS-1:0]                      clear_done;
   logic [PLANES-1:0]                     front_waiting;
   logic [PLANES-1:0][3:0]                front_sstamp;
+  logic [PLANES-1:0][BANKS-1:0]          front_banks;
+  logic [BANKS-1:0][PLANES-1:0]          admit_near;
+  logic [PLANES-1:0][15:0]               admit_holds;
   logic [15:0]                           admit_waits;
-  logic [15:0]                           forced_waits = '0;   // added to what the banks see
+  logic [15:0]                           forced_waits = '0;   // added to what every bank sees, as plane 7
   logic [BANKS-1:0]                      forced_stall = '0;   // added to what the crossbar sees
+  logic [PLANES-1:0][15:0]               forced_holds;
+
+  // Candidate stamps that a set of reported stamps holds: each stamp and the three after it.
+  function automatic logic [15:0] held_stamps(logic [15:0] reported);
+    logic [15:0] held;
+    held = '0;
+    for (int k = 0; k < 4; k++) held |= (reported << k) | (reported >> (16 - k));
+    return held;
+  endfunction
+
+  // Forced stamps stand in for plane 7, which no case backs up while it forces stamps.
+  always_comb begin
+    forced_holds = admit_holds;
+    if (forced_waits != '0) forced_holds[7] = held_stamps(forced_waits);
+  end
+
+  // Candidate stamps held in bank b by the planes reported near it.
+  function automatic logic [15:0] bank_holds(int b);
+    logic [15:0] held;
+    held = '0;
+    for (int p = 0; p < PLANES; p++) if (admit_near[b][p]) held |= admit_holds[p];
+    return held;
+  endfunction
   logic [BANKS-1:0]                      held_waits;
   cycle_t [BANKS-1:0]                    held_settle;
 
@@ -131,12 +160,14 @@ module core_tb;
       .age_ref    (age_ref[3:0]),
       .fifo_valid (fifo_valid[p]),
       .fifo_hit   (fifo_hit[p]),
+      .fifo_banks (fifo_banks[p]),
       .fifo_pop   (fifo_pop[p]),
       .map_valid  (map_valid[p]),
       .map_out    (map_out[p]),
       .map_accept    (map_accept[p]),
       .front_waiting (front_waiting[p]),
       .front_sstamp  (front_sstamp[p]),
+      .front_banks   (front_banks[p]),
       .stamp_drop    (stamp_drop[p])
     );
   end
@@ -153,7 +184,10 @@ module core_tb;
     .hit_accepted (hit_accepted),
     .front_waiting (front_waiting),
     .front_sstamp (front_sstamp),
+    .front_banks  (front_banks),
     .stalled      (stalled | forced_stall),
+    .admit_near   (admit_near),
+    .admit_holds  (admit_holds),
     .admit_waits  (admit_waits),
     .queue_entry  (queue_entry),
     .queue_valid  (queue_valid),
@@ -353,6 +387,8 @@ module core_tb;
       .held_settled    (),
       .next_valid      (next_valid[b]),
       .next            (next[b]),
+      .admit_near      (admit_near[b] | {forced_waits != '0, 7'd0}),
+      .admit_holds     (forced_holds),
       .admit_waits     (admit_waits | forced_waits),
       .held_waits      (held_waits[b]),
       .lower_row       (held[(b + BANKS - 1) % BANKS].road[9:4]),
@@ -857,6 +893,8 @@ module core_tb;
     .held_settled    (),
     .next_valid      (solo_next_valid),
     .next            (solo_next),
+    .admit_near      ('0),
+    .admit_holds     ('0),
     .admit_waits     (16'd0),
     .held_waits      (),
     .lower_row       (6'd0),
@@ -2381,8 +2419,11 @@ module core_tb;
     int reported = 0;
     int behind_reported = 0;
     int waived_reported = 0;
+    int pending_reported = 0;
     int held_cycles = 0;
     bit refused;
+    bit behind_pending;
+    bit behind_entered = 1'b0;
     bit behind_head;
     logic [3:0] now;
     cycle_t last_held;
@@ -2398,24 +2439,37 @@ module core_tb;
     send(1, strip_of(7 * 16 + 5, 2), ref6);
     send(1, strip_of(behind, 2), ref6);
     refused = 1'b0;
+    behind_pending = 1'b0;
     behind_head = 1'b0;
+    // Banks 3 to 6 see the floods and plane 1's head, banks 7 to 10 the hit behind it, and
+    // the far banks nothing.
     for (int n = 0; n < 200 && (fifo_q[1].size() > 0 || map_valid[1] || refused || behind_head); n++) begin
       @(negedge clk);
       if (refused) begin
         reported++;
-        if (!admit_waits[now]) fail("hold: plane 1 refused, its crossing not reported");
+        if (!bank_holds(5)[now] || !admit_waits[now]) fail("hold: plane 1 refused, its crossing not reported");
+      end
+      if (refused && behind_pending) begin
+        pending_reported++;
+        if (!bank_holds(9)[now] || !bank_holds(7)[now]) fail("hold: hit behind the refused head not reported near its banks");
       end
       if (behind_head) begin
         behind_reported++;
-        if (!admit_waits[now]) fail("hold: hit behind the refused head not reported");
+        if (!bank_holds(9)[now]) fail("hold: hit behind the refused head not reported");
       end
       if ((admit_waits & ~(16'(1) << now)) != '0) fail($sformatf("hold: stamps %h reported", admit_waits));
+      for (int b = 0; b < BANKS; b++) begin
+        if ((bank_holds(b) & ~held_stamps(16'(1) << now)) != '0) fail($sformatf("hold: bank %0d holds stamps %h", b, bank_holds(b)));
+        if ((b < 3 || b > 10) && admit_near[b] != '0) fail($sformatf("hold: far bank %0d sees planes %b", b, admit_near[b]));
+      end
       refused = map_valid[1] && wait_count[1] > 0;
       behind_head = map_valid[1] && map_out[1].road_hi == 10'(behind);
+      behind_pending = !behind_head && !behind_entered;
+      if (behind_head && map_accept[1]) behind_entered = 1'b1;
     end
-    if (reported < 2 || behind_reported == 0) fail("hold: plane 1 never waited behind the others");
+    if (reported < 2 || behind_reported == 0 || pending_reported == 0) fail("hold: plane 1 never waited behind the others");
     drain(400);
-    if (admit_waits != '0) fail("hold: stamps reported after the drain");
+    if (admit_waits != '0 || admit_near != '0) fail("hold: stamps reported after the drain");
 
     // the same with banks 4 and 5 seen as stalled: only the hit for banks 8 and 9 counts
     forced_stall = BANKS'(16'h0030);
@@ -2426,7 +2480,7 @@ module core_tb;
     behind_head = 1'b0;
     for (int n = 0; n < 200 && (fifo_q[1].size() > 0 || map_valid[1] || behind_head); n++) begin
       @(negedge clk);
-      if (admit_waits != '0) begin
+      if (admit_waits != '0 || admit_near != '0) begin
         if (behind_head) waived_reported++;
         else fail("hold: head for a stalled bank reported");
       end
@@ -2468,7 +2522,118 @@ module core_tb;
     if (taken[3].size() != 1) fail("hold: candidate of road 211 not taken");
     forced_waits = '0;
     hold_gate = 1'b0;
-    $display("hold: plane 1 reported %0d cycles, %0d with the hit behind, %0d beside stalled banks, candidate held %0d cycles", reported, behind_reported, waived_reported, held_cycles);
+    $display("hold: plane 1 reported %0d cycles, %0d with the hit behind the head, %0d with it as head, %0d beside stalled banks, candidate held %0d cycles",
+             reported, pending_reported, behind_reported, waived_reported, held_cycles);
+  endtask
+
+  // Planes 4 and 5 back up on bank 8, each hit in a row of its own (plane 4 even rows,
+  // plane 5 odd rows), so that every hit updates banks 8 and 7.
+  task automatic flood_bank_8(int hits);
+    for (int n = 0; n < hits; n++) begin
+      send(4, 8 * (16 * (2 * n) + 8) + n % 8, ref6);
+      send(5, 8 * (16 * (2 * n + 1) + 8) + n % 8, ref6);
+    end
+  endtask
+
+  // Cycle in which bank b's candidate of the watched road is first released, or -1.
+  int released_at [BANKS];
+  int watched_road [BANKS];
+
+  always @(negedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (released_at[b] < 0 && held_valid[b] && held_released[b] && int'(held[b].road) == watched_road[b]) released_at[b] = tick;
+    end
+  end
+
+  task automatic watch(int b, int road);
+    watched_road[b] = road;
+    released_at[b] = -1;
+  endtask
+
+  // A backlog on bank 8 holds no candidate far from it. A track of the backed-up crossing
+  // in road 194 (banks 2 and 1) leaves as it would alone, while planes 4 and 5 still wait.
+  task automatic case_hold_far();
+    int road = 12 * 16 + 2;
+    int held_cycle [2] = '{-1, -1};
+    int near_reported = 0;
+    logic [3:0] now;
+    start(9);
+    window_m1 = 2'd0;
+    wait_clear();
+    now = age_ref[3:0];
+    hold_gate = 1'b1;
+    clear_logs();
+    watch(2, road);
+    watch(1, road - 1);
+
+    flood_bank_8(24);
+    repeat (10) @(negedge clk);
+    send_planes(road, '{0, 1, 2, 3, 6, 7});
+    for (int n = 0; n < 60 && (released_at[2] < 0 || released_at[1] < 0); n++) begin
+      @(negedge clk);
+      if (bank_holds(8)[now]) near_reported++;
+      if (held_valid[2] && held_cycle[0] < 0) held_cycle[0] = tick;
+      if (held_valid[1] && held_cycle[1] < 0) held_cycle[1] = tick;
+      if (held_waits[2] || held_waits[1]) fail($sformatf("hold_far: candidate of bank %0d held by the backlog on bank 8", held_waits[2] ? 2 : 1));
+    end
+    if (near_reported == 0) fail("hold_far: the backlog on bank 8 was never reported");
+    if (fifo_q[4].size() == 0 || fifo_q[5].size() == 0) fail("hold_far: planes 4 and 5 no longer backed up when the track left");
+    if (held_cycle[0] < 0 || released_at[2] != held_cycle[0] + 1) fail($sformatf("hold_far: road 194 held at %0d, released at %0d", held_cycle[0], released_at[2]));
+    if (held_cycle[1] < 0 || released_at[1] != held_cycle[1] + 1) fail($sformatf("hold_far: road 193 held at %0d, released at %0d", held_cycle[1], released_at[1]));
+    drain(400);
+    expect_taken(2, '{road}, '{6}, "hold_far");
+    expect_taken(1, '{road - 1}, '{6}, "hold_far");
+    hold_gate = 1'b0;
+    $display("hold_far: bank 8 saw the backlog in %0d cycles, roads 194 and 193 released %0d and %0d cycles after they were held",
+             near_reported, released_at[2] - held_cycle[0], released_at[1] - held_cycle[1]);
+  endtask
+
+  // Sends a track of six planes into road while plane has a hit for hit_road behind its
+  // flood. The candidate of bank b must wait until that hit has entered, and its settle
+  // cycle must then cover the hit's accept cycle, so that the arbiter meets it.
+  task automatic hold_guard(int b, int road, int plane, int hit_road, string name);
+    int   accepted_at = -1;
+    int   waits_seen = 0;
+    cycle_t accept_cycle;
+    cycle_t settle_at_release;
+    clear_logs();
+    watch(b, road);
+    flood_bank_8(24);
+    send(plane, strip_of(hit_road, plane), ref6);
+    repeat (10) @(negedge clk);
+    send_planes(road, '{0, 1, 2, 3, 6, 7});
+    for (int n = 0; n < 200 && released_at[b] < 0; n++) begin
+      @(negedge clk);
+      if (map_valid[plane] && map_accept[plane] && map_out[plane].road_hi == 10'(hit_road)) begin
+        accepted_at = tick;
+        accept_cycle = cycle_now;
+      end
+      if (held_valid[b] && held_waits[b]) waits_seen++;
+      if (held_valid[b] && !held_released[b]) settle_at_release = held_settle[b];
+    end
+    if (waits_seen == 0) fail($sformatf("%s: road %0d never waited for plane %0d", name, road, plane));
+    if (accepted_at < 0 || released_at[b] <= accepted_at) begin
+      fail($sformatf("%s: road %0d released at %0d, plane %0d's hit for road %0d accepted at %0d", name, road, released_at[b], plane, hit_road, accepted_at));
+    end
+    else if (cycle_t'(settle_at_release - accept_cycle) > cycle_t'(8)) begin
+      fail($sformatf("%s: settle cycle %0d at release misses the accept cycle %0d", name, settle_at_release, accept_cycle));
+    end
+    drain(400);
+    $display("%s: road %0d waited %0d cycles, released %0d cycles after plane %0d's hit for road %0d entered",
+             name, road, waits_seen, released_at[b] - accepted_at, plane, hit_road);
+  endtask
+
+  // A backed-up plane still holds a candidate that its pending hits can change: plane 5
+  // with a hit for the candidate's own road 173 (bank 13), and plane 4 with a hit for road
+  // 207 (bank 15, row 12) beside road 208 (bank 0, row 13).
+  task automatic case_hold_near();
+    start(9);
+    window_m1 = 2'd0;
+    wait_clear();
+    hold_gate = 1'b1;
+    hold_guard(13, 10 * 16 + 13, 5, 10 * 16 + 13, "hold_near own road");
+    hold_guard(0, 13 * 16, 4, 13 * 16 - 1, "hold_near beside");
+    hold_gate = 1'b0;
   endtask
 
   initial begin
@@ -2505,6 +2670,8 @@ module core_tb;
       "visit_offsets": case_visit_offsets();
       "forward_periods": case_forward_periods();
       "hold": case_hold();
+      "hold_far": case_hold_far();
+      "hold_near": case_hold_near();
       "mapper": case_mapper();
       "latency": case_latency();
       "random": case_random(seed, 6000);
