@@ -416,3 +416,12 @@ picture: $(PLACE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).gds
 	convert $(ROUTE_DIR)/$(DESIGN).png -resize 800x -colors 64 doc/layout.png
 
 include flow/handoff.mk
+
+# EXTRA RUNS
+# Sustained track streams and latency beside a flooded bank, longer than the locked runs,
+# played through the bench that tb/run_bench.sh builds (EXTRA_RUNS names a few of them).
+EXTRA_RUNS ?=
+
+.PHONY: extra-runs
+extra-runs:
+	sh tb/run_extra.sh $(EXTRA_RUNS)

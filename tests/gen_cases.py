@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import random
 import sys
 from pathlib import Path
@@ -1355,12 +1356,203 @@ def stalled_bank(seed):
 GROUPS["stalled_bank"] = stalled_bank
 
 
+# EXTRA RUNS
+# Longer inputs than the locked runs, written with --extra into a folder per run laid out
+# as tests/cases, under the names of the cases that they stand in for. A case holds at
+# most 16,384 hits and 512 candidates in the bench, so a long stream is cut into segments
+# of one case each, and the run is a bench test that plays several cases.
+CORE_PERIOD_NS = 0.941176
+LANE_PERIOD_NS = 2.5
+CASE_HITS = 16384
+CASE_CANDIDATES = 512
+STREAM_REUSE = 6               # crossings before a road carries a track again
+LATENCY_BOUND = 24
+ADMISSION_NAMES = ("admit_full_bank", "admit_few_banks", "admit_neighbours",
+                   "admit_neighbours_redraw", "admit_neighbours_all", "admit_backlog",
+                   "admit_every_bank", "admit_row_bits", "admit_late_lane", "admit_coalesce",
+                   "admit_min15")
+SCRUB_NAMES = ("scrub_lone", "scrub_age5", "scrub_chain", "scrub_busy_bank", "scrub_busy_long")
+
+
+def words_per_crossing(strobe):
+    return strobe * CORE_PERIOD_NS / LANE_PERIOD_NS
+
+
+def checked(case):
+    """The case, refused where the bench could not hold it."""
+    hits = len(case.hits)
+    words = len(case.expected())
+    if hits > CASE_HITS or words > CASE_CANDIDATES:
+        raise RuntimeError(f"{case.name}: {hits} hits and {words} candidates exceed the bench")
+    return case
+
+
+def far_offsets(rng, planes):
+    """Offsets 0 to 15 in one road such that neither neighbour road coincides."""
+    while True:
+        offsets = {p: rng.randrange(16) for p in planes}
+        low = [p for p in planes if offsets[p] < 8]
+        high = [p for p in planes if offsets[p] >= 8]
+        if not qualifies(low) and not qualifies(high):
+            return offsets
+
+
+# 120 roads at least 4 apart, 7 or 8 in each bank. Each run of 128 roads holds 15 of them,
+# 8 or 9 apart, which leaves one bank out, and the shift of each run moves that bank.
+def stream_roads(rng):
+    while True:
+        shifts = rng.sample(range(2, 10), 8)
+        if shifts[7] <= 7 and all(shifts[m] - shifts[m + 1] <= 5 for m in range(7)):
+            break
+    return [128 * m + (128 * i) // 15 + shifts[m] for m in range(8) for i in range(15)]
+
+
+# Every lane word valid. In each lane slot that every crossing has, one road is drawn from
+# the set, in a third of the draws from its roads of bank 15 where bank15 lists them, and a
+# free one carries an eight-plane track while a busy one leaves the slot to noise. The
+# crossing where a lane phase steps can lose its last slot to the step, so it holds one
+# track fewer. The rate is measured between the first two steps. At a strobe gap of 26 a
+# crossing has only the nine slots that the bench counts on, so the phases stay.
+def stream_segment(name, seed, roads, lane_cycles, strobe, window, steps, bank15):
+    case = Case(name, window=window, crossings=0, seed=seed)
+    rng = case.rng
+    case.strobe = strobe
+    case.extra["fill"] = 1
+    per_crossing = words_per_crossing(strobe)
+    sure = int(per_crossing)
+    traffic = math.ceil(lane_cycles / per_crossing)
+    case.crossings = traffic + 8
+    stepped = set()
+    case.extra["measure"] = f"3:{traffic - 1}"
+    if steps:
+        step = math.ceil((traffic - 2) / steps)
+        case.extra["phase_step"] = step
+        case.extra["measure"] = f"3:{2 + step}"
+        stepped = set(range(2, case.crossings, step))
+
+    plan = {}
+    last_use = {}
+    for crossing in range(traffic):
+        for slot in range(sure - (crossing in stepped)):
+            road = rng.choice(bank15 if bank15 and rng.random() < 1 / 3 else roads)
+            if crossing - last_use.get(road, -STREAM_REUSE) < STREAM_REUSE:
+                continue
+            last_use[road] = crossing
+            plan[(crossing, slot)] = (road, far_offsets(rng, range(PLANES)))
+            case.reserve(road - 2, road + 2, crossing - 8, crossing + 8)
+
+    tracks = []
+    for crossing in range(traffic):
+        for slot in range(sure + 2):
+            if (crossing, slot) in plan:
+                road, offsets = plan[(crossing, slot)]
+                for plane, offset in offsets.items():
+                    hit = Hit(crossing, plane, 8 * road + offset)
+                    case.add(hit)
+                    tracks.append(hit)
+            else:
+                for plane in range(PLANES):
+                    case.noise_hit(crossing, plane)
+    case.check_noise(tracks)
+    return checked(case)
+
+
+def stream_run(seed, names, lane_cycles, bank15):
+    rng = random.Random(seed)
+    roads = stream_roads(rng)
+    bank15 = [road for road in roads if bank_of(road) == 15] if bank15 else None
+    share = lane_cycles // len(names)
+    cases = []
+    for n, name in enumerate(names):
+        strobe = rng.randrange(26, 41)
+        steps = rng.randrange(2, 5) if strobe > 26 else 0
+        cases.append(stream_segment(name, rng.randrange(1 << 30), roads, share, strobe,
+                                    rng.randrange(1, 5), steps, bank15))
+    return cases
+
+
+# Planes 4 and 5 put a hit in every lane word into rows of bank 8, more than it can issue,
+# and overflow. From lane cycle 200 on, every eighth lane cycle carries a six-plane track in
+# banks 14 or 1, which no flood hit reaches, so every candidate meets no contention of its
+# own. Flood bytes are stereo only and can make no candidate, whichever of them are lost.
+FLOOD_PLANES = (4, 5)
+ROWS_PER_BANK = ROADS // BANKS
+UNRELATED_PLANES = (0, 1, 2, 3, 6, 7)
+UNRELATED_ROADS = tuple((5 * i + 2) * 16 + bank for i in range(12) for bank in (14, 1))
+
+
+def unrelated_latency(seed, window):
+    case = Case("latency", window=window, crossings=0, seed=seed)
+    rng = case.rng
+    case.strobe = 26
+    case.extra["fill"] = 1
+    case.extra["lossy"] = 1
+    case.extra["wait_bound"] = LATENCY_BOUND
+    per_crossing = words_per_crossing(case.strobe)
+    sure = int(per_crossing)
+
+    last_use = {}
+    traffic = 0
+    for lane_cycle in range(200, 900, 8):
+        crossing = int(lane_cycle / per_crossing)
+        slot = min(sure - 1, lane_cycle - math.ceil(crossing * per_crossing))
+        free = [r for r in UNRELATED_ROADS
+                if crossing - last_use.get(r, -STREAM_REUSE) >= STREAM_REUSE]
+        road = rng.choice(free)
+        last_use[road] = crossing
+        case.reserve(road - 2, road + 2, crossing - 8, crossing + 8)
+        for plane, offset in far_offsets(rng, UNRELATED_PLANES).items():
+            case.add(Hit(crossing, plane, 8 * road + offset, min(15, 2 * slot)))
+        traffic = crossing + 2
+
+    for crossing in range(traffic):
+        for _ in range(sure + 1):
+            for plane in FLOOD_PLANES:
+                row = 2 * rng.randrange(ROWS_PER_BANK // 2) + plane % 2
+                case.add(Hit(crossing, plane, 8 * (16 * row + 8) + rng.randrange(8)))
+    case.crossings = traffic + 10
+    return checked(case)
+
+
+# run: bench test, cases
+EXTRA_RUNS = {
+    **{f"track_stream_{s}": ("admission", lambda s=s: stream_run(7000 + s, ADMISSION_NAMES, 7500, False))
+       for s in range(1, 9)},
+    **{f"track_stream_bank15_{s}": ("scrub", lambda s=s: stream_run(7100 + s, SCRUB_NAMES, 2500, True))
+       for s in range(1, 9)},
+    **{f"unrelated_latency_w{w}": ("latency", lambda w=w: [unrelated_latency(7200 + w, w)])
+       for w in range(1, 5)},
+}
+
+
+def write_extra(folder, runs):
+    for run in runs:
+        test, make = EXTRA_RUNS[run]
+        cases_dir = folder / run / "tests" / "cases"
+        cases_dir.mkdir(parents=True, exist_ok=True)
+        for old in cases_dir.iterdir():
+            old.unlink()
+        cases = make()
+        for case in cases:
+            hits, words, deepest = case.write(cases_dir)
+            print(f"{run:24s} {case.name:24s} hits {hits:6d} candidates {words:4d} "
+                  f"strobe {case.strobe} window {case.window}")
+        with open(folder / run / "run.cfg", "w") as out:
+            out.write(f"test={test}\n")
+            out.write(f"cases={len(cases)}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("groups", nargs="*", default=list(GROUPS))
+    parser.add_argument("--extra", help="write the extra runs into this folder instead")
+    parser.add_argument("groups", nargs="*")
     args = parser.parse_args()
+    if args.extra:
+        write_extra(Path(args.extra), args.groups or list(EXTRA_RUNS))
+        return
+    args.groups = args.groups or list(GROUPS)
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     for offset, group in enumerate(GROUPS):
