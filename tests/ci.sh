@@ -33,6 +33,7 @@ step unit_front bash tb/unit/run_front.sh
 step unit_core bash tb/unit/run_core.sh
 step unit_back bash tb/unit/run_back.sh
 step reset_x make reset-x
+step extra_latency bash -c 'sh tb/run_bench.sh && make extra-runs EXTRA_RUNS="unrelated_latency_w1 unrelated_latency_w2 unrelated_latency_w3 unrelated_latency_w4"'
 
 # SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
 step signoff_lock signoff lock
