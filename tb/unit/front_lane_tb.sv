@@ -66,6 +66,7 @@ module front_lane_tb;
   hit_t [1:0]  fifo_hit;
   logic [1:0]  fifo_pop = '0;
   logic [1:0]  drain_drop;
+  logic [1:0][BANKS-1:0] pending_banks;
 
   lane_rx u_lane (
     .rx_clk              (rx_clk),
@@ -94,7 +95,8 @@ module front_lane_tb;
     .fifo_valid (fifo_valid[0]),
     .fifo_hit   (fifo_hit[0]),
     .fifo_pop   (fifo_pop[0]),
-    .drain_drop (drain_drop[0])
+    .drain_drop (drain_drop[0]),
+    .pending_banks (pending_banks[0])
   );
 
   hit_fifo u_fifo1 (
@@ -111,7 +113,8 @@ module front_lane_tb;
     .fifo_valid (fifo_valid[1]),
     .fifo_hit   (fifo_hit[1]),
     .fifo_pop   (fifo_pop[1]),
-    .drain_drop (drain_drop[1])
+    .drain_drop (drain_drop[1]),
+    .pending_banks (pending_banks[1])
   );
 
   int errors = 0;
@@ -139,6 +142,7 @@ module front_lane_tb;
   // reordering and repeated reads are seen at the read side. Words change in the
   // middle between clock edges.
   int          valid_percent = 100;
+  bit          bank_words = 1'b0;        // random strips in place of sequence numbers
   int          bad_pairs_to_send = 0;
   int          seq [2] = '{0, 0};
   int          sent_good [2] = '{0, 0};
@@ -156,7 +160,7 @@ module front_lane_tb;
     for (int p = 0; p < 2; p++) begin
       logic valid;
       valid = ($urandom_range(99) < valid_percent);
-      pair_word[p] = {valid, 19'(seq[p])};
+      pair_word[p] = bank_words ? {valid, 13'($urandom), 6'(seq[p])} : {valid, 19'(seq[p])};
       if (valid) begin
         seq[p]++;
         if (!bad) begin
@@ -198,10 +202,12 @@ module front_lane_tb;
       if (pop) begin
         int value;
         value = int'({fifo_hit[p].strip, fifo_hit[p].stamp}) & 32'h7ffff;
-        if (value <= last_seq[p] && last_seq[p] - value < 32'h40000) begin
-          fail($sformatf("plane %0d read %0d after %0d", p, value, last_seq[p]));
+        if (!bank_words) begin
+          if (value <= last_seq[p] && last_seq[p] - value < 32'h40000) begin
+            fail($sformatf("plane %0d read %0d after %0d", p, value, last_seq[p]));
+          end
+          last_seq[p] = value;
         end
-        last_seq[p] = value;
         popped[p]++;
       end
       if (drain_drop[p]) begin
@@ -218,6 +224,71 @@ module front_lane_tb;
       end
       if (u_fifo1.advance && u_fifo1.draining) begin
         drained[1]++;
+      end
+    end
+  end
+
+  // PENDING BANKS
+  // Every write and every read pointer step is counted here. The register may name only
+  // banks of entries written and not yet read, and must name those of entries written at
+  // least four core cycles before the edge at which it loads.
+  bit          check_banks = 1'b0;
+  logic [12:0] written_strip [2][$];
+  realtime     written_time [2][$];
+  int          read_count [2] = '{0, 0};
+  logic [1:0][BANKS-1:0] may_banks;
+  logic [1:0][BANKS-1:0] must_banks;
+  bit          banks_taken = 1'b0;
+
+  function automatic logic [BANKS-1:0] strip_banks(logic [12:0] strip);
+    logic [BANKS-1:0] banks;
+    banks = '0;
+    banks[strip[6:3]] = 1'b1;
+    if (strip[12:3] != 0) begin
+      banks[4'(strip[6:3] - 1)] = 1'b1;
+    end
+    return banks;
+  endfunction
+
+  always @(posedge rx_clk) begin
+    if (u_fifo0.wr_en) begin
+      written_strip[0].push_back(u_fifo0.wr_data.strip);
+      written_time[0].push_back($realtime);
+    end
+    if (u_fifo1.wr_en) begin
+      written_strip[1].push_back(u_fifo1.wr_data.strip);
+      written_time[1].push_back($realtime);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    logic [1:0] advance;
+    advance = {u_fifo1.advance, u_fifo0.advance};
+    for (int p = 0; p < 2; p++) begin
+      may_banks[p] = '0;
+      must_banks[p] = '0;
+      for (int k = read_count[p]; k < written_strip[p].size(); k++) begin
+        may_banks[p] |= strip_banks(written_strip[p][k]);
+        if ($realtime - written_time[p][k] >= 4 * 0.941176) begin
+          must_banks[p] |= strip_banks(written_strip[p][k]);
+        end
+      end
+      if (advance[p]) begin
+        read_count[p]++;
+      end
+    end
+    banks_taken = check_banks && lane_core_rst_n && core_ready && !u_fifo0.draining;
+  end
+
+  always @(negedge core_clk) begin
+    if (banks_taken) begin
+      for (int p = 0; p < 2; p++) begin
+        if ((pending_banks[p] & ~may_banks[p]) != '0) begin
+          fail($sformatf("plane %0d pending banks %h name no unread entry (%h)", p, pending_banks[p], may_banks[p]));
+        end
+        if ((must_banks[p] & ~pending_banks[p]) != '0) begin
+          fail($sformatf("plane %0d pending banks %h miss written entries (%h)", p, pending_banks[p], must_banks[p]));
+        end
       end
     end
   end
@@ -306,6 +377,22 @@ module front_lane_tb;
     end
     $display("full rate: %0d and %0d hits read in order", popped[0], popped[1]);
 
+    // pending banks with random strips and a reader slower than the lane
+    clear_tallies();
+    overflow_base = overflows();
+    bank_words = 1'b1;
+    check_banks = 1'b1;
+    pop_percent = 45;
+    rx_cycles(600);
+    pop_percent = 100;
+    settle();
+    check_banks = 1'b0;
+    bank_words = 1'b0;
+    if (sent_good[0] + sent_good[1] != popped[0] + popped[1] + overflows() - overflow_base) begin
+      fail($sformatf("pending banks: sent %0d, read %0d", sent_good[0] + sent_good[1], popped[0] + popped[1]));
+    end
+    $display("pending banks: %0d and %0d hits read", popped[0], popped[1]);
+
     // pair frame errors
     clear_tallies();
     valid_percent = 70;
@@ -322,12 +409,13 @@ module front_lane_tb;
 
     // overflow with a slow reader, then the balance of written, read and dropped words
     clear_tallies();
+    overflow_base = overflows();
     valid_percent = 100;
     pop_percent = 10;
     rx_cycles(40);
     pop_percent = 100;
     settle();
-    lost_total = overflows();
+    lost_total = overflows() - overflow_base;
     if (lost_total == 0) begin
       fail("no overflow with a slow reader");
     end
