@@ -660,7 +660,11 @@ Ring master
 ===========
 
 The ring master keeps at most one transaction on the ring. It sends a
-request only after the response to the previous one has come back. A request that meets a pending one, or that starts within three ring
+request only after the response to the previous one has come back. The ring
+node of release 1.4 takes a request's data shifted by one byte when another
+packet follows the request at once, so with release 1.4 the master leaves
+at least one idle ring cycle after each request. The mainline RTL frames
+back-to-back packets and is not yet released. A request that meets a pending one, or that starts within three ring
 cycles after a ring reset, can be dropped without a response, and a ring
 reset loses the response of a request already in the core. The master
 therefore needs a time-out. All writes set a register or a constant word to

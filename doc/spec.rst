@@ -244,8 +244,9 @@ on the order in which rclk and wclk arrive at the macro. The one exception
 is a visit made while the bank is frozen (see `Scrubber`_), which passes the
 updates frozen in the pipeline. It empties only bytes of age 6 or more, and
 updates write only their own planes, so rows and candidates come out as if
-in issue order. A track's eight hits cost one bank cycle when they arrive
-together.
+in issue order. A queue of four entries takes four of a track's eight updates
+at a time, so a track costs its main bank at least two admission rounds and
+two issue cycles, and each of its two neighbouring banks one.
 
 
 Window test and firing
@@ -388,12 +389,26 @@ Bank cycle budget
 =================
 
 At the full lane rate the block accepts about 3 hits per core cycle, which is
-6 updates per cycle over 16 banks, or 0.375 of each bank's issue slots (less
-where a track's planes coalesce). The scrubber needs 8 visits per
+6 updates per cycle over 16 banks, or 0.375 of each bank's issue slots when
+no updates coalesce. Under a stream of eight-plane tracks the updates of a
+track coalesce into small groups, and the banks spend about 0.25 of their
+cycles on update issues (run stream-01). The scrubber needs 8 visits per
 crossing of 26.6 cycles, 0.30 of the slots. Together they take about 0.68,
 and the rest absorbs bursts. In catch-up the scrubber takes at most one slot
 in two, so updates keep at least half, except in a freeze's tail, which holds
 them for up to 19 cycles while the urgent visits are made.
+
+The budget does not hold under a sustained track stream at the full lane
+rate. With every lane word valid and one eight-plane track per lane cycle,
+spread over 120 roads in all banks, the block loses hits in 3 of the 8 runs
+``track_stream_1`` to ``track_stream_8``, and with a third of the tracks in
+bank 15 in 6 of the 8 runs ``track_stream_bank15_1`` to
+``track_stream_bank15_8`` (``make extra-runs``, run stream-01). This is an
+open miss of the full-rate requirement. Every overflow follows one bank that
+is frozen for 10 to 14 cycles: a candidate stall of one or two cycles, after
+which the freeze's tail makes all owed visits back to back while the bank's
+queue of four is full. Every plane whose head needs that bank stops, the
+reservations spread the block to other planes, and the hit FIFOs overflow.
 
 The budget assumes hits spread over the banks. Traffic that sends most hits of
 several crossings to a few banks overflows the hit FIFOs, and those hits are

@@ -77,3 +77,5 @@ gating-02,2026-12-21,5bc9161,routed reports,36.4,,13.3,,0,117507,15957.1,62.6,sc
 signoff-11,2026-12-21,8157c2b,record of release 1.4's first layout,56.0,0.0,12.4,,0,117507,15790.6,62.6,make signoff SIGNOFF_ARGS=--record on gating-02's build in 96 min 53 s: SIGNOFF PASS with 30 checks passed; record renewed; make step scan-sim failed on its netlist check (clocks not followed through the gates) and passes with the check of 481c7cf; mutants 26 of 30 and 18 of 20; 101497 logic cells; 93.1 mW
 power-02,2026-12-21,signoff-11,power table,,,,,,,,,make power-table on signoff-11: 93.06 mW against 108.53; sequential 11.52 and clock 9.52 mW (36.32 before); the eight gated groups 19.67 to 5.91 mW against an estimate of 18.7 mW saved; one gate's enable held open: 93.47 mW (+0.41)
 release-05,2026-12-22,f9e964b,release check,56.0,0.0,12.4,,0,117507,15790.6,62.6,make signoff SIGNOFF_ARGS=--release from a clean clone beside the locked limits with an empty build folder in 112 min 24 s; SIGNOFF PASS with 31 checks passed (lock rebuilt frozen record included; record against signoff-11); every make step passed (scan shift with the check of 481c7cf); netlist and routed DEF equal to signoff-11's; 93.06 mW; mutants 26 of 30 and 18 of 20
+stream-01,2026-12-22,bf14ed8 and 9028c32,extra runs,,,,,,,,,make extra-runs: track_stream 3 of 8 and track_stream_bank15 6 of 8 lose hits on release 1.4's RTL and on the mainline alike; unrelated_latency 60 to 86 cycles on release 1.4 and 22 on the mainline; every overflow follows a bank frozen 10 to 14 cycles (candidate stall then the visit tail) with its queue of four full; depth 5 6 8 and reservation-order trials in copies; loss not mended
+fixes-01,2026-12-22,6802ee4,trial route,32.8,0.0,15.5,,,126747,16716.7,64.7,functional fixes of the ring node control unit and admission hold; make route and make routed-reports on the routed database before the finishing stage (8 threads); 108944 logic cells and 20704 flops in the synthesis report; no failing path at SS or FF; core_clk skew 69.9 ps insertion 315.5 ps SS; not signed off

@@ -58,6 +58,33 @@ from 36.3 to 21.0 mW (run [power-02](runs/power-02.rst)), and the bump-fed IR es
 from 1.81/1.91% to 1.06/1.16%. Every run of the locked bench passes with the workload
 figures of release 1.3. The pending list is empty.
 
+The mainline has moved on from release 1.4 with functional fixes that are not yet laid
+out for release (run [fixes-01](runs/fixes-01.rst), commits b77e750 and 6802ee4). The ring
+node frames a packet that follows a request at once, drops whole a packet that starts at
+the first or second ring_clk edge after a ring reset, and the control unit counts no
+strobe before the core is ready and keeps the held response still from its toggle until
+the ring node has taken it, also through a core reset. The admission hold now applies
+only through planes with a pending hit for the candidate's bank or a bank beside it, so a
+backlog on one bank no longer holds unrelated tracks: with planes 4 and 5 flooding bank 8
+the tracks of other banks leave within 22 cycles, against 60 to 86 in release 1.4 (extra
+run `unrelated_latency`). Every new test failed on release 1.4's RTL and passes on the
+mainline. The fixes cost 7,333 logic cells in synthesis (108,944 in the synthesis report
+against 101,611), and a trial layout routed with +32.8 ps of setup at SS and +15.5 ps of
+hold at FF, not signed off.
+
+**Missed, open:** the lanes' full rate under a sustained stream of eight-plane tracks.
+With every lane word valid and one track per lane cycle, the block loses hits in 3 of 8
+runs, and in 6 of 8 with a third of the tracks in bank 15 (`make extra-runs`, run
+[stream-01](runs/stream-01.rst), on release 1.4 and on the mainline alike). Each loss
+follows one bank frozen for 10 to 14 cycles by a candidate stall and the scrubber's visit
+tail while its queue of four is full. Depth 8 would cost about 30,000 logic cells, and
+no cheaper mend has been found yet. The fixes above are to be laid out and released
+together with the mend of this loss, in one layout.
+
+A ring request sent after a ring reset while the core still runs an access started
+before it can be answered with that access's status and data. This defect is listed in
+*Eure-MMT interface*, Ring reset alone, and is not mended.
+
 Open, with their causes in the specification: the known weaknesses of the arbitration,
 which release 1.4 does not touch. A bank that fires three roads within the straggler
 wait, or entries frozen behind a stalled bank's waiting candidate, can still let a
@@ -218,7 +245,8 @@ The test command, which CI runs:
     make test
 
 It checks the documents and runs the model's tests, the unit benches, the four-state
-reset check, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants`,
+reset check, the locked bench's runs with the four extra latency runs beside a flooded
+bank, `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement with its checks (a constraint that matches nothing,
 an unconstrained endpoint, an illegal macro, an unconnected supply), the proof of the
 shift-mode hold exceptions on the placed layout, the equivalence of the placed netlist
@@ -232,7 +260,10 @@ fresh clone with an empty `HOME` passed 14 of 14 steps in 28 min 8 s. It ran the
 steps on commit 4f4c424, release 1.4's RTL, flow, unit benches and hand-off views, in
 26 min 3 s. The commits after e3f602d change only documents and run records.
 
-Other targets: `make synth`, `make size-report`, which counts logic cells and flops by
+Other targets: `make extra-runs`, which plays the extra runs (sustained track streams,
+latency beside a flooded bank) through the locked bench built by `tb/run_bench.sh`, with
+cases from `tests/gen_cases.py --extra` (`EXTRA_RUNS` names a few; the track streams are
+the open miss above), `make synth`, `make size-report`, which counts logic cells and flops by
 unit and by module from a second synthesis with the units' borders kept, and inside the
 road banks by pipeline structure (`build/size/units.rpt`, `modules.rpt`, `bank.rpt`),
 `make size-area`, which builds the RTL for area alone as a diagnostic of what synthesis
