@@ -1365,7 +1365,11 @@ block misses that size: sign-off counts 101,497 logic cells in release 1.4
 (run signoff-11), and its routed layout places 117,507 cells, about twice
 the required figure. The locked limits hold a ceiling of 104,000 logic
 cells, twice the required figure, as a guard against growth, and sign-off's
-own size check allows 1.5 times that ceiling. Sign-off counts logic cells
+own size check allows 1.5 times that ceiling. The mainline after release
+1.4, with the admission hold limited by bank, synthesizes to 108,944 logic
+cells in the synthesis report (run fixes-01, 101,611 for release 1.4's RTL
+in the same report), above the ceiling, and this miss stays open until the
+next layout is signed off. Sign-off counts logic cells
 with buffers, tie cells and macros aside. Layout adds the hold buffers at
 the macro inputs, the clock trees and the repair buffers.
 

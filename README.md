@@ -70,7 +70,8 @@ the tracks of other banks leave within 22 cycles, against 60 to 86 in release 1.
 run `unrelated_latency`). Every new test failed on release 1.4's RTL and passes on the
 mainline. The fixes cost 7,333 logic cells in synthesis (108,944 in the synthesis report
 against 101,611), and a trial layout routed with +32.8 ps of setup at SS and +15.5 ps of
-hold at FF, not signed off.
+hold at FF, not signed off. The mainline's synthesis is above the locked ceiling of
+104,000 logic cells, a miss that stays open (*Eure-MMT specification*, Size).
 
 **Missed, open:** the lanes' full rate under a sustained stream of eight-plane tracks.
 With every lane word valid and one track per lane cycle, the block loses hits in 3 of 8
