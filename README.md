@@ -56,7 +56,8 @@ findings, fixes and tests recorded (*Eure-MMT design review*, "Review of the clo
 gating"). The workload power falls from 108.5 to 93.1 mW and the flops and clock tree
 from 36.3 to 21.0 mW (run [power-02](runs/power-02.rst)), and the bump-fed IR estimate
 from 1.81/1.91% to 1.06/1.16%. Every run of the locked bench passes with the workload
-figures of release 1.3. The pending list is empty.
+figures of release 1.3. Release 1.4's pending list was empty; the mainline's lists
+`cells_ceiling` (below).
 
 The mainline has moved on from release 1.4 with functional fixes that are not yet laid
 out for release (run [fixes-01](runs/fixes-01.rst), commits b77e750 and 6802ee4). The ring
