@@ -42,6 +42,19 @@ latency 28 against 29), unit benches front 3 of 3, core 32 of 32, back 3 of
 3, four-state reset check passed, extra runs 11 of 20 (the 9 failing are the
 track streams of run stream-01).
 
+CI's sign-off run (``signoff run --only lock,design,bench,coverage,mutants``,
+commit 9de7d7d, before the pending list named it) passed design, bench
+(20 of 20) and coverage, and failed mutants: 25 of 30 caught over all modules
+(26 needed) and 19 of 20 in control logic. Survivors 8, 16, 20 and 22 are
+release 1.4's; survivor 10 is new::
+
+   survivor 10 (all): rtl/eure_pkg.sv:70: 'strip[12:3] != '0' stuck at 1, in the logic of g_mapper[1].u_mapper.spare_banks
+
+It adds bank 15 to plane 1's bank set for a parked hit on strips 0 to 7, which
+lengthens the hold of a candidate in bank 14 while plane 1 is backed up with
+such a hit. No run of the locked bench reaches that, and a test that does is
+open. The item stands in the pending list.
+
 Size and trial layout
 ---------------------
 

@@ -57,7 +57,7 @@ gating"). The workload power falls from 108.5 to 93.1 mW and the flops and clock
 from 36.3 to 21.0 mW (run [power-02](runs/power-02.rst)), and the bump-fed IR estimate
 from 1.81/1.91% to 1.06/1.16%. Every run of the locked bench passes with the workload
 figures of release 1.3. Release 1.4's pending list was empty; the mainline's lists
-`cells_ceiling` (below).
+`cells_ceiling` and `mutants` (below).
 
 The mainline has moved on from release 1.4 with functional fixes that are not yet laid
 out for release (run [fixes-01](runs/fixes-01.rst), commits b77e750 and 6802ee4). The ring
@@ -72,7 +72,13 @@ run `unrelated_latency`). Every new test failed on release 1.4's RTL and passes 
 mainline. The fixes cost 7,333 logic cells in synthesis (108,944 in the synthesis report
 against 101,611), and a trial layout routed with +32.8 ps of setup at SS and +15.5 ps of
 hold at FF, not signed off. The mainline's synthesis is above the locked ceiling of
-104,000 logic cells, a miss that stays open (*Eure-MMT specification*, Size).
+104,000 logic cells, a miss that stays open (*Eure-MMT specification*, Size). In CI's
+sign-off run of the mainline the locked bench catches 25 of 30 mutants over all modules,
+one short of the 26 needed, and 19 of 20 in control logic. The new survivor (10) sets
+bank 15 in plane 1's spare-register bank set for strips 0 to 7, which only lengthens the
+hold of a bank-14 candidate while plane 1 is backed up with such a hit. No locked run
+reaches it and a test that does is open, so `mutants` stands in the pending list beside
+`cells_ceiling`.
 
 **Missed, open:** the lanes' full rate under a sustained stream of eight-plane tracks.
 With every lane word valid and one track per lane cycle, the block loses hits in 3 of 8
