@@ -826,7 +826,8 @@ Latency budget
 Core cycles for an isolated track, counted from the lane clock edge at the
 pins that carries the track's first word to the core_clk edge at which
 ``cand_valid`` rises. The bound of 24 cycles holds for every candidate whose
-hits' banks and plane FIFOs carry no other entries.
+hits' banks and plane FIFOs carry no other entries, except while a backlog
+elsewhere reports the stamp after the candidate's (see below).
 
 =======================================================================  ======
 step                                                                     cycles
@@ -857,13 +858,14 @@ held from cycle K + 6 on with settle cycle K + 4. The idle banks' watermark
 cycles are then at least K + 5, and no plane waits at admission, so the
 candidate is released in the first cycle it is held.
 
-A backlog elsewhere does not change this. The bound holds for a candidate
-in bank b that meets no contention in its own bank and planes, as long as
-no backed-up plane reporting the candidate's stored stamp or one of the
-three before it has a pending hit for bank b-1, b or b+1, and, at W of 2 or
-more with its next register empty, no backed-up plane reports the stamp
-after its own (see `Admission hold`_). A candidate that a backed-up plane can still change
-waits for that plane's hits, and its latency is not bounded by this table.
+A backlog elsewhere does not change this in most cases. The bound holds for
+a candidate in bank b that meets no contention in its own bank and planes,
+as long as no backed-up plane reporting the candidate's stored stamp or one
+of the three before it has a pending hit for bank b-1, b or b+1, and, at W
+of 2 or more with its next register empty, no backed-up plane reports the
+stamp after its own (see `Admission hold`_). A candidate that a backed-up
+plane can still change waits for that plane's hits, and its latency is not
+bounded by this table.
 
 
 Clocks and resets
