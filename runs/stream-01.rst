@@ -81,6 +81,33 @@ reservation owner ranked first              7 of 8 pass     6 of 8 fail    12 of
 freeze's tail removed (breaks read bound)   7 of 8 pass     not run        12 of 12
 ==========================================  ==============  =============  ===============
 
+A second set of trials ran on the mainline's RTL (commit 9028c32) in a
+copy, with the urgent delay of the scrubber, the pacing of the freeze's
+tail and the admission hold changed:
+
+===============================================  ========================  =================================
+trial on 9028c32                                 track_stream failing      bank15 failing (hits lost)
+===============================================  ========================  =================================
+none                                             2, 5, 6                   2, 4, 5, 6, 7, 8 (4 to 38)
+freeze's tail paced, one slot in two             5                         2 to 8 (2 to 42)
+reservation owner first, tail paced              none                      2 to 8 (up to 30)
+scrubber urgent from cycle 16 (read bound 42)    not run                   5 runs (3 to 66)
+urgent from 16 and hold only with next empty     none                      none (+242 logic cells)
+===============================================  ========================  =================================
+
+In the last trial every candidate of the 32 runs matches the reference
+model, the locked bench passes 12 of 12 with a loaded latency of 25, and
+the probe counts no stall and no freeze in ``track_stream_bank15_7``
+(22 stall cycles and 57 freeze cycles before). At the start of each
+segment every road is free, so bank 15 gets about six tracks in one
+crossing, every candidate of that crossing is held by the backed-up planes,
+releases come only through stalls, and each stall freezes the bank while
+urgent visits take the slots that the backed-up planes need. The trial is
+not in the design: releasing a held candidate whenever its next register is
+occupied lets it leave before a straggler that the hold waits for today, so
+the stronger of two adjacent candidates would no longer be kept wherever it
+is kept now.
+
 Depth 8 fails ``window``, ``admit_stalled_bank`` and ``stall_neighbours``
 with weaker candidates that leave first, which was not traced. The reservation
 trial on mainline 9028c32 loses hits in ``track_stream_6`` and in bank-15
@@ -90,6 +117,7 @@ Open
 ----
 
 The loss is not mended. The miss is listed in the specification's Bank cycle
-budget and in the README. The freeze's tail is the lever that the probe
-points to, and pacing it changes the scrubber's read bound, which has to be
-derived again.
+budget and in the README. The probe points to the stalls of a bank whose
+candidates are held by backed-up planes, and to urgent visits that take the
+slots those planes need. A later scrubber start alone is not enough, and a
+mend must keep the hold where it decides which of two candidates is kept.

@@ -85,8 +85,10 @@ With every lane word valid and one track per lane cycle, the block loses hits in
 runs, and in 6 of 8 with a third of the tracks in bank 15 (`make extra-runs`, run
 [stream-01](runs/stream-01.rst), on release 1.4 and on the mainline alike). Each loss
 follows one bank frozen for 10 to 14 cycles by a candidate stall and the scrubber's visit
-tail while its queue of four is full. Depth 8 would cost about 30,000 logic cells, and
-no cheaper mend has been found yet. The fixes above are to be laid out and released
+tail while its queue of four is full. Depth 8 would cost about 30,000 logic cells. A
+later scrubber start together with a hold that ends whenever the next register is
+occupied passed every stream in a trial at 242 cells, but it gives up the hold that keeps
+the stronger of two candidates today, so it is not in the design (run stream-01). The fixes above are to be laid out and released
 together with the mend of this loss, in one layout.
 
 A ring request sent after a ring reset while the core still runs an access started
