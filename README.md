@@ -265,10 +265,11 @@ and the scan shift simulation, and closes with a count of passed and failed step
 testbench `tb/eure_tb.sv` and the cases in `tests/cases/` are locked files, which
 `signoff lock` holds.
 
-The last CI figure is of commit e3f602d, after the release commit: `bash .ci/run` in a
-fresh clone with an empty `HOME` passed 14 of 14 steps in 28 min 8 s. It ran the same
-steps on commit 4f4c424, release 1.4's RTL, flow, unit benches and hand-off views, in
-26 min 3 s. The commits after e3f602d change only documents and run records.
+The last CI figure is of commit 1b099cc, the mainline with the functional fixes: `bash
+.ci/run` in a fresh clone with an empty `HOME` passed 15 of 15 steps in 22 min 2 s. Its
+sign-off step ended `SIGNOFF PARTIAL` with `mutants` open, as the pending list states
+(25 of 30 over all modules). Release 1.4's RTL passed the 14 steps of its time on commit
+e3f602d in 28 min 8 s. The commits after 1b099cc change only documents and run records.
 
 Other targets: `make extra-runs`, which plays the extra runs (sustained track streams,
 latency beside a flooded bank) through the locked bench built by `tb/run_bench.sh`, with
