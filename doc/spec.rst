@@ -293,12 +293,14 @@ same read, forward and write pipeline as an update group and costs one issue
 slot. A visit does not fire.
 
 Pacing. Each strobe adds 8 owed visits, so the 64 rows are covered every 8
-crossings. Visits use idle issue slots. When visits are owed and 10 or more
+crossings. Visits use idle issue slots. When visits are owed and 16 or more
 cycles have passed since the last strobe, or when more than 8 are owed, the
-scrubber takes one issue slot in two from updates. Strobes are at least 26
-core cycles apart (25 ns bunch spacing), and the 8 visits of a strobe are
-issued within 24 cycles of it even when the bank has no idle slot, so a
-visit's read always falls in the crossing of the strobe that owed it.
+scrubber takes one issue slot in two from updates. The delay leaves every
+slot to the updates while the tracks of a crossing arrive (see `Bank cycle
+budget`_). Strobes are at least 26 core cycles apart (25 ns bunch spacing),
+and the 8 visits of a strobe are issued within 31 cycles of it even when the
+bank has no idle slot, so the last reads of a strobe can fall after the next
+strobe, and the read bound below keeps them before the strobe after next.
 
 Visits of a frozen bank. This part came with release 1.2 (see
 `RTL freeze`_), and the frozen RTL of release 1.1 does not have it. While a
@@ -346,21 +348,23 @@ bank whose visits fell two strobes behind would let an empty byte reach age
 16 and count as live.
 
 Read bound. With the strobe in cycle 0, the last visit owed at it takes its
-ages by cycle 40, for any traffic and any stall, against the strobe after
+ages by cycle 42, for any traffic and any stall, against the strobe after
 next in cycle 52 or later:
 
 * At a strobe at most 16 visits are unread, the 8 just owed and at most the
   8 of the strobe before, since the deadline check has found every older one
   read (by induction over the strobes).
-* The scrubber is urgent from cycle 1 with more than 8 owed, else from cycle
-  11. Unfrozen, the pipeline offers a slot every cycle but the two after a
-  freeze, and the scrubber takes every second one. A freeze in an urgent
-  cycle starts every owed and frozen visit before it ends. So the last visit
-  of the strobe is issued by cycle 1 + 2 x 15 = 31.
+* The scrubber is urgent from cycle 1 while more than 8 are owed, and from
+  cycle 17 otherwise. Unfrozen, the pipeline offers a slot every cycle but
+  the two after a freeze, and the scrubber takes every second one. A freeze
+  in an urgent cycle starts every owed and frozen visit before it ends. With
+  more than 8 owed, the count falls to 8 by cycle 1 + 2 x 7 = 15. In either
+  case at most 8 are owed from cycle 16, and the last visit of the strobe is
+  issued by cycle 17 + 2 + 2 x 7 = 33.
 * An issued visit takes its ages three cycles after issue. At most two update
   groups are ahead of it, and each can hold it by one stall of one cycle,
   which costs it at most three cycles while the scrubber is not urgent (after
-  the next strobe, until its cycle 11). So it is read by 31 + 3 + 2 x 3 = 40.
+  the next strobe, until its cycle 17). So it is read by 33 + 3 + 2 x 3 = 42.
 
 The stall itself stays unbounded by construction (about 45 cycles through a
 chain of 15 banks, see `Held candidate`_), and the margin no longer rests on
@@ -374,7 +378,7 @@ strobe's own cycle is late. The bank flags that cycle to the scrubber
 (``visit_read``), and the scrubber counts the visits still unread at each
 strobe. The check implies the earlier one, that no more than 8 visits are
 owed at a strobe, and replaces it. A second assertion checks the read bound:
-no visit owed at a strobe after the clear is still unread 40 cycles after
+no visit owed at a strobe after the clear is still unread 42 cycles after
 that strobe. Visits owed at strobes during the clear are for rows that the
 clear rewrites, and are left out of it.
 
@@ -398,17 +402,28 @@ and the rest absorbs bursts. In catch-up the scrubber takes at most one slot
 in two, so updates keep at least half, except in a freeze's tail, which holds
 them for up to 19 cycles while the urgent visits are made.
 
-The budget does not hold under a sustained track stream at the full lane
-rate. With every lane word valid and one eight-plane track per lane cycle,
-spread over 120 roads in all banks, the block loses hits in 3 of the 8 runs
-``track_stream_1`` to ``track_stream_8``, and with a third of the tracks in
-bank 15 in 6 of the 8 runs ``track_stream_bank15_1`` to
-``track_stream_bank15_8`` (``make extra-runs``, run stream-01). This is an
-open miss of the full-rate requirement. Every overflow follows one bank that
-is frozen for 10 to 14 cycles: a candidate stall of one or two cycles, after
-which the freeze's tail makes all owed visits back to back while the bank's
-queue of four is full. Every plane whose head needs that bank stops, the
-reservations spread the block to other planes, and the hit FIFOs overflow.
+The tracks of a crossing arrive together, and the rate holds only if they
+meet the whole issue rate of their banks. At the start of a track stream
+every road is free, and one bank can get about six tracks in one crossing,
+48 updates of its own roads, while every candidate of that crossing is held
+by the backed-up planes. Two rules keep the bank's slots for them:
+
+* The scrubber takes no slot from updates in the first 16 cycles after a
+  strobe (see `Scrubber`_).
+* A held candidate is not held for backed-up planes while its bank's next
+  register is full (see `Admission hold`_). Held there, it only waited for
+  the next fire of a third road, which stalls the bank until the candidate
+  has left. Each such stall froze the bank for 1 or 2 cycles, 3 more for the
+  visits it had started and 2 to read again, and urgent visits then took
+  the slots that the backed-up planes needed.
+
+With both rules, every word of all four lanes valid and one eight-plane
+track per lane cycle, spread over 120 roads in all banks, the block loses
+no hit in the 8 runs ``track_stream_1`` to ``track_stream_8``, nor with a
+third of the tracks in bank 15 in the 8 runs ``track_stream_bank15_1`` to
+``track_stream_bank15_8`` (``make extra-runs``, run stream-02). Without
+them it lost hits in 3 and 6 of these runs, and with the later scrubber
+start alone in 5 of the bank-15 runs (run stream-01).
 
 The budget assumes hits spread over the banks. Traffic that sends most hits of
 several crossings to a few banks overflows the hit FIFOs, and those hits are
@@ -453,7 +468,7 @@ candidate. In release 1.1 the scrub visits wait with them, and the margin
 rests on stalls shorter than 22 cycles, which nothing bounds. Since release
 1.2 they go on during it on the bank's idle memory ports (see
 `Scrubber`_), so the wrap margin does not rest on the length of a stall, and
-the last visit owed at a strobe is read within 40 cycles of it. Nothing in
+the last visit owed at a strobe is read within 42 cycles of it. Nothing in
 the design bounds the length of a stall. Every wait of a stalled bank ends,
 since it points to older entries, but a chain of banks that each fire three
 roads within a few cycles can stall the seventh bank of the chain for about
@@ -630,11 +645,11 @@ candidate of the road would leave before them. A hold covers these planes.
   also registers the set of all reported stamps. The banks see both one
   cycle late. The hold applies to a held, unreleased candidate C in bank b
   in a cycle in which a plane registered for bank b reported C's stored stamp
-  or one of the three stamps before it, unless C's own bank is stalled. The
-  straggler wait is waived in the same way.
-* When W is 2 or more, the hold also applies while the set of all reported
-  stamps holds the stamp after C's (modulo 16) and C's bank has no candidate
-  in its next register.
+  or one of the three stamps before it, unless C's own bank is stalled or
+  has a candidate in its next register. The straggler wait is waived while
+  the bank is stalled.
+* When W is 2 or more, the hold also applies, on the same terms, while the
+  set of all reported stamps holds the stamp after C's (modulo 16).
 
 Only hits in C's road and the two roads beside it can raise C or make a
 rival for it, and each such hit updates bank b-1, b or b+1. A backed-up plane
@@ -720,8 +735,9 @@ that it would otherwise have left before (the longest stall of
 of the admission hold's newer stamp).
 
 Two cases stay open, and both are known weaknesses. With a candidate in the
-next register, a rival one stamp newer behind a backlog is not waited for,
-and both can leave. A candidate sent on time is also held by the next
+next register, no backed-up plane is waited for, so a straggler of C's
+crossing or a rival one stamp newer behind a backlog can come after C has
+left, and both can leave. A candidate sent on time is also held by the next
 crossing's backed-up planes, and while held it can drop a weaker candidate of
 the next crossing in an adjacent road, or be replaced by a stronger one of
 its own road, where the reference model compares candidates of one send
@@ -748,6 +764,26 @@ for about 50 cycles whose hit was then dropped for its stamp (see
 own bank is stalled, which releases C at once and ends the stall. A candidate
 released so can still leave before a stronger one of its road, the known
 weakness of a single held register per bank.
+
+The hold is also waived while C's bank has a candidate in its next register.
+Held there, C only waited for the next fire of a third road, which stalled
+the bank and waived the hold a cycle or two later. Under a stream of tracks
+into one bank every candidate of a crossing is held by the backed-up planes,
+so each release came through such a stall, and the freezes that followed
+cost the bank the slots that the backed-up planes waited for (see `Bank
+cycle budget`_). The waiver gives up the wait for stragglers only while a
+second candidate waits behind C, and whenever a third road fired, the stall
+waiver gave it up a cycle or two later in any case. What it gives up is a
+drop: a straggler that comes after C has left can still raise C's road or
+make a rival in a road beside it, and that candidate then leaves after C
+instead of replacing or dropping it. The arbiter compares only candidates
+that are still in a bank, so releasing C earlier takes it out of
+comparisons: of the two, the stronger still leaves, and the weaker one is
+no longer dropped. This is reasoned from the arbiter's rules and not
+proved; earlier releases also move neighbours' watermarks, and their
+effect was not traced. No candidate of the
+locked bench or of the track-stream runs differs from the reference model
+(run stream-02).
 
 No wait can close a loop:
 

@@ -925,14 +925,14 @@ module road_bank
   // held, which the pipeline puts at least the straggler wait after its key, and which also
   // covers a straggler accepted while the candidate was still in the pipeline.
 
-  // The stamp after the candidate's holds it only while the next register is empty. Under
-  // steady load that stamp is reported nearly every cycle, and holding a busy bank's candidate
-  // with both registers full stalled it long enough to lose hits for their stamp. The set is
-  // widened per stamp from registers first, so the release path sees one select.
+  // The hold applies only while the next register is empty. A candidate held with both
+  // registers full only waits for the next fire of another road, which stalls the bank and
+  // waives the hold anyway, and each such stall freezes the bank while planes back up on it.
+  // The set is widened per stamp from registers first, so the release path sees one select.
   logic        newer_counts;        // the stamp after the candidate's holds it
   logic [15:0] near_waits;          // per stored stamp: a plane waits that holds it
 
-  assign newer_counts = (window_m1 != 2'd0) && !next_valid;
+  assign newer_counts = window_m1 != 2'd0;
 
   always_comb begin
     near_waits = {16{newer_counts}} & {admit_waits[0], admit_waits[15:1]};   // stamp + 1
@@ -943,7 +943,7 @@ module road_bank
     end
   end
 
-  assign held_waits = held_valid && !held_released && near_waits[held.sstamp];
+  assign held_waits = held_valid && !held_released && !next_valid && near_waits[held.sstamp];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

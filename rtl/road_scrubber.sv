@@ -15,13 +15,13 @@ module road_scrubber (
 );
 
   localparam int VISITS_PER_STROBE = 8;
-  localparam int URGENT_DELAY = 10;
-  localparam int READ_BOUND = 40;      // latest read of a visit, in cycles after its strobe
+  localparam int URGENT_DELAY = 16;
+  localparam int READ_BOUND = 42;      // latest read of a visit, in cycles after its strobe
 
   logic       age_bit_q;
   logic       strobe;
   logic [4:0] owed;
-  logic [3:0] since_strobe;
+  logic [4:0] since_strobe;
   logic       last_visit;
   logic       started;             // a visit leaves the owed count
   logic [5:0] owed_next;
@@ -30,8 +30,9 @@ module road_scrubber (
   assign pending = owed != '0;
 
   // Past the delay, or more than one strobe behind, the scrubber takes one offered slot in
-  // two, so the rows owed for a crossing are visited before the next strobe.
-  assign urgent = pending && ((since_strobe >= 4'(URGENT_DELAY)) || (owed > 5'(VISITS_PER_STROBE)));
+  // two. The delay leaves every slot to the tracks of a crossing, which arrive in the first
+  // cycles after its strobe.
+  assign urgent = pending && ((since_strobe >= 5'(URGENT_DELAY)) || (owed > 5'(VISITS_PER_STROBE)));
   assign claim = urgent && !last_visit;
 
   // PACING
@@ -50,8 +51,8 @@ module road_scrubber (
       if (strobe) begin
         since_strobe <= '0;
       end
-      else if (since_strobe != 4'hf) begin
-        since_strobe <= since_strobe + 4'd1;
+      else if (since_strobe != 5'h1f) begin
+        since_strobe <= since_strobe + 5'd1;
       end
     end
   end

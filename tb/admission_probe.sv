@@ -44,7 +44,7 @@ module admission_probe
   logic [BANKS-1:0] side_age_q;
   logic [BANKS-1:0] pending;
   logic [BANKS-1:0][4:0] owed;
-  logic [BANKS-1:0][3:0] since;
+  logic [BANKS-1:0][4:0] since;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_side
     assign side_tail[b] = tb.dut.g_bank[b].u_bank.side_tail;

@@ -867,6 +867,10 @@ module core_tb;
   cand_t           solo_held;
   cand_t           solo_next;
   logic            solo_release = 1'b0;
+  bit              solo_release_off = 1'b0;   // the collector releases nothing
+  logic            solo_held_waits;
+  logic [PLANES-1:0]       solo_admit_near = '0;
+  logic [PLANES-1:0][15:0] solo_admit_holds = '0;
   logic            solo_take = 1'b0;
   logic            solo_drop_next = 1'b0;
   logic            solo_drop_wait = 1'b0;
@@ -893,10 +897,10 @@ module core_tb;
     .held_settled    (),
     .next_valid      (solo_next_valid),
     .next            (solo_next),
-    .admit_near      ('0),
-    .admit_holds     ('0),
+    .admit_near      (solo_admit_near),
+    .admit_holds     (solo_admit_holds),
     .admit_waits     (16'd0),
-    .held_waits      (),
+    .held_waits      (solo_held_waits),
     .lower_row       (6'd0),
     .upper_row       (6'd0),
     .clear_own       (),
@@ -993,7 +997,7 @@ module core_tb;
 
   always @(negedge clk) begin
     #0.2;
-    solo_release = solo_held_valid && !solo_held_released;
+    solo_release = solo_held_valid && !solo_held_released && !solo_release_off;
     solo_take = 1'b0;
     solo_drop_wait = 1'b0;
     solo_drop_next = 1'b0;
@@ -2623,6 +2627,72 @@ module core_tb;
              name, road, waits_seen, released_at[b] - accepted_at, plane, hit_road);
   endtask
 
+  // A plane reported near the solo bank holds its candidate. The hold lasts only while the
+  // next register is empty: once a candidate of another road fills it, the next fire of a
+  // third road would stall the bank and waive the hold anyway.
+  task automatic case_hold_next();
+    int waits_alone = 0;
+    int waits_next = 0;
+    int next_cycles = 0;
+    cycle_t settle_at_next;
+    start(5);
+    window_m1 = 2'd0;
+    wait_clear();
+    solo_release_off = 1'b1;
+    solo_admit_near = PLANES'(1);
+    solo_admit_holds[0] = '1;
+    solo_push(40, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+    for (int n = 0; n < 20 && !solo_held_valid; n++) @(negedge clk);
+    for (int n = 0; n < 6; n++) begin
+      @(negedge clk);
+      if (solo_held_waits) waits_alone++;
+    end
+    solo_push(41, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+    for (int n = 0; n < 20 && !solo_next_valid; n++) @(negedge clk);
+    settle_at_next = u_solo.held_settle;
+    for (int n = 0; n < 6; n++) begin
+      @(negedge clk);
+      if (solo_next_valid) next_cycles++;
+      if (solo_held_waits) waits_next++;
+    end
+    $display("hold next: held %0d of 6 cycles alone, %0d of %0d cycles with a next candidate, settle cycle %0d then %0d",
+             waits_alone, waits_next, next_cycles, settle_at_next, u_solo.held_settle);
+    if (waits_alone != 6) fail("hold next: candidate not held while the next register was empty");
+    if (next_cycles != 6) fail("hold next: next register did not stay full");
+    if (waits_next != 0) fail("hold next: candidate still held with a candidate in the next register");
+    if (u_solo.held_settle != settle_at_next) fail("hold next: settle cycle moved with a candidate in the next register");
+    solo_admit_near = '0;
+    solo_admit_holds = '0;
+    solo_release_off = 1'b0;
+  endtask
+
+  // With an update offered every cycle, the scrubber leaves every slot to the updates for 16
+  // cycles after a strobe that owes no more than its own 8 visits, and then takes one in two,
+  // so the visits issue at cycles 17 to 31.
+  task automatic case_visit_delay();
+    int issued [$];
+    start(5);
+    window_m1 = 2'd0;
+    wait_clear();
+    solo_feed = 1'b1;
+    repeat (4) @(negedge clk);
+    strobe();
+    solo_cycle = 0;
+    for (int t = 0; t < 40; t++) begin
+      @(negedge clk);
+      if (u_solo.scrub_issue) issued.push_back(solo_cycle);
+    end
+    solo_feed = 1'b0;
+    $display("visit delay: visits issued at%s", list_text(issued));
+    if (issued.size() != 8) fail($sformatf("visit delay: %0d visits issued", issued.size()));
+    foreach (issued[n]) begin
+      if (issued[n] != 17 + 2 * n) begin
+        fail($sformatf("visit delay: visit %0d issued at cycle %0d, expected %0d", n, issued[n], 17 + 2 * n));
+        break;
+      end
+    end
+  endtask
+
   // A backed-up plane still holds a candidate that its pending hits can change: plane 5
   // with a hit for the candidate's own road 173 (bank 13), and plane 4 with a hit for road
   // 207 (bank 15, row 12) beside road 208 (bank 0, row 13).
@@ -2672,6 +2742,8 @@ module core_tb;
       "hold": case_hold();
       "hold_far": case_hold_far();
       "hold_near": case_hold_near();
+      "hold_next": case_hold_next();
+      "visit_delay": case_visit_delay();
       "mapper": case_mapper();
       "latency": case_latency();
       "random": case_random(seed, 6000);
