@@ -79,3 +79,4 @@ power-02,2026-12-21,signoff-11,power table,,,,,,,,,make power-table on signoff-1
 release-05,2026-12-22,f9e964b,release check,56.0,0.0,12.4,,0,117507,15790.6,62.6,make signoff SIGNOFF_ARGS=--release from a clean clone beside the locked limits with an empty build folder in 112 min 24 s; SIGNOFF PASS with 31 checks passed (lock rebuilt frozen record included; record against signoff-11); every make step passed (scan shift with the check of 481c7cf); netlist and routed DEF equal to signoff-11's; 93.06 mW; mutants 26 of 30 and 18 of 20
 stream-01,2026-12-22,bf14ed8 and 9028c32,extra runs,,,,,,,,,make extra-runs: track_stream 3 of 8 and track_stream_bank15 6 of 8 lose hits on release 1.4's RTL and on the mainline alike; unrelated_latency 60 to 86 cycles on release 1.4 and 22 on the mainline; every overflow follows a bank frozen 10 to 14 cycles (candidate stall then the visit tail) with its queue of four full; depth 5 6 8 and reservation-order trials in copies; loss not mended
 fixes-01,2026-12-22,6802ee4,trial route,32.8,0.0,15.5,,,126747,16716.7,64.7,functional fixes of the ring node control unit and admission hold; make route and make routed-reports on the routed database before the finishing stage (8 threads); 108944 logic cells and 20704 flops in the synthesis report; no failing path at SS or FF; core_clk skew 69.9 ps insertion 315.5 ps SS; not signed off
+stream-02,2026-12-22,b9dee8e,extra runs,,,,,,,,,make extra-runs and tb/run_bench.sh: track_stream 8 of 8 and track_stream_bank15 8 of 8 pass with no hit lost; unrelated_latency 22 cycles; locked bench 12 of 12 with loaded latency 25; scrubber urgent delay 16 and admission hold waived with the next register full
