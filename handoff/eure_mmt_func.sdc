@@ -35,12 +35,12 @@ set_case_analysis 0 [get_ports scan_en]
 # nearest its clock's mean arrival on the routed block at SS.
 proc at_mean_arrival {clock} {
   set reference {
-    core_clk {u_collect.group_q[185]$_SDFFE_PP0P_/CLK}
-    rx_clk0 {g_lane[0].g_plane[0].u_fifo.slot[1][6]$_DFFE_PP_/CLK}
-    rx_clk1 {g_lane[1].g_plane[0].u_fifo.slot[0][10]$_DFFE_PP_/CLK}
-    rx_clk2 {g_lane[2].g_plane[1].u_fifo.u_ready_sync.meta$_DFF_P_/CLK}
-    rx_clk3 {g_lane[3].u_rx.fifo_overflows[3]$_DFF_P_/CLK}
-    ring_clk {u_ring.req_wdata[12]$_DFFE_PP_/CLK}
+    core_clk {g_bank[8].u_bank.merge_data[62]$_SDFFE_PP0P_/CLK}
+    rx_clk0 {g_lane[0].g_plane[1].u_fifo.slot[3][17]$_DFFE_PP_/CLK}
+    rx_clk1 {g_lane[1].g_plane[0].u_fifo.slot[0][14]$_DFFE_PP_/CLK}
+    rx_clk2 {g_lane[2].g_plane[1].u_fifo.slot[3][10]$_DFFE_PP_/CLK}
+    rx_clk3 {g_lane[3].u_rx.fifo_overflows_gray[7]$_DFFE_PP_/CLK}
+    ring_clk {u_ring.buffer[1][0]$_DFFE_PP_/CLK}
   }
   return [list -clock $clock -reference_pin [get_pins [dict get $reference $clock]]]
 }
@@ -114,6 +114,13 @@ set lane_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 set fifo_words [get_cells *.fifo_hit*]
 set_max_delay 941.176 -ignore_clock_latency -from $lane_clocks -to $fifo_words ;# word read two cycles later
 set_false_path -hold -from $lane_clocks -to $fifo_words ;# unrelated clocks, no hold
+
+# The banks of the written entries take only the slots that the synchronized write pointer
+# shows written, and mask the others, so each slot they read was also written two core cycles
+# before, and one core period bounds the slots' path into the bank register as well.
+set fifo_banks [get_cells *u_fifo.pending_banks*]
+set_max_delay 941.176 -ignore_clock_latency -from $lane_clocks -to $fifo_banks ;# written slots only
+set_false_path -hold -from $lane_clocks -to $fifo_banks ;# unrelated clocks, no hold
 
 # The ready flag of each read side is a level that rises once it has left the lane reset.
 set ready_flags [get_cells *.rd_ready*]

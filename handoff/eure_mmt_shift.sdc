@@ -33,7 +33,7 @@ set_case_analysis 1 [get_ports {rst_core_n rst_ring_n rst_rx0_n rst_rx1_n rst_rx
 # nearest its clock's mean arrival on the routed block at SS.
 proc at_mean_arrival {clock} {
   set reference {
-    scan_clk {g_bank[14].u_bank.test_sstamp[2]$_SDFFE_PP0P_/CLK}
+    scan_clk {g_bank[7].u_bank.merge_data[19]$_SDFFE_PP0P_/CLK}
   }
   return [list -clock $clock -reference_pin [get_pins [dict get $reference $clock]]]
 }
@@ -57,8 +57,9 @@ set_output_delay {*}$scan_outside -min 0 $data_outputs
 set sync_inputs [get_pins *_sync.meta*/D]
 set_false_path -hold -to $sync_inputs
 
-# FIFO words and the held ring request and response reach data pins behind another tree in the same way.
-set_false_path -hold -from [get_cells *u_fifo.slot*] -to [get_pins *.fifo_hit*/D]
+# FIFO words, the banks of the written FIFO entries and the held ring request and response
+# reach data pins behind another tree in the same way.
+set_false_path -hold -from [get_cells *u_fifo.slot*] -to [get_pins {*.fifo_hit*/D *u_fifo.pending_banks*/D}]
 set_false_path -hold -from [get_cells {*.req_command* *.req_address* *.req_wdata*}] -to [get_pins *u_csr.*/D]
 set_false_path -hold -from [get_cells {*.ack_status* *.ack_rdata*}] -to [get_pins *u_ring.*/D]
 # make shift-proof checks on the layout that every pin these four exceptions cover is the
