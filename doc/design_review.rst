@@ -955,3 +955,93 @@ nothing owed, which the merge stage's and the read slots' enables cover only
 by the freeze, and ``reset_idle`` resets an idle bank whose every gated group
 holds data and checks that each group takes its reset value. The unit bench
 passes 30 of 30 cases.
+
+Review of the track-stream mend
+===============================
+
+At queue depth 4 a sustained stream of eight-plane tracks lost hits (run
+stream-01). Commit b9dee8e starts the scrubber's slot claims 16 cycles after
+a strobe instead of 10, which moves the read bound from 40 to 42 cycles, and
+waives the admission hold while the bank's next register is full
+(*Eure-MMT specification*, Bank cycle budget and Admission hold). The change
+went to a reviewer after it was committed, with the specification, the RTL
+and the unit bench. The reviewer ran the unit cases ``hold_next``,
+``visit_delay``, ``hold``, ``hold_near``, ``hold_far``, ``visit_bound`` and
+``stall`` at depth 4 on the change, both new cases on the RTL before it
+(both fail), and a search of 10,608 scrubber schedules with 16 visits unread
+at the strobe, strobes 26 to 31 cycles apart and stalls placed at cycles 9
+to 44, in which the latest read came at cycle 36. The locked bench, the
+track-stream runs and synthesis were not run in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The waiver can drop a candidate that leaves today. A candidate that
+       the held one no longer drops can drop a third one beside it, and two
+       adjacent candidates then leave (worked on paper, W = 1, roads R to
+       R+2).
+     - medium
+     - None in the design. The specification's claim that only weaker
+       candidates are no longer dropped was withdrawn, and the case is
+       listed as a known weakness (Admission hold).
+     - reasoning only; the reference model cannot state a result for such
+       chains, so no generated case holds one
+   * - 2
+     - The argument for the waiver, that a held candidate with a full next
+       register only waits for a third road's fire, holds only when a third
+       road fires. Otherwise the hold used to keep the candidate for the
+       whole backlog, and a straggler now gives a second, stronger
+       candidate of its road after the weaker one.
+     - medium
+     - None in the design. The specification states the case as a known
+       weakness. A narrower waiver, only while the bank's queue is also
+       full, lost hits in two of the 16 track-stream runs (run stream-02).
+     - reasoning only
+   * - 3
+     - The specification cited a run record that was not yet written, and
+       the README still called the change not taken.
+     - medium
+     - Run stream-02 written, README renewed.
+     - documents
+   * - 4
+     - No test reaches the new read bound. The worst read seen is at cycle
+       36, so the assertion at 42 has not been seen near its limit.
+     - minor
+     - With the bound set to 35 in a copy, ``visit_bound`` fails with "1
+       visits unread 36 cycles after their strobe", so the assertion can
+       fire. A case that reads at cycle 42 is not written.
+     - unit case ``visit_bound`` in a copy
+   * - 5
+     - The specification's Pacing gave 31 cycles where the read bound gives
+       33, claimed no slot claims in the first 16 cycles also with more
+       than 8 owed, said a freeze in an urgent cycle starts every owed
+       visit although the tail stops at 8 owed when that alone made it
+       urgent, and kept the wrap margin's "read within that strobe's
+       crossing".
+     - minor
+     - Text corrected (Scrubber, Bank cycle budget). The wrap margin is
+       now argued from two visits of a row at most 9 crossings apart, which
+       gives the same largest ages, 14 live and 15 empty.
+     - documents
+   * - 6
+     - ``hold_next`` checks only the bank's ``held_waits`` at W = 1, with
+       the testbench releasing. The arbiter's release and the newer-stamp
+       term at W of 2 or more are not checked with a full next register.
+     - minor
+     - None yet. Open.
+     - none
+
+The cases that showed no fault: the read bound's derivation with 16 visits
+owed at the strobe, with a freeze ending at cycle 15 (visits at 19 to 33,
+read by 42) and with a freeze in an urgent cycle; the wrap margin (largest
+ages 14 live and 15 empty); the widths of ``since_strobe`` (5 bits,
+saturating at 31), ``owed``, ``unread`` and the read bound's elapsed count;
+and wait loops, since the waiver only removes a condition from the release
+and from the settle cycle's move, and ``next_valid`` is a register.

@@ -298,9 +298,10 @@ cycles have passed since the last strobe, or when more than 8 are owed, the
 scrubber takes one issue slot in two from updates. The delay leaves every
 slot to the updates while the tracks of a crossing arrive (see `Bank cycle
 budget`_). Strobes are at least 26 core cycles apart (25 ns bunch spacing),
-and the 8 visits of a strobe are issued within 31 cycles of it even when the
-bank has no idle slot, so the last reads of a strobe can fall after the next
-strobe, and the read bound below keeps them before the strobe after next.
+and the 8 visits of a strobe are issued by cycle 33 after it even when the
+bank has no idle slot (see the read bound below), so the last reads of a
+strobe can fall after the next strobe, and the read bound keeps them before
+the strobe after next.
 
 Visits of a frozen bank. This part came with release 1.2 (see
 `RTL freeze`_), and the frozen RTL of release 1.1 does not have it. While a
@@ -335,17 +336,18 @@ after about 13 crossings of freeze, far beyond any stall that traffic gives.
 Wrap margin. Ages are 4-bit, so a byte whose true age reached 16 would read
 as age 0 and take part again. We keep all bytes below that:
 
-* A live byte left alone by a visit has age 5 at most. The next read of its
-  row comes 8 crossings later, at age 13 at most. The write of that visit can
-  land after the following strobe, so the byte reaches age 14 before it is
-  emptied.
-* An empty byte is written at age 6, is read again at age 14 and can reach
-  age 15 before the next write lands.
+* A row is visited once every 8 strobes, and each visit is read and written
+  before the second strobe after the one that owed it (see the read bound
+  below). Two visits of a row are therefore at most 9 crossings apart.
+* A live byte left alone by a visit has age 5 at most, so it reaches age 14
+  at most before the next visit empties it.
+* An empty byte is written at age 6 and reaches age 15 at most before the
+  next visit's write lands.
 
 The largest age ever reached is 14 for a live byte and 15 for an empty one.
-The bound needs each strobe's visits read within that strobe's crossing. A
-bank whose visits fell two strobes behind would let an empty byte reach age
-16 and count as live.
+The bound needs each strobe's visits read and written before the strobe after
+next. A bank whose visits fell two strobes behind would let an empty byte
+reach age 16 and count as live.
 
 Read bound. With the strobe in cycle 0, the last visit owed at it takes its
 ages by cycle 42, for any traffic and any stall, against the strobe after
@@ -357,10 +359,11 @@ next in cycle 52 or later:
 * The scrubber is urgent from cycle 1 while more than 8 are owed, and from
   cycle 17 otherwise. Unfrozen, the pipeline offers a slot every cycle but
   the two after a freeze, and the scrubber takes every second one. A freeze
-  in an urgent cycle starts every owed and frozen visit before it ends. With
-  more than 8 owed, the count falls to 8 by cycle 1 + 2 x 7 = 15. In either
-  case at most 8 are owed from cycle 16, and the last visit of the strobe is
-  issued by cycle 17 + 2 + 2 x 7 = 33.
+  in an urgent cycle starts owed and frozen visits one a cycle while the
+  scrubber stays urgent, which with more than 8 owed lasts until 8 are left.
+  With more than 8 owed, the count falls to 8 by cycle 1 + 2 x 7 = 15. In
+  either case at most 8 are owed from cycle 16, and the last visit of the
+  strobe is issued by cycle 17 + 2 + 2 x 7 = 33.
 * An issued visit takes its ages three cycles after issue. At most two update
   groups are ahead of it, and each can hold it by one stall of one cycle,
   which costs it at most three cycles while the scrubber is not urgent (after
@@ -409,7 +412,7 @@ every road is free, and one bank can get about six tracks in one crossing,
 by the backed-up planes. Two rules keep the bank's slots for them:
 
 * The scrubber takes no slot from updates in the first 16 cycles after a
-  strobe (see `Scrubber`_).
+  strobe, unless more than 8 visits are owed (see `Scrubber`_).
 * A held candidate is not held for backed-up planes while its bank's next
   register is full (see `Admission hold`_). Held there, it only waited for
   the next fire of a third road, which stalls the bank until the candidate
@@ -766,24 +769,36 @@ released so can still leave before a stronger one of its road, the known
 weakness of a single held register per bank.
 
 The hold is also waived while C's bank has a candidate in its next register.
-Held there, C only waited for the next fire of a third road, which stalled
-the bank and waived the hold a cycle or two later. Under a stream of tracks
-into one bank every candidate of a crossing is held by the backed-up planes,
-so each release came through such a stall, and the freezes that followed
-cost the bank the slots that the backed-up planes waited for (see `Bank
-cycle budget`_). The waiver gives up the wait for stragglers only while a
-second candidate waits behind C, and whenever a third road fired, the stall
-waiver gave it up a cycle or two later in any case. What it gives up is a
-drop: a straggler that comes after C has left can still raise C's road or
-make a rival in a road beside it, and that candidate then leaves after C
-instead of replacing or dropping it. The arbiter compares only candidates
-that are still in a bank, so releasing C earlier takes it out of
-comparisons: of the two, the stronger still leaves, and the weaker one is
-no longer dropped. This is reasoned from the arbiter's rules and not
-proved; earlier releases also move neighbours' watermarks, and their
-effect was not traced. No candidate of the
-locked bench or of the track-stream runs differs from the reference model
-(run stream-02).
+Held there with a third road firing, C only waited for the stall that this
+fire caused, which waived the hold a cycle or two later. Under a stream of
+tracks into one bank every candidate of a crossing is held by the
+backed-up planes, so each release came through such a stall, and the
+freezes that followed cost the bank the slots that the backed-up planes
+waited for (see `Bank cycle budget`_). A narrower waiver, only while the
+bank's own queue is also full, still lost hits in two of the 16
+track-stream runs (run stream-02).
+
+The waiver gives up part of what the hold is for, and is a known weakness.
+While a second candidate waits behind C, a straggler of C's crossing or a
+rival behind a backlog can come after C has left:
+
+* When no third road fires, the hold used to keep C for the whole backlog.
+  Now a straggler that raises C's road gives a second, stronger candidate of
+  that road after the weaker C, and a rival in a road beside C leaves as
+  well, where the hold made one of the two drop the other.
+* A candidate that is no longer dropped can in turn drop a third one that
+  leaves today. With W = 1, C of strength 7 in road R, a candidate in the
+  next register and a plane backed up elsewhere with a pending hit for bank
+  b+1, C leaves at once. A later track raises road R+1 to strength 7 (U),
+  which C would have dropped as the higher road of a tie. U then drops the
+  equal candidate of road R+2 that fires a few cycles later, so the block
+  sends C, U and the next candidate where it sent C, the road R+2 candidate
+  and the next candidate before. Adjacent candidates C and U both leave.
+
+Both cases were derived by review and are not simulated. The reference model
+cannot state a result for such chains, so the generator draws none, and the
+locked bench and the track-stream runs, whose candidates all match the model
+(run stream-02), do not cover them.
 
 No wait can close a loop:
 

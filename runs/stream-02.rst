@@ -44,9 +44,23 @@ commit before::
 The core unit bench passes every case at depth 8 and its random case at
 depth 4.
 
+A narrower waiver, only while the bank's next register and its queue of four
+are both full, was tried in a copy of commit 71fbf3f. The locked bench
+passed 12 of 12, but two track-stream runs failed with hits lost::
+
+   track_stream_bank15_6: FAIL (exit 1, 10 failures, 5 of 5 cases compared)
+   BENCH FAIL 16430000 scrub_chain: HITS_ACCEPTED grew by 4004 for 4009 hits offered
+   track_stream_bank15_7: FAIL (exit 1, 15 failures, 5 of 5 cases compared)
+   BENCH FAIL 3750000 scrub_lone: HITS_ACCEPTED grew by 4005 for 4007 hits offered
+
+With the read bound set to 35 in a copy, the unit case ``visit_bound`` fails
+with "1 visits unread 36 cycles after their strobe", so the read-bound
+assertion can fire; no case reads a visit later than cycle 36.
+
 Not run
 -------
 
-No layout or gate-level run belongs to this record. Whether a stronger
-candidate can ever be dropped where it leaves today was reasoned from the
-arbiter's rules and not proved.
+No layout or gate-level run belongs to this record. The two cases in which
+the waiver changes which candidates leave (*Eure-MMT specification*,
+Admission hold) were derived by review and are not simulated; the reference
+model cannot state a result for them.
