@@ -81,3 +81,4 @@ stream-01,2026-12-22,bf14ed8 and 9028c32,extra runs,,,,,,,,,make extra-runs: tra
 fixes-01,2026-12-22,6802ee4,trial route,32.8,0.0,15.5,,,126747,16716.7,64.7,functional fixes of the ring node control unit and admission hold; make route and make routed-reports on the routed database before the finishing stage (8 threads); 108944 logic cells and 20704 flops in the synthesis report; no failing path at SS or FF; core_clk skew 69.9 ps insertion 315.5 ps SS; not signed off
 stream-02,2026-12-22,b9dee8e,extra runs,,,,,,,,,make extra-runs and tb/run_bench.sh: track_stream 8 of 8 and track_stream_bank15 8 of 8 pass with no hit lost; unrelated_latency 22 cycles; locked bench 12 of 12 with loaded latency 25; scrubber urgent delay 16 and admission hold waived with the next register full
 signoff-12,2026-12-23,b9dee8e (ac8ccdf),record,40.1,0.0,11.6,,0,127421,16597.6,64.8,make finish routed-reports handoff then make signoff SIGNOFF_ARGS=--record on a clean clone (8 min 7 s and 75 min 27 s); SIGNOFF PASS with 29 checks (lock not compared outside the locked tree); 93.9 mW; mutants 26 of 30 and 19 of 20; 109345 synthesized cells above the ceiling of 104000 (pending); core_clk skew 72.0 ps insertion 340.2 ps SS
+size-08,2026-12-23,46fc07f+trial,synthesis,,,,,,106591,,,trial in a copy: crossbar registers 4-bit reported stamps and FIFOs and mappers share the neighbour-bank shift; 109365 -> 106591 synthesized cells with every bench identical; still 2591 over the ceiling; not laid out; patch in runs/patches/size-08.patch
