@@ -15,7 +15,7 @@ constants, and one 72-bit candidate per core cycle can leave on the east edge.
 
 We harden the block as one flat level, ``eure_mmt``, in ASAP7 at 1.0625 GHz
 (core_clk period 941.176 ps) at the SS corner (0.63 V, 100 C). It holds
-101,497 logic cells after synthesis and 20 SRAM macros, about twice the
+109,084 logic cells after synthesis and 20 SRAM macros, about twice the
 required size (see `Size`_). A flat level keeps the lane capture trees,
 which start at the pins, under direct control, and the flat sign-off run fits
 the machine.
@@ -1414,15 +1414,16 @@ Size
 ====
 
 The requirements ask for about 52,000 instances and 20 SRAM macros. The
-block misses that size: sign-off counts 101,497 logic cells in release 1.4
-(run signoff-11), and its routed layout places 117,507 cells, about twice
-the required figure. The locked limits hold a ceiling of 104,000 logic
-cells, twice the required figure, as a guard against growth, and sign-off's
-own size check allows 1.5 times that ceiling. The mainline after release
-1.4, with the admission hold limited by bank, synthesizes to 108,944 logic
-cells in the synthesis report (run fixes-01, 101,611 for release 1.4's RTL
-in the same report), above the ceiling, and this miss stays open until the
-next layout is signed off. Sign-off counts logic cells
+block misses that size: sign-off counts 109,084 logic cells (run
+signoff-12), and the routed layout places 127,421 cells, about twice the
+required figure. The locked limits hold a ceiling of 104,000 logic cells,
+twice the required figure, as a guard against growth, and sign-off's own
+size check allows 1.5 times that ceiling. The block misses the ceiling.
+Release 1.4 counted 101,497, and the admission hold limited by bank (see
+`Admission hold`_) adds about 7,400 cells in the FIFOs' pending banks, the
+mappers, the crossbar's per-bank plane flags and stamp sets and the banks'
+hold select. About 4,000 of them are logic and the rest is what synthesis
+spends on timing (run size-08). Sign-off counts logic cells
 with buffers, tie cells and macros aside. Layout adds the hold buffers at
 the macro inputs, the clock trees and the repair buffers.
 
@@ -1553,6 +1554,18 @@ port's address, masks and stamp and the visit path's row and stamps load only
 with valid data. Every other register loads in the same cycles as before.
 Sign-off counts 101,497 logic cells, 2,229 fewer than release 1.3, because
 the queue entries need no select in front of their flops (run signoff-11).
+
+Six functional fixes follow release 1.4, laid out together on the same
+floorplan (run signoff-12). The ring node frames a packet that follows a
+request at once and drops whole a packet that starts at the first or second
+ring_clk edge after a ring reset (*Eure-MMT interface*, Ring). The crossing
+counts take no strobe before the core is ready (see `Crossing numbers`_),
+and the held ring response stays still from its toggle until the ring node
+has taken it, through a core reset too. The admission hold applies only
+through planes with a pending hit near the candidate's bank, and is waived
+while the bank's next register is full, and the scrubber takes no slot from
+updates in the first 16 cycles after a strobe (see `Admission hold`_ and
+`Bank cycle budget`_). Ports, pins and outline stay as release 1.2 has them.
 
 Verification
 ============
