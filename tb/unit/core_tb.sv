@@ -871,6 +871,7 @@ module core_tb;
   logic            solo_held_waits;
   logic [PLANES-1:0]       solo_admit_near = '0;
   logic [PLANES-1:0][15:0] solo_admit_holds = '0;
+  logic [15:0]             solo_admit_waits = '0;
   logic            solo_take = 1'b0;
   logic            solo_drop_next = 1'b0;
   logic            solo_drop_wait = 1'b0;
@@ -899,7 +900,7 @@ module core_tb;
     .next            (solo_next),
     .admit_near      (solo_admit_near),
     .admit_holds     (solo_admit_holds),
-    .admit_waits     (16'd0),
+    .admit_waits     (solo_admit_waits),
     .held_waits      (solo_held_waits),
     .lower_row       (6'd0),
     .upper_row       (6'd0),
@@ -2666,6 +2667,39 @@ module core_tb;
     solo_release_off = 1'b0;
   endtask
 
+  // At W = 2 the stamp after the candidate's, reported by any backed-up plane, holds it on
+  // the same terms: only while the next register is empty.
+  task automatic case_hold_next_newer();
+    int waits_alone = 0;
+    int waits_next = 0;
+    int next_cycles = 0;
+    start(5);
+    window_m1 = 2'd1;
+    wait_clear();
+    solo_release_off = 1'b1;
+    solo_admit_waits = '1;
+    solo_push(40, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+    for (int n = 0; n < 20 && !solo_held_valid; n++) @(negedge clk);
+    for (int n = 0; n < 6; n++) begin
+      @(negedge clk);
+      if (solo_held_waits) waits_alone++;
+    end
+    solo_push(41, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+    for (int n = 0; n < 20 && !solo_next_valid; n++) @(negedge clk);
+    for (int n = 0; n < 6; n++) begin
+      @(negedge clk);
+      if (solo_next_valid) next_cycles++;
+      if (solo_held_waits) waits_next++;
+    end
+    $display("hold next newer: held %0d of 6 cycles alone, %0d of %0d cycles with a next candidate",
+             waits_alone, waits_next, next_cycles);
+    if (waits_alone != 6) fail("hold next newer: candidate not held for the newer stamp while the next register was empty");
+    if (next_cycles != 6) fail("hold next newer: next register did not stay full");
+    if (waits_next != 0) fail("hold next newer: candidate still held with a candidate in the next register");
+    solo_admit_waits = '0;
+    solo_release_off = 1'b0;
+  endtask
+
   // With an update offered every cycle, the scrubber leaves every slot to the updates for 16
   // cycles after a strobe that owes no more than its own 8 visits, and then takes one in two,
   // so the visits issue at cycles 17 to 31.
@@ -2743,6 +2777,7 @@ module core_tb;
       "hold_far": case_hold_far();
       "hold_near": case_hold_near();
       "hold_next": case_hold_next();
+      "hold_next_newer": case_hold_next_newer();
       "visit_delay": case_visit_delay();
       "mapper": case_mapper();
       "latency": case_latency();

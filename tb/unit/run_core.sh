@@ -36,7 +36,7 @@ if [ ${#cases[@]} -eq 0 ]; then
   cases=(coalesce forward scrub aged admission window age5 stall replace_and_move_up stronger_at_take drop_with_own_road
          next_drop_at_take released_fires_again waiting_dropped window_one_next reset_stalled reset_idle visit_bound
          visit_same_row visit_forwarded visit_sticky visit_tail visit_merge_alone visit_slot_alone visit_offsets
-         forward_periods hold hold_far hold_near hold_next visit_delay mapper latency random)
+         forward_periods hold hold_far hold_near hold_next hold_next_newer visit_delay mapper latency random)
 fi
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
