@@ -82,3 +82,4 @@ fixes-01,2026-12-22,6802ee4,trial route,32.8,0.0,15.5,,,126747,16716.7,64.7,func
 stream-02,2026-12-22,b9dee8e,extra runs,,,,,,,,,make extra-runs and tb/run_bench.sh: track_stream 8 of 8 and track_stream_bank15 8 of 8 pass with no hit lost; unrelated_latency 22 cycles; locked bench 12 of 12 with loaded latency 25; scrubber urgent delay 16 and admission hold waived with the next register full
 signoff-12,2026-12-23,b9dee8e (ac8ccdf),record,40.1,0.0,11.6,,0,127421,16597.6,64.8,make finish routed-reports handoff then make signoff SIGNOFF_ARGS=--record on a clean clone (8 min 7 s and 75 min 27 s); SIGNOFF PASS with 29 checks (lock not compared outside the locked tree); 93.9 mW; mutants 26 of 30 and 19 of 20; 109345 synthesized cells above the ceiling of 104000 (pending); core_clk skew 72.0 ps insertion 340.2 ps SS
 size-08,2026-12-23,46fc07f+trial,synthesis,,,,,,106591,,,trial in a copy: crossbar registers 4-bit reported stamps and FIFOs and mappers share the neighbour-bank shift; 109365 -> 106591 synthesized cells with every bench identical; still 2591 over the ceiling; not laid out; patch in runs/patches/size-08.patch
+release-06,2026-12-23,61142b5,release check,40.1,0.0,11.6,,0,127421,16597.6,64.8,make signoff SIGNOFF_ARGS=--release from a clean clone beside the locked limits with an empty build folder in 91 min 1 s; SIGNOFF PASS with 31 checks passed (lock rebuilt frozen record included; record against signoff-12); every make step passed; netlist and routed DEF equal to signoff-12s; mutants 26 of 30 and 19 of 20; ceiling of 104000 logic cells missed (109084; project row cells_ceiling)

@@ -14,9 +14,9 @@ specification is [doc/spec.rst](doc/spec.rst), the ports, registers and formats 
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed block of release 1.4, run signoff-11](doc/layout.png)
+![Routed block of release 1.5, run signoff-12](doc/layout.png)
 
-*Routed layout of release 1.4 (the layout of runs gating-02 and signoff-11), signal
+*Routed layout of release 1.5 (the layout of runs signoff-12 and release-06), signal
 wires on M2 to M7 with the supply mesh hidden: road memories in facing pairs along the
 north and south edges, constant memories at the east end, lanes on the west edge in lane
 order, candidates east, ring, timing, resets and scan south. The detailed placement of
@@ -24,143 +24,119 @@ the same build is in [doc/placement.png](doc/placement.png).*
 
 ## Status
 
-The block is **signed off and released as release 1.4**, commit **f9e964b**. Its
-release check, run release-05 ([runs/release-05.rst](runs/release-05.rst)), rebuilt it
+The block is **signed off and released as release 1.5**, commit **61142b5**. Its
+release check, run release-06 ([runs/release-06.rst](runs/release-06.rst)), rebuilt it
 from a clean checkout of that commit beside the locked limits with an empty build folder
-(`make signoff SIGNOFF_ARGS=--release`) and ended **SIGNOFF PASS under the release bars, 31 checks passed**, with
-`lock`, `rebuilt`, `frozen` and `record` among the checks passed. Both modes time
-clean at SS, TT and FF with at least 10 ps of hold at FF (+12.4 ps in both modes), and
-the mutants check passes with 26 of 30 over all modules and 18 of 20 in control logic.
+(`make signoff SIGNOFF_ARGS=--release`) and ended **SIGNOFF PASS under the release bars,
+31 checks passed**, with `lock`, `rebuilt`, `frozen` and `record` among them; its netlist
+and routed DEF are byte for byte those of run signoff-12
+([runs/signoff-12.rst](runs/signoff-12.rst)), which renewed the record. Release 1.5 is
+release 1.4 with six functional fixes, laid out once on the frozen floorplan. It misses
+the locked ceiling of 104,000 logic cells, which is the project's own pending row and no
+sign-off check (below).
 
-What release 1.4 changes: release 1.3 drew 108.5 mW on the workload, and the clock pins
-of its 20,320 flops and the clock tree took 35.6 mW of the 39.0 mW that the standard
-cells draw, although most register groups hold in most cycles (run
-[power-01](runs/power-01.rst)). Release 1.4 gates their clocks without changing what
-the block does, its ports, pins or outline (*Eure-MMT specification*, Clock gating):
+The six fixes, each with the test that failed on release 1.4's RTL and passes now:
 
-* 176 clock gates behind the `clock_gate` wrapper, seven in each road bank (candidates,
-  merge stage, read slots, test stage data, write history, write port data, visit path)
-  and one for each queue entry, 13,769 flops in all, each enable taken from registers
-  and asserted in 0 to 43% of the workload's cycles (`make duty`);
-* the queue entries lose their reset and their hold select, so synthesis gives 2,229
-  fewer logic cells;
-* each gate's own clock tree is built first, so that the register tree balances the
-  gated registers against the others, and the scan chains keep the flops of one gate
-  together (runs [gating-01](runs/gating-01.rst) and [gating-02](runs/gating-02.rst));
-* the grid gets an M5 strap pair at every row end that lay more than half a pitch past
-  its last pair, which the rise of the bump-fed IR estimate of release 1.3 was traced to
-  (run [ir-02](runs/ir-02.rst)).
+| fix | test that failed before | figure after |
+|---|---|---|
+| The ring node frames a packet that follows a request at once, so a request acts on its own bytes 4 to 11. | `front_ring_tb` (ring unit bench) | echo and register as written |
+| A packet whose first byte comes at the first or second ring_clk edge after a ring reset is dropped whole, without a response. | `front_ring_tb` | nothing on `ring_out` |
+| The crossing counts (`ref6`, the `tim_bcr` count and `age_ref`) take no strobe before the core is ready. | `front_ring_tb` | `ref6` equals `age_ref` |
+| The held ring response stays still from its acknowledge toggle until the ring node has taken it, through a core reset too. | `front_ring_tb` | status 0x00 with the data read, or 0x01 with zero data |
+| The full lane rate holds under a sustained stream of eight-plane tracks at queue depth 4: the scrubber leaves every issue slot to updates for 16 cycles after a strobe, and the admission hold is waived while the bank's next register is full. | extra runs `track_stream_*` (3 of 8 and 6 of 8 lost hits, run [stream-01](runs/stream-01.rst)); unit cases `hold_next`, `visit_delay` | 16 of 16 runs lose no hit (run [stream-02](runs/stream-02.rst)) |
+| The admission hold applies only through planes with a pending hit for the candidate's bank or a bank beside it, so a backlog on one bank no longer holds unrelated tracks. | extra runs `unrelated_latency_w1` to `w4` (60 to 86 cycles); unit case `hold_far` | 22 cycles, within the 24-cycle bound |
 
-The change went through an independent review before it was committed, with its
-findings, fixes and tests recorded (*Eure-MMT design review*, "Review of the clock
-gating"). The workload power falls from 108.5 to 93.1 mW and the flops and clock tree
-from 36.3 to 21.0 mW (run [power-02](runs/power-02.rst)), and the bump-fed IR estimate
-from 1.81/1.91% to 1.06/1.16%. Every run of the locked bench passes with the workload
-figures of release 1.3. Release 1.4's pending list was empty; the mainline's lists
-`cells_ceiling` and `mutants` (below).
+What these cost or leave open:
 
-The mainline has moved on from release 1.4 with functional fixes that are not yet laid
-out for release (run [fixes-01](runs/fixes-01.rst), commits b77e750 and 6802ee4). The ring
-node frames a packet that follows a request at once, drops whole a packet that starts at
-the first or second ring_clk edge after a ring reset, and the control unit counts no
-strobe before the core is ready and keeps the held response still from its toggle until
-the ring node has taken it, also through a core reset. The admission hold now applies
-only through planes with a pending hit for the candidate's bank or a bank beside it, so a
-backlog on one bank no longer holds unrelated tracks: with planes 4 and 5 flooding bank 8
-the tracks of other banks leave within 22 cycles, against 60 to 86 in release 1.4 (extra
-run `unrelated_latency`). Every new test failed on release 1.4's RTL and passes on the
-mainline. The fixes cost 7,333 logic cells in synthesis (108,944 in the synthesis report
-against 101,611), and a trial layout routed with +32.8 ps of setup at SS and +15.5 ps of
-hold at FF, not signed off. The mainline's synthesis is above the locked ceiling of
-104,000 logic cells, a miss that stays open (*Eure-MMT specification*, Size). In CI's
-sign-off run of the mainline the locked bench catches 25 of 30 mutants over all modules,
-one short of the 26 needed, and 19 of 20 in control logic. The new survivor (10) sets
-bank 15 in plane 1's spare-register bank set for strips 0 to 7, which only lengthens the
-hold of a bank-14 candidate while plane 1 is backed up with such a hit. No locked run
-reaches it and a test that does is open, so `mutants` stands in the pending list beside
-`cells_ceiling`.
+* **Missed, open:** the locked ceiling of 104,000 logic cells. Sign-off counts 109,084
+  (109,345 synthesized cells); the hold by bank adds about 7,400 (pending row
+  `cells_ceiling`). A functionally identical encoding saves 2,774 in a trial and still
+  misses (run [size-08](runs/size-08.rst), not in the design).
+* **Given up, listed:** while a bank's next register is full, its held candidate no
+  longer waits for backed-up planes. A straggler that comes after it has left then
+  gives a second, stronger candidate of its road, or a rival beside it leaves as well,
+  and a candidate that is no longer dropped can drop a third one that leaves with
+  release 1.4 (*Eure-MMT specification*, Admission hold). Both cases were derived in
+  the review of the change (*Eure-MMT design review*, Review of the track-stream mend)
+  and are not simulated; the reference model cannot state a result for such chains.
+  This departs from keeping the stronger of two adjacent candidates wherever release
+  1.4 keeps it, and was taken because every narrower mend tried lost hits.
+* The scrubber's last visit of a strobe is read by cycle 42 after it (40 before),
+  against the strobe after next at cycle 52 or later; no test reads one later than
+  cycle 36.
+* A ring request sent after a ring reset while the core still runs an access started
+  before it can be answered with that access's status and data (*Eure-MMT interface*,
+  Ring reset alone). Not mended.
+* core_clk insertion rose from 297.4 to 340.2 ps at SS (limit 350), and skew from 59.7
+  to 72.0 ps (limit 80).
 
-**Missed, open:** the lanes' full rate under a sustained stream of eight-plane tracks.
-With every lane word valid and one track per lane cycle, the block loses hits in 3 of 8
-runs, and in 6 of 8 with a third of the tracks in bank 15 (`make extra-runs`, run
-[stream-01](runs/stream-01.rst), on release 1.4 and on the mainline alike). Each loss
-follows one bank frozen for 10 to 14 cycles by a candidate stall and the scrubber's visit
-tail while its queue of four is full. Depth 8 would cost about 30,000 logic cells. A
-later scrubber start together with a hold that ends whenever the next register is
-occupied passed every stream in a trial at 242 cells, but it gives up the hold that keeps
-the stronger of two candidates today, so it is not in the design (run stream-01). The fixes above are to be laid out and released
-together with the mend of this loss, in one layout.
+Open, with their causes in the specification: the other known weaknesses of the
+arbitration. A bank that fires three roads within the straggler wait, or entries frozen
+behind a stalled bank's waiting candidate, can still let a weaker candidate leave first;
+a candidate held by the next crossing's backed-up planes can meet a candidate of that
+crossing, which the reference model keeps apart (derived by review, no case written); a
+plane more than one lane period late is outside the straggler wait; traffic
+concentrated on a few banks for several crossings overflows the hit FIFOs (run
+scrub-01); during a bank's visit tail its neighbours wait for the tail too, so stalls
+along a chain grow (run scrub-02). The stall itself stays unbounded; the scrubber's wrap
+margin does not rest on it. Three terms of the gate enables are redundant (the stall in
+the candidates' enable, the reset in the test stage's and the write port's). The
+mutants check's survivors are 9 (bank 15 in plane 1's spare-register bank set for
+strips 0 to 7, reached by no locked run), 16 (a memory gate's test enable at 1, power
+only), 20 and 22, and 107 in control logic (run signoff-12).
 
-A ring request sent after a ring reset while the core still runs an access started
-before it can be answered with that access's status and data. This defect is listed in
-*Eure-MMT interface*, Ring reset alone, and is not mended.
-
-Open, with their causes in the specification: the known weaknesses of the arbitration,
-which release 1.4 does not touch. A bank that fires three roads within the straggler
-wait, or entries frozen behind a stalled bank's waiting candidate, can still let a
-weaker candidate leave first; with a candidate in the next register, a rival one stamp
-newer behind an admission backlog is not waited for; a candidate held by the next
-crossing's backed-up planes can meet a candidate of that crossing, which the reference
-model keeps apart (derived by review, no case written); a plane more than one lane
-period late is outside the straggler wait; traffic concentrated on a few banks for
-several crossings overflows the hit FIFOs (run scrub-01); during a bank's visit tail
-its neighbours wait for the tail too, so stalls along a chain grow (run scrub-02). The
-stall itself stays unbounded; the scrubber's wrap margin does not rest on it. Three
-terms of the gate enables are redundant (the stall in the candidates' enable, the reset
-in the test stage's and the write port's), and the mutants check's survivors include
-one (16) that holds a memory gate's test enable at 1, which changes power alone (run
-[signoff-11](runs/signoff-11.rst)). The start utilization is 54.2%, inside the window
-of 54 to 58% and under the planned 56%.
-
-The block misses the required size of about 52,000 instances: sign-off counts
-101,497 logic cells and the routed layout places 117,507 cells, about twice that
-figure (*Eure-MMT specification*, Size). The locked ceiling of 104,000 logic cells is met.
+The block misses the required size of about 52,000 instances: sign-off counts 109,084
+logic cells and the routed layout places 127,421 cells, about twice that figure
+(*Eure-MMT specification*, Size).
 
 The memories have typical views only, so every timing, power and IR figure that rests
 on them is an estimate. The design is one flat level, so sign-off's timing of the level
-is the whole timing. The figures below are release 1.4's, from run signoff-11 (commit
-8157c2b, the layout of run gating-02, which release-05 rebuilt) unless named, beside
-release 1.3's from run release-04.
+is the whole timing. The figures below are release 1.5's from run signoff-12 (commit
+ac8ccdf, the RTL of b9dee8e, the layout that release-06 rebuilt) unless named, beside
+release 1.4's from run signoff-11.
 
-| target | limit | release 1.3 (release-04) | release 1.4 | run |
+| target | limit | release 1.4 (signoff-11) | release 1.5 (signoff-12) | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS under the release bars, 31 checks pass | release-05 |
-| workload power (estimate) | at most 100 mW | 108.5 mW | 93.1 mW | signoff-11, power-02 |
-| sequential cells and clock tree | at most 27.2 mW (a quarter below 36.3) | 25.1 + 11.2 = 36.3 mW | 11.5 + 9.5 = 21.0 mW | signoff-11, power-02 |
-| instance count | about 52,000 (requirements) | 103,726 logic cells, 119,067 placed cells: missed | 101,497 logic cells, 117,507 placed cells: missed | signoff-11 |
-| synthesized logic cells, sign-off's count | at most 104,000 (locked ceiling against growth) | 103,726 | 101,497 | signoff-11 |
-| start utilization, cells and macros over the core | 56%, window 54 to 58% | 54.6% | 54.2% | gating-02 (floorplan check) |
-| setup slack, func, SS / TT / FF | at least 0 | +30.9 / +108.9 / +126.5 ps | +56.0 / +93.1 / +111.8 ps | signoff-11 |
-| hold slack, func, SS / TT / FF | at least 0, and 10 ps at FF for integration | +32.0 / +20.3 / +12.2 ps | +32.0 / +21.1 / +12.4 ps | signoff-11 |
-| setup and hold slack, shift | at least 0, and 10 ps of hold at FF | setup +391.3 ps (SS), hold +12.2 ps (FF) | setup +389.1 ps (SS), hold +12.4 ps (FF) | signoff-11 |
-| clock gate enables, setup SS and hold FF, both modes | at least 0, 10 ps of hold at FF | (memory gates only) | setup +115.9 ps, hold +93.2 ps (func and shift) | gating-02 (routed reports) |
-| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | 3.2 | signoff-11 |
-| hits lost (`bench_hits_lost`) | 0 | 0 | 0 | signoff-11 |
-| isolated-track latency (`bench_latency_cycles`) | at most 24 (21 as in release 1.2) | 21 | 21 | signoff-11 |
-| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | 1.000 | signoff-11 |
-| loaded latency (`bench_loaded_latency_cycles`) | at most 29 as in release 1.2 | 29 | 29 | signoff-11 |
-| scrub visit read after its strobe | before the strobe after next (52 cycles or later) | at most 40 by derivation, asserted | at most 40 by derivation, asserted in every run | signoff-11 (assertion), scrub-02 (search) |
-| testbench runs | all pass | 12 of 12 runs (20 of 20 items) | 12 of 12 runs (20 of 20 items) | signoff-11 |
-| unit benches | all pass | 27 of 27 core cases | 30 of 30 core cases | CI of 4f4c424 |
-| coverage, lines and branches | at least 90% | 99.7% and 98.7% | 99.7% and 98.7% | signoff-11 |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | signoff-11 |
-| gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | 24 of 24 | signoff-11 |
-| equivalence and RTL match of the routed netlist | proved | proved | proved; 10 of 63,884 RTL compare points rest on random cycles | signoff-11 |
-| routed utilization, placed cells | | 62.5%, 119,067 | 62.6%, 117,507 | signoff-11 |
-| SLVT share of logic cells | at most 32% | 14.8% | 13.0% | gating-02 (routed reports) |
-| router violations, DRC, LVS, antennas | none | 0; no judged DRC marker (87,794 stock markers); LVS clean | 0; no judged DRC marker (86,694 stock markers); LVS clean | signoff-11 |
-| IR drop at the block pins | at most 2% (block share) | 1.33% on VDD, 1.17% on VSS | 1.32% on VDD, 1.17% on VSS | signoff-11 |
-| IR drop with feeds at a 50 um bump pitch (estimate) | at most 2% at the specification's memory power | 1.81% on VDD, 1.91% on VSS | 1.06% on VDD, 1.16% on VSS | gating-02 (routed reports) |
-| core_clk skew over all sinks, gated ones included | at most 80 ps | 62.4 ps at SS | 59.7 ps at SS | gating-02 (routed reports) |
-| core_clk insertion | at most 350 ps | 295.2 ps at SS | 297.4 ps at SS | gating-02 (routed reports) |
-| lane margin against the pin window | at least 0 | setup 225.1 ps, hold 233.6 ps (SS, worst lane) | setup 225.7 ps, hold 232.6 ps (SS, worst lane) | gating-02 (routed reports) |
-| scan shift through every chain, routed netlist | passes | passes (106,688 bits through 16 chains) | passes (106,688 bits through 16 chains) | signoff-11's netlist with the check of 481c7cf |
-| no unknown control output after reset | passes | passes | passes (2,589 core and 237 ring samples known after reset) | signoff-11 (netlist), CI (RTL) |
-| hand-off views | every view written and checked | every output's arc within tolerance; `cand_*` clock-to-output 479.0 ps at SS | every output's arc within tolerance; `cand_*` clock-to-output 486.0 ps at SS | gating-02 build, signoff-11 (rebuilt 7 of 7) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks (release-05) | SIGNOFF PASS under the release bars, 31 checks (release-06; record run signoff-12, 29 checks) | release-06 |
+| workload power (estimate) | at most 100 mW | 93.1 mW | 93.9 mW | signoff-12 |
+| sequential cells and clock tree | at most 27.2 mW (a quarter below 36.3) | 11.5 + 9.5 = 21.0 mW | 12.1 + 9.7 = 21.8 mW | signoff-12 |
+| instance count | about 52,000 (requirements) | 101,497 logic cells, 117,507 placed cells: missed | 109,084 logic cells, 127,421 placed cells: missed | signoff-12 |
+| synthesized logic cells, sign-off's count | at most 104,000 (locked ceiling against growth) | 101,497 | 109,084: missed | signoff-12 |
+| start utilization, cells and macros over the core | 56%, window 54 to 58% | 54.2% | 55.9% | signoff-12 build (floorplan) |
+| setup slack, func, SS / TT / FF | at least 0 | +56.0 / +93.1 / +111.8 ps | +40.1 / +83.5 / +105.0 ps | signoff-12 |
+| hold slack, func, SS / TT / FF | at least 0, and 10 ps at FF for integration | +32.0 / +21.1 / +12.4 ps | +31.8 / +19.8 / +11.6 ps | signoff-12 |
+| setup and hold slack, shift | at least 0, and 10 ps of hold at FF | setup +389.1 ps (SS), hold +12.4 ps (FF) | setup +335.3 ps (SS), hold +11.6 ps (FF) | signoff-12 |
+| clock gate enables, setup SS and hold FF, both modes | at least 0, 10 ps of hold at FF | setup +115.9 ps, hold +93.2 ps | setup +118.7 ps, hold +93.6 ps | signoff-12 build (routed reports) |
+| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | 3.2 | signoff-12 |
+| hits lost (`bench_hits_lost`) | 0 | 0 | 0 | signoff-12 |
+| hits lost under a sustained track stream (extra runs) | 0 | lost in 9 of 16 runs | 0 in 16 of 16 runs | stream-01, stream-02 |
+| isolated-track latency (`bench_latency_cycles`) | at most 24 (21 as in release 1.2) | 21 | 21 | signoff-12 |
+| latency of tracks beside a flooded bank (extra runs) | at most 24 | 60 to 86 | 22 | stream-01, stream-02 |
+| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | 1.000 | signoff-12 |
+| loaded latency (`bench_loaded_latency_cycles`) | at most 29 as in release 1.2 | 29 | 25 | signoff-12 |
+| scrub visit read after its strobe | before the strobe after next (52 cycles or later) | at most 40 by derivation, asserted | at most 42 by derivation, asserted in every run | signoff-12 (assertion), stream-02 |
+| testbench runs | all pass | 12 of 12 runs (20 of 20 items) | 12 of 12 runs (20 of 20 items) | signoff-12 |
+| unit benches | all pass | 30 of 30 core cases | 34 of 34 core cases, 3 of 3 front, 3 of 3 back (35 core cases with `hold_next_newer` since) | CI of 25d2d04 |
+| coverage, lines and branches | at least 90% | 99.7% and 98.7% | 99.7% and 98.9% | signoff-12 |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | signoff-12 |
+| gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | 24 of 24 | signoff-12 |
+| equivalence and RTL match of the routed netlist | proved | proved; 10 of 63,884 RTL compare points rest on random cycles | proved; 11 of 65,084 RTL compare points rest on 64 random runs of 20,000 cycles (0 differences) | signoff-12 |
+| routed utilization, placed cells | | 62.6%, 117,507 | 64.8%, 127,421 | signoff-12 |
+| SLVT share of logic cells | at most 32% | 13.0% | 14.1% | signoff-12 build (routed reports) |
+| router violations, DRC, LVS, antennas | none | 0; no judged DRC marker (86,694 stock markers); LVS clean | 0; no judged DRC marker (88,196 stock markers); LVS clean | signoff-12 |
+| IR drop at the block pins | at most 2% (block share) | 1.32% on VDD, 1.17% on VSS | 1.32% on VDD, 1.17% on VSS | signoff-12 |
+| IR drop with feeds at a 50 um bump pitch (estimate) | at most 2% at the specification's memory power | 1.06% on VDD, 1.16% on VSS | 1.19% on VDD, 1.04% on VSS | signoff-12 build (routed reports) |
+| core_clk skew over all sinks, gated ones included | at most 80 ps | 59.7 ps at SS | 72.0 ps at SS | signoff-12 build (routed reports) |
+| core_clk insertion | at most 350 ps | 297.4 ps at SS | 340.2 ps at SS | signoff-12 build (routed reports) |
+| lane margin against the pin window | at least 0 | setup 225.7 ps, hold 232.6 ps (SS, worst lane) | setup 226.5 ps, hold 233.1 ps (SS, worst lane) | signoff-12 build (routed reports) |
+| scan shift through every chain, routed netlist | passes | passes (106,688 bits through 16 chains) | passes (109,056 bits through 16 chains) | signoff-12 |
+| no unknown control output after reset | passes | passes | passes (2,589 core and 237 ring samples known after reset) | signoff-12 (netlist), CI (RTL) |
+| hand-off views | every view written and checked | `cand_*` clock-to-output 486.0 ps at SS | every output's arc within tolerance; `cand_*` clock-to-output 509.3 ps at SS | signoff-12 (rebuilt 7 of 7) |
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit **f9e964b**. Its release check, run release-05, ran in a clean
+Release 1.5 is commit **61142b5**, the record commit of run signoff-12. Its release
+check, run release-06 ([runs/release-06.rst](runs/release-06.rst)), ran in a clean
 checkout of that commit beside the locked limits, with an empty build folder:
 
     make signoff NUM_CORES=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release
@@ -169,21 +145,16 @@ and ended:
 
     SIGNOFF PASS eure_mmt: 31 passed; not applicable: antenna, levels, faults
 
-Sign-off refuses `--release` together with `--record`, so the record was renewed before
-the release, on release 1.4's first layout, in run signoff-11
-([runs/signoff-11.rst](runs/signoff-11.rst), `make signoff SIGNOFF_ARGS=--record`,
-SIGNOFF PASS with 30 checks), and release-05 compared its figures with that record. In
-signoff-11 the scan shift step of `make signoff` failed on its own netlist check, which
-followed clocks through repeaters alone and stopped at the new gates; commit 481c7cf
-follows them through gates whose test enable is `scan_en`, and in release-05 every make
-step passed with it. Release-05's synthesized netlist and routed DEF are byte for byte
-signoff-11's, and every figure of its report equals signoff-11's.
+Sign-off refuses `--release` together with `--record`, so the record was renewed first
+on the same layout, in run signoff-12 ([runs/signoff-12.rst](runs/signoff-12.rst)), and
+release-06 compared its figures with that record.
 
-Release 1.4 supersedes release 1.3 (commit 5241555). The two connect the same way:
+Release 1.5 supersedes release 1.4 (commit f9e964b). The two connect the same way:
 ports, pin shapes, pin order and outline are equal (check `frozen`, 4 of 4, against the
 committed start `flow/start_release12.def`), the abstract and the lane pins are
-unchanged, and the port budgets and constraints are unchanged. The hand-off set of
-release 1.4 for the top:
+unchanged, and the port budgets are unchanged. The constraints add one exception inside
+the block, for the hit FIFOs' pending-bank registers, so the top takes the constraints,
+the timing views and the build products anew. The hand-off set for the top:
 
 * committed in [handoff/](handoff/): the abstract (`eure_mmt.lef`), the timing views at
   SS, TT and FF (`eure_mmt_ss.lib`, `eure_mmt_tt.lib`, `eure_mmt_ff.lib`, each written
@@ -198,9 +169,22 @@ release 1.4 for the top:
   the clock gates, hold margin, supply and IR split, scan, resets, power and every open
   item.
 
-For the top, the workload power of a copy falls by 15.5 mW, the clock-to-output of the
-candidate outputs moves from 479.0 to 486.0 ps at SS, within their budgets, and the rest
-of the port timing is in the integration notes.
+For the top, the ring master may send packets back to back, the workload power of a
+copy rises by 0.8 mW, the clock-to-output of the candidate outputs moves from 486.0 to
+509.3 ps at SS, within their budgets, and the rest of the port timing is in the
+integration notes.
+
+## Release 1.4
+
+Release 1.4 is commit **f9e964b**, superseded by release 1.5. Its release check, run
+release-05 ([runs/release-05.rst](runs/release-05.rst)), ran `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of that commit and ended `SIGNOFF PASS
+eure_mmt: 31 passed`. It gated the clocks of 176 register groups and added M5 strap
+pairs at the row ends, which took the workload power from 108.5 to 93.1 mW (runs
+[power-02](runs/power-02.rst) and [ir-02](runs/ir-02.rst)). Its ring node needs an idle
+ring cycle after each request, and the other five defects that release 1.5 mends are
+listed in [runs/stream-01.rst](runs/stream-01.rst) and
+[runs/fixes-01.rst](runs/fixes-01.rst).
 
 ## Release 1.3
 
@@ -265,16 +249,15 @@ and the scan shift simulation, and closes with a count of passed and failed step
 testbench `tb/eure_tb.sv` and the cases in `tests/cases/` are locked files, which
 `signoff lock` holds.
 
-The last CI figure is of commit 1b099cc, the mainline with the functional fixes: `bash
-.ci/run` in a fresh clone with an empty `HOME` passed 15 of 15 steps in 22 min 2 s. Its
-sign-off step ended `SIGNOFF PARTIAL` with `mutants` open, as the pending list states
-(25 of 30 over all modules). Release 1.4's RTL passed the 14 steps of its time on commit
-e3f602d in 28 min 8 s. The commits after 1b099cc change only documents and run records.
+The last CI figure is of commit 25d2d04, release 1.5's tree with its documents: `bash
+.ci/run` in a fresh clone with an empty `HOME` passed 15 of 15 steps in 22 min 53 s.
+Its sign-off step ran `lock`, `design`, `bench`, `coverage` and `mutants` and ended
+`SIGNOFF PARTIAL` with 4 passed, as `--only` gives (`lock` is not applicable outside
+the locked tree). The commits after it add the unit case `hold_next_newer` and documents.
 
 Other targets: `make extra-runs`, which plays the extra runs (sustained track streams,
 latency beside a flooded bank) through the locked bench built by `tb/run_bench.sh`, with
-cases from `tests/gen_cases.py --extra` (`EXTRA_RUNS` names a few; the track streams are
-the open miss above), `make synth`, `make size-report`, which counts logic cells and flops by
+cases from `tests/gen_cases.py --extra` (`EXTRA_RUNS` names a few), `make synth`, `make size-report`, which counts logic cells and flops by
 unit and by module from a second synthesis with the units' borders kept, and inside the
 road banks by pipeline structure (`build/size/units.rpt`, `modules.rpt`, `bank.rpt`),
 `make size-area`, which builds the RTL for area alone as a diagnostic of what synthesis
@@ -314,7 +297,7 @@ when the content of its inputs changes.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings, floorplan, pins, grid, scan and check scripts, and the frozen start `flow/start_release12.def` (die, core rows, macros and pins of release 1.2's routed layout) with its generator and the frozen pins' generator |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `handoff/` | release 1.4's abstract, timing views, constraints and lane pins for the top, built by `make handoff` and copied by `make handoff-update` |
+| `handoff/` | the abstract, timing views, constraints and lane pins for the top of the layout of run signoff-12, built by `make handoff` and copied by `make handoff-update` |
 | `runs/` | the run table and the records of runs that decided something |
-| `doc/` | specification, interface, design review, integration notes, and the layout and placement pictures of release 1.4 |
+| `doc/` | specification, interface, design review, integration notes, and the layout and placement pictures of the layout of run signoff-12 |
 | `tools/` | tool commands, the synthesis script, the equivalence job and tool notes |
