@@ -116,7 +116,7 @@ release 1.4's from run signoff-11.
 | loaded latency (`bench_loaded_latency_cycles`) | at most 29 as in release 1.2 | 29 | 25 | signoff-12 |
 | scrub visit read after its strobe | before the strobe after next (52 cycles or later) | at most 40 by derivation, asserted | at most 42 by derivation, asserted in every run | signoff-12 (assertion), stream-02 |
 | testbench runs | all pass | 12 of 12 runs (20 of 20 items) | 12 of 12 runs (20 of 20 items) | signoff-12 |
-| unit benches | all pass | 30 of 30 core cases | 34 of 34 core cases, 3 of 3 front, 3 of 3 back (35 core cases with `hold_next_newer` since) | CI of 25d2d04 |
+| unit benches | all pass | 30 of 30 core cases | 35 of 35 core cases, 3 of 3 front, 3 of 3 back | CI of b6ddf76 |
 | coverage, lines and branches | at least 90% | 99.7% and 98.7% | 99.7% and 98.9% | signoff-12 |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | signoff-12 |
 | gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | 24 of 24 | signoff-12 |
@@ -249,11 +249,11 @@ and the scan shift simulation, and closes with a count of passed and failed step
 testbench `tb/eure_tb.sv` and the cases in `tests/cases/` are locked files, which
 `signoff lock` holds.
 
-The last CI figure is of commit 25d2d04, release 1.5's tree with its documents: `bash
-.ci/run` in a fresh clone with an empty `HOME` passed 15 of 15 steps in 22 min 53 s.
-Its sign-off step ran `lock`, `design`, `bench`, `coverage` and `mutants` and ended
-`SIGNOFF PARTIAL` with 4 passed, as `--only` gives (`lock` is not applicable outside
-the locked tree). The commits after it add the unit case `hold_next_newer` and documents.
+The last CI figure is of commit b6ddf76, release 1.5's tree with its documents and the
+unit case `hold_next_newer`: `bash .ci/run` in a fresh clone with an empty `HOME` passed
+15 of 15 steps in 16 min 57 s. Its sign-off step ran `lock`, `design`, `bench`,
+`coverage` and `mutants` and ended `SIGNOFF PARTIAL` with 4 passed, as `--only` gives
+(`lock` is not applicable outside the locked tree). Later commits change only documents.
 
 Other targets: `make extra-runs`, which plays the extra runs (sustained track streams,
 latency beside a flooded bank) through the locked bench built by `tb/run_bench.sh`, with
