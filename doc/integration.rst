@@ -687,12 +687,14 @@ A request that meets a pending one is dropped without a response. A packet
 whose first byte arrives at the first or second ring_clk edge after a ring
 reset is dropped whole, and one that starts at the third edge can be, so
 after a ring reset the master starts its first packet at the fourth edge or
-later. A ring reset loses the response of a request already in the core,
-and a request sent after a ring reset while the core still runs an access
-started before it can be answered with that access's status and data
-(*Eure-MMT interface*, Ring reset alone). The master therefore needs a
-time-out. All writes set a register or a constant word to a given value, so
-a write whose response was lost can safely be sent again.
+later. A ring reset loses the response of a request already in the core
+(*Eure-MMT interface*, Ring reset alone), so the master needs a time-out.
+All writes set a register or a constant word to a given value, so a write
+whose response was lost can safely be sent again. A request sent after the
+ring reset while that access still runs waits in the core until it has
+ended, and is then answered with its own result. The release 1.5 layout
+(run signoff-12) is built from RTL that answers such a request with the
+older access's status and data instead.
 
 
 Release 1.4

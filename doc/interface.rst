@@ -640,8 +640,8 @@ Ring reset alone
   there and its response is lost. Passing bytes queued behind a response
   (at most one packet) are dropped too. Nothing else changes, and no request
   is started or repeated by the ring reset. A request sent after the ring
-  reset while the core still runs an access started before it can be
-  answered with that access's status and data. This is a known defect.
+  reset while the core still runs an access started before it is started
+  once that access has ended, and is answered with its own result.
 
 First access after a reset ends (the reset pin rising):
 

@@ -983,11 +983,15 @@ Ring requests cross to ``csr_core`` as a request toggle R (ring side) and an
 acknowledge toggle A (core side), with the request held on both sides. The
 core starts an access when sync(R) differs from A, ``core_ready`` is 1 and
 the synchronized ring reset is inactive, and sets A to the R value it started
-on when the access ends. While the synchronized ring reset is active and no
+on when the access ends. An access that the synchronized ring reset meets is
+completed, but ends with A and the held response unchanged, because the ring
+node has dropped its request. While the synchronized ring reset is active and no
 access is in progress, A follows sync(R). On release of the core reset,
 ``csr_core`` copies sync(R) into A before it looks for requests. On release
-of the ring reset, ``ring_node`` copies sync(A) into R. Neither reset can
-therefore replay an old request or start a false one.
+of the ring reset, ``ring_node`` copies sync(A) into R, so a request sent
+after the ring reset differs from A and starts an access of its own once the
+cut one has ended. Neither reset can therefore replay an old request, start a
+false one or answer a request with the result of another.
 
 Crossings are the hit FIFOs (Gray pointers, and the output word and the
 bank set of the written entries, both qualified by the synchronized

@@ -300,6 +300,7 @@ module csr_core
   logic        req_sync;
   logic        access_toggle;
   logic        ring_reset_seen;
+  logic        access_cut;                 // the ring reset has met this access
   logic [7:0]  command;
   logic [15:0] address;
   logic [63:0] wdata;
@@ -320,6 +321,7 @@ module csr_core
   );
 
   assign may_start = core_ready && ring_rst_n;
+  assign access_cut = ring_reset_seen || !ring_rst_n;
   assign is_reg_read = (command == CMD_REG_READ);
   assign is_reg_write = (command == CMD_REG_WRITE);
   assign is_mapped = (address[15:6] == 10'd0) && ((address[5:0] <= 6'h03) || (address[5:0] >= 6'h10 && address[5:0] <= 6'h26));
@@ -379,8 +381,11 @@ module csr_core
 
   // The acknowledge toggle is loaded from the synchronized request toggle while the
   // core is in reset or not ready, or the ring is in reset, so that neither one-sided
-  // reset leaves a request pending that would be replayed later. An access that
-  // outlives a ring reset ends the same way, because the ring has dropped it.
+  // reset leaves a request pending that would be replayed later.
+  //
+  // An access that the ring reset has met ends with the toggle as it was. The ring node
+  // copies that value into its request toggle on release, and a request it sends after
+  // that is then seen as new and started with its own access.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;
@@ -410,7 +415,9 @@ module csr_core
           end
         end
         default: begin
-          ack_toggle <= ring_reset_seen ? req_sync : access_toggle;
+          if (!access_cut) begin
+            ack_toggle <= access_toggle;
+          end
           access_state <= ACCESS_IDLE;
         end
       endcase
@@ -465,18 +472,21 @@ module csr_core
 
   // The response must stay still from the acknowledge toggle until the ring node has
   // taken it, and a core reset can fall in between. It is therefore changed only with a
-  // toggle that answers a request, or while the ring is in reset and takes nothing.
+  // toggle that answers a request, or while the ring is in reset and takes nothing. An
+  // access that the ring reset has met answers no request and leaves it as it is.
   logic refuse;
+  logic load;
 
   assign refuse = (!rst_n || (access_state == ACCESS_IDLE && !may_start))
                   && (!ring_rst_n || req_sync != ack_toggle);
+  assign load = rst_n && !access_cut;
 
   always_ff @(posedge clk) begin
     if (refuse) begin
       ack_status <= STATUS_NOT_READY;
       ack_rdata <= '0;
     end
-    else if (rst_n && access_state == ACCESS_REGISTER) begin
+    else if (load && access_state == ACCESS_REGISTER) begin
       if (decode_ok && reg_read) begin
         ack_status <= STATUS_OK;
         ack_rdata <= {32'd0, reg_value};
@@ -490,7 +500,7 @@ module csr_core
         ack_rdata <= '0;
       end
     end
-    else if (rst_n && access_state == ACCESS_CONST && const_ack) begin
+    else if (load && access_state == ACCESS_CONST && const_ack) begin
       ack_status <= STATUS_OK;
       ack_rdata <= const_we ? wdata : const_rdata;
     end

@@ -637,6 +637,152 @@ module front_ring_tb;
     allow_gaps = 1'b0;
   endtask
 
+  // ACCESS CUT BY A RING RESET
+  // A constant read waits for the memory port while the ring is reset for four edges, and
+  // an ID read starts at edge start_edge after the release. The phases put the reset in the
+  // read's decode or early in its wait, so that the ID read reaches the core first, or let
+  // the read end in the reset, between the core's release and the ring node's first edge,
+  // or in the reply. The ID read must be answered with the ID, and no response may carry
+  // the word of the read that the reset cut off. In the last phase the core is reset while
+  // the ID read waits behind the cut read, and the ID read must get status 0x01.
+  localparam int CUT_DECODE = 0;
+  localparam int CUT_WAIT = 1;
+  localparam int CUT_END_IN_RESET = 2;
+  localparam int CUT_END_AT_RELEASE = 3;
+  localparam int CUT_REPLY = 4;
+  localparam int CUT_CORE_RESET = 5;
+  localparam int CUT_EDGES [4] = '{4, 5, 6, 9};
+
+  // state at each core reply
+  logic reply_node_waiting [$];
+  logic reply_in_reset [$];
+  logic reply_node_started [$];
+
+  always @(posedge core_clk) begin
+    if (3'(u_csr.access_state) == 3'd4) begin
+      reply_node_waiting.push_back(2'(u_ring.state) == 2'd1);
+      reply_in_reset.push_back(!ring_core_rst_n);
+      reply_node_started.push_back(u_ring.started);
+    end
+  end
+
+  task automatic check_cut_access(int phase, int start_edge, string what);
+    logic [9:0]  road;
+    logic [63:0] word;
+    int          accesses_before;
+    int          waited;
+    packet_t     seen;
+    packet_t     expected;
+    logic        core_reset_in_wait;
+
+    wait (core_ready_late);
+    road = 10'(700 + 8 * phase + start_edge);
+    word = {32'hc0de_0000, 16'(phase), 16'(start_edge)};
+    const_delay = 3;
+    access(8'h03, 16'(road), word, 8'h00, word, {what, ": constant write"});
+
+    // constant read, held at the port
+    const_delay = (phase == CUT_REPLY) ? 10 : 255 + 11 * (start_edge - 4);
+    accesses_before = accesses;
+    reply_node_waiting.delete();
+    reply_in_reset.delete();
+    reply_node_started.delete();
+    send(request(7'd0, 8'h04, 16'(road), 64'd0));
+
+    case (phase)
+      CUT_DECODE: wait (3'(u_csr.access_state) == 3'd1);
+      CUT_REPLY: wait (3'(u_csr.access_state) == 3'd4);
+      default: begin
+        wait (const_req);
+        core_cycles(10);
+      end
+    endcase
+    #0.05;
+    rst_ring_n = 1'b0;
+    if (phase == CUT_END_IN_RESET) begin
+      core_cycles(5);
+      const_delay = 0;
+    end
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    rst_ring_n = 1'b1;
+    if (phase == CUT_END_AT_RELEASE) begin
+      wait (ring_core_rst_n);
+      core_cycles(3);
+      const_delay = 0;
+    end
+
+    // ID read at edge start_edge after the release
+    repeat (start_edge - 2) @(negedge ring_clk);
+    send(request(7'd0, 8'h02, 16'h000, 64'd0));
+    expected = response(8'h00, 16'h000, 64'h4555_4d31);
+    core_reset_in_wait = 1'b0;
+    if (phase == CUT_CORE_RESET) begin
+      wait (2'(u_ring.state) == 2'd1);
+      core_cycles(4);
+      core_reset_in_wait = (3'(u_csr.access_state) == 3'd3);
+      rst_core_n = 1'b0;
+      core_cycles(10);
+      rst_core_n = 1'b1;
+      expected = response(8'h01, 16'h000, 64'd0);
+    end
+
+    waited = 0;
+    while (out_packets.size() == 0 && waited < 600) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    repeat (50) @(posedge ring_clk);
+    foreach (out_packets[i]) begin
+      if ({out_packets[i][4], out_packets[i][5], out_packets[i][6], out_packets[i][7],
+           out_packets[i][8], out_packets[i][9], out_packets[i][10], out_packets[i][11]} == word) begin
+        fail($sformatf("%s: response %0d carries the word of the cut read", what, i));
+      end
+    end
+    if (out_packets.size() == 0) begin
+      fail($sformatf("%s: ID read not answered", what));
+    end
+    else begin
+      seen = out_packets[0];
+      if (seen != expected) begin
+        fail($sformatf("%s: ID read answered with status %h address %h%h data %h, expected status %h data %h",
+                       what, seen[1], seen[2], seen[3],
+                       {seen[4], seen[5], seen[6], seen[7], seen[8], seen[9], seen[10], seen[11]},
+                       expected[1], {expected[4], expected[5], expected[6], expected[7], expected[8],
+                       expected[9], expected[10], expected[11]}));
+      end
+    end
+    if (out_packets.size() > 1 || collected != 0) begin
+      fail($sformatf("%s: %0d packets after the ID read", what, out_packets.size()));
+    end
+    out_packets.delete();
+    out_first_cycle.delete();
+
+    // Each phase must have met the point that it is meant for, or the case shows nothing.
+    if (phase == CUT_CORE_RESET) begin
+      if (!core_reset_in_wait || reply_node_waiting.size() != 0) begin
+        fail($sformatf("%s: the core reset did not meet the cut read in its wait", what));
+      end
+    end
+    else if (reply_node_waiting.size() == 0) begin
+      fail($sformatf("%s: no reply in the core", what));
+    end
+    else if ((phase == CUT_DECODE || phase == CUT_WAIT) && !reply_node_waiting[0]) begin
+      fail($sformatf("%s: the cut read ended before the ID read was sent", what));
+    end
+    else if ((phase == CUT_END_IN_RESET || phase == CUT_REPLY) && !reply_in_reset[0]) begin
+      fail($sformatf("%s: the cut read did not end in the ring reset", what));
+    end
+    else if (phase == CUT_END_AT_RELEASE && (reply_in_reset[0] || reply_node_started[0])) begin
+      fail($sformatf("%s: the cut read did not end between the core's release and the ring node's", what));
+    end
+    if (accesses - accesses_before != ((phase == CUT_CORE_RESET) ? 1 : 2)) begin
+      fail($sformatf("%s: %0d core accesses, expected %0d", what, accesses - accesses_before,
+                     (phase == CUT_CORE_RESET) ? 1 : 2));
+    end
+    const_delay = 3;
+  endtask
+
   // STROBES ACROSS A CORE RESET
   // Strobes 26 to 36 core cycles apart run through a core reset held 10 cycles and through
   // the clear after it. The model counts the strobes that the core registers while ready.
@@ -1127,6 +1273,16 @@ module front_ring_tb;
                   request(7'd3, 8'h02, 16'h011, 64'h1112_1314_1516_1718)};
       expected = '{response(8'h00, 16'h001, 64'h0202), request(7'd2, 8'h02, 16'h011, 64'h1112_1314_1516_1718)};
       check_ring_release(last - 4, packets, expected, 1, "read behind a packet under way at the ring reset release");
+    end
+
+    // ACCESS CUT BY A RING RESET
+    for (int e = 0; e < 4; e++) begin
+      check_cut_access(CUT_DECODE, CUT_EDGES[e], $sformatf("ring reset in the decode, ID read at edge %0d", CUT_EDGES[e]));
+      check_cut_access(CUT_WAIT, CUT_EDGES[e], $sformatf("ring reset in the constant wait, ID read at edge %0d", CUT_EDGES[e]));
+      check_cut_access(CUT_END_IN_RESET, CUT_EDGES[e], $sformatf("constant read ending in the ring reset, ID read at edge %0d", CUT_EDGES[e]));
+      check_cut_access(CUT_END_AT_RELEASE, CUT_EDGES[e], $sformatf("constant read ending at the ring reset release, ID read at edge %0d", CUT_EDGES[e]));
+      check_cut_access(CUT_REPLY, CUT_EDGES[e], $sformatf("ring reset in the reply, ID read at edge %0d", CUT_EDGES[e]));
+      check_cut_access(CUT_CORE_RESET, CUT_EDGES[e], $sformatf("core reset behind the cut read, ID read at edge %0d", CUT_EDGES[e]));
     end
 
     // STROBES ACROSS A CORE RESET

@@ -65,8 +65,9 @@ What these cost or leave open:
   against the strobe after next at cycle 52 or later; no test reads one later than
   cycle 36.
 * A ring request sent after a ring reset while the core still runs an access started
-  before it can be answered with that access's status and data (*Eure-MMT interface*,
-  Ring reset alone). Not mended.
+  before it is answered with its own result in the RTL (unit bench `front_ring_tb`), but
+  the release 1.5 layout is built from RTL that answers it with that access's status and
+  data (*Eure-MMT interface*, Ring reset alone).
 * core_clk insertion rose from 297.4 to 340.2 ps at SS (limit 350), and skew from 59.7
   to 72.0 ps (limit 80).
 
