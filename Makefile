@@ -419,9 +419,11 @@ include flow/handoff.mk
 
 # EXTRA RUNS
 # Sustained track streams and latency beside a flooded bank, longer than the locked runs,
-# played through the bench that tb/run_bench.sh builds (EXTRA_RUNS names a few of them).
+# played through the bench that tb/run_bench.sh builds (EXTRA_RUNS names a few of them,
+# QUEUE_DEPTH picks the bench built with that bank queue depth).
 EXTRA_RUNS ?=
+QUEUE_DEPTH ?=
 
 .PHONY: extra-runs
 extra-runs:
-	sh tb/run_extra.sh $(EXTRA_RUNS)
+	QUEUE_DEPTH=$(QUEUE_DEPTH) sh tb/run_extra.sh $(EXTRA_RUNS)

@@ -1,10 +1,12 @@
 #!/bin/sh
-# Usage: run_extra.sh [RUN ...]; EXTRA_JOBS=n runs n at a time (default 2).
+# Usage: run_extra.sh [RUN ...]; EXTRA_JOBS=n runs n at a time (default 2), QUEUE_DEPTH=n plays
+# them on the bench that QUEUE_DEPTH=n tb/run_bench.sh builds.
 set -u
 cd "$(dirname "$0")/.."
 
-bench=$PWD/build/verif/obj/Veure_tb
-out=build/extra
+depth=${QUEUE_DEPTH:-}
+bench=$PWD/build/verif$depth/obj/Veure_tb
+out=build/extra$depth
 jobs=${EXTRA_JOBS:-2}
 period=0.941176
 
@@ -12,13 +14,13 @@ period=0.941176
 # The runs play cases through the bench that tb/run_bench.sh builds. A bench older than
 # the RTL or the testbench would judge a design other than the one in the tree.
 if [ ! -x $bench ]; then
-  echo "no bench at $bench, build it with tb/run_bench.sh"
+  echo "no bench at $bench, build it with${depth:+ QUEUE_DEPTH=$depth} tb/run_bench.sh"
   exit 1
 fi
 newer=$(find rtl tb/eure_tb.sv tb/cell_models.sv -name '*.sv' -newer $bench | head -n 3)
 if [ -n "$newer" ]; then
   echo "bench at $bench is older than:" $newer
-  echo "rebuild it with tb/run_bench.sh"
+  echo "rebuild it with${depth:+ QUEUE_DEPTH=$depth} tb/run_bench.sh"
   exit 1
 fi
 
@@ -38,7 +40,7 @@ play() {
   if [ -n "$(find tests/gen_cases.py model/eure_model.py -newer $out/$run/run.cfg 2>/dev/null)" ] \
       || [ ! -f $out/$run/run.cfg ]; then
     rm -f $out/$run/run.cfg
-    if ! python3 tests/gen_cases.py --extra $out $run > $out/$run/cases.log 2>&1; then
+    if ! python3 tests/gen_cases.py --extra $out --depth ${depth:-4} $run > $out/$run/cases.log 2>&1; then
       echo "case generation failed" > $out/$run/run.log
       echo generation > $out/$run/run.status
       return
@@ -80,6 +82,10 @@ for run in $runs; do
     failed=$((failed + 1))
     echo "$run: FAIL (exit $status, $(grep -c 'BENCH FAIL' $log) failures, ${compared:-0} of $cases cases compared), see $log"
     grep -m 6 "BENCH FAIL" $log | sed 's/^/  /'
+    lost=$(sed -n 's/.*HITS_ACCEPTED grew by \(-*[0-9]*\) for \([0-9]*\) hits offered.*/\1 \2/p' $log \
+      | awk '{ n += $2 - $1 } END { print n + 0 }')
+    echo "  hits lost $lost, $(grep -c 'unexpected candidate' $log) unexpected and" \
+      "$(grep -c 'missing candidate' $log) missing candidates"
   fi
   grep -E "latency worst|overflows|hits not sent|^FIGURE" $log | sed 's/^/  /'
 done

@@ -1514,25 +1514,233 @@ def unrelated_latency(seed, window):
     return checked(case)
 
 
-# run: bench test, cases
+# MIXED-PLANE STREAM
+# Every lane word valid. A share of the lane cycles draws a road from a pool of 100 roads at
+# least 4 apart, 30 of them in bank 15, and a free one carries a track while a busy one leaves
+# the lane cycle to noise, as in stream_segment. The dense runs draw among the free roads only,
+# so that every drawing lane cycle carries a track. Most tracks have all eight planes, a third
+# a random set that qualifies and one in twenty a set that cannot. Offsets are drawn as in
+# far_offsets, so that no neighbour road fires beside a track. The other words carry noise
+# that never qualifies: planes 0 to 3 in roads 4m, which update roads 4m - 1 and 4m, and
+# planes 4 to 7 in roads 4m + 2, which update roads 4m + 1 and 4m + 2, all kept two roads
+# away from the pool.
+MIXED_STROBE = 31
+MIXED_WINDOW = 2
+MIXED_POOL = 100
+MIXED_BANK15 = 30
+MIXED_LANE_CYCLES = 2500
+MIXED_RATES = (0.0, 0.35, 0.70, 1.0)
+MIXED_DRAWS = 6                # per rate
+
+
+def mixed_pool(rng):
+    rows = rng.sample(range(1, ROWS_PER_BANK - 1), MIXED_BANK15)
+    pool = [16 * row + 15 for row in rows]
+    others = MIXED_POOL - MIXED_BANK15
+    banks = [b % 15 for b in range(others)]
+    for bank in banks:
+        for _ in range(1000):
+            road = 16 * rng.randrange(1, ROWS_PER_BANK - 1) + bank
+            if all(abs(road - other) >= 4 for other in pool):
+                pool.append(road)
+                break
+        else:
+            raise RuntimeError("mixed_pool: no room for a road")
+    return pool
+
+
+def mixed_noise_roads(pool):
+    near = {road + d for road in pool for d in range(-2, 3)}
+    precision = [4 * m for m in range(1, ROADS // 4) if not {4 * m - 1, 4 * m} & near]
+    stereo = [4 * m + 2 for m in range(ROADS // 4 - 1) if not {4 * m + 1, 4 * m + 2} & near]
+    return precision, stereo
+
+
+def mixed_planes(rng):
+    draw = rng.random()
+    if draw < 1 / 20:
+        while True:
+            planes = [p for p in range(PLANES) if rng.random() < 0.6]
+            if planes and not qualifies(planes):
+                return planes
+    if draw < 1 / 20 + 1 / 3:
+        while True:
+            planes = [p for p in range(PLANES) if rng.random() < 0.7]
+            if qualifies(planes) and len(planes) < PLANES:
+                return planes
+    return list(range(PLANES))
+
+
+def mixed_segment(name, seed, pool, noise_roads, lane_cycles, rate, steps, dense):
+    case = Case(name, window=MIXED_WINDOW, crossings=0, seed=seed)
+    rng = case.rng
+    case.strobe = MIXED_STROBE
+    case.extra["fill"] = 1
+    per_crossing = words_per_crossing(MIXED_STROBE)
+    sure = int(per_crossing)
+    traffic = math.ceil(lane_cycles / per_crossing)
+    case.crossings = traffic + 8
+    step = math.ceil((traffic - 2) / steps)
+    case.extra["phase_step"] = step
+    case.extra["measure"] = f"3:{2 + step}"
+    stepped = set(range(2, case.crossings, step))
+
+    tracks = []
+    last_use = {}
+    for crossing in range(traffic):
+        for slot in range(sure + 2):
+            planes = []
+            if slot < sure - (crossing in stepped) and rng.random() < rate:
+                free = [r for r in pool if crossing - last_use.get(r, -STREAM_REUSE) >= STREAM_REUSE]
+                road = rng.choice(free if dense else pool)
+                if road in free:
+                    last_use[road] = crossing
+                    planes = mixed_planes(rng)
+                    for plane, offset in far_offsets(rng, planes).items():
+                        hit = Hit(crossing, plane, 8 * road + offset)
+                        case.add(hit)
+                        tracks.append(hit)
+            for plane in range(PLANES):
+                if plane not in planes:
+                    noise_road = rng.choice(noise_roads[plane >= 4])
+                    case.add(Hit(crossing, plane, 8 * noise_road + rng.randrange(8)))
+    case.check_noise(tracks)
+    return checked(case)
+
+
+def mixed_stream(seed, rate, dense=False):
+    rng = random.Random(seed)
+    pool = mixed_pool(rng)
+    noise_roads = mixed_noise_roads(pool)
+    share = MIXED_LANE_CYCLES // len(SCRUB_NAMES)
+    return [mixed_segment(name, rng.randrange(1 << 30), pool, noise_roads, share, rate,
+                          rng.randrange(2, 5), dense)
+            for name in SCRUB_NAMES]
+
+
+# ADMISSION HOLD WITH A FULL NEXT REGISTER
+# Lanes in phase. Planes 4, 5 and 7 put a hit into a random row of bank 2 in every lane cycle
+# 1 to N, more than bank 2 issues, so they back up at admission. In lane cycle N + 1 a track of
+# all eight planes in road R of bank 8, whose planes 4, 5 and 7 wait behind that backlog, and
+# in lane cycle N + 2 a track of planes 0, 1, 2, 3 and 6 in road R2 of bank 8, whose candidate
+# fills the next register while road R's first candidate is held. Form A puts road R's track
+# in road R alone, plane 0 low and plane 1 high. Form B puts planes 0, 1, 2, 3 and 6 at
+# offsets 8 to 15 of road R, so that roads R and R + 1 both fire, and planes 4, 5 and 7 at
+# offsets 8 to 15 of road R + 1, which then wins with eight planes.
+HOLD_FLOOD_PLANES = (4, 5, 7)
+HOLD_NEAR_PLANES = (0, 1, 2, 3, 6)
+HOLD_FLOOD_BANK = 2
+HOLD_TRACK_BANK = 8
+HOLD_ROUNDS = 4                # per case, five cases a run
+HOLD_GAP = 6                   # crossings between rounds
+HOLD_FLOOD_CYCLES = {4: (12, 24), 16: (20, 40)}
+
+
+def hold_offsets(rng, road_planes):
+    """Offsets with plane 0 low and plane 1 high, such that neither neighbour road coincides."""
+    while True:
+        offsets = {p: rng.randrange(16) for p in road_planes}
+        if 0 in offsets:
+            offsets[0] %= 8
+        if 1 in offsets:
+            offsets[1] = 8 + offsets[1] % 8
+        low = [p for p in offsets if offsets[p] < 8]
+        high = [p for p in offsets if offsets[p] >= 8]
+        if not qualifies(low) and not qualifies(high):
+            return offsets
+
+
+def lane_delay(slot):
+    return min(15, 2 * slot)
+
+
+def hold_round(case, form, crossing, flood_cycles, rows):
+    rng = case.rng
+    sure = int(words_per_crossing(case.strobe))
+    # the two tracks must start at slots that a lane delay can name
+    starts = [s for s in range(9) if (s + flood_cycles) % sure <= 7]
+    start = rng.choice(starts)
+
+    def place(cycle):
+        position = start + cycle - 1
+        return crossing + position // sure, position % sure
+
+    before = len(case.hits)
+    for cycle in range(1, flood_cycles + 1):
+        hit_crossing, slot = place(cycle)
+        for plane in HOLD_FLOOD_PLANES:
+            road = 16 * rng.randrange(ROWS_PER_BANK) + HOLD_FLOOD_BANK
+            case.add(Hit(hit_crossing, plane, 8 * road + rng.randrange(8), lane_delay(slot)))
+
+    first, second = rows
+    road = 16 * first + HOLD_TRACK_BANK
+    other = 16 * second + HOLD_TRACK_BANK
+    hit_crossing, slot = place(flood_cycles + 1)
+    if form == "a":
+        strips = {p: 8 * road + o for p, o in hold_offsets(rng, range(PLANES)).items()}
+        wanted = {(road, 8), (other, 5)}
+    else:
+        strips = {p: 8 * road + 8 + rng.randrange(8) for p in HOLD_NEAR_PLANES}
+        strips.update({p: 8 * (road + 1) + 8 + rng.randrange(8) for p in HOLD_FLOOD_PLANES})
+        wanted = {(road + 1, 8), (other, 5)}
+    for plane, strip in strips.items():
+        case.add(Hit(hit_crossing, plane, strip, lane_delay(slot)))
+    hit_crossing, slot = place(flood_cycles + 2)
+    for plane, offset in hold_offsets(rng, HOLD_NEAR_PLANES).items():
+        case.add(Hit(hit_crossing, plane, 8 * other + offset, lane_delay(slot)))
+
+    model = RoadModel(case.window, case.stamps())
+    fired = {(c.road, c.strength) for c in model.apply(case.hits[before:]).candidates}
+    if fired != wanted:
+        raise ModelAmbiguity(f"{case.name}: round at crossing {crossing} gives {fired}, not {wanted}")
+    return hit_crossing
+
+
+def hold_next_full_case(name, seed, form, depth):
+    rng = random.Random(seed)
+    case = Case(name, window=rng.randrange(1, 5), crossings=0, seed=rng.randrange(1 << 30))
+    case.strobe = rng.randrange(26, 41)
+    case.extra["same_phase"] = 1
+    rows = rng.sample(range(1, ROWS_PER_BANK - 1), 2 * HOLD_ROUNDS)
+    crossing = 2
+    for n in range(HOLD_ROUNDS):
+        flood_cycles = rng.randrange(HOLD_FLOOD_CYCLES[depth][0], HOLD_FLOOD_CYCLES[depth][1] + 1)
+        last = hold_round(case, form, crossing, flood_cycles, rows[2 * n:2 * n + 2])
+        crossing = last + HOLD_GAP
+    case.crossings = crossing + 4
+    return checked(case)
+
+
+def hold_next_full(seed, form, depth):
+    rng = random.Random(100 * seed + depth)
+    return [hold_next_full_case(name, rng.randrange(1 << 30), form, depth) for name in SCRUB_NAMES]
+
+
+# run: bench test, cases at a queue depth
 EXTRA_RUNS = {
-    **{f"track_stream_{s}": ("admission", lambda s=s: stream_run(7000 + s, ADMISSION_NAMES, 7500, False))
+    **{f"track_stream_{s}": ("admission", lambda depth, s=s: stream_run(7000 + s, ADMISSION_NAMES, 7500, False))
        for s in range(1, 9)},
-    **{f"track_stream_bank15_{s}": ("scrub", lambda s=s: stream_run(7100 + s, SCRUB_NAMES, 2500, True))
+    **{f"track_stream_bank15_{s}": ("scrub", lambda depth, s=s: stream_run(7100 + s, SCRUB_NAMES, 2500, True))
        for s in range(1, 9)},
-    **{f"unrelated_latency_w{w}": ("latency", lambda w=w: [unrelated_latency(7200 + w, w)])
+    **{f"unrelated_latency_w{w}": ("latency", lambda depth, w=w: [unrelated_latency(7200 + w, w)])
        for w in range(1, 5)},
+    **{f"mixed_stream_{n}": ("scrub", lambda depth, n=n: mixed_stream(7300 + n, MIXED_RATES[(n - 1) // MIXED_DRAWS]))
+       for n in range(1, len(MIXED_RATES) * MIXED_DRAWS + 1)},
+    **{f"mixed_stream_dense_{n}": ("scrub", lambda depth, n=n: mixed_stream(7300 + 3 * MIXED_DRAWS + n, 1.0, dense=True))
+       for n in range(1, MIXED_DRAWS + 1)},
+    **{f"hold_next_full_{form}_{n}": ("scrub", lambda depth, form=form, n=n: hold_next_full(7400 + n, form, depth))
+       for form in ("a", "b") for n in range(1, 9)},
 }
 
 
-def write_extra(folder, runs):
+def write_extra(folder, runs, depth):
     for run in runs:
         test, make = EXTRA_RUNS[run]
         cases_dir = folder / run / "tests" / "cases"
         cases_dir.mkdir(parents=True, exist_ok=True)
         for old in cases_dir.iterdir():
             old.unlink()
-        cases = make()
+        cases = make(depth)
         for case in cases:
             hits, words, deepest = case.write(cases_dir)
             print(f"{run:24s} {case.name:24s} hits {hits:6d} candidates {words:4d} "
@@ -1547,10 +1755,12 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--extra", help="write the extra runs into this folder instead")
+    parser.add_argument("--depth", type=int, default=4, choices=(4, 16),
+                        help="bank queue depth that the extra runs are drawn for")
     parser.add_argument("groups", nargs="*")
     args = parser.parse_args()
     if args.extra:
-        write_extra(Path(args.extra), args.groups or list(EXTRA_RUNS))
+        write_extra(Path(args.extra), args.groups or list(EXTRA_RUNS), args.depth)
         return
     args.groups = args.groups or list(GROUPS)
     folder = Path(args.out)
