@@ -1,4 +1,4 @@
-// Update queue of one road bank, kept in key order by an age matrix.
+// Update queue of one road bank, a slot or more per plane, kept in key order by an age matrix.
 module bank_queue
   import eure_pkg::*;
 #(
@@ -8,69 +8,44 @@ module bank_queue
   input  logic                              rst_n,
   input  logic                              scan_en,
   input  cycle_t                            cycle_now,
-  input  logic                              requested,      // some plane's head needs this bank
-  input  logic [PLANES-1:0]                 write_request,  // plane ranked for this bank
+  input  logic [PLANES-1:0]                 write_request,  // plane's head needs this bank
   input  logic [PLANES-1:0]                 write_enable,   // plane enters this cycle
-  input  logic [PLANES-1:0][2:0]            write_rank,     // requests ahead in waiting order
   input  logic [PLANES-1:0][5:0]            write_row,
   input  logic [PLANES-1:0][3:0]            write_offset,
   input  logic [PLANES-1:0][3:0]            write_sstamp,
   input  logic [PLANES-1:0][5:0]            write_stamp,
   input  logic [DEPTH-1:0]                  remove,
+  input  logic [3:0]                        age_ref,
   output update_t [DEPTH-1:0]               entry,
   output logic [DEPTH-1:0]                  valid,
   output logic [DEPTH-1:0][DEPTH-1:0]       older,          // [i][j]: entry j is older than entry i
-  output logic [$clog2(DEPTH+1)-1:0]        free_count
+  output logic [DEPTH-1:0]                  late,           // stored age 2 or more, one cycle old
+  output logic [PLANES-1:0]                 room            // plane has a free slot
 );
 
-  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int SLOTS = DEPTH / PLANES;   // slots of each plane
   localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
 
-  logic [DEPTH-1:0][COUNT_W-1:0]            free_index;
-  logic [DEPTH-1:0][PLANES-1:0]             select;
-  logic [DEPTH-1:0]                         written;
-  logic [DEPTH-1:0][2:0]                    written_plane;
-
-  // FREE SLOTS
-  // The k-th free slot, counted from slot 0, takes the plane of rank k.
-  always_comb begin
-    logic [COUNT_W-1:0] running;
-    running = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      free_index[i] = running;
-      running = running + COUNT_W'(!valid[i]);
-    end
-    free_count = running;
-  end
+  // Slot i belongs to plane i % PLANES, so a plane's write never needs a multiplexer.
+  logic [DEPTH-1:0] written;
+  logic [DEPTH-1:0] first_free;            // the lowest free slot of its plane
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      for (int p = 0; p < PLANES; p++) begin
-        select[i][p] = !valid[i] && write_request[p] && (COUNT_W'(write_rank[p]) == free_index[i]);
+    for (int p = 0; p < PLANES; p++) begin
+      logic taken;
+      taken = 1'b0;
+      for (int k = 0; k < SLOTS; k++) begin
+        first_free[k*PLANES+p] = !valid[k*PLANES+p] && !taken;
+        taken = taken || !valid[k*PLANES+p];
       end
-      written[i] = |(select[i] & write_enable);
+      room[p] = taken;
     end
   end
 
-  // ENTRIES
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    update_t incoming;
+    localparam int PLANE = i % PLANES;
 
-    always_comb begin
-      incoming = '0;
-      incoming.cycle = cycle_now;
-      for (int p = 0; p < PLANES; p++) begin
-        if (select[i][p]) begin
-          incoming.row = incoming.row | write_row[p];
-          incoming.plane = incoming.plane | 3'(p);
-          incoming.offset = incoming.offset | write_offset[p];
-          incoming.sstamp = incoming.sstamp | write_sstamp[p];
-          incoming.stamp = incoming.stamp | write_stamp[p];
-        end
-      end
-    end
-
-    assign written_plane[i] = incoming.plane;
+    assign written[i] = first_free[i] && write_enable[PLANE];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -84,14 +59,18 @@ module bank_queue
       end
     end
 
-    // A free slot is loaded while the bank is requested, whether or not its plane enters,
-    // so admission stays off the data path. Nothing reads a free slot, so the entry has
-    // no reset, and its clock runs only while it is free and requested.
-    logic    entry_enable;
-    logic    entry_clk;
-    update_t stored;
+    // A free slot is loaded while its plane requests the bank, whether or not the plane
+    // enters, so admission stays off the data path. Nothing reads a free slot, so the
+    // entry has no reset, and its clock runs only while it is free and requested.
+    logic       entry_enable;
+    logic       entry_clk;
+    logic [5:0] row;
+    logic [3:0] offset;
+    logic [3:0] sstamp;
+    logic [5:0] stamp;
+    cycle_t     cycle;
 
-    assign entry_enable = !valid[i] && requested;
+    assign entry_enable = first_free[i] && write_request[PLANE];
 
     clock_gate u_entry_gate (
       .clk     (clk),
@@ -101,18 +80,36 @@ module bank_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= incoming;
+      row <= write_row[PLANE];
+      offset <= write_offset[PLANE];
+      sstamp <= write_sstamp[PLANE];
+      stamp <= write_stamp[PLANE];
+      cycle <= cycle_now;
     end
 
-    assign entry[i] = stored;
+    assign entry[i] = '{row: row, plane: 3'(PLANE), offset: offset, sstamp: sstamp, stamp: stamp, cycle: cycle};
+
+    // The flag lags a write or a strobe by a cycle, which only delays the entry's turn.
+    logic [3:0] age;
+
+    assign age = age_ref - sstamp;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        late[i] <= 1'b0;
+      end
+      else begin
+        late[i] <= valid[i] && (age[3:1] != 3'd0) && !age[3];
+      end
+    end
   end
 
   // AGE MATRIX
-  // Entries written together share the accept cycle and are ordered by plane, whatever
-  // slots their ranks gave them. Only the lower triangle is stored, bit i*(i-1)/2+j telling
-  // that entry j is older than entry i (j < i). A bit is set as if every free slot were
-  // written, since a bit of a free slot is never read and is set again when the slot is
-  // written. Admission is then off this path.
+  // Entries written together share the accept cycle and are ordered by plane. Only the
+  // lower triangle is stored, bit i*(i-1)/2+j telling that entry j is older than entry i
+  // (j < i). A bit is set as if every free slot were written, since a bit of a free slot
+  // is never read and is set again when the slot is written. Admission is then off this
+  // path.
   logic [PAIRS-1:0] pair_older;
 
   for (genvar i = 1; i < DEPTH; i++) begin : g_row
@@ -121,7 +118,7 @@ module bank_queue
 
       always_comb begin
         if (!valid[i] && !valid[j]) begin
-          next_older = written_plane[j] < written_plane[i];
+          next_older = (j % PLANES) < (i % PLANES);
         end
         else if (!valid[i] || !valid[j]) begin
           next_older = !valid[i];
@@ -159,15 +156,17 @@ module bank_queue
   end
 
   // CHECKS
+  initial begin
+    assert (DEPTH % PLANES == 0 && DEPTH >= PLANES);
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
-        assert (((select[i] & write_enable) & ((select[i] & write_enable) - 1'b1)) == '0);
         assert (!(remove[i] && !valid[i]));
-        assert (!written[i] || requested);
       end
       for (int p = 0; p < PLANES; p++) begin
-        assert (!write_enable[p] || (write_request[p] && (COUNT_W'(write_rank[p]) < free_count)));
+        assert (!write_enable[p] || (write_request[p] && room[p]));
       end
     end
   end

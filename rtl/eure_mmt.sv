@@ -2,7 +2,7 @@
 module eure_mmt
   import eure_pkg::*;
 #(
-  parameter int BANK_QUEUE_DEPTH = 4
+  parameter int BANK_QUEUE_DEPTH = 8
 ) (
   input  logic        core_clk,
   input  logic        rst_core_n,
@@ -241,7 +241,7 @@ module eure_mmt
   logic [PLANES-1:0][3:0] front_sstamp;
   logic [PLANES-1:0][BANKS-1:0] front_banks;
   logic [BANKS-1:0][PLANES-1:0] admit_near;
-  logic [PLANES-1:0][15:0] admit_holds;
+  logic [PLANES-1:0][3:0]  admit_sstamp;
   logic [15:0]            admit_waits;
   logic [BANKS-1:0]       stalled;
 
@@ -274,6 +274,7 @@ module eure_mmt
   logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0]                      queue_valid;
   logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0][BANK_QUEUE_DEPTH-1:0] queue_older;
   logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0]                      queue_remove;
+  logic [BANKS-1:0][BANK_QUEUE_DEPTH-1:0]                      queue_late;
 
   road_xbar #(
     .DEPTH (BANK_QUEUE_DEPTH)
@@ -282,6 +283,7 @@ module eure_mmt
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .cycle_now     (cycle_now),
+    .age_ref       (age_ref[3:0]),
     .map_valid     (map_valid),
     .map_out       (map_out),
     .map_accept    (map_accept),
@@ -289,13 +291,13 @@ module eure_mmt
     .front_waiting (front_waiting),
     .front_sstamp  (front_sstamp),
     .front_banks   (front_banks),
-    .stalled       (stalled),
     .admit_near    (admit_near),
-    .admit_holds   (admit_holds),
+    .admit_sstamp  (admit_sstamp),
     .admit_waits   (admit_waits),
     .queue_entry   (queue_entry),
     .queue_valid   (queue_valid),
     .queue_older   (queue_older),
+    .queue_late    (queue_late),
     .queue_remove  (queue_remove)
   );
 
@@ -334,6 +336,7 @@ module eure_mmt
       .queue_entry     (queue_entry[bank]),
       .queue_valid     (queue_valid[bank]),
       .queue_older     (queue_older[bank]),
+      .queue_late      (queue_late[bank]),
       .queue_remove    (queue_remove[bank]),
       .held_valid      (held_valid[bank]),
       .held_released   (held_released[bank]),
@@ -343,7 +346,7 @@ module eure_mmt
       .next_valid      (next_valid[bank]),
       .next            (next[bank]),
       .admit_near      (admit_near[bank]),
-      .admit_holds     (admit_holds),
+      .admit_sstamp    (admit_sstamp),
       .admit_waits     (admit_waits),
       .held_waits      (held_waits[bank]),
       .lower_row       (held[(bank + BANKS - 1) % BANKS].road[9:4]),

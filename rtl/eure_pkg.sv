@@ -62,15 +62,28 @@ package eure_pkg;
         || ((gap[3:2] == 2'b11) && ({1'b0, gap[1:0]} + {1'b0, window_m1} >= 3'd4));
   endfunction
 
-  // Banks written by a hit's road updates. Strips 0 to 7 have no lower road.
-  function automatic logic [BANKS-1:0] hit_banks(logic [12:0] strip);
+  // Bank of a hit's upper road, one-hot.
+  function automatic logic [BANKS-1:0] upper_bank(logic [12:0] strip);
     logic [BANKS-1:0] banks;
     banks = '0;
     banks[strip[6:3]] = 1'b1;
-    if (strip[12:3] != '0) begin
-      banks[strip[6:3] - 4'd1] = 1'b1;
-    end
     return banks;
+  endfunction
+
+  // A hit in bank 0 has its lower road in bank 15, except on strips 0 to 7, which have none.
+  function automatic logic lower_wraps(logic [12:0] strip);
+    return (strip[6:3] == 4'd0) && (strip[12:7] != '0);
+  endfunction
+
+  // Banks of the lower roads, one below each upper road's bank. The wrap into bank 15 is
+  // given apart, so the banks of several hits can be ORed first and shifted once.
+  function automatic logic [BANKS-1:0] lower_banks(logic [BANKS-1:0] upper, logic wraps);
+    return {wraps, upper[BANKS-1:1]};
+  endfunction
+
+  // Banks written by a hit's road updates.
+  function automatic logic [BANKS-1:0] hit_banks(logic [12:0] strip);
+    return upper_bank(strip) | lower_banks(upper_bank(strip), lower_wraps(strip));
   endfunction
 
   // modular order of accept cycles

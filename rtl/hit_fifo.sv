@@ -134,6 +134,8 @@ module hit_fifo
   logic [3:0]       wr_bin_rd;
   logic [3:0]       written_count;
   logic [DEPTH-1:0] written;
+  logic [BANKS-1:0] upper_now;
+  logic             wraps_now;
   logic [BANKS-1:0] banks_now;
 
   assign wr_bin_rd = {wr_gray_rd[3],
@@ -143,14 +145,18 @@ module hit_fifo
   assign written_count = wr_bin_rd - rd_bin;
 
   always_comb begin
-    banks_now = '0;
+    upper_now = '0;
+    wraps_now = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       written[i] = {1'b0, 3'(i) - rd_bin[2:0]} < written_count;
       if (written[i]) begin
-        banks_now = banks_now | hit_banks(slot[i].strip);
+        upper_now = upper_now | upper_bank(slot[i].strip);
+        wraps_now = wraps_now || lower_wraps(slot[i].strip);
       end
     end
   end
+
+  assign banks_now = upper_now | lower_banks(upper_now, wraps_now);
 
   always_ff @(posedge clk) begin
     if (!lane_rst_n || draining) begin

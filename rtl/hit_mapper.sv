@@ -111,20 +111,22 @@ module hit_mapper
     end
   end
 
-  assign front_waiting = backlog && (map_valid || fifo_valid);
+  assign front_waiting = (backlog || (map_valid && !map_accept)) && (map_valid || fifo_valid);
   assign front_sstamp = map_valid ? out.sstamp : fresh.sstamp;
 
   // The banks cover the output and spare registers, the FIFO output register and the
   // written FIFO entries. A hit still on its way through the lane and the pointer
   // synchronizer is not yet counted.
-  logic [BANKS-1:0] out_banks;
-  logic [BANKS-1:0] spare_banks;
-  logic [BANKS-1:0] head_banks;
+  logic [BANKS-1:0] upper_banks;
+  logic             lower_wrap;
 
-  assign out_banks = map_valid ? hit_banks(out.strip) : '0;
-  assign spare_banks = spare_valid ? hit_banks(spare.strip) : '0;
-  assign head_banks = fifo_valid ? hit_banks(fifo_hit.strip) : '0;
-  assign front_banks = out_banks | spare_banks | head_banks | fifo_banks;
+  assign upper_banks = (map_valid ? upper_bank(out.strip) : '0)
+                     | (spare_valid ? upper_bank(spare.strip) : '0)
+                     | (fifo_valid ? upper_bank(fifo_hit.strip) : '0);
+  assign lower_wrap = (map_valid && lower_wraps(out.strip))
+                   || (spare_valid && lower_wraps(spare.strip))
+                   || (fifo_valid && lower_wraps(fifo_hit.strip));
+  assign front_banks = upper_banks | lower_banks(upper_banks, lower_wrap) | fifo_banks;
 
   // ROAD PAIR
   assign map_out.two = out.strip[12:3] != '0;

@@ -7,7 +7,9 @@ module issue_select
   input  update_t [DEPTH-1:0]          entry,
   input  logic [DEPTH-1:0]             valid,
   input  logic [DEPTH-1:0][DEPTH-1:0]  older,       // [i][j]: entry j is older than entry i
+  input  logic [DEPTH-1:0]             late,        // stored age 2 or more
   output logic                         head_valid,
+  output update_t                      first,       // the oldest entry
   output update_t                      head,
   output logic [DEPTH-1:0]             member,      // head included
   output logic [7:0]                   plane_mask,
@@ -15,14 +17,28 @@ module issue_select
 );
 
   logic [DEPTH-1:0]            is_head;
-  logic [DEPTH-1:0][DEPTH-1:0] same_group;   // [i][j]: same row and stored stamp
+  logic [DEPTH-1:0]            is_first;
+  logic [DEPTH-1:0]            eligible;
   logic [DEPTH-1:0][DEPTH-1:0] same_slot;    // [i][j]: same row and plane
   logic [DEPTH-1:0]            blocked;
 
   // HEAD
+  // An entry of stored age 2 goes first, oldest first, since it is dropped unissued once
+  // the next strobe makes it 3. Otherwise the oldest entry leads.
   always_comb begin
+    eligible = ((late & valid) != '0) ? (late & valid) : valid;
     for (int i = 0; i < DEPTH; i++) begin
-      is_head[i] = valid[i] && ((valid & older[i]) == '0);
+      is_head[i] = eligible[i] && ((eligible & older[i]) == '0);
+      is_first[i] = valid[i] && ((valid & older[i]) == '0);
+    end
+  end
+
+  always_comb begin
+    first = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (is_first[i]) begin
+        first = first | entry[i];
+      end
     end
   end
 
@@ -39,13 +55,10 @@ module issue_select
 
   // COALESCING
   // An entry joins when it has the head's row and stored stamp, and no older entry of the
-  // same row has its plane. The head's own plane is covered by that rule. Entries are
-  // compared with each other rather than with the selected head, so the compares run
-  // beside the head choice and not after it.
+  // same row has its plane. The head's own plane is covered by that rule.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       for (int j = 0; j < DEPTH; j++) begin
-        same_group[i][j] = (entry[i].row == entry[j].row) && (entry[i].sstamp == entry[j].sstamp);
         same_slot[i][j] = (entry[i].row == entry[j].row) && (entry[i].plane == entry[j].plane);
       end
     end
@@ -54,7 +67,7 @@ module issue_select
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       blocked[i] = |(older[i] & valid & same_slot[i]);
-      member[i] = valid[i] && ((is_head & same_group[i]) != '0) && !blocked[i];
+      member[i] = valid[i] && (entry[i].row == head.row) && (entry[i].sstamp == head.sstamp) && !blocked[i];
     end
   end
 

@@ -15,6 +15,7 @@ module road_bank
   input  update_t [DEPTH-1:0]          queue_entry,
   input  logic [DEPTH-1:0]             queue_valid,
   input  logic [DEPTH-1:0][DEPTH-1:0]  queue_older,
+  input  logic [DEPTH-1:0]             queue_late,     // stored age 2 or more, one cycle old
   output logic [DEPTH-1:0]             queue_remove,
 
   output logic                         held_valid,
@@ -25,7 +26,7 @@ module road_bank
   output logic                         next_valid,
   output cand_t                        next,
   input  logic [PLANES-1:0]            admit_near,     // planes held up with a pending hit near this bank, one cycle old
-  input  logic [PLANES-1:0][15:0]      admit_holds,    // per plane, the stored stamps that its report holds
+  input  logic [PLANES-1:0][3:0]       admit_sstamp,   // per plane, the stored stamp of its report, one cycle old
   input  logic [15:0]                  admit_waits,    // stored stamps held up anywhere, one cycle old
   output logic                         held_waits,     // its crossing is among them
   input  logic [5:0]                   lower_row,      // row of the candidate held in bank b-1
@@ -102,6 +103,7 @@ module road_bank
   logic          head_valid;
   // verilator lint_off UNUSEDSIGNAL
   update_t       head;           // the group offsets replace the head's own
+  update_t       first;          // the oldest queued entry
   // verilator lint_on UNUSEDSIGNAL
   logic [DEPTH-1:0] join_mask;
   logic [7:0]    group_planes;
@@ -165,7 +167,9 @@ module road_bank
     .entry      (queue_entry),
     .valid      (queue_valid),
     .older      (queue_older),
+    .late       (queue_late),
     .head_valid (head_valid),
+    .first      (first),
     .head       (head),
     .member     (join_mask),
     .plane_mask (group_planes),
@@ -186,6 +190,10 @@ module road_bank
   assign update_issue = offered && update_ready && !scrub_issue;
   assign queue_remove = join_mask & {DEPTH{update_issue || drop}};
 
+  // A group takes the key of the oldest queued entry, its head's unless an entry of stored
+  // age 2 goes first. Keys along the pipeline then never fall, so the watermark still takes
+  // the first stage's key. A candidate of such a group only counts as older than it is,
+  // and its release still waits out the straggler wait from when it was held.
   always_comb begin
     new_group = '0;
     if (scrub_issue) begin
@@ -198,8 +206,8 @@ module road_bank
       new_group.sstamp = head.sstamp;
       new_group.offsets = group_offsets;
       new_group.stamp = head.stamp;
-      new_group.key.cycle = head.cycle;
-      new_group.key.plane = head.plane;
+      new_group.key.cycle = first.cycle;
+      new_group.key.plane = first.plane;
     end
   end
 
@@ -671,14 +679,16 @@ module road_bank
   end
 
   // VISIT PATH
-  // While the pipeline is frozen the memory ports are idle, so the scrubber's visits go on
-  // there, one started a cycle, in the order they are owed: a visit frozen in the merge
+  // While the pipeline is frozen the memory ports are idle, so the urgent scrubber's visits
+  // go on there, one started a cycle, in the order they are owed: a visit frozen in the merge
   // stage, whose word is read, then those in the read slots, then those the scrubber owes.
   // Any but the first reads its row, captures the stored stamps, takes its ages and writes
   // through the write port, one edge per step. Visits in flight are on consecutive rows and
   // read after every write from before the freeze has landed, so they need no forwarding.
   // After the stall the freeze goes on while the scrubber is urgent and a visit is still to
-  // start, and then until the last captured word has taken its ages.
+  // start, and then until the last captured word has taken its ages. A stall while the
+  // scrubber is not urgent starts no visit, because each visit's three steps would hold the
+  // freeze for three cycles past the stall.
   logic       merge_open;           // an unmade visit in the merge stage
   logic       slot0_open;
   logic       slot1_open;
@@ -691,7 +701,7 @@ module road_bank
   assign slot0_open = slot_valid[0] && slot0.scrub && !slot0.done;
   assign slot1_open = slot_valid[1] && slot1.scrub && !slot1.done;
 
-  assign side_go = freeze && !clearing && (stall || scrub_urgent);
+  assign side_go = freeze && !clearing && scrub_urgent;
   assign side_merge = side_go && merge_open;
   assign side_slot0 = side_go && !merge_open && slot0_open;
   assign side_slot1 = side_go && !merge_open && !slot0_open && slot1_open;
@@ -925,25 +935,28 @@ module road_bank
   // held, which the pipeline puts at least the straggler wait after its key, and which also
   // covers a straggler accepted while the candidate was still in the pipeline.
 
-  // The hold applies only while the next register is empty. A candidate held with both
-  // registers full only waits for the next fire of another road, which stalls the bank and
-  // waives the hold anyway, and each such stall freezes the bank while planes back up on it.
-  // The set is widened per stamp from registers first, so the release path sees one select.
-  logic        newer_counts;        // the stamp after the candidate's holds it
-  logic [15:0] near_waits;          // per stored stamp: a plane waits that holds it
+  // The stamp after the candidate's counts only while the next register is empty. Under
+  // steady load a busy bank's backed-up planes report the current crossing nearly always,
+  // and a candidate one crossing older would keep both registers full until the bank stalls.
+  // A near plane holds the candidate when the candidate's stamp is the plane's reported
+  // stamp or one of the three after it, modulo 16.
+  logic                   newer_counts;   // the stamp after the candidate's holds it
+  logic                   newer_waits;
+  logic [PLANES-1:0][3:0] plane_gap;      // candidate's stamp less the plane's
+  logic                   near_waits;     // a near plane waits that holds the candidate
 
-  assign newer_counts = window_m1 != 2'd0;
+  assign newer_counts = (window_m1 != 2'd0) && !next_valid;
+  assign newer_waits = newer_counts && admit_waits[held.sstamp + 4'd1];
 
   always_comb begin
-    near_waits = {16{newer_counts}} & {admit_waits[0], admit_waits[15:1]};   // stamp + 1
+    near_waits = 1'b0;
     for (int p = 0; p < PLANES; p++) begin
-      if (admit_near[p]) begin
-        near_waits = near_waits | admit_holds[p];
-      end
+      plane_gap[p] = held.sstamp - admit_sstamp[p];
+      near_waits = near_waits || (admit_near[p] && (plane_gap[p][3:2] == 2'b00));
     end
   end
 
-  assign held_waits = held_valid && !held_released && !next_valid && near_waits[held.sstamp];
+  assign held_waits = held_valid && !held_released && (newer_waits || near_waits);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1038,7 +1051,7 @@ module road_bank
       oldest_behind = slot1.key;
     end
     else if (head_valid) begin
-      oldest_behind = '{cycle: head.cycle, plane: head.plane};
+      oldest_behind = '{cycle: first.cycle, plane: first.plane};
     end
     else begin
       oldest_behind = '{cycle: cycle_now, plane: 3'd0};

@@ -2,10 +2,9 @@
 module admission_probe
   import eure_pkg::*;
 #(
-  parameter int DEPTH = 4           // the design's BANK_QUEUE_DEPTH
+  parameter int DEPTH = 8           // the design's BANK_QUEUE_DEPTH
 );
 
-  localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int LONGEST = 64;
 
   eure_tb tb ();
@@ -15,12 +14,8 @@ module admission_probe
   logic                              active;
   logic [PLANES-1:0]                 map_valid;
   logic [PLANES-1:0]                 admit;
-  logic [PLANES-1:0]                 blocked;
   logic [BANKS-1:0][PLANES-1:0]      request;
-  logic [BANKS-1:0][PLANES-1:0][2:0] rank;
-  logic [BANKS-1:0][COUNT_W-1:0]     free_count;
-  logic [PLANES-1:0][PLANES-1:0]     ahead;
-  logic [BANKS-1:0]                  reserved;
+  logic [BANKS-1:0][PLANES-1:0]      own_room;     // plane has a free slot of its own in the bank
   logic [PLANES-1:0]                 fifo_pop;
   logic [PLANES-1:0]                 spare_valid;
   logic [PLANES-1:0][3:0]            sstamp;
@@ -31,7 +26,7 @@ module admission_probe
   logic [BANKS-1:0]                  drop;
   logic [BANKS-1:0]                  head_valid;
   logic [BANKS-1:0]                  freeze;
-  logic [BANKS-1:0]                  room;
+  logic [BANKS-1:0]                  room;         // the bank's pipeline takes a group
   logic [BANKS-1:0]                  urgent;
   logic [BANKS-1:0][DEPTH-1:0]       valid;
   logic [BANKS-1:0][DEPTH-1:0]       member;
@@ -60,12 +55,8 @@ module admission_probe
   assign active = tb.case_active && (tb.cur_crossing >= 0);
   assign map_valid = tb.dut.map_valid;
   assign admit = tb.dut.u_xbar.admit;
-  assign blocked = tb.dut.u_xbar.blocked;
   assign request = tb.dut.u_xbar.request;
-  assign rank = tb.dut.u_xbar.rank;
-  assign free_count = tb.dut.u_xbar.free_count;
-  assign ahead = tb.dut.u_xbar.ahead;
-  assign reserved = tb.dut.u_xbar.reserved;
+  assign own_room = tb.dut.u_xbar.room;
   assign fifo_pop = tb.dut.fifo_pop;
   assign age_ref = tb.dut.age_ref[3:0];
 
@@ -91,17 +82,17 @@ module admission_probe
   longint written [PLANES];
   longint overflowed [PLANES];
 
-  // last 40 cycles of each plane: 0 idle or entered, 1 refused on a stalled bank, 2 on a
-  // bank frozen for scrub visits alone, 3 blocked by a reservation, 4 other refusal
+  // last 40 cycles of each plane: 0 idle or entered, and refused with its own slot busy in
+  // 1 a stalled bank, 2 a bank frozen for scrub visits alone, 3 a running bank
   int recent [PLANES][40];
   int recent_at;
 
   function automatic string recent_summary(input int plane);
-    int counts [5];
-    counts = '{0, 0, 0, 0, 0};
+    int counts [4];
+    counts = '{0, 0, 0, 0};
     for (int k = 0; k < 40; k++) counts[recent[plane][k]]++;
-    return $sformatf("last 40 cycles: %0d refused on a frozen bank (%0d of them frozen for scrub visits only), %0d blocked by a reservation, %0d other",
-                     counts[1] + counts[2], counts[2], counts[3], counts[4]);
+    return $sformatf("last 40 cycles: %0d refused on a frozen bank (%0d of them frozen for scrub visits only), %0d on a running bank",
+                     counts[1] + counts[2], counts[2], counts[3]);
   endfunction
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
@@ -122,13 +113,10 @@ module admission_probe
   longint popped [PLANES];
   longint offered [PLANES];
   longint refused [PLANES];
-  longint by_reservation [PLANES];
-  longint by_reservation_room [PLANES];
-  longint by_full [PLANES];
-  longint by_rank [PLANES];
-  longint by_rank_waste [PLANES];
+  longint own_busy [PLANES];          // refused with its own slot busy in a bank it needs
+  longint own_busy_free [PLANES];     // and that bank had slots of other planes free
+  longint own_busy_banks [PLANES][BANKS];
   longint on_stalled [PLANES];
-  longint by_stuck_reservation [PLANES];
   longint streak [PLANES];
   longint waits [PLANES][LONGEST + 1];
   longint backlog_max [PLANES];
@@ -142,8 +130,11 @@ module admission_probe
   longint idle_freeze [BANKS];
   longint idle_room [BANKS];
   longint idle_scrub [BANKS];
-  longint unused_free [BANKS];
+  longint refusing [BANKS];           // cycles in which the bank refused a plane
+  longint unused_free [BANKS];        // of them, with slots of other planes free
   longint unused_slots [BANKS];
+  longint free_sum [BANKS];
+  int     free_min [BANKS];
   longint group_sizes [BANKS][DEPTH + 1];
   longint fill [BANKS][DEPTH + 1];
   longint urgent_cycles [BANKS];
@@ -160,13 +151,16 @@ module admission_probe
     return total;
   endfunction
 
+  initial begin
+    for (int b = 0; b < BANKS; b++) free_min[b] = DEPTH;
+  end
+
   always @(posedge clk) begin
-    int admitted_ahead;
-    bit room_all;
-    bit full_any;
-    bit rank_any;
-    bit refused_here;
+    bit busy_any;
+    bit busy_free;
     int entering;
+    int refused_count;
+    int free_slots;
     int backlog;
     if (active) begin
       cycles++;
@@ -177,10 +171,9 @@ module admission_probe
         backlog_seen[p][backlog < 0 ? 0 : (backlog > 15 ? 15 : backlog)]++;
         recent[p][recent_at] = 0;
         if (map_valid[p] && !admit[p]) begin
-          recent[p][recent_at] = 4;
-          if (blocked[p]) recent[p][recent_at] = 3;
+          recent[p][recent_at] = 3;
           for (int b = 0; b < BANKS; b++) begin
-            if (request[b][p] && freeze[b])
+            if (request[b][p] && !own_room[b][p] && freeze[b])
               recent[p][recent_at] = (tb.dut.stalled[b] ? 1 : (recent[p][recent_at] == 1 ? 1 : 2));
           end
         end
@@ -194,48 +187,31 @@ module admission_probe
         streak[p]++;
         refused[p]++;
 
-        // whether the slots that planes refused elsewhere kept this one out
-        room_all = 1'b1;
-        full_any = 1'b0;
-        rank_any = 1'b0;
+        // the banks whose slot of this plane was busy, and whether other planes' slots were free
+        busy_any = 1'b0;
+        busy_free = 1'b0;
         for (int b = 0; b < BANKS; b++) begin
-          if (!request[b][p]) continue;
-          admitted_ahead = 0;
-          for (int q = 0; q < PLANES; q++) begin
-            if (q != p && request[b][q] && admit[q] && ahead[p][q]) admitted_ahead++;
-          end
-          if (admitted_ahead >= int'(free_count[b])) room_all = 1'b0;
-          if (free_count[b] == '0) full_any = 1'b1;
-          else if (COUNT_W'(rank[b][p]) >= free_count[b]) rank_any = 1'b1;
+          if (!request[b][p] || own_room[b][p]) continue;
+          busy_any = 1'b1;
+          own_busy_banks[p][b]++;
+          if (ones(32'(~valid[b])) > 0) busy_free = 1'b1;
         end
+        if (busy_any) own_busy[p]++;
+        if (busy_free) own_busy_free[p]++;
         for (int b = 0; b < BANKS; b++) begin
-          if (request[b][p] && (tb.dut.stalled[b] || freeze[b])) begin
+          if (request[b][p] && !own_room[b][p] && (tb.dut.stalled[b] || freeze[b])) begin
             on_stalled[p]++;
             break;
           end
-        end
-        for (int b = 0; b < BANKS; b++) begin
-          if (blocked[p] && request[b][p] && reserved[b] && tb.dut.u_xbar.bank_stuck[b]) begin
-            by_stuck_reservation[p]++;
-            break;
-          end
-        end
-        if (blocked[p]) begin
-          by_reservation[p]++;
-          if (room_all) by_reservation_room[p]++;
-        end
-        else if (full_any) begin
-          by_full[p]++;
-        end
-        else if (rank_any) begin
-          by_rank[p]++;
-          if (room_all) by_rank_waste[p]++;
         end
       end
 
       recent_at = (recent_at + 1) % 40;
       for (int b = 0; b < BANKS; b++) begin
-        fill[b][ones(32'(valid[b]))]++;
+        free_slots = DEPTH - ones(32'(valid[b]));
+        fill[b][DEPTH - free_slots]++;
+        free_sum[b] += free_slots;
+        if (free_slots < free_min[b]) free_min[b] = free_slots;
         stall_cycles[b] += longint'(tb.dut.stalled[b]);
         freeze_cycles[b] += longint'(freeze[b]);
         if (tb.dut.stalled[b] && !stalled_q[b]) stall_episodes[b]++;
@@ -254,15 +230,18 @@ module admission_probe
           else if (scrub_issue[b]) idle_scrub[b]++;
         end
         entering = 0;
-        refused_here = 1'b0;
+        refused_count = 0;
         for (int p = 0; p < PLANES; p++) begin
           if (request[b][p] && admit[p]) entering++;
-          if (request[b][p] && !admit[p]) refused_here = 1'b1;
+          if (request[b][p] && !own_room[b][p]) refused_count++;
         end
         entered[b] += entering;
-        if (refused_here && int'(free_count[b]) > entering) begin
-          unused_free[b]++;
-          unused_slots[b] += int'(free_count[b]) - entering;
+        if (refused_count > 0) begin
+          refusing[b]++;
+          if (free_slots > 0) begin
+            unused_free[b]++;
+            unused_slots[b] += free_slots;
+          end
         end
       end
     end
@@ -295,17 +274,17 @@ module admission_probe
         backlog = int'(written[p] - popped[p]) + int'(spare_valid[p]) + int'(map_valid[p]);
         banks = "";
         for (int b = 0; b < BANKS; b++) begin
-          if (request[b][p]) banks = {banks, $sformatf("%0d.%0d", b, rank[b][p]), (b < BANKS ? "," : "")};
+          if (request[b][p]) banks = {banks, $sformatf("%0d%s", b, own_room[b][p] ? "+" : "x"), ","};
         end
-        line = {line, $sformatf(" %0d:%s%s%s s%0d q%0d", p, !map_valid[p] ? "-" : (admit[p] ? "A" : (blocked[p] ? "B" : "w")),
+        line = {line, $sformatf(" %0d:%s%s%s s%0d q%0d", p, !map_valid[p] ? "-" : (admit[p] ? "A" : "w"),
                                 map_valid[p] ? banks : "", "", sstamp[p], backlog)};
       end
       line = {line, " |"};
       for (int b = 0; b < BANKS; b++) begin
-        line = {line, $sformatf(" %0d:%0d%s%s%s", b, free_count[b],
+        line = {line, $sformatf(" %0d:%0d%s%s", b, DEPTH - ones(32'(valid[b])),
                                 update_issue[b] ? $sformatf("U%0d", ones(32'(member[b]))) :
                                 (scrub_issue[b] ? "S" : (head_valid[b] ? (freeze[b] ? "F" : "i") : ".")),
-                                urgent[b] ? "!" : "", reserved[b] ? "R" : "")};
+                                urgent[b] ? "!" : "")};
       end
       $display("%s", line);
       line = $sformatf("TRACEB %0d |", tb.core_cycle);
@@ -332,9 +311,8 @@ module admission_probe
 
   // REPORT
   final begin
-    longint total;
-    $display("PROBE depth %0d, %0d active cycles", DEPTH, cycles);
-    $display("PROBE plane offered refused  resv resv_room   full  rank rank_waste backlog_max overflows  waits 0/1/2/3-7/8-15/16-31/32+");
+    $display("PROBE depth %0d, %0d slots per plane, %0d active cycles", DEPTH, DEPTH / PLANES, cycles);
+    $display("PROBE plane offered refused own_busy own_busy_free on_stalled backlog_max overflows  waits 0/1/2/3-7/8-15/16-31/32+");
     for (int p = 0; p < PLANES; p++) begin
       longint w [7];
       w = '{0, 0, 0, 0, 0, 0, 0};
@@ -345,14 +323,15 @@ module admission_probe
         else if (k < 32) w[5] += waits[p][k];
         else w[6] += waits[p][k];
       end
-      $display("PROBE %5d %7d %7d %5d %9d %6d %5d %10d %11d %9d  %0d/%0d/%0d/%0d/%0d/%0d/%0d", p,
-               offered[p], refused[p], by_reservation[p], by_reservation_room[p], by_full[p],
-               by_rank[p], by_rank_waste[p], backlog_max[p], overflowed[p], w[0], w[1], w[2], w[3],
+      $display("PROBE %5d %7d %7d %8d %13d %10d %11d %9d  %0d/%0d/%0d/%0d/%0d/%0d/%0d", p, offered[p], refused[p],
+               own_busy[p], own_busy_free[p], on_stalled[p], backlog_max[p], overflowed[p], w[0], w[1], w[2], w[3],
                w[4], w[5], w[6]);
     end
     for (int p = 0; p < PLANES; p++) begin
-      $display("PROBE plane %0d refused %0d: on a stalled or frozen bank %0d, blocked by a stuck bank's reservation %0d",
-               p, refused[p], on_stalled[p], by_stuck_reservation[p]);
+      string line;
+      line = "";
+      for (int b = 0; b < BANKS; b++) line = {line, $sformatf(" %0d", own_busy_banks[p][b])};
+      $display("PROBE plane %0d refused cycles with its own slot busy, by bank 0..15:%s", p, line);
     end
     for (int b = 0; b < BANKS; b++) begin
       $display("PROBE bank %0d stall cycles %0d in %0d episodes, freeze cycles %0d", b, stall_cycles[b],
@@ -364,7 +343,7 @@ module admission_probe
       for (int k = 0; k < 16; k++) line = {line, $sformatf(" %0d", backlog_seen[p][k])};
       $display("PROBE backlog plane %0d:%s", p, line);
     end
-    $display("PROBE bank  entered  issued scrubbed dropped head_idle freeze no_room scrub_took unused_free unused_slots urgent  groups 1..%0d  fill 0..%0d", DEPTH, DEPTH);
+    $display("PROBE bank  entered  issued scrubbed dropped head_idle freeze no_room scrub_took free_mean free_min refusing refusing_free free_then urgent  groups 1..%0d  fill 0..%0d", DEPTH, DEPTH);
     for (int b = 0; b < BANKS; b++) begin
       string groups;
       string fills;
@@ -372,9 +351,10 @@ module admission_probe
       fills = "";
       for (int k = 1; k <= DEPTH; k++) groups = {groups, $sformatf(" %0d", group_sizes[b][k])};
       for (int k = 0; k <= DEPTH; k++) fills = {fills, $sformatf(" %0d", fill[b][k])};
-      $display("PROBE %4d %8d %7d %8d %7d %9d %6d %7d %10d %11d %12d %6d %s |%s", b, entered[b], issued[b],
+      $display("PROBE %4d %8d %7d %8d %7d %9d %6d %7d %10d %9.2f %8d %8d %13d %9d %6d %s |%s", b, entered[b], issued[b],
                scrubbed[b], dropped[b], head_idle[b], idle_freeze[b], idle_room[b], idle_scrub[b],
-               unused_free[b], unused_slots[b], urgent_cycles[b], groups, fills);
+               cycles == 0 ? 0.0 : real'(free_sum[b]) / real'(cycles), free_min[b], refusing[b], unused_free[b],
+               unused_slots[b], urgent_cycles[b], groups, fills);
     end
   end
 

@@ -40,7 +40,7 @@ play() {
   if [ -n "$(find tests/gen_cases.py model/eure_model.py -newer $out/$run/run.cfg 2>/dev/null)" ] \
       || [ ! -f $out/$run/run.cfg ]; then
     rm -f $out/$run/run.cfg
-    if ! python3 tests/gen_cases.py --extra $out --depth ${depth:-4} $run > $out/$run/cases.log 2>&1; then
+    if ! python3 tests/gen_cases.py --extra $out --depth ${depth:-8} $run > $out/$run/cases.log 2>&1; then
       echo "case generation failed" > $out/$run/run.log
       echo generation > $out/$run/run.status
       return

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 run=${1:?name an extra run}
-depth=${2:-4}
+depth=${2:-8}
 build=build/probe
 out=build/extra/$run
 

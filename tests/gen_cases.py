@@ -1633,7 +1633,7 @@ HOLD_FLOOD_BANK = 2
 HOLD_TRACK_BANK = 8
 HOLD_ROUNDS = 4                # per case, five cases a run
 HOLD_GAP = 6                   # crossings between rounds
-HOLD_FLOOD_CYCLES = {4: (12, 24), 16: (20, 40)}
+HOLD_FLOOD_CYCLES = {8: (12, 24), 16: (12, 24)}
 
 
 def hold_offsets(rng, road_planes):
@@ -1755,7 +1755,7 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--extra", help="write the extra runs into this folder instead")
-    parser.add_argument("--depth", type=int, default=4, choices=(4, 16),
+    parser.add_argument("--depth", type=int, default=8, choices=(8, 16),
                         help="bank queue depth that the extra runs are drawn for")
     parser.add_argument("groups", nargs="*")
     args = parser.parse_args()

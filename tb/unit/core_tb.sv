@@ -8,9 +8,7 @@ module core_tb;
 
   localparam int WAIT_LIMIT = 200;       // cycles a plane's hit may wait at the crossbar
   localparam int STROBE_PERIOD = 26;     // core cycles per bunch crossing
-  // FIFO pop to held register: mapper, queue and four bank stages. A queue of fewer than
-  // eight entries takes a track's eight updates in two parts, the second once the first issues.
-  localparam int LATENCY = DEPTH >= 8 ? 6 : 8;
+  localparam int LATENCY = 6;            // FIFO pop to held register: mapper, queue and four bank stages
 
   // CLOCK, RESET AND CROSSING NUMBERS
   logic   clk = 1'b0;
@@ -99,6 +97,7 @@ module core_tb;
   logic [BANKS-1:0][DEPTH-1:0]           queue_valid;
   logic [BANKS-1:0][DEPTH-1:0][DEPTH-1:0] queue_older;
   logic [BANKS-1:0][DEPTH-1:0]           queue_remove;
+  logic [BANKS-1:0][DEPTH-1:0]           queue_late;
   logic [BANKS-1:0]                      held_valid;
   logic [BANKS-1:0]                      held_released;
   cand_t [BANKS-1:0]                     held;
@@ -118,11 +117,10 @@ module core_tb;
   logic [PLANES-1:0][3:0]                front_sstamp;
   logic [PLANES-1:0][BANKS-1:0]          front_banks;
   logic [BANKS-1:0][PLANES-1:0]          admit_near;
-  logic [PLANES-1:0][15:0]               admit_holds;
+  logic [PLANES-1:0][3:0]                admit_sstamp;
   logic [15:0]                           admit_waits;
   logic [15:0]                           forced_waits = '0;   // added to what every bank sees, as plane 7
-  logic [BANKS-1:0]                      forced_stall = '0;   // added to what the crossbar sees
-  logic [PLANES-1:0][15:0]               forced_holds;
+  logic [PLANES-1:0][3:0]                forced_sstamp;
 
   // Candidate stamps that a set of reported stamps holds: each stamp and the three after it.
   function automatic logic [15:0] held_stamps(logic [15:0] reported);
@@ -132,17 +130,17 @@ module core_tb;
     return held;
   endfunction
 
-  // Forced stamps stand in for plane 7, which no case backs up while it forces stamps.
+  // A forced stamp stands in for plane 7, which no case backs up while it forces one.
   always_comb begin
-    forced_holds = admit_holds;
-    if (forced_waits != '0) forced_holds[7] = held_stamps(forced_waits);
+    forced_sstamp = admit_sstamp;
+    for (int s = 0; s < 16; s++) if (forced_waits[s]) forced_sstamp[7] = 4'(s);
   end
 
   // Candidate stamps held in bank b by the planes reported near it.
   function automatic logic [15:0] bank_holds(int b);
     logic [15:0] held;
     held = '0;
-    for (int p = 0; p < PLANES; p++) if (admit_near[b][p]) held |= admit_holds[p];
+    for (int p = 0; p < PLANES; p++) if (admit_near[b][p]) held |= held_stamps(16'(1) << admit_sstamp[p]);
     return held;
   endfunction
   logic [BANKS-1:0]                      held_waits;
@@ -178,6 +176,7 @@ module core_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .cycle_now    (cycle_now),
+    .age_ref      (age_ref[3:0]),
     .map_valid    (map_valid),
     .map_out      (map_out),
     .map_accept   (map_accept),
@@ -185,13 +184,13 @@ module core_tb;
     .front_waiting (front_waiting),
     .front_sstamp (front_sstamp),
     .front_banks  (front_banks),
-    .stalled      (stalled | forced_stall),
     .admit_near   (admit_near),
-    .admit_holds  (admit_holds),
+    .admit_sstamp (admit_sstamp),
     .admit_waits  (admit_waits),
     .queue_entry  (queue_entry),
     .queue_valid  (queue_valid),
     .queue_older  (queue_older),
+    .queue_late   (queue_late),
     .queue_remove (queue_remove)
   );
 
@@ -266,6 +265,22 @@ module core_tb;
   int            stamp_drop_total = 0;
   int            empty_run [BANKS];
   int            trace_bank = -1;
+  logic [DEPTH-1:0] queue_valid_next [BANKS];
+  logic [DEPTH-1:0] queue_written_next [BANKS];
+  update_t       queue_entry_next [BANKS][DEPTH];
+  bit            queue_armed [BANKS];
+  key_t          last_head [BANKS];
+  int            last_head_tick [BANKS];
+
+  // The queues empty at reset, so the model starts again after one.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        queue_armed[b] = 1'b0;
+        last_head_tick[b] = -1;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     tick++;
@@ -333,6 +348,65 @@ module core_tb;
     end
   endtask
 
+  // QUEUE MODEL
+  // Slot i of a queue belongs to plane i % PLANES. A plane enters when every bank that its
+  // hit needs has a free slot of that plane, and takes the lowest such slot in each.
+  localparam int SLOTS = DEPTH / PLANES;
+
+  // banks and rows of a mapped hit, from its road pair
+  function automatic bit hit_needs(mapped_t hit, int b, output logic [5:0] row, output logic [3:0] offset);
+    logic [9:0] road_lo;
+    road_lo = hit.road_hi - 10'd1;
+    row = '0;
+    offset = '0;
+    if (int'(hit.road_hi[3:0]) == b) begin
+      row = hit.road_hi[9:4];
+      offset = hit.offset_hi;
+      return 1'b1;
+    end
+    if (hit.two && int'(road_lo[3:0]) == b) begin
+      row = road_lo[9:4];
+      offset = hit.offset_lo;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // lowest free slot of a plane in a queue, or -1
+  function automatic int own_free_slot(int b, int plane);
+    for (int k = 0; k < SLOTS; k++) begin
+      if (!queue_valid[b][k * PLANES + plane]) return k * PLANES + plane;
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    if (DEPTH != 8 && DEPTH != 16) begin
+      $display("FAIL core_tb: queue depth %0d, the queue takes 8 or 16", DEPTH);
+      $fatal(1);
+    end
+  end
+
+  // ADMISSION CHECK
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < PLANES; p++) begin
+        bit         fits;
+        bit         needed;
+        logic [5:0] row;
+        logic [3:0] offset;
+        fits = map_valid[p];
+        for (int b = 0; b < BANKS; b++) begin
+          needed = hit_needs(map_out[p], b, row, offset);
+          if (needed && own_free_slot(b, p) < 0) fits = 1'b0;
+        end
+        if (map_accept[p] != fits) begin
+          fail($sformatf("plane %0d accept %0d, its own slots in the banks it needs give %0d", p, map_accept[p], fits));
+        end
+      end
+    end
+  end
+
   // EVENT COUNTS AND WAIT BOUND
   int wait_count [PLANES];
   int wait_peak [PLANES];
@@ -379,6 +453,7 @@ module core_tb;
       .queue_entry     (queue_entry[b]),
       .queue_valid     (queue_valid[b]),
       .queue_older     (queue_older[b]),
+      .queue_late      (queue_late[b]),
       .queue_remove    (queue_remove[b]),
       .held_valid      (held_valid[b]),
       .held_released   (held_released[b]),
@@ -388,7 +463,7 @@ module core_tb;
       .next_valid      (next_valid[b]),
       .next            (next[b]),
       .admit_near      (admit_near[b] | {forced_waits != '0, 7'd0}),
-      .admit_holds     (forced_holds),
+      .admit_sstamp    (forced_sstamp),
       .admit_waits     (admit_waits | forced_waits),
       .held_waits      (held_waits[b]),
       .lower_row       (held[(b + BANKS - 1) % BANKS].road[9:4]),
@@ -454,11 +529,71 @@ module core_tb;
       for (int r = 0; r < 64; r++) last_visit_strobe[b][r] = strobes;
     end
 
-    // queue writes, keyed by accept cycle and plane
-    written = bank_written(b);
+    // queue contents: each entry in a slot of its own plane, age matrix in key order
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!queue_valid[b][i]) continue;
+      if (int'(queue_entry[b][i].plane) != i % PLANES) begin
+        fail($sformatf("bank %0d slot %0d holds an entry of plane %0d", b, i, queue_entry[b][i].plane));
+      end
+      for (int j = 0; j < DEPTH; j++) begin
+        key_t key_i;
+        key_t key_j;
+        if (j == i || !queue_valid[b][j]) continue;
+        key_i.cycle = queue_entry[b][i].cycle;
+        key_i.plane = queue_entry[b][i].plane;
+        key_j.cycle = queue_entry[b][j].cycle;
+        key_j.plane = queue_entry[b][j].plane;
+        if (queue_older[b][i][j] != key_before(key_j, key_i)) begin
+          fail($sformatf("bank %0d age matrix: slot %0d (%0d.%0d) older than slot %0d (%0d.%0d) reads %0d",
+                         b, j, key_j.cycle, key_j.plane, i, key_i.cycle, key_i.plane, queue_older[b][i][j]));
+        end
+      end
+    end
+
+    // the writes of the last edge landed where the model put them
+    if (queue_armed[b]) begin
+      if (queue_valid[b] != queue_valid_next[b]) begin
+        fail($sformatf("bank %0d queue valid %b, model %b", b, queue_valid[b], queue_valid_next[b]));
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        if (queue_written_next[b][i] && queue_entry[b][i] != queue_entry_next[b][i]) begin
+          fail($sformatf("bank %0d slot %0d holds row %0d plane %0d offset %0d cycle %0d, model row %0d plane %0d offset %0d cycle %0d",
+                         b, i, queue_entry[b][i].row, queue_entry[b][i].plane, queue_entry[b][i].offset, queue_entry[b][i].cycle,
+                         queue_entry_next[b][i].row, queue_entry_next[b][i].plane, queue_entry_next[b][i].offset,
+                         queue_entry_next[b][i].cycle));
+        end
+      end
+    end
+
+    // queue writes: an entering plane takes its own lowest free slot, keyed by accept cycle and plane
+    written = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      logic [5:0] row;
+      logic [3:0] offset;
+      int         slot;
+      slot = own_free_slot(b, p);
+      if (u_xbar.room[b][p] != (slot >= 0)) begin
+        fail($sformatf("bank %0d room of plane %0d reads %0d, free own slot %0d", b, p, u_xbar.room[b][p], slot));
+      end
+      if (!(map_valid[p] && map_accept[p] && hit_needs(map_out[p], b, row, offset))) continue;
+      if (slot < 0) continue;
+      written[slot] = 1'b1;
+      queue_entry_next[b][slot].row = row;
+      queue_entry_next[b][slot].plane = 3'(p);
+      queue_entry_next[b][slot].offset = offset;
+      queue_entry_next[b][slot].sstamp = map_out[p].sstamp;
+      queue_entry_next[b][slot].stamp = map_out[p].stamp;
+      queue_entry_next[b][slot].cycle = cycle_now;
+    end
+    if (bank_written(b) != written) begin
+      fail($sformatf("bank %0d wrote slots %b, model %b", b, bank_written(b), written));
+    end
+    queue_written_next[b] = written;
+    queue_valid_next[b] = (queue_valid[b] & ~queue_remove[b]) | written;
+    queue_armed[b] = 1'b1;
     for (int i = 0; i < DEPTH; i++) begin
       if (written[i]) begin
-        int k = 8 * int'(cycle_now) + bank_written_plane(b, i);
+        int k = 8 * int'(cycle_now) + i % PLANES;
         if (untested[b].exists(k)) untested[b][k]++;
         else untested[b][k] = 1;
       end
@@ -506,6 +641,32 @@ module core_tb;
       end
       if (removed != members) begin
         fail($sformatf("bank %0d removed %b, rule gives %b", b, removed, members));
+      end
+      // issue in key order: the oldest entry leaves first, and group heads follow each other
+      if (!removed[head]) begin
+        fail($sformatf("bank %0d issued %b ahead of its oldest entry, slot %0d", b, removed, head));
+      end
+      begin
+        int   first = -1;
+        key_t first_key;
+        for (int i = 0; i < DEPTH; i++) begin
+          key_t key_i;
+          if (!removed[i]) continue;
+          key_i.cycle = queue_entry[b][i].cycle;
+          key_i.plane = queue_entry[b][i].plane;
+          if (first < 0 || key_before(key_i, first_key)) begin
+            first = i;
+            first_key = key_i;
+          end
+        end
+        if (last_head_tick[b] >= 0 && tick - last_head_tick[b] < 400 && first >= 0 && !key_before(last_head[b], first_key)) begin
+          fail($sformatf("bank %0d issued key %0d.%0d after key %0d.%0d", b, first_key.cycle, first_key.plane,
+                         last_head[b].cycle, last_head[b].plane));
+        end
+        if (first >= 0) begin
+          last_head[b] = first_key;
+          last_head_tick[b] = tick;
+        end
       end
       group.scrub = 1'b0;
       group.row = int'(queue_entry[b][head].row);
@@ -724,33 +885,6 @@ module core_tb;
     endcase
   endfunction
 
-  // plane written into a queue slot this cycle
-  function automatic int bank_written_plane(int b, int slot);
-    logic [PLANES-1:0] chosen;
-    case (b)
-      0: chosen = u_xbar.g_bank[0].u_queue.select[slot] & u_xbar.g_bank[0].u_queue.write_enable;
-      1: chosen = u_xbar.g_bank[1].u_queue.select[slot] & u_xbar.g_bank[1].u_queue.write_enable;
-      2: chosen = u_xbar.g_bank[2].u_queue.select[slot] & u_xbar.g_bank[2].u_queue.write_enable;
-      3: chosen = u_xbar.g_bank[3].u_queue.select[slot] & u_xbar.g_bank[3].u_queue.write_enable;
-      4: chosen = u_xbar.g_bank[4].u_queue.select[slot] & u_xbar.g_bank[4].u_queue.write_enable;
-      5: chosen = u_xbar.g_bank[5].u_queue.select[slot] & u_xbar.g_bank[5].u_queue.write_enable;
-      6: chosen = u_xbar.g_bank[6].u_queue.select[slot] & u_xbar.g_bank[6].u_queue.write_enable;
-      7: chosen = u_xbar.g_bank[7].u_queue.select[slot] & u_xbar.g_bank[7].u_queue.write_enable;
-      8: chosen = u_xbar.g_bank[8].u_queue.select[slot] & u_xbar.g_bank[8].u_queue.write_enable;
-      9: chosen = u_xbar.g_bank[9].u_queue.select[slot] & u_xbar.g_bank[9].u_queue.write_enable;
-      10: chosen = u_xbar.g_bank[10].u_queue.select[slot] & u_xbar.g_bank[10].u_queue.write_enable;
-      11: chosen = u_xbar.g_bank[11].u_queue.select[slot] & u_xbar.g_bank[11].u_queue.write_enable;
-      12: chosen = u_xbar.g_bank[12].u_queue.select[slot] & u_xbar.g_bank[12].u_queue.write_enable;
-      13: chosen = u_xbar.g_bank[13].u_queue.select[slot] & u_xbar.g_bank[13].u_queue.write_enable;
-      14: chosen = u_xbar.g_bank[14].u_queue.select[slot] & u_xbar.g_bank[14].u_queue.write_enable;
-      default: chosen = u_xbar.g_bank[15].u_queue.select[slot] & u_xbar.g_bank[15].u_queue.write_enable;
-    endcase
-    for (int p = 0; p < PLANES; p++) begin
-      if (chosen[p]) return p;
-    end
-    return -1;
-  endfunction
-
   function automatic logic [7:0] memory_byte(int b, int row, int plane);
     logic [63:0] word;
     case (b)
@@ -870,7 +1004,7 @@ module core_tb;
   bit              solo_release_off = 1'b0;   // the collector releases nothing
   logic            solo_held_waits;
   logic [PLANES-1:0]       solo_admit_near = '0;
-  logic [PLANES-1:0][15:0] solo_admit_holds = '0;
+  logic [PLANES-1:0][3:0]  solo_admit_sstamp = '0;
   logic [15:0]             solo_admit_waits = '0;
   logic            solo_take = 1'b0;
   logic            solo_drop_next = 1'b0;
@@ -890,6 +1024,7 @@ module core_tb;
     .queue_entry     (solo_entry),
     .queue_valid     (solo_valid),
     .queue_older     (solo_older),
+    .queue_late      ('0),          // the solo queue issues in key order
     .queue_remove    (solo_remove),
     .held_valid      (solo_held_valid),
     .held_released   (solo_held_released),
@@ -899,7 +1034,7 @@ module core_tb;
     .next_valid      (solo_next_valid),
     .next            (solo_next),
     .admit_near      (solo_admit_near),
-    .admit_holds     (solo_admit_holds),
+    .admit_sstamp    (solo_admit_sstamp),
     .admit_waits     (solo_admit_waits),
     .held_waits      (solo_held_waits),
     .lower_row       (6'd0),
@@ -1289,22 +1424,53 @@ module core_tb;
     if (memory_byte(3, 3, 1)[3:0] != 4'd0) fail("aged: dropped plane written");
   endtask
 
-  // Several planes wait on one full queue, then a plane among two heavy ones.
+  // Every plane's hits need bank 5 while the banks still clear and issue nothing. The other
+  // planes fill their own slots there first, and plane 1 must still enter at once in a slot
+  // of its own. Each plane is then refused by bank 5 alone. Later planes 0 and 2 keep bank 5
+  // busy while plane 1 sends one more hit for it.
   task automatic case_admission();
+    int others = -1;
+    int waited = -1;
     start(9);
     window_m1 = 2'd1;
     core_ready = 1'b1;
-    // all planes into bank 5, while the banks still clear
-    for (int n = 0; n < 6; n++) begin
-      for (int p = 0; p < PLANES; p++) begin
-        int row = (p * 6 + n) % 64;
-        int road = row * 16 + ((n % 2 == 1) ? 6 : 5);
-        send(p, strip_of(road, n), 6'd9);
+    for (int p = 0; p < PLANES; p++) begin
+      if (p == 1) continue;
+      for (int n = 0; n < 6; n++) send(p, strip_of(((p * 6 + n) % 64) * 16 + ((n % 2 == 1) ? 6 : 5), n), 6'd9);
+    end
+    while (others < (PLANES - 1) * SLOTS && bank_clearing(5)) begin
+      @(negedge clk);
+      others = 0;
+      for (int i = 0; i < DEPTH; i++) if (queue_valid[5][i] && queue_entry[5][i].plane != 3'd1) others++;
+    end
+    for (int n = 0; n < 6; n++) send(1, strip_of(((6 + n) % 64) * 16 + ((n % 2 == 1) ? 6 : 5), n), 6'd9);
+    for (int n = 0; n < 20 && waited < 0; n++) begin
+      @(negedge clk);
+      if (map_valid[1] && map_accept[1]) waited = wait_count[1];
+    end
+    if (waited < 0) waited = wait_count[1];
+    if (!bank_clearing(5)) fail("admission: bank 5 done clearing before plane 1 came");
+    if (others != (PLANES - 1) * SLOTS) fail($sformatf("admission: other planes hold %0d entries of bank 5", others));
+    if (waited != 0) fail($sformatf("admission: plane 1 refused %0d cycles with its own slots free", waited));
+
+    while (!(bank_clearing(5) && bank_scrub_row(5) >= 6'd60)) @(negedge clk);
+    for (int p = 0; p < PLANES; p++) begin
+      int own = 0;
+      for (int i = 0; i < DEPTH; i++) if (queue_valid[5][i] && int'(queue_entry[5][i].plane) == p) own++;
+      if (own != SLOTS) fail($sformatf("admission: bank 5 holds %0d entries of plane %0d during the clear, expected %0d", own, p, SLOTS));
+      if (!map_valid[p] || map_accept[p]) fail($sformatf("admission: plane %0d not refused with its slots in bank 5 full", p));
+      for (int b = 0; b < BANKS; b++) begin
+        logic [5:0] row;
+        logic [3:0] offset;
+        if (b != 5 && hit_needs(map_out[p], b, row, offset) && own_free_slot(b, p) < 0) begin
+          fail($sformatf("admission: plane %0d has no free slot in bank %0d either", p, b));
+        end
       end
     end
     wait_clear();
     drain(400);
-    // planes 0 and 2 keep bank 5 full; plane 1 has one hit for it
+
+    // planes 0 and 2 keep bank 5 busy; plane 1 has one hit for banks 6 and 5
     for (int n = 0; n < 60; n++) begin
       send(0, strip_of(((n + 1) % 64) * 16 + 5, 1), ref6);
       send(2, strip_of(((n + 33) % 64) * 16 + 6, 2), ref6);
@@ -1312,8 +1478,8 @@ module core_tb;
     repeat (12) @(negedge clk);
     send(1, strip_of(7 * 16 + 6, 3), ref6);
     drain(800);
-    $display("admission: wait peaks %0d %0d %0d %0d %0d %0d %0d %0d", wait_peak[0], wait_peak[1], wait_peak[2], wait_peak[3], wait_peak[4], wait_peak[5], wait_peak[6], wait_peak[7]);
-    if (wait_peak[1] == 0) fail("admission: plane 1 never waited");
+    $display("admission: plane 1 entered bank 5 after %0d refused cycles beside %0d entries of other planes, wait peaks %0d %0d %0d %0d %0d %0d %0d %0d",
+             waited, others, wait_peak[0], wait_peak[1], wait_peak[2], wait_peak[3], wait_peak[4], wait_peak[5], wait_peak[6], wait_peak[7]);
     if (accepted_total != hits_sent) fail($sformatf("admission: %0d of %0d hits accepted", accepted_total, hits_sent));
   endtask
 
@@ -1853,10 +2019,9 @@ module core_tb;
     end
   endtask
 
-  // A stall that ends two cycles after a strobe, with no visit owed before it. The stall
-  // starts the strobe's first two visits on the visit path. The scrubber is then not urgent,
-  // so the freeze lasts only until the visit started in the last stall cycle has taken its
-  // ages, three cycles, and no visit starts in them.
+  // A stall that ends two cycles after a strobe, with no visit owed before it. The scrubber
+  // is not urgent, so the stall starts no visit on the visit path, and the freeze ends with
+  // the stall. The strobe's visits are then made in the idle slots after it.
   task automatic case_visit_tail();
     int strobe_at;
     start(5);
@@ -1873,11 +2038,10 @@ module core_tb;
     repeat (20) @(negedge clk);
     $display("visit tail: strobe at %0d, visits started at%s, read at%s, tail %0d cycles", strobe_at,
              list_text(solo_start_cycles), list_text(solo_read_cycles), solo_tail_peak);
-    if (solo_start_cycles.size() != 2 || solo_start_cycles[0] != strobe_at + 1 || solo_start_cycles[1] != strobe_at + 2) begin
-      fail("visit tail: visits not started in the two stall cycles after the strobe");
-    end
+    if (solo_start_cycles.size() != 0) fail("visit tail: visits started on the visit path with the scrubber not urgent");
     if (solo_tail_starts != 0) fail($sformatf("visit tail: %0d visits started after the stall", solo_tail_starts));
-    if (solo_tail_peak != 3) fail($sformatf("visit tail: tail of %0d cycles, expected 3", solo_tail_peak));
+    if (solo_tail_peak != 0) fail($sformatf("visit tail: tail of %0d cycles, expected none", solo_tail_peak));
+    if (solo_read_rows.size() != 8) fail($sformatf("visit tail: %0d of the strobe's 8 visits read", solo_read_rows.size()));
   endtask
 
   // An update group that fires into full registers issues with the given number of the strobe's
@@ -2415,15 +2579,14 @@ module core_tb;
   endtask
 
   // A plane held up at admission reports the stored stamp of its oldest hit a cycle later,
-  // which stands for the hits behind it too, unless its head needs a stalled bank. A held
-  // candidate of that crossing, or of the three before it, then waits, and its settle cycle
-  // follows the reports.
+  // which stands for the hits behind it too, whether or not its head needs a stalled bank. A
+  // held candidate of that crossing, or of the three before it, then waits, and its settle
+  // cycle follows the reports.
   task automatic case_hold();
     int road = 12 * 16 + 3;
     int behind = 9 * 16 + 9;
     int reported = 0;
     int behind_reported = 0;
-    int waived_reported = 0;
     int pending_reported = 0;
     int held_cycles = 0;
     bit refused;
@@ -2437,10 +2600,11 @@ module core_tb;
     wait_clear();
     now = age_ref[3:0];
 
-    // planes 0 and 2 to 5 fill banks 4 and 5, plane 1 waits there with a hit for banks 8 and 9
-    // behind
+    // planes 0 and 2 to 5 fill banks 4 and 5, plane 1 backs up on its own slots there with a
+    // hit for banks 8 and 9 behind
     flood_banks_4_5();
     repeat (6) @(negedge clk);
+    for (int n = 0; n < 4; n++) send(1, strip_of(((61 + n) % 64) * 16 + 5, 2), ref6);
     send(1, strip_of(7 * 16 + 5, 2), ref6);
     send(1, strip_of(behind, 2), ref6);
     refused = 1'b0;
@@ -2476,24 +2640,6 @@ module core_tb;
     drain(400);
     if (admit_waits != '0 || admit_near != '0) fail("hold: stamps reported after the drain");
 
-    // the same with banks 4 and 5 seen as stalled: only the hit for banks 8 and 9 counts
-    forced_stall = BANKS'(16'h0030);
-    flood_banks_4_5();
-    repeat (6) @(negedge clk);
-    send(1, strip_of(7 * 16 + 5, 2), ref6);
-    send(1, strip_of(behind, 2), ref6);
-    behind_head = 1'b0;
-    for (int n = 0; n < 200 && (fifo_q[1].size() > 0 || map_valid[1] || behind_head); n++) begin
-      @(negedge clk);
-      if (admit_waits != '0 || admit_near != '0) begin
-        if (behind_head) waived_reported++;
-        else fail("hold: head for a stalled bank reported");
-      end
-      behind_head = map_valid[1] && map_out[1].road_hi == 10'(behind);
-    end
-    if (waived_reported == 0) fail("hold: hit for banks 8 and 9 not reported beside stalled banks");
-    forced_stall = '0;
-    drain(400);
 
     // a full track in road 195 (banks 3 and 2) while its crossing, three back, is held up
     hold_gate = 1'b1;
@@ -2527,8 +2673,8 @@ module core_tb;
     if (taken[3].size() != 1) fail("hold: candidate of road 211 not taken");
     forced_waits = '0;
     hold_gate = 1'b0;
-    $display("hold: plane 1 reported %0d cycles, %0d with the hit behind the head, %0d with it as head, %0d beside stalled banks, candidate held %0d cycles",
-             reported, pending_reported, behind_reported, waived_reported, held_cycles);
+    $display("hold: plane 1 reported %0d cycles, %0d with the hit behind the head, %0d with it as head, candidate held %0d cycles",
+             reported, pending_reported, behind_reported, held_cycles);
   endtask
 
   // Planes 4 and 5 back up on bank 8, each hit in a row of its own (plane 4 even rows,
@@ -2628,9 +2774,8 @@ module core_tb;
              name, road, waits_seen, released_at[b] - accepted_at, plane, hit_road);
   endtask
 
-  // A plane reported near the solo bank holds its candidate. The hold lasts only while the
-  // next register is empty: once a candidate of another road fills it, the next fire of a
-  // third road would stall the bank and waive the hold anyway.
+  // A plane reported near the solo bank holds its candidate, with the next register empty
+  // and with it full, and the settle cycle follows the reports in both.
   task automatic case_hold_next();
     int waits_alone = 0;
     int waits_next = 0;
@@ -2641,7 +2786,7 @@ module core_tb;
     wait_clear();
     solo_release_off = 1'b1;
     solo_admit_near = PLANES'(1);
-    solo_admit_holds[0] = '1;
+    solo_admit_sstamp[0] = age_ref[3:0];
     solo_push(40, '{0, 1, 6, 2, 4}, age_ref[3:0]);
     for (int n = 0; n < 20 && !solo_held_valid; n++) @(negedge clk);
     for (int n = 0; n < 6; n++) begin
@@ -2660,10 +2805,10 @@ module core_tb;
              waits_alone, waits_next, next_cycles, settle_at_next, u_solo.held_settle);
     if (waits_alone != 6) fail("hold next: candidate not held while the next register was empty");
     if (next_cycles != 6) fail("hold next: next register did not stay full");
-    if (waits_next != 0) fail("hold next: candidate still held with a candidate in the next register");
-    if (u_solo.held_settle != settle_at_next) fail("hold next: settle cycle moved with a candidate in the next register");
+    if (waits_next != 6) fail("hold next: candidate released with a candidate in the next register");
+    if (u_solo.held_settle == settle_at_next || u_solo.held_settle != cycle_now - 2'd2) fail("hold next: settle cycle did not follow the reports with a candidate in the next register");
     solo_admit_near = '0;
-    solo_admit_holds = '0;
+    solo_admit_sstamp = '0;
     solo_release_off = 1'b0;
   endtask
 

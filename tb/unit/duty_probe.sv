@@ -43,8 +43,9 @@ bind road_bank duty_probe #(.ENABLES(1)) u_duty_port (.clk(clk), .rst_n(rst_n), 
 bind road_bank duty_probe #(.ENABLES(1)) u_duty_history (.clk(clk), .rst_n(rst_n), .enable(history_enable));
 bind road_bank duty_probe #(.ENABLES(1)) u_duty_visit (.clk(clk), .rst_n(rst_n), .enable(visit_enable));
 bind road_bank duty_probe #(.ENABLES(1)) u_duty_cand (.clk(clk), .rst_n(rst_n), .enable(cand_enable));
-bind bank_queue duty_probe #(.ENABLES(4)) u_duty_entry (
+bind bank_queue duty_probe #(.ENABLES(8)) u_duty_entry (
   .clk    (clk),
   .rst_n  (rst_n),
-  .enable ({g_slot[3].entry_enable, g_slot[2].entry_enable, g_slot[1].entry_enable, g_slot[0].entry_enable})
+  .enable ({g_slot[7].entry_enable, g_slot[6].entry_enable, g_slot[5].entry_enable, g_slot[4].entry_enable,
+            g_slot[3].entry_enable, g_slot[2].entry_enable, g_slot[1].entry_enable, g_slot[0].entry_enable})
 );

@@ -6,6 +6,10 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/unit_core
 depth=${DEPTH:-8}
+case $depth in
+  8 | 16) ;;
+  *) echo "core_tb: queue depth $depth, the queue takes 8 or 16"; exit 1 ;;
+esac
 cells="${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 obj=$build/depth$depth
 mkdir -p "$obj"

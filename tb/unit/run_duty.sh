@@ -29,7 +29,9 @@ if ! grep -q "^BENCH PASS" $build/workload.log; then
   exit 1
 fi
 
-python3 - "$build/workload.log" <<'PY'
+# The bind lists the entry gates of an 8-entry queue, one a slot.
+depth=$(sed -n 's/^  parameter int BANK_QUEUE_DEPTH = \([0-9]*\)$/\1/p' rtl/eure_mmt.sv)
+python3 - "$build/workload.log" "$depth" <<'PY'
 import re
 import sys
 
@@ -47,7 +49,8 @@ for text in open(sys.argv[1]):
     asserted[group] = asserted.get(group, 0) + int(match.group(4))
     cycles[group] = cycles.get(group, 0) + int(match.group(5))
     probes[group] = probes.get(group, 0) + 1
-expected = {"slot": 16, "merge": 16, "test": 16, "port": 16, "history": 16, "visit": 16, "cand": 16, "entry": 64}
+expected = {"slot": 16, "merge": 16, "test": 16, "port": 16, "history": 16, "visit": 16, "cand": 16,
+            "entry": 16 * int(sys.argv[2] or 0)}
 for group, count in expected.items():
     if probes.get(group) != count:
         sys.exit(f"duty: {probes.get(group, 0)} enables of group {group} counted, expected {count}")
