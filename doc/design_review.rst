@@ -40,7 +40,9 @@ First review
        them.
      - serious
      - One reservation per bank, held by the plane that has waited longest
-       (rotating tie-break) and released when it enters.
+       (rotating tie-break) and released when it enters. The mainline RTL
+       after release 1.5 replaces it with queue slots of each plane's own
+       (see `Review of the queue slots per plane`_).
      - ``+test=admission``, ``+test=workload`` (``hits_lost`` = 0)
    * - 3
      - With W = 4 a hit of the previous crossing passes the mapper, then a
@@ -1045,3 +1047,123 @@ ages 14 live and 15 empty); the widths of ``since_strobe`` (5 bits,
 saturating at 31), ``owed``, ``unread`` and the read bound's elapsed count;
 and wait loops, since the waiver only removes a condition from the release
 and from the settle cycle's move, and ``next_valid`` is a register.
+
+Review of the queue slots per plane
+===================================
+
+The mainline RTL after release 1.5 gives every plane its own slots in each
+bank queue, at depth 8 (run queue-01). Admission loses its reservations and
+waiting order, an entry of stored age 2 or more issues first and its group
+carries the oldest queued key, the admission hold applies with a
+full next register again, a plane counts as backed up from its first
+refusal and reports while its head needs a stalled bank too, and a frozen
+bank starts visits only while the scrubber is urgent (*Eure-MMT
+specification*, Queues and issue, Admission hold and Scrubber). The findings below come from
+reading the change against the specification and the figures of run
+queue-01. No run was made for them beyond that record, and the change has
+not been laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The argument that no wait closes a loop, now that a plane whose
+       earlier update sits in a stalled bank is reported, is a derivation
+       through chains of stalls. No tool has proved it, and no model checker
+       covers the admission and release waits.
+     - medium
+     - None. Open.
+     - ``stall_neighbours``, ``wrap_stalled_bank``, ``admit_stalled_bank``
+       and ``scrub_chain`` pass (run queue-01)
+   * - 2
+     - The dense draws still lose hits: ``mixed_stream_dense_4`` loses 6 and
+       ``mixed_stream_dense_5`` loses 9, where the mainline RTL before the
+       change lost hits in all six (159, 2, 5, 1, 63 and 120). Run queue-01
+       gives no cause. A plane has one slot per bank, freed at the edge after
+       its issue, so its hits into one bank enter at most one every two
+       cycles (derived from the RTL, not measured).
+     - medium
+     - None. Open. No requirement bounds such concentration, and the
+       workload run loses no hit.
+     - ``mixed_stream_dense_1`` to ``_6`` (4 of 6 pass)
+   * - 3
+     - A group whose head of stored age 2 goes ahead of older entries
+       carries the oldest queued key, so its candidate counts as older than
+       its true key. The collector, which sends the oldest key first, can
+       then send it ahead of candidates with older true keys, and the
+       arbiter's key condition on the neighbours' watermarks is met earlier;
+       the settle condition, which lies the straggler wait after the
+       candidate was held, still binds. No case shows a candidate of such a
+       group beside a held neighbour, so both effects are untested.
+     - minor
+     - None. Open for a test.
+     - locked bench only (``latency_cycles`` 21, ``loaded_latency_cycles``
+       23)
+   * - 4
+     - Sharing is per plane, not per hit. Every plane gets the same slots in
+       a bank whatever its load, so a plane with many hits for one bank
+       waits behind its own updates, and its head blocks its hits for other
+       banks meanwhile. Behind a stalled bank that wait follows the stall,
+       which nothing bounds, while other planes' slots in the bank stand
+       free.
+     - minor
+     - None. Open.
+     - ``admit_every_bank`` and ``admit_full_bank`` in the admission run
+   * - 5
+     - Depth 16 only. A plane's later hit taken at the previous crossing's
+       stamp can sit in the same row and bank as its earlier hit of the
+       current stamp. Once the later entry reaches stored age 2 it is the
+       head, but the older entry of its row and plane blocks it from its own
+       group, so the bank issues groups without it, empty ones too, and the
+       rest of the queue waits until the next strobe makes the older entry
+       late too. Derived, not run.
+     - medium
+     - None, since depth 16 is not the default. Choosing the head among
+       unblocked entries would avoid it.
+     - no case written
+   * - 6
+     - Depth 16 is accepted but nearly unverified. Only the
+       ``hold_next_full`` runs were played at it (16 of 16 pass), and its
+       synthesis gives 137,103 cells, over the ceiling.
+     - minor
+     - None. Open.
+     - ``hold_next_full_a`` and ``_b`` at depth 16
+   * - 7
+     - The RTL's comments described release 1.5 (the hold only while the
+       next register is empty, planes needing a stalled bank left out), and
+       the crossbar computed that waiver without reading it.
+     - minor
+     - Comments renewed and the unused waiver and the crossbar's stall input
+       taken out.
+     - reading only
+   * - 8
+     - Timing is unchecked. The report now depends on the admission decision
+       of its own cycle, the group compare follows the head choice with its
+       late select, and the watermark adds the bound's compare. The tightest
+       data path of release 1.5 ended at the crossbar's reservation register
+       (+37.9 ps at SS in the project's extraction, run signoff-12), which is
+       gone.
+     - medium
+     - None until the change is laid out.
+     - sign-off timing of a layout, not yet run
+   * - 9
+     - The hold applies again while the next register is full, so the cases
+       that the waiver gave up (Review of the track-stream mend, findings 1
+       and 2) no longer arise. The arbiter's release with a full next
+       register is now played at W = 1 to 4 (its finding 6).
+     - none
+     - None.
+     - ``hold_next_full_a_1`` to ``_8`` and ``hold_next_full_b_1`` to
+       ``_8`` pass at depths 8 and 16, and fail 16 of 16 at both depths with
+       the waiver put back (run queue-01)
+
+Run queue-01 passed the locked bench (12 of 12, ``hits_per_ns`` 3.2000, none
+lost), the track-stream runs (16 of 16), ``unrelated_latency_w1`` to ``_w4``
+(22 cycles) and ``mixed_stream_1`` to ``_24`` (24 of 24) at depth 8. The
+change is neither laid out nor signed off.

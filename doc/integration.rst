@@ -32,6 +32,14 @@ The ports, pin shapes, pin order, outline and port budgets are release 1.4's.
 Sign-off counts 109,084 logic cells, over the ceiling of 104,000 (see `Open
 items`_).
 
+Release 1.5 (run signoff-12) still has bank queues of depth 4 with one
+reservation per bank, the waiver of the admission hold while the next
+register is full, and visits of a frozen bank in every stall cycle. The
+mainline RTL after it has queues of depth 8 with slots of each plane's own,
+no such waiver, and those visits only while the scrubber is urgent (see
+*Eure-MMT specification*, Queues and issue, Admission hold and Scrubber).
+It is not laid out, and the figures in these notes are of release 1.5.
+
 The sign-off figures come from run signoff-12, which ran ``make signoff``
 with the record option on this layout at commit ac8ccdf. The figures of the
 routed reports and the hand-off views come from the build that signoff-12
@@ -761,8 +769,8 @@ ceiling of 104,000 that the locked limits give, and the admission hold by
 bank adds about 7,400 of them (see *Eure-MMT specification*, Size).
 Sign-off's own size check allows 156,000.
 
-The known weaknesses that the admission hold's waiver gives up are listed
-in *Eure-MMT specification*, Admission hold.
+The known weaknesses that release 1.5's waiver of the admission hold gives
+up are listed in *Eure-MMT design review*, Review of the track-stream mend.
 
 The start utilization stays met. The floorplan's effective utilization is
 55.9% of the frozen core (run signoff-12's build), inside the window of 54 to

@@ -13,7 +13,9 @@ Ports
 =====
 
 Ports are scalars or packed vectors, in the order of this table in the RTL
-module header.
+module header. The module has one parameter, ``BANK_QUEUE_DEPTH``, the
+entries of each bank queue: 8 by default (one slot per plane), and 16
+accepted (two). It changes no port or register.
 
 .. list-table::
    :header-rows: 1
@@ -539,14 +541,13 @@ Strobe against hits in flight
   and empty bytes never take part, so no candidate is formed from bytes that
   the scrubber emptied.
 
-Several planes on one full bank
-  A plane's hit enters only when both its banks have room, with both updates
-  in one cycle. The plane that has waited longest for a bank reserves it,
-  ties going to a rotating plane index, and no other plane enters that bank
-  until the reserving plane's hit has entered. Among planes that are not
-  reserving, the order in which they take the free entries in one cycle is
-  free. A waiting hit stays at the head of its FIFO, and hits are lost only
-  when that FIFO overflows (counted in ``FIFO_OVERFLOWS``).
+Several planes on one busy bank
+  Every plane has its own slots in each bank queue, one at the default
+  depth of 8. A plane's hit enters only when each of its banks has a free
+  slot of that plane, with both updates in one cycle, so a plane waits only
+  for its own earlier updates in that bank and never for another plane. A
+  waiting hit stays at the head of its FIFO, and hits are lost only when that
+  FIFO overflows (counted in ``FIFO_OVERFLOWS``).
 
 Two candidates in one bank
   A stronger candidate of the same road replaces an unreleased held one (the

@@ -14,8 +14,8 @@ survives, a fitter adds position, slope and a second coordinate from per-road
 constants, and one 72-bit candidate per core cycle can leave on the east edge.
 
 We harden the block as one flat level, ``eure_mmt``, in ASAP7 at 1.0625 GHz
-(core_clk period 941.176 ps) at the SS corner (0.63 V, 100 C). It holds
-109,084 logic cells after synthesis and 20 SRAM macros, about twice the
+(core_clk period 941.176 ps) at the SS corner (0.63 V, 100 C). Its RTL
+synthesizes to about 98,700 logic cells and 20 SRAM macros, about twice the
 required size (see `Size`_). A flat level keeps the lane capture trees,
 which start at the pins, under direct control, and the flat sign-off run fits
 the machine.
@@ -62,12 +62,14 @@ constraints, the floorplan scripts and the run records.
      - ``road_xbar``
      - 1
      - core_clk
-     - admits both updates of a hit together, one reservation per bank
+     - admits both updates of a hit together, each into its plane's own
+       slot of the bank queue
    * - bank queue
      - ``bank_queue``
      - 16
      - core_clk
-     - ``BANK_QUEUE_DEPTH`` entries in key order
+     - ``BANK_QUEUE_DEPTH`` entries, one or two slots per plane, age matrix
+       in key order
    * - road bank
      - ``road_bank``
      - 16
@@ -112,7 +114,8 @@ Lane n carries plane 2n in its rising-edge word and plane 2n+1 in its
 falling-edge word, so lanes 1 and 2 carry the stereo planes. Each lane
 receiver writes two hit FIFOs, one per plane. On the core side each plane has
 a mapper, which turns a hit into an update for each of its two roads.
-The crossbar places both updates into their bank queues in the same cycle.
+The crossbar places both updates into their bank queues in the same cycle,
+each into a slot that belongs to the hit's plane.
 Each of the 16 road banks issues from its queue into its 64x64 register
 file, tests the road it has just written and holds any candidate it fires.
 The arbiter settles adjacent roads, the collector hands released candidates
@@ -209,28 +212,65 @@ Queues and issue
 ================
 
 A queue entry holds row, plane, offset, stored stamp, the 6-bit stamp and the
-accept cycle. Its key is (accept cycle, plane). Entries are ordered by key
-within a bank and across banks, comparing accept cycles modulo 1024 (a is
-later than b when (a-b) mod 1024 lies in 1 to 511) and then plane numbers.
-The two updates of one hit share a key, and no bank holds two entries with
-the same key.
+accept cycle. Its key is (accept cycle, plane). An age matrix keeps the
+entries of a bank in key order, comparing accept cycles modulo 1024 (a is
+later than b when (a-b) mod 1024 lies in 1 to 511) and then plane numbers,
+and the same order holds across banks. The two updates of one hit share a
+key, and no bank holds two entries with the same key.
 
-Each queue has ``BANK_QUEUE_DEPTH`` entries, 4 in the delivered block (the
-RTL accepts 4 to 16). A plane's hit enters only when both of its queues have room, and
-then both updates enter in the same cycle, the accept cycle. Otherwise the
-hit waits at the head of its FIFO. To prevent starvation, each bank has one
-reservation. The plane that has waited longest for a bank (ties go to a
-rotating plane index) reserves it, no other plane enters a reserved bank, and
-the reservation ends when that plane's hit enters.
+Slots
+-----
 
-Each bank issues one group per cycle. A group is the head entry together with
-the other queued entries of the same row and stored stamp whose planes
-differ, provided no older queued entry has the same row and plane. All the
-group's bytes go out in one masked write. An entry whose stored stamp has age
-3 or more at issue (``age_ref[3:0]`` minus stored stamp, 4-bit) is dropped
-and counted in ``AGED_DROPS``.
+Each queue has ``BANK_QUEUE_DEPTH`` entries, 8 by default, which is the
+depth that the flow builds. The RTL accepts 8 and 16. Slot i belongs to
+plane i mod 8, so at depth 8 every plane has one slot in each queue and at
+depth 16 two. A plane's update is written into a slot of its own plane, the
+lowest free one, and needs no select in front of the entry.
 
-Memory timing. A group reads its row at one edge and writes it three edges
+A plane's hit enters when each of its one or two banks has a free slot of
+that plane. Both updates then enter in the same cycle, the accept cycle.
+Otherwise the hit waits at the head of its FIFO. Admission needs no
+reservation and no waiting order between planes: a plane waits only for its
+own earlier updates in that bank to issue, so no plane can keep another out
+of a bank, and no plane starves.
+
+Issue order
+-----------
+
+Each bank issues one group per cycle. The group's head is the oldest queued
+entry, except that entries of stored age 2 or more go first, the oldest of
+them first. Such an entry is dropped as aged if the next strobe comes before
+its issue. The flag that marks it is registered from ``age_ref`` and the
+stored stamp, so it lags a write or a strobe by one cycle, which only delays
+the entry's turn.
+
+A group is the head together with the other queued entries of the head's row
+and stored stamp, provided no older queued entry has the same row and plane.
+Each entry is compared with the head. The row-and-plane condition only
+matters at depth 16, where a plane can hold two entries in one bank. All the
+group's bytes go out in one masked write. An entry whose stored stamp has
+age 3 or more at issue (``age_ref[3:0]`` minus stored stamp, 4-bit) is
+dropped and counted in ``AGED_DROPS``.
+
+Because every plane has its own slot, all eight updates of a track fit into
+its main bank at once. While the bank is busy they wait for one another and
+leave as one group, and several tracks of one crossing in one bank leave in
+this way one after the other. A track whose planes reach an idle bank over
+several cycles issues in several groups.
+
+An entry of stored age 2 can issue ahead of older entries. Each group
+therefore takes the key of the oldest queued entry, which is its head's
+unless such an entry goes first, so the keys along the pipeline never fall
+and the watermark (see `Watermark`_) can still take the key of the first
+stage that holds an update, or else the oldest queued entry's. A candidate
+of a group that went first only counts as older than it is. Its release
+still needs the neighbours' watermarks past its settle cycle, which lies
+at least the straggler wait after its true key.
+
+Memory timing
+-------------
+
+A group reads its row at one edge and writes it three edges
 later. The write port's row, mask and stamp registers take the group's write
 as it enters the test stage, and the offsets come from the test stage
 itself. A read whose data is older than a pending or same-edge write to the
@@ -244,9 +284,7 @@ on the order in which rclk and wclk arrive at the macro. The one exception
 is a visit made while the bank is frozen (see `Scrubber`_), which passes the
 updates frozen in the pipeline. It empties only bytes of age 6 or more, and
 updates write only their own planes, so rows and candidates come out as if
-in issue order. A queue of four entries takes four of a track's eight updates
-at a time, so a track costs its main bank at least two admission rounds and
-two issue cycles, and each of its two neighbouring banks one.
+in issue order.
 
 
 Window test and firing
@@ -303,20 +341,21 @@ bank has no idle slot (see the read bound below), so the last reads of a
 strobe can fall after the next strobe, and the read bound keeps them before
 the strobe after next.
 
-Visits of a frozen bank. This part came with release 1.2 (see
-`RTL freeze`_), and the frozen RTL of release 1.1 does not have it. While a
-bank is stalled (see `Held candidate`_),
-its capture, merge and test stages are frozen and its memory ports are idle,
-so the scrubber's visits go on there, one started a cycle, in the order they
-are owed: a visit frozen in the merge stage first, then those in the read
-slots, then those the scrubber owes. A visit in the merge stage has its word
-and takes its ages in the cycle it starts. Any other registers its read at
-the end of its start cycle, the memory reads at the next edge, the stored
-stamps are captured at the edge after, the ages are taken in the following
-cycle and the write lands one edge later. Visits in flight are on
-consecutive rows and read after every write from before the freeze has
-landed, so they need no forwarding. A visit made this way passes the stages
-later as an empty slot, so each visit is read once.
+Visits of a frozen bank. This part came with release 1.2 (see `RTL
+freeze`_), and the frozen RTL of release 1.1 does not have it. While a bank
+is stalled (see `Held candidate`_), its capture, merge and test stages are
+frozen and its memory ports are idle. While the scrubber is also urgent, its
+visits go on there, one started a cycle, in the order they are owed: a visit
+frozen in the merge stage first, then those in the read slots, then those
+the scrubber owes. A visit in the merge stage has its word and takes its
+ages in the cycle it starts. Any other registers its read at the end of its
+start cycle, the memory reads at the next edge, the stored stamps are
+captured at the edge after, the ages are taken in the following cycle and
+the write lands one edge later. Visits in flight are on consecutive rows and
+read after every write from before the freeze has landed, so they need no
+forwarding. A visit made this way passes the stages later as an empty slot,
+so each visit is read once. A stall while the scrubber is not urgent starts
+no visit, and the freeze ends with the stall.
 
 After the stall ends, the freeze goes on while the scrubber is urgent and a
 visit is still to start, one started a cycle, and then until the last
@@ -397,42 +436,70 @@ Bank cycle budget
 
 At the full lane rate the block accepts about 3 hits per core cycle, which is
 6 updates per cycle over 16 banks, or 0.375 of each bank's issue slots when
-no updates coalesce. Under a stream of eight-plane tracks the updates of a
-track coalesce into small groups, and the banks spend about 0.25 of their
-cycles on update issues (run stream-01). The scrubber needs 8 visits per
-crossing of 26.6 cycles, 0.30 of the slots. Together they take about 0.68,
-and the rest absorbs bursts. In catch-up the scrubber takes at most one slot
-in two, so updates keep at least half, except in a freeze's tail, which holds
-them for up to 19 cycles while the urgent visits are made.
+no updates coalesce. The scrubber needs 8 visits per crossing of 26.6
+cycles, 0.30 of the slots. Together they take about 0.68, and the rest
+absorbs bursts. Coalesced updates take less. In catch-up the scrubber takes
+at most one slot in two, so updates keep at least half, except in a
+freeze's tail, which holds them for up to 19 cycles while the urgent visits
+are made.
 
 The tracks of a crossing arrive together, and the rate holds only if they
 meet the whole issue rate of their banks. At the start of a track stream
 every road is free, and one bank can get about six tracks in one crossing,
-48 updates of its own roads, while every candidate of that crossing is held
-by the backed-up planes. Two rules keep the bank's slots for them:
+48 updates of its own roads, while the candidates of that crossing are held
+by the backed-up planes. Three properties keep the bank's slots for them:
 
+* Every plane has its own slot in each queue (see `Queues and issue`_), so
+  all eight updates of a track can wait in its main bank at once and leave
+  as one group, and no other plane can take the track's slots.
 * The scrubber takes no slot from updates in the first 16 cycles after a
   strobe, unless more than 8 visits are owed (see `Scrubber`_).
-* A held candidate is not held for backed-up planes while its bank's next
-  register is full (see `Admission hold`_). Held there, it only waited for
-  the next fire of a third road, which stalls the bank until the candidate
-  has left. Each such stall froze the bank for 1 or 2 cycles, 3 more for the
-  visits it had started and 2 to read again, and urgent visits then took
-  the slots that the backed-up planes needed.
+* A stall starts visits on the bank's visit path only while the scrubber is
+  urgent, so a stall in the first 16 cycles after a strobe, with 8 or fewer
+  visits owed, freezes the bank for the stall alone and not for the three
+  steps of the visits it would start.
 
-With both rules, every word of all four lanes valid and one eight-plane
-track per lane cycle, spread over 120 roads in all banks, the block loses
-no hit in the 8 runs ``track_stream_1`` to ``track_stream_8``, nor with a
-third of the tracks in bank 15 in the 8 runs ``track_stream_bank15_1`` to
-``track_stream_bank15_8`` (``make extra-runs``, run stream-02). Without
-them it lost hits in 3 and 6 of these runs, and with the later scrubber
-start alone in 5 of the bank-15 runs (run stream-01).
+The admission hold applies while the bank's next register is full too (see
+`Admission hold`_). A candidate held there waits for the backed-up planes
+and for the next fire of a third road, which stalls the bank until the
+candidate has left. While the scrubber is not urgent, such a stall costs
+the bank only its own cycles and the two slots after it.
 
-The budget assumes hits spread over the banks. Traffic that sends most hits of
-several crossings to a few banks overflows the hit FIFOs, and those hits are
-lost and counted. Draws of the chain case of run scrub-01, at about 2.3 hits a
-cycle on a few banks at a time, lost hits in 32 of 40 draws. No requirement
-bounds such concentration, and it is not handled further.
+The extra runs (``make extra-runs``) hold every word of all four lanes valid
+and give the following on the RTL of run queue-01 at depth 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - runs
+     - traffic
+     - result
+   * - ``track_stream_1`` to ``_8``
+     - one eight-plane track per lane cycle, spread over 120 roads in all
+       banks
+     - 8 of 8 pass, no hit lost
+   * - ``track_stream_bank15_1`` to ``_8``
+     - the same with a third of the tracks in bank 15
+     - 8 of 8 pass, no hit lost
+   * - ``mixed_stream_1`` to ``_24``
+     - 2,500 lane cycles, tracks in 0, 35, 70 or 100% of the lane cycles
+       from a pool of 100 roads (30 in bank 15), a road busy from its last
+       track giving its lane cycle to noise, one third of the tracks on a
+       random qualifying plane set and one in twenty on a set that cannot
+       qualify, all other words noise that cannot qualify (W = 2)
+     - 24 of 24 pass, no hit lost
+   * - ``mixed_stream_dense_1`` to ``_6``
+     - the same at 100%, with every lane cycle carrying a track of a free
+       road
+     - 4 of 6 pass. ``mixed_stream_dense_4`` loses 6 hits and
+       ``mixed_stream_dense_5`` loses 9.
+
+The budget assumes hits spread over the banks. Traffic that sends most hits
+of several crossings to a few banks overflows the hit FIFOs, and those hits
+are lost and counted. Draws of the chain case of run scrub-01, at about 2.3
+hits a cycle on a few banks at a time, lost hits in 32 of 40 draws. No
+requirement bounds such concentration, and it is not handled further.
 
 
 Candidates, arbitration and release
@@ -469,21 +536,21 @@ the collector. An isolated track never uses the next register.
 A stall freezes the capture, merge and test stages behind the waiting
 candidate. In release 1.1 the scrub visits wait with them, and the margin
 rests on stalls shorter than 22 cycles, which nothing bounds. Since release
-1.2 they go on during it on the bank's idle memory ports (see
-`Scrubber`_), so the wrap margin does not rest on the length of a stall, and
-the last visit owed at a strobe is read within 42 cycles of it. Nothing in
-the design bounds the length of a stall. Every wait of a stalled bank ends,
-since it points to older entries, but a chain of banks that each fire three
-roads within a few cycles can stall the seventh bank of the chain for about
-24 cycles, and a chain through 15 banks for about 45 (see *Eure-MMT design
-review*, Reviews of the release changes). The ``scrub_chain`` case builds such
-a chain through 15 banks with strobes 26 cycles apart.
+1.2 they go on during it on the bank's idle memory ports while the scrubber
+is urgent (see `Scrubber`_), so the wrap margin does not rest on the length
+of a stall, and the last visit owed at a strobe is read within 42 cycles of
+it. Nothing in the design bounds the length of a stall. Every wait of a
+stalled bank ends, since it points to older entries, but a chain of banks
+that each fire three roads within a few cycles can stall the seventh bank of
+the chain for about 24 cycles, and a chain through 15 banks for about 45
+(see *Eure-MMT design review*, Reviews of the release changes). The
+``scrub_chain`` case builds such a chain through 15 banks with strobes 26
+cycles apart.
 
 The freeze's tail lengthens stalls along such a chain. During a tail the
-bank is not stalled, so its watermark stays at the frozen test stage's key,
-its own straggler wait holds again, and planes waiting for it are reported
-to the admission hold again, and a neighbour waiting on it waits for the
-tail too (see *Eure-MMT design review*, Review of the visits of a frozen
+bank is not stalled, so its watermark stays at the frozen test stage's key
+and its own straggler wait holds again, and a neighbour waiting on it waits
+for the tail too (see *Eure-MMT design review*, Review of the visits of a frozen
 bank). In ``scrub_chain`` the longest stall of bank 8 rose from 9 to 15
 cycles, and over the 40 draws of the chain from 13 to 20 cycles, while the
 latest visit read fell from 37 to 30 cycles after its strobe (run scrub-02).
@@ -508,7 +575,9 @@ freeze ends, so it counts as untested with its own key. Keys are unique, so thes
 waits still cannot close a loop. When the candidate moves only because a
 candidate of its bank was dropped in that cycle, or is itself dropped, the
 watermark counts it as untested for one cycle more. That can delay a release by a cycle and never
-allows an early one.
+allows an early one. A group that goes ahead of older entries carries the
+oldest queued key (see `Queues and issue`_), so the keys of the stages stay
+in order.
 
 Arbiter
 -------
@@ -627,7 +696,7 @@ cover a plane that waits at admission behind full queues. Such a plane can
 bring the last planes of a track many cycles after the first, and a weaker
 candidate of the road would leave before them. A hold covers these planes.
 
-* A plane is in a backlog from the cycle after its head is first refused
+* A plane is in a backlog from the cycle in which its head is first refused
   until its head is accepted with nothing left behind it in the mapper or
   the FIFO output register.
 * While it is in a backlog, the plane reports the stored stamp of its oldest
@@ -639,20 +708,22 @@ candidate of the road would leave before them. A hold covers these planes.
 * With the stamp, the plane reports the banks that its pending hits update.
   Its pending hits are those in the mapper's output and spare registers, in
   the FIFO output register and in the FIFO entries that the synchronized
-  write pointer shows written (see `Lanes and hit FIFOs`_).
-* A plane whose head needs a stalled bank, or a bank reserved for a plane
-  whose head needs a stalled bank, reports nothing.
+  write pointer shows written (see `Lanes and hit FIFOs`_). A plane whose
+  head needs a stalled bank reports like any other.
 * The crossbar registers, for each bank b, which reporting planes have a
   pending hit for bank b-1, b or b+1, counted modulo 16 because road 0 of a
   row in bank 0 neighbours the last road of the row below in bank 15. It
-  also registers the set of all reported stamps. The banks see both one
-  cycle late. The hold applies to a held, unreleased candidate C in bank b
-  in a cycle in which a plane registered for bank b reported C's stored stamp
-  or one of the three stamps before it, unless C's own bank is stalled or
-  has a candidate in its next register. The straggler wait is waived while
-  the bank is stalled.
-* When W is 2 or more, the hold also applies, on the same terms, while the
-  set of all reported stamps holds the stamp after C's (modulo 16).
+  also registers each plane's 4-bit reported stamp and the set of all
+  reported stamps. The banks see all three one cycle late.
+* The hold applies to a held, unreleased candidate C in bank b in a cycle in
+  which a plane registered for bank b reported C's stored stamp or one of the
+  three stamps before it, that is, when C's stored stamp less the plane's is
+  0 to 3 modulo 16. Each bank makes this compare for each plane. The hold
+  applies whether or not the bank has a candidate in its next register.
+* When W is 2 or more and C's bank has no candidate in its next register,
+  the hold also applies while the set of all reported stamps holds the stamp
+  after C's (modulo 16).
+* The hold and the straggler wait are waived while C's own bank is stalled.
 
 Only hits in C's road and the two roads beside it can raise C or make a
 rival for it, and each such hit updates bank b-1, b or b+1. A backed-up plane
@@ -688,12 +759,12 @@ later, which is 7.98 cycles. The worst phase thus leaves 15 ps, and the
 path from the write pointer through the synchronizer's first stage leaves
 more in practice.
 
-What this gives up is a straggler of C's stamp, or of the three before it,
-that reaches its FIFO later than that, because it was sent more than one lane
-period after C's track, for example behind other words of its plane on the
-lane. Such a straggler holds C only once it is counted, as on a free plane,
-where the straggler wait does not cover it either (see `Held candidate`_, a
-plane more than one lane period late).
+The limit to the pending hits' banks leaves out a straggler of C's stamp, or
+of the three before it, that reaches its FIFO later than that, because it
+was sent more than one lane period after C's track, for example behind other
+words of its plane on the lane. Such a straggler holds C only once it is
+counted, as on a free plane, where the straggler wait does not cover it
+either (see `Held candidate`_, a plane more than one lane period late).
 
 The stamp after C's is not limited in this way. The rival that it is for is
 sent in the crossing after C's near planes, and its last plane can trail the
@@ -709,113 +780,104 @@ has moved on to the next crossing.
 
 With planes 4 and 5 carrying a hit for banks 8 and 7 in every lane cycle,
 and six-plane tracks of the other planes in other banks, the tracks leave
-within 22 cycles of their first lane edge at W = 1 to 4, as alone (extra run
-``unrelated_latency``, run fixes-01).
+within 22 cycles of their first lane edge at W = 1 to 4, as alone (extra
+runs ``unrelated_latency_w1`` to ``_w4``, run queue-01).
 
-A straggler that was held up at admission is reported in the cycle in which
-it is accepted, and in the cycle before unless its head was refused for the
-first time only then. The hold therefore blocks the release in the cycle of
-its acceptance and in the cycle after, and moves the settle cycle to the
-cycle of its acceptance, so the watermarks or row flags must show the
-straggler tested before C leaves. In the exception the head reached
-admission within the straggler wait, so the straggler is accepted by K's
-cycle + 5, and C cannot be released before cycle K + 6 in any case.
+A straggler that was held up at admission is reported in each cycle in which
+it is refused and in the cycle in which it is accepted. The hold therefore
+blocks the release from the cycle after its first refusal through the cycle
+after its acceptance, and moves the settle cycle to the cycle of its
+acceptance, so the watermarks or row flags must show the straggler tested
+before C leaves. Counting the refusal cycle itself is needed in
+``window_bound_newer`` at depth 8, where the flood no longer backs the
+planes up at once (run queue-01).
 
 Hits sent in one crossing carry that crossing's stamp or the one before, so
 a rival of C from the same send crossing can be one stamp newer than C and
-still meet it in the arbiter. The ``window_bound_backlog`` case showed it at
-W = 2: road 356 (stored stamp 14) was released while the last plane of its
-equal-strength neighbour, road 355, waited at admission with stored stamp 15,
-and both left. Under steady load, planes backed up on a busy bank nearly
-always report the current crossing's stamp, so a candidate one crossing older
-sees the stamp after its own almost every cycle. Held for it with both
-registers full, a busy bank stalled and lost a hit of ``scrub_busy_bank`` for
-its stamp, which is why the newer stamp counts only while the next register
-is empty. Each cycle of hold also moves the settle cycle, during a stall of
-C's own bank too, so a held candidate can be kept into a stall of its bank
-that it would otherwise have left before (the longest stall of
-``scrub_chain`` rose from 7 to 9 cycles, see *Eure-MMT design review*, Review
-of the admission hold's newer stamp).
+still meet it in the arbiter. The ``window_bound_backlog`` case shows it at
+W = 2, with road 355's last plane waiting at admission one stored stamp
+after road 356's candidate. Under steady load, planes backed up on a busy
+bank nearly always report the current crossing's stamp, so a candidate one
+crossing older sees the stamp after its own almost every cycle. Held for it
+with both registers full, a busy bank stalled and lost a hit of
+``scrub_busy_bank`` for its stamp, which is why the newer stamp counts only
+while the next register is empty. Each cycle of hold also moves the settle
+cycle, during a stall of C's own bank too, so a held candidate can be kept
+into a stall of its bank that it would otherwise have left before (see
+*Eure-MMT design review*, Review of the admission hold's newer stamp).
 
-Two cases stay open, and both are known weaknesses. With a candidate in the
-next register, no backed-up plane is waited for, so a straggler of C's
-crossing or a rival one stamp newer behind a backlog can come after C has
-left, and both can leave. A candidate sent on time is also held by the next
-crossing's backed-up planes, and while held it can drop a weaker candidate of
-the next crossing in an adjacent road, or be replaced by a stronger one of
-its own road, where the reference model compares candidates of one send
-crossing only and keeps both. Both were derived by review and no case
-shows them yet. A hit taken at the previous crossing's stamp could mark its
-entry and candidate, so that only such a candidate waits for the stamp after
-its own. Separately, a plane that arrives more than one lane period late is
-outside the straggler wait, and its road's weaker candidate can leave before
-it (three lane words late, run mutants-05). The testbench's generator keeps
-a track's lane delays within one lane period, or long enough for the hits to
-form the next batch.
+With a candidate in the next register, C still waits for the near planes.
+A third road that fires meanwhile stalls the bank, which waives the hold,
+and while the scrubber is not urgent that stall freezes the bank only for
+its own cycles (see `Bank cycle budget`_). The extra runs
+``hold_next_full_a_1`` to ``_8`` and ``hold_next_full_b_1`` to ``_8`` hold
+a candidate for planes 4, 5 and 7, backed up behind a flood of bank 2, while
+a second candidate of its bank fills the next register. In form b the
+backed-up planes make the road above the stronger one. Both forms pass 16 of
+16 at depth 8 and 16 of 16 at depth 16, and fail 16 of 16 at both depths with
+the hold waived while the next register is full (run queue-01).
+
+Three cases stay open, and all are known weaknesses:
+
+* With a candidate in the next register the stamp after C's holds nothing,
+  so a rival one stamp newer behind a backlog can come after C has left,
+  and both leave.
+* A candidate sent on time is also held by the next crossing's backed-up
+  planes, and while held it can drop a weaker candidate of the next
+  crossing in an adjacent road, or be replaced by a stronger one of its own
+  road, where the reference model compares candidates of one send crossing
+  only and keeps both. A hit taken at the previous crossing's stamp could
+  mark its entry and candidate, so that only such a candidate waits for the
+  stamp after its own.
+* A plane that arrives more than one lane period late is outside the
+  straggler wait, and its road's weaker candidate can leave before it
+  (three lane words late, run mutants-05). The testbench's generator keeps
+  a track's lane delays within one lane period, or long enough for the hits
+  to form the next batch.
+
+The first two were derived by review, and no case shows them yet.
 
 Under admission backlogs the hold keeps a crossing's candidates near the
-backed-up planes' pending hits until those hits have entered. The worst latency of ``admit_neighbours`` in the
-admission run rose from 37 cycles (commit b56304e) to 57 cycles (commit
-d64fb1d), against the case's bound of 120.
+backed-up planes' pending hits until those hits have entered, so their
+latency follows the backlog and is not bounded by `Latency budget`_. The
+cases of the admission run check every candidate's latency against a bound
+of 120 cycles.
 
-Held through a stall of its own bank, the hold stretched that stall. A
-review found a bank that kept a strength-8 candidate with every other release
-condition met for 37 to 40 cycles while eight planes were backed up on
-another bank, so the scrubber's visit assertion fired, and a plane backed up
-for about 50 cycles whose hit was then dropped for its stamp (see
-*Eure-MMT design review*). Since commit b717516 the hold is waived while C's
-own bank is stalled, which releases C at once and ends the stall. A candidate
-released so can still leave before a stronger one of its road, the known
-weakness of a single held register per bank.
-
-The hold is also waived while C's bank has a candidate in its next register.
-Held there with a third road firing, C only waited for the stall that this
-fire caused, which waived the hold a cycle or two later. Under a stream of
-tracks into one bank every candidate of a crossing is held by the
-backed-up planes, so each release came through such a stall, and the
-freezes that followed cost the bank the slots that the backed-up planes
-waited for (see `Bank cycle budget`_). A narrower waiver, only while the
-bank's own queue is also full, still lost hits in two of the 16
-track-stream runs (run stream-02).
-
-The waiver gives up part of what the hold is for, and is a known weakness.
-While a second candidate waits behind C, a straggler of C's crossing or a
-rival behind a backlog can come after C has left:
-
-* When no third road fires, the hold used to keep C for the whole backlog.
-  Now a straggler that raises C's road gives a second, stronger candidate of
-  that road after the weaker C, and a rival in a road beside C leaves as
-  well, where the hold made one of the two drop the other.
-* A candidate that is no longer dropped can in turn drop a third one that
-  leaves today. With W = 1, C of strength 7 in road R, a candidate in the
-  next register and a plane backed up elsewhere with a pending hit for bank
-  b+1, C leaves at once. A later track raises road R+1 to strength 7 (U),
-  which C would have dropped as the higher road of a tie. U then drops the
-  equal candidate of road R+2 that fires a few cycles later, so the block
-  sends C, U and the next candidate where it sent C, the road R+2 candidate
-  and the next candidate before. Adjacent candidates C and U both leave.
-
-Both cases were derived by review and are not simulated. The reference model
-cannot state a result for such chains, so the generator draws none, and the
-locked bench and the track-stream runs, whose candidates all match the model
-(run stream-02), do not cover them.
+Waiving the hold while C's own bank is stalled releases C at once and ends
+the stall. Held through such a stall, C would keep the bank stalled while
+planes back up on another bank, long enough for a backed-up hit to be
+dropped for its stamp and for the scrubber's visits to fall behind (see
+*Eure-MMT design review*, Reviews of the release changes). A candidate
+released under the waiver can still leave before a stronger one of its
+road, the known weakness of a single held register per bank.
 
 No wait can close a loop:
 
 * A candidate waits on a neighbour bank's watermark only for an older key,
   and never on the straggler wait of a stalled bank.
-* It waits on the hold only for planes whose heads need banks that are not
-  stalled and not reserved by a plane that needs a stalled bank. Such a
-  plane enters once those banks have room, and a bank that is not stalled
-  issues from its queue without waiting for any candidate. A reservation
-  owner is never blocked by another reservation, since it owns both of its
-  banks. The mapper takes stamps of the current and the previous crossing
-  only, so a bounded number of hits of C's crossing and the three before it
-  can still come, and the hold ends once they have entered or been dropped
-  for their stamp. While C's own bank is stalled the hold does not apply, so
-  it never lengthens a stall.
-* A bank that becomes stalled is left out of the reports one cycle later,
-  which delays a release by at most that cycle.
+* It waits on the hold for backed-up planes. A plane waits at admission only
+  for its own earlier updates in its banks to issue, and a bank that is not
+  stalled issues from its queue without waiting for any candidate.
+* A plane can also wait for its own earlier update in a stalled bank s. The
+  stall of s ends when s's held candidate leaves. That release depends only
+  on the watermarks of banks s-1 and s+1, on the candidate's own straggler
+  wait and hold, both waived while s is stalled, and on compares with its
+  neighbours, which only drop one of a pair. A bank that is not stalled keeps
+  issuing, and a held candidate counts as tested, so C does not hold back
+  the watermark of its own bank. A chain of stalled banks ends at a bank
+  whose candidate can leave.
+* While C's own bank is stalled the hold does not apply, so it never
+  lengthens a stall of C's bank.
+* The mapper takes stamps of the current and the previous crossing only, so
+  a bounded number of hits of C's crossing and the three before it can still
+  come, and the hold ends once they have entered or been dropped for their
+  stamp.
+
+A hold can therefore lengthen a candidate's wait by a chain of stalls, but
+never close a loop. This is a derivation, and no tool has proved it. The
+runs that build chains of stalls (``stall_neighbours``,
+``wrap_stalled_bank``, ``admit_stalled_bank`` and ``scrub_chain``) pass on
+this RTL (run queue-01).
 
 Collector
 ---------
@@ -1309,8 +1371,8 @@ A gate is an ``ICGx1`` behind the ``clock_gate`` wrapper, with its test
 enable on ``scan_en``, so every gate is open in shift mode. Synthesis infers no
 gates of its own. A reset opens every gate of its domain, so each gated group
 that has a reset keeps it. The queue entries have none, because nothing reads a
-free entry, and a free entry loads only while a plane's head requests its
-bank.
+free entry, and a free entry loads only while the head of its own plane
+requests its bank.
 
 Valid flags, stall and freeze flags, counters and the watermark are not
 gated. The watermark changes in 93% of the cycles, and the flags are single
@@ -1323,7 +1385,8 @@ Gated groups
 
 Duties are the share of the workload's cycles out of reset with the enable
 asserted, counted by ``make duty`` in the workload run over all 16 banks and
-all 64 queue entries. A saving is the group's clock-pin power
+the 64 queue entries of release 1.4's depth of 4. The 128 entries of depth 8
+have not been counted. A saving is the group's clock-pin power
 and its share of the leaf buffers (0.46 uW a flop), times the share of cycles
 gated. Each gate costs about 2 uW more, which is not counted in the rows.
 
@@ -1343,7 +1406,8 @@ gated. Each gate costs about 2 uW more, which is not counted in the rows.
      - 5.9
    * - queue entries (one gate per entry, in the crossbar)
      - 2,112
-     - entry free, and a plane's head requests the bank
+     - the entry is the lowest free slot of its plane, and that plane's head
+       requests the bank
      - 4.7%
      - 3.5
    * - merge stage (group and captured word)
@@ -1410,26 +1474,35 @@ flag, the write enable, or the visit path step that loaded them. The other
 groups load in exactly the cycles they loaded before. Each road bank asserts,
 for every group with a reset, that no load falls outside its enable, and that
 the visit path's gate was open at the two edges before a visit path word
-takes its ages. Each queue asserts that an entry is written only while its
-bank is requested.
+takes its ages. Each queue asserts that a plane enters only while it
+requests the bank and has a free slot there.
 
 
 Size
 ====
 
 The requirements ask for about 52,000 instances and 20 SRAM macros. The
-block misses that size: sign-off counts 109,084 logic cells (run
-signoff-12), and the routed layout places 127,421 cells, about twice the
-required figure. The locked limits hold a ceiling of 104,000 logic cells,
-twice the required figure, as a guard against growth, and sign-off's own
-size check allows 1.5 times that ceiling. The block misses the ceiling.
-Release 1.4 counted 101,497, and the admission hold limited by bank (see
-`Admission hold`_) adds about 7,400 cells in the FIFOs' pending banks, the
-mappers, the crossbar's per-bank plane flags and stamp sets and the banks'
-hold select. About 4,000 of them are logic and the rest is what synthesis
-spends on timing (run size-08). Sign-off counts logic cells
-with buffers, tie cells and macros aside. Layout adds the hold buffers at
-the macro inputs, the clock trees and the repair buffers.
+block misses that size. The mainline RTL synthesizes to 98,729 logic cells
+in the synthesis report, which counts the 20 macros, so sign-off's count
+would be 98,709 (run queue-01). Release 1.5's RTL gives 109,345 in the same
+report. The mainline RTL is not laid out or signed off. Release 1.5's
+signed-off layout counted 109,084 logic cells (run signoff-12) and placed
+127,421 cells, about twice the required figure. The locked limits hold a
+ceiling of 104,000 logic cells, twice the required figure, as a guard
+against growth, and sign-off's own size check allows 1.5 times that ceiling.
+Release 1.5 misses the ceiling, and the mainline count of 98,709 would lie
+5,291 cells under it. Sign-off counts logic cells with buffers, tie cells and
+macros aside. Layout adds the hold buffers at the macro inputs, the clock
+trees and the repair buffers.
+
+The admission hold limited by bank (see `Admission hold`_) costs cells in
+the FIFOs' pending banks, the mappers, the crossbar's per-bank plane flags
+and per-plane stamps and the banks' stamp compares. In release 1.5 it took
+about 7,400 cells, about 4,000 of them logic and the rest what synthesis
+spends on timing. The mainline RTL reports each plane's 4-bit stamp, and the
+FIFOs and mappers OR the one-hot upper banks of their hits and shift the
+result once for the lower banks, the functionally identical encoding of run
+size-08.
 
 Most cells belong to registers. A flop comes with a select for its enable
 and, where it has one, its synchronous reset, and the small ``xp`` and
@@ -1441,10 +1514,15 @@ directly. The road banks hold about three quarters of the cells:
   stage that drives the write port, and the last write is kept in history
   for forwarding. The held, next and waiting candidates take about 77 flops
   each.
-* Every queue entry can be written from each of the eight planes, so every
-  entry bit has an eight-way selection before it. At depth 8 the queues and
-  the crossbar alone would add about 30,000 logic cells, which is why the
-  depth is 4.
+* Each queue slot belongs to one plane and is written from that plane's
+  update alone, so no entry bit has a select in front of it. Queues whose
+  entries each take any plane's update need an eight-way select per entry
+  bit, and at depth 8 that form added 29,788 cells (run stream-01). In the
+  trials of run queue-01, depth 16 with two slots per plane gave 137,103
+  cells.
+* Coalescing compares each entry with the chosen head. Comparing the entries
+  in pairs beside the head choice took 1,934 cells more in a trial of run
+  queue-01.
 * Every plane's byte read from the memory gets the forwarded writes and its
   own age and window compares.
 
@@ -1570,6 +1648,12 @@ through planes with a pending hit near the candidate's bank, and is waived
 while the bank's next register is full, and the scrubber takes no slot from
 updates in the first 16 cycles after a strobe (see `Admission hold`_ and
 `Bank cycle budget`_). Ports, pins and outline stay as release 1.2 has them.
+
+The mainline RTL after release 1.5 is not laid out. It replaces the
+reservations with queue slots of each plane's own, applies the admission
+hold whether or not the next register is full, and starts a frozen bank's
+visits only while the scrubber is urgent (see `Queues and issue`_,
+`Admission hold`_ and `Scrubber`_).
 
 Verification
 ============
