@@ -46,30 +46,42 @@ The six fixes, each with the test that failed on release 1.4's RTL and passes no
 | The full lane rate holds under a sustained stream of eight-plane tracks at queue depth 4: the scrubber leaves every issue slot to updates for 16 cycles after a strobe, and the admission hold is waived while the bank's next register is full. | extra runs `track_stream_*` (3 of 8 and 6 of 8 lost hits, run [stream-01](runs/stream-01.rst)); unit cases `hold_next`, `visit_delay` | 16 of 16 runs lose no hit (run [stream-02](runs/stream-02.rst)) |
 | The admission hold applies only through planes with a pending hit for the candidate's bank or a bank beside it, so a backlog on one bank no longer holds unrelated tracks. | extra runs `unrelated_latency_w1` to `w4` (60 to 86 cycles); unit case `hold_far` | 22 cycles, within the 24-cycle bound |
 
-What these cost or leave open:
+What these cost or leave open in release 1.5:
 
 * **Missed, open:** the locked ceiling of 104,000 logic cells. Sign-off counts 109,084
-  (109,345 synthesized cells); the hold by bank adds about 7,400 (pending row
-  `cells_ceiling`). A functionally identical encoding saves 2,774 in a trial and still
-  misses (run [size-08](runs/size-08.rst), not in the design).
-* **Given up, listed:** while a bank's next register is full, its held candidate no
-  longer waits for backed-up planes. A straggler that comes after it has left then
-  gives a second, stronger candidate of its road, or a rival beside it leaves as well,
-  and a candidate that is no longer dropped can drop a third one that leaves with
-  release 1.4 (*Eure-MMT specification*, Admission hold). Both cases were derived in
-  the review of the change (*Eure-MMT design review*, Review of the track-stream mend)
-  and are not simulated; the reference model cannot state a result for such chains.
-  This departs from keeping the stronger of two adjacent candidates wherever release
-  1.4 keeps it, and was taken because every narrower mend tried lost hits.
-* The scrubber's last visit of a strobe is read by cycle 42 after it (40 before),
-  against the strobe after next at cycle 52 or later; no test reads one later than
-  cycle 36.
+  (109,345 synthesized cells) on release 1.5's layout (pending row `cells_ceiling`).
+* **Wrong data in release 1.5:** while a bank's next register is full, its held
+  candidate does not wait for backed-up planes, so road R can leave at strength 5 and
+  then at strength 8, or beside a stronger rival (extra runs `hold_next_full_a/b_*`,
+  16 of 16 fail on release 1.5's RTL, run [queue-01](runs/queue-01.rst)).
 * A ring request sent after a ring reset while the core still runs an access started
-  before it is answered with its own result in the RTL (unit bench `front_ring_tb`), but
-  the release 1.5 layout is built from RTL that answers it with that access's status and
-  data (*Eure-MMT interface*, Ring reset alone).
+  before it is answered with that access's status and data in release 1.5 (*Eure-MMT
+  interface*, Ring reset alone).
+* The scrubber's last visit of a strobe is read by cycle 42 after it, against the
+  strobe after next at cycle 52 or later; no test reads one later than cycle 36.
 * core_clk insertion rose from 297.4 to 340.2 ps at SS (limit 350), and skew from 59.7
   to 72.0 ps (limit 80).
+
+### Mainline after release 1.5 (not laid out for sign-off)
+
+The mainline RTL mends the first three of these. It is not signed off or released, and
+release 1.5 stays the delivered block.
+
+| change | test that failed before | figure after |
+|---|---|---|
+| An access cut by a ring reset ends with the acknowledge toggle and the held response as they were, so a request sent after the reset starts its own access and gets its own result. | `front_ring_tb`, case "access cut by a ring reset" (24 runs; the ID read was answered with the cut read's word) | the ID read gets the ID |
+| Each plane has its own slot in each bank queue (`BANK_QUEUE_DEPTH` 8, 16 accepted); admission needs no reservation; entries of stored age 2 issue first; the admission hold applies with a full next register again (release 1.4's form); a plane counts as backed up from its first refusal, also when it waits on a stalled bank; the visit path starts visits only while the scrubber is urgent. | `hold_next_full_a/b_*` (16 of 16 fail); with the hold restored on the old queue, `mixed_stream_*` lost hits in 12 of 24 and the track streams in 7 of 16 | `hold_next_full` 16 of 16 pass at depth 8 and at depth 16; `mixed_stream` 24 of 24, track streams 16 of 16, no hit lost; 98,729 synthesized logic cells, under the ceiling (run [queue-01](runs/queue-01.rst)) |
+
+A trial layout of the mainline RTL (`make finish routed-reports`, 8 threads, 6 min 20 s,
+in a copy of the tree of commit b629652) routed with setup +98.3 ps at SS and hold
++16.8 ps at FF on the core_clk registers (worst of all path groups +50.9 ps setup at SS
+and +13.3 ps hold at FF), 115,031 placed logic cells at 64.2% utilization, IR drop with
+feeds at a 50 um pitch 1.00% on VDD and 1.10% on VSS, and core_clk skew 64.0 ps, but
+core_clk insertion 360.3 ps at SS against the project's limit of 350 ps, so its clock
+report fails. It was not signed off (run [queue-01](runs/queue-01.rst)). The dense draws `mixed_stream_dense_*`, with a track in
+every lane cycle that can carry one, still lose hits in 2 of 6 (6 and 9 hits). The
+design review lists the weaknesses of the change (*Eure-MMT design review*, Review of
+the queue slots per plane).
 
 Open, with their causes in the specification: the other known weaknesses of the
 arbitration. A bank that fires three roads within the straggler wait, or entries frozen
