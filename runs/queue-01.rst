@@ -118,7 +118,7 @@ Trials on the way
 Layout
 ------
 
-A trial layout of the RTL of commit b629652 (``make finish routed-reports
+A trial layout of the RTL of commit bbd7d6c (``make finish routed-reports
 handoff``, 8 threads, 6 min 20 s, in a copy of the tree) routed with no
 failing path group, but the project's clock report fails on insertion::
 
@@ -152,4 +152,4 @@ draws still lose hits in 2 of 6. The no-loop argument for reporting planes
 that wait on a stalled bank is derived in the specification (Admission
 hold) and checked only by the locked stall and chain cases. The core unit
 bench's random and aged cases and six visit cases fail on the new rules at
-commit b629652 and are reworked in the commits after it.
+commit bbd7d6c and are reworked in the commits after it.

@@ -73,7 +73,7 @@ release 1.5 stays the delivered block.
 | Each plane has its own slot in each bank queue (`BANK_QUEUE_DEPTH` 8, 16 accepted); admission needs no reservation; entries of stored age 2 issue first; the admission hold applies with a full next register again (release 1.4's form); a plane counts as backed up from its first refusal, also when it waits on a stalled bank; the visit path starts visits only while the scrubber is urgent. | `hold_next_full_a/b_*` (16 of 16 fail); with the hold restored on the old queue, `mixed_stream_*` lost hits in 12 of 24 and the track streams in 7 of 16 | `hold_next_full` 16 of 16 pass at depth 8 and at depth 16; `mixed_stream` 24 of 24, track streams 16 of 16, no hit lost; 98,729 synthesized logic cells, under the ceiling (run [queue-01](runs/queue-01.rst)) |
 
 A trial layout of the mainline RTL (`make finish routed-reports`, 8 threads, 6 min 20 s,
-in a copy of the tree of commit b629652) routed with setup +98.3 ps at SS and hold
+in a copy of the tree of commit bbd7d6c) routed with setup +98.3 ps at SS and hold
 +16.8 ps at FF on the core_clk registers (worst of all path groups +50.9 ps setup at SS
 and +13.3 ps hold at FF), 115,031 placed logic cells at 64.2% utilization, IR drop with
 feeds at a 50 um pitch 1.00% on VDD and 1.10% on VSS, and core_clk skew 64.0 ps, but
