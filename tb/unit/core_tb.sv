@@ -271,6 +271,8 @@ module core_tb;
   bit            queue_armed [BANKS];
   key_t          last_head [BANKS];
   int            last_head_tick [BANKS];
+  logic [DEPTH-1:0] late_next [BANKS];      // late flags the queue registers at the edge
+  int            late_first_issues = 0;     // groups issued ahead of the oldest entry
 
   // The queues empty at reset, so the model starts again after one.
   always @(posedge clk) begin
@@ -278,6 +280,7 @@ module core_tb;
       for (int b = 0; b < BANKS; b++) begin
         queue_armed[b] = 1'b0;
         last_head_tick[b] = -1;
+        late_next[b] = '0;
       end
     end
   end
@@ -495,6 +498,7 @@ module core_tb;
   task automatic monitor_bank(int b);
     logic [DEPTH-1:0] removed;
     logic [DEPTH-1:0] written;
+    logic [DEPTH-1:0] late;
     bit   any_untested;
 
     // watermark: no untested key below it, and cycle_now less one when idle
@@ -599,17 +603,38 @@ module core_tb;
       end
     end
 
-    // issue: the head is the oldest key, the group follows the coalescing rule
+    // late flags: stored age 2 to 7 in the cycle before
+    late = late_next[b];
+    if (queue_late[b] != late) begin
+      fail($sformatf("bank %0d late flags %b, model %b", b, queue_late[b], late));
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [3:0] age = age_ref[3:0] - queue_entry[b][i].sstamp;
+      late_next[b][i] = queue_valid[b][i] && age >= 4'd2 && age <= 4'd7;
+    end
+
+    // issue: the head is the oldest late entry, else the oldest entry, and the group follows
+    // the coalescing rule and takes the key of the oldest entry
     removed = queue_remove[b];
     if (removed != '0) begin
       int head = -1;
+      int first = -1;
+      key_t first_key;
+      bit head_blocked = 1'b0;
+      logic [DEPTH-1:0] eligible;
       logic [DEPTH-1:0] members = '0;
       group_record_t group;
+      eligible = ((late & queue_valid[b]) != '0) ? (late & queue_valid[b]) : queue_valid[b];
       for (int i = 0; i < DEPTH; i++) begin
-        if (queue_valid[b][i]) begin
-          key_t key_i;
-          key_i.cycle = queue_entry[b][i].cycle;
-          key_i.plane = queue_entry[b][i].plane;
+        key_t key_i;
+        if (!queue_valid[b][i]) continue;
+        key_i.cycle = queue_entry[b][i].cycle;
+        key_i.plane = queue_entry[b][i].plane;
+        if (first < 0 || key_before(key_i, first_key)) begin
+          first = i;
+          first_key = key_i;
+        end
+        if (eligible[i]) begin
           if (head < 0) begin
             head = i;
           end
@@ -638,43 +663,37 @@ module core_tb;
               && queue_entry[b][j].plane == queue_entry[b][i].plane) blocked = 1'b1;
         end
         if (!blocked) members[i] = 1'b1;
+        else if (i == head) head_blocked = 1'b1;
       end
       if (removed != members) begin
         fail($sformatf("bank %0d removed %b, rule gives %b", b, removed, members));
       end
-      // issue in key order: the oldest entry leaves first, and group heads follow each other
-      if (!removed[head]) begin
-        fail($sformatf("bank %0d issued %b ahead of its oldest entry, slot %0d", b, removed, head));
+      // An older entry of the head's row and plane keeps a late head out of its own group,
+      // which only a queue of two slots a plane can hold.
+      if (!removed[head] && !head_blocked) begin
+        fail($sformatf("bank %0d issued %b without its head, slot %0d (late %b)", b, removed, head, late));
       end
-      begin
-        int   first = -1;
-        key_t first_key;
-        for (int i = 0; i < DEPTH; i++) begin
-          key_t key_i;
-          if (!removed[i]) continue;
-          key_i.cycle = queue_entry[b][i].cycle;
-          key_i.plane = queue_entry[b][i].plane;
-          if (first < 0 || key_before(key_i, first_key)) begin
-            first = i;
-            first_key = key_i;
-          end
+      if (!removed[first] && !bank_dropping(b)) late_first_issues++;
+      // keys along the pipeline never fall, equal keys allowed
+      if (!bank_dropping(b)) begin
+        key_t key_issued = bank_new_key(b);
+        if (key_issued != first_key) begin
+          fail($sformatf("bank %0d issued group key %0d.%0d, oldest queued entry %0d.%0d", b, key_issued.cycle,
+                         key_issued.plane, first_key.cycle, first_key.plane));
         end
-        if (last_head_tick[b] >= 0 && tick - last_head_tick[b] < 400 && first >= 0 && !key_before(last_head[b], first_key)) begin
-          fail($sformatf("bank %0d issued key %0d.%0d after key %0d.%0d", b, first_key.cycle, first_key.plane,
+        if (last_head_tick[b] >= 0 && tick - last_head_tick[b] < 400 && key_before(key_issued, last_head[b])) begin
+          fail($sformatf("bank %0d issued key %0d.%0d after key %0d.%0d", b, key_issued.cycle, key_issued.plane,
                          last_head[b].cycle, last_head[b].plane));
         end
-        if (first >= 0) begin
-          last_head[b] = first_key;
-          last_head_tick[b] = tick;
-        end
+        last_head[b] = key_issued;
+        last_head_tick[b] = tick;
       end
       group.scrub = 1'b0;
       group.row = int'(queue_entry[b][head].row);
       group.mask = '0;
       group.offsets = '0;
       group.sstamp = queue_entry[b][head].sstamp;
-      group.key.cycle = queue_entry[b][head].cycle;
-      group.key.plane = queue_entry[b][head].plane;
+      group.key = first_key;
       for (int i = 0; i < DEPTH; i++) begin
         if (removed[i]) begin
           group.mask[queue_entry[b][i].plane] = 1'b1;
@@ -861,6 +880,7 @@ module core_tb;
   `CORE_PROBE(bank_write_mask, logic [7:0], test_mask)
   `CORE_PROBE(bank_write_sstamp, logic [3:0], test_sstamp)
   `CORE_PROBE(bank_slot_arrived, logic, slot_arrived)
+  `CORE_PROBE(bank_new_key, key_t, new_group.key)
 
   `undef CORE_PROBE
 
@@ -1181,6 +1201,9 @@ module core_tb;
   int    solo_tail_starts = 0;     // visits started in a tail
   int    solo_freeze_run = 0;
   int    solo_freeze_peak = 0;
+  int    solo_urgent_stalls [$];   // first cycles of stalls, by the scrubber's urgency then
+  int    solo_calm_stalls [$];
+  bit    solo_stall_q = 1'b0;
 
   task automatic solo_clear_logs();
     solo_read_rows.delete();
@@ -1191,6 +1214,8 @@ module core_tb;
     solo_tail_peak = 0;
     solo_tail_starts = 0;
     solo_freeze_peak = 0;
+    solo_urgent_stalls.delete();
+    solo_calm_stalls.delete();
   endtask
 
   always @(posedge clk) begin
@@ -1209,7 +1234,12 @@ module core_tb;
       solo_freeze_run = u_solo.freeze ? solo_freeze_run + 1 : 0;
       if (solo_tail > solo_tail_peak) solo_tail_peak = solo_tail;
       if (solo_freeze_run > solo_freeze_peak) solo_freeze_peak = solo_freeze_run;
+      if (u_solo.stall && !solo_stall_q) begin
+        if (u_solo.scrub_urgent) solo_urgent_stalls.push_back(solo_cycle);
+        else solo_calm_stalls.push_back(solo_cycle);
+      end
     end
+    solo_stall_q = rst_n && u_solo.stall;
     solo_cycle++;
   end
 
@@ -1851,6 +1881,26 @@ module core_tb;
     solo_clear_logs();
   endtask
 
+  // After a strobe the scrubber leaves every slot to updates until it is urgent, 16 cycles on,
+  // so one-plane updates of rows 20 on, which fire nothing, hold its visits back for as many
+  // cycles as there are updates. A stall that starts 16 or more cycles after the strobe then
+  // finds the scrubber urgent, and only then makes visits on the visit path.
+  task automatic solo_strobe_busy(int updates);
+    strobe();
+    solo_cycle = 0;
+    for (int n = 0; n < updates; n++) solo_push(20 + n, '{3}, age_ref[3:0]);
+  endtask
+
+  task automatic solo_check_urgent_stall(string name);
+    if (solo_stall_starts.size() == 0) begin
+      fail($sformatf("%s: no stall", name));
+    end
+    else if (solo_calm_stalls.size() != 0 || solo_urgent_stalls.size() == 0 || solo_urgent_stalls[0] < 16) begin
+      fail($sformatf("%s: stall started at%s with the scrubber not urgent, stalls fired at%s", name,
+                     list_text(solo_calm_stalls), list_text(solo_stall_starts)));
+    end
+  endtask
+
   function automatic logic [7:0] solo_byte(int row, int plane);
     return u_solo.u_memory.u_macro.mem[row][8*plane+:8];
   endfunction
@@ -1894,9 +1944,9 @@ module core_tb;
   endtask
 
   // A one-cycle stall with a visit in the merge stage and an update of the same row in read
-  // slot 0. The visit is made on the visit path in the stall cycle and its write lands at the
-  // next edge. Nothing forwards that write, so the update's read must come at a later edge
-  // and find the emptied bytes.
+  // slot 0, late enough after the strobe that the scrubber is urgent. The visit is made on the
+  // visit path in the stall cycle and its write lands at the next edge. Nothing forwards that
+  // write, so the update's read must come at a later edge and find the emptied bytes.
   task automatic case_visit_same_row();
     int row = -1;
     int write_tick = -1;
@@ -1908,11 +1958,11 @@ module core_tb;
     wait_clear();
     solo_fill_registers("visit same row");
     solo_stall_road[road_wait] = 1;
-    strobe();
+    solo_strobe_busy(12);
     solo_push(42, '{0, 1, 6, 2, 4}, age_ref[3:0]);
     solo_push(43, '{0}, age_ref[3:0]);
     // the queue runs dry after the two, so the scrubber's first visit takes the next slot
-    for (int n = 0; n < 10 && row < 0; n++) begin
+    for (int n = 0; n < 40 && row < 0; n++) begin
       @(negedge clk);
       #0.3;
       if (u_solo.scrub_issue) row = int'(u_solo.scrub_row);
@@ -1939,6 +1989,7 @@ module core_tb;
         end
       end
     end
+    solo_check_urgent_stall("visit same row");
     if (row < 0 || write_tick < 0 || merge_tick < 0) fail("visit same row: visit path write or the update's merge not seen");
     foreach (read_ticks[n]) begin
       if (read_ticks[n] == write_tick) fail("visit same row: slot read on the edge of the visit path write");
@@ -1977,9 +2028,10 @@ module core_tb;
   // A byte fifteen crossings old in a word frozen in the merge stage across a strobe. Row 0
   // holds planes 0 and 1 of this crossing and a plane 6 byte whose stamp reads age 15, placed
   // in the macro directly, since the scrubber never lets a byte get that old within a case.
-  // The update of planes 2 and 4 is frozen in the merge stage by a stall, the stall's first
-  // visit empties plane 6 in the memory, and a strobe follows. Plane 6 of the frozen word
-  // then reads age 0 and would make a candidate at W = 4 unless it stays out.
+  // The update of planes 2 and 4 is frozen in the merge stage by a stall that finds the
+  // scrubber urgent, the stall's first visit empties plane 6 in the memory, and a strobe
+  // follows. Plane 6 of the frozen word then reads age 0 and would make a candidate at W = 4
+  // unless it stays out.
   task automatic case_visit_sticky();
     logic [3:0] now;
     bit wrapped = 1'b0;
@@ -1989,7 +2041,7 @@ module core_tb;
     wait_clear();
     solo_fill_registers("visit sticky");
     solo_stall_road[road_wait] = 8;
-    strobe();
+    solo_strobe_busy(12);
     now = age_ref[3:0];
     u_solo.u_memory.u_macro.mem[0][8*0+:8] = {now, 4'd1};
     u_solo.u_memory.u_macro.mem[0][8*1+:8] = {now, 4'd2};
@@ -1998,11 +2050,12 @@ module core_tb;
     solo_push(43, '{0}, now);
     solo_push(0, '{2, 4}, now);
     // strobe once the visit of row 0 has taken its ages
-    for (int n = 0; n < 30 && read_at < 0; n++) begin
+    for (int n = 0; n < 50 && read_at < 0; n++) begin
       @(negedge clk);
       foreach (solo_read_rows[k]) if (solo_read_rows[k] == 0) read_at = n;
     end
     if (!solo_stalled || read_at < 0) fail("visit sticky: row 0 not visited within the stall");
+    solo_check_urgent_stall("visit sticky");
     strobe();
     for (int n = 0; n < 40; n++) begin
       @(negedge clk);
@@ -2045,9 +2098,10 @@ module core_tb;
   endtask
 
   // An update group that fires into full registers issues with the given number of the strobe's
-  // visits still owed, the last of them right behind it, and nothing follows them. The stall
-  // freezes the visits in the merge stage and read slot 0, where the visit path makes them,
-  // and each must keep its done mark until it leaves, or it would take its ages again.
+  // visits still owed, and visits take the slots behind it. The stall starts with the scrubber
+  // urgent and freezes visits in the merge stage and the read slots, where the visit path makes
+  // them before those still owed, and each must keep its done mark until it leaves, or it would
+  // take its ages again.
   // Returns the visits made on the visit path, as stage and row.
   task automatic visit_behind_fire(int left, string name, output string made [$], output string text);
     int made_rows [$];
@@ -2057,10 +2111,10 @@ module core_tb;
     wait_clear();
     solo_fill_registers(name);
     solo_stall_road[road_wait] = 3;
-    strobe();
+    solo_strobe_busy(left + 4);
 
     // the update takes a visit's slot, which the scrubber yields before it is urgent
-    for (int n = 0; n < 20 && u_solo.u_scrubber.owed != 5'(left); n++) begin
+    for (int n = 0; n < 40 && u_solo.u_scrubber.owed != 5'(left); n++) begin
       @(negedge clk);
       #0.3;
     end
@@ -2096,6 +2150,7 @@ module core_tb;
       end
     end
     solo_stall_road.delete();
+    solo_check_urgent_stall(name);
 
     text = "";
     foreach (made[k]) text = {text, k == 0 ? " " : ", ", made[k]};
@@ -2104,28 +2159,29 @@ module core_tb;
     if (solo_read_rows != rows) fail($sformatf("%s: visits read in rows%s, expected each of rows 0 to 7 once", name, list_text(solo_read_rows)));
   endtask
 
-  // Two visits left: the last is frozen in the merge stage with read slot 0 empty.
+  // Six visits left: row 3 is frozen in the merge stage and made first on the visit path, with
+  // no arrived word in read slot 0.
   task automatic case_visit_merge_alone();
     string made [$];
     string text;
-    visit_behind_fire(2, "visit merge alone", made, text);
-    if (made.size() != 1 || made[0] != "merge 7 alone") fail({"visit merge alone: visits made as", text, ", expected merge 7 alone"});
+    visit_behind_fire(6, "visit merge alone", made, text);
+    if (made.size() == 0 || made[0] != "merge 3 alone") fail({"visit merge alone: visits made as", text, ", expected merge 3 alone first"});
   endtask
 
-  // Three visits left: the second last is frozen in the merge stage, and the last in read slot 0,
-  // whose word has arrived. The slot's word is discarded in the freeze, so when the visit path
-  // makes it in the next cycle the slot holds no arrived word, no update waits and nothing is
-  // owed.
+  // Seven visits left: row 2 is frozen in the merge stage, and row 3 in read slot 0, whose word
+  // has arrived. The slot's word is discarded in the freeze, so when the visit path makes it in
+  // the next cycle the slot holds no arrived word, no update waits and nothing is owed.
   task automatic case_visit_slot_alone();
     string made [$];
     string text;
-    visit_behind_fire(3, "visit slot alone", made, text);
-    if (made.size() != 2 || made[0] != "merge 6" || made[1] != "slot0 7 alone") fail({"visit slot alone: visits made as", text, ", expected merge 6, slot0 7 alone"});
+    visit_behind_fire(7, "visit slot alone", made, text);
+    if (made.size() < 2 || made[0] != "merge 2" || made[1] != "slot0 3 alone") fail({"visit slot alone: visits made as", text, ", expected merge 2, slot0 3 alone first"});
   endtask
 
-  // Rows 50 and 51 hold planes with offsets of their own, six crossings old when a stall
-  // starts, and row 50 four more planes written just before it. The strobe in the stall owes
-  // rows 48 to 55, so the visit path empties the old planes of both rows, leaves the young
+  // Rows 50 and 51 hold planes with offsets of their own, seven crossings old when a stall
+  // starts, and row 50 four more planes written a crossing before it. The strobe before the
+  // stall owes rows 48 to 55, and updates hold the visits back until the stall finds the
+  // scrubber urgent, so the visit path empties the old planes of both rows, leaves the young
   // ones alone and must keep every offset nibble. Seven crossings later, before the scrubber
   // comes back, a five-plane track fires in row 50 over the young planes and one emptied
   // plane. The other emptied planes are then three stamps ahead of it in 4-bit arithmetic,
@@ -2176,14 +2232,11 @@ module core_tb;
       repeat (STROBE_PERIOD) @(negedge clk);
       if (u_solo.scrub_row != 6'd48 || u_solo.scrub_pending) fail($sformatf("%s: scrubber at row %0d before the stall", name, u_solo.scrub_row));
 
-      // young planes, then the stall, with rows 48 to 55 owed while it lasts
+      // young planes, then a strobe that owes rows 48 to 55, and a stall that starts once the
+      // scrubber is urgent and outlasts the visits
       young_stamp = age_ref[3:0];
       solo_push_offsets(rows[0], young_planes, young, young_stamp);
       solo_fill_registers(name);
-      solo_stall_road[road_wait] = 16;
-      solo_push(42, '{0, 1, 6, 2, 4}, age_ref[3:0]);
-      for (int n = 0; n < 20 && !solo_stalled; n++) @(negedge clk);
-      if (!solo_stalled) fail($sformatf("%s: solo bank not stalled", name));
       foreach (rows[i]) begin
         foreach (old_planes[i][n]) begin
           int p = old_planes[i][n];
@@ -2192,7 +2245,12 @@ module core_tb;
           end
         end
       end
-      strobe();
+      solo_stall_road[road_wait] = 16;
+      solo_strobe_busy(12);
+      solo_push(42, '{0, 1, 6, 2, 4}, age_ref[3:0]);
+      for (int n = 0; n < 6; n++) solo_push(56 + n, '{3}, age_ref[3:0]);
+      for (int n = 0; n < 40 && !solo_stalled; n++) @(negedge clk);
+      if (!solo_stalled) fail($sformatf("%s: solo bank not stalled", name));
       for (int n = 0; n < 40; n++) begin
         @(negedge clk);
         #0.3;
@@ -2204,6 +2262,8 @@ module core_tb;
           if (u_solo.mem_write_q && u_solo.mem_side_q && int'(u_solo.mem_row_q) == rows[i]) side_written[i] = 1'b1;
         end
       end
+
+      solo_check_urgent_stall(name);
 
       // emptied old planes with their offsets, young planes untouched
       foreach (rows[i]) begin
@@ -2287,7 +2347,8 @@ module core_tb;
   endfunction
 
   // A core reset of an idle solo bank, after a stall with visits on the visit path has left
-  // data in every gated group and every enable is off. The reset alone must open each gate,
+  // data in every gated group and every enable is off. The stall starts with the scrubber
+  // urgent, since only then does the visit path run. The reset alone must open each gate,
   // so every group reads its reset value after the two edges that the reset synchronizer
   // gives at the least.
   task automatic case_reset_idle();
@@ -2297,9 +2358,9 @@ module core_tb;
     wait_clear();
     solo_fill_registers("reset idle");
     solo_stall_road[road_wait] = 5;
+    solo_strobe_busy(12);
     solo_push(42, '{0, 1, 6, 2, 4}, age_ref[3:0]);
-    for (n = 0; n < 20 && !solo_stalled; n++) @(negedge clk);
-    strobe();
+    for (n = 0; n < 40 && !solo_stalled; n++) @(negedge clk);
     solo_take_all = 1'b1;
 
     // every candidate taken and every visit made
@@ -2311,6 +2372,7 @@ module core_tb;
     end
     solo_take_all = 1'b0;
     solo_stall_road.delete();
+    solo_check_urgent_stall("reset idle");
     if (n == 100) fail("reset idle: solo bank never idle with every gate closed");
     if (solo_start_cycles.size() == 0) fail("reset idle: no visit on the visit path");
     for (int g = 0; g < 7; g++) begin
@@ -2512,6 +2574,7 @@ module core_tb;
     start(50);
     window_m1 = 2'd3;
     wait_clear();
+    late_first_issues = 0;
     auto_strobe = 1'b1;
     // first half with a slow collector, so that banks stall and reads are made again;
     // second half at full speed, where FIFO peaks and the accepted rate are measured
@@ -2559,8 +2622,10 @@ module core_tb;
         stalled_total += stall_cycles[b];
         replay_total += replays[b];
       end
-      $display("random: %0d stalled bank cycles, %0d discarded reads", stalled_total, replay_total);
+      $display("random: %0d stalled bank cycles, %0d discarded reads, %0d groups issued ahead of the oldest entry",
+               stalled_total, replay_total, late_first_issues);
       if (replay_total == 0) fail("random: no read discarded under a slow collector");
+      if (late_first_issues == 0) fail("random: no late entry issued ahead of the oldest entry");
     end
     $display("random: FIFO peaks %0d %0d %0d %0d %0d %0d %0d %0d, wait peaks %0d %0d %0d %0d %0d %0d %0d %0d",
              fifo_peak[0], fifo_peak[1], fifo_peak[2], fifo_peak[3], fifo_peak[4], fifo_peak[5], fifo_peak[6], fifo_peak[7],
