@@ -138,10 +138,17 @@ core_clk skew / insertion, SS   72.0 / 340.2 ps           64.0 / 360.3 ps
 IR drop, 50 um feeds            1.19 / 1.04%              1.00 / 1.10%
 ==============================  ========================  ======================
 
+The tree builder's own summary of the core_clk tree shows where the time
+went. The slots per plane add some 2,000 registers, and the tree grows with
+them::
+
+   release 1.5:  Sinks 18659  Latency 266.1 - 283.9 ps, skew 17.8 ps, wire 38643 um
+   this RTL:     Sinks 20716  Latency 288.7 - 307.1 ps, skew 18.4 ps, wire 46167 um
+
 An earlier form of the RTL (the first age rule, same queue) routed with
-insertion 334.2 ps and skew 60.9 ps, so the clock tree moves by some 25 ps
+insertion 334.2 ps and skew 60.9 ps, so the tree also moves by some 25 ps
 between netlists on the frozen floorplan. The insertion is the next thing to
-bring back under its limit before sign-off.
+bring back under its limit before sign-off; no tree setting was tried.
 
 Not run
 -------
