@@ -62,7 +62,7 @@ What these cost or leave open in release 1.5:
 * core_clk insertion rose from 297.4 to 340.2 ps at SS (limit 350), and skew from 59.7
   to 72.0 ps (limit 80).
 
-### Mainline after release 1.5 (not laid out for sign-off)
+### Mainline after release 1.5 (trial layout only, not signed off)
 
 The mainline RTL mends the first three of these. It is not signed off or released, and
 release 1.5 stays the delivered block.
@@ -82,6 +82,20 @@ report fails. It was not signed off (run [queue-01](runs/queue-01.rst)). The den
 every lane cycle that can carry one, still lose hits in 2 of 6 (6 and 9 hits). The
 design review lists the weaknesses of the change (*Eure-MMT design review*, Review of
 the queue slots per plane).
+
+On the mainline the core unit bench passes 33 of 35 cases at depths 8 and 16.
+`visit_merge_alone` and `visit_slot_alone` fail and stay listed: with visits started
+only while the scrubber is urgent, a visit alone in the merge stage or read slot 0 no
+longer arises, so the gate-enable terms that they covered are no longer reached. The
+mutants check on the mainline RTL catches 25 of 30 mutants over all modules, where 26
+are needed, and 17 of 20 in control logic (CI's sign-off run of 0539f4a). The pending
+row `eure_mmt:mutants:all` names the survivors; the core unit cases catch two of them.
+The control survivors are 91 (an untested queue entry left out of bank 4's row-clear
+flags), 94 (a visit-path visit during bank 14's clear) and 106 (the window wrap in bank
+13's own-road match), and no unit case reaches them either.
+
+Next: bring core_clk insertion under 350 ps, then sign-off of the mainline layout, the
+release check and the hand-off views.
 
 Open, with their causes in the specification: the other known weaknesses of the
 arbitration. A bank that fires three roads within the straggler wait, or entries frozen
@@ -269,8 +283,10 @@ unit case `hold_next_newer`: `bash .ci/run` in a fresh clone with an empty `HOME
 (`lock` is not applicable outside the locked tree). Later commits change only documents.
 
 Other targets: `make extra-runs`, which plays the extra runs (sustained track streams,
-latency beside a flooded bank) through the locked bench built by `tb/run_bench.sh`, with
-cases from `tests/gen_cases.py --extra` (`EXTRA_RUNS` names a few), `make synth`, `make size-report`, which counts logic cells and flops by
+mixed streams with noise, latency beside a flooded bank, the hold with a full next
+register) through the locked bench built by `tb/run_bench.sh`, with cases from
+`tests/gen_cases.py --extra` (`EXTRA_RUNS` names a few, `QUEUE_DEPTH=16` plays them on
+a bench built with two queue slots per plane), `make synth`, `make size-report`, which counts logic cells and flops by
 unit and by module from a second synthesis with the units' borders kept, and inside the
 road banks by pipeline structure (`build/size/units.rpt`, `modules.rpt`, `bank.rpt`),
 `make size-area`, which builds the RTL for area alone as a diagnostic of what synthesis
