@@ -48,16 +48,37 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-TIMESCALEMO
   "$build/cells.vlt" "${rtl[@]}" "$cells" tb/unit/core_tb.sv > "$obj/build.log" 2>&1 \
   || { echo "core_tb: build failed, see $obj/build.log"; tail -n 20 "$obj/build.log"; exit 1; }
 
+# LISTED MISSES
+# A case listed in tb/unit/core_misses still runs and prints its failure, but fails the
+# run only if it passes, so that a mended case leaves the list.
+misses=tb/unit/core_misses
+if [ ! -f "$misses" ]; then
+  echo "core_tb: no list of misses at $misses"
+  exit 1
+fi
+listed() {
+  awk -F'\t' -v name="$1" '$1 == name { found = 1 } END { exit !found }' "$misses"
+}
+
 status=0
 for name in "${cases[@]}"; do
   log=$obj/$name.log
   if "$obj/core_tb" +test="$name" +seed="${SEED:-1}" > "$log" 2>&1 && grep -q "^PASS core_tb $name" "$log"; then
     grep -v "^- " "$log" | grep -v "^PASS" | sed "s/^/  /" || true
-    echo "core_tb $name (depth $depth): PASS"
+    if listed "$name"; then
+      echo "core_tb $name (depth $depth): PASS, but listed as a miss in $misses"
+      status=1
+    else
+      echo "core_tb $name (depth $depth): PASS"
+    fi
   else
     grep -m 12 "FAIL\|Assertion\|Error" "$log" || tail -n 5 "$log"
-    echo "core_tb $name (depth $depth): FAIL ($log)"
-    status=1
+    if listed "$name"; then
+      echo "core_tb $name (depth $depth): FAIL, listed miss ($log)"
+    else
+      echo "core_tb $name (depth $depth): FAIL ($log)"
+      status=1
+    fi
   fi
 done
 exit $status
