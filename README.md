@@ -84,7 +84,7 @@ design review lists the weaknesses of the change (*Eure-MMT design review*, Revi
 the queue slots per plane).
 
 On the mainline the core unit bench passes 33 of 35 cases at depths 8 and 16.
-`visit_merge_alone` and `visit_slot_alone` fail and stay listed: with visits started
+`visit_merge_alone` and `visit_slot_alone` fail and stay listed in `tb/unit/core_misses`: with visits started
 only while the scrubber is urgent, a visit alone in the merge stage or read slot 0 no
 longer arises, so the gate-enable terms that they covered are no longer reached. The
 mutants check on the mainline RTL catches 25 of 30 mutants over all modules, where 26
