@@ -276,11 +276,11 @@ and the scan shift simulation, and closes with a count of passed and failed step
 testbench `tb/eure_tb.sv` and the cases in `tests/cases/` are locked files, which
 `signoff lock` holds.
 
-The last CI figure is of commit b6ddf76, release 1.5's tree with its documents and the
-unit case `hold_next_newer`: `bash .ci/run` in a fresh clone with an empty `HOME` passed
-15 of 15 steps in 16 min 57 s. Its sign-off step ran `lock`, `design`, `bench`,
-`coverage` and `mutants` and ended `SIGNOFF PARTIAL` with 4 passed, as `--only` gives
-(`lock` is not applicable outside the locked tree). Later commits change only documents.
+The last CI figure is of commit 04a6ed2, the mainline with the queue slots per plane:
+`bash .ci/run` in a fresh clone with an empty `HOME` passed 15 of 15 steps in 19 min
+21 s. The core unit bench's step passed with its two listed misses, and the sign-off
+step ran `lock`, `design`, `bench`, `coverage` and `mutants` and ended as the pending
+list states, with the mutants row open. Later commits change only documents.
 
 Other targets: `make extra-runs`, which plays the extra runs (sustained track streams,
 mixed streams with noise, latency beside a flooded bank, the hold with a full next
