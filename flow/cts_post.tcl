@@ -85,22 +85,38 @@ if {[info exists ::env(MACRO_CTS_ARGS)]} {
 clock_tree_synthesis {*}$macro_args -clk_nets [list $macro_net]
 estimate_parasitics -placement
 
-# The macro tree spans the die from its root and is about as slow as the register
-# tree. Where the pins come later than the lead allows even from the core_clk root,
-# buffers are put in front of the register tree's root, one at a time, until they
-# come close to it.
+# MACRO CLOCK TAP
+# The macro root sits in the middle of the die. Joined to the core_clk pin net there,
+# its wire was charged by the pin's driver (BUFx4 in the constraints) ahead of the
+# register tree's root too, which made every register about 30 ps later (cts-05). A
+# tap beside the register tree's root takes the branch off the pin net and drives
+# that wire instead.
 set register_root {}
 foreach iterm [$core_net getITerms] {
   if {[[$iterm getInst] getName] ne $root_name} {
+    set pin_inst [$iterm getInst]
+  }
+}
+lassign [location_of $pin_inst] pin_x pin_y
+set tap [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -load_pins [get_pins $root_name/A] \
+  -location [list $pin_x $pin_y] -buffer_name macro_clock_tap -net_name core_clk_macro_tap]
+set tap_name [get_full_name $tap]
+lappend ::hand_clock_cells $tap_name
+estimate_parasitics -placement
+
+# The macro tree is about as slow as the register tree. Where the pins come later than
+# the lead allows even so, buffers are put in front of the register tree's root, one at
+# a time, until they come close to it.
+foreach iterm [$core_net getITerms] {
+  if {[[$iterm getInst] getName] ne $tap_name} {
     lappend register_root [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
 }
 set late [expr {[mean_arrival $macro_pins] - [mean_arrival $register_pins] + $lead}]
 set delays 0
 while {$late > 8.0 && $delays < 6} {
-  lassign [location_of [[lindex $register_root 0] getInst]] x y
   set delay [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -load_pins $register_root \
-    -location [list $x $y] -buffer_name core_clk_delay -net_name core_clk_delayed]
+    -location [list $pin_x $pin_y] -buffer_name core_clk_delay -net_name core_clk_delayed]
   set register_root [get_pins [get_full_name $delay]/A]
   lappend ::hand_clock_cells [get_full_name $delay]
   incr delays
@@ -111,15 +127,14 @@ if {$late > 8.0} {
   utl::warn FLW 964 [format "Macro clock pins are still %.1f ps later than the lead asks." $late]
 }
 
-# Where they come earlier, buffers go in front of the macro root, one at a time, until
-# the pins come within reach of the lead. Hanging the root deeper in the register tree
+# Where they come earlier, buffers go in front of the tap, one at a time, until the
+# pins come within reach of the lead. Hanging the root deeper in the register tree
 # instead had left the pins only 18 to 25 ps ahead (cts-03), because the long wire to the
 # root cost more than its estimate.
 set early_delays 0
 while {$late < -8.0 && $early_delays < 8} {
-  lassign [location_of [$block findInst $root_name]] x y
-  set delay [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -load_pins [get_pins $root_name/A] \
-    -location [list $x $y] -buffer_name macro_clock_delay -net_name core_clk_macro_delayed]
+  set delay [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -load_pins [get_pins $tap_name/A] \
+    -location [list $pin_x $pin_y] -buffer_name macro_clock_delay -net_name core_clk_macro_delayed]
   lappend ::hand_clock_cells [get_full_name $delay]
   incr early_delays
   estimate_parasitics -placement
