@@ -34,8 +34,9 @@ if ! verilator --binary --timing -j 4 --top-module admission_probe -Wno-fatal -W
 fi
 
 test=$(sed -n 's/^test=//p' $out/run.cfg)
+root=$PWD
 cd $out
-timeout 1200 ../../../$build/obj/Vadmission_probe +verilator+seed+1 +test=$test +period_ns=0.941176 \
+timeout 1200 $root/$build/obj/Vadmission_probe +verilator+seed+1 +test=$test +period_ns=0.941176 \
   +watchdog_ns=2000000 +verilator+error+limit+1000 ${PROBE_ARGS:-} > probe.log 2>&1
 status=$?
 grep -E "^PROBE|BENCH (PASS|FAIL)$" probe.log | grep -v "PROBE overflow"
