@@ -239,10 +239,12 @@ Issue order
 
 Each bank issues one group per cycle. The group's head is the oldest queued
 entry, except that entries of stored age 2 or more go first, the oldest of
-them first. Such an entry is dropped as aged if the next strobe comes before
-its issue. The flag that marks it is registered from ``age_ref`` and the
-stored stamp, so it lags a write or a strobe by one cycle, which only delays
-the entry's turn.
+them first, unless an older entry of their own row and plane is still queued.
+That older entry must leave first, and the oldest queued entry leads
+meanwhile, which no entry blocks. A late entry is dropped as aged if the next
+strobe comes before its issue. The flag that marks it is registered from
+``age_ref`` and the stored stamp, so it lags a write or a strobe by one cycle,
+which only delays the entry's turn.
 
 A group is the head together with the other queued entries of the head's row
 and stored stamp, provided no older queued entry has the same row and plane.
@@ -354,8 +356,11 @@ captured at the edge after, the ages are taken in the following cycle and
 the write lands one edge later. Visits in flight are on consecutive rows and
 read after every write from before the freeze has landed, so they need no
 forwarding. A visit made this way passes the stages later as an empty slot,
-so each visit is read once. A stall while the scrubber is not urgent starts
-no visit, and the freeze ends with the stall.
+so each visit is read once. A stall while the scrubber is not urgent makes
+only the visits already in the merge stage and the read slots, at most
+three, and starts none that the scrubber owes. The freeze then ends with the
+stall or with the three steps of the last visit started, at most four cycles
+after the stall.
 
 After the stall ends, the freeze goes on while the scrubber is urgent and a
 visit is still to start, one started a cycle, and then until the last
@@ -404,9 +409,14 @@ next in cycle 52 or later:
   either case at most 8 are owed from cycle 16, and the last visit of the
   strobe is issued by cycle 17 + 2 + 2 x 7 = 33.
 * An issued visit takes its ages three cycles after issue. At most two update
-  groups are ahead of it, and each can hold it by one stall of one cycle,
-  which costs it at most three cycles while the scrubber is not urgent (after
-  the next strobe, until its cycle 17). So it is read by 33 + 3 + 2 x 3 = 42.
+  groups are ahead of it, and each can hold it by one stall. A stall makes
+  the visits in the merge stage and the read slots on the visit path, one
+  started a cycle, whatever the scrubber's state: the visit in the merge
+  stage takes its ages at once, the one in read slot 0 at most four cycles
+  after the stall's first cycle and the one in read slot 1 at most five,
+  each at most three cycles later than without the stall. A stall of one
+  cycle that ends before the visit's turn costs it at most three cycles too.
+  So it is read by 33 + 3 + 2 x 3 = 42.
 
 The stall itself stays unbounded by construction (about 45 cycles through a
 chain of 15 banks, see `Held candidate`_), and the margin no longer rests on
@@ -454,10 +464,11 @@ by the backed-up planes. Three properties keep the bank's slots for them:
   as one group, and no other plane can take the track's slots.
 * The scrubber takes no slot from updates in the first 16 cycles after a
   strobe, unless more than 8 visits are owed (see `Scrubber`_).
-* A stall starts visits on the bank's visit path only while the scrubber is
-  urgent, so a stall in the first 16 cycles after a strobe, with 8 or fewer
-  visits owed, freezes the bank for the stall alone and not for the three
-  steps of the visits it would start.
+* A stall starts the visits that the scrubber owes on the bank's visit path
+  only while the scrubber is urgent. In the first 16 cycles after a strobe,
+  with 8 or fewer visits owed, a stall makes only the visits already in the
+  bank's stages, at most three, and freezes the bank for at most four
+  cycles past the stall.
 
 The admission hold applies while the bank's next register is full too (see
 `Admission hold`_). A candidate held there waits for the backed-up planes

@@ -24,9 +24,10 @@ module issue_select
 
   // HEAD
   // An entry of stored age 2 goes first, oldest first, since it is dropped unissued once
-  // the next strobe makes it 3. Otherwise the oldest entry leads.
+  // the next strobe makes it 3, unless an older entry of its row and plane must go before
+  // it. Otherwise the oldest entry leads, which is never blocked.
   always_comb begin
-    eligible = ((late & valid) != '0) ? (late & valid) : valid;
+    eligible = ((late & valid & ~blocked) != '0) ? (late & valid & ~blocked) : valid;
     for (int i = 0; i < DEPTH; i++) begin
       is_head[i] = eligible[i] && ((eligible & older[i]) == '0);
       is_first[i] = valid[i] && ((valid & older[i]) == '0);

@@ -687,8 +687,9 @@ module road_bank
   // read after every write from before the freeze has landed, so they need no forwarding.
   // After the stall the freeze goes on while the scrubber is urgent and a visit is still to
   // start, and then until the last captured word has taken its ages. A stall while the
-  // scrubber is not urgent starts no visit, because each visit's three steps would hold the
-  // freeze for three cycles past the stall.
+  // scrubber is not urgent makes only the visits already in the merge stage and the read
+  // slots, at most three, so it holds the freeze at most four cycles past the stall and
+  // leaves no visit waiting for the stall's end.
   logic       merge_open;           // an unmade visit in the merge stage
   logic       slot0_open;
   logic       slot1_open;
@@ -701,7 +702,7 @@ module road_bank
   assign slot0_open = slot_valid[0] && slot0.scrub && !slot0.done;
   assign slot1_open = slot_valid[1] && slot1.scrub && !slot1.done;
 
-  assign side_go = freeze && !clearing && scrub_urgent;
+  assign side_go = freeze && !clearing && (scrub_urgent || merge_open || slot0_open || slot1_open);
   assign side_merge = side_go && merge_open;
   assign side_slot0 = side_go && !merge_open && slot0_open;
   assign side_slot1 = side_go && !merge_open && !slot0_open && slot1_open;
