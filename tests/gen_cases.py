@@ -1423,12 +1423,13 @@ def stream_segment(name, seed, roads, lane_cycles, strobe, window, steps, bank15
     traffic = math.ceil(lane_cycles / per_crossing)
     case.crossings = traffic + 8
     stepped = set()
-    case.extra["measure"] = f"3:{traffic - 1}"
     if steps:
         step = math.ceil((traffic - 2) / steps)
         case.extra["phase_step"] = step
         case.extra["measure"] = f"3:{2 + step}"
         stepped = set(range(2, case.crossings, step))
+    else:
+        case.extra["measure"] = f"3:{traffic - 1}"
 
     plan = {}
     last_use = {}
@@ -1571,19 +1572,24 @@ def mixed_planes(rng):
     return list(range(PLANES))
 
 
-def mixed_segment(name, seed, pool, noise_roads, lane_cycles, rate, steps, dense):
-    case = Case(name, window=MIXED_WINDOW, crossings=0, seed=seed)
+def mixed_segment(name, seed, pool, noise_roads, lane_cycles, rate, steps, dense,
+                  window=MIXED_WINDOW, strobe=MIXED_STROBE):
+    case = Case(name, window=window, crossings=0, seed=seed)
     rng = case.rng
-    case.strobe = MIXED_STROBE
+    case.strobe = strobe
     case.extra["fill"] = 1
-    per_crossing = words_per_crossing(MIXED_STROBE)
+    per_crossing = words_per_crossing(strobe)
     sure = int(per_crossing)
     traffic = math.ceil(lane_cycles / per_crossing)
     case.crossings = traffic + 8
-    step = math.ceil((traffic - 2) / steps)
-    case.extra["phase_step"] = step
-    case.extra["measure"] = f"3:{2 + step}"
-    stepped = set(range(2, case.crossings, step))
+    stepped = set()
+    if steps:
+        step = math.ceil((traffic - 2) / steps)
+        case.extra["phase_step"] = step
+        case.extra["measure"] = f"3:{2 + step}"
+        stepped = set(range(2, case.crossings, step))
+    else:
+        case.extra["measure"] = f"3:{traffic - 1}"
 
     tracks = []
     last_use = {}
@@ -1615,6 +1621,20 @@ def mixed_stream(seed, rate, dense=False):
     share = MIXED_LANE_CYCLES // len(SCRUB_NAMES)
     return [mixed_segment(name, rng.randrange(1 << 30), pool, noise_roads, share, rate,
                           rng.randrange(2, 5), dense)
+            for name in SCRUB_NAMES]
+
+
+# The dense mixed stream with window and strobe gap drawn per run. At a gap of 26 the
+# phases stay, since a stepped crossing would lose one of the nine lane words it needs.
+def dense_stream(seed):
+    rng = random.Random(seed)
+    pool = mixed_pool(rng)
+    noise_roads = mixed_noise_roads(pool)
+    share = MIXED_LANE_CYCLES // len(SCRUB_NAMES)
+    window = rng.randrange(1, 5)
+    strobe = rng.randrange(26, 41)
+    return [mixed_segment(name, rng.randrange(1 << 30), pool, noise_roads, share, 1.0,
+                          rng.randrange(2, 5) if strobe > 26 else 0, True, window, strobe)
             for name in SCRUB_NAMES]
 
 
@@ -1716,6 +1736,173 @@ def hold_next_full(seed, form, depth):
     return [hold_next_full_case(name, rng.randrange(1 << 30), form, depth) for name in SCRUB_NAMES]
 
 
+# BLOCKED LATE HEAD
+# Lanes in phase, strobes 40 cycles apart. From lane slot S of crossing c, planes 0 to 3 each
+# put one hit per lane cycle into a random even row of bank 4 for 12 lane cycles, which gives
+# no road three precision planes. In lane cycle 6 of that flood plane 7 sends A into road R of
+# an odd row of bank 4, and in lane cycle 7 B into road R with the stamp of crossing c - 1.
+# S runs over 0 to 3, so that B always reaches the mapper before the next strobe, since the
+# bench counts a stamp drop as a lost hit. Plane 7 sends words into other odd rows of bank 4
+# in lane cycles 2 to 5, which fill its slots there, so A and B pass their stamp check and
+# then wait at admission into the queue behind the flood. The strobe that ages B to 2 can
+# then come while B is queued behind A. The bench then sees AGED_DROPS grow, and road R is
+# completed on A's byte, which changes its candidate.
+BLOCKED_BANK = 4
+BLOCKED_FLOOD_PLANES = (0, 1, 2, 3)
+BLOCKED_FLOOD_CYCLES = 12
+BLOCKED_PLANE = 7
+BLOCKED_LEAD = 4               # plane 7 words ahead of A
+BLOCKED_STROBE = 40
+BLOCKED_ROUNDS = 16            # per case
+BLOCKED_GAP = 4                # crossings between rounds
+BLOCKED_STARTS = 4
+
+
+def blocked_head_case(name, seed):
+    rng = random.Random(seed)
+    case = Case(name, window=rng.randrange(1, 5), crossings=0, seed=rng.randrange(1 << 30))
+    case.strobe = BLOCKED_STROBE
+    case.extra["same_phase"] = 1
+    rows = rng.sample(range(1, ROWS_PER_BANK - 1, 2), BLOCKED_ROUNDS)
+    crossing = 2
+    tracks = []
+    for n, row in enumerate(rows):
+        start = n % BLOCKED_STARTS
+        for plane in BLOCKED_FLOOD_PLANES:
+            for _ in range(BLOCKED_FLOOD_CYCLES):
+                road = 16 * 2 * rng.randrange(ROWS_PER_BANK // 2) + BLOCKED_BANK
+                case.add(Hit(crossing, plane, 8 * road + rng.randrange(8), lane_delay(start)))
+
+        # plane 7: words of other odd rows, then A and B, back to back
+        delay = lane_delay(start + 6 - BLOCKED_LEAD)
+        for other in rng.sample([r for r in range(1, ROWS_PER_BANK, 2) if r != row], BLOCKED_LEAD):
+            road = 16 * other + BLOCKED_BANK
+            case.add(Hit(crossing, BLOCKED_PLANE, 8 * road + rng.randrange(8), delay))
+        road = 16 * row + BLOCKED_BANK
+        first, second = rng.sample(range(8), 2)
+        before = len(case.hits)
+        case.add(Hit(crossing, BLOCKED_PLANE, 8 * road + first, delay))
+        late = Hit(crossing - 1, BLOCKED_PLANE, 8 * road + second, delay, FLAG_LATE)
+        case.add(late)
+
+        # planes 0 to 3 complete road R with the stamp of crossing c, in strips it shares
+        # with the road above, so the candidate shows which hit plane 7 kept
+        for plane in BLOCKED_FLOOD_PLANES:
+            case.add(Hit(crossing, plane, 8 * road + 8 + rng.randrange(8), 0, FLAG_LATE))
+        model = RoadModel(case.window, case.stamps())
+        kept = model.words_of(model.apply(case.hits[before:]).candidates)
+        model = RoadModel(case.window, case.stamps())
+        lost = model.words_of(model.apply([h for h in case.hits[before:] if h is not late]).candidates)
+        if kept == lost:
+            raise ModelAmbiguity(f"{case.name}: road {road} gives the same candidates with A or B")
+        tracks.extend(case.hits[before:])
+        crossing += BLOCKED_GAP
+    case.check_noise(tracks)
+    case.crossings = crossing + 4
+    return checked(case)
+
+
+def late_blocked_head(seed):
+    rng = random.Random(seed)
+    return [blocked_head_case(name, rng.randrange(1 << 30)) for name in SCRUB_NAMES]
+
+
+# SCRUB READ BOUND UNDER STALLS
+# Three neighbouring banks b to b + 2 (b even) get noise on a share of the free lane words,
+# planes 0 to 3 in roads 4m and planes 4 to 7 in roads 4m + 2 of rows 4q + 3, so no road ever
+# qualifies. Every sixth crossing, nine roads of rows 4q + 1, three in each of these banks,
+# get planes 0, 1, 2 and 6 in lane slots 0 to 8. In lane slot k of the next crossing planes
+# 3, 4 and 5 complete the three roads of bank b + k, stamped a crossing earlier, so each bank
+# fires three roads at once and stalls just after a strobe, while visits of the strobe before
+# may still wait in its read slots. Every eighth other lane slot carries an eight-plane track
+# in another bank.
+# The bench compares every candidate and counts a FIFO overflow as a lost hit, so the noise
+# share stays below the load at which the busy banks overflow. Half the free words already
+# lost hits in one draw.
+STALL_STROBES = (26, 27, 28)
+STALL_NOISE = (0.4, 0.45)
+STALL_PREPARED = (0, 1, 2, 6)
+STALL_COMPLETING = (3, 4, 5)
+STALL_ROUND = 6                # crossings
+STALL_ROUNDS = 24              # per case
+STALL_TRACK_SLOTS = 8          # one lane slot in this many carries a far track
+
+
+def stall_noise_road(rng, banks, plane):
+    wanted = 0 if plane < 4 else 2
+    bank = rng.choice([bank for bank in banks if bank % 4 == wanted])
+    return 16 * (4 * rng.randrange(ROWS_PER_BANK // 4) + 3) + bank
+
+
+def scrub_stall_case(name, seed):
+    rng = random.Random(seed)
+    case = Case(name, window=rng.randrange(1, 5), crossings=0, seed=rng.randrange(1 << 30))
+    rng = case.rng
+    case.strobe = rng.choice(STALL_STROBES)
+    case.extra["fill"] = 1
+    if rng.random() < 0.5:
+        case.latency = rng.randrange(0, 4)
+        case.bcr = rng.randrange(4, STALL_ROUND * STALL_ROUNDS)
+    first = 2 * rng.randrange(BANKS // 2)
+    banks = [(first + k) % BANKS for k in range(3)]
+    share = rng.choice(STALL_NOISE)
+    sure = int(words_per_crossing(case.strobe))
+    far_banks = [bank for bank in range(BANKS) if (bank - first + 1) % BANKS > 4]
+    traffic = STALL_ROUND * STALL_ROUNDS + 2
+
+    # stalling roads, placed by crossing and lane slot
+    placed = {}
+    last_use = {}
+    for n in range(STALL_ROUNDS):
+        crossing = 2 + STALL_ROUND * n
+        for k, bank in enumerate(banks):
+            # roads two apart would make the road between them coincide
+            free = [16 * (4 * q + 1) + bank for q in range(ROWS_PER_BANK // 4)]
+            free = [road for road in free
+                    if all(crossing - last_use.get(near, -STREAM_REUSE) >= STREAM_REUSE
+                           for near in range(road - 2, road + 3))]
+            roads = rng.sample(free, len(STALL_COMPLETING))
+            for road in roads:
+                last_use[road] = crossing
+            for m, plane in enumerate(STALL_COMPLETING):
+                road = roads[m]
+                case.reserve(road - 2, road + 2, crossing - 8, crossing + 8)
+                offsets = far_offsets(rng, STALL_PREPARED + (plane,))
+                slot = 3 * k + m
+                for prepared in STALL_PREPARED:
+                    placed.setdefault((crossing, slot), {})[prepared] = \
+                        Hit(crossing, prepared, 8 * road + offsets[prepared], lane_delay(slot))
+                placed.setdefault((crossing + 1, k), {})[plane] = \
+                    Hit(crossing, plane, 8 * road + offsets[plane], lane_delay(k), FLAG_LATE)
+
+    # far tracks and noise on the free words
+    tracks = []
+    for crossing in range(traffic):
+        for slot in range(sure):
+            words = placed.get((crossing, slot), {})
+            if not words and slot % STALL_TRACK_SLOTS == crossing % STALL_TRACK_SLOTS:
+                road = case.free_road(crossing, crossing, banks=far_banks)
+                before = len(case.hits)
+                case.track(crossing, road, far_offsets(rng, range(PLANES)), margin=3)
+                tracks.extend(case.hits[before:])
+                continue
+            for plane in range(PLANES):
+                if plane in words:
+                    case.add(words[plane])
+                    tracks.append(words[plane])
+                elif rng.random() < share:
+                    road = stall_noise_road(rng, banks, plane)
+                    case.add(Hit(crossing, plane, 8 * road + rng.randrange(8), lane_delay(slot)))
+    case.check_noise(tracks)
+    case.crossings = traffic + 8
+    return checked(case)
+
+
+def scrub_stall_bound(seed):
+    rng = random.Random(seed)
+    return [scrub_stall_case(name, rng.randrange(1 << 30)) for name in SCRUB_NAMES]
+
+
 # run: bench test, cases at a queue depth
 EXTRA_RUNS = {
     **{f"track_stream_{s}": ("admission", lambda depth, s=s: stream_run(7000 + s, ADMISSION_NAMES, 7500, False))
@@ -1730,6 +1917,12 @@ EXTRA_RUNS = {
        for n in range(1, MIXED_DRAWS + 1)},
     **{f"hold_next_full_{form}_{n}": ("scrub", lambda depth, form=form, n=n: hold_next_full(7400 + n, form, depth))
        for form in ("a", "b") for n in range(1, 9)},
+    **{f"scrub_stall_bound_{n}": ("scrub", lambda depth, n=n: scrub_stall_bound(7500 + n))
+       for n in range(1, 17)},
+    **{f"late_blocked_head_{n}": ("scrub", lambda depth, n=n: late_blocked_head(7600 + n))
+       for n in range(1, 9)},
+    **{f"dense_stream_{n}": ("scrub", lambda depth, n=n: dense_stream(7700 + n))
+       for n in range(1, 27)},
 }
 
 
