@@ -1082,16 +1082,20 @@ not been laid out.
      - ``stall_neighbours``, ``wrap_stalled_bank``, ``admit_stalled_bank``
        and ``scrub_chain`` pass (run queue-01)
    * - 2
-     - The dense draws still lose hits: ``mixed_stream_dense_4`` loses 6 and
-       ``mixed_stream_dense_5`` loses 9, where the mainline RTL before the
-       change lost hits in all six (159, 2, 5, 1, 63 and 120). Run queue-01
-       gives no cause. A plane has one slot per bank, freed at the edge after
-       its issue, so its hits into one bank enter at most one every two
-       cycles (derived from the RTL, not measured).
+     - The dense draws still lose hits. On the RTL of 488e95b
+       ``mixed_stream_dense_4`` loses 6 and ``mixed_stream_dense_5`` loses
+       9, and ``dense_stream_1`` to ``_26``, with W and the strobe spacing
+       drawn, lose hits in 5 of 26 (1 to 45) and give weaker second
+       candidates in 7 more (run stall-01). In bank 15 most groups carry one
+       or two planes, and stalls with both candidate registers full cost the
+       stall and the two slots after it. A trial that held a head back for
+       a cycle while a plane entered with its row made the dense draws worse
+       and gave weaker candidates; one without the freeze's tail changed
+       neither draw that lost hits (run stall-01).
      - medium
-     - None. Open. No requirement bounds such concentration, and the
-       workload run loses no hit.
-     - ``mixed_stream_dense_1`` to ``_6`` (4 of 6 pass)
+     - None. Open.
+     - ``mixed_stream_dense_1`` to ``_6`` (4 of 6 pass), ``dense_stream_1``
+       to ``_26`` (14 of 26 pass)
    * - 3
      - A group whose head of stored age 2 goes ahead of older entries
        carries the oldest queued key, so its candidate counts as older than
@@ -1116,25 +1120,16 @@ not been laid out.
      - None. Open.
      - ``admit_every_bank`` and ``admit_full_bank`` in the admission run
    * - 5
-     - Depth 16 only. A plane's later hit taken at the previous crossing's
-       stamp can sit in the same row and bank as its earlier hit of the
-       current stamp. Once the later entry reaches stored age 2 it is the
-       head, but the older entry of its row and plane blocks it from its own
-       group, so the bank issues groups without it, empty ones too, and the
-       rest of the queue waits until the next strobe makes the older entry
-       late too. Derived, not run.
-     - medium
-     - None, since depth 16 is not the default. Choosing the head among
-       unblocked entries would avoid it.
-     - no case written
-   * - 6
-     - Depth 16 is accepted but nearly unverified. Only the
-       ``hold_next_full`` runs were played at it (16 of 16 pass), and its
-       synthesis gives 137,103 cells, over the ceiling.
+     - Depth 16 is accepted and less verified than depth 8. On the RTL of
+       488e95b it passes ``hold_next_full`` (16 of 16), ``mixed_stream``
+       (24 of 24), ``mixed_stream_dense`` (6 of 6), ``scrub_stall_bound``
+       (16 of 16) and ``late_blocked_head`` (8 of 8), and ``dense_stream``
+       gives weaker second candidates in 4 of 26 (run stall-01). Its
+       synthesis gives 124,759 logic cells, over the ceiling.
      - minor
      - None. Open.
-     - ``hold_next_full_a`` and ``_b`` at depth 16
-   * - 7
+     - the extra runs named, at depth 16
+   * - 6
      - The RTL's comments described release 1.5 (the hold only while the
        next register is empty, planes needing a stalled bank left out), and
        the crossbar computed that waiver without reading it.
@@ -1142,7 +1137,7 @@ not been laid out.
      - Comments renewed and the unused waiver and the crossbar's stall input
        taken out.
      - reading only
-   * - 8
+   * - 7
      - Timing is unchecked. The report now depends on the admission decision
        of its own cycle, the group compare follows the head choice with its
        late select, and the watermark adds the bound's compare. The tightest
@@ -1152,7 +1147,7 @@ not been laid out.
      - medium
      - None until the change is laid out.
      - sign-off timing of a layout, not yet run
-   * - 9
+   * - 8
      - The hold applies again while the next register is full, so the cases
        that the waiver gave up (Review of the track-stream mend, findings 1
        and 2) no longer arise. The arbiter's release with a full next

@@ -477,7 +477,8 @@ candidate has left. While the scrubber is not urgent, such a stall costs
 the bank only its own cycles and the two slots after it.
 
 The extra runs (``make extra-runs``) hold every word of all four lanes valid
-and give the following on the RTL of run queue-01 at depth 8:
+and give the following on the RTL of 488e95b (run stall-01), at depth 8
+unless a depth is named:
 
 .. list-table::
    :header-rows: 1
@@ -504,13 +505,38 @@ and give the following on the RTL of run queue-01 at depth 8:
      - the same at 100%, with every lane cycle carrying a track of a free
        road
      - 4 of 6 pass. ``mixed_stream_dense_4`` loses 6 hits and
-       ``mixed_stream_dense_5`` loses 9.
+       ``mixed_stream_dense_5`` loses 9. At depth 16, 6 of 6 pass.
+   * - ``dense_stream_1`` to ``_26``
+     - the dense stream with W (1 to 4) and the strobe spacing (26 to 40
+       cycles) drawn per run
+     - 14 of 26 pass. Five lose hits (1, 9, 26, 1 and 45), seven give a
+       weaker second candidate of a road with no hit lost. At depth 16,
+       22 of 26 pass, and the other four give weaker second candidates.
+   * - ``scrub_stall_bound_1`` to ``_16``, depth 16
+     - three neighbouring banks take noise on 40 or 45% of the free words
+       and fire three roads each at once, stalling just after a strobe
+     - 16 of 16 pass, the read bound of 42 cycles asserted throughout
+   * - ``late_blocked_head_1`` to ``_8``, depth 16
+     - a plane's hit of the previous crossing queued behind its own hit of
+       the current one in the same row, behind a flood of its bank
+     - 8 of 8 pass, no aged drop
 
-The budget assumes hits spread over the banks. Traffic that sends most hits
-of several crossings to a few banks overflows the hit FIFOs, and those hits
-are lost and counted. Draws of the chain case of run scrub-01, at about 2.3
-hits a cycle on a few banks at a time, lost hits in 32 of 40 draws. No
-requirement bounds such concentration, and it is not handled further.
+The dense draws are an open miss. Their traffic puts a third of the tracks
+into bank 15, and there most groups carry one or two planes: the four lanes
+bring a track's planes into an idle bank in up to four cycles, and a busy
+bank's queue holds planes of different tracks, since a plane's next update
+enters only at the edge after its last one leaves. Each fire with both
+candidate registers full stalls the bank, and the two slots after each
+freeze are lost as well (probe of ``mixed_stream_dense_4``, run stall-01).
+The weaker second candidates come from the waiver of the straggler wait
+and the hold while a bank is stalled (see `Arbiter`_); in the one traced
+(``dense_stream_24`` at depth 16), the missing plane entered bank 14 three
+cycles before the bank stalled.
+
+Traffic that sends most hits of several crossings to a few banks overflows
+the hit FIFOs, and those hits are lost and counted. Draws of the chain case
+of run scrub-01, at about 2.3 hits a cycle on a few banks at a time, lost
+hits in 32 of 40 draws.
 
 
 Candidates, arbitration and release

@@ -85,3 +85,5 @@ size-08,2026-12-23,46fc07f+trial,synthesis,,,,,,106591,,,trial in a copy: crossb
 release-06,2026-12-23,61142b5,release check,40.1,0.0,11.6,,0,127421,16597.6,64.8,make signoff SIGNOFF_ARGS=--release from a clean clone beside the locked limits with an empty build folder in 91 min 1 s; SIGNOFF PASS with 31 checks passed (lock rebuilt frozen record included; record against signoff-12); every make step passed; netlist and routed DEF equal to signoff-12s; mutants 26 of 30 and 19 of 20; ceiling of 104000 logic cells missed (109084; project row cells_ceiling)
 queue-01,2026-12-23,bbd7d6c,routed (routed reports),50.9,0.0,13.3,,,115031,16537.4,64.2,trial layout make finish routed-reports handoff 8 threads 6 min 20 s; one queue slot per plane with the admission hold restored; locked bench 12 of 12; hold_next_full 16 of 16 at depth 8 and 16; mixed_stream 24 of 24; dense 2 of 6 lose hits; 98729 synthesized logic cells; core_clk insertion 360.3 ps over 350 (clock report fails) skew 64.0 ps SS; not signed off
 cts-05,2026-12-23,f957ef4+trial,routed (routed reports),50.2,0.0,13.2,,0,114301,,64.1,macro clock branch tapped beside the register tree root so the core_clk pin net no longer charges the wire to the macro root; make cts then make finish routed-reports 8 threads; core_clk insertion 320.9 -> 289.5 ps and skew 72.0 -> 60.7 ps SS; core_reg setup 50.4 -> 103.8 ps; RTL with the issue-select and visit-path changes not yet committed
+stall-01,2026-12-23,488e95b,extra runs,,,,,,,,,read-bound and blocked-late-head runs at depth 16 fail on f957ef4 (3 of 16 and 8 of 8) and pass on 488e95b; dense_stream 14 of 26 at depth 8 and 22 of 26 at depth 16; mixed_stream_dense 4 of 6 and 6 of 6; depth 16 synthesizes to 124759 logic cells
+signoff-13,2026-12-23,488e95b (d878d17),record,48.6,0.0,12.0,,0,114301,16332.0,64.1,make finish routed-reports handoff then make signoff SIGNOFF_ARGS=--record on a clean clone (61 min 51 s for sign-off); SIGNOFF OPEN with 28 checks passed and mutants open (25 of 30 and 18 of 20); 95.1 mW; 98949 synthesized and 98716 logic cells under the ceiling of 104000; core_clk skew 60.7 ps insertion 289.5 ps SS
