@@ -1053,15 +1053,15 @@ Review of the queue slots per plane
 
 The mainline RTL after release 1.5 gives every plane its own slots in each
 bank queue, at depth 8 (run queue-01). Admission loses its reservations and
-waiting order, an entry of stored age 2 or more issues first and its group
-carries the oldest queued key, the admission hold applies with a
-full next register again, a plane counts as backed up from its first
-refusal and reports while its head needs a stalled bank too, and a frozen
-bank starts visits only while the scrubber is urgent (*Eure-MMT
-specification*, Queues and issue, Admission hold and Scrubber). The findings below come from
-reading the change against the specification and the figures of run
-queue-01. No run was made for them beyond that record, and the change has
-not been laid out.
+waiting order, an entry of stored age 2 or more issues first unless an older
+entry of its row and plane blocks it, and its group carries the oldest queued
+key, the admission hold applies with a full next register again, a plane
+counts as backed up from its first refusal and reports while its head needs a
+stalled bank too, and a stall starts the visits that the scrubber owes only
+while the scrubber is urgent, and otherwise makes those already in the bank's
+stages (*Eure-MMT specification*, Queues and issue, Admission hold and
+Scrubber). The findings below come from reading the change against the
+specification and the figures of runs queue-01, stall-01 and signoff-13.
 
 .. list-table::
    :header-rows: 1
@@ -1138,15 +1138,15 @@ not been laid out.
        taken out.
      - reading only
    * - 7
-     - Timing is unchecked. The report now depends on the admission decision
-       of its own cycle, the group compare follows the head choice with its
-       late select, and the watermark adds the bound's compare. The tightest
-       data path of release 1.5 ended at the crossbar's reservation register
-       (+37.9 ps at SS in the project's extraction, run signoff-12), which is
-       gone.
-     - medium
-     - None until the change is laid out.
-     - sign-off timing of a layout, not yet run
+     - Timing of the change. The report depends on the admission decision of
+       its own cycle, the group compare follows the head choice with its
+       late select, and the watermark adds the bound's compare. The layout
+       of 488e95b meets setup by +48.6 ps and hold by +12.0 ps over all
+       corners and modes, and its core_clk registers by +103.8 ps at SS
+       (runs signoff-13 and cts-05).
+     - none
+     - None.
+     - sign-off timing of run signoff-13
    * - 8
      - The hold applies again while the next register is full, so the cases
        that the waiver gave up (Review of the track-stream mend, findings 1
@@ -1158,7 +1158,8 @@ not been laid out.
        ``_8`` pass at depths 8 and 16, and fail 16 of 16 at both depths with
        the waiver put back (run queue-01)
 
-Run queue-01 passed the locked bench (12 of 12, ``hits_per_ns`` 3.2000, none
-lost), the track-stream runs (16 of 16), ``unrelated_latency_w1`` to ``_w4``
-(22 cycles) and ``mixed_stream_1`` to ``_24`` (24 of 24) at depth 8. The
-change is neither laid out nor signed off.
+The RTL of 488e95b passes the locked bench (12 of 12, ``hits_per_ns``
+3.2000, none lost), the track-stream runs (16 of 16), ``unrelated_latency_w1``
+to ``_w4`` (22 cycles) and ``mixed_stream_1`` to ``_24`` (24 of 24) at depth
+8 (run stall-01). Its layout is signed off with the mutants check open (run
+signoff-13).

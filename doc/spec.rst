@@ -1518,25 +1518,20 @@ requests the bank and has a free slot there.
 Size
 ====
 
-The requirements ask for about 52,000 instances and 20 SRAM macros. The
-block misses that size. The mainline RTL synthesizes to 98,729 logic cells
-in the synthesis report, which counts the 20 macros, so sign-off's count
-would be 98,709 (run queue-01). Release 1.5's RTL gives 109,345 in the same
-report. The mainline RTL is not laid out or signed off. Release 1.5's
-signed-off layout counted 109,084 logic cells (run signoff-12) and placed
-127,421 cells, about twice the required figure. The locked limits hold a
-ceiling of 104,000 logic cells, twice the required figure, as a guard
-against growth, and sign-off's own size check allows 1.5 times that ceiling.
-Release 1.5 misses the ceiling, and the mainline count of 98,709 would lie
-5,291 cells under it. Sign-off counts logic cells with buffers, tie cells and
-macros aside. Layout adds the hold buffers at the macro inputs, the clock
-trees and the repair buffers.
+The requirements ask for about 52,000 instances and 20 SRAM macros. The block
+misses that size: sign-off counts 98,716 logic cells (run signoff-13), and the
+routed layout places 114,301 cells, about twice the required figure. The
+locked limits hold a ceiling of 104,000 logic cells, twice the required
+figure, as a guard against growth, and the block lies 5,284 cells under it.
+Sign-off's own size check allows 1.5 times that ceiling. Sign-off counts logic
+cells with buffers, tie cells and macros aside. Layout adds the hold buffers
+at the macro inputs, the clock trees and the repair buffers.
 
 The admission hold limited by bank (see `Admission hold`_) costs cells in
 the FIFOs' pending banks, the mappers, the crossbar's per-bank plane flags
 and per-plane stamps and the banks' stamp compares. In release 1.5 it took
 about 7,400 cells, about 4,000 of them logic and the rest what synthesis
-spends on timing. The mainline RTL reports each plane's 4-bit stamp, and the
+spends on timing. The RTL now reports each plane's 4-bit stamp, and the
 FIFOs and mappers OR the one-hot upper banks of their hits and shift the
 result once for the lower banks, the functionally identical encoding of run
 size-08.
@@ -1554,9 +1549,9 @@ directly. The road banks hold about three quarters of the cells:
 * Each queue slot belongs to one plane and is written from that plane's
   update alone, so no entry bit has a select in front of it. Queues whose
   entries each take any plane's update need an eight-way select per entry
-  bit, and at depth 8 that form added 29,788 cells (run stream-01). In the
-  trials of run queue-01, depth 16 with two slots per plane gave 137,103
-  cells.
+  bit, and at depth 8 that form added 29,788 cells (run stream-01). Depth 16,
+  with two slots per plane, synthesizes to 124,759 logic cells (run
+  stall-01).
 * Coalescing compares each entry with the chosen head. Comparing the entries
   in pairs beside the head choice took 1,934 cells more in a trial of run
   queue-01.
@@ -1686,11 +1681,14 @@ while the bank's next register is full, and the scrubber takes no slot from
 updates in the first 16 cycles after a strobe (see `Admission hold`_ and
 `Bank cycle budget`_). Ports, pins and outline stay as release 1.2 has them.
 
-The mainline RTL after release 1.5 is not laid out. It replaces the
-reservations with queue slots of each plane's own, applies the admission
-hold whether or not the next register is full, and starts a frozen bank's
-visits only while the scrubber is urgent (see `Queues and issue`_,
-`Admission hold`_ and `Scrubber`_).
+The layout of 488e95b (run signoff-13) replaces the reservations with queue
+slots of each plane's own, applies the admission hold whether or not the next
+register is full, starts the visits that the scrubber owes on a frozen bank
+only while the scrubber is urgent, keeps a blocked late entry out of the head
+choice and ends a ring access cut by a ring reset without an answer (see
+`Queues and issue`_, `Admission hold`_ and `Scrubber`_, and *Eure-MMT
+interface*, Ring reset alone). Its sign-off is open on the mutants check, so
+it is not a release.
 
 Verification
 ============
