@@ -85,5 +85,9 @@ Trials, not kept
 * No freeze's tail after a stall: the locked bench passed, but
   ``mixed_stream_dense_4`` lost the same 6 hits and ``mixed_stream_dense_5``
   gave a weaker second candidate.
+* A plane's update enters in the cycle in which its last one leaves (a slot
+  counts as free while it is removed): the locked ``scrub`` run failed, with
+  ``scrub_busy_bank`` accepting 246 of 247 hits. Timing of that path was not
+  looked at.
 * Depth 16 on this RTL synthesizes to 124,759 logic cells (``make synth
   size-report`` in a copy), over the ceiling of 104,000.
