@@ -7,45 +7,40 @@ the chip carries four copies. Each is one flat hard block in ASAP7, timed at
 1.0625 GHz at SS (0.63 V, 100 C), with 20 SRAM macros inside. The die is
 229.284 x 164.16 um and the core 224.964 x 159.84 um, 2.16 um inside each die
 edge. The ports, pin order, port budgets, formats and reset behaviour are
-specified in *Eure-MMT interface*. These notes are for release 1.5, commit 61142b5,
-the layout of run signoff-12, which lays out the RTL of commit b9dee8e on the
-frozen floorplan. Its release check, run release-06, rebuilt the same layout
-from a clean checkout (netlist and routed DEF byte for byte signoff-12's) and
-ended SIGNOFF PASS under the release bars with 31 checks.
+specified in *Eure-MMT interface*. These notes are for the hand-off set of
+commit 773adb7, which lays out the RTL of commit 488e95b with the clock tree
+tap of commit 485ed0c on the frozen floorplan. Its sign-off, run signoff-13,
+is open on the mutants check alone (see `Open items`_), so this layout is not
+a release. Release 1.5 (commit 61142b5, run signoff-12, release check
+release-06) remains the last release. The release check of commit 0e200f2,
+run release-07, ended RELEASE07.
 
-Release 1.5 is release 1.4 (commit f9e964b) with six functional fixes:
+The RTL of this layout behaves differently from release 1.5 in five ways:
 
-* The ring node frames back-to-back packets, so the ring master no longer
-  leaves an idle ring cycle after each request (see `Ring master`_).
-* A packet whose first byte arrives at the first or second ring_clk edge
-  after a ring reset is dropped whole.
-* The crossing counts take no strobe before the core is ready.
-* The held ring response stays still from its toggle until the ring node
-  has taken it, through a core reset too.
-* The admission hold applies only through planes with a pending hit near the
-  candidate's bank, and is waived while the bank's next register is full
-  (see *Eure-MMT specification*, Admission hold).
-* The scrubber takes no slot from updates in the first 16 cycles after a
-  strobe.
+* Each plane has its own slot in each bank queue, with ``BANK_QUEUE_DEPTH``
+  8 by default and 16 accepted, and admission takes no reservation (see
+  *Eure-MMT specification*, Queues and issue).
+* The admission hold applies whether or not the bank's next register is
+  full, and release 1.5's waiver while it is full is gone (Admission hold).
+* A stall starts the visits that the scrubber owes only while the scrubber
+  is urgent. Otherwise it makes only the visits already in the bank's
+  stages (Scrubber and Bank cycle budget).
+* A late entry blocked by an older entry of its own row and plane does not
+  take the head (Queues and issue).
+* A ring access cut by a ring reset no longer answers a later request, which
+  gets its own result (*Eure-MMT interface*, Ring reset alone).
 
-The ports, pin shapes, pin order, outline and port budgets are release 1.4's.
-Sign-off counts 109,084 logic cells, over the ceiling of 104,000 (see `Open
-items`_).
+The ports, pin shapes, pin order, outline and port budgets are release
+1.5's, and the abstract is byte for byte the same. Sign-off counts 98,716
+logic cells, under the ceiling of 104,000 that the locked limits give.
 
-Release 1.5 (run signoff-12) still has bank queues of depth 4 with one
-reservation per bank, the waiver of the admission hold while the next
-register is full, and visits of a frozen bank in every stall cycle. The
-mainline RTL after it has queues of depth 8 with slots of each plane's own,
-no such waiver, and those visits only while the scrubber is urgent (see
-*Eure-MMT specification*, Queues and issue, Admission hold and Scrubber).
-It is not laid out, and the figures in these notes are of release 1.5.
-
-The sign-off figures come from run signoff-12, which ran ``make signoff``
-with the record option on this layout at commit ac8ccdf. The figures of the
-routed reports and the hand-off views come from the build that signoff-12
-judged, marked "run signoff-12 (routed reports)" and "run signoff-12
-(hand-off)". `Release 1.4`_ lists the figures that changed, and each table
-names the run that gave its figures.
+The build was made with ``make finish routed-reports handoff`` in a clean
+clone. The sign-off figures come from run signoff-13, which ran ``make
+signoff`` with the record option on that build at commit d878d17. The
+figures of the routed reports and the hand-off views come from the build
+that signoff-13 judged, marked "run signoff-13 (routed reports)" and "run
+signoff-13 (hand-off)". `Release 1.5`_ lists the figures that changed, and
+each table names the run that gave its figures.
 
 
 Hand-off set
@@ -58,9 +53,9 @@ checks them, and ``make handoff-update`` copies the committed ones into
 ``handoff/``. Sign-off compares each committed copy with the one just built
 (check ``rebuilt``), so a committed view cannot fall behind the layout
 unnoticed. The layout, netlist and parasitics stay build products and are
-never committed. Release 1.4's views stay in commit f9e964b, release 1.3's
-in commit 5241555, release 1.2's in commit bb0a53b (in ``eco/handoff/``)
-and release 1.1's in commit 1b76711.
+never committed. Release 1.5's views stay in commit 61142b5, release 1.4's
+in commit f9e964b, release 1.3's in commit 5241555, release 1.2's in commit
+bb0a53b (in ``eco/handoff/``) and release 1.1's in commit 1b76711.
 
 ==============================  =========  ================================================
 file                            where      contents
@@ -79,19 +74,21 @@ file                            where      contents
 ``_ff``
 ==============================  =========  ================================================
 
-The netlist has 222 ports and 127,441 instances (20 of them macros), the
-SPEF 130,523 nets and the GDS 427 cells (run signoff-12 (hand-off)). The
-abstract and the lane pins are byte for byte those of release 1.4, and the
+The netlist has 222 ports and 114,321 instances (20 of them macros), the
+SPEF 117,582 nets and the GDS 413 cells (run signoff-13 (hand-off)). The
+abstract and the lane pins are byte for byte those of release 1.5, and the
 lane pins in the routed layout are placed exactly as the table in *Eure-MMT
 interface*, Pin order, gives them (88 pins on M4 of the west edge, y from
 10.812 to 153.372 um). The hand-off check compares the clock-to-output of
 every output in each model with the block's own timing and passed with no
-fault. The routed layout moves every output port driver that repair had
-pulled from its pin back beside it, so that no wire of ours lies after the
-port's last cell, which the models cannot show.
+fault. The routed layout moves every buffer that alone drives an output port
+back beside its pin, so that no wire of ours lies after the port's last cell,
+which the models cannot show. The ring outputs and ``scan_out[11]``,
+``[12]`` and ``[15]`` are driven by hold buffer cells, which stay where hold
+repair placed them.
 
 The committed timing views and constraints were written from this layout.
-In run signoff-12 the ``rebuilt`` check held every committed view to the one
+In run signoff-13 the ``rebuilt`` check held every committed view to the one
 built from the judged layout and passed with 7 of 7 files.
 
 Each corner's model and SPEF are written in a layout session of its own, with
@@ -121,68 +118,70 @@ else, and every exception keeps its reason on the line above or beside it.
 copy.
 
 ============  ============================================================
-clock         reference register (clock pin), run signoff-12 (hand-off)
+clock         reference register (clock pin), run signoff-13 (hand-off)
 ============  ============================================================
-core_clk      ``g_bank[8].u_bank.merge_data[62]$_SDFFE_PP0P_``
-rx_clk0       ``g_lane[0].g_plane[1].u_fifo.slot[3][17]$_DFFE_PP_``
-rx_clk1       ``g_lane[1].g_plane[0].u_fifo.slot[0][14]$_DFFE_PP_``
-rx_clk2       ``g_lane[2].g_plane[1].u_fifo.slot[3][10]$_DFFE_PP_``
-rx_clk3       ``g_lane[3].u_rx.fifo_overflows_gray[7]$_DFFE_PP_``
-ring_clk      ``u_ring.buffer[1][0]$_DFFE_PP_``
-scan_clk      ``g_bank[7].u_bank.merge_data[19]$_SDFFE_PP0P_``
+core_clk      ``g_mapper[7].u_mapper.map_valid$_SDFFE_PP0P_``
+rx_clk0       ``g_lane[0].u_rx.overflows_shown[3]$_DFFE_PP_``
+rx_clk1       ``g_lane[1].u_rx.fifo_overflows_gray[6]$_DFFE_PP_``
+rx_clk2       ``g_lane[2].g_plane[0].u_fifo.slot[3][3]$_DFFE_PP_``
+rx_clk3       ``g_lane[3].g_plane[1].u_fifo.slot[2][3]$_DFFE_PP_``
+ring_clk      ``u_ring.req_address[0]$_DFFE_PP_``
+scan_clk      ``g_bank[0].u_bank.held[66]$_SDFFE_PP0P_``
 ============  ============================================================
 
 The register picked at SS is used at every corner (see `Open items`_). The
-port budgets and every constraint on a port are release 1.4's. Inside the
+port budgets and every constraint on a port are release 1.5's. Inside the
 block the constraints add one exception for the hit FIFOs' pending bank
-registers, which the admission hold by bank needs. They take the lane
-words under a maximum delay of one core period with no hold check, as the
-FIFO words do, and shift mode cuts their hold from the FIFO slots as it does
-for the FIFO words.
+registers, which the admission hold by bank needs. They take the lane words
+under a maximum delay of one core period with no hold check, as the FIFO
+words do, and shift mode cuts their hold from the FIFO slots as it does for
+the FIFO words.
 
 
 Sign-off
 ========
 
-Run signoff-12 ran sign-off on this layout, with the record option rather
-than the release bars, and ended ``SIGNOFF PASS`` with 29 checks passed, the
-frozen check among them. The frozen check held the ports, pin shapes, pin
-order and outline to ``flow/start_release12.def`` (0 changes each), which
-holds the die, core rows, the 20 fixed macros and the pins of release 1.2's
-routed layout, and the floorplan puts every signal pin back where that file
-has it. The lock check did not apply, because the run's clone held no copy
-of the locked limits, and the release check compares them. Antenna, levels
-and faults did not apply (no antenna rules in the kit, no hardened level, no
-planted fault). The run wrote a new record of 18 figures and so compared
-none (check ``record``). Every make step before sign-off passed: the scan
-shift simulation, the reset check of the netlist, the proof of the shift
-exceptions, the routed reports and the hand-off views.
+Run signoff-13 ran sign-off on this layout, with the record option rather
+than the release bars, and ended ``SIGNOFF OPEN`` with 28 checks passed and
+the mutants check open. The frozen check passed and held the ports, pin
+shapes, pin order and outline to ``flow/start_release12.def`` (0 changes
+each), which holds the die, core rows, the 20 fixed macros and the pins of
+release 1.2's routed layout, and the floorplan puts every signal pin back
+where that file has it. The lock check did not apply, because the run's
+clone held no copy of the locked limits, and the release check compares
+them. Antenna, levels and faults did not apply (no antenna rules in the kit,
+no hardened level, no planted fault). The run wrote a new record of 18
+figures and so compared none (check ``record``). Every make step before
+sign-off passed: the scan shift simulation, the reset check of the netlist,
+the proof of the shift exceptions, the routed reports and the hand-off
+views.
 
 Worst slack over the whole block, with extracted parasitics and 5% OCV (10%
-on the macros, whose figures are estimates), run signoff-12:
+on the macros, whose figures are estimates), run signoff-13:
 
 ======  =====  ===========  ===========  ===========
 mode    check  SS           TT           FF
 ======  =====  ===========  ===========  ===========
-func    setup  +40.1 ps     +83.5 ps     +105.0 ps
-func    hold   +31.8 ps     +19.8 ps     +11.6 ps
-shift   setup  +335.3 ps    +435.8 ps    +486.6 ps
-shift   hold   +31.8 ps     +19.8 ps     +11.6 ps
+func    setup  +48.6 ps     +87.5 ps     +108.1 ps
+func    hold   +35.5 ps     +22.6 ps     +12.0 ps
+shift   setup  +398.1 ps    +472.8 ps    +512.7 ps
+shift   hold   +35.5 ps     +22.6 ps     +12.0 ps
 ======  =====  ===========  ===========  ===========
 
 The worst functional setup path is the scan input ``scan_in[11]`` into the
-scan input of lane 0's capture flop ``fall_data[8]``, at every corner. The
-worst hold at FF, in both modes, is a scan chain link in the control unit
-(see `Hold margin in the block`_). The bench passed all 12 runs on the RTL,
-and the gate-level runs passed on the synthesized and the final netlist (24
-of 24). The workload run offered and wrote 3.2 hits/ns without loss, with a
-loaded latency of 25 cycles, and the latency run gave 21 cycles against 24.
-Equivalence of the routed netlist with the synthesized one and with the RTL
-passed with ``scan_en`` at 0, every register's clock and reset included.
-Against the RTL, 11 of the 65,084 compare points rest on 20,000 random
-cycles rather than a proof. Coverage is 99.7% of lines and 98.9% of
-branches, and the mutants check caught 26 of 30 over all modules and 19 of
-20 in control logic.
+scan input of lane 0's capture flop ``fall_data[2]``, at every corner. The
+worst hold at FF, in both modes, is a scan chain link from a queue slot of
+bank 9 into a read slot register of bank 8 (see `Hold margin in the
+block`_). The bench passed all 12 runs on the RTL, and the gate-level runs
+passed on the synthesized and the final netlist (24 of 24). The workload run
+offered and wrote 3.2 hits/ns without loss, with a loaded latency of 23
+cycles, and the latency run gave 21 cycles against 24. Equivalence of the
+routed netlist with the synthesized one and with the RTL passed with
+``scan_en`` at 0, every register's clock and reset included. Against the
+RTL, 9 of the 71,255 compare points rest on 20,000 random cycles rather than
+a proof. Coverage is 99.7% of lines and 99.0% of branches. The mutants check
+caught 25 of 30 over all modules, where 26 are needed, and 18 of 20 in
+control logic, which passes.
 
 Path groups
 -----------
@@ -191,57 +190,58 @@ Scan paths carry no data in the functional mode, and a scan path can hide
 the margin of the paths that do, so ``make routed-reports`` times each group
 of paths on its own, at SS and at FF, each corner in a session with its
 libraries alone, on the routed layout with the project's extraction (run
-signoff-12 (routed reports)). Scan inputs (SI pins) form their own group,
+signoff-13 (routed reports)). Scan inputs (SI pins) form their own group,
 and the other groups end at D, reset and clock gate enable pins only. The
 lane rows give the worst of the four lanes.
 
 ================  ========  ========  ========  ========  ====================================================
 group             setup SS  setup FF  hold SS   hold FF   worst path
 ================  ========  ========  ========  ========  ====================================================
-core_reg          +37.9     +418.0    +45.4     +14.6     setup: ``g_mapper[1].u_mapper.out[18]`` to
-                                                          ``u_xbar.reserved[1]``; hold: a reset synchronizer
-core_gate         +118.7    +495.8    +193.0    +93.6     setup: a mapper output to a queue entry's clock
-                                                          gate; hold: ``freeze_q`` to its bank's write port
+core_reg          +103.8    +473.7    +49.4     +14.7     setup: ``held[57]`` to ``wm[4]`` in bank 2; hold:
+                                                          lane 2's core-side reset synchronizer
+core_gate         +166.2    +520.1    +178.2    +97.4     setup: a mapper output to a queue entry's clock
+                                                          gate; hold: ``read_en_q`` to its bank's read port
                                                           gate
-road_to_reg       +470.1    +557.0    +108.5    +135.4    road memory read data to ``side_stamps``
-reg_to_road       +294.0    +583.2    +86.4     +21.9     setup: ``test_offsets[3]`` to the write data;
-                                                          hold: ``mem_write_q`` to the write enable
-constant_to_reg   +432.9    +554.0    +105.6    +125.3    constant memory read data to the fitter
-reg_to_constant   +433.5    +646.0    +95.7     +29.4     ``u_fitter.macro_wdata`` (setup) and
-                                                          ``u_fitter.macro_we`` (hold) to a constant memory
-lane pins         +226.5    +239.8    +233.1    +260.0    lane data pins to the capture flops
-lane registers    +598.5    +925.0    +49.6     +15.8     setup: ``fall_frame`` to a FIFO slot; hold: the
-                                                          lane reset synchronizer (lane 3)
-lane to core      +242.4    +604.1                        FIFO slot to ``pending_banks`` (max delay, no
+road_to_reg       +492.5    +573.5    +117.5    +140.5    road memory read data to ``merge_data`` (setup) and
+                                                          ``side_stamps`` (hold)
+reg_to_road       +304.1    +601.5    +95.3     +20.5     setup: ``test_offsets[6]`` to the write data;
+                                                          hold: ``mem_mask_q`` to the write mask
+constant_to_reg   +493.7    +589.8    +122.1    +136.3    constant memory read data to the fitter
+reg_to_constant   +410.3    +639.8    +98.1     +24.1     ``u_fitter.macro_wdata`` to a constant memory
+lane pins         +229.4    +241.1    +231.4    +259.9    lane data pins to the capture flops
+lane registers    +583.5    +914.2    +49.5     +15.1     setup: ``fall_data[19]`` to a FIFO slot; hold at
+                                                          FF: ``rise_data[2]`` to a FIFO slot (both lane 3)
+lane to core      +430.3    +695.5                        FIFO slot to ``pending_banks`` (max delay, no
                                                           hold)
-core to lane      +721.7    +840.4                        read pointer to its synchronizer (max delay)
-ring_reg          +8536.2   +9144.2   +51.2     +16.2     setup: inside the ring buffer; hold: the ring reset
+core to lane      +704.1    +831.2                        ``rd_ready`` to its synchronizer (max delay)
+ring_reg          +8392.7   +9076.1   +50.2     +16.3     setup: inside the ring buffer; hold: the ring reset
                                                           synchronizer
-ring_to_core      +488.1    +731.6                        ``u_ring.req_address`` to ``u_csr.read_select``
-core_to_ring      +674.0    +820.7                        ``u_csr.ack_status`` to ``u_ring.resp_status``
-timing_in         +219.9    +369.7    +94.9     +28.5     ``tim_strobe`` (setup) and ``tim_bcr`` (hold) to
+ring_to_core      +408.8    +694.5                        ``u_ring.req_address`` to ``u_csr.read_select``
+core_to_ring      +694.5    +815.9                        ``u_csr.core_ready`` to its synchronizer in the
+                                                          ring node
+timing_in         +244.3    +382.8    +102.9    +31.1     ``tim_enable`` (setup) and ``tim_bcr`` (hold) to
                                                           their flops
-ring_in           +4348.4   +4531.7   +46.0     +14.9     setup: ``ring_in_valid`` to the ring buffer;
-                                                          hold: ``ring_in_data[2]`` to ``u_ring.in_data[2]``
-reset_in          +437.8    +690.3                        ``rst_rx0_n`` to a reset synchronizer
-cand_out          +208.9    +347.5    +91.2     +35.1     ``cand_valid``, ``cand_data[27]``
-ring_out          +4218.9   +4478.3   +347.1    +154.6    ``ring_out_data[4]``, ``ring_out_data[3]``
-scan_in           +40.6     +105.8    +93.5     +34.9     setup: ``scan_in[11]`` to a lane flop's SI; hold:
-                                                          ``scan_in[3]`` into bank 12
-scan_chain        +308.6    +621.3    +32.0     +12.8     chain links (hold: ``ack_rdata[8]`` to
-                                                          ``ack_rdata[9]`` in the control unit)
-scan_out          +108.3    +310.7    +156.4    +78.3     last chain flops to ``scan_out``
+ring_in           +4416.3   +4565.1   +53.0     +17.5     setup: ``ring_in_valid`` to ``u_ring.out_index``;
+                                                          hold: ``ring_in_data[0]`` to ``u_ring.in_data[0]``
+reset_in          +551.5    +739.8                        ``rst_rx0_n`` to a reset synchronizer
+cand_out          +240.1    +362.4    +96.3     +45.1     ``cand_valid``, ``cand_data[14]``
+ring_out          +4266.3   +4499.8   +298.2    +133.7    ``ring_out_data[2]``, ``ring_out_data[3]``
+scan_in           +50.2     +109.5    +86.1     +32.4     setup: ``scan_in[11]`` to a lane flop's SI; hold:
+                                                          ``scan_in[9]`` into bank 9
+scan_chain        +442.7    +691.6    +36.0     +13.2     chain links (hold: between two queue slots of bank
+                                                          1)
+scan_out          +179.6    +333.5    +205.2    +100.3    last chain flops to ``scan_out``
 ================  ========  ========  ========  ========  ====================================================
 
-Slacks are in ps. The paths that carry data keep +37.9 ps of setup at SS and
-+14.6 ps of hold at FF. Sign-off reports only the worst path of the whole
-block, which is a scan input path (+40.1 ps at SS, +40.6 ps in the project's
-extraction), so its setup on the data paths is at least +40.1 ps, while the
-project's extraction reads +37.9 ps to the crossbar's reservation register.
-Both are positive, and sign-off's is the judged figure. The lane pins are
-timed against their clock pin, and the crossings and reset inputs by their
-maximum delays, with no hold check. The clock gate enables are listed by
-gate in `Clock gates`_.
+Slacks are in ps. The paths that carry data keep +103.8 ps of setup at SS and
++14.7 ps of hold at FF. Sign-off reports only the worst path of the whole
+block, which is a scan input path (+48.6 ps at SS, +50.2 ps in the project's
+extraction), so its setup on the data paths is at least +48.6 ps. The
+project's extraction reads +103.8 ps on them, from ``held[57]`` to the
+watermark register ``wm[4]`` of bank 2. The lane pins are timed against
+their clock pin, and the crossings and reset inputs by their maximum delays,
+with no hold check. The clock gate enables are listed by gate in `Clock
+gates`_.
 
 
 Port timing
@@ -249,40 +249,36 @@ Port timing
 
 Slack against the budgets in *Eure-MMT interface*, section Port timing, on
 the extracted layout with our 5% derates (10% on the macros), from ``make
-handoff`` on this layout (run signoff-12 (hand-off)). The lanes are timed
+handoff`` on this layout (run signoff-13 (hand-off)). The lanes are timed
 against their clock pin, the other ports against the mean clock arrival.
 
 ========================  =============  ===========  ===========  ===========  ===========
 ports                     budget         setup SS     hold SS      setup FF     hold FF
 ========================  =============  ===========  ===========  ===========  ===========
-``tim_*``                 input 400 ps   +219.8 ps    +94.9 ps     +368.9 ps    +27.6 ps
-``cand_*``                output 425 ps  +208.9 ps    +91.2 ps     +353.6 ps    +38.5 ps
-lane 0 to lane 3 (worst)  pin window     +226.5 ps    +233.1 ps    +239.8 ps    +260.0 ps
-``ring_in_*``             input 5.0 ns   +4348.4 ps   +46.0 ps     +4531.6 ps   +14.8 ps
-``ring_out_*``            output 5.0 ns  +4218.9 ps   +347.1 ps    +4481.2 ps   +157.0 ps
+``tim_*``                 input 400 ps   +244.3 ps    +102.9 ps    +381.9 ps    +33.8 ps
+``cand_*``                output 425 ps  +240.0 ps    +96.3 ps     +362.3 ps    +40.3 ps
+lane 0 to lane 3 (worst)  pin window     +229.4 ps    +231.4 ps    +241.1 ps    +259.9 ps
+``ring_in_*``             input 5.0 ns   +4416.2 ps   +53.0 ps     +4565.1 ps   +17.6 ps
+``ring_out_*``            output 5.0 ns  +4266.3 ps   +298.1 ps    +4499.9 ps   +133.7 ps
 ========================  =============  ===========  ===========  ===========  ===========
 
-The worst ``cand_*`` setup is on ``cand_valid`` and the worst hold on
-``cand_data[52]``, at SS and at FF. The clock-to-output times below are the
-models' at the constraints' 4 fF load, as the hand-off check reads them on
-the same layout (run signoff-12 (hand-off)).
+The worst ``cand_*`` setup is on ``cand_valid`` at SS and at FF, and the
+worst hold on ``cand_data[14]`` at SS and ``cand_data[41]`` at FF. The
+clock-to-output times below are the models' at the constraints' 4 fF load, as
+the hand-off check reads them on the same layout (run signoff-13 (hand-off)).
 
 ===============================  ===========  ===========  ===========
 clock-to-output in the models    SS           TT           FF
 ===============================  ===========  ===========  ===========
-``cand_*``, early to late        387.8 to     288.0 to     232.9 to
-                                 509.3 ps     367.0 ps     289.4 ps
-``ring_out_*``, late             523.9 ps     350.3 ps     254.1 ps
+``cand_*``, early to late        375.8 to     278.6 to     225.6 to
+                                 455.6 ps     332.1 ps     265.1 ps
+``ring_out_*``, late             470.6 ps     315.6 ps     230.1 ps
 ===============================  ===========  ===========  ===========
 
 These times run from the clock pin and so hold the block's clock insertion.
 The ring outputs carry the hold buffers that shift mode needs, so their
-clock-to-output is long as well. The late ``cand_*`` time is 23.3 ps longer
-at SS than in release 1.4 (486.0 ps, run gating-02), and the model's latest
-core_clk sink 38.1 ps later (see `Clocks`_). The candidates' setup slack
-against their budget, which is taken from the mean clock arrival, fell by
-1.1 ps to the +208.9 ps above. A top that planned its sector logic on
-release 1.4's models must time it again with these.
+clock-to-output is long as well. A top that planned its sector logic on
+release 1.5's models must time it again with these (see `Release 1.5`_).
 
 
 Lane capture
@@ -294,7 +290,7 @@ length. Inside the block, each lane's clock has its own short tree to its 42
 capture flops, and no lane flop is behind a clock gate. The table gives, for
 each lane, the insertion delay to the capture flops, the spread of data delay
 minus clock delay across them, and the margin against the 300 ps pin window
-on either side of each edge (``make routed-reports``, run signoff-12 (routed
+on either side of each edge (``make routed-reports``, run signoff-13 (routed
 reports)). The specification's limits are 150 ps of insertion and 50 ps of
 spread.
 
@@ -302,21 +298,21 @@ spread.
 corner  lane  insertion  spread  setup        hold         clock pin
                            (ps)  margin       margin       slew
 ======  ====  =========  ======  ===========  ===========  =============
-SS      0     49.9 ps    8.2     229.3 ps     233.4 ps     34.1 ps
-SS      1     50.4 ps    7.6     230.3 ps     233.2 ps     33.3 ps
-SS      2     50.1 ps    9.4     228.4 ps     233.1 ps     34.7 ps
-SS      3     49.5 ps    10.3    226.5 ps     234.0 ps     33.8 ps
-FF      0     28.0 ps    4.9     241.0 ps     260.0 ps     22.4 ps
-FF      1     28.0 ps    4.3     241.7 ps     260.1 ps     21.5 ps
-FF      2     28.0 ps    4.9     241.2 ps     260.1 ps     22.7 ps
-FF      3     27.7 ps    5.8     239.8 ps     260.5 ps     21.9 ps
+SS      0     50.6 ps    6.9     233.3 ps     233.2 ps     33.5 ps
+SS      1     50.0 ps    9.2     230.3 ps     233.2 ps     33.5 ps
+SS      2     49.7 ps    9.8     229.4 ps     233.3 ps     34.0 ps
+SS      3     52.5 ps    8.4     233.4 ps     231.4 ps     33.5 ps
+FF      0     28.2 ps    3.3     242.8 ps     260.5 ps     22.3 ps
+FF      1     27.9 ps    5.0     241.1 ps     260.5 ps     21.6 ps
+FF      2     27.9 ps    5.0     241.2 ps     260.4 ps     22.6 ps
+FF      3     28.8 ps    4.4     242.4 ps     259.9 ps     21.7 ps
 ======  ====  =========  ======  ===========  ===========  =============
 
 Every lane passes at both corners. The margins agree within 0.1 ps with the
 lane slacks that ``make handoff`` reads with the committed constraints. The
-tightest setup margins at SS are on falling-edge flops (``fall_data[9]`` of
-lane 0, ``fall_data[7]`` of lane 1, ``fall_data[11]`` of lane 2 and
-``fall_data[9]`` of lane 3).
+tightest setup margins at SS are on falling-edge flops (``fall_data[8]`` of
+lane 0, ``fall_data[9]`` of lane 1, ``fall_data[9]`` of lane 2 and
+``fall_data[8]`` of lane 3).
 
 
 Clocks
@@ -337,41 +333,43 @@ The top balances its timing block and sector logic against our core_clk
 insertion, and its link block against the lane insertion. Insertion is
 measured from the clock pin on the extracted layout (``make routed-reports``
 for the registers, the models' clock tree arcs for the latest sink, run
-signoff-12 (routed reports) and (hand-off)). Register and memory pin figures
+signoff-13 (routed reports) and (hand-off)). Register and memory pin figures
 are the mean of early and late arrival at each pin. The core_clk registers
-are all 18,659 of them, the 13,769 behind the register group gates included.
+are all 20,716 of them, the 15,497 behind the register group gates included.
 
 =============================================  ===========  ===========
 figure                                         SS           FF
 =============================================  ===========  ===========
-core_clk at the registers, earliest to latest  295.6 to     175.4 to
-                                               316.4 ps     198.8 ps
-core_clk at the registers, mean                306.0 ps     187.3 ps
-core_clk at the memory clock pins              244.4 to     142.4 to
-                                               253.1 ps     151.0 ps
-core_clk skew over all sinks                   72.0 ps      56.4 ps
-core_clk insertion, latest late arrival        340.2 ps     212.6 ps
-core_clk latest sink in the model              287.3 ps     197.2 ps
-lane clocks at the capture flops               49.5 to      27.7 to
-                                               50.4 ps      28.0 ps
-lane clocks, latest sink in the model          85.8 to      57.0 to
-                                               96.6 ps      61.2 ps
+core_clk at the registers, earliest to latest  246.2 to     155.8 to
+                                               266.9 ps     174.6 ps
+core_clk at the registers, mean                256.8 ps     164.8 ps
+core_clk at the memory clock pins              206.2 to     130.7 to
+                                               216.1 ps     140.2 ps
+core_clk skew over all sinks                   60.7 ps      43.9 ps
+core_clk insertion, latest late arrival        289.5 ps     187.2 ps
+core_clk latest sink in the model              269.6 ps     177.9 ps
+lane clocks at the capture flops               49.7 to      27.9 to
+                                               52.5 ps      28.8 ps
+lane clocks, latest sink in the model          89.4 to      57.9 to
+                                               98.1 ps      64.3 ps
 =============================================  ===========  ===========
 
 The specification's limits for core_clk are 350 ps of insertion and 80 ps of
-skew, and this layout keeps 9.8 ps and 8.0 ps of them at SS. The tree's own
-buffers are SLVT, since with LVT buffers the latest sink of an earlier
-netlist came within 0.03 ps of the insertion limit (run cts-04). At TT the
-models give 228.5 ps for core_clk and 66.7 to 73.2 ps for the lane clocks.
-The memory clock pins are tapped ahead of the registers on purpose (52.8 to
-61.6 ps at SS, 36.2 to 44.9 ps at FF), so that the memories' 50 ps input
+skew, and this layout keeps 60.5 ps and 19.3 ps of them at SS. A tap beside
+the register tree's root drives the memory clock branch, so the driver of
+the core_clk pin does not charge that branch's wire ahead of the registers.
+The tree's own buffers are SLVT, since with LVT buffers the latest sink of an
+earlier netlist came within 0.03 ps of the insertion limit (run cts-04). At
+TT the models give 209.2 ps for core_clk and 68.5 to 75.7 ps for the lane
+clocks. The memory clock pins lead the registers on purpose (by 40.8 to
+50.6 ps at SS and 24.6 to 34.1 ps at FF), so that the memories' 50 ps input
 hold is met with few buffers.
 
 In shift mode ``scan_in`` and ``scan_out`` have 4.0 ns of the 10 ns period
 outside. Our scan_clk insertion is not balanced against the top's, so the
 top must hold ``scan_in`` until our mean clock arrival at the chain port
-registers (sign-off's mean scan_clk arrival, 284.7 ps at SS and 175.1 ps at
-FF in run signoff-12), with a lockup latch or a falling-edge launch on its
+registers (sign-off's mean scan_clk arrival, 242.2 ps at SS and 155.9 ps at
+FF in run signoff-13), with a lockup latch or a falling-edge launch on its
 side.
 
 Clock gates
@@ -386,44 +384,44 @@ The lane and ring clocks have no gates.
 gates                                      count  flops   cell after layout
 =========================================  =====  ======  ==================
 register groups, seven in each road bank   112    11,657  ``ICGx1`` (RVT)
-queue entries, one each                    64     2,112   ``ICGx1`` (RVT)
+queue entries, one each                    128    3,840   ``ICGx1`` (RVT)
 memory clock pins, one each                36             ``ICGx8DC`` (LVT)
 =========================================  =====  ======  ==================
 
 The seven groups of a bank are its candidates, merge stage, read slots, test
 stage data, write history, write port and visit path, and *Eure-MMT
 specification*, Clock gating, gives their enables. Synthesis gives every
-gate as ``ICGx1``. The layout keeps that size on the 176 register group
+gate as ``ICGx1``. The layout keeps that size on the 240 register group
 gates, each of which drives a small tree of its own, and sizes the 36 memory
 gates up, since each drives a macro clock pin directly (routed netlist of
-run signoff-12 (routed reports)).
+run signoff-13 (hand-off)).
 
 Before the tree is built, each register group gate is moved to the middle of
 its registers and its own tree is built first. The core_clk tree then takes
 the time behind each gate as that sink's insertion delay, so the registers
 behind the gates are balanced against the others, and the skew and
-insertion above hold over all sinks. At SS the 13,769 registers behind the
-gates see 295.6 to 316.4 ps (mean 305.5 ps), and the other 4,890 core_clk
-registers 297.9 to 315.5 ps (mean 307.2 ps, run signoff-12 (routed
+insertion above hold over all sinks. At SS the 15,497 registers behind the
+gates see 246.2 to 266.9 ps (mean 256.6 ps), and the other 5,219 core_clk
+registers 246.5 to 265.5 ps (mean 257.6 ps, run signoff-13 (routed
 reports)).
 
 Each enable comes from registers and is timed at its gate's clock pin, in
-both modes at SS and FF (``make routed-reports``, run signoff-12 (routed
+both modes at SS and FF (``make routed-reports``, run signoff-13 (routed
 reports)):
 
 ===================  =====  ========  ========  ========  ========
 gates                mode   setup SS  setup FF  hold SS   hold FF
 ===================  =====  ========  ========  ========  ========
-176 register groups  func   +118.7    +495.8    +193.0    +93.6
-36 memory ports      func   +312.7    +605.6    +216.3    +113.6
-176 register groups  shift  +8905.8   +9282.9   +193.0    +93.6
-36 memory ports      shift  +9099.8   +9392.7   +216.3    +113.6
+240 register groups  func   +166.2    +520.1    +178.2    +97.5
+36 memory ports      func   +333.9    +621.6    +188.2    +97.4
+240 register groups  shift  +8953.3   +9307.2   +178.2    +97.5
+36 memory ports      shift  +9121.0   +9408.7   +188.2    +97.4
 ===================  =====  ========  ========  ========  ========
 
 Slacks are in ps. The tightest enable at SS is a queue entry's
-(``u_xbar.g_bank[5].u_queue.g_slot[0]``), from a mapper output through the
-crossbar's request, and the tightest hold at FF is a write port gate, from
-``freeze_q`` in bank 7.
+(``u_xbar.g_bank[8].u_queue.g_slot[7]``), from mapper 7's ``map_valid``, and
+the tightest hold at FF is a memory read port gate, from ``read_en_q`` in
+bank 14.
 
 
 Hold margin in the block
@@ -438,29 +436,30 @@ The block is repaired to 13 ps at FF in both modes and must keep at least
 ======  =========================  =========================
 mode    worst hold slack, FF       run
 ======  =========================  =========================
-func    +11.6 ps                   signoff-12
-shift   +11.6 ps                   signoff-12
+func    +12.0 ps                   signoff-13
+shift   +12.0 ps                   signoff-13
 ======  =========================  =========================
 
-In both modes the worst hold at FF is a scan chain link in the control
-unit, ``ack_rdata[8]`` to the scan input of ``ack_rdata[9]`` (+11.6 ps).
-The routed hold repair keeps 5 ps more shift-mode hold in hand on the lane,
-timing and ring inputs, and 12 ps more on the scan inputs, since sign-off
-times an input into a late leaf with less hold than the flow (see *Eure-MMT
-specification*, Hold margin). In run signoff-12 (routed reports) the worst
-hold from a scan input at FF is +34.9 ps in the project's extraction
-(``scan_in[3]`` into bank 12, see `Path groups`_).
+In both modes the worst hold at FF is a scan chain link,
+``u_xbar.g_bank[9].u_queue.g_slot[0].cycle[8]`` to the scan input of
+``g_bank[8].u_bank.slot1[19]`` (+12.0 ps). The routed hold repair keeps 5 ps
+more shift-mode hold in hand on the lane, timing and ring inputs, and 12 ps
+more on the scan inputs, since sign-off times an input into a late leaf with
+less hold than the flow (see *Eure-MMT specification*, Hold margin). In run
+signoff-13 (routed reports) the worst hold from a scan input at FF is
++32.4 ps in the project's extraction (``scan_in[9]`` into bank 9, see `Path
+groups`_).
 
 The scan stitch keeps the flops behind one gate together in a chain, since a
 link between two gates' trees shares only the top of the tree and needs a
-hold buffer. The routed netlist holds 1,392 hold buffers (run signoff-12
-(routed reports)).
+hold buffer. The routed netlist holds 1,825 hold buffers (run signoff-13
+(hand-off)).
 
-Of the paths that carry data, the worst at FF is a core-side lane reset
-synchronizer (+14.6 ps in the project's extraction, see `Path groups`_),
-with the ring input ``ring_in_data[2]`` next (+14.9 ps). Flat timing inside
-a top was not run, so the 4 to 6 ps gap comes from other blocks and is not
-measured on this one.
+Of the paths that carry data, the worst at FF is lane 2's core-side reset
+synchronizer (+14.7 ps in the project's extraction, see `Path groups`_),
+with lane 3's ``rise_data[2]`` into a FIFO slot next (+15.1 ps). Flat timing
+inside a top was not run, so the 4 to 6 ps gap comes from other blocks and
+is not measured on this one.
 
 
 Supply and IR drop
@@ -480,23 +479,20 @@ down to those pins may use the rest. Each net's M9 straps are 5.4 um apart.
 ======  ===================  ===================  ==========
 rail    block (at M9 pins)   top (bumps to pins)  run
 ======  ===================  ===================  ==========
-VDD     1.32% (9.25 mV)      0.68% (4.75 mV)      signoff-12
-VSS     1.17% (8.16 mV)      0.83% (5.84 mV)      signoff-12
+VDD     1.32% (9.24 mV)      0.68% (4.76 mV)      signoff-13
+VSS     1.17% (8.16 mV)      0.83% (5.84 mV)      signoff-13
 ======  ===================  ===================  ==========
 
 Sign-off fed the grid over the 41 VDD and 42 VSS pin shapes on M9, on the
-workload's 93.9 mW. The worst pins are the supply pins of road macros,
+workload's 95.1 mW. The worst pins are the supply pins of road macros,
 ``g_bank[12]`` at (77.42, 16.08) um for VDD and ``g_bank[3]`` at
-(77.42, 147.888) um for VSS. The memories draw what they drew in release
-1.4, so the figures equal release 1.4's (1.32% and 1.17%, run signoff-11).
-They are
-estimates, since they rest on the macros' typical-only views and on the
-macro power estimates.
+(77.42, 147.888) um for VSS. The figures are estimates, since they rest on
+the macros' typical-only views and on the macro power estimates.
 
 The chip's grid must meet its share at the block's workload power, and for
 each of the four copies. We also report the block's drop with feeds at a
 50 um bump pitch, as an estimate for planning (``make routed-reports``, run
-signoff-12 (routed reports)). Each 25 um bump feeds the block's own M9
+signoff-13 (routed reports)). Each 25 um bump feeds the block's own M9
 straps under it, so the figure holds what the block's grid does between
 bumps, but no chip grid.
 
@@ -505,24 +501,24 @@ their last M5 strap pair, so the grid adds an M5 pair at every row end more
 than half a pitch (2.7 um) past its last pair. On this floorplan that is
 seven pairs, with the VSS strap at x = 31.896, 71.646, 91.350, 131.100,
 179.592, 199.296 and 226.572 um and the VDD strap 0.192 um east of each,
-and the routed layout of run signoff-12 holds all seven.
+and the routed layout of run signoff-13 holds all seven.
 
 ===============================================  ==========  ======  ======
 macro load, estimate at 50 um bumps              macros      VDD     VSS
 ===============================================  ==========  ======  ======
-the specification's 1.6 mW and 2.4 mW per macro  35.2 mW     1.19%   1.04%
-the Liberty's per-edge energy added to these     100.7 mW    2.86%   2.97%
+the specification's 1.6 mW and 2.4 mW per macro  35.2 mW     1.28%   1.22%
+the Liberty's per-edge energy added to these     98.0 mW     2.90%   3.03%
 ===============================================  ==========  ======  ======
 
 At the specification's memory power, which judges the limit, the estimate is
-1.19% (8.31 mV) on VDD and 1.04% (7.27 mV) on VSS. The worst spots are full
-adders in the middle band between straps, at (159.0, 87.8) um on VDD and
-(158.5, 88.6) um on VSS. Fed only at 50 um bumps, the block would leave the
-chip's grid 0.81% on VDD and 0.96% on VSS. With the Liberty's per-edge clock
-energy added to the memories the drop is over 2% on both rails. The chip's
-grid must therefore land on the M9 straps along their length, where sign-off
-measures 1.32% and 1.17% on the workload's power (memories 69.5 mW), which
-leaves the top 0.68% and 0.83%.
+1.28% (8.93 mV) on VDD and 1.22% (8.52 mV) on VSS. The worst spot on both
+rails is one inverter, at (141.9, 86.7) um on VDD and (141.9, 86.9) um on
+VSS. Fed only at 50 um bumps, the block would leave the chip's grid 0.72% on
+VDD and 0.78% on VSS. With the Liberty's per-edge clock energy added to the
+memories the drop is over 2% on both rails. The chip's grid must therefore
+land on the M9 straps along their length, where sign-off measures 1.32% and
+1.17% on the workload's power (memories 69.5 mW), which leaves the top 0.68%
+and 0.83%.
 
 
 Scan
@@ -533,25 +529,25 @@ clock domain. Within a chain the flops behind one clock gate stay together
 (see `Hold margin in the block`_). In shift mode ``scan_en`` is held at 1,
 every reset is held high, and one scan clock (100 MHz) enters on all six
 clock ports, so every domain's own tree shifts. ``scan_en`` also holds every
-clock gate open, and the 13,769 flops behind the register group gates shift
+clock gate open, and the 15,497 flops behind the register group gates shift
 only while it is high. Each chain runs from ``scan_in[k]`` to
 ``scan_out[k]``. The reset synchronizers are not in any chain.
 
 ===============  ===========  ==================  ===============================
 chains           clock port   flops per chain     run
 ===============  ===========  ==================  ===============================
-0 and 5          core_clk     1,696               signoff-12 (routed reports)
-1 to 4, 6 to 10  core_clk     1,695               signoff-12 (routed reports)
-11 to 14         rx_clk0..3   425                 signoff-12 (routed reports)
-15               ring_clk     351                 signoff-12 (routed reports)
+0 and 5          core_clk     1,883               signoff-13
+1 to 4, 6 to 10  core_clk     1,882               signoff-13
+11 to 14         rx_clk0..3   425                 signoff-13
+15               ring_clk     351                 signoff-13
 ===============  ===========  ==================  ===============================
 
-A full load takes the longest chain, 1,696 cycles or 17.0 us at 100 MHz. In
-run signoff-12 the scan shift simulation of the routed netlist passed
-through all 16 chains (8,514 cycles, 109,056 bits compared, no netlist
+A full load takes the longest chain, 1,883 cycles or 18.8 us at 100 MHz. In
+run signoff-13 the scan shift simulation of the routed netlist passed
+through all 16 chains (9,449 cycles, 121,024 bits compared, no netlist
 finding). The proof of the shift hold exceptions passed on the routed
 layout with 4 exceptions over 1,708 D pins, each held at SE = 1 (run
-signoff-12). Outside shift mode ``scan_out`` toggles and carries no
+signoff-13). Outside shift mode ``scan_out`` toggles and carries no
 meaning, and ``scan_en`` must be held low.
 
 
@@ -564,7 +560,7 @@ own source in any order. Each must be held low for at least four cycles of
 its clock with that clock running, since the flops behind the synchronizers
 reset synchronously. A core reset also opens the seven register group gates
 of every road bank, so the gated groups take their reset values in those
-cycles. The 64 queue entry gates stay closed in reset, because the entries
+cycles. The 128 queue entry gates stay closed in reset, because the entries
 have no reset and nothing reads a free entry.
 
 ===============  ===========  =====================================================
@@ -579,7 +575,7 @@ reset            domain       what a reset of this domain alone does
 ===============  ===========  =====================================================
 
 *Eure-MMT interface*, section Resets, gives the first access after each
-reset ends. In run signoff-12 the testbench's ``resets`` run, which resets
+reset ends. In run signoff-13 the testbench's ``resets`` run, which resets
 each domain alone in mid-traffic and accesses its ports in the first cycle
 after, passed on the RTL and on both netlists. The four-state reset check of
 the routed netlist (``make reset-x-netlist``, which ``make signoff`` runs)
@@ -590,63 +586,62 @@ runs the same check on the RTL (``make reset-x``).
 Power
 =====
 
-The workload run draws 93.9 mW at TT (run signoff-12, 1,757 nJ over
-18.71 us), against 93.1 mW in release 1.4 (run signoff-11). The figure is an
+The workload run draws 95.1 mW at TT (run signoff-13, 1,780 nJ over
+18.71 us), against 93.9 mW in release 1.5 (run signoff-12). The figure is an
 estimate, since the memories have a typical view only and their power counts
 both the kit's per-edge clock energy and the specification's 1.6 mW and
 2.4 mW per macro. The activity comes from a run without cell delays, so
 glitch power is left out.
 
 ===================  ==========  ==========
-group, as sign-off   signoff-11  signoff-12
+group, as sign-off   signoff-12  signoff-13
 splits it
 ===================  ==========  ==========
 memories             69.5 mW     69.5 mW
-sequential cells     11.5 mW     12.1 mW
-clock tree           9.5 mW      9.7 mW
-combinational cells  2.5 mW      2.6 mW
-total                93.1 mW     93.9 mW
+sequential cells     12.1 mW     12.5 mW
+clock tree           9.7 mW      10.7 mW
+combinational cells  2.6 mW      2.5 mW
+total                93.9 mW     95.1 mW
 ===================  ==========  ==========
 
-The standard cells draw 24.4 mW, 0.8 mW more than in release 1.4. The clock
-tree counts the 212 clock gates (0.4 mW) and the 1,809 clock buffers of
+The standard cells draw 25.6 mW, 1.2 mW more than in release 1.5. The clock
+tree counts the 276 clock gates (0.4 mW) and the 2,054 clock buffers of
 the final layout. The specification estimated about 90 mW.
 
 By unit, from ``make power-table`` on each run's power (each unit's flops,
 the logic that feeds them and its clock gates; clock tree buffers apart):
 
 =========================  ==========  ==========
-unit                       signoff-11  signoff-12
+unit                       signoff-12  signoff-13
 =========================  ==========  ==========
-road banks                 8.48 mW     8.61 mW
-bank queues                0.82 mW     0.84 mW
-clock tree buffers         9.13 mW     9.29 mW
-control registers          1.24 mW     1.23 mW
-hit FIFOs                  1.11 mW     1.30 mW
-collector                  0.78 mW     0.78 mW
-mappers                    0.61 mW     0.62 mW
+road banks                 8.61 mW     8.60 mW
+bank queues                0.84 mW     1.46 mW
+clock tree buffers         9.29 mW     10.27 mW
+control registers          1.23 mW     1.24 mW
+hit FIFOs                  1.30 mW     1.30 mW
+collector                  0.78 mW     0.77 mW
+mappers                    0.62 mW     0.56 mW
 fitter                     0.58 mW     0.58 mW
-other units and outputs    0.81 mW     1.14 mW
-memories                   69.51 mW    69.51 mW
-total                      93.06 mW    93.90 mW
+other units and outputs    1.14 mW     0.81 mW
+memories                   69.51 mW    69.50 mW
+total                      93.90 mW    95.11 mW
 =========================  ==========  ==========
 
-The hit FIFOs hold 1,792 flops against 1,664 in release 1.4, their pending
-bank registers among them, and the other units 1,160 against 904. Over the
-0.0376 mm2 of the die the block draws 2.5 W/mm2, most of it in the macro
-rows, so the bumps and straps over the four copies need to be planned for
-it.
+The bank queues hold 4,544 flops at depth 8 and draw their 1.46 mW with
+their 128 entry gates. Over the 0.0376 mm2 of the die the block draws
+2.5 W/mm2, most of it in the macro rows, so the bumps and straps over the
+four copies need to be planned for it.
 
 
 DRC and LVS
 ===========
 
-Run signoff-12 on this layout:
+Run signoff-13 on this layout:
 
-* The router left no violation and no short, and none of the 130,603 signal
+* The router left no violation and no short, and none of the 117,672 signal
   nets is open. No net is routed above M7.
 * The DRC deck ran on 79 of the die's 391 windows and judged no marker.
-  88,196 markers lie in 16 rules that stock blocks break too, and are not
+  85,064 markers lie in 15 rules that stock blocks break too, and are not
   judged.
 * LVS was clean, with no short, no open and every port label on its pin.
   The kit has no LVS deck, so the GDS's metal and vias were traced to the
@@ -686,10 +681,7 @@ Ring master
 The ring master keeps at most one transaction on the ring. It sends a
 request only after the response to the previous one has come back. The
 ring node frames back-to-back packets, so a request can follow any packet
-at once and any packet can follow it. Release 1.4's ring node takes a
-request's data shifted by one byte when another packet follows the request
-at once, so with release 1.4 the master must still leave at least one idle
-ring cycle after each request.
+at once and any packet can follow it.
 
 A request that meets a pending one is dropped without a response. A packet
 whose first byte arrives at the first or second ring_clk edge after a ring
@@ -700,81 +692,96 @@ later. A ring reset loses the response of a request already in the core
 All writes set a register or a constant word to a given value, so a write
 whose response was lost can safely be sent again. A request sent after the
 ring reset while that access still runs waits in the core until it has
-ended, and is then answered with its own result. The release 1.5 layout
-(run signoff-12) is built from RTL that answers such a request with the
-older access's status and data instead.
+ended, and is then answered with its own result.
 
 
-Release 1.4
+Release 1.5
 ===========
 
-This layout changes the RTL for the six functional fixes and changes
+This layout changes the RTL as listed at the top of these notes and changes
 nothing that the top connects. Sign-off's frozen check held the ports, pin
 shapes, pin order and outline to release 1.2's routed layout
-(``flow/start_release12.def``, 0 changes each), and the port budgets are
-unchanged, so the top connects this layout as it did release 1.4. The
-abstract and the lane pins equal release 1.4's. The top must take anew, and
-together:
+(``flow/start_release12.def``, 0 changes each), and the port budgets and
+constraints are unchanged, so the top connects this layout as it did
+release 1.5. The abstract and the lane pins equal release 1.5's. The top
+must take anew, and together:
 
 * the timing models at SS, TT and FF,
 * the constraints of both modes, with new reference registers (see
-  `Constraints for the top`_) and the exception for the FIFOs' pending bank
-  registers, which ends inside the block,
+  `Constraints for the top`_),
 * the build products (GDS, netlist and the SPEF of each corner).
 
 Every bench run passes with the workload's 3.2 hits/ns without loss and a
-latency of 21 cycles, as in release 1.4. Figures that changed:
+latency of 21 cycles, as in release 1.5. Figures that changed:
 
 ==============================================  ===============  ===============
-figure                                          release 1.4      this layout
-                                                (signoff-11,     (signoff-12)
-                                                gating-02)
+figure                                          release 1.5      this layout
+                                                (signoff-12)     (signoff-13)
 ==============================================  ===============  ===============
-func setup SS, hold FF                          +56.0, +12.4 ps  +40.1, +11.6 ps
-shift hold FF                                   +12.4 ps         +11.6 ps
-data paths, setup SS (project's extraction,     +36.4 ps         +37.9 ps
+func setup SS, hold FF                          +40.1, +11.6 ps  +48.6, +12.0 ps
+shift hold FF                                   +11.6 ps         +12.0 ps
+data paths, setup SS (project's extraction,     +37.9 ps         +103.8 ps
 routed reports)
-``cand_*`` clock-to-output late, SS / FF        486.0 / 270.3    509.3 / 289.4
+``cand_*`` clock-to-output late, SS / FF        509.3 / 289.4    455.6 / 265.1
 (hand-off, ps)
-``cand_*`` setup slack against budget, SS       +210.0 ps        +208.9 ps
+``cand_*`` setup slack against budget, SS       +208.9 ps        +240.0 ps
 (hand-off)
-``ring_out_*`` clock-to-output late, SS         460.1 ps         523.9 ps
+``ring_out_*`` clock-to-output late, SS         523.9 ps         470.6 ps
 (hand-off)
-core_clk insertion SS, skew SS (routed          297.4, 59.7 ps   340.2, 72.0 ps
+core_clk insertion SS, skew SS (routed          340.2, 72.0 ps   289.5, 60.7 ps
 reports)
-mean scan_clk arrival, SS                       248.6 ps         284.7 ps
-loaded latency on the workload                  29 cycles        25 cycles
-power on the workload, estimate                 93.1 mW          93.9 mW
-IR drop fed at 50 um bumps, VDD / VSS           1.06% / 1.16%    1.19% / 1.04%
+core_clk latest sink in the model, SS           287.3 ps         269.6 ps
+(hand-off)
+mean scan_clk arrival, SS                       284.7 ps         242.2 ps
+loaded latency on the workload                  25 cycles        23 cycles
+power on the workload, estimate                 93.9 mW          95.1 mW
+IR drop fed at 50 um bumps, VDD / VSS           1.19% / 1.04%    1.28% / 1.22%
 (routed reports)
-logic cells, placed cells                       101,497,         109,084,
-                                                117,507          127,421
-registers                                       20,320           20,720
-routed utilization                              62.6%            64.8%
-longest scan chain                              1,659            1,696
+logic cells, placed cells                       109,084,         98,716,
+                                                127,421          114,301
+registers                                       20,720           22,777
+routed utilization                              64.8%            64.1%
+longest scan chain                              1,696            1,883
 ==============================================  ===============  ===============
 
-Release 1.4 is commit f9e964b, whose release check was run release-05.
-Release 1.3 (commit 5241555, run release-04), release 1.2 (commit bb0a53b,
-run release-03) and release 1.1 (commit 1b76711) are superseded, with the
-same ports, pins and outline.
+Release 1.5 is commit 61142b5, whose release check was run release-06.
+Release 1.4 (commit f9e964b, run release-05), release 1.3 (commit 5241555,
+run release-04), release 1.2 (commit bb0a53b, run release-03) and release
+1.1 (commit 1b76711) are superseded, with the same ports, pins and outline.
 
 
 Open items
 ==========
 
-Sign-off passed in run signoff-12, and the pending list holds one row,
-``cells_ceiling``. Sign-off counts 109,084 logic cells, 5,084 over the
-ceiling of 104,000 that the locked limits give, and the admission hold by
-bank adds about 7,400 of them (see *Eure-MMT specification*, Size).
-Sign-off's own size check allows 156,000.
+Sign-off is open in run signoff-13 on the mutants check alone, and the
+pending list holds that one row, ``eure_mmt:mutants:all``. The locked bench
+catches 25 of 30 mutants drawn over all modules, where 26 are needed, and
+18 of 20 in control logic, which passes. The pending list names the five
+survivors, and the core unit bench catches two of them (22 and 30). The
+locked bench takes no new runs, so the check stays open.
 
-The known weaknesses that release 1.5's waiver of the admission hold gives
-up are listed in *Eure-MMT design review*, Review of the track-stream mend.
+The block misses the required size of about 52,000 instances. Sign-off
+counts 98,716 logic cells and the layout places 114,301 (run signoff-13),
+about twice the required figure. The count lies under the ceiling of
+104,000 that the locked limits give, and sign-off's own size check allows
+156,000 (see *Eure-MMT specification*, Size).
+
+Dense traffic still loses hits. In draws with every lane cycle carrying a
+track and a third of the tracks in bank 15 (``dense_stream_1`` to ``_26``),
+5 of 26 lose hits at depth 8 and 7 more give a weaker second candidate. At
+depth 16, 4 of 26 give weaker second candidates (run stall-01, see
+*Eure-MMT specification*, Bank cycle budget).
+
+The straggler wait is waived towards a stalled bank, because keeping it
+there could close a loop. A bank that fires three roads within the straggler
+wait, or a late lane beside such a bank, can therefore still give a weaker
+candidate that leaves first (see *Eure-MMT specification*, Arbiter). The
+admission hold leaves three further cases open, which the specification
+lists as known weaknesses under Admission hold.
 
 The start utilization stays met. The floorplan's effective utilization is
-55.9% of the frozen core (run signoff-12's build), inside the window of 54 to
-58% and under the planned 56%. The routed layout is at 64.8%.
+54.9% of the frozen core (run signoff-13's build), inside the window of 54 to
+58% and under the planned 56%. The routed layout is at 64.1%.
 
 These were not checked for the top:
 

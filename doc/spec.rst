@@ -1422,8 +1422,10 @@ Gated groups
 
 Duties are the share of the workload's cycles out of reset with the enable
 asserted, counted by ``make duty`` in the workload run over all 16 banks and
-the 64 queue entries of release 1.4's depth of 4. The 128 entries of depth 8
-have not been counted. A saving is the group's clock-pin power
+the 64 queue entries of release 1.4's depth of 4, and the rows give release
+1.4's flops. The 128 entry gates of depth 8 clock 3,840 flops (hand-off
+netlist of run signoff-13), and their duty has not been counted. A saving is
+the group's clock-pin power
 and its share of the leaf buffers (0.46 uW a flop), times the share of cycles
 gated. Each gate costs about 2 uW more, which is not counted in the rows.
 
