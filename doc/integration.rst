@@ -13,7 +13,8 @@ tap of commit 485ed0c on the frozen floorplan. Its sign-off, run signoff-13,
 is open on the mutants check alone (see `Open items`_), so this layout is not
 a release. Release 1.5 (commit 61142b5, run signoff-12, release check
 release-06) remains the last release. The release check of commit 0e200f2,
-run release-07, ended RELEASE07.
+run release-07, ended SIGNOFF FAIL with 30 checks passed and the mutants
+check failed.
 
 The RTL of this layout behaves differently from release 1.5 in five ways:
 

@@ -87,3 +87,4 @@ queue-01,2026-12-23,bbd7d6c,routed (routed reports),50.9,0.0,13.3,,,115031,16537
 cts-05,2026-12-23,f957ef4+trial,routed (routed reports),50.2,0.0,13.2,,0,114301,,64.1,macro clock branch tapped beside the register tree root so the core_clk pin net no longer charges the wire to the macro root; make cts then make finish routed-reports 8 threads; core_clk insertion 320.9 -> 289.5 ps and skew 72.0 -> 60.7 ps SS; core_reg setup 50.4 -> 103.8 ps; RTL with the issue-select and visit-path changes not yet committed
 stall-01,2026-12-23,488e95b,extra runs,,,,,,,,,read-bound and blocked-late-head runs at depth 16 fail on f957ef4 (3 of 16 and 8 of 8) and pass on 488e95b; dense_stream 14 of 26 at depth 8 and 22 of 26 at depth 16; mixed_stream_dense 4 of 6 and 6 of 6; depth 16 synthesizes to 124759 logic cells
 signoff-13,2026-12-23,488e95b (d878d17),record,48.6,0.0,12.0,,0,114301,16332.0,64.1,make finish routed-reports handoff then make signoff SIGNOFF_ARGS=--record on a clean clone (61 min 51 s for sign-off); SIGNOFF OPEN with 28 checks passed and mutants open (25 of 30 and 18 of 20); 95.1 mW; 98949 synthesized and 98716 logic cells under the ceiling of 104000; core_clk skew 60.7 ps insertion 289.5 ps SS
+release-07,2026-12-23,0e200f2,release check,48.6,0.0,12.0,,0,114301,16332.0,64.1,make signoff SIGNOFF_ARGS=--release from a clean clone beside the locked limits with an empty build folder in 76 min 52 s; SIGNOFF FAIL with 30 checks passed and mutants failed (25 of 30 where 26 are needed); lock rebuilt frozen and record (against signoff-13) passed; netlist and routed DEF equal to signoff-13s; not a release
