@@ -50,6 +50,10 @@ passes now:
 
 The size is back under the locked ceiling: sign-off counts **98,716 logic cells**
 (98,949 synthesized cells) against 104,000 (run signoff-13).
+No ECO or metal change was needed for this layout. The patch of the size trial of run
+[size-08](runs/size-08.rst) stays in `runs/patches/size-08.patch`, outside the build
+and CI, and applies to commit 46fc07f; release 1.2's functional ECO builds at commit
+bb0a53b (Release 1.2 below).
 
 Open:
 
@@ -249,11 +253,12 @@ and the scan shift simulation, and closes with a count of passed and failed step
 testbench `tb/eure_tb.sv` and the cases in `tests/cases/` are locked files, which
 `signoff lock` holds.
 
-The last CI figure is of commit 04a6ed2, the mainline with the queue slots per plane:
-`bash .ci/run` in a fresh clone with an empty `HOME` passed 15 of 15 steps in 19 min
-21 s. The core unit bench's step passed with its two listed misses, and the sign-off
-step ran `lock`, `design`, `bench`, `coverage` and `mutants` and ended as the pending
-list states, with the mutants row open. Later commits change only documents.
+The last CI figure is of commit fa36869, the layout of run signoff-13 with its release
+check's record: `bash .ci/run` in a fresh clone with an empty `HOME` passed 15 of 15
+steps in 20 min 52 s. The core unit bench's step passed with its two listed misses, and
+the sign-off step ran `lock`, `design`, `bench`, `coverage` and `mutants` and ended as
+the pending list states, with the mutants row open. Later commits change only the
+README.
 
 Other targets: `make extra-runs`, which plays the extra runs (sustained track streams,
 mixed streams with noise, latency beside a flooded bank, the hold with a full next
