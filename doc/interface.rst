@@ -543,9 +543,10 @@ Strobe against hits in flight
 
 Several planes on one busy bank
   Every plane has its own slots in each bank queue, one at the default
-  depth of 8. A plane's hit enters only when each of its banks has a free
-  slot of that plane, with both updates in one cycle, so a plane waits only
-  for its own earlier updates in that bank and never for another plane. A
+  depth of 8. A plane's hit enters only when each of its banks has a slot
+  of that plane that is free or whose entry issues in that cycle, with both
+  updates in one cycle, so a plane waits only for its own earlier updates in
+  that bank to issue and never for another plane. A
   waiting hit stays at the head of its FIFO, and hits are lost only when that
   FIFO overflows (counted in ``FIFO_OVERFLOWS``).
 

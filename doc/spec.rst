@@ -227,8 +227,11 @@ plane i mod 8, so at depth 8 every plane has one slot in each queue and at
 depth 16 two. A plane's update is written into a slot of its own plane, the
 lowest free one, and needs no select in front of the entry.
 
-A plane's hit enters when each of its one or two banks has a free slot of
-that plane. Both updates then enter in the same cycle, the accept cycle.
+A plane's hit enters when each of its one or two banks has a slot of that
+plane that is free or whose entry issues in that cycle. Both updates then
+enter in the same cycle, the accept cycle, and a slot freed by an issue is
+written at the edge that removes its entry. The new entry is younger than
+every entry that stays.
 Otherwise the hit waits at the head of its FIFO. Admission needs no
 reservation and no waiting order between planes: a plane waits only for its
 own earlier updates in that bank to issue, so no plane can keep another out
@@ -238,13 +241,17 @@ Issue order
 -----------
 
 Each bank issues one group per cycle. The group's head is the oldest queued
-entry, except that entries of stored age 2 or more go first, the oldest of
-them first, unless an older entry of their own row and plane is still queued.
-That older entry must leave first, and the oldest queued entry leads
-meanwhile, which no entry blocks. A late entry is dropped as aged if the next
-strobe comes before its issue. The flag that marks it is registered from
-``age_ref`` and the stored stamp, so it lags a write or a strobe by one cycle,
-which only delays the entry's turn.
+entry, except that late entries, those of an earlier crossing (stored age 1
+or more), go first, the oldest of them first, unless an older entry of their
+own row and plane is still queued. That older entry must leave first, and the
+oldest queued entry leads meanwhile, which no entry blocks. A late entry's
+plane is backed up, or the entry is a straggler, and the hits behind it at
+admission carry stamps no newer than its own, so serving the oldest stamp
+first keeps a backed-up plane's hits from going stale in its FIFO. An entry
+of age 2 is also dropped as aged if the next strobe comes before its issue.
+The flag that marks a late entry is registered from ``age_ref`` and the
+stored stamp, so it lags a write or a strobe by one cycle, which only delays
+the entry's turn.
 
 A group is the head together with the other queued entries of the head's row
 and stored stamp, provided no older queued entry has the same row and plane.
@@ -260,7 +267,7 @@ leave as one group, and several tracks of one crossing in one bank leave in
 this way one after the other. A track whose planes reach an idle bank over
 several cycles issues in several groups.
 
-An entry of stored age 2 can issue ahead of older entries. Each group
+A late entry can issue ahead of older entries. Each group
 therefore takes the key of the oldest queued entry, which is its head's
 unless such an entry goes first, so the keys along the pipeline never fall
 and the watermark (see `Watermark`_) can still take the key of the first
@@ -1445,8 +1452,8 @@ gated. Each gate costs about 2 uW more, which is not counted in the rows.
      - 5.9
    * - queue entries (one gate per entry, in the crossbar)
      - 2,112
-     - the entry is the lowest free slot of its plane, and that plane's head
-       requests the bank
+     - the entry is the lowest slot of its plane that is free or freed in
+       the cycle, and that plane's head requests the bank
      - 4.7%
      - 3.5
    * - merge stage (group and captured word)
@@ -1514,7 +1521,7 @@ groups load in exactly the cycles they loaded before. Each road bank asserts,
 for every group with a reset, that no load falls outside its enable, and that
 the visit path's gate was open at the two edges before a visit path word
 takes its ages. Each queue asserts that a plane enters only while it
-requests the bank and has a free slot there.
+requests the bank and has a slot there that is free or being freed.
 
 
 Size

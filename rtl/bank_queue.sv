@@ -19,8 +19,8 @@ module bank_queue
   output update_t [DEPTH-1:0]               entry,
   output logic [DEPTH-1:0]                  valid,
   output logic [DEPTH-1:0][DEPTH-1:0]       older,          // [i][j]: entry j is older than entry i
-  output logic [DEPTH-1:0]                  late,           // stored age 2 or more, one cycle old
-  output logic [PLANES-1:0]                 room            // plane has a free slot
+  output logic [DEPTH-1:0]                  late,           // stored age 1 or more, one cycle old
+  output logic [PLANES-1:0]                 room            // plane has a slot free at the coming edge
 );
 
   localparam int SLOTS = DEPTH / PLANES;   // slots of each plane
@@ -28,15 +28,20 @@ module bank_queue
 
   // Slot i belongs to plane i % PLANES, so a plane's write never needs a multiplexer.
   logic [DEPTH-1:0] written;
-  logic [DEPTH-1:0] first_free;            // the lowest free slot of its plane
+  logic [DEPTH-1:0] vacant;                // free, or freed at the coming edge
+  logic [DEPTH-1:0] first_free;            // the lowest vacant slot of its plane
+
+  // A slot is written again at the edge that removes its entry, so a plane whose update
+  // issues can send its next one to the bank in the same cycle.
+  assign vacant = ~valid | remove;
 
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       logic taken;
       taken = 1'b0;
       for (int k = 0; k < SLOTS; k++) begin
-        first_free[k*PLANES+p] = !valid[k*PLANES+p] && !taken;
-        taken = taken || !valid[k*PLANES+p];
+        first_free[k*PLANES+p] = vacant[k*PLANES+p] && !taken;
+        taken = taken || vacant[k*PLANES+p];
       end
       room[p] = taken;
     end
@@ -59,9 +64,10 @@ module bank_queue
       end
     end
 
-    // A free slot is loaded while its plane requests the bank, whether or not the plane
-    // enters, so admission stays off the data path. Nothing reads a free slot, so the
-    // entry has no reset, and its clock runs only while it is free and requested.
+    // A vacant slot is loaded while its plane requests the bank, whether or not the plane
+    // enters, so admission stays off the data path. Only the issue logic reads a slot that
+    // is being freed, before the edge, so the entry has no reset, and its clock runs only
+    // while it is vacant and requested.
     logic       entry_enable;
     logic       entry_clk;
     logic [5:0] row;
@@ -89,7 +95,8 @@ module bank_queue
 
     assign entry[i] = '{row: row, plane: 3'(PLANE), offset: offset, sstamp: sstamp, stamp: stamp, cycle: cycle};
 
-    // The flag lags a write or a strobe by a cycle, which only delays the entry's turn.
+    // The flag lags a write or a strobe by a cycle, which only delays the entry's turn. An
+    // entry written into a slot that is being freed starts with the flag clear.
     logic [3:0] age;
 
     assign age = age_ref - sstamp;
@@ -99,17 +106,17 @@ module bank_queue
         late[i] <= 1'b0;
       end
       else begin
-        late[i] <= valid[i] && (age[3:1] != 3'd0) && !age[3];
+        late[i] <= !vacant[i] && (age != 4'd0) && !age[3];
       end
     end
   end
 
   // AGE MATRIX
-  // Entries written together share the accept cycle and are ordered by plane. Only the
-  // lower triangle is stored, bit i*(i-1)/2+j telling that entry j is older than entry i
-  // (j < i). A bit is set as if every free slot were written, since a bit of a free slot
-  // is never read and is set again when the slot is written. Admission is then off this
-  // path.
+  // Entries written together share the accept cycle and are ordered by plane, and a new
+  // entry is younger than every entry that stays. Only the lower triangle is stored, bit
+  // i*(i-1)/2+j telling that entry j is older than entry i (j < i). A bit is set as if
+  // every vacant slot were written, since a bit of a free slot is never read and is set
+  // again when the slot is written. Admission is then off this path.
   logic [PAIRS-1:0] pair_older;
 
   for (genvar i = 1; i < DEPTH; i++) begin : g_row
@@ -117,11 +124,11 @@ module bank_queue
       logic next_older;
 
       always_comb begin
-        if (!valid[i] && !valid[j]) begin
+        if (vacant[i] && vacant[j]) begin
           next_older = (j % PLANES) < (i % PLANES);
         end
-        else if (!valid[i] || !valid[j]) begin
-          next_older = !valid[i];
+        else if (vacant[i] || vacant[j]) begin
+          next_older = vacant[i];
         end
         else begin
           next_older = pair_older[i*(i-1)/2+j];

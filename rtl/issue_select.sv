@@ -7,7 +7,7 @@ module issue_select
   input  update_t [DEPTH-1:0]          entry,
   input  logic [DEPTH-1:0]             valid,
   input  logic [DEPTH-1:0][DEPTH-1:0]  older,       // [i][j]: entry j is older than entry i
-  input  logic [DEPTH-1:0]             late,        // stored age 2 or more
+  input  logic [DEPTH-1:0]             late,        // stored age 1 or more
   output logic                         head_valid,
   output update_t                      first,       // the oldest entry
   output update_t                      head,
@@ -23,9 +23,11 @@ module issue_select
   logic [DEPTH-1:0]            blocked;
 
   // HEAD
-  // An entry of stored age 2 goes first, oldest first, since it is dropped unissued once
-  // the next strobe makes it 3, unless an older entry of its row and plane must go before
-  // it. Otherwise the oldest entry leads, which is never blocked.
+  // An entry of an earlier crossing (stored age 1 or 2) goes first, oldest first, unless an
+  // older entry of its row and plane must go before it. Its plane is backed up or it is a
+  // straggler, the hits behind it at admission are the next to go stale, and at age 2 it is
+  // dropped unissued once the next strobe makes it 3. Otherwise the oldest entry leads,
+  // which is never blocked.
   always_comb begin
     eligible = ((late & valid & ~blocked) != '0) ? (late & valid & ~blocked) : valid;
     for (int i = 0; i < DEPTH; i++) begin

@@ -15,7 +15,7 @@ module road_bank
   input  update_t [DEPTH-1:0]          queue_entry,
   input  logic [DEPTH-1:0]             queue_valid,
   input  logic [DEPTH-1:0][DEPTH-1:0]  queue_older,
-  input  logic [DEPTH-1:0]             queue_late,     // stored age 2 or more, one cycle old
+  input  logic [DEPTH-1:0]             queue_late,     // stored age 1 or more, one cycle old
   output logic [DEPTH-1:0]             queue_remove,
 
   output logic                         held_valid,
@@ -190,8 +190,8 @@ module road_bank
   assign update_issue = offered && update_ready && !scrub_issue;
   assign queue_remove = join_mask & {DEPTH{update_issue || drop}};
 
-  // A group takes the key of the oldest queued entry, its head's unless an entry of stored
-  // age 2 goes first. Keys along the pipeline then never fall, so the watermark still takes
+  // A group takes the key of the oldest queued entry, its head's unless an entry of an
+  // earlier crossing goes first. Keys along the pipeline then never fall, so the watermark still takes
   // the first stage's key. A candidate of such a group only counts as older than it is,
   // and its release still waits out the straggler wait from when it was held.
   always_comb begin

@@ -376,9 +376,10 @@ module core_tb;
   endfunction
 
   // lowest free slot of a plane in a queue, or -1
+  // A slot whose entry issues in this cycle takes the plane's next update at the same edge.
   function automatic int own_free_slot(int b, int plane);
     for (int k = 0; k < SLOTS; k++) begin
-      if (!queue_valid[b][k * PLANES + plane]) return k * PLANES + plane;
+      if (!queue_valid[b][k * PLANES + plane] || queue_remove[b][k * PLANES + plane]) return k * PLANES + plane;
     end
     return -1;
   endfunction
@@ -603,14 +604,14 @@ module core_tb;
       end
     end
 
-    // late flags: stored age 2 to 7 in the cycle before
+    // late flags: stored age 1 to 7 in the cycle before, on entries that stay
     late = late_next[b];
     if (queue_late[b] != late) begin
       fail($sformatf("bank %0d late flags %b, model %b", b, queue_late[b], late));
     end
     for (int i = 0; i < DEPTH; i++) begin
       logic [3:0] age = age_ref[3:0] - queue_entry[b][i].sstamp;
-      late_next[b][i] = queue_valid[b][i] && age >= 4'd2 && age <= 4'd7;
+      late_next[b][i] = queue_valid[b][i] && !queue_remove[b][i] && age >= 4'd1 && age <= 4'd7;
     end
 
     // issue: the head is the oldest late entry, else the oldest entry, and the group follows
@@ -1349,7 +1350,8 @@ module core_tb;
 
   // CASES
   // Queue A (plane 0, stamp 5), B (plane 1, stamp 4), C (plane 1, stamp 5) on row 3 of bank 3.
-  // C must not join A, or B would later overwrite plane 1 with the older hit.
+  // B, of the earlier crossing, goes first, and A and C then leave as one group. C must never
+  // leave before B, or B would overwrite plane 1 with the older hit.
   task automatic case_coalesce();
     int road = 3 * 16 + 3;
     start(5);
@@ -1360,8 +1362,8 @@ module core_tb;
     send(1, strip_of(road, 2), 6'd5);
     wait_clear();
     drain(200);
-    if (writes[3].size() != 3 || writes[3][0].mask != 8'h01 || writes[3][1].mask != 8'h02 || writes[3][2].mask != 8'h02
-        || writes[3][1].sstamp != 4'd4 || writes[3][2].sstamp != 4'd5) begin
+    if (writes[3].size() != 2 || writes[3][0].mask != 8'h02 || writes[3][1].mask != 8'h03
+        || writes[3][0].sstamp != 4'd4 || writes[3][1].sstamp != 4'd5) begin
       fail($sformatf("coalesce: bank 3 wrote %0d groups", writes[3].size()));
       foreach (writes[3][n]) $display("  write row %0d mask %h stamp %0d", writes[3][n].row, writes[3][n].mask, writes[3][n].sstamp);
     end
