@@ -35,12 +35,12 @@ set_case_analysis 0 [get_ports scan_en]
 # nearest its clock's mean arrival on the routed block at SS.
 proc at_mean_arrival {clock} {
   set reference {
-    core_clk {g_mapper[7].u_mapper.map_valid$_SDFFE_PP0P_/CLK}
-    rx_clk0 {g_lane[0].u_rx.overflows_shown[3]$_DFFE_PP_/CLK}
-    rx_clk1 {g_lane[1].u_rx.fifo_overflows_gray[6]$_DFFE_PP_/CLK}
-    rx_clk2 {g_lane[2].g_plane[0].u_fifo.slot[3][3]$_DFFE_PP_/CLK}
-    rx_clk3 {g_lane[3].g_plane[1].u_fifo.slot[2][3]$_DFFE_PP_/CLK}
-    ring_clk {u_ring.req_address[0]$_DFFE_PP_/CLK}
+    core_clk {g_bank[6].u_bank.dropped_planes[3]$_SDFF_PP0_/CLK}
+    rx_clk0 {g_lane[0].u_rx.frame_errors[1]$_DFFE_PP_/CLK}
+    rx_clk1 {g_lane[1].g_plane[0].u_fifo.slot[5][10]$_DFFE_PP_/CLK}
+    rx_clk2 {g_lane[2].g_plane[0].u_fifo.slot[2][5]$_DFFE_PP_/CLK}
+    rx_clk3 {g_lane[3].g_plane[0].u_fifo.slot[1][8]$_DFFE_PP_/CLK}
+    ring_clk {u_ring.req_wdata[10]$_DFFE_PP_/CLK}
   }
   return [list -clock $clock -reference_pin [get_pins [dict get $reference $clock]]]
 }

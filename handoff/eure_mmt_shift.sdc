@@ -33,7 +33,7 @@ set_case_analysis 1 [get_ports {rst_core_n rst_ring_n rst_rx0_n rst_rx1_n rst_rx
 # nearest its clock's mean arrival on the routed block at SS.
 proc at_mean_arrival {clock} {
   set reference {
-    scan_clk {g_bank[0].u_bank.held[66]$_SDFFE_PP0P_/CLK}
+    scan_clk {g_bank[14].u_bank.merge_aged_hold[3]$_SDFF_PP0_/CLK}
   }
   return [list -clock $clock -reference_pin [get_pins [dict get $reference $clock]]]
 }
