@@ -614,8 +614,9 @@ module core_tb;
       late_next[b][i] = queue_valid[b][i] && !queue_remove[b][i] && age >= 4'd1 && age <= 4'd7;
     end
 
-    // issue: the head is the oldest late entry, else the oldest entry, and the group follows
-    // the coalescing rule and takes the key of the oldest entry
+    // issue: the head is the oldest late entry that no older entry of its row and plane blocks,
+    // else the oldest entry, and the group follows the coalescing rule and takes the key of
+    // the oldest entry
     removed = queue_remove[b];
     if (removed != '0) begin
       int head = -1;
@@ -623,9 +624,26 @@ module core_tb;
       key_t first_key;
       bit head_blocked = 1'b0;
       logic [DEPTH-1:0] eligible;
+      logic [DEPTH-1:0] late_free = '0;   // late entries that no older entry of their row and plane blocks
       logic [DEPTH-1:0] members = '0;
       group_record_t group;
-      eligible = ((late & queue_valid[b]) != '0) ? (late & queue_valid[b]) : queue_valid[b];
+      for (int i = 0; i < DEPTH; i++) begin
+        bit held_back = 1'b0;
+        if (!queue_valid[b][i] || !late[i]) continue;
+        for (int j = 0; j < DEPTH; j++) begin
+          key_t key_i;
+          key_t key_j;
+          if (j == i || !queue_valid[b][j]) continue;
+          key_i.cycle = queue_entry[b][i].cycle;
+          key_i.plane = queue_entry[b][i].plane;
+          key_j.cycle = queue_entry[b][j].cycle;
+          key_j.plane = queue_entry[b][j].plane;
+          if (key_before(key_j, key_i) && queue_entry[b][j].row == queue_entry[b][i].row
+              && queue_entry[b][j].plane == queue_entry[b][i].plane) held_back = 1'b1;
+        end
+        if (!held_back) late_free[i] = 1'b1;
+      end
+      eligible = (late_free != '0) ? late_free : queue_valid[b];
       for (int i = 0; i < DEPTH; i++) begin
         key_t key_i;
         if (!queue_valid[b][i]) continue;
