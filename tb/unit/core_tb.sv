@@ -493,6 +493,35 @@ module core_tb;
         monitor_bank(b);
       end
     end
+
+    // SCRUBBER PACING AND SETTLE
+    // In the first 16 cycles after a strobe, with no more than its own 8 visits owed, the
+    // scrubber takes no slot from a ready update. The owed count here is taken at the
+    // strobe and the urgency window ends two cycles early, so the check never runs ahead
+    // of the scrubber's registered strobe. A candidate loaded at an edge starts unsettled.
+    int   pace_owed = 0;
+    int   pace_strobes = 0;
+    logic settle_load_q = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        pace_owed = 0;
+        pace_strobes = strobes;
+        settle_load_q = 1'b0;
+      end
+      else begin
+        pace_owed += 8 * (strobes - pace_strobes);
+        pace_strobes = strobes;
+        if (u_bank.scrub_issue && u_bank.update_ready && since_strobe >= 2 && since_strobe <= 14 && pace_owed <= 8) begin
+          fail($sformatf("bank %0d scrubber took a ready update's slot %0d cycles after a strobe, %0d visits owed", b, since_strobe, pace_owed));
+        end
+        if (u_bank.scrub_issue || u_bank.side_owed) pace_owed--;
+        if (settle_load_q && u_bank.held_settled) begin
+          fail($sformatf("bank %0d candidate settled in the cycle after its load", b));
+        end
+        settle_load_q = u_bank.held_load;
+      end
+    end
   end
 
   // One bank's checks at a clock edge, on the values of the cycle that ends there.
