@@ -1053,8 +1053,8 @@ Review of the queue slots per plane
 
 The mainline RTL after release 1.5 gives every plane its own slots in each
 bank queue, at depth 8 (run queue-01). Admission loses its reservations and
-waiting order, an entry of stored age 2 or more issues first unless an older
-entry of its row and plane blocks it, and its group carries the oldest queued
+waiting order, a late entry issues first unless an older entry of its row
+and plane blocks it, and its group carries the oldest queued
 key, the admission hold applies with a full next register again, a plane
 counts as backed up from its first refusal and reports while its head needs a
 stalled bank too, and a stall starts the visits that the scrubber owes only
@@ -1082,22 +1082,19 @@ specification and the figures of runs queue-01, stall-01 and signoff-13.
      - ``stall_neighbours``, ``wrap_stalled_bank``, ``admit_stalled_bank``
        and ``scrub_chain`` pass (run queue-01)
    * - 2
-     - The dense draws still lose hits. On the RTL of 488e95b
-       ``mixed_stream_dense_4`` loses 6 and ``mixed_stream_dense_5`` loses
-       9, and ``dense_stream_1`` to ``_26``, with W and the strobe spacing
-       drawn, lose hits in 5 of 26 (1 to 45) and give weaker second
-       candidates in 7 more (run stall-01). In bank 15 most groups carry one
-       or two planes, and stalls with both candidate registers full cost the
-       stall and the two slots after it. A trial that held a head back for
-       a cycle while a plane entered with its row made the dense draws worse
-       and gave weaker candidates; one without the freeze's tail changed
-       neither draw that lost hits (run stall-01).
+     - The dense draws lost hits. On the RTL of 488e95b
+       ``mixed_stream_dense_4`` and ``_5`` lost 6 and 9, and
+       ``dense_stream_1`` to ``_26`` lost hits in 5 of 26 (1 to 45), since a
+       plane's slot in bank 15 stayed full until the edge after its entry
+       issued (run stall-01).
      - medium
-     - None. Open.
-     - ``mixed_stream_dense_1`` to ``_6`` (4 of 6 pass), ``dense_stream_1``
-       to ``_26`` (14 of 26 pass)
+     - The slot takes the plane's next update in the cycle its entry issues,
+       and entries of an earlier crossing go first (8ba0a90, see Review of
+       the slot reuse below).
+     - ``mixed_stream_dense_1`` to ``_6`` and ``dense_stream_1`` to ``_26``
+       lose no hit at depths 8 and 16 (run dense-01)
    * - 3
-     - A group whose head of stored age 2 goes ahead of older entries
+     - A group whose late head goes ahead of older entries
        carries the oldest queued key, so its candidate counts as older than
        its true key. The collector, which sends the oldest key first, can
        then send it ahead of candidates with older true keys, and the
@@ -1124,8 +1121,9 @@ specification and the figures of runs queue-01, stall-01 and signoff-13.
        488e95b it passes ``hold_next_full`` (16 of 16), ``mixed_stream``
        (24 of 24), ``mixed_stream_dense`` (6 of 6), ``scrub_stall_bound``
        (16 of 16) and ``late_blocked_head`` (8 of 8), and ``dense_stream``
-       gives weaker second candidates in 4 of 26 (run stall-01). Its
-       synthesis gives 124,759 logic cells, over the ceiling.
+       gives weaker second candidates in 4 of 26 (run stall-01), and the
+       RTL of 8ba0a90 gives the same (run dense-01). Its synthesis gives
+       124,759 logic cells on 488e95b, over the ceiling.
      - minor
      - None. Open.
      - the extra runs named, at depth 16
@@ -1163,3 +1161,68 @@ The RTL of 488e95b passes the locked bench (12 of 12, ``hits_per_ns``
 to ``_w4`` (22 cycles) and ``mixed_stream_1`` to ``_24`` (24 of 24) at depth
 8 (run stall-01). Its layout is signed off with the mutants check open (run
 signoff-13).
+
+Review of the slot reuse
+========================
+
+The RTL of 8ba0a90 lets a plane's slot take its next update in the cycle
+its entry issues, with the new entry younger than every entry that stays,
+and makes late every entry of an earlier crossing (stored age 1 or more)
+where it took age 2 (*Eure-MMT specification*, Slots and Issue order). The
+findings below come from reading the change against the specification and
+the figures of runs dense-01 and signoff-14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Slot reuse alone lost one hit in the locked ``scrub_busy_bank``: a
+       backed-up plane's turn in the busy bank fell behind a stall, and a
+       hit went stale in its FIFO. Serving the earlier crossing first
+       mends that case, but how much margin it leaves there was not
+       measured, and sharing stays per plane, not per hit (finding 4
+       above).
+     - medium
+     - None. Open.
+     - locked ``scrub`` run (passes), ``scrub_stall_bound`` at depth 16
+       (16 of 16, run dense-01)
+   * - 2
+     - Dense draws still give a weaker second candidate of a road in 4 of
+       26 runs at each depth, with no hit lost, from the waiver of the
+       straggler wait and the hold for a stalled bank.
+     - medium
+     - None. Open.
+     - ``dense_stream_1`` to ``_26`` (22 of 26 at depths 8 and 16)
+   * - 3
+     - A straggler or a backed-up plane's entry of the previous crossing
+       now issues ahead of the current crossing's tracks in its bank, so a
+       current track can wait longer behind a backlog. The measured
+       latencies did not change (locked bench 21 and 23 cycles,
+       ``unrelated_latency_w1`` to ``_w4`` 22), but no case holds a backlog
+       across a strobe beside a timed track.
+     - minor
+     - None. Open.
+     - locked bench, ``unrelated_latency_w1`` to ``_w4``
+   * - 4
+     - The issue decision of a cycle now feeds admission: queue flops, head
+       choice, group compare, removal, the vacant slot, the admission and
+       the mapper's output register in one cycle.
+     - none
+     - None.
+     - routed ``core_reg`` setup +25.1 ps at SS (run dense-01) and sign-off
+       timing of run signoff-14
+   * - 5
+     - A reused slot's age-matrix bits and late flag are written as those of
+       a free slot, so a removed entry's order and age cannot leak into the
+       new one.
+     - none
+     - None.
+     - core unit bench, which checks the age matrix against the keys and
+       the late flags against the stamps at every edge (random case at
+       depths 8 and 16)

@@ -483,8 +483,18 @@ and for the next fire of a third road, which stalls the bank until the
 candidate has left. While the scrubber is not urgent, such a stall costs
 the bank only its own cycles and the two slots after it.
 
+A plane's slot takes its next update in the cycle its entry issues (see
+`Slots`_), so a plane's head waits at admission only while its own entry is
+still queued. Entries of an earlier crossing go first (see `Issue order`_),
+so a plane backed up across a strobe gets its older hits out before current
+ones, and its FIFO does not age its later hits past a crossing. In the dense
+draws below, where bank 15 takes a third of the tracks and most of its groups
+still carry one or two planes, the planes are refused there in a quarter of
+the cycles that they were with the slot free only at the edge after the
+issue, and the bank stalls half as often (run dense-01).
+
 The extra runs (``make extra-runs``) hold every word of all four lanes valid
-and give the following on the RTL of 488e95b (run stall-01), at depth 8
+and give the following on the RTL of 8ba0a90 (run dense-01), at depth 8
 unless a depth is named:
 
 .. list-table::
@@ -507,18 +517,17 @@ unless a depth is named:
        track giving its lane cycle to noise, one third of the tracks on a
        random qualifying plane set and one in twenty on a set that cannot
        qualify, all other words noise that cannot qualify (W = 2)
-     - 24 of 24 pass, no hit lost
+     - 24 of 24 pass at depths 8 and 16, no hit lost
    * - ``mixed_stream_dense_1`` to ``_6``
      - the same at 100%, with every lane cycle carrying a track of a free
        road
-     - 4 of 6 pass. ``mixed_stream_dense_4`` loses 6 hits and
-       ``mixed_stream_dense_5`` loses 9. At depth 16, 6 of 6 pass.
+     - 6 of 6 pass at depths 8 and 16, no hit lost
    * - ``dense_stream_1`` to ``_26``
      - the dense stream with W (1 to 4) and the strobe spacing (26 to 40
        cycles) drawn per run
-     - 14 of 26 pass. Five lose hits (1, 9, 26, 1 and 45), seven give a
-       weaker second candidate of a road with no hit lost. At depth 16,
-       22 of 26 pass, and the other four give weaker second candidates.
+     - no hit lost in 26 of 26 at depths 8 and 16. 22 of 26 pass at each
+       depth; runs 8, 18, 19 and 24 at depth 8 and 13, 18, 19 and 24 at
+       depth 16 give a weaker second candidate of a road
    * - ``scrub_stall_bound_1`` to ``_16``, depth 16
      - three neighbouring banks take noise on 40 or 45% of the free words
        and fire three roads each at once, stalling just after a strobe
@@ -527,18 +536,14 @@ unless a depth is named:
      - a plane's hit of the previous crossing queued behind its own hit of
        the current one in the same row, behind a flood of its bank
      - 8 of 8 pass, no aged drop
+   * - ``hold_next_full_a/b_1`` to ``_8``
+     - a held candidate with a full next register and its planes backed up
+     - 16 of 16 pass at depths 8 and 16
 
-The dense draws are an open miss. Their traffic puts a third of the tracks
-into bank 15, and there most groups carry one or two planes: the four lanes
-bring a track's planes into an idle bank in up to four cycles, and a busy
-bank's queue holds planes of different tracks, since a plane's next update
-enters only at the edge after its last one leaves. Each fire with both
-candidate registers full stalls the bank, and the two slots after each
-freeze are lost as well (probe of ``mixed_stream_dense_4``, run stall-01).
 The weaker second candidates come from the waiver of the straggler wait
 and the hold while a bank is stalled (see `Arbiter`_); in the one traced
-(``dense_stream_24`` at depth 16), the missing plane entered bank 14 three
-cycles before the bank stalled.
+(``dense_stream_24`` at depth 16, run stall-01), the missing plane entered
+bank 14 three cycles before the bank stalled.
 
 Traffic that sends most hits of several crossings to a few banks overflows
 the hit FIFOs, and those hits are lost and counted. Draws of the chain case
@@ -1528,10 +1533,10 @@ Size
 ====
 
 The requirements ask for about 52,000 instances and 20 SRAM macros. The block
-misses that size: sign-off counts 98,716 logic cells (run signoff-13), and the
-routed layout places 114,301 cells, about twice the required figure. The
+misses that size: sign-off counts 98,723 logic cells (run signoff-14), and the
+routed layout places 115,252 cells, about twice the required figure. The
 locked limits hold a ceiling of 104,000 logic cells, twice the required
-figure, as a guard against growth, and the block lies 5,284 cells under it.
+figure, as a guard against growth, and the block lies 5,277 cells under it.
 Sign-off's own size check allows 1.5 times that ceiling. Sign-off counts logic
 cells with buffers, tie cells and macros aside. Layout adds the hold buffers
 at the macro inputs, the clock trees and the repair buffers.
@@ -1698,6 +1703,11 @@ choice and ends a ring access cut by a ring reset without an answer (see
 `Queues and issue`_, `Admission hold`_ and `Scrubber`_, and *Eure-MMT
 interface*, Ring reset alone). Its sign-off is open on the mutants check, so
 it is not a release.
+
+The layout of 8ba0a90 (run signoff-14) reuses a plane's queue slot in the
+cycle its entry issues and makes every entry of an earlier crossing late
+(see `Slots`_ and `Issue order`_). Its sign-off is open on the mutants check
+as well.
 
 Verification
 ============

@@ -88,3 +88,6 @@ cts-05,2026-12-23,f957ef4+trial,routed (routed reports),50.2,0.0,13.2,,0,114301,
 stall-01,2026-12-23,488e95b,extra runs,,,,,,,,,read-bound and blocked-late-head runs at depth 16 fail on f957ef4 (3 of 16 and 8 of 8) and pass on 488e95b; dense_stream 14 of 26 at depth 8 and 22 of 26 at depth 16; mixed_stream_dense 4 of 6 and 6 of 6; depth 16 synthesizes to 124759 logic cells
 signoff-13,2026-12-23,488e95b (d878d17),record,48.6,0.0,12.0,,0,114301,16332.0,64.1,make finish routed-reports handoff then make signoff SIGNOFF_ARGS=--record on a clean clone (61 min 51 s for sign-off); SIGNOFF OPEN with 28 checks passed and mutants open (25 of 30 and 18 of 20); 95.1 mW; 98949 synthesized and 98716 logic cells under the ceiling of 104000; core_clk skew 60.7 ps insertion 289.5 ps SS
 release-07,2026-12-23,0e200f2,release check,48.6,0.0,12.0,,0,114301,16332.0,64.1,make signoff SIGNOFF_ARGS=--release from a clean clone beside the locked limits with an empty build folder in 76 min 52 s; SIGNOFF FAIL with 30 checks passed and mutants failed (25 of 30 where 26 are needed); lock rebuilt frozen and record (against signoff-13) passed; netlist and routed DEF equal to signoff-13s; not a release
+dense-01,2026-12-25,8ba0a90,extra runs,,,,,,,,,slot reused in the cycle its entry issues and late entries from stored age 1; dense_stream and mixed_stream_dense lose no hit in 32 of 32 at depth 8 (5 of 26 and 2 of 6 lost hits on 488e95b) and none at depth 16; 4 of 26 dense runs give a weaker second candidate at each depth; slot reuse alone failed the locked scrub run (246 of 247); a join into a waiting read slot failed the locked window run
+lay-14,2026-12-25,8ba0a90,routed (routed reports),25.1,0.0,12.8,,0,115252,,64.4,make finish routed-reports handoff 8 threads in a clean clone; core_reg setup on queue valid to mapper output through issue and admission; core_clk insertion 293.0 ps skew 66.6 ps SS; cand_* clock-to-output 515.6 ps SS; synthesis 99080 cells
+signoff-14,2026-12-25,8ba0a90 (5133d40),record,37.4,0.0,12.7,,0,115252,16444.4,64.4,make signoff SIGNOFF_ARGS=--record on the lay-14 build (110 min 49 s with unit benches beside it); SIGNOFF OPEN with 28 checks passed and mutants open (24 of 30 and 17 of 20); 94.0 mW; 99060 synthesized and 98723 logic cells under the ceiling of 104000
