@@ -14,7 +14,9 @@ signoff-14, is open on the mutants check alone (see `Open items`_), so this
 layout is not a release. Release 1.5 (commit 61142b5, run signoff-12, release
 check release-06) remains the last release.
 
-The release check of this layout is run release-08.
+The release check of commit 81c8e26, run release-08, rebuilt this layout
+beside the locked limits and ended SIGNOFF FAIL with 30 checks passed and
+the mutants check failed; its netlist and routed DEF equal signoff-14's.
 
 The RTL of this layout behaves differently from release 1.5 in five ways:
 

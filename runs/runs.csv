@@ -91,3 +91,4 @@ release-07,2026-12-23,0e200f2,release check,48.6,0.0,12.0,,0,114301,16332.0,64.1
 dense-01,2026-12-25,8ba0a90,extra runs,,,,,,,,,slot reused in the cycle its entry issues and late entries from stored age 1; dense_stream and mixed_stream_dense lose no hit in 32 of 32 at depth 8 (5 of 26 and 2 of 6 lost hits on 488e95b) and none at depth 16; 4 of 26 dense runs give a weaker second candidate at each depth; slot reuse alone failed the locked scrub run (246 of 247); a join into a waiting read slot failed the locked window run
 lay-14,2026-12-25,8ba0a90,routed (routed reports),25.1,0.0,12.8,,0,115252,,64.4,make finish routed-reports handoff 8 threads in a clean clone; core_reg setup on queue valid to mapper output through issue and admission; core_clk insertion 293.0 ps skew 66.6 ps SS; cand_* clock-to-output 515.6 ps SS; synthesis 99080 cells
 signoff-14,2026-12-25,8ba0a90 (5133d40),record,37.4,0.0,12.7,,0,115252,16444.4,64.4,make signoff SIGNOFF_ARGS=--record on the lay-14 build (110 min 49 s with unit benches beside it); SIGNOFF OPEN with 28 checks passed and mutants open (24 of 30 and 17 of 20); 94.0 mW; 99060 synthesized and 98723 logic cells under the ceiling of 104000
+release-08,2026-12-25,81c8e26,release check,37.4,0.0,12.7,,0,115252,16444.4,64.4,make signoff SIGNOFF_ARGS=--release from a clean clone beside the locked limits with an empty build folder in 103 min 58 s; SIGNOFF FAIL with 30 checks passed and mutants failed (24 of 30 where 85% are needed); lock rebuilt frozen and record (against signoff-14) passed; netlist and routed DEF equal to signoff-14s; not a release

@@ -14,9 +14,9 @@ specification is [doc/spec.rst](doc/spec.rst), the ports, registers and formats 
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed block of the layout of 488e95b, run signoff-13](doc/layout.png)
+![Routed block of the layout of 8ba0a90, run signoff-14](doc/layout.png)
 
-*Routed layout of the RTL of 488e95b (the layout of run signoff-13), signal
+*Routed layout of the RTL of 8ba0a90 (the layout of run signoff-14), signal
 wires on M2 to M7 with the supply mesh hidden: road memories in facing pairs along the
 north and south edges, constant memories at the east end, lanes on the west edge in lane
 order, candidates east, ring, timing, resets and scan south. The detailed placement of
@@ -25,16 +25,17 @@ the same build is in [doc/placement.png](doc/placement.png).*
 ## Status
 
 The last release is **release 1.5**, commit **61142b5** (below). The mainline after it
-has a new layout, of the RTL of commit **488e95b** with the clock tap of 485ed0c, whose
-hand-off views and pictures are committed (773adb7). Its sign-off with the record
-option, run signoff-13 ([runs/signoff-13.rst](runs/signoff-13.rst), commit d878d17),
+has a new layout, of the RTL of commit **8ba0a90** with the clock tap of 485ed0c, whose
+hand-off views and pictures are committed (b5d82ce). Its sign-off with the record
+option, run signoff-14 ([runs/signoff-14.rst](runs/signoff-14.rst), commit 5133d40),
 ended **SIGNOFF OPEN, 28 checks passed, the mutants check open**: the locked bench
-catches 25 of 30 mutants over all modules, where 26 are needed (pending row
-`eure_mmt:mutants:all`). The release check of commit 0e200f2, run release-07
-([runs/release-07.rst](runs/release-07.rst)), rebuilt it beside the locked limits with
+catches 24 of 30 mutants over all modules (80%), where 85% are needed (pending row
+`eure_mmt:mutants:all`). The release check of commit 81c8e26, run release-08
+([runs/release-08.rst](runs/release-08.rst)), rebuilt it beside the locked limits with
 an empty build folder and ended **SIGNOFF FAIL, 30 checks passed, mutants failed**
 (`lock`, `rebuilt`, `frozen` and `record` passed). So the mainline is **not signed off and not a
-release**; release 1.5 stays the released block.
+release**; release 1.5 stays the released block. The layout of 488e95b before it (run
+signoff-13, release check release-07, SIGNOFF FAIL on the mutants check) is superseded.
 
 What the mainline changes since release 1.5, each with the test that failed before and
 passes now:
@@ -42,14 +43,15 @@ passes now:
 | change | test that failed before | figure after |
 |---|---|---|
 | The admission hold applies again while the bank's next register is full, so a held candidate waits for its track's planes backed up at admission. | extra runs `hold_next_full_a/b_1` to `_8` (16 of 16 fail on release 1.5's RTL, at depths 4 and 16) | 16 of 16 pass at depth 8 and at depth 16 (run [stall-01](runs/stall-01.rst)) |
-| Each plane has its own slot in each bank queue (`BANK_QUEUE_DEPTH` 8, 16 accepted), so a track's planes coalesce; admission needs no reservation; entries of stored age 2 issue first. | extra runs `mixed_stream_1` to `_24` (with the hold restored on the old queue, 12 of 24 lost hits, run [queue-01](runs/queue-01.rst)) | 24 of 24 lose no hit at depths 8 and 16; track streams 16 of 16 (run stall-01) |
+| Each plane has its own slot in each bank queue (`BANK_QUEUE_DEPTH` 8, 16 accepted), so a track's planes coalesce; admission needs no reservation. | extra runs `mixed_stream_1` to `_24` (with the hold restored on the old queue, 12 of 24 lost hits, run [queue-01](runs/queue-01.rst)) | 24 of 24 lose no hit at depths 8 and 16; track streams 16 of 16 (run stall-01) |
+| A plane's queue slot takes its next update in the cycle its entry issues, and entries of an earlier crossing (stored age 1 or more) issue first. | extra runs `dense_stream_1` to `_26` (5 of 26 lose 1 to 45 hits) and `mixed_stream_dense_1` to `_6` (runs 4 and 5 lose 6 and 9) on the RTL of 488e95b, run stall-01 | no hit lost in 32 of 32 at depths 8 and 16; 4 of 26 `dense_stream` runs at each depth still give a weaker second candidate (run [dense-01](runs/dense-01.rst)) |
 | A ring access cut by a ring reset ends with the acknowledge toggle and the held response as they were, so a request sent after the reset gets its own answer. | `front_ring_tb`, case "access cut by a ring reset" (the ID read was answered with the cut read's word) | the ID read gets 0x45554d31 |
 | A stall makes the visits already in a bank's merge stage and read slots whatever the scrubber's state. | extra runs `scrub_stall_bound_1` to `_16` at depth 16 (3 of 16 stop on the read-bound assertion, a visit unread 43 cycles after its strobe) | 16 of 16 pass (run stall-01) |
 | A late entry blocked by an older entry of its row and plane no longer takes the head. | extra runs `late_blocked_head_1` to `_8` at depth 16 (8 of 8 fail, 267 to 317 hits lost a run to aged drops) | 8 of 8 pass (run stall-01) |
 | The macro clock branch hangs on a tap beside the register tree's root. | core_clk insertion 360.3 ps at SS on the trial layout of run queue-01 (limit 350) | 289.5 ps, skew 60.7 ps (run [cts-05](runs/cts-05.rst)) |
 
-The size is back under the locked ceiling: sign-off counts **98,716 logic cells**
-(98,949 synthesized cells) against 104,000 (run signoff-13).
+The size stays under the locked ceiling: sign-off counts **98,723 logic cells**
+(99,060 synthesized cells) against 104,000 (run signoff-14).
 No ECO or metal change was needed for this layout. The patch of the size trial of run
 [size-08](runs/size-08.rst) stays in `runs/patches/size-08.patch`, outside the build
 and CI, and applies to commit 46fc07f; release 1.2's functional ECO builds at commit
@@ -57,21 +59,23 @@ bb0a53b (Release 1.2 below).
 
 Open:
 
-* **Mutants:** 25 of 30 over all modules (26 needed), 18 of 20 in control logic.
-  Survivors 11 (the arbiter's conflict compare of banks 8 and 9), 16 (a memory gate's
-  test enable at 1, power only), 20 (bank 15's clear-done bit at 1), 22 (a window
-  compare bit in bank 2's merge stage) and 30 (admission ignoring which banks a plane
-  requests); the core unit cases catch 22 and 30, which sign-off does not count. The
-  locked bench takes no new runs, so this stays open.
-* **Hits lost and weaker candidates in the dense draws:** with a track in every lane
-  cycle and a third of the roads in bank 15, `dense_stream_1` to `_26` lose hits in 5
-  of 26 at depth 8 (1 to 45 hits) and give a weaker second candidate of a road, with no
-  hit lost, in 7 more; at depth 16 four give weaker second candidates.
-  `mixed_stream_dense_4` and `_5` lose 6 and 9 hits (run stall-01). Bank 15 then issues
-  mostly groups of one or two planes and stalls with both candidate registers full. The
-  weaker candidates come from the waiver of the straggler wait and the hold for a
+* **Mutants:** 24 of 30 over all modules, one more proved equivalent (85% needed), and
+  control logic passes with survivors 91, 99 and 106. Survivors over all modules: 9
+  (bank 0's scrubber urgency condition inverted), 16 (a memory gate's test enable at 1,
+  power only), 20 (bank 15's clear-done bit at 1), 22 (a window compare bit in bank 2's
+  merge stage), 29 (admission ignoring which banks a plane requests) and 30 (bank 10's
+  settled flag not cleared by a candidate load). Put into copies of the RTL, 9, 22, 29
+  and 30 each fail the core unit bench (9 and 30 since c96f846), which sign-off does not
+  count; 16 and 20 fail no test. The locked bench takes no new runs, so this stays open.
+* **Weaker candidates in the dense draws:** with a track in every lane cycle and a
+  third of the roads in bank 15, `dense_stream` runs 8, 18, 19 and 24 at depth 8 (13, 18,
+  19 and 24 at depth 16) give a weaker second candidate of a road, with no hit lost
+  (run dense-01). They come from the waiver of the straggler wait and the hold for a
   stalled bank (*Eure-MMT specification*, Arbiter and Bank cycle budget). Not mended.
-* The core unit bench passes 33 of 35 cases at depths 8 and 16; `visit_merge_alone`
+* `scrub_stall_bound_5`, a run drawn for depth 16, loses 10 hits when played at the
+  default depth 8 (on the RTL of 488e95b runs 1, 3 and 5 lost 5, 1 and 11 there); at
+  depth 16 the family passes 16 of 16 (run dense-01).
+* The core unit bench passes 33 of 35 cases at depths 8 and 16 (bench of c96f846 on the RTL of 8ba0a90); `visit_merge_alone`
   and `visit_slot_alone` fail and stay listed in `tb/unit/core_misses`, since a stall
   now makes the visits in the stages at once and neither case reaches its visit alone.
 * Depth 16 synthesizes to 124,759 logic cells, over the ceiling (run stall-01).
@@ -89,51 +93,51 @@ Open:
 * The scrubber's last visit of a strobe is read by cycle 42 after it by derivation,
   asserted in every run; no test reads one later than cycle 36.
 * The block misses the required size of about 52,000 instances: the routed layout
-  places 114,301 cells, about twice that figure (*Eure-MMT specification*, Size).
+  places 115,252 cells, about twice that figure (*Eure-MMT specification*, Size).
 
-The design review lists the weaknesses of the change (*Eure-MMT design review*, Review
-of the queue slots per plane). The memories have typical views only, so every timing,
+The design review lists the weaknesses of the changes (*Eure-MMT design review*, Review
+of the queue slots per plane and Review of the slot reuse). The memories have typical views only, so every timing,
 power and IR figure that rests on them is an estimate. The design is one flat level, so
 sign-off's timing of the level is the whole timing. The figures below are the
-mainline's from run signoff-13 (the layout of 488e95b) beside release 1.5's from run
+mainline's from run signoff-14 (the layout of 8ba0a90) beside release 1.5's from run
 signoff-12, unless named.
 
-| target | limit | release 1.5 (signoff-12) | mainline, layout of 488e95b (signoff-13) | run |
+| target | limit | release 1.5 (signoff-12) | mainline, layout of 8ba0a90 (signoff-14) | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks (release-06; record run signoff-12, 29 checks) | SIGNOFF OPEN, 28 checks passed, mutants open; release check SIGNOFF FAIL, 30 passed, mutants failed | signoff-13, release-07 |
-| workload power (estimate) | at most 100 mW | 93.9 mW | 95.1 mW | signoff-13 |
-| sequential cells and clock tree | at most 27.2 mW (a quarter below 36.3) | 12.1 + 9.7 = 21.8 mW | 12.5 + 10.7 = 23.2 mW | signoff-13 |
-| instance count | about 52,000 (requirements) | 109,084 logic cells, 127,421 placed cells: missed | 98,716 logic cells, 114,301 placed cells: missed | signoff-13 |
-| logic cells, sign-off's count | at most 104,000 (locked ceiling against growth) | 109,084: missed | 98,716 | signoff-13 |
-| setup slack, func, SS / TT / FF | at least 0 | +40.1 / +83.5 / +105.0 ps | +48.6 / +87.5 / +108.1 ps | signoff-13 |
-| hold slack, func, SS / TT / FF | at least 0, and 10 ps at FF for integration | +31.8 / +19.8 / +11.6 ps | +35.5 / +22.6 / +12.0 ps | signoff-13 |
-| setup and hold slack, shift | at least 0, and 10 ps of hold at FF | setup +335.3 ps (SS), hold +11.6 ps (FF) | setup +398.1 ps (SS), hold +12.0 ps (FF) | signoff-13 |
-| clock gate enables, setup SS and hold FF, both modes | at least 0, 10 ps of hold at FF | setup +118.7 ps, hold +93.6 ps | setup +166.2 ps, hold +97.4 ps | signoff-13 build (routed reports) |
-| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | 3.2 | signoff-13 |
-| hits lost (`bench_hits_lost`) | 0 | 0 | 0 | signoff-13 |
-| hits lost, track streams and mixed streams (extra runs) | 0 | track streams 0 in 16 of 16 | track streams 0 in 16 of 16, mixed streams 0 in 24 of 24 | stream-02, stall-01 |
-| hits lost, dense draws with a track in every lane cycle (extra runs) | 0 | not run | lost in 5 of 26 `dense_stream` and 2 of 6 `mixed_stream_dense` runs: missed | stall-01 |
-| isolated-track latency (`bench_latency_cycles`) | at most 24 (21 as in release 1.2) | 21 | 21 | signoff-13 |
-| latency of tracks beside a flooded bank (extra runs) | at most 24 | 22 | 22 | stream-02, stall-01 |
-| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | 1.000 | signoff-13 |
-| loaded latency (`bench_loaded_latency_cycles`) | at most 29 as in release 1.2 | 25 | 23 | signoff-13 |
-| scrub visit read after its strobe | before the strobe after next (52 cycles or later) | at most 42 by derivation, asserted in every run | at most 42 by derivation, asserted in every run | signoff-13 (assertion), stall-01 |
-| testbench runs | all pass | 12 of 12 runs (20 of 20 items) | 12 of 12 runs (20 of 20 items) | signoff-13 |
-| coverage, lines and branches | at least 90% | 99.7% and 98.9% | 99.7% and 99.0% | signoff-13 |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 25 of 30: missed; 18 of 20 | signoff-13 |
-| gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | 24 of 24 | signoff-13 |
-| equivalence and RTL match of the routed netlist | proved | proved; 11 of 65,084 RTL compare points rest on random runs | proved; 9 of 71,255 RTL compare points rest on 20,000 random cycles | signoff-13 |
-| routed utilization, placed cells | | 64.8%, 127,421 | 64.1%, 114,301 | signoff-13 |
-| SLVT share of logic cells | at most 32% | 14.1% | 13.1% | signoff-13 build (routed reports) |
-| router violations, DRC, LVS, antennas | none | 0; no judged DRC marker (88,196 stock markers); LVS clean | 0; no judged DRC marker (85,064 stock markers); LVS clean | signoff-13 |
-| IR drop at the block pins | at most 2% (block share) | 1.32% | 1.32% | signoff-13 |
-| IR drop with feeds at a 50 um bump pitch (estimate) | at most 2% at the specification's memory power | 1.19% on VDD, 1.04% on VSS | 1.28% on VDD, 1.22% on VSS | signoff-13 build (routed reports) |
-| core_clk skew over all sinks, gated ones included | at most 80 ps | 72.0 ps at SS | 60.7 ps at SS | signoff-13 build (routed reports) |
-| core_clk insertion | at most 350 ps | 340.2 ps at SS | 289.5 ps at SS | signoff-13 build (routed reports) |
-| lane margin against the pin window | at least 0 | setup 226.5 ps, hold 233.1 ps (SS, worst lane) | setup 229.4 ps, hold 231.4 ps (SS, worst lane) | signoff-13 build (routed reports) |
-| scan shift through every chain, routed netlist | passes | passes (109,056 bits through 16 chains) | passes (121,024 bits through 16 chains) | signoff-13 |
-| no unknown control output after reset | passes | passes | passes (2,589 core and 237 ring samples known after reset) | signoff-13 (netlist), CI (RTL) |
-| hand-off views | every view written and checked | `cand_*` clock-to-output 509.3 ps at SS | every view checked; `cand_*` clock-to-output 455.6 ps at SS | signoff-13 (rebuilt 7 of 7) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks (release-06; record run signoff-12, 29 checks) | SIGNOFF OPEN, 28 checks passed, mutants open; release check SIGNOFF FAIL, 30 passed, mutants failed | signoff-14, release-08 |
+| workload power (estimate) | at most 100 mW | 93.9 mW | 94.0 mW | signoff-14 |
+| sequential cells and clock tree | at most 27.2 mW (a quarter below 36.3) | 12.1 + 9.7 = 21.8 mW | 12.5 + 9.7 = 22.2 mW | signoff-14 |
+| instance count | about 52,000 (requirements) | 109,084 logic cells, 127,421 placed cells: missed | 98,723 logic cells, 115,252 placed cells: missed | signoff-14 |
+| logic cells, sign-off's count | at most 104,000 (locked ceiling against growth) | 109,084: missed | 98,723 | signoff-14 |
+| setup slack, func, SS / TT / FF | at least 0 | +40.1 / +83.5 / +105.0 ps | +37.4 / +88.0 / +107.7 ps | signoff-14 |
+| hold slack, func, SS / TT / FF | at least 0, and 10 ps at FF for integration | +31.8 / +19.8 / +11.6 ps | +32.5 / +21.1 / +12.7 ps | signoff-14 |
+| setup and hold slack, shift | at least 0, and 10 ps of hold at FF | setup +335.3 ps (SS), hold +11.6 ps (FF) | setup +396.6 ps (SS), hold +12.8 ps (FF) | signoff-14 |
+| clock gate enables, setup SS and hold FF, both modes | at least 0, 10 ps of hold at FF | setup +118.7 ps, hold +93.6 ps | setup +35.7 ps, hold +102.5 ps | signoff-14 build (routed reports) |
+| sustained hit rate (`bench_hits_per_ns`) | at least 3.2 | 3.2 | 3.2 | signoff-14 |
+| hits lost (`bench_hits_lost`) | 0 | 0 | 0 | signoff-14 |
+| hits lost, track streams and mixed streams (extra runs) | 0 | track streams 0 in 16 of 16 | track streams 0 in 16 of 16, mixed streams 0 in 24 of 24 | stream-02, dense-01 |
+| hits lost, dense draws with a track in every lane cycle (extra runs) | 0 | not run | 0 in 26 of 26 `dense_stream` and 6 of 6 `mixed_stream_dense` runs, at depths 8 and 16 | dense-01 |
+| isolated-track latency (`bench_latency_cycles`) | at most 24 (21 as in release 1.2) | 21 | 21 | signoff-14 |
+| latency of tracks beside a flooded bank (extra runs) | at most 24 | 22 | 22 | stream-02, dense-01 |
+| candidates per cycle while several wait (`bench_cand_per_cycle`) | at least 1.0 | 1.000 | 1.000 | signoff-14 |
+| loaded latency (`bench_loaded_latency_cycles`) | at most 29 as in release 1.2 | 25 | 23 | signoff-14 |
+| scrub visit read after its strobe | before the strobe after next (52 cycles or later) | at most 42 by derivation, asserted in every run | at most 42 by derivation, asserted in every run | signoff-14 (assertion), dense-01 |
+| testbench runs | all pass | 12 of 12 runs (20 of 20 items) | 12 of 12 runs (20 of 20 items) | signoff-14 |
+| coverage, lines and branches | at least 90% | 99.7% and 98.9% | 99.7% and 99.0% | signoff-14 |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 24 of 30: missed; 17 of 20 | signoff-14 |
+| gate-level runs, synthesized and routed netlists | all pass | 24 of 24 | 24 of 24 | signoff-14 |
+| equivalence and RTL match of the routed netlist | proved | proved; 11 of 65,084 RTL compare points rest on random runs | proved; 10 of 71,255 RTL compare points rest on 20,000 random cycles | signoff-14 |
+| routed utilization, placed cells |  | 64.8%, 127,421 | 64.4%, 115,252 | signoff-14 |
+| SLVT share of logic cells | at most 32% | 14.1% | 7.0% | signoff-14 build (routed reports) |
+| router violations, DRC, LVS, antennas | none | 0; no judged DRC marker (88,196 stock markers); LVS clean | 0; no judged DRC marker (89,014 stock markers); LVS clean | signoff-14 |
+| IR drop at the block pins | at most 2% (block share) | 1.32% | 1.32% | signoff-14 |
+| IR drop with feeds at a 50 um bump pitch (estimate) | at most 2% at the specification's memory power | 1.19% on VDD, 1.04% on VSS | 1.46% on VDD, 1.55% on VSS | signoff-14 build (routed reports) |
+| core_clk skew over all sinks, gated ones included | at most 80 ps | 72.0 ps at SS | 66.6 ps at SS | signoff-14 build (routed reports) |
+| core_clk insertion | at most 350 ps | 340.2 ps at SS | 293.0 ps at SS | signoff-14 build (routed reports) |
+| lane margin against the pin window | at least 0 | setup 226.5 ps, hold 233.1 ps (SS, worst lane) | setup 226.8 ps, hold 233.9 ps (SS, worst lane) | signoff-14 build (routed reports) |
+| scan shift through every chain, routed netlist | passes | passes (109,056 bits through 16 chains) | passes (121,024 bits through 16 chains) | signoff-14 |
+| no unknown control output after reset | passes | passes | passes (2,589 core and 237 ring samples known after reset) | signoff-14 (netlist), CI (RTL) |
+| hand-off views | every view written and checked | `cand_*` clock-to-output 509.3 ps at SS | every view checked; `cand_*` clock-to-output 515.6 ps at SS | signoff-14 (rebuilt 7 of 7) |
 
 ## Release 1.5
 
@@ -159,7 +163,7 @@ the block, for the hit FIFOs' pending-bank registers, so the top takes the const
 the timing views and the build products anew. The hand-off set for the top:
 
 * committed in [handoff/](handoff/) at commit 61142b5 (at the head of the branch the
-  folder holds the views of the mainline's layout, run signoff-13): the abstract
+  folder holds the views of the mainline's layout, run signoff-14): the abstract
   (`eure_mmt.lef`), the timing views at
   SS, TT and FF (`eure_mmt_ss.lib`, `eure_mmt_tt.lib`, `eure_mmt_ff.lib`, each written
   in a session with one corner loaded and from constraints without a driving cell), the
@@ -253,12 +257,13 @@ and the scan shift simulation, and closes with a count of passed and failed step
 testbench `tb/eure_tb.sv` and the cases in `tests/cases/` are locked files, which
 `signoff lock` holds.
 
-The last CI figure is of commit fa36869, the layout of run signoff-13 with its release
-check's record: `bash .ci/run` in a fresh clone with an empty `HOME` passed 15 of 15
-steps in 20 min 52 s. The core unit bench's step passed with its two listed misses, and
-the sign-off step ran `lock`, `design`, `bench`, `coverage` and `mutants` and ended as
-the pending list states, with the mutants row open. Later commits change only the
-README.
+The last CI figure is of commit e05e8aa, the layout of run signoff-14 with its record
+and integration notes: `bash .ci/run` in a fresh clone with an empty `HOME` passed 15 of
+15 steps in 29 min 15 s, beside the release check of run release-08. The core unit
+bench's step passed with its two listed misses, and the sign-off step ran `lock`,
+`design`, `bench`, `coverage` and `mutants` and ended SIGNOFF PARTIAL with the mutants
+row open, as the pending list states. Later commits change only the README, the run
+records and the integration notes' sentence on the release check.
 
 Other targets: `make extra-runs`, which plays the extra runs (sustained track streams,
 mixed streams with noise, latency beside a flooded bank, the hold with a full next
@@ -304,7 +309,7 @@ when the content of its inputs changes.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings, floorplan, pins, grid, scan and check scripts, and the frozen start `flow/start_release12.def` (die, core rows, macros and pins of release 1.2's routed layout) with its generator and the frozen pins' generator |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `handoff/` | the abstract, timing views, constraints and lane pins for the top of the layout of run signoff-13, built by `make handoff` and copied by `make handoff-update` |
+| `handoff/` | the abstract, timing views, constraints and lane pins for the top of the layout of run signoff-14, built by `make handoff` and copied by `make handoff-update` |
 | `runs/` | the run table and the records of runs that decided something |
-| `doc/` | specification, interface, design review, integration notes, and the layout and placement pictures of the layout of run signoff-13 |
+| `doc/` | specification, interface, design review, integration notes, and the layout and placement pictures of the layout of run signoff-14 |
 | `tools/` | tool commands, the synthesis script, the equivalence job and tool notes |
